@@ -1,0 +1,91 @@
+{
+  "top": "fec_channel",
+  "files": [
+    "rtl/fec_pkg.sv",
+    "rtl/fec_channel.sv",
+    "rtl/fec_channel_clock.sv",
+    "rtl/fec_depuncture.sv",
+    "rtl/fec_fano.sv",
+    "rtl/fec_path_window.sv",
+    "rtl/fec_frame_sync.sv",
+    "rtl/fec_deinterleave.sv",
+    "rtl/fec_sram_bt.sv",
+    "rtl/fec_sram_path.sv",
+    "rtl/fec_sram_cw.sv",
+    "rtl/fec_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "clarion_fec_tb",
+    "files": [
+      "rtl/fec_gf_pkg.sv",
+      "rtl/clarion_fec.sv",
+      "rtl/fec_clock_mux.sv",
+      "rtl/fec_clock_reset.sv",
+      "rtl/fec_control.sv",
+      "rtl/fec_input.sv",
+      "rtl/fec_io_ring.sv",
+      "rtl/fec_output.sv",
+      "rtl/fec_pulse_sync.sv",
+      "rtl/fec_reset_sync.sv",
+      "rtl/fec_ring.sv",
+      "rtl/fec_rs_decoder.sv",
+      "rtl/fec_rs_return.sv",
+      "rtl/fec_sync.sv",
+      "tb/clarion_fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_channel[0].u_channel",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=rate_half",
+      "+test=noise",
+      "+test=uncorrectable",
+      "+test=resets",
+      "+test=ring",
+      "+test=slip",
+      "+test=carrier",
+      "+test=delay",
+      "+test=decoder_reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fec_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fec_channel/config.mk",
+    "sdc": [
+      "flow/sdc/fec_channel_func.sdc",
+      "flow/sdc/fec_channel_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

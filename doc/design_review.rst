@@ -1,0 +1,192 @@
+Clarion-FEC design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added three
+cases (S1 to S3). Every finding below was fixed in the specification, and each
+row names the test or run that covers it. Bench runs are those of the top-level
+testbench ``clarion_fec_tb``. A row stays open until its run has passed.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With every partition pin registered inside, the RS read from the
+       decoder's address register to its input register already takes five
+       edges, so the optional extra station of the plan made six. Both long
+       wires also carry the skew between gated trees.
+     - high
+     - Exactly five cycles with one register per step, the read-data register
+       at the macro's pins driving the ``rs_*`` data pins, no spare station.
+       Each long wire closes in one cycle at the farthest channel.
+     - RTL assertions ``read_latency`` and ``read_consume`` in
+       ``fec_rs_decoder`` (input valid equals ``rs_rd_en[k]`` five edges
+       earlier, every channel) in every bench run, on the RTL and the
+       netlists. Bus plan timing of every step of every channel at both
+       corners, gate insertion delay included.
+     - open until the bench passes. Step timing open until the routed design
+       exists
+   * - R2
+     - A ring-only reset cleared the ring's toggle, so the core saw an edge
+       and copied holding registers that the same reset was clearing, and
+       every channel changed configuration in mid-traffic. On release the
+       ring saw false acknowledge, lock and alarm events, and events during a
+       long ring reset were lost.
+     - high
+     - Only ``rst_n`` clears crossing toggles, synchronizer stages and the
+       holding registers. The ring reset clears the chain, the protocol state
+       and the status capture.
+     - bench run ``ring``: an odd number of updates, then a ring reset in
+       mid-traffic. The shadow configuration and the output stream stay
+       unchanged, and the ring records no acknowledge, lock or alarm event.
+     - open
+   * - R3
+     - When a locked channel's transfers stopped, its output depth stopped
+       too, frame sync never missed a unique word, the gate closed and
+       ``lock[c]`` stayed high. On the next carrier 2,048 stale bits and a
+       half-written frame left first.
+     - high
+     - The activity monitor's timeout is carrier loss. The channel drops
+       lock, sends an alarm event and discards what it holds, as a channel
+       reset does, before its gate closes.
+     - bench run ``carrier``: lock, stop the transfers mid-frame past the
+       timeout, check that ``lock[c]`` falls and ``alarm`` rises, restart,
+       check that no byte from before the gap leaves.
+     - open
+   * - R4
+     - The plan had 15, 18, 15 and 16 pads on the west, east, north and south
+       edges, and a 64-pin QFN has 16 leads a side, so two east pads had no
+       lead.
+     - high
+     - 16 pads on every edge. One I/O pair on the east, five supply pads on
+       each of the west and north (the sixth core pair split between them),
+       and eight on the south.
+     - CI floorplan script: die pads per edge against 16 and against the
+       bonding table.
+     - 16 pads per edge pass at placement. Open until the bonding table
+       exists
+   * - R5
+     - 388,560 um2 of SRAM and about 174,000 um2 of cells in a 1.45 x 0.60 mm
+       partition is 65% before the tree and repair, and the band under the
+       backtrack buffer had to hold the depuncturer and the decoder at 75%.
+     - high
+     - The partition is sized from its measured contents, with logic regions
+       at about 65% at most and every halo inside the outline. The decoder may
+       reach east under the codeword buffer, and 52% is the chip's
+       utilization over all levels. The partition is reshaped if three do not
+       fit the core.
+     - CI floorplan script: utilization of each level and of the chip over
+       all levels, halos inside the outline. Flow runs: the partition's
+       placement density map with the run record.
+     - the script passes at placement. Open until the density map is
+       recorded
+   * - R6
+     - A decode delay written in mid-traffic stepped the output depth. From
+       2,048 to 2,560 branches it repeated 64 bytes, and from 2,048 to 1,536
+       it skipped 512 branches and forced a decoder 1,600 branches behind into
+       overflow.
+     - medium
+     - Code rate and decode delay take effect only when the channel leaves
+       reset. Threshold spacing and timeout take effect at the next node move.
+     - bench run ``delay``: write the delay +512 and -512 in mid-traffic,
+       check that the output is unchanged against the model until the
+       channel is reset, and that the new delay holds after it.
+     - open
+   * - R7
+     - With lock and alarm in the output stage, the decoder soft reset
+       dropped every lock pin while frame sync was still locked. An
+       asynchronous clear late in an ``out_clk`` period changed the outputs
+       about 8.7 ns before the board's capturing edge, inside the 17 ns setup
+       budget.
+     - medium
+     - The decoder reset acts on the output port registers synchronously at
+       an ``out_phase`` edge, with ``out_strobe`` low first, and leaves the
+       lock and alarm registers alone.
+     - bench run ``decoder_reset``: the decoder reset at each of the four
+       core phases of ``out_clk`` in mid-traffic, with a board model that
+       checks that ``lock[c]`` stays high and every strobed byte matches the
+       model.
+     - open
+   * - R8
+     - The rates left out the 96 kbit/s of IDR overhead. The branch rate is
+       9.612 Mbit/s, not 9.504, so a workload built from the old table ran
+       1.1% below full load, and the four-channel RS margin fell from 2,097 to
+       1,606 cycles per frame period.
+     - medium
+     - Every rate is derived from the composite 8.544 Mbit/s, and the 112
+       information bytes carry the overhead. The RS(194,178) of public modem
+       documentation is not taken, because the requirements fix RS(126,112).
+     - bench runs ``workload`` (rate 3/4) and ``rate_half`` (rate 1/2) at the
+       full composite rate on three channels: no codeword buffer half is
+       overwritten before the decoder has finished it, and the throughput
+       figure states what it counts.
+     - open
+   * - R9
+     - The idle plan left ``fec_control``, the west-strip stations, the output
+       FIFO and the reset synchronizers ungated (about 600 registers, 1.9 mW),
+       and ``out_clk`` toggling into 10 pF (about 3.2 mW), against an idle
+       allowance of about 4 mW.
+     - medium
+     - Gates for ``fec_control``, the stations and the output FIFO.
+       ``out_clk`` is held low while the output is empty. The idle figure is
+       reported for standard cells and with pads and macros included.
+     - the idle power script on bench run ``idle`` against 15% of the
+       ``workload`` run's standard-cell power, with and without pad and
+       macro power.
+     - open until the routed design exists
+   * - S1
+     - Second review. The board samples lock and alarm on ``out_clk``, but
+       ``out_clk`` stopped 16 periods after the last byte. A carrier loss then
+       changed ``lock[c]`` and ``alarm`` with no clock edge, and a returning
+       carrier could raise lock before the first byte restarted the clock, so
+       the board never saw the loss.
+     - high
+     - ``out_clk`` restarts on any change of lock or alarm and runs for 32 of
+       its periods, and the alarm is stretched to 32 periods after the last
+       event.
+     - bench run ``carrier`` with a board model that samples ``lock`` and
+       ``alarm`` only on ``out_clk`` edges, and run ``slip`` for a lock loss
+       under traffic.
+     - open
+   * - S2
+     - Second review. A disable closed a locked channel's gate at once with a
+       frame pending. The RS decoder then read one stale word for every
+       address and could not hand back completion, so it stalled every
+       channel or decoded the frozen frame again and again.
+     - high
+     - A disable runs the carrier-loss shutdown. Pending frames hold the gate
+       open whatever the enable, and they are decoded and delivered before it
+       closes.
+     - bench run ``carrier``: disable a locked channel with a frame pending,
+       check that the frame is delivered, ``lock[c]`` falls, the other
+       channels keep their throughput, and the gate closes.
+     - open
+   * - S3
+     - Second review. A host recovering from a half-shifted chain with a
+       ring reset raised ``ring_load``, and a ring that committed on the first
+       high sample wrote the misaligned chain into the holding registers and
+       sent it to the core long before the 16th clock.
+     - high
+     - A load commits only when ``ring_load`` falls after 1 to 15 high
+       samples. At 16 the ring resets, changes no holding register and sends
+       no update.
+     - bench run ``ring``: abort a half-shifted chain with a 16-clock ring
+       reset and check that the shadow configuration and the output stream
+       are unchanged, then commit loads of 1 and 15 clocks.
+     - open
+
+Runs that the rows above need from the testbench are ``workload``, ``idle``,
+``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,
+``carrier``, ``delay`` and ``decoder_reset``. The runs ``noise``,
+``uncorrectable`` and ``resets`` cover no finding of their own and test the
+overflow and erasure path, uncorrectable codewords and each reset alone with an
+access in the first cycle after it. The assertion ``single_move`` in
+``fec_fano``, that every active cycle moves the depth by exactly one branch,
+covers the one-cycle target of the search rather than a finding.

@@ -1,0 +1,1199 @@
+Clarion-FEC specification
+=========================
+
+Clarion-FEC is the receive-side forward error correction of three Intelsat IDR
+carriers of up to 8.448 Mbit/s each, built in IHP SG13G2 with a 103 MHz core
+clock. Each carrier has its own channel, which depunctures the soft decisions
+from the demodulator, decodes the inner convolutional code with a Fano
+sequential decoder, finds the outer frame and deinterleaves it into a codeword
+buffer. One RS(126,112) errors-and-erasures decoder serves every channel in
+turn and drives the output bus. A register ring on its own clock carries the
+configuration in and the counters out.
+
+The channel is hardened once as the partition ``fec_channel`` and placed three
+times in the chip ``clarion_fec``. The chip parameter ``NUM_CHANNELS`` can be
+set from 2 to 4 and is built at 3, which gives nine SRAMs. Everything that you
+see at the pins and registers, and the outcome wherever two requests meet, is
+given in the Clarion-FEC interface specification. This document gives the
+design, its parameters and its budgets.
+
+Data flow
+---------
+
+A transfer on the input bus carries two 3-bit soft symbols, a channel tag, a
+valid strobe and a puncture flag on the forwarded symbol clock. The input
+capture writes it into an 8-entry asynchronous FIFO, and the core side hands it
+to the channel named by its tag.
+
+In the channel, the depuncturer rebuilds branches of two symbols and writes
+them, four branches to a word, into the backtrack buffer. The Fano decoder
+searches the code tree from registered windows of that buffer and keeps its
+decided bits in a local window that spills to and fills from the path memory.
+The bits leave the path memory at a fixed decode delay behind arrival, with a
+flag on every bit that an overflow erased. Frame sync finds the unique word,
+packs bytes and hands every locked frame to the deinterleaver, which writes it
+into one half of the codeword buffer and records the erased bytes as spans.
+
+The RS decoder takes a complete frame from each channel in turn, reads it twice
+through a read path of exactly five cycles, corrects it and streams the 112
+information bytes of each codeword to the output stage. The output stage sends
+them on an 8-bit bus with the forwarded clock ``out_clk`` at a quarter of the
+core clock.
+
+Rates and budgets
+-----------------
+
+An IDR carrier of 8.448 Mbit/s carries 96 kbit/s of IDR overhead beside its
+traffic, and the outer code protects the composite 8.544 Mbit/s. Every rate
+below starts from that composite rate, with the core clock at 103 MHz (9.708
+ns).
+
+.. list-table:: Rates per channel and for the chip
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Information rate
+     - 8.544 Mbit/s
+     - 8.448 Mbit/s of traffic and 96 kbit/s of overhead, delivered as the 112
+       information bytes of each codeword
+   * - Branch rate
+     - 9.612 Mbit/s
+     - 8.544 x 126 / 112, one branch per RS-coded bit
+   * - Input transfers
+     - 9.612 M/s at rate 1/2, 6.408 M/s at rate 3/4
+     - one transfer per branch, or two per three branches
+   * - Input bus load
+     - 28.84 M/s for three channels, 38.45 M/s for four
+     - all channels at rate 1/2, against 50 M/s at most on ``sym_clk`` (58% and
+       77%)
+   * - Node moves per branch
+     - 10.716
+     - 103 MHz / 9.612 MHz, one move per core cycle
+   * - Codeword period
+     - 10,802 core cycles (104.9 us)
+     - 1,008 branches x 10.716
+   * - Interleaver frame period
+     - 43,206 core cycles (419.5 us)
+     - 4,032 branches, four codewords
+   * - RS occupancy per frame
+     - 10,400 cycles per channel
+     - four codewords of at most 2,600 cycles
+   * - Output load
+     - 3.204 Mbyte/s for three channels
+     - 3 x 8.544 Mbit/s, against 25.75 Mbyte/s (one byte per ``out_clk``),
+       12.4%
+
+The aggregate traffic of three carriers is 25.344 Mbit/s, and three channels
+deliver 25.632 Mbit/s of information on ``out_data``. The testbench drives the
+channels a little above the composite rate, as a modem's clock tolerance
+allows, and measures the information rate over whole codewords.
+
+RS decoder margin
+~~~~~~~~~~~~~~~~~
+
+A channel's frame becomes pending in one half of its codeword buffer when its
+last byte is written. The next frame fills the other half for one frame period,
+and the frame after that needs the first half back. Every pending frame must
+therefore be finished within one frame period, 43,206 cycles, of becoming
+pending. In the worst case every channel completes a frame in the same cycle,
+and the last one served waits for all the others.
+
+.. list-table:: RS decoder occupancy per frame period
+   :header-rows: 1
+
+   * - Channels
+     - Cycles needed
+     - Occupancy
+     - Spare cycles
+   * - 2
+     - 20,800
+     - 48.1%
+     - 22,406
+   * - 3
+     - 31,200
+     - 72.2%
+     - 12,006
+   * - 4
+     - 41,600
+     - 96.3%
+     - 1,606
+
+The limit of 2,600 cycles per codeword includes the time spent waiting on the
+output. Sending 112 bytes at one byte per ``out_clk`` period takes 448 core
+cycles, so the output alone uses 17% of the limit. The decoder's own testbench
+measures at most 1,407 cycles per codeword, so four channels would use 22,512
+of the 43,206 cycles of a frame period.
+
+Decoder budgets
+~~~~~~~~~~~~~~~
+
+The default decode delay of 2,048 branches is 213 us of channel time. The
+decoder may fall behind arrival by the decode delay less the guard of 256
+branches, 1,792 branches or 19,200 cycles of stored work, before the guard
+forces an overflow. The default timeout of 2,048 moves lets 191 branches arrive
+while the search makes no progress. An overflow at the timeout therefore erases
+a span of roughly the decoder's backlog plus 191 branches. The RS code fills up
+to 14 erasures per codeword, which with depth-4 interleaving is 56 stream bytes
+or about 440 branches, so a single timeout overflow from a small backlog is
+corrected. In the reference model a noise burst of 40 branches at rate 1/2 gave
+one timeout overflow with a span of 325 branches, which was corrected, and a
+burst of 100 branches gave a span of 509 branches (16 erasures per codeword),
+which was not. A guard overflow at the default delay erases about 1,792
+branches, and the frames that it touches leave flagged uncorrectable.
+
+Code parameters
+---------------
+
+The text of the Intelsat earth station standards, among them Performance
+Characteristics for Intermediate Data Rate Digital Carriers (IESS-308), was not
+available while this specification was written. Every code parameter below is
+therefore the project's own choice, taken so that the design meets its
+requirements. Compatibility with a given modem must be confirmed against that
+modem's documentation before you rely on it. Public modem documentation lists
+RS(194,178) for 8.448 Mbit/s IDR carriers. The requirements fix RS(126,112),
+and this design follows them.
+
+.. list-table:: Code parameters and their origin
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Parameter
+     - Value
+     - Origin
+   * - Inner code
+     - systematic, rate 1/2, K = 36, G = 714461625313 (octal)
+     - project's choice (rate and K from the requirements)
+   * - Puncturing
+     - rate 3/4 by a period of 3 branches in 2 transfers
+     - project's choice
+   * - Soft decision
+     - 3-bit offset binary, 7 = most confident 1
+     - project's choice
+   * - Fano metric
+     - one table per code rate
+     - derived below from the Fano metric (Fano, A Heuristic Discussion of
+       Probabilistic Decoding, and Lin and Costello, Error Control Coding,
+       second edition, section 13.1)
+   * - Fano search
+     - one node move per cycle, threshold spacing 2^n
+     - the Fano algorithm of Lin and Costello, Error Control Coding, second
+       edition, section 13.2, arranged for one move per cycle
+   * - Timeout, guard, resync
+     - 2,048 moves, 256 branches, hard-decision restart
+     - project's choice
+   * - RS field
+     - GF(256), p(x) = x^8 + x^4 + x^3 + x^2 + 1, alpha = 0x02
+     - same field as the outer code of Framing structure, channel coding and
+       modulation for 11/12 GHz satellite services (ETSI EN 300 421), clause
+       4.4.2
+   * - RS generator
+     - g(x) = (x - alpha^0) ... (x - alpha^13)
+     - same root convention as that clause, with 14 roots in place of 16
+   * - Interleaver
+     - depth 4, byte k of a frame is byte k div 4 of codeword k mod 4
+     - project's choice (depth from the requirements)
+   * - Unique word
+     - 0x1ACF, 16 bits, MSB first
+     - project's choice
+   * - Lock and flywheel
+     - lock on 3 hits, lose on 4 misses
+     - project's choice
+
+Inner code
+~~~~~~~~~~
+
+The code is systematic with rate 1/2 and constraint length 36. The information
+bit at depth d is u[d], the systematic symbol is x[d] = u[d], and the parity is
+
+.. code-block:: text
+
+   p[d] = XOR over i = 0..35 of g[i] & u[d-i]
+
+with G = 36'o714461625313, in which bit 35 (the MSB) is g[0], the tap on u[d],
+and bit 0 is g[35]. In vector form the parity is the XOR of G & {u[d], u[d-1],
+..., u[d-35]} with u[d] at bit 35. The reference model's encoder starts from
+zero before depth 0, but the decoder never assumes a known encoder state (see
+Start and resynchronization).
+
+Puncturing
+~~~~~~~~~~
+
+At rate 1/2 each branch is one transfer with ``sym_i`` = x[d] and ``sym_q`` =
+p[d], and ``sym_punct`` is driven 0. At rate 3/4 a period of three branches d0,
+d1 and d2 is sent in two transfers. Transfer A has ``sym_punct`` = 1 and
+carries x[d0] and p[d0]. Transfer B has ``sym_punct`` = 0 and carries x[d1] on
+I and x[d2] on Q. The parities p[d1] and p[d2] are punctured, and the
+depuncturer writes them as erased symbols.
+
+The depuncturer aligns on ``sym_punct``. A transfer with the flag set is always
+an A. A transfer without it is a B only if the previous transfer of that
+channel was an A, and otherwise it is dropped and counted as a slip. An A
+followed by another A drops the first A's period (its branch d0 never enters
+the buffer) and counts a slip. A slip therefore removes branches, the bit
+stream shifts, and frame sync sees the shift.
+
+Soft decisions and the Fano metric
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft symbol v is 3-bit offset binary, with 0 the most confident 0 and 7 the
+most confident 1, and its hard decision is bit 2. Against a hypothesis bit the
+agreement level is c = v when the bit is 1 and c = 7 - v when it is 0. The
+symbol metric is METRIC[c] from the table of the channel's code rate, an erased
+symbol contributes 0, and the branch metric is the sum of the systematic and
+parity metrics, a 9-bit signed number (-176 to +2).
+
+Each table is the Fano metric log2(P(c | agree) / P(c)) - R for BPSK on an
+additive white Gaussian noise channel, with R the code rate, scaled by 1 / (1 -
+R) so that an agreeing symbol scores +1, and rounded. The quantizer is uniform
+with thresholds at 0, +-A/2, +-A and +-3A/2 for a symbol amplitude A, so its
+outer levels are open and the noiseless levels are 1 and 6. The rate 1/2 table
+is taken at Eb/N0 = 3 dB (Es/N0 = 0 dB) and scaled by 2. The rate 3/4 table is
+taken at Eb/N0 = 5 dB (Es/N0 = 3.75 dB) and scaled by 4. Eb is the energy per
+information bit of the inner code, so the RS overhead is not counted.
+
+.. list-table:: Fano metric per agreement level
+   :header-rows: 1
+
+   * - c
+     - Rate 1/2 (bits)
+     - ``METRIC_HALF``
+     - Rate 3/4 (bits)
+     - ``METRIC_THREE_QUARTERS``
+   * - 0
+     - -9.68
+     - -19
+     - -22.10
+     - -88
+   * - 1
+     - -6.43
+     - -13
+     - -15.49
+     - -62
+   * - 2
+     - -3.73
+     - -7
+     - -9.15
+     - -37
+   * - 3
+     - -1.35
+     - -3
+     - -3.03
+     - -12
+   * - 4
+     - 0.03
+     - 0
+     - 0.09
+     - 0
+   * - 5
+     - 0.42
+     - 1
+     - 0.25
+     - 1
+   * - 6
+     - 0.49
+     - 1
+     - 0.25
+     - 1
+   * - 7
+     - 0.50
+     - 1
+     - 0.25
+     - 1
+
+A single table taken from rate 1/2 penalizes a wrong symbol too little at rate
+3/4, where only one branch in three carries a parity. In the reference model it
+let the decoder accept wrong paths without falling behind, left about 5% of the
+bits wrong at 5 dB with no overflow and never recovered from a slip, so the
+table is chosen per rate by ``cfg_rate``. The cutoff rate of this quantized
+channel is 0.53 at Eb/N0 = 3 dB for rate 1/2, and rate 3/4 reaches its cutoff
+near 3.8 dB.
+
+Fano search
+~~~~~~~~~~~
+
+The path metric M and the threshold T are 16-bit two's complement numbers,
+compared by the sign of their 16-bit difference. The threshold spacing is DELTA
+= 2^n with n from the ring (``cfg_thr_log2``, 0 to 5, default 3, so DELTA = 8).
+T is kept a multiple of DELTA and is realigned down to floor(T / DELTA) x DELTA
+when DELTA changes, which costs one cycle without a move. Spacing and timeout
+can change at any time and take effect at the next node move.
+
+Every active cycle makes exactly one forward or one backward move. At depth d
+with metric M:
+
+- The forward candidate is the best branch, or the next best after a return
+  from the best child, with Mf = M + bm. The best branch is the one whose
+  hypothesis gives the larger branch metric, and a tie goes to the bit 0.
+- The backward candidate, when d is not the search origin, has Mb = M minus the
+  branch metric into d.
+- If Mf >= T the decoder moves forward to the candidate. Otherwise, if
+  Mb >= T, it moves back.
+- Otherwise it lowers the threshold in the same cycle and looks forward to the
+  best branch again, with Mf now that of the best branch. With Tf = min(T -
+  DELTA, floor(Mf / DELTA) x DELTA) and Tb = floor(Mb / DELTA) x DELTA, it
+  moves forward to the best branch with T = Tf if Tf >= Tb or no back move is
+  possible, and back with T = Tb otherwise.
+- After a forward move from a node first visited (M < T + DELTA), the threshold
+  is tightened to floor(Mf / DELTA) x DELTA.
+- After a move back from the best child the next forward candidate at the
+  parent is the other child. After a move back from the worse child the
+  forward candidate is treated as failed, so the decoder looks back again.
+
+The decoder waits, and the cycle is not active, while its next forward move
+needs a branch that has not arrived. The RTL holds that move until the word
+lands, so it waits one branch short of the arrival depth with the move pending,
+where the reference model has made the move and waits at the arrival depth. The
+sequence of moves is the same, and at the end of a stream the RTL has made one
+move fewer. The lowering in one cycle gives exactly the moves and the path of
+the step-by-step Fano algorithm, which lowers by one DELTA at a time, and the
+reference model checks that on its own streams. The model implements exactly
+these rules, so the number of moves per branch can be compared with the RTL.
+
+.. list-table:: Search effort in the reference model, 127,000 branches a row
+   :header-rows: 1
+
+   * - Rate
+     - Eb/N0
+     - Moves per branch
+     - Overflows
+     - Codewords corrected
+   * - 1/2
+     - 4 dB
+     - 1.61
+     - 6
+     - 84 of 84
+   * - 1/2
+     - 6 dB
+     - 1.11
+     - 3
+     - 84 of 84
+   * - 3/4
+     - 4 dB
+     - 4.83
+     - 31
+     - 32 of 84, 28 flagged
+   * - 3/4
+     - 5 dB
+     - 1.89
+     - 0
+     - 84 of 84
+
+Every row stays far below the 10.7 moves per branch that the clock allows. At
+rate 1/2 every overflow in these runs was a timeout, and the guard never fired.
+
+Overflow, guard and timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrival depth is the number of branches written to the backtrack buffer,
+and the output depth is the arrival depth less the decode delay. An overflow is
+declared when the decoder depth less the output depth reaches 256 branches (the
+guard) or less, or when the timeout expires. The timeout counter counts the
+moves that do not advance the frontier, the deepest depth reached since the
+last resynchronization. The overflow comes on the cycle after the count reaches
+``cfg_timeout`` x 16 (default 128, so 2,048 moves, and 0 means 65,536), and
+that cycle is not a move.
+
+Start and resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On an overflow the span from the decoder depth to the arrival depth, both taken
+at the overflow, is erased. The path memory over that span is filled with the
+hard decisions of the systematic symbols (an erased systematic symbol gives 0).
+The decoder restarts at the arrival depth with its state taken from the 36 hard
+decisions before it, with M = 0 and T = 0, and that depth is the new search
+origin, so no back move goes behind it. The span is kept in flops and its bits
+are flagged erased towards frame sync. When the decoder is far behind, it jumps
+to the arrival depth less 37, rounded down to a multiple of 16, and a span
+filler writes the hard decisions over the rest of the span in the background.
+The walk over the 36 branches before the origin and the landing of the origin's
+symbol take about 50 to 60 cycles from the overflow to the first search cycle.
+
+The restart state rests on 36 hard decisions. If one of them is wrong, the
+restart state is wrong and the next 100 to 200 decoded bits can be wrong
+without being flagged. In the reference model every such error lay within 200
+branches after a restart, and the RS code corrected them, but they add to the
+errors of every codeword that an overflow touches.
+
+A channel starts in the same way after a reset or a flush (carrier loss or
+disable). Branches 0 to 35 are hard-decided and erased, and the search starts
+at depth 36 from the state that they give, so the modem's encoder is never
+assumed to be at zero.
+
+Buffers and decode delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The backtrack buffer and the path memory are circular over 4,096 branches. A
+backtrack word holds four branches, with address depth[11:2] and lane
+depth[1:0]. A lane byte is {systematic erased, parity erased, systematic[2:0],
+parity[2:0]}. A path memory word holds 16 decided bits, with address
+depth[11:4] and bit depth[3:0]. The depuncturer writes whole words, so the
+decoder sees the arrival depth advance in steps of four.
+
+The decode delay ``cfg_delay`` is given in branches, defaults to 2,048 and is
+legal from 1,024 to 3,584. A value outside is clamped into that range when the
+channel leaves reset. The upper limit keeps 512 branches (128 words) between
+the write position and the oldest branch that is still in use. Code rate and
+decode delay take effect only when the channel leaves reset, because a step in
+the decode delay would repeat or drop output bits.
+
+Frame structure and frame sync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An interleaver frame is four codewords, 504 bytes and 4,032 branches. Stream
+byte k of a frame is byte k div 4 of codeword k mod 4, sent MSB first. The
+unique word 0x1ACF is the first two stream bytes, that is information byte 0 of
+codewords 0 (0x1A) and 1 (0xCF). It is RS-protected and leaves on ``out_data``
+like every other information byte, so it takes 16 of the 3,584 information bits
+of a frame (38 kbit/s of the overhead). Its aperiodic autocorrelation sidelobes
+are at most 3 in 16.
+
+Frame sync looks for an exact 16-bit match of the decoded bits, and an erased
+bit counts as a mismatch. The first match starts a candidate, and lock is
+declared on the third consecutive match at 4,032-bit spacing (``LOCK_HITS`` =
+3). A miss at the expected place before lock returns the search to the start.
+While locked, a miss counts and a hit clears the count, and four consecutive
+misses (``FLYWHEEL_MISSES`` = 4) drop lock. Frames are handed on only while
+locked, starting with the frame whose unique word completed lock. When lock is
+lost, the frame just started is dropped. Lock takes two frame periods after the
+first match (839 us), and a loss is detected after four frames (1.68 ms).
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+The outer code is RS(126,112) over GF(256) with p(x) = x^8 + x^4 + x^3 + x^2 +
+1 (0x11D) and alpha = 0x02. The generator is the product of (x - alpha^i) for i
+= 0 to 13. A codeword c[0..125] is sent in that order, with c[0] the
+coefficient of x^125. Bytes c[0..111] are information and c[112..125] parity.
+The decoder corrects when 2 x errors + erasures <= 14, and more than 14
+erasures make a codeword uncorrectable. An uncorrectable codeword leaves its
+112 information bytes as received, with ``out_uncorr`` set on every byte.
+
+A frame keeps at most four spans of erased stream bytes [first, last], 9 bits
+each, in flops for each buffer half, and a fifth span extends the last one to
+cover it. A stream byte is erased if any of its eight bits is erased, and
+position j of codeword c is erased when stream byte 4j + c lies in a span.
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 9 14 57
+
+   * - Module
+     - Level
+     - Clock
+     - Job
+   * - ``fec_io_ring``
+     - chip
+     - none
+     - IHP I/O cells, supply pads, pad fillers and corners
+   * - ``fec_input``
+     - chip
+     - symbol, core
+     - capture of the tagged bus, 8-entry asynchronous FIFO, tag demultiplexer,
+       one register station per channel
+   * - ``fec_depuncture``
+     - channel
+     - core
+     - rate 1/2 or 3/4 pattern, alignment on ``sym_punct``, slip count, branch
+       words into the backtrack buffer
+   * - ``fec_fano``
+     - channel
+     - core
+     - the Fano search at one node move per cycle, overflow, erasure and
+       resynchronization
+   * - ``fec_path_window``
+     - channel
+     - core
+     - window of decided bits, spill to and fill from the path memory, bit
+       output at the decode delay
+   * - ``fec_frame_sync``
+     - channel
+     - core
+     - unique-word search, lock and flywheel, byte packing
+   * - ``fec_deinterleave``
+     - channel
+     - core
+     - codeword buffer writes, erasure spans, frame handshake, read port
+   * - ``fec_channel_clock``
+     - channel
+     - core
+     - clock gate at the partition's clock root, activity monitor, carrier
+       loss and disable shutdown
+   * - ``fec_rs_decoder``
+     - chip
+     - core
+     - scheduler, read sequencer, syndromes, erasure locator, key equation,
+       Chien search, Forney and correction
+   * - ``fec_rs_return``
+     - chip
+     - core
+     - return station outside each partition's east edge
+   * - ``fec_output``
+     - chip
+     - core, out_phase
+     - output FIFO, ``out_clk`` divider and gate, output, lock and alarm port
+       registers
+   * - ``fec_ring``
+     - chip
+     - ring
+     - shift chain, holding registers, status capture
+   * - ``fec_control``
+     - chip
+     - core
+     - shadow configuration, error counters, snapshot, soft resets
+   * - ``fec_clock_reset``
+     - chip
+     - all
+     - reset synchronizers, test clock multiplexers
+
+SRAMs, clock gates, clock multiplexers and synchronizers sit only behind the
+wrappers ``fec_sram_bt``, ``fec_sram_path``, ``fec_sram_cw``,
+``fec_clock_gate``, ``fec_clock_mux``, ``fec_sync``, ``fec_pulse_sync`` and
+``fec_reset_sync``.
+
+The Fano loop closes in one cycle. The metric update, the threshold test and
+the move decision, with the next depth, state and metric, are computed in the
+same cycle. Both branch hypotheses and the backward look are computed in
+parallel from registered window contents, and a small final select picks the
+move, so no SRAM output feeds the loop directly. The decoder works from four
+symbol taps (depth - 2 to depth + 1). The symbol window behind them holds eight
+backtrack words (32 branches) and keeps the words from two below to two above
+the decoder's word resident, so a move in either direction never waits, a
+reversal during a refill included. The bit window holds four path memory words
+(64 decided bits) and spills to and fills from the path memory. The interface
+specification gives the window rules and the arbitration of each memory port.
+
+Memories
+--------
+
+.. list-table:: SRAMs per channel
+   :header-rows: 1
+   :widths: 16 30 16 22 16
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Ports
+     - Clock to data, slow corner
+   * - Backtrack buffer
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - A writes (depuncturer), B reads (decoder)
+     - 7.41 ns
+   * - Path memory
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - one port for spill, fill, resync writes and the output reader
+     - 4.99 ns
+   * - Codeword buffer
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A writes (deinterleaver), B reads (RS decoder)
+     - 5.25 ns
+
+The codeword buffer holds two frames. Word j of a half holds byte j of its four
+codewords, written one byte lane at a time through the bit mask. Every read
+lands in a register at the macro's pins with no logic between. The macros have
+no collision handling, so the interface specification states what each unit
+does where a read and a write can meet on one address. ``A_DLY`` and ``B_DLY``
+are tied high, the BIST pins are held inactive, and the memory enable is held
+low in test mode.
+
+The slowest memory path is the backtrack read. With 7.41 ns to data, 5% OCV
+(0.37 ns), 0.3 ns of uncertainty and about 0.1 ns of setup, the register at the
+pins keeps about 1.5 ns of the 9.708 ns period for the wire. The codeword
+buffer keeps about 3.8 ns, and the path memory about 4.1 ns.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - SDC clock
+     - Source
+     - Period in ``func``
+     - In ``shift``
+   * - ``core``
+     - pad ``core_clk``
+     - 9.708 ns
+     - 40 ns
+   * - ``symbol``
+     - pad ``sym_clk``, asynchronous
+     - 20 ns
+     - replaced by ``core`` through a test clock multiplexer
+   * - ``ring``
+     - pad ``ring_clk``, asynchronous
+     - 100 ns
+     - replaced by ``core``
+   * - ``out_div``
+     - clock buffer after the first divider register, core/4
+     - 38.832 ns
+     - replaced by ``core``
+   * - ``out_phase``
+     - second divider register, one core period after ``out_div``
+     - 38.832 ns
+     - replaced by ``core``
+   * - ``output``
+     - port ``out_clk``, generated from ``out_div``
+     - 38.832 ns
+     - not defined
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are held at 1 by case analysis and every register is clocked by
+``core`` at 25 MHz. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps on
+every clock, with 5% OCV derates, at the slow corner (1.08 V, 125 C) for setup
+and at the fast corner for hold.
+
+Output timing
+~~~~~~~~~~~~~
+
+The output, lock and alarm registers are clocked by ``out_phase``, so their
+data leaves one core period after the ``out_clk`` edge and the board captures
+it on the next rising edge. Against the output budget of 17 ns maximum and -3
+ns minimum, that leaves 3 x 9.708 - 17 = 12.1 ns for setup and 9.708 - 3 = 6.7
+ns for hold, less the difference in tree and pad delay between data and clock.
+``out_clk`` and the data use the same pad cell (``sg13g2_IOPadOut16mA``, about
+4.3 ns into 10 pF) into the same load, so the pad delays largely cancel.
+``lock[3:0]`` and ``alarm`` leave on the north edge and are timed against
+``out_clk`` on the east edge, so the ``out_phase`` tree to the north pads is
+kept within the setup margin.
+
+The paths from ``core`` registers to the ``out_phase`` registers and to the
+``out_clk`` gate are ordinary timed paths, because both clocks are generated
+from ``core`` and every output control register changes one core period before
+the edge that reads it. They need no exception.
+
+Input timing
+~~~~~~~~~~~~
+
+Input data is valid from 1 ns to 9 ns after the rising edge of ``sym_clk`` at
+the pins and is captured on the next rising edge, which leaves 11 ns for setup.
+Hold binds, because the data may change 1 ns after the edge. The capture
+registers therefore sit beside the west pads on a symbol tree of a few buffers,
+with ``sym_clk`` in the middle of the west bus pads.
+
+Ring timing
+~~~~~~~~~~~
+
+The ring pins have 45 ns of input and output delay against the 100 ns ring
+clock. ``ring_din`` and ``ring_load`` are sampled on the rising edge, which
+leaves 55 ns for setup, and ``ring_dout`` leaves from a register on the rising
+edge with 55 ns for the host.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It is asserted asynchronously and released in each
+domain by that domain's own reset synchronizer, so each domain leaves reset on
+its own clock. A ring update can also assert soft resets, each held for at
+least four cycles of its domain and released through its synchronizer: the
+input path, each channel, and the RS decoder with the output stage. Holding
+``ring_load`` high for 16 ring clocks resets the ring domain alone.
+
+Only ``rst_n`` clears the toggles and synchronizer stages of a crossing and the
+ring's holding registers. A soft reset or the ring reset never does, so no
+reset of one domain creates or loses an event at a crossing, and the core keeps
+its shadow configuration through a ring reset. No port accepts a transfer while
+the logic behind it is in reset. The interface specification gives for each
+reset what is cleared, what is kept, what the other domains see and when the
+first transfer after release is accepted.
+
+Crossings
+---------
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - symbol
+     - core
+     - FIFO write pointer (Gray), FIFO words
+     - synchronizer, words qualified by the pointer
+   * - core
+     - symbol
+     - FIFO read pointer (Gray), read side ready
+     - synchronizer
+   * - ring
+     - core
+     - update event, holding registers
+     - toggle pulse synchronizer, data qualified by the event
+   * - core
+     - ring
+     - acknowledge with snapshot ready, lock and alarm events per channel
+     - toggle pulse synchronizer, snapshot qualified by the acknowledge
+   * - core
+     - symbol
+     - input soft reset request
+     - asserted asynchronously, released by the symbol reset synchronizer
+   * - ``rst_n``
+     - every domain
+     - reset
+     - reset synchronizer
+
+Every single-bit event uses the toggle pulse synchronizer of the reference
+document on pulse synchronization. Its section 5.1, on the bandwidth limit,
+requires that two events of one synchronizer be more than twice the destination
+period plus the source period apart.
+
+.. list-table:: Minimum event spacing
+   :header-rows: 1
+
+   * - Direction
+     - Rule
+     - Minimum
+     - Spacing the design keeps
+   * - ring to core
+     - 2 x 9.708 + 100 ns
+     - 120 ns
+     - at least four ring clocks (400 ns) between accepted updates, because an
+       update waits for the acknowledge of the last one
+   * - core to ring
+     - 2 x 100 + 9.708 ns
+     - 210 ns
+     - 64 core cycles (621 ns) per event and per synchronizer
+
+The 64-cycle rule gives three times the minimum, more than the 50% margin that
+the same section advises. An event that comes sooner is held and sent when the
+spacing allows, and further events of that kind merge into the one held. At
+most one event per 64 cycles per kind and per channel reaches the ring.
+
+The input FIFO needs no flow control towards the demodulator. Its core side can
+take one word per core cycle, more than twice the fastest ``sym_clk``, and its
+eight entries cover the round trip of the Gray pointers (about six symbol
+periods).
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The die is square, with the pad ring, bond pads, seal ring and fill. Core
+utilization is 52%, counted by the project's own script as the standard cells
+of every level plus the nine SRAMs over the chip's core, so the core's area is
+the placed area of all levels divided by 0.52.
+
+.. list-table:: Core and die
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First estimate
+     - Placement of the current RTL
+   * - Cells per channel
+     - 174,000 um2
+     - 191,149 um2
+   * - SRAM per channel
+     - 388,564 um2
+     - 388,561 um2
+   * - Chip-level cells (with growth)
+     - 249,000 um2
+     - about 271,000 um2
+   * - All levels
+     - 1.94 mm2
+     - 2.01 mm2
+   * - Core at 52%
+     - 1.93 mm square
+     - 1,967.04 x 1,969.38 um (51.9%), rounded to sites across and rows up
+   * - Die side
+     - 2.6 mm
+     - 2,695.14 um, core 362.88 um from the die edge
+
+The I/O cells are 180 um deep, and the bond pads, the seal ring and the core
+ring take the rest of the 362.88 um between the core and the die edge. Each
+edge has about 2,335 um between the corner cells for its 16 pads of 80 um, a
+pitch of about 146 um. The outline is fixed at RTL freeze from the measured
+area.
+
+Pads
+~~~~
+
+The package is a 64-pin QFN with 16 leads on each side, so every edge has 16
+pads, 44 for signals and 20 for supplies in all.
+
+.. list-table:: Pads by edge
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+   * - West
+     - ``sym_clk``, ``sym_i[2:0]``, ``sym_q[2:0]``, ``sym_tag[1:0]``,
+       ``sym_valid``, ``sym_punct`` (11)
+     - core VDD, VSS, VDD and one I/O pair (5)
+   * - East
+     - ``out_clk``, ``out_data[7:0]``, ``out_tag[1:0]``, ``out_strobe``,
+       ``out_frame``, ``out_uncorr`` (14)
+     - one I/O pair (2)
+   * - North
+     - ``core_clk``, ``rst_n``, ``ring_clk``, ``ring_din``, ``ring_load``,
+       ``ring_dout``, ``lock[3:0]``, ``alarm`` (11)
+     - core VDD, VSS, VSS and one I/O pair (5)
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]`` (8)
+     - three core pairs and one I/O pair (8)
+
+The order along each edge follows the data. ``sym_clk`` sits in the middle of
+the west bus pads, ``out_clk`` in the middle of the east bus pads, and
+``core_clk`` at the north-east, above the clock root. West and east pads are
+numbered from south to north, north and south pads from west to east.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Pads 0 to 15
+   * - West
+     - iovss, sym_i0, sym_i1, sym_i2, vdd, sym_q0, sym_q1, sym_clk, vss,
+       sym_q2, sym_valid, vdd, sym_punct, sym_tag0, sym_tag1, iovdd
+   * - East
+     - out_data0 to out_data5, iovss, out_clk, iovdd, out_data6, out_data7,
+       out_tag0, out_tag1, out_strobe, out_frame, out_uncorr
+   * - North
+     - iovss, lock0 to lock3, alarm, vdd, rst_n, vss, ring_clk, ring_din,
+       ring_load, ring_dout, vss, core_clk, iovdd
+   * - South
+     - vss, scan_in0, vdd, scan_in1, vss, scan_in2, vdd, test_mode, scan_en,
+       vss, scan_out0, vdd, scan_out1, iovss, scan_out2, iovdd
+
+Inputs use ``sg13g2_IOPadIn`` and every output ``sg13g2_IOPadOut16mA``. Into 10
+pF the 16 mA cell gives about 4.3 ns of delay and 3.7 ns of transition at the
+slow corner, ample for the 19.4 ns half period of ``out_clk``, with half the
+switching current of the 30 mA cell. The bonding table gives the lead of every
+pad.
+
+Partitions and strips
+~~~~~~~~~~~~~~~~~~~~~
+
+The three partitions ``u_channel[0..2]`` are stacked north to south on the west
+side of the core, about 30 um apart. A west strip holds the symbol capture at
+the west pads, the FIFO, the tag demultiplexer and one station per channel at
+each partition's west edge. An east strip holds the RS decoder at mid-height,
+one return station at each partition's east edge, the output stage at the east
+pads, and the ring and control under the north-east ring pads, with the
+``core`` root.
+
+The partition's outline is sized from its own contents, so that its logic
+regions stay routable (about 65% local density at most) with every halo inside
+the outline. Each macro keeps a 40 um halo on every side, so the two macros of
+the top row need 40 + 685.49 + 40 + 702.83 + 40 = 1,508.3 um of width with
+their halos sharing the gap between them. The macros and their halos block
+580,440 um2. The height is
+
+.. code-block:: text
+
+   H = (cell area x 1.15 / 0.65 + blocked area) / W
+
+where 1.15 allows for the clock tree and repair. Before synthesis, 174,000 um2
+of cells gave 1.51 x 0.59 mm. The synthesis of the current RTL gives 181,155
+um2 of cells with their scan flops, so 320,505 um2 of logic region at 0.65, and
+an outline of 1,509.12 x 597.24 um. The placed partition fills 64.3% of its
+outline, with its logic rows at 61.7%.
+
+The partitions are stacked at a pitch of 627.48 um, a whole number of rows, so
+the gaps are 30.24 um and the stack is 1,852.20 um high. The west strip is
+100.32 um wide, so the west strip and a partition take 1,609.44 um, and the
+east strip takes the remaining 357.60 um of the core's width. If three measured
+partitions do not fit the core's height, the partition is reshaped rather than
+the core.
+
+.. list-table:: Regions at the first placement
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - ``u_channel[0..2]``
+     - 1,509.12 x 597.24 um each
+     - one channel and its three SRAMs
+   * - West strip
+     - 100.32 um x core height
+     - symbol capture, FIFO, tag demultiplexer, input stations
+   * - East strip
+     - 357.60 um x core height
+     - RS decoder, return stations, output stage, ring, control, clock root
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of the three macros lies on its south edge. The data bits of
+both ports are interleaved along the whole edge, and the address and control
+pins are grouped at its middle. The supply pins are Metal4 verticals, and the
+macros obstruct only Metal1 to Metal4, so Metal5 straps can cross them. The
+macros are placed at R0 or MX only, with their pin edges facing the logic:
+
+- The backtrack buffer is at the north-west corner and the codeword buffer at
+  the north-east corner, both at R0 and 40 um inside the outline.
+- The depuncturer sits under the backtrack buffer's write-port controls and
+  the decoder under its read-port controls. The decoder reaches east under the
+  codeword buffer where the band under the backtrack buffer (about 130 um
+  high) is too dense.
+- The path memory sits at the south edge under the codeword buffer, at MX so
+  that its pins face north to the decoder and frame sync.
+- The deinterleaver and the read port sit under the codeword buffer's pins,
+  next to the east edge.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every partition pin is registered inside. ``clk`` and ``rst_n`` are at the
+middle of the east edge, the ``in_*`` input stream on the west edge, and the
+``cfg_*``, ``stat_*`` and ``rs_*`` pins on the east edge. The scan pins are
+declared in the RTL and are placed at the south end of the east edge. Pins on
+the west and east edges use Metal3.
+
+Layers
+~~~~~~
+
+Signals use Metal1 to Metal5 in the partition and Metal1 to TopMetal1 in the
+chip, and TopMetal2 carries only power. The SRAM strips block Metal1 to Metal4,
+so the input distribution, the RS address and read-data buses and the output
+collection cross the core on Metal5 and TopMetal1, against the grid, in the
+strips.
+
+Power grid
+~~~~~~~~~~
+
+The partition's grid has Metal1 rails (0.44 um) along the rows, Metal5 straps
+of 2 um at a pitch of 20 um over every SRAM to reach its Metal4 supply pins,
+and TopMetal1 stripes of 4 um at a pitch of 75.6 um, which are its supply pins.
+The Metal5 pitch puts two VDD straps over the macro's VDD pins, which end 47 um
+above its south edge. The chip has a core ring of 5 um on TopMetal1 and
+TopMetal2 fed from the supply pads, TopMetal1 stripes of 4 um at 75.6 um in the
+strips, and TopMetal2 straps of 5 um at 60.48 um across the whole core, which
+join the partitions' TopMetal1 pins by vias.
+
+The static IR-drop limit of 3% per rail is shared as 2% (24 mV at 1.2 V) for
+the chip and 1% (12 mV) for the partition, because their drops add. A first
+check with the estimated full-load power (about 40 mA for the core) shows the
+margin:
+
+.. list-table:: Static IR-drop estimate
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Segment
+     - Case
+     - Drop
+   * - Metal1 rail between stripes
+     - 0.31 ohm/um, 75.6 um, 0.1 uA/um at the Fano decoder's density
+     - 0.02 mV
+   * - Partition TopMetal1 stripe
+     - 60.5 um between chip straps, 0.12 mA collected
+     - 0.01 mV
+   * - Chip TopMetal2 strap
+     - 1.94 mm fed from both ends, 1.25 mA along it
+     - 0.9 mV
+
+The grid is therefore set by current density at the macro pins and the via
+stacks rather than by drop. A script of the project's own holds every segment
+to the DC limits of the technology LEF.
+
+Timing across the levels
+------------------------
+
+RS read path
+~~~~~~~~~~~~
+
+The read from the decoder's address register to data at its input takes exactly
+five cycles for every channel, with one register at each step. The limit leaves
+no spare cycle, so the two long wires must each close in one cycle at the
+farthest channel.
+
+.. list-table:: RS read steps
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Edge
+     - Register
+     - Path into it
+   * - 0
+     - decoder's address register (``rs_addr``, ``rs_rd_en``)
+     - none
+   * - 1
+     - partition's address input register at its east edge
+     - long wire from mid-height to the farthest partition, about 1 mm
+   * - 2
+     - codeword buffer's own address latch
+     - about 0.4 to 0.6 mm inside the partition to the macro's address pins
+   * - 3
+     - read-data register at the macro's pins, driving ``rs_rd_data``
+     - 5.25 ns clock to data
+   * - 4
+     - return station just outside the partition's east edge
+     - short wire across the edge
+   * - 5
+     - decoder's input register behind the channel select
+     - long wire back to mid-height, about 1 mm, and the select
+
+The bus plan times every step of every channel from the routed design, with the
+insertion delay that the channel gates add. The return station keeps the skew
+between a gated channel tree and the decoder's tree off the long return wire.
+
+Clock tree and idle power
+-------------------------
+
+The ``core`` root sits in the north-east of the east strip. Its trunk runs down
+the east strip to each partition's clock pin, the RS decoder's gate and the
+output divider, and a branch along the north edge of the core feeds the west
+strip. The top's tree is balanced against the partitions' clock latency from
+their timing views, with a fanout of at most 8 on clock nets.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - Channel root, inside ``fec_channel``
+     - the channel is enabled with its carrier present, or work is pending (any
+       bit in the pipeline, a partial or pending frame, a reset in progress)
+   * - RS decoder and output FIFO write side
+     - a frame is pending, the decoder is working, or bytes are queued
+   * - West-strip stations
+     - a FIFO word or a station valid is present
+   * - Output FIFO entries, one gate each
+     - that entry is written
+   * - Core side of ``fec_control``
+     - a counter event, a lock change, an alarm, a soft reset or an event
+       still waiting for its spacing
+   * - Shadow configuration and snapshot
+     - a ring update
+   * - Ring chain, holding registers and status capture
+     - a shift, a commit, an acknowledge or a ring reset
+
+Pending work holds a channel's gate open whatever its enable, so a disabled
+channel still delivers the frames that it owes the decoder and then closes.
+
+``out_clk`` runs while bytes are queued or were sent within the last 16 of its
+periods, and for 32 periods after any change of ``lock`` or ``alarm``, so the
+board sees every change on clock edges. Otherwise it is held low, and it stops
+and starts only in its low phase. ``out_div`` and ``out_phase`` keep running
+for the lock and alarm registers.
+
+In idle (no carrier on any channel, ring clock running) only the trunk up to
+the gates, the activity monitors, the FIFO's read side, the ring domain, the
+divider and the lock and alarm registers toggle. The target compares idle
+against full-load standard-cell power. At an estimated 25 to 30 mW of full-load
+cell power, 15% allows about 4 mW. About 100 registers stay clocked at 103 MHz
+in idle, about 0.3 mW, and with the trunk the idle estimate is about 1.5 mW.
+Pad and macro power are reported beside both figures, and the plan keeps idle
+under 15% with them included. ``out_clk`` into 10 pF would take about 3.2 mW
+alone, which is why it is held low in idle.
+
+Scan
+----
+
+There are three chains. Chain k runs from ``scan_in[k]`` through a third of the
+chip-level registers and then through ``u_channel[k]`` to ``scan_out[k]``, so
+the chains are balanced within 10%. At the placement of the current RTL the
+chains hold 766, 766 and 767 chip-level registers ahead of a partition chain of
+1,414 flops, 2,180 to 2,181 in all. Within the chip-level part the registers
+are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
+at each change of clock and before the partition. Clock gates are transparent
+while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
+stage of a synchronizer. A scan shift simulation flushes a pattern through
+every chain. A full shift of 2,181 bits takes 87 us at 25 MHz.
+
+With ``NUM_CHANNELS`` = 2 the third chain holds chip-level registers only, and
+they are shared so that it matches the other two. With 4 the fourth channel
+follows the first on chain 0, which then carries two partitions, and the
+chip-level registers cannot balance that. The 10% balance is therefore a target
+of the builds with two and three channels.
+
+Size
+----
+
+.. list-table:: Size estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cells
+   * - Per channel: depuncturer 400, Fano decoder 3,200, windows and output
+       reader 1,000, frame sync 600, deinterleaver, spans and read port 1,200,
+       clock gate, monitor and configuration 600
+     - 7,000
+   * - Chip level: input 700, RS decoder 6,000, output 400, ring and control
+       2,000, resets, test multiplexers and pads 900
+     - 10,000
+   * - Total at three channels
+     - 31,000
+
+The first synthesis of the flow corrects these estimates. Its counts include
+the buffers and ties that ABC adds, which are given beside the logic cells.
+
+.. list-table:: First synthesis against the estimate
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Logic cells
+   * - ``fec_channel``
+     - 7,000
+     - 11,932
+     - 11,029 (+58%)
+   * - ``clarion_fec`` chip level
+     - 10,000
+     - 12,221
+     - 11,182 (+12%)
+   * - Total at three channels
+     - 31,000
+     - 48,017
+     - 44,269 (+43%)
+
+The channel has 1,414 flip-flops and the chip level 2,299. Most of the excess
+is in ``fec_path_window``, which takes 3,959 cells against 1,000 planned in a
+synthesis of the unit alone. It holds 760 flops, of which 256 form the symbol
+window that lets a move in either direction go on without waiting, 96 the span
+queue, 75 the span filler, 64 the bit window and 48 the read-data registers at
+the macro pins, and most of its multiplexers are flop enables. The design is
+never padded or cut to match an estimate, so the estimate now stands at the
+synthesized counts, and the floorplan above is sized from them.
+
+Points settled by the requirements
+----------------------------------
+
+Where the first plan and the requirements disagreed, the requirements stand:
+
+- Lock and alarm are specified against the forwarded clock, but the first plan
+  stopped ``out_clk`` whenever the output was empty, so a change of lock or
+  alarm could reach the pins with no clock edge. ``out_clk`` now runs for 32
+  periods after every change, and the alarm is stretched to match.
+- The requirements place most supply pads on the south edge. With 16 leads a
+  side and eight south signals, the south holds eight supply pads, the largest
+  share of any edge but not a majority of the 20. That is read as the intent.
+- The requirements give about 31,000 cells as an estimate until trial
+  synthesis. The synthesis of the current RTL gives 48,017 cells with the
+  buffers that ABC adds, so the estimate is corrected and the function is kept.
+
+Other points of the first plan are changed by this specification without a
+requirement at stake:
+
+- A disable runs the carrier-loss shutdown, and the channel gate stays open
+  for pending work.
+- A load commits only when ``ring_load`` falls after 1 to 15 high samples, so
+  a ring reset never begins as a load.
+- The ring reset keeps the flag that an update awaits acknowledge, together
+  with the crossing toggles, so a new update cannot pass before the core has
+  acknowledged the last one.
+- The rate 3/4 metric has its own table, and a threshold lowering looks
+  forward to the best branch, as the step-by-step Fano algorithm does.
+- The partition is wider than the first plan's estimate (1,509 um against
+  1,470 um), because the halos of the top-row macros must lie inside the
+  outline. Its height (597 um against 620 um) follows from the synthesized
+  cell area by the rule above.
+- The 10% balance of the scan chains holds for two and three channels, not
+  for four.

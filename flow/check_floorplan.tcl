@@ -1,0 +1,379 @@
+# Floorplan and scan checks
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set levels [expr {[info exists ::env(FEC_CHECK_LEVELS)] ? $::env(FEC_CHECK_LEVELS) : "fec_channel clarion_fec"}]
+set passed 0
+set failed 0
+
+# Record one check
+proc ::check {ok text} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS $text"
+    } else {
+        incr ::failed
+        puts "FAIL $text"
+    }
+}
+
+# Read the plain settings of a level's flow setup
+proc ::settings {path} {
+    set found {}
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^export\s+(\w+)\s*:?=\s*(\S.*?)\s*$} $line -> name value] && ![string match *\$* $value]} {
+            dict set found $name $value
+        }
+    }
+    close $handle
+    return $found
+}
+
+# Return a box in um as a list
+proc ::box {rect micron} {
+    return [list [expr {[$rect xMin] / double($micron)}] [expr {[$rect yMin] / double($micron)}] \
+        [expr {[$rect xMax] / double($micron)}] [expr {[$rect yMax] / double($micron)}]]
+}
+
+# Return the level's placed database, or the one named in FEC_CHECK_ODB_level
+proc ::database {root level} {
+    if {[info exists ::env(FEC_CHECK_ODB_$level)]} {
+        return $::env(FEC_CHECK_ODB_$level)
+    }
+    return $root/build/flow/$level/results/ihp-sg13g2/$level/base/3_place.odb
+}
+
+# Return the edge of the die that a point lies on
+proc ::edge {x y die} {
+    lassign $die left bottom right top
+    set tolerance 1.0
+    if {abs($x - $left) < $tolerance} { return left }
+    if {abs($x - $right) < $tolerance} { return right }
+    if {abs($y - $bottom) < $tolerance} { return bottom }
+    if {abs($y - $top) < $tolerance} { return top }
+    return inside
+}
+
+# Return the next scan input on a net, through buffers and lockup latches: a flip-flop's SCD, a channel's scan_in, or nothing
+proc ::next_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "scan_in" && [[[$iterm getInst] getMaster] isBlock])} {
+            return $iterm
+        }
+    }
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {($pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]) || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+                set output [expr {$pin eq "A" ? "X" : "Q"}]
+                set found [::next_scan_input [[$inst findITerm $output] getNet] [expr {$depth - 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Follow a scan chain from a net, across channels from scan_in to scan_out; return its length, last register and end net
+proc ::trace_chain {block net} {
+    set length 0
+    set last ""
+    for {set step 0} {$step < 100000} {incr step} {
+        set iterm [::next_scan_input $net 8]
+        if {$iterm eq ""} {
+            return [list $length $last $net]
+        }
+        set inst [$iterm getInst]
+        set last [$inst getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set net [[$inst findITerm Q] getNet]
+            incr length
+        } else {
+            set net [[$inst findITerm scan_out] getNet]
+            incr length [dict get $::channel_contents scan_flops]
+        }
+    }
+    error "scan chain loops"
+}
+
+# Tell whether a net reaches the named port, through buffers
+proc ::reaches_port {net name depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+                    && [::reaches_port [[$inst findITerm X] getNet] $name [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Tell whether a net reaches a pad whose name matches the pattern, through buffers
+proc ::reaches_pad {net pattern depth} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isPad] && [regexp $pattern [$inst getName]]} {
+            return 1
+        }
+        if {$depth > 0 && [[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+                && [::reaches_pad [[$inst findITerm X] getNet] $pattern [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the std-cell area, macro area, row area and scan flip-flop count of a block
+proc ::contents {block micron} {
+    set cell 0.0
+    set macro 0.0
+    set flops 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        if {[$master isBlock]} {
+            set macro [expr {$macro + $area}]
+        } elseif {[string match CORE* [$master getType]] && ![$master isFiller]} {
+            set cell [expr {$cell + $area}]
+            if {[$inst findITerm SCD] ne "NULL"} {
+                incr flops
+            }
+        }
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set rows [expr {$rows + double([[$row getBBox] dx]) * [[$row getBBox] dy] / $micron / $micron}]
+    }
+    return [list $cell $macro $rows $flops]
+}
+
+set channel_contents [dict create scan_flops 0]
+set contents_path $root/build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel.contents
+if {[file exists $contents_path]} {
+    set handle [open $contents_path]
+    set channel_contents [dict create {*}[read $handle]]
+    close $handle
+}
+
+foreach level $levels {
+    set config [::settings $root/flow/$level/config.mk]
+    set path [::database $root $level]
+    puts "Checking $level in $path"
+    if {![file exists $path]} {
+        ::check 0 "$level: placed database exists"
+        continue
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set block [[$db getChip] getBlock]
+    set micron [$block getDbUnitsPerMicron]
+    set die [::box [$block getDieArea] $micron]
+    set core [::box [$block getCoreArea] $micron]
+    lassign $die die_left die_bottom die_right die_top
+    set halo [dict get $config FEC_HALO]
+
+    # Check the routing layers of the setup and of the pins
+    set top_layer [expr {$level eq "fec_channel" ? "Metal5" : "TopMetal1"}]
+    ::check [expr {[dict get $config MAX_ROUTING_LAYER] eq $top_layer}] "$level: signals route up to $top_layer"
+    set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
+    set high_pins {}
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[[$shape getTechLayer] getRoutingLevel] > $top_level && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend high_pins [$bterm getName]
+                }
+            }
+        }
+    }
+    if {$level eq "fec_channel"} {
+        ::check [expr {![llength $high_pins]}] "$level: no signal pin above $top_layer [lrange $high_pins 0 4]"
+    } else {
+        # The chip's ports are its bond pads, which sit on the top metal by design
+        set loose {}
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set on_pad 0
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isPad]} {
+                    set on_pad 1
+                }
+            }
+            if {!$on_pad} {
+                lappend loose [$bterm getName]
+            }
+        }
+        ::check [expr {![llength $loose]}] "$level: every signal port is on a pad [lrange $loose 0 4]"
+    }
+
+    # Check macro orientation and that each halo lies inside the outline
+    set outline [expr {$level eq "fec_channel" ? $die : $core}]
+    lassign $outline outline_left outline_bottom outline_right outline_top
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set orient [$inst getOrient]
+        ::check [expr {$orient in {R0 MX}}] "$level: $name is $orient, R0 or MX"
+        lassign [::box [$inst getBBox] $micron] left bottom right top
+        set inside [expr {$left - $halo >= $outline_left - 0.01 && $bottom - $halo >= $outline_bottom - 0.01
+            && $right + $halo <= $outline_right + 0.01 && $top + $halo <= $outline_top + 0.01}]
+        ::check $inside [format "%s: %s with its %g um halo inside the outline" $level $name $halo]
+    }
+
+    # Check that no row reaches into a halo
+    set intruding 0
+    foreach row [$block getRows] {
+        lassign [::box [$row getBBox] $micron] row_left row_bottom row_right row_top
+        foreach inst $macros {
+            lassign [::box [$inst getBBox] $micron] left bottom right top
+            if {$row_left < $right + $halo - 0.01 && $row_right > $left - $halo + 0.01
+                    && $row_bottom < $top + $halo - 0.01 && $row_top > $bottom - $halo + 0.01} {
+                incr intruding
+            }
+        }
+    }
+    ::check [expr {$intruding == 0}] "$level: no cell row inside a macro halo ($intruding)"
+
+    lassign [::contents $block $micron] cell_area macro_area row_area flops
+    if {$level eq "fec_channel"} {
+        # Check the partition's macro corners
+        foreach {pattern corner} {*_2P_1024x32_* north-west *_2P_256x32_* north-east} {
+            set found 0
+            foreach inst $macros {
+                if {[string match $pattern [[$inst getMaster] getName]]} {
+                    lassign [::box [$inst getBBox] $micron] left bottom right top
+                    set north [expr {$die_top - $top - $halo < 3.78}]
+                    set side [expr {$corner eq "north-west" ? $left - $die_left - $halo < 0.48 : $die_right - $right - $halo < 0.48}]
+                    set found [expr {$north && $side && [$inst getOrient] eq "R0"}]
+                }
+            }
+            ::check $found "$level: [string map {* {}} $pattern] buffer at R0 in the $corner corner"
+        }
+
+        # Check the pin sides: the input stream west, the rest east, the clock and reset at the middle
+        set misplaced {}
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            set pin [lindex [$bterm getBPins] 0]
+            lassign [::box [$pin getBBox] $micron] left bottom right top
+            set side [::edge [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] $die]
+            if {[string match in_* $name]} {
+                set want left
+            } else {
+                set want right
+            }
+            if {$side ne $want} {
+                lappend misplaced "$name:$side"
+            }
+            if {$name in {clk rst_n}} {
+                set middle [expr {($die_top + $die_bottom) / 2}]
+                ::check [expr {abs(($bottom + $top) / 2 - $middle) < 0.05 * ($die_top - $die_bottom)}] "$level: $name at the middle of the east edge"
+            }
+        }
+        ::check [expr {![llength $misplaced]}] "$level: in_* on the west edge, all other pins on the east edge [lrange $misplaced 0 5]"
+
+        # Check the density of the logic rows and of the whole outline
+        set logic [expr {$cell_area / $row_area}]
+        set limit [expr {[dict get $config FEC_LOGIC_DENSITY] + 0.02}]
+        ::check [expr {$logic <= $limit}] [format "%s: logic rows at %.1f%% density, at most %.0f%%" $level [expr {100 * $logic}] [expr {100 * $limit}]]
+        set outline_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
+        puts [format "%s: utilization %.1f%% of the outline (%.0f um2 of cells, %.0f um2 of macros)" \
+            $level [expr {100 * ($cell_area + $macro_area) / $outline_area}] $cell_area $macro_area]
+
+        # Check the one scan chain
+        set scan_in [[$block findBTerm scan_in] getNet]
+        lassign [::trace_chain $block $scan_in] length last end_net
+        set ends_out [::reaches_port $end_net scan_out 8]
+        ::check [expr {$length == $flops && $ends_out}] "$level: one chain from scan_in to scan_out through all $flops scan flip-flops ($length)"
+        ::check [expr {![string match *stage_first* $last]}] "$level: the chain does not end on a synchronizer's first stage"
+    } else {
+        # Check the pads: 16 on each edge, named for that edge, in the order of their names
+        foreach {letter side} {w left e right n top s bottom} {
+            set pads {}
+            foreach inst [$block getInsts] {
+                if {[regexp "u_pad_${letter}(\\d\\d)_" [$inst getName]] && [[$inst getMaster] isPad]} {
+                    lassign [::box [$inst getBBox] $micron] left bottom right top
+                    set position [expr {$side in {left right} ? ($bottom + $top) / 2 : ($left + $right) / 2}]
+                    set near [expr {$side eq "left" ? $left - $die_left : $side eq "right" ? $die_right - $right
+                        : $side eq "top" ? $die_top - $top : $bottom - $die_bottom}]
+                    lappend pads [list [$inst getName] $position $near]
+                }
+            }
+            set in_order [expr {[lsort [lmap pad $pads {lindex $pad 0}]] eq [lmap pad [lsort -real -index 1 $pads] {lindex $pad 0}]}]
+            set at_edge [expr {[llength $pads] && [tcl::mathfunc::max {*}[lmap pad $pads {lindex $pad 2}]] < 200}]
+            ::check [expr {[llength $pads] == 16 && $in_order && $at_edge}] "$level: 16 pads on the $side edge in name order ([llength $pads])"
+        }
+        ::check [expr {abs(($die_right - $die_left) - ($die_top - $die_bottom)) < 0.01}] "$level: the die is square"
+
+        # Check the channel stack: north to south on the west side, spaced as set
+        set channels [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+        set spacing [dict get $config FEC_CHANNEL_SPACING]
+        set stacked [expr {[llength $channels] == 3}]
+        for {set index 1} {$index < [llength $channels]} {incr index} {
+            lassign [::box [[lindex $channels [expr {$index - 1}]] getBBox] $micron] x0 north_bottom
+            lassign [::box [[lindex $channels $index] getBBox] $micron] x1 south_bottom south_right south_top
+            set gap [expr {$north_bottom - $south_top}]
+            if {abs($x0 - $x1) > 0.01 || $gap < $spacing - 0.01 || $gap > $spacing + 3.79} {
+                set stacked 0
+            }
+        }
+        lassign [::box [[lindex $channels 0] getBBox] $micron] west
+        set strip [expr {$west - [lindex $core 0]}]
+        ::check $stacked "$level: three channels stacked north to south, $spacing um apart"
+        ::check [expr {abs($strip - [dict get $config FEC_STRIP_WEST]) < 0.5}] [format "%s: west strip %.2f um" $level $strip]
+
+        # Check the utilization over all levels
+        set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+        set channel_area [expr {[dict get $channel_contents cell_area_um2] + [dict get $channel_contents macro_area_um2]}]
+        set all [expr {($cell_area + [llength $channels] * $channel_area) / $core_area}]
+        set target [dict get $config FEC_UTILIZATION]
+        ::check [expr {abs($all - $target) <= 0.025}] [format "%s: %.1f%% of the core over all levels, target %.0f%% within 2.5 points" \
+            $level [expr {100 * $all}] [expr {100 * $target}]]
+
+        # Check the three chains through the channels, balanced within 10%
+        set lengths {}
+        for {set chain 0} {$chain < 3} {incr chain} {
+            set start ""
+            foreach inst [$block getInsts] {
+                if {[regexp "u_pad_s\\d\\d_scan_in$chain\$" [$inst getName]] && [$inst findITerm p2c] ne "NULL"} {
+                    set start [[$inst findITerm p2c] getNet]
+                }
+            }
+            lassign [::trace_chain $block $start] length last end_net
+            set ends_out [::reaches_pad $end_net "u_pad_s\\d\\d_scan_out$chain\$" 8]
+            ::check $ends_out "$level: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $length registers"
+            lappend lengths $length
+        }
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        ::check [expr {$longest <= 1.1 * $shortest}] "$level: chains balanced within 10% ($lengths)"
+        ::check [expr {[tcl::mathop::+ {*}$lengths] == $flops + [llength $channels] * [dict get $channel_contents scan_flops]}] \
+            "$level: every scan flip-flop is on a chain"
+    }
+    odb::dbDatabase_destroy $db
+}
+
+puts "floorplan: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

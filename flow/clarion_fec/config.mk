@@ -1,0 +1,71 @@
+# Chip setup
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = clarion_fec
+export DESIGN_NICKNAME = clarion_fec
+export FLOW_VARIANT = base
+
+# Project paths
+export FEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FEC_FLOW = $(FEC_ROOT)/flow
+export FEC_BLOCK = $(FEC_FLOW)/clarion_fec
+CHANNEL = $(FEC_ROOT)/build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base
+export FEC_CHANNEL_CONTENTS = $(CHANNEL)/fec_channel.contents
+
+# Sources, in the order of the design file
+export VERILOG_FILES = $(addprefix $(FEC_ROOT)/,$(shell $(FEC_FLOW)/design_files.py $(FEC_ROOT)/designs/clarion_fec.json))
+export SDC_FILE = $(FEC_FLOW)/sdc/clarion_fec_func.sdc
+export FEC_SDC = $(SDC_FILE)
+
+# Partition views and corners
+# The SRAM views are read too, because the file list still holds the partition's SRAM wrappers.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(CHANNEL)/fec_channel.lef
+export ADDITIONAL_LIBS = $(CHANNEL)/fec_channel_typ.lib
+export ADDITIONAL_TYP_LIBS = $(CHANNEL)/fec_channel_typ.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(CHANNEL)/fec_channel_slow.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(CHANNEL)/fec_channel_fast.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_GDS = $(CHANNEL)/6_final.gds
+export CORNERS = slow fast
+
+# Synthesis
+# The pads stay out of ABC's reach, or it uses input pads as buffers.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Floorplan
+# The core is sized for 52% over all levels, with the chip's own cells plus 15% for the tree and repair.
+export PRE_FLOORPLAN_TCL = $(FEC_BLOCK)/outline.tcl
+export FOOTPRINT_TCL = $(FEC_BLOCK)/pads.tcl
+export POST_FLOORPLAN_TCL = $(FEC_BLOCK)/floorplan.tcl
+export FEC_UTILIZATION = 0.52
+export FEC_GROWTH = 1.15
+export FEC_STRIP_WEST = 100
+export FEC_CHANNEL_SPACING = 30
+export FEC_HALO = 15
+export MACRO_PLACE_HALO = 15 15
+export TAPCELL_TCL = $(FEC_FLOW)/lib/halo_rows.tcl
+export PDN_TCL = $(FEC_BLOCK)/pdn.tcl
+export MAKE_TRACKS = $(FEC_FLOW)/lib/tracks.tcl
+export FASTROUTE_TCL = $(FEC_FLOW)/lib/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# Timing-driven placement stays off, because the scan chains are stitched only after global placement.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FEC_BLOCK)/scan.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FEC_BLOCK)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03

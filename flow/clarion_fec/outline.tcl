@@ -1,0 +1,47 @@
+# Chip outline
+
+source $::env(FEC_FLOW)/lib/measure.tcl
+
+# Read the placed partition's contents
+set handle [open $::env(FEC_CHANNEL_CONTENTS)]
+set channel [dict create {*}[read $handle]]
+close $handle
+
+# Count every level's cells and the SRAMs, the chip's own cells with their growth to come
+set block [ord::get_db_block]
+set channels 0
+foreach inst [::fec_block_instances $block] {
+    if {[[$inst getMaster] getName] eq "fec_channel"} {
+        incr channels
+    }
+}
+set chip_area [expr {[::fec_cell_area $block] * $::env(FEC_GROWTH)}]
+set channel_area [expr {[dict get $channel cell_area_um2] + [dict get $channel macro_area_um2]}]
+set content [expr {$chip_area + $channels * $channel_area}]
+
+# Size the square core for the utilization over all levels, on the sites across and the rows up
+set side [expr {sqrt($content / $::env(FEC_UTILIZATION))}]
+set core_width [::fec_ceil $side 0.48]
+set core_height [::fec_ceil $side 3.78]
+set core [expr {max($core_width, $core_height)}]
+puts [format "Outline: chip cells %.0f um2 with growth, %d channels of %.0f um2, all levels %.0f um2" \
+    $chip_area $channels $channel_area $content]
+puts [format "Outline: core %.2f x %.2f um at %.1f%% over all levels" $core_width $core_height \
+    [expr {100.0 * $content / ($core_width * $core_height)}]]
+
+# Check that the channel stack and both strips fit the core
+set stack [expr {$channels * [dict get $channel height_um] + ($channels - 1) * $::env(FEC_CHANNEL_SPACING)}]
+set row [expr {$::env(FEC_STRIP_WEST) + [dict get $channel width_um]}]
+puts [format "Outline: channel stack %.2f um high, west strip and channel %.2f um wide" $stack $row]
+if {$stack > $core || $row > $core} {
+    error "the channel stack does not fit the core: reshape the partition"
+}
+
+# Leave the seal ring, bond pads, pads and core ring around the core
+# The margin is a multiple of both the site width and the row height, so that rows and tracks line up.
+set margin [::fec_ceil [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + 30.0}] 30.24]
+set die [expr {$core + 2 * $margin}]
+puts [format "Outline: die %.2f um square, core from %.2f um" $die $margin]
+
+set ::env(DIE_AREA) "0 0 $die $die"
+set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]"

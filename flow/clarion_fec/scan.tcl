@@ -1,0 +1,181 @@
+# Chip scan chains
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Return the net on a pin of a pad whose name ends in the given word
+proc ::fec_pad_net {block word pin} {
+    foreach inst [$block getInsts] {
+        if {[regexp "u_pad_\[nsew\]\\d\\d_${word}\$" [$inst getName]] && [$inst findITerm $pin] ne "NULL"} {
+            return [[$inst findITerm $pin] getNet]
+        }
+    }
+    error "no pad for $word"
+}
+
+# Return the clock source of a register: a pad, or a divider buffer, through buffers, gates and test muxes
+proc ::fec_clock_source {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_IOPad* $master] || [regexp {u_(div|phase)_buffer$} [$inst getName]]} {
+            return [$inst getName]
+        }
+        set next [$inst findITerm [expr {[string match *mux2* $master] ? "A0" : "CLK"}]]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return [$inst getName]
+        }
+        set iterm $next
+    }
+    error "no clock source found"
+}
+
+# Insert a lockup latch, open while the launching register's clock is low, after that register's output net
+proc ::fec_lockup {block launch data name} {
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    lassign [$launch getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set high [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm D] connect $data
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    return $output
+}
+
+# Collect the chip-level scan flip-flops by place, then group them by clock source
+# Core takes two places in the order, so that each other domain borders only core, to which it has bounded paths.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list [::fec_clock_source [$inst findITerm CLK]] [expr {$y / (100 * $micron)}] $x $inst]
+}
+set flops [lsort -index 1 -integer [lsort -index 2 -integer $flops]]
+set core_count 0
+foreach entry $flops {
+    if {[string match *core_clk [lindex $entry 0]]} {
+        incr core_count
+    }
+}
+set ranked {}
+set core_seen 0
+foreach entry $flops {
+    set source [lindex $entry 0]
+    if {[string match *ring_clk $source]} {
+        set rank 0
+    } elseif {[string match *core_clk $source]} {
+        set rank [expr {[incr core_seen] <= $core_count / 2 ? 1 : 3}]
+    } elseif {[string match *sym_clk $source]} {
+        set rank 2
+    } else {
+        set rank 4
+    }
+    lappend ranked [linsert $entry 0 $rank]
+}
+set flops [lmap entry [lsort -integer -index 0 $ranked] {lrange $entry 1 end}]
+
+# Keep each synchronizer's second stage right behind its first, so that no first stage drives another register
+set ordered {}
+set placed {}
+foreach entry $flops {
+    set inst [lindex $entry 3]
+    if {[dict exists $placed [$inst getName]]} {
+        continue
+    }
+    lappend ordered $entry
+    dict set placed [$inst getName] 1
+    if {[string match *stage_first* [$inst getName]]} {
+        foreach sink [[[$inst findITerm Q] getNet] getITerms] {
+            set next [$sink getInst]
+            if {[[$sink getMTerm] getName] eq "D" && [$next findITerm SCD] ne "NULL"
+                    && ![dict exists $placed [$next getName]]} {
+                foreach other $flops {
+                    if {[lindex $other 3] eq $next} {
+                        lappend ordered $other
+                    }
+                }
+                dict set placed [$next getName] 1
+            }
+        }
+    }
+}
+
+# Split them into three chains ahead of the channels, each ending on an ordinary register
+# A lockup latch follows each register whose clock source differs from the next one's, the channel's included.
+set scan_enable [::fec_pad_net $block scan_en p2c]
+set core_source ""
+foreach entry $flops {
+    if {[string match *core_clk [lindex $entry 0]]} {
+        set core_source [lindex $entry 0]
+    }
+}
+set chains 3
+set total [llength $ordered]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    while {$end < $total && [string match *stage_first* [[lindex $ordered [expr {$end - 1}] 3] getName]]} {
+        incr end
+    }
+    set segment [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # Take the chain's input from its pad, and its channel's scan_in pin from the last register
+    set previous [::fec_pad_net $block scan_in$chain p2c]
+    set channel_pin "NULL"
+    foreach iterm [$previous getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "fec_channel"} {
+            set channel_pin $iterm
+        }
+    }
+    if {$channel_pin eq "NULL"} {
+        error "scan_in$chain reaches no channel"
+    }
+    $channel_pin disconnect
+
+    set source ""
+    set launch ""
+    set changes 0
+    foreach entry [concat $segment [list [list $core_source 0 0 ""]]] {
+        set inst [lindex $entry 3]
+        if {$source ne "" && [lindex $entry 0] ne $source} {
+            set previous [::fec_lockup $block $launch $previous "scan_lockup_${chain}_$changes"]
+            incr changes
+        }
+        set source [lindex $entry 0]
+        if {$inst eq ""} {
+            break
+        }
+        set launch $inst
+        [$inst findITerm SCD] connect $previous
+        [$inst findITerm SCE] connect $scan_enable
+        set output [$inst findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+            $output connect $net
+        }
+        set previous [$output getNet]
+    }
+    $channel_pin connect $previous
+    puts "Scan: chain $chain has [llength $segment] chip registers ahead of [[$channel_pin getInst] getName], $changes lockup latches"
+}
+global_connect

@@ -1,0 +1,59 @@
+# Timing ECO round on a routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# Time with the sign-off parasitics of each corner
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FEC_SIGNOFF_DIR)/parasitics/$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Note every cell's master and place, then lock them so that only new and resized cells move
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of every net on a new, resized or moved cell, then route those again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_eco.odb
+write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc

@@ -1,0 +1,79 @@
+# Chip sign-off
+include = "signoff/clarion_fec.limits.toml"
+design = "designs/clarion_fec.json"
+
+[files]
+synth = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/1_2_yosys.v"
+odb = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/6_final.odb"
+gds = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/clarion_fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/clarion_fec_shift.sdc"]
+
+# The kit's corners, each with its pad views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Budgets of the pins that the specification leaves to the design, in percent of the core period
+# from the mean clock arrival: scan and test pins, reset and clocks in functional mode, every pin in shift.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [2.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.5, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Channel partition, hardened once and placed three times
+[[macro]]
+name = "fec_channel"
+lef = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel.lef"
+gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/6_final.gds"
+lib = { slow = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_slow.lib", typical = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_typ.lib", fast = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_fast.lib" }
+
+# The partition's SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chip-level registers into the three chains after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains, open while the launching clock is low"
+
+[[timing.macro_pin]]
+name = ["u_io/u_pad_*/pad"]
+reason = "the board's 10 pF load lies above the output pads' Liberty limits; their tables reach it"
