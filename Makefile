@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all model cases lint bench bench-channel bench-chip early ci check-floorplan signoff clean
+.PHONY: all model cases lint bench bench-channel bench-chip early early-channel early-chip unit ci signoff clean
 
 all: bench
 
@@ -32,6 +32,29 @@ bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
 include flow/flow.mk
+
+# Constraints and taps before routing: the placed partition and the synthesized chip
+CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
+CHIP_SYNTH := build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/1_2_yosys.v
+
+early: early-channel early-chip
+
+early-channel:
+	$(SIGNOFF) run signoff/fec_channel.toml --early $(CHANNEL_PLACED) --out $(BUILD)/signoff/fec_channel.early
+
+early-chip:
+	$(SIGNOFF) run signoff/clarion_fec.toml --early $(CHIP_SYNTH) --out $(BUILD)/signoff/clarion_fec.early
+
+# Unit testbenches of the channel, decoder and chip units
+unit:
+	bash tests/unit/run_fano.sh
+	bash tests/unit/run_backend.sh
+	bash tests/unit/run_rs.sh
+	bash tests/unit/run_chip.sh
+
+# Continuous integration: model, benches, partition through placement, early checks, floorplan
+ci: model bench unit channel-place chip-synth early
+	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
 clean:
 	rm -rf $(BUILD)/*

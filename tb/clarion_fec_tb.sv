@@ -139,6 +139,7 @@ module clarion_fec_tb;
   int error_count = 0;
   string first_error = "";
   bit run_over = 1'b0;
+  bit stop_request = 1'b0;
 
   function automatic real now_us();
     return $realtime / 1000.0;
@@ -179,9 +180,20 @@ module clarion_fec_tb;
     end
     $display("[%9.2f us] ERROR %s", now_us(), text);
     if (error_count >= 8) begin
-      finish_run();
+      stop_request = 1'b1;
     end
   endfunction
+
+  // End the run from one place, so that the verdict is printed once.
+  initial begin
+    wait (stop_request);
+    finish_run();
+  end
+
+  task automatic abort_run();
+    stop_request = 1'b1;
+    wait (run_over);
+  endtask
 
   // Clocks
   initial begin
@@ -496,6 +508,8 @@ module clarion_fec_tb;
   //--------------------------------------------------------------------------
 
   bit ch_send [NUM_CHANNELS];
+  bit start_req [NUM_CHANNELS];
+  bit start_rate34 [NUM_CHANNELS];
   bit ch_hold [NUM_CHANNELS];
   bit ch_drop_b [NUM_CHANNELS];
   longint rate_acc [NUM_CHANNELS];
@@ -543,6 +557,12 @@ module clarion_fec_tb;
     int channel;
     bit sent;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (start_req[c]) begin
+        start_stream(c, start_rate34[c]);
+        set_rate(c, start_rate34[c]);
+        ch_send[c] = 1'b1;
+        start_req[c] = 1'b0;
+      end
       if (ch_send[c]) begin
         rate_acc[c] += rate_inc[c];
         if (rate_acc[c] >= 64'h1_0000_0000) begin
@@ -935,7 +955,7 @@ module clarion_fec_tb;
         if (chosen < 0) begin
           fail($sformatf("bench: lock[%0d] did not rise while the load was held", ring_phase));
         end
-        note($sformatf("%s: commit four ring clocks after the board saw lock[%0d] rise", ring_where, ring_phase));
+        note($sformatf("%s: commit three ring clocks after the board saw lock[%0d] rise", ring_where, ring_phase));
       end else begin
         ring_shift(1'b1);
         if (ring_op == OP_DECODER_RESET && ring_phase >= 0) begin
@@ -1346,8 +1366,9 @@ module clarion_fec_tb;
     out_fall_time = $realtime;
   end
 
-  // Stopping is only allowed after 16 quiet periods and 32 periods after a
-  // lock or alarm change.
+  // Check where out_clk stops: exactly 16 edges after the last byte's
+  // capture edge or 32 after the capture of a lock or alarm change,
+  // whichever is later.
   always @(posedge core_clk) begin
     if (!out_clk_stopped && out_clk === 1'b0 && out_ref_valid && $realtime - out_rise_time > 4.0 * core_period_ns + 0.05) begin
       out_clk_stopped = 1'b1;
@@ -1396,7 +1417,7 @@ module clarion_fec_tb;
   end
 
   //--------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   //--------------------------------------------------------------------------
 
   task automatic core_cycles(input int count);
@@ -1425,11 +1446,13 @@ module clarion_fec_tb;
     check_pins = 1'b1;
   endtask
 
-  function automatic void start_channel(input int channel, input bit rate34);
-    start_stream(channel, rate34);
-    set_rate(channel, rate34);
-    ch_send[channel] = 1'b1;
-  endfunction
+  // The scheduler starts the stream at its next edge, so that the frame
+  // builder is instantiated in one process only.
+  task automatic start_channel(input int channel, input bit rate34);
+    start_rate34[channel] = rate34;
+    start_req[channel] = 1'b1;
+    wait (!start_req[channel]);
+  endtask
 
   // Reset, configure every enabled channel with one ring update that also
   // resets those channels (rate and delay are taken at reset), start traffic.
@@ -1460,7 +1483,7 @@ module clarion_fec_tb;
     end
     if ((board_lock[2:0] & mask) != mask) begin
       fail($sformatf("lock %b not reached on channels %b within %0d frames", board_lock[2:0], mask, max_frames));
-      finish_run();
+      abort_run();
     end
   endtask
 
@@ -1475,7 +1498,7 @@ module clarion_fec_tb;
     if (frames_seen[channel] < target) begin
       fail($sformatf("channel %0d delivered %0d of %0d frames in time", channel,
                      count - (target - frames_seen[channel]), count));
-      finish_run();
+      abort_run();
     end
   endtask
 
@@ -1487,7 +1510,7 @@ module clarion_fec_tb;
     end
     if (last_seq[channel] < seq) begin
       fail($sformatf("channel %0d: codeword %0d not delivered in time (last %0d)", channel, seq, last_seq[channel]));
-      finish_run();
+      abort_run();
     end
   endtask
 
@@ -1500,7 +1523,7 @@ module clarion_fec_tb;
     end
     if ($realtime >= limit) begin
       fail($sformatf("output not idle for %0.0f us within two frame periods", microseconds));
-      finish_run();
+      abort_run();
     end
   endtask
 
@@ -1568,7 +1591,7 @@ module clarion_fec_tb;
     end
     if (!cw_active) begin
       fail("no output burst within two frame periods");
-      finish_run();
+      abort_run();
     end
   endtask
 
@@ -1649,7 +1672,7 @@ module clarion_fec_tb;
     realtime target;
     if (burst_period < 1000.0) begin
       fail("bench: no codeword period measured before the decoder reset");
-      finish_run();
+      abort_run();
     end
     wait_burst_start();
     k = int'($ceil(38000.0 / burst_period));
@@ -1684,7 +1707,7 @@ module clarion_fec_tb;
       core_cycles(256);
       if ($realtime - window_start > (throughput_frames + 2) * FRAME_BRANCHES * 1.0e9 / BRANCH_RATE) begin
         fail("throughput window did not close");
-        finish_run();
+        abort_run();
       end
     end
     $display("FIGURE throughput_mbps %0.3f",
@@ -2078,7 +2101,7 @@ module clarion_fec_tb;
     end
     if (board_lock[0]) begin
       fail("lock[0] did not fall after the slip");
-      finish_run();
+      abort_run();
     end
     if (!board_alarm) begin
       core_cycles(64);
@@ -2134,7 +2157,7 @@ module clarion_fec_tb;
     fall_cycles = (board_lock_fall[1] - stop_time) / core_period_ns;
     if (board_lock[1]) begin
       fail("lock[1] still high 4000 core cycles past the carrier timeout");
-      finish_run();
+      abort_run();
     end
     note($sformatf("lock[1] seen low %0.0f core cycles after the last transfer", fall_cycles));
     if (fall_cycles < CARRIER_TIMEOUT || fall_cycles > CARRIER_TIMEOUT + 1000) begin
@@ -2284,6 +2307,7 @@ module clarion_fec_tb;
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       ch_send[c] = 1'b0;
+      start_req[c] = 1'b0;
       ch_hold[c] = 1'b0;
       ch_drop_b[c] = 1'b0;
       burst_frame_mask[c] = 0;
@@ -2311,7 +2335,7 @@ module clarion_fec_tb;
       "decoder_reset": run_decoder_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
-    finish_run();
+    abort_run();
   end
 
   // Watchdog
@@ -2319,7 +2343,7 @@ module clarion_fec_tb;
     run_limit_ns = 8.0e6;
     #(run_limit_ns);
     fail("watchdog: run did not finish");
-    finish_run();
+    abort_run();
   end
 
 endmodule
