@@ -15,6 +15,19 @@ sdc = ["flow/sdc/fec_channel_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/fec_channel_shift.sdc"]
 
+# The kit's corners; the pad views serve the chip's bench, which tests the partition where it stands
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # Port budgets of the partition, in percent of the core period, from the mean clock arrival
 # Every pin is registered inside, so the chip side takes most of each cycle.
 [[timing.port]]
