@@ -4,8 +4,9 @@ Clarion-FEC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added three
 cases (S1 to S3). Every finding below was fixed in the specification, and each
-row names the test or run that covers it. Bench runs are those of the top-level
-testbench ``clarion_fec_tb``. A row stays open until its run has passed.
+row names the test or run that you use to check it. Bench runs are those of the
+top-level testbench ``clarion_fec_tb``. A row stays open until its run has
+passed.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -46,7 +47,8 @@ testbench ``clarion_fec_tb``. A row stays open until its run has passed.
      - bench run ``ring``: an odd number of updates, then a ring reset in
        mid-traffic. The shadow configuration and the output stream stay
        unchanged, and the ring records no acknowledge, lock or alarm event.
-     - open
+       The same case in the ring unit testbench (``ring_control_tb``).
+     - passes in the unit testbench, open in the bench
    * - R3
      - When a locked channel's transfers stopped, its output depth stopped
        too, frame sync never missed a unique word, the gate closed and
@@ -112,8 +114,8 @@ testbench ``clarion_fec_tb``. A row stays open until its run has passed.
      - bench run ``decoder_reset``: the decoder reset at each of the four
        core phases of ``out_clk`` in mid-traffic, with a board model that
        checks that ``lock[c]`` stays high and every strobed byte matches the
-       model.
-     - open
+       model. The four phases in the output unit testbench (``output_tb``).
+     - passes in the unit testbench, open in the bench
    * - R8
      - The rates left out the 96 kbit/s of IDR overhead. The branch rate is
        9.612 Mbit/s, not 9.504, so a workload built from the old table ran
@@ -153,8 +155,8 @@ testbench ``clarion_fec_tb``. A row stays open until its run has passed.
        event.
      - bench run ``carrier`` with a board model that samples ``lock`` and
        ``alarm`` only on ``out_clk`` edges, and run ``slip`` for a lock loss
-       under traffic.
-     - open
+       under traffic. Lock change and alarm cases in ``output_tb``.
+     - passes in the unit testbench, open in the bench
    * - S2
      - Second review. A disable closed a locked channel's gate at once with a
        frame pending. The RS decoder then read one stale word for every
@@ -166,7 +168,8 @@ testbench ``clarion_fec_tb``. A row stays open until its run has passed.
        closes.
      - bench run ``carrier``: disable a locked channel with a frame pending,
        check that the frame is delivered, ``lock[c]`` falls, the other
-       channels keep their throughput, and the gate closes.
+       channels keep their throughput, and the gate closes. The gate held by
+       pending work in the clock unit testbench (``channel_clock_tb``).
      - open
    * - S3
      - Second review. A host recovering from a half-shifted chain with a
@@ -179,8 +182,9 @@ testbench ``clarion_fec_tb``. A row stays open until its run has passed.
        no update.
      - bench run ``ring``: abort a half-shifted chain with a 16-clock ring
        reset and check that the shadow configuration and the output stream
-       are unchanged, then commit loads of 1 and 15 clocks.
-     - open
+       are unchanged, then commit loads of 1 and 15 clocks. The same case in
+       ``ring_control_tb``, with a new chain shifted in before the reset.
+     - passes in the unit testbench, open in the bench
 
 Runs that the rows above need from the testbench are ``workload``, ``idle``,
 ``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,

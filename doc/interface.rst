@@ -289,12 +289,12 @@ a high pulse decides what it does:
        the first rising edge that samples it low again.
    * - 16 or more
      - A ring reset, taken at the 16th high sample. The chain, the load
-       protocol, the status capture and the ring's sticky bits are cleared.
-       Further high samples do nothing. The holding registers, the crossing
-       toggles, the synchronizer stages and the flag that an update awaits
-       acknowledge are kept, and no update is sent. The edge
-       that samples ``ring_load`` low again ends the reset, shifts nothing and
-       commits nothing.
+       protocol, the status capture and the ring's sticky bits are cleared,
+       except for an event that arrives at that edge. Further high samples do
+       nothing. The holding registers, the crossing toggles, the synchronizer
+       stages and the flag that an update awaits acknowledge are kept, and no
+       update is sent. The edge that samples ``ring_load`` low again ends the
+       reset, shifts nothing and commits nothing.
 
 A load that commits while no update awaits acknowledge copies chain words 0 to
 8 into the holding registers and sends one update event to the core. The same
@@ -694,9 +694,9 @@ The scheduler takes the next ready channel in round-robin order after the
 channel served last, starting with channel 0 after a reset, and decodes its
 frame one codeword at a time, codewords 0 to 3. Before each codeword it checks
 that the channel is still ready. If it is not, the rest of the frame is skipped
-without ``ch_done``. After codeword 3 it pulses ``ch_done`` and ignores that
-channel's ``rs_ready`` for eight cycles, which covers the registers between
-``rs_done`` and ``rs_ready`` in the partition.
+without ``ch_done``. After codeword 3 it pulses ``ch_done`` and waits three
+cycles before its next choice, because the partition's ``rs_done`` input
+register and its ``rs_ready`` register keep ``rs_ready`` stale for two.
 
 For each codeword the decoder reads j = 0 to 125 of lane c, one read per cycle,
 for the syndromes and the erasure list. A byte that returns without its valid
@@ -1029,15 +1029,19 @@ Fano decoder
    * - ``cfg_thr_log2``, ``cfg_timeout``
      - in
      - from the configuration registers
-   * - ``arrival``, ``delay``
+   * - ``arrival``, ``target_next`` [11:0]
      - in
-     - arrival depth and clamped decode delay
-   * - ``sym_ahead``, ``sym_ahead2``, ``sym_behind3`` [7:0]
+     - arrival depth, and the output target of the next cycle (arrival less
+       the clamped decode delay)
+   * - ``sym_ahead`` [7:0]
      - in
-     - window lanes at depth + 1, depth + 2 and depth - 3
-   * - ``ahead_ready``, ``ahead2_ready``
+     - window lane at depth + 2 while ``tap_ready`` is high, else at depth + 1
+   * - ``ahead_ready``
      - in
-     - the word of depth + 1 or depth + 2 has landed and is resident
+     - the word of that lane has landed and is resident
+   * - ``sym_behind3`` [7:0]
+     - in
+     - window lane at depth - 3
    * - ``hard_here``
      - in
      - hard decision of the lane at depth (0 for an erased systematic symbol)
@@ -1051,6 +1055,12 @@ Fano decoder
      - out
      - decided bit for depth in this cycle, on a forward move or a
        resynchronization step
+   * - ``move_back``
+     - out
+     - the decoder moves back in this cycle
+   * - ``tap_ready``
+     - out
+     - the decoder's tap ahead holds the landed lane of depth + 1 (registered)
    * - ``span_valid``, ``span_start``, ``span_end``
      - out
      - registered pulse per overflow with the span [start, end)
@@ -1060,7 +1070,8 @@ Fano decoder
        target
    * - ``jump_done``
      - in
-     - the windows are emptied and recentred at the target
+     - registered pulse one cycle after the windows are emptied, when they are
+       recentred at the target
 
 The decoder keeps the distance D = M - T (16 bits, never negative) and the low
 five bits of M and T, which are enough for every test of the search. D is taken
@@ -1097,8 +1108,13 @@ Path window
 the span filler and the output reader. Its ports towards the decoder mirror
 those of ``fec_fano``. It issues registered requests to port B of the backtrack
 buffer (``bt_read``, ``bt_read_address``) and to the path memory
-(``pm_enable``, ``pm_write``, ``pm_address``, ``pm_write_data``), takes
-``cfg_delay`` and returns the clamped delay.
+(``pm_enable``, ``pm_write``, ``pm_address``, ``pm_write_data``), and takes
+``cfg_delay``, clamped once as the channel leaves reset. The window follows the
+decoder with its own copies of depth, depth + 1 and depth + 2, moved by
+``write_enable`` and ``move_back``, so its read multiplexers never load the
+decoder's depth register. A decided bit is written into the bit window one
+cycle after its move. That is safe because the decoder reads its bits 38
+branches back and a spill takes a word three below the decoder's word.
 
 .. list-table:: Windows
    :header-rows: 1
@@ -1109,8 +1125,8 @@ buffer (``bt_read``, ``bt_read_address``) and to the path memory
      - Rule
    * - Decoder taps
      - 4 branches, depth - 2 to depth + 1
-     - shift with the move, and the tap ahead is read again while the
-       decoder stays
+     - shift with the move, and the tap ahead is read again while it is
+       not ready
    * - Symbol window
      - 8 backtrack words (32 branches)
      - words two below to two above the decoder's word stay resident, and a

@@ -316,10 +316,11 @@ Fano search
 
 The path metric M and the threshold T are 16-bit two's complement numbers,
 compared by the sign of their 16-bit difference. The threshold spacing is DELTA
-= 2^n with n from the ring (``cfg_thr_log2``, 0 to 5, default 3, so DELTA = 8).
-T is kept a multiple of DELTA and is realigned down to floor(T / DELTA) x DELTA
-when DELTA changes, which costs one cycle without a move. Spacing and timeout
-can change at any time and take effect at the next node move.
+= 2^n, and you set n through the ring (``cfg_thr_log2``, 0 to 5, default 3, so
+DELTA = 8). T is kept a multiple of DELTA and is realigned down to floor(T /
+DELTA) x DELTA when DELTA changes, which costs one cycle without a move.
+Spacing and timeout can change at any time and take effect at the next node
+move.
 
 Every active cycle makes exactly one forward or one backward move. At depth d
 with metric M:
@@ -432,7 +433,7 @@ parity[2:0]}. A path memory word holds 16 decided bits, with address
 depth[11:4] and bit depth[3:0]. The depuncturer writes whole words, so the
 decoder sees the arrival depth advance in steps of four.
 
-The decode delay ``cfg_delay`` is given in branches, defaults to 2,048 and is
+You set the decode delay ``cfg_delay`` in branches. It defaults to 2,048 and is
 legal from 1,024 to 3,584. A value outside is clamped into that range when the
 channel leaves reset. The upper limit keeps 512 branches (128 words) between
 the write position and the oldest branch that is still in use. Code rate and

@@ -29,6 +29,8 @@ The layout picture is added with the first routed partition.
 
 ## Tools
 
+You need these tools, installed where the project's scripts find them:
+
 - `signoff`, the installed sign-off command, which judges every level
 - OpenROAD and OpenSTA
 - Yosys with its built-in `read_slang`
