@@ -1156,10 +1156,10 @@ the buffers and ties that ABC adds, which are given beside the logic cells.
      - 44,269 (+43%)
 
 The channel has 1,414 flip-flops and the chip level 2,299. Most of the excess
-is in ``fec_path_window``, which takes 3,959 cells against 1,000 planned in a
-synthesis of the unit alone. It holds 760 flops, of which 256 form the symbol
-window that lets a move in either direction go on without waiting, 96 the span
-queue, 75 the span filler, 64 the bit window and 48 the read-data registers at
+is in ``fec_path_window``, which takes 4,009 cells against 1,000 planned in a
+synthesis of the unit alone. It holds 771 flops, of which 256 form the symbol
+window that lets a move in either direction go on without waiting, 94 the span
+queue, 71 the span filler, 64 the bit window and 48 the read-data registers at
 the macro pins, and most of its multiplexers are flop enables. The design is
 never padded or cut to match an estimate, so the estimate now stands at the
 synthesized counts, and the floorplan above is sized from them.
