@@ -709,6 +709,16 @@ module clarion_fec_tb;
     commit_time = ring_rise_time;
     commit_core_base = core_edges - ((core_rise_time > commit_time) ? 1 : 0);
     commit_count++;
+    commit_accepted = commit_time >= last_accept_time + 4.0 * RING_PERIOD - 1.0;
+    if (commit_accepted) begin
+      last_accept_time = commit_time;
+      captures.push_back('{commit_time + 3.0 * RING_PERIOD, 1'b0});
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (cfg[W_CTRL][4 + c]) begin
+          channel_reset_time[c] = commit_time;
+        end
+      end
+    end
   endtask
 
   // A load pulse of high_clocks samples; the commit edge samples it low.
@@ -769,7 +779,6 @@ module clarion_fec_tb;
   int seq_base = -1;
   bit status_cleared = 1'b0;
   int accum_from = 0;
-  int accum_commit_mark = 0;
   bit seen_lock [NUM_CHANNELS];
   bit seen_alarm [NUM_CHANNELS];
   bit seen_lock_change [NUM_CHANNELS];
@@ -781,9 +790,199 @@ module clarion_fec_tb;
   int sum_uncorrectable [NUM_CHANNELS];
   bit last_refused = 1'b0;
 
+  // Ring sticky bits.  Every lock change and alarm event is taken from the
+  // pins with the window of ring edges at which it can reach the ring, and
+  // every acknowledge, ring reset and chip reset closes a status capture.
+  localparam int FLAG_ALARM = 1;
+  localparam int FLAG_LOCK_CHANGE = 2;
+
+  typedef struct {
+    int channel;
+    int kind;
+    realtime pin_time;
+    realtime first;
+    realtime last;
+    int candidates;
+    bit reported;
+  } ring_event_t;
+
+  typedef struct {
+    realtime edge_time;
+    bit clear;
+  } capture_t;
+
+  ring_event_t ring_events [$];
+  capture_t captures [$];
+  realtime sender_first [3][NUM_CHANNELS];
+  realtime sender_last [3][NUM_CHANNELS];
+  realtime last_accept_time = -1.0e9;
+  realtime channel_reset_time [NUM_CHANNELS];
+  bit commit_accepted = 1'b0;
+
+  // Start the model again at a chip reset, which clears toggles and captures.
+  function automatic void ring_events_reset();
+    for (int k = 1; k < 3; k++) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        sender_first[k][c] = -1.0e9;
+        sender_last[k][c] = -1.0e9;
+      end
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      channel_reset_time[c] = -1.0e9;
+    end
+    last_accept_time = -1.0e9;
+    captures.push_back('{$realtime, 1'b1});
+  endfunction
+
+  // The pin changes four to seven core periods after the channel's status
+  // register, whose change toggles the sender one period later, or 64 core
+  // periods after the sender's last toggle if that comes later.  An event
+  // before a held toggle merges into it.  The ring takes the event at its
+  // third edge after the toggle.
+  function automatic void add_ring_event(input int channel, input int kind);
+    ring_event_t entry;
+    realtime toggle_first;
+    realtime toggle_last;
+    toggle_first = $realtime - 7.0 * core_period_ns;
+    toggle_last = $realtime - core_period_ns;
+    if (channel >= 0) begin
+      if (toggle_last <= sender_last[kind][channel]) begin
+        toggle_first = sender_first[kind][channel];
+        toggle_last = sender_last[kind][channel];
+      end else begin
+        if (toggle_first < sender_first[kind][channel] + 64.0 * core_period_ns) begin
+          toggle_first = sender_first[kind][channel] + 64.0 * core_period_ns;
+        end
+        if (toggle_last < sender_last[kind][channel] + 64.0 * core_period_ns) begin
+          toggle_last = sender_last[kind][channel] + 64.0 * core_period_ns;
+        end
+        sender_first[kind][channel] = toggle_first;
+        sender_last[kind][channel] = toggle_last;
+      end
+    end
+    entry.channel = channel;
+    entry.kind = kind;
+    entry.pin_time = $realtime;
+    entry.first = toggle_first + 2.0 * RING_PERIOD;
+    entry.last = toggle_last + 3.0 * RING_PERIOD;
+    entry.candidates = 0;
+    entry.reported = 1'b0;
+    ring_events.push_back(entry);
+  endfunction
+
+  // Lock changes, lock losses other than by a channel or chip reset, and an
+  // alarm rise that no lock loss explains (a channel not told by the pins)
+  logic [3:0] pin_lock = 4'd0;
+  logic pin_alarm = 1'b0;
+
+  always @(lock or alarm or rst_n) begin
+    bit explained;
+    if (rst_n !== 1'b1) begin
+      pin_lock = 4'd0;
+      pin_alarm = 1'b0;
+    end else begin
+      explained = 1'b0;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (lock[c] !== pin_lock[c]) begin
+          add_ring_event(c, FLAG_LOCK_CHANGE);
+          if (!lock[c] && $realtime - channel_reset_time[c] > 1000.0) begin
+            add_ring_event(c, FLAG_ALARM);
+            explained = 1'b1;
+          end
+        end
+      end
+      if (alarm === 1'b1 && !pin_alarm && !explained) begin
+        add_ring_event(-1, FLAG_ALARM);
+        note("alarm event of a channel that the pins do not show");
+      end
+      pin_lock = lock;
+      pin_alarm = alarm;
+    end
+  end
+
+  // Bits 1 and 2 of CH_FLAGS in the readback of the commit just before: the
+  // capture of the last acknowledge before the commit, which holds the
+  // events that reached the ring after the acknowledge before it.
+  function automatic void check_ring_events(string where);
+    int last_index;
+    realtime open_time;
+    realtime close_time;
+    bit open_clear;
+    bit in_interval;
+    bit off_interval;
+    bit definite;
+    bit possible;
+    bit seen;
+    last_index = -1;
+    for (int k = 0; k < captures.size(); k++) begin
+      if (captures[k].edge_time < commit_time - 1.0) begin
+        last_index = k;
+      end
+    end
+    if (commit_accepted == status[W_GLOBAL][0]) begin
+      fail($sformatf("%s: load %s, expected %s", where, status[W_GLOBAL][0] ? "refused" : "taken",
+                     commit_accepted ? "taken" : "refused"));
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int kind = 1; kind < 3; kind++) begin
+        definite = 1'b0;
+        possible = 1'b0;
+        if (last_index >= 0 && !captures[last_index].clear) begin
+          close_time = captures[last_index].edge_time;
+          open_time = (last_index > 0) ? captures[last_index - 1].edge_time : -1.0e9;
+          open_clear = (last_index > 0) ? captures[last_index - 1].clear : 1'b1;
+          foreach (ring_events[e]) begin
+            if (ring_events[e].kind == kind && (ring_events[e].channel == c || ring_events[e].channel < 0)) begin
+              // The event reaches the ring at an edge after first and no later than last.
+              if (open_clear) begin
+                in_interval = ring_events[e].first >= open_time - RING_PERIOD + 1.0;
+                off_interval = ring_events[e].last < open_time;
+              end else begin
+                in_interval = ring_events[e].first >= open_time;
+                off_interval = ring_events[e].last < open_time + RING_PERIOD - 1.0;
+              end
+              in_interval &= ring_events[e].last < close_time + RING_PERIOD - 1.0;
+              off_interval |= ring_events[e].first >= close_time;
+              if (in_interval && ring_events[e].channel == c) begin
+                definite = 1'b1;
+              end
+              if (!off_interval) begin
+                possible = 1'b1;
+                if (!in_interval || ring_events[e].channel < 0) begin
+                  note($sformatf("%s: %s event of channel %0d at the pins at %0.2f us may fall either side of an acknowledge",
+                                 where, kind == FLAG_ALARM ? "alarm" : "lock change", c,
+                                 ring_events[e].pin_time / 1000.0));
+                end
+                ring_events[e].candidates++;
+                ring_events[e].reported |= status[W_FLAGS + c][kind];
+              end
+
+              // An event near an acknowledge must show in one of its two readbacks.
+              if (ring_events[e].channel == c && ring_events[e].candidates > 0 && !ring_events[e].reported
+                  && ring_events[e].last < open_time) begin
+                fail($sformatf("%s: %s event of channel %0d at the pins at %0.2f us reported in neither readback",
+                               where, kind == FLAG_ALARM ? "alarm" : "lock change", c,
+                               ring_events[e].pin_time / 1000.0));
+                ring_events[e].reported = 1'b1;
+              end
+            end
+          end
+        end
+        seen = status[W_FLAGS + c][kind];
+        if (definite && !seen) begin
+          fail($sformatf("%s: %s event of channel %0d not reported in the readback that the acknowledge before this load captured",
+                         where, kind == FLAG_ALARM ? "alarm" : "lock change", c));
+        end
+        if (!possible && seen) begin
+          fail($sformatf("%s: %s event of channel %0d reported with no such event in the interval of this readback",
+                         where, kind == FLAG_ALARM ? "alarm" : "lock change", c));
+        end
+      end
+    end
+  endfunction
+
   function automatic void clear_accum();
     accum_from = accepted;
-    accum_commit_mark = commit_count;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       seen_lock[c] = 1'b0;
       seen_alarm[c] = 1'b0;
@@ -819,6 +1018,7 @@ module clarion_fec_tb;
     if (status[W_GLOBAL][3:1] != 3'd0 || status[W_GLOBAL][7] != 1'b0) begin
       fail($sformatf("%s: GLOBAL reads %04h with reserved or slot 3 bits set", where, status[W_GLOBAL]));
     end
+    check_ring_events(where);
     all_zero = 1'b1;
     for (int w = 9; w < 22; w++) begin
       if (w == W_GLOBAL ? (status[w] & 16'hFFFE) != 16'h0 : status[w] != 16'h0) begin
@@ -832,13 +1032,6 @@ module clarion_fec_tb;
                        where, status[W_GLOBAL], status[W_FLAGS], status[W_FLAGS + 1], status[W_FLAGS + 2]));
       end
       return;
-    end
-    // Ring sticky bits report events since the previous commit.
-    if (commit_count > accum_commit_mark) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        seen_alarm[c] |= status[W_FLAGS + c][1];
-        seen_lock_change[c] |= status[W_FLAGS + c][2];
-      end
     end
     if (revealed <= 0) begin
       return;
@@ -858,6 +1051,8 @@ module clarion_fec_tb;
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       seen_lock[c] |= status[W_FLAGS + c][0];
+      seen_alarm[c] |= status[W_FLAGS + c][1];
+      seen_lock_change[c] |= status[W_FLAGS + c][2];
       seen_slip[c] |= status[W_FLAGS + c][3];
       seen_overflow[c] |= status[W_FLAGS + c][4];
       seen_overrun[c] |= status[W_FLAGS + c][5];
@@ -879,6 +1074,7 @@ module clarion_fec_tb;
   localparam int OP_RING_RESET = 2;
   localparam int OP_BACK_TO_BACK = 3;
   localparam int OP_LOCK_RACE = 4;
+  localparam int OP_LOAD_AT_RELEASE = 5;
   bit ring_req = 1'b0;
   int ring_op;
   int ring_phase;
@@ -911,10 +1107,17 @@ module clarion_fec_tb;
   endtask
 
   // The load is held high until the board sees lock[channel] rise, and
-  // commits three ring clocks later, so that a channel reset in it follows
-  // the lock event within 64 core cycles.
+  // commits two ring clocks later, so that a channel reset in it follows
+  // the lock event within 64 core cycles and the held lock fall reaches the
+  // ring after the acknowledge of this load.
   task automatic ring_update_lock_race(input string where, input int channel);
     ring_request(OP_LOCK_RACE, where, channel);
+  endtask
+
+  // A load pulse whose one high sample is the first ring edge after the
+  // release of a chip reset, so it commits the cleared chain.
+  task automatic ring_load_at_release(input string where);
+    ring_request(OP_LOAD_AT_RELEASE, where, -1);
   endtask
 
   // Two commits back to back; the second must be refused.
@@ -930,7 +1133,12 @@ module clarion_fec_tb;
       if (ring_op == OP_RING_RESET) begin
         @(negedge ring_clk);
         ring_load = 1'b1;
-        repeat (20) @(negedge ring_clk);
+        for (int k = 1; k <= 20; k++) begin
+          @(negedge ring_clk);
+          if (k == 16) begin
+            captures.push_back('{ring_rise_time, 1'b1});
+          end
+        end
         note($sformatf("%s: ring reset of 20 clocks ends", ring_where));
         ring_load = 1'b0;
         ring_shift(1'b1);
@@ -946,7 +1154,7 @@ module clarion_fec_tb;
           if (chosen < 0 && board_lock[ring_phase]) begin
             chosen = k;
           end
-          if (chosen >= 0 && k >= chosen + 3) begin
+          if (chosen >= 0 && k >= chosen + 2) begin
             break;
           end
         end
@@ -955,7 +1163,9 @@ module clarion_fec_tb;
         if (chosen < 0) begin
           fail($sformatf("bench: lock[%0d] did not rise while the load was held", ring_phase));
         end
-        note($sformatf("%s: commit three ring clocks after the board saw lock[%0d] rise", ring_where, ring_phase));
+        note($sformatf("%s: commit two ring clocks after the board saw lock[%0d] rise", ring_where, ring_phase));
+      end else if (ring_op == OP_LOAD_AT_RELEASE) begin
+        ring_pulse(1);
       end else begin
         ring_shift(1'b1);
         if (ring_op == OP_DECODER_RESET && ring_phase >= 0) begin
@@ -1441,6 +1651,7 @@ module clarion_fec_tb;
     accepted = 0;
     seq_base = -1;
     rst_n = 1'b1;
+    ring_events_reset();
     note("chip reset released");
     core_cycles(8);
     check_pins = 1'b1;
@@ -1879,7 +2090,7 @@ module clarion_fec_tb;
     note("channel 2 starts 45 us after the others");
 
     // Every configuration word reads back; slot 3 reads zero.
-    set_channel_cfg(2, 3000, 1'b1, 5, 700);
+    set_channel_cfg(2, 4000, 1'b1, 7, 700);
     cfg[W_CFG_A + 3] = 16'h1ABC;
     cfg[W_CFG_B + 3] = 16'h5675;
     cfg[W_CFG_B] = {12'd200, 1'b0, 3'd4};
@@ -1891,8 +2102,10 @@ module clarion_fec_tb;
     ring_update("after the refused update");
 
     // Channel 2 locks 45 us after channel 0 and is reset right after it,
-    // so its lock fall comes sooner than 64 core cycles after its lock rise.
-    // The rise must be read at the commit and the held fall at the next.
+    // so its lock fall comes sooner than 64 core cycles after its lock rise
+    // and is held.  The rise reaches the ring before the acknowledge of the
+    // reset's load and is read after the next load; the held fall reaches it
+    // after that acknowledge and is read one load later.
     acquire(3'b011);
     alarm_quiet = 1'b1;
     lock_time = board_lock_rise[0] + 45000.0;
@@ -1902,12 +2115,19 @@ module clarion_fec_tb;
     cfg[W_CTRL] = ctrl_word(4'b0111, 4'b0100, 1'b0, 1'b0);
     ring_update_lock_race("channel 2 reset at its lock", 2);
     cfg[W_CTRL] = ctrl_word(4'b0111, 4'b0000, 1'b0, 1'b0);
-    if (!status[W_FLAGS + 2][2]) begin
-      fail("lock rise of channel 2 not reported at the next commit");
+    if (status[W_FLAGS + 2][2]) begin
+      fail("lock rise of channel 2 reported before the acknowledge that captures it");
     end
     ring_update("after the channel 2 reset");
     if (!status[W_FLAGS + 2][2]) begin
-      fail("lock fall of channel 2, sooner than 64 core cycles after its rise, not reported");
+      fail("lock rise of channel 2 not reported in the readback after the next load");
+    end
+    ring_update("held lock fall of channel 2");
+    if (!status[W_FLAGS + 2][2]) begin
+      fail("lock fall of channel 2, held for the 64-cycle spacing, not reported one load after its rise");
+    end
+    if (status[W_FLAGS][2] || status[W_FLAGS + 1][2]) begin
+      fail("lock change of channel 0 or 1 reported twice");
     end
     if (board_lock[2]) begin
       fail("lock[2] still high after the channel reset");
@@ -2063,6 +2283,7 @@ module clarion_fec_tb;
     @(negedge ring_clk);
     #7.0;
     rst_n = 1'b1;
+    ring_events_reset();
     note("chip reset released");
     repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
     check_pins = 1'b1;
@@ -2076,6 +2297,33 @@ module clarion_fec_tb;
       fail("lock pins high after the chip reset");
     end
     core_cycles(3000);
+
+    // Second chip reset; a load from the first ring edge after the release
+    // writes the cleared chain, so the holding registers read 0, and its
+    // snapshot shows in the sequence number of the next readback.
+    note("chip reset with a load at the first ring edge after release");
+    check_pins = 1'b0;
+    rst_n = 1'b0;
+    #(20.0 * core_period_ns);
+    reset_checker();
+    holding_reset();
+    accepted = 0;
+    seq_base = -1;
+    @(negedge ring_clk);
+    #7.0;
+    rst_n = 1'b1;
+    ring_events_reset();
+    repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
+    check_pins = 1'b1;
+    for (int w = 0; w < 9; w++) begin
+      cfg[w] = 16'h0000;
+    end
+    ring_load_at_release("load at the first ring edge after the chip reset");
+    cfg_defaults();
+    ring_update("after the load at release");
+    if (status[W_GLOBAL][15:8] != 8'd1) begin
+      fail("the load at the first ring edge after the chip reset was not taken");
+    end
   endtask
 
   // Puncture slip: frame sync loss and re-acquisition
@@ -2250,6 +2498,8 @@ module clarion_fec_tb;
       fail($sformatf("latency moved from %0.2f to %0.2f us before the channel reset", base, now_latency));
     end
 
+    // Write a decode delay below the legal range, which the reset clamps to 1024.
+    set_channel_cfg(0, 600, 1'b1, 3, 128);
     channel_soft_reset(0);
     wait_lock(3'b001, 6);
     lock_hold[0] = 1'b1;
@@ -2257,9 +2507,10 @@ module clarion_fec_tb;
     wait_frames(0, 1);
     now_latency = frame_latency(0, last_seq[0] / 4);
     step_us = 512.0 / (BRANCH_RATE * (1.0 + rate_ppm * 1.0e-6)) * 1.0e6;
-    note($sformatf("latency %0.2f us after the reset, expected %0.2f", now_latency, base - step_us));
+    note($sformatf("latency %0.2f us after the reset with decode delay 600, expected %0.2f", now_latency,
+                   base - step_us));
     if (now_latency < base - step_us - 1.5 || now_latency > base - step_us + 1.5) begin
-      fail($sformatf("latency %0.2f us after the channel reset, expected %0.2f for decode delay 1024",
+      fail($sformatf("latency %0.2f us after the channel reset, expected %0.2f for decode delay 600 clamped to 1024",
                      now_latency, base - step_us));
     end
     wait_frames(0, 1);
@@ -2320,6 +2571,7 @@ module clarion_fec_tb;
     cfg_defaults();
     holding_reset();
     clear_accum();
+    ring_events_reset();
     note($sformatf("run %s, seed %0d, core period %0.3f ns, rate +%0d ppm", test_name, seed, core_period_ns, rate_ppm));
     case (test_name)
       "workload": run_workload();
