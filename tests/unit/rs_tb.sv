@@ -355,7 +355,19 @@ module rs_tb;
     end
   end
 
-  assign ch_ready = port_ready;
+  // extra delay of rs_ready after rs_done, to test the decoder's margin
+  int ready_delay = 0;
+  logic [CHANNELS-1:0][3:0] ready_pipe;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      ready_pipe[k] <= {ready_pipe[k][2:0], port_ready[k]};
+    end
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_ready
+    assign ch_ready[k] = (ready_delay == 0) ? port_ready[k] : (ready_pipe[k][ready_delay - 1] && !channel_reset[k]);
+  end
 
   // output model: 16-byte FIFO drained one byte per 4 cycles
   int fifo_count = 0;
@@ -597,6 +609,9 @@ module rs_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+    end
+    if ($value$plusargs("ready_delay=%d", ready_delay)) begin
+      $display("rs_ready follows rs_done %0d cycles later than the partition's", ready_delay);
     end
     if ($test$plusargs("late_read")) begin
       late_channel = 2;
