@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/clarion_fec/config.mk",
     "sdc": [
-      "flow/sdc/clarion_fec_func.sdc",
-      "flow/sdc/clarion_fec_shift.sdc"
+      "flow/sdc/clarion_fec_func.sdc"
     ]
   },
   "goal": {

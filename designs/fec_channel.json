@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/fec_channel/config.mk",
     "sdc": [
-      "flow/sdc/fec_channel_func.sdc",
-      "flow/sdc/fec_channel_shift.sdc"
+      "flow/sdc/fec_channel_func.sdc"
     ]
   },
   "goal": {
