@@ -381,8 +381,9 @@ exponent of 6 or 7 acts as 5.
      - ``CH_FLAGS[c]``
      - 0x0000
      - [0] lock at the snapshot. [1] alarm event seen. [2] lock change seen.
-       [3] slip seen. [4] overflow seen. [5] overrun seen. [7:6] 0. [15:8]
-       overflows since the last snapshot, saturating at 255.
+       [3] slip seen. [4] overflow seen. [5] overrun seen. [6] carrier
+       present at the snapshot. [7] 0. [15:8] overflows since the last
+       snapshot, saturating at 255.
    * - 14 to 17
      - ``CH_CORR[c]``
      - 0x0000
