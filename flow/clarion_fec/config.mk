@@ -62,6 +62,8 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FEC_BLOCK)/scan.tcl
+# Setup repair follows the placement-stage buffering, ahead of detailed placement.
+export POST_RESIZE_TCL = $(FEC_FLOW)/lib/place_repair.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
