@@ -32,8 +32,12 @@ passed.
        earlier, every channel) in every bench run, on the RTL and the
        netlists. Bus plan timing of every step of every channel at both
        corners, gate insertion delay included.
-     - open until the bench passes. Step timing open until the routed design
-       exists
+     - passes in every bench run on the RTL (``clarion_fec.bench2``). Open
+       on the netlists, because every gate-level run stops at the first
+       clock edge on a decoder assertion (``read_consume``, since b6c940d
+       ``select_ahead``) whose disable term comes from the decoder's
+       synchronized reset, which still holds its random initial value.
+       Step timing open until the chip is routed
    * - R2
      - A ring-only reset cleared the ring's toggle, so the core saw an edge
        and copied holding registers that the same reset was clearing, and
@@ -48,7 +52,8 @@ passed.
        mid-traffic. The shadow configuration and the output stream stay
        unchanged, and the ring records no acknowledge, lock or alarm event.
        The same case in the ring unit testbench (``ring_control_tb``).
-     - passes in the unit testbench, open in the bench
+     - passes in the unit testbench and in bench run ``ring``
+       (``clarion_fec.bench2``)
    * - R3
      - When a locked channel's transfers stopped, its output depth stopped
        too, frame sync never missed a unique word, the gate closed and
@@ -61,7 +66,7 @@ passed.
      - bench run ``carrier``: lock, stop the transfers mid-frame past the
        timeout, check that ``lock[c]`` falls and ``alarm`` rises, restart,
        check that no byte from before the gap leaves.
-     - open
+     - passes in bench run ``carrier`` (``clarion_fec.bench2``)
    * - R4
      - The plan had 15, 18, 15 and 16 pads on the west, east, north and south
        edges, and a 64-pin QFN has 16 leads a side, so two east pads had no
@@ -87,8 +92,8 @@ passed.
      - CI floorplan script: utilization of each level and of the chip over
        all levels, halos inside the outline. Flow runs: the partition's
        placement density map with the run record.
-     - the script passes at placement. Open until the density map is
-       recorded
+     - the script passes at placement, and the routed partition is at
+       66.5% of its core. Open until the density map is recorded
    * - R6
      - A decode delay written in mid-traffic stepped the output depth. From
        2,048 to 2,560 branches it repeated 64 bytes, and from 2,048 to 1,536
@@ -100,7 +105,7 @@ passed.
      - bench run ``delay``: write the delay +512 and -512 in mid-traffic,
        check that the output is unchanged against the model until the
        channel is reset, and that the new delay holds after it.
-     - open
+     - passes in bench run ``delay`` (``clarion_fec.bench2``)
    * - R7
      - With lock and alarm in the output stage, the decoder soft reset
        dropped every lock pin while frame sync was still locked. An
@@ -115,7 +120,8 @@ passed.
        core phases of ``out_clk`` in mid-traffic, with a board model that
        checks that ``lock[c]`` stays high and every strobed byte matches the
        model. The four phases in the output unit testbench (``output_tb``).
-     - passes in the unit testbench, open in the bench
+     - passes in the unit testbench and in bench run ``decoder_reset``
+       (``clarion_fec.bench2``)
    * - R8
      - The rates left out the 96 kbit/s of IDR overhead. The branch rate is
        9.612 Mbit/s, not 9.504, so a workload built from the old table ran
@@ -129,7 +135,8 @@ passed.
        full composite rate on three channels: no codeword buffer half is
        overwritten before the decoder has finished it, and the throughput
        figure states what it counts.
-     - open
+     - passes in bench runs ``workload`` and ``rate_half``, 25.645 Mbit/s
+       (``clarion_fec.bench2``)
    * - R9
      - The idle plan left ``fec_control``, the west-strip stations, the output
        FIFO and the reset synchronizers ungated (about 600 registers, 1.9 mW),
@@ -142,7 +149,8 @@ passed.
      - the idle power script on bench run ``idle`` against 15% of the
        ``workload`` run's standard-cell power, with and without pad and
        macro power.
-     - open until the routed design exists
+     - open. The idle power script has not run, because the chip is not yet
+       routed. The partition's full-load figure is 12.78 mW
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then
@@ -156,7 +164,8 @@ passed.
      - bench run ``carrier`` with a board model that samples ``lock`` and
        ``alarm`` only on ``out_clk`` edges, and run ``slip`` for a lock loss
        under traffic. Lock change and alarm cases in ``output_tb``.
-     - passes in the unit testbench, open in the bench
+     - passes in the unit testbench and in bench runs ``carrier`` and
+       ``slip`` (``clarion_fec.bench2``)
    * - S2
      - Second review. A disable closed a locked channel's gate at once with a
        frame pending. The RS decoder then read one stale word for every
@@ -170,7 +179,8 @@ passed.
        check that the frame is delivered, ``lock[c]`` falls, the other
        channels keep their throughput, and the gate closes. The gate held by
        pending work in the clock unit testbench (``channel_clock_tb``).
-     - open
+     - passes in the unit testbench and in bench run ``carrier``
+       (``clarion_fec.bench2``)
    * - S3
      - Second review. A host recovering from a half-shifted chain with a
        ring reset raised ``ring_load``, and a ring that committed on the first
@@ -184,7 +194,8 @@ passed.
        reset and check that the shadow configuration and the output stream
        are unchanged, then commit loads of 1 and 15 clocks. The same case in
        ``ring_control_tb``, with a new chain shifted in before the reset.
-     - passes in the unit testbench, open in the bench
+     - passes in the unit testbench and in bench run ``ring``
+       (``clarion_fec.bench2``)
 
 Runs that the rows above need from the testbench are ``workload``, ``idle``,
 ``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,

@@ -1,0 +1,87 @@
+Runs
+====
+
+Every flow run and sign-off run of the design is listed below, grouped by
+kind and in time order within each group, all on 2026-12-22. The time is when
+the run ended. The commit names the source of the run.
+Where a run was made on changes that landed in a later commit, the row says so.
+The partition is ``fec_channel`` and the chip is ``clarion_fec``. Unless a row
+says otherwise, timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+derates, 0.3 ns setup uncertainty and a 9.708 ns period. Placement rows use
+ideal clocks and placement parasitics, so their hold figures are not final.
+
+Figures marked (est.) are estimates. Every chip figure rests on the
+partition's abstract, which holds timing views written from a placed partition,
+not from a routed one. The SRAMs have their own Liberty views at every corner,
+so no figure here rests on a typical-only SRAM model.
+
+A dash means that the run did not measure the figure. WNS and TNS are in ns,
+and overflow is that of the global router.
+For the chip, the functional figure (scan_en held low) comes first, and the
+flow view (scan_en free) follows in parentheses. A record is kept for each run
+that decided something:
+
+- ``first_flow_bringup.rst``: synthesis against the plan, outline and first
+  placement (flow runs 1 to 5)
+- ``channel_placed_timing.rst``: the depth fanout of the channel (runs A to G)
+- ``chip_placed_timing.rst``: the RS decoder's load selects (chip runs 0 to C)
+- ``channel_first_route.rst``: tree, routing, the first full sign-off run and
+  the ECO rounds (full pass runs 1 to 8)
+- ``fano_metric.rst``: the rate 3/4 metric and the lowering rule in the model
+- ``path_window_yosys.rst``: the part-select that Yosys and Verilator read
+  differently
+
+.. csv-table:: Runs
+   :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
+   :widths: 8, 10, 6, 8, 8, 8, 7, 6, 5, 12, 22
+
+   "flow 1", "01:00, before 64f3a8b", "partition", "placement", "-7.888", "-1583.862", "-0.505", "0 (trial route)", "-", "10,287 synthesized, 11,601 placed", "Rows moved inside the outline. The depth path went back to the RTL."
+   "flow 2", "01:05, before 64f3a8b", "chip", "placement", "-0.906 (-5.710) (est.)", "-16.762 (-100.647)", "+0.118", "-", "-", "12,268 synthesized", "Scan chains ordered by clock with lockup latches. Worst path in the RS locator."
+   "flow 3", "01:25, before 64f3a8b", "partition", "clock tree (trial)", "0.00", "-", "+0.03", "-", "-", "158 hold buffers", "Clock scripts proven. SRAM clock pins moved to the register tree."
+   "flow 4", "01:35, before 64f3a8b", "both", "placement", "partition -2.143, chip -2.271 (-3.315) (est.)", "-253.5, -99.4 (-744.1)", "-0.549, +0.125", "-", "-", "11,932 and 12,221 synthesized", "Early sign-off PARTIAL on both levels after the port entries were added."
+   "flow 5", "01:50, 64f3a8b", "both", "placement", "partition -1.578, chip -1.947 (est.)", "-27.985, -156.232", "-0.558, +0.119", "-", "-", "13,538 partition cells", "Starting point of the timing runs. Floorplan script 39 passed."
+   "timing A", "02:03, on 64f3a8b", "partition", "placement", "-5.140", "-231.980", "-0.554", "-", "-", "-", "Rejected. The window's jump reset was combinational."
+   "timing B", "02:08, on 64f3a8b", "partition", "placement", "-1.507", "-28.477", "-0.549", "-", "-", "-", "Jump done taken from a register, kept."
+   "timing C", "02:13, on 64f3a8b", "partition", "placement", "-2.048", "-41.781", "-0.544", "-", "-", "-", "Rejected. Depth copies as a shift still hang on the late step."
+   "timing D", "02:13, on 64f3a8b", "partition", "placement", "+0.229", "0.000", "-0.543", "-", "-", "-", "Scratch. Showed that a setup repair at placement closes the rest."
+   "timing E", "02:18, on 64f3a8b", "partition", "placement", "-0.610", "-8.591", "-0.540", "-", "-", "-", "Decided the RTL: last depth and last move in the window."
+   "timing F", "02:18, on 64f3a8b", "partition", "placement", "+0.247", "0.000", "-0.540", "-", "-", "-", "Scratch. Run E with the repair pass."
+   "timing G", "02:22, 34af2fa", "partition", "placement", "+0.247", "0.000", "-0.540", "-", "-", "13,613 placed, 65% of the outline", "Final. Repair pass in the flow."
+   "chip 0", "02:30, bad244c", "chip", "placement", "-0.746 (-2.946) (est.)", "-12.883 (-152.594)", "+0.125", "-", "-", "2,979,838 um2 all levels", "Cause found in the RS decoder's load selects."
+   "chip A", "02:56, on d6fc4e6", "chip", "placement", "+1.454 (-3.000) (est.)", "0.000 (-42.854)", "+0.120", "-", "-", "2,979,491 um2 all levels", "Decided the RTL: selects registered one cycle ahead."
+   "chip B", "03:01, on d6fc4e6", "chip", "placement", "+1.184 (-0.628) (est.)", "0.000 (-1.786)", "+0.124", "-", "-", "13,149 cells", "Setup repair pass kept for the chip."
+   "chip C", "03:14, b6c940d", "chip", "placement", "+1.572 (-0.472) (est.)", "0.000 (-1.048)", "+0.119", "-", "-", "13,322 cells, 2,981,197 um2", "Final. Left: scan_en to the partitions in shift mode."
+   "chip route", "not finished, b6c940d", "chip", "in progress", "-", "-", "-", "-", "-", "-", "In progress, no figures yet."
+   "full 1", "02:25, 34af2fa", "partition", "clock tree", "+0.10", "0.000", "+0.05", "-", "-", "163 hold buffers", "Tree at 2.17 to 2.38 ns, 0.21 ns spread."
+   "full 2", "02:27, 34af2fa", "partition", "global route", "+0.03", "0.000", "+0.07", "0", "-", "598,928 um2, 67%", "No overflow, timing met, detailed routing started."
+   "full 3", "02:44, 34af2fa", "partition", "detailed route and fill", "-", "-", "-", "-", "0", "598,961 um2, 15,324 fillers", "Routed clean after seven iterations."
+   "full 4", "02:45, 34af2fa", "partition", "GDS", "-", "-", "-", "-", "-", "-", "GDS and the layout picture written."
+   "full 5", "02:46, 34af2fa", "partition", "routed views", "+0.48", "-", "-", "-", "-", "-", "Routed timing views for the chip."
+   "full 6", "02:59, 34af2fa", "partition", "sign-off (fec_channel.full)", "-0.0008", "-0.0008", "-0.0398 (fast)", "-", "0", "14,158 placed, 210,400 um2, 66.5%", "SIGNOFF FAIL, 21 passed and 8 failed."
+   "full 7", "03:23, on b6c940d", "partition", "ECO round 1", "+0.096", "0.000", "+0.054", "-", "0", "5 hold buffers", "Capacitance on two SRAM outputs left, so a second round followed."
+   "full 8", "03:27, on b6c940d", "partition", "ECO round 2", "+0.096", "0.000", "+0.054", "-", "0", "2 buffers, 5 hold buffers", "Kept. Sign-off now reads this database (fec_channel.full, second run)."
+   "clarion_fec", "02:09, 79f86fe", "chip", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Bench open, 10 of 11 runs pass, ring fails."
+   "fec_channel.bench", "02:26, 34af2fa", "partition", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Lock, design and bench pass, 11 of 11 runs."
+   "clarion_fec.coverage", "02:28, 847b682", "chip", "coverage", "-", "-", "-", "-", "-", "-", "PARTIAL. Lines 99.41%, branches 98.33%, all pass."
+   "fec_channel.coverage", "02:28, 847b682", "partition", "coverage", "-", "-", "-", "-", "-", "-", "PARTIAL. Lines 99.62%, branches 99.34%, all pass."
+   "mutants, both levels", "before 02:35, 34af2fa", "both", "mutants", "-", "-", "-", "-", "-", "-", "Stopped. The workload run failed on the Yosys form with no mutant on (path_window_yosys.rst)."
+   "fec_channel.early", "02:42, 66e77cd", "partition", "early checks", "-", "-", "-", "-", "-", "8,244 timed endpoints", "PARTIAL. sdc, constrained and exceptions pass."
+   "clarion_fec.early", "02:42, 66e77cd", "chip", "early checks", "-", "-", "-", "-", "-", "9,030 timed endpoints", "PARTIAL. sdc, constrained and exceptions pass."
+   "fec_channel.mutants", "02:50, 66e77cd", "partition", "mutants", "-", "-", "-", "-", "-", "-", "FAIL. 76.7% (23 of 30), control 65% (13 of 20)."
+   "clarion_fec.bench", "02:57, d6fc4e6", "chip", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Bench passes, 11 of 11 runs, 25.645 Mbit/s."
+   "clarion_fec.bench2", "03:15, on d6fc4e6 (RS RTL of b6c940d)", "chip", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Bench passes, 11 of 11 runs, 25.645 Mbit/s."
+   "fec_channel.mutants", "03:33, b6c940d", "partition", "mutants", "-", "-", "-", "-", "-", "-", "PARTIAL, mutants pass. 90% (27 of 30), control 75% (15 of 20)."
+   "clarion_fec.mutants", "03:37, b6c940d", "chip", "mutants", "-", "-", "-", "-", "-", "-", "FAIL. 80% (24 of 30, at least 85), control 70% (14 of 20) passes."
+   "clarion_fec.coverage", "03:37, b6c940d", "chip", "coverage", "-", "-", "-", "-", "-", "-", "PARTIAL. Lines 99.48%, branches 98.20%, all pass."
+   "fec_channel.full (second)", "03:38, ECO round 2 database", "partition", "sign-off", "+0.078", "0.000", "+0.045", "-", "0", "210,510 um2 of cells", "SIGNOFF FAIL, 27 passed. Failed gatesim and record."
+   "clarion_fec.bench", "03:40, b6c940d", "chip", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Bench passes, 11 of 11 runs, 25.645 Mbit/s."
+   "fec_channel.full (third)", "started 03:40, ECO round 2 database", "partition", "in progress", "-", "-", "-", "-", "-", "-", "In progress, no verdict yet."
+
+The routed partition (full runs 1 to 8) was built from the placement of timing
+run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
+path window change of dec7498 or the ring change of d6fc4e6, which changed no
+function of the partition.
+
+The sign-off tool's ``record`` check failed in both partition sign-off runs,
+because this folder has no row of recorded sign-off results for the partition
+yet. Such a row is written only by a sign-off run with ``--record``.
