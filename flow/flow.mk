@@ -69,8 +69,96 @@ flow-clean:
 # Timing ECO rounds on the routed levels, against the last sign-off parasitics
 .PHONY: channel-eco chip-eco
 
+# The partition's round writes its result as the fill stage of the variant eco, whose final
+# report and GDS are then made by ORFS as usual.
+CHANNEL_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel.full
+CHANNEL_ECO_RESULTS := $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/eco
+
 channel-eco:
-	$(call orfs,fec_channel) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(call orfs,fec_channel) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  FEC_SIGNOFF_DIR=$(CHANNEL_SIGNOFF)
+	mkdir -p $(CHANNEL_ECO_RESULTS)
+	cp $(CHANNEL_RESULTS)/6_1_eco.odb $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHANNEL_RESULTS)/6_1_eco.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(CHANNEL_RESULTS)/6_1_eco.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
+	$(call orfs,fec_channel) FLOW_VARIANT=eco do-6_report do-gds
 
 chip-eco:
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+# Clock tree, routing and layout of the placed partition
+# Each stage starts from the last one's saved database, so placement is never run again here.
+.PHONY: channel-cts channel-grt channel-route channel-final channel-gds channel-routed-views
+
+channel-cts: $(CHANNEL_RESULTS)/4_cts.odb
+channel-grt: $(CHANNEL_RESULTS)/5_1_grt.odb
+channel-route: $(CHANNEL_RESULTS)/5_route.odb
+channel-final: $(CHANNEL_RESULTS)/6_final.odb
+channel-gds: $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_RESULTS)/3_place.odb $(FLOW_DIR)/fec_channel/config.mk \
+  $(FLOW_DIR)/fec_channel/clock.tcl $(FLOW_DIR)/sdc/fec_channel_func.sdc
+	$(call orfs,fec_channel) do-cts
+
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_RESULTS)/4_cts.odb $(FLOW_DIR)/lib/port_diodes.tcl \
+  $(FLOW_DIR)/lib/fastroute.tcl
+	$(call orfs,fec_channel) do-grt
+
+$(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb
+	$(call orfs,fec_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/5_route.odb
+	$(call orfs,fec_channel) do-finish
+
+$(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
+	$(call orfs,fec_channel) do-gds
+
+# Timing and abstract views of the routed partition, one corner a session
+# They go to a folder of their own, beside the placed views that the chip reads now. The layout
+# variant is eco once the ECO round has run, else base.
+CHANNEL_LAYOUT ?= eco
+CHANNEL_ROUTED_VIEWS = $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/$(CHANNEL_LAYOUT)/routed_views
+
+channel-routed-views:
+	for corner in slow fast ""; do \
+	  $(call orfs,fec_channel) FLOW_VARIANT=$(CHANNEL_LAYOUT) run RUN_SCRIPT=$(FLOW_DIR)/lib/views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_$$corner FEC_VIEW_SOURCE=6_final FEC_VIEW_DIR=$(CHANNEL_ROUTED_VIEWS) \
+	    CORNERS="$$corner" || exit 1; \
+	done
+
+# Clock tree, routing and layout of the placed chip
+# Each stage starts from the last one's saved database, so neither the chip's placement nor the
+# partition is run again here.
+.PHONY: chip-cts chip-grt chip-route chip-final chip-gds
+
+CHIP_BLOCK := $(FLOW_DIR)/clarion_fec
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+chip-cts: $(CHIP_RESULTS)/4_cts.odb
+chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
+chip-route: $(CHIP_RESULTS)/5_route.odb
+chip-final: $(CHIP_RESULTS)/6_final.odb
+chip-gds: $(CHIP_RESULTS)/clarion_fec.gds
+
+$(CHIP_RESULTS)/4_cts.odb: $(CHIP_RESULTS)/3_place.odb $(CHIP_BLOCK)/config.mk $(CHIP_BLOCK)/clock.tcl \
+  $(FLOW_DIR)/sdc/clarion_fec_func.sdc
+	$(call orfs,clarion_fec) do-cts
+
+$(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_RESULTS)/4_cts.odb $(CHIP_BLOCK)/channel_diodes.tcl $(CHIP_BLOCK)/fastroute.tcl
+	$(call orfs,clarion_fec) do-grt
+
+$(CHIP_RESULTS)/5_route.odb: $(CHIP_RESULTS)/5_1_grt.odb
+	$(call orfs,clarion_fec) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CHIP_RESULTS)/6_final.odb: $(CHIP_RESULTS)/5_route.odb
+	$(call orfs,clarion_fec) do-finish
+
+$(CHIP_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb
+	$(call orfs,clarion_fec) do-gds
+
+# Add the seal ring and the fill to the streamed layout
+$(CHIP_RESULTS)/clarion_fec.gds: $(CHIP_RESULTS)/6_final.gds $(CHIP_BLOCK)/seal_fill.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
+	  -rd input=$< -rd output=$(@:.gds=_front.gds)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$@ $(@:.gds=_front.gds)

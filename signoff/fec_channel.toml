@@ -1,11 +1,14 @@
 # Channel partition sign-off
 include = "signoff/fec_channel.limits.toml"
 design = "designs/fec_channel.json"
+# Time-outs stretched for three SRAMs and 14,000 cells
+patience = 3
 
 [files]
 synth = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/1_2_yosys.v"
-odb = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/6_final.odb"
-gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/6_final.gds"
+# The routed layout after the timing ECO (make channel-eco)
+odb = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/6_final.odb"
+gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -61,4 +61,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FEC_BLOCK)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# Metrics reports stay off, because scan_en and test_mode gate the clock ahead of the tree's reference pin.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+# The chip's wires to the input pins are judged without the gate area inside, so each input gets a diode first.
+export PRE_GLOBAL_ROUTE_TCL = $(FEC_FLOW)/lib/port_diodes.tcl
+
+# Fill without decap cells, which break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

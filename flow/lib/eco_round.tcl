@@ -5,8 +5,9 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # Time with the sign-off parasitics of each corner
+# Sign-off names each corner in full (slow_1p08V_125C), the flow by its first word.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(FEC_SIGNOFF_DIR)/parasitics/$corner.spef
+    read_spef -corner $corner [lindex [glob $::env(FEC_SIGNOFF_DIR)/parasitics/${corner}_*.spef] 0]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -18,6 +19,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(FEC_ECO_EDITS)]} {
+    source $::env(FEC_ECO_EDITS)
+}
 repair_timing_helper
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
@@ -51,6 +55,12 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Repair antennas on the rerouted nets once, then check them
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+check_antennas
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
