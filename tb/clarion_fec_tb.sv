@@ -54,7 +54,8 @@ module clarion_fec_tb;
 
   // Pins
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Start high, so that the first chip reset is an edge that every asynchronous reset sees
+  logic rst_n = 1'b1;
   logic sym_clk = 1'b0;
   logic [2:0] sym_i = 3'd0;
   logic [2:0] sym_q = 3'd0;
@@ -156,6 +157,8 @@ module clarion_fec_tb;
     if (run_over) begin
       return;
     end
+    note($sformatf("carrier bits checked at snapshots: %0d present, %0d absent", carrier_checks[1],
+                   carrier_checks[0]));
     note($sformatf("codewords good %0d %0d %0d, flagged %0d %0d %0d, cut short %0d", codewords_good[0],
                    codewords_good[1], codewords_good[2], codewords_flagged[0], codewords_flagged[1],
                    codewords_flagged[2], cut_short));
@@ -435,14 +438,31 @@ module clarion_fec_tb;
     return position >= burst_start && position < burst_start + burst_length;
   endfunction
 
-  function automatic logic [2:0] soft_symbol(input bit value, input bit burst);
+  // Steady noise per channel, -1 for the run's noise mode.  Heavy noise
+  // (mode 2) makes the search move back many times a frame, across path
+  // memory words, without overflowing: 0.4% of symbols strongly wrong and
+  // 11.6% weak.
+  localparam int HEAVY_STRONG = 4;
+  localparam int HEAVY_WEAK = 120;
+  int channel_noise [NUM_CHANNELS] = '{-1, -1, -1};
+
+  function automatic logic [2:0] soft_symbol(input int channel, input bit value, input bit burst);
     int draw;
     int level;
+    int mode;
     if (burst) begin
       return 3'($urandom_range(0, 7));
     end
     level = 0;
-    if (noise_mode == 1) begin
+    mode = (channel_noise[channel] >= 0) ? channel_noise[channel] : noise_mode;
+    if (mode == 2) begin
+      draw = $urandom_range(0, 999);
+      if (draw < HEAVY_STRONG) begin
+        level = 4 + $urandom_range(0, 2);
+      end else if (draw < HEAVY_WEAK) begin
+        level = 1 + $urandom_range(0, 2);
+      end
+    end else if (mode == 1) begin
       draw = $urandom_range(0, 999);
       if (draw < 3) begin
         level = 4 + $urandom_range(0, 2);
@@ -484,18 +504,18 @@ module clarion_fec_tb;
     int pos;
     pos = branch_pos[channel];
     if (!stim_rate34[channel]) begin
-      value_i = soft_symbol(frame_x[channel][pos], burst_here(channel, pos));
-      value_q = soft_symbol(frame_p[channel][pos], burst_here(channel, pos));
+      value_i = soft_symbol(channel, frame_x[channel][pos], burst_here(channel, pos));
+      value_q = soft_symbol(channel, frame_p[channel][pos], burst_here(channel, pos));
       punct = 1'b0;
       advance_branches(channel, 1);
     end else if (!phase_b[channel]) begin
-      value_i = soft_symbol(frame_x[channel][pos], burst_here(channel, pos));
-      value_q = soft_symbol(frame_p[channel][pos], burst_here(channel, pos));
+      value_i = soft_symbol(channel, frame_x[channel][pos], burst_here(channel, pos));
+      value_q = soft_symbol(channel, frame_p[channel][pos], burst_here(channel, pos));
       punct = 1'b1;
       phase_b[channel] = 1'b1;
     end else begin
-      value_i = soft_symbol(frame_x[channel][pos + 1], burst_here(channel, pos + 1));
-      value_q = soft_symbol(frame_x[channel][pos + 2], burst_here(channel, pos + 2));
+      value_i = soft_symbol(channel, frame_x[channel][pos + 1], burst_here(channel, pos + 1));
+      value_q = soft_symbol(channel, frame_x[channel][pos + 2], burst_here(channel, pos + 2));
       punct = 1'b0;
       phase_b[channel] = 1'b0;
       advance_branches(channel, 3);
@@ -629,10 +649,31 @@ module clarion_fec_tb;
   realtime ring_rise_time = 0.0;
   realtime commit_time = 0.0;
   int commit_count = 0;
-  int setup_timeout = 128;
+  int setup_timeout [NUM_CHANNELS] = '{128, 128, 128};
+  int setup_delay [NUM_CHANNELS] = '{0, 0, 0};
+  int restart_frame [NUM_CHANNELS];
+  int restart_pos [NUM_CHANNELS];
   logic [2:0] setup_start = 3'b111;
   realtime decoder_reset_time = -1.0e9;
   bit decoder_reset_hit_output = 1'b0;
+
+  // Carrier model of CH_FLAGS bit 6, filled at commits and from the pins
+  localparam real CARRIER_MARGIN = 2000.0;
+  localparam real ACTIVITY_GAP = 1000.0;
+  localparam int CARRIER_LIST = 512;
+  realtime activity_first [NUM_CHANNELS][CARRIER_LIST];
+  realtime activity_last [NUM_CHANNELS][CARRIER_LIST];
+  int activity_count [NUM_CHANNELS];
+  realtime traffic_first [NUM_CHANNELS][CARRIER_LIST];
+  realtime traffic_last [NUM_CHANNELS][CARRIER_LIST];
+  int traffic_count [NUM_CHANNELS];
+  bit activity_break [NUM_CHANNELS];
+  realtime carrier_disturbances [NUM_CHANNELS][CARRIER_LIST];
+  int disturbance_count [NUM_CHANNELS];
+  realtime carrier_resets [NUM_CHANNELS][CARRIER_LIST];
+  int reset_count [NUM_CHANNELS];
+  bit carrier_enable [NUM_CHANNELS];
+  int carrier_checks [2];
 
   always @(posedge ring_clk) begin
     ring_edges++;
@@ -717,6 +758,10 @@ module clarion_fec_tb;
         if (cfg[W_CTRL][4 + c]) begin
           channel_reset_time[c] = commit_time;
         end
+        if (cfg[W_CTRL][4 + c] || cfg[W_CTRL][8] || cfg[W_CTRL][c] != carrier_enable[c]) begin
+          carrier_disturb(c, cfg[W_CTRL][4 + c]);
+        end
+        carrier_enable[c] = cfg[W_CTRL][c];
       end
     end
   endtask
@@ -819,6 +864,142 @@ module clarion_fec_tb;
   realtime channel_reset_time [NUM_CHANNELS];
   bit commit_accepted = 1'b0;
 
+  // Carrier at the snapshot (CH_FLAGS bit 6).  Transfers to an enabled
+  // channel are kept as intervals of activity from the pins.  The snapshot
+  // falls between a commit and its acknowledge, and the carrier is expected
+  // only where no transfer, reset or enable change lies within the margin of
+  // an edge that could move it.
+
+  function automatic void carrier_list_full();
+    fail("bench: carrier history full");
+  endfunction
+
+  // Note a reset or enable change of a channel for the carrier model.
+  function automatic void carrier_disturb(input int channel, input bit clears);
+    if (disturbance_count[channel] == CARRIER_LIST || reset_count[channel] == CARRIER_LIST) begin
+      carrier_list_full();
+      return;
+    end
+    carrier_disturbances[channel][disturbance_count[channel]++] = $realtime;
+    if (clears) begin
+      carrier_resets[channel][reset_count[channel]++] = $realtime;
+    end
+    activity_break[channel] = 1'b1;
+  endfunction
+
+  // Record every transfer on the bus, and apart from that the transfers to
+  // an enabled channel, started afresh at each reset or enable change.
+  always @(posedge sym_clk) begin
+    int channel;
+    int last;
+    if (sym_valid === 1'b1 && sym_tag < NUM_CHANNELS) begin
+      channel = int'(sym_tag);
+      last = traffic_count[channel] - 1;
+      if (last >= 0 && $realtime - traffic_last[channel][last] <= ACTIVITY_GAP) begin
+        traffic_last[channel][last] = $realtime;
+      end else if (last + 1 < CARRIER_LIST) begin
+        traffic_first[channel][last + 1] = $realtime;
+        traffic_last[channel][last + 1] = $realtime;
+        traffic_count[channel]++;
+      end else begin
+        carrier_list_full();
+      end
+      if (rst_n === 1'b1 && carrier_enable[channel]) begin
+        last = activity_count[channel] - 1;
+        if (last >= 0 && !activity_break[channel] && $realtime - activity_last[channel][last] <= ACTIVITY_GAP) begin
+          activity_last[channel][last] = $realtime;
+        end else if (last + 1 < CARRIER_LIST) begin
+          activity_first[channel][last + 1] = $realtime;
+          activity_last[channel][last + 1] = $realtime;
+          activity_count[channel]++;
+        end else begin
+          carrier_list_full();
+        end
+        activity_break[channel] = 1'b0;
+      end
+    end
+  end
+
+  // Expected carrier in the window: 1 present, 0 absent, -1 either.
+  function automatic int expected_carrier(input int channel, input realtime window_first,
+                                          input realtime window_last);
+    realtime timeout;
+    realtime latest_end;
+    bit present;
+    bit possible;
+    timeout = CARRIER_TIMEOUT * core_period_ns;
+    present = 1'b0;
+    possible = 1'b0;
+    latest_end = -1.0e12;
+    for (int k = 0; k < traffic_count[channel]; k++) begin
+      if (traffic_first[channel][k] <= window_last + CARRIER_MARGIN) begin
+        if (traffic_last[channel][k] > latest_end) begin
+          latest_end = traffic_last[channel][k];
+        end
+        if (traffic_last[channel][k] + timeout + CARRIER_MARGIN > window_first) begin
+          possible = 1'b1;
+        end
+      end
+    end
+    for (int k = 0; k < activity_count[channel]; k++) begin
+      if (activity_first[channel][k] <= window_last + CARRIER_MARGIN) begin
+        if (activity_first[channel][k] + CARRIER_MARGIN <= window_first
+            && activity_last[channel][k] + timeout - CARRIER_MARGIN >= window_last) begin
+          present = 1'b1;
+          for (int d = 0; d < disturbance_count[channel]; d++) begin
+            if (carrier_disturbances[channel][d] >= activity_first[channel][k] - CARRIER_MARGIN
+                && carrier_disturbances[channel][d] <= window_last + CARRIER_MARGIN) begin
+              present = 1'b0;
+            end
+          end
+          if (present) begin
+            return 1;
+          end
+        end
+      end
+    end
+
+    // A reset after the last transfer and well before the window clears the carrier.
+    for (int d = 0; d < reset_count[channel]; d++) begin
+      if (carrier_resets[channel][d] >= latest_end + CARRIER_MARGIN
+          && carrier_resets[channel][d] + CARRIER_MARGIN <= window_first) begin
+        possible = 1'b0;
+      end
+    end
+    return possible ? -1 : 0;
+  endfunction
+
+  // Check bit 6 of CH_FLAGS against the snapshot of the capture that this readback shows.
+  function automatic void check_carrier(string where);
+    int last_index;
+    int expected;
+    realtime window_first;
+    realtime window_last;
+    last_index = -1;
+    for (int k = 0; k < captures.size(); k++) begin
+      if (captures[k].edge_time < commit_time - 1.0) begin
+        last_index = k;
+      end
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (last_index < 0 || captures[last_index].clear) begin
+        expected = 0;
+      end else begin
+        window_last = captures[last_index].edge_time;
+        window_first = window_last - 3.0 * RING_PERIOD;
+        expected = expected_carrier(c, window_first, window_last);
+      end
+      if (expected >= 0) begin
+        carrier_checks[expected]++;
+        if (status[W_FLAGS + c][6] != expected[0]) begin
+          fail($sformatf("%s: CH_FLAGS[%0d] shows carrier %0d, the snapshot before %0.2f us expects %0d", where, c,
+                         status[W_FLAGS + c][6], (last_index >= 0) ? captures[last_index].edge_time / 1000.0 : 0.0,
+                         expected));
+        end
+      end
+    end
+  endfunction
+
   // Start the model again at a chip reset, which clears toggles and captures.
   function automatic void ring_events_reset();
     for (int k = 1; k < 3; k++) begin
@@ -832,6 +1013,10 @@ module clarion_fec_tb;
     end
     last_accept_time = -1.0e9;
     captures.push_back('{$realtime, 1'b1});
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      carrier_enable[c] = 1'b0;
+      carrier_disturb(c, 1'b1);
+    end
   endfunction
 
   // The pin changes four to seven core periods after the channel's status
@@ -1019,6 +1204,7 @@ module clarion_fec_tb;
       fail($sformatf("%s: GLOBAL reads %04h with reserved or slot 3 bits set", where, status[W_GLOBAL]));
     end
     check_ring_events(where);
+    check_carrier(where);
     all_zero = 1'b1;
     for (int w = 9; w < 22; w++) begin
       if (w == W_GLOBAL ? (status[w] & 16'hFFFE) != 16'h0 : status[w] != 16'h0) begin
@@ -1062,7 +1248,7 @@ module clarion_fec_tb;
       if (status[W_FLAGS + c][0] != status[W_GLOBAL][4 + c]) begin
         fail($sformatf("%s: lock of channel %0d differs between GLOBAL and CH_FLAGS", where, c));
       end
-      if (status[W_FLAGS + c][7:6] != 2'b00) begin
+      if (status[W_FLAGS + c][7] != 1'b0) begin
         fail($sformatf("%s: reserved bits of CH_FLAGS[%0d] set", where, c));
       end
     end
@@ -1635,6 +1821,9 @@ module clarion_fec_tb;
   endtask
 
   task automatic chip_reset();
+    if ($time == 0) begin
+      #1.0;
+    end
     rst_n = 1'b0;
     check_pins = 1'b0;
     out_ref_valid = 1'b0;
@@ -1673,7 +1862,7 @@ module clarion_fec_tb;
     repeat (4) @(posedge ring_clk);
     cfg_defaults();
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      set_channel_cfg(c, delay, rate34[c], 3, setup_timeout);
+      set_channel_cfg(c, (setup_delay[c] > 0) ? setup_delay[c] : delay, rate34[c], 3, setup_timeout[c]);
     end
     cfg[W_CTRL] = ctrl_word({1'b0, enable}, {1'b0, enable}, 1'b0, 1'b0);
     ring_update("configuration");
@@ -1870,8 +2059,30 @@ module clarion_fec_tb;
   task automatic channel_reset_release(input int commits_before, input int channel);
     wait_commit(commits_before);
     wait_core_edge(E0_EDGE + 8);
+    restart_frame[channel] = frame_no[channel];
+    restart_pos[channel] = branch_pos[channel];
     ch_hold[channel] = 1'b0;
     note($sformatf("channel %0d resumes from E8", channel));
+  endtask
+
+  // Lock after a channel reset comes with the third unique word that lies
+  // behind the 36 hard-decided start branches, once it has passed the decode
+  // delay, and not a frame later.
+  task automatic check_relock(input int channel, input int delay);
+    int first_frame;
+    realtime deadline;
+    first_frame = restart_frame[channel] + ((FRAME_BRANCHES - restart_pos[channel] >= 36) ? 1 : 2);
+    if (!frame_end_time.exists(frame_key(channel, first_frame + 1))) begin
+      fail($sformatf("channel %0d locked before its third unique word after the reset was sent", channel));
+      return;
+    end
+    deadline = frame_end_time[frame_key(channel, first_frame + 1)]
+             + (delay + 16 + 200) * 1.0e9 / (BRANCH_RATE * (1.0 + rate_ppm * 1.0e-6));
+    note($sformatf("channel %0d relocked at %0.2f us, deadline %0.2f us (unique words from frame %0d)", channel,
+                   board_lock_rise[channel] / 1000.0, deadline / 1000.0, first_frame));
+    if (board_lock_rise[channel] > deadline) begin
+      fail($sformatf("channel %0d: lock after the reset missed the third unique word of the new stream", channel));
+    end
   endtask
 
   // Decoder soft reset while a codeword leaves.  Codewords of a burst start
@@ -1899,7 +2110,7 @@ module clarion_fec_tb;
     end
   endtask
 
-  // Sustained workload: three channels at rate 3/4, light noise, throughput
+  // Sustained workload: three channels at rate 3/4, throughput
   task automatic run_workload();
     realtime window_start;
     noise_mode = 1;
@@ -1908,6 +2119,11 @@ module clarion_fec_tb;
     acquire(3'b111);
     alarm_quiet = 1'b1;
     wait_output_idle(50.0);
+
+    // Heavy noise once locked, with a threshold spacing of 16 on channel 0;
+    // every channel must follow without an overflow or a decoding error.
+    channel_noise = '{2, 2, 2};
+    set_channel_cfg(0, 1024, 1'b1, 4, 128);
     ring_update("after lock");
     clear_accum();
     wait_output_idle(5.0);
@@ -1938,6 +2154,10 @@ module clarion_fec_tb;
       end
       if (seen_overrun[c] || seen_slip[c] || sum_uncorrectable[c] != 0) begin
         fail($sformatf("channel %0d: overrun, slip or uncorrectable codeword in the workload", c));
+      end
+      if (seen_overflow[c] || sum_corrected[c] != 0) begin
+        fail($sformatf("channel %0d: %0d overflows and %0d corrected bytes under heavy noise", c, sum_overflow[c],
+                       sum_corrected[c]));
       end
     end
   endtask
@@ -2003,41 +2223,71 @@ module clarion_fec_tb;
       if (seen_overrun[c] || seen_slip[c] || sum_uncorrectable[c] != 0 || !seen_lock[c]) begin
         fail($sformatf("channel %0d: overrun, slip, lock loss or uncorrectable codeword at rate 1/2", c));
       end
+      if (seen_overflow[c] || sum_corrected[c] != 0) begin
+        fail($sformatf("channel %0d: %0d overflows and %0d corrected bytes under light noise at rate 1/2", c,
+                       sum_overflow[c], sum_corrected[c]));
+      end
     end
+
+    // Disable channel 0 while its transfers go on; it drops lock, and no
+    // frame after the ones complete at the disable leaves.
+    alarm_quiet = 1'b0;
+    lock_hold[0] = 1'b0;
+    continuity[0] = 1'b0;
+    seq_limit[0] = 4 * frame_no[0] - 1;
+    cfg[W_CTRL] = ctrl_word(4'b0110, 4'b0000, 1'b0, 1'b0);
+    ring_update("disable channel 0");
+    core_cycles(500);
+    if (board_lock[0]) begin
+      fail("lock[0] still high after channel 0 was disabled");
+    end
+    wait_output_idle(50.0);
   endtask
 
   // Noise bursts: Fano overflow, erased spans, RS erasure decoding
+  // Channel 1 runs at the longest decode delay, which uses the whole path
+  // memory.  Channel 2 keeps the default timeout, so its overflows still come
+  // from the timeout and not from the guard.
   task automatic run_noise();
     int first_burst;
-    setup_timeout = 48;
-    setup(3'b011, 3'b011, 1024);
-    acquire(3'b011);
+    setup_timeout = '{48, 48, 128};
+    setup_delay[1] = 3584;
+    setup(3'b111, 3'b111, 1024);
+    acquire(3'b111);
     alarm_quiet = 1'b1;
     wait_output_idle(50.0);
     ring_update("before bursts");
     clear_accum();
     first_burst = (branch_pos[0] < burst_start - 200) ? frame_no[0] : frame_no[0] + 1;
-    for (int c = 0; c < 2; c++) begin
-      burst_frame_mask[c] = 3 << first_burst;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      burst_frame_mask[c] = 3 << (first_burst + frame_no[c] - frame_no[0]);
     end
-    note($sformatf("bursts of %0d random branches at frame position %0d in frames %0d and %0d, timeout %0d",
-                   burst_length, burst_start, first_burst, first_burst + 1, setup_timeout));
-    for (int c = 0; c < 2; c++) begin
-      wait_seq(c, 4 * first_burst + 7);
+    note($sformatf("bursts of %0d random branches at frame position %0d in frames %0d and %0d, timeouts %0d %0d %0d",
+                   burst_length, burst_start, first_burst, first_burst + 1, setup_timeout[0], setup_timeout[1],
+                   setup_timeout[2]));
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      wait_seq(c, 4 * (first_burst + frame_no[c] - frame_no[0]) + 7);
     end
     wait_output_idle(50.0);
     ring_flush("after bursts");
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
       note($sformatf("channel %0d: %0d bursts, %0d overflows, %0d bytes corrected, %0d uncorrectable", c,
                      bursts_sent[c], sum_overflow[c], sum_corrected[c], sum_uncorrectable[c]));
       if (bursts_sent[c] < 2) begin
         fail($sformatf("bench: channel %0d sent %0d bursts", c, bursts_sent[c]));
       end
-      if (!seen_overflow[c] || sum_overflow[c] < bursts_sent[c]) begin
+      if (!seen_overflow[c] || sum_overflow[c] != bursts_sent[c]) begin
         fail($sformatf("channel %0d: %0d overflows counted for %0d bursts", c, sum_overflow[c], bursts_sent[c]));
       end
       if (sum_corrected[c] == 0) begin
         fail($sformatf("channel %0d: no corrected byte counted after the bursts", c));
+      end
+
+      // The span is filled with hard decisions of clean symbols outside the
+      // burst, so only the three bytes that a burst can touch may be wrong.
+      if (sum_corrected[c] > 3 * bursts_sent[c]) begin
+        fail($sformatf("channel %0d: %0d bytes corrected for %0d bursts of %0d branches", c, sum_corrected[c],
+                       bursts_sent[c], burst_length));
       end
       if (sum_uncorrectable[c] != 0) begin
         fail($sformatf("channel %0d: %0d uncorrectable codewords counted", c, sum_uncorrectable[c]));
@@ -2050,10 +2300,15 @@ module clarion_fec_tb;
     int flagged_before [2];
     corrupt_enable = 1'b1;
     expect_flag_data = 1'b1;
+    channel_noise[0] = 2;
     setup(3'b011, 3'b011, 1024);
     acquire(3'b011);
     alarm_quiet = 1'b1;
     wait_output_idle(50.0);
+
+    // Widen the threshold spacing of channel 0 to 32 under heavy noise; the
+    // search must still follow every frame, with no overflow and no error.
+    set_channel_cfg(0, 1024, 1'b1, 5, setup_timeout[0]);
     ring_update("before counting");
     clear_accum();
     for (int c = 0; c < 2; c++) begin
@@ -2076,6 +2331,10 @@ module clarion_fec_tb;
       end
       if (sum_corrected[c] != 0) begin
         fail($sformatf("channel %0d: %0d corrected bytes counted without channel errors", c, sum_corrected[c]));
+      end
+      if (seen_overflow[c] || sum_overflow[c] != 0) begin
+        fail($sformatf("channel %0d: %0d decoder overflows under noise that the search must follow", c,
+                       sum_overflow[c]));
       end
     end
   endtask
@@ -2253,6 +2512,7 @@ module clarion_fec_tb;
     hold_locks(3'b111);
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       rearm[c] = 1'b1;
+      check_relock(c, 1024);
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       wait_frames(c, 1);
@@ -2420,7 +2680,8 @@ module clarion_fec_tb;
       fail($sformatf("channel 1 frame %0d, complete before the gap, not delivered (last codeword %0d)",
                      stop_frame - 1, last_seq[1]));
     end
-    core_cycles(3000);
+    // Take a snapshot in the gap; the next readback shows it.
+    ring_update("carrier of channel 1 lost");
     ch_send[1] = 1'b1;
     note("channel 1 transfers restart");
 
@@ -2434,6 +2695,12 @@ module clarion_fec_tb;
     cfg[W_CTRL] = ctrl_word(4'b0011, 4'b0000, 1'b0, 1'b0);
     seq_limit[2] = 4 * victim_frame + 3;
     ring_update("disable channel 2");
+    if (status[W_FLAGS + 1][6]) begin
+      fail("CH_FLAGS[1] shows the carrier present at the snapshot taken in its gap");
+    end
+    if (!status[W_FLAGS][6] || !status[W_FLAGS + 2][6]) begin
+      fail("CH_FLAGS of channel 0 or 2 shows no carrier at the snapshot taken in the gap of channel 1");
+    end
     note($sformatf("channel 2 disabled %0d branches after frame %0d left the decoder", branches_sent[2] - (frame_done_at - 50), victim_frame));
     wait_output_idle(50.0);
     if (last_seq[2] != 4 * victim_frame + 3) begin
@@ -2475,6 +2742,10 @@ module clarion_fec_tb;
     real step_us;
     setup(3'b001, 3'b001, 1536);
     acquire(3'b001);
+
+    // Heavy noise while locked, and none from the reset on, so that the
+    // restart from hard decisions is clean.
+    channel_noise[0] = 2;
     alarm_quiet = 1'b1;
     wait_frames(0, 1);
     base = frame_latency(0, last_seq[0] / 4);
@@ -2500,8 +2771,10 @@ module clarion_fec_tb;
 
     // Write a decode delay below the legal range, which the reset clamps to 1024.
     set_channel_cfg(0, 600, 1'b1, 3, 128);
+    channel_noise[0] = 0;
     channel_soft_reset(0);
     wait_lock(3'b001, 6);
+    check_relock(0, 1024);
     lock_hold[0] = 1'b1;
     rearm[0] = 1'b1;
     wait_frames(0, 1);
@@ -2514,6 +2787,13 @@ module clarion_fec_tb;
                      now_latency, base - step_us));
     end
     wait_frames(0, 1);
+    wait_output_idle(50.0);
+    ring_flush("end of the delay run");
+    note($sformatf("channel 0: %0d overflows, %0d bytes corrected, %0d uncorrectable", sum_overflow[0],
+                   sum_corrected[0], sum_uncorrectable[0]));
+    if (seen_overflow[0] || sum_corrected[0] != 0 || sum_uncorrectable[0] != 0) begin
+      fail("channel 0: overflow or decoding error under noise that the search must follow");
+    end
   endtask
 
   // Decoder soft reset at each core phase of out_clk in mid-traffic (R7)
