@@ -56,6 +56,7 @@ module clarion_fec_tb;
   logic core_clk = 1'b0;
   // Start high, so that the first chip reset is an edge that every asynchronous reset sees
   logic rst_n = 1'b1;
+  bit reset_seen = 1'b0;
   logic sym_clk = 1'b0;
   logic [2:0] sym_i = 3'd0;
   logic [2:0] sym_q = 3'd0;
@@ -904,7 +905,7 @@ module clarion_fec_tb;
       end else begin
         carrier_list_full();
       end
-      if (rst_n === 1'b1 && carrier_enable[channel]) begin
+      if (rst_n === 1'b1 && reset_seen && carrier_enable[channel]) begin
         last = activity_count[channel] - 1;
         if (last >= 0 && !activity_break[channel] && $realtime - activity_last[channel][last] <= ACTIVITY_GAP) begin
           activity_last[channel][last] = $realtime;
@@ -1062,7 +1063,7 @@ module clarion_fec_tb;
 
   always @(lock or alarm or rst_n) begin
     bit explained;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_seen) begin
       pin_lock = 4'd0;
       pin_alarm = 1'b0;
     end else begin
@@ -1684,7 +1685,7 @@ module clarion_fec_tb;
   endfunction
 
   always @(posedge out_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       out_edges++;
       if (out_strobe === 1'b1) begin
         last_strobe_edge = out_edges;
@@ -1748,7 +1749,7 @@ module clarion_fec_tb;
       end
     end
     out_rise_time = $realtime;
-    out_ref_valid = rst_n;
+    out_ref_valid = rst_n && reset_seen;
     out_clk_stopped = 1'b0;
     out_rises_total++;
   end
@@ -1825,6 +1826,7 @@ module clarion_fec_tb;
       #1.0;
     end
     rst_n = 1'b0;
+    reset_seen = 1'b1;
     check_pins = 1'b0;
     out_ref_valid = 1'b0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
