@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all model cases lint bench bench-channel bench-chip early early-channel early-chip unit ci signoff clean
+.PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci signoff clean
 
 all: bench
 
@@ -16,12 +16,6 @@ model:
 cases:
 	$(PYTHON) -m model.make_cases --out tests/cases
 
-# RTL lint
-lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module clarion_fec \
-	  $(shell $(PYTHON) flow/design_files.py designs/clarion_fec.json) \
-	  $(shell $(PYTHON) flow/design_files.py designs/clarion_fec.json --models)
-
 # Testbench through the sign-off command, each level in its own folder
 bench: bench-channel bench-chip
 
@@ -31,7 +25,17 @@ bench-channel:
 bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
+# Testbench with mutants, as CI runs it
+mutants: mutants-channel mutants-chip
+
+mutants-channel:
+	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fec_channel.mutants
+
+mutants-chip:
+	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/clarion_fec.mutants
+
 include flow/flow.mk
+include tests/checks.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -53,7 +57,7 @@ unit:
 	bash tests/unit/run_chip.sh
 
 # Continuous integration: model, benches, partition through placement, early checks, floorplan
-ci: model bench unit channel-place chip-synth early
+ci: model mutants unit xcheck channel-place chip-synth early
 	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
 clean:

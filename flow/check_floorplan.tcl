@@ -327,6 +327,56 @@ foreach level $levels {
         }
         ::check [expr {abs(($die_right - $die_left) - ($die_top - $die_bottom)) < 0.01}] "$level: the die is square"
 
+        # Check the pads against the bonding table: each lead's pad and pin on its edge, in lead order
+        set bonding [expr {[info exists ::env(FEC_BONDING)] ? $::env(FEC_BONDING) : "$root/doc/bonding.rst"}]
+        set table {}
+        if {[file exists $bonding]} {
+            set handle [open $bonding]
+            foreach {- lead edge pad pin} [regexp -all -inline {\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``} [read $handle]] {
+                lappend table [list $lead [string tolower $edge] $pad $pin]
+            }
+            close $handle
+        }
+        set leads [lsort -integer [lmap row $table {lindex $row 0}]]
+        set all_leads {}
+        for {set lead 1} {$lead <= 64} {incr lead} {
+            lappend all_leads $lead
+        }
+        ::check [expr {$leads eq $all_leads}] "$level: the bonding table $bonding lists leads 1 to 64 once ([llength $table] rows)"
+        set placed {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isPad] && [regexp {(u_pad_\w+)$} [$inst getName] -> pad]} {
+                lassign [::box [$inst getBBox] $micron] left bottom right top
+                set gaps [list west [expr {$left - $die_left}] south [expr {$bottom - $die_bottom}] \
+                    east [expr {$die_right - $right}] north [expr {$die_top - $top}]]
+                set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+                set along [dict get [list west [expr {-$top}] south $left east $bottom north [expr {-$left}]] $edge]
+                set pin [string tolower [string range [[$inst getMaster] getName] 12 end]]
+                set pad_pin [$inst findITerm pad]
+                if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL" && [llength [[$pad_pin getNet] getBTerms]]} {
+                    set pin [[lindex [[$pad_pin getNet] getBTerms] 0] getName]
+                }
+                dict set placed $pad [list $edge $along $pin]
+            }
+        }
+        foreach {edge first} {west 1 south 17 east 33 north 49} {
+            set wanted [lmap row [lsort -integer -index 0 [lsearch -all -inline -index 1 $table $edge]] {lindex $row 2}]
+            set found [lmap item [lsort -real -index 1 [lmap pad [dict keys $placed] {
+                if {[lindex [dict get $placed $pad] 0] ne $edge} continue
+                list $pad [lindex [dict get $placed $pad] 1]
+            }]] {lindex $item 0}]
+            set wrong_pins {}
+            foreach row [lsearch -all -inline -index 1 $table $edge] {
+                lassign $row lead - pad pin
+                if {[dict exists $placed $pad] && [lindex [dict get $placed $pad] 2] ne $pin && [lindex [dict get $placed $pad] 2] ne [string tolower $pin]} {
+                    lappend wrong_pins "$lead:$pad:[lindex [dict get $placed $pad] 2]"
+                }
+            }
+            set same [expr {[llength $wanted] == 16 && $wanted eq $found && ![llength $wrong_pins]}]
+            set detail [expr {$same ? "" : "placed [lrange $found 0 15] pins [lrange $wrong_pins 0 3]"}]
+            ::check $same "$level: $edge pads match leads $first to [expr {$first + 15}] of the bonding table $detail"
+        }
+
         # Check the channel stack: north to south on the west side, spaced as set
         set channels [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
         set spacing [dict get $config FEC_CHANNEL_SPACING]

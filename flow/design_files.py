@@ -14,6 +14,8 @@ with open(sys.argv[1]) as handle:
 if "--models" in sys.argv[2:]:
     files = []
     for name in design.get("macros") or []:
+        if not name.startswith("RM_IHPSG13_"):
+            continue
         kind = name.split("_")[2]
         for model in (name + ".v", CORES[kind]):
             path = os.path.join(SRAM_MODELS, model)

@@ -1,0 +1,347 @@
+Bonding
+=======
+
+Clarion-FEC is bonded into a 64-lead QFN, 16 leads a side, with one pad of the
+I/O ring to each lead. Leads are counted in the usual QFN way, seen from the
+top with lead 1 at the north end of the west edge and counting
+counter-clockwise: leads 1 to 16 run down the west edge, 17 to 32 along the
+south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the
+north edge from east to west.
+
+Each pad instance lies in ``u_io`` (``fec_io_ring``), and its name carries the
+edge and its place on that edge (west and east pads count from south to north,
+north and south pads from west to east), which is the order in which the flow
+places them. A supply pad's pin is the supply net that the ring joins it to.
+
+The placed chip is held to this table by ``make check-floorplan``, which
+fails when a pad stands on another edge or in another order than its lead.
+
+.. list-table:: Bonding
+   :header-rows: 1
+   :widths: 8 10 34 20 28
+
+   * - Lead
+     - Edge
+     - Pad instance
+     - Pin
+     - Cell
+   * - 1
+     - West
+     - ``u_pad_w15_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+   * - 2
+     - West
+     - ``u_pad_w14_sym_tag1``
+     - ``sym_tag[1]``
+     - ``sg13g2_IOPadIn``
+   * - 3
+     - West
+     - ``u_pad_w13_sym_tag0``
+     - ``sym_tag[0]``
+     - ``sg13g2_IOPadIn``
+   * - 4
+     - West
+     - ``u_pad_w12_sym_punct``
+     - ``sym_punct``
+     - ``sg13g2_IOPadIn``
+   * - 5
+     - West
+     - ``u_pad_w11_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 6
+     - West
+     - ``u_pad_w10_sym_valid``
+     - ``sym_valid``
+     - ``sg13g2_IOPadIn``
+   * - 7
+     - West
+     - ``u_pad_w09_sym_q2``
+     - ``sym_q[2]``
+     - ``sg13g2_IOPadIn``
+   * - 8
+     - West
+     - ``u_pad_w08_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 9
+     - West
+     - ``u_pad_w07_sym_clk``
+     - ``sym_clk``
+     - ``sg13g2_IOPadIn``
+   * - 10
+     - West
+     - ``u_pad_w06_sym_q1``
+     - ``sym_q[1]``
+     - ``sg13g2_IOPadIn``
+   * - 11
+     - West
+     - ``u_pad_w05_sym_q0``
+     - ``sym_q[0]``
+     - ``sg13g2_IOPadIn``
+   * - 12
+     - West
+     - ``u_pad_w04_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 13
+     - West
+     - ``u_pad_w03_sym_i2``
+     - ``sym_i[2]``
+     - ``sg13g2_IOPadIn``
+   * - 14
+     - West
+     - ``u_pad_w02_sym_i1``
+     - ``sym_i[1]``
+     - ``sg13g2_IOPadIn``
+   * - 15
+     - West
+     - ``u_pad_w01_sym_i0``
+     - ``sym_i[0]``
+     - ``sg13g2_IOPadIn``
+   * - 16
+     - West
+     - ``u_pad_w00_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+   * - 17
+     - South
+     - ``u_pad_s00_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 18
+     - South
+     - ``u_pad_s01_scan_in0``
+     - ``scan_in[0]``
+     - ``sg13g2_IOPadIn``
+   * - 19
+     - South
+     - ``u_pad_s02_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 20
+     - South
+     - ``u_pad_s03_scan_in1``
+     - ``scan_in[1]``
+     - ``sg13g2_IOPadIn``
+   * - 21
+     - South
+     - ``u_pad_s04_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 22
+     - South
+     - ``u_pad_s05_scan_in2``
+     - ``scan_in[2]``
+     - ``sg13g2_IOPadIn``
+   * - 23
+     - South
+     - ``u_pad_s06_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 24
+     - South
+     - ``u_pad_s07_test_mode``
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+   * - 25
+     - South
+     - ``u_pad_s08_scan_en``
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+   * - 26
+     - South
+     - ``u_pad_s09_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 27
+     - South
+     - ``u_pad_s10_scan_out0``
+     - ``scan_out[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 28
+     - South
+     - ``u_pad_s11_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 29
+     - South
+     - ``u_pad_s12_scan_out1``
+     - ``scan_out[1]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 30
+     - South
+     - ``u_pad_s13_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+   * - 31
+     - South
+     - ``u_pad_s14_scan_out2``
+     - ``scan_out[2]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 32
+     - South
+     - ``u_pad_s15_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+   * - 33
+     - East
+     - ``u_pad_e00_out_data0``
+     - ``out_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 34
+     - East
+     - ``u_pad_e01_out_data1``
+     - ``out_data[1]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 35
+     - East
+     - ``u_pad_e02_out_data2``
+     - ``out_data[2]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 36
+     - East
+     - ``u_pad_e03_out_data3``
+     - ``out_data[3]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 37
+     - East
+     - ``u_pad_e04_out_data4``
+     - ``out_data[4]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 38
+     - East
+     - ``u_pad_e05_out_data5``
+     - ``out_data[5]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 39
+     - East
+     - ``u_pad_e06_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+   * - 40
+     - East
+     - ``u_pad_e07_out_clk``
+     - ``out_clk``
+     - ``sg13g2_IOPadOut16mA``
+   * - 41
+     - East
+     - ``u_pad_e08_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+   * - 42
+     - East
+     - ``u_pad_e09_out_data6``
+     - ``out_data[6]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 43
+     - East
+     - ``u_pad_e10_out_data7``
+     - ``out_data[7]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 44
+     - East
+     - ``u_pad_e11_out_tag0``
+     - ``out_tag[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 45
+     - East
+     - ``u_pad_e12_out_tag1``
+     - ``out_tag[1]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 46
+     - East
+     - ``u_pad_e13_out_strobe``
+     - ``out_strobe``
+     - ``sg13g2_IOPadOut16mA``
+   * - 47
+     - East
+     - ``u_pad_e14_out_frame``
+     - ``out_frame``
+     - ``sg13g2_IOPadOut16mA``
+   * - 48
+     - East
+     - ``u_pad_e15_out_uncorr``
+     - ``out_uncorr``
+     - ``sg13g2_IOPadOut16mA``
+   * - 49
+     - North
+     - ``u_pad_n15_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+   * - 50
+     - North
+     - ``u_pad_n14_core_clk``
+     - ``core_clk``
+     - ``sg13g2_IOPadIn``
+   * - 51
+     - North
+     - ``u_pad_n13_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 52
+     - North
+     - ``u_pad_n12_ring_dout``
+     - ``ring_dout``
+     - ``sg13g2_IOPadOut16mA``
+   * - 53
+     - North
+     - ``u_pad_n11_ring_load``
+     - ``ring_load``
+     - ``sg13g2_IOPadIn``
+   * - 54
+     - North
+     - ``u_pad_n10_ring_din``
+     - ``ring_din``
+     - ``sg13g2_IOPadIn``
+   * - 55
+     - North
+     - ``u_pad_n09_ring_clk``
+     - ``ring_clk``
+     - ``sg13g2_IOPadIn``
+   * - 56
+     - North
+     - ``u_pad_n08_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+   * - 57
+     - North
+     - ``u_pad_n07_rst_n``
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+   * - 58
+     - North
+     - ``u_pad_n06_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+   * - 59
+     - North
+     - ``u_pad_n05_alarm``
+     - ``alarm``
+     - ``sg13g2_IOPadOut16mA``
+   * - 60
+     - North
+     - ``u_pad_n04_lock3``
+     - ``lock[3]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 61
+     - North
+     - ``u_pad_n03_lock2``
+     - ``lock[2]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 62
+     - North
+     - ``u_pad_n02_lock1``
+     - ``lock[1]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 63
+     - North
+     - ``u_pad_n01_lock0``
+     - ``lock[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 64
+     - North
+     - ``u_pad_n00_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``

@@ -1,0 +1,73 @@
+#!/bin/bash
+# Scan shift simulation of a netlist in Icarus
+# Usage: run_scan.sh NETLIST TOP CHAINS [BREAK]
+set -u
+cd "$(dirname "$0")/../.."
+netlist=${1:-}
+top=${2:-}
+chains=${3:-}
+broken=${4:-0}
+build=build/scan/$top
+mkdir -p "$build"
+
+# Stop with a failure on anything that the check cannot run without
+fail() {
+  echo "scan: $1"
+  echo "scan: FAIL"
+  exit 1
+}
+for tool in iverilog vvp tclsh; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -f "$netlist" ] || fail "missing netlist $netlist"
+[ -f "$chains" ] || fail "missing chain list $chains"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
+models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+for file in $models $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v; do
+  [ -f "$file" ] || fail "missing model $file"
+done
+
+# Delay each flip-flop's Q in a copy of the cell models
+# With zero-delay clock buffers a flip-flop deeper in the tree samples its neighbour's new Q and the
+# chain loses bits, so Q follows the clock by 100 ps here.
+sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  > "$build/sg13g2_stdcell_delayed.v"
+delayed=$(grep -c "buf #0.1 (Q, int_fwire_IQ)" "$build/sg13g2_stdcell_delayed.v")
+[ "$delayed" -gt 0 ] || fail "no flip-flop output found in the cell models"
+echo "scan: $delayed flip-flop and latch outputs delayed in $build/sg13g2_stdcell_delayed.v"
+
+# Break one link in a copy of the netlist when asked: tie the scan input of the middle flip-flop low
+if [ "$broken" = 1 ]; then
+  total=$(grep -c "\.SCD(" "$netlist")
+  middle=$(( total / 2 ))
+  awk -v middle="$middle" '/\.SCD\(/ { count++; if (count == middle) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } } { print }' \
+    "$netlist" > "$build/broken.v"
+  echo "scan: planted fault, SCD of scan flip-flop $middle of $total tied low in $build/broken.v"
+  grep -q "\.SCD(1'b0)" "$build/broken.v" || fail "could not break a link"
+  netlist=$build/broken.v
+fi
+
+# Write the bench from the netlist's ports and the chain list
+tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" || fail "bench not written"
+
+# Build and shift
+echo "scan: building $top from $netlist"
+if ! iverilog -g2012 -I tests/scan -s scan_tb -o "$build/scan.vvp" \
+    $models "$build/sg13g2_stdcell_delayed.v" "$netlist" "$build/scan_tb.sv" > "$build/build.log" 2>&1; then
+  grep -v "sorry: ifnone" "$build/build.log" | tail -20
+  fail "build failed, see $build/build.log"
+fi
+echo "scan: running"
+vvp -n "$build/scan.vvp" 2>&1 | tee "$build/run.log" | grep "^scan:"
+if grep -q "^scan: PASS" "$build/run.log" && ! grep -q "^scan: FAIL" "$build/run.log"; then
+  exit 0
+fi
+grep -q "^scan: FAIL" "$build/run.log" || echo "scan: FAIL, the simulation ended without a verdict"
+exit 1
