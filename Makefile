@@ -46,8 +46,11 @@ early: early-channel early-chip
 early-channel:
 	$(SIGNOFF) run signoff/fec_channel.toml --early $(CHANNEL_PLACED) --out $(BUILD)/signoff/fec_channel.early
 
+CHANNEL_PLACED_VIEWS := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base
+
 early-chip:
-	$(SIGNOFF) run signoff/clarion_fec.toml --early $(CHIP_SYNTH) --out $(BUILD)/signoff/clarion_fec.early
+	$(SIGNOFF) run signoff/clarion_fec.toml --early $(CHIP_SYNTH) --out $(BUILD)/signoff/clarion_fec.early \
+	  -D channel_layout=$(CHANNEL_PLACED_VIEWS) -D channel_views=$(CHANNEL_PLACED_VIEWS)
 
 # Unit testbenches of the channel, decoder and chip units
 unit:

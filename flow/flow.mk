@@ -45,8 +45,9 @@ $(CHANNEL_RESULTS)/fec_channel.contents: $(CHANNEL_RESULTS)/3_place.odb
 	$(call orfs,fec_channel) run RUN_SCRIPT=$(FLOW_DIR)/lib/contents.tcl RUN_LOG_NAME_STEM=3_contents
 
 # Chip, with the partition as a macro
+# Synthesis reads the partition as a black box, so the placed partition's views serve
 chip-synth: channel-views | designs/clarion_fec.json
-	$(call orfs,clarion_fec) synth
+	$(call orfs,clarion_fec) synth FEC_CHANNEL_STAGE=placed
 
 chip-floorplan: channel-views | designs/clarion_fec.json
 	$(call orfs,clarion_fec) floorplan

@@ -1,11 +1,19 @@
 # Chip sign-off
 include = "signoff/clarion_fec.limits.toml"
 design = "designs/clarion_fec.json"
+# Time-outs stretched for a 2.7 mm die, whose rule decks alone take over 20 minutes
+patience = 8
+
+# The partition's layout and views: routed after its ECO; CI's early run names the placed ones by -D
+[vars]
+channel_layout = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco"
+channel_views = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/routed_views"
 
 [files]
 synth = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/1_2_yosys.v"
 odb = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/6_final.odb"
-gds = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/6_final.gds"
+# The streamed layout with the seal ring and fill (make chip-gds)
+gds = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/clarion_fec.gds"
 
 [[mode]]
 name = "func"
@@ -46,12 +54,12 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-# Channel partition, hardened once and placed three times
+# Channel partition, hardened once and placed three times, by its routed layout after the timing ECO
 [[macro]]
 name = "fec_channel"
-lef = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel.lef"
-gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/6_final.gds"
-lib = { slow = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_slow.lib", typical = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_typ.lib", fast = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel_fast.lib" }
+lef = "$channel_views/fec_channel.lef"
+gds = "$channel_layout/6_final.gds"
+lib = { slow = "$channel_views/fec_channel_slow.lib", typical = "$channel_views/fec_channel_typ.lib", fast = "$channel_views/fec_channel_fast.lib" }
 
 # The partition's SRAMs
 [[macro]]

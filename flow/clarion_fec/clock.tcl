@@ -1,10 +1,143 @@
 # Chip clock tree follow-up
 
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Drop clock buffers left without loads, walking up the tree
+proc ::drop_unloaded {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]] > 0} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Add one clock buffer at a place, between two nets
+proc ::add_clock_buffer {name x y input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+}
+
+# Feed the partitions' clock pins from the root of the core tree
+# The tree builder put the three partitions on one tree with the clock gates, and their pins then
+# arrived 1.9 to 3.6 ns after the pad, so their registers ran up to 2.7 ns behind the chip's own.
+# A short trunk of its own, east of the partitions, lets them be clocked by their insertion delay ahead.
+set root [[[$block findInst clkbuf_0_core_clk_core] findITerm A] getNet]
+set feed $root
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set feed_y [lindex [$iterm getAvgXY] 2]
+    }
+}
+set channels {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fec_channel"} {
+        lappend channels [list [lindex [[$inst findITerm clk] getAvgXY] 2] $inst]
+    }
+}
+set trunk_x [expr {[lindex [[[lindex $channels 0 1] findITerm clk] getAvgXY] 1] + 20000}]
+set index 0
+foreach entry [lsort -integer -decreasing -index 0 $channels] {
+    lassign $entry pin_y inst
+    set clk [$inst findITerm clk]
+    set old [$clk getNet]
+    if {$feed_y - $pin_y > 200000} {
+        set trunk [odb::dbNet_create $block channel_clk_trunk_$index]
+        $trunk setSigType CLOCK
+        ::add_clock_buffer channel_clk_trunk_buffer_$index $trunk_x [expr {$pin_y + 300000}] $feed $trunk
+        set feed $trunk
+        set feed_y [expr {$pin_y + 300000}]
+    }
+    set net [odb::dbNet_create $block channel_clk_$index]
+    $net setSigType CLOCK
+    $clk disconnect
+    $clk connect $net
+    ::add_clock_buffer channel_clk_buffer_$index $trunk_x $pin_y $feed $net
+    ::drop_unloaded $old
+    incr index
+}
+
+# Clock the output divider from the root too
+# Its generated clocks start after the divider registers, so out_phase and out_div reached their
+# registers about 2.5 ns after the core registers that feed them, a hold miss of that size on every
+# port register. Clocked from the root, the divider leads the core registers instead.
+set divider_net [odb::dbNet_create $block divider_clk]
+$divider_net setSigType CLOCK
+set divider_x 0
+set divider_y 0
+set divider_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_output/divider_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set clk [$inst findITerm CLK]
+        set old [$clk getNet]
+        $clk disconnect
+        $clk connect $divider_net
+        lassign [$inst getLocation] x y
+        set divider_x [expr {$divider_x + $x}]
+        set divider_y [expr {$divider_y + $y}]
+        incr divider_count
+        ::drop_unloaded $old
+    }
+}
+puts "Divider: $divider_count registers on the root"
+::add_clock_buffer divider_clk_buffer [expr {$divider_x / $divider_count}] [expr {$divider_y / $divider_count}] \
+    $root $divider_net
+global_connect
+detailed_placement
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FEC_SDC)
 estimate_parasitics -placement
 report_clock_latency -clock core
+report_checks -path_delay min -to [get_clocks out_phase] -format full_clock_expanded
+foreach inst [get_cells -hierarchical -filter "ref_name == fec_channel"] {
+    report_checks -path_delay max -through [get_pins [get_full_name $inst]/clk] -format full_clock_expanded \
+        -group_path_count 1
+}
+
+# Buffer the test_mode pad's net
+# buffer_ports skips an input under case analysis, and its constant net gets no slew repair, so the
+# pad's 27 loads go to groups of seven behind a buffer each.
+set test_mode_net [get_nets -of_objects [get_pins u_io/u_pad_s07_test_mode/p2c]]
+insert_buffer -net $test_mode_net -buffer_cell sg13g2_buf_8 -buffer_name test_mode_buffer \
+    -net_name test_mode_pad
+set test_mode_loads {}
+set test_mode_driver [get_pins -of_objects [get_cells -hierarchical *test_mode_buffer*] -filter "direction == output"]
+foreach pin [get_pins -of_objects [get_nets -of_objects $test_mode_driver] -filter "direction == input"] {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    lappend test_mode_loads [list [lindex $location 1] [lindex $location 0] [get_full_name $pin]]
+}
+set test_mode_loads [lsort -integer -index 0 $test_mode_loads]
+set group 0
+for {set first 0} {$first < [llength $test_mode_loads]} {incr first 7} {
+    set pins [lmap load [lrange $test_mode_loads $first [expr {$first + 6}]] {lindex $load 2}]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_4 \
+        -buffer_name test_mode_group_$group -net_name test_mode_group_$group
+    incr group
+}
+puts "Test mode: [llength $test_mode_loads] loads in $group groups"
+detailed_placement
 
 # Repair setup and hold against those budgets at both corners
 repair_timing_helper

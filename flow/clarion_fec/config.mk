@@ -11,6 +11,17 @@ export FEC_FLOW = $(FEC_ROOT)/flow
 export FEC_BLOCK = $(FEC_FLOW)/clarion_fec
 CHANNEL = $(FEC_ROOT)/build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base
 export FEC_CHANNEL_CONTENTS = $(CHANNEL)/fec_channel.contents
+# The routed partition after its timing ECO, whose abstract equals the placed one's
+# FEC_CHANNEL_STAGE=placed takes the placed partition's views instead, for a synthesis or placement
+# of the chip before the partition is routed (CI).
+FEC_CHANNEL_STAGE ?= routed
+ifeq ($(FEC_CHANNEL_STAGE),placed)
+CHANNEL_LAYOUT = $(CHANNEL)
+CHANNEL_VIEWS = $(CHANNEL)
+else
+CHANNEL_LAYOUT = $(FEC_ROOT)/build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco
+CHANNEL_VIEWS = $(CHANNEL_LAYOUT)/routed_views
+endif
 
 # Sources, in the order of the design file
 export VERILOG_FILES = $(addprefix $(FEC_ROOT)/,$(shell $(FEC_FLOW)/design_files.py $(FEC_ROOT)/designs/clarion_fec.json))
@@ -21,12 +32,12 @@ export FEC_SDC = $(SDC_FILE)
 # The SRAM views are read too, because the file list still holds the partition's SRAM wrappers.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(CHANNEL)/fec_channel.lef
-export ADDITIONAL_LIBS = $(CHANNEL)/fec_channel_typ.lib
-export ADDITIONAL_TYP_LIBS = $(CHANNEL)/fec_channel_typ.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-export ADDITIONAL_SLOW_LIBS = $(CHANNEL)/fec_channel_slow.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(CHANNEL)/fec_channel_fast.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_GDS = $(CHANNEL)/6_final.gds
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/fec_channel.lef
+export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/fec_channel_typ.lib
+export ADDITIONAL_TYP_LIBS = $(CHANNEL_VIEWS)/fec_channel_typ.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(CHANNEL_VIEWS)/fec_channel_slow.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(CHANNEL_VIEWS)/fec_channel_fast.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_GDS = $(CHANNEL_LAYOUT)/6_final.gds
 export CORNERS = slow fast
 
 # Synthesis
@@ -52,7 +63,7 @@ export MACRO_PLACE_HALO = 15 15
 export TAPCELL_TCL = $(FEC_FLOW)/lib/halo_rows.tcl
 export PDN_TCL = $(FEC_BLOCK)/pdn.tcl
 export MAKE_TRACKS = $(FEC_FLOW)/lib/tracks.tcl
-export FASTROUTE_TCL = $(FEC_FLOW)/lib/fastroute.tcl
+export FASTROUTE_TCL = $(FEC_BLOCK)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -70,4 +81,17 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FEC_BLOCK)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# Metrics reports stay off, because test_mode selects the clocks ahead of the tree's reference pins.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+# Signals stay below TopMetal2, which carries only the supply straps.
+# Each partition input and each gate that a partition drives gets a diode first, because the
+# partition's abstract has no antenna values.
+export PRE_GLOBAL_ROUTE_TCL = $(FEC_BLOCK)/channel_diodes.tcl
+
+# Fill without decap cells, which break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
