@@ -1058,12 +1058,16 @@ module clarion_fec_tb;
 
   // Lock changes, lock losses other than by a channel or chip reset, and an
   // alarm rise that no lock loss explains (a channel not told by the pins)
+  // Start from the reset levels only once the pins are checked, because the port registers take
+  // their reset at the first out_phase edge after the release when the reset made no edge there.
+  // A pin still high at that point counts as an event.
+  bit check_pins = 1'b0;
   logic [3:0] pin_lock = 4'd0;
   logic pin_alarm = 1'b0;
 
-  always @(lock or alarm or rst_n) begin
+  always @(lock or alarm or rst_n or check_pins) begin
     bit explained;
-    if (rst_n !== 1'b1 || !reset_seen) begin
+    if (rst_n !== 1'b1 || !reset_seen || !check_pins) begin
       pin_lock = 4'd0;
       pin_alarm = 1'b0;
     end else begin
@@ -1739,7 +1743,6 @@ module clarion_fec_tb;
   bit out_ref_valid = 1'b0;
   bit out_clk_stopped = 1'b1;
   longint out_rises_total = 0;
-  bit check_pins = 1'b0;
   int status_lag = 0;
 
   always @(posedge out_clk) begin

@@ -46,6 +46,7 @@ module output_tb;
     .clk        (clk_out_phase),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
+    .soft_reset (1'b0),
     .rst_sync_n (output_rst_n)
   );
 
