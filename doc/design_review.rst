@@ -32,12 +32,11 @@ passed.
        earlier, every channel) in every bench run, on the RTL and the
        netlists. Bus plan timing of every step of every channel at both
        corners, gate insertion delay included.
-     - passes in every bench run on the RTL (``clarion_fec.bench2``). Open
-       on the netlists, because every gate-level run stops at the first
-       clock edge on a decoder assertion (``read_consume``, since b6c940d
-       ``select_ahead``) whose disable term comes from the decoder's
-       synchronized reset, which still holds its random initial value.
-       Step timing open until the chip is routed
+     - passes in every bench run on the RTL and in 22 of 22 gate-level runs
+       of the partition (``fec_channel.final``) since the reset change of
+       2f5d857. Step timing open, because the chip's only routed layout
+       predates that change and misses setup and hold, so the steps are
+       measured on the second pass
    * - R2
      - A ring-only reset cleared the ring's toggle, so the core saw an edge
        and copied holding registers that the same reset was clearing, and
@@ -77,8 +76,8 @@ passed.
        and eight on the south.
      - CI floorplan script: die pads per edge against 16 and against the
        bonding table.
-     - 16 pads per edge pass at placement. Open until the bonding table
-       exists
+     - passes. The bonding table (``doc/bonding.rst``) exists, and
+       ``make check-bonding`` holds the placed pads to it
    * - R5
      - 388,560 um2 of SRAM and about 174,000 um2 of cells in a 1.45 x 0.60 mm
        partition is 65% before the tree and repair, and the band under the
@@ -93,7 +92,7 @@ passed.
        all levels, halos inside the outline. Flow runs: the partition's
        placement density map with the run record.
      - the script passes at placement, and the routed partition is at
-       66.5% of its core. Open until the density map is recorded
+       66.6% of its core. Open until the density map is recorded
    * - R6
      - A decode delay written in mid-traffic stepped the output depth. From
        2,048 to 2,560 branches it repeated 64 bytes, and from 2,048 to 1,536
@@ -149,8 +148,9 @@ passed.
      - the idle power script on bench run ``idle`` against 15% of the
        ``workload`` run's standard-cell power, with and without pad and
        macro power.
-     - open. The idle power script has not run, because the chip is not yet
-       routed. The partition's full-load figure is 12.78 mW
+     - open. The idle power script has not run, because it needs the routed
+       chip of the current RTL and the first routed pass predates the reset
+       change. Full load is 12.78 mW per partition and 44.95 mW for the chip
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then

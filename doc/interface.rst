@@ -616,8 +616,12 @@ Channel shutdown
 ~~~~~~~~~~~~~~~~
 
 The carrier is present for exactly 16,384 core cycles after the last cycle with
-``in_valid`` and falls at the next edge. It is tracked while the channel is
-disabled too. On a carrier loss, and on a disable (``cfg_enable`` falling), the
+``in_valid`` and falls at the next edge. The input station passes transfers
+only to enabled channels, so the carrier of a disabled channel is not tracked.
+It falls at the latest 16,384 cycles after the last transfer before the
+disable and stays low until the channel is enabled and sees a transfer again,
+so ``CH_FLAGS`` bit 6 of a disabled channel reads 0 once that time has passed.
+On a carrier loss, and on a disable (``cfg_enable`` falling), the
 channel runs one shutdown:
 
 #. It stops taking input. A disabled channel ignores ``in_valid``.
@@ -826,10 +830,20 @@ Where requests meet
 Resets
 ------
 
-Every reset is asserted asynchronously and released by a two-stage reset
-synchronizer on the clock of its domain. No port accepts a transfer while the
-logic behind it is in reset. In test mode every reset follows ``rst_n`` from
-its pad, and the soft resets are ignored.
+Every domain's reset comes from a two-stage reset synchronizer on the clock of
+that domain. The chip reset drives the synchronizer's asynchronous pin, so it
+is asserted at once and released two edges after ``rst_n`` rises. A soft reset
+is a synchronous clear of the synchronizer's stages, taken at a clock edge, so
+it cannot hide the edge of a chip reset that arrives during it. The input's
+symbol side is the exception, because its request comes from the core domain.
+That request drives the symbol synchronizer's asynchronous pin together with
+``rst_n``.
+
+Every clock gate in front of flops with a reset is held open while its domain
+is in reset. Every such flop is therefore cleared on a clock edge, also when
+``rst_n`` was already low at power-up and made no edge. No port accepts a
+transfer while the logic behind it is in reset. In test mode every reset
+follows ``rst_n`` from its pad, and the soft resets are ignored.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -896,9 +910,10 @@ Release counts
 
 A soft reset is counted in core edges from the update event. At E0, the edge
 that ends the cycle in which the update event reaches ``fec_control``, the
-shadow configuration is loaded and the reset pulse is registered. The domain
-reset is asserted just after E1 and held for four cycles of the stretcher,
-which ends at E5, and the synchronizer releases it at E7.
+shadow configuration is loaded and the reset pulse is registered. The
+synchronizer clears its stages at E1, so the domain reset is asserted just
+after E1. It is held for four cycles of the stretcher, which ends at E5, and
+the synchronizer releases it at E7.
 
 .. list-table:: First transfer after each reset
    :header-rows: 1

@@ -697,6 +697,16 @@ least four cycles of its domain and released through its synchronizer: the
 input path, each channel, and the RS decoder with the output stage. Holding
 ``ring_load`` high for 16 ring clocks resets the ring domain alone.
 
+The chip reset drives the asynchronous pin of every synchronizer, and a soft
+reset clears the synchronizer's stages at a clock edge, so a soft reset in
+progress never hides the edge of a chip reset. The input's symbol side keeps
+its soft request on the asynchronous pin, because the request comes from the
+core domain. Every clock gate in front of flops with a reset is held open
+while its domain is in reset, so every flop is cleared on a clock edge, also
+when ``rst_n`` was low from power-up. Gate-level simulation from random start
+values found both faults of the first scheme, in which the soft request gated
+the asynchronous pin and the gates stayed shut during reset.
+
 Only ``rst_n`` clears the toggles and synchronizer stages of a crossing and the
 ring's holding registers. A soft reset or the ring reset never does, so no
 reset of one domain creates or loses an event at a crossing, and the core keeps
@@ -899,11 +909,14 @@ their halos sharing the gap between them. The macros and their halos block
 where 1.15 allows for the clock tree and repair. Before synthesis, 174,000 um2
 of cells gave 1.51 x 0.59 mm. The synthesis of the current RTL gives 181,155
 um2 of cells with their scan flops, so 320,505 um2 of logic region at 0.65, and
-an outline of 1,509.12 x 597.24 um. The placed partition fills 64.3% of its
-outline, with its logic rows at 61.7%.
+an outline of 1,509.12 x 597.24 um. The synthesis of the RTL of 34af2fa gives
+184,670 um2 and an outline of 1,509.12 x 604.80 um. The routed partition holds
+14,165 placed cells, 66.6% of its core (sign-off run ``fec_channel.final``).
 
 The partitions are stacked at a pitch of 627.48 um, a whole number of rows, so
-the gaps are 30.24 um and the stack is 1,852.20 um high. The west strip is
+the gaps are 30.24 um and the stack is 1,852.20 um high. With the outline of
+604.80 um the stack is 1,874.40 um high, in a core of 1,970.40 x 1,973.16 um
+and a die of 2,698.92 um (chip floorplan of the RTL of 2f5d857). The west strip is
 100.32 um wide, so the west strip and a partition take 1,609.44 um, and the
 east strip takes the remaining 357.60 um of the core's width. If three measured
 partitions do not fit the core's height, the partition is reshaped rather than
@@ -916,7 +929,7 @@ the core.
      - Size
      - Contents
    * - ``u_channel[0..2]``
-     - 1,509.12 x 597.24 um each
+     - 1,509.12 x 597.24 um each (604.80 um high from 34af2fa)
      - one channel and its three SRAMs
    * - West strip
      - 100.32 um x core height
@@ -1055,7 +1068,7 @@ their timing views, with a fanout of at most 8 on clock nets.
    :header-rows: 1
 
    * - Gate
-     - Open while
+     - Open while (every gate is also open while its domain is in reset)
    * - Channel root, inside ``fec_channel``
      - the channel is enabled with its carrier present, or work is pending (any
        bit in the pipeline, a partial or pending frame, a reset in progress)
@@ -1097,14 +1110,14 @@ Scan
 
 There are three chains. Chain k runs from ``scan_in[k]`` through a third of the
 chip-level registers and then through ``u_channel[k]`` to ``scan_out[k]``, so
-the chains are balanced within 10%. At the placement of the current RTL the
-chains hold 766, 766 and 767 chip-level registers ahead of a partition chain of
-1,414 flops, 2,180 to 2,181 in all. Within the chip-level part the registers
+the chains are balanced within 10%. In the chip synthesis of the RTL of 2f5d857
+the chains hold 769 chip-level registers each ahead of a partition chain of
+1,433 flops, 2,202 in all. Within the chip-level part the registers
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
 at each change of clock and before the partition. Clock gates are transparent
 while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
 stage of a synchronizer. A scan shift simulation flushes a pattern through
-every chain. A full shift of 2,181 bits takes 87 us at 25 MHz.
+every chain. A full shift of 2,202 bits takes 88 us at 25 MHz.
 
 With ``NUM_CHANNELS`` = 2 the third chain holds chip-level registers only, and
 they are shared so that it matches the other two. With 4 the fourth channel
@@ -1155,7 +1168,16 @@ the buffers and ties that ABC adds, which are given beside the logic cells.
      - 48,017
      - 44,269 (+43%)
 
-The channel has 1,414 flip-flops and the chip level 2,299. Most of the excess
+The latest measured sizes correct the estimate again. The partition's
+synthesis of the RTL of 34af2fa gives 12,129 cells, 11,168 of them logic
+cells (+60% against 7,000), with 1,433 flops in one scan chain
+(``fec_channel.final``). The routed partition holds 14,165 placed cells. The
+chip level gives 12,301 synthesized cells (+23% against 10,000 with buffers)
+in the first routed pass (``clarion_fec.full``, RTL of b6c940d), so the total
+at three channels is 48,688 cells against the planned 31,000.
+
+At the first synthesis the channel had 1,414 flip-flops and the chip level
+2,299. Most of the excess
 is in ``fec_path_window``, which takes 4,009 cells against 1,000 planned in a
 synthesis of the unit alone. It holds 771 flops, of which 256 form the symbol
 window that lets a move in either direction go on without waiting, 94 the span
@@ -1177,8 +1199,8 @@ Where the first plan and the requirements disagreed, the requirements stand:
   side and eight south signals, the south holds eight supply pads, the largest
   share of any edge but not a majority of the 20. That is read as the intent.
 - The requirements give about 31,000 cells as an estimate until trial
-  synthesis. The synthesis of the current RTL gives 48,017 cells with the
-  buffers that ABC adds, so the estimate is corrected and the function is kept.
+  synthesis. The latest syntheses give 48,688 cells with the buffers that ABC
+  adds, so the estimate is corrected and the function is kept.
 
 Other points of the first plan are changed by this specification without a
 requirement at stake:
@@ -1194,7 +1216,7 @@ requirement at stake:
   forward to the best branch, as the step-by-step Fano algorithm does.
 - The partition is wider than the first plan's estimate (1,509 um against
   1,470 um), because the halos of the top-row macros must lie inside the
-  outline. Its height (597 um against 620 um) follows from the synthesized
-  cell area by the rule above.
+  outline. Its height (604.80 um against 620 um) follows from the
+  synthesized cell area by the rule above.
 - The 10% balance of the scan chains holds for two and three channels, not
   for four.

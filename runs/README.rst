@@ -30,6 +30,10 @@ that decided something:
 - ``fano_metric.rst``: the rate 3/4 metric and the lowering rule in the model
 - ``path_window_yosys.rst``: the part-select that Yosys and Verilator read
   differently
+- ``chip_first_route.rst``: the chip's tree, routing, GDS and first sign-off
+  run (chip full runs 1 to 7)
+- ``reset_gatesim.rst``: the gate-level faults from random starts and the
+  reset change of 2f5d857
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
@@ -51,7 +55,13 @@ that decided something:
    "chip A", "02:56, on d6fc4e6", "chip", "placement", "+1.454 (-3.000) (est.)", "0.000 (-42.854)", "+0.120", "-", "-", "2,979,491 um2 all levels", "Decided the RTL: selects registered one cycle ahead."
    "chip B", "03:01, on d6fc4e6", "chip", "placement", "+1.184 (-0.628) (est.)", "0.000 (-1.786)", "+0.124", "-", "-", "13,149 cells", "Setup repair pass kept for the chip."
    "chip C", "03:14, b6c940d", "chip", "placement", "+1.572 (-0.472) (est.)", "0.000 (-1.048)", "+0.119", "-", "-", "13,322 cells, 2,981,197 um2", "Final. Left: scan_en to the partitions in shift mode."
-   "chip route", "not finished, b6c940d", "chip", "in progress", "-", "-", "-", "-", "-", "-", "In progress, no figures yet."
+   "chip full 1", "03:37, on b6c940d", "chip", "clock tree", "-2.768", "-", "-0.425", "-", "-", "1,334 hold buffers", "Rejected. Partition clock pins at the leaves, up to 2.7 ns late."
+   "chip full 2", "03:42, on b6c940d", "chip", "clock tree", "-", "-", "-3.8 before repair", "-", "-", "-", "Partition clock pins fed from the root. Divider still late."
+   "chip full 3", "03:45, on b6c940d", "chip", "clock tree", "-0.713 (-1.585)", "-2.5 (-612)", "-0.746", "-", "-", "16 hold buffers", "Kept. Divider also on the root."
+   "chip full 4", "03:54, on b6c940d", "chip", "global route", "-0.654 (-1.525)", "-16.6 (-577)", "+0.041 (-0.434)", "0", "-", "422 diodes", "No overflow, detailed routing started."
+   "chip full 5", "04:17, on b6c940d", "chip", "detailed route and fill", "-", "-", "-", "-", "0", "53,535 fillers", "Routed clean after eight iterations."
+   "chip full 6", "04:26, on b6c940d", "chip", "GDS", "-", "-", "-", "-", "-", "die 2,698.92 um square", "GDS with pad ring, seal ring and fill, layout picture."
+   "clarion_fec.full", "04:47, layout of b6c940d RTL", "chip", "sign-off", "-1.180", "-", "-0.225", "-", "density", "12,301 synthesized, 288,130 um2", "SIGNOFF FAIL, 19 passed, 11 failed, mutants open (chip_first_route.rst)."
    "full 1", "02:25, 34af2fa", "partition", "clock tree", "+0.10", "0.000", "+0.05", "-", "-", "163 hold buffers", "Tree at 2.17 to 2.38 ns, 0.21 ns spread."
    "full 2", "02:27, 34af2fa", "partition", "global route", "+0.03", "0.000", "+0.07", "0", "-", "598,928 um2, 67%", "No overflow, timing met, detailed routing started."
    "full 3", "02:44, 34af2fa", "partition", "detailed route and fill", "-", "-", "-", "-", "0", "598,961 um2, 15,324 fillers", "Routed clean after seven iterations."
@@ -75,13 +85,24 @@ that decided something:
    "clarion_fec.coverage", "03:37, b6c940d", "chip", "coverage", "-", "-", "-", "-", "-", "-", "PARTIAL. Lines 99.48%, branches 98.20%, all pass."
    "fec_channel.full (second)", "03:38, ECO round 2 database", "partition", "sign-off", "+0.078", "0.000", "+0.045", "-", "0", "210,510 um2 of cells", "SIGNOFF FAIL, 27 passed. Failed gatesim and record."
    "clarion_fec.bench", "03:40, b6c940d", "chip", "bench", "-", "-", "-", "-", "-", "-", "PARTIAL. Bench passes, 11 of 11 runs, 25.645 Mbit/s."
-   "fec_channel.full (third)", "started 03:40, ECO round 2 database", "partition", "in progress", "-", "-", "-", "-", "-", "-", "In progress, no verdict yet."
+   "fec_channel.full (third)", "03:52, ECO round 2 database", "partition", "sign-off", "+0.078", "0.000", "+0.045", "-", "0", "14,165 placed, 66.6% of the core", "SIGNOFF OPEN, 27 passed. Gate-level simulation and record open."
+   "fec_channel.gatesim", "04:09, before 2f5d857", "partition", "gate-level simulation", "-", "-", "-", "-", "-", "-", "0 of 22 (reset_gatesim.rst)."
+   "fec_channel.gatesim", "04:31, with the change of 2f5d857", "partition", "gate-level simulation", "-", "-", "-", "-", "-", "-", "22 of 22."
+   "clarion_fec.gatesim", "04:41, layout of b6c940d RTL", "chip", "gate-level simulation", "-", "-", "-", "-", "-", "-", "21 of 22. Routed netlist, run idle, seed 1 keeps out_clk running."
+   "clarion_fec.mutants", "04:52, 2f5d857", "chip", "mutants", "-", "-", "-", "-", "-", "-", "PARTIAL. 80% (24 of 30, at least 26), control 14 of 20 passes. Survivors listed as open."
+   "fec_channel.final", "04:57, 2f5d857, ECO database", "partition", "sign-off with record", "+0.078", "0.000", "+0.045", "-", "0", "12,129 synthesized, 210,512 um2", "28 passed, mutants 27 of 30 and 15 of 20. Figures recorded in signoff.csv. Record failed only on its stale open row, removed in a900718."
+   "fec_channel", "started 04:59, a900718", "partition", "sign-off", "-", "-", "-", "-", "-", "-", "Confirming full run, in progress."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
 path window change of dec7498 or the ring change of d6fc4e6, which changed no
 function of the partition.
 
-The sign-off tool's ``record`` check failed in both partition sign-off runs,
-because this folder has no row of recorded sign-off results for the partition
-yet. Such a row is written only by a sign-off run with ``--record``.
+The sign-off tool's ``record`` check failed in the first partition sign-off
+runs, because this folder had no row of recorded sign-off results for the
+partition. Run ``fec_channel.final`` wrote that row with ``--record``.
+
+The chip's routed layout (chip full runs 1 to 6 and ``clarion_fec.full``) was
+synthesized at 03:11 from the RTL of b6c940d, before the reset change of
+2f5d857. A second pass from synthesis of the current RTL is running and has no
+figures yet.
