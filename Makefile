@@ -63,5 +63,17 @@ unit:
 ci: model mutants unit xcheck channel-place chip-synth early
 	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
+# Every level from a clean checkout to GDS, its sign-off and the project's own checks
+# The partition's first sign-off run on the routed layout gives the parasitics that its ECO round
+# reads, so its verdict is not the level's; the run after the ECO is.
+signoff:
+	$(MAKE) channel-place channel-gds
+	$(SIGNOFF) run signoff/fec_channel.toml -D layout=base --out $(BUILD)/signoff/fec_channel.full; true
+	$(MAKE) channel-eco channel-routed-views
+	$(SIGNOFF) run signoff/fec_channel.toml --out $(BUILD)/signoff/fec_channel
+	$(MAKE) chip-place chip-gds
+	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec
+	$(MAKE) xcheck scan-check check-bonding
+
 clean:
 	rm -rf $(BUILD)/*

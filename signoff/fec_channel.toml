@@ -4,11 +4,14 @@ design = "designs/fec_channel.json"
 # Time-outs stretched for three SRAMs and 14,000 cells
 patience = 3
 
+# The routed layout after the timing ECO (make channel-eco); layout = "base" names the one before it
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/1_2_yosys.v"
-# The routed layout after the timing ECO (make channel-eco)
-odb = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/6_final.odb"
-gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/6_final.gds"
+odb = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/$layout/6_final.odb"
+gds = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
