@@ -83,9 +83,10 @@ in `runs/`, and their table is `runs/README.rst`.
 
 ## Status
 
-The design is not signed off. The partition `fec_channel` passes its own
-sign-off: every check passed on its ECO database, and its figures are
-recorded in `runs/signoff.csv`. The chip has been routed once, to a GDS with
+The design is not signed off. The partition `fec_channel` is signed off at its
+own level: `signoff run signoff/fec_channel.toml` on its ECO database ended
+"SIGNOFF PASS fec_channel: 29 passed" (run `fec_channel`, commit a900718), and
+its figures are recorded in `runs/signoff.csv`. The chip has been routed once, to a GDS with
 pad ring, seal ring and fill, and its sign-off failed. Its open items are
 listed in `tb/pending`, each with its figure and cause. That layout was
 synthesized from the RTL before the reset change of 2f5d857, and a second pass
