@@ -158,8 +158,10 @@ $(CHIP_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb
 	$(call orfs,clarion_fec) do-gds
 
 # Add the seal ring and the fill to the streamed layout
-$(CHIP_RESULTS)/clarion_fec.gds: $(CHIP_RESULTS)/6_final.gds $(CHIP_BLOCK)/seal_fill.py
+# Metal2 and Metal3 get a denser fill of their own ahead of the kit's, which then fills the other layers.
+$(CHIP_RESULTS)/clarion_fec.gds: $(CHIP_RESULTS)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
 	  -rd input=$< -rd output=$(@:.gds=_front.gds)
+	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
-	  -rd no_activ -rd output_file=$@ $(@:.gds=_front.gds)
+	  -rd no_activ -rd output_file=$@ $(@:.gds=_rows.gds)

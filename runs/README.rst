@@ -91,6 +91,7 @@ that decided something:
    "clarion_fec.gatesim", "04:41, layout of b6c940d RTL", "chip", "gate-level simulation", "-", "-", "-", "-", "-", "-", "21 of 22. Routed netlist, run idle, seed 1 keeps out_clk running."
    "clarion_fec.mutants", "04:52, 2f5d857", "chip", "mutants", "-", "-", "-", "-", "-", "-", "PARTIAL. 80% (24 of 30, at least 26), control 14 of 20 passes. Survivors listed as open."
    "fec_channel.final", "04:57, 2f5d857, ECO database", "partition", "sign-off with record", "+0.078", "0.000", "+0.045", "-", "0", "12,129 synthesized, 210,512 um2", "28 passed, mutants 27 of 30 and 15 of 20. Figures recorded in signoff.csv. Record failed only on its stale open row, removed in a900718."
+   "clarion_fec.full2", "05:47, layout of 2f5d857", "chip", "sign-off", "-0.414 (output)", "-", "-0.188", "0", "0 (density after the Metal2 fill, clarion_fec.drc2)", "806,701 um of wire", "SIGNOFF FAIL, 18 passed; misses in tb/pending. Crossings, levels and register setup pass."
    "fec_channel", "05:26, a900718, ECO database", "partition", "sign-off", "+0.078", "0.000", "+0.045", "-", "0", "12,129 synthesized, 210,512 um2", "SIGNOFF PASS, 29 passed, recorded figures within 2%."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing

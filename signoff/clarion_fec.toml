@@ -85,3 +85,43 @@ reason = "lockup latches where a scan chain passes between clock domains, open w
 [[timing.macro_pin]]
 name = ["u_io/u_pad_*/pad"]
 reason = "the board's 10 pF load lies above the output pads' Liberty limits; their tables reach it"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.write_gray", "u_input.write_binary[3]", "u_input.read_gray", "u_input.read_binary[3]", "u_input.read_ready"]
+reason = "the input FIFO's Gray pointers and the read side's ready level, each taken through two flip-flops of the other domain (a pointer's top bit is merged with its binary count's)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_update_sync.toggle", "u_control.g_sender[*].u_event_sync.toggle"]
+reason = "update and acknowledge events between the ring and the core, sent as toggles and taken through two flip-flops of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input.storage"]
+to = ["u_input.word"]
+reason = "FIFO words, read only below the write pointer that came through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_*"]
+reason = "configuration held in the ring from a commit and taken by the core behind the gate that the synchronised update event opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snapshot_*", "u_control.sequence_count"]
+reason = "status snapshot held in the core from an update and taken by the ring behind the gate that the synchronised acknowledge opens (the sequence count is merged with its snapshot)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_clock_reset.soft_active[3]"]
+gated_by = ["u_clock_reset.soft_active", "u_control.channel_soft_reset", "u_control.input_soft_reset", "u_control.decoder_soft_reset"]
+reason = "the chip reset asserts at once and is released by a two-stage synchroniser in each domain, and the input soft reset reaches the symbol side's synchroniser in the same way (the core's soft resets clear the core-side synchronisers at a clock edge)"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "test mode bypasses the reset synchronisers, so the reset pin drives the flops directly and the tester holds it steady while scan shifts"

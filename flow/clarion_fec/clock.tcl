@@ -77,10 +77,26 @@ foreach entry [lsort -integer -decreasing -index 0 $channels] {
     incr index
 }
 
-# Clock the output divider from the root too
-# Its generated clocks start after the divider registers, so out_phase and out_div reached their
-# registers about 2.5 ns after the core registers that feed them, a hold miss of that size on every
-# port register. Clocked from the root, the divider leads the core registers instead.
+# Clock the output divider from a tap of the register tree
+# From the root, the divider led the core registers that take its tick by about 2 ns, and hold
+# repair put 14 delay cells on the tick path, which then missed setup by 1.2 ns. The tap is the net
+# above the leaf buffer of the tick's registers (next_data), so the tick meets them without skew and
+# the port registers on out_phase start after the core registers that feed them by the divider's own
+# delay only, which hold repair covers on the short port paths.
+set tap ""
+foreach inst [$block getInsts] {
+    if {[string match u_output/next_data* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tap [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        break
+    }
+}
+if {$tap eq "" || $tap eq "NULL"} {
+    error "Divider: no register-tree tap above u_output/next_data"
+}
 set divider_net [odb::dbNet_create $block divider_clk]
 $divider_net setSigType CLOCK
 set divider_x 0
@@ -99,9 +115,9 @@ foreach inst [$block getInsts] {
         ::drop_unloaded $old
     }
 }
-puts "Divider: $divider_count registers on the root"
+puts "Divider: $divider_count registers on tap [$tap getName]"
 ::add_clock_buffer divider_clk_buffer [expr {$divider_x / $divider_count}] [expr {$divider_y / $divider_count}] \
-    $root $divider_net
+    $tap $divider_net
 global_connect
 detailed_placement
 

@@ -25,8 +25,8 @@ from before the reset change of 2f5d857.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition routed +0.078 ns; chip first pass -1.180 ns (miss) | `fec_channel.final`, 2f5d857; `clarion_fec.full`, layout of b6c940d, see `runs/chip_first_route.rst` |
-| Hold at every corner | slack >= 0 | partition routed +0.045 ns; chip first pass -0.225 ns (miss) | `fec_channel.final`, 2f5d857; `clarion_fec.full`, layout of b6c940d |
+| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition routed +0.078 ns; chip second pass met between registers, output setup -0.414 ns functional and -1.063 ns in shift (misses) | `fec_channel.final`, 2f5d857; `clarion_fec.full2`, layout of 2f5d857, see `runs/chip_first_route.rst` |
+| Hold at every corner | slack >= 0 | partition routed +0.045 ns; chip second pass -0.188 ns (miss) | `fec_channel.final`, 2f5d857; `clarion_fec.full2`, layout of 2f5d857 |
 | Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 22 unit streams) | `runs/channel_placed_timing.rst`, 34af2fa |
 | RS read, address register to decoder input | 5 cycles, every channel | 5 cycles (assertions `read_latency` and `read_consume`) in every bench run and in 22 of 22 gate-level runs of the partition; step timing per channel not yet measured | `fec_channel.final`, 2f5d857 |
 | Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | `fec_channel.final`, 2f5d857 |
@@ -88,6 +88,9 @@ own level: `signoff run signoff/fec_channel.toml` on its ECO database ended
 "SIGNOFF PASS fec_channel: 29 passed" (run `fec_channel`, commit a900718), and
 its figures are recorded in `runs/signoff.csv`. The chip has been routed once, to a GDS with
 pad ring, seal ring and fill, and its sign-off failed. Its open items are
-listed in `tb/pending`, each with its figure and cause. That layout was
-synthesized from the RTL before the reset change of 2f5d857, and a second pass
-from the current RTL is running. The RTL is not frozen yet.
+listed in `tb/pending`, each with its figure and cause. A second pass from
+the current RTL (run `clarion_fec.full2`) closed register-to-register setup,
+the crossings and the partition's level check, and its remaining misses
+(output setup at the scan and clock pads, hold into the partitions' inputs,
+one clock pin's slew, the shared `rs_addr` load, port budgets in shift mode,
+and the kit's bond pads on TopMetal2) stand in `tb/pending`. The RTL is not frozen yet.
