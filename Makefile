@@ -25,17 +25,18 @@ bench-channel:
 bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
-# Testbench with mutants, as CI runs it
+# Testbench with coverage and mutants, as CI runs it
 mutants: mutants-channel mutants-chip
 
 mutants-channel:
-	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fec_channel.mutants
+	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel.mutants
 
 mutants-chip:
-	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/clarion_fec.mutants
+	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
 
 include flow/flow.mk
 include tests/checks.mk
+include tests/power/ir.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -59,12 +60,13 @@ unit:
 	bash tests/unit/run_rs.sh
 	bash tests/unit/run_chip.sh
 
-# Continuous integration: model, benches, partition through placement, early checks, floorplan
+# Continuous integration: model, benches with coverage and mutants, partition through placement,
+# early checks, floorplan
 ci: model mutants unit xcheck channel-place chip-synth early
 	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
 # Every level from a clean checkout to GDS, its sign-off and the project's own checks
-# The partition's first sign-off run on the routed layout gives the parasitics that its ECO round
+# Each level's first sign-off run on the routed layout gives the parasitics that its ECO round
 # reads, so its verdict is not the level's; the run after the ECO is.
 signoff:
 	$(MAKE) channel-place channel-gds
@@ -72,6 +74,9 @@ signoff:
 	$(MAKE) channel-eco channel-routed-views
 	$(SIGNOFF) run signoff/fec_channel.toml --out $(BUILD)/signoff/fec_channel
 	$(MAKE) chip-place chip-gds
+	$(SIGNOFF) run signoff/clarion_fec.toml -D layout=base --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec.full; true
+	$(MAKE) chip-eco
 	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec
 	$(MAKE) xcheck scan-check check-bonding
 

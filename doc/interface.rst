@@ -137,7 +137,7 @@ the pins, against the clock named in the table.
      - out
      - south
      - ``core_clk``
-     - scan chain outputs
+     - scan chain outputs, low while ``test_mode`` is low
 
 The 20 supply pads are given in the specification's floorplan and in the
 bonding table.

@@ -127,7 +127,7 @@ proc ::reaches_pad {net pattern depth} {
         if {[[$inst getMaster] isPad] && [regexp $pattern [$inst getName]]} {
             return 1
         }
-        if {$depth > 0 && [[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+        if {$depth > 0 && [[$iterm getMTerm] getName] in {A B} && [regexp {^sg13g2_(buf|dlygate|and2)} [[$inst getMaster] getName]]
                 && [::reaches_pad [[$inst findITerm X] getNet] $pattern [expr {$depth - 1}]]} {
             return 1
         }

@@ -84,8 +84,26 @@ channel-eco:
 	cp $(CHANNEL_RESULTS)/6_1_eco.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
 	$(call orfs,fec_channel) FLOW_VARIANT=eco do-6_report do-gds
 
+# The chip's round reads the parasitics of a sign-off run on the routed layout and writes the variant
+# eco in the same way, with its own seal ring and fill.
+CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec.full
+CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
+
+# The flow's constraints are the functional ones with scan_en free, so a second round repairs hold
+# against the shift mode's port budgets and clocks.
 chip-eco:
-	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_func \
+	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_OUTPUT=6_1_eco_func
+	cp $(FLOW_DIR)/sdc/clarion_fec_shift.sdc $(CHIP_RESULTS)/6_1_shift.sdc
+	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_shift \
+	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_INPUT=6_1_eco_func FEC_ECO_SDC=6_1_shift.sdc \
+	  FEC_ECO_OUTPUT=6_1_eco FEC_ECO_REPAIR=-hold FEC_ECO_EDITS=
+	mkdir -p $(CHIP_ECO_RESULTS)
+	cp $(CHIP_RESULTS)/6_1_eco.odb $(CHIP_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) $(CHIP_ECO_RESULTS)/clarion_fec.gds
 
 # Clock tree, routing and layout of the placed partition
 # Each stage starts from the last one's saved database, so placement is never run again here.
@@ -159,7 +177,8 @@ $(CHIP_RESULTS)/6_final.gds: $(CHIP_RESULTS)/6_final.odb
 
 # Add the seal ring and the fill to the streamed layout
 # Metal2 and Metal3 get a denser fill of their own ahead of the kit's, which then fills the other layers.
-$(CHIP_RESULTS)/clarion_fec.gds: $(CHIP_RESULTS)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc
+$(CHIP_RESULTS)/clarion_fec.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds: %/clarion_fec.gds: %/6_final.gds \
+  $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
 	  -rd input=$< -rd output=$(@:.gds=_front.gds)
 	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)

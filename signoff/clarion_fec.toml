@@ -5,15 +5,17 @@ design = "designs/clarion_fec.json"
 patience = 8
 
 # The partition's layout and views: routed after its ECO; CI's early run names the placed ones by -D
+# The chip's layout after its timing ECO (make chip-eco); layout = "base" names the one before it
 [vars]
 channel_layout = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco"
 channel_views = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/routed_views"
+layout = "eco"
 
 [files]
 synth = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/1_2_yosys.v"
-odb = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/6_final.odb"
-# The streamed layout with the seal ring and fill (make chip-gds)
-gds = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/clarion_fec.gds"
+odb = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/$layout/6_final.odb"
+# The streamed layout with the seal ring and fill (make chip-gds, make chip-eco)
+gds = "build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/$layout/clarion_fec.gds"
 
 [[mode]]
 name = "func"
@@ -37,7 +39,7 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Budgets of the pins that the specification leaves to the design, in percent of the core period
-# from the mean clock arrival: scan and test pins, reset and clocks in functional mode, every pin in shift.
+# from the clock edge at the pin: scan and test pins, reset and clocks in functional mode, every pin in shift.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -72,10 +74,10 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "fec_channel/scan_in" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chip-level registers into the three chains after placement"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chip-level registers into the three chains after placement, ahead of each partition's scan_in, which the partition reads only while scan_en is high"
 
 [[allow]]
 what = "latch"

@@ -76,6 +76,11 @@ export POST_GLOBAL_PLACE_TCL = $(FEC_BLOCK)/scan.tcl
 # Setup repair follows the placement-stage buffering, ahead of detailed placement.
 export POST_RESIZE_TCL = $(FEC_FLOW)/lib/place_repair.tcl
 
+# Electrical repair
+# The decoder's shared address registers drive three partitions' pins with their diodes, which the
+# diodes placed before global routing push over the 300 fF limit unless repair leaves a margin.
+export CAP_MARGIN = 20
+
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100

@@ -1,7 +1,11 @@
 # Timing ECO round on a routed database
 
+# A round reads 6_final by default; a later round of the same ECO names its own input, output and SDC.
+set eco_input [expr {[info exists ::env(FEC_ECO_INPUT)] ? $::env(FEC_ECO_INPUT) : "6_final"}]
+set eco_output [expr {[info exists ::env(FEC_ECO_OUTPUT)] ? $::env(FEC_ECO_OUTPUT) : "6_1_eco"}]
+set eco_sdc [expr {[info exists ::env(FEC_ECO_SDC)] ? $::env(FEC_ECO_SDC) : "$eco_input.sdc"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $eco_input.odb $eco_sdc
 set block [ord::get_db_block]
 
 # Time with the sign-off parasitics of each corner
@@ -19,10 +23,16 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(FEC_ECO_EDITS)]} {
+if {[info exists ::env(FEC_ECO_EDITS)] && $::env(FEC_ECO_EDITS) ne ""} {
     source $::env(FEC_ECO_EDITS)
 }
-repair_timing_helper
+if {[info exists ::env(FEC_ECO_REPAIR)]} {
+    repair_timing_helper {*}$::env(FEC_ECO_REPAIR)
+} else {
+    repair_timing_helper
+}
+report_worst_slack -max
+report_worst_slack -min
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
@@ -65,5 +75,5 @@ check_antennas
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
-write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc
+write_db $::env(RESULTS_DIR)/$eco_output.odb
+write_sdc $::env(RESULTS_DIR)/$eco_output.sdc

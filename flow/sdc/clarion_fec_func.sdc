@@ -1,7 +1,5 @@
 # Chip, functional mode
 
-source /opt/signoff/sdc.tcl
-
 # Define the core clock
 set period 9.708
 create_clock -name core -period $period [get_ports core_clk]
@@ -56,13 +54,12 @@ set_input_delay -clock ring -min 0.0 [get_ports {ring_din ring_load}]
 set_output_delay -clock ring -max 45.0 [get_ports ring_dout]
 set_output_delay -clock ring -min 0.0 [get_ports ring_dout]
 
-# Budget the scan pins from the mean core arrival
-set outside [at_mean_arrival core]
+# Budget the scan pins from the core clock edge at its pin
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $scan_inputs
-set_input_delay {*}$outside -min 0.2 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay -clock core -max [expr {0.40 * $period}] $scan_inputs
+set_input_delay -clock core -min [expr {0.02 * $period}] $scan_inputs
+set_output_delay -clock core -max [expr {0.40 * $period}] [get_ports scan_out*]
+set_output_delay -clock core -min 0.0 [get_ports scan_out*]
 
 # Bound the chip reset
 # The reset is asserted asynchronously and released by each domain's reset synchronizer.
