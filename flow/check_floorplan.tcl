@@ -120,16 +120,21 @@ proc ::reaches_port {net name depth} {
     return 0
 }
 
-# Tell whether a net reaches a pad whose name matches the pattern, through buffers
+# Tell whether a net reaches a pad whose name matches the pattern, through buffers and gates
 proc ::reaches_pad {net pattern depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isPad] && [regexp $pattern [$inst getName]]} {
             return 1
         }
-        if {$depth > 0 && [[$iterm getMTerm] getName] in {A B} && [regexp {^sg13g2_(buf|dlygate|and2)} [[$inst getMaster] getName]]
-                && [::reaches_pad [[$inst findITerm X] getNet] $pattern [expr {$depth - 1}]]} {
-            return 1
+        if {$depth > 0 && [[$iterm getMTerm] getName] in {A B} && [regexp {^sg13g2_(buf|dlygate|and2|nand2|inv)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            if {[::reaches_pad [$output getNet] $pattern [expr {$depth - 1}]]} {
+                return 1
+            }
         }
     }
     return 0

@@ -90,14 +90,16 @@ CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec.full
 CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
 
 # The flow's constraints are the functional ones with scan_en free, so a second round repairs hold
-# against the shift mode's port budgets and clocks.
+# against the shift mode's port budgets and clocks. The hold margin covers the up to 0.13 ns by which
+# the partition's timing views overstate hold at its inputs against flat timing.
+CHIP_ECO_HOLD_MARGIN ?= 0.15
 chip-eco:
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_func \
-	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_OUTPUT=6_1_eco_func
+	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_OUTPUT=6_1_eco_func HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
 	cp $(FLOW_DIR)/sdc/clarion_fec_shift.sdc $(CHIP_RESULTS)/6_1_shift.sdc
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_shift \
 	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_INPUT=6_1_eco_func FEC_ECO_SDC=6_1_shift.sdc \
-	  FEC_ECO_OUTPUT=6_1_eco FEC_ECO_REPAIR=-hold FEC_ECO_EDITS=
+	  FEC_ECO_OUTPUT=6_1_eco FEC_ECO_REPAIR=-hold FEC_ECO_EDITS= HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
 	mkdir -p $(CHIP_ECO_RESULTS)
 	cp $(CHIP_RESULTS)/6_1_eco.odb $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc

@@ -135,35 +135,8 @@ foreach inst [get_cells -hierarchical -filter "ref_name == fec_channel"] {
 # Give each register on a trunk net a leaf buffer of its own
 # The tree builder hung a few registers straight on nets that also feed leaf buffers, and the long
 # trunk wire then slowed their clock pins to 210 ps at the typical corner, against 150.
-set trunk_pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set buffers 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            incr buffers
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
-            lappend registers [$inst getName]/CLK
-        }
-    }
-    if {$buffers > 0 && [llength $registers] > 0} {
-        lappend trunk_pins $registers
-    }
-}
-set leaf 0
-foreach registers $trunk_pins {
-    insert_buffer -load_pins [get_pins $registers] -buffer_cell sg13g2_buf_4 \
-        -buffer_name trunk_leaf_buffer_$leaf -net_name trunk_leaf_$leaf
-    incr leaf
-}
-puts "Trunk leaves: [llength [concat {*}$trunk_pins]] registers behind $leaf buffers"
+source $::env(FEC_FLOW)/lib/trunk_leaves.tcl
+::trunk_leaves trunk_leaf
 detailed_placement
 
 # Buffer the test_mode pad's net

@@ -1,0 +1,42 @@
+# Leaf buffers for registers on clock trunk nets
+
+# Put every register clock pin on a net that also feeds clock buffers behind a buffer of its own,
+# and keep those buffers from timing repair, which otherwise removes them again.
+proc ::trunk_leaves {prefix} {
+    set block [ord::get_db_block]
+    set trunk_pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                incr buffers
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+                lappend registers [$inst getName]/CLK
+            }
+        }
+        if {$buffers > 0 && [llength $registers] > 0} {
+            lappend trunk_pins $registers
+        }
+    }
+    set leaf 0
+    foreach registers $trunk_pins {
+        insert_buffer -load_pins [get_pins $registers] -buffer_cell sg13g2_buf_4 \
+            -buffer_name ${prefix}_buffer_$leaf -net_name ${prefix}_$leaf
+        incr leaf
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}_buffer_* [$inst getName]]} {
+            [[$inst findITerm X] getNet] setSigType CLOCK
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    puts "Trunk leaves: [llength [concat {*}$trunk_pins]] registers behind $leaf buffers"
+}
