@@ -36,7 +36,11 @@ mutants-chip:
 
 include flow/flow.mk
 include tests/checks.mk
+include tests/timing/timing.mk
+include tests/scan/scan.mk
 include tests/power/ir.mk
+include tests/buses/buses.mk
+include tests/power/idle.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -78,7 +82,7 @@ signoff:
 	  --out $(BUILD)/signoff/clarion_fec.full; true
 	$(MAKE) chip-eco
 	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec
-	$(MAKE) xcheck scan-check check-bonding
+	$(MAKE) -k xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels idle-power
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,12 +1,14 @@
 #!/bin/bash
 # Scan shift simulation of a netlist in Icarus
-# Usage: run_scan.sh NETLIST TOP CHAINS [BREAK]
+# Usage: run_scan.sh NETLIST TOP CHAINS [BREAK] [BLOCK_NETLIST ...]
 set -u
 cd "$(dirname "$0")/../.."
 netlist=${1:-}
 top=${2:-}
 chains=${3:-}
 broken=${4:-0}
+shift $(( $# < 4 ? $# : 4 ))
+blocks="$*"
 build=build/scan/$top
 mkdir -p "$build"
 
@@ -16,12 +18,15 @@ fail() {
   echo "scan: FAIL"
   exit 1
 }
-for tool in iverilog vvp tclsh; do
+for tool in iverilog vvp tclsh stdbuf; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 [ -f "$chains" ] || fail "missing chain list $chains"
+for block in $blocks; do
+  [ -f "$block" ] || fail "missing block netlist $block"
+done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -29,7 +34,8 @@ $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v
-$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_io/verilog/sg13g2_io.v"
 for file in $models $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v; do
   [ -f "$file" ] || fail "missing model $file"
 done
@@ -43,6 +49,9 @@ delayed=$(grep -c "buf #0.1 (Q, int_fwire_IQ)" "$build/sg13g2_stdcell_delayed.v"
 [ "$delayed" -gt 0 ] || fail "no flip-flop output found in the cell models"
 echo "scan: $delayed flip-flop and latch outputs delayed in $build/sg13g2_stdcell_delayed.v"
 
+# Write the bench from the netlist's ports and the chain list, before any break
+tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" $blocks || fail "bench not written"
+
 # Break one link in a copy of the netlist when asked: tie the scan input of the middle flip-flop low
 if [ "$broken" = 1 ]; then
   total=$(grep -c "\.SCD(" "$netlist")
@@ -54,18 +63,15 @@ if [ "$broken" = 1 ]; then
   netlist=$build/broken.v
 fi
 
-# Write the bench from the netlist's ports and the chain list
-tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" || fail "bench not written"
-
 # Build and shift
 echo "scan: building $top from $netlist"
 if ! iverilog -g2012 -I tests/scan -s scan_tb -o "$build/scan.vvp" \
-    $models "$build/sg13g2_stdcell_delayed.v" "$netlist" "$build/scan_tb.sv" > "$build/build.log" 2>&1; then
+    $models "$build/sg13g2_stdcell_delayed.v" $blocks "$netlist" "$build/scan_tb.sv" > "$build/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$build/build.log" | tail -20
   fail "build failed, see $build/build.log"
 fi
 echo "scan: running"
-vvp -n "$build/scan.vvp" 2>&1 | tee "$build/run.log" | grep "^scan:"
+stdbuf -oL vvp -n "$build/scan.vvp" 2>&1 | tee "$build/run.log" | grep --line-buffered "^scan:"
 if grep -q "^scan: PASS" "$build/run.log" && ! grep -q "^scan: FAIL" "$build/run.log"; then
   exit 0
 fi

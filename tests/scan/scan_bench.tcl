@@ -1,22 +1,31 @@
 # Scan shift testbench writer
-# Usage: tclsh scan_bench.tcl NETLIST TOP CHAINS BENCH
+# Usage: tclsh scan_bench.tcl NETLIST TOP CHAINS BENCH [BLOCK_NETLIST ...]
 
-lassign $argv netlist top chains bench
-if {[llength $argv] != 4} {
-    puts "scan_bench: usage NETLIST TOP CHAINS BENCH"
+if {[llength $argv] < 4} {
+    puts "scan_bench: usage NETLIST TOP CHAINS BENCH \[BLOCK_NETLIST ...\]"
     exit 1
+}
+lassign $argv netlist top chains bench
+set block_netlists [lrange $argv 4 end]
+
+# Return the text of one module of a netlist, or nothing
+proc module_body {text name} {
+    if {![regexp -indices "\nmodule $name \\(" $text found]} {
+        return ""
+    }
+    set body [string range $text [lindex $found 0] end]
+    return [string range $body 0 [string first "\nendmodule" $body]]
 }
 
 # Read the top's ports and count its scan flip-flops
 set handle [open $netlist]
 set text "\n[read $handle]"
 close $handle
-if {![regexp -indices "\nmodule $top \\(" $text found]} {
+set body [module_body $text $top]
+if {$body eq ""} {
     puts "scan_bench: no module $top in $netlist"
     exit 1
 }
-set body [string range $text [lindex $found 0] end]
-set body [string range $body 0 [string first "\nendmodule" $body]]
 set ports {}
 foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $body] {
     lappend ports [list $direction [string trim $range] $name]
@@ -42,11 +51,11 @@ foreach line [split [read $handle] \n] {
             if {$length eq "all"} {
                 set length $flops
             }
-            if {![string is integer -strict $length] || $length < 1} {
+            if {$length ne "trace" && (![string is integer -strict $length] || $length < 1)} {
                 puts "scan_bench: bad chain length in '$line'"
                 exit 1
             }
-            lappend chain_list [list $scan_in $scan_out $length]
+            lappend chain_list [list $scan_in $scan_out $length 0]
         }
         default {
             puts "scan_bench: line not understood: $line"
@@ -64,6 +73,185 @@ foreach name [concat $clocks [dict keys $settings] [lmap chain $chain_list {regs
         [lmap chain $chain_list {regsub {\[.*} [lindex $chain 1] {}}]] {
     if {$name ni $names} {
         puts "scan_bench: $top has no port $name"
+        exit 1
+    }
+}
+
+# Read the cells of a module and the pins on each of its nets
+proc read_module {name body} {
+    set cells {}
+    set loads {}
+    foreach statement [split $body ";"] {
+        set statement [string trim $statement]
+        if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+            dict set cells "assign $target" [list assign [dict create A $source X $target]]
+            dict lappend loads $source [list "assign $target" A]
+            continue
+        }
+        if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> cell inst connections] || $cell eq "module"} {
+            continue
+        }
+        set pins {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
+            dict set pins $pin $net
+            if {$net ne ""} {
+                dict lappend loads $net [list $inst $pin]
+            }
+        }
+        dict set cells $inst [list $cell $pins]
+    }
+    dict set ::modules $name [dict create cells $cells loads $loads]
+}
+
+# Cells that a chain may pass between two registers: cell, input pins, output pin, inversion
+# The AND and NAND gates allow for a chain end that is held low outside test mode.
+set links {
+    {{^assign$} A X 0}
+    {{^sg13g2_(buf|dlygate)\w*$} A X 0}
+    {{^sg13g2_inv_\d+$} A Y 1}
+    {{^sg13g2_and2_\d+$} {A B} X 0}
+    {{^sg13g2_nand2_\d+$} {A B} Y 1}
+    {{^sg13g2_dllrq_\d+$} D Q 0}
+    {{^sg13g2_IOPadIn$} pad p2c 0}
+    {{^sg13g2_IOPad(Out|TriOut)\w*$} c2p pad 0}
+}
+
+# Return the next element of a chain after a net: the end net, a scan flip-flop or a block
+# The search runs breadth first through the link cells, so the nearest element wins and two at one depth are an error.
+proc next_element {module net end} {
+    set cells [dict get $::modules $module cells]
+    set loads [dict get $::modules $module loads]
+    set front [list [list $net 0 0]]
+    set seen [dict create $net 1]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set found {}
+        set next {}
+        foreach entry $front {
+            lassign $entry net inversions latches
+            if {$net eq $end} {
+                lappend found [list end "" $net $inversions $latches]
+                continue
+            }
+            foreach load [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
+                lassign $load inst pin
+                lassign [dict get $cells $inst] cell pins
+                if {$pin eq "SCD" && [dict exists $pins Q]} {
+                    lappend found [list flop $inst [dict get $pins Q] $inversions $latches]
+                    continue
+                }
+                if {$pin eq "scan_in" && [dict exists $::modules $cell]} {
+                    lappend found [list block $inst [dict get $pins scan_out] $inversions $latches]
+                    continue
+                }
+                foreach link $::links {
+                    lassign $link pattern inputs output inverting
+                    if {[regexp $pattern $cell] && $pin in $inputs && [dict exists $pins $output]} {
+                        set out [dict get $pins $output]
+                        if {![dict exists $seen $out]} {
+                            dict set seen $out 1
+                            lappend next [list $out [expr {$inversions + $inverting}] \
+                                [expr {$latches + [string match sg13g2_dllrq* $cell]}]]
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $found] > 1} {
+            error "chain forks after $net in $module: [join [lmap item $found {lindex $item 1}] {, }]"
+        }
+        if {[llength $found]} {
+            return [lindex $found 0]
+        }
+        set front $next
+    }
+    error "chain breaks after $net in $module"
+}
+
+# Follow a chain from a net to the end net and count its registers, latches, blocks and inversions
+proc trace_chain {module start end} {
+    set cells [dict get $::modules $module cells]
+    set net $start
+    set count 0
+    set latch_count 0
+    set inversion_count 0
+    set blocks {}
+    set own 0
+    set visited {}
+    while 1 {
+        lassign [next_element $module $net $end] kind inst net inversions latches
+        incr latch_count $latches
+        incr inversion_count $inversions
+        if {$kind eq "end"} {
+            return [list $count $latch_count $inversion_count $own $blocks]
+        }
+        if {[dict exists $visited $inst]} {
+            error "chain loops at $inst in $module"
+        }
+        dict set visited $inst 1
+        if {$kind eq "flop"} {
+            incr count
+            incr own
+            continue
+        }
+        set cell [lindex [dict get $cells $inst] 0]
+        if {![dict exists $::block_chains $cell]} {
+            dict set ::block_chains $cell [trace_chain $cell scan_in scan_out]
+        }
+        lassign [dict get $::block_chains $cell] inner inner_latches inner_inversions
+        incr count $inner
+        incr latch_count $inner_latches
+        incr inversion_count $inner_inversions
+        lappend blocks "[string trimleft $inst \\] ($inner)"
+    }
+}
+
+# Count the traced chains from the netlists, the blocks' own chains included
+set modules {}
+set block_chains {}
+if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
+    foreach path $block_netlists {
+        if {![file exists $path]} {
+            puts "scan_bench: missing block netlist $path"
+            exit 1
+        }
+        set handle [open $path]
+        set block_text "\n[read $handle]"
+        close $handle
+        foreach {- name} [regexp -all -inline -line {^module\s+(\w+)\s*\(} $block_text] {
+            read_module $name [module_body $block_text $name]
+            puts "scan_bench: read block $name from $path"
+        }
+    }
+    read_module $top $body
+    set traced {}
+    set every_chain_traced [expr {[lsearch -not -exact [lmap chain $chain_list {lindex $chain 2}] trace] < 0}]
+    set on_chains 0
+    foreach chain $chain_list {
+        lassign $chain scan_in scan_out length
+        if {$length eq "trace"} {
+            if {[catch {trace_chain $top $scan_in $scan_out} result]} {
+                puts "scan_bench: chain from $scan_in: $result"
+                exit 1
+            }
+            lassign $result length latches inversions own blocks
+            puts "scan_bench: traced $scan_in to $scan_out: $own $top flip-flops, $latches lockup latches,\
+                [expr {[llength $blocks] ? [join $blocks {, }] : {no block}}], $length in all, $inversions inversions"
+            if {$length < 1} {
+                puts "scan_bench: chain from $scan_in holds no register"
+                exit 1
+            }
+        } else {
+            set inversions 0
+            set own 0
+        }
+        lappend traced [list $scan_in $scan_out $length [expr {$inversions % 2}]]
+        incr on_chains $own
+    }
+    set chain_list $traced
+
+    # Check that the traced chains hold every scan flip-flop of the top
+    if {$every_chain_traced && $on_chains != $flops} {
+        puts "scan_bench: the chains hold $on_chains of the $flops scan flip-flops of $top"
         exit 1
     }
 }
@@ -96,16 +284,18 @@ puts $out "  $top dut ("
 puts $out [join [lmap name $names {format "    .%s (%s)" $name $name}] ",\n"]
 puts $out "  );"
 puts $out ""
-puts $out "  // Chain ends and lengths"
+puts $out "  // Chain ends, lengths and inversions"
 puts $out "  wire \[CHAINS-1:0\] chain_out;"
 puts $out "  logic \[CHAINS-1:0\] chain_in = '0;"
 puts $out "  int lengths \[CHAINS\];"
+puts $out "  logic inverted \[CHAINS\];"
 set index 0
 foreach chain $chain_list {
-    lassign $chain scan_in scan_out length
+    lassign $chain scan_in scan_out length inverted
     puts $out "  assign chain_out\[$index\] = $scan_out;"
     puts $out "  assign $scan_in = chain_in\[$index\];"
     puts $out "  initial lengths\[$index\] = $length;"
+    puts $out "  initial inverted\[$index\] = 1'b$inverted;"
     incr index
 }
 puts $out ""

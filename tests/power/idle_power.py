@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Idle power against the workload's standard-cell power."""
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+LIMIT = 0.15
+STANDARD = ("Sequential", "Combinational", "Clock")
+
+
+def read_groups(path):
+    """Return the total power of each group in milliwatts."""
+    with open(path) as report:
+        groups = json.load(report)
+    figures = {}
+    for group in STANDARD + ("Macro", "Pad", "Total"):
+        if group not in groups or "total" not in groups[group]:
+            sys.exit(f"idle_power: no group {group} in {path}")
+        figures[group] = float(groups[group]["total"]) * 1e3
+    figures["Standard cells"] = sum(figures[group] for group in STANDARD)
+    return figures
+
+
+def read_blocks(path):
+    """Return the standard-cell power of each block in milliwatts."""
+    blocks = collections.Counter()
+    with open(path) as cells:
+        for line in cells:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                sys.exit(f"idle_power: line not understood in {path}: {line.strip()}")
+            name, cell, total = fields[0], fields[1], float(fields[5])
+            if cell.startswith(("RM_IHPSG13", "sg13g2_IOPad")):
+                continue
+            # Name a block by its RTL instance; the tree and repair cells keep names of their own
+            parts = name.split("/")
+            unit = re.compile(r"^(u_\w+|g_channel\[\d+\]\.\w+)$")
+            if re.match(r"^g_channel\[\d+\]\.u_channel$", parts[0]):
+                inner = parts[1] if len(parts) > 2 and unit.match(parts[1]) else "clock tree and top"
+                block = "partition " + inner
+            elif len(parts) > 1 and unit.match(parts[0]):
+                block = re.sub(r"^g_channel\[\d+\]\.", "", parts[0])
+            else:
+                block = "chip clock tree and top"
+            blocks[block] += total * 1e3
+    return blocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("idle")
+    parser.add_argument("workload")
+    arguments = parser.parse_args()
+
+    idle = read_groups(arguments.idle)
+    workload = read_groups(arguments.workload)
+
+    # Figures of both windows
+    print("idle_power: power in mW, typical corner")
+    print(f"idle_power: {'group':<16} {'idle':>9} {'workload':>9}")
+    for group in STANDARD + ("Standard cells", "Macro", "Pad", "Total"):
+        label = {"Macro": "SRAM macros", "Pad": "Pads", "Total": "All"}.get(group, group)
+        print(f"idle_power: {label:<16} {idle[group]:9.3f} {workload[group]:9.3f}")
+
+    # Blocks that draw the idle power
+    idle_blocks = read_blocks(arguments.idle + ".cells")
+    workload_blocks = read_blocks(arguments.workload + ".cells")
+    print("idle_power: standard-cell power by block in mW (partition figures sum the three instances)")
+    for block, power in idle_blocks.most_common(12):
+        print(f"idle_power:   {block:<36} {power:8.3f} {workload_blocks[block]:9.3f}")
+
+    # Ratios against the limit
+    standard_ratio = idle["Standard cells"] / workload["Standard cells"]
+    all_ratio = idle["Total"] / workload["Total"]
+    against_standard = idle["Total"] / workload["Standard cells"]
+    print(f"idle_power: standard cells, idle / workload {100 * standard_ratio:.2f}% (limit {100 * LIMIT:.0f}%)")
+    print(f"idle_power: with pads and SRAM macros, idle / workload {100 * all_ratio:.2f}% "
+          f"(limit {100 * LIMIT:.0f}%)")
+    print(f"idle_power: with pads and SRAM macros, idle / workload standard cells {100 * against_standard:.2f}%")
+    if standard_ratio <= LIMIT and all_ratio < LIMIT:
+        print("idle_power: PASS")
+        return 0
+    print("idle_power: FAIL")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,18 @@
+# Scan shift through the chip's chains
+
+.PHONY: scan-check-chip
+
+# Shift through the routed chip's three chains, with the routed partition as its channels; SCAN_BREAK=1
+# ties one link low in a copy of the chip netlist
+# The flow writes each netlist with its database, so a netlist older than its database fails.
+SCAN_BREAK ?= 0
+CHIP_FINAL ?= build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
+CHANNEL_FINAL ?= build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco
+scan-check-chip:
+	@for final in $(CHIP_FINAL) $(CHANNEL_FINAL); do \
+	  test -f $$final/6_final.v || { echo "scan: missing $$final/6_final.v"; echo "scan: FAIL"; exit 1; }; \
+	  test -f $$final/6_final.odb || { echo "scan: missing $$final/6_final.odb"; echo "scan: FAIL"; exit 1; }; \
+	  test ! $$final/6_final.odb -nt $$final/6_final.v || { echo "scan: $$final/6_final.v is older than 6_final.odb"; echo "scan: FAIL"; exit 1; }; \
+	done
+	bash tests/scan/run_scan.sh $(CHIP_FINAL)/6_final.v clarion_fec tests/scan/clarion_fec.chains $(SCAN_BREAK) \
+	  $(CHANNEL_FINAL)/6_final.v
