@@ -57,7 +57,10 @@
       "tb/clarion_fec_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/chip_search_ch0.hex",
+      "tests/cases/chip_search_ch2.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -71,7 +74,8 @@
       "+test=slip",
       "+test=carrier",
       "+test=delay",
-      "+test=decoder_reset"
+      "+test=decoder_reset",
+      "+test=search"
     ]
   },
   "spec": "doc/plan.rst",

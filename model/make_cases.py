@@ -133,6 +133,186 @@ def rs_cases(directory):
     return cases
 
 
+# Chip search cases
+# A channel stream at rate 1/2 with clean symbols at the outer levels 0 and 7 and clusters of
+# strongly wrong parity symbols. Each cluster is drawn until the search, in the model, stalls within
+# 64 moves of the timeout or overflows on it, so the overflow count follows every move of the search.
+# The systematic symbols stay clean and every overflow leaves a span long enough for a jump, so
+# every restart state and span fill is right and the counts do not depend on the arrival schedule.
+SEARCH_PREROLL = 48
+SEARCH_FRAMES = 4
+SEARCH_FILLER = 3500
+SEARCH_DELAY = 1024
+SEARCH_TIMEOUT = 40
+SEARCH_SPACING = 330
+
+
+def search_symbols(coded, errors):
+    symbols = [(7 if x else 0, 7 if p else 0) for x, p in coded]
+    for depth, kind in errors:
+        sys_level, par_level = symbols[depth]
+        if kind == "sys":
+            symbols[depth] = (7 - sys_level, par_level)
+        else:
+            symbols[depth] = (sys_level, 7 - par_level)
+    return symbols
+
+
+def search_decode(coded, errors, end=None):
+    symbols = search_symbols(coded, errors)[:end]
+    branches, _ = convolutional.depuncture(convolutional.puncture(symbols, "1/2"), "1/2")
+    trace = []
+    result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=3, timeout=SEARCH_TIMEOUT,
+                         rate="1/2", trace=trace)
+    return result, trace
+
+
+def search_stalls(result, trace):
+    """Each stall of the search as (lowest depth, moves without frontier progress, overflowed)."""
+    frontier = fano.START_DEPTH
+    stalled = 0
+    lowest = None
+    stalls = []
+    pending = list(result.overflows)
+    for cycle, kind, depth, _, _ in trace:
+        while pending and pending[0].cycle < cycle:
+            stalls.append((lowest, stalled, True))
+            frontier = pending.pop(0).arrival
+            stalled = 0
+            lowest = None
+        if kind == "F" and depth > frontier:
+            if stalled:
+                stalls.append((lowest, stalled, False))
+            frontier = depth
+            stalled = 0
+            lowest = None
+        else:
+            stalled += 1
+            lowest = depth if lowest is None else min(lowest, depth)
+    return stalls
+
+
+def search_clusters(coded, rng, errors, first, last):
+    """Parity clusters every SEARCH_SPACING branches, each stalling close to the timeout.
+
+    Slots near a unique word are left clean, so that frame sync locks on the third one."""
+    limit = SEARCH_TIMEOUT * 16
+    slot = first
+    while slot < last:
+        word = (slot - SEARCH_PREROLL) % payload.FRAME_BITS
+        if word > payload.FRAME_BITS - 120 or word < 150:
+            slot += SEARCH_SPACING
+            continue
+        want_overflow = rng.random() < 0.4
+        for _ in range(60):
+            count = rng.randrange(3, 13)
+            start = slot + rng.randrange(4)
+            offsets = sorted(rng.sample(range(rng.randrange(count, 3 * count + 3)), count))
+            trial = errors + [(start + k, "par") for k in offsets]
+            result, trace = search_decode(coded, trial, slot + 400)
+            near = [s for s in search_stalls(result, trace)
+                    if s[0] is not None and slot - 64 <= s[0] <= slot + 64]
+            if not near:
+                continue
+            overflows = [s for s in near if s[2]]
+            if want_overflow != bool(overflows) or len(overflows) > 1:
+                continue
+            if overflows:
+                # Make the decoder jump, so that its restart state is 36 hard decisions
+                if result.overflows[-1].arrival - result.overflows[-1].depth < 56:
+                    continue
+                # Keep at most two spans in a frame and three in the path window's queue
+                frame_start = slot - word
+                touching = [o for o in result.overflows
+                            if o.arrival > frame_start and o.depth < frame_start + payload.FRAME_BITS]
+                recent = [o for o in result.overflows if o.depth > slot - SEARCH_DELAY - 300]
+                if len(touching) > 2 or len(recent) > 3:
+                    continue
+            elif max(s[1] for s in near) < limit - 64:
+                continue
+            errors = trial
+            break
+        slot += SEARCH_SPACING
+    return errors
+
+
+def search_jump(coded, errors, first, rng):
+    """Dense parity clusters from first until an overflow leaves a span of at least 100 branches.
+
+    That span makes the decoder jump. One wrong systematic symbol follows 24 branches after the new
+    origin, where the search must correct it and a hard decision would not."""
+    depth = first
+    while depth < first + 800:
+        for _ in range(40):
+            cluster = [(depth + k, "par") for k in sorted(rng.sample(range(6), rng.randrange(1, 4)))]
+            trial = errors + cluster
+            result, _ = search_decode(coded, trial, depth + 300)
+            late = [o for o in result.overflows if o.depth >= first - 64]
+            if not late:
+                errors = trial
+                break
+            if len(late) == 1 and late[0].arrival - late[0].depth >= 100:
+                return trial + [(late[0].arrival + 24, "sys")]
+        depth += 10
+    raise RuntimeError("no overflow with a long span after depth %d" % first)
+
+
+def chip_search_case(directory, name, channel, seed, jump_at=None):
+    rng = random.Random(seed)
+    frames = payload.stream_bits(channel, SEARCH_FRAMES + 1, first_frame=-1)
+    filler = payload.lfsr_bytes(channel, 0xFFFF, (SEARCH_FILLER + 7) // 8)
+    bits = frames + payload.bytes_to_bits(filler)[:SEARCH_FILLER]
+    start = payload.FRAME_BITS - SEARCH_PREROLL
+    coded = convolutional.encode(bits)[start:]
+    sent = bits[start:]
+
+    last = SEARCH_PREROLL + SEARCH_FRAMES * payload.FRAME_BITS - 300
+    if jump_at is None:
+        errors = search_clusters(coded, rng, [], 200, last)
+    else:
+        errors = search_clusters(coded, rng, [], 200, jump_at - 200)
+        errors = search_jump(coded, errors, jump_at, rng)
+        errors = search_clusters(coded, rng, errors, jump_at + 700, last)
+    errors.sort()
+
+    transfers = convolutional.puncture(search_symbols(coded, errors), "1/2")
+    reception = fec_model.receive(transfers, "1/2", delay=SEARCH_DELAY, thr_log2=3,
+                                  timeout=SEARCH_TIMEOUT)
+    result = reception.fano
+    wrong = sum(1 for d, bit in enumerate(result.bits) if not result.erased[d] and bit != sent[d])
+    codewords = reception.codewords
+    corrected = sum(c.result.corrected_count(rs.K) for c in codewords if not c.uncorrectable)
+    uncorrectable = sum(1 for c in codewords if c.uncorrectable)
+    sequences = [c.sequence for c in codewords]
+    if uncorrectable:
+        raise RuntimeError("%s: %d codewords are uncorrectable" % (name, uncorrectable))
+    if any(o.arrival - o.depth < 56 for o in result.overflows):
+        raise RuntimeError("%s: an overflow leaves a span shorter than 56 branches" % name)
+    jumps = [o for o in result.overflows if o.arrival - o.depth >= 53]
+    meta = [
+        "channel %d, rate 1/2, seed %d, clean levels 0 and 7, %d strongly wrong symbols (%d systematic)"
+        % (channel, seed, len(errors), sum(1 for _, kind in errors if kind == "sys")),
+        "the stream starts %d branches before frame 0 (sequence numbers 0 to 3) and runs %d frames "
+        "and %d filler branches" % (SEARCH_PREROLL, SEARCH_FRAMES, SEARCH_FILLER),
+        "cfg_delay %d, cfg_thr_log2 3, cfg_timeout %d" % (SEARCH_DELAY, SEARCH_TIMEOUT),
+        "overflows %d (%d with a span of 53 branches or more): %s" % (
+            len(result.overflows), len(jumps),
+            ", ".join("%d..%d" % (o.depth, o.arrival - 1) for o in result.overflows)),
+        "unerased output bits that differ from the sent bits: %d" % wrong,
+        "codewords %d (sequence numbers %d to %d), %d information bytes corrected, %d uncorrectable"
+        % (len(codewords), min(sequences), max(sequences), corrected, uncorrectable),
+        "data lines 0..7: transfers, overflows, corrected bytes, uncorrectable codewords, first and last "
+        "sequence number, cfg_timeout, cfg_delay; then one transfer per line, {punct, i[2:0], q[2:0]} as 7 bits",
+    ]
+    lines = header(name + ".hex", meta)
+    figures = [len(transfers), len(result.overflows), corrected, uncorrectable, min(sequences),
+               max(sequences), SEARCH_TIMEOUT, SEARCH_DELAY]
+    lines += ["%04x" % value for value in figures]
+    lines += ["%02x" % ((punct << 6) | (i << 3) | q) for punct, i, q in transfers]
+    write(directory, name + ".hex", lines)
+    return result
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the unit test cases.")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
@@ -144,6 +324,9 @@ def main(argv=None):
     fano_case(arguments.out, "fano_clean", "3/4", None, 1)
     fano_case(arguments.out, "fano_noisy", "3/4", 5.0, 7)
     fano_case(arguments.out, "fano_burst", "1/2", 8.0, 11, bursts=[(3000, 100, None)])
+    print("making chip search cases")
+    chip_search_case(arguments.out, "chip_search_ch0", 0, 10, jump_at=8700)
+    chip_search_case(arguments.out, "chip_search_ch2", 2, 22)
     return 0
 
 

@@ -351,6 +351,31 @@ module clarion_fec_tb;
     return info;
   endfunction
 
+  // Information bytes of the reference model's streams: UW in byte 0 of codewords 0 and 1 and 0
+  // in byte 0 of the others, the sequence number in bytes 1..2, the channel in byte 3, and
+  // PRBS-23 bytes from byte 4, seeded with {1, 0000, channel, sequence number}.
+  function automatic logic [8*INFO_BYTES-1:0] model_payload(input int channel, input int seq);
+    logic [22:0] prbs;
+    logic [7:0] value;
+    logic [15:0] seq16;
+    logic [8*INFO_BYTES-1:0] info;
+    seq16 = 16'(seq);
+    prbs = {1'b1, 4'd0, 2'(channel), seq16};
+    info = '0;
+    info[7:0] = (seq16[1:0] == 2'd0) ? UW_HIGH : ((seq16[1:0] == 2'd1) ? UW_LOW : 8'd0);
+    info[15:8] = seq16[15:8];
+    info[23:16] = seq16[7:0];
+    info[31:24] = 8'(channel);
+    for (int j = 4; j < INFO_BYTES; j++) begin
+      for (int b = 0; b < 8; b++) begin
+        prbs = {prbs[21:0], prbs[22] ^ prbs[17]};
+        value[7 - b] = prbs[0];
+      end
+      info[8*j +: 8] = value;
+    end
+    return info;
+  endfunction
+
   // Codewords made uncorrectable before the convolutional encoder
   bit corrupt_enable = 1'b0;
 
@@ -500,9 +525,33 @@ module clarion_fec_tb;
     end
   endfunction
 
+  // Streams replayed from the reference model's case files, eight data lines of expected
+  // figures ahead of the transfers
+  localparam int CASE_LINES = 20000;
+  localparam int CASE_HEADER = 8;
+  logic [15:0] case_channel0 [CASE_LINES];
+  logic [15:0] case_channel2 [CASE_LINES];
+  bit case_stream [NUM_CHANNELS];
+  int case_index [NUM_CHANNELS];
+  bit case_payload [NUM_CHANNELS];
+
+  function automatic logic [15:0] case_line(input int channel, input int line);
+    return (channel == 0) ? case_channel0[line] : case_channel2[line];
+  endfunction
+
   function automatic void next_transfer(input int channel, output logic [2:0] value_i,
                                         output logic [2:0] value_q, output logic punct);
     int pos;
+    logic [15:0] line;
+    if (case_stream[channel]) begin
+      line = case_line(channel, CASE_HEADER + case_index[channel]);
+      value_i = line[5:3];
+      value_q = line[2:0];
+      punct = line[6];
+      case_index[channel]++;
+      last_transfer_time[channel] = $realtime;
+      return;
+    end
     pos = branch_pos[channel];
     if (!stim_rate34[channel]) begin
       value_i = soft_symbol(channel, frame_x[channel][pos], burst_here(channel, pos));
@@ -559,6 +608,9 @@ module clarion_fec_tb;
   // transfer A.
   function automatic bit channel_ready(input int channel);
     if (!ch_send[channel] || due[channel] == 0) begin
+      return 1'b0;
+    end
+    if (case_stream[channel] && case_index[channel] >= int'(case_line(channel, 0))) begin
       return 1'b0;
     end
     if (ch_hold[channel] && !phase_b[channel]) begin
@@ -1499,7 +1551,7 @@ module clarion_fec_tb;
                                       output int first_bad, output logic [7:0] seen, output logic [7:0] sent);
     logic [8*INFO_BYTES-1:0] expected;
     logic [8*CODE_BYTES-1:0] damaged;
-    expected = payload(channel, seq);
+    expected = case_payload[channel] ? model_payload(channel, seq) : payload(channel, seq);
     if (flagged && is_corrupted(channel, seq)) begin
       damaged = corrupt(rs_encode(expected));
       expected = damaged[8*INFO_BYTES-1:0];
@@ -2826,6 +2878,56 @@ module clarion_fec_tb;
     end
   endtask
 
+  // Fano search against the reference model: channels 0 and 2 replay model streams whose clusters
+  // of wrong parity symbols stall the search close to its timeout, so that every overflow rests
+  // on the exact order of the moves.  Every overflow, corrected byte and uncorrectable codeword
+  // counted in the ring must match the model's figures.
+  task automatic run_search();
+    int last;
+    $readmemh("tests/cases/chip_search_ch0.hex", case_channel0);
+    $readmemh("tests/cases/chip_search_ch2.hex", case_channel2);
+    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+      case_stream[c] = 1'b1;
+      case_payload[c] = 1'b1;
+      case_index[c] = 0;
+      if (case_line(c, 0) == 16'd0 || int'(case_line(c, 0)) > CASE_LINES - CASE_HEADER) begin
+        fail($sformatf("bench: case file of channel %0d missing or unreadable", c));
+        abort_run();
+      end
+      setup_timeout[c] = int'(case_line(c, 6));
+      setup_delay[c] = int'(case_line(c, 7));
+    end
+    setup(3'b101, 3'b000, 1024);
+    clear_accum();
+    alarm_quiet = 1'b1;
+    acquire(3'b101);
+    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+      wait_seq(c, int'(case_line(c, 5)));
+    end
+    wait_output_idle(50.0);
+    ring_flush("after the model streams");
+
+    // Compare with the model
+    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+      last = int'(case_line(c, 5));
+      note($sformatf("channel %0d: %0d overflows, %0d bytes corrected, %0d uncorrectable, model %0d, %0d, %0d", c,
+                     sum_overflow[c], sum_corrected[c], sum_uncorrectable[c], case_line(c, 1), case_line(c, 2),
+                     case_line(c, 3)));
+      if (sum_overflow[c] != int'(case_line(c, 1))) begin
+        fail($sformatf("channel %0d: %0d overflows counted, the model makes %0d", c, sum_overflow[c],
+                       case_line(c, 1)));
+      end
+      if (sum_corrected[c] != int'(case_line(c, 2)) || sum_uncorrectable[c] != int'(case_line(c, 3))) begin
+        fail($sformatf("channel %0d: %0d bytes corrected and %0d codewords uncorrectable, the model gives %0d and %0d",
+                       c, sum_corrected[c], sum_uncorrectable[c], case_line(c, 2), case_line(c, 3)));
+      end
+      if (last_seq[c] != last || codewords_good[c] != last - int'(case_line(c, 4)) + 1) begin
+        fail($sformatf("channel %0d: %0d good codewords up to %0d, the model delivers %0d to %0d", c,
+                       codewords_good[c], last_seq[c], case_line(c, 4), last));
+      end
+    end
+  endtask
+
   initial begin
     int dummy;
     logic [8*CODE_BYTES-1:0] codeword;
@@ -2870,6 +2972,7 @@ module clarion_fec_tb;
       "carrier": run_carrier();
       "delay": run_delay();
       "decoder_reset": run_decoder_reset();
+      "search": run_search();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     abort_run();
