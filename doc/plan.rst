@@ -822,8 +822,8 @@ the placed area of all levels divided by 0.52.
 The I/O cells are 180 um deep, and the bond pads, the seal ring and the core
 ring take the rest of the 362.88 um between the core and the die edge. Each
 edge has about 2,335 um between the corner cells for its 16 pads of 80 um, a
-pitch of about 146 um. The outline is fixed at RTL freeze from the measured
-area.
+pitch of about 146 um. The outline was fixed at RTL freeze from the measured
+area (see RTL freeze below).
 
 Pads
 ~~~~
@@ -1185,6 +1185,45 @@ queue, 71 the span filler, 64 the bit window and 48 the read-data registers at
 the macro pins, and most of its multiplexers are flop enables. The design is
 never padded or cut to match an estimate, so the estimate now stands at the
 synthesized counts, and the floorplan above is sized from them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6b739e4. Its last change holds the scan outputs
+low outside test mode, after the chip's second routed pass showed the
+partition's chain end missing the functional budget at the ``scan_out`` pads.
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded with that reason in ``runs/``.
+
+The outline is fixed from the chip's third-pass placement of the frozen RTL
+(``3_place.odb`` of commit 6b739e4), counted by the floorplan check
+(``make check-floorplan``):
+
+.. list-table:: Measured area and outline at RTL freeze
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Chip-level cells, placed
+     - 13,232 cells, 242,658 um2
+   * - Partition cells, placed, each
+     - 13,613 cells, 193,413 um2
+   * - SRAMs, each partition
+     - 388,561 um2
+   * - All levels
+     - 1,988,580 um2
+   * - Core at exactly 52%
+     - 3.824 mm2, 1,955.6 um square
+   * - Core as fixed
+     - 1,970.40 x 1,973.16 um, 51.1% placed
+   * - Die as fixed
+     - 2,698.92 um square, core 362.88 um from each edge
+
+The fixed core is 15 um wider than 52% alone gives, because the chip's cells
+grow by the clock tree, hold and repair buffers and antenna diodes after
+placement. The second routed pass measured 53.6% over all levels on the
+routed layout (``make ir-levels`` on run ``clarion_fec.full2``).
 
 Points settled by the requirements
 ----------------------------------
