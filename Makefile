@@ -35,6 +35,7 @@ mutants-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
 
 include flow/flow.mk
+include flow/density.mk
 include tests/checks.mk
 include tests/timing/timing.mk
 include tests/scan/scan.mk
@@ -71,11 +72,14 @@ ci: model mutants unit xcheck channel-place chip-synth early
 
 # Every level from a clean checkout to GDS, its sign-off and the project's own checks
 # Each level's first sign-off run on the routed layout gives the parasitics that its ECO round
-# reads, so its verdict is not the level's; the run after the ECO is.
+# reads, so its verdict is not the level's; the run after the ECO is. The partition takes a second
+# round against the parasitics of its first ECO layout.
 signoff:
 	$(MAKE) channel-place channel-gds
 	$(SIGNOFF) run signoff/fec_channel.toml -D layout=base --out $(BUILD)/signoff/fec_channel.full; true
-	$(MAKE) channel-eco channel-routed-views
+	$(MAKE) channel-eco
+	$(SIGNOFF) run signoff/fec_channel.toml --only parasitics,slack,electrical --out $(BUILD)/signoff/fec_channel.eco; true
+	$(MAKE) channel-eco-again channel-routed-views
 	$(SIGNOFF) run signoff/fec_channel.toml --out $(BUILD)/signoff/fec_channel
 	$(MAKE) chip-place chip-gds
 	$(SIGNOFF) run signoff/clarion_fec.toml -D layout=base --only parasitics,slack,clocks,electrical \

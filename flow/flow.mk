@@ -68,7 +68,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Timing ECO rounds on the routed levels, against the last sign-off parasitics
-.PHONY: channel-eco chip-eco
+.PHONY: channel-eco channel-eco-again chip-eco
 
 # The partition's round writes its result as the fill stage of the variant eco, whose final
 # report and GDS are then made by ORFS as usual.
@@ -82,6 +82,17 @@ channel-eco:
 	cp $(CHANNEL_RESULTS)/6_1_eco.odb $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHANNEL_RESULTS)/6_1_eco.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
 	cp $(CHANNEL_RESULTS)/6_1_eco.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
+	$(call orfs,fec_channel) FLOW_VARIANT=eco do-6_report do-gds
+
+# A second round reads the first round's layout and the parasitics of a sign-off run on it, and
+# writes the variant eco again.
+CHANNEL_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel.eco
+channel-eco-again:
+	$(call orfs,fec_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_again FEC_SIGNOFF_DIR=$(CHANNEL_ECO_SIGNOFF) FEC_ECO_OUTPUT=6_1_eco_again
+	cp $(CHANNEL_ECO_RESULTS)/6_1_eco_again.odb $(CHANNEL_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHANNEL_ECO_RESULTS)/6_1_eco_again.sdc $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(CHANNEL_ECO_RESULTS)/6_1_eco_again.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
 	$(call orfs,fec_channel) FLOW_VARIANT=eco do-6_report do-gds
 
 # The chip's round reads the parasitics of a sign-off run on the routed layout and writes the variant
