@@ -59,6 +59,7 @@
     "inc": [],
     "data": [
       "tests/cases/chip_search_ch0.hex",
+      "tests/cases/chip_search_ch1.hex",
       "tests/cases/chip_search_ch2.hex"
     ],
     "seconds": 40,

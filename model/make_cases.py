@@ -158,11 +158,11 @@ def search_symbols(coded, errors):
     return symbols
 
 
-def search_decode(coded, errors, end=None):
+def search_decode(coded, errors, thr_log2, end=None):
     symbols = search_symbols(coded, errors)[:end]
     branches, _ = convolutional.depuncture(convolutional.puncture(symbols, "1/2"), "1/2")
     trace = []
-    result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=3, timeout=SEARCH_TIMEOUT,
+    result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=thr_log2, timeout=SEARCH_TIMEOUT,
                          rate="1/2", trace=trace)
     return result, trace
 
@@ -192,7 +192,7 @@ def search_stalls(result, trace):
     return stalls
 
 
-def search_clusters(coded, rng, errors, first, last):
+def search_clusters(coded, rng, errors, first, last, thr_log2):
     """Parity clusters every SEARCH_SPACING branches, each stalling close to the timeout.
 
     Slots near a unique word are left clean, so that frame sync locks on the third one."""
@@ -209,7 +209,7 @@ def search_clusters(coded, rng, errors, first, last):
             start = slot + rng.randrange(4)
             offsets = sorted(rng.sample(range(rng.randrange(count, 3 * count + 3)), count))
             trial = errors + [(start + k, "par") for k in offsets]
-            result, trace = search_decode(coded, trial, slot + 400)
+            result, trace = search_decode(coded, trial, thr_log2, slot + 400)
             near = [s for s in search_stalls(result, trace)
                     if s[0] is not None and slot - 64 <= s[0] <= slot + 64]
             if not near:
@@ -236,7 +236,7 @@ def search_clusters(coded, rng, errors, first, last):
     return errors
 
 
-def search_jump(coded, errors, first, rng):
+def search_jump(coded, errors, first, rng, thr_log2):
     """Dense parity clusters from first until an overflow leaves a span of at least 100 branches.
 
     That span makes the decoder jump. One wrong systematic symbol follows 24 branches after the new
@@ -246,7 +246,7 @@ def search_jump(coded, errors, first, rng):
         for _ in range(40):
             cluster = [(depth + k, "par") for k in sorted(rng.sample(range(6), rng.randrange(1, 4)))]
             trial = errors + cluster
-            result, _ = search_decode(coded, trial, depth + 300)
+            result, _ = search_decode(coded, trial, thr_log2, depth + 300)
             late = [o for o in result.overflows if o.depth >= first - 64]
             if not late:
                 errors = trial
@@ -257,7 +257,7 @@ def search_jump(coded, errors, first, rng):
     raise RuntimeError("no overflow with a long span after depth %d" % first)
 
 
-def chip_search_case(directory, name, channel, seed, jump_at=None):
+def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3):
     rng = random.Random(seed)
     frames = payload.stream_bits(channel, SEARCH_FRAMES + 1, first_frame=-1)
     filler = payload.lfsr_bytes(channel, 0xFFFF, (SEARCH_FILLER + 7) // 8)
@@ -268,15 +268,15 @@ def chip_search_case(directory, name, channel, seed, jump_at=None):
 
     last = SEARCH_PREROLL + SEARCH_FRAMES * payload.FRAME_BITS - 300
     if jump_at is None:
-        errors = search_clusters(coded, rng, [], 200, last)
+        errors = search_clusters(coded, rng, [], 200, last, thr_log2)
     else:
-        errors = search_clusters(coded, rng, [], 200, jump_at - 200)
-        errors = search_jump(coded, errors, jump_at, rng)
-        errors = search_clusters(coded, rng, errors, jump_at + 700, last)
+        errors = search_clusters(coded, rng, [], 200, jump_at - 200, thr_log2)
+        errors = search_jump(coded, errors, jump_at, rng, thr_log2)
+        errors = search_clusters(coded, rng, errors, jump_at + 700, last, thr_log2)
     errors.sort()
 
     transfers = convolutional.puncture(search_symbols(coded, errors), "1/2")
-    reception = fec_model.receive(transfers, "1/2", delay=SEARCH_DELAY, thr_log2=3,
+    reception = fec_model.receive(transfers, "1/2", delay=SEARCH_DELAY, thr_log2=thr_log2,
                                   timeout=SEARCH_TIMEOUT)
     result = reception.fano
     wrong = sum(1 for d, bit in enumerate(result.bits) if not result.erased[d] and bit != sent[d])
@@ -294,19 +294,20 @@ def chip_search_case(directory, name, channel, seed, jump_at=None):
         % (channel, seed, len(errors), sum(1 for _, kind in errors if kind == "sys")),
         "the stream starts %d branches before frame 0 (sequence numbers 0 to 3) and runs %d frames "
         "and %d filler branches" % (SEARCH_PREROLL, SEARCH_FRAMES, SEARCH_FILLER),
-        "cfg_delay %d, cfg_thr_log2 3, cfg_timeout %d" % (SEARCH_DELAY, SEARCH_TIMEOUT),
+        "cfg_delay %d, cfg_thr_log2 %d, cfg_timeout %d" % (SEARCH_DELAY, thr_log2, SEARCH_TIMEOUT),
         "overflows %d (%d with a span of 53 branches or more): %s" % (
             len(result.overflows), len(jumps),
             ", ".join("%d..%d" % (o.depth, o.arrival - 1) for o in result.overflows)),
         "unerased output bits that differ from the sent bits: %d" % wrong,
         "codewords %d (sequence numbers %d to %d), %d information bytes corrected, %d uncorrectable"
         % (len(codewords), min(sequences), max(sequences), corrected, uncorrectable),
-        "data lines 0..7: transfers, overflows, corrected bytes, uncorrectable codewords, first and last "
-        "sequence number, cfg_timeout, cfg_delay; then one transfer per line, {punct, i[2:0], q[2:0]} as 7 bits",
+        "data lines 0..8: transfers, overflows, corrected bytes, uncorrectable codewords, first and last "
+        "sequence number, cfg_timeout, cfg_delay, cfg_thr_log2; then one transfer per line, "
+        "{punct, i[2:0], q[2:0]} as 7 bits",
     ]
     lines = header(name + ".hex", meta)
     figures = [len(transfers), len(result.overflows), corrected, uncorrectable, min(sequences),
-               max(sequences), SEARCH_TIMEOUT, SEARCH_DELAY]
+               max(sequences), SEARCH_TIMEOUT, SEARCH_DELAY, thr_log2]
     lines += ["%04x" % value for value in figures]
     lines += ["%02x" % ((punct << 6) | (i << 3) | q) for punct, i, q in transfers]
     write(directory, name + ".hex", lines)
@@ -326,6 +327,7 @@ def main(argv=None):
     fano_case(arguments.out, "fano_burst", "1/2", 8.0, 11, bursts=[(3000, 100, None)])
     print("making chip search cases")
     chip_search_case(arguments.out, "chip_search_ch0", 0, 10, jump_at=8700)
+    chip_search_case(arguments.out, "chip_search_ch1", 1, 16, thr_log2=4)
     chip_search_case(arguments.out, "chip_search_ch2", 2, 22)
     return 0
 

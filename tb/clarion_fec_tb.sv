@@ -200,13 +200,18 @@ module clarion_fec_tb;
   endtask
 
   // Clocks
+  // The core clock can be held low for a while, so that the input FIFO fills.
+  bit core_pause = 1'b0;
+
   initial begin
     core_period_ns = 9.708;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #0.5;
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_pause) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -525,18 +530,19 @@ module clarion_fec_tb;
     end
   endfunction
 
-  // Streams replayed from the reference model's case files, eight data lines of expected
-  // figures ahead of the transfers
+  // Streams replayed from the reference model's case files, nine data lines of expected
+  // figures and settings ahead of the transfers
   localparam int CASE_LINES = 20000;
-  localparam int CASE_HEADER = 8;
+  localparam int CASE_HEADER = 9;
   logic [15:0] case_channel0 [CASE_LINES];
+  logic [15:0] case_channel1 [CASE_LINES];
   logic [15:0] case_channel2 [CASE_LINES];
   bit case_stream [NUM_CHANNELS];
   int case_index [NUM_CHANNELS];
   bit case_payload [NUM_CHANNELS];
 
   function automatic logic [15:0] case_line(input int channel, input int line);
-    return (channel == 0) ? case_channel0[line] : case_channel2[line];
+    return (channel == 0) ? case_channel0[line] : ((channel == 1) ? case_channel1[line] : case_channel2[line]);
   endfunction
 
   function automatic void next_transfer(input int channel, output logic [2:0] value_i,
@@ -704,6 +710,7 @@ module clarion_fec_tb;
   int commit_count = 0;
   int setup_timeout [NUM_CHANNELS] = '{128, 128, 128};
   int setup_delay [NUM_CHANNELS] = '{0, 0, 0};
+  int setup_thr_log2 [NUM_CHANNELS] = '{3, 3, 3};
   int restart_frame [NUM_CHANNELS];
   int restart_pos [NUM_CHANNELS];
   logic [2:0] setup_start = 3'b111;
@@ -1463,6 +1470,7 @@ module clarion_fec_tb;
   realtime board_alarm_rise = 0.0;
   int alarm_rises = 0;
   bit lock_hold [NUM_CHANNELS];
+  bit lock_ever [NUM_CHANNELS];
   bit alarm_quiet = 1'b0;
   longint out_edges = 0;
   longint last_strobe_edge = -1000;
@@ -1524,6 +1532,7 @@ module clarion_fec_tb;
       forbid_high[c] = 0;
       seq_limit[c] = 1 << 30;
       lock_hold[c] = 1'b0;
+      lock_ever[c] = 1'b0;
     end
   endfunction
 
@@ -1695,6 +1704,10 @@ module clarion_fec_tb;
           fail($sformatf("channel %0d codeword cut short after %0d bytes", cw_tag, cw_len));
         end
       end
+      // Frames are handed on only once lock is declared, so nothing leaves before the first lock
+      if (tag < NUM_CHANNELS && !lock_ever[tag]) begin
+        fail($sformatf("channel %0d codeword leaves before lock[%0d] first rose", tag, tag));
+      end
       cw_active = 1'b1;
       cw_tag = tag;
       cw_len = 0;
@@ -1753,6 +1766,7 @@ module clarion_fec_tb;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (lock[c] && !board_lock[c]) begin
           board_lock_rise[c] = $realtime;
+          lock_ever[c] = 1'b1;
           note($sformatf("lock[%0d] rises", c));
         end
         if (!lock[c] && board_lock[c]) begin
@@ -1919,7 +1933,8 @@ module clarion_fec_tb;
     repeat (4) @(posedge ring_clk);
     cfg_defaults();
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      set_channel_cfg(c, (setup_delay[c] > 0) ? setup_delay[c] : delay, rate34[c], 3, setup_timeout[c]);
+      set_channel_cfg(c, (setup_delay[c] > 0) ? setup_delay[c] : delay, rate34[c], setup_thr_log2[c],
+                      setup_timeout[c]);
     end
     cfg[W_CTRL] = ctrl_word({1'b0, enable}, {1'b0, enable}, 1'b0, 1'b0);
     ring_update("configuration");
@@ -2682,6 +2697,41 @@ module clarion_fec_tb;
     if (!seen_slip[0] || !seen_alarm[0] || !seen_lock_change[0]) begin
       fail("slip, alarm or lock change of channel 0 not recorded in the ring");
     end
+
+    // Stop the core clock and send five periods, of which the FIFO keeps the first four
+    hold_channel(0);
+    wait_output_idle(5.0);
+    if (!out_clk_stopped) begin
+      core_cycles(400);
+    end
+    if (!out_clk_stopped) begin
+      fail("bench: out_clk still running before the core clock is stopped");
+    end
+    clear_accum();
+    core_pause = 1'b1;
+    wait (!core_clk);
+    for (int k = 0; k < 10; k++) begin
+      probe_tag = 2'd0;
+      probe_punct = (k % 2 == 0);
+      probe_req = 1'b1;
+      wait (!probe_req);
+    end
+    repeat (4) @(posedge sym_clk);
+    core_pause = 1'b0;
+    note("ten transfers sent to channel 0 with the core clock stopped");
+
+    // Close with one more period, whose A shows a period left open by the FIFO
+    core_cycles(32);
+    for (int k = 0; k < 2; k++) begin
+      probe_tag = 2'd0;
+      probe_punct = (k == 0);
+      probe_req = 1'b1;
+      wait (!probe_req);
+    end
+    ring_flush("after the full input FIFO");
+    if (seen_slip[0]) begin
+      fail("the input FIFO did not keep exactly eight of the ten transfers (slip seen on channel 0)");
+    end
   endtask
 
   // Loss of carrier (R3) and disable with a pending frame
@@ -2885,8 +2935,9 @@ module clarion_fec_tb;
   task automatic run_search();
     int last;
     $readmemh("tests/cases/chip_search_ch0.hex", case_channel0);
+    $readmemh("tests/cases/chip_search_ch1.hex", case_channel1);
     $readmemh("tests/cases/chip_search_ch2.hex", case_channel2);
-    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
       case_stream[c] = 1'b1;
       case_payload[c] = 1'b1;
       case_index[c] = 0;
@@ -2896,19 +2947,20 @@ module clarion_fec_tb;
       end
       setup_timeout[c] = int'(case_line(c, 6));
       setup_delay[c] = int'(case_line(c, 7));
+      setup_thr_log2[c] = int'(case_line(c, 8));
     end
-    setup(3'b101, 3'b000, 1024);
+    setup(3'b111, 3'b000, 1024);
     clear_accum();
     alarm_quiet = 1'b1;
-    acquire(3'b101);
-    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+    acquire(3'b111);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
       wait_seq(c, int'(case_line(c, 5)));
     end
     wait_output_idle(50.0);
     ring_flush("after the model streams");
 
     // Compare with the model
-    for (int c = 0; c < NUM_CHANNELS; c += 2) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
       last = int'(case_line(c, 5));
       note($sformatf("channel %0d: %0d overflows, %0d bytes corrected, %0d uncorrectable, model %0d, %0d, %0d", c,
                      sum_overflow[c], sum_corrected[c], sum_uncorrectable[c], case_line(c, 1), case_line(c, 2),
