@@ -2,6 +2,44 @@
 
 set block [ord::get_db_block]
 
+# Strengthen the slow drivers on the worst setup paths
+# The repair below times new and changed nets by estimate, and passed the channel gate's enable, whose
+# nand3_1 drives a 122 fF wire with a 1.66 ns slew, while the extracted load missed setup by 0.065 ns.
+# A driver with a larger size of its own is resized, any other gets a buffer after it.
+set strengthened {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -slack_max 0.02] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {$name in $strengthened || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master - function drive]} {
+            continue
+        }
+        lappend strengthened $name
+        set bigger {}
+        foreach size {4 2} {
+            if {$size > $drive && [llength [get_lib_cells -quiet */${function}_$size]] > 0} {
+                set bigger [lindex [get_lib_cells */${function}_$size] 0]
+                break
+            }
+        }
+        if {$bigger ne {}} {
+            replace_cell $cell $bigger
+            puts "ECO: resized $name from $master to [get_name $bigger]"
+        } else {
+            set box [[sta::sta_to_db_inst $cell] getBBox]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name drive_buffer -net_name drive_buffered
+            puts "ECO: buffered the output of $name ($master)"
+        }
+    }
+}
+
 # Buffer each SRAM output over its capacitance limit, beside the pin
 # repair_design leaves a macro's output as it is, and the extracted load of a long read-data net
 # can exceed the SRAM's 64 fF.
