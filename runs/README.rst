@@ -34,6 +34,11 @@ that decided something:
   run (chip full runs 1 to 7)
 - ``reset_gatesim.rst``: the gate-level faults from random starts and the
   reset change of 2f5d857
+- ``channel_rebuild.rst``: the partition rebuilt from the frozen RTL and its
+  scripted ECO rounds
+- ``channel_density.rst``: the placement density map of the partition
+- ``chip_third_pass.rst``: the chip from the frozen RTL, its clock tree's hold
+  repair and its ECO rounds
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
@@ -93,6 +98,9 @@ that decided something:
    "fec_channel.final", "04:57, 2f5d857, ECO database", "partition", "sign-off with record", "+0.078", "0.000", "+0.045", "-", "0", "12,129 synthesized, 210,512 um2", "28 passed, mutants 27 of 30 and 15 of 20. Figures recorded in signoff.csv. Record failed only on its stale open row, removed in a900718."
    "clarion_fec.full2", "05:47, layout of 2f5d857", "chip", "sign-off", "-0.414 (output)", "-", "-0.188", "0", "0 (density after the Metal2 fill, clarion_fec.drc2)", "806,701 um of wire", "SIGNOFF FAIL, 18 passed; misses in tb/pending. Crossings, levels and register setup pass."
    "fec_channel", "05:26, a900718, ECO database", "partition", "sign-off", "+0.078", "0.000", "+0.045", "-", "0", "12,129 synthesized, 210,512 um2", "SIGNOFF PASS, 29 passed, recorded figures within 2%."
+   "fec_channel.full (rebuild)", "13:15, 0c8cc88", "partition", "sign-off before the ECO", "-0.526", "-", "+0.025", "0", "0", "12,247 synthesized, 211,830 um2", "FAIL, 20 passed. scan_out driven twice before the ECO's edits (channel_rebuild.rst)."
+   "fec_channel.eco (rebuild)", "14:32, a9f44b5 with the edits of 2f263cd", "partition", "sign-off of ECO round 1", "+0.173", "0.000", "+0.024", "-", "-", "-", "Slack passes, B_DOUT[16] 64.71 fF left for round 2."
+   "fec_channel (rebuild)", "14:52, 2f263cd", "partition", "sign-off of ECO round 2", "+0.173", "0.000", "+0.065", "-", "0", "212,070 um2, 649,670 um of wire", "FAIL on the record only (power 13.128 mW against 12.781 recorded), 28 passed."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
