@@ -90,7 +90,7 @@ def branch_metrics(branches, table=METRIC):
 
 def decode(branches, delay=2048, thr_log2=3, timeout=128,
            core_khz=CORE_KHZ, branch_khz=BRANCH_KHZ, lowering="best",
-           metric_table=None, trace=None, rate="1/2"):
+           metric_table=None, trace=None, rate="1/2", restart_shift=None):
     """Run the decoder over a channel's branch stream.
 
     Branches arrive in words of four at branch_khz against the core clock.
@@ -101,10 +101,14 @@ def decode(branches, delay=2048, thr_log2=3, timeout=128,
     candidate (next-best or none), which backs up toward the origin after a
     single bad symbol and is kept only for comparison. trace, when a list,
     receives (cycle, kind, depth, metric, threshold) for every move.
+    restart_shift maps the depth of an overflow to a number of branches, a
+    multiple of four, by which its restart moves up, as another arrival
+    phase would move it.
     """
     if lowering not in ("best", "candidate"):
         raise ValueError("lowering must be 'best' or 'candidate'")
     restart_best = lowering == "best"
+    shifts = dict(restart_shift or {})
     delay = clamp_delay(delay)
     thr_log2 = min(max(thr_log2, 0), 5)
     delta = 1 << thr_log2
@@ -172,16 +176,19 @@ def decode(branches, delay=2048, thr_log2=3, timeout=128,
         elif stalled >= limit:
             reason = "timeout"
         if reason:
-            result.overflows.append(Overflow(cycle, depth, arrival, reason))
-            past = resync(depth, arrival)
-            depth = arrival
+            restart = arrival
+            if depth in shifts:
+                restart = min(arrival + shifts.pop(depth), total)
+            result.overflows.append(Overflow(cycle, depth, restart, reason))
+            past = resync(depth, restart)
+            depth = restart
             origin = depth
             frontier = depth
             metric = 0
             threshold = 0
             came_from = ARRIVED
             stalled = 0
-            cycle += 1
+            cycle = max(cycle + 1, cycle_of(restart))
             continue
 
         # Wait at the arrival depth

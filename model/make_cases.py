@@ -138,7 +138,8 @@ def rs_cases(directory):
 # strongly wrong parity symbols. Each cluster is drawn until the search, in the model, stalls within
 # 64 moves of the timeout or overflows on it, so the overflow count follows every move of the search.
 # The systematic symbols stay clean and every overflow leaves a span long enough for a jump, so
-# every restart state and span fill is right and the counts do not depend on the arrival schedule.
+# every restart state and span fill is right. Above a spacing of 8 a restart one word later gives
+# another search, so a cluster is also kept only when its outcome holds with that restart moved.
 SEARCH_PREROLL = 48
 SEARCH_FRAMES = 4
 SEARCH_FILLER = 3500
@@ -158,13 +159,35 @@ def search_symbols(coded, errors):
     return symbols
 
 
-def search_decode(coded, errors, thr_log2, end=None):
+def search_decode(coded, errors, thr_log2, end=None, restart_shift=None):
     symbols = search_symbols(coded, errors)[:end]
     branches, _ = convolutional.depuncture(convolutional.puncture(symbols, "1/2"), "1/2")
     trace = []
     result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=thr_log2, timeout=SEARCH_TIMEOUT,
-                         rate="1/2", trace=trace)
+                         rate="1/2", trace=trace, restart_shift=restart_shift)
     return result, trace
+
+
+def restart_shifts(thr_log2):
+    """Moves of a restart, in whole words, that change the search after it.
+
+    A clean branch adds 2 to the metric, so a restart one word later meets every later branch with
+    the metric 8 higher against the threshold grid. Above a spacing of 8 that is another search."""
+    return range(4, (1 << thr_log2) // 2, 4)
+
+
+def search_robust(coded, errors, thr_log2, end, result, before):
+    """True when the last restart before depth before, moved by a word, leaves the overflow count
+    and every path bit as they were, erased or not."""
+    last = [o for o in result.overflows if o.depth < before]
+    if not last:
+        return True
+    for shift in restart_shifts(thr_log2):
+        moved, _ = search_decode(coded, errors, thr_log2, end, {last[-1].depth: shift})
+        reached = min(result.final_depth, moved.final_depth)
+        if len(moved.overflows) != len(result.overflows) or moved.path[:reached] != result.path[:reached]:
+            return False
+    return True
 
 
 def search_stalls(result, trace):
@@ -229,6 +252,9 @@ def search_clusters(coded, rng, errors, first, last, thr_log2):
                 if len(touching) > 2 or len(recent) > 3:
                     continue
             elif max(s[1] for s in near) < limit - 64:
+                continue
+            # Keep the outcome independent of the arrival phase at the restart before the cluster
+            if not search_robust(coded, trial, thr_log2, slot + 400, result, slot - 64):
                 continue
             errors = trial
             break
@@ -308,6 +334,19 @@ def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3):
     lines = header(name + ".hex", meta)
     figures = [len(transfers), len(result.overflows), corrected, uncorrectable, min(sequences),
                max(sequences), SEARCH_TIMEOUT, SEARCH_DELAY, thr_log2]
+
+    # Check the figures with each restart moved by a word
+    for overflow in result.overflows:
+        for shift in restart_shifts(thr_log2):
+            moved = fec_model.receive(transfers, "1/2", delay=SEARCH_DELAY, thr_log2=thr_log2,
+                                      timeout=SEARCH_TIMEOUT, restart_shift={overflow.depth: shift})
+            words = moved.codewords
+            moved_figures = [len(moved.fano.overflows),
+                             sum(c.result.corrected_count(rs.K) for c in words if not c.uncorrectable),
+                             sum(1 for c in words if c.uncorrectable),
+                             min(c.sequence for c in words), max(c.sequence for c in words)]
+            if moved_figures != figures[1:6]:
+                raise RuntimeError("%s: the figures depend on the restart at depth %d" % (name, overflow.depth))
     lines += ["%04x" % value for value in figures]
     lines += ["%02x" % ((punct << 6) | (i << 3) | q) for punct, i, q in transfers]
     write(directory, name + ".hex", lines)
