@@ -68,7 +68,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Timing ECO rounds on the routed levels, against the last sign-off parasitics
-.PHONY: channel-eco channel-eco-again chip-eco
+.PHONY: channel-eco channel-eco-again chip-eco chip-eco-again
 
 # The partition's round writes its result as the fill stage of the variant eco, whose final
 # report and GDS are then made by ORFS as usual.
@@ -100,13 +100,15 @@ channel-eco-again:
 CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec.full
 CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
 
-# The flow's constraints are the functional ones with scan_en free, so a second round repairs hold
-# against the shift mode's port budgets and clocks. The hold margin covers the up to 0.13 ns by which
+# The first round reads the functional constraints as written, without the flow's own exceptions,
+# with scan_en free. A second round repairs hold against the shift mode's port budgets and clocks. The hold margin covers the up to 0.13 ns by which
 # the partition's timing views overstate hold at its inputs against flat timing.
 CHIP_ECO_HOLD_MARGIN ?= 0.15
 chip-eco:
+	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(CHIP_RESULTS)/6_1_func.sdc
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_func \
-	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_OUTPUT=6_1_eco_func HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
+	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_SDC=6_1_func.sdc FEC_ECO_OUTPUT=6_1_eco_func \
+	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
 	cp $(FLOW_DIR)/sdc/clarion_fec_shift.sdc $(CHIP_RESULTS)/6_1_shift.sdc
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_shift \
 	  FEC_SIGNOFF_DIR=$(CHIP_SIGNOFF) FEC_ECO_INPUT=6_1_eco_func FEC_ECO_SDC=6_1_shift.sdc \
@@ -117,6 +119,21 @@ chip-eco:
 	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
 	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) $(CHIP_ECO_RESULTS)/clarion_fec.gds
+
+# A second round reads the first round's layout and the sign-off run on it, mends what that run
+# reports by its own edits, and writes the variant eco again.
+CHIP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
+chip-eco-again:
+	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(CHIP_ECO_RESULTS)/6_1_func.sdc
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_again FEC_SIGNOFF_DIR=$(CHIP_ECO_SIGNOFF) FEC_ECO_SDC=6_1_func.sdc \
+	  FEC_ECO_EDITS=$(FLOW_DIR)/clarion_fec/eco_again_edits.tcl FEC_ECO_OUTPUT=6_1_eco_again \
+	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
+	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.odb $(CHIP_ECO_RESULTS)/6_1_fill.odb
+	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) -W $(CHIP_ECO_RESULTS)/6_final.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds
 
 # Clock tree, routing and layout of the placed partition
 # Each stage starts from the last one's saved database, so placement is never run again here.
@@ -197,3 +214,14 @@ $(CHIP_RESULTS)/clarion_fec.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds: %/clarion_f
 	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
 	  -rd no_activ -rd output_file=$@ $(@:.gds=_rows.gds)
+
+# Layout pictures of both levels for runs/, from the final layouts
+.PHONY: pictures
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+pictures:
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd def=$(CHANNEL_ECO_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
+	  -rd out=runs/layout_fec_channel.png -rd size=900
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd def=$(CHIP_ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CHANNEL_ROUTED_VIEWS)/fec_channel.lef" \
+	  -rd out=runs/layout_clarion_fec.png -rd size=900

@@ -6,6 +6,7 @@ set eco_output [expr {[info exists ::env(FEC_ECO_OUTPUT)] ? $::env(FEC_ECO_OUTPU
 set eco_sdc [expr {[info exists ::env(FEC_ECO_SDC)] ? $::env(FEC_ECO_SDC) : "$eco_input.sdc"}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input.odb $eco_sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Time with the sign-off parasitics of each corner
