@@ -73,8 +73,8 @@ ci: model mutants unit xcheck channel-place chip-synth early
 # Every level from a clean checkout to GDS, its sign-off and the project's own checks
 # Each level's first sign-off run on the routed layout gives the parasitics that its ECO round
 # reads, so its verdict is not the level's; the run after the ECO is. The partition takes a second
-# round against the parasitics of its first ECO layout, and the chip a second round against the sign-off
-# run of its first.
+# round against the parasitics of its first ECO layout, and the chip two more rounds, each against the
+# sign-off run of the one before, whose edits skip what an earlier round put in.
 signoff:
 	$(MAKE) channel-place channel-gds
 	$(SIGNOFF) run signoff/fec_channel.toml -D layout=base --out $(BUILD)/signoff/fec_channel.full; true
@@ -86,6 +86,8 @@ signoff:
 	$(SIGNOFF) run signoff/clarion_fec.toml -D layout=base --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec.full; true
 	$(MAKE) chip-eco
+	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec; true
+	$(MAKE) chip-eco-again
 	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec; true
 	$(MAKE) chip-eco-again
 	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec

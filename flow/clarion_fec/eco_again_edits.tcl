@@ -1,29 +1,55 @@
 # Chip netlist edits of the second ECO round
 
+# Tell whether cells of an earlier round of these edits are in the layout
+proc ::has_cells {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Delay the output clock gate's enable
 # Sign-off read hold into the gate at -1.09 ns (slow) and -0.60 ns (fast) after the first round, which
 # left the gate to it. A delay cell gives 0.25 to 0.35 ns at the fast corner, so three go before the pin.
-set gate_enable [get_pins u_output/u_out_clk_gate/u_cell/GATE]
-for {set index 0} {$index < 3} {incr index} {
-    insert_buffer -load_pins $gate_enable -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name gate_enable_delay_$index -net_name gate_enable_delayed_$index
+if {![::has_cells *gate_enable_delay_*]} {
+    set gate_enable [get_pins u_output/u_out_clk_gate/u_cell/GATE]
+    for {set index 0} {$index < 3} {incr index} {
+        insert_buffer -load_pins $gate_enable -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name gate_enable_delay_$index -net_name gate_enable_delayed_$index
+    }
+    puts "ECO: three delay cells before the output clock gate's enable"
 }
-puts "ECO: three delay cells before the output clock gate's enable"
 
 # Delay the symbol inputs at their capture registers
 # In shift mode the capture registers run on the core tree, and hold from the symbol pins missed by up
 # to 0.52 ns (slow) and 0.29 ns (fast), which hold repair left (RSZ-0064). Two delay cells go before each
 # register, which the symbol clock's 20 ns period and 9 ns input budget leave room for in function.
-set captures [get_pins u_input/capture_*/D]
-set count 0
-foreach pin $captures {
-    for {set index 0} {$index < 2} {incr index} {
-        insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name capture_delay_$count \
-            -net_name capture_delayed_$count
-        incr count
+if {![::has_cells *capture_delay_*]} {
+    set captures [get_pins u_input/capture_*/D]
+    set count 0
+    foreach pin $captures {
+        for {set index 0} {$index < 2} {incr index} {
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name capture_delay_$count \
+                -net_name capture_delayed_$count
+            incr count
+        }
     }
+    puts "ECO: two delay cells before each of [llength $captures] symbol capture registers"
 }
-puts "ECO: two delay cells before each of [llength $captures] symbol capture registers"
+
+# Delay the ring chain's scan input
+# After the delay cells above, hold in shift mode from scan_in[0] to the ring chain's first register
+# missed by 0.27 ns at the fast corner (clarion_fec, second round), which hold repair had left.
+if {![::has_cells *scan_entry_delay_*]} {
+    set scan_entry [get_pins {u_ring/chain\[119\]$_DFFE_PN0P_/SCD}]
+    for {set index 0} {$index < 2} {incr index} {
+        insert_buffer -load_pins $scan_entry -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name scan_entry_delay_$index -net_name scan_entry_delayed_$index
+    }
+    puts "ECO: two delay cells before the ring chain's scan input"
+}
 
 # Strengthen the slow drivers on the worst setup paths
 # The core gate's enable comes from the reset synchronizer through weak cells over long wires, and the
@@ -65,6 +91,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -slack_max 
 # Leave hold into the divided output clock's gate to the cells above
 set_false_path -hold -to [get_clocks out_div]
 
-# Give registers that timing repair left on clock trunk nets a leaf buffer again
+# Give registers on clock trunk nets whose clock pins are slow a leaf buffer
 source $::env(FEC_FLOW)/lib/trunk_leaves.tcl
-::trunk_leaves eco_again_trunk_leaf
+::trunk_leaves eco_again_trunk_leaf 0.2

@@ -1,8 +1,11 @@
 # Leaf buffers for registers on clock trunk nets
 
 # Put every register clock pin on a net that also feeds clock buffers behind a buffer of its own,
-# and keep those buffers from timing repair, which otherwise removes them again.
-proc ::trunk_leaves {prefix} {
+# and keep those buffers from timing repair, which otherwise removes them again. A buffer takes the
+# hierarchy of its loads, so its name carries a prefix (u_output/trunk_leaf_buffer_0). Each pin is
+# found by its own name, because a list of names with escaped brackets finds nothing. With a
+# slew given, only clock pins above it (ns, worst corner) are moved.
+proc ::trunk_leaves {prefix {min_slew 0.0}} {
     set block [ord::get_db_block]
     set trunk_pins {}
     foreach net [$block getNets] {
@@ -19,7 +22,10 @@ proc ::trunk_leaves {prefix} {
             if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 incr buffers
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
-                lappend registers [$inst getName]/CLK
+                set pin [get_pins "[$inst getName]/CLK"]
+                if {$min_slew <= 0.0 || [get_property $pin slew_max] > $min_slew} {
+                    lappend registers $pin
+                }
             }
         }
         if {$buffers > 0 && [llength $registers] > 0} {
@@ -28,12 +34,12 @@ proc ::trunk_leaves {prefix} {
     }
     set leaf 0
     foreach registers $trunk_pins {
-        insert_buffer -load_pins [get_pins $registers] -buffer_cell sg13g2_buf_4 \
+        insert_buffer -load_pins $registers -buffer_cell sg13g2_buf_4 \
             -buffer_name ${prefix}_buffer_$leaf -net_name ${prefix}_$leaf
         incr leaf
     }
     foreach inst [$block getInsts] {
-        if {[string match ${prefix}_buffer_* [$inst getName]]} {
+        if {[string match *${prefix}_buffer_* [$inst getName]]} {
             [[$inst findITerm X] getNet] setSigType CLOCK
             set_dont_touch [get_cells [$inst getName]]
         }

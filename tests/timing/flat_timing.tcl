@@ -249,7 +249,10 @@ if {$level eq "flat"} {
     record "ring load input" [inputs ring_load]
     record "ring output" [outputs {ring_dout}]
     record "scan input" [inputs {scan_in*}]
-    record "scan output" [outputs {scan_out*}]
+    # The scan outputs are held low outside test mode, so only shift mode has registers behind them
+    if {$mode eq "shift"} {
+        record "scan output" [outputs {scan_out*}]
+    }
 
     # Group each partition's port registers and the chip registers across from them
     # The clock, reset and test pins reach every register and are left out.
