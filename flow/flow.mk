@@ -133,6 +133,8 @@ chip-eco-again:
 	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
 	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/connect_supplies.tcl \
+	  RUN_LOG_NAME_STEM=6_supplies
 	$(MAKE) -W $(CHIP_ECO_RESULTS)/6_final.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds
 
 # Clock tree, routing and layout of the placed partition

@@ -4,7 +4,8 @@
 # and keep those buffers from timing repair, which otherwise removes them again. A buffer takes the
 # hierarchy of its loads, so its name carries a prefix (u_output/trunk_leaf_buffer_0). Each pin is
 # found by its own name, because a list of names with escaped brackets finds nothing. With a
-# slew given, only clock pins above it (ns, worst corner) are moved.
+# slew given, only clock pins above it (ns, worst corner) are moved. The supplies are joined before
+# dont_touch is set, since global_connect passes over a dont_touch cell.
 proc ::trunk_leaves {prefix {min_slew 0.0}} {
     set block [ord::get_db_block]
     set trunk_pins {}
@@ -38,6 +39,7 @@ proc ::trunk_leaves {prefix {min_slew 0.0}} {
             -buffer_name ${prefix}_buffer_$leaf -net_name ${prefix}_$leaf
         incr leaf
     }
+    global_connect
     foreach inst [$block getInsts] {
         if {[string match *${prefix}_buffer_* [$inst getName]]} {
             [[$inst findITerm X] getNet] setSigType CLOCK

@@ -1,0 +1,26 @@
+# Join the supply pins of dont_touch cells on the routed chip
+
+# global_connect passes over a dont_touch cell, so leaf buffers that an ECO round marked before joining
+# them kept their supply pins on no net. The cells sit on the rows' rails, so only the database changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+set joined 0
+foreach inst $held {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            incr joined
+        }
+    }
+}
+puts "Supplies: [llength $held] dont_touch cells, $joined of their supply pins on a net"
+write_db $::env(RESULTS_DIR)/6_final.odb
