@@ -23,4 +23,10 @@ foreach inst $held {
     }
 }
 puts "Supplies: [llength $held] dont_touch cells, $joined of their supply pins on a net"
-write_db $::env(RESULTS_DIR)/6_final.odb
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+
+# Write the final DEF and netlist again, as the final report does, so that they are not older
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
