@@ -10,14 +10,15 @@ unit and the output stage in the east strip. The decoder sits at mid-height,
 beside the middle partition (channel 1), so channels 0 and 2 are its far
 channels.
 
-Every figure on this page comes from the routed chip of the second full pass
-(layout of commit 2f5d857, sign-off run ``clarion_fec.full2`` parasitics) and
-from the routed partition (ECO database, sign-off run ``fec_channel``
-parasitics), unless a row says otherwise. Slack is in ns, with the functional
-constraints of sign-off (``scan_en`` held low), propagated clocks, 5% OCV
-derates and 0.3 ns setup and 50 ps hold uncertainty. The tables give setup and
-hold at the slow and fast corners, and the typical corner is in the output of
-the bus check.
+Every figure on this page was measured by ``make buses`` on the final layouts.
+The chip is the layout of the third ECO round, with the parasitics of sign-off
+run ``clarion_fec`` (commit 31d60e2). The partition is the routed ECO database
+of ``fec_channel``, with the parasitics of sign-off run ``fec_channel.record``
+(commit 18c50f8). Both were rebuilt from the frozen RTL of 6b739e4. Slack is in
+ns, with the functional constraints of sign-off (``scan_en`` held low),
+propagated clocks, 5% OCV derates and 0.3 ns setup and 50 ps hold uncertainty.
+The tables give setup and hold at the slow and fast corners. The typical corner
+is summarized in the text and given in full in the output of the bus check.
 
 Buses
 -----
@@ -130,25 +131,25 @@ cancels.
      - Channel 1
      - Channel 2
    * - 1
-     - 7.265 / 0.902
-     - 7.543 / 0.801
-     - 7.251 / 0.449
+     - 7.112 / 0.708
+     - 7.432 / 0.637
+     - 7.652 / 0.809
    * - 2
-     - 4.322 / 0.383
-     - 4.322 / 0.383
-     - 4.322 / 0.383
+     - 4.607 / 0.375
+     - 4.607 / 0.375
+     - 4.607 / 0.375
    * - 3
-     - 2.656 / 0.456
-     - 2.656 / 0.456
-     - 2.656 / 0.456
+     - 2.625 / 0.512
+     - 2.625 / 0.512
+     - 2.625 / 0.512
    * - 4
-     - 4.513 / 1.351
-     - 4.977 / 1.412
-     - 4.821 / 1.709
+     - 3.431 / 1.662
+     - 2.193 / 1.962
+     - 1.798 / 3.654
    * - 5
-     - 7.673 / 0.180
-     - 7.967 / 0.015
-     - 7.433 / 0.735
+     - 6.659 / 0.604
+     - 6.525 / 0.745
+     - 6.103 / 1.178
 
 .. list-table:: RS read slack at the fast corner (1.32 V, -40 C), setup / hold
    :header-rows: 1
@@ -158,31 +159,38 @@ cancels.
      - Channel 1
      - Channel 2
    * - 1
-     - 8.622 / 0.299
-     - 8.792 / 0.202
-     - 8.653 / 0.060
+     - 8.522 / 0.207
+     - 8.719 / 0.160
+     - 8.816 / 0.174
    * - 2
-     - 7.505 / 0.066
-     - 7.505 / 0.066
-     - 7.505 / 0.066
+     - 7.645 / 0.079
+     - 7.645 / 0.079
+     - 7.645 / 0.079
    * - 3
-     - 6.932 / 0.151
-     - 6.932 / 0.151
-     - 6.932 / 0.151
+     - 6.924 / 0.175
+     - 6.924 / 0.175
+     - 6.924 / 0.175
    * - 4
-     - 7.467 / 0.476
-     - 7.573 / 0.581
-     - 7.487 / 0.716
+     - 7.080 / 0.368
+     - 6.756 / 0.569
+     - 6.501 / 1.329
    * - 5
-     - 8.736 / 0.034
-     - 8.839 / **-0.029**
-     - 8.703 / 0.199
+     - 8.180 / 0.154
+     - 8.164 / 0.434
+     - 8.072 / 0.592
 
-At the typical corner step 5 of channel 1 misses hold by 0.021 ns, and every
-other step meets setup and hold (the lowest hold slack is 0.083 ns, step 5 of
-channel 0). Step 3 has the least setup slack, because the codeword buffer's
-clock to data takes 5.25 ns at the slow corner. The long wires of steps 1 and 5
-keep more than 7 ns of setup slack at the farthest channel.
+Every step of every channel meets setup and hold at the three corners. At the
+typical corner the least setup slack is 4.828 ns (step 4 of channel 2) and the
+least hold slack 0.179 ns (step 2). Over all corners the least hold slack is
+0.079 ns, at step 2 in the fast corner.
+
+Step 4 has the least setup slack, 1.798 ns on channel 2 at the slow corner. Its
+worst path there runs from the partition's ``rs_rd_valid`` pin through the
+station's load enable and through three hold delay cells, which add 2.83 ns at
+the slow corner. Step 3 follows with 2.625 ns, because the codeword buffer's
+data leaves 5.59 ns after its clock pin at the slow corner, derate included.
+The long wires of steps 1 and 5 keep more than 6.1 ns of setup slack on every
+channel.
 
 The clock insertion of each step includes the gates. The decoder's registers
 sit behind the RS decoder's gate and the return stations on the ungated
@@ -201,46 +209,52 @@ the partition view folds it into its pin timing.
      - Channel 2
    * - 1
      - launch ``u_rs/rs_addr``
-     - 2.560
-     - 2.560
-     - 2.552
+     - 2.536
+     - 2.536
+     - 2.536
    * - 1
-     - capture at the partition pin, plus 1.982 inside
-     - 0.733 + 1.982
-     - 0.977 + 1.982
-     - 1.108 + 1.982
+     - capture at the partition pin, plus 2.053 inside
+     - 0.745 + 2.053
+     - 1.010 + 2.053
+     - 1.143 + 2.053
    * - 2, 3
      - launch and capture inside the partition
-     - 1.98 to 2.19
-     - 1.98 to 2.19
-     - 1.98 to 2.19
+     - 2.05 to 2.27
+     - 2.05 to 2.27
+     - 2.05 to 2.27
    * - 4
-     - launch at the partition pin, plus 2.193 inside
-     - 0.867 + 2.193
-     - 1.136 + 2.193
-     - 1.281 + 2.193
+     - launch at the partition pin, plus 2.272 inside
+     - 0.881 + 2.272
+     - 1.174 + 2.272
+     - 1.320 + 2.272
    * - 4
      - capture ``ret_*``
-     - 1.941
-     - 1.915
-     - 1.835
+     - 1.828
+     - 2.686
+     - 2.467
    * - 5
      - launch ``ret_*``
-     - 2.211
-     - 2.170
-     - 2.090
+     - 2.948
+     - 3.026
+     - 2.784
    * - 5
      - capture ``u_rs/in_*``
-     - 2.254
-     - 2.253
-     - 2.258
+     - 2.240
+     - 2.240
+     - 2.240
 
-The hold miss of step 5 is on ``g_channel[1].u_return/ret_valid`` to
-``u_rs/in_valid[1]``. Channel 1's return station is placed 39 um from the
-decoder, so the path has almost no wire, while the decoder's gated tree reaches
-``in_valid[1]`` 0.25 ns (fast corner) after the station's clock. Sign-off's hold
-check reports the same endpoint with the same slack. A hold buffer on that net,
-or a return station on the decoder's gated tree, closes it.
+Launch figures carry the late derate and capture figures the early one, so the
+same register reads differently in steps 4 and 5 (channel 2's
+``ret_data[2]``, 2.467 and 2.784 ns). The registers of one return station also
+hang on different leaves of the register tree. On channel 0, ``ret_data[1]``
+takes its clock at 1.828 ns and ``ret_data[0]`` at 2.948 ns.
+
+Channel 1's return station sits closest to the decoder. Its longest route to
+the decoder is 79 um, with no repeater, so hold on step 5 rests on the clocks.
+The station's clock reaches ``ret_valid`` after the decoder's gated tree
+reaches ``u_rs/in_valid[1]`` (2.620 against 2.537 ns at the slow corner, 1.333
+against 1.134 ns at the fast corner), and hold is met by 0.745 and 0.434 ns.
+Sign-off's slack check passes on the same layout.
 
 Other buses
 -----------
@@ -256,78 +270,85 @@ Other buses
      - Channel 2
    * - Frame ready
      - slow
-     - 5.182 / 1.874
-     - 5.525 / 1.736
-     - 4.688 / 2.204
+     - 4.585 / 2.011
+     - 4.656 / 2.025
+     - 4.093 / 2.310
    * - Frame ready
      - fast
-     - 7.831 / 0.675
-     - 7.875 / 0.696
-     - 7.580 / 0.844
+     - 7.622 / 0.746
+     - 7.570 / 0.821
+     - 7.371 / 0.909
    * - Frame done
      - slow
-     - 8.074 / 0.823
-     - 8.177 / 0.729
-     - 7.332 / 1.448
+     - 8.306 / 0.621
+     - 8.116 / 0.783
+     - 7.802 / 1.002
    * - Frame done
      - fast
-     - 8.897 / 0.271
-     - 8.949 / 0.220
-     - 8.685 / 0.433
+     - 9.002 / 0.178
+     - 8.958 / 0.205
+     - 8.825 / 0.306
    * - Input distribution
      - slow
-     - 7.506 / 0.154
-     - 7.977 / **-0.188**
-     - 8.002 / **-0.116**
+     - 7.003 / 0.667
+     - 7.400 / 0.849
+     - 7.218 / 0.529
    * - Input distribution
      - fast
-     - 8.605 / 0.050
-     - 8.824 / **-0.131**
-     - 8.844 / **-0.129**
+     - 8.320 / 0.321
+     - 8.519 / 0.360
+     - 8.532 / 0.184
    * - Configuration
      - slow
-     - 6.790 / 0.446
-     - 6.937 / 0.287
-     - 6.388 / 0.340
+     - 6.757 / 0.511
+     - 3.561 / 0.754
+     - 5.541 / 0.581
    * - Configuration
      - fast
-     - 8.320 / 0.158
-     - 8.454 / 0.029
-     - 8.210 / 0.065
+     - 8.339 / 0.178
+     - 7.063 / 0.205
+     - 7.874 / 0.157
    * - Status to control
      - slow
-     - 4.594 / 1.163
-     - 3.557 / 1.090
-     - 2.569 / 1.328
+     - 4.587 / 0.883
+     - 3.882 / 1.240
+     - 2.806 / 1.266
    * - Status to control
      - fast
-     - 7.574 / 0.392
-     - 7.179 / 0.424
-     - 6.845 / 0.522
+     - 7.588 / 0.326
+     - 7.358 / 0.524
+     - 6.988 / 0.535
    * - Lock and alarm to the output stage
      - slow
-     - 5.388 / 1.662
-     - 4.830 / 2.151
-     - 3.867 / 2.720
+     - 4.702 / 1.974
+     - 4.048 / 2.588
+     - 3.175 / 3.238
    * - Lock and alarm to the output stage
      - fast
-     - 7.857 / 0.579
-     - 7.603 / 0.800
-     - 7.308 / 1.007
+     - 7.530 / 0.763
+     - 7.251 / 1.036
+     - 6.967 / 1.264
 
 The output collection is shared by the channels, because the decoder tags each
 byte with its channel. Its byte bus from the decoder's queue to the output FIFO
-entries has 6.688 / 1.153 ns at the slow corner and 8.341 / 0.451 ns at the
+entries has 4.846 / 1.418 ns at the slow corner and 7.542 / 0.454 ns at the
 fast corner, and the port registers meet the output budget at the pins with
-10.040 / 5.575 ns and 11.140 / 6.064 ns.
+9.796 / 5.876 ns and 11.000 / 6.174 ns.
 
-The input distribution misses hold on channels 1 and 2 at every corner (worst
-``u_input/in_i[3]`` to ``g_channel[1].u_channel/in_i[0]``). At the slow corner
-the input stations are clocked 2.0 ns after the ``core_clk`` pin through the
-west strip's gate, and the partition's stream registers 1.1 to 1.3 ns after it
-at the partition's clock pin plus about 2.0 ns inside. The station's data
-therefore reaches the pin before the capturing clock, over routes of less than
-0.8 mm. This miss stands in the pending list of the chip's sign-off.
+Every bus in the table meets setup and hold on every channel at the three
+corners. The least setup slack among them is 2.806 ns, from channel 2's status
+to the control unit's clock gate enable at the slow corner. At the typical
+corner their least setup slack is 5.522 ns (the same path) and their least hold
+slack 0.300 ns (configuration, channel 0).
+
+The input distribution has its least hold margin on channel 2, 0.529 ns at the
+slow corner and 0.184 ns at the fast corner (``u_input/in_i[7]`` to
+``g_channel[2].u_channel/in_i[1]``). At the slow corner the input stations are
+clocked 2.52 ns after the ``core_clk`` pin through the west strip's gate
+(``u_input/u_station_gate``), and the partition's clock pin 0.88 to 1.32 ns
+after it, plus about 2.05 ns inside. The stream registers therefore take their
+clock after the station's, and hold rests on the path delay, over routes of at
+most 0.72 mm and with one delay cell on channel 1's worst hold path.
 
 Routes
 ------
@@ -336,9 +357,11 @@ The routes below were measured in the chip's routed database, along the routed
 wire from the driving cell through the inserted repeaters to the first logic
 cell, register or partition pin. The longest route is that of the worst bit,
 and the wire is the total of the bus's nets. The address nets ``rs_addr[6:0]``
-are one tree that reaches all three partitions, so most of the 9.4 to 11.0 mm
-of wire in each channel's row is that shared tree. Repeaters are the buffers that
-the flow inserted on these nets, and the hold buffers are counted among them.
+are one tree that reaches all three partitions, so most of the 10.9 to 11.9 mm
+of wire in each channel's row is that shared tree. Repeaters are the buffers
+that the flow inserted on these nets, and the hold delay cells are counted
+among them. Most repeaters are hold delay cells: 83 of 102 on channel 1's read
+data, 75 of 90 on channel 2's, and every repeater of the configuration buses.
 
 .. list-table:: Bus routes per channel, in um
    :header-rows: 1
@@ -352,143 +375,154 @@ the flow inserted on these nets, and the hold buffers are counted among them.
      - Layers, share of the wire
    * - RS address
      - 0
-     - 826
-     - 11,003
-     - 3 (0)
-     - M3 9%, M4 70%, M5 4%, TM1 16%
+     - 1,124
+     - 10,903
+     - 10 (5)
+     - M2 3%, M3 16%, M4 65%, M5 7%, TM1 9%
    * - RS address
      - 1
-     - 191
-     - 10,365
-     - 4 (1)
-     - M3 10%, M4 68%, M5 4%, TM1 17%
+     - 278
+     - 11,867
+     - 13 (6)
+     - M2 3%, M3 15%, M4 65%, M5 9%, TM1 8%
    * - RS address
      - 2
-     - 672
-     - 9,426
-     - 3 (3)
-     - M2 4%, M3 9%, M4 76%, M5 3%, TM1 8%
+     - 400
+     - 11,818
+     - 12 (6)
+     - M2 3%, M3 13%, M4 67%, M5 9%, TM1 8%
    * - Read data to station
      - 0
+     - 720
+     - 25,364
+     - 44 (25)
+     - M2 24%, M3 13%, M4 62%, M5 1%
+   * - Read data to station
+     - 1
+     - 719
+     - 10,602
+     - 102 (83)
+     - M2 18%, M3 35%, M4 26%, M5 21%
+   * - Read data to station
+     - 2
+     - 414
+     - 11,047
+     - 90 (75)
+     - M2 21%, M3 28%, M4 46%, M5 4%
+   * - Station to decoder
+     - 0
+     - 293
+     - 7,459
+     - 2 (2)
+     - M2 9%, M3 17%, M4 63%, M5 8%, TM1 2%
+   * - Station to decoder
+     - 1
+     - 79
+     - 3,452
+     - 0
+     - M2 29%, M3 33%, M4 27%, M5 11%
+   * - Station to decoder
+     - 2
+     - 762
+     - 20,999
+     - 0
+     - M2 2%, M3 8%, M4 79%, M5 3%, TM1 8%
+   * - Input distribution
+     - 0
+     - 420
+     - 3,189
+     - 0
+     - M2 31%, M3 8%, M4 61%
+   * - Input distribution
+     - 1
+     - 37
+     - 795
+     - 7 (7)
+     - M2 53%, M3 36%, M4 11%
+   * - Input distribution
+     - 2
+     - 719
+     - 5,973
+     - 2 (2)
+     - M2 82%, M3 4%, M4 13%
+   * - Configuration
+     - 0
+     - 138
+     - 4,119
+     - 13 (13)
+     - M2 22%, M3 48%, M4 21%, M5 9%
+   * - Configuration
+     - 1
+     - 235
+     - 8,294
+     - 39 (39)
+     - M2 17%, M3 25%, M4 33%, M5 22%, TM1 2%
+   * - Configuration
+     - 2
+     - 986
+     - 6,258
+     - 39 (39)
+     - M2 26%, M3 33%, M4 35%, M5 5%
+   * - Status and lock
+     - 0
+     - 341
+     - 2,682
+     - 7 (5)
+     - M2 14%, M3 35%, M4 46%, M5 4%
+   * - Status and lock
+     - 1
+     - 570
+     - 3,997
+     - 2 (0)
+     - M2 45%, M3 20%, M4 30%, M5 5%
+   * - Status and lock
+     - 2
+     - 1,236
+     - 8,212
+     - 2 (0)
+     - M2 4%, M3 10%, M4 85%, M5 1%
+   * - Frame ready and done
+     - 0
+     - 714
+     - 1,464
+     - 1 (0)
+     - M2 4%, M3 11%, M4 78%, M5 7%
+   * - Frame ready and done
+     - 1
+     - 179
      - 496
-     - 14,755
-     - 5 (0)
-     - M2 16%, M3 9%, M4 75%
-   * - Read data to station
-     - 1
-     - 198
-     - 3,339
-     - 5 (0)
-     - M2 31%, M3 48%, M4 14%, M5 7%
-   * - Read data to station
-     - 2
-     - 174
-     - 4,363
-     - 5 (0)
-     - M2 37%, M3 35%, M4 29%
-   * - Station to decoder
-     - 0
-     - 310
-     - 9,405
-     - 0
-     - M2 7%, M3 10%, M4 83%
-   * - Station to decoder
-     - 1
-     - 39
-     - 1,876
-     - 0
-     - M2 55%, M3 33%, M4 12%
-   * - Station to decoder
-     - 2
-     - 634
-     - 21,405
-     - 1 (1)
-     - M2 8%, M3 6%, M4 83%, M5 1%, TM1 2%
-   * - Input distribution
-     - 0
-     - 375
-     - 3,469
-     - 0
-     - M2 56%, M3 8%, M4 36%
-   * - Input distribution
-     - 1
-     - 190
-     - 851
-     - 3 (3)
-     - M2 55%, M3 33%, M4 11%
-   * - Input distribution
-     - 2
-     - 745
-     - 5,450
-     - 0
-     - M2 80%, M3 5%, M4 15%
-   * - Configuration
-     - 0
-     - 192
-     - 3,891
-     - 0
-     - M2 7%, M3 37%, M4 40%, M5 16%
-   * - Configuration
-     - 1
-     - 231
-     - 5,249
-     - 5 (5)
-     - M2 15%, M3 28%, M4 53%, M5 3%, TM1 1%
-   * - Configuration
-     - 2
-     - 1,198
-     - 5,241
-     - 20 (20)
-     - M2 11%, M3 39%, M4 45%, M5 4%
-   * - Status and lock
-     - 0
-     - 449
-     - 1,651
-     - 1 (1)
-     - M2 8%, M3 25%, M4 57%, M5 10%
-   * - Status and lock
-     - 1
-     - 541
-     - 2,233
-     - 0
-     - M2 4%, M3 22%, M4 74%
-   * - Status and lock
-     - 2
-     - 1,248
-     - 5,542
-     - 0
-     - M2 3%, M3 8%, M4 86%, M5 3%
-   * - Frame ready and done
-     - 0
-     - 748
-     - 1,433
-     - 0
-     - M3 16%, M4 83%
-   * - Frame ready and done
-     - 1
-     - 116
-     - 298
-     - 1 (1)
-     - M2 21%, M3 79%
+     - 2 (1)
+     - M2 8%, M3 32%, M4 32%, M5 29%
    * - Frame ready and done
      - 2
-     - 782
-     - 1,931
-     - 1 (1)
-     - M3 10%, M4 83%, M5 5%
+     - 102
+     - 1,216
+     - 3 (2)
+     - M2 11%, M3 13%, M4 7%, M5 13%, TM1 56%
    * - Output byte bus
      - shared
-     - 448
-     - 6,536
-     - 38 (0)
-     - M2 22%, M3 21%, M4 57%, M5 1%
+     - 258
+     - 6,155
+     - 58 (24)
+     - M2 23%, M3 41%, M4 27%, M5 9%
 
 The requirements expect these buses to cross the die on Metal5 and TopMetal1,
-because the SRAM strips block Metal1 to Metal4. The router did not do so. It
-put 68% to 88% of every long bus on Metal4, and Metal5 and TopMetal1 together
-carry at most 21% of any bus (the shared address tree) and less than 10% of
-most. The buses do not cross the SRAMs in this floorplan. They run north and
-south in the east strip and in the 30 um gaps between the partitions, where
+because the SRAM strips block Metal1 to Metal4. The router did not do so. The
+buses run mostly on Metal4, which carries 54% of all the bus wire in the table
+(the address tree counted in each channel's row), while Metal5 and TopMetal1
+together carry 10%. The address tree runs 65% to 67% on Metal4 and 17% on
+Metal5 and TopMetal1. Six of the eight rows whose longest route exceeds 700 um
+run that route 67% to 98% on Metal4. The other two are channel 1's read data,
+spread over Metal2 to Metal5, and channel 2's configuration, whose longest
+route (986 um) runs 83% on Metal2. Among the multi-bit buses, Metal5 and
+TopMetal1 carry at most 25% (channel 1's configuration) and 11% or less of
+most. Eight of the 22 rows run more than half on Metal2 and Metal3, among them
+the input distribution of channels 1 and 2 (89% and 87%), the configuration of
+channels 0 and 2 and the output byte bus. Only the single-bit frame ready and
+done nets go further, with 29% on Metal5 on channel 1 and 69% on Metal5 and
+TopMetal1 on channel 2, where 0.68 mm of the ``rs_ready`` net's 0.96 mm is on
+TopMetal1. The buses do not cross the SRAMs in this floorplan. They run north
+and south in the east strip and in the 30 um gaps between the partitions, where
 Metal4 is free, so the layer plan of the requirements is not what was built.
 
 Views and limits
@@ -503,6 +537,11 @@ from the partition's own netlist and parasitics, and steps 5, the byte bus and
 the output pins from the chip alone. The route figures count the chip's wires
 only, and the wire inside a partition between its pin and its register is not
 included.
+
+The bus check times the functional mode alone, and scan shift is left to
+sign-off. It reports drivers without parasitics (187 on the chip, 84 in the
+partition) without naming them. Sign-off's own count on the same parasitics
+finds no loaded net without them.
 
 Checking the buses
 ------------------
@@ -538,6 +577,7 @@ live flow and sign-off folders:
        check's copy of the netlist, so the read takes four edges and the
        check fails
 
-On the second full pass the check fails at the typical and fast corners on
-the hold miss of step 5 described above, and passes with the slow corner
-alone. With ``BUSES_BREAK=1`` it fails on the four-edge read of channel 1.
+On the final layouts the check passes at the slow, typical and fast corners.
+The read takes five register edges on every channel, and every step meets
+setup and hold. With ``BUSES_BREAK=1`` the check must fail on the four-edge
+read of channel 1. That case was not rerun on these layouts.

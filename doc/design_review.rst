@@ -32,11 +32,12 @@ passed.
        earlier, every channel) in every bench run, on the RTL and the
        netlists. Bus plan timing of every step of every channel at both
        corners, gate insertion delay included.
-     - passes in every bench run on the RTL and in 22 of 22 gate-level runs
-       of the partition (``fec_channel.final``) since the reset change of
-       2f5d857. Step timing open, because the chip's only routed layout
-       predates that change and misses setup and hold, so the steps are
-       measured on the second pass
+     - passes. The assertions hold in every bench run and in every
+       gate-level run of both levels (``fec_channel.record`` and
+       ``clarion_fec``). ``make buses`` on the final chip layout (sign-off
+       run ``clarion_fec``, commit 31d60e2) counts five register edges on
+       all three channels and finds every step met at the slow, typical and
+       fast corners, gate insertion delay included (``doc/bus_plan.rst``)
    * - R2
      - A ring-only reset cleared the ring's toggle, so the core saw an edge
        and copied holding registers that the same reset was clearing, and
@@ -91,8 +92,11 @@ passed.
      - CI floorplan script: utilization of each level and of the chip over
        all levels, halos inside the outline. Flow runs: the partition's
        placement density map with the run record.
-     - the script passes at placement, and the routed partition is at
-       66.6% of its core. Open until the density map is recorded
+     - passes. The floorplan script passes at placement, and the density
+       map of the rebuilt partition's placement (``make density-map``,
+       ``runs/channel_density.rst``) puts both logic regions below 65%
+       (61.1% and 61.6%), with one row north of the path memory's halo at
+       85 to 89%
    * - R6
      - A decode delay written in mid-traffic stepped the output depth. From
        2,048 to 2,560 branches it repeated 64 bytes, and from 2,048 to 1,536
@@ -148,9 +152,14 @@ passed.
      - the idle power script on bench run ``idle`` against 15% of the
        ``workload`` run's standard-cell power, with and without pad and
        macro power.
-     - open. The idle power script has not run, because it needs the routed
-       chip of the current RTL and the first routed pass predates the reset
-       change. Full load is 12.78 mW per partition and 44.95 mW for the chip
+     - open. ``make idle-power`` on the final layouts (sign-off run
+       ``clarion_fec``, commit 31d60e2, activity from the RTL runs
+       ``idle`` and ``workload``) gives 7.96 mW of standard-cell power in
+       idle against 50.56 mW at full load, 15.75% against 15%, and 15.34%
+       with pads and SRAMs. The ungated clock trees dominate idle: the
+       chip's register tree and top draw 3.27 mW and the three partitions'
+       trees up to their channel gates 2.84 mW. Listed as ``idle_power`` in
+       ``tb/pending``
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then
