@@ -101,6 +101,13 @@ that decided something:
    "fec_channel.full (rebuild)", "13:15, 0c8cc88", "partition", "sign-off before the ECO", "-0.526", "-", "+0.025", "0", "0", "12,247 synthesized, 211,830 um2", "FAIL, 20 passed. scan_out driven twice before the ECO's edits (channel_rebuild.rst)."
    "fec_channel.eco (rebuild)", "14:32, a9f44b5 with the edits of 2f263cd", "partition", "sign-off of ECO round 1", "+0.173", "0.000", "+0.024", "-", "-", "-", "Slack passes, B_DOUT[16] 64.71 fF left for round 2."
    "fec_channel (rebuild)", "14:52, 2f263cd", "partition", "sign-off of ECO round 2", "+0.173", "0.000", "+0.065", "-", "0", "212,070 um2, 649,670 um of wire", "FAIL on the record only (power 13.128 mW against 12.781 recorded), 28 passed."
+   "fec_channel.record", "15:15, 18c50f8", "partition", "sign-off with record", "+0.173", "0.000", "+0.065", "-", "0", "12,247 synthesized, 212,070 um2", "SIGNOFF PASS, 28 passed. Figures recorded in signoff.csv."
+   "chip 3, first tree", "from 13:23, 0c8cc88", "chip", "clock tree", "-", "-", "-3.37 after repair", "-", "-", "1,309 hold cells", "Rejected. Clock wires timed as a lower metal, divided clocks ideal (chip_third_pass.rst)."
+   "chip 3, second tree", "13:59 to 14:28, 59ea09c", "chip", "clock tree to detailed route", "+0.06 (flow)", "-", "+0.05 (flow)", "0", "0", "313 hold cells, 868,484 um of wire", "Kept. Routed clean."
+   "clarion_fec.full (third pass)", "14:36, 59ea09c", "chip", "sign-off before the ECO", "-0.669", "-", "-2.738 (shift)", "-", "-", "-", "Slack and electrical fail. Shift round of the ECO had ideal clocks."
+   "clarion_fec.round1", "15:50, a9d06d2", "chip", "sign-off of ECO round 1", "-0.116", "-", "-1.092", "-", "0", "46.10 mW", "FAIL, 26 passed. LVS, DRC, gatesim 24 of 24, mutants pass."
+   "clarion_fec.round2", "16:23, a9d06d2", "chip", "sign-off of ECO round 2", "+0.104", "0.000", "-0.265 (shift)", "-", "0", "46.12 mW", "OPEN, 27 passed."
+   "clarion_fec.record", "17:04, 31d60e2", "chip", "sign-off of ECO round 3 with record", "+0.049", "0.000", "+0.124", "-", "0", "12,254 synthesized, 311,494 um2, 910,309 um of wire", "FAIL on its stale record row only, 29 passed, routing open. Figures recorded."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
@@ -111,7 +118,8 @@ The sign-off tool's ``record`` check failed in the first partition sign-off
 runs, because this folder had no row of recorded sign-off results for the
 partition. Run ``fec_channel.final`` wrote that row with ``--record``.
 
-The chip's routed layout (chip full runs 1 to 6 and ``clarion_fec.full``) was
-synthesized at 03:11 from the RTL of b6c940d, before the reset change of
-2f5d857. A second pass from synthesis of the current RTL is running and has no
-figures yet.
+The chip's first routed layout (chip full runs 1 to 6 and ``clarion_fec.full``)
+was synthesized at 03:11 from the RTL of b6c940d, before the reset change of
+2f5d857. The rows from 12:54 on are a rebuild of both levels from the frozen
+RTL of 6b739e4 on a new machine, with the ``make signoff`` of 0c8cc88 and the
+flow changes that the records name.
