@@ -1222,8 +1222,8 @@ The outline is fixed from the chip's third-pass placement of the frozen RTL
 
 The fixed core is 15 um wider than 52% alone gives, because the chip's cells
 grow by the clock tree, hold and repair buffers and antenna diodes after
-placement. The second routed pass measured 53.6% over all levels on the
-routed layout (``make ir-levels`` on run ``clarion_fec.full2``).
+placement. The final layouts measure 54.3% over all levels once routed
+(``make ir-levels`` on the sign-off run ``clarion_fec.record``).
 
 Points settled by the requirements
 ----------------------------------
