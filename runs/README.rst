@@ -108,6 +108,7 @@ that decided something:
    "clarion_fec.round1", "15:50, a9d06d2", "chip", "sign-off of ECO round 1", "-0.116", "-", "-1.092", "-", "0", "46.10 mW", "FAIL, 26 passed. LVS, DRC, gatesim 24 of 24, mutants pass."
    "clarion_fec.round2", "16:23, a9d06d2", "chip", "sign-off of ECO round 2", "+0.104", "0.000", "-0.265 (shift)", "-", "0", "46.12 mW", "OPEN, 27 passed."
    "clarion_fec.record", "17:04, 31d60e2", "chip", "sign-off of ECO round 3 with record", "+0.049", "0.000", "+0.124", "-", "0", "12,254 synthesized, 311,494 um2, 910,309 um of wire", "FAIL on its stale record row only, 29 passed, routing open. Figures recorded."
+   "clarion_fec", "17:33, layout of 31d60e2", "chip", "sign-off", "+0.049", "0.000", "+0.124", "-", "0", "the same layout", "SIGNOFF OPEN, 30 passed, routing open on the kit's bond pads. Record within its limits."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

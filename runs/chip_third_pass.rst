@@ -126,7 +126,12 @@ on its own open row, which the run's ``--record`` made stale and which was then
 removed. Routing stays open on the kit's bond pads, which join the I/O pads on
 TopMetal2 where the locked limits allow only supplies. The worst functional
 setup path is now the scan input into the ring chain, through the two delay
-cells that round 3 put there for shift-mode hold.
+cells that round 3 put there for shift-mode hold. With the stale row removed,
+the run ``clarion_fec`` (17:05 to 17:33) on the same database ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN clarion_fec (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
 
 Results
 -------

@@ -107,8 +107,10 @@ passed 29 checks: every timing check in both modes at all three corners
 (setup +0.049 ns, hold +0.124 ns), electrical, clocks, LVS, DRC, gate-level
 simulation (24 of 24), equivalence, the RTL check, coverage and mutants. Its
 figures are in `runs/signoff.csv`. It is not signed off: the `routing` check
-stays open on the kit's bond pads, and that run's `record` check failed on its
-own open row, which `--record` made stale and which has since been removed.
+stays open on the kit's bond pads. That run's `record` check failed on its own
+open row, which `--record` made stale; with the row removed, the run
+`clarion_fec` on the same layout ended "SIGNOFF OPEN clarion_fec (not signed
+off): 30 passed; open: routing".
 How the chip got there is in `runs/chip_third_pass.rst`. Both levels' own
 checks ran on the final layouts: flat timing passes (12 of 12, worst setup +0.050 ns and hold +0.065 ns across the levels, +0.134 ns from the chip into a partition, at the fast corner), the scan shift
 through all chains passes, the RS read buses pass, IR drop and utilization
