@@ -63,7 +63,9 @@ make ci               # the test command, called by .ci/run
 unit testbenches, the four-state check, the partition's placement, the chip's
 synthesis, the early checks and the floorplan check. The project's own checks
 can also be run alone, each on the final layouts of `make signoff`. Each was
-seen to fail once with its break variable set (for example `FLAT_BREAK=1`).
+seen to fail with its break variable set (`FLAT_BREAK=1`, `SCAN_BREAK=1`,
+`BUSES_BREAK=1`, `IR_BREAK=1`, `IDLE_BREAK=1`), last on the final layouts of
+the run `clarion_fec`.
 
 | Command | Checks |
 |---|---|
