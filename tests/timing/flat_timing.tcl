@@ -102,11 +102,6 @@ foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $c
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock pin
-    puts "flat session: $clock port budgets count from $pin"
-    puts $facts "reference\t$clock\t$pin"
-}
 
 # Read the parasitics again
 # Once the SDC has asked for an arrival, the timer keeps each net's reduced model.
@@ -204,10 +199,9 @@ foreach side {max min} {
 }
 
 # Measure the clock insertion delay of the port registers
-# Each register's early and late arrival of its active edge, from the clock port, with the derates. The
-# procedures that read them come with sign-off's SDC file, which is sourced here if the SDC did not.
+# Each register's early and late arrival of its active edge from the clock port, with the derates, less
+# the time of that edge in the clock's waveform.
 if {$level eq "flat"} {
-    if {[info commands ::clock_arrival::edges] eq ""} { source /opt/signoff/sdc.tcl }
     set clock_pin {}
     foreach pin [all_registers -clock_pins] { dict set clock_pin [$pin instance] $pin }
 
@@ -227,18 +221,35 @@ if {$level eq "flat"} {
         foreach pin $registers { arrival $group $pin }
     }
 
-    proc arrival {group pin} {
-        set vertex [lindex [$pin vertices] 0]
-        set edge [::clock_arrival::active_edge $vertex]
-        if {$edge eq ""} { set edge rise }
-        set early [::clock_arrival::edges $vertex $edge min]
-        set late [::clock_arrival::edges $vertex $edge max]
-        dict for {key time} $late {
-            set clock [lindex $key 0]
-            set least $time
-            dict for {other value} $early { if {[lindex $other 0] eq $clock} { set least [expr {min($least, $value)}] } }
-            puts $::facts "register\t$group\t$clock\t[name $pin]\t[ns $least]\t[ns $time]"
+    # Find the edge of a clock pin that launches its register's output
+    # A pin that launches nothing, such as a clock buffer's input, is timed on its rising edge.
+    proc active_edge {pin} {
+        set cell [[$pin instance] liberty_cell]
+        if {$cell eq "NULL"} { return rise }
+        set port [get_property $pin lib_pin_name]
+        foreach arc_set [$cell timing_arc_sets] {
+            if {[[$arc_set from] name] ne $port} continue
+            if {[$arc_set role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+            return [[lindex [$arc_set timing_arcs] 0] from_edge_name]
         }
+        return rise
+    }
+
+    proc arrival {group pin} {
+        set clocks [get_property $pin clock_domains]
+        if {[llength $clocks] != 1} { fail "[name $pin] is reached by [llength $clocks] clocks, not one" }
+        set clock [lindex $clocks 0]
+        set edge [active_edge $pin]
+        set early [get_property $pin arrival_min_$edge]
+        set late [get_property $pin arrival_max_$edge]
+        foreach value [list $early $late] {
+            if {![string is double -strict $value] || abs($value) > 1e10} { fail "no arrival at [name $pin]" }
+        }
+        # The pin's arrivals come in nanoseconds, the edge time in seconds
+        set origin [expr {[$clock time $edge] * 1e9}]
+        set early [format %.4f [expr {$early - $origin}]]
+        set late [format %.4f [expr {$late - $origin}]]
+        puts $::facts "register\t$group\t[get_name $clock]\t[name $pin]\t$early\t$late"
     }
 
     proc inputs {ports} { get_fanout -from [get_ports $ports] -flat -endpoints_only }
