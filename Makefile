@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 12
 BUILD := build
 
 .PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci signoff clean
@@ -36,12 +37,14 @@ mutants-chip:
 
 include flow/flow.mk
 include flow/density.mk
+include flow/views.mk
 include tests/checks.mk
 include tests/timing/timing.mk
 include tests/scan/scan.mk
 include tests/power/ir.mk
 include tests/buses/buses.mk
 include tests/power/idle.mk
+include tests/layout/top_layer.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -71,27 +74,37 @@ ci: model mutants unit xcheck channel-place chip-synth early
 	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
 # Every level from a clean checkout to GDS, its sign-off and the project's own checks
-# Each level's first sign-off run on the routed layout gives the parasitics that its ECO round
-# reads, so its verdict is not the level's; the run after the ECO is. The partition takes a second
+# Each level's sign-off runs ahead of its last ECO round check parasitics, slack and electrical rules
+# only, which is what the next round reads; the run after the last round is the level's verdict. The partition takes a second
 # round against the parasitics of its first ECO layout, and the chip two more rounds, each against the
-# sign-off run of the one before, whose edits skip what an earlier round put in.
+# sign-off run of the one before, whose edits skip what an earlier round put in. A level whose last run
+# misses leaves a mark, so that the project's checks still run on both levels before make fails.
 signoff:
+	rm -f $(BUILD)/signoff/*.missed
 	$(MAKE) channel-place channel-gds
-	$(SIGNOFF) run signoff/fec_channel.toml -D layout=base --out $(BUILD)/signoff/fec_channel.full; true
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,electrical \
+	  --out $(BUILD)/signoff/fec_channel.full; true
 	$(MAKE) channel-eco
-	$(SIGNOFF) run signoff/fec_channel.toml --only parasitics,slack,electrical --out $(BUILD)/signoff/fec_channel.eco; true
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical --out $(BUILD)/signoff/fec_channel.eco; true
 	$(MAKE) channel-eco-again channel-routed-views
-	$(SIGNOFF) run signoff/fec_channel.toml --out $(BUILD)/signoff/fec_channel
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/fec_channel \
+	  || touch $(BUILD)/signoff/fec_channel.missed
 	$(MAKE) chip-place chip-gds
-	$(SIGNOFF) run signoff/clarion_fec.toml -D layout=base --only parasitics,slack,clocks,electrical \
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec.full; true
 	$(MAKE) chip-eco
-	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec; true
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec; true
 	$(MAKE) chip-eco-again
-	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec; true
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec; true
 	$(MAKE) chip-eco-again
-	$(SIGNOFF) run signoff/clarion_fec.toml --out $(BUILD)/signoff/clarion_fec
-	$(MAKE) -k xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels idle-power
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/clarion_fec \
+	  || touch $(BUILD)/signoff/clarion_fec.missed
+	$(MAKE) -k xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels idle-power top-layer bonding-gds views
+	@for level in fec_channel clarion_fec; do \
+	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,7 +1,7 @@
 # Physical flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES := 4
+FLOW_CORES := 8
 FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_DIR := $(CURDIR)/flow
 OPENROAD ?= openroad
@@ -218,12 +218,14 @@ $(CHIP_RESULTS)/clarion_fec.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds: %/clarion_f
 	  -rd no_activ -rd output_file=$@ $(@:.gds=_rows.gds)
 
 # Layout pictures of both levels for runs/, from the final layouts
+# The chip's picture places each partition's SRAMs from the partition's own database.
 .PHONY: pictures
-PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+PICTURE_BUILD := build/pictures
 pictures:
-	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd def=$(CHANNEL_ECO_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
-	  -rd out=runs/layout_fec_channel.png -rd size=900
-	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd def=$(CHIP_ECO_RESULTS)/6_final.def \
-	  -rd lefs="$(PICTURE_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(CHANNEL_ROUTED_VIEWS)/fec_channel.lef" \
-	  -rd out=runs/layout_clarion_fec.png -rd size=900
+	mkdir -p $(PICTURE_BUILD)
+	PICTURE_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb PICTURE_OUT=$(PICTURE_BUILD)/fec_channel.txt \
+	  $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(PICTURE_BUILD)/fec_channel.txt -rd out=runs/layout_fec_channel.png -rd size=900
+	PICTURE_DB=$(CHIP_ECO_RESULTS)/6_final.odb PICTURE_CHANNEL_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb \
+	  PICTURE_OUT=$(PICTURE_BUILD)/clarion_fec.txt $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(PICTURE_BUILD)/clarion_fec.txt -rd out=runs/layout_clarion_fec.png -rd size=900
