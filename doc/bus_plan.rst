@@ -10,10 +10,10 @@ unit and the output stage in the east strip. The decoder sits at mid-height,
 beside the middle partition (channel 1), so channels 0 and 2 are its far
 channels.
 
-Every figure on this page was measured by ``make buses`` on the final layouts.
-The chip is the layout of the third ECO round, with the parasitics of sign-off
-run ``clarion_fec`` (commit 31d60e2). The partition is the routed ECO database
-of ``fec_channel``, with the parasitics of sign-off run ``fec_channel.record``
+Every figure on this page comes from ``make buses`` on the layouts of sign-off
+run ``clarion_fec`` (commit 31d60e2). The chip is the layout of the third ECO
+round, with that run's parasitics. The partition is the routed ECO database of
+``fec_channel``, with the parasitics of sign-off run ``fec_channel.record``
 (commit 18c50f8). Both were rebuilt from the frozen RTL of 6b739e4. Slack is in
 ns, with the functional constraints of sign-off (``scan_en`` held low),
 propagated clocks, 5% OCV derates and 0.3 ns setup and 50 ps hold uncertainty.
@@ -353,7 +353,70 @@ most 0.72 mm and with one delay cell on channel 1's worst hold path.
 Routes
 ------
 
-The routes below were measured in the chip's routed database, along the routed
+The partition stack divides the core into three columns. The west strip runs
+from the core's west edge (x = 362.88 um) to the partitions' west edges
+(x = 463.20 um), so it is 100 um wide. The stack reaches x = 1972.32 um, with
+30.24 um gaps between the partitions, and the east strip is the remaining
+361 um up to the core's east edge (x = 2333.76 um). Every bus stays in one
+strip. The input distribution runs in the west strip, and every other bus runs
+north and south in the east strip between the decoder at mid-height, the
+return stations, the control unit, the output stage and the partitions' east
+edges.
+
+.. list-table:: Bus routes, over all three channels
+   :header-rows: 1
+   :widths: 16 32 22 14 16
+
+   * - Bus
+     - Route
+     - Layers, share of the wire
+     - Stations
+     - Repeaters (hold) on channels 0, 1, 2
+   * - RS address
+     - east strip, one tree from ``u_rs`` north and south to the east edge of
+       every partition
+     - M4 66%, M3 15%, TM1 9%, M5 8%, M2 3%
+     - none
+     - 10 (5), 13 (6), 12 (6)
+   * - Read data to station
+     - east strip, from the partition's east edge to its return station
+     - M4 50%, M2 22%, M3 22%, M5 6%
+     - return station ``g_channel[k].u_return``
+     - 44 (25), 102 (83), 90 (75)
+   * - Station to decoder
+     - east strip, from the return station to ``u_rs``
+     - M4 70%, M3 13%, M2 7%, TM1 6%, M5 5%
+     - return station
+     - 2 (2), 0, 0
+   * - Frame ready and done
+     - east strip, between the partition's east edge and ``u_rs``
+     - M4 43%, TM1 21%, M3 15%, M5 13%, M2 7%
+     - none
+     - 1 (0), 2 (1), 3 (2)
+   * - Input distribution
+     - west strip, from ``u_input`` to the partition's west edge
+     - M2 64%, M4 28%, M3 8%
+     - input station
+     - 0, 7 (7), 2 (2)
+   * - Configuration
+     - east strip, from ``u_control`` to the partition's east edge
+     - M3 33%, M4 31%, M2 21%, M5 14%, TM1 1%
+     - none
+     - 13 (13), 39 (39), 39 (39)
+   * - Status and lock
+     - east strip, from the partition's east edge to ``u_control`` and
+       ``u_output``
+     - M4 63%, M2 17%, M3 17%, M5 3%
+     - none
+     - 7 (5), 2 (0), 2 (0)
+   * - Output byte bus
+     - east strip, from the decoder's queue in ``u_rs`` to the output FIFO in
+       ``u_output``
+     - M3 41%, M4 27%, M2 23%, M5 9%
+     - output FIFO
+     - 58 (24), shared
+
+The routes were measured in the chip's routed database, along the routed
 wire from the driving cell through the inserted repeaters to the first logic
 cell, register or partition pin. The longest route is that of the worst bit,
 and the wire is the total of the bus's nets. The address nets ``rs_addr[6:0]``
@@ -506,24 +569,316 @@ data, 75 of 90 on channel 2's, and every repeater of the configuration buses.
      - 58 (24)
      - M2 23%, M3 41%, M4 27%, M5 9%
 
-The requirements expect these buses to cross the die on Metal5 and TopMetal1,
-because the SRAM strips block Metal1 to Metal4. The router did not do so. The
-buses run mostly on Metal4, which carries 54% of all the bus wire in the table
-(the address tree counted in each channel's row), while Metal5 and TopMetal1
-together carry 10%. The address tree runs 65% to 67% on Metal4 and 17% on
-Metal5 and TopMetal1. Six of the eight rows whose longest route exceeds 700 um
-run that route 67% to 98% on Metal4. The other two are channel 1's read data,
-spread over Metal2 to Metal5, and channel 2's configuration, whose longest
-route (986 um) runs 83% on Metal2. Among the multi-bit buses, Metal5 and
-TopMetal1 carry at most 25% (channel 1's configuration) and 11% or less of
-most. Eight of the 22 rows run more than half on Metal2 and Metal3, among them
-the input distribution of channels 1 and 2 (89% and 87%), the configuration of
-channels 0 and 2 and the output byte bus. Only the single-bit frame ready and
-done nets go further, with 29% on Metal5 on channel 1 and 69% on Metal5 and
+Partitions and SRAMs
+--------------------
+
+The specification, in its section on layers, has the input distribution, the
+RS address and read-data buses and the output collection cross the SRAM strips
+on Metal5 and TopMetal1, because the SRAMs block Metal1 to Metal4. In this floorplan no bus
+crosses an SRAM or a partition. Of the 166,360 um of bus wire in the table
+below (the address tree counted in each channel's row), 0 um lies over a
+partition and 0 um over an SRAM. The west strip holds 9,957 um of it, all of
+the input distribution, and the east strip the rest. No bus wire runs in the
+gaps between the partitions or north and south of the stack.
+
+The check places the nine SRAMs in the chip from the partition's routed
+database (table below) and each partition's location and orientation (R0 for
+all three), and prints both boxes of every SRAM in its log.
+It then cuts the centre line of every routed segment of the bus's nets at the
+partition outlines, the SRAM boxes and the edges of the stack.
+
+.. list-table:: SRAMs of each partition, in the partition's coordinates, um
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Instance
+     - Orientation
+     - Box
+   * - ``u_backtrack/u_macro``
+     - R0
+     - (40.40, 173.88) to (725.89, 559.25)
+   * - ``u_codeword/u_macro``
+     - R0
+     - (766.16, 423.36) to (1468.99, 560.33)
+   * - ``u_path_memory/u_macro``
+     - MX
+     - (1019.46, 41.58) to (1256.26, 160.36)
+
+No crossing is needed, because every SRAM sits inside a partition and the chip
+level has no SRAM strip of its own. The units at both ends of each bus lie in
+the strip beside the partition pins that the bus uses (the input stations at
+the west edge, the decoder, the return stations, the control unit and the
+output stage at the east edge).
+
+The chip router could not cross a partition either. The partition's abstract
+(``fec_channel.lef`` of its routed views, written with
+``write_abstract_lef -bloat_occupied_layers``) turns every layer that the
+partition uses into one obstruction over its whole outline (1509.12 x
+601.02 um). That covers Metal1 to Metal5, which hold the partition's cells, its
+signal routing on Metal2 to Metal5 and the Metal5 straps over its SRAMs, and
+TopMetal1, which holds its supply stripes and supply pins. Over a partition
+only TopMetal2 is left, and it carries power only. The SRAMs' own obstructions
+on Metal1 to Metal4 therefore act only on the partition's router, inside the
+outline. The partition's signal pins are Metal3 shapes 0.72 um deep at the
+outline, and the chip's routed segments stop at the outline, so no centre line
+enters it.
+
+With nothing to cross, the router kept the buses in the strips, where the long
+runs go north and south. Metal2 and Metal4 are the vertical routing layers
+below TopMetal1, which is vertical too but shares its tracks with the chip's
+supply straps. Metal4 carries 54% of the bus wire and Metal2 17%, while Metal5
+and TopMetal1 together carry 10%. The address tree runs 65% to 67% on Metal4
+and 17% on Metal5 and TopMetal1. The input distribution of channels 1 and 2
+runs 89% and 87% on Metal2 and Metal3. Only the single-bit frame ready and done
+nets go further, with 29% on Metal5 on channel 1 and 69% on Metal5 and
 TopMetal1 on channel 2, where 0.68 mm of the ``rs_ready`` net's 0.96 mm is on
-TopMetal1. The buses do not cross the SRAMs in this floorplan. They run north
-and south in the east strip and in the 30 um gaps between the partitions, where
-Metal4 is free, so the layer plan of the requirements is not what was built.
+TopMetal1. The layer plan of the specification is therefore not what was built,
+and it is not needed in this floorplan.
+
+``make buses`` writes the table below as ``crossings.rst`` in its output
+folder, so that you can regenerate it on another layout and paste it here. West
+and east of the stack count the wire west of the partitions' west edges and
+east of their east edges. Beside partitions counts the wire within the stack's
+width but outside every partition, that is in the gaps and north and south of
+the stack. The last two columns give the wire over a partition outline and
+over an SRAM, with its layers in parentheses.
+
+.. list-table:: Bus wire by region, in um
+   :header-rows: 1
+   :widths: 20 8 11 11 11 13 13 13
+
+   * - Bus
+     - Channel
+     - Wire
+     - West of the stack
+     - East of the stack
+     - Beside partitions
+     - Over partitions
+     - Over SRAMs
+   * - RS address
+     - 0
+     - 10,903
+     - 0
+     - 10,903
+     - 0
+     - 0
+     - 0
+   * - RS address
+     - 1
+     - 11,867
+     - 0
+     - 11,867
+     - 0
+     - 0
+     - 0
+   * - RS address
+     - 2
+     - 11,818
+     - 0
+     - 11,818
+     - 0
+     - 0
+     - 0
+   * - Read data to station
+     - 0
+     - 25,364
+     - 0
+     - 25,364
+     - 0
+     - 0
+     - 0
+   * - Read data to station
+     - 1
+     - 10,602
+     - 0
+     - 10,602
+     - 0
+     - 0
+     - 0
+   * - Read data to station
+     - 2
+     - 11,047
+     - 0
+     - 11,047
+     - 0
+     - 0
+     - 0
+   * - Station to decoder
+     - 0
+     - 7,459
+     - 0
+     - 7,459
+     - 0
+     - 0
+     - 0
+   * - Station to decoder
+     - 1
+     - 3,452
+     - 0
+     - 3,452
+     - 0
+     - 0
+     - 0
+   * - Station to decoder
+     - 2
+     - 20,999
+     - 0
+     - 20,999
+     - 0
+     - 0
+     - 0
+   * - Frame ready
+     - 0
+     - 769
+     - 0
+     - 769
+     - 0
+     - 0
+     - 0
+   * - Frame ready
+     - 1
+     - 237
+     - 0
+     - 237
+     - 0
+     - 0
+     - 0
+   * - Frame ready
+     - 2
+     - 956
+     - 0
+     - 956
+     - 0
+     - 0
+     - 0
+   * - Frame done
+     - 0
+     - 695
+     - 0
+     - 695
+     - 0
+     - 0
+     - 0
+   * - Frame done
+     - 1
+     - 259
+     - 0
+     - 259
+     - 0
+     - 0
+     - 0
+   * - Frame done
+     - 2
+     - 260
+     - 0
+     - 260
+     - 0
+     - 0
+     - 0
+   * - Input distribution
+     - 0
+     - 3,189
+     - 3,189
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Input distribution
+     - 1
+     - 795
+     - 795
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Input distribution
+     - 2
+     - 5,973
+     - 5,973
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Configuration
+     - 0
+     - 4,119
+     - 0
+     - 4,119
+     - 0
+     - 0
+     - 0
+   * - Configuration
+     - 1
+     - 8,294
+     - 0
+     - 8,294
+     - 0
+     - 0
+     - 0
+   * - Configuration
+     - 2
+     - 6,258
+     - 0
+     - 6,258
+     - 0
+     - 0
+     - 0
+   * - Status
+     - 0
+     - 2,013
+     - 0
+     - 2,013
+     - 0
+     - 0
+     - 0
+   * - Status
+     - 1
+     - 2,740
+     - 0
+     - 2,740
+     - 0
+     - 0
+     - 0
+   * - Status
+     - 2
+     - 5,789
+     - 0
+     - 5,789
+     - 0
+     - 0
+     - 0
+   * - Lock and alarm
+     - 0
+     - 669
+     - 0
+     - 669
+     - 0
+     - 0
+     - 0
+   * - Lock and alarm
+     - 1
+     - 1,257
+     - 0
+     - 1,257
+     - 0
+     - 0
+     - 0
+   * - Lock and alarm
+     - 2
+     - 2,423
+     - 0
+     - 2,423
+     - 0
+     - 0
+     - 0
+   * - Output byte bus
+     - shared
+     - 6,155
+     - 0
+     - 6,155
+     - 0
+     - 0
+     - 0
 
 Views and limits
 ----------------
@@ -536,7 +891,9 @@ good as the view. Steps 2 and 3 and the insertion inside the partition come
 from the partition's own netlist and parasitics, and steps 5, the byte bus and
 the output pins from the chip alone. The route figures count the chip's wires
 only, and the wire inside a partition between its pin and its register is not
-included.
+included. The region figures measure centre lines, so a wire that runs exactly
+along an outline is counted beside it, and the patches at the pins are not
+counted.
 
 The bus check times the functional mode alone, and scan shift is left to
 sign-off. It reports drivers without parasitics (187 on the chip, 84 in the
@@ -547,8 +904,8 @@ Checking the buses
 ------------------
 
 ``make buses`` times every step of every channel at each corner, counts the
-read's register edges, measures the routes and ends with ``buses: PASS`` or
-``buses: FAIL``. It passes only if every read step of every channel meets setup
+read's register edges, measures the routes and where they lie against the
+partitions and SRAMs, and ends with ``buses: PASS`` or ``buses: FAIL``. It passes only if every read step of every channel meets setup
 and hold at every corner it runs and the read takes exactly five register edges
 on every channel. The other buses are reported beside it, with their misses
 listed. You point it at a run with these variables, whose defaults are the
@@ -577,7 +934,13 @@ live flow and sign-off folders:
        check's copy of the netlist, so the read takes four edges and the
        check fails
 
-On the final layouts the check passes at the slow, typical and fast corners.
-The read takes five register edges on every channel, and every step meets
-setup and hold. With ``BUSES_BREAK=1`` the check must fail on the four-edge
-read of channel 1. That case was not rerun on these layouts.
+The region figures are reported and do not decide the verdict. The check still
+fails when it cannot measure them, that is when the partition's database is
+missing or holds no SRAM, when the chip does not hold one partition per
+channel, or when a route table lacks the region columns.
+
+On the layouts of sign-off run ``clarion_fec`` the check passes at the slow,
+typical and fast corners. The read takes five register edges on every channel,
+and every step meets setup and hold. With ``BUSES_BREAK=1`` on the same
+layouts the check fails, because channel 1's read takes four register edges at
+each of the three corners.

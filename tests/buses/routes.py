@@ -1,5 +1,5 @@
 # Bus routes of the routed chip
-# Usage: openroad -python -exit routes.py ODB CHANNELS OUT_TSV
+# Usage: openroad -python -exit routes.py ODB CHANNELS OUT_TSV PARTITION_ODB
 
 import heapq
 import re
@@ -7,7 +7,9 @@ import sys
 
 import odb
 
-odb_path, channel_count, out_path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+if len(sys.argv) != 5:
+    sys.exit("routes: usage routes.py ODB CHANNELS OUT_TSV PARTITION_ODB")
+odb_path, channel_count, out_path, partition_path = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 database = odb.dbDatabase.create()
 odb.read_db(database, odb_path)
 chip = database.getChip()
@@ -128,6 +130,112 @@ def route(net, source, sink):
     return layers
 
 
+# Place the partitions and their SRAMs in the chip
+partition_database = odb.dbDatabase.create()
+odb.read_db(partition_database, partition_path)
+if partition_database.getChip() is None:
+    sys.exit(f"routes: no design in {partition_path}")
+partition_block = partition_database.getChip().getBlock()
+partition_die = partition_block.getDieArea()
+if partition_block.getDbUnitsPerMicron() != micron or partition_die.xMin() != 0 or partition_die.yMin() != 0:
+    sys.exit(f"routes: {partition_path} does not share the chip's units and origin")
+memories = [inst for inst in partition_block.getInsts() if inst.getMaster().isBlock()]
+if not memories:
+    sys.exit(f"routes: no SRAM in {partition_path}")
+
+
+def box(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+partitions, srams = [], []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getName() != partition_block.getName():
+        continue
+    if (master.getWidth(), master.getHeight()) != (partition_die.dx(), partition_die.dy()):
+        sys.exit(f"routes: {plain(inst.getName())} is {master.getWidth()} x {master.getHeight()}, "
+                 f"{partition_path} is {partition_die.dx()} x {partition_die.dy()}")
+    partitions.append(box(inst.getBBox()))
+    print(f"routes: partition {plain(inst.getName())} {inst.getOrient()} at "
+          f"({partitions[-1][0] / micron:.2f}, {partitions[-1][1] / micron:.2f}) to "
+          f"({partitions[-1][2] / micron:.2f}, {partitions[-1][3] / micron:.2f})")
+    transform = inst.getTransform()
+    for memory in memories:
+        corners = []
+        for x, y in ((memory.getBBox().xMin(), memory.getBBox().yMin()), (memory.getBBox().xMax(), memory.getBBox().yMax())):
+            point = odb.Point(x, y)
+            transform.apply(point)
+            corners.append((point.x(), point.y()))
+        srams.append((min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]),
+                      max(corners[0][0], corners[1][0]), max(corners[0][1], corners[1][1])))
+        print(f"routes:   SRAM {plain(memory.getName())} {memory.getMaster().getName()} {memory.getOrient()}, "
+              f"({memory.getBBox().xMin() / micron:.2f}, {memory.getBBox().yMin() / micron:.2f}) to "
+              f"({memory.getBBox().xMax() / micron:.2f}, {memory.getBBox().yMax() / micron:.2f}) in the partition, "
+              f"({srams[-1][0] / micron:.2f}, {srams[-1][1] / micron:.2f}) to "
+              f"({srams[-1][2] / micron:.2f}, {srams[-1][3] / micron:.2f}) in the chip")
+if len(partitions) != channel_count:
+    sys.exit(f"routes: {len(partitions)} instances of {partition_block.getName()} in the chip, not {channel_count}")
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() and inst.getMaster().getName() != partition_block.getName():
+        srams.append(box(inst.getBBox()))
+        print(f"routes: SRAM {plain(inst.getName())} at chip level")
+
+# Cut the core into the strips beside the partition stack and the gaps between partitions
+stack_west = min(part[0] for part in partitions)
+stack_east = max(part[2] for part in partitions)
+rows_by_height = sorted(partitions, key=lambda part: part[1])
+gaps = [(stack_west, lower[3], stack_east, upper[1]) for lower, upper in zip(rows_by_height, rows_by_height[1:])]
+core = block.getCoreArea()
+print(f"routes: core from x {core.xMin() / micron:.2f} to {core.xMax() / micron:.2f}, partition stack from x "
+      f"{stack_west / micron:.2f} to {stack_east / micron:.2f}, gaps " + ", ".join(f"{(gap[3] - gap[1]) / micron:.2f}" for gap in gaps))
+
+
+# Return the length of a Manhattan segment inside a rectangle
+# A wire whose centre line lies on the rectangle's edge is not counted as over it.
+def inside(a, b, rect):
+    x_low, x_high = min(a[0], b[0]), max(a[0], b[0])
+    y_low, y_high = min(a[1], b[1]), max(a[1], b[1])
+    if y_low == y_high:
+        if not rect[1] < y_low < rect[3]:
+            return 0
+        return max(0, min(x_high, rect[2]) - max(x_low, rect[0]))
+    if x_low == x_high:
+        if not rect[0] < x_low < rect[2]:
+            return 0
+        return max(0, min(y_high, rect[3]) - max(y_low, rect[1]))
+    sys.exit(f"routes: segment from {a} to {b} is not Manhattan")
+
+
+REGIONS = ("partition", "sram", "west", "gap", "east", "band")
+everything = (-2**40, -2**40, 2**40, 2**40)
+
+
+# Split a net's wire into the regions of the floorplan, per layer
+def wire_regions(net):
+    edges, _ = graph(net)
+    found = {region: {} for region in REGIONS}
+    for node, links in edges.items():
+        for other, layer, step in links:
+            if layer == "via" or not node < other:
+                continue
+            lengths = {
+                "partition": sum(inside(node, other, part) for part in partitions),
+                "sram": sum(inside(node, other, sram) for sram in srams),
+                "west": inside(node, other, (everything[0], everything[1], stack_west, everything[3])),
+                "east": inside(node, other, (stack_east, everything[1], everything[2], everything[3])),
+                "gap": sum(inside(node, other, gap) for gap in gaps),
+            }
+            x_low, x_high = min(node[0], other[0]), max(node[0], other[0])
+            if x_low == x_high and x_low in (stack_west, stack_east):
+                lengths["west" if x_low == stack_west else "east"] += step
+            lengths["band"] = step - lengths["partition"] - lengths["west"] - lengths["east"] - lengths["gap"]
+            for region, length in lengths.items():
+                if length:
+                    found[region][layer] = found[region].get(layer, 0) + length / micron
+    return found
+
+
 def wire_layers(net):
     edges, _ = graph(net)
     layers = {}
@@ -224,6 +332,7 @@ for bus, channel, direction, pattern, far in specs:
     starts = pins(pattern)
     longest, longest_layers, total, repeaters, ends, bits = 0.0, {}, {}, {}, set(), 0
     seen_nets = set()
+    regions = {region: {} for region in REGIONS}
     for iterm in starts:
         if direction == "back":
             source, layers, chain, nets = trace_back(iterm)
@@ -244,18 +353,27 @@ for bus, channel, direction, pattern, far in specs:
                 if net.getId() not in seen_nets:
                     seen_nets.add(net.getId())
                     add(total, wire_layers(net))
+                    for region, layers in wire_regions(net).items():
+                        add(regions[region], layers)
     inserted = [inst for inst in repeaters.values() if is_inserted(inst)]
     hold = [inst for inst in inserted if "dlygate" in inst.getMaster().getName()]
     layer_text = ",".join(f"{layer}:{length:.1f}" for layer, length in sorted(total.items()))
     longest_text = ",".join(f"{layer}:{length:.1f}" for layer, length in sorted(longest_layers.items()))
+    region_cells = []
+    for region in REGIONS:
+        region_cells += [f"{sum(regions[region].values()):.1f}",
+                         ",".join(f"{layer}:{length:.1f}" for layer, length in sorted(regions[region].items()))]
     rows.append([bus, str(channel), str(len(starts)), str(bits), f"{longest:.1f}", longest_text,
                  f"{sum(total.values()):.1f}", layer_text, str(len(seen_nets)), str(len(repeaters)),
-                 str(len(inserted)), str(len(hold)), str(len(ends))])
+                 str(len(inserted)), str(len(hold)), str(len(ends))] + region_cells)
     print(f"routes: {bus} channel {channel}: {bits} of {len(starts)} pins traced, longest {longest:.1f} um, "
           f"wire {sum(total.values()):.1f} um ({layer_text}), {len(inserted)} inserted repeaters ({len(hold)} hold)")
+    print(f"routes: {bus} channel {channel}: " + ", ".join(
+        f"{region} {sum(regions[region].values()):.1f}" for region in REGIONS) + " um")
 
 with open(out_path, "w") as out:
-    out.write("bus\tchannel\tpins\ttraced\tlongest_um\tlongest_layers\twire_um\twire_layers\tnets\trepeaters\tinserted\thold\tends\n")
+    out.write("bus\tchannel\tpins\ttraced\tlongest_um\tlongest_layers\twire_um\twire_layers\tnets\trepeaters\tinserted\thold\tends\t"
+              + "\t".join(f"{region}_um\t{region}_layers" for region in REGIONS) + "\n")
     for row in rows:
         out.write("\t".join(row) + "\n")
 print(f"routes: wrote {out_path}")

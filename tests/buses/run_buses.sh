@@ -27,7 +27,7 @@ for file in "$chip/6_final.odb" "$chip/6_final.v" "$channel/6_final.odb" "$chann
   flow/sdc/clarion_fec_func.sdc flow/sdc/fec_channel_func.sdc; do
   [ -f "$file" ] || fail "missing $file"
 done
-rm -rf "$out"/chip_* "$out"/channel_* "$out"/routes.tsv "$out"/summary.*
+rm -rf "$out"/chip_* "$out"/channel_* "$out"/routes.tsv "$out"/summary.* "$out"/crossings.rst
 
 # Check that each database holds the netlist written beside it
 for level in "$chip" "$channel"; do
@@ -73,10 +73,10 @@ for corner in $corners; do
   [ $status = 0 ] || fail "partition timing at $corner failed, see $out/channel_$corner.log"
 done
 
-# Measure the routes in the chip's database
-echo "buses: routes in $chip/6_final.odb"
+# Measure the routes in the chip's database, with the SRAMs placed from the partition's
+echo "buses: routes in $chip/6_final.odb, SRAMs from $channel/6_final.odb"
 openroad -python -no_splash -exit $here/routes.py "$chip/6_final.odb" "${BUSES_CHANNELS:-3}" "$out/routes.tsv" \
-  > "$out/routes.log" 2>&1
+  "$channel/6_final.odb" > "$out/routes.log" 2>&1
 status=$?
 grep "^routes:" "$out/routes.log"
 [ $status = 0 ] || fail "route measure failed, see $out/routes.log"

@@ -224,8 +224,13 @@ if os.path.isfile(routes_path):
 else:
     problems.append(f"missing {routes_path}")
 say("Routes: longest pin-to-cell route and wire of the bus's nets (um), inserted repeaters")
+REGIONS = ("partition", "sram", "west", "gap", "east", "band")
+regions = []
 for route in routes:
-    bus, channel, pins, traced, longest, longest_layers, wire, wire_layers, nets, repeaters, inserted, hold, ends = route
+    if len(route) != 13 + 2 * len(REGIONS):
+        problems.append(f"{routes_path}: {len(route)} columns in the row of {route[0]}, no region figures")
+        continue
+    bus, channel, pins, traced, longest, longest_layers, wire, wire_layers, nets, repeaters, inserted, hold, ends = route[:13]
     if traced == "0":
         problems.append(f"route of {bus} channel {channel} not traced")
     layers = {}
@@ -237,6 +242,60 @@ for route in routes:
     share = 100 * upper / float(wire) if float(wire) else 0.0
     say(f"  {bus:<11}{channel:<3}{traced:>3} of {pins:<4}longest {float(longest):7.1f}  wire {float(wire):8.1f}  "
         f"Metal5+TopMetal1 {share:4.1f}%  repeaters {inserted} ({hold} hold)  [{wire_layers}]")
+    cells = route[13:]
+    regions.append((bus, channel, float(wire), {region: (float(cells[2 * index]), cells[2 * index + 1])
+                                                for index, region in enumerate(REGIONS)}))
+say()
+
+# Report where the wire lies: beside the partition stack, between partitions, over partitions and SRAMs
+say("Routes by region (um): west and east of the partition stack, in the gaps between partitions, north or south "
+    "of the stack, over a partition and over an SRAM, with the layers there")
+for bus, channel, wire, found in regions:
+    over = "  ".join(f"{region} {found[region][0]:.1f} [{found[region][1] or '-'}]" for region in ("partition", "sram"))
+    say(f"  {bus:<11}{channel:<3}wire {wire:8.1f}  west {found['west'][0]:8.1f}  east {found['east'][0]:8.1f}  "
+        f"gap {found['gap'][0]:6.1f}  band {found['band'][0]:6.1f}  {over}")
+    if found["band"][0] < -0.5 or found["sram"][0] > found["partition"][0] + 0.5:
+        problems.append(f"regions of {bus} channel {channel} overlap")
+for region, meaning in (("partition", "over partitions"), ("sram", "over SRAMs")):
+    total = sum(found[region][0] for _, _, _, found in regions)
+    say(f"  every bus {meaning}: {total:.1f} um of {sum(wire for _, _, wire, _ in regions):.1f} um")
+say()
+
+# Write the region table for the bus plan
+NAMES = {
+    "rs_address": "RS address", "rs_return": "Read data to station", "rs_select": "Station to decoder",
+    "rs_ready": "Frame ready", "rs_done": "Frame done", "input": "Input distribution",
+    "config": "Configuration", "status": "Status", "lock_alarm": "Lock and alarm", "byte_bus": "Output byte bus",
+}
+SHORT = {"Metal1": "M1", "Metal2": "M2", "Metal3": "M3", "Metal4": "M4", "Metal5": "M5", "TopMetal1": "TM1"}
+
+
+def region_cell(length, layers):
+    if length < 0.05:
+        return "0"
+    parts = [item.split(":") for item in layers.split(",") if item]
+    return f"{length:,.1f} (" + ", ".join(f"{SHORT.get(layer, layer)} {float(value):,.1f}" for layer, value in parts) + ")"
+
+
+table = [".. list-table:: Bus wire by region, in um", "   :header-rows: 1", "   :widths: 20 8 11 11 11 13 13 13", "",
+         "   * - Bus", "     - Channel", "     - Wire", "     - West of the stack", "     - East of the stack",
+         "     - Beside partitions", "     - Over partitions", "     - Over SRAMs"]
+for bus, channel, wire, found in sorted(regions, key=lambda row: (list(NAMES).index(row[0]) if row[0] in NAMES else len(NAMES), row[1])):
+    beside_length = found["gap"][0] + found["band"][0]
+    beside_layers = {}
+    for region in ("gap", "band"):
+        for item in found[region][1].split(","):
+            if item:
+                layer, value = item.split(":")
+                beside_layers[layer] = beside_layers.get(layer, 0) + float(value)
+    beside = ",".join(f"{layer}:{value:.1f}" for layer, value in sorted(beside_layers.items()))
+    table += [f"   * - {NAMES.get(bus, bus)}", f"     - {'shared' if channel == '-' else channel}", f"     - {wire:,.0f}",
+              f"     - {found['west'][0]:,.0f}", f"     - {found['east'][0]:,.0f}",
+              f"     - {region_cell(beside_length, beside)}",
+              f"     - {region_cell(*found['partition'])}", f"     - {region_cell(*found['sram'])}"]
+with open(os.path.join(args.out, "crossings.rst"), "w") as handle:
+    handle.write("\n".join(table) + "\n")
+say(f"Region table written to {os.path.join(args.out, 'crossings.rst')}")
 say()
 
 # Record the inputs that the figures came from
