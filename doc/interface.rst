@@ -77,7 +77,8 @@ the pins, against the clock named in the table.
      - out
      - east
      - ``out_clk``
-     - every byte of a codeword that could not be corrected
+     - every byte of a codeword that could not be corrected, and every byte
+       that follows a reset of its channel within the codeword
    * - ``core_clk``
      - in
      - north
@@ -204,9 +205,10 @@ The RS decoder serves one frame of one channel at a time, codewords 0 to 3 in
 order, and sends the 112 information bytes of each codeword in order, byte 0
 first. ``out_frame`` is high with byte 0 of every codeword, ``out_tag`` gives
 the channel, and ``out_uncorr`` is high with every byte of an uncorrectable
-codeword, whose bytes leave as received. Parity bytes never leave. Bytes of one
-channel leave in stream order, and bytes of different channels never interleave
-inside a codeword.
+codeword, whose bytes leave as received. A channel reset while that
+channel's codeword is leaving flags the rest of the codeword (see Where
+requests meet). Parity bytes never leave. Bytes of one channel leave in stream
+order, and bytes of different channels never interleave inside a codeword.
 
 ``out_data``, ``out_tag``, ``out_strobe``, ``out_frame``, ``out_uncorr``,
 ``lock`` and ``alarm`` change on the core edge one core period after the rising
@@ -388,11 +390,12 @@ exponent of 6 or 7 acts as 5.
      - ``CH_CORR[c]``
      - 0x0000
      - bytes corrected in correctable codewords since the last snapshot,
-       saturating at 65,535
+       saturating at 65,535. A codeword cut by a channel reset adds nothing
    * - 18 to 21
      - ``CH_UNCORR[c]``
      - 0x0000
-     - uncorrectable codewords since the last snapshot, saturating at 65,535
+     - uncorrectable codewords, and codewords cut by a channel reset, since
+       the last snapshot, saturating at 65,535
 
 The snapshot sequence number of the first snapshot after a chip reset is 1.
 Codeword events of a tag of ``NUM_CHANNELS`` or above are not counted. Bits 1
@@ -690,7 +693,8 @@ gate, which is open while any channel is ready or the decoder is not idle.
      - out
      - one pulse per codeword to ``fec_control``, with its channel, its
        verdict and the number of its information bytes that the correction
-       changed
+       changed. A codeword cut by a channel reset gives ``ev_uncorr`` high
+       and ``ev_corrected`` 0
    * - ``busy``
      - out
      - the decoder's gate is open
@@ -712,7 +716,9 @@ when the number of roots differs from the locator's degree or when 2 x errors +
 erasures > 14. It then reads j = 0 to 111 again, with at most four reads
 outstanding, applies the Forney error values and queues the bytes for
 ``fec_output``, which takes one byte per ``out_clk`` period. An uncorrectable
-codeword leaves its bytes as read, with ``ob_uncorr`` high on every byte.
+codeword leaves its bytes as read, with ``ob_uncorr`` high on every byte. A
+byte taken from a channel after its ``ch_ready`` fell within the codeword is
+queued with ``ob_uncorr`` high.
 
 Every codeword must finish within 2,600 core cycles, waiting on the output
 included. The decoder's own testbench measures at most 1,407 cycles from a
@@ -777,14 +783,17 @@ Where requests meet
    * - RS decoder
      - a channel's ``rs_ready`` falls during its frame
      - The decoder looks at ``ch_ready`` before each codeword. A codeword in
-       progress completes from what the port returns, and the rest of the
-       frame is skipped without ``ch_done``. A reset channel returns 0 with
-       every lane erased. In the first pass these bytes count as erased, so
-       the codeword is normally flagged uncorrectable. In the second pass the
-       verdict is already taken, so the bytes that follow the reset leave as
-       0 with the error values applied and with the verdict of the first
-       pass. You must treat the codeword that was leaving when a channel was
-       reset as lost.
+       progress completes, and the rest of the frame is skipped without
+       ``ch_done``. A reset channel returns 0 with every lane erased. From
+       the first cycle in which the decoder sees ``rs_ready`` low, every byte
+       that it takes for that codeword, in either pass, leaves with
+       ``out_uncorr`` high. If the reset falls before the second pass, every
+       byte of the codeword is flagged. If it falls in the second pass, the
+       bytes taken before it leave as corrected, and from the first flagged
+       byte to byte 111 every byte is flagged, whatever the verdict of the
+       first pass. The codeword still sends its 112 bytes with ``out_frame``
+       on byte 0, its event counts it in ``CH_UNCORR``, and no codeword of
+       that channel is started after it.
    * - Output FIFO
      - decoder byte while the FIFO is full
      - The decoder holds the byte until ``ob_ready``. Nothing is lost.
@@ -876,7 +885,8 @@ follows ``rst_n`` from its pad, and the soft resets are ignored.
      - other channels, the counters in ``fec_control``, the ring
      - ``lock[c]`` falls without an alarm event, and the ring records a lock
        change. The decoder skips the rest of a frame that it was serving,
-       and the codeword that was leaving is lost
+       and the codeword that was leaving ends with its remaining bytes
+       flagged by ``out_uncorr``
      - the partition's input and ``rs_*`` registers at the first edge after
        the release
    * - Decoder (``CTRL`` bit 9)
@@ -1025,9 +1035,9 @@ Depuncturer
 
 At rate 3/4 a transfer A opens a period and is held. A transfer B on an open
 period writes three branches at once, d0 = {00, I of A, Q of A}, d1 = {01, I of
-B, 000} and d2 = {01, Q of B, 000}, with the lane byte {systematic erased,
-parity erased, systematic, parity}. Up to three branches enter per cycle, and
-at most one word completes per cycle.
+B, 000} and d2 = {01, Q of B, 000}, with the lane byte {0, parity erased,
+systematic, parity}. Bit 7 is never read. Up to three branches enter per
+cycle, and at most one word completes per cycle.
 
 Fano decoder
 ~~~~~~~~~~~~
@@ -1060,7 +1070,7 @@ Fano decoder
      - window lane at depth - 3
    * - ``hard_here``
      - in
-     - hard decision of the lane at depth (0 for an erased systematic symbol)
+     - hard decision of the lane at depth
    * - ``bit_back``
      - in
      - decided bit at depth - 38
@@ -1106,6 +1116,11 @@ and resynchronization:
   by the move, so it compares the decoder depth exactly with the output depth
   of the cycle in which it is used. The timeout overflow comes on the cycle
   after the count reaches ``cfg_timeout`` x 16.
+- The search origin refuses a back move only while it lies more than the
+  guard above ``target_next``. The depth is compared in 12 bits, and the
+  output target only rises, so once the guard has reached the origin, a move
+  into it ends in an overflow. The origin is then retired, and the decoder
+  can move back through the depth that equals it 4,096 branches later.
 - On an overflow the span [depth, arrival) is recorded. If the span is at
   least 53 branches long and the jump target, the arrival depth less 37
   rounded down to a multiple of 16, lies above the decoder depth, the windows

@@ -159,11 +159,11 @@ def search_symbols(coded, errors):
     return symbols
 
 
-def search_decode(coded, errors, thr_log2, end=None, restart_shift=None):
+def search_decode(coded, errors, thr_log2, end=None, restart_shift=None, timeout=SEARCH_TIMEOUT):
     symbols = search_symbols(coded, errors)[:end]
     branches, _ = convolutional.depuncture(convolutional.puncture(symbols, "1/2"), "1/2")
     trace = []
-    result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=thr_log2, timeout=SEARCH_TIMEOUT,
+    result = fano.decode(branches, delay=SEARCH_DELAY, thr_log2=thr_log2, timeout=timeout,
                          rate="1/2", trace=trace, restart_shift=restart_shift)
     return result, trace
 
@@ -283,7 +283,41 @@ def search_jump(coded, errors, first, rng, thr_log2):
     raise RuntimeError("no overflow with a long span after depth %d" % first)
 
 
-def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3):
+def search_origin_wrap(coded, errors, rng, thr_log2):
+    """A parity cluster just past the last origin + 4,096, which the search must back up across.
+
+    The decoder's depth is 12 bits wide, so a depth compared with the origin meets it again there.
+    A restart can move by a word with the arrival phase, so the cluster is kept only when the model
+    backs up at least eight branches below origin + 4,096 and overflows on the timeout there, while
+    64 more cycles of timeout would have taken it through. A search that may not back up across
+    origin + 4,096 has fewer moves to make there, so it gets through."""
+    result, _ = search_decode(coded, errors, thr_log2)
+    origin = result.overflows[-1].arrival if result.overflows else fano.START_DEPTH
+    wrap = origin + 4096
+    end = wrap + 600
+    if end > len(coded):
+        raise RuntimeError("origin %d + 4,096 lies too close to the end of the stream" % origin)
+    for _ in range(400):
+        count = rng.randrange(3, 13)
+        start = wrap + 5 + rng.randrange(4)
+        offsets = sorted(rng.sample(range(rng.randrange(count, 3 * count + 3)), count))
+        trial = errors + [(start + k, "par") for k in offsets]
+        result, trace = search_decode(coded, trial, thr_log2, end)
+        late = [o for o in result.overflows if o.depth >= origin]
+        passed = next((cycle for cycle, _, depth, _, _ in trace if depth >= wrap), None)
+        lowest = min((depth for cycle, kind, depth, _, _ in trace if kind == "B" and cycle > passed), default=None)
+        if len(late) != 1 or late[0].depth < wrap or late[0].arrival - late[0].depth < 56:
+            continue
+        if lowest is None or lowest > wrap - 8:
+            continue
+        loose, _ = search_decode(coded, trial, thr_log2, end, timeout=SEARCH_TIMEOUT + 4)
+        if any(o.depth >= origin for o in loose.overflows):
+            continue
+        return trial, origin, lowest
+    raise RuntimeError("no cluster past origin %d + 4,096 makes the search back up across it" % origin)
+
+
+def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3, origin_wrap=False):
     rng = random.Random(seed)
     frames = payload.stream_bits(channel, SEARCH_FRAMES + 1, first_frame=-1)
     filler = payload.lfsr_bytes(channel, 0xFFFF, (SEARCH_FILLER + 7) // 8)
@@ -299,6 +333,11 @@ def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3):
         errors = search_clusters(coded, rng, [], 200, jump_at - 200, thr_log2)
         errors = search_jump(coded, errors, jump_at, rng, thr_log2)
         errors = search_clusters(coded, rng, errors, jump_at + 700, last, thr_log2)
+    wrap_text = []
+    if origin_wrap:
+        errors, origin, lowest = search_origin_wrap(coded, errors, rng, thr_log2)
+        wrap_text = ["after the origin at depth %d the search runs clean past depth %d, and a cluster there makes "
+                     "it back up to depth %d" % (origin, origin + 4096, lowest)]
     errors.sort()
 
     transfers = convolutional.puncture(search_symbols(coded, errors), "1/2")
@@ -324,6 +363,7 @@ def chip_search_case(directory, name, channel, seed, jump_at=None, thr_log2=3):
         "overflows %d (%d with a span of 53 branches or more): %s" % (
             len(result.overflows), len(jumps),
             ", ".join("%d..%d" % (o.depth, o.arrival - 1) for o in result.overflows)),
+    ] + wrap_text + [
         "unerased output bits that differ from the sent bits: %d" % wrong,
         "codewords %d (sequence numbers %d to %d), %d information bytes corrected, %d uncorrectable"
         % (len(codewords), min(sequences), max(sequences), corrected, uncorrectable),
@@ -367,7 +407,7 @@ def main(argv=None):
     print("making chip search cases")
     chip_search_case(arguments.out, "chip_search_ch0", 0, 10, jump_at=8700)
     chip_search_case(arguments.out, "chip_search_ch1", 1, 16, thr_log2=4)
-    chip_search_case(arguments.out, "chip_search_ch2", 2, 22)
+    chip_search_case(arguments.out, "chip_search_ch2", 2, 22, origin_wrap=True)
     return 0
 
 

@@ -817,6 +817,7 @@ module clarion_fec_tb;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         if (cfg[W_CTRL][4 + c]) begin
           channel_reset_time[c] = commit_time;
+          note_channel_reset(c);
         end
         if (cfg[W_CTRL][4 + c] || cfg[W_CTRL][8] || cfg[W_CTRL][c] != carrier_enable[c]) begin
           carrier_disturb(c, cfg[W_CTRL][4 + c]);
@@ -1484,6 +1485,9 @@ module clarion_fec_tb;
   bit cw_uncorr;
   bit cw_flag_mixed;
   bit cw_decoder_reset;
+  bit cw_channel_reset;
+  int cw_reset_bytes;
+  int cw_seq;
   realtime cw_start;
   logic [8*INFO_BYTES-1:0] cw_bytes;
   realtime last_byte_time = 0.0;
@@ -1506,6 +1510,8 @@ module clarion_fec_tb;
   int codewords_repeated [NUM_CHANNELS];
   int frames_seen [NUM_CHANNELS];
   realtime frame_out_time [int];
+  realtime codeword_out_time [NUM_CHANNELS][4];
+  int codeword_out_seq [NUM_CHANNELS][4];
   bit flag_allowed = 1'b0;
   bit expect_flag_data = 1'b0;
   int cut_short = 0;
@@ -1543,6 +1549,50 @@ module clarion_fec_tb;
     end
     if (cw_active) begin
       cw_decoder_reset = 1'b1;
+    end
+  endfunction
+
+  // A channel reset that lands while a codeword of that channel leaves.  Bytes that the decoder
+  // read before the reset may still leave unflagged, but only as the corrected bytes; the output
+  // FIFO, the decoder's queue and its port register hold at most 22 of them, so every byte from
+  // RESET_UNFLAGGED_BYTES after the one on the pins at the commit must leave flagged.
+  localparam int RESET_UNFLAGGED_BYTES = 24;
+  int channel_reset_cut = 0;
+
+  function automatic void note_channel_reset(input int channel);
+    if (!cw_active || cw_tag != channel || cw_decoder_reset) begin
+      return;
+    end
+    cw_channel_reset = 1'b1;
+    cw_reset_bytes = cw_len;
+    cw_seq = (cw_len >= 3) ? seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]}) : -1;
+    channel_reset_cut++;
+  endfunction
+
+  // Check one byte of the codeword that a channel reset cut, as it leaves.
+  function automatic void check_reset_byte(input logic [7:0] data, input bit uncorr);
+    logic [8*INFO_BYTES-1:0] expected;
+    if (cw_len >= 3) begin
+      cw_seq = seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]});
+    end
+    if (uncorr) begin
+      return;
+    end
+    if (cw_uncorr || cw_flag_mixed) begin
+      fail($sformatf("channel %0d codeword %0d byte %0d leaves unflagged after a flagged byte of the codeword that the channel reset cut",
+                     cw_tag, cw_seq, cw_len));
+      return;
+    end
+    if (cw_len >= RESET_UNFLAGGED_BYTES + cw_reset_bytes) begin
+      fail($sformatf("channel %0d codeword %0d byte %0d leaves unflagged %0d bytes after the channel reset",
+                     cw_tag, cw_seq, cw_len, cw_len - cw_reset_bytes));
+    end
+    if (cw_len >= 3) begin
+      expected = case_payload[cw_tag] ? model_payload(cw_tag, cw_seq) : payload(cw_tag, cw_seq);
+      if (data != expected[8*cw_len +: 8]) begin
+        fail($sformatf("channel %0d codeword %0d byte %0d leaves unflagged as %02h after the channel reset, the corrected byte is %02h",
+                       cw_tag, cw_seq, cw_len, data, expected[8*cw_len +: 8]));
+      end
     end
   endfunction
 
@@ -1605,6 +1655,17 @@ module clarion_fec_tb;
     bit plausible;
     channel = cw_tag;
     seq = seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]});
+
+    // The codeword cut by a channel reset was checked byte by byte as it left.
+    if (cw_channel_reset) begin
+      note($sformatf("channel %0d codeword %0d cut by the channel reset after %0d bytes leaves whole, %s", channel,
+                     seq, cw_reset_bytes, cw_uncorr ? "flagged" : (cw_flag_mixed ? "flagged from the reset on" : "unflagged")));
+      if (seq <= last_seq[channel]) begin
+        fail($sformatf("channel %0d codeword %0d out of order (last %0d)", channel, seq, last_seq[channel]));
+      end
+      last_seq[channel] = seq;
+      return;
+    end
     if (cw_flag_mixed) begin
       fail($sformatf("channel %0d codeword %0d: out_uncorr is not the same on every byte", channel, seq));
     end
@@ -1670,6 +1731,8 @@ module clarion_fec_tb;
     if (seq % 4 == 0) begin
       frame_out_time[frame_key(channel, seq / 4)] = cw_start;
     end
+    codeword_out_time[channel][seq % 4] = cw_start;
+    codeword_out_seq[channel][seq % 4] = seq;
     if (seq % 4 == 3) begin
       frames_seen[channel]++;
       note($sformatf("channel %0d frame %0d delivered (codewords %0d..%0d)", channel, seq / 4, seq - 3, seq));
@@ -1714,6 +1777,7 @@ module clarion_fec_tb;
       cw_uncorr = uncorr;
       cw_flag_mixed = 1'b0;
       cw_decoder_reset = 1'b0;
+      cw_channel_reset = 1'b0;
       cw_start = $realtime;
       cw_bytes = '0;
     end else if (!cw_active) begin
@@ -1722,6 +1786,9 @@ module clarion_fec_tb;
     end
     if (tag != cw_tag) begin
       fail($sformatf("out_tag changes from %0d to %0d inside a codeword", cw_tag, tag));
+    end
+    if (cw_channel_reset) begin
+      check_reset_byte(data, uncorr);
     end
     if (uncorr != cw_uncorr) begin
       cw_flag_mixed = 1'b1;
@@ -2543,6 +2610,59 @@ module clarion_fec_tb;
     cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'b0000, 1'b0, 1'b0);
   endtask
 
+  // Channel soft reset while the RS decoder sends a codeword of that channel.  The codeword
+  // times of the channel's last frame on the pins, one frame period on, give codeword 1 of a
+  // later frame, and the update is shifted in so that its commit falls about 24 bytes into it,
+  // while the decoder still reads that codeword for its second pass.  The channel's input is
+  // held only just before the commit, because a pause earlier would hold back the frame.
+  localparam real RESET_LEAD_NS = 354.5 * RING_PERIOD;
+
+  task automatic channel_reset_in_output(input int channel);
+    int commits_before;
+    int seq;
+    realtime frame_period;
+    realtime target;
+    frame_period = FRAME_BRANCHES * 1.0e9 / (BRANCH_RATE * (1.0 + rate_ppm * 1.0e-6));
+    seq = codeword_out_seq[channel][1];
+    target = codeword_out_time[channel][1] + 24.0 * 4.0 * core_period_ns;
+    while (target < $realtime + RESET_LEAD_NS + 2.0 * RING_PERIOD) begin
+      target += frame_period;
+      seq += 4;
+    end
+    note($sformatf("channel %0d soft reset aimed at byte 24 of codeword %0d at %0.2f us", channel, seq,
+                   target / 1000.0));
+    while ($realtime < target - RESET_LEAD_NS) begin
+      @(posedge core_clk);
+    end
+    lock_hold[channel] = 1'b0;
+    continuity[channel] = 1'b0;
+    rearm[channel] = 1'b0;
+    forbid_low[channel] = seq + 1;
+    cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'(1 << channel), 1'b0, 1'b0);
+    commits_before = commit_count;
+    fork
+      ring_update($sformatf("channel %0d soft reset in its output", channel));
+      begin
+        while ($realtime < target - 1500.0) begin
+          @(posedge sym_clk);
+        end
+        hold_channel(channel);
+        forbid_high[channel] = 4 * (frame_no[channel] + 1);
+        channel_reset_release(commits_before, channel);
+      end
+    join
+    cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'b0000, 1'b0, 1'b0);
+    if (channel_reset_cut == 0 || cw_seq != seq || cw_reset_bytes < 4 || cw_reset_bytes > 80) begin
+      fail($sformatf("bench: the channel %0d reset did not fall into bytes 4 to 80 of codeword %0d (%0d cut, codeword %0d byte %0d)",
+                     channel, seq, channel_reset_cut, cw_seq, cw_reset_bytes));
+    end
+    wait_output_idle(50.0);
+    if (last_seq[channel] != seq) begin
+      fail($sformatf("channel %0d codeword %0d cut by the channel reset did not leave whole (last codeword %0d)", channel,
+                     seq, last_seq[channel]));
+    end
+  endtask
+
   task automatic run_resets();
     int commits_before;
     setup(3'b111, 3'b111, 1024);
@@ -2576,7 +2696,8 @@ module clarion_fec_tb;
     ring_reset_then_update("ring reset");
     ring_update("after the ring reset");
 
-    // Each channel soft reset alone; channels re-acquire.
+    // Channel 0 reset while its codeword leaves, then each channel soft reset alone; channels re-acquire.
+    channel_reset_in_output(0);
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       channel_soft_reset(c);
     end
@@ -2930,7 +3051,9 @@ module clarion_fec_tb;
 
   // Fano search against the reference model: channels 0 and 2 replay model streams whose clusters
   // of wrong parity symbols stall the search close to its timeout, so that every overflow rests
-  // on the exact order of the moves.  Every overflow, corrected byte and uncorrectable codeword
+  // on the exact order of the moves.  Channel 2 then runs clean for more than 4,096 branches past
+  // its last restart, and a last cluster makes its search back up across origin + 4,096, where a
+  // 12-bit depth meets the origin again.  Every overflow, corrected byte and uncorrectable codeword
   // counted in the ring must match the model's figures.
   task automatic run_search();
     int last;

@@ -441,9 +441,15 @@ module rs_tb;
           if (current_id < 0) begin
             fail("byte without a first byte");
           end
-          if (int'(ob_tag) != current_tag || ob_uncorr != current_uncorr) begin
-            fail("tag or flag changed inside a codeword");
+          if (int'(ob_tag) != current_tag) begin
+            fail("tag changed inside a codeword");
           end
+
+          // The flag may rise inside a codeword only at a reset of its channel, and never falls
+          if (ob_uncorr != current_uncorr && (current_uncorr || !skip_data[current_tag])) begin
+            fail("flag changed inside a codeword");
+          end
+          current_uncorr <= ob_uncorr;
           if (byte_index >= RS_INFO) begin
             fail("more than 112 bytes in a codeword");
           end
@@ -467,6 +473,16 @@ module rs_tb;
             fail($sformatf("codeword %0d (%s) byte %0d is %02x, expected %02x", id, label[id], j, ob_data, expected));
           end
           checked_bytes++;
+        end
+
+        // Check the unflagged bytes of a codeword cut by its channel's reset
+        if (id >= 0 && skip_data[int'(ob_tag)] && !ob_uncorr) begin
+          int j;
+          j = ob_first ? 0 : byte_index;
+          if (ob_data != sent[id][j]) begin
+            fail($sformatf("codeword %0d byte %0d leaves unflagged as %02x across a channel reset, corrected byte %02x",
+                           id, j, ob_data, sent[id][j]));
+          end
         end
       end
 

@@ -91,27 +91,7 @@ reference model_half_guard 1/2 "--timeout 0" +rate34=0 +burst_start=2000 +burst_
 reference model_half_spacing 1/2 "--thr-log2 1 --timeout 40" +rate34=0 +noise=5 +thr=1 +timeout=40 +seed=23
 reference model_half_fine_spacing 1/2 "--thr-log2 1 --timeout 0" +rate34=0 +noise=4 +thr=1 +timeout=0 +seed=21
 reference model_three_quarter_wide_spacing 3/4 "--thr-log2 5 --timeout 0" +rate34=1 +noise=1 +thr=5 +timeout=0 +seed=29
+reference model_half_origin_wrap 1/2 "" +rate34=0 +burst_start=4133 +burst_length=6 +seed=3
 
-# Cases that fail on the frozen RTL, each with its open row in tb/pending
-# A listed case that passes fails the script, so that the list and the row are taken off together.
-listed=0
-listed_miss() {
-  row=$1
-  name=$2
-  shift
-  before=$failed
-  reference "$@"
-  if [ "$failed" -gt "$before" ]; then
-    failed=$before
-    listed=$((listed + 1))
-    echo "run_fano: $name is a listed miss, open as $row in tb/pending"
-  else
-    echo "run_fano: $name passes but is listed as a miss under $row"
-    failed=$((failed + 1))
-  fi
-}
-
-listed_miss fano_origin_wrap model_half_origin_wrap 1/2 "" +rate34=0 +burst_start=4133 +burst_length=6 +seed=3
-
-echo "$passed passed, $failed failed, $listed listed misses"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
