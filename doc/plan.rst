@@ -226,7 +226,8 @@ p[d], and ``sym_punct`` is driven 0. At rate 3/4 a period of three branches d0,
 d1 and d2 is sent in two transfers. Transfer A has ``sym_punct`` = 1 and
 carries x[d0] and p[d0]. Transfer B has ``sym_punct`` = 0 and carries x[d1] on
 I and x[d2] on Q. The parities p[d1] and p[d2] are punctured, and the
-depuncturer writes them as erased symbols.
+depuncturer writes them as erased parities. A systematic symbol is never
+punctured.
 
 The depuncturer aligns on ``sym_punct``. A transfer with the flag set is always
 an A. A transfer without it is a B only if the previous transfer of that
@@ -242,8 +243,8 @@ A soft symbol v is 3-bit offset binary, with 0 the most confident 0 and 7 the
 most confident 1, and its hard decision is bit 2. Against a hypothesis bit the
 agreement level is c = v when the bit is 1 and c = 7 - v when it is 0. The
 symbol metric is METRIC[c] from the table of the channel's code rate, an erased
-symbol contributes 0, and the branch metric is the sum of the systematic and
-parity metrics, a 9-bit signed number (-176 to +2).
+(punctured) parity contributes 0, and the branch metric is the sum of the
+systematic and parity metrics, a 9-bit signed number (-176 to +2).
 
 Each table is the Fano metric log2(P(c | agree) / P(c)) - R for BPSK on an
 additive white Gaussian noise channel, with R the code rate, scaled by 1 / (1 -
@@ -402,7 +403,7 @@ Start and resynchronization
 
 On an overflow the span from the decoder depth to the arrival depth, both taken
 at the overflow, is erased. The path memory over that span is filled with the
-hard decisions of the systematic symbols (an erased systematic symbol gives 0).
+hard decisions of the systematic symbols.
 The decoder restarts at the arrival depth with its state taken from the 36 hard
 decisions before it, with M = 0 and T = 0, and that depth is the new search
 origin, so no back move goes behind it. The span is kept in flops and its bits
@@ -413,10 +414,13 @@ The walk over the 36 branches before the origin and the landing of the origin's
 symbol take about 50 to 60 cycles from the overflow to the first search cycle.
 
 The restart state rests on 36 hard decisions. If one of them is wrong, the
-restart state is wrong and the next 100 to 200 decoded bits can be wrong
-without being flagged. In the reference model every such error lay within 200
-branches after a restart, and the RS code corrected them, but they add to the
-errors of every codeword that an overflow touches.
+restart state is wrong and some decoded bits after the restart can be wrong
+without being flagged. In the reference model a wrong restart left about 6
+wrong bits on average, 94% of them within 36 bits of the restart at rate 1/2,
+and erasing a further 16 to 150 bits after each restart never lowered the
+uncorrectable codeword rate at the bench's noise levels (the study in the run
+record on the erasure span after resynchronization). The span therefore ends
+at the restart.
 
 A channel starts in the same way after a reset or a flush (carrier loss or
 disable). Branches 0 to 35 are hard-decided and erased, and the search starts
@@ -428,9 +432,9 @@ Buffers and decode delay
 
 The backtrack buffer and the path memory are circular over 4,096 branches. A
 backtrack word holds four branches, with address depth[11:2] and lane
-depth[1:0]. A lane byte is {systematic erased, parity erased, systematic[2:0],
-parity[2:0]}. A path memory word holds 16 decided bits, with address
-depth[11:4] and bit depth[3:0]. The depuncturer writes whole words, so the
+depth[1:0]. A lane byte is {0, parity erased, systematic[2:0], parity[2:0]}.
+A path memory word holds 16 decided bits, with address depth[11:4] and bit
+depth[3:0]. The depuncturer writes whole words, so the
 decoder sees the arrival depth advance in steps of four.
 
 You set the decode delay ``cfg_delay`` in branches. It defaults to 2,048 and is
@@ -1074,6 +1078,8 @@ their timing views, with a fanout of at most 8 on clock nets.
        bit in the pipeline, a partial or pending frame, a reset in progress)
    * - RS decoder and output FIFO write side
      - a frame is pending, the decoder is working, or bytes are queued
+   * - Return station, one per channel
+     - a read is returning from that channel, and for one cycle after it
    * - West-strip stations
      - a FIFO word or a station valid is present
    * - Output FIFO entries, one gate each
@@ -1095,9 +1101,19 @@ board sees every change on clock edges. Otherwise it is held low, and it stops
 and starts only in its low phase. ``out_div`` and ``out_phase`` keep running
 for the lock and alarm registers.
 
+Inside the partition the tree builder balances the few registers ahead of the
+channel gate (the activity monitor and the input registers, 34 in all) against
+the gated tree, which put 37 buffers on them that toggle in idle. The
+partition's clock script replaces that branch after the tree is built with
+leaves of at most eight registers, fed by a spine of repeaters from the clock
+pin. Those registers are then clocked about 2.3 ns ahead of the gated ones, and
+the hold repair that follows takes up the difference on their few paths into
+the gated logic.
+
 In idle (no carrier on any channel, ring clock running) only the trunk up to
 the gates, the activity monitors, the FIFO's read side, the ring domain, the
-divider and the lock and alarm registers toggle. The target compares idle
+divider and the lock and alarm registers toggle. The symbol clock keeps
+running in the idle run, as a demodulator forwards it, with ``sym_valid`` low. The target compares idle
 against full-load standard-cell power. At an estimated 25 to 30 mW of full-load
 cell power, 15% allows about 4 mW. About 100 registers stay clocked at 103 MHz
 in idle, about 0.3 mW, and with the trunk the idle estimate is about 1.5 mW.
@@ -1114,7 +1130,9 @@ the chains are balanced within 10%. In the chip synthesis of the RTL of 2f5d857
 the chains hold 769 chip-level registers each ahead of a partition chain of
 1,433 flops, 2,202 in all. Within the chip-level part the registers
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
-at each change of clock and before the partition. Clock gates are transparent
+at each change of clock and before the partition. Each chain also starts with a
+lockup latch on the core clock, so that the path from the south pad to the
+chain's first register is cut in half a period in shift and in function. Clock gates are transparent
 while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
 stage of a synchronizer. A scan shift simulation flushes a pattern through
 every chain. A full shift of 2,202 bits takes 88 us at 25 MHz.

@@ -39,18 +39,6 @@ if {![::has_cells *capture_delay_*]} {
     puts "ECO: two delay cells before each of [llength $captures] symbol capture registers"
 }
 
-# Delay the ring chain's scan input
-# After the delay cells above, hold in shift mode from scan_in[0] to the ring chain's first register
-# missed by 0.27 ns at the fast corner (clarion_fec, second round), which hold repair had left.
-if {![::has_cells *scan_entry_delay_*]} {
-    set scan_entry [get_pins {u_ring/chain\[119\]$_DFFE_PN0P_/SCD}]
-    for {set index 0} {$index < 2} {incr index} {
-        insert_buffer -load_pins $scan_entry -buffer_cell sg13g2_dlygate4sd3_1 \
-            -buffer_name scan_entry_delay_$index -net_name scan_entry_delayed_$index
-    }
-    puts "ECO: two delay cells before the ring chain's scan input"
-}
-
 # Strengthen the slow drivers on the worst setup paths
 # The core gate's enable comes from the reset synchronizer through weak cells over long wires, and the
 # round's repair, which times changed nets by estimate, passed it.

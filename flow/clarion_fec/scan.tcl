@@ -152,6 +152,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $channel_pin disconnect
 
+    # Latch the chain's input at its pad
+    # In function the input is timed into the first register against the core clock, and hold delay in
+    # shift stacked up on the long wire from the south pads (0.05 ns of setup left at the slow corner).
+    # A lockup latch open while the core clock is low takes the wire out of both: it passes the pad's
+    # value to the first register within the same shift cycle, half a period before that register's edge.
+    set pad_pin [$previous getFirstOutput]
+    lassign [$pad_pin getAvgXY] - pad_x pad_y
+    set core [$block getCoreArea]
+    set pad_x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
+    set pad_y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_${chain}_input]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_${chain}_input_tie]
+    foreach inst [list $latch $tie] {
+        $inst setLocation $pad_x $pad_y
+        $inst setPlacementStatus PLACED
+    }
+    set high [odb::dbNet_create $block scan_lockup_${chain}_input_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect [::fec_pad_net $block core_clk p2c]
+    [$latch findITerm D] connect $previous
+    set previous [odb::dbNet_create $block scan_lockup_${chain}_input_q]
+    [$latch findITerm Q] connect $previous
+
     set source ""
     set launch ""
     set changes 0

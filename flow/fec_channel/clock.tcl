@@ -1,5 +1,158 @@
 # Partition clock tree follow-up
 
+# Rebuild the ungated branch of the partition's tree
+# The tree builder balanced the 34 registers ahead of the channel gate against the gated tree, with nine
+# delay buffers and an H-tree of 28 more, all of them clocked in idle (0.9 mW a partition). Those
+# registers only talk to the gated logic through the monitor's few enables and the input registers, so
+# they get short leaves of their own here and the repair below takes the hold that this costs.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set gate_clock [[$block findInst u_clock/u_gate/u_cell] findITerm CLK]
+set root [[$block findBTerm clk] getNet]
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+# Mark the buffers between the clock pin and the gate, which stay
+set gate_path {}
+set net [$gate_clock getNet]
+while {$net ne $root} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend gate_path $driver
+    set net [[$driver findITerm A] getNet]
+}
+
+# Collect the branch's registers and buffers below the clock pin
+set sinks {}
+set buffers {}
+set pending {}
+foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend pending $iterm
+    }
+}
+while {[llength $pending] > 0} {
+    set iterm [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [$iterm getInst]
+    if {$iterm eq $gate_clock} {
+        continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {$inst ni $gate_path} {
+            lappend buffers $inst
+        }
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend pending $load
+            }
+        }
+    } else {
+        lappend sinks $iterm
+    }
+}
+puts "Clock: [llength $sinks] registers ahead of the gate on [llength $buffers] buffers"
+
+# Remove the branch's buffers and their nets
+foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+}
+
+# Group the registers into leaves of at most eight within 100 um
+set entries {}
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend entries [list $x $y $iterm]
+}
+set leaves {}
+foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry x y iterm
+    set joined 0
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+        lassign [lindex $leaves $index] first_x first_y members
+        if {[llength $members] < 8 && abs($x - $first_x) < 100 * $micron && abs($y - $first_y) < 100 * $micron} {
+            lset leaves $index 2 [concat $members [list $entry]]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend leaves [list $x $y [list $entry]]
+    }
+}
+
+# Run a spine of repeaters from the gate's clock driver towards the farthest leaf
+set far_x $root_x
+set far_y $root_y
+foreach leaf $leaves {
+    lassign $leaf x y
+    if {abs($x - $root_x) + abs($y - $root_y) > abs($far_x - $root_x) + abs($far_y - $root_y)} {
+        set far_x $x
+        set far_y $y
+    }
+}
+set length [expr {abs($far_x - $root_x) + abs($far_y - $root_y)}]
+set steps [expr {int($length / (400.0 * $micron))}]
+set nodes [list [list $root_x $root_y $root]]
+set feed $root
+for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$root_x + ($far_x - $root_x) * $step / ($steps + 1)}]
+    set y [expr {$root_y + ($far_y - $root_y) * $step / ($steps + 1)}]
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ungated_spine_$step]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ungated_spine_$step]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    set feed $net
+    lappend nodes [list $x $y $net]
+}
+
+# Hang each leaf buffer on the nearest spine node
+set index 0
+foreach leaf $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach member [lindex $leaf 2] {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+    }
+    set count [llength [lindex $leaf 2]]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set best ""
+    set best_distance 0
+    foreach node $nodes {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $node 2]
+            set best_distance $distance
+        }
+    }
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ungated_leaf_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ungated_leaf_$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $best
+    [$inst findITerm X] connect $net
+    foreach member [lindex $leaf 2] {
+        [lindex $member 2] connect $net
+    }
+    incr index
+}
+puts "Clock: rebuilt with $steps spine repeaters and [llength $leaves] leaf buffers"
+global_connect
+detailed_placement
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FEC_SDC)
