@@ -13,8 +13,12 @@ edge and its place on that edge (west and east pads count from south to north,
 north and south pads from west to east), which is the order in which the flow
 places them. A supply pad's pin is the supply net that the ring joins it to.
 
-The placed chip is held to this table by ``make check-floorplan``, which
+The placed chip is held to this table by ``make check-bonding``, which
 fails when a pad stands on another edge or in another order than its lead.
+``make bonding-gds`` holds the finished chip to it as well. It reads every
+pad's edge, order and port from the final DEF, checks that the streamed GDS
+places each pad cell where the DEF has it, and that each bond pad carries its
+pin's label.
 
 .. list-table:: Bonding
    :header-rows: 1

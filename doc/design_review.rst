@@ -206,6 +206,74 @@ passed.
      - passes in the unit testbench and in bench run ``ring``
        (``clarion_fec.bench2``)
 
+Four later findings came from the project's own tests and from the
+weaknesses that its documents listed after the RTL freeze (K1 to K4). Each
+failing test was written and seen to fail on the frozen RTL before the RTL
+changed, as the run record on the RTL revision after freeze shows. None of them
+changes a partition pin or the architecture's clocks.
+
+.. list-table:: Findings after the RTL freeze
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The Fano decoder compared its 12-bit depth with the search origin. A
+       search more than 4,096 branches past its origin without an overflow
+       refused the back move into origin + 4,096, which the specification
+       allows.
+     - high
+     - The origin is retired once the guard has passed it, and a back move is
+       refused only at a live origin.
+     - unit case ``model_half_origin_wrap`` (6,245 moves against the model's
+       6,294 on the frozen RTL). Bench run ``search``, whose channel 2 case
+       backs up past origin + 4,096 and needs the move to avoid an overflow
+       (8 overflows against the model's 9 on the frozen RTL).
+     - passes on the revised RTL (unit case 6,293 moves and 1 held against
+       6,294, bench run ``search`` 9 overflows)
+   * - K2
+     - A channel reset during the RS decoder's second pass sent the rest of
+       that codeword as zeros with ``out_uncorr`` low, so bytes that were not
+       corrected bytes left unflagged.
+     - high
+     - Every byte taken after the channel's ``rs_ready`` falls within the
+       codeword leaves with ``out_uncorr`` high, in either pass, and the
+       codeword counts as uncorrectable.
+     - bench run ``resets``: a channel reset lands about 24 bytes into a
+       codeword's output, and every unflagged byte must be the corrected byte
+       and no byte may leave unflagged after a flagged one. Phase 3 of the RS
+       unit testbench with the same rule.
+     - passes on the revised RTL. Both fail on the frozen RTL (``channel 0
+       codeword 25 byte 45 leaves unflagged as 5d after the channel reset,
+       the corrected byte is d1``)
+   * - K3
+     - The symbol erased flag was never set by the depuncturer, so its logic
+       in the Fano decoder served nothing.
+     - low
+     - The model writes punctured parities as erased parities and scores
+       them 0, and the depuncturer already set that flag. Only the systematic
+       erased flag was never set, because no systematic symbol is punctured,
+       so it and its logic were removed from the RTL and the plan.
+     - the Fano unit testbench against the model at both rates (moves and
+       bits equal), and bench runs ``workload`` (rate 3/4) and ``rate_half``
+     - passes on the revised RTL
+   * - K4
+     - A wrong hard decision at a resynchronization start was said to leave
+       about 100 wrong bits unerased.
+     - low
+     - None. The model study (run record on the erasure span after
+       resynchronization) found about 6 wrong bits a wrong restart, and
+       erasing 16 to 150 more bits after each restart never lowered the
+       uncorrectable codeword rate at the bench's noise levels (6,240
+       codewords a level). The span ends at the restart, as before.
+     - ``python3 -m model.study_resync``
+     - closed with the figure
+
 Runs that the rows above need from the testbench are ``workload``, ``idle``,
 ``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,
 ``carrier``, ``delay`` and ``decoder_reset``. The runs ``noise``,

@@ -975,10 +975,14 @@ Layers
 ~~~~~~
 
 Signals use Metal1 to Metal5 in the partition and Metal1 to TopMetal1 in the
-chip, and TopMetal2 carries only power. The SRAM strips block Metal1 to Metal4,
-so the input distribution, the RS address and read-data buses and the output
-collection cross the core on Metal5 and TopMetal1, against the grid, in the
-strips.
+chip, and TopMetal2 carries only power. The requirements have the input
+distribution, the RS address and read-data buses and the output collection
+cross the SRAM strips on Metal5 and TopMetal1. In this floorplan every SRAM
+lies inside a partition, and the partition's abstract blocks Metal1 to
+TopMetal1 over its whole outline, so no bus crosses a partition or an SRAM. The
+input distribution stays in the west strip and the other buses in the east
+strip, where they run north to south mostly on Metal4 (the bus plan gives the
+lengths per layer).
 
 Power grid
 ~~~~~~~~~~
@@ -1020,6 +1024,17 @@ to the DC limits of the technology LEF.
 
 Timing across the levels
 ------------------------
+
+Margins
+~~~~~~~
+
+Each level closes in the flow with 0.05 ns of setup and 0.05 ns of hold slack
+to spare at both corners (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
+its flow settings), and sign-off then confirms both on its own extraction at
+the slow, typical and fast corners. The chip's ECO rounds repair hold with
+0.15 ns, because the partition's timing views overstate hold at its inputs by
+up to 0.13 ns against flat timing. The release record gives, for each level,
+how far the flow's last slack and sign-off's differ.
 
 RS read path
 ~~~~~~~~~~~~
@@ -1113,7 +1128,8 @@ the gated logic.
 In idle (no carrier on any channel, ring clock running) only the trunk up to
 the gates, the activity monitors, the FIFO's read side, the ring domain, the
 divider and the lock and alarm registers toggle. The symbol clock keeps
-running in the idle run, as a demodulator forwards it, with ``sym_valid`` low. The target compares idle
+running in the idle run, as a demodulator forwards it, with ``sym_valid`` low.
+The target compares idle
 against full-load standard-cell power. At an estimated 25 to 30 mW of full-load
 cell power, 15% allows about 4 mW. About 100 registers stay clocked at 103 MHz
 in idle, about 0.3 mW, and with the trunk the idle estimate is about 1.5 mW.
@@ -1132,7 +1148,8 @@ the chains hold 769 chip-level registers each ahead of a partition chain of
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
 at each change of clock and before the partition. Each chain also starts with a
 lockup latch on the core clock, so that the path from the south pad to the
-chain's first register is cut in half a period in shift and in function. Clock gates are transparent
+chain's first register is cut in half a period in shift and in function.
+Clock gates are transparent
 while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
 stage of a synchronizer. A scan shift simulation flushes a pattern through
 every chain. A full shift of 2,202 bits takes 88 us at 25 MHz.

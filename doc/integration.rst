@@ -1,0 +1,516 @@
+Clarion-FEC integration
+=======================
+
+Clarion-FEC decodes three Intelsat IDR carriers of up to 8.448 Mbit/s each from
+the demodulator's tagged soft decisions on a forwarded symbol clock. Each
+carrier's inner code is decoded by a Fano sequential decoder in a channel
+partition of its own, and one shared decoder corrects the outer RS(126,112)
+code and sends the information bytes out on an 8-bit bus with a forwarded
+clock. A register ring on its own clock carries the configuration in and the
+counters out.
+
+The behaviour at the pins and registers is specified in the Clarion-FEC
+interface specification, and the design and its budgets in the Clarion-FEC
+specification.
+
+Package and bonding
+-------------------
+
+The chip is bonded into a 64-pin QFN with 16 leads on each side and one pad of
+the I/O ring to each lead, 44 for signals and 20 for supplies. The die is
+2,698.92 um square, with the core 362.88 um from each edge (7.284 mm2 of die
+in the sign-off run ``clarion_fec.record`` on the layout of commit 31d60e2).
+Leads are counted from the north end of the west edge, counter-clockwise seen
+from the top. The lead, pad instance and cell of
+each pad are in the bonding table of the Bonding document, and
+``make check-bonding`` holds the placed pads to it.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 9 10 51 30
+
+   * - Edge
+     - Leads
+     - Signal pins
+     - Supply pads
+   * - West
+     - 1 to 16
+     - ``sym_clk``, ``sym_i[2:0]``, ``sym_q[2:0]``, ``sym_tag[1:0]``,
+       ``sym_valid``, ``sym_punct`` (11)
+     - two VDD, one VSS, one I/O pair (5)
+   * - South
+     - 17 to 32
+     - ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]`` (8)
+     - three core pairs, one I/O pair (8)
+   * - East
+     - 33 to 48
+     - ``out_clk``, ``out_data[7:0]``, ``out_tag[1:0]``, ``out_strobe``,
+       ``out_frame``, ``out_uncorr`` (14)
+     - one I/O pair (2)
+   * - North
+     - 49 to 64
+     - ``core_clk``, ``rst_n``, ``ring_clk``, ``ring_din``, ``ring_load``,
+       ``ring_dout``, ``lock[3:0]``, ``alarm`` (11)
+     - one VDD, two VSS, one I/O pair (5)
+
+The edges follow the board, with the demodulator to the west and the output
+bus leaving to the east. The inputs use the pad cell ``sg13g2_IOPadIn`` and
+the outputs ``sg13g2_IOPadOut16mA``. The chip is built with three channels,
+so ``lock[3]`` stays low and a transfer tagged 3 is discarded.
+
+Supplies
+--------
+
+The core runs at 1.2 V and the I/O ring at 3.3 V. These are the nominal
+voltages of the kit's typical corner, and sign-off also times the slow corner
+(1.08 V core, 3.0 V I/O, 125 C) and the fast corner (1.32 V core, 3.6 V I/O,
+-40 C). Each edge has at least one I/O pair, and the south edge holds the
+largest share of the supply pads (8 of 20).
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 14 20 14 12 40
+
+   * - Net
+     - Pad cell
+     - Nominal
+     - Pads
+     - Leads
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - 1.2 V
+     - 6
+     - 5, 12 (west), 19, 23, 28 (south), 58 (north)
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - 0 V
+     - 6
+     - 8 (west), 17, 21, 26 (south), 51, 56 (north)
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - 3.3 V
+     - 4
+     - 1 (west), 32 (south), 41 (east), 49 (north)
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - 0 V
+     - 4
+     - 16 (west), 30 (south), 39 (east), 64 (north)
+
+The supply pads feed a core ring on TopMetal1 and TopMetal2, from which
+TopMetal2 straps cross the whole core. The sign-off run ``clarion_fec.record``
+on the layout of commit 31d60e2 gave 46.14 mW on the testbench's workload run.
+``make ir-levels`` on that run and on ``fec_channel`` gave a static IR drop of
+0.405% on VDD and 0.393% on VSS summed over both levels, against the
+specification's 3% per rail.
+
+Clocks
+------
+
+The chip takes three clocks, all asynchronous to each other, and forwards a
+fourth with the output bus.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 8 18 60
+
+   * - Pin
+     - Lead
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - 50
+     - 103 MHz (9.708 ns)
+     - core clock of the channels, the RS decoder and the output stage
+   * - ``sym_clk``
+     - 9
+     - up to 50 MHz
+     - forwarded by the demodulator with the input bus, data captured on its
+       rising edge
+   * - ``ring_clk``
+     - 55
+     - 10 MHz (100 ns)
+     - register ring, runs freely
+   * - ``out_clk``
+     - 40
+     - core/4, 25.75 MHz (38.832 ns)
+     - forwarded with the output bus, lock and alarm
+
+The input bus needs no flow control. The demodulator may send a transfer on
+every rising edge of ``sym_clk``, with the channels interleaved in any order.
+Three channels at rate 1/2 take 28.84 M transfers/s, 58% of a 50 MHz
+``sym_clk``.
+
+``out_clk`` is divided from ``core_clk`` and gated, so its high pulses always
+last two core periods and it never makes a short pulse. The output, lock and
+alarm pins change one core period after a rising edge of ``out_clk``, and you
+capture them on the next rising edge. At most one byte leaves per ``out_clk``
+period, present for one period with ``out_strobe`` high. ``out_clk`` runs only
+while the board has something to see, and it stops and starts only in its low
+phase:
+
+.. list-table:: When ``out_clk`` runs
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - ``out_clk``
+   * - A byte is queued
+     - rises one core period before the byte is launched
+   * - Last byte sent
+     - gives 16 more rising edges after the edge that captures the last
+       byte, then is held low
+   * - ``lock`` or ``alarm`` changes
+     - rises one core period before the change, then gives the capture edge
+       and 32 more rising edges
+
+A change of ``lock`` or ``alarm`` is therefore held over at least 33 rising
+edges of ``out_clk``, unless the pin changes again. Your receiver must work
+with a clock that stops.
+
+Power-up and reset
+------------------
+
+``rst_n`` (lead 57) is the chip reset, active low, and it is asserted
+asynchronously. Every clock gate in front of flops with a reset is held open
+while its domain is in reset, so the flops are also cleared on a clock edge
+when ``rst_n`` is already low at power-up. Each clock domain has a two-stage
+reset synchronizer on its clock, and each domain leaves reset two rising edges
+of that clock after ``rst_n`` rises. A domain whose
+clock is stopped therefore stays in reset, so ``core_clk`` and ``ring_clk``
+must run when you release ``rst_n``, and the input's symbol side leaves reset
+only once ``sym_clk`` runs. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table:: First transfer after ``rst_n`` rises
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port
+     - First transfer accepted
+   * - Core domains (channels, RS decoder, output stage)
+     - at the third rising edge of ``core_clk``, the first edge after their
+       release
+   * - Register ring
+     - a shift or a load at the third rising edge of ``ring_clk``, the first
+       edge after the release
+   * - Input bus
+     - The symbol side is released two ``sym_clk`` edges after ``rst_n``
+       rises. It then waits for the core side's ready level, which takes two
+       ``sym_clk`` edges through its synchronizer, and takes the transfer
+       sampled at the first ``sym_clk`` edge after it sees that level.
+       Transfers before that are not taken.
+
+After ``rst_n`` the configuration holds its reset values, with all channels
+disabled (``CTRL`` = 0x0000). No channel takes input until you enable it
+through the register ring. The status words read 0 until the first
+acknowledge.
+
+The ring can also reset the input path, each channel and the RS decoder with
+the output stage alone, through the soft reset bits of ``CTRL``. Each is held
+for four core cycles and released through its domain's synchronizer. Counted
+in core edges from E0, the edge at which the update reaches the control unit,
+the domain is released at E7. A channel takes its first transfer at E8, and
+the output FIFO takes its first byte at E9. The symbol side of the input is
+released two ``sym_clk`` edges after E5 and then waits for the ready level as
+above. The interface specification (Resets) gives what each reset clears and
+keeps.
+
+Register ring
+-------------
+
+The ring is a chain of 22 words of 16 bits (352 bits). Words 0 to 8 are the
+configuration that you write, and words 9 to 21 the status that you read. The
+ring shifts at each rising edge of ``ring_clk`` that samples ``ring_load``
+low, so a running clock with ``ring_load`` low always shifts. The length of a
+high pulse on ``ring_load`` selects a load or a reset of the ring.
+
+.. list-table:: Configuration words after ``rst_n``
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Word
+     - Name
+     - Reset
+     - Contents
+   * - 0
+     - ``CTRL``
+     - 0x0000
+     - channel enable [3:0], channel soft reset [7:4], input soft reset [8],
+       decoder soft reset [9]
+   * - 1 to 4
+     - ``CH_CFG_A[c]``
+     - 0x1800
+     - decode delay [11:0] (2,048 branches), rate [12] (1 for 3/4)
+   * - 5 to 8
+     - ``CH_CFG_B[c]``
+     - 0x0803
+     - threshold spacing exponent [2:0] (3), timeout [15:4] in 16-cycle units
+       (128)
+
+To write a configuration and read the status:
+
+#. Drive ``ring_load`` low and shift in the 352 bits on ``ring_din``, bit 0
+   of word 0 first, with the reserved bits at 0. At each shifting edge your bit
+   goes in and the bit that ``ring_dout`` showed before the edge comes out.
+#. Raise ``ring_load`` right after the 352nd shifting edge, because an idle
+   edge between the last shift and the load shifts the chain again.
+#. Hold ``ring_load`` high for 1 to 15 rising edges. Nothing happens while it
+   is high.
+#. Drive it low. The first rising edge that samples it low commits the load
+   and shifts nothing. An accepted load copies words 0 to 8 into the holding
+   registers and sends one update to the core. The same edge loads the chain
+   in parallel with the holding registers and the status capture.
+#. Read the readback in the 352 shifting edges that directly follow the
+   commit, while you shift in the next configuration. Bit 0 of word 0 comes
+   out first.
+#. Check ``GLOBAL`` bit 0 in the readback. It is set when the load was
+   refused, because the last update still awaited its acknowledge, and the
+   holding registers were then left unchanged.
+#. Write each soft reset bit that you set back to 0 in the next load, or the
+   domain is reset again.
+
+The status read after load n is the snapshot taken at load n-1. After an
+accepted commit at ring edge T, a commit at T + 4 or later is accepted, unless
+the acknowledge had to wait for the 64-cycle spacing of its synchronizer,
+which delays it by at most about seven ring clocks. A full load takes at least
+35.4 us at 10 MHz, so a host that shifts the whole chain between loads is never
+refused. Rate and decode delay take effect only when a channel leaves reset, so
+set the channel's soft reset bit in the same update as a new rate or delay.
+
+To reset the ring alone, hold ``ring_load`` high for 16 or more rising edges of
+``ring_clk``. The reset is taken at the 16th high sample and clears the chain,
+the load protocol, the status capture and the ring's sticky bits. It keeps the
+holding registers, the flag that an update awaits acknowledge and the crossing
+synchronizers, and it sends no update, so the core keeps its configuration.
+The edge that samples ``ring_load`` low again ends the reset and neither shifts
+nor commits. The next rising edge is the first shift.
+
+Pin timing
+----------
+
+The budgets are given at the pins against the clock named in the table.
+Sign-off assumes a ``sg13g2_buf_4`` driving each input and 10 pF on each
+output, in both modes.
+
+.. list-table:: Pin budgets
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pins
+     - Reference
+     - Input or output delay
+     - Board
+   * - ``sym_i``, ``sym_q``, ``sym_tag``, ``sym_valid``, ``sym_punct``
+     - rising edge of ``sym_clk``
+     - input, 1 ns min, 9 ns max
+     - ``sg13g2_buf_4`` driver
+   * - ``out_data``, ``out_tag``, ``out_strobe``, ``out_frame``,
+       ``out_uncorr``, ``lock[3:0]``, ``alarm``
+     - rising edge of ``out_clk``
+     - output, -3 ns min, 17 ns max
+     - 10 pF load
+   * - ``ring_din``, ``ring_load``
+     - rising edge of ``ring_clk``
+     - input, 0 ns min, 45 ns max
+     - ``sg13g2_buf_4`` driver
+   * - ``ring_dout``
+     - rising edge of ``ring_clk``
+     - output, 0 ns min, 45 ns max
+     - 10 pF load
+   * - ``scan_in``, ``scan_en``, ``test_mode`` (function)
+     - rising edge of ``core_clk``
+     - input, 0.194 ns min, 3.883 ns max (2% and 40% of the period)
+     - ``sg13g2_buf_4`` driver
+   * - ``scan_out`` (function)
+     - rising edge of ``core_clk``
+     - output, 0 ns min, 3.883 ns max
+     - 10 pF load
+   * - all data pins (shift)
+     - rising edge of ``core_clk`` at 25 MHz
+     - input 0.2 ns min and 16 ns max, output 0 ns min and 16 ns max
+     - as above
+
+The output budget leaves 3 x 9.708 - 17 = 12.1 ns of setup and 9.708 - 3 = 6.7
+ns of hold inside the chip, and ``out_clk`` leaves through the same pad cell
+into the same load as its data. ``lock`` and ``alarm`` leave on the north edge
+but are timed against ``out_clk`` on the east edge. The budgets apply at the
+pins, so a difference in board trace delay between ``out_clk`` and these two
+pins comes out of the board's margin. The ring pins are sampled straight
+from their pads.
+
+The sign-off runs ``clarion_fec.record`` and ``clarion_fec`` on the layout of
+commit 31d60e2 passed every timing check in both modes at the three corners,
+these budgets included, with a worst setup slack of +0.049 ns and a worst hold
+slack of +0.124 ns.
+
+Idle behaviour
+--------------
+
+A channel's activity monitor runs on the ungated core clock and watches its
+transfers. The carrier is present for 16,384 core cycles (about 159 us) after
+the last transfer and then falls. At a carrier loss, and at a disable, the
+channel shuts down:
+
+#. It stops taking input and drops ``lock[c]``.
+#. At a carrier loss, and at the disable of a locked channel, it raises
+   ``alarm``, which stays high for 32 ``out_clk`` periods after the last
+   alarm event, with ``out_clk`` running all that time. The carrier loss and
+   the lock loss of a locked channel give one alarm event.
+#. It discards its pipeline and its partial frame, but the RS decoder still
+   decodes and sends its complete pending frames.
+#. It closes its clock gate once no work is left.
+
+In idle (no carrier on any channel, ring clock running) only the core clock
+trunk up to the gates, the activity monitors, the input FIFO's read side, the
+ring domain, the output divider and the lock and alarm registers toggle.
+``out_clk`` is held low once its 16 or 32 periods have passed. ``sym_clk`` may
+keep running with ``sym_valid`` low, as it does in the idle run. The next
+carrier starts from an empty channel, and no byte from before the gap leaves.
+``lock[c]`` rises again when frame sync has seen three unique words.
+
+``make idle-power`` on the final layouts of the sign-off run ``clarion_fec``
+(commit 31d60e2) compared the testbench's idle run with its workload run at the
+typical corner. Idle standard-cell power was 7.96 mW against 50.56 mW, 15.75%
+against the specification's 15%, and 15.34% with pads and SRAMs included. This
+is an open item (see below).
+
+Test mode and scan
+------------------
+
+``test_mode`` is a static pin. With it high, test clock multiplexers replace
+the symbol, ring and output divider clocks by ``core_clk``, the clock gates are
+transparent, all resets follow ``rst_n`` straight from its pad and the soft
+resets are ignored. ``out_clk`` then carries ``core_clk``. With ``test_mode``
+low the ``scan_out`` pins are held low.
+
+There are three chains of equal length. Chain k runs from ``scan_in[k]``
+through a third of the chip-level registers and then through the chain of
+partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level registers are
+ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch at
+each change of clock and before the partition. Each chain also starts with a
+lockup latch on the core clock, which cuts the path from its south pad to the
+chain's first register in half a period. No chain ends on the first stage of a
+synchronizer.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 10 16 16 20 18 20
+
+   * - Chain
+     - Input (lead)
+     - Output (lead)
+     - Chip-level flops
+     - Partition flops
+     - Length
+   * - 0
+     - ``scan_in[0]`` (18)
+     - ``scan_out[0]`` (27)
+     - 769
+     - 1,434
+     - 2,203
+   * - 1
+     - ``scan_in[1]`` (20)
+     - ``scan_out[1]`` (29)
+     - 769
+     - 1,434
+     - 2,203
+   * - 2
+     - ``scan_in[2]`` (22)
+     - ``scan_out[2]`` (31)
+     - 769
+     - 1,434
+     - 2,203
+
+The lengths were measured by ``make scan-check-chip`` on the final layouts of
+the sign-off run ``clarion_fec`` (commit 31d60e2), which shifted alternating
+and random patterns through all three chains at 25 MHz and got all bits back
+intact and not inverted.
+
+To apply a pattern:
+
+#. Set ``test_mode`` to 1 and hold ``rst_n`` high.
+#. Set ``scan_en`` to 1 and shift 2,203 bits into all three chains at once
+   with ``core_clk`` at 25 MHz (about 88 us).
+#. Set ``scan_en`` to 0 and give the capture edges on ``core_clk``.
+#. Set ``scan_en`` to 1 and shift the result out on ``scan_out`` while the
+   next pattern shifts in.
+
+Sign-off times two modes, function (``test_mode`` low) and shift
+(``test_mode`` and ``scan_en`` both high at 25 MHz). A capture with
+``test_mode`` high and ``scan_en`` low is timed by neither. No test pattern set
+comes with the design, and its scan check only shifts patterns through the
+chains.
+
+Hand-off views
+--------------
+
+The views are built from the final layouts of both levels and are not kept in
+the repository. ``make signoff`` rebuilds every level from a clean checkout to
+GDS, runs the ECO rounds, the sign-off command and the project's own checks on
+each, and ends by writing the views. It takes about three hours. ``make views``
+writes the views again from the final layouts that ``make signoff`` left in
+``build/``, reads each one back and checks the bond pads of the final DEF and
+the streamed GDS against the bonding table.
+
+.. list-table:: Views in ``build/views/LEVEL/`` (LEVEL is ``clarion_fec`` or ``fec_channel``)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - streamed layout, with pad ring, seal ring and fill for the chip
+   * - ``LEVEL.lef``
+     - abstract of the final layout
+   * - ``LEVEL.v``
+     - final netlist without fill, taps and I/O fillers, antenna diodes kept
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model per corner, from the final layout with its sign-off
+       parasitics
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics that the level's sign-off run extracted and timed with
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the shift mode
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The chip's timing views read the partition's new views. A
+clean rebuild applies the third ECO round's edits from the start, so its layout
+can differ from the one recorded for commit 31d60e2.
+
+Open items
+----------
+
+The chip is not signed off. The sign-off run ``clarion_fec`` on the layout of
+commit 31d60e2 ended "SIGNOFF OPEN clarion_fec (not signed off): 30 passed;
+open: routing". The open items stand in ``tb/pending``:
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Item
+     - Figure
+     - Run
+     - Cause
+   * - ``routing:top_layer``
+     - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
+       um and 43 more)
+     - sign-off run ``clarion_fec`` on the layout of commit 31d60e2
+     - The kit's I/O pads and bond pads join on TopMetal2, which the
+       specification keeps for power. This is the kit's structure and stays
+       open.
+   * - ``idle_power``
+     - 15.75% of full-load standard-cell power (7.96 against 50.56 mW)
+       against 15%, 15.34% with pads and SRAMs
+     - ``make idle-power`` on the final layouts of the sign-off run
+       ``clarion_fec`` (commit 31d60e2)
+     - The chip's register tree and top (3.27 mW) and the partitions' trees
+       up to their channel gates (2.84 mW) keep running in idle.
+   * - ``fano_origin_wrap``
+     - unit case ``model_half_origin_wrap``: 6,245 moves and 1 held against
+       the model's 6,294
+     - Fano unit testbench (``make unit``) on the frozen RTL of 6b739e4
+     - After 4,096 branches without an overflow the decoder refuses a legal
+       back move. The fix changes the RTL after freeze and needs both levels
+       rebuilt.
