@@ -51,6 +51,38 @@ def read_blocks(path):
     return blocks
 
 
+TREES = (
+    (r"^g_channel\[\d+\]\.u_channel/(delaybuf_|clkbuf_regs_|clkbuf_[\d_]+clk_regs$|ungated_)",
+     "partition branch ahead of the channel gate"),
+    (r"^g_channel\[\d+\]\.u_channel/clkbuf_.*gated_clk", "partition tree behind the channel gate"),
+    (r"^g_channel\[\d+\]\.u_channel/clkbuf_", "partition root to the channel gate"),
+    (r"^g_channel\[\d+\]\.u_channel/clkload", "partition tree behind the channel gate"),
+    (r"^(clkbuf_|clkload).*core_clk_core_regs$", "chip core register tree"),
+    (r"^(clkbuf_|clkload).*core_clk_core$", "chip core tree to the gates"),
+    (r"^channel_clk_", "chip trunk to the partitions"),
+    (r"^(clkbuf_|clkload).*(clk_symbol|u_input)", "chip symbol and input trees"),
+    (r"^(clkbuf_|clkload).*(clk_ring|u_ring)", "chip ring trees"),
+    (r"^((clkbuf_|clkload).*(out_phase|out_div|u_output)|divider_clk_buffer)", "chip output trees"),
+    (r"^(clkbuf_|clkload)", "chip other gated trees"),
+)
+
+
+def read_trees(path):
+    """Return the power of the clock tree cells of each tree in milliwatts."""
+    trees = collections.Counter()
+    with open(path) as cells:
+        for line in cells:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            name = fields[0].replace("\\", "")
+            for pattern, tree in TREES:
+                if re.search(pattern, name):
+                    trees[tree] += float(fields[5]) * 1e3
+                    break
+    return trees
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("idle")
@@ -73,6 +105,13 @@ def main():
     print("idle_power: standard-cell power by block in mW (partition figures sum the three instances)")
     for block, power in idle_blocks.most_common(12):
         print(f"idle_power:   {block:<36} {power:8.3f} {workload_blocks[block]:9.3f}")
+
+    # Clock tree cells by tree, named by the tree builder and the clock scripts
+    idle_trees = read_trees(arguments.idle + ".cells")
+    workload_trees = read_trees(arguments.workload + ".cells")
+    print("idle_power: clock tree buffers by tree in mW (partition figures sum the three instances)")
+    for tree, power in idle_trees.most_common():
+        print(f"idle_power:   {tree:<44} {power:8.3f} {workload_trees[tree]:9.3f}")
 
     # Ratios against the limit
     standard_ratio = idle["Standard cells"] / workload["Standard cells"]
