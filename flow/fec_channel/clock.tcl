@@ -108,7 +108,7 @@ for {set step 1} {$step <= $steps} {incr step} {
     set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ungated_spine_$step]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ungated_spine_$step]
+    set net [odb::dbNet_create $block ungated_spine_clk_$step]
     $net setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm X] connect $net
@@ -140,7 +140,7 @@ foreach leaf $leaves {
     set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ungated_leaf_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ungated_leaf_$index]
+    set net [odb::dbNet_create $block ungated_leaf_clk_$index]
     $net setSigType CLOCK
     [$inst findITerm A] connect $best
     [$inst findITerm X] connect $net
