@@ -153,28 +153,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $channel_pin disconnect
 
     # Latch the chain's input at its pad
-    # In function the input is timed into the first register against the core clock, and hold delay in
-    # shift stacked up on the long wire from the south pads (0.05 ns of setup left at the slow corner).
-    # A lockup latch open while the core clock is low takes the wire out of both: it passes the pad's
-    # value to the first register within the same shift cycle, half a period before that register's edge.
+    # The input is budgeted against the core clock at its pad, while the chip's registers are clocked
+    # about 3.7 ns later through the tree: taken straight into the first register, its hold needed
+    # 3.5 ns of delay cells on the long wire from the south pads, which left 0.05 ns of setup at the
+    # slow corner. A latch that is open while the core clock is high, clocked from the tree like the
+    # registers, holds the pad's value from its late falling edge until the next cycle's input has
+    # arrived (half a period of hold) and passes it to the first register within the same shift cycle;
+    # the first register's hold against the latch is one tree leaf's skew. A latch open while the clock
+    # is low, tried first, closes at the late rising edge instead and missed hold by 2.75 ns.
+    # The latch takes the clock net of the core register nearest to the pad.
     set pad_pin [$previous getFirstOutput]
     lassign [$pad_pin getAvgXY] - pad_x pad_y
     set core [$block getCoreArea]
     set pad_x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
     set pad_y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
-    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_${chain}_input]
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_${chain}_input_tie]
-    foreach inst [list $latch $tie] {
-        $inst setLocation $pad_x $pad_y
-        $inst setPlacementStatus PLACED
+    set nearest ""
+    set nearest_distance 0
+    foreach entry $flops {
+        if {![string match *core_clk [lindex $entry 0]]} {
+            continue
+        }
+        lassign [[lindex $entry 3] getLocation] x y
+        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [lindex $entry 3]
+            set nearest_distance $distance
+        }
     }
-    set high [odb::dbNet_create $block scan_lockup_${chain}_input_high]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    [$latch findITerm GATE_N] connect [::fec_pad_net $block core_clk p2c]
+    if {$nearest eq ""} {
+        error "scan_in$chain: no core register to clock its input latch"
+    }
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dlhq_1] scan_lockup_${chain}_input]
+    $latch setLocation $pad_x $pad_y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm GATE] connect [[$nearest findITerm CLK] getNet]
     [$latch findITerm D] connect $previous
     set previous [odb::dbNet_create $block scan_lockup_${chain}_input_q]
     [$latch findITerm Q] connect $previous
+    puts "Scan: chain $chain input latch clocked with [$nearest getName], [expr {$nearest_distance / $micron}] um away"
 
     set source ""
     set launch ""
