@@ -389,11 +389,11 @@ through a third of the chip-level registers and then through the chain of
 partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level registers are
 ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch at
 each change of clock and before the partition. Each chain also starts with a
-latch that is open while the core clock is high, clocked from the register tree
-next to its south pad, so that the input's hold does not depend on the tree's
-insertion delay. ``scan_in`` is applied 0.005 to 0.4 of the period after the
-rising edge of ``core_clk``, the window that sign-off times. No chain ends on
-the first stage of a synchronizer.
+scan register and a lockup latch clocked from the root of the core clock tree,
+so that the input's hold does not depend on the tree's insertion delay.
+``scan_in`` is applied 0.005 to 0.4 of the period after the rising edge of
+``core_clk``, the window that sign-off times. No chain ends on the first stage
+of a synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -1147,10 +1147,11 @@ the chains hold 769 chip-level registers each ahead of a partition chain of
 1,433 flops, 2,202 in all. Within the chip-level part the registers
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
 at each change of clock and before the partition. Each chain also starts with a
-latch that is open while the core clock is high, clocked from the register tree
-next to its south pad: it holds the pad's value from its late falling edge
-until the next cycle's input has arrived, so that the input needs no hold
-delay cells against the tree's insertion delay and keeps its setup budget.
+scan register and a lockup latch that the root of the core clock tree clocks:
+the chip's registers are clocked 1 to 3.5 ns after the pad, so an input taken
+straight into them needs that much hold delay against its pad budget, while
+the register at the root takes it within the budget and the latch passes it
+on half a period later.
 Clock gates are transparent
 while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
 stage of a synchronizer. A scan shift simulation flushes a pattern through

@@ -67,7 +67,7 @@ proc ::next_scan_input {net depth} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {($pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]) || ($pin eq "D" && [regexp {^sg13g2_dl(lrq|hq)_} $master])} {
+            if {($pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]) || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
                 set output [expr {$pin eq "A" ? "X" : "Q"}]
                 set found [::next_scan_input [[$inst findITerm $output] getNet] [expr {$depth - 1}]]
                 if {$found ne ""} {

@@ -82,7 +82,7 @@ reason = "the flow swaps in scan flip-flops at the floorplan and stitches the ch
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between clock domains, open while the launching clock is low, and one latch at each chain's input, open while the core clock is high"
+reason = "lockup latches where a scan chain passes between clock domains, open while the launching clock is low"
 
 [[timing.macro_pin]]
 name = ["u_io/u_pad_*/pad"]

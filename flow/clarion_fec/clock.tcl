@@ -77,6 +77,38 @@ foreach entry [lsort -integer -decreasing -index 0 $channels] {
     incr index
 }
 
+# Clock each scan chain's input register and its lockup latch from the root of the core tree
+# The tree builder balanced them with the registers, 1 to 3.5 ns after the pad, and the chain input's
+# hold against its pad budget then needs that much delay again. On the root they take the pad's value
+# about 0.3 ns (fast corner) after the pad's edge, and the latch gives the first register half a period.
+set root_buffer [$block findInst clkbuf_0_core_clk_core]
+lassign [$root_buffer getLocation] root_x root_y
+set inputs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_(retime|lockup)_\d+_input(_tie\w*)?$} [$inst getName] - - tie]} {
+        lappend inputs [list $inst $tie]
+    }
+}
+set moved 0
+foreach entry $inputs {
+    lassign $entry inst tie
+    $inst setLocation $root_x $root_y
+    $inst setPlacementStatus PLACED
+    if {$tie ne ""} {
+        continue
+    }
+    set clock_pin [$inst findITerm [expr {[string match scan_retime* [$inst getName]] ? "CLK" : "GATE_N"}]]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $root
+    ::drop_unloaded $old
+    incr moved
+}
+if {$moved != 6} {
+    error "Scan inputs: $moved registers and latches found on the chains' inputs, 6 expected"
+}
+puts "Scan inputs: 3 input registers and 3 lockup latches on [$root getName]"
+
 # Clock the output divider from a tap of the register tree
 # From the root, the divider led the core registers that take its tick by about 2 ns, and hold
 # repair put 14 delay cells on the tick path, which then missed setup by 1.2 ns. The tap is the net

@@ -152,45 +152,39 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $channel_pin disconnect
 
-    # Latch the chain's input at its pad
+    # Retime the chain's input at the root of the core clock tree
     # The input is budgeted against the core clock at its pad, while the chip's registers are clocked
-    # about 3.7 ns later through the tree: taken straight into the first register, its hold needed
-    # 3.5 ns of delay cells on the long wire from the south pads, which left 0.05 ns of setup at the
-    # slow corner. A latch that is open while the core clock is high, clocked from the tree like the
-    # registers, holds the pad's value from its late falling edge until the next cycle's input has
-    # arrived (half a period of hold) and passes it to the first register within the same shift cycle;
-    # the first register's hold against the latch is one tree leaf's skew. A latch open while the clock
-    # is low, tried first, closes at the late rising edge instead and missed hold by 2.75 ns.
-    # The latch takes the clock net of the core register nearest to the pad.
-    set pad_pin [$previous getFirstOutput]
-    lassign [$pad_pin getAvgXY] - pad_x pad_y
+    # 1 to 3.5 ns later through the tree. Taken straight into the first register, its hold needed
+    # 3.5 ns of delay cells on the wire from the south pads, which left 0.05 ns of setup at the slow
+    # corner. A latch at the pad, clocked from the tree, either closed at the late rising edge and
+    # missed hold by 2.75 ns (open while the clock is low), or borrowed time (open while it is high).
+    # A scan register that the clock tree's root clocks takes the input within the pad's own budget,
+    # and a lockup latch on the same clock passes it to the first register half a period later. Both
+    # stand beside the core clock pad here; the clock script hangs them on the root after the tree.
+    set clock_net [::fec_pad_net $block core_clk p2c]
+    lassign [[$clock_net getFirstOutput] getAvgXY] - clock_x clock_y
     set core [$block getCoreArea]
-    set pad_x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
-    set pad_y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
-    set nearest ""
-    set nearest_distance 0
-    foreach entry $flops {
-        if {![string match *core_clk [lindex $entry 0]]} {
-            continue
-        }
-        lassign [[lindex $entry 3] getLocation] x y
-        set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest [lindex $entry 3]
-            set nearest_distance $distance
-        }
+    set clock_x [expr {min(max($clock_x, [$core xMin]), [$core xMax])}]
+    set clock_y [expr {min(max($clock_y, [$core yMin]), [$core yMax])}]
+    set retime [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] scan_retime_${chain}_input]
+    set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_retime_${chain}_input_tiehi]
+    set tie_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_retime_${chain}_input_tielo]
+    foreach inst [list $retime $tie_high $tie_low] {
+        $inst setLocation $clock_x $clock_y
+        $inst setPlacementStatus PLACED
     }
-    if {$nearest eq ""} {
-        error "scan_in$chain: no core register to clock its input latch"
-    }
-    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dlhq_1] scan_lockup_${chain}_input]
-    $latch setLocation $pad_x $pad_y
-    $latch setPlacementStatus PLACED
-    [$latch findITerm GATE] connect [[$nearest findITerm CLK] getNet]
-    [$latch findITerm D] connect $previous
-    set previous [odb::dbNet_create $block scan_lockup_${chain}_input_q]
-    [$latch findITerm Q] connect $previous
-    puts "Scan: chain $chain input latch clocked with [$nearest getName], [expr {$nearest_distance / $micron}] um away"
+    set high [odb::dbNet_create $block scan_retime_${chain}_input_high]
+    set low [odb::dbNet_create $block scan_retime_${chain}_input_low]
+    [$tie_high findITerm L_HI] connect $high
+    [$tie_low findITerm L_LO] connect $low
+    [$retime findITerm RESET_B] connect $high
+    [$retime findITerm D] connect $low
+    [$retime findITerm SCD] connect $previous
+    [$retime findITerm SCE] connect $scan_enable
+    [$retime findITerm CLK] connect $clock_net
+    set previous [odb::dbNet_create $block scan_retime_${chain}_input_q]
+    [$retime findITerm Q] connect $previous
+    set previous [::fec_lockup $block $retime $previous "scan_lockup_${chain}_input"]
 
     set source ""
     set launch ""

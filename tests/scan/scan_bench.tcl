@@ -112,7 +112,6 @@ set links {
     {{^sg13g2_and2_\d+$} {A B} X 0}
     {{^sg13g2_nand2_\d+$} {A B} Y 1}
     {{^sg13g2_dllrq_\d+$} D Q 0}
-    {{^sg13g2_dlhq_\d+$} D Q 0}
     {{^sg13g2_IOPadIn$} pad p2c 0}
     {{^sg13g2_IOPad(Out|TriOut)\w*$} c2p pad 0}
 }
@@ -151,7 +150,7 @@ proc next_element {module net end} {
                         if {![dict exists $seen $out]} {
                             dict set seen $out 1
                             lappend next [list $out [expr {$inversions + $inverting}] \
-                                [expr {$latches + [regexp {^sg13g2_dl(lrq|hq)_} $cell]}]]
+                                [expr {$latches + [string match sg13g2_dllrq* $cell]}]]
                         }
                     }
                 }

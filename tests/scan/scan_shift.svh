@@ -22,21 +22,17 @@
     end
   end
 
-  // Apply a bit 2 ns (0.05 of the period) after each rising edge and sample the chain ends 1 ns before the next
-  // The input changes inside the shift budget of 0.005 to 0.4 of the period after the rising edge. The
-  // cell models have no delay on the clock tree, so an input that changed on the falling edge would race
-  // the chip's input latch, which closes on that edge.
-  // Bit n goes in at rising edge n + 1, so a chain of L flip-flops shows it from rising edge n + L on.
+  // Apply a bit at each falling edge and sample the chain ends before each rising edge
+  // Bit n goes in at rising edge n, so a chain of L flip-flops shows it from rising edge n + L - 1 on.
   initial begin
     $display("scan: shifting %0d alternating and %0d random bits through %0d chains at 25 MHz", ALTERNATING,
              TOTAL - ALTERNATING, CHAINS);
     for (int n = 0; n < TOTAL; n++) begin
-      @(posedge shift_clk);
-      #2;
+      @(negedge shift_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         chain_in[chain] = sent[chain][n];
       end
-      #37;
+      #19;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][n] = chain_out[chain];
       end
