@@ -79,6 +79,11 @@ ci: model mutants unit xcheck channel-place chip-synth early
 # round against the parasitics of its first ECO layout, and the chip two more rounds, each against the
 # sign-off run of the one before, whose edits skip what an earlier round put in. A level whose last run
 # misses leaves a mark, so that the project's checks still run on both levels before make fails.
+# RECORD=1 makes each level's verdict run write its figures to runs/signoff.csv, for a release run
+# after a change that moved them.
+RECORD ?=
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+
 signoff:
 	rm -f $(BUILD)/signoff/*.missed
 	$(MAKE) channel-place channel-gds
@@ -87,7 +92,7 @@ signoff:
 	$(MAKE) channel-eco
 	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical --out $(BUILD)/signoff/fec_channel.eco; true
 	$(MAKE) channel-eco-again channel-routed-views
-	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/fec_channel \
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fec_channel \
 	  || touch $(BUILD)/signoff/fec_channel.missed
 	$(MAKE) chip-place chip-gds
 	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,clocks,electrical \
@@ -99,7 +104,7 @@ signoff:
 	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec; true
 	$(MAKE) chip-eco-again
-	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/clarion_fec \
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/clarion_fec \
 	  || touch $(BUILD)/signoff/clarion_fec.missed
 	$(MAKE) -k xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels idle-power top-layer bonding-gds views
 	@for level in fec_channel clarion_fec; do \
