@@ -1,17 +1,18 @@
 Bonding
 =======
 
-Clarion-FEC is bonded into a 64-lead QFN, 16 leads a side, with one pad of the
-I/O ring to each lead. Leads are counted in the usual QFN way, seen from the
-top with lead 1 at the north end of the west edge and counting
-counter-clockwise: leads 1 to 16 run down the west edge, 17 to 32 along the
-south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the
-north edge from east to west.
+Clarion-FEC is bonded into a 64-lead QFN with 16 leads a side and one pad of
+the I/O ring to each lead. Leads are counted in the usual QFN way, seen from
+the top and counter-clockwise from lead 1 at the north end of the west edge.
+Leads 1 to 16 run down the west edge, and leads 17 to 32 run along the south
+edge from west to east. Leads 33 to 48 run up the east edge, and leads 49 to 64
+run along the north edge from east to west.
 
-Each pad instance lies in ``u_io`` (``fec_io_ring``), and its name carries the
-edge and its place on that edge (west and east pads count from south to north,
-north and south pads from west to east), which is the order in which the flow
-places them. A supply pad's pin is the supply net that the ring joins it to.
+Each pad instance lies in ``u_io`` (``fec_io_ring``). Its name carries the edge
+and its place on that edge, which is the order in which the flow places the
+pads. West and east pads are counted from south to north, and north and south
+pads from west to east. The pin of a supply pad is the supply net that the ring
+joins it to.
 
 The placed chip is held to this table by ``make check-bonding``, which
 fails when a pad stands on another edge or in another order than its lead.

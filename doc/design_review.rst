@@ -24,20 +24,22 @@ passed.
        edges, so the optional extra station of the plan made six. Both long
        wires also carry the skew between gated trees.
      - high
-     - Exactly five cycles with one register per step, the read-data register
-       at the macro's pins driving the ``rs_*`` data pins, no spare station.
-       Each long wire closes in one cycle at the farthest channel.
-     - RTL assertions ``read_latency`` and ``read_consume`` in
-       ``fec_rs_decoder`` (input valid equals ``rs_rd_en[k]`` five edges
-       earlier, every channel) in every bench run, on the RTL and the
-       netlists. Bus plan timing of every step of every channel at both
+     - The read takes exactly five cycles with one register per step. The
+       read-data register at the macro pins drives the ``rs_*`` data pins,
+       and no spare station is added. Each long wire closes in one cycle at
+       the farthest channel.
+     - The RTL assertions ``read_latency`` and ``read_consume`` in
+       ``fec_rs_decoder`` check in every bench run, on the RTL and the
+       netlists, that input valid equals ``rs_rd_en[k]`` five edges earlier
+       on each channel. The bus plan times each step of each channel at both
        corners, gate insertion delay included.
      - passes. The assertions hold in every bench run and in every
        gate-level run of both levels (``fec_channel.record`` and
        ``clarion_fec``). ``make buses`` on the final chip layout (sign-off
        run ``clarion_fec``, commit 31d60e2) counts five register edges on
        all three channels and finds every step met at the slow, typical and
-       fast corners, gate insertion delay included (``doc/bus_plan.rst``)
+       fast corners, gate insertion delay included (Clarion-FEC bus plan,
+       section RS read path)
    * - R2
      - A ring-only reset cleared the ring's toggle, so the core saw an edge
        and copied holding registers that the same reset was clearing, and
@@ -48,8 +50,8 @@ passed.
      - Only ``rst_n`` clears crossing toggles, synchronizer stages and the
        holding registers. The ring reset clears the chain, the protocol state
        and the status capture.
-     - bench run ``ring``: an odd number of updates, then a ring reset in
-       mid-traffic. The shadow configuration and the output stream stay
+     - bench run ``ring``, with an odd number of updates and then a ring
+       reset in mid-traffic. The shadow configuration and the output stream stay
        unchanged, and the ring records no acknowledge, lock or alarm event.
        The same case in the ring unit testbench (``ring_control_tb``).
      - passes in the unit testbench and in bench run ``ring``
@@ -63,9 +65,10 @@ passed.
      - The activity monitor's timeout is carrier loss. The channel drops
        lock, sends an alarm event and discards what it holds, as a channel
        reset does, before its gate closes.
-     - bench run ``carrier``: lock, stop the transfers mid-frame past the
-       timeout, check that ``lock[c]`` falls and ``alarm`` rises, restart,
-       check that no byte from before the gap leaves.
+     - bench run ``carrier``. The channel locks, the transfers stop
+       mid-frame for longer than the timeout, and the run checks that
+       ``lock[c]`` falls and ``alarm`` rises. After the restart it checks
+       that no byte from before the gap leaves.
      - passes in bench run ``carrier`` (``clarion_fec.bench2``)
    * - R4
      - The plan had 15, 18, 15 and 16 pads on the west, east, north and south
@@ -75,10 +78,10 @@ passed.
      - 16 pads on every edge. One I/O pair on the east, five supply pads on
        each of the west and north (the sixth core pair split between them),
        and eight on the south.
-     - CI floorplan script: die pads per edge against 16 and against the
-       bonding table.
-     - passes. The bonding table (``doc/bonding.rst``) exists, and
-       ``make check-bonding`` holds the placed pads to it
+     - The CI floorplan script checks the die pads on each edge against 16
+       and against the bonding table.
+     - passes. The bonding table exists, and ``make check-bonding`` holds
+       the placed pads to it
    * - R5
      - 388,560 um2 of SRAM and about 174,000 um2 of cells in a 1.45 x 0.60 mm
        partition is 65% before the tree and repair, and the band under the
@@ -89,12 +92,13 @@ passed.
        reach east under the codeword buffer, and 52% is the chip's
        utilization over all levels. The partition is reshaped if three do not
        fit the core.
-     - CI floorplan script: utilization of each level and of the chip over
-       all levels, halos inside the outline. Flow runs: the partition's
-       placement density map with the run record.
+     - The CI floorplan script checks the utilization of each level and of
+       the chip over all levels, and that the halos lie inside the outline.
+       The flow runs produce the partition placement density map with the
+       run record.
      - passes. The floorplan script passes at placement, and the density
-       map of the rebuilt partition's placement (``make density-map``,
-       ``runs/channel_density.rst``) puts both logic regions below 65%
+       map of the rebuilt partition placement (``make density-map``, run
+       record on channel placement density) puts both logic regions below 65%
        (61.1% and 61.6%), with one row north of the path memory's halo at
        85 to 89%
    * - R6
@@ -105,9 +109,9 @@ passed.
      - medium
      - Code rate and decode delay take effect only when the channel leaves
        reset. Threshold spacing and timeout take effect at the next node move.
-     - bench run ``delay``: write the delay +512 and -512 in mid-traffic,
-       check that the output is unchanged against the model until the
-       channel is reset, and that the new delay holds after it.
+     - bench run ``delay``, which writes the delay +512 and -512 in
+       mid-traffic and checks that the output is unchanged against the model
+       until the channel is reset, and that the new delay holds after it.
      - passes in bench run ``delay`` (``clarion_fec.bench2``)
    * - R7
      - With lock and alarm in the output stage, the decoder soft reset
@@ -119,8 +123,9 @@ passed.
      - The decoder reset acts on the output port registers synchronously at
        an ``out_phase`` edge, with ``out_strobe`` low first, and leaves the
        lock and alarm registers alone.
-     - bench run ``decoder_reset``: the decoder reset at each of the four
-       core phases of ``out_clk`` in mid-traffic, with a board model that
+     - bench run ``decoder_reset``, which applies the decoder reset at each
+       of the four core phases of ``out_clk`` in mid-traffic, with a board
+       model that
        checks that ``lock[c]`` stays high and every strobed byte matches the
        model. The four phases in the output unit testbench (``output_tb``).
      - passes in the unit testbench and in bench run ``decoder_reset``
@@ -135,7 +140,7 @@ passed.
        information bytes carry the overhead. The RS(194,178) of public modem
        documentation is not taken, because the requirements fix RS(126,112).
      - bench runs ``workload`` (rate 3/4) and ``rate_half`` (rate 1/2) at the
-       full composite rate on three channels: no codeword buffer half is
+       full composite rate on three channels. No codeword buffer half may be
        overwritten before the decoder has finished it, and the throughput
        figure states what it counts.
      - passes in bench runs ``workload`` and ``rate_half``, 25.645 Mbit/s
@@ -155,11 +160,11 @@ passed.
      - open. ``make idle-power`` on the final layouts (sign-off run
        ``clarion_fec``, commit 31d60e2, activity from the RTL runs
        ``idle`` and ``workload``) gives 7.96 mW of standard-cell power in
-       idle against 50.56 mW at full load, 15.75% against 15%, and 15.34%
-       with pads and SRAMs. The ungated clock trees dominate idle: the
-       chip's register tree and top draw 3.27 mW and the three partitions'
-       trees up to their channel gates 2.84 mW. Listed as ``idle_power`` in
-       ``tb/pending``
+       idle against 50.56 mW at full load. This is 15.75% against the 15%
+       limit, and 15.34% with pads and SRAMs. The ungated clock trees
+       dominate idle power. The chip register tree and top draw 3.27 mW, and
+       the trees of the three partitions up to their channel gates draw
+       2.84 mW. The miss is listed as ``idle_power`` in ``tb/pending``
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then
@@ -184,10 +189,10 @@ passed.
      - A disable runs the carrier-loss shutdown. Pending frames hold the gate
        open whatever the enable, and they are decoded and delivered before it
        closes.
-     - bench run ``carrier``: disable a locked channel with a frame pending,
-       check that the frame is delivered, ``lock[c]`` falls, the other
-       channels keep their throughput, and the gate closes. The gate held by
-       pending work in the clock unit testbench (``channel_clock_tb``).
+     - bench run ``carrier``, which disables a locked channel with a frame
+       pending and checks that the frame is delivered, ``lock[c]`` falls, the
+       other channels keep their throughput, and the gate closes. The gate held
+       by pending work in the clock unit testbench (``channel_clock_tb``).
      - passes in the unit testbench and in bench run ``carrier``
        (``clarion_fec.bench2``)
    * - S3
@@ -199,15 +204,16 @@ passed.
      - A load commits only when ``ring_load`` falls after 1 to 15 high
        samples. At 16 the ring resets, changes no holding register and sends
        no update.
-     - bench run ``ring``: abort a half-shifted chain with a 16-clock ring
-       reset and check that the shadow configuration and the output stream
-       are unchanged, then commit loads of 1 and 15 clocks. The same case in
-       ``ring_control_tb``, with a new chain shifted in before the reset.
+     - bench run ``ring``, which aborts a half-shifted chain with a
+       16-clock ring reset and checks that the shadow configuration and the
+       output stream are unchanged, then commits loads of 1 and 15 clocks. The
+       same case in ``ring_control_tb``, with a new chain shifted in before the
+       reset.
      - passes in the unit testbench and in bench run ``ring``
        (``clarion_fec.bench2``)
 
-Four later findings came from the project's own tests and from the
-weaknesses that its documents listed after the RTL freeze (K1 to K4). Each
+Four later findings (K1 to K4) came from the project tests and from the
+weaknesses that the documents listed after the RTL freeze. Each
 failing test was written and seen to fail on the frozen RTL before the RTL
 changed, as the run record on the RTL revision after freeze shows. None of them
 changes a partition pin or the architecture's clocks.
@@ -244,7 +250,7 @@ changes a partition pin or the architecture's clocks.
      - Every byte taken after the channel's ``rs_ready`` falls within the
        codeword leaves with ``out_uncorr`` high, in either pass, and the
        codeword counts as uncorrectable.
-     - bench run ``resets``: a channel reset lands about 24 bytes into a
+     - bench run ``resets``. A channel reset lands about 24 bytes into a
        codeword's output, and every unflagged byte must be the corrected byte
        and no byte may leave unflagged after a flagged one. Phase 3 of the RS
        unit testbench with the same rule.
@@ -277,8 +283,8 @@ changes a partition pin or the architecture's clocks.
 Runs that the rows above need from the testbench are ``workload``, ``idle``,
 ``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,
 ``carrier``, ``delay`` and ``decoder_reset``. The runs ``noise``,
-``uncorrectable`` and ``resets`` cover no finding of their own and test the
-overflow and erasure path, uncorrectable codewords and each reset alone with an
-access in the first cycle after it. The assertion ``single_move`` in
-``fec_fano``, that every active cycle moves the depth by exactly one branch,
-covers the one-cycle target of the search rather than a finding.
+``uncorrectable`` and ``resets`` cover no separate finding. They test the
+overflow and erasure path, uncorrectable codewords, and each reset alone with
+an access in the first cycle after it. The assertion ``single_move`` in
+``fec_fano`` checks that each active cycle moves the depth by exactly one
+branch. It covers the one-cycle target of the search rather than a finding.

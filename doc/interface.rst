@@ -1,11 +1,12 @@
 Clarion-FEC interface specification
 ===================================
 
-This page gives what you see at the pins of ``clarion_fec``, at the pins of the
-partition ``fec_channel`` and in the register ring, fully enough to verify the
-design from. It also gives the outcome wherever two requests can meet on one
-address or resource, and what every reset does on its own. The code parameters,
-rates and budgets are in the Clarion-FEC specification.
+This specification gives what you see at the pins of ``clarion_fec``, at the
+pins of the partition ``fec_channel`` and in the register ring, fully enough
+for you to verify the design from it. It also gives the outcome wherever two
+requests can meet on one address or resource, and what every reset does on its
+own. The code parameters, rates and budgets are in the Clarion-FEC
+specification.
 
 Chip pins
 ---------
@@ -140,8 +141,8 @@ the pins, against the clock named in the table.
      - ``core_clk``
      - scan chain outputs, low while ``test_mode`` is low
 
-The 20 supply pads are given in the specification's floorplan and in the
-bonding table.
+The 20 supply pads are given in the Clarion-FEC specification, section Pads,
+and in the bonding table.
 
 .. list-table:: Pin timing
    :header-rows: 1
@@ -651,8 +652,8 @@ transfer is accepted again only with the channel enabled and no flush running.
 RS decoder interface
 --------------------
 
-``fec_rs_decoder`` is in the core domain at chip level, behind its own clock
-gate, which is open while any channel is ready or the decoder is not idle.
+``fec_rs_decoder`` is in the core domain at chip level, behind a separate
+clock gate, which is open while any channel is ready or the decoder is not idle.
 
 .. list-table:: ``fec_rs_decoder`` ports
    :header-rows: 1
@@ -721,7 +722,7 @@ byte taken from a channel after its ``ch_ready`` fell within the codeword is
 queued with ``ob_uncorr`` high.
 
 Every codeword must finish within 2,600 core cycles, waiting on the output
-included. The decoder's own testbench measures at most 1,407 cycles from a
+included. The unit testbench of the decoder measures at most 1,407 cycles from a
 codeword's first read to its event, and 1,416 cycles between events.
 
 Where requests meet
@@ -965,7 +966,7 @@ the ungated clock. The depuncturer takes that register when the clock unit
 accepts input (enabled and no flush), packs four branches into a backtrack word
 and writes it on port A. The arrival depth moves on by 4 at the edge at which
 the macro takes the word. The path window reads backtrack words on port B into
-its symbol window, the Fano decoder takes its taps from that window and writes
+its symbol window. The Fano decoder takes its taps from that window and writes
 one decided bit per forward move into the bit window, which spills whole words
 to the path memory. The output reader reads the path memory at the output depth
 and drives frame sync.
@@ -1126,7 +1127,7 @@ and resynchronization:
   rounded down to a multiple of 16, lies above the decoder depth, the windows
   are emptied and recentred there, and the span
   filler writes the hard decisions from the span start to the target.
-  Otherwise the decoder walks on from its own depth. The decoder then walks
+  Otherwise the decoder walks on from its current depth. The decoder then walks
   to the new origin at one branch per cycle with hard decisions (37 to 52
   steps), sets M = T = 0 and starts the search once the symbol of the origin
   has landed, about 50 to 60 cycles after the overflow. The start after a
@@ -1141,7 +1142,7 @@ those of ``fec_fano``. It issues registered requests to port B of the backtrack
 buffer (``bt_read``, ``bt_read_address``) and to the path memory
 (``pm_enable``, ``pm_write``, ``pm_address``, ``pm_write_data``), and takes
 ``cfg_delay``, clamped once as the channel leaves reset. The window follows the
-decoder with its own copies of depth, depth + 1 and depth + 2, moved by
+decoder with separate copies of depth, depth + 1 and depth + 2, moved by
 ``write_enable`` and ``move_back``, so its read multiplexers never load the
 decoder's depth register. A decided bit is written into the bit window one
 cycle after its move. That is safe because the decoder reads its bits 38
@@ -1246,19 +1247,25 @@ next 16 bits count as erased, so no stale bit can take part in a hit.
 ``lock_lost`` pulses once if lock was set, and ``frame_abort`` does not pulse,
 because the deinterleaver sees the flush itself.
 
-``fec_deinterleave`` takes these bytes, writes port A of the codeword buffer,
-drives its port B from the partition's address input register and holds the
-read-data register. It gives ``rs_ready``, ``stat_overrun``, a busy level for a
-partial frame, which a flush clears, and a pending level for complete frames
-and for a read or ``rs_done`` in flight. ``fec_channel_clock`` takes the
-ungated clock, the test enable (``scan_en`` or ``test_mode``), ``cfg_enable``,
-the registered ``in_valid``, busy and pending. It registers the enable and
-gives the gated clock, ``stat_carrier``, the carrier-loss pulse, the flush
-level and an accept level (enabled and not flushing), which admits transfers.
+Deinterleaver and channel clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fec_deinterleave`` takes these bytes and writes them on port A of the
+codeword buffer. It drives port B from the partition's address input register
+and holds the read-data register. Its outputs are ``rs_ready``,
+``stat_overrun``, a busy level for a partial frame, which a flush clears, and a
+pending level for complete frames and for a read or ``rs_done`` in flight.
+
+``fec_channel_clock`` takes the ungated clock, the test enable (``scan_en`` or
+``test_mode``), ``cfg_enable``, the registered ``in_valid``, busy and pending.
+It registers the enable. Its outputs are the gated clock, ``stat_carrier``, the
+carrier-loss pulse, the flush level and an accept level (enabled and not
+flushing), which admits transfers.
+
 The gate is open during a reset and for the first three edges after it, for
 traffic, work, pending frames and a flush, and for two edges after a flush. The
-``stat_*`` pulses and ``stat_lock`` are registered on the gated clock
-(``stat_carrier`` on the ungated one), and a status pin that is still high, or
-a lock pin that differs from frame sync's lock, also holds the gate open. The
+``stat_*`` pulses and ``stat_lock`` are registered on the gated clock, and
+``stat_carrier`` on the ungated one. A status pin that is still high, or a lock
+pin that differs from the lock of frame sync, also holds the gate open. The
 edge that returns a pulse to 0 therefore always comes, and a disabled, idle
 channel shows every status pin low.

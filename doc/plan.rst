@@ -3,12 +3,12 @@ Clarion-FEC specification
 
 Clarion-FEC is the receive-side forward error correction of three Intelsat IDR
 carriers of up to 8.448 Mbit/s each, built in IHP SG13G2 with a 103 MHz core
-clock. Each carrier has its own channel, which depunctures the soft decisions
-from the demodulator, decodes the inner convolutional code with a Fano
-sequential decoder, finds the outer frame and deinterleaves it into a codeword
-buffer. One RS(126,112) errors-and-erasures decoder serves every channel in
-turn and drives the output bus. A register ring on its own clock carries the
-configuration in and the counters out.
+clock. Each carrier is decoded by a separate channel, which depunctures the
+soft decisions from the demodulator, decodes the inner convolutional code with
+a Fano sequential decoder, finds the outer frame and deinterleaves it into a
+codeword buffer. One RS(126,112) errors-and-erasures decoder serves every
+channel in turn and drives the output bus. A register ring on its own clock
+carries the configuration in and the counters out.
 
 The channel is hardened once as the partition ``fec_channel`` and placed three
 times in the chip ``clarion_fec``. The chip parameter ``NUM_CHANNELS`` can be
@@ -123,9 +123,9 @@ and the last one served waits for all the others.
 
 The limit of 2,600 cycles per codeword includes the time spent waiting on the
 output. Sending 112 bytes at one byte per ``out_clk`` period takes 448 core
-cycles, so the output alone uses 17% of the limit. The decoder's own testbench
-measures at most 1,407 cycles per codeword, so four channels would use 22,512
-of the 43,206 cycles of a frame period.
+cycles, so the output alone uses 17% of the limit. The unit testbench of the
+decoder measures at most 1,407 cycles per codeword, so four channels would use
+22,512 of the 43,206 cycles of a frame period.
 
 Decoder budgets
 ~~~~~~~~~~~~~~~
@@ -135,12 +135,12 @@ decoder may fall behind arrival by the decode delay less the guard of 256
 branches, 1,792 branches or 19,200 cycles of stored work, before the guard
 forces an overflow. The default timeout of 2,048 moves lets 191 branches arrive
 while the search makes no progress. An overflow at the timeout therefore erases
-a span of roughly the decoder's backlog plus 191 branches. The RS code fills up
-to 14 erasures per codeword, which with depth-4 interleaving is 56 stream bytes
-or about 440 branches, so a single timeout overflow from a small backlog is
-corrected. In the reference model a noise burst of 40 branches at rate 1/2 gave
-one timeout overflow with a span of 325 branches, which was corrected, and a
-burst of 100 branches gave a span of 509 branches (16 erasures per codeword),
+a span of roughly the decoder's backlog plus 191 branches. The RS code corrects
+up to 14 erasures per codeword, which with depth-4 interleaving is 56 stream
+bytes or about 440 branches, so a single timeout overflow from a small backlog
+is corrected. In the reference model a noise burst of 40 branches at rate 1/2
+gave one timeout overflow with a span of 325 branches, which was corrected, and
+a burst of 100 branches gave a span of 509 branches (16 erasures per codeword),
 which was not. A guard overflow at the default delay erases about 1,792
 branches, and the frames that it touches leave flagged uncorrectable.
 
@@ -150,9 +150,9 @@ Code parameters
 The text of the Intelsat earth station standards, among them Performance
 Characteristics for Intermediate Data Rate Digital Carriers (IESS-308), was not
 available while this specification was written. Every code parameter below is
-therefore the project's own choice, taken so that the design meets its
-requirements. Compatibility with a given modem must be confirmed against that
-modem's documentation before you rely on it. Public modem documentation lists
+therefore chosen by the project so that the design meets its requirements.
+Compatibility with a given modem must be confirmed against that modem's
+documentation before you rely on it. Public modem documentation lists
 RS(194,178) for 8.448 Mbit/s IDR carriers. The requirements fix RS(126,112),
 and this design follows them.
 
@@ -242,9 +242,9 @@ Soft decisions and the Fano metric
 A soft symbol v is 3-bit offset binary, with 0 the most confident 0 and 7 the
 most confident 1, and its hard decision is bit 2. Against a hypothesis bit the
 agreement level is c = v when the bit is 1 and c = 7 - v when it is 0. The
-symbol metric is METRIC[c] from the table of the channel's code rate, an erased
-(punctured) parity contributes 0, and the branch metric is the sum of the
-systematic and parity metrics, a 9-bit signed number (-176 to +2).
+symbol metric is METRIC[c] from the table of the channel's code rate, and an
+erased (punctured) parity contributes 0. The branch metric is the sum of the
+systematic and parity metrics. It is a 9-bit signed number (-176 to +2).
 
 Each table is the Fano metric log2(P(c | agree) / P(c)) - R for BPSK on an
 additive white Gaussian noise channel, with R the code rate, scaled by 1 / (1 -
@@ -305,12 +305,12 @@ information bit of the inner code, so the RS overhead is not counted.
      - 1
 
 A single table taken from rate 1/2 penalizes a wrong symbol too little at rate
-3/4, where only one branch in three carries a parity. In the reference model it
-let the decoder accept wrong paths without falling behind, left about 5% of the
-bits wrong at 5 dB with no overflow and never recovered from a slip, so the
-table is chosen per rate by ``cfg_rate``. The cutoff rate of this quantized
-channel is 0.53 at Eb/N0 = 3 dB for rate 1/2, and rate 3/4 reaches its cutoff
-near 3.8 dB.
+3/4, where only one branch in three carries a parity. In the reference model
+such a table let the decoder accept wrong paths without falling behind. It left
+about 5% of the bits wrong at 5 dB with no overflow, and the decoder did not
+recover from a slip. The table is therefore chosen per rate by ``cfg_rate``.
+The cutoff rate of this quantized channel is 0.53 at Eb/N0 = 3 dB for rate 1/2,
+and rate 3/4 reaches its cutoff near 3.8 dB.
 
 Fano search
 ~~~~~~~~~~~
@@ -350,9 +350,10 @@ lands, so it waits one branch short of the arrival depth with the move pending,
 where the reference model has made the move and waits at the arrival depth. The
 sequence of moves is the same, and at the end of a stream the RTL has made one
 move fewer. The lowering in one cycle gives exactly the moves and the path of
-the step-by-step Fano algorithm, which lowers by one DELTA at a time, and the
-reference model checks that on its own streams. The model implements exactly
-these rules, so the number of moves per branch can be compared with the RTL.
+the step-by-step Fano algorithm, which lowers by one DELTA at a time. The
+reference model checks this on the streams that it generates. The model
+implements the same rules, so the number of moves per branch can be compared
+with the RTL.
 
 .. list-table:: Search effort in the reference model, 127,000 branches a row
    :header-rows: 1
@@ -695,11 +696,12 @@ Resets
 ------
 
 ``rst_n`` is the chip reset. It is asserted asynchronously and released in each
-domain by that domain's own reset synchronizer, so each domain leaves reset on
-its own clock. A ring update can also assert soft resets, each held for at
-least four cycles of its domain and released through its synchronizer: the
-input path, each channel, and the RS decoder with the output stage. Holding
-``ring_load`` high for 16 ring clocks resets the ring domain alone.
+domain by the reset synchronizer of that domain, so each domain leaves reset on
+its own clock. A ring update can also assert soft resets of the input path, of
+each channel, and of the RS decoder with the output stage. Each soft reset is
+held for at least four cycles of its domain and released through its
+synchronizer. Holding ``ring_load`` high for 16 ring clocks resets the ring
+domain alone.
 
 The chip reset drives the asynchronous pin of every synchronizer, and a soft
 reset clears the synchronizer's stages at a clock edge, so a soft reset in
@@ -793,9 +795,9 @@ Die and core
 ~~~~~~~~~~~~
 
 The die is square, with the pad ring, bond pads, seal ring and fill. Core
-utilization is 52%, counted by the project's own script as the standard cells
-of every level plus the nine SRAMs over the chip's core, so the core's area is
-the placed area of all levels divided by 0.52.
+utilization is 52%. A project script counts it as the standard cells of every
+level plus the nine SRAMs over the chip's core, so the core area is the placed
+area of all levels divided by 0.52.
 
 .. list-table:: Core and die
    :header-rows: 1
@@ -899,7 +901,7 @@ one return station at each partition's east edge, the output stage at the east
 pads, and the ring and control under the north-east ring pads, with the
 ``core`` root.
 
-The partition's outline is sized from its own contents, so that its logic
+The partition's outline is sized from its contents, so that its logic
 regions stay routable (about 65% local density at most) with every halo inside
 the outline. Each macro keeps a 40 um halo on every side, so the two macros of
 the top row need 40 + 685.49 + 40 + 702.83 + 40 = 1,508.3 um of width with
@@ -920,8 +922,8 @@ an outline of 1,509.12 x 597.24 um. The synthesis of the RTL of 34af2fa gives
 The partitions are stacked at a pitch of 627.48 um, a whole number of rows, so
 the gaps are 30.24 um and the stack is 1,852.20 um high. With the outline of
 604.80 um the stack is 1,874.40 um high, in a core of 1,970.40 x 1,973.16 um
-and a die of 2,698.92 um (chip floorplan of the RTL of 2f5d857). The west strip is
-100.32 um wide, so the west strip and a partition take 1,609.44 um, and the
+and a die of 2,698.92 um (chip floorplan of the RTL of 2f5d857). The west strip
+is 100.32 um wide, so the west strip and a partition take 1,609.44 um, and the
 east strip takes the remaining 357.60 um of the core's width. If three measured
 partitions do not fit the core's height, the partition is reshaped rather than
 the core.
@@ -1019,8 +1021,8 @@ margin:
      - 0.9 mV
 
 The grid is therefore set by current density at the macro pins and the via
-stacks rather than by drop. A script of the project's own holds every segment
-to the DC limits of the technology LEF.
+stacks rather than by drop. A project script holds every segment to the DC
+limits of the technology LEF.
 
 Timing across the levels
 ------------------------
@@ -1030,7 +1032,7 @@ Margins
 
 Each level closes in the flow with 0.05 ns of setup and 0.05 ns of hold slack
 to spare at both corners (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in
-its flow settings), and sign-off then confirms both on its own extraction at
+its flow settings). Sign-off then confirms both on a separate extraction at
 the slow, typical and fast corners. The chip's ECO rounds repair hold with
 0.15 ns, because the partition's timing views overstate hold at its inputs by
 up to 0.13 ns against flat timing. The release record gives, for each level,
@@ -1127,15 +1129,14 @@ the gated logic.
 
 In idle (no carrier on any channel, ring clock running) only the trunk up to
 the gates, the activity monitors, the FIFO's read side, the ring domain, the
-divider and the lock and alarm registers toggle. The symbol clock keeps
-running in the idle run, as a demodulator forwards it, with ``sym_valid`` low.
-The target compares idle
-against full-load standard-cell power. At an estimated 25 to 30 mW of full-load
-cell power, 15% allows about 4 mW. About 100 registers stay clocked at 103 MHz
-in idle, about 0.3 mW, and with the trunk the idle estimate is about 1.5 mW.
-Pad and macro power are reported beside both figures, and the plan keeps idle
-under 15% with them included. ``out_clk`` into 10 pF would take about 3.2 mW
-alone, which is why it is held low in idle.
+divider and the lock and alarm registers toggle. The symbol clock keeps running
+in the idle run, as a demodulator forwards it, with ``sym_valid`` low. The
+target compares idle against full-load standard-cell power. At an estimated 25
+to 30 mW of full-load cell power, 15% allows about 4 mW. About 100 registers
+stay clocked at 103 MHz in idle, about 0.3 mW, and with the trunk the idle
+estimate is about 1.5 mW. Pad and macro power are reported beside both figures,
+and the plan keeps idle under 15% with them included. ``out_clk`` into 10 pF
+would take about 3.2 mW alone, which is why it is held low in idle.
 
 Scan
 ----
@@ -1147,14 +1148,13 @@ the chains hold 769 chip-level registers each ahead of a partition chain of
 1,433 flops, 2,202 in all. Within the chip-level part the registers
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
 at each change of clock and before the partition. Each chain also starts with a
-scan register and a lockup latch that the root of the core clock tree clocks:
-the chip's registers are clocked 1 to 3.5 ns after the pad, so an input taken
-straight into them needs that much hold delay against its pad budget, while
-the register at the root takes it within the budget and the latch passes it
-on half a period later.
-Clock gates are transparent
-while ``scan_en`` or ``test_mode`` is high, and no chain ends on the first
-stage of a synchronizer. A scan shift simulation flushes a pattern through
+scan register and a lockup latch that are clocked from the root of the core
+clock tree. The chip's registers are clocked 1 to 3.5 ns after the pad, so an
+input taken straight into them would need that much hold delay against its pad
+budget. The register at the root takes the input within the budget, and the
+latch passes it on half a period later. Clock gates are transparent while
+``scan_en`` or ``test_mode`` is high, and no chain ends on the first stage of a
+synchronizer. A scan shift simulation flushes a pattern through
 every chain. A full shift of 2,202 bits takes 88 us at 25 MHz.
 
 With ``NUM_CHANNELS`` = 2 the third chain holds chip-level registers only, and
@@ -1215,14 +1215,14 @@ in the first routed pass (``clarion_fec.full``, RTL of b6c940d), so the total
 at three channels is 48,688 cells against the planned 31,000.
 
 At the first synthesis the channel had 1,414 flip-flops and the chip level
-2,299. Most of the excess
-is in ``fec_path_window``, which takes 4,009 cells against 1,000 planned in a
-synthesis of the unit alone. It holds 771 flops, of which 256 form the symbol
-window that lets a move in either direction go on without waiting, 94 the span
-queue, 71 the span filler, 64 the bit window and 48 the read-data registers at
-the macro pins, and most of its multiplexers are flop enables. The design is
-never padded or cut to match an estimate, so the estimate now stands at the
-synthesized counts, and the floorplan above is sized from them.
+2,299. Most of the excess is in ``fec_path_window``, which takes 4,009 cells
+against 1,000 planned in a synthesis of the unit alone. It holds 771 flops, of
+which 256 form the symbol window that lets a move in either direction go on
+without waiting, 94 the span queue, 71 the span filler, 64 the bit window and
+48 the read-data registers at the macro pins, and most of its multiplexers are
+flop enables. The design is not padded or cut to match an estimate. The
+estimate now stands at the synthesized counts, and the floorplan above is sized
+from them.
 
 RTL freeze
 ----------
