@@ -35,6 +35,7 @@ mutants-channel:
 mutants-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
 
+# Include the flow first, because the views and checks read its result folders
 include flow/flow.mk
 include flow/density.mk
 include flow/views.mk
@@ -68,18 +69,17 @@ unit:
 	bash tests/unit/run_rs.sh
 	bash tests/unit/run_chip.sh
 
-# Continuous integration: model, benches with coverage and mutants, partition through placement,
-# early checks, floorplan
+# Continuous integration
 ci: model mutants unit xcheck channel-place chip-synth early
 	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
 
-# Every level from a clean checkout to GDS, its sign-off and the project's own checks
-# Each level's sign-off runs ahead of its last ECO round check parasitics, slack and electrical rules
-# only, which is what the next round reads; the run after the last round is the level's verdict. The partition takes a second
-# round against the parasitics of its first ECO layout, and the chip two more rounds, each against the
-# sign-off run of the one before, whose edits skip what an earlier round put in. A level whose last run
-# misses leaves a mark, so that the project's checks still run on both levels before make fails.
-# RECORD=1 makes each level's verdict run write its figures to runs/signoff.csv, for a release run
+# Build and sign off every level, then run the project checks
+# The sign-off runs ahead of a level's last ECO round check only parasitics, slack and electrical
+# rules, which is what the next round reads, and the run after the last round is the level's verdict.
+# The partition takes a second round against the parasitics of its first ECO layout, and the chip two
+# more rounds, each against the sign-off run of the one before and skipping what an earlier round put
+# in. A level whose last run misses leaves a mark, so that the checks still run on both levels before
+# make fails. RECORD=1 makes each verdict run write its figures to runs/signoff.csv, for a release run
 # after a change that moved them.
 RECORD ?=
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)

@@ -54,7 +54,7 @@ proc ::edge {x y die} {
     return inside
 }
 
-# Return the next scan input on a net, through buffers and lockup latches: a flip-flop's SCD, a channel's scan_in, or nothing
+# Return the next scan input (SCD or scan_in) on a net, through buffers and lockup latches
 proc ::next_scan_input {net depth} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -79,7 +79,7 @@ proc ::next_scan_input {net depth} {
     return ""
 }
 
-# Follow a scan chain from a net, across channels from scan_in to scan_out; return its length, last register and end net
+# Trace a scan chain across the channels to its end net
 proc ::trace_chain {block net} {
     set length 0
     set last ""
@@ -120,7 +120,7 @@ proc ::reaches_port {net name depth} {
     return 0
 }
 
-# Tell whether a net reaches a pad whose name matches the pattern, through buffers and gates
+# Tell whether a net reaches a matching pad through buffers and gates
 proc ::reaches_pad {net pattern depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -140,7 +140,7 @@ proc ::reaches_pad {net pattern depth} {
     return 0
 }
 
-# Return the std-cell area, macro area, row area and scan flip-flop count of a block
+# Sum a block's cell, macro and row areas and its scan flip-flops
 proc ::contents {block micron} {
     set cell 0.0
     set macro 0.0

@@ -45,7 +45,7 @@ $(CHANNEL_RESULTS)/fec_channel.contents: $(CHANNEL_RESULTS)/3_place.odb
 	$(call orfs,fec_channel) run RUN_SCRIPT=$(FLOW_DIR)/lib/contents.tcl RUN_LOG_NAME_STEM=3_contents
 
 # Chip, with the partition as a macro
-# Synthesis reads the partition as a black box, so the placed partition's views serve
+# Synthesis reads the partition as a black box, so the placed partition's views serve.
 chip-synth: channel-views | designs/clarion_fec.json
 	$(call orfs,clarion_fec) synth FEC_CHANNEL_STAGE=placed
 
@@ -101,8 +101,9 @@ CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec.full
 CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
 
 # The first round reads the functional constraints as written, without the flow's own exceptions,
-# with scan_en free. A second round repairs hold against the shift mode's port budgets and clocks. The hold margin covers the up to 0.13 ns by which
-# the partition's timing views overstate hold at its inputs against flat timing.
+# with scan_en free. A second round repairs hold against the shift mode's port budgets and clocks.
+# The hold margin covers the up to 0.13 ns by which the partition's timing views overstate hold at
+# its inputs against flat timing.
 CHIP_ECO_HOLD_MARGIN ?= 0.15
 chip-eco:
 	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(CHIP_RESULTS)/6_1_func.sdc

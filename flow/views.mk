@@ -1,5 +1,4 @@
-# Views of both levels from the final layouts
-# The top Makefile includes this file after flow/flow.mk, whose final layout folders it reads.
+# Views of both levels
 
 .PHONY: views views-fec_channel views-clarion_fec views-check bonding-gds
 
@@ -36,7 +35,8 @@ views-fec_channel:
 views-clarion_fec: views-fec_channel
 	$(call write_views,clarion_fec,$(CHIP_ECO_RESULTS),clarion_fec.gds,$(CURDIR)/build/signoff/clarion_fec)
 
-# Read every view back; VIEWS_BREAK=1 drops a pin from a copy of the partition's abstract
+# Read every view back
+# VIEWS_BREAK=1 drops a pin from a copy of the partition's abstract.
 views-check:
 	VIEWS_BREAK=$(VIEWS_BREAK) FLOW_HOME=$(FLOW_HOME) VIEW_DIR=$(VIEWS) PYTHON_EXE=$(PYTHON_EXE) \
 	  CHANNEL_FINAL=$(CHANNEL_ECO_RESULTS) CHIP_FINAL=$(CHIP_ECO_RESULTS) bash $(VIEW_TOOLS)/check_views.sh

@@ -1,18 +1,5 @@
 # Erasure span after resynchronization
 
-"""Study of a longer erased span after each Fano restart.
-
-Run it from the repository root as ``python3 -m model.study_resync``. Every
-stream is sent and decoded once. For each N of ``--spans`` the first N bits
-after each restart (the start at depth 36 and every overflow) are then
-flagged erased ahead of frame sync, deinterleaving and RS decoding, and for
-each M of ``--before`` the M bits before each overflow's span are flagged
-instead. The search is unchanged, so every row sees the same decoded bits.
-The script prints the table of the record "Erasure span after
-resynchronization" in reStructuredText, one row per noise level and span,
-followed by where the unerased bit errors lie around the restarts.
-"""
-
 import argparse
 import math
 import multiprocessing
@@ -113,6 +100,8 @@ def run_stream(job):
     frames_counted = set(range(FIRST_COUNTED, complete))
 
     # Decode with each erasure span
+    # Only the flags change ahead of frame sync, so every span sees the same decoded bits. A restart is
+    # the start at depth 36 or an overflow.
     cache = {}
     per_span = {}
     for before, after in variants:

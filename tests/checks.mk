@@ -1,15 +1,16 @@
 # Project checks beside sign-off
-# The top Makefile includes this file after flow/flow.mk.
 
 .PHONY: xcheck scan-check check-bonding
 
-# Four-state reset check of the chip; XCHECK_BREAK=1 leaves reset high
+# Check the chip's reset in four-state simulation
+# XCHECK_BREAK=1 leaves reset high.
 XCHECK_BREAK ?= 0
 xcheck:
 	XCHECK_BREAK=$(XCHECK_BREAK) bash tests/xcheck/run_xcheck.sh
 
-# Scan shift through the routed partition; SCAN_BREAK=1 ties one link low in a copy
-# The flow writes the netlist with the database, so an older netlist than the database fails.
+# Shift through the routed partition's chain
+# SCAN_BREAK=1 ties one link low in a copy. The flow writes the netlist with the database, so a
+# netlist older than the database fails.
 SCAN_BREAK ?= 0
 CHANNEL_FINAL := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco
 scan-check:
@@ -17,7 +18,8 @@ scan-check:
 	@test ! $(CHANNEL_FINAL)/6_final.odb -nt $(CHANNEL_FINAL)/6_final.v || { echo "scan: 6_final.v is older than 6_final.odb"; echo "scan: FAIL"; exit 1; }
 	bash tests/scan/run_scan.sh $(CHANNEL_FINAL)/6_final.v fec_channel tests/scan/fec_channel.chains $(SCAN_BREAK)
 
-# Chip pads against the bonding table; BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table
+# Check the chip pads against the bonding table
+# BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table.
 BONDING_BREAK ?= 0
 check-bonding:
 	mkdir -p build/checks

@@ -1,4 +1,4 @@
-# Join the supply pins of dont_touch cells on the routed chip
+# Supplies of dont_touch cells
 
 # global_connect passes over a dont_touch cell, so leaf buffers that an ECO round marked before joining
 # them kept their supply pins on no net. The cells sit on the rows' rails, so only the database changes.
@@ -25,7 +25,8 @@ foreach inst $held {
 puts "Supplies: [llength $held] dont_touch cells, $joined of their supply pins on a net"
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 
-# Write the final DEF and netlist again, as the final report does, so that they are not older
+# Write the final DEF and netlist again, as the final report does
+# The checks fail a netlist that is older than its database.
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -42,7 +42,7 @@ foreach inst $channels {
 }
 set east_left [expr {$channel_x + $channel_width + $halo}]
 
-# Fence the instances under a hierarchy prefix into a rectangle given in um
+# Fence a hierarchy prefix into a rectangle in um
 proc ::fec_fence {block label prefix left bottom right top} {
     set micron [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $label]

@@ -7,7 +7,7 @@ set handle [open $::env(FEC_CHANNEL_CONTENTS)]
 set channel [dict create {*}[read $handle]]
 close $handle
 
-# Count every level's cells and the SRAMs, the chip's own cells with their growth to come
+# Sum the contents of every level, with the chip's growth
 set block [ord::get_db_block]
 set channels 0
 foreach inst [::fec_block_instances $block] {
@@ -19,7 +19,7 @@ set chip_area [expr {[::fec_cell_area $block] * $::env(FEC_GROWTH)}]
 set channel_area [expr {[dict get $channel cell_area_um2] + [dict get $channel macro_area_um2]}]
 set content [expr {$chip_area + $channels * $channel_area}]
 
-# Size the square core for the utilization over all levels, on the sites across and the rows up
+# Size the square core on the site and row grid
 set side [expr {sqrt($content / $::env(FEC_UTILIZATION))}]
 set core_width [::fec_ceil $side 0.48]
 set core_height [::fec_ceil $side 3.78]

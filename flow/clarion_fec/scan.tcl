@@ -14,7 +14,7 @@ proc ::fec_pad_net {block word pin} {
     error "no pad for $word"
 }
 
-# Return the clock source of a register: a pad, or a divider buffer, through buffers, gates and test muxes
+# Trace a register's clock back to its pad or divider buffer
 proc ::fec_clock_source {iterm} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
@@ -39,7 +39,7 @@ proc ::fec_clock_source {iterm} {
     error "no clock source found"
 }
 
-# Insert a lockup latch, open while the launching register's clock is low, after that register's output net
+# Insert a lockup latch after a register's output net
 proc ::fec_lockup {block launch data name} {
     set db [ord::get_db]
     set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
@@ -160,7 +160,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # missed hold by 2.75 ns (open while the clock is low), or borrowed time (open while it is high).
     # A scan register that the clock tree's root clocks takes the input within the pad's own budget,
     # and a lockup latch on the same clock passes it to the first register half a period later. Both
-    # stand beside the core clock pad here; the clock script hangs them on the root after the tree.
+    # stand beside the core clock pad here, and the clock script hangs them on the root after the tree.
     set clock_net [::fec_pad_net $block core_clk p2c]
     lassign [[$clock_net getFirstOutput] getAvgXY] - clock_x clock_y
     set core [$block getCoreArea]

@@ -1,7 +1,5 @@
-# Generator of runs/density_*.png, the placement density map of a placed level
-#
-# klayout -zz -r flow/lib/density_map.py -rd def=DEF -rd lefs="LEF LEF ..." -rd out=PNG
-#   [-rd bin=UM] [-rd halo=UM] [-rd limit=PERCENT] [-rd size=PIXELS] [-rd regions="NAME=X0,Y0,X1,Y1 ..."]
+# Placement density map
+
 import math
 import re
 import pya

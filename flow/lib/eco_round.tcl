@@ -1,6 +1,7 @@
 # Timing ECO round on a routed database
 
-# A round reads 6_final by default; a later round of the same ECO names its own input, output and SDC.
+# Choose the round's input, output and constraints
+# A first round reads 6_final, and a later round of the same ECO names its own files.
 set eco_input [expr {[info exists ::env(FEC_ECO_INPUT)] ? $::env(FEC_ECO_INPUT) : "6_final"}]
 set eco_output [expr {[info exists ::env(FEC_ECO_OUTPUT)] ? $::env(FEC_ECO_OUTPUT) : "6_1_eco"}]
 set eco_sdc [expr {[info exists ::env(FEC_ECO_SDC)] ? $::env(FEC_ECO_SDC) : "$eco_input.sdc"}]

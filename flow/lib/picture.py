@@ -1,8 +1,5 @@
 # Layout picture of a routed level
-#
-# Generator of runs/layout_*.png: klayout -zz -r flow/lib/picture.py
-#   -rd boxes=TXT -rd out=PNG [-rd size=PIXELS]
-# The outline list comes from flow/lib/picture_boxes.py.
+
 import pya
 
 boxes_path = globals().get("boxes")

@@ -1,7 +1,5 @@
-# Outlines of a level's pads, partitions, SRAMs and units
-#
-# Generator of the outline lists that flow/lib/picture.py draws:
-#   PICTURE_DB=ODB [PICTURE_CHANNEL_DB=ODB] PICTURE_OUT=TXT openroad -python -exit flow/lib/picture_boxes.py
+# Outlines for the layout picture
+
 import collections
 import os
 import sys

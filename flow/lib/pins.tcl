@@ -1,6 +1,6 @@
 # Pin groups
 
-# Return the names of the block's signal pins that match any of the patterns
+# List the signal pins matching any pattern
 proc ::fec_pin_names {block patterns} {
     set names {}
     foreach bterm [$block getBTerms] {
@@ -17,7 +17,7 @@ proc ::fec_pin_names {block patterns} {
     return [lsort -dictionary $names]
 }
 
-# Constrain the pins that match the patterns to one edge between two offsets in um
+# Constrain matching pins to one edge between offsets in um
 proc ::fec_pin_group {block side patterns low high} {
     set names [::fec_pin_names $block $patterns]
     if {![llength $names]} {

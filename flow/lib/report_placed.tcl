@@ -4,14 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# Report the worst slack and the total negative slack over both corners
+# Report worst and total negative slack
 puts "Timing: worst setup slack, total setup slack, worst hold slack, total hold slack"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Report the worst paths, setup at the slow corner and hold at the fast one
+# Report setup (slow) and hold (fast) paths
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3

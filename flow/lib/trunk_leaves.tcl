@@ -1,11 +1,12 @@
-# Leaf buffers for registers on clock trunk nets
+# Clock trunk leaf buffers
 
-# Put every register clock pin on a net that also feeds clock buffers behind a buffer of its own,
-# and keep those buffers from timing repair, which otherwise removes them again. A buffer takes the
-# hierarchy of its loads, so its name carries a prefix (u_output/trunk_leaf_buffer_0). Each pin is
-# found by its own name, because a list of names with escaped brackets finds nothing. With a
-# slew given, only clock pins above it (ns, worst corner) are moved. The supplies are joined before
-# dont_touch is set, since global_connect passes over a dont_touch cell.
+# Give each register on a clock trunk net a leaf buffer of its own
+# A trunk net also feeds clock buffers. The new buffers are kept from timing repair, which otherwise
+# removes them again. A buffer takes the hierarchy of its loads, so its name carries a prefix
+# (u_output/trunk_leaf_buffer_0). Each pin is found by its own name, because a list of names with
+# escaped brackets finds nothing. With a slew given, only clock pins above it (ns, worst corner) are
+# moved. The supplies are joined before dont_touch is set, because global_connect passes over a
+# dont_touch cell.
 proc ::trunk_leaves {prefix {min_slew 0.0}} {
     set block [ord::get_db_block]
     set trunk_pins {}

@@ -1,4 +1,4 @@
-# Bond pads of the streamed chip against the bonding table
+# Bond pads against the bonding table
 
 import re
 import sys
@@ -68,7 +68,7 @@ for pad in sorted(set(found) - set(table)):
     problems.append(f"{pad} is in the final DEF but not in the table")
 print(f"Compared {len(found)} pads of the final DEF with the table: edge, order along the edge, pin and cell")
 
-# Match each pad and bond pad with a placed cell of the GDS, and each pin label with its bond pad
+# Match the pads, bond pads and pin labels in the GDS
 layout = db.Layout()
 layout.read(gds_path)
 top = layout.top_cell()

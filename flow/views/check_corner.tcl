@@ -1,4 +1,4 @@
-# Timing view, netlist and parasitics of a corner, read back
+# Corner view read-back
 
 source [file dirname [info script]]/libraries.tcl
 set level $::env(VIEW_LEVEL)

@@ -1,4 +1,4 @@
-# Constraints of a mode on the final netlist, read back
+# Mode constraint read-back
 
 source [file dirname [info script]]/libraries.tcl
 set level $::env(VIEW_LEVEL)

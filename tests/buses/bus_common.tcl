@@ -1,4 +1,4 @@
-# Bus timing, shared steps
+# Common bus timing steps
 
 # Stop on a missing input or a failed step, with the reason
 proc stop {message} {

@@ -1,4 +1,4 @@
-# Read steps inside the routed partition at one corner
+# Partition read-path steps
 
 source [file join [file dirname [info script]] bus_common.tcl]
 constrain

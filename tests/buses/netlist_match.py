@@ -1,5 +1,4 @@
 # Routed database against its written netlist
-# Usage: openroad -python -exit netlist_match.py ODB NETLIST
 
 import re
 import sys

@@ -1,5 +1,4 @@
 # Bus routes of the routed chip
-# Usage: openroad -python -exit routes.py ODB CHANNELS OUT_TSV PARTITION_ODB
 
 import heapq
 import re

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Bus steps, latency and routes of the routed chip
-# Usage: run_buses.sh (inputs in the BUSES_* variables that tests/buses/buses.mk sets)
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/buses

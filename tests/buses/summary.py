@@ -1,5 +1,4 @@
 # Bus figures and the verdict on the RS read
-# Usage: python3 summary.py --out DIR --corners "C1 C2" --channels N --chip DIR --chip-signoff DIR ...
 
 import argparse
 import hashlib

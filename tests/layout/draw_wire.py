@@ -1,4 +1,4 @@
-# Signal wire drawn on a layer of a copy of the streamed chip
+# Planted signal wire
 import sys
 import klayout.db as db
 

@@ -1,4 +1,4 @@
-# TopMetal2 shapes of the streamed chip against its pads and supplies
+# TopMetal2 shapes of the streamed chip
 import re
 import sys
 import xml.etree.ElementTree as tree

@@ -1,5 +1,4 @@
-# TopMetal2 kept for supplies on the routed chip
-# The top Makefile includes this file after flow/flow.mk.
+# TopMetal2 kept for supplies
 
 .PHONY: top-layer
 

@@ -1,6 +1,5 @@
 #!/bin/bash
 # TopMetal2 check of the routed chip
-# Usage: top_layer.sh CHIP_FINAL CHANNEL_VIEWS TOP_SIGNAL_LAYER BUILD [BREAK]
 set -u
 cd "$(dirname "$0")/../.."
 final=${1:-}

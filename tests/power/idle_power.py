@@ -37,7 +37,8 @@ def read_blocks(path):
             name, cell, total = fields[0], fields[1], float(fields[5])
             if cell.startswith(("RM_IHPSG13", "sg13g2_IOPad")):
                 continue
-            # Name a block by its RTL instance; the tree and repair cells keep names of their own
+            # Name a block by its RTL instance
+            # The tree and repair cells keep names of their own.
             parts = name.split("/")
             unit = re.compile(r"^(u_\w+|g_channel\[\d+\]\.\w+)$")
             if re.match(r"^g_channel\[\d+\]\.u_channel$", parts[0]):
@@ -92,28 +93,29 @@ def main():
     idle = read_groups(arguments.idle)
     workload = read_groups(arguments.workload)
 
-    # Figures of both windows
+    # Report both windows
     print("idle_power: power in mW, typical corner")
     print(f"idle_power: {'group':<16} {'idle':>9} {'workload':>9}")
     for group in STANDARD + ("Standard cells", "Macro", "Pad", "Total"):
         label = {"Macro": "SRAM macros", "Pad": "Pads", "Total": "All"}.get(group, group)
         print(f"idle_power: {label:<16} {idle[group]:9.3f} {workload[group]:9.3f}")
 
-    # Blocks that draw the idle power
+    # List the blocks that draw the idle power
     idle_blocks = read_blocks(arguments.idle + ".cells")
     workload_blocks = read_blocks(arguments.workload + ".cells")
     print("idle_power: standard-cell power by block in mW (partition figures sum the three instances)")
     for block, power in idle_blocks.most_common(12):
         print(f"idle_power:   {block:<36} {power:8.3f} {workload_blocks[block]:9.3f}")
 
-    # Clock tree cells by tree, named by the tree builder and the clock scripts
+    # List the clock tree cells by tree
+    # The trees are named by the tree builder and the clock scripts.
     idle_trees = read_trees(arguments.idle + ".cells")
     workload_trees = read_trees(arguments.workload + ".cells")
     print("idle_power: clock tree buffers by tree in mW (partition figures sum the three instances)")
     for tree, power in idle_trees.most_common():
         print(f"idle_power:   {tree:<44} {power:8.3f} {workload_trees[tree]:9.3f}")
 
-    # Ratios against the limit
+    # Judge the ratios against the limit
     standard_ratio = idle["Standard cells"] / workload["Standard cells"]
     all_ratio = idle["Total"] / workload["Total"]
     against_standard = idle["Total"] / workload["Standard cells"]

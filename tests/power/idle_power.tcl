@@ -92,7 +92,8 @@ if {$left > 0} {
     fail "$left instances of the activity table are not in the netlist, first [lindex [array names activity] 0]"
 }
 
-# Annotate the data inputs; the clock inputs keep their clock's activity
+# Annotate the data inputs
+# The clock inputs keep their clock's activity.
 set sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

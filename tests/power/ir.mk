@@ -1,5 +1,4 @@
-# Static IR drop over the levels, current density and utilization on the routed design
-# The top Makefile includes this file. IR_BREAK=1 scales the partition's VDD currents by 50 in a copy.
+# IR drop, current density and utilization
 
 .PHONY: ir-levels
 
@@ -10,6 +9,7 @@ IR_CHANNEL_ODB ?= build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco/6_fi
 IR_CHIP_PLACED ?= build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/base/3_place.odb
 IR_CHANNEL_PLACED ?= build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
 IR_BUILD ?= build/ir
+# IR_BREAK=1 scales the partition's VDD currents by 50 in a copy.
 IR_BREAK ?= 0
 
 ir-levels:

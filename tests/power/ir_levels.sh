@@ -1,6 +1,5 @@
 #!/bin/bash
 # Static IR drop over the levels
-# Usage: ir_levels.sh CHIP_SIGNOFF CHANNEL_SIGNOFF CHIP_ODB CHANNEL_ODB CHIP_PLACED CHANNEL_PLACED BUILD [BREAK]
 set -u
 cd "$(dirname "$0")/../.."
 chip_signoff=${1:-}

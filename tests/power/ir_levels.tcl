@@ -137,7 +137,7 @@ foreach name [split $::env(IR_NETS) ,] {
     puts "ir_levels: $name has $wires wires, $vias vias, $pins pin shapes, $cell_shapes macro and pad pin shapes, [llength [$net getITerms]] instance pins"
 }
 
-# Sum the standard cells and macros as the floorplan check does: fill and decap (CORE SPACER) out
+# Sum the standard cells and macros as the floorplan check does, without fill and decap (CORE SPACER)
 set cells 0
 set cell_area 0.0
 set macro_area 0.0

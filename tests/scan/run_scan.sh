@@ -1,6 +1,5 @@
 #!/bin/bash
 # Scan shift simulation of a netlist in Icarus
-# Usage: run_scan.sh NETLIST TOP CHAINS [BREAK] [BLOCK_NETLIST ...]
 set -u
 cd "$(dirname "$0")/../.."
 netlist=${1:-}
@@ -52,7 +51,7 @@ echo "scan: $delayed flip-flop and latch outputs delayed in $build/sg13g2_stdcel
 # Write the bench from the netlist's ports and the chain list, before any break
 tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" $blocks || fail "bench not written"
 
-# Break one link in a copy of the netlist when asked: tie the scan input of the middle flip-flop low
+# Tie the middle flip-flop's scan input low in a copy, when asked
 if [ "$broken" = 1 ]; then
   total=$(grep -c "\.SCD(" "$netlist")
   middle=$(( total / 2 ))

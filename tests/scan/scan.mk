@@ -2,9 +2,9 @@
 
 .PHONY: scan-check-chip
 
-# Shift through the routed chip's three chains, with the routed partition as its channels; SCAN_BREAK=1
-# ties one link low in a copy of the chip netlist
-# The flow writes each netlist with its database, so a netlist older than its database fails.
+# Shift through the routed chip's three chains, partitions included
+# SCAN_BREAK=1 ties one link low in a copy of the chip netlist. The flow writes each netlist with its
+# database, so a netlist older than its database fails.
 SCAN_BREAK ?= 0
 CHIP_FINAL ?= build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
 CHANNEL_FINAL ?= build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco

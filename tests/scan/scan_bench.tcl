@@ -1,5 +1,4 @@
 # Scan shift testbench writer
-# Usage: tclsh scan_bench.tcl NETLIST TOP CHAINS BENCH [BLOCK_NETLIST ...]
 
 if {[llength $argv] < 4} {
     puts "scan_bench: usage NETLIST TOP CHAINS BENCH \[BLOCK_NETLIST ...\]"

@@ -126,7 +126,7 @@ def main(argv):
             print("  " + line.rstrip())
         print()
 
-    # Worst slack, TNS and endpoints of each run
+    # Report the worst slack of each run
     print("Worst slack per mode and corner (ns); flat, then the chip with the partition views, then sign-off")
     rows = []
     verdict = []
@@ -149,7 +149,7 @@ def main(argv):
            "startpoint", "endpoint"], rows)
     print()
 
-    # Worst slack by where the path starts and ends
+    # Report worst slack by the levels a path joins
     print("Flat worst slack by the levels that a path joins (ns)")
     rows = []
     for mode in modes:
@@ -180,7 +180,7 @@ def main(argv):
     table(["mode", "corner", "side", "path", "worst", "startpoint", "endpoint"], rows)
     print()
 
-    # Paths through each partition pin, flat against the views
+    # Compare partition pin paths with the views
     print("Paths through the partition pins (ns): worst flat slack, and flat less the views' slack at the same pin")
     print("  A negative difference is margin that the views claim and the flat design does not have.")
     rows = []
@@ -216,7 +216,7 @@ def main(argv):
            "at pin", "most"], rows)
     print()
 
-    # Clock insertion delay and skew of the port registers
+    # Report port register clock insertion
     print("Clock insertion delay of the port registers, flat (ns): early and late arrival, spread of the means")
     rows = []
     for mode in modes:
@@ -236,7 +236,7 @@ def main(argv):
     table(["mode", "corner", "registers", "clock", "count", "early", "late", "mean", "skew", "off mean"], rows)
     print()
 
-    # Clock arrival on both sides of each partition boundary
+    # Report clock arrival across partition boundaries
     print("Mean core clock arrival at the registers on both sides of each partition boundary, flat (ns)")
     rows = []
     for mode in modes:

@@ -1,4 +1,4 @@
-# Chip timing in one mode and corner, flat or with the partition views
+# Chip timing of one mode and corner
 
 # Stop on a missing setting
 proc fail {message} {

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Flat timing of the chip with its partitions
-# Usage: run_flat.sh CHIP_FINAL CHIP_SPEF_DIR CHANNEL_FINAL CHANNEL_SPEF_DIR [BREAK] [CHIP_TIMING_DIR] [SDC_REVISION]
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)

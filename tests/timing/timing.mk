@@ -1,5 +1,4 @@
-# Flat timing across the chip and its partitions
-# The top Makefile includes this file after tests/checks.mk.
+# Flat chip timing
 
 .PHONY: flat-timing
 
@@ -13,7 +12,7 @@ CHANNEL_SPEF_DIR ?= build/signoff/fec_channel/parasitics
 # Sign-off's chip timing reports, whose slack at each partition pin is printed beside the flat one
 CHIP_TIMING_DIR ?= build/signoff/clarion_fec/timing
 
-# Constraints as committed in this revision; empty reads the work tree
+# Constraints as committed in this revision, or the work tree's if empty
 FLAT_SDC_REVISION ?= HEAD
 
 # Every mode at every corner, corners in parallel, three at a time

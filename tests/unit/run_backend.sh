@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the channel back-end unit testbenches in Verilator
+# Channel back-end unit tests
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/rtl_backend/unit
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build and run the chip-level unit testbenches with Verilator
+# Chip unit tests
 set -u
 cd "$(dirname "$0")/../.."
 build=build/rtl_chip/unit

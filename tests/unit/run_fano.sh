@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run the channel decoder unit testbench in Verilator
+# Channel decoder unit tests
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/rtl_channel/unit
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

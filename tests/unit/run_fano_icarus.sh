@@ -1,5 +1,5 @@
 #!/bin/sh
-# Run the channel decoder unit testbench once in Icarus, four-state
+# Four-state decoder test in Icarus
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/rtl_channel/icarus
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
