@@ -1123,9 +1123,11 @@ channel gate (the activity monitor and the input registers, 34 in all) against
 the gated tree, which put 37 buffers on them that toggle in idle. The
 partition's clock script replaces that branch after the tree is built with
 leaves of at most eight registers, fed by a spine of repeaters from the clock
-pin. Those registers are then clocked about 2.3 ns ahead of the gated ones, and
-the hold repair that follows takes up the difference on their few paths into
-the gated logic.
+pin. Most of those registers sit on port paths, which must be clocked within
+0.5 ns of the mean arrival of the port registers, so a short chain of small
+cells ahead of the spine delays the branch until its mean arrival at the slow
+corner is within 0.1 ns of the gated registers' mean. The chain toggles in idle
+but draws a few microwatts, against about 0.9 mW for the balancing buffers.
 
 In idle (no carrier on any channel, ring clock running) only the trunk up to
 the gates, the activity monitors, the FIFO's read side, the ring domain, the

@@ -2,9 +2,8 @@
 
 # Rebuild the ungated branch of the partition's tree
 # The tree builder balanced the 34 registers ahead of the channel gate against the gated tree, with nine
-# delay buffers and an H-tree of 28 more, all of them clocked in idle (0.9 mW a partition). Those
-# registers only talk to the gated logic through the monitor's few enables and the input registers, so
-# they get short leaves of their own here and the repair below takes the hold that this costs.
+# delay buffers and an H-tree of 28 more, all of them clocked in idle (0.9 mW a partition). They get
+# short leaves of their own here, behind a chain of small cells that gives the balancing delay.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -150,6 +149,84 @@ foreach leaf $leaves {
     incr index
 }
 puts "Clock: rebuilt with $steps spine repeaters and [llength $leaves] leaf buffers"
+global_connect
+detailed_placement
+
+# Delay the ungated branch to the gated registers' mean arrival
+# Most of those registers sit on port paths, which sign-off holds within 0.5 ns of the mean clock
+# arrival of all port registers. A chain of small buffers ahead of the branch (a few microwatts in
+# idle, against the balancing buffers' 0.9 mW) brings them there. It is measured at the slow corner and
+# ends on a buffer that drives the spine and the leaves near the pin.
+set ungated_names [dict create]
+foreach iterm $sinks {
+    dict set ungated_names [[$iterm getInst] getName] 1
+}
+proc ::arrival_deficit {ungated_names} {
+    set sum {0.0 0.0}
+    set count {0 0}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set side [dict exists $ungated_names [[$iterm getInst] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e10} {
+            continue
+        }
+        lset sum $side [expr {[lindex $sum $side] + $arrival}]
+        lset count $side [expr {[lindex $count $side] + 1}]
+    }
+    if {[lindex $count 0] == 0 || [lindex $count 1] == 0} {
+        error "Clock: no arrival measured on the gated or the ungated registers"
+    }
+    return [expr {[lindex $sum 0] / [lindex $count 0] - [lindex $sum 1] / [lindex $count 1]}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set deficit [::arrival_deficit $ungated_names]
+puts [format "Clock: ungated registers %.3f ns ahead of the gated ones at the slow corner" $deficit]
+set chain {}
+if {$deficit > 0.1} {
+    set ungated [odb::dbNet_create $block ungated_root_clk]
+    $ungated setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal] || $iterm eq $gate_clock || [$iterm getInst] in $gate_path} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $ungated
+    }
+    set head [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ungated_delay_0]
+    $head setLocation $root_x $root_y
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $root
+    [$head findITerm X] connect $ungated
+    lappend chain $head
+    estimate_parasitics -placement
+    set deficit [::arrival_deficit $ungated_names]
+}
+while {$deficit > 0.1 && [llength $chain] < 24} {
+    set master [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set index [llength $chain]
+    set inst [odb::dbInst_create $block [$db findMaster $master] ungated_delay_$index]
+    $inst setLocation $root_x $root_y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ungated_delay_clk_$index]
+    $net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    [$inst findITerm A] connect $root
+    [$inst findITerm X] connect $net
+    set head $inst
+    lappend chain $inst
+    estimate_parasitics -placement
+    set deficit [::arrival_deficit $ungated_names]
+}
+if {$deficit > 0.1} {
+    error [format "Clock: ungated registers still %.3f ns ahead after %d delay cells" $deficit [llength $chain]]
+}
+puts [format "Clock: %d cells ahead of the ungated branch, %.3f ns left at the slow corner" [llength $chain] $deficit]
 global_connect
 detailed_placement
 
