@@ -77,37 +77,29 @@ foreach entry [lsort -integer -decreasing -index 0 $channels] {
     incr index
 }
 
-# Clock each scan chain's input register and its lockup latch from the root of the core tree
-# The tree builder balanced them with the registers, 1 to 3.5 ns after the pad, and the chain input's
-# hold against its pad budget then needs that much delay again. On the root they take the pad's value
-# about 0.3 ns (fast corner) after the pad's edge, and the latch gives the first register half a period.
+# Feed the chain inputs' clock branch from the root of the core tree
+# The branch's delay cells follow once the tree is timed below.
 set root_buffer [$block findInst clkbuf_0_core_clk_core]
 lassign [$root_buffer getLocation] root_x root_y
-set inputs {}
-foreach inst [$block getInsts] {
-    if {[regexp {^scan_(retime|lockup)_\d+_input(_tie\w*)?$} [$inst getName] - - tie]} {
-        lappend inputs [list $inst $tie]
-    }
-}
 set moved 0
-foreach entry $inputs {
-    lassign $entry inst tie
-    $inst setLocation $root_x $root_y
-    $inst setPlacementStatus PLACED
-    if {$tie ne ""} {
-        continue
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_(retime|lockup)_\d+_input(_tie\w*)?$} [$inst getName]]} {
+        $inst setLocation $root_x $root_y
+        $inst setPlacementStatus PLACED
+        incr moved
     }
-    set clock_pin [$inst findITerm [expr {[string match scan_retime* [$inst getName]] ? "CLK" : "GATE_N"}]]
-    set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $root
-    ::drop_unloaded $old
-    incr moved
 }
-if {$moved != 6} {
-    error "Scan inputs: $moved registers and latches found on the chains' inputs, 6 expected"
+set input_clock [$block findNet scan_input_clk]
+set input_pins [llength [$input_clock getITerms]]
+if {$input_pins != 6} {
+    error "Scan inputs: $input_pins clock pins on scan_input_clk, 6 expected"
 }
-puts "Scan inputs: 3 input registers and 3 lockup latches on [$root getName]"
+set input_head [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_input_clk_buffer_0]
+$input_head setLocation $root_x $root_y
+$input_head setPlacementStatus PLACED
+[$input_head findITerm A] connect $root
+[$input_head findITerm X] connect $input_clock
+puts "Scan inputs: $moved cells at the root buffer, scan_input_clk fed from [$root getName]"
 
 # Clock the output divider from a tap of the register tree
 # From the root, the divider led the core registers that take its tick by about 2 ns, and hold
@@ -165,6 +157,60 @@ set_wire_rc -clock -layer Metal4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clock core
+
+# Delay the chain inputs' branch to the mean arrival of the core registers
+# Sign-off holds port registers within 0.5 ns of their clock's mean arrival. Small cells go ahead of
+# the branch's buffer until the input registers come 0.1 ns ahead of that mean at the slow corner.
+proc ::input_gap {} {
+    set sum 0.0
+    set count 0
+    set inputs {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clock_domains]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e10} {
+            continue
+        }
+        if {[string match scan_retime_* [get_full_name $pin]]} {
+            lappend inputs $arrival
+        } else {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0 || [llength $inputs] != 3} {
+        error "Scan inputs: [llength $inputs] input registers and $count core registers timed"
+    }
+    set late [tcl::mathfunc::max {*}$inputs]
+    return [list [expr {$sum / $count - 0.1 - $late}] [expr {$sum / $count}] $late]
+}
+set input_cells 0
+lassign [::input_gap] gap mean late
+while {$gap > 0.05 && $input_cells < 24} {
+    set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_input_clk_delay_$input_cells]
+    $cell setLocation $root_x $root_y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_input_clk_delayed_$input_cells]
+    $net setSigType CLOCK
+    [$input_head findITerm A] disconnect
+    [$input_head findITerm A] connect $net
+    [$cell findITerm A] connect $root
+    [$cell findITerm X] connect $net
+    set input_head $cell
+    incr input_cells
+    estimate_parasitics -placement
+    lassign [::input_gap] gap mean late
+}
+if {$gap > 0.05} {
+    error [format "Scan inputs: still %.3f ns early after %d cells" $gap $input_cells]
+}
+puts [format "Scan inputs: %d delay cells, input registers at %.3f ns against a core mean of %.3f ns (slow)" \
+    $input_cells $late $mean]
+detailed_placement
 report_checks -path_delay min -to [get_clocks out_phase] -format full_clock_expanded
 foreach inst [get_cells -hierarchical -filter "ref_name == fec_channel"] {
     report_checks -path_delay max -through [get_pins [get_full_name $inst]/clk] -format full_clock_expanded \
@@ -176,6 +222,57 @@ foreach inst [get_cells -hierarchical -filter "ref_name == fec_channel"] {
 # trunk wire then slowed their clock pins to 210 ps at the typical corner, against 150.
 source $::env(FEC_FLOW)/lib/trunk_leaves.tcl
 ::trunk_leaves trunk_leaf
+detailed_placement
+
+# Give distant registers a leaf buffer beside them
+# The tree builder hung the west strip's input registers on leaf nets whose buffers stand up to 1.9 mm
+# away, and after routing their clock pins slewed at 572 ps (typical) against the 150 ps allowed.
+set micron [$block getDbUnitsPerMicron]
+set far_groups {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm Q] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 250 * $micron} {
+            lappend pins [get_pins "[$inst getName]/CLK"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $pins] > 0} {
+        lappend far_groups [list $pins [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    }
+}
+set index 0
+foreach group $far_groups {
+    lassign $group pins x y
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name far_leaf_buffer_$index -net_name far_leaf_$index
+    incr index
+}
+global_connect
+foreach inst [$block getInsts] {
+    if {[string match *far_leaf_buffer_* [$inst getName]]} {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+puts "Far leaves: [llength [concat {*}[lmap group $far_groups {lindex $group 0}]]] registers behind $index buffers"
 detailed_placement
 
 # Buffer the test_mode pad's net

@@ -152,15 +152,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $channel_pin disconnect
 
-    # Retime the chain's input at the root of the core clock tree
+    # Retime the chain's input on a clock branch of its own
     # The input is budgeted against the core clock at its pad, while the chip's registers are clocked
     # 1 to 3.5 ns later through the tree. Taken straight into the first register, its hold needed
     # 3.5 ns of delay cells on the wire from the south pads, which left 0.05 ns of setup at the slow
-    # corner. A latch at the pad, clocked from the tree, either closed at the late rising edge and
-    # missed hold by 2.75 ns (open while the clock is low), or borrowed time (open while it is high).
-    # A scan register that the clock tree's root clocks takes the input within the pad's own budget,
-    # and a lockup latch on the same clock passes it to the first register half a period later. Both
-    # stand beside the core clock pad here, and the clock script hangs them on the root after the tree.
+    # corner. A scan register near the clock pad, on a branch that the clock script builds from the
+    # tree's root to the registers' mean arrival, takes the input over that long wire, and a lockup
+    # latch passes it to the first register half a period later. The branch's net has no driver until
+    # then, so that the tree builder leaves these cells out of its clusters.
     set clock_net [::fec_pad_net $block core_clk p2c]
     lassign [[$clock_net getFirstOutput] getAvgXY] - clock_x clock_y
     set core [$block getCoreArea]
@@ -181,7 +180,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$retime findITerm D] connect $low
     [$retime findITerm SCD] connect $previous
     [$retime findITerm SCE] connect $scan_enable
-    [$retime findITerm CLK] connect $clock_net
+    set input_clock [$block findNet scan_input_clk]
+    if {$input_clock eq "NULL"} {
+        set input_clock [odb::dbNet_create $block scan_input_clk]
+        $input_clock setSigType CLOCK
+    }
+    [$retime findITerm CLK] connect $input_clock
     set previous [odb::dbNet_create $block scan_retime_${chain}_input_q]
     [$retime findITerm Q] connect $previous
     set previous [::fec_lockup $block $retime $previous "scan_lockup_${chain}_input"]

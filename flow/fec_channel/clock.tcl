@@ -152,42 +152,100 @@ puts "Clock: rebuilt with $steps spine repeaters and [llength $leaves] leaf buff
 global_connect
 detailed_placement
 
-# Delay the ungated branch to the gated registers' mean arrival
-# Most of those registers sit on port paths, which sign-off holds within 0.5 ns of the mean clock
-# arrival of all port registers. A chain of small buffers ahead of the branch (a few microwatts in
-# idle, against the balancing buffers' 0.9 mW) brings them there. It is measured at the slow corner and
-# ends on a buffer that drives the spine and the leaves near the pin.
+# Measure the clock arrivals at the slow corner
+# Returns the mean over the gated registers and the earliest and latest ungated register.
 set ungated_names [dict create]
 foreach iterm $sinks {
     dict set ungated_names [[$iterm getInst] getName] 1
 }
-proc ::arrival_deficit {ungated_names} {
-    set sum {0.0 0.0}
-    set count {0 0}
+proc ::arrivals {ungated_names} {
+    set sum 0.0
+    set count 0
+    set early 1e9
+    set late -1e9
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} {
             continue
         }
-        set side [dict exists $ungated_names [[$iterm getInst] getName]]
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e10} {
             continue
         }
-        lset sum $side [expr {[lindex $sum $side] + $arrival}]
-        lset count $side [expr {[lindex $count $side] + 1}]
+        if {[dict exists $ungated_names [[$iterm getInst] getName]]} {
+            set early [expr {min($early, $arrival)}]
+            set late [expr {max($late, $arrival)}]
+        } else {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
     }
-    if {[lindex $count 0] == 0 || [lindex $count 1] == 0} {
+    if {$count == 0 || $late < 0} {
         error "Clock: no arrival measured on the gated or the ungated registers"
     }
-    return [expr {[lindex $sum 0] / [lindex $count 0] - [lindex $sum 1] / [lindex $count 1]}]
+    return [list [expr {$sum / $count}] $early $late]
+}
+proc ::leaf_arrival {leaf} {
+    set late -1e9
+    foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]] -filter "direction == input"] {
+        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+    return $late
+}
+
+# Insert a small cell ahead of an instance's input pin
+proc ::delay_ahead {inst pin name master} {
+    set block [ord::get_db_block]
+    set input [$inst findITerm $pin]
+    set feed [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set deficit [::arrival_deficit $ungated_names]
-puts [format "Clock: ungated registers %.3f ns ahead of the gated ones at the slow corner" $deficit]
+
+# Even out the leaves
+# Leaves further along the spine come later by the repeaters ahead of them. Each earlier leaf gets
+# small cells ahead of its buffer until it is within 0.1 ns of the latest at the slow corner.
+set leaf_cells {}
+foreach inst [$block getInsts] {
+    if {[string match ungated_leaf_* [$inst getName]]} {
+        lappend leaf_cells $inst
+    }
+}
+set latest -1e9
+foreach leaf $leaf_cells {
+    set latest [expr {max($latest, [::leaf_arrival $leaf])}]
+}
+set added 0
+foreach leaf $leaf_cells {
+    set count 0
+    while {[set gap [expr {$latest - [::leaf_arrival $leaf]}]] > 0.1 && $count < 12} {
+        set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        ::delay_ahead $leaf A [$leaf getName]_delay_$count $master
+        estimate_parasitics -placement
+        incr count
+        incr added
+    }
+}
+puts "Clock: $added cells even out [llength $leaf_cells] leaves"
+
+# Delay the ungated branch to the gated registers' mean arrival
+# Most of those registers sit on port paths, which sign-off holds within 0.5 ns of the mean clock
+# arrival of the port registers. A chain of small cells ahead of the branch (a few microwatts in idle,
+# against the balancing buffers' 0.9 mW) centres the branch 0.1 ns ahead of that mean, which the
+# routed layout has read up to 0.25 ns later than this estimate.
+lassign [::arrivals $ungated_names] mean early late
+puts [format "Clock: gated mean %.3f ns, ungated registers %.3f to %.3f ns at the slow corner" $mean $early $late]
 set chain {}
-if {$deficit > 0.1} {
+if {$mean - 0.1 - ($early + $late) / 2 > 0.05} {
     set ungated [odb::dbNet_create $block ungated_root_clk]
     $ungated setSigType CLOCK
     foreach iterm [$root getITerms] {
@@ -204,10 +262,10 @@ if {$deficit > 0.1} {
     [$head findITerm X] connect $ungated
     lappend chain $head
     estimate_parasitics -placement
-    set deficit [::arrival_deficit $ungated_names]
+    lassign [::arrivals $ungated_names] mean early late
 }
-while {$deficit > 0.1 && [llength $chain] < 24} {
-    set master [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+while {[set gap [expr {$mean - 0.1 - ($early + $late) / 2}]] > 0.05 && [llength $chain] < 24} {
+    set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
     set index [llength $chain]
     set inst [odb::dbInst_create $block [$db findMaster $master] ungated_delay_$index]
     $inst setLocation $root_x $root_y
@@ -221,12 +279,13 @@ while {$deficit > 0.1 && [llength $chain] < 24} {
     set head $inst
     lappend chain $inst
     estimate_parasitics -placement
-    set deficit [::arrival_deficit $ungated_names]
+    lassign [::arrivals $ungated_names] mean early late
 }
-if {$deficit > 0.1} {
-    error [format "Clock: ungated registers still %.3f ns ahead after %d delay cells" $deficit [llength $chain]]
+if {$gap > 0.05} {
+    error [format "Clock: ungated branch still %.3f ns early after %d cells" $gap [llength $chain]]
 }
-puts [format "Clock: %d cells ahead of the ungated branch, %.3f ns left at the slow corner" [llength $chain] $deficit]
+puts [format "Clock: %d cells ahead of the ungated branch, its registers at %.3f to %.3f ns against a gated mean of %.3f ns" \
+    [llength $chain] $early $late $mean]
 global_connect
 detailed_placement
 
