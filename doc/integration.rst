@@ -389,8 +389,9 @@ through a third of the chip-level registers and then through the chain of
 partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level registers are
 ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch at
 each change of clock and before the partition. Each chain also starts with a
-scan register and a lockup latch clocked from the root of the core clock tree,
-so that the input's hold does not depend on the tree's insertion delay.
+scan register and a lockup latch on a clock branch of their own, timed to the
+mean arrival of the core registers, so that the first register of the chain
+may lie anywhere on the tree.
 ``scan_in`` is applied 0.005 to 0.4 of the period after the rising edge of
 ``core_clk``, the window that sign-off times. No chain ends on the first stage
 of a synchronizer.

@@ -1124,10 +1124,16 @@ the gated tree, which put 37 buffers on them that toggle in idle. The
 partition's clock script replaces that branch after the tree is built with
 leaves of at most eight registers, fed by a spine of repeaters from the clock
 pin. Most of those registers sit on port paths, which must be clocked within
-0.5 ns of the mean arrival of the port registers, so a short chain of small
-cells ahead of the spine delays the branch until its mean arrival at the slow
-corner is within 0.1 ns of the gated registers' mean. The chain toggles in idle
-but draws a few microwatts, against about 0.9 mW for the balancing buffers.
+0.5 ns of the mean arrival of the port registers. Small cells ahead of the
+earlier leaves even out the spine's repeater delays, and a short chain ahead of
+the spine centres the branch 0.1 ns before the gated registers' mean arrival at
+the slow corner. These cells toggle in idle but draw a few microwatts, against
+about 0.9 mW for the balancing buffers.
+
+At chip level the tree builder hung some registers of the west strip on leaf
+nets whose buffers stood up to 1.9 mm away. The chip's clock script gives every
+group of registers more than 250 um from its clock driver a buffer of its own
+at the group's centre, so that their clock pins keep within the slew limit.
 
 In idle (no carrier on any channel, ring clock running) only the trunk up to
 the gates, the activity monitors, the FIFO's read side, the ring domain, the
@@ -1150,11 +1156,14 @@ the chains hold 769 chip-level registers each ahead of a partition chain of
 1,433 flops, 2,202 in all. Within the chip-level part the registers
 are ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch
 at each change of clock and before the partition. Each chain also starts with a
-scan register and a lockup latch that are clocked from the root of the core
-clock tree. The chip's registers are clocked 1 to 3.5 ns after the pad, so an
-input taken straight into them would need that much hold delay against its pad
-budget. The register at the root takes the input within the budget, and the
-latch passes it on half a period later. Clock gates are transparent while
+scan register and a lockup latch on a clock branch of their own, which the
+clock script feeds from the root of the core tree through small cells until the
+register arrives 0.1 ns before the mean arrival of the core registers. The
+input is budgeted against the clock at its pad, so a register on the tree needs
+hold delay against that budget. The wire from the south pad to the register
+beside the clock pad provides most of it, and the latch passes the value on
+half a period later, so that the first register of the chain may lie anywhere
+on the tree. Clock gates are transparent while
 ``scan_en`` or ``test_mode`` is high, and no chain ends on the first stage of a
 synchronizer. A scan shift simulation flushes a pattern through
 every chain. A full shift of 2,202 bits takes 88 us at 25 MHz.
