@@ -164,7 +164,12 @@ passed.
        limit, and 15.34% with pads and SRAMs. The ungated clock trees
        dominate idle power. The chip register tree and top draw 3.27 mW, and
        the trees of the three partitions up to their channel gates draw
-       2.84 mW. The miss is listed as ``idle_power`` in ``tb/pending``
+       2.84 mW. The partitions' ungated branches were since rebuilt without
+       balancing buffers and the return stations gated, which lowered the
+       partition's workload power from 13.128 to 12.018 mW (release run 6,
+       e5bf66c), but idle power has not been measured on a chip layout with
+       these changes. The miss stays listed as ``idle_power`` in
+       ``tb/pending``
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then

@@ -428,7 +428,9 @@ of a synchronizer.
 The lengths were measured by ``make scan-check-chip`` on the final layouts of
 the sign-off run ``clarion_fec`` (commit 31d60e2), which shifted alternating
 and random patterns through all three chains at 25 MHz and got all bits back
-intact and not inverted.
+intact and not inverted. The input register that each chain gained at
+e5bf66c makes each chain one flop longer, which has not been measured on a
+routed chip yet.
 
 To apply a pattern:
 
@@ -451,7 +453,7 @@ Hand-off views
 The views are built from the final layouts of both levels and are not kept in
 the repository. ``make signoff`` rebuilds every level from a clean checkout to
 GDS, runs the ECO rounds, the sign-off command and the project's own checks on
-each, and ends by writing the views. It takes about three hours. ``make views``
+each, and ends by writing the views. It takes several hours. ``make views``
 writes the views again from the final layouts that ``make signoff`` left in
 ``build/``, reads each one back and checks the bond pads of the final DEF and
 the streamed GDS against the bonding table.

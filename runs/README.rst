@@ -2,8 +2,9 @@ Runs
 ====
 
 Every flow run and sign-off run of the design is listed below, grouped by
-kind and in time order within each group, all on 2026-12-22. The time is when
-the run ended. The commit names the source of the run.
+kind and in time order within each group. Times are UTC on 2026-12-22, except
+the release rows' times after midnight, which are on 2026-12-23. The time is
+when the run ended. The commit names the source of the run.
 Where a run was made on changes that landed in a later commit, the row says so.
 The partition is ``fec_channel`` and the chip is ``clarion_fec``. Unless a row
 says otherwise, timing is at the slow corner (1.08 V, 125 C) with 5% OCV
@@ -39,6 +40,13 @@ that decided something:
 - ``channel_density.rst``: the placement density map of the partition
 - ``chip_third_pass.rst``: the chip from the frozen RTL, its clock tree's hold
   repair and its ECO rounds
+- ``rtl_revision.rst``: the four findings after the RTL freeze and the failing
+  tests that led to the RTL revision
+- ``resync_erasure.rst``: the model study of the erasure span after a
+  resynchronization
+- ``idle_power.rst``: idle power per clock tree and the clock tree changes
+- ``release_1_0.rst``: the release runs, the chain input trials and the
+  partition signed off by release run 6
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
@@ -109,6 +117,14 @@ that decided something:
    "clarion_fec.round2", "16:23, a9d06d2", "chip", "sign-off of ECO round 2", "+0.104", "0.000", "-0.265 (shift)", "-", "0", "46.12 mW", "OPEN, 27 passed."
    "clarion_fec.record", "17:04, 31d60e2", "chip", "sign-off of ECO round 3 with record", "+0.049", "0.000", "+0.124", "-", "0", "12,254 synthesized, 311,494 um2, 910,309 um of wire", "FAIL on its stale record row only, 29 passed, routing open. Figures recorded."
    "clarion_fec", "17:33, layout of 31d60e2", "chip", "sign-off", "+0.049", "0.000", "+0.124", "-", "0", "the same layout", "SIGNOFF OPEN, 30 passed, routing open on the kit's bond pads. Record within its limits."
+   "CI", "21:30 (2026-12-22), 5da5737", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 21.4 minutes with an empty HOME, mutants and coverage pass on both levels."
+   "chip trial 5879aa6", "22:52, 5879aa6", "chip", "clock tree (placed partition)", "0.00", "-3.9", "-1.51", "-", "-", "1,646 hold endpoints before repair", "Rejected. Input latch stretched the gated trees (release_1_0.rst)."
+   "chip trial 721940c", "23:03, 721940c", "chip", "clock tree (placed partition)", "+0.05", "-", "+0.05", "-", "-", "23 hold buffers", "Kept for release run 4, which then failed port skew."
+   "release run 3", "22:24 to 23:05, 5879aa6", "partition", "ECO round 1", "-0.465 before the ECO", "-", "-0.005", "-", "-", "-", "Stopped after the chip trial failed."
+   "release run 4", "23:08 to 02:05, e5941a3", "both", "partition sign-off, chip sign-off before the ECO", "+0.221 (partition)", "0.000", "+0.054", "-", "-", "11.952 mW partition", "Partition FAIL on clocks (port skew 1.694 ns), chip clocks fail too."
+   "release run 5", "00:18 to 01:30, 2700154", "partition", "sign-off", "+0.252", "0.000", "+0.059", "-", "-", "11.984 mW", "Partition FAIL on clocks (port skew 0.665 ns)."
+   "chip trial e5bf66c", "01:45, e5bf66c", "chip", "clock tree (placed partition)", "+0.13", "-", "+0.05", "-", "-", "45 registers behind 17 leaf buffers", "Kept."
+   "fec_channel (release run 6)", "02:53, e5bf66c", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed. Figures recorded in signoff.csv."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -1,0 +1,250 @@
+Release 1.0 runs
+================
+
+Release 1.0 is to be built by one ``make signoff RECORD=1`` from a fresh clone
+into an empty build folder, with 8 flow threads and 12 sign-off jobs. Five
+release runs were stopped on misses that the scripts then fixed, and chip
+trials on the placed partition decided the scan chain inputs. The sixth run,
+on commit e5bf66c, signed off the partition. Its chip part had not ended when
+this record was written. Times are UTC, on 2026-12-22 until midnight and on
+2026-12-23 after it.
+
+Scan chain inputs
+-----------------
+
+Before the RTL revision, ``scan_in[0]`` reached the ring chain's first
+register through the two hold delay cells of the third ECO round, which left
++0.049 ns of setup at the slow corner. The input is budgeted against the core
+clock at its pad (0.02 to 0.4 of the period after the edge), while the chip's
+registers are clocked 1 to 3.5 ns after the pad through the tree, so a
+register that takes the input needs that much hold delay.
+
+Three structures were tried, each on a chip trial that ran synthesis,
+placement and the clock tree against the placed partition's views, with 4
+threads. Release run 2 had the first of them.
+
+.. list-table:: Chain input trials, clock tree stage
+   :header-rows: 1
+   :widths: 10 34 28 28
+
+   * - Commit
+     - Input structure
+     - Tool lines
+     - Decision
+   * - 5da5737
+     - latch open while the core clock is low at the pad, on the core clock
+       net, balanced into the tree by the tree builder
+     - hold -2.75 ns at ``scan_lockup_2_input/D``, ``RSZ-0064`` Unable to
+       repair all hold checks within margin
+     - Rejected. The latch closes at the tree's late rising edge.
+   * - 5879aa6
+     - latch open while the core clock is high at the pad, on the clock net
+       of the nearest core register
+     - ``worst slack max 0.00``, ``worst slack min -1.51``, 1,646 endpoints
+       with hold violations before repair, ``RSZ-0062`` and ``RSZ-0064``
+     - Rejected. The nearest registers were 832 to 1,276 um away behind the
+       ``u_input`` and ``u_control`` clock gates, whose trees the latches
+       stretched to the south pads. ``u_control``'s gated registers then ran
+       2.4 ns after the pad (fast corner) against 0.86 ns on the register
+       tree, and the latch borrowed 1.86 ns (setup slack 0.000).
+   * - 721940c
+     - scan register and lockup latch at each chain's input, moved onto the
+       root of the core tree after the tree is built
+     - ``worst slack max 0.05``, ``worst slack min 0.05``, 23 hold buffers
+     - Kept for release run 4, whose chip sign-off ahead of the ECO then
+       failed ``clocks`` (below).
+   * - e5bf66c
+     - the same cells on a clock branch of their own, undriven until the
+       tree is built, then fed from the root through small cells until the
+       input registers arrive 0.1 ns before the core registers' mean
+     - ``Scan inputs: 3 delay cells, input registers at 2.372 ns against a
+       core mean of 2.500 ns (slow)``, ``worst slack max 0.13``, ``worst
+       slack min 0.05``
+     - Kept for the release run.
+
+The 721940c trial's input paths at the clock tree stage, with the input
+registers on the root:
+
+.. code-block:: text
+
+   scan_in[0] -> scan_retime_0_input/SCD   hold  +0.771 (fast)   setup +3.552 (slow)
+   scan_in[1] -> scan_retime_1_input/SCD   hold  +0.560 (fast)   setup +3.828 (slow)
+   scan_in[2] -> scan_retime_2_input/SCD   hold  +0.379 (fast)   setup +4.064 (slow)
+   scan_lockup_*_input/D                                          setup +4.42 to +4.43 (slow)
+
+The input register is clocked 0.73 ns after the pad at the fast corner, and
+the pad's own delay and the wire from the south edge give the rest of the
+hold. Each chain is one register longer than before.
+
+Stopped release runs
+--------------------
+
+.. list-table:: Release runs
+   :header-rows: 1
+   :widths: 8 12 14 66
+
+   * - Run
+     - Commit
+     - Started
+     - Outcome
+   * - 1
+     - 5da5737
+     - before 21:45
+     - Stopped after the partition's first sign-off run. Its parasitics check
+       failed on 9 nets of the partition's new ungated clock branch, whose
+       nets had the names of their buffers. 89f6c59 renamed the nets
+       (``ungated_spine_clk_*``, ``ungated_leaf_clk_*``). The tool's lines
+       of this run were lost with the machine.
+   * - 2
+     - 89f6c59
+     - 21:51
+     - Ended when the machine was shut down. It carried the chain input
+       latch that the 5da5737 trial rejected.
+   * - 3
+     - 5879aa6
+     - 22:24
+     - Stopped at 23:05 in the partition's first ECO round, once the chip
+       trial of the same commit had failed. The partition's sign-off run
+       ahead of the ECO gave setup -0.465 ns (slow) and hold -0.005 ns
+       (fast), which the ECO rounds are there to close.
+   * - 3a
+     - 721940c
+     - 23:06
+     - Stopped after two minutes, to add ``RECORD=1`` (e5941a3). The
+       revision moved the recorded power and area beyond the 2% that the
+       sign-off command's ``record`` check allows, so the release run
+       records its own figures.
+
+   * - 4
+     - e5941a3
+     - 23:08
+     - Partition ``SIGNOFF FAIL fec_channel (not signed off): 27 passed;
+       failed: clocks`` at 00:13. The rebuilt ungated branch put 34 port
+       registers 1.69 ns before the port registers' mean arrival at the slow
+       corner (``port_skew/func/slow_1p08V_125C/core 1.6941 ns (at most
+       0.5), stat_carrier$_DFF_PN0_/CLK at 0.4333, mean 2.127``). The run went
+       on at low priority to show the chip, whose sign-off run ahead of the
+       ECO failed ``clocks`` too: the chain input registers on the root
+       (``port_skew/func/slow_1p08V_125C/core 1.801 ns (at most 0.5),
+       scan_retime_0_input/CLK at 0.8951, mean 2.696``) and 23 west-strip
+       clock pins (``slew/func/typ_1p20V_25C 571.81 ps (at most 150),
+       u_input/word[6]$_DFFE_PN0P_/CLK``), whose leaf buffer stood 1.8 mm
+       away.
+   * - 5
+     - 2700154
+     - 00:18
+     - A chain of cells ahead of the ungated branch matched its mean arrival
+       to the gated registers' at the clock tree stage (0.024 ns left), but
+       the partition's sign-off failed ``clocks`` again at 01:26:
+       ``port_skew/func/slow_1p08V_125C/core 0.66533 ns (at most 0.5),
+       stream_punct$_DFF_PN0_/CLK at 2.743, mean 2.077``. The spine's
+       repeaters spread the branch's leaves, and the far ones came late.
+       Stopped when the chip began, since its sign-off would fail as in
+       run 4.
+
+Release run 6
+-------------
+
+Commit e5bf66c, started at 01:49. The partition's part ended at 02:53.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fec_channel (not signed off): 1 passed; failed: slack, electrical   (before the ECO, only parasitics, slack and electrical)
+   SIGNOFF PASS fec_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The ``record`` check is not applicable in a run with ``--record``, which wrote
+the partition's rows of ``signoff.csv``. The clock script's lines at the
+clock tree stage:
+
+.. code-block:: text
+
+   Clock: 16 cells even out 5 leaves
+   Clock: gated mean 2.368 ns, ungated registers 1.269 to 1.285 ns at the slow corner
+   Clock: 3 cells ahead of the ungated branch, its registers at 2.127 to 2.206 ns against a gated mean of 2.293 ns
+
+Both levels close in the flow with a setup margin of 0.05 ns and a hold margin
+of 0.05 ns (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``), and the chip's ECO
+rounds repair hold with 0.15 ns. The partition's slack in the flow and at
+sign-off, worst over the corners:
+
+.. list-table:: Partition slack, flow against sign-off (ns)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Stage
+     - Setup
+     - Hold
+     - Source
+   * - clock tree
+     - +0.12
+     - +0.05
+     - flow estimate
+   * - global route
+     - +0.053
+     - -
+     - flow estimate
+   * - routed, before the ECO
+     - +0.202
+     - -0.007 (fast)
+     - sign-off ``fec_channel.full``
+   * - ECO round 1
+     - +0.20 / +0.202
+     - +0.06 / +0.062
+     - flow on sign-off parasitics / sign-off ``fec_channel.eco``
+   * - ECO round 2
+     - +0.20 / +0.202
+     - +0.06 / +0.061
+     - flow on sign-off parasitics / sign-off ``fec_channel``
+
+Setup read 0.15 ns better at sign-off than at global route, and the ECO
+rounds, which time on the sign-off run's parasitics, agree with sign-off to
+2 ps. The one hold miss after routing (-0.007 ns at the fast corner) was
+closed by the first ECO round.
+
+.. list-table:: Partition before and after the clock tree changes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``fec_channel.record`` (18c50f8)
+     - release run 6 (e5bf66c)
+   * - Power on the workload run
+     - 13.128 mW
+     - 12.018 mW
+   * - Cell area
+     - 212,065 um2
+     - 205,321 um2
+   * - Wire length
+     - 649,671 um
+     - 622,184 um
+   * - Setup, hold
+     - +0.173, +0.065 ns
+     - +0.202, +0.061 ns
+   * - Port register arrival from the mean
+     - not recorded
+     - 0.142 ns
+
+The chip's part reached the clock tree stage with these lines, and was in
+global routing when this record was written:
+
+.. code-block:: text
+
+   Scan inputs: 4 delay cells, input registers at 2.957 ns against a core mean of 3.106 ns (slow)
+   Trunk leaves: 100 registers behind 24 buffers
+   Far leaves: 49 registers behind 20 buffers
+   worst slack max 0.06
+   worst slack min 0.05
+
+Its global routing repaired setup to +0.102 ns and left a hold miss of
+-0.932 ns at ``g_channel[1].u_return/ret_data[2]$_DFFE_PN0P_/SCE``, a path
+from ``scan_en``, which the flow leaves free so that shift paths get repair
+and which sign-off holds constant in both modes.
+
+Not run
+-------
+
+The chip's sign-off, its ECO rounds, idle power, the flat timing, scan, bus,
+IR, bonding and top-layer checks and the views of release run 6 had not run
+when this record was written, so nothing here says whether they pass on the
+current scripts.
+

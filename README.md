@@ -10,31 +10,37 @@ channel's codewords and drives the output bus.
 ![Layout of the channel partition](runs/layout_fec_channel.png)
 ![Layout of the chip](runs/layout_clarion_fec.png)
 
-The first picture shows one channel partition after its ECO rounds, with the
-backtrack buffer on the west, the codeword buffer on the north-east and the
-path memory below it. The second shows the chip's final layout, with the three
-partitions stacked on the west side of the core inside the pad ring.
+The first picture shows the channel partition of the release run's ECO
+database (commit e5bf66c), with the backtrack buffer on the west, the codeword
+buffer on the north-east and the path memory below it. The second shows the
+chip's layout of the sign-off run `clarion_fec` on commit 31d60e2, from before
+the RTL revision, with the three partitions stacked on the west side of the
+core inside the pad ring.
 
 ## Targets
 
-The table gives the latest figure of each target and the run that gave it,
-either a record in `runs/` or a sign-off run folder with its commit. Both
-levels were rebuilt from the frozen RTL (6b739e4) by `make signoff` on
-2026-12-22 from 12:54.
+The partition's figures come from the release run, one `make signoff
+RECORD=1` from a fresh clone of commit e5bf66c into an empty build folder,
+started on 2026-12-23 at 01:49 UTC (sign-off run `fec_channel`, recorded in
+`runs/signoff.csv`). The chip's figures come from the sign-off run
+`clarion_fec` on the layout of commit 31d60e2, which was built from the RTL
+before its revision (see `runs/rtl_revision.rst`), and they are marked so. The
+release run's chip part had not ended when these figures were written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.173 ns; chip +0.049 ns | `fec_channel.record`, 18c50f8; `clarion_fec.record`, 31d60e2, see `runs/chip_third_pass.rst` |
-| Hold at every corner, both modes | slack >= 0 | partition +0.065 ns; chip +0.124 ns | as above |
-| Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 22 unit streams) | `runs/channel_placed_timing.rst`, 34af2fa |
-| RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels, every step met at all corners (`make buses`); assertions `read_latency` and `read_consume` in every bench run | `make buses` on the final layouts (`clarion_fec.record`, 31d60e2), see `doc/bus_plan.rst` |
-| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | `clarion_fec.record`, 31d60e2 |
-| RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | RS unit testbench (`tests/unit/run_rs.sh`), b6c940d |
-| Power on the workload run | reported | partition 13.128 mW; chip 46.14 mW | `fec_channel.record`; `clarion_fec.record`, 31d60e2 |
-| Idle power against full-load standard-cell power | <= 15% | 15.75% of standard-cell power (7.96 against 50.56 mW), 15.34% with pads and SRAMs (miss) | `make idle-power` on `clarion_fec.record`, 31d60e2 |
-| Static IR drop per rail | <= 2% + 1% | VDD 0.405% and VSS 0.393% summed over both levels (chip 0.571% worst anywhere); current density at most 0.77 of the LEF's limits | `make ir-levels` on `clarion_fec.record` and `fec_channel`, 31d60e2 |
-| Core utilization over all levels | 52% | 51.2% placed, 54.3% routed | `make check-floorplan` on the placed chip; `make ir-levels` on `clarion_fec.record` and `fec_channel`, 31d60e2 |
-| Cells, three channels | about 31,000 (estimate) | 12,247 synthesized per partition and 12,254 at chip level, 48,995 in all | `fec_channel.record`; `clarion_fec.record`, 31d60e2 |
+| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.202 ns; chip +0.049 ns (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
+| Hold at every corner, both modes | slack >= 0 | partition +0.061 ns; chip +0.124 ns (before the revision) | as above |
+| Clock arrival of port registers | within 0.5 ns of the mean (function) | partition 0.142 ns | release run `fec_channel`, e5bf66c |
+| Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 23 unit cases) | `tests/unit/run_fano.sh` on the revised RTL, 4a9814f |
+| RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels, every step met at all corners (`make buses`); assertions `read_latency` and `read_consume` in every bench run | `make buses` on the layouts of 31d60e2 (before the revision), see `doc/bus_plan.rst` |
+| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | release run `fec_channel` (its bench check), e5bf66c |
+| RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | RS unit testbench (`tests/unit/run_rs.sh`) |
+| Power on the workload run | reported | partition 12.018 mW (13.128 mW before the clock tree change); chip 46.14 mW (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
+| Idle power against full-load standard-cell power | <= 15% | 15.75% (7.96 against 50.56 mW) before the revision and the clock tree changes (miss, not measured since) | `make idle-power` on `clarion_fec`, 31d60e2 |
+| Static IR drop per rail | <= 2% + 1% | VDD 0.405% and VSS 0.393% summed over both levels (before the revision) | `make ir-levels`, 31d60e2 |
+| Core utilization over all levels | 52% | 54.3% routed (before the revision) | `make ir-levels`, 31d60e2 |
+| Cells, three channels | about 31,000 (estimate) | 12,224 synthesized per partition (release run); 12,254 at chip level (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
 | Pads per edge | 16 | 16 on every edge, held to the bonding table | `make check-bonding` |
 
 ## Tools
@@ -61,82 +67,117 @@ make ci               # the test command, called by .ci/run
 
 `make ci` runs the model self-test, the benches with coverage and mutants, the
 unit testbenches, the four-state check, the partition's placement, the chip's
-synthesis, the early checks and the floorplan check. The project's own checks
-can also be run alone, each on the final layouts of `make signoff`. Each was
-seen to fail with its break variable set (`FLAT_BREAK=1`, `SCAN_BREAK=1`,
-`BUSES_BREAK=1`, `IR_BREAK=1`, `IDLE_BREAK=1`), last on the final layouts of
-the run `clarion_fec`.
+synthesis, the early checks and the floorplan check, in about 21 minutes.
 
-| Command | Checks |
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+ECO rounds and the sign-off command on each, then the project's own checks
+below, and ends by writing the hand-off views. It runs outside CI and takes
+about 70 minutes for the partition and several hours for the chip. With
+`RECORD=1` the verdict run of each level writes its figures to
+`runs/signoff.csv`, which the sign-off command's `record` check holds later
+runs to.
+
+The project's own checks run on the final layouts of `make signoff`, and each
+can be run alone. Each was seen to fail once with its break variable set.
+
+| Command | Checks | Break variable |
+|---|---|---|
+| `make xcheck` | four-state simulation of the chip, no control output X or Z after reset | `XCHECK_BREAK=1` |
+| `make scan-check` | a pattern shifted through the routed partition's chain | `SCAN_BREAK=1` |
+| `make scan-check-chip` | patterns shifted through the chip's three chains, partitions included | `SCAN_BREAK=1` |
+| `make flat-timing` | OpenSTA on every level's final netlist and SPEF, both modes, three corners, with the hold margin the levels leave each other and the insertion delay of port registers across levels, measured with OpenSTA's own arrivals | `FLAT_BREAK=1` |
+| `make buses` | latency in register edges and slack of every RS read step per channel, and the routed length of each bus over partitions and SRAMs | `BUSES_BREAK=1` |
+| `make ir-levels` | static IR drop per rail summed over the levels, current density against the LEF's limits, utilization over all levels | `IR_BREAK=1` |
+| `make idle-power` | idle against workload standard-cell power, per block and per clock tree, with pad and SRAM power beside | `IDLE_BREAK=1` |
+| `make check-bonding` | placed pads against the bonding table | `BONDING_BREAK=1` |
+| `make bonding-gds` | pad names and positions in the final DEF and the streamed GDS against the bonding table | `BONDING_BREAK=1` |
+| `make top-layer` | no signal wire or via above TopMetal1 on the routed chip, and every other TopMetal2 shape a bond pad's own; stands in for the sign-off row `routing:top_layer` | `TOPLAYER_BREAK=1` |
+| `make views` | the hand-off views below, each read back | `VIEWS_BREAK=1` |
+| `make pictures` | the layout pictures of both levels in `runs/` | |
+| `make density-map` | placement density map of the partition (`runs/density_fec_channel.png`) | |
+| `make unit` | the unit testbenches | |
+| `make early` | early sign-off checks of both levels | |
+| `make mutants` | the benches with coverage and mutants, both levels | |
+
+## Hand-off views
+
+`make views` writes the views of both levels from the final databases that
+`make signoff` left in `build/`, into `build/views/fec_channel/` and
+`build/views/clarion_fec/`, and reads each one back. `make signoff` ends by
+running it, and the views are never committed.
+
+| View | Files (LEVEL is `fec_channel` or `clarion_fec`) |
 |---|---|
-| `make xcheck` | four-state simulation of the chip, no control output X or Z after reset |
-| `make scan-check` | a pattern shifted through the routed partition's chain of 1,434 flops |
-| `make scan-check-chip` | patterns shifted through the chip's three chains of 2,203 flops, partitions included |
-| `make flat-timing` | sta on every level's final netlist and SPEF, both modes, three corners, with the hold margin the levels leave each other and the insertion delay of port registers across levels |
-| `make buses` | latency in register edges and slack of every RS read step per channel, and the routed layers of each bus |
-| `make ir-levels` | static IR drop per rail summed over the levels, current density against the LEF's limits, utilization over all levels |
-| `make idle-power` | idle against workload standard-cell power, with pad and SRAM power beside |
-| `make check-bonding` | placed pads against the bonding table |
-| `make density-map` | placement density map of the partition (`runs/density_fec_channel.png`) |
-| `make pictures` | the layout pictures of both levels in `runs/` |
-| `make unit` | the unit testbenches |
-| `make early` | early sign-off checks of both levels |
-| `make mutants` | the benches with coverage and mutants, both levels |
-
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the ECO
-rounds and `signoff` on each, and then the own checks. It takes about three
-hours and runs outside CI.
+| Layout | `LEVEL.gds` |
+| Abstract | `LEVEL.lef` |
+| Timing, one session a corner | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
+| Netlist | `LEVEL.v` |
+| Parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
+| Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` |
 
 The documents are in `doc/`: the specification (`plan.rst`), the interface
-specification (`interface.rst`), the bonding table (`bonding.rst`), the bus
-plan (`bus_plan.rst`) and the design review (`design_review.rst`). Runs that
-decided something are recorded in `runs/`, and their table is
-`runs/README.rst`.
+specification (`interface.rst`), the integration guide (`integration.rst`),
+the bonding table (`bonding.rst`), the bus plan (`bus_plan.rst`) and the design
+review (`design_review.rst`). Runs that decided something are recorded in
+`runs/`, and their table is `runs/README.rst`.
 
 ## Status
 
-The RTL is frozen at 6b739e4 (see the RTL freeze section of the plan). A later
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at 6b739e4 and revised once at 4a9814f for four findings,
+each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
+findings K1 to K4 of the design review).
 
-The partition `fec_channel` is signed off at its own level:
-`signoff run signoff/fec_channel.toml --record` on the rebuilt layout ended
-"SIGNOFF PASS fec_channel: 28 passed" (run `fec_channel.record`, commit
-18c50f8), and its figures are in `runs/signoff.csv`.
+### Release 1.0
 
-The chip `clarion_fec` is routed, filled and streamed with its pad ring, seal
-ring and fill, and its run `clarion_fec.record` (commit 31d60e2, `--record`)
-passed 29 checks: every timing check in both modes at all three corners
-(setup +0.049 ns, hold +0.124 ns), electrical, clocks, LVS, DRC, gate-level
-simulation (24 of 24), equivalence, the RTL check, coverage and mutants. Its
-figures are in `runs/signoff.csv`. It is not signed off: the `routing` check
-stays open on the kit's bond pads. That run's `record` check failed on its own
-open row, which `--record` made stale; with the row removed, the run
-`clarion_fec` on the same layout ended "SIGNOFF OPEN clarion_fec (not signed
-off): 30 passed; open: routing".
-How the chip got there is in `runs/chip_third_pass.rst`. Both levels' own
-checks ran on the final layouts: flat timing passes (12 of 12, worst setup +0.050 ns and hold +0.065 ns across the levels, +0.134 ns from the chip into a partition, at the fast corner), the scan shift
-through all chains passes, the RS read buses pass, IR drop and utilization
-pass, and idle power misses.
+Release 1.0 is not made yet, and the chip is not signed off. The release run
+is `make signoff RECORD=1` from a fresh clone of commit e5bf66c into an empty
+build folder, with 8 flow threads and 12 sign-off jobs, started on 2026-12-23
+at 01:49 UTC. Its partition part ended at 02:53 with "SIGNOFF PASS
+fec_channel: 28 passed" and recorded its figures in `runs/signoff.csv`. Its
+chip part was in global routing when this was written, so the chip's verdict,
+its own checks on the new layouts and the views of this run are not known
+here. Five earlier release runs were stopped on the misses that
+`runs/release_1_0.rst` records, each fixed in the scripts before the next
+run.
+
+The partition `fec_channel` is signed off at its level by the release run:
+setup +0.202 ns, hold +0.061 ns, port register arrivals within 0.142 ns of
+their mean, 12.018 mW on the workload run.
+
+The chip `clarion_fec` was last signed off on the layout of commit 31d60e2,
+from the RTL before its revision and without the clock tree changes since. That
+run ended "SIGNOFF OPEN clarion_fec (not signed off): 30 passed; open:
+routing" (see `runs/chip_third_pass.rst`). Its figures, marked in the table
+above, do not describe the current RTL.
+
+### Open items
 
 Open items are listed in `tb/pending`, each with its figure and cause:
 
-- `fano_origin_wrap`: the Fano decoder compares the 12-bit depth with its
-  search origin, so after 4,096 branches without an overflow it refuses a
-  legal back move. The unit case `model_half_origin_wrap` shows it and is kept
-  in `tests/unit/run_fano.sh` as a listed miss. Fixing it changes the RTL after
-  freeze, and both levels must then be rebuilt.
-- `routing:top_layer`: the kit's I/O pads and bond pads join on TopMetal2,
-  which the locked limits keep for supplies. This is the kit's structure, not a
-  routing choice, and stays open.
-- `idle_power`: idle standard-cell power is 15.75% of full load against 15%,
-  because the chip's register tree and the partitions' trees up to their
-  channel gates keep running in idle (`make idle-power`).
-- The flat timing check sources the sign-off command's procedures for clock
-  arrival (`/opt/signoff/sdc.tcl`) rather than its own, so it rests on them.
-- The signed chip layout took three ECO rounds, and `make signoff` runs three.
-  The third round's edits (a delay at the ring chain's scan input and the
-  leaf buffer fix in `flow/lib/trunk_leaves.tcl`, which had found no pins for
-  registers with brackets in their names) were written after the second
-  round's sign-off run. A clean rebuild applies them from the start, the leaf
-  buffers at the clock tree too, so its layout can differ from the one
-  recorded here.
+- `routing:top_layer` (a `tool:` row): the sign-off command counts ports
+  toward `routing.top_layer` and cannot tell a bond pad from a routed signal.
+  The chip's signal ports are the kit's bond pads, whose terminals lie on
+  TopMetal2. `make top-layer` stands in for the row on the routed chip, and it
+  passed on the layout of 31d60e2. The row was not tried again on a new chip
+  layout, because the release run's chip had not reached sign-off.
+- `idle_power`: 15.75% of full-load standard-cell power against 15% on the
+  layout of 31d60e2. The partitions' ungated clock branches were rebuilt and
+  the return stations gated since, which lowered the partition's workload
+  power from 13.128 to 12.018 mW, but idle power has not been measured on a
+  chip layout with these changes.
+
+Known weaknesses:
+
+- Extending the erasure span after a resynchronization never helped in the
+  model study, but erasing 32 bits ahead of each overflow span cut the
+  miscorrected codewords from 140 to 17 at 7 dB bursts
+  (`runs/resync_erasure.rst`). This was not studied further.
+- The Liberty views of `make views` differ by about 1 to 2% from the routed
+  timing views that the chip flow reads, and the views' SDC files are the
+  flow's own constraint files.
+- `make idle-power` sorts clock buffers into trees by name, so its per-tree
+  figures are approximate.
+- `make buses` measures a bus's length over partitions and SRAMs along the
+  wires' centre lines.
+- The architecture plans about 31,000 cells. The first synthesis gave about
+  49,000 over all levels, and the function was kept.
