@@ -7,15 +7,13 @@ systematic code with a Fano sequential decoder and deinterleaves the outer
 frame, and one shared RS(126,112) errors-and-erasures decoder corrects every
 channel's codewords and drives the output bus.
 
-![Layout of the channel partition](runs/layout_fec_channel.png)
 ![Layout of the chip](runs/layout_clarion_fec.png)
 
-The first picture shows the channel partition of the release run's ECO
-database (commit e5bf66c), with the backtrack buffer on the west, the codeword
-buffer on the north-east and the path memory below it. The second shows the
-chip's layout of the sign-off run `clarion_fec` on commit 31d60e2, from before
-the RTL revision, with the three partitions stacked on the west side of the
-core inside the pad ring.
+The picture shows the chip's layout of the sign-off run `clarion_fec` on
+commit 31d60e2, from before the RTL revision, with the three partitions
+stacked on the west side of the core inside the pad ring. The partition's
+picture from the release run (commit e5bf66c), with its SRAMs named, is
+`runs/layout_fec_channel.png`.
 
 ## Targets
 
