@@ -125,6 +125,7 @@ that decided something:
    "release run 5", "00:18 to 01:30, 2700154", "partition", "sign-off", "+0.252", "0.000", "+0.059", "-", "-", "11.984 mW", "Partition FAIL on clocks (port skew 0.665 ns)."
    "chip trial e5bf66c", "01:45, e5bf66c", "chip", "clock tree (placed partition)", "+0.13", "-", "+0.05", "-", "-", "45 registers behind 17 leaf buffers", "Kept."
    "fec_channel (release run 6)", "02:53, e5bf66c", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed. Figures recorded in signoff.csv."
+   "clarion_fec (release run 6)", "03:30, e5bf66c", "chip", "global route", "+0.102 (flow)", "-", "-0.932 (flow, scan_en paths)", "1 to 2 tracks after antenna repair", "-", "17,071 cells", "Stopped, GRT-0232 routing congestion in the east strip."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

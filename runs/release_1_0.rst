@@ -5,8 +5,8 @@ Release 1.0 is to be built by one ``make signoff RECORD=1`` from a fresh clone
 into an empty build folder, with 8 flow threads and 12 sign-off jobs. Five
 release runs were stopped on misses that the scripts then fixed, and chip
 trials on the placed partition decided the scan chain inputs. The sixth run,
-on commit e5bf66c, signed off the partition. Its chip part had not ended when
-this record was written. Times are UTC, on 2026-12-22 until midnight and on
+on commit e5bf66c, signed off the partition, and its chip part stopped in
+global routing on congestion. Times are UTC, on 2026-12-22 until midnight and on
 2026-12-23 after it.
 
 Scan chain inputs
@@ -224,8 +224,7 @@ closed by the first ECO round.
      - not recorded
      - 0.142 ns
 
-The chip's part reached the clock tree stage with these lines, and was in
-global routing when this record was written:
+The chip's part reached the clock tree stage with these lines:
 
 .. code-block:: text
 
@@ -235,16 +234,35 @@ global routing when this record was written:
    worst slack max 0.06
    worst slack min 0.05
 
-Its global routing repaired setup to +0.102 ns and left a hold miss of
--0.932 ns at ``g_channel[1].u_return/ret_data[2]$_DFFE_PN0P_/SCE``, a path
-from ``scan_en``, which the flow leaves free so that shift paths get repair
-and which sign-off holds constant in both modes.
+Global routing then stopped the run at 03:30, after 44 minutes:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO GRT-0015] Inserted 23 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   MAKE EXIT 2
+
+The first routing had no overflow (Metal2 13.65% used). Timing repair at
+global routing met setup (+0.102 ns) and spent its hold buffers on paths from
+``scan_en``, whose worst (-0.932 ns at
+``g_channel[1].u_return/ret_data[2]$_DFFE_PN0P_/SCE``) it could not close. The
+flow leaves ``scan_en`` free so that shift paths get hold repair, but sign-off
+holds it constant in both modes, so these paths are never timed there. The
+antenna repair rounds that followed added diodes, and the congestion report
+lists overflows of 1 and 2 horizontal tracks (capacity 20) in the east strip
+between x = 2,037 and 2,131 um and y = 1,325 and 1,425 um, among the RS
+decoder, ``u_control`` and channel 1's return station with its new clock
+gate. The likely next steps are to keep the flow's hold repair off the
+``scan_en`` pins that sign-off holds constant, and to give that region
+more room, judged at global routing before a new release run.
 
 Not run
 -------
 
-The chip's sign-off, its ECO rounds, idle power, the flat timing, scan, bus,
-IR, bonding and top-layer checks and the views of release run 6 had not run
-when this record was written, so nothing here says whether they pass on the
-current scripts.
+Because the chip stopped in global routing, release run 6 ran no chip
+sign-off, no ECO round, no idle power measurement, none of the flat timing,
+scan, bus, IR, bonding and top-layer checks and no views. Nothing here says
+whether they pass on the current scripts, and the ``routing:top_layer`` row
+was not tried again.
 

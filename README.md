@@ -20,10 +20,10 @@ picture from the release run (commit e5bf66c), with its SRAMs named, is
 The partition's figures come from the release run, one `make signoff
 RECORD=1` from a fresh clone of commit e5bf66c into an empty build folder,
 started on 2026-12-23 at 01:49 UTC (sign-off run `fec_channel`, recorded in
-`runs/signoff.csv`). The chip's figures come from the sign-off run
-`clarion_fec` on the layout of commit 31d60e2, which was built from the RTL
-before its revision (see `runs/rtl_revision.rst`), and they are marked so. The
-release run's chip part had not ended when these figures were written.
+`runs/signoff.csv`). The release run's chip part stopped in global routing, so
+the chip's figures come from the sign-off run `clarion_fec` on the layout of
+commit 31d60e2, which was built from the RTL before its revision (see
+`runs/rtl_revision.rst`), and they are marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -132,9 +132,11 @@ is `make signoff RECORD=1` from a fresh clone of commit e5bf66c into an empty
 build folder, with 8 flow threads and 12 sign-off jobs, started on 2026-12-23
 at 01:49 UTC. Its partition part ended at 02:53 with "SIGNOFF PASS
 fec_channel: 28 passed" and recorded its figures in `runs/signoff.csv`. Its
-chip part was in global routing when this was written, so the chip's verdict,
-its own checks on the new layouts and the views of this run are not known
-here. Five earlier release runs were stopped on the misses that
+chip part stopped in global routing at 03:30 with "[ERROR GRT-0232] Routing
+congestion too high", after hold repair on `scan_en` paths that sign-off
+never times and the antenna diodes overfilled a region of the east strip by
+one or two tracks. The chip therefore has no verdict, own checks or views
+from this run. Five earlier release runs were stopped on the misses that
 `runs/release_1_0.rst` records, each fixed in the scripts before the next
 run.
 
@@ -157,7 +159,9 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   The chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip, and it
   passed on the layout of 31d60e2. The row was not tried again on a new chip
-  layout, because the release run's chip had not reached sign-off.
+  layout, because the release run's chip stopped before sign-off.
+- The chip's clean release run: global routing overflows in the east strip
+  (`runs/release_1_0.rst`).
 - `idle_power`: 15.75% of full-load standard-cell power against 15% on the
   layout of 31d60e2. The partitions' ungated clock branches were rebuilt and
   the return stations gated since, which lowered the partition's workload
