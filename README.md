@@ -65,7 +65,9 @@ make ci               # the test command, called by .ci/run
 
 `make ci` runs the model self-test, the benches with coverage and mutants, the
 unit testbenches, the four-state check, the partition's placement, the chip's
-synthesis, the early checks and the floorplan check, in about 21 minutes.
+synthesis, the early checks and the floorplan check. It took 21.4 minutes on
+an idle machine (5da5737) and 39 minutes on 636095e while a layout run shared
+the machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 ECO rounds and the sign-off command on each, then the project's own checks
