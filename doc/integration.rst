@@ -441,6 +441,12 @@ To apply a pattern:
 #. Set ``scan_en`` to 1 and shift the result out on ``scan_out`` while the
    next pattern shifts in.
 
+Move ``scan_en`` no sooner than 2.9 ns (30% of the functional period) after a
+rising edge of ``core_clk`` at its pin, and at least 5.8 ns before the next
+one. The flow closes the enable's paths to every register with that budget.
+Sign-off holds ``scan_en`` constant in each of its modes, so the change between
+shift and capture is timed by the flow alone and is not signed off.
+
 Sign-off times two modes, function (``test_mode`` low) and shift
 (``test_mode`` and ``scan_en`` both high at 25 MHz). A capture with
 ``test_mode`` high and ``scan_en`` low is timed by neither. No test pattern set

@@ -196,7 +196,8 @@ $(CHIP_RESULTS)/4_cts.odb: $(CHIP_RESULTS)/3_place.odb $(CHIP_BLOCK)/config.mk $
   $(FLOW_DIR)/sdc/clarion_fec_func.sdc
 	$(call orfs,clarion_fec) do-cts
 
-$(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_RESULTS)/4_cts.odb $(CHIP_BLOCK)/channel_diodes.tcl $(CHIP_BLOCK)/fastroute.tcl
+$(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_RESULTS)/4_cts.odb $(CHIP_BLOCK)/channel_diodes.tcl $(CHIP_BLOCK)/fastroute.tcl \
+  $(CHIP_BLOCK)/grt_setup.tcl
 	$(call orfs,clarion_fec) do-grt
 
 $(CHIP_RESULTS)/5_route.odb: $(CHIP_RESULTS)/5_1_grt.odb

@@ -97,6 +97,8 @@ export SKIP_REPORT_METRICS = 1
 # Each partition input and each gate that a partition drives gets a diode first, because the
 # partition's abstract has no antenna values.
 export PRE_GLOBAL_ROUTE_TCL = $(FEC_BLOCK)/channel_diodes.tcl
+# Setup is repaired once more after the hold repair's cells have been legalised.
+export POST_GLOBAL_ROUTE_TCL = $(FEC_BLOCK)/grt_setup.tcl
 
 # Fill without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

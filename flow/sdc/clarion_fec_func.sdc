@@ -61,6 +61,15 @@ set_input_delay -clock core -min [expr {0.02 * $period}] $scan_inputs
 set_output_delay -clock core -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay -clock core -min 0.0 [get_ports scan_out*]
 
+# Budget the scan enable's changes in the flow
+# Sign-off holds scan_en constant in each mode, so only the flow times its changes between shift and
+# capture. The tester moves it no sooner than 30% of a core period after a core_clk edge at the pin
+# (integration guide, test mode). Against the pin edge alone, every register's enable missed hold by
+# the tree's insertion delay, and the flow's repair put 1,700 delay cells on the enable's fan-out.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay -clock core -min [expr {0.30 * $period}] [get_ports scan_en]
+}
+
 # Bound the chip reset
 # The reset is asserted asynchronously and released by each domain's reset synchronizer.
 # Bound its path to the synchronizers' clears to one core period and drop the hold check.
