@@ -257,8 +257,8 @@ gate. The likely next steps are to keep the flow's hold repair off the
 ``scan_en`` pins that sign-off holds constant, and to give that region
 more room, judged at global routing before a new release run.
 
-Not run
--------
+Not run in release run 6
+------------------------
 
 Because the chip stopped in global routing, release run 6 ran no chip
 sign-off, no ECO round, no idle power measurement, none of the flat timing,
@@ -266,3 +266,46 @@ scan, bus, IR, bonding and top-layer checks and no views. Nothing here says
 whether they pass on the current scripts, and the ``routing:top_layer`` row
 was not tried again.
 
+Chip global routing trial
+-------------------------
+
+On 2026-12-23, a trial took release run 6's placed chip and routed partition
+(same commit, 8 threads) through the clock tree and global routing again.
+
+The 1,786 hold endpoints at global routing in release run 6 came from the
+flow's budget for ``scan_en``: 2% of the period after the ``core_clk`` edge
+at the pin, while every register is clocked about 3 ns after it. The flow now
+gives ``scan_en`` a minimum input delay of 30% of the period, which the
+integration guide asks of the tester. Sign-off holds ``scan_en`` constant in
+both modes, so it reads neither budget. With it, the tree stage's hold repair
+met +0.050 ns with 740 cells (859 endpoints, against 1,683), and global
+routing ended without overflow or antenna violation in 6 minutes (44 before).
+
+Global routing's own repair still found 616 hold endpoints, most of them on
+the status snapshot registers of ``u_control`` that take the partitions'
+status outputs, and put in 1,078 delay cells. Legalising them moved cells up
+to 646 um and added 15% of wire, and setup fell to -1.099 ns
+(``u_control/corrected_count[18]``, behind ``u_ring/u_update_sync``), with no
+setup repair after it in the stock flow. A second trial added a setup repair
+after the hold repair (``grt_setup.tcl``): 9 buffers and 2 resized cells met
++0.149 ns, and after the antenna repair that follows it the worst setup at
+global routing read -0.431 ns, on the same counters.
+
+.. code-block:: text
+
+   Setup after the hold repair:
+   worst slack max -1.099
+   worst slack min 0.052
+   Setup and hold after the second setup repair:
+   worst slack max -0.431
+   worst slack min 0.052
+
+Setup read 0.15 ns better at sign-off than at global routing on the
+partition, and the chip's ECO rounds repair setup against the sign-off
+parasitics, so the release run went on with both changes (commit c58e543).
+
+Release run 7
+-------------
+
+Commit c58e543, ``make signoff RECORD=1`` from a fresh clone into an empty
+build folder, 8 flow threads and 12 sign-off jobs, started at 05:33.
