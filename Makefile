@@ -79,7 +79,8 @@ ci: model mutants unit xcheck channel-place chip-synth early
 # The partition takes a second round against the parasitics of its first ECO layout, and the chip two
 # more rounds, each against the sign-off run of the one before and skipping what an earlier round put
 # in. A level whose last run misses leaves a mark, so that the checks still run on both levels before
-# make fails. RECORD=1 makes each verdict run write its figures to runs/signoff.csv, for a release run
+# make fails. Only the last round streams the chip's layout, since the runs before it read the database
+# alone. RECORD=1 makes each verdict run write its figures to runs/signoff.csv, for a release run
 # after a change that moved them.
 RECORD ?=
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
@@ -94,13 +95,13 @@ signoff:
 	$(MAKE) channel-eco-again channel-routed-views
 	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fec_channel \
 	  || touch $(BUILD)/signoff/fec_channel.missed
-	$(MAKE) chip-place chip-gds
+	$(MAKE) chip-place chip-final
 	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec.full; true
-	$(MAKE) chip-eco
+	$(MAKE) chip-eco CHIP_ECO_GDS=0
 	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec; true
-	$(MAKE) chip-eco-again
+	$(MAKE) chip-eco-again CHIP_ECO_GDS=0
 	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
 	  --out $(BUILD)/signoff/clarion_fec; true
 	$(MAKE) chip-eco-again

@@ -105,6 +105,9 @@ CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec/results/ihp-sg13g2/clarion_fec/eco
 # The hold margin covers the up to 0.13 ns by which the partition's timing views overstate hold at
 # its inputs against flat timing.
 CHIP_ECO_HOLD_MARGIN ?= 0.15
+# CHIP_ECO_GDS=0 leaves out the streamed layout, its seal ring and its fill, which take about 20 minutes
+# a round and which only the last round's full sign-off reads.
+CHIP_ECO_GDS ?= 1
 chip-eco:
 	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(CHIP_RESULTS)/6_1_func.sdc
 	$(call orfs,clarion_fec) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_func \
@@ -118,25 +121,32 @@ chip-eco:
 	cp $(CHIP_RESULTS)/6_1_eco.odb $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(CHIP_RESULTS)/6_1_eco_func.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
-	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report
+ifneq ($(CHIP_ECO_GDS),0)
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-gds
 	$(MAKE) $(CHIP_ECO_RESULTS)/clarion_fec.gds
+endif
 
 # A second round reads the first round's layout and the sign-off run on it, mends what that run
-# reports by its own edits, and writes the variant eco again.
+# reports by its own edits, and writes the variant eco again. Its setup repair removes no buffers,
+# because that move crashed the repair (signal 11 in UnbufferMove) on a chip trial placed at 0.5.
 CHIP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
 chip-eco-again:
 	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(CHIP_ECO_RESULTS)/6_1_func.sdc
 	$(call orfs,clarion_fec) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_again FEC_SIGNOFF_DIR=$(CHIP_ECO_SIGNOFF) FEC_ECO_SDC=6_1_func.sdc \
 	  FEC_ECO_EDITS=$(FLOW_DIR)/clarion_fec/eco_again_edits.tcl FEC_ECO_OUTPUT=6_1_eco_again \
-	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
+	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN) SKIP_BUFFER_REMOVAL=1
 	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.odb $(CHIP_ECO_RESULTS)/6_1_fill.odb
 	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(CHIP_ECO_RESULTS)/6_final.sdc
-	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-6_report
 	$(call orfs,clarion_fec) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec/connect_supplies.tcl \
 	  RUN_LOG_NAME_STEM=6_supplies
+ifneq ($(CHIP_ECO_GDS),0)
+	$(call orfs,clarion_fec) FLOW_VARIANT=eco do-gds
 	$(MAKE) -W $(CHIP_ECO_RESULTS)/6_final.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds
+endif
 
 # Clock tree, routing and layout of the placed partition
 # Each stage starts from the last one's saved database, so placement is never run again here.

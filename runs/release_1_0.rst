@@ -309,3 +309,84 @@ Release run 7
 
 Commit c58e543, ``make signoff RECORD=1`` from a fresh clone into an empty
 build folder, 8 flow threads and 12 sign-off jobs, started at 05:33.
+
+The partition's part ended at 06:46 with "SIGNOFF PASS fec_channel: 28
+passed", with the same figures as release run 6 to the last digit (setup
++0.202 ns, hold +0.061 ns, 12.018 mW, 12,224 synthesized cells), so the rows
+that ``--record`` wrote into ``signoff.csv`` did not change.
+
+The chip's clock tree and global routing repeated the trial's lines exactly:
+859 hold endpoints and 740 cells at the tree, 616 and 1,078 at global
+routing, setup -1.099 ns after the hold repair and -0.431 ns after the second
+setup repair. The sign-off run before the ECO (``clarion_fec.full``, 07:40)
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst
+     - Where
+   * - setup, function, slow
+     - -1.361 ns, 51 endpoints
+     - ``u_ring/u_update_sync`` to ``u_control/corrected_count[18]``
+   * - hold, function, slow
+     - -1.773 ns, 21 endpoints
+     - ``u_output/next_alarm`` to ``u_output/alarm`` (``out_phase``)
+   * - hold, shift, slow
+     - -1.784 ns, 59 endpoints
+     - ``sym_q[1]`` to ``u_input/capture_q[1]``
+   * - slew, slow
+     - 36 pins, 2.515 ns against 2.507
+     - ``g_channel[1].u_return``
+   * - capacitance, fanout
+     - 310.4 fF at ``u_control/hold3882``, fanout 31 at ``load_slew2886``
+     -
+   * - clocks
+     - pass (its port skew figure 0.957 ns)
+     -
+
+Setup at this run was 0.93 ns worse than the flow's last figure at global
+routing (-0.431 ns).
+
+Chip trial at a placement density of 0.5
+----------------------------------------
+
+A trial on commit c58e543 with ``PLACE_DENSITY=0.5`` on the command line
+placed release run 6's synthesized chip against its routed partition (4 and
+8 threads) and ran the chip's flow and ECO rounds, with the intermediate
+layouts not streamed. The chip's own cells fill 57% of the 355 um wide strip
+east of the partitions (394,731 um2 of cells), and at 0.65 they had packed
+round the RS decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Density 0.65 (release run 7)
+     - Density 0.5 (trial)
+   * - Hold cells at global routing
+     - 1,078 for 616 endpoints
+     - 323 for 620 endpoints
+   * - Wire added by their legalisation
+     - 15%
+     - 1%
+   * - Setup at global routing, after the second repair
+     - -0.431 ns
+     - +0.139 ns
+   * - Sign-off before the ECO: setup, function hold, shift hold
+     - -1.361, -1.773, -1.784 ns
+     - +0.139, -1.366, -2.002 ns
+   * - Sign-off after the first ECO round
+     - -1.623, -1.090, -0.180 ns
+     - +0.093, +0.150, +0.150 ns; slack, electrical and clocks pass
+
+The second ECO round then stopped with signal 11 inside the setup repair's
+buffer removal (``rsz::UnbufferMove``). With ``SKIP_BUFFER_REMOVAL=1`` it
+and the third round ran, changed nothing that sign-off reads, and sign-off
+after each gave the same +0.093 ns and +0.150 ns. The flow now places the
+chip at 0.5 and skips buffer removal in the later ECO rounds, and only the
+last round streams the layout, since the seal ring and fill of a chip layout
+take about 20 minutes and the sign-off runs before the last read the database
+alone. These changes came after release run 7 had started, so that run does
+not have them.

@@ -70,7 +70,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # Timing-driven placement stays off, because the scan chains are stitched only after global placement.
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.65
+# The chip's own cells fill 57% of the strip east of the partitions. At a density of 0.65 they packed
+# round the RS decoder, the legaliser moved global routing's 1,078 hold cells up to 646 um with 15% more
+# wire, and setup missed by 1.36 ns at sign-off before the ECO. At 0.5 the hold cells were 323, the wire
+# grew 1% and setup met +0.139 ns there.
+export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FEC_BLOCK)/scan.tcl
 # Setup repair follows the placement-stage buffering, ahead of detailed placement.
