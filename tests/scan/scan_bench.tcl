@@ -117,12 +117,14 @@ set links {
 
 # Return the next element of a chain after a net: the end net, a scan flip-flop or a block
 # The search runs breadth first through the link cells, so the nearest element wins and two at one depth are an error.
+# Hold repair can leave a dozen delay cells on a register's output that the chain shares, so the search
+# goes up to 64 link cells deep.
 proc next_element {module net end} {
     set cells [dict get $::modules $module cells]
     set loads [dict get $::modules $module loads]
     set front [list [list $net 0 0]]
     set seen [dict create $net 1]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
         set found {}
         set next {}
         foreach entry $front {
