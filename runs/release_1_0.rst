@@ -349,6 +349,40 @@ read:
 Setup at this run was 0.93 ns worse than the flow's last figure at global
 routing (-0.431 ns).
 
+The ECO rounds of release run 7, each judged by a sign-off run of slack,
+clocks and electrical rules on its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup
+     - Hold, function
+     - Hold, shift
+     - Electrical
+   * - before the ECO (07:40)
+     - -1.361 ns
+     - -1.773 ns
+     - -1.784 ns
+     - fail (slew, capacitance, fanout)
+   * - round 1, function and shift (08:50)
+     - -1.623 ns at ``u_rs/ob_tag[0]`` to ``u_rs/in_data[3]``, 34 endpoints
+     - -1.090 ns at the ``out_clk`` gate's enable
+     - -0.180 ns, 3 endpoints
+     - pass
+   * - round 2 (09:30)
+     - -0.123 ns, 9 endpoints (``u_control/corrected_count[18]``)
+     - +0.140 ns (fast)
+     - +0.061 ns (fast)
+     - pass
+
+In round 1 the path into ``u_rs/in_data[3]`` carried five hold delay cells
+from the tree stage and global routing (3.3 ns at the slow corner), which
+the hold misses from the early-clocked partitions' read data at the fast
+corner had called for, and an ``a221oi_1`` that drove 77 fF at a slew of
+1.54 ns. The round's own timing read +0.08 ns on this layout before its
+detailed routing, and sign-off then read -1.62 ns.
+
 Chip trial at a placement density of 0.5
 ----------------------------------------
 
