@@ -424,3 +424,19 @@ last round streams the layout, since the seal ring and fill of a chip layout
 take about 20 minutes and the sign-off runs before the last read the database
 alone. These changes came after release run 7 had started, so that run does
 not have them.
+
+Release run 7 verdict
+---------------------
+
+The chip's last ECO round gave setup -0.274 ns (``u_rs/ev_uncorr`` to
+``u_control/corrected_count[18]``, 15 endpoints). The run ended at 10:38 with
+"SIGNOFF FAIL clarion_fec (not signed off): 26 passed; failed: gatesim,
+slack, goals; open: routing" and make exit 2. Gatesim: synthesized netlist,
+bench run ``idle``, seed 2, "out_clk still running 2000 core cycles after
+the last ring update with no traffic". Goals: ``die_area_um2`` 7.2434e+06
+against at least 7.28e+06. Routing: the ``top_layer`` row on the 44 bond
+pads (``tool:`` row). Own checks: idle power 12.88% (pass), IR drop VDD
+0.522% and VSS 0.506% over both levels (pass), flat timing -0.274 ns (fail),
+scan-check-chip failed on the tracer's eight-cell depth limit (fixed at
+1ce6c1c, where the identical trial layout passes).
+

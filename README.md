@@ -129,28 +129,30 @@ findings K1 to K4 of the design review).
 
 ### Release 1.0
 
-Release 1.0 is not made yet, and the chip is not signed off. The release run
-is `make signoff RECORD=1` from a fresh clone of commit e5bf66c into an empty
-build folder, with 8 flow threads and 12 sign-off jobs, started on 2026-12-23
-at 01:49 UTC. Its partition part ended at 02:53 with "SIGNOFF PASS
-fec_channel: 28 passed" and recorded its figures in `runs/signoff.csv`. Its
-chip part stopped in global routing at 03:30 with "[ERROR GRT-0232] Routing
-congestion too high", after hold repair on `scan_en` paths that sign-off
-never times and the antenna diodes overfilled a region of the east strip by
-one or two tracks. The chip therefore has no verdict, own checks or views
-from this run. Five earlier release runs were stopped on the misses that
-`runs/release_1_0.rst` records, each fixed in the scripts before the next
-run.
+Release 1.0 is not made, and the chip is not signed off. Release run 7 is
+`make signoff RECORD=1` from a fresh clone of commit c58e543 into an empty
+build folder (8 flow threads, 12 sign-off jobs), started on 2026-12-23 at
+05:33 UTC and ended at 10:38 UTC (make exit 2):
 
-The partition `fec_channel` is signed off at its level by the release run:
-setup +0.202 ns, hold +0.061 ns, port register arrivals within 0.142 ns of
-their mean, 12.018 mW on the workload run.
+- `fec_channel`: "SIGNOFF PASS fec_channel: 28 passed" at 06:46, with the
+  figures of release run 6 to the last digit (setup +0.202 ns, hold
+  +0.061 ns, 12.018 mW).
+- `clarion_fec`: "SIGNOFF FAIL clarion_fec (not signed off): 26 passed;
+  failed: gatesim, slack, goals; open: routing". Setup -0.274 ns at the slow
+  corner (15 endpoints into `u_control/corrected_count`), hold +0.061 ns;
+  the synthesized netlist fails bench run `idle` with random initial state
+  seed 2; the die is 2,691.36 um square against the 2,698.92 um outline goal;
+  `routing` is open on the `tool:` row only. LVS, DRC-free routing, antenna,
+  IR, power (43.037 mW), clocks and mutants pass.
+- Own checks of that run: xcheck, buses, ir-levels (VDD 0.522%, VSS 0.506%
+  summed over both levels), idle-power (12.88% standard cells, 12.53% with
+  pads and SRAMs, limit 15%), top-layer, bonding and views pass; flat-timing
+  fails with the same -0.274 ns; scan-check-chip failed on its tracer's
+  depth limit, fixed since at 1ce6c1c (see `tb/pending`).
 
-The chip `clarion_fec` was last signed off on the layout of commit 31d60e2,
-from the RTL before its revision and without the clock tree changes since. That
-run ended "SIGNOFF OPEN clarion_fec (not signed off): 30 passed; open:
-routing" (see `runs/chip_third_pass.rst`). Its figures, marked in the table
-above, do not describe the current RTL.
+`runs/release_1_0.rst` records the run and the trials. Main since adds a
+chip placement density of 0.5, which met slack, electrical and clocks after
+one ECO round on a trial, and has not been run as a release.
 
 ### Open items
 
