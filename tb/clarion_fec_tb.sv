@@ -1978,6 +1978,10 @@ module clarion_fec_tb;
     accepted = 0;
     seq_base = -1;
     rst_n = 1'b1;
+    // A rise of out_clk before the first reset, from the power-up state of
+    // the divider and its gate, is no traffic: the reset has stopped the
+    // clock, so the idle checks start from the pin's level at release.
+    out_clk_stopped = out_clk === 1'b0;
     ring_events_reset();
     note("chip reset released");
     core_cycles(8);
@@ -2736,6 +2740,7 @@ module clarion_fec_tb;
     @(negedge ring_clk);
     #7.0;
     rst_n = 1'b1;
+    out_clk_stopped = out_clk === 1'b0;
     ring_events_reset();
     note("chip reset released");
     repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
@@ -2765,6 +2770,7 @@ module clarion_fec_tb;
     @(negedge ring_clk);
     #7.0;
     rst_n = 1'b1;
+    out_clk_stopped = out_clk === 1'b0;
     ring_events_reset();
     repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
     check_pins = 1'b1;

@@ -50,10 +50,12 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Floorplan
-# The core is sized for 52% over all levels, with the chip's own cells plus 15% for the tree and repair.
+# Outline fixed at RTL freeze: die side, core width and core height in um. The contents, with the chip's
+# own cells plus 15% for the tree and repair, must fill no more than 52% of that core.
 export PRE_FLOORPLAN_TCL = $(FEC_BLOCK)/outline.tcl
 export FOOTPRINT_TCL = $(FEC_BLOCK)/pads.tcl
 export POST_FLOORPLAN_TCL = $(FEC_BLOCK)/floorplan.tcl
+export FEC_OUTLINE = 2698.92 1970.40 1973.16
 export FEC_UTILIZATION = 0.52
 export FEC_GROWTH = 1.15
 export FEC_STRIP_WEST = 100

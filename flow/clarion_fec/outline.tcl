@@ -19,15 +19,19 @@ set chip_area [expr {[::fec_cell_area $block] * $::env(FEC_GROWTH)}]
 set channel_area [expr {[dict get $channel cell_area_um2] + [dict get $channel macro_area_um2]}]
 set content [expr {$chip_area + $channels * $channel_area}]
 
-# Size the square core on the site and row grid
-set side [expr {sqrt($content / $::env(FEC_UTILIZATION))}]
-set core_width [::fec_ceil $side 0.48]
-set core_height [::fec_ceil $side 3.78]
+# The outline is fixed at RTL freeze (plan, RTL freeze): FEC_OUTLINE gives the die's side
+# and the core's width and height. The core must hold all levels at no more than FEC_UTILIZATION.
+lassign $::env(FEC_OUTLINE) die core_width core_height
 set core [expr {max($core_width, $core_height)}]
+set utilization [expr {$content / ($core_width * $core_height)}]
 puts [format "Outline: chip cells %.0f um2 with growth, %d channels of %.0f um2, all levels %.0f um2" \
     $chip_area $channels $channel_area $content]
-puts [format "Outline: core %.2f x %.2f um at %.1f%% over all levels" $core_width $core_height \
-    [expr {100.0 * $content / ($core_width * $core_height)}]]
+puts [format "Outline: fixed core %.2f x %.2f um at %.1f%% over all levels" $core_width $core_height \
+    [expr {100.0 * $utilization}]]
+if {$utilization > $::env(FEC_UTILIZATION)} {
+    error [format "the contents fill %.1f%% of the fixed core, over %.0f%%: revisit the outline" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $::env(FEC_UTILIZATION)}]]
+}
 
 # Check that the channel stack and both strips fit the core
 set stack [expr {$channels * [dict get $channel height_um] + ($channels - 1) * $::env(FEC_CHANNEL_SPACING)}]
@@ -40,7 +44,9 @@ if {$stack > $core || $row > $core} {
 # Leave the seal ring, bond pads, pads and core ring around the core
 # The margin is a multiple of both the site width and the row height, so that rows and tracks line up.
 set margin [::fec_ceil [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + 30.0}] 30.24]
-set die [expr {$core + 2 * $margin}]
+if {abs($die - $core_height - 2 * $margin) > 0.005 || $core_width > $core_height} {
+    error "the fixed outline does not leave the pad margin of $margin um round the core"
+}
 puts [format "Outline: die %.2f um square, core from %.2f um" $die $margin]
 
 set ::env(DIE_AREA) "0 0 $die $die"
