@@ -440,3 +440,46 @@ pads (``tool:`` row). Own checks: idle power 12.88% (pass), IR drop VDD
 scan-check-chip failed on the tracer's eight-cell depth limit (fixed at
 1ce6c1c, where the identical trial layout passes).
 
+
+Causes of release run 7's gatesim and goals misses
+--------------------------------------------------
+
+Gatesim, ``idle`` seed 2 on the synthesized chip netlist. The bench run was
+built again from release run 7's sign-off folder (same Verilator command,
+``+verilator+rand+reset+2 +verilator+seed+2``) with a monitor on the output
+unit's registers, which prints every 5 us from 150 us on:
+
+.. code-block:: text
+
+   RISE out_clk at                    0 rst_n=1 reset_seen=0
+   [     0.20 us] chip reset released
+   MON            160000000 clock_run=0 idle=00000 change=000000 alarm_count=000000 next_alarm=0 next_lock=000 wp=00000 rp=00000 alarm_pending=0
+   [   161.22 us] ERROR out_clk still running 2000 core cycles after the last ring update with no traffic
+
+The random power-up values of the divider and of the ``out_clk`` gate's
+latch give one rising edge of ``out_clk`` at time 0, before the first reset.
+The bench's tracker counted it as a running clock, and its stop detector
+only counts a stop after an edge seen out of reset, so the flag stayed set
+although ``clock_run`` and all its counters were 0 from the reset on and the
+pin stayed low. The fault was in the bench: after each reset release the
+tracker now starts from the pin's level (``out_clk_stopped`` is set when
+``out_clk`` is 0). On the same netlist, seeds 1 to 5 of ``idle`` then pass.
+The idle check still fails if ``out_clk`` runs or stays high after the
+release, since any later edge clears the flag.
+
+Goals, ``die_area_um2``. The chip's outline script sized the core again from
+the synthesized area at every run, so the revised RTL's smaller chip logic
+gave a core one row smaller and a die of 2,691.36 um. The outline of the
+plan's RTL freeze (die 2,698.92 um, core 1,970.40 x 1,973.16 um) is now a
+fixed input of the floorplan (``FEC_OUTLINE``), and the script stops if the
+contents would fill more than 52% of that core. On release run 7's
+synthesis the floorplan stage reads:
+
+.. code-block:: text
+
+   Outline: chip cells 272774 um2 with growth, 3 channels of 577645 um2, all levels 2005709 um2
+   Outline: fixed core 1970.40 x 1973.16 um at 51.6% over all levels
+   Outline: die 2698.92 um square, core from 362.88 um
+
+Both fixes are in commit 71df06c, from which release run 8 started at 14:57
+on 2026-12-23.
