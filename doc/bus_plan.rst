@@ -2,23 +2,24 @@ Clarion-FEC bus plan
 ====================
 
 The three channel partitions are stacked on the west side of the core, and
-every bus between them and the chip-level units runs along their edges. The
+all buses between them and the chip-level units run along their edges. The
 input distribution leaves the west strip and enters each partition on its west
 edge. The RS read port, the configuration and the status use the partition's
 east edge, where they meet the RS decoder, the return stations, the control
 unit and the output stage in the east strip. The decoder sits at mid-height,
-beside the middle partition (channel 1), so channels 0 and 2 are its far
+beside the middle partition (channel 1), which makes channels 0 and 2 the far
 channels.
 
-Every figure on this page comes from ``make buses`` on the layouts of sign-off
-run ``clarion_fec`` (commit 31d60e2). The chip is the layout of the third ECO
-round, with that run's parasitics. The partition is the routed ECO database of
-``fec_channel``, with the parasitics of sign-off run ``fec_channel.record``
-(commit 18c50f8). Both were rebuilt from the frozen RTL of 6b739e4. Slack is in
-ns, with the functional constraints of sign-off (``scan_en`` held low),
-propagated clocks, 5% OCV derates and 0.3 ns setup and 50 ps hold uncertainty.
-The tables give setup and hold at the slow and fast corners. The typical corner
-is summarized in the text and given in full in the output of the bus check.
+The figures in this document come from ``make buses`` on the layouts of
+sign-off run ``clarion_fec`` (commit 31d60e2). The chip is the layout of the
+third ECO round, with the parasitics of that run. The partition is the routed
+ECO database of ``fec_channel``, with the parasitics of sign-off run
+``fec_channel.record`` (commit 18c50f8). Both levels were rebuilt from the
+frozen RTL of 6b739e4. Slack is given in ns under the functional constraints of
+sign-off (``scan_en`` held low), with propagated clocks, 5% OCV derates, 0.3 ns
+setup uncertainty and 50 ps hold uncertainty. The tables give setup and hold at
+the slow and fast corners. The typical corner is summarized in the text, and
+the output of the bus check gives it in full.
 
 Buses
 -----
@@ -65,17 +66,17 @@ Buses
      - output FIFO, shared
 
 The latency counts the register edges from the first register to the last
-one, both included. Every partition pin of these buses is registered inside
+one, both included. All partition pins of these buses are registered inside
 the partition, which the bus check confirms on the routed netlist.
 
 RS read path
 ------------
 
-The read takes exactly five cycles on every channel, as the specification
-requires in its section on the RS read path, with one register at each step.
-The assertions ``read_latency`` and ``read_consume`` in ``fec_rs_decoder``
-check in every simulation that the decoder's input valid of channel k equals
-``rs_rd_en[k]`` five edges earlier.
+The read takes exactly five cycles on every channel, with one register at
+each step, as the RS read path section of the Clarion-FEC specification
+requires. The assertions ``read_latency`` and ``read_consume`` in
+``fec_rs_decoder`` check in every simulation that the input valid of channel k
+at the decoder equals ``rs_rd_en[k]`` five edges earlier.
 
 .. list-table:: RS read steps
    :header-rows: 1
@@ -110,18 +111,18 @@ check in every simulation that the decoder's input valid of channel k equals
      - chip
 
 The five edges were counted on the routed netlists. From the outputs of each
-stage the check follows the timing graph to the next data endpoints and keeps
-only register data pins, SRAM inputs, partition pins and ports, so scan inputs,
-resets, clock-gate enables and antenna diodes do not count as stages. On every
-channel the address registers reach the partition's pins with no register
-between, the partition holds three stages between its ``rs_addr`` and
-``rs_rd_data`` pins, and one stage (the channel's own return station) lies
-between its ``rs_rd_data`` pins and the decoder's input register.
+stage, the check follows the timing graph to the next data endpoints and keeps
+only register data pins, SRAM inputs, partition pins and ports. Scan inputs,
+resets, clock-gate enables and antenna diodes therefore do not count as stages.
+On each channel, the address registers reach the partition pins with no
+register in between. The partition holds three stages between its ``rs_addr``
+and ``rs_rd_data`` pins, and one stage (the return station of that channel)
+lies between its ``rs_rd_data`` pins and the input register of the decoder.
 
-Steps 2 and 3 are timed once in the partition's own netlist and parasitics,
+Steps 2 and 3 are timed once, in the netlist and parasitics of the partition,
 because the three instances share one layout. Both ends of these steps sit on
-the channel's gated tree, so the chip's insertion to the partition's clock pin
-cancels.
+the gated tree of the channel, so the insertion from the chip to the partition
+clock pin cancels.
 
 .. list-table:: RS read slack at the slow corner (1.08 V, 125 C), setup / hold
    :header-rows: 1
@@ -179,7 +180,7 @@ cancels.
      - 8.164 / 0.434
      - 8.072 / 0.592
 
-Every step of every channel meets setup and hold at the three corners. At the
+All steps of all channels meet setup and hold at the three corners. At the
 typical corner the least setup slack is 4.828 ns (step 4 of channel 2) and the
 least hold slack 0.179 ns (step 2). Over all corners the least hold slack is
 0.079 ns, at step 2 in the fast corner.
@@ -192,11 +193,11 @@ data leaves 5.59 ns after its clock pin at the slow corner, derate included.
 The long wires of steps 1 and 5 keep more than 6.1 ns of setup slack on every
 channel.
 
-The clock insertion of each step includes the gates. The decoder's registers
-sit behind the RS decoder's gate and the return stations on the ungated
-register tree. Inside the partition the channel gate and tree add the same
-insertion to the address input register and to the read-data register, and
-the partition view folds it into its pin timing.
+The clock insertion of each step includes the gates. The registers of the
+decoder sit behind the gate of the RS decoder, and the return stations are on
+the ungated register tree. Inside the partition, the channel gate and tree add
+the same insertion to the address input register and to the read-data
+register, and the partition view folds it into its pin timing.
 
 .. list-table:: Clock insertion of the worst setup path, slow corner, ns
    :header-rows: 1
@@ -249,12 +250,12 @@ same register reads differently in steps 4 and 5 (channel 2's
 hang on different leaves of the register tree. On channel 0, ``ret_data[1]``
 takes its clock at 1.828 ns and ``ret_data[0]`` at 2.948 ns.
 
-Channel 1's return station sits closest to the decoder. Its longest route to
-the decoder is 79 um, with no repeater, so hold on step 5 rests on the clocks.
-The station's clock reaches ``ret_valid`` after the decoder's gated tree
-reaches ``u_rs/in_valid[1]`` (2.620 against 2.537 ns at the slow corner, 1.333
-against 1.134 ns at the fast corner), and hold is met by 0.745 and 0.434 ns.
-Sign-off's slack check passes on the same layout.
+The return station of channel 1 sits closest to the decoder. Its longest
+route to the decoder is 79 um, with no repeater, so hold on step 5 depends on
+the clocks. The clock of the station reaches ``ret_valid`` after the gated tree
+of the decoder reaches ``u_rs/in_valid[1]`` (2.620 against 2.537 ns at the slow
+corner, 1.333 against 1.134 ns at the fast corner), and hold is met by 0.745
+and 0.434 ns. The slack check of sign-off passes on the same layout.
 
 Other buses
 -----------
@@ -329,102 +330,108 @@ Other buses
      - 7.251 / 1.036
      - 6.967 / 1.264
 
-The output collection is shared by the channels, because the decoder tags each
-byte with its channel. Its byte bus from the decoder's queue to the output FIFO
-entries has 4.846 / 1.418 ns at the slow corner and 7.542 / 0.454 ns at the
-fast corner, and the port registers meet the output budget at the pins with
-9.796 / 5.876 ns and 11.000 / 6.174 ns.
-
-Every bus in the table meets setup and hold on every channel at the three
-corners. The least setup slack among them is 2.806 ns, from channel 2's status
-to the control unit's clock gate enable at the slow corner. At the typical
-corner their least setup slack is 5.522 ns (the same path) and their least hold
-slack 0.300 ns (configuration, channel 0).
+All buses in the table meet setup and hold on all channels at the three
+corners. The least setup slack among them is 2.806 ns, from the status of
+channel 2 to the clock gate enable of the control unit at the slow corner. At
+the typical corner their least setup slack is 5.522 ns (the same path) and
+their least hold slack 0.300 ns (configuration, channel 0).
 
 The input distribution has its least hold margin on channel 2, 0.529 ns at the
 slow corner and 0.184 ns at the fast corner (``u_input/in_i[7]`` to
-``g_channel[2].u_channel/in_i[1]``). At the slow corner the input stations are
-clocked 2.52 ns after the ``core_clk`` pin through the west strip's gate
-(``u_input/u_station_gate``), and the partition's clock pin 0.88 to 1.32 ns
-after it, plus about 2.05 ns inside. The stream registers therefore take their
-clock after the station's, and hold rests on the path delay, over routes of at
-most 0.72 mm and with one delay cell on channel 1's worst hold path.
+``g_channel[2].u_channel/in_i[1]``). At the slow corner, the input stations are
+clocked 2.52 ns after the ``core_clk`` pin through the gate of the west strip
+(``u_input/u_station_gate``). The clock reaches the partition clock pin 0.88
+to 1.32 ns after the ``core_clk`` pin, plus about 2.05 ns inside the
+partition. The stream registers therefore take their clock after the station
+registers, and hold depends on the path delay. These routes are at most
+0.72 mm long, and channel 1 has one delay cell on its worst hold path.
+
+The output collection is shared by the channels, because the decoder tags each
+byte with its channel. Its byte bus runs from the queue of the decoder to the
+output FIFO entries, and the port registers drive the pins against the output
+budget.
+
+.. list-table:: Output collection, worst setup / hold slack
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path
+     - Slow corner
+     - Fast corner
+   * - Byte bus to the output FIFO entries
+     - 4.846 / 1.418
+     - 7.542 / 0.454
+   * - Port registers to the pins, against the output budget
+     - 9.796 / 5.876
+     - 11.000 / 6.174
 
 Routes
 ------
 
 The partition stack divides the core into three columns. The west strip runs
-from the core's west edge (x = 362.88 um) to the partitions' west edges
-(x = 463.20 um), so it is 100 um wide. The stack reaches x = 1972.32 um, with
-30.24 um gaps between the partitions, and the east strip is the remaining
-361 um up to the core's east edge (x = 2333.76 um). Every bus stays in one
-strip. The input distribution runs in the west strip, and every other bus runs
-north and south in the east strip between the decoder at mid-height, the
-return stations, the control unit, the output stage and the partitions' east
-edges.
+from the west edge of the core (x = 362.88 um) to the west edges of the
+partitions (x = 463.20 um), which makes it 100 um wide. The stack reaches
+x = 1972.32 um, with 30.24 um gaps between the partitions. The east strip takes
+the remaining 361 um up to the east edge of the core (x = 2333.76 um). Each
+bus stays in one strip. The input distribution runs in the west strip. The
+other buses run north and south in the east strip, between the decoder at
+mid-height, the return stations, the control unit, the output stage and the
+east edges of the partitions.
 
 .. list-table:: Bus routes, over all three channels
    :header-rows: 1
-   :widths: 16 32 22 14 16
+   :widths: 18 40 24 18
 
    * - Bus
      - Route
      - Layers, share of the wire
      - Stations
-     - Repeaters (hold) on channels 0, 1, 2
    * - RS address
      - east strip, one tree from ``u_rs`` north and south to the east edge of
-       every partition
+       each partition
      - M4 66%, M3 15%, TM1 9%, M5 8%, M2 3%
      - none
-     - 10 (5), 13 (6), 12 (6)
    * - Read data to station
      - east strip, from the partition's east edge to its return station
      - M4 50%, M2 22%, M3 22%, M5 6%
      - return station ``g_channel[k].u_return``
-     - 44 (25), 102 (83), 90 (75)
    * - Station to decoder
      - east strip, from the return station to ``u_rs``
      - M4 70%, M3 13%, M2 7%, TM1 6%, M5 5%
      - return station
-     - 2 (2), 0, 0
    * - Frame ready and done
      - east strip, between the partition's east edge and ``u_rs``
      - M4 43%, TM1 21%, M3 15%, M5 13%, M2 7%
      - none
-     - 1 (0), 2 (1), 3 (2)
    * - Input distribution
      - west strip, from ``u_input`` to the partition's west edge
      - M2 64%, M4 28%, M3 8%
      - input station
-     - 0, 7 (7), 2 (2)
    * - Configuration
      - east strip, from ``u_control`` to the partition's east edge
      - M3 33%, M4 31%, M2 21%, M5 14%, TM1 1%
      - none
-     - 13 (13), 39 (39), 39 (39)
    * - Status and lock
      - east strip, from the partition's east edge to ``u_control`` and
        ``u_output``
      - M4 63%, M2 17%, M3 17%, M5 3%
      - none
-     - 7 (5), 2 (0), 2 (0)
    * - Output byte bus
      - east strip, from the decoder's queue in ``u_rs`` to the output FIFO in
        ``u_output``
      - M3 41%, M4 27%, M2 23%, M5 9%
      - output FIFO
-     - 58 (24), shared
 
-The routes were measured in the chip's routed database, along the routed
+The routes were measured in the routed database of the chip, along the routed
 wire from the driving cell through the inserted repeaters to the first logic
 cell, register or partition pin. The longest route is that of the worst bit,
-and the wire is the total of the bus's nets. The address nets ``rs_addr[6:0]``
-are one tree that reaches all three partitions, so most of the 10.9 to 11.9 mm
-of wire in each channel's row is that shared tree. Repeaters are the buffers
-that the flow inserted on these nets, and the hold delay cells are counted
-among them. Most repeaters are hold delay cells: 83 of 102 on channel 1's read
-data, 75 of 90 on channel 2's, and every repeater of the configuration buses.
+and the wire is the total over the nets of the bus. The address nets
+``rs_addr[6:0]`` form one tree that reaches all three partitions, and that
+shared tree makes up most of the 10.9 to 11.9 mm of wire in the row of each
+channel. Repeaters are the buffers that the flow inserted on these nets, hold
+delay cells included. Most repeaters are hold delay cells. They make up 83 of
+102 on the read data of channel 1, 75 of 90 on that of channel 2, and all of
+the repeaters on the configuration buses.
 
 .. list-table:: Bus routes per channel, in um
    :header-rows: 1
@@ -572,19 +579,20 @@ data, 75 of 90 on channel 2's, and every repeater of the configuration buses.
 Partitions and SRAMs
 --------------------
 
-The specification, in its section on layers, has the input distribution, the
-RS address and read-data buses and the output collection cross the SRAM strips
-on Metal5 and TopMetal1, because the SRAMs block Metal1 to Metal4. In this floorplan no bus
-crosses an SRAM or a partition. Of the 166,360 um of bus wire in the table
-below (the address tree counted in each channel's row), 0 um lies over a
-partition and 0 um over an SRAM. The west strip holds 9,957 um of it, all of
-the input distribution, and the east strip the rest. No bus wire runs in the
-gaps between the partitions or north and south of the stack.
+In the Layers section of the Clarion-FEC specification, the input
+distribution, the RS address and read-data buses and the output collection
+cross the SRAM strips on Metal5 and TopMetal1, because the SRAMs block Metal1
+to Metal4. In this floorplan no bus crosses an SRAM or a partition. Of the
+166,360 um of bus wire in the last table of this section (with the address
+tree counted in the row of each channel), 0 um lies over a partition and 0 um
+over an SRAM. The west strip holds 9,957 um of it, which is all of the input
+distribution, and the east strip holds the rest. No bus wire runs in the gaps
+between the partitions or north and south of the stack.
 
-The check places the nine SRAMs in the chip from the partition's routed
-database (table below) and each partition's location and orientation (R0 for
-all three), and prints both boxes of every SRAM in its log.
-It then cuts the centre line of every routed segment of the bus's nets at the
+The check places the nine SRAMs in the chip from the routed database of the
+partition (table below) and from the location and orientation of each
+partition (R0 for all three). It prints both boxes of each SRAM in its log.
+It then cuts the centre line of every routed segment of the bus nets at the
 partition outlines, the SRAM boxes and the edges of the stack.
 
 .. list-table:: SRAMs of each partition, in the partition's coordinates, um
@@ -604,44 +612,46 @@ partition outlines, the SRAM boxes and the edges of the stack.
      - MX
      - (1019.46, 41.58) to (1256.26, 160.36)
 
-No crossing is needed, because every SRAM sits inside a partition and the chip
+No crossing is needed, because each SRAM sits inside a partition and the chip
 level has no SRAM strip of its own. The units at both ends of each bus lie in
 the strip beside the partition pins that the bus uses (the input stations at
 the west edge, the decoder, the return stations, the control unit and the
 output stage at the east edge).
 
-The chip router could not cross a partition either. The partition's abstract
-(``fec_channel.lef`` of its routed views, written with
+The chip router could not cross a partition either. The abstract of the
+partition (``fec_channel.lef`` of its routed views, written with
 ``write_abstract_lef -bloat_occupied_layers``) turns every layer that the
-partition uses into one obstruction over its whole outline (1509.12 x
-601.02 um). That covers Metal1 to Metal5, which hold the partition's cells, its
-signal routing on Metal2 to Metal5 and the Metal5 straps over its SRAMs, and
-TopMetal1, which holds its supply stripes and supply pins. Over a partition
-only TopMetal2 is left, and it carries power only. The SRAMs' own obstructions
-on Metal1 to Metal4 therefore act only on the partition's router, inside the
-outline. The partition's signal pins are Metal3 shapes 0.72 um deep at the
-outline, and the chip's routed segments stop at the outline, so no centre line
-enters it.
+partition uses into one obstruction over the whole outline (1509.12 x
+601.02 um). The obstruction covers Metal1 to Metal5, which hold the cells of
+the partition, its signal routing on Metal2 to Metal5 and the Metal5 straps
+over its SRAMs. It also covers TopMetal1, which holds the supply stripes and
+supply pins of the partition. Over a partition only TopMetal2 is left, and it
+carries power only. The obstructions of the SRAMs on Metal1 to Metal4
+therefore act only on the router of the partition, inside the outline. The
+signal pins of the partition are Metal3 shapes 0.72 um deep at the outline.
+The routed segments of the chip stop at the outline, and no centre line enters
+it.
 
 With nothing to cross, the router kept the buses in the strips, where the long
 runs go north and south. Metal2 and Metal4 are the vertical routing layers
-below TopMetal1, which is vertical too but shares its tracks with the chip's
-supply straps. Metal4 carries 54% of the bus wire and Metal2 17%, while Metal5
-and TopMetal1 together carry 10%. The address tree runs 65% to 67% on Metal4
-and 17% on Metal5 and TopMetal1. The input distribution of channels 1 and 2
-runs 89% and 87% on Metal2 and Metal3. Only the single-bit frame ready and done
-nets go further, with 29% on Metal5 on channel 1 and 69% on Metal5 and
-TopMetal1 on channel 2, where 0.68 mm of the ``rs_ready`` net's 0.96 mm is on
-TopMetal1. The layer plan of the specification is therefore not what was built,
-and it is not needed in this floorplan.
+below TopMetal1. TopMetal1 is also vertical, but it shares its tracks with the
+supply straps of the chip. Metal4 carries 54% of the bus wire and Metal2 17%,
+while Metal5 and TopMetal1 together carry 10%. The address tree runs 65% to
+67% on Metal4 and 17% on Metal5 and TopMetal1. The input distribution of
+channels 1 and 2 runs 89% and 87% on Metal2 and Metal3. Only the single-bit
+frame ready and done nets go further, with 29% on Metal5 on channel 1 and 69%
+on Metal5 and TopMetal1 on channel 2. On channel 2, 0.68 mm of the 0.96 mm of
+the ``rs_ready`` net is on TopMetal1. The layer plan of the specification is
+therefore not what was built, and it is not needed in this floorplan.
 
 ``make buses`` writes the table below as ``crossings.rst`` in its output
-folder, so that you can regenerate it on another layout and paste it here. West
-and east of the stack count the wire west of the partitions' west edges and
-east of their east edges. Beside partitions counts the wire within the stack's
-width but outside every partition, that is in the gaps and north and south of
-the stack. The last two columns give the wire over a partition outline and
-over an SRAM, with its layers in parentheses.
+folder, so that you can regenerate it on another layout and paste it here.
+The columns West of the stack and East of the stack count the wire west of the
+west edges of the partitions and east of their east edges. Beside partitions
+counts the wire within the width of the stack but outside every partition,
+which means in the gaps and north and south of the stack. The last two columns
+give the wire over a partition outline and over an SRAM, with its layers in
+parentheses.
 
 .. list-table:: Bus wire by region, in um
    :header-rows: 1
@@ -883,33 +893,34 @@ over an SRAM, with its layers in parentheses.
 Views and limits
 ----------------
 
-Steps 1 and 4 of the read and every bus timed at a partition pin rest on the
-partition's abstract view, which holds timing written from the routed
-partition. The view folds the partition's own insertion and the path between
-the pin and its register into the pin timing, so these figures are only as
-good as the view. Steps 2 and 3 and the insertion inside the partition come
-from the partition's own netlist and parasitics, and steps 5, the byte bus and
-the output pins from the chip alone. The route figures count the chip's wires
-only, and the wire inside a partition between its pin and its register is not
-included. The region figures measure centre lines, so a wire that runs exactly
-along an outline is counted beside it, and the patches at the pins are not
-counted.
+Steps 1 and 4 of the read, and every bus timed at a partition pin, rely on
+the abstract view of the partition, which holds timing written from the routed
+partition. The view folds the clock insertion inside the partition and the path
+between the pin and its register into the pin timing. These figures are
+therefore only as accurate as the view. Steps 2 and 3 and the insertion inside
+the partition come from the netlist and parasitics of the partition. Step 5,
+the byte bus and the output pins come from the chip alone. The route figures
+count only the wires of the chip and leave out the wire inside a partition
+between its pin and its register. The region figures measure centre lines. A
+wire that runs exactly along an outline is therefore counted beside it, and
+the patches at the pins are not counted.
 
-The bus check times the functional mode alone, and scan shift is left to
+The bus check times only the functional mode and leaves scan shift to
 sign-off. It reports drivers without parasitics (187 on the chip, 84 in the
-partition) without naming them. Sign-off's own count on the same parasitics
-finds no loaded net without them.
+partition) but does not name them. The count that sign-off makes on the same
+parasitics finds no loaded net without them.
 
 Checking the buses
 ------------------
 
 ``make buses`` times every step of every channel at each corner, counts the
-read's register edges, measures the routes and where they lie against the
-partitions and SRAMs, and ends with ``buses: PASS`` or ``buses: FAIL``. It passes only if every read step of every channel meets setup
-and hold at every corner it runs and the read takes exactly five register edges
-on every channel. The other buses are reported beside it, with their misses
-listed. You point it at a run with these variables, whose defaults are the
-live flow and sign-off folders:
+register edges of the read, and measures the routes and where they lie against
+the partitions and SRAMs. It ends with ``buses: PASS`` or ``buses: FAIL``. It
+passes only if every read step of every channel meets setup and hold at every
+corner that it runs, and the read takes exactly five register edges on every
+channel. The other buses are reported beside the read, with their misses
+listed. You select the run with these variables, whose defaults are the live
+flow and sign-off folders:
 
 .. list-table:: Variables of ``make buses``
    :header-rows: 1
@@ -934,13 +945,13 @@ live flow and sign-off folders:
        check's copy of the netlist, so the read takes four edges and the
        check fails
 
-The region figures are reported and do not decide the verdict. The check still
-fails when it cannot measure them, that is when the partition's database is
-missing or holds no SRAM, when the chip does not hold one partition per
-channel, or when a route table lacks the region columns.
+The region figures are reported but do not decide the verdict. The check
+still fails when it cannot measure them. This happens when the database of the
+partition is missing or holds no SRAM, when the chip does not hold one
+partition per channel, or when a route table lacks the region columns.
 
 On the layouts of sign-off run ``clarion_fec`` the check passes at the slow,
-typical and fast corners. The read takes five register edges on every channel,
-and every step meets setup and hold. With ``BUSES_BREAK=1`` on the same
+typical and fast corners. The read takes five register edges on all channels,
+and all steps meet setup and hold. With ``BUSES_BREAK=1`` on the same
 layouts the check fails, because channel 1's read takes four register edges at
 each of the three corners.

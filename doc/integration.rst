@@ -1,13 +1,13 @@
 Clarion-FEC integration
 =======================
 
-Clarion-FEC decodes three Intelsat IDR carriers of up to 8.448 Mbit/s each from
-the demodulator's tagged soft decisions on a forwarded symbol clock. Each
-carrier's inner code is decoded by a Fano sequential decoder in a channel
-partition of its own, and one shared decoder corrects the outer RS(126,112)
-code and sends the information bytes out on an 8-bit bus with a forwarded
-clock. A register ring on its own clock carries the configuration in and the
-counters out.
+Clarion-FEC decodes three Intelsat IDR carriers of up to 8.448 Mbit/s each.
+The input is the tagged soft-decision bus of the demodulator, on a forwarded
+symbol clock. The inner code of each carrier is decoded by a Fano sequential
+decoder in a separate channel partition. One shared decoder corrects the outer
+RS(126,112) code and sends the information bytes out on an 8-bit bus with a
+forwarded clock. A register ring on a separate clock carries the configuration
+in and the counters out.
 
 The behaviour at the pins and registers is specified in the Clarion-FEC
 interface specification, and the design and its budgets in the Clarion-FEC
@@ -16,14 +16,14 @@ specification.
 Package and bonding
 -------------------
 
-The chip is bonded into a 64-pin QFN with 16 leads on each side and one pad of
-the I/O ring to each lead, 44 for signals and 20 for supplies. The die is
-2,698.92 um square, with the core 362.88 um from each edge (7.284 mm2 of die
-in the sign-off run ``clarion_fec.record`` on the layout of commit 31d60e2).
-Leads are counted from the north end of the west edge, counter-clockwise seen
-from the top. The lead, pad instance and cell of
-each pad are in the bonding table of the Bonding document, and
-``make check-bonding`` holds the placed pads to it.
+The chip is bonded into a 64-pin QFN with 16 leads on each side. Each lead is
+bonded to one pad of the I/O ring, 44 for signals and 20 for supplies. The die
+is 2,698.92 um square, with the core 362.88 um from each edge. The sign-off run
+``clarion_fec.record`` on the layout of commit 31d60e2 reported 7.284 mm2 of
+die. Leads are numbered counter-clockwise, seen from the top, starting at the
+north end of the west edge. The bonding table in the Bonding document gives the
+lead, pad instance and cell of each pad, and ``make check-bonding`` checks the
+placed pads against it.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -62,10 +62,10 @@ Supplies
 --------
 
 The core runs at 1.2 V and the I/O ring at 3.3 V. These are the nominal
-voltages of the kit's typical corner, and sign-off also times the slow corner
-(1.08 V core, 3.0 V I/O, 125 C) and the fast corner (1.32 V core, 3.6 V I/O,
--40 C). Each edge has at least one I/O pair, and the south edge holds the
-largest share of the supply pads (8 of 20).
+voltages of the typical corner of the PDK. Sign-off also times the slow
+corner (1.08 V core, 3.0 V I/O, 125 C) and the fast corner (1.32 V core,
+3.6 V I/O, -40 C). Each edge has at least one I/O pair, and the south edge
+holds the largest share of the supply pads (8 of 20).
 
 .. list-table:: Supply pads
    :header-rows: 1
@@ -99,10 +99,10 @@ largest share of the supply pads (8 of 20).
 
 The supply pads feed a core ring on TopMetal1 and TopMetal2, from which
 TopMetal2 straps cross the whole core. The sign-off run ``clarion_fec.record``
-on the layout of commit 31d60e2 gave 46.14 mW on the testbench's workload run.
-``make ir-levels`` on that run and on ``fec_channel`` gave a static IR drop of
-0.405% on VDD and 0.393% on VSS summed over both levels, against the
-specification's 3% per rail.
+on the layout of commit 31d60e2 reported 46.14 mW for the workload run of the
+testbench. ``make ir-levels`` on that run and on ``fec_channel`` gave a static
+IR drop of 0.405% on VDD and 0.393% on VSS, summed over both levels, against
+the limit of 3% per rail in the specification.
 
 Clocks
 ------
@@ -130,7 +130,7 @@ fourth with the output bus.
    * - ``ring_clk``
      - 55
      - 10 MHz (100 ns)
-     - register ring, runs freely
+     - register ring, free-running
    * - ``out_clk``
      - 40
      - core/4, 25.75 MHz (38.832 ns)
@@ -141,13 +141,13 @@ every rising edge of ``sym_clk``, with the channels interleaved in any order.
 Three channels at rate 1/2 take 28.84 M transfers/s, 58% of a 50 MHz
 ``sym_clk``.
 
-``out_clk`` is divided from ``core_clk`` and gated, so its high pulses always
-last two core periods and it never makes a short pulse. The output, lock and
-alarm pins change one core period after a rising edge of ``out_clk``, and you
-capture them on the next rising edge. At most one byte leaves per ``out_clk``
-period, present for one period with ``out_strobe`` high. ``out_clk`` runs only
-while the board has something to see, and it stops and starts only in its low
-phase:
+``out_clk`` is divided from ``core_clk`` and gated. Its high pulses last two
+core periods, and it makes no short pulse. The output, lock and alarm pins
+change one core period after a rising edge of ``out_clk``, and you capture them
+on the next rising edge. At most one byte leaves per ``out_clk`` period, and it
+is present for one period with ``out_strobe`` high. ``out_clk`` runs only while
+there is something for the board to capture, and it starts and stops only in
+its low phase:
 
 .. list-table:: When ``out_clk`` runs
    :header-rows: 1
@@ -171,16 +171,21 @@ with a clock that stops.
 Power-up and reset
 ------------------
 
-``rst_n`` (lead 57) is the chip reset, active low, and it is asserted
-asynchronously. Every clock gate in front of flops with a reset is held open
-while its domain is in reset, so the flops are also cleared on a clock edge
-when ``rst_n`` is already low at power-up. Each clock domain has a two-stage
-reset synchronizer on its clock, and each domain leaves reset two rising edges
-of that clock after ``rst_n`` rises. A domain whose
-clock is stopped therefore stays in reset, so ``core_clk`` and ``ring_clk``
-must run when you release ``rst_n``, and the input's symbol side leaves reset
-only once ``sym_clk`` runs. No port accepts a transfer while the logic behind
-it is in reset.
+``rst_n`` (lead 57) is the active-low chip reset, and it is asserted
+asynchronously. Each clock domain has a two-stage reset synchronizer on its
+clock and leaves reset two rising edges of that clock after ``rst_n`` rises. A
+domain whose clock is stopped therefore stays in reset. For this reason
+``core_clk`` and ``ring_clk`` must run when you release ``rst_n``, and the
+symbol side of the input leaves reset only once ``sym_clk`` runs. No port
+accepts a transfer while the logic behind it is in reset.
+
+Every clock gate in front of flops with a reset is held open while its domain
+is in reset. The flops are therefore also cleared on a clock edge when
+``rst_n`` is already low at power-up.
+
+Before the first reset, ``out_clk`` can make a rising edge from the power-up
+state of its divider and gate. Ignore the output pins until ``rst_n`` has been
+asserted and released.
 
 .. list-table:: First transfer after ``rst_n`` rises
    :header-rows: 1
@@ -189,10 +194,10 @@ it is in reset.
    * - Port
      - First transfer accepted
    * - Core domains (channels, RS decoder, output stage)
-     - at the third rising edge of ``core_clk``, the first edge after their
+     - At the third rising edge of ``core_clk``, the first edge after their
        release
    * - Register ring
-     - a shift or a load at the third rising edge of ``ring_clk``, the first
+     - A shift or a load at the third rising edge of ``ring_clk``, the first
        edge after the release
    * - Input bus
      - The symbol side is released two ``sym_clk`` edges after ``rst_n``
@@ -206,14 +211,15 @@ disabled (``CTRL`` = 0x0000). No channel takes input until you enable it
 through the register ring. The status words read 0 until the first
 acknowledge.
 
-The ring can also reset the input path, each channel and the RS decoder with
-the output stage alone, through the soft reset bits of ``CTRL``. Each is held
-for four core cycles and released through its domain's synchronizer. Counted
-in core edges from E0, the edge at which the update reaches the control unit,
-the domain is released at E7. A channel takes its first transfer at E8, and
-the output FIFO takes its first byte at E9. The symbol side of the input is
-released two ``sym_clk`` edges after E5 and then waits for the ready level as
-above. The interface specification (Resets) gives what each reset clears and
+The soft reset bits of ``CTRL`` let the ring reset the input path, one
+channel, or the RS decoder together with the output stage, while the rest of
+the chip keeps running. Each soft reset is held for four core cycles and
+released through the synchronizer of its domain. Counted in core edges from E0,
+the edge at which the update reaches the control unit, the domain is released
+at E7. A channel takes its first transfer at E8, and the output FIFO takes its
+first byte at E9. The symbol side of the input is released two ``sym_clk``
+edges after E5 and then waits for the ready level as above. The Resets section
+of the Clarion-FEC interface specification gives what each reset clears and
 keeps.
 
 Register ring
@@ -222,8 +228,8 @@ Register ring
 The ring is a chain of 22 words of 16 bits (352 bits). Words 0 to 8 are the
 configuration that you write, and words 9 to 21 the status that you read. The
 ring shifts at each rising edge of ``ring_clk`` that samples ``ring_load``
-low, so a running clock with ``ring_load`` low always shifts. The length of a
-high pulse on ``ring_load`` selects a load or a reset of the ring.
+low. The length of a high pulse on ``ring_load`` selects a load or a reset of
+the ring.
 
 .. list-table:: Configuration words after ``rst_n``
    :header-rows: 1
@@ -265,24 +271,26 @@ To write a configuration and read the status:
    commit, while you shift in the next configuration. Bit 0 of word 0 comes
    out first.
 #. Check ``GLOBAL`` bit 0 in the readback. It is set when the load was
-   refused, because the last update still awaited its acknowledge, and the
-   holding registers were then left unchanged.
+   refused because the previous update was still awaiting its acknowledge. A
+   refused load leaves the holding registers unchanged.
 #. Write each soft reset bit that you set back to 0 in the next load, or the
    domain is reset again.
 
 The status read after load n is the snapshot taken at load n-1. After an
-accepted commit at ring edge T, a commit at T + 4 or later is accepted, unless
-the acknowledge had to wait for the 64-cycle spacing of its synchronizer,
-which delays it by at most about seven ring clocks. A full load takes at least
-35.4 us at 10 MHz, so a host that shifts the whole chain between loads is never
-refused. Rate and decode delay take effect only when a channel leaves reset, so
-set the channel's soft reset bit in the same update as a new rate or delay.
+accepted commit at ring edge T, a commit at T + 4 or later is accepted. When
+the acknowledge has to wait for the 64-cycle spacing of its synchronizer, it is
+delayed by at most about seven ring clocks. A full load takes at least 35.4 us
+at 10 MHz, and a host that shifts the whole chain between loads is therefore
+not refused. Rate and decode delay take effect only when a channel leaves
+reset. Set the soft reset bit of the channel in the same update as a new rate
+or delay.
 
 To reset the ring alone, hold ``ring_load`` high for 16 or more rising edges of
 ``ring_clk``. The reset is taken at the 16th high sample and clears the chain,
-the load protocol, the status capture and the ring's sticky bits. It keeps the
-holding registers, the flag that an update awaits acknowledge and the crossing
-synchronizers, and it sends no update, so the core keeps its configuration.
+the load protocol, the status capture and the sticky bits of the ring. It
+keeps the holding registers, the flag that an update awaits acknowledge and the
+crossing synchronizers. It sends no update, so the core keeps its
+configuration.
 The edge that samples ``ring_load`` low again ends the reset and neither shifts
 nor commits. The next rising edge is the first shift.
 
@@ -331,13 +339,13 @@ output, in both modes.
      - input 0.2 ns min and 16 ns max, output 0 ns min and 16 ns max
      - as above
 
-The output budget leaves 3 x 9.708 - 17 = 12.1 ns of setup and 9.708 - 3 = 6.7
-ns of hold inside the chip, and ``out_clk`` leaves through the same pad cell
-into the same load as its data. ``lock`` and ``alarm`` leave on the north edge
-but are timed against ``out_clk`` on the east edge. The budgets apply at the
-pins, so a difference in board trace delay between ``out_clk`` and these two
-pins comes out of the board's margin. The ring pins are sampled straight
-from their pads.
+The output budget leaves 3 x 9.708 - 17 = 12.1 ns of setup and
+9.708 - 3 = 6.7 ns of hold inside the chip. ``out_clk`` leaves through the same
+pad cell into the same load as its data. ``lock`` and ``alarm`` leave on the
+north edge but are timed against ``out_clk`` on the east edge. Because the
+budgets apply at the pins, any difference in board trace delay between
+``out_clk`` and these two pins comes out of the board margin. The ring pins are
+sampled directly from their pads.
 
 The sign-off runs ``clarion_fec.record`` and ``clarion_fec`` on the layout of
 commit 31d60e2 passed every timing check in both modes at the three corners,
@@ -347,18 +355,18 @@ slack of +0.124 ns.
 Idle behaviour
 --------------
 
-A channel's activity monitor runs on the ungated core clock and watches its
-transfers. The carrier is present for 16,384 core cycles (about 159 us) after
-the last transfer and then falls. At a carrier loss, and at a disable, the
-channel shuts down:
+The activity monitor of each channel runs on the ungated core clock and
+watches the transfers of that channel. The carrier counts as present for 16,384
+core cycles (about 159 us) after the last transfer and then falls. When the
+carrier is lost or the channel is disabled, the channel shuts down as follows:
 
 #. It stops taking input and drops ``lock[c]``.
-#. At a carrier loss, and at the disable of a locked channel, it raises
-   ``alarm``, which stays high for 32 ``out_clk`` periods after the last
-   alarm event, with ``out_clk`` running all that time. The carrier loss and
-   the lock loss of a locked channel give one alarm event.
-#. It discards its pipeline and its partial frame, but the RS decoder still
-   decodes and sends its complete pending frames.
+#. At a carrier loss, and when a locked channel is disabled, it raises
+   ``alarm``. ``alarm`` stays high for 32 ``out_clk`` periods after the last
+   alarm event, and ``out_clk`` runs for that whole time. On a locked channel,
+   the carrier loss and the lock loss give one alarm event.
+#. It discards its pipeline and its partial frame. The RS decoder still
+   decodes and sends the complete frames of the channel that are pending.
 #. It closes its clock gate once no work is left.
 
 In idle (no carrier on any channel, ring clock running) only the core clock
@@ -370,10 +378,9 @@ carrier starts from an empty channel, and no byte from before the gap leaves.
 ``lock[c]`` rises again when frame sync has seen three unique words.
 
 ``make idle-power`` on the final layouts of the sign-off run ``clarion_fec``
-(commit 31d60e2) compared the testbench's idle run with its workload run at the
-typical corner. Idle standard-cell power was 7.96 mW against 50.56 mW, 15.75%
-against the specification's 15%, and 15.34% with pads and SRAMs included. This
-is an open item (see below).
+(commit 31d60e2) compared the idle run of the testbench with its workload run
+at the typical corner. Idle standard-cell power misses the limit of 15% in
+the specification, and the figures are listed under Open items.
 
 Test mode and scan
 ------------------
@@ -389,12 +396,11 @@ through a third of the chip-level registers and then through the chain of
 partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level registers are
 ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch at
 each change of clock and before the partition. Each chain also starts with a
-scan register and a lockup latch on a clock branch of their own, timed to the
-mean arrival of the core registers, so that the first register of the chain
-may lie anywhere on the tree.
-``scan_in`` is applied 0.005 to 0.4 of the period after the rising edge of
-``core_clk``, the window that sign-off times. No chain ends on the first stage
-of a synchronizer.
+scan register and a lockup latch on a separate clock branch. That branch is
+timed to the mean arrival of the core registers, which lets the first register
+of the chain lie anywhere on the tree. ``scan_in`` is applied 0.005 to 0.4 of
+the period after the rising edge of ``core_clk``, which is the window that
+sign-off times. No chain ends on the first stage of a synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -426,11 +432,11 @@ of a synchronizer.
      - 2,203
 
 The lengths were measured by ``make scan-check-chip`` on the final layouts of
-the sign-off run ``clarion_fec`` (commit 31d60e2), which shifted alternating
-and random patterns through all three chains at 25 MHz and got all bits back
-intact and not inverted. The input register that each chain gained at
-e5bf66c makes each chain one flop longer, which has not been measured on a
-routed chip yet.
+the sign-off run ``clarion_fec`` (commit 31d60e2). The check shifted
+alternating and random patterns through all three chains at 25 MHz and got all
+bits back intact and not inverted. The input register that each chain gained
+at e5bf66c makes each chain one flop longer. That length has not yet been
+measured on a routed chip.
 
 To apply a pattern:
 
@@ -441,16 +447,17 @@ To apply a pattern:
 #. Set ``scan_en`` to 1 and shift the result out on ``scan_out`` while the
    next pattern shifts in.
 
-Move ``scan_en`` no sooner than 2.9 ns (30% of the functional period) after a
-rising edge of ``core_clk`` at its pin, and at least 5.8 ns before the next
-one. The flow closes the enable's paths to every register with that budget.
-Sign-off holds ``scan_en`` constant in each of its modes, so the change between
-shift and capture is timed by the flow alone and is not signed off.
+Change ``scan_en`` no sooner than 2.9 ns (30% of the functional period) after
+a rising edge of ``core_clk`` at its pin, and at least 5.8 ns before the next
+one. The flow closes the paths from the enable to every register with that
+budget. Sign-off holds ``scan_en`` constant in each of its modes. The change
+between shift and capture is therefore timed by the flow alone and is not
+signed off.
 
 Sign-off times two modes, function (``test_mode`` low) and shift
 (``test_mode`` and ``scan_en`` both high at 25 MHz). A capture with
 ``test_mode`` high and ``scan_en`` low is timed by neither. No test pattern set
-comes with the design, and its scan check only shifts patterns through the
+comes with the design, and the scan check only shifts patterns through the
 chains.
 
 Hand-off views
@@ -484,17 +491,17 @@ the streamed GDS against the bonding table.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of the functional and the shift mode
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The chip's timing views read the partition's new views. A
-clean rebuild applies the third ECO round's edits from the start, so its layout
-can differ from the one recorded for commit 31d60e2.
+The views cover the three corners given under Supplies, with the typical
+corner at 1.20 V and 25 C. The timing views of the chip read the new views of
+the partition. A clean rebuild applies the edits of the third ECO round from
+the start, so its layout can differ from the one recorded for commit 31d60e2.
 
 Open items
 ----------
 
 The chip is not signed off. The sign-off run ``clarion_fec`` on the layout of
 commit 31d60e2 ended "SIGNOFF OPEN clarion_fec (not signed off): 30 passed;
-open: routing". The open items stand in ``tb/pending``:
+open: routing". The open items are listed in ``tb/pending``:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -508,9 +515,9 @@ open: routing". The open items stand in ``tb/pending``:
      - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
        um and 43 more)
      - sign-off run ``clarion_fec`` on the layout of commit 31d60e2
-     - The kit's I/O pads and bond pads join on TopMetal2, which the
-       specification keeps for power. This is the kit's structure and stays
-       open.
+     - The I/O pads and bond pads of the PDK join on TopMetal2, which the
+       specification reserves for power. This is how the PDK pads are built,
+       and the item stays open.
    * - ``idle_power``
      - 15.75% of full-load standard-cell power (7.96 against 50.56 mW)
        against 15%, 15.34% with pads and SRAMs
