@@ -126,6 +126,13 @@ that decided something:
    "chip trial e5bf66c", "01:45, e5bf66c", "chip", "clock tree (placed partition)", "+0.13", "-", "+0.05", "-", "-", "45 registers behind 17 leaf buffers", "Kept."
    "fec_channel (release run 6)", "02:53, e5bf66c", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed. Figures recorded in signoff.csv."
    "clarion_fec (release run 6)", "03:30, e5bf66c", "chip", "global route", "+0.102 (flow)", "-", "-0.932 (flow, scan_en paths)", "1 to 2 tracks after antenna repair", "-", "17,071 cells", "Stopped, GRT-0232 routing congestion in the east strip."
+   "fec_channel (release run 7)", "06:46, c58e543", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed, the figures of release run 6."
+   "clarion_fec.full (release run 7)", "07:40, c58e543", "chip", "sign-off before the ECO", "-1.361", "-", "-1.784 (shift)", "0", "-", "-", "Slack and electrical fail. Placement density 0.65 packed the east strip."
+   "clarion_fec (release run 7)", "10:38, c58e543", "chip", "sign-off of ECO round 3 with record", "-0.274", "-2.242", "+0.061", "-", "0", "12,245 synthesized, 320,579 um2, 43.037 mW", "SIGNOFF FAIL, 26 passed; gatesim, slack, goals failed, routing open (release_1_0.rst)."
+   "chip trial at density 0.5", "12:10, c58e543 with PLACE_DENSITY=0.5", "chip", "sign-off after ECO round 1 to 3", "+0.093", "0.000", "+0.150", "0", "0", "323 hold cells at global route", "Kept as the chip's placement density (7d946ee)."
+   "gatesim idle seed 2 probe", "14:50, netlist of release run 7", "chip", "gate-level simulation", "-", "-", "-", "-", "-", "-", "Bench fault: out_clk rise at time 0 before reset. Fixed at 71df06c, seeds 1 to 5 pass."
+   "CI", "15:42, 71df06c", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 39 minutes with an empty HOME while release run 8 shared the machine."
+   "fec_channel (release run 8)", "15:47, 71df06c", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed, the figures of release run 7."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
