@@ -82,3 +82,10 @@ set_false_path -hold -to [get_clocks out_div]
 # Give registers on clock trunk nets whose clock pins are slow a leaf buffer
 source $::env(FEC_FLOW)/lib/trunk_leaves.tcl
 ::trunk_leaves eco_again_trunk_leaf 0.2
+
+# Repair slew and capacitance at the extracted loads again
+# The first round's repair buffers its nets against estimated wires, and the routed wire and antenna
+# diodes can then overload them. Release run 8 left a buf_1 in the east strip driving the symbol
+# reset synchronizer in the west strip (509 fF against 300, 3.28 ns of slew), which no later round
+# repaired.
+repair_design_helper
