@@ -483,3 +483,76 @@ synthesis the floorplan stage reads:
 
 Both fixes are in commit 71df06c, from which release run 8 started at 14:57
 on 2026-12-23.
+
+Release run 8
+-------------
+
+``make signoff RECORD=1`` from a fresh clone of commit 71df06c into an empty
+build folder (8 flow threads, 12 sign-off jobs), started at 14:57 on
+2026-12-23. The partition's part ended at 15:47 with "SIGNOFF PASS
+fec_channel: 28 passed", with the figures of release runs 6 and 7 (setup
++0.202 ns, hold +0.061 ns, 12.018 mW, 205,321 um2).
+
+The chip's floorplan read "Outline: fixed core 1970.40 x 1973.16 um at 51.6%
+over all levels". The clock tree stage put 426 hold buffers in, global
+routing had no overflow and its repair added 129 hold buffers, and the flow's
+slack after global routing was +0.112 ns setup and -0.246 ns hold (flow
+view, with ``scan_en`` free).
+
+.. list-table:: Chip sign-off runs of release run 8
+   :header-rows: 1
+
+   * - Layout
+     - Setup
+     - Hold
+     - Electrical
+   * - before the ECO
+     - -0.104 ns (``u_output/read_pointer[1]`` to ``next_data[5]``)
+     - -1.838 ns (function), -1.612 ns (shift)
+     - fail, 4 pins at 3.285 ns on the symbol reset synchronizer
+   * - round 1 (function and shift)
+     - +0.053 ns
+     - -0.897 ns at the ``out_clk`` gate's enable
+     - fail, 13 pins at 3.277 ns, 509.3 fF at ``u_clock_reset/u_symbol_sync/wire3019``
+   * - round 2
+     - +0.053 ns
+     - +0.092 ns
+     - fail, the same net
+   * - round 3, verdict
+     - +0.053 ns
+     - +0.095 ns
+     - fail, the same net
+
+The verdict, at 17:30:
+
+.. code-block:: text
+
+   SIGNOFF FAIL clarion_fec (not signed off): 25 passed; failed: gatesim, slack, electrical, goals; open: routing; not applicable: frozen, rebuilt, faults, record
+   fail pending/*: nothing fails under the pending row clarion_fec:slack: remove the row
+   fail pending/*: nothing fails under the pending row clarion_fec:gatesim: remove the row
+   fail pending/*: nothing fails under the pending row clarion_fec:goals: remove the row
+
+So slack, gatesim (24 of 24 runs on both netlists) and the outline goal (die
+2,698.92 um square, 7.2842e+06 um2) passed, and failed only on their pending
+rows, which commit 7bcbc96 removed. The one real miss is electrical. The
+first ECO round's ``repair_design`` had buffered the symbol reset request,
+which the reset logic in the east strip sends to the symbol domain's reset
+synchronizer in the west strip, with a ``sg13g2_buf_1`` placed beside the
+driver at x = 1,987.7 um. Its routed wire of 1.5 mm and nine antenna diodes
+at the synchronizer load it with 509 fF. Only the first round ran
+``repair_design``, and it times the nets it has just buffered by estimate, so
+no round saw the real load. From commit 15aefea the later rounds run
+``repair_design`` too, on the previous sign-off run's parasitics.
+
+The fix was tried on a copy of release run 8's routed database: one more
+round with the new edits found "1 slew violations", "2 capacitance
+violations", inserted 2 buffers and rerouted 3 nets, and a sign-off run of
+parasitics, slack, electrical and clocks on it passed all four (setup
++0.058 ns, hold +0.095 ns). That layout was not streamed or signed off in
+full. Release run 9 started from commit 7bcbc96 at 17:46.
+
+Chip figures of release run 8 (sign-off run ``clarion_fec`` of that run):
+12,245 synthesized cells (2,312 registers), 16,449 placed, 310,482 um2 of
+standard cells, 930,966 um of wire, 0 DRC violations, 43.263 mW on the
+workload run, IR drop 0.427% at the chip level, port skew figure 0.962 ns,
+25.645 Mbit/s on the bench.
