@@ -240,4 +240,4 @@ pictures:
 	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(PICTURE_BUILD)/fec_channel.txt -rd out=runs/layout_fec_channel.png -rd size=900
 	PICTURE_DB=$(CHIP_ECO_RESULTS)/6_final.odb PICTURE_CHANNEL_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb \
 	  PICTURE_OUT=$(PICTURE_BUILD)/clarion_fec.txt $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
-	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(PICTURE_BUILD)/clarion_fec.txt -rd out=runs/layout_clarion_fec.png -rd size=900
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(PICTURE_BUILD)/clarion_fec.txt -rd out=runs/layout_clarion_fec.png -rd size=900 -rd legend=1

@@ -5,6 +5,7 @@ import pya
 boxes_path = globals().get("boxes")
 out_path = globals().get("out")
 size = int(globals().get("size", "900"))
+legend = globals().get("legend", "0") == "1"
 
 # Read the outlines
 entries = []
@@ -35,21 +36,39 @@ layers["sram"] = layout.layer(number, 0)
 labels = layout.layer(number + 1, 0)
 
 # Draw the outlines and name them
-# Unit names sit at their cells' median, moved apart vertically where they would overlap.
+# Units are named in a legend right of the die, with their colour, since labels over their cells
+# would not read.
 height = max(1.0, (die[3] - die[1]) / 60)
-names = sorted(((values[1], index) for index, (kind, _, values) in enumerate(entries) if kind == "unit"))
-last = None
-for y, index in names:
-    if last is not None and y < last + height * 1.4:
-        y = last + height * 1.4
-    entries[index][2][1] = entries[index][2][3] = y
-    last = y
+legend_x = die[2] + height * 2
+legend_y = die[3] - height * 2
+unit_names = sorted(((-values[1], name) for kind, name, values in entries if kind == "unit")) if legend else []
+
+# Without a legend, unit names sit at their cells' median, moved apart vertically where they would overlap
+if not legend:
+    names = sorted(((values[1], index) for index, (kind, _, values) in enumerate(entries) if kind == "unit"))
+    last = None
+    for y, index in names:
+        if last is not None and y < last + height * 1.4:
+            y = last + height * 1.4
+        entries[index][2][1] = entries[index][2][3] = y
+        last = y
+for _, name in unit_names:
+    swatch = pya.DBox(legend_x, legend_y, legend_x + height, legend_y + height)
+    top.shapes(layers.get(name, labels)).insert(swatch)
+    top.shapes(labels).insert(pya.DText(name, pya.DTrans(legend_x + height * 1.6, legend_y), height, 0))
+    legend_y -= height * 1.8
+legend_width = 0.0
+if unit_names:
+    legend_width = height * (3.0 + 0.95 * max(len(name) for _, name in unit_names))
+    frame = pya.DBox(legend_x - height, legend_y + height * 0.6, legend_x - height + legend_width, die[3] - height * 0.5)
+    top.shapes(layers["die"]).insert(frame)
 for kind, name, (left, bottom, right, top_edge) in entries:
     box = pya.DBox(left, bottom, right, top_edge)
     if kind == "cell":
         top.shapes(layers[name]).insert(box)
     elif kind == "unit":
-        top.shapes(labels).insert(pya.DText(name, pya.DTrans(box.center().x, box.center().y), height, 0))
+        if not legend:
+            top.shapes(labels).insert(pya.DText(name, pya.DTrans(box.center().x, box.center().y), height, 0))
     else:
         top.shapes(layers[kind]).insert(box)
         if kind in ("partition", "sram"):
@@ -85,6 +104,6 @@ view.max_hier()
 view.zoom_fit()
 
 # Save the picture at the requested width, keeping the aspect ratio
-picture_height = max(200, int(size * (die[3] - die[1]) / max(die[2] - die[0], 1)))
+picture_height = max(200, int(size * (die[3] - die[1]) / max(die[2] - die[0] + legend_width, 1)))
 view.save_image(out_path, size, picture_height)
 print("wrote %s (%d x %d)" % (out_path, size, picture_height))
