@@ -477,6 +477,23 @@ module clarion_fec_tb;
   localparam int HEAVY_WEAK = 120;
   int channel_noise [NUM_CHANNELS] = '{-1, -1, -1};
 
+  // A channel with a nonzero seed draws its noise from its own xorshift generator, so that
+  // adding noise to it leaves the draws of the other channels as they were.
+  int unsigned noise_seed [NUM_CHANNELS] = '{0, 0, 0};
+
+  function automatic int noise_draw(input int channel, input int unsigned count);
+    int unsigned state;
+    if (noise_seed[channel] == 0) begin
+      return int'($urandom_range(0, count - 1));
+    end
+    state = noise_seed[channel];
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    noise_seed[channel] = state;
+    return int'(state % count);
+  endfunction
+
   function automatic logic [2:0] soft_symbol(input int channel, input bit value, input bit burst);
     int draw;
     int level;
@@ -487,18 +504,18 @@ module clarion_fec_tb;
     level = 0;
     mode = (channel_noise[channel] >= 0) ? channel_noise[channel] : noise_mode;
     if (mode == 2) begin
-      draw = $urandom_range(0, 999);
+      draw = noise_draw(channel, 1000);
       if (draw < HEAVY_STRONG) begin
-        level = 4 + $urandom_range(0, 2);
+        level = 4 + noise_draw(channel, 3);
       end else if (draw < HEAVY_WEAK) begin
-        level = 1 + $urandom_range(0, 2);
+        level = 1 + noise_draw(channel, 3);
       end
     end else if (mode == 1) begin
-      draw = $urandom_range(0, 999);
+      draw = noise_draw(channel, 1000);
       if (draw < 3) begin
-        level = 4 + $urandom_range(0, 2);
+        level = 4 + noise_draw(channel, 3);
       end else if (draw < 90) begin
-        level = 1 + $urandom_range(0, 2);
+        level = 1 + noise_draw(channel, 3);
       end
     end
     return value ? 3'(7 - level) : 3'(level);
@@ -540,9 +557,34 @@ module clarion_fec_tb;
   bit case_stream [NUM_CHANNELS];
   int case_index [NUM_CHANNELS];
   bit case_payload [NUM_CHANNELS];
+  int case_source [NUM_CHANNELS] = '{0, 1, 2};
 
   function automatic logic [15:0] case_line(input int channel, input int line);
     return (channel == 0) ? case_channel0[line] : ((channel == 1) ? case_channel1[line] : case_channel2[line]);
+  endfunction
+
+  // Sparse systematic symbols just across the decision level, away from the bursts.  The search
+  // corrects them at little cost, but their hard decisions are wrong, so they show wherever the
+  // path memory takes hard decisions outside an erased span.
+  localparam int SPARSE_PERIOD = 96;
+  localparam int SPARSE_CLEAR = 256;
+  bit sparse_errors [NUM_CHANNELS];
+
+  function automatic logic [2:0] systematic_symbol(input int channel, input int pos);
+    bit value;
+    value = frame_x[channel][pos];
+    if (sparse_errors[channel] && (pos < burst_start - SPARSE_CLEAR || pos >= burst_start + burst_length + SPARSE_CLEAR)
+        && noise_draw(channel, SPARSE_PERIOD) == 0) begin
+      return value ? 3'd3 : 3'd4;
+    end
+    return soft_symbol(channel, value, burst_here(channel, pos));
+  endfunction
+
+  // A stream with no noise, burst, damaged codeword or replayed case
+  function automatic bit clean_stream(input int channel);
+    int mode;
+    mode = (channel_noise[channel] >= 0) ? channel_noise[channel] : noise_mode;
+    return mode == 0 && burst_frame_mask[channel] == 0 && !corrupt_enable && !case_stream[channel];
   endfunction
 
   function automatic void next_transfer(input int channel, output logic [2:0] value_i,
@@ -560,18 +602,18 @@ module clarion_fec_tb;
     end
     pos = branch_pos[channel];
     if (!stim_rate34[channel]) begin
-      value_i = soft_symbol(channel, frame_x[channel][pos], burst_here(channel, pos));
+      value_i = systematic_symbol(channel, pos);
       value_q = soft_symbol(channel, frame_p[channel][pos], burst_here(channel, pos));
       punct = 1'b0;
       advance_branches(channel, 1);
     end else if (!phase_b[channel]) begin
-      value_i = soft_symbol(channel, frame_x[channel][pos], burst_here(channel, pos));
+      value_i = systematic_symbol(channel, pos);
       value_q = soft_symbol(channel, frame_p[channel][pos], burst_here(channel, pos));
       punct = 1'b1;
       phase_b[channel] = 1'b1;
     end else begin
-      value_i = soft_symbol(channel, frame_x[channel][pos + 1], burst_here(channel, pos + 1));
-      value_q = soft_symbol(channel, frame_x[channel][pos + 2], burst_here(channel, pos + 2));
+      value_i = systematic_symbol(channel, pos + 1);
+      value_q = systematic_symbol(channel, pos + 2);
       punct = 1'b0;
       phase_b[channel] = 1'b0;
       advance_branches(channel, 3);
@@ -1559,12 +1601,20 @@ module clarion_fec_tb;
   localparam int RESET_UNFLAGGED_BYTES = 24;
   int channel_reset_cut = 0;
 
+  // A reset channel returns 0 on every read, so once the reads in flight at the reset have left,
+  // a clean stream's flagged bytes leave as 0.  Up to eight flagged bytes may still carry what the
+  // decoder read before the reset or kept from its last valid read.
+  localparam int RESET_STALE_BYTES = 8;
+  int cw_first_flagged;
+  int reset_zero_bytes = 0;
+
   function automatic void note_channel_reset(input int channel);
     if (!cw_active || cw_tag != channel || cw_decoder_reset) begin
       return;
     end
     cw_channel_reset = 1'b1;
     cw_reset_bytes = cw_len;
+    cw_first_flagged = cw_uncorr ? CODE_BYTES : -1;
     cw_seq = (cw_len >= 3) ? seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]}) : -1;
     channel_reset_cut++;
   endfunction
@@ -1576,6 +1626,16 @@ module clarion_fec_tb;
       cw_seq = seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]});
     end
     if (uncorr) begin
+      if (cw_first_flagged < 0) begin
+        cw_first_flagged = cw_len;
+      end
+      if (clean_stream(cw_tag) && cw_len >= cw_first_flagged + RESET_STALE_BYTES) begin
+        reset_zero_bytes++;
+        if (data != 8'd0) begin
+          fail($sformatf("channel %0d codeword %0d byte %0d leaves flagged as %02h %0d bytes after the first flagged one, but a reset channel returns 0",
+                         cw_tag, cw_seq, cw_len, data, cw_len - cw_first_flagged));
+        end
+      end
       return;
     end
     if (cw_uncorr || cw_flag_mixed) begin
@@ -1588,7 +1648,7 @@ module clarion_fec_tb;
                      cw_tag, cw_seq, cw_len, cw_len - cw_reset_bytes));
     end
     if (cw_len >= 3) begin
-      expected = case_payload[cw_tag] ? model_payload(cw_tag, cw_seq) : payload(cw_tag, cw_seq);
+      expected = case_payload[cw_tag] ? model_payload(case_source[cw_tag], cw_seq) : payload(cw_tag, cw_seq);
       if (data != expected[8*cw_len +: 8]) begin
         fail($sformatf("channel %0d codeword %0d byte %0d leaves unflagged as %02h after the channel reset, the corrected byte is %02h",
                        cw_tag, cw_seq, cw_len, data, expected[8*cw_len +: 8]));
@@ -1610,7 +1670,7 @@ module clarion_fec_tb;
                                       output int first_bad, output logic [7:0] seen, output logic [7:0] sent);
     logic [8*INFO_BYTES-1:0] expected;
     logic [8*CODE_BYTES-1:0] damaged;
-    expected = case_payload[channel] ? model_payload(channel, seq) : payload(channel, seq);
+    expected = case_payload[channel] ? model_payload(case_source[channel], seq) : payload(channel, seq);
     if (flagged && is_corrupted(channel, seq)) begin
       damaged = corrupt(rs_encode(expected));
       expected = damaged[8*INFO_BYTES-1:0];
@@ -1675,7 +1735,7 @@ module clarion_fec_tb;
     end
     if (cw_uncorr) begin
       codewords_flagged[channel]++;
-      plausible = (cw_bytes[31:24] == 8'(channel)) && (last_seq[channel] < 0 || (seq > last_seq[channel] - 4 && seq <= last_seq[channel] + 8));
+      plausible = (cw_bytes[31:24] == 8'(case_payload[channel] ? case_source[channel] : channel)) && (last_seq[channel] < 0 || (seq > last_seq[channel] - 4 && seq <= last_seq[channel] + 8));
       note($sformatf("channel %0d codeword %0d flagged uncorrectable", channel, seq));
       if (expect_flag_data && plausible) begin
         if (!is_corrupted(channel, seq)) begin
@@ -2390,10 +2450,13 @@ module clarion_fec_tb;
   // Noise bursts: Fano overflow, erased spans, RS erasure decoding
   // Channel 1 runs at the longest decode delay, which uses the whole path
   // memory.  Channel 2 keeps the default timeout, so its overflows still come
-  // from the timeout and not from the guard.
+  // from the timeout and not from the guard.  Channel 0 times out after 128
+  // moves, so that its spans in a burst are too short for a jump, and its
+  // stream carries sparse wrong hard decisions that only the search corrects.
+  // It may overflow more than once in a burst.
   task automatic run_noise();
     int first_burst;
-    setup_timeout = '{48, 48, 128};
+    setup_timeout = '{8, 48, 128};
     setup_delay[1] = 3584;
     setup(3'b111, 3'b111, 1024);
     acquire(3'b111);
@@ -2405,6 +2468,8 @@ module clarion_fec_tb;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       burst_frame_mask[c] = 3 << (first_burst + frame_no[c] - frame_no[0]);
     end
+    noise_seed[0] = 32'h5EED_0002;
+    sparse_errors[0] = 1'b1;
     note($sformatf("bursts of %0d random branches at frame position %0d in frames %0d and %0d, timeouts %0d %0d %0d",
                    burst_length, burst_start, first_burst, first_burst + 1, setup_timeout[0], setup_timeout[1],
                    setup_timeout[2]));
@@ -2419,7 +2484,9 @@ module clarion_fec_tb;
       if (bursts_sent[c] < 2) begin
         fail($sformatf("bench: channel %0d sent %0d bursts", c, bursts_sent[c]));
       end
-      if (!seen_overflow[c] || sum_overflow[c] != bursts_sent[c]) begin
+      // A short timeout may overflow more than once in a burst
+      if (!seen_overflow[c] || sum_overflow[c] < bursts_sent[c]
+          || (setup_timeout[c] >= 16 && sum_overflow[c] != bursts_sent[c])) begin
         fail($sformatf("channel %0d: %0d overflows counted for %0d bursts", c, sum_overflow[c], bursts_sent[c]));
       end
       if (sum_corrected[c] == 0) begin
@@ -2443,7 +2510,11 @@ module clarion_fec_tb;
     int flagged_before [2];
     corrupt_enable = 1'b1;
     expect_flag_data = 1'b1;
-    channel_noise[0] = 2;
+
+    // Heavy noise on both channels, channel 1's from its own generator so
+    // that channel 0 keeps the draws it had alone
+    channel_noise = '{2, 2, -1};
+    noise_seed[1] = 32'h5EED_0001;
     setup(3'b011, 3'b011, 1024);
     acquire(3'b011);
     alarm_quiet = 1'b1;
@@ -2664,6 +2735,10 @@ module clarion_fec_tb;
     if (last_seq[channel] != seq) begin
       fail($sformatf("channel %0d codeword %0d cut by the channel reset did not leave whole (last codeword %0d)", channel,
                      seq, last_seq[channel]));
+    end
+    note($sformatf("channel %0d: %0d flagged bytes after the reset checked as 0", channel, reset_zero_bytes));
+    if (clean_stream(channel) && reset_zero_bytes < 40) begin
+      fail($sformatf("bench: only %0d flagged bytes of the cut codeword checked as 0", reset_zero_bytes));
     end
   endtask
 
@@ -3055,17 +3130,20 @@ module clarion_fec_tb;
     end
   endtask
 
-  // Fano search against the reference model: channels 0 and 2 replay model streams whose clusters
+  // Fano search against the reference model: every channel replays a model stream whose clusters
   // of wrong parity symbols stall the search close to its timeout, so that every overflow rests
-  // on the exact order of the moves.  Channel 2 then runs clean for more than 4,096 branches past
-  // its last restart, and a last cluster makes its search back up across origin + 4,096, where a
-  // 12-bit depth meets the origin again.  Every overflow, corrected byte and uncorrectable codeword
-  // counted in the ring must match the model's figures.
+  // on the exact order of the moves.  The stream made for channel 2 runs clean for more than 4,096
+  // branches past its last restart, and a last cluster makes the search back up across
+  // origin + 4,096, where a 12-bit depth meets the origin again.  Channels 0 and 2 swap streams,
+  // so that this case runs in channel 0, the instance that stands for the partition; the payload
+  // is still checked against the stream's own channel number.  Every overflow, corrected byte and
+  // uncorrectable codeword counted in the ring must match the model's figures.
   task automatic run_search();
     int last;
-    $readmemh("tests/cases/chip_search_ch0.hex", case_channel0);
+    $readmemh("tests/cases/chip_search_ch2.hex", case_channel0);
     $readmemh("tests/cases/chip_search_ch1.hex", case_channel1);
-    $readmemh("tests/cases/chip_search_ch2.hex", case_channel2);
+    $readmemh("tests/cases/chip_search_ch0.hex", case_channel2);
+    case_source = '{2, 1, 0};
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       case_stream[c] = 1'b1;
       case_payload[c] = 1'b1;
