@@ -9,37 +9,52 @@ channel's codewords and drives the output bus.
 
 ![Layout of the chip](runs/layout_clarion_fec.png)
 
-The picture shows the chip's layout of the sign-off run `clarion_fec` on
-commit 31d60e2, from before the RTL revision, with the three partitions
-stacked on the west side of the core inside the pad ring. The partition's
-picture from the release run (commit e5bf66c), with its SRAMs named, is
+The picture shows the chip's layout from release run 8 (commit 71df06c), with
+the three partitions stacked on the west side of the core inside the pad ring
+and the chip's own units in the east strip, named in the legend. The
+partition's picture from the same run, with its SRAMs named, is
 `runs/layout_fec_channel.png`.
 
 ## Targets
 
-The partition's figures come from the release run, one `make signoff
-RECORD=1` from a fresh clone of commit e5bf66c into an empty build folder,
-started on 2026-12-23 at 01:49 UTC (sign-off run `fec_channel`, recorded in
-`runs/signoff.csv`). The release run's chip part stopped in global routing, so
-the chip's figures come from the sign-off run `clarion_fec` on the layout of
-commit 31d60e2, which was built from the RTL before its revision (see
-`runs/rtl_revision.rst`), and they are marked so.
+The figures come from release run 8, one `make signoff RECORD=1` from a fresh
+clone of commit 71df06c into an empty build folder, started on 2026-12-23 at
+14:57 UTC (sign-off runs `fec_channel` and `clarion_fec` of that run, and the
+project's own checks that it ran). The chip is not signed off in that run (see
+Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.202 ns; chip +0.049 ns (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
-| Hold at every corner, both modes | slack >= 0 | partition +0.061 ns; chip +0.124 ns (before the revision) | as above |
-| Clock arrival of port registers | within 0.5 ns of the mean (function) | partition 0.142 ns | release run `fec_channel`, e5bf66c |
+| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.202 ns, chip +0.053 ns, flat over both levels +0.053 ns | release run 8, 71df06c (`make flat-timing` for flat) |
+| Hold at every corner, both modes | slack >= 0 | partition +0.061 ns, chip +0.095 ns, flat +0.061 ns (fast, function) | release run 8 |
+| Clock arrival of port registers | within 0.5 ns of the mean (function) | partition 0.142 ns (release run 6, same partition layout); the clocks check passes at both levels | release runs 6 and 8 |
 | Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 23 unit cases) | `tests/unit/run_fano.sh` on the revised RTL, 4a9814f |
-| RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels, every step met at all corners (`make buses`); assertions `read_latency` and `read_consume` in every bench run | `make buses` on the layouts of 31d60e2 (before the revision), see `doc/bus_plan.rst` |
-| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | release run `fec_channel` (its bench check), e5bf66c |
+| RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels; worst step slack +2.590 ns setup (slow), +0.146 ns hold (fast); assertions `read_latency` and `read_consume` in every bench run | `make buses` in release run 8, see `doc/bus_plan.rst` |
+| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | release run 8 (bench check of both levels) |
 | RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | RS unit testbench (`tests/unit/run_rs.sh`) |
-| Power on the workload run | reported | partition 12.018 mW (13.128 mW before the clock tree change); chip 46.14 mW (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
-| Idle power against full-load standard-cell power | <= 15% | 15.75% (7.96 against 50.56 mW) before the revision and the clock tree changes (miss, not measured since) | `make idle-power` on `clarion_fec`, 31d60e2 |
-| Static IR drop per rail | <= 2% + 1% | VDD 0.405% and VSS 0.393% summed over both levels (before the revision) | `make ir-levels`, 31d60e2 |
-| Core utilization over all levels | 52% | 54.3% routed (before the revision) | `make ir-levels`, 31d60e2 |
-| Cells, three channels | about 31,000 (estimate) | 12,224 synthesized per partition (release run); 12,254 at chip level (before the revision) | release run `fec_channel`, e5bf66c; `clarion_fec.record`, 31d60e2 |
-| Pads per edge | 16 | 16 on every edge, held to the bonding table | `make check-bonding` |
+| Power on the workload run | reported | partition 12.018 mW, chip 43.263 mW with each partition at 12.02 mW | release run 8 |
+| Idle power against full-load standard-cell power | <= 15% | 12.94% (6.181 against 47.760 mW) | `make idle-power` in release run 8 |
+| Static IR drop per rail | <= 2% + 1% | VDD 0.419% and VSS 0.392% summed over both levels | `make ir-levels` in release run 8 |
+| Core utilization over all levels | 52% | 50.8% placed, 53.8% routed | `make ir-levels` in release run 8 |
+| Cells, three channels | about 31,000 (estimate) | 48,917 synthesized over all levels: 12,224 per partition and 12,245 at the chip level | release run 8 |
+| Die | 2,698.92 um square, fixed at RTL freeze | 2,698.92 um square, 7.284 mm2 | release run 8 |
+| Pads per edge | 16 | 16 on every edge, held to the bonding table | `make check-floorplan`, `make bonding-gds` in release run 8 |
+
+Power, split by kind at the typical corner (`make idle-power` in release run
+8). The activity comes from Verilator runs of the bench's `idle` and
+`workload` runs on the final netlists of both levels, and OpenSTA reads it
+per pin with the sign-off parasitics:
+
+| Power (mW) | Idle | Full load |
+|---|---|---|
+| Standard cells | 6.181 | 47.760 |
+| SRAMs | 0.003 | 0.234 |
+| Pads | 0.022 | 1.285 |
+| All | 6.206 | 49.277 |
+
+The sign-off command's power figure (43.263 mW) comes from its own run of the
+workload with the partitions counted by their own runs, so it differs from the
+table.
 
 ## Tools
 
@@ -129,30 +144,33 @@ findings K1 to K4 of the design review).
 
 ### Release 1.0
 
-Release 1.0 is not made, and the chip is not signed off. Release run 7 is
-`make signoff RECORD=1` from a fresh clone of commit c58e543 into an empty
+Release 1.0 is not made, and the chip is not signed off. Release run 8 is
+`make signoff RECORD=1` from a fresh clone of commit 71df06c into an empty
 build folder (8 flow threads, 12 sign-off jobs), started on 2026-12-23 at
-05:33 UTC and ended at 10:38 UTC (make exit 2):
+14:57 UTC and ended at 18:12 UTC (make exit 2):
 
-- `fec_channel`: "SIGNOFF PASS fec_channel: 28 passed" at 06:46, with the
-  figures of release run 6 to the last digit (setup +0.202 ns, hold
-  +0.061 ns, 12.018 mW).
-- `clarion_fec`: "SIGNOFF FAIL clarion_fec (not signed off): 26 passed;
-  failed: gatesim, slack, goals; open: routing". Setup -0.274 ns at the slow
-  corner (15 endpoints into `u_control/corrected_count`), hold +0.061 ns;
-  the synthesized netlist fails bench run `idle` with random initial state
-  seed 2; the die is 2,691.36 um square against the 2,698.92 um outline goal;
-  `routing` is open on the `tool:` row only. LVS, DRC-free routing, antenna,
-  IR, power (43.037 mW), clocks and mutants pass.
-- Own checks of that run: xcheck, buses, ir-levels (VDD 0.522%, VSS 0.506%
-  summed over both levels), idle-power (12.88% standard cells, 12.53% with
-  pads and SRAMs, limit 15%), top-layer, bonding and views pass; flat-timing
-  fails with the same -0.274 ns; scan-check-chip failed on its tracer's
-  depth limit, fixed since at 1ce6c1c (see `tb/pending`).
+- `fec_channel`: "SIGNOFF PASS fec_channel: 28 passed" at 15:47 (setup
+  +0.202 ns, hold +0.061 ns, 12.018 mW), the figures of release runs 6 and 7.
+- `clarion_fec`: "SIGNOFF FAIL clarion_fec (not signed off): 25 passed;
+  failed: gatesim, slack, electrical, goals; open: routing". Slack (setup
+  +0.053 ns, hold +0.095 ns), gatesim (24 of 24 runs) and the outline goal
+  (2,698.92 um die) passed, and failed only because their pending rows were
+  still listed. Electrical failed on one net: a `sg13g2_buf_1` that the first
+  ECO round placed in the east strip drives the symbol domain's reset
+  synchronizer in the west strip with 509 fF (limit 300 fF) and 3.277 ns of
+  slew (limit 2.507 ns). `routing` is open on the `tool:` row only. LVS, DRC,
+  antenna, IR, power, clocks, equivalence and mutants pass.
+- Own checks of that run, all passing: xcheck, scan-check and
+  scan-check-chip (chains of 2,166, 2,168 and 2,166 flip-flops), flat-timing,
+  buses, ir-levels, idle-power, check-floorplan, check-bonding, bonding-gds,
+  top-layer and views.
 
-`runs/release_1_0.rst` records the run and the trials. Main since adds a
-chip placement density of 0.5, which met slack, electrical and clocks after
-one ECO round on a trial, and has not been run as a release.
+Commit 7bcbc96 removes the three stale pending rows, and commit 15aefea runs
+`repair_design` in the later ECO rounds on the sign-off parasitics. One such
+round on a copy of release run 8's routed database passed parasitics, slack
+(+0.058 ns, +0.095 ns), electrical and clocks in sign-off; that layout was
+not streamed or signed off in full. Release run 9 started from commit 7bcbc96
+at 17:46 UTC. `runs/release_1_0.rst` records the runs.
 
 ### Open items
 
@@ -161,19 +179,26 @@ Open items are listed in `tb/pending`, each with its figure and cause:
 - `routing:top_layer` (a `tool:` row): the sign-off command counts ports
   toward `routing.top_layer` and cannot tell a bond pad from a routed signal.
   The chip's signal ports are the kit's bond pads, whose terminals lie on
-  TopMetal2. `make top-layer` stands in for the row on the routed chip, and it
-  passed on the layout of 31d60e2. The row was not tried again on a new chip
-  layout, because the release run's chip stopped before sign-off.
-- The chip's clean release run: global routing overflows in the east strip
-  (`runs/release_1_0.rst`).
-- `idle_power`: 15.75% of full-load standard-cell power against 15% on the
-  layout of 31d60e2. The partitions' ungated clock branches were rebuilt and
-  the return stations gated since, which lowered the partition's workload
-  power from 13.128 to 12.018 mW, but idle power has not been measured on a
-  chip layout with these changes.
+  TopMetal2. `make top-layer` stands in for the row on the routed chip and
+  passed in release run 8, where the row was tried again (44 nets above
+  TopMetal1, all bond pads).
+- The chip's electrical miss of release run 8 above, fixed in the scripts
+  but not yet confirmed by a release run.
 
 Known weaknesses:
 
+- Two mutants survive the bench (`bottom_gap` stuck at 1 in the path window,
+  a timing-only change, and `step_back` as the condition of `threshold_low`
+  in the Fano decoder), and six more are argued equivalent from pin traces
+  and the RTL, not proved (`runs/mutant_survivors.rst`). The bench's tests
+  for four former survivors came after release run 8, whose mutants check
+  ran the earlier bench.
+- The bench's runs take 61 to 74 s of CPU together, over the 40 s that the
+  sign-off command's bench budget names, and its heavy-noise checks depend
+  on their noise seed.
+- The chip's flow read setup at -0.41 ns in the last ECO round of release
+  run 8, where sign-off read +0.053 ns on the result. The cause of the
+  difference was not traced, and sign-off alone judges each round.
 - Extending the erasure span after a resynchronization never helped in the
   model study, but erasing 32 bits ahead of each overflow span cut the
   miscorrected codewords from 140 to 17 at 7 dB bursts
