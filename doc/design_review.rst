@@ -34,11 +34,11 @@ passed.
        on each channel. The bus plan times each step of each channel at both
        corners, gate insertion delay included.
      - passes. The assertions hold in every bench run and in every
-       gate-level run of both levels (``fec_channel.record`` and
-       ``clarion_fec``). ``make buses`` on the final chip layout (sign-off
-       run ``clarion_fec``, commit 31d60e2) counts five register edges on
-       all three channels and finds every step met at the slow, typical and
-       fast corners, gate insertion delay included (Clarion-FEC bus plan,
+       gate-level run of both levels (release run 8, commit 71df06c).
+       ``make buses`` in release run 8 counts five register edges on all
+       three channels and finds every step met at the slow, typical and
+       fast corners, gate insertion delay included, with at least +2.590 ns
+       of setup (slow) and +0.146 ns of hold (fast) (Clarion-FEC bus plan,
        section RS read path)
    * - R2
      - A ring-only reset cleared the ring's toggle, so the core saw an edge
@@ -55,7 +55,7 @@ passed.
        unchanged, and the ring records no acknowledge, lock or alarm event.
        The same case in the ring unit testbench (``ring_control_tb``).
      - passes in the unit testbench and in bench run ``ring``
-       (``clarion_fec.bench2``)
+       (``clarion_fec.bench2``, and again in release run 8)
    * - R3
      - When a locked channel's transfers stopped, its output depth stopped
        too, frame sync never missed a unique word, the gate closed and
@@ -69,7 +69,7 @@ passed.
        mid-frame for longer than the timeout, and the run checks that
        ``lock[c]`` falls and ``alarm`` rises. After the restart it checks
        that no byte from before the gap leaves.
-     - passes in bench run ``carrier`` (``clarion_fec.bench2``)
+     - passes in bench run ``carrier`` (``clarion_fec.bench2``, and again in release run 8)
    * - R4
      - The plan had 15, 18, 15 and 16 pads on the west, east, north and south
        edges, and a 64-pin QFN has 16 leads a side, so two east pads had no
@@ -112,7 +112,7 @@ passed.
      - bench run ``delay``, which writes the delay +512 and -512 in
        mid-traffic and checks that the output is unchanged against the model
        until the channel is reset, and that the new delay holds after it.
-     - passes in bench run ``delay`` (``clarion_fec.bench2``)
+     - passes in bench run ``delay`` (``clarion_fec.bench2``, and again in release run 8)
    * - R7
      - With lock and alarm in the output stage, the decoder soft reset
        dropped every lock pin while frame sync was still locked. An
@@ -129,7 +129,7 @@ passed.
        checks that ``lock[c]`` stays high and every strobed byte matches the
        model. The four phases in the output unit testbench (``output_tb``).
      - passes in the unit testbench and in bench run ``decoder_reset``
-       (``clarion_fec.bench2``)
+       (``clarion_fec.bench2``, and again in release run 8)
    * - R8
      - The rates left out the 96 kbit/s of IDR overhead. The branch rate is
        9.612 Mbit/s, not 9.504, so a workload built from the old table ran
@@ -144,7 +144,7 @@ passed.
        overwritten before the decoder has finished it, and the throughput
        figure states what it counts.
      - passes in bench runs ``workload`` and ``rate_half``, 25.645 Mbit/s
-       (``clarion_fec.bench2``)
+       (``clarion_fec.bench2``, and again in release run 8)
    * - R9
      - The idle plan left ``fec_control``, the west-strip stations, the output
        FIFO and the reset synchronizers ungated (about 600 registers, 1.9 mW),
@@ -157,19 +157,14 @@ passed.
      - the idle power script on bench run ``idle`` against 15% of the
        ``workload`` run's standard-cell power, with and without pad and
        macro power.
-     - open. ``make idle-power`` on the final layouts (sign-off run
-       ``clarion_fec``, commit 31d60e2, activity from the RTL runs
-       ``idle`` and ``workload``) gives 7.96 mW of standard-cell power in
-       idle against 50.56 mW at full load. This is 15.75% against the 15%
-       limit, and 15.34% with pads and SRAMs. The ungated clock trees
-       dominate idle power. The chip register tree and top draw 3.27 mW, and
-       the trees of the three partitions up to their channel gates draw
-       2.84 mW. The partitions' ungated branches were since rebuilt without
-       balancing buffers and the return stations gated, which lowered the
-       partition's workload power from 13.128 to 12.018 mW (release run 6,
-       e5bf66c), but idle power has not been measured on a chip layout with
-       these changes. The miss stays listed as ``idle_power`` in
-       ``tb/pending``
+     - passes. ``make idle-power`` in release run 8 (commit 71df06c, final
+       netlists of both levels, activity from Verilator runs of ``idle`` and
+       ``workload``) gives 6.181 mW of standard-cell power in idle against
+       47.760 mW at full load, 12.94% against the 15% limit, and 12.59% with
+       pads and SRAMs. Before the clock tree changes the figure was 15.75%
+       (commit 31d60e2). The chip register tree (2.139 mW) and the
+       partitions' branches up to their channel gates (0.659 mW) remain the
+       largest idle loads
    * - S1
      - Second review. The board samples lock and alarm on ``out_clk``, but
        ``out_clk`` stopped 16 periods after the last byte. A carrier loss then
@@ -184,7 +179,7 @@ passed.
        ``alarm`` only on ``out_clk`` edges, and run ``slip`` for a lock loss
        under traffic. Lock change and alarm cases in ``output_tb``.
      - passes in the unit testbench and in bench runs ``carrier`` and
-       ``slip`` (``clarion_fec.bench2``)
+       ``slip`` (``clarion_fec.bench2``, and again in release run 8)
    * - S2
      - Second review. A disable closed a locked channel's gate at once with a
        frame pending. The RS decoder then read one stale word for every
@@ -199,7 +194,7 @@ passed.
        other channels keep their throughput, and the gate closes. The gate held
        by pending work in the clock unit testbench (``channel_clock_tb``).
      - passes in the unit testbench and in bench run ``carrier``
-       (``clarion_fec.bench2``)
+       (``clarion_fec.bench2``, and again in release run 8)
    * - S3
      - Second review. A host recovering from a half-shifted chain with a
        ring reset raised ``ring_load``, and a ring that committed on the first
@@ -215,7 +210,7 @@ passed.
        same case in ``ring_control_tb``, with a new chain shifted in before the
        reset.
      - passes in the unit testbench and in bench run ``ring``
-       (``clarion_fec.bench2``)
+       (``clarion_fec.bench2``, and again in release run 8)
 
 Four later findings (K1 to K4) came from the project tests and from the
 weaknesses that the documents listed after the RTL freeze. Each

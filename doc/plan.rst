@@ -1146,6 +1146,34 @@ estimate is about 1.5 mW. Pad and macro power are reported beside both figures,
 and the plan keeps idle under 15% with them included. ``out_clk`` into 10 pF
 would take about 3.2 mW alone, which is why it is held low in idle.
 
+The release run 8 layouts (commit 71df06c) measure as follows with ``make
+idle-power``, at the typical corner, from Verilator runs of the bench's
+``idle`` and ``workload`` runs on the final netlists of both levels with the
+sign-off parasitics. Idle standard-cell power is 12.94% of the full-load
+figure, and 12.59% with SRAMs and pads on both sides.
+
+.. list-table:: Measured power, release run 8
+   :header-rows: 1
+
+   * - Power (mW)
+     - Idle
+     - Full load
+   * - Standard cells
+     - 6.181
+     - 47.760
+   * - SRAMs
+     - 0.003
+     - 0.234
+   * - Pads
+     - 0.022
+     - 1.285
+   * - All
+     - 6.206
+     - 49.277
+
+The chip's core register tree (2.139 mW) and the three partitions' branches
+up to their channel gates (0.659 mW) are the largest idle loads.
+
 Scan
 ----
 
