@@ -3,7 +3,7 @@ Runs
 
 Every flow run and sign-off run of the design is listed below, grouped by
 kind and in time order within each group. Times are UTC on 2026-12-22, except
-the release rows' times after midnight, which are on 2026-12-23. The time is
+the rows of release run 4 and later, whose times after midnight are on 2026-12-23. The time is
 when the run ended. The commit names the source of the run.
 Where a run was made on changes that landed in a later commit, the row says so.
 The partition is ``fec_channel`` and the chip is ``clarion_fec``. Unless a row
@@ -133,6 +133,11 @@ that decided something:
    "gatesim idle seed 2 probe", "14:50, netlist of release run 7", "chip", "gate-level simulation", "-", "-", "-", "-", "-", "-", "Bench fault: out_clk rise at time 0 before reset. Fixed at 71df06c, seeds 1 to 5 pass."
    "CI", "15:42, 71df06c", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 39 minutes with an empty HOME while release run 8 shared the machine."
    "fec_channel (release run 8)", "15:47, 71df06c", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed, the figures of release run 7."
+   "clarion_fec.full (release run 8)", "16:25, 71df06c", "chip", "sign-off before the ECO", "-0.104", "-0.104", "-1.838", "0", "-", "die 2,698.92 um square", "Slack and electrical fail, as expected before the ECO."
+   "clarion_fec (release run 8)", "17:30, 71df06c", "chip", "sign-off of ECO round 3 with record", "+0.053", "0.000", "+0.095", "-", "0", "12,245 synthesized, 310,482 um2, 43.263 mW", "SIGNOFF FAIL, 25 passed; electrical (one reset net, 509 fF) and three stale pending rows (release_1_0.rst)."
+   "own checks (release run 8)", "18:12, 71df06c", "both", "project checks", "+0.053 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.94%, IR 0.419% / 0.392%", "All pass: xcheck, scan, flat timing, buses, IR, idle power, floorplan, bonding, top layer, views."
+   "ECO trial on release run 8", "18:00, 15aefea", "chip", "ECO round with repair_design, sign-off of slack and electrical", "+0.058", "0.000", "+0.095", "-", "-", "2 buffers, 3 nets rerouted", "Electrical passes. Not streamed or signed off in full."
+   "mutants on the new bench", "18:20, fe590e4", "both", "mutants and gatesim", "-", "-", "-", "-", "-", "-", "Partition 29/30 and 18/20, chip 28/30 and 17/20; gatesim passes on release run 8's netlists (mutant_survivors.rst)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
