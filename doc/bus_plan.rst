@@ -10,12 +10,12 @@ unit and the output stage in the east strip. The decoder sits at mid-height,
 beside the middle partition (channel 1), which makes channels 0 and 2 the far
 channels.
 
-The figures in this document come from ``make buses`` on the layouts of
-sign-off run ``clarion_fec`` (commit 31d60e2). The chip is the layout of the
-third ECO round, with the parasitics of that run. The partition is the routed
-ECO database of ``fec_channel``, with the parasitics of sign-off run
-``fec_channel.record`` (commit 18c50f8). Both levels were rebuilt from the
-frozen RTL of 6b739e4. Slack is given in ns under the functional constraints of
+The figures in this document come from ``make buses`` in release run 8, one
+``make signoff RECORD=1`` from a fresh clone of commit 71df06c. The chip is
+the layout of that run's third ECO round, with the parasitics of its sign-off
+run ``clarion_fec``. The partition is the routed ECO database of
+``fec_channel`` from the same run, with the parasitics of its sign-off run
+``fec_channel``. Slack is given in ns under the functional constraints of
 sign-off (``scan_en`` held low), with propagated clocks, 5% OCV derates, 0.3 ns
 setup uncertainty and 50 ps hold uncertainty. The tables give setup and hold at
 the slow and fast corners. The typical corner is summarized in the text, and
@@ -132,25 +132,25 @@ clock pin cancels.
      - Channel 1
      - Channel 2
    * - 1
-     - 7.112 / 0.708
-     - 7.432 / 0.637
-     - 7.652 / 0.809
+     - 7.380 / 1.122
+     - 7.648 / 0.978
+     - 7.002 / 0.976
    * - 2
-     - 4.607 / 0.375
-     - 4.607 / 0.375
-     - 4.607 / 0.375
+     - 4.663 / 0.493
+     - 4.663 / 0.493
+     - 4.663 / 0.493
    * - 3
-     - 2.625 / 0.512
-     - 2.625 / 0.512
-     - 2.625 / 0.512
+     - 2.590 / 0.477
+     - 2.590 / 0.477
+     - 2.590 / 0.477
    * - 4
-     - 3.431 / 1.662
-     - 2.193 / 1.962
-     - 1.798 / 3.654
+     - 4.833 / 1.302
+     - 5.663 / 1.334
+     - 3.773 / 1.473
    * - 5
-     - 6.659 / 0.604
-     - 6.525 / 0.745
-     - 6.103 / 1.178
+     - 6.842 / 0.728
+     - 6.416 / 0.826
+     - 6.181 / 0.552
 
 .. list-table:: RS read slack at the fast corner (1.32 V, -40 C), setup / hold
    :header-rows: 1
@@ -160,44 +160,45 @@ clock pin cancels.
      - Channel 1
      - Channel 2
    * - 1
-     - 8.522 / 0.207
-     - 8.719 / 0.160
-     - 8.816 / 0.174
+     - 8.598 / 0.351
+     - 8.755 / 0.253
+     - 8.591 / 0.290
    * - 2
-     - 7.645 / 0.079
-     - 7.645 / 0.079
-     - 7.645 / 0.079
+     - 7.625 / 0.146
+     - 7.625 / 0.146
+     - 7.625 / 0.146
    * - 3
-     - 6.924 / 0.175
-     - 6.924 / 0.175
-     - 6.924 / 0.175
+     - 6.921 / 0.153
+     - 6.921 / 0.153
+     - 6.921 / 0.153
    * - 4
-     - 7.080 / 0.368
-     - 6.756 / 0.569
-     - 6.501 / 1.329
+     - 7.544 / 0.555
+     - 7.793 / 0.618
+     - 7.146 / 0.657
    * - 5
-     - 8.180 / 0.154
-     - 8.164 / 0.434
-     - 8.072 / 0.592
+     - 8.429 / 0.204
+     - 8.234 / 0.263
+     - 8.207 / 0.181
 
 All steps of all channels meet setup and hold at the three corners. At the
-typical corner the least setup slack is 4.828 ns (step 4 of channel 2) and the
-least hold slack 0.179 ns (step 2). Over all corners the least hold slack is
-0.079 ns, at step 2 in the fast corner.
+typical corner the least setup slack is 5.455 ns and the least hold slack
+0.270 ns, both at step 3. Over all corners the least hold slack is 0.146 ns,
+at step 2 in the fast corner.
 
-Step 4 has the least setup slack, 1.798 ns on channel 2 at the slow corner. Its
-worst path there runs from the partition's ``rs_rd_valid`` pin through the
-station's load enable and through three hold delay cells, which add 2.83 ns at
-the slow corner. Step 3 follows with 2.625 ns, because the codeword buffer's
-data leaves 5.59 ns after its clock pin at the slow corner, derate included.
-The long wires of steps 1 and 5 keep more than 6.1 ns of setup slack on every
-channel.
+Step 3 has the least setup slack, 2.590 ns at the slow corner on every
+channel, because the codeword buffer's data leaves 5.60 ns after its clock pin
+at the slow corner, derate included. Step 4 follows with 3.773 ns on channel 2.
+Its worst path there runs from the partition's ``rs_rd_valid`` pin through
+seven ``sg13g2_buf_1`` fanout buffers, which add 3.02 ns at the slow corner,
+and then through the station's load enable. The long wires of steps 1 and 5
+keep more than 6.1 ns of setup slack on every channel.
 
 The clock insertion of each step includes the gates. The registers of the
-decoder sit behind the gate of the RS decoder, and the return stations are on
-the ungated register tree. Inside the partition, the channel gate and tree add
-the same insertion to the address input register and to the read-data
-register, and the partition view folds it into its pin timing.
+decoder sit behind the gate of the RS decoder, and each return station sits
+behind its own gate (``g_channel[k].u_return/u_gate``) on the register tree.
+Inside the partition, the channel gate and tree add the same insertion to the
+address input register and to the read-data register, and the partition view
+folds it into its pin timing.
 
 .. list-table:: Clock insertion of the worst setup path, slow corner, ns
    :header-rows: 1
@@ -209,53 +210,54 @@ register, and the partition view folds it into its pin timing.
      - Channel 1
      - Channel 2
    * - 1
-     - launch ``u_rs/rs_addr``
-     - 2.536
-     - 2.536
-     - 2.536
+     - launch ``u_rs/rs_addr`` (``rs_rd_en`` on channel 2)
+     - 2.898
+     - 2.898
+     - 2.895
    * - 1
-     - capture at the partition pin, plus 2.053 inside
-     - 0.745 + 2.053
-     - 1.010 + 2.053
-     - 1.143 + 2.053
+     - capture at the partition pin, plus 1.968 inside
+     - 0.774 + 1.968
+     - 0.998 + 1.968
+     - 1.149 + 1.968
    * - 2, 3
      - launch and capture inside the partition
-     - 2.05 to 2.27
-     - 2.05 to 2.27
-     - 2.05 to 2.27
+     - 1.95 to 2.17
+     - 1.95 to 2.17
+     - 1.95 to 2.17
    * - 4
-     - launch at the partition pin, plus 2.272 inside
-     - 0.881 + 2.272
-     - 1.174 + 2.272
-     - 1.320 + 2.272
+     - launch at the partition pin, plus 2.175 inside
+     - 0.912 + 2.175
+     - 1.160 + 2.175
+     - 1.327 + 2.175
    * - 4
      - capture ``ret_*``
-     - 1.828
-     - 2.686
-     - 2.467
+     - 2.003
+     - 1.999
+     - 2.104
    * - 5
      - launch ``ret_*``
-     - 2.948
-     - 3.026
-     - 2.784
+     - 2.274
+     - 2.269
+     - 2.383
    * - 5
      - capture ``u_rs/in_*``
-     - 2.240
-     - 2.240
-     - 2.240
+     - 2.582
+     - 2.582
+     - 2.582
 
-Launch figures carry the late derate and capture figures the early one, so the
-same register reads differently in steps 4 and 5 (channel 2's
-``ret_data[2]``, 2.467 and 2.784 ns). The registers of one return station also
-hang on different leaves of the register tree. On channel 0, ``ret_data[1]``
-takes its clock at 1.828 ns and ``ret_data[0]`` at 2.948 ns.
+Launch figures carry the late derate and capture figures the early one, so a
+return station reads later as the launch of step 5 than as the capture of
+step 4 (channel 2, 2.383 against 2.104 ns). The leaves of one station lie
+close together. On channel 2, ``ret_data[1]`` and ``ret_valid`` take their
+early clock at 2.104 and 2.114 ns.
 
 The return station of channel 1 sits closest to the decoder. Its longest
-route to the decoder is 79 um, with no repeater, so hold on step 5 depends on
-the clocks. The clock of the station reaches ``ret_valid`` after the gated tree
-of the decoder reaches ``u_rs/in_valid[1]`` (2.620 against 2.537 ns at the slow
-corner, 1.333 against 1.134 ns at the fast corner), and hold is met by 0.745
-and 0.434 ns. The slack check of sign-off passes on the same layout.
+route to the decoder is 63 um, and all 20 repeaters on that route are hold
+delay cells. The gated tree of the decoder reaches ``u_rs/in_data[5]`` well
+after the station's own gate reaches ``ret_data[21]`` (2.899 against 1.999 ns
+at the slow corner, 1.254 against 0.843 ns at the fast corner), so hold on
+step 5 rests on the path delay and is met by 0.826 and 0.263 ns. Sign-off run
+``clarion_fec`` of release run 8 found no slack miss on the same layout.
 
 Other buses
 -----------
@@ -271,80 +273,82 @@ Other buses
      - Channel 2
    * - Frame ready
      - slow
-     - 4.585 / 2.011
-     - 4.656 / 2.025
-     - 4.093 / 2.310
+     - 5.495 / 1.586
+     - 5.639 / 1.466
+     - 5.026 / 2.041
    * - Frame ready
      - fast
-     - 7.622 / 0.746
-     - 7.570 / 0.821
-     - 7.371 / 0.909
+     - 7.879 / 0.594
+     - 7.876 / 0.592
+     - 7.646 / 0.813
    * - Frame done
      - slow
-     - 8.306 / 0.621
-     - 8.116 / 0.783
-     - 7.802 / 1.002
+     - 7.859 / 1.026
+     - 7.779 / 1.100
+     - 7.992 / 0.873
    * - Frame done
      - fast
-     - 9.002 / 0.178
-     - 8.958 / 0.205
-     - 8.825 / 0.306
+     - 8.850 / 0.316
+     - 8.827 / 0.333
+     - 8.923 / 0.232
    * - Input distribution
      - slow
-     - 7.003 / 0.667
-     - 7.400 / 0.849
-     - 7.218 / 0.529
+     - 7.718 / 0.511
+     - 7.829 / 0.431
+     - 7.618 / 0.845
    * - Input distribution
      - fast
-     - 8.320 / 0.321
-     - 8.519 / 0.360
-     - 8.532 / 0.184
+     - 8.683 / 0.188
+     - 8.753 / 0.151
+     - 8.758 / 0.257
    * - Configuration
      - slow
-     - 6.757 / 0.511
-     - 3.561 / 0.754
-     - 5.541 / 0.581
+     - 6.391 / 0.630
+     - 6.408 / 0.618
+     - 6.030 / 0.622
    * - Configuration
      - fast
-     - 8.339 / 0.178
-     - 7.063 / 0.205
-     - 7.874 / 0.157
+     - 8.210 / 0.199
+     - 8.253 / 0.157
+     - 8.103 / 0.166
    * - Status to control
      - slow
-     - 4.587 / 0.883
-     - 3.882 / 1.240
-     - 2.806 / 1.266
+     - 4.635 / 0.939
+     - 2.166 / 1.176
+     - 1.217 / 1.669
    * - Status to control
      - fast
-     - 7.588 / 0.326
-     - 7.358 / 0.524
-     - 6.988 / 0.535
+     - 7.541 / 0.363
+     - 6.751 / 0.519
+     - 6.417 / 0.631
    * - Lock and alarm to the output stage
      - slow
-     - 4.702 / 1.974
-     - 4.048 / 2.588
-     - 3.175 / 3.238
+     - 5.503 / 1.350
+     - 4.580 / 2.221
+     - 4.049 / 2.808
    * - Lock and alarm to the output stage
      - fast
-     - 7.530 / 0.763
-     - 7.251 / 1.036
-     - 6.967 / 1.264
+     - 7.821 / 0.536
+     - 7.475 / 0.894
+     - 7.259 / 1.090
 
 All buses in the table meet setup and hold on all channels at the three
-corners. The least setup slack among them is 2.806 ns, from the status of
-channel 2 to the clock gate enable of the control unit at the slow corner. At
-the typical corner their least setup slack is 5.522 ns (the same path) and
-their least hold slack 0.300 ns (configuration, channel 0).
+corners. The least setup slack among them is 1.217 ns, from the status of
+channel 2 (``stat_slip``) to the clock gate enable of the control unit at the
+slow corner. At the typical corner their least setup slack is 4.554 ns (the
+same path) and their least hold slack 0.239 ns (input distribution, channel 1).
 
-The input distribution has its least hold margin on channel 2, 0.529 ns at the
-slow corner and 0.184 ns at the fast corner (``u_input/in_i[7]`` to
-``g_channel[2].u_channel/in_i[1]``). At the slow corner, the input stations are
-clocked 2.52 ns after the ``core_clk`` pin through the gate of the west strip
-(``u_input/u_station_gate``). The clock reaches the partition clock pin 0.88
-to 1.32 ns after the ``core_clk`` pin, plus about 2.05 ns inside the
-partition. The stream registers therefore take their clock after the station
-registers, and hold depends on the path delay. These routes are at most
-0.72 mm long, and channel 1 has one delay cell on its worst hold path.
+The input distribution has its least hold margin on channel 1, 0.431 ns at the
+slow corner and 0.151 ns at the fast corner (``u_input/in_i[5]`` to
+``g_channel[1].u_channel/in_i[2]``). At the slow corner, the input stations
+take their clock 2.04 to 2.51 ns after the ``core_clk`` pin through the gate of
+the west strip (``u_input/u_station_gate``). The clock reaches the partition
+clock pin 0.77 to 1.33 ns after the ``core_clk`` pin, and the input registers
+of the partitions take it 2.71 to 3.11 ns after that pin on average
+(``make flat-timing`` in the same run). The stream registers therefore take
+their clock after the station registers, and hold depends on the path delay.
+These routes are at most 0.63 mm long, and every repeater on them is a hold
+delay cell (5, 8 and 7 on channels 0, 1 and 2).
 
 The output collection is shared by the channels, because the decoder tags each
 byte with its channel. Its byte bus runs from the queue of the decoder to the
@@ -359,11 +363,11 @@ budget.
      - Slow corner
      - Fast corner
    * - Byte bus to the output FIFO entries
-     - 4.846 / 1.418
-     - 7.542 / 0.454
+     - 4.706 / 1.873
+     - 7.488 / 0.769
    * - Port registers to the pins, against the output budget
-     - 9.796 / 5.876
-     - 11.000 / 6.174
+     - 10.010 / 5.480
+     - 11.140 / 6.039
 
 Routes
 ------
@@ -372,7 +376,7 @@ The partition stack divides the core into three columns. The west strip runs
 from the west edge of the core (x = 362.88 um) to the west edges of the
 partitions (x = 463.20 um), which makes it 100 um wide. The stack reaches
 x = 1972.32 um, with 30.24 um gaps between the partitions. The east strip takes
-the remaining 361 um up to the east edge of the core (x = 2333.76 um). Each
+the remaining 361 um up to the east edge of the core (x = 2333.28 um). Each
 bus stays in one strip. The input distribution runs in the west strip. The
 other buses run north and south in the east strip, between the decoder at
 mid-height, the return stations, the control unit, the output stage and the
@@ -389,49 +393,51 @@ east edges of the partitions.
    * - RS address
      - east strip, one tree from ``u_rs`` north and south to the east edge of
        each partition
-     - M4 66%, M3 15%, TM1 9%, M5 8%, M2 3%
+     - M4 80%, M3 12%, M2 6%, M5 2%
      - none
    * - Read data to station
      - east strip, from the partition's east edge to its return station
-     - M4 50%, M2 22%, M3 22%, M5 6%
+     - M4 54%, M3 23%, M2 21%, M5 1%, TM1 1%
      - return station ``g_channel[k].u_return``
    * - Station to decoder
      - east strip, from the return station to ``u_rs``
-     - M4 70%, M3 13%, M2 7%, TM1 6%, M5 5%
+     - M4 77%, M2 13%, M3 9%, M5 1%, TM1 1%
      - return station
    * - Frame ready and done
      - east strip, between the partition's east edge and ``u_rs``
-     - M4 43%, TM1 21%, M3 15%, M5 13%, M2 7%
+     - M4 55%, M3 25%, M2 18%, M5 1%
      - none
    * - Input distribution
      - west strip, from ``u_input`` to the partition's west edge
-     - M2 64%, M4 28%, M3 8%
+     - M2 53%, M4 39%, M3 8%
      - input station
    * - Configuration
      - east strip, from ``u_control`` to the partition's east edge
-     - M3 33%, M4 31%, M2 21%, M5 14%, TM1 1%
+     - M3 41%, M4 36%, M2 17%, M5 6%
      - none
    * - Status and lock
      - east strip, from the partition's east edge to ``u_control`` and
        ``u_output``
-     - M4 63%, M2 17%, M3 17%, M5 3%
+     - M4 52%, M2 26%, M3 16%, M5 6%
      - none
    * - Output byte bus
      - east strip, from the decoder's queue in ``u_rs`` to the output FIFO in
        ``u_output``
-     - M3 41%, M4 27%, M2 23%, M5 9%
+     - M4 46%, M3 27%, M2 26%, M5 1%
      - output FIFO
 
 The routes were measured in the routed database of the chip, along the routed
 wire from the driving cell through the inserted repeaters to the first logic
 cell, register or partition pin. The longest route is that of the worst bit,
 and the wire is the total over the nets of the bus. The address nets
-``rs_addr[6:0]`` form one tree that reaches all three partitions, and that
-shared tree makes up most of the 10.9 to 11.9 mm of wire in the row of each
-channel. Repeaters are the buffers that the flow inserted on these nets, hold
-delay cells included. Most repeaters are hold delay cells. They make up 83 of
-102 on the read data of channel 1, 75 of 90 on that of channel 2, and all of
-the repeaters on the configuration buses.
+``rs_addr[6:0]`` form one tree that reaches all three partitions, and the
+shared tree is counted in the row of each channel, which holds 6.3 to 9.4 mm
+of wire. Repeaters are the buffers that the flow inserted on these nets, hold
+delay cells included. Summed over the rows of the table below, 129 of the 248
+repeaters are hold delay cells. They make up all 20 on the route from
+channel 1's return station to the decoder, all of those on the input
+distribution and on the configuration buses, and 33 of 69 on the output byte
+bus. The read data to each station has 19 repeaters and no hold delay cell.
 
 .. list-table:: Bus routes per channel, in um
    :header-rows: 1
@@ -445,136 +451,136 @@ the repeaters on the configuration buses.
      - Layers, share of the wire
    * - RS address
      - 0
-     - 1,124
-     - 10,903
-     - 10 (5)
-     - M2 3%, M3 16%, M4 65%, M5 7%, TM1 9%
+     - 951
+     - 9,412
+     - 10 (3)
+     - M2 4%, M3 12%, M4 83%, M5 1%
    * - RS address
      - 1
-     - 278
-     - 11,867
-     - 13 (6)
-     - M2 3%, M3 15%, M4 65%, M5 9%, TM1 8%
+     - 273
+     - 8,835
+     - 11 (4)
+     - M2 5%, M3 13%, M4 81%, M5 1%
    * - RS address
      - 2
-     - 400
-     - 11,818
-     - 12 (6)
-     - M2 3%, M3 13%, M4 67%, M5 9%, TM1 8%
+     - 616
+     - 6,282
+     - 11 (8)
+     - M2 11%, M3 12%, M4 74%, M5 3%
    * - Read data to station
      - 0
-     - 720
-     - 25,364
-     - 44 (25)
-     - M2 24%, M3 13%, M4 62%, M5 1%
+     - 432
+     - 11,772
+     - 19 (0)
+     - M2 10%, M3 15%, M4 72%, M5 2%, TM1 1%
    * - Read data to station
      - 1
-     - 719
-     - 10,602
-     - 102 (83)
-     - M2 18%, M3 35%, M4 26%, M5 21%
+     - 244
+     - 3,794
+     - 19 (0)
+     - M2 34%, M3 53%, M4 11%, M5 2%
    * - Read data to station
      - 2
-     - 414
-     - 11,047
-     - 90 (75)
-     - M2 21%, M3 28%, M4 46%, M5 4%
+     - 471
+     - 6,913
+     - 19 (0)
+     - M2 33%, M3 19%, M4 48%, M5 <1%
    * - Station to decoder
      - 0
-     - 293
-     - 7,459
-     - 2 (2)
-     - M2 9%, M3 17%, M4 63%, M5 8%, TM1 2%
+     - 591
+     - 14,353
+     - 1 (1)
+     - M2 12%, M3 8%, M4 77%, M5 1%, TM1 2%
    * - Station to decoder
      - 1
-     - 79
-     - 3,452
-     - 0
-     - M2 29%, M3 33%, M4 27%, M5 11%
+     - 63
+     - 1,985
+     - 20 (20)
+     - M2 48%, M3 41%, M4 11%
    * - Station to decoder
      - 2
-     - 762
-     - 20,999
-     - 0
-     - M2 2%, M3 8%, M4 79%, M5 3%, TM1 8%
+     - 661
+     - 17,530
+     - 1 (1)
+     - M2 10%, M3 6%, M4 84%, M5 1%
    * - Input distribution
      - 0
-     - 420
-     - 3,189
-     - 0
-     - M2 31%, M3 8%, M4 61%
+     - 406
+     - 3,243
+     - 5 (5)
+     - M2 52%, M3 11%, M4 37%
    * - Input distribution
      - 1
-     - 37
-     - 795
+     - 210
+     - 844
+     - 8 (8)
+     - M2 33%, M3 35%, M4 32%
+   * - Input distribution
+     - 2
+     - 626
+     - 7,521
      - 7 (7)
-     - M2 53%, M3 36%, M4 11%
-   * - Input distribution
-     - 2
-     - 719
-     - 5,973
-     - 2 (2)
-     - M2 82%, M3 4%, M4 13%
+     - M2 56%, M3 3%, M4 40%
    * - Configuration
-     - 0
-     - 138
-     - 4,119
-     - 13 (13)
-     - M2 22%, M3 48%, M4 21%, M5 9%
-   * - Configuration
-     - 1
-     - 235
-     - 8,294
-     - 39 (39)
-     - M2 17%, M3 25%, M4 33%, M5 22%, TM1 2%
-   * - Configuration
-     - 2
-     - 986
-     - 6,258
-     - 39 (39)
-     - M2 26%, M3 33%, M4 35%, M5 5%
-   * - Status and lock
      - 0
      - 341
-     - 2,682
-     - 7 (5)
-     - M2 14%, M3 35%, M4 46%, M5 4%
+     - 3,972
+     - 0
+     - M2 15%, M3 42%, M4 37%, M5 7%
+   * - Configuration
+     - 1
+     - 249
+     - 5,334
+     - 15 (15)
+     - M2 21%, M3 39%, M4 37%, M5 4%
+   * - Configuration
+     - 2
+     - 924
+     - 5,232
+     - 22 (22)
+     - M2 15%, M3 43%, M4 34%, M5 8%
+   * - Status and lock
+     - 0
+     - 373
+     - 2,074
+     - 2 (0)
+     - M2 7%, M3 37%, M4 27%, M5 30%
    * - Status and lock
      - 1
-     - 570
-     - 3,997
+     - 818
+     - 4,393
      - 2 (0)
-     - M2 45%, M3 20%, M4 30%, M5 5%
+     - M2 29%, M3 23%, M4 48%, M5 <1%
    * - Status and lock
      - 2
-     - 1,236
-     - 8,212
+     - 1,367
+     - 9,259
      - 2 (0)
-     - M2 4%, M3 10%, M4 85%, M5 1%
+     - M2 28%, M3 8%, M4 60%, M5 4%
    * - Frame ready and done
      - 0
-     - 714
-     - 1,464
+     - 631
+     - 1,453
      - 1 (0)
-     - M2 4%, M3 11%, M4 78%, M5 7%
+     - M2 27%, M3 15%, M4 58%
    * - Frame ready and done
      - 1
-     - 179
-     - 496
+     - 118
+     - 394
      - 2 (1)
-     - M2 8%, M3 32%, M4 32%, M5 29%
+     - M2 17%, M3 69%, M4 6%, M5 9%
    * - Frame ready and done
      - 2
-     - 102
-     - 1,216
-     - 3 (2)
-     - M2 11%, M3 13%, M4 7%, M5 13%, TM1 56%
+     - 789
+     - 991
+     - 2 (1)
+     - M2 6%, M3 23%, M4 70%
    * - Output byte bus
      - shared
-     - 258
-     - 6,155
-     - 58 (24)
-     - M2 23%, M3 41%, M4 27%, M5 9%
+     - 582
+     - 7,686
+     - 69 (33)
+     - M2 26%, M3 27%, M4 46%, M5 1%
 
 Partitions and SRAMs
 --------------------
@@ -583,9 +589,9 @@ In the Layers section of the Clarion-FEC specification, the input
 distribution, the RS address and read-data buses and the output collection
 cross the SRAM strips on Metal5 and TopMetal1, because the SRAMs block Metal1
 to Metal4. In this floorplan no bus crosses an SRAM or a partition. Of the
-166,360 um of bus wire in the last table of this section (with the address
+133,272 um of bus wire in the last table of this section (with the address
 tree counted in the row of each channel), 0 um lies over a partition and 0 um
-over an SRAM. The west strip holds 9,957 um of it, which is all of the input
+over an SRAM. The west strip holds 11,608 um of it, which is all of the input
 distribution, and the east strip holds the rest. No bus wire runs in the gaps
 between the partitions or north and south of the stack.
 
@@ -619,8 +625,8 @@ the west edge, the decoder, the return stations, the control unit and the
 output stage at the east edge).
 
 The chip router could not cross a partition either. The abstract of the
-partition (``fec_channel.lef`` of its routed views, written with
-``write_abstract_lef -bloat_occupied_layers``) turns every layer that the
+partition in release run 8 (``fec_channel.lef`` of its routed views, written
+with ``write_abstract_lef -bloat_occupied_layers``) turns every layer that the
 partition uses into one obstruction over the whole outline (1509.12 x
 601.02 um). The obstruction covers Metal1 to Metal5, which hold the cells of
 the partition, its signal routing on Metal2 to Metal5 and the Metal5 straps
@@ -635,14 +641,15 @@ it.
 With nothing to cross, the router kept the buses in the strips, where the long
 runs go north and south. Metal2 and Metal4 are the vertical routing layers
 below TopMetal1. TopMetal1 is also vertical, but it shares its tracks with the
-supply straps of the chip. Metal4 carries 54% of the bus wire and Metal2 17%,
-while Metal5 and TopMetal1 together carry 10%. The address tree runs 65% to
-67% on Metal4 and 17% on Metal5 and TopMetal1. The input distribution of
-channels 1 and 2 runs 89% and 87% on Metal2 and Metal3. Only the single-bit
-frame ready and done nets go further, with 29% on Metal5 on channel 1 and 69%
-on Metal5 and TopMetal1 on channel 2. On channel 2, 0.68 mm of the 0.96 mm of
-the ``rs_ready`` net is on TopMetal1. The layer plan of the specification is
-therefore not what was built, and it is not needed in this floorplan.
+supply straps of the chip. Metal4 carries 61% of the bus wire and Metal2 19%,
+while Metal5 and TopMetal1 together carry 2.6%. The address tree runs 74% to
+83% on Metal4 and 1% to 3% on Metal5, and none of it on TopMetal1. The input
+distribution uses only Metal2 to Metal4. The largest shares on Metal5 are 30%
+of the status and lock wire of channel 0 and 19% of the frame done net of
+channel 1. TopMetal1 carries 384 um in all,
+on the read data and the station-to-decoder nets of channel 0. The layer plan
+of the specification is therefore not what was built, and it is not needed in
+this floorplan.
 
 ``make buses`` writes the table below as ``crossings.rst`` in its output
 folder, so that you can regenerate it on another layout and paste it here.
@@ -667,225 +674,225 @@ parentheses.
      - Over SRAMs
    * - RS address
      - 0
-     - 10,903
+     - 9,412
      - 0
-     - 10,903
-     - 0
-     - 0
-     - 0
-   * - RS address
-     - 1
-     - 11,867
-     - 0
-     - 11,867
+     - 9,412
      - 0
      - 0
      - 0
    * - RS address
-     - 2
-     - 11,818
+     - 1
+     - 8,835
      - 0
-     - 11,818
+     - 8,835
+     - 0
+     - 0
+     - 0
+   * - RS address
+     - 2
+     - 6,282
+     - 0
+     - 6,282
      - 0
      - 0
      - 0
    * - Read data to station
      - 0
-     - 25,364
+     - 11,772
      - 0
-     - 25,364
-     - 0
-     - 0
-     - 0
-   * - Read data to station
-     - 1
-     - 10,602
-     - 0
-     - 10,602
+     - 11,772
      - 0
      - 0
      - 0
    * - Read data to station
-     - 2
-     - 11,047
+     - 1
+     - 3,794
      - 0
-     - 11,047
+     - 3,794
+     - 0
+     - 0
+     - 0
+   * - Read data to station
+     - 2
+     - 6,913
+     - 0
+     - 6,913
      - 0
      - 0
      - 0
    * - Station to decoder
      - 0
-     - 7,459
+     - 14,353
      - 0
-     - 7,459
-     - 0
-     - 0
-     - 0
-   * - Station to decoder
-     - 1
-     - 3,452
-     - 0
-     - 3,452
+     - 14,353
      - 0
      - 0
      - 0
    * - Station to decoder
-     - 2
-     - 20,999
+     - 1
+     - 1,985
      - 0
-     - 20,999
+     - 1,985
+     - 0
+     - 0
+     - 0
+   * - Station to decoder
+     - 2
+     - 17,530
+     - 0
+     - 17,530
      - 0
      - 0
      - 0
    * - Frame ready
      - 0
-     - 769
+     - 781
      - 0
-     - 769
-     - 0
-     - 0
-     - 0
-   * - Frame ready
-     - 1
-     - 237
-     - 0
-     - 237
+     - 781
      - 0
      - 0
      - 0
    * - Frame ready
-     - 2
-     - 956
+     - 1
+     - 220
      - 0
-     - 956
+     - 220
+     - 0
+     - 0
+     - 0
+   * - Frame ready
+     - 2
+     - 852
+     - 0
+     - 852
      - 0
      - 0
      - 0
    * - Frame done
      - 0
-     - 695
+     - 672
      - 0
-     - 695
+     - 672
      - 0
      - 0
      - 0
    * - Frame done
      - 1
-     - 259
+     - 174
      - 0
-     - 259
+     - 174
      - 0
      - 0
      - 0
    * - Frame done
      - 2
-     - 260
+     - 139
      - 0
-     - 260
+     - 139
      - 0
      - 0
      - 0
    * - Input distribution
      - 0
-     - 3,189
-     - 3,189
+     - 3,243
+     - 3,243
      - 0
      - 0
      - 0
      - 0
    * - Input distribution
      - 1
-     - 795
-     - 795
+     - 844
+     - 844
      - 0
      - 0
      - 0
      - 0
    * - Input distribution
      - 2
-     - 5,973
-     - 5,973
+     - 7,521
+     - 7,521
      - 0
      - 0
      - 0
      - 0
    * - Configuration
      - 0
-     - 4,119
+     - 3,972
      - 0
-     - 4,119
-     - 0
-     - 0
-     - 0
-   * - Configuration
-     - 1
-     - 8,294
-     - 0
-     - 8,294
+     - 3,972
      - 0
      - 0
      - 0
    * - Configuration
-     - 2
-     - 6,258
+     - 1
+     - 5,334
      - 0
-     - 6,258
+     - 5,334
+     - 0
+     - 0
+     - 0
+   * - Configuration
+     - 2
+     - 5,232
+     - 0
+     - 5,232
      - 0
      - 0
      - 0
    * - Status
      - 0
-     - 2,013
+     - 1,554
      - 0
-     - 2,013
+     - 1,554
      - 0
      - 0
      - 0
    * - Status
      - 1
-     - 2,740
+     - 2,736
      - 0
-     - 2,740
+     - 2,736
      - 0
      - 0
      - 0
    * - Status
      - 2
-     - 5,789
+     - 6,209
      - 0
-     - 5,789
+     - 6,209
      - 0
      - 0
      - 0
    * - Lock and alarm
      - 0
-     - 669
+     - 519
      - 0
-     - 669
+     - 519
      - 0
      - 0
      - 0
    * - Lock and alarm
      - 1
-     - 1,257
+     - 1,657
      - 0
-     - 1,257
+     - 1,657
      - 0
      - 0
      - 0
    * - Lock and alarm
      - 2
-     - 2,423
+     - 3,050
      - 0
-     - 2,423
+     - 3,050
      - 0
      - 0
      - 0
    * - Output byte bus
      - shared
-     - 6,155
+     - 7,686
      - 0
-     - 6,155
+     - 7,686
      - 0
      - 0
      - 0
@@ -906,9 +913,10 @@ wire that runs exactly along an outline is therefore counted beside it, and
 the patches at the pins are not counted.
 
 The bus check times only the functional mode and leaves scan shift to
-sign-off. It reports drivers without parasitics (187 on the chip, 84 in the
-partition) but does not name them. The count that sign-off makes on the same
-parasitics finds no loaded net without them.
+sign-off. In release run 8 it reported drivers without parasitics (233 on the
+chip, 100 in the partition) but does not name them. The count that sign-off
+made on the same parasitics found no loaded net without them (0 of 15,948 on
+the chip, 0 of 14,039 in the partition).
 
 Checking the buses
 ------------------
@@ -950,8 +958,9 @@ still fails when it cannot measure them. This happens when the database of the
 partition is missing or holds no SRAM, when the chip does not hold one
 partition per channel, or when a route table lacks the region columns.
 
-On the layouts of sign-off run ``clarion_fec`` the check passes at the slow,
-typical and fast corners. The read takes five register edges on all channels,
-and all steps meet setup and hold. With ``BUSES_BREAK=1`` on the same
-layouts the check fails, because channel 1's read takes four register edges at
-each of the three corners.
+In release run 8 the check passes at the slow, typical and fast corners. The
+read takes five register edges on all channels, and all steps meet setup and
+hold. That run left ``BUSES_BREAK`` at 0. With ``BUSES_BREAK=1`` the check
+failed on the layouts of sign-off run ``clarion_fec`` at commit 31d60e2,
+because channel 1's read took four register edges at each of the three
+corners.

@@ -18,12 +18,13 @@ Package and bonding
 
 The chip is bonded into a 64-pin QFN with 16 leads on each side. Each lead is
 bonded to one pad of the I/O ring, 44 for signals and 20 for supplies. The die
-is 2,698.92 um square, with the core 362.88 um from each edge. The sign-off run
-``clarion_fec.record`` on the layout of commit 31d60e2 reported 7.284 mm2 of
-die. Leads are numbered counter-clockwise, seen from the top, starting at the
-north end of the west edge. The bonding table in the Bonding document gives the
-lead, pad instance and cell of each pad, and ``make check-bonding`` checks the
-placed pads against it.
+is 2,698.92 um square. The core is 1,970.40 x 1,973.16 um and starts 362.88 um
+from the west and south edges, which puts its east edge at x = 2,333.28 um.
+Sign-off run ``clarion_fec`` of release run 8 (commit 71df06c) reported
+7.284 mm2 of die. Leads are numbered counter-clockwise, seen from the top,
+starting at the north end of the west edge. The bonding table in the Bonding
+document gives the lead, pad instance and cell of each pad, and
+``make check-bonding`` checks the placed pads against it.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -98,11 +99,12 @@ holds the largest share of the supply pads (8 of 20).
      - 16 (west), 30 (south), 39 (east), 64 (north)
 
 The supply pads feed a core ring on TopMetal1 and TopMetal2, from which
-TopMetal2 straps cross the whole core. The sign-off run ``clarion_fec.record``
-on the layout of commit 31d60e2 reported 46.14 mW for the workload run of the
-testbench. ``make ir-levels`` on that run and on ``fec_channel`` gave a static
-IR drop of 0.405% on VDD and 0.393% on VSS, summed over both levels, against
-the limit of 3% per rail in the specification.
+TopMetal2 straps cross the whole core. Sign-off run ``clarion_fec`` of release
+run 8 (commit 71df06c) reported 43.263 mW for the workload run of the
+testbench, with each partition counted at the 12.02 mW of its own sign-off run.
+``make ir-levels`` in the same run gave a static IR drop of 0.419% on VDD and
+0.392% on VSS, summed over both levels, against the limit of 3% per rail in
+the specification.
 
 Clocks
 ------
@@ -347,10 +349,11 @@ budgets apply at the pins, any difference in board trace delay between
 ``out_clk`` and these two pins comes out of the board margin. The ring pins are
 sampled directly from their pads.
 
-The sign-off runs ``clarion_fec.record`` and ``clarion_fec`` on the layout of
-commit 31d60e2 passed every timing check in both modes at the three corners,
-these budgets included, with a worst setup slack of +0.049 ns and a worst hold
-slack of +0.124 ns.
+Sign-off run ``clarion_fec`` of release run 8 (commit 71df06c) found no
+timing miss in either mode at the three corners, these budgets included, with
+a worst setup slack of +0.053 ns and a worst hold slack of +0.095 ns. Its slack
+check failed only because a pending row that no longer applied was still
+listed.
 
 Idle behaviour
 --------------
@@ -377,10 +380,34 @@ keep running with ``sym_valid`` low, as it does in the idle run. The next
 carrier starts from an empty channel, and no byte from before the gap leaves.
 ``lock[c]`` rises again when frame sync has seen three unique words.
 
-``make idle-power`` on the final layouts of the sign-off run ``clarion_fec``
-(commit 31d60e2) compared the idle run of the testbench with its workload run
-at the typical corner. Idle standard-cell power misses the limit of 15% in
-the specification, and the figures are listed under Open items.
+``make idle-power`` in release run 8 (commit 71df06c) compared the idle run
+of the testbench with its workload run at the typical corner, on the final
+netlists and sign-off parasitics of both levels. Idle standard-cell power is
+12.94% of full-load standard-cell power, within the limit of 15% in the
+specification, and 12.59% with the pads and SRAMs included.
+
+.. list-table:: Idle and full-load power, typical corner, mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Idle
+     - Full load
+   * - Standard cells
+     - 6.181
+     - 47.760
+   * - SRAMs
+     - 0.003
+     - 0.234
+   * - Pads
+     - 0.022
+     - 1.285
+   * - All
+     - 6.206
+     - 49.277
+
+Most of the idle standard-cell power is taken by the chip's clock tree and top
+(3.792 mW) and by the partitions' clock trees and tops (0.883 mW).
 
 Test mode and scan
 ------------------
@@ -391,16 +418,17 @@ transparent, all resets follow ``rst_n`` straight from its pad and the soft
 resets are ignored. ``out_clk`` then carries ``core_clk``. With ``test_mode``
 low the ``scan_out`` pins are held low.
 
-There are three chains of equal length. Chain k runs from ``scan_in[k]``
-through a third of the chip-level registers and then through the chain of
-partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level registers are
-ordered by clock (ring, core, symbol, core, out_phase), with a lockup latch at
-each change of clock and before the partition. Each chain also starts with a
-scan register and a lockup latch on a separate clock branch. That branch is
-timed to the mean arrival of the core registers, which lets the first register
-of the chain lie anywhere on the tree. ``scan_in`` is applied 0.005 to 0.4 of
-the period after the rising edge of ``core_clk``, which is the window that
-sign-off times. No chain ends on the first stage of a synchronizer.
+There are three chains of almost equal length. Chain k runs from
+``scan_in[k]`` through a third of the chip-level registers and then through
+the chain of partition ``u_channel[k]`` to ``scan_out[k]``. The chip-level
+registers are ordered by clock (ring, core, symbol, core, out_phase), with a
+lockup latch at each change of clock and before the partition. Each chain
+also starts with a scan register and a lockup latch on a separate clock
+branch. That branch is timed to the mean arrival of the core registers, which
+lets the first register of the chain lie anywhere on the tree. ``scan_in`` is
+applied 0.005 to 0.4 of the period after the rising edge of ``core_clk``,
+which is the window that sign-off times. No chain ends on the first stage of a
+synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -415,34 +443,36 @@ sign-off times. No chain ends on the first stage of a synchronizer.
    * - 0
      - ``scan_in[0]`` (18)
      - ``scan_out[0]`` (27)
-     - 769
-     - 1,434
-     - 2,203
+     - 771
+     - 1,395
+     - 2,166
    * - 1
      - ``scan_in[1]`` (20)
      - ``scan_out[1]`` (29)
-     - 769
-     - 1,434
-     - 2,203
+     - 773
+     - 1,395
+     - 2,168
    * - 2
      - ``scan_in[2]`` (22)
      - ``scan_out[2]`` (31)
-     - 769
-     - 1,434
-     - 2,203
+     - 771
+     - 1,395
+     - 2,166
 
-The lengths were measured by ``make scan-check-chip`` on the final layouts of
-the sign-off run ``clarion_fec`` (commit 31d60e2). The check shifted
-alternating and random patterns through all three chains at 25 MHz and got all
-bits back intact and not inverted. The input register that each chain gained
-at e5bf66c makes each chain one flop longer. That length has not yet been
-measured on a routed chip.
+The lengths were measured by ``make scan-check-chip`` on the final layout of
+release run 8 (commit 71df06c), and ``make check-floorplan`` counted the same
+registers on each chain. The partition's 1,395 flops were measured by
+``make scan-check`` on the partition in the same run, and the chip-level count
+is the rest of each chain. The check shifted alternating and random patterns
+through all three chains at 25 MHz and got all bits back intact and not
+inverted.
 
 To apply a pattern:
 
 #. Set ``test_mode`` to 1 and hold ``rst_n`` high.
-#. Set ``scan_en`` to 1 and shift 2,203 bits into all three chains at once
-   with ``core_clk`` at 25 MHz (about 88 us).
+#. Set ``scan_en`` to 1 and shift 2,168 bits, the length of the longest
+   chain, into all three chains at once with ``core_clk`` at 25 MHz (about
+   87 us).
 #. Set ``scan_en`` to 0 and give the capture edges on ``core_clk``.
 #. Set ``scan_en`` to 1 and shift the result out on ``scan_out`` while the
    next pattern shifts in.
@@ -493,15 +523,19 @@ the streamed GDS against the bonding table.
 
 The views cover the three corners given under Supplies, with the typical
 corner at 1.20 V and 25 C. The timing views of the chip read the new views of
-the partition. A clean rebuild applies the edits of the third ECO round from
-the start, so its layout can differ from the one recorded for commit 31d60e2.
+the partition. In release run 8 (commit 71df06c), ``make views`` read back the
+views of both levels with 22 checks passed, and the bond pads of the final DEF
+and GDS matched the bonding table. A rebuild from another commit can give a
+different layout.
 
 Open items
 ----------
 
-The chip is not signed off. The sign-off run ``clarion_fec`` on the layout of
-commit 31d60e2 ended "SIGNOFF OPEN clarion_fec (not signed off): 30 passed;
-open: routing". The open items are listed in ``tb/pending``:
+The chip is not signed off. Sign-off run ``clarion_fec`` of release run 8
+(commit 71df06c) ended "SIGNOFF FAIL clarion_fec (not signed off): 25 passed;
+failed: gatesim, slack, electrical, goals; open: routing". Slack, gatesim and
+the outline goal met their limits and failed only because their pending rows
+were still listed, and those rows have since been removed. Two items remain:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -514,21 +548,19 @@ open: routing". The open items are listed in ``tb/pending``:
    * - ``routing:top_layer``
      - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
        um and 43 more)
-     - sign-off run ``clarion_fec`` on the layout of commit 31d60e2
+     - sign-off run ``clarion_fec`` of release run 8 (commit 71df06c)
      - The I/O pads and bond pads of the PDK join on TopMetal2, which the
-       specification reserves for power. This is how the PDK pads are built,
-       and the item stays open.
-   * - ``idle_power``
-     - 15.75% of full-load standard-cell power (7.96 against 50.56 mW)
-       against 15%, 15.34% with pads and SRAMs
-     - ``make idle-power`` on the final layouts of the sign-off run
-       ``clarion_fec`` (commit 31d60e2)
-     - The chip's register tree and top (3.27 mW) and the partitions' trees
-       up to their channel gates (2.84 mW) keep running in idle.
-   * - ``fano_origin_wrap``
-     - unit case ``model_half_origin_wrap``: 6,245 moves and 1 held against
-       the model's 6,294
-     - Fano unit testbench (``make unit``) on the frozen RTL of 6b739e4
-     - After 4,096 branches without an overflow the decoder refuses a legal
-       back move. The fix changes the RTL after freeze and needs both levels
-       rebuilt.
+       specification reserves for power, and the sign-off command cannot
+       tell a bond pad from a routed signal. It is listed in ``tb/pending``
+       as a ``tool:`` row. ``make top-layer`` stands in for it and found no
+       signal wire or via above TopMetal1 in the same run.
+   * - ``electrical``
+     - ``u_clock_reset/u_symbol_sync/wire3019``, a ``sg13g2_buf_1``, drives
+       509.3 fF against 300 fF, and 13 pins see 3.277 ns of slew against
+       2.507 ns (slow corner, both modes)
+     - sign-off run ``clarion_fec`` of release run 8 (commit 71df06c)
+     - The first ECO round buffered the reset request of the symbol domain's
+       reset synchronizer with this small buffer, and no later round saw its
+       routed load. The later ECO rounds repair slew and capacitance on the
+       sign-off parasitics from commit 15aefea. No release run has confirmed
+       the fix yet.
