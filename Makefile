@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 BUILD := build
 
-.PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci signoff clean
+.PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci ci-sim ci-flow signoff clean
 
 all: bench
 
@@ -70,8 +70,22 @@ unit:
 	bash tests/unit/run_chip.sh
 
 # Continuous integration
-ci: model mutants unit xcheck channel-place chip-synth early
-	$(MAKE) check-floorplan CHECK_LEVELS=fec_channel
+# The simulations and the flow share no files, so they run side by side.
+ci:
+	$(MAKE) -j2 ci-sim ci-flow
+
+# The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
+ci-sim:
+	$(MAKE) -j1 model
+	$(MAKE) -j2 mutants
+	$(MAKE) -j1 unit
+	$(MAKE) -j1 xcheck
+
+ci-flow:
+	$(MAKE) -j1 channel-place
+	$(MAKE) -j1 chip-synth
+	$(MAKE) -j2 early
+	$(MAKE) -j1 check-floorplan CHECK_LEVELS=fec_channel
 
 # Build and sign off every level, then run the project checks
 # The sign-off runs ahead of a level's last ECO round check only parasitics, slack and electrical

@@ -80,9 +80,10 @@ make ci               # the test command, called by .ci/run
 
 `make ci` runs the model self-test, the benches with coverage and mutants, the
 unit testbenches, the four-state check, the partition's placement, the chip's
-synthesis, the early checks and the floorplan check. It took 21.4 minutes on
-an idle machine (5da5737) and 39 minutes on 636095e while a layout run shared
-the machine.
+synthesis, the early checks and the floorplan check. The simulations and the
+flow run side by side. CI took 37.5 minutes at the lowest priority while a
+release run shared the machine (commit 15aefea with this change), against 32 minutes run one after the other on 6c1fdf3. It has not
+been timed on an idle machine since the change.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 ECO rounds and the sign-off command on each, then the project's own checks
