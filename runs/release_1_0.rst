@@ -481,6 +481,13 @@ synthesis the floorplan stage reads:
    Outline: fixed core 1970.40 x 1973.16 um at 51.6% over all levels
    Outline: die 2698.92 um square, core from 362.88 um
 
+With the limit lowered to 50% on the command line (``FEC_UTILIZATION=0.50``),
+the same stage stops as it should:
+
+.. code-block:: text
+
+   Error: floorplan.tcl, 5 the contents fill 51.6% of the fixed core, over 50%: revisit the outline
+
 Both fixes are in commit 71df06c, from which release run 8 started at 14:57
 on 2026-12-23.
 
