@@ -87,9 +87,9 @@ been timed on an idle machine since the change.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 ECO rounds and the sign-off command on each, then the project's own checks
-below, and ends by writing the hand-off views. It runs outside CI and takes
-about 70 minutes for the partition and several hours for the chip. With
-`RECORD=1` the verdict run of each level writes its figures to
+below, and ends by writing the hand-off views. It runs outside CI. Release
+run 8 took 50 minutes for the partition and 2 hours 25 minutes for the chip,
+its own checks and the views. With `RECORD=1` the verdict run of each level writes its figures to
 `runs/signoff.csv`, which the sign-off command's `record` check holds later
 runs to.
 
