@@ -563,3 +563,22 @@ Chip figures of release run 8 (sign-off run ``clarion_fec`` of that run):
 standard cells, 930,966 um of wire, 0 DRC violations, 43.263 mW on the
 workload run, IR drop 0.427% at the chip level, port skew figure 0.962 ns,
 25.645 Mbit/s on the bench.
+
+Release run 9
+-------------
+
+``make signoff RECORD=1`` from a fresh clone of commit 7bcbc96 into an empty
+build folder (8 flow threads, 12 sign-off jobs), started at 17:46 on
+2026-12-23. The partition's part ended at 18:57 with "SIGNOFF PASS
+fec_channel: 28 passed". The chip's flow and first ECO round repeated release
+run 8 to the last digit (sign-off before the ECO: setup -0.104 ns, hold
+-1.838 ns; after round 1: setup +0.053 ns, hold -0.897 ns, the same
+electrical miss). The second round, the first to run ``repair_design`` on the
+sign-off parasitics, gave at 20:16:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 40 s
+   PASS  electrical   19 of 19 items passed, 40 s
+   PASS  clocks       19 of 19 items passed, 63 s
+   figures: period_ns=9.708 setup_slack_ns=0.054968 hold_slack_ns=0.091737
