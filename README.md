@@ -17,27 +17,28 @@ partition's picture from the same run, with its SRAMs named, is
 
 ## Targets
 
-The figures come from release run 8, one `make signoff RECORD=1` from a fresh
-clone of commit 71df06c into an empty build folder, started on 2026-12-23 at
-14:57 UTC (sign-off runs `fec_channel` and `clarion_fec` of that run, and the
-project's own checks that it ran). The chip is not signed off in that run (see
-Status).
+The figures come from the release runs, each one `make signoff RECORD=1`
+from a fresh clone into an empty build folder: release run 9 (commit 7bcbc96,
+Release 1.0, started on 2026-12-23 at 17:46 UTC) for the sign-off figures, and
+release run 8 (commit 71df06c, 14:57 UTC) where a row names it. The two runs
+built the same partition, and the same chip up to its first ECO round. The
+chip is not signed off (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.202 ns, chip +0.053 ns, flat over both levels +0.053 ns | release run 8, 71df06c (`make flat-timing` for flat) |
-| Hold at every corner, both modes | slack >= 0 | partition +0.061 ns, chip +0.095 ns, flat +0.061 ns (fast, function) | release run 8 |
+| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.202 ns, chip +0.055 ns; flat over both levels +0.053 ns (release run 8) | release run 9, 7bcbc96 (`make flat-timing` in release run 8 for flat) |
+| Hold at every corner, both modes | slack >= 0 | partition +0.061 ns, chip +0.095 ns; flat +0.061 ns (fast, function, release run 8) | release run 9 |
 | Clock arrival of port registers | within 0.5 ns of the mean (function) | partition 0.142 ns (release run 6, same partition layout); the clocks check passes at both levels | release runs 6 and 8 |
 | Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 23 unit cases) | `tests/unit/run_fano.sh` on the revised RTL, 4a9814f |
 | RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels; worst step slack +2.590 ns setup (slow), +0.146 ns hold (fast); assertions `read_latency` and `read_consume` in every bench run | `make buses` in release run 8, see `doc/bus_plan.rst` |
-| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | release run 8 (bench check of both levels) |
+| Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | release run 9 (bench check of both levels) |
 | RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | RS unit testbench (`tests/unit/run_rs.sh`) |
-| Power on the workload run | reported | partition 12.018 mW, chip 43.263 mW with each partition at 12.02 mW | release run 8 |
+| Power on the workload run | reported | partition 12.018 mW, chip 43.262 mW with each partition at 12.02 mW | release run 9 |
 | Idle power against full-load standard-cell power | <= 15% | 12.94% (6.181 against 47.760 mW) | `make idle-power` in release run 8 |
 | Static IR drop per rail | <= 2% + 1% | VDD 0.419% and VSS 0.392% summed over both levels | `make ir-levels` in release run 8 |
 | Core utilization over all levels | 52% | 50.8% placed, 53.8% routed | `make ir-levels` in release run 8 |
-| Cells, three channels | about 31,000 (estimate) | 48,917 synthesized over all levels: 12,224 per partition and 12,245 at the chip level | release run 8 |
-| Die | 2,698.92 um square, fixed at RTL freeze | 2,698.92 um square, 7.284 mm2 | release run 8 |
+| Cells, three channels | about 31,000 (estimate) | 48,917 synthesized over all levels: 12,224 per partition and 12,245 at the chip level | release run 9 |
+| Die | 2,698.92 um square, fixed at RTL freeze | 2,698.92 um square, 7.284 mm2 | release run 9 |
 | Pads per edge | 16 | 16 on every edge, held to the bonding table | `make check-floorplan`, `make bonding-gds` in release run 8 |
 
 Power, split by kind at the typical corner (`make idle-power` in release run
@@ -145,33 +146,31 @@ findings K1 to K4 of the design review).
 
 ### Release 1.0
 
-Release 1.0 is not made, and the chip is not signed off. Release run 8 is
-`make signoff RECORD=1` from a fresh clone of commit 71df06c into an empty
-build folder (8 flow threads, 12 sign-off jobs), started on 2026-12-23 at
-14:57 UTC and ended at 18:12 UTC (make exit 2):
+Release 1.0 is commit 7bcbc96, from which release run 9 ran: `make signoff
+RECORD=1` from a fresh clone into an empty build folder (8 flow threads, 12
+sign-off jobs), started on 2026-12-23 at 17:46 UTC.
 
-- `fec_channel`: "SIGNOFF PASS fec_channel: 28 passed" at 15:47 (setup
-  +0.202 ns, hold +0.061 ns, 12.018 mW), the figures of release runs 6 and 7.
-- `clarion_fec`: "SIGNOFF FAIL clarion_fec (not signed off): 25 passed;
-  failed: gatesim, slack, electrical, goals; open: routing". Slack (setup
-  +0.053 ns, hold +0.095 ns), gatesim (24 of 24 runs) and the outline goal
-  (2,698.92 um die) passed, and failed only because their pending rows were
-  still listed. Electrical failed on one net: a `sg13g2_buf_1` that the first
-  ECO round placed in the east strip drives the symbol domain's reset
-  synchronizer in the west strip with 509 fF (limit 300 fF) and 3.277 ns of
-  slew (limit 2.507 ns). `routing` is open on the `tool:` row only. LVS, DRC,
-  antenna, IR, power, clocks, equivalence and mutants pass.
-- Own checks of that run, all passing: xcheck, scan-check and
-  scan-check-chip (chains of 2,166, 2,168 and 2,166 flip-flops), flat-timing,
-  buses, ir-levels, idle-power, check-floorplan, check-bonding, bonding-gds,
-  top-layer and views.
+- `fec_channel`: "SIGNOFF PASS fec_channel: 28 passed" at 18:57 (setup
+  +0.202 ns, hold +0.061 ns, 12.018 mW). The partition is signed off.
+- `clarion_fec`: "SIGNOFF OPEN clarion_fec (not signed off): 29 passed; open:
+  routing; not applicable: frozen, rebuilt, faults, record" at 20:57. Setup
+  +0.055 ns and hold +0.095 ns at the worst corner, 43.262 mW on the workload
+  run, 0 DRC violations, LVS, antenna, IR, gatesim (24 of 24), equivalence,
+  clocks and mutants pass. The chip is not signed off, because only SIGNOFF
+  PASS is. The one open item is the `tool:` row `routing:top_layer`: the
+  command counts the chip's 44 bond pads on TopMetal2 as signals above the
+  top routing layer, and `make top-layer` stands in for it (see Open items).
 
-Commit 7bcbc96 removes the three stale pending rows, and commit 15aefea runs
-`repair_design` in the later ECO rounds on the sign-off parasitics. One such
-round on a copy of release run 8's routed database passed parasitics, slack
-(+0.058 ns, +0.095 ns), electrical and clocks in sign-off; that layout was
-not streamed or signed off in full. Release run 9 started from commit 7bcbc96
-at 17:46 UTC. `runs/release_1_0.rst` records the runs.
+Release run 8 (commit 71df06c, 14:57 to 18:12 UTC) built the same partition
+and the same chip up to its first ECO round. It ended "SIGNOFF FAIL
+clarion_fec (not signed off): 25 passed; failed: gatesim, slack, electrical,
+goals; open: routing": slack, gatesim and the outline goal had passed and
+failed only on stale pending rows, and electrical failed on one reset net
+that the first ECO round had buffered by estimate (509 fF against 300 fF,
+3.277 ns of slew). Commit 7bcbc96 removed the rows, and its later ECO rounds
+run `repair_design` on the sign-off parasitics. Run 8's own checks all passed,
+and the figures in the targets table that name it come from those checks.
+`runs/release_1_0.rst` records both runs.
 
 ### Open items
 
@@ -181,10 +180,8 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   toward `routing.top_layer` and cannot tell a bond pad from a routed signal.
   The chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip and
-  passed in release run 8, where the row was tried again (44 nets above
-  TopMetal1, all bond pads).
-- The chip's electrical miss of release run 8 above, fixed in the scripts
-  but not yet confirmed by a release run.
+  passed in release run 8. Release runs 8 and 9 tried the row again (44 nets
+  above TopMetal1, all bond pads).
 
 Known weaknesses:
 
