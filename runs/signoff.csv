@@ -4,19 +4,19 @@ clarion_fec,bench_idle_to_ns,549536
 clarion_fec,bench_throughput_mbps,25.645
 clarion_fec,bench_workload_from_ns,1.45083e+06
 clarion_fec,bench_workload_to_ns,2.28936e+06
-clarion_fec,cell_area_um2,310482
+clarion_fec,cell_area_um2,310498
 clarion_fec,core_area_um2,3.88791e+06
 clarion_fec,die_area_um2,7.28417e+06
 clarion_fec,excepted_endpoints,4756
 clarion_fec,exceptions,16
-clarion_fec,hold_slack_ns,0.095378
+clarion_fec,hold_slack_ns,0.095372
 clarion_fec,max_delays_ns,29.708
 clarion_fec,period_ns,9.708
-clarion_fec,power_mw,43.2627
-clarion_fec,setup_slack_ns,0.053244
+clarion_fec,power_mw,43.262
+clarion_fec,setup_slack_ns,0.054904
 clarion_fec,synth_cells,12245
 clarion_fec,timed_endpoints,13763
-clarion_fec,wire_length_um,930966
+clarion_fec,wire_length_um,931003
 fec_channel,bench_idle_from_ns,161216
 fec_channel,bench_idle_to_ns,549536
 fec_channel,bench_throughput_mbps,25.645
