@@ -582,3 +582,17 @@ sign-off parasitics, gave at 20:16:
    PASS  electrical   19 of 19 items passed, 40 s
    PASS  clocks       19 of 19 items passed, 63 s
    figures: period_ns=9.708 setup_slack_ns=0.054968 hold_slack_ns=0.091737
+
+The third round streamed the layout with its seal ring and fill, and the
+verdict run ended at 20:57:
+
+.. code-block:: text
+
+   SIGNOFF OPEN clarion_fec (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+   OPEN  routing      5 of 6 items passed, 289 s
+           fail top_layer: 44 nets above TopMetal1: alarm on TopMetal2 at 1030.000 2593.000 um, ...
+
+Setup +0.055 ns, hold +0.095 ns, 12,245 synthesized cells, 16,451 placed,
+310,498 um2 of standard cells, 931,003 um of wire, 43.262 mW, die 7.284 mm2,
+0 DRC violations, gatesim 24 of 24, mutants 90% and 80% (the bench of
+7bcbc96). The only open row is the ``tool:`` row ``routing:top_layer``.
