@@ -137,6 +137,9 @@ that decided something:
    "clarion_fec (release run 8)", "17:30, 71df06c", "chip", "sign-off of ECO round 3 with record", "+0.053", "0.000", "+0.095", "-", "0", "12,245 synthesized, 310,482 um2, 43.263 mW", "SIGNOFF FAIL, 25 passed; electrical (one reset net, 509 fF) and three stale pending rows (release_1_0.rst)."
    "own checks (release run 8)", "18:12, 71df06c", "both", "project checks", "+0.053 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.94%, IR 0.419% / 0.392%", "All pass: xcheck, scan, flat timing, buses, IR, idle power, floorplan, bonding, top layer, views."
    "ECO trial on release run 8", "18:00, 15aefea", "chip", "ECO round with repair_design, sign-off of slack and electrical", "+0.058", "0.000", "+0.095", "-", "-", "2 buffers, 3 nets rerouted", "Electrical passes. Not streamed or signed off in full."
+   "fec_channel (release run 9)", "18:57, 7bcbc96", "partition", "sign-off with record", "+0.202", "0.000", "+0.061", "-", "0", "12,224 synthesized, 205,321 um2, 12.018 mW", "SIGNOFF PASS, 28 passed."
+   "clarion_fec (release run 9)", "20:57, 7bcbc96", "chip", "sign-off of ECO round 3 with record", "+0.055", "0.000", "+0.095", "-", "0", "12,245 synthesized, 310,498 um2, 43.262 mW", "SIGNOFF OPEN, 29 passed, only the tool: row routing:top_layer open. Release 1.0."
+   "own checks (release run 9)", "21:23, 7bcbc96", "both", "project checks", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.94%, IR 0.419% / 0.392%", "All pass, make exit 0."
    "mutants on the new bench", "18:20, fe590e4", "both", "mutants and gatesim", "-", "-", "-", "-", "-", "-", "Partition 29/30 and 18/20, chip 28/30 and 17/20; gatesim passes on release run 8's netlists (mutant_survivors.rst)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing

@@ -596,3 +596,11 @@ Setup +0.055 ns, hold +0.095 ns, 12,245 synthesized cells, 16,451 placed,
 310,498 um2 of standard cells, 931,003 um of wire, 43.262 mW, die 7.284 mm2,
 0 DRC violations, gatesim 24 of 24, mutants 90% and 80% (the bench of
 7bcbc96). The only open row is the ``tool:`` row ``routing:top_layer``.
+
+The project's own checks then passed, and make ended with exit 0 at 21:23:
+xcheck, scan-check and scan-check-chip (2,166, 2,168 and 2,166
+flip-flops), flat-timing (+0.055 ns setup, +0.061 ns hold at the fast
+corner), buses, ir-levels (VDD 0.419%, VSS 0.392% over both levels, 53.81%
+routed utilization over all levels), idle-power (6.180 against 47.760 mW,
+12.94%), check-floorplan (27 passed), bonding against the final DEF and GDS,
+top-layer and views (22 passed).

@@ -160,6 +160,12 @@ sign-off jobs), started on 2026-12-23 at 17:46 UTC.
   PASS is. The one open item is the `tool:` row `routing:top_layer`: the
   command counts the chip's 44 bond pads on TopMetal2 as signals above the
   top routing layer, and `make top-layer` stands in for it (see Open items).
+- Own checks of run 9, all passing (make exit 0 at 21:23): xcheck, scan-check
+  and scan-check-chip (chains of 2,166, 2,168 and 2,166 flip-flops),
+  flat-timing (+0.055 ns setup, +0.061 ns hold), buses, ir-levels (VDD
+  0.419%, VSS 0.392% over both levels), idle-power (12.94% of full-load
+  standard-cell power), check-floorplan (27 checks), check-bonding,
+  bonding-gds, top-layer and views (22 read-backs).
 
 Release run 8 (commit 71df06c, 14:57 to 18:12 UTC) built the same partition
 and the same chip up to its first ECO round. It ended "SIGNOFF FAIL
