@@ -128,3 +128,23 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ECO 1, erasure ahead of the span
+# The frozen release's sources stay as they are. The ECO's patches apply in name order to a copy of
+# them under the build folder, and the ECO's checks and flow read that copy.
+ECO_PATCHES := $(sort $(wildcard eco/erase_ahead/*.patch))
+ECO_SOURCE := $(BUILD)/eco/src
+
+.PHONY: eco-sources eco-study
+eco-sources:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-sources: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+
+# The study of the reference model, 1.0 against the ECO on the same streams
+eco-study: eco-sources
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.study_erase_ahead --jobs 6

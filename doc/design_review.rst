@@ -3,7 +3,9 @@ Clarion-FEC design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added three
-cases (S1 to S3). Every finding below was fixed in the specification, and each
+cases (S1 to S3). The change of release 1.1, erasure ahead of the span, was
+reviewed in the same way from the requirements and the changed sections alone
+(E1 to E7). Every finding below was fixed in the specification, and each
 row names the test or run that you use to check it. Bench runs are those of the
 top-level testbench ``clarion_fec_tb``. A row stays open until its run has
 passed.
@@ -279,6 +281,78 @@ changes a partition pin or the architecture's clocks.
        codewords a level). The span ends at the restart, as before.
      - ``python3 -m model.study_resync``
      - closed with the figure
+   * - E1
+     - Release 1.1's lead of 32 bits can cover a unique word: with the third
+       match of a lock at depth D and a guard overflow at D + 20, the flagged
+       range [D - 12, D + 20) erases all 16 bits, frame sync restarts its
+       search, and three frames that release 1.0 delivers are dropped.
+     - medium
+     - Kept, since the model shows a net gain. The specification and the
+       interface specification now say that a lead over a unique word can
+       delay lock or count a miss, and the study counts every codeword of a
+       frame that 1.1 loses and 1.0 kept as made worse.
+     - the run record on erasing ahead of the span (lost and worse columns)
+     - open
+   * - E2
+     - A lead that begins in the frame before its span adds a span to that
+       frame's buffer half, and when four spans are open there it extends the
+       fourth to the end of the frame, which can make a corrected frame
+       uncorrectable.
+     - medium
+     - Kept and written into the specification (Erasure ahead of the span),
+       which had said that the lead never adds a span to a half.
+     - the run record on erasing ahead of the span (uncorrectable and worse
+       columns)
+     - open
+   * - E3
+     - When a new span adjoins the newest queue entry ([300, 700) and then
+       [700, e)), a queue that popped its oldest entry one cycle late would
+       leave bit 700 unflagged between them.
+     - medium
+     - The interface specification now says that an entry leaves in the cycle
+       in which its last bit leaves, so the next bit is tested against the
+       next entry.
+     - the path window unit testbench (adjoining entries, depths 35, 36, L - 1
+       and L)
+     - open
+   * - E4
+     - A flush in the cycle of the overflow could be read to drop only the
+       overflow, so that the registered span would enter the fresh queue
+       [0, 36) one cycle later and erase hundreds of bits of the new stream.
+     - medium
+     - The specification now says that a reset or a flush in the cycle of the
+       overflow or in the cycle after it drops the span.
+     - the path window unit testbench (flush one cycle before, in and after
+       the span's cycle)
+     - open
+   * - E5
+     - "An overflow within the first 36 branches after a start" mixed the
+       start span with the lead, where the rule flags from depth 36 for every
+       overflow below depth 68.
+     - low
+     - Reworded.
+     - the path window unit testbench (overflows at 36, 67, 68 and 100 after a
+       reset)
+     - open
+   * - E6
+     - The span filler's range "[span start, jump target)" could be read as
+       starting at the lengthened span's first depth, which would overwrite the
+       lead's decided bits with hard decisions.
+     - low
+     - The interface specification names ``span_start``, the decoder depth.
+     - the path window unit testbench (a jump span keeps the lead's decided
+       bits)
+     - open
+   * - E7
+     - The 12-bit test of the lead against the origin assumes that the
+       decoder depth never lies below the origin, which an overflow during the
+       restart walk would break.
+     - low
+     - The specification now says that no overflow is declared between an
+       overflow and the first search cycle after it.
+     - the Fano unit testbench and the bench's ``erase_ahead`` run (assertion
+       on every span)
+     - open
 
 Runs that the rows above need from the testbench are ``workload``, ``idle``,
 ``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,

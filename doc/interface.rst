@@ -211,6 +211,15 @@ channel's codeword is leaving flags the rest of the codeword (see Where
 requests meet). Parity bytes never leave. Bytes of one channel leave in stream
 order, and bytes of different channels never interleave inside a codeword.
 
+From release 1.1 on, the 32 decided bits ahead of each decoder overflow are
+flagged erased as well (Path window). After noise bursts the board therefore
+sees fewer codewords with wrong bytes and ``out_uncorr`` low, and a codeword
+near an overflow can now come out corrected where release 1.0 passed it wrong,
+or flagged uncorrectable where release 1.0 corrected it. Because frame sync
+counts an erased bit as a mismatch, a lead over a unique word can also delay
+lock or count a miss, so a frame that release 1.0 delivered can be dropped.
+The order of bytes and their timing within a codeword are unchanged.
+
 ``out_data``, ``out_tag``, ``out_strobe``, ``out_frame``, ``out_uncorr``,
 ``lock`` and ``alarm`` change on the core edge one core period after the rising
 edge of ``out_clk``, and the board captures them on the next rising edge of
@@ -1170,10 +1179,11 @@ branches back and a spill takes a word three below the decoder's word.
        and depth[3:0] is 11 or less
    * - Span queue
      - 4 spans [first, last)
-     - a fifth span extends the newest entry
+     - a fifth span extends the newest entry, and from release 1.1 on a span
+       starts up to 32 branches below its decoder depth
    * - Span filler
      - one span at a time
-     - hard decisions over [span start, jump target)
+     - hard decisions over [``span_start``, jump target)
 
 A top word is requested when the decoder enters the word two below it and is
 needed at least seven moves later, and a bottom word is requested on entering a
@@ -1191,6 +1201,48 @@ once its first bit is due. ``bit_erased`` is set for the depths in the oldest
 span of the queue, and after a reset or a flush the queue holds [0, 36).
 Merging a fifth span into the newest entry erases the decided bits between
 them.
+
+From release 1.1 on, a span enters the queue as [f, ``span_end``), where f
+lies up to 32 branches below ``span_start`` (the specification, section
+Erasure ahead of the span). Let L be the end of the newest entry in the queue
+in the cycle of ``span_valid``. If the queue is not empty and ``span_start`` -
+L (in 12 bits) is less than 32, f = L, and otherwise f = ``span_start`` - 32.
+A pop of the oldest entry in the same cycle does not change L. The bits in [f,
+``span_start``) keep their decided values and leave with ``bit_erased`` set.
+An entry leaves the queue in the cycle in which its last bit leaves, so the
+next bit is tested against the next entry, and adjoining entries flag a run
+without a gap. A flush in the cycle of ``span_valid`` drops the span. The span
+filler still writes [``span_start``, jump target), and the path memory and the
+decoder see the same requests as in release 1.0, so every pin of
+``fec_path_window`` other than ``bit_erased`` behaves as before.
+
+.. list-table:: Lead of the erased span, examples
+   :header-rows: 1
+
+   * - Case
+     - ``span_start``
+     - Newest entry
+     - Entry written
+   * - Overflow far from the last restart
+     - 1,000
+     - [300, 700)
+     - [968, ``span_end``)
+   * - Overflow 20 branches above the last restart
+     - 720
+     - [300, 700)
+     - [700, ``span_end``)
+   * - Overflow at the first search depth after a start
+     - 36
+     - [0, 36)
+     - [36, ``span_end``)
+   * - Queue empty
+     - 3,000
+     - none
+     - [2,968, ``span_end``)
+   * - Depths wrapping over 4,096
+     - 10
+     - [4,000, 4,090)
+     - [4,090, ``span_end``)
 
 Frame sync
 ~~~~~~~~~~

@@ -428,6 +428,64 @@ disable). Branches 0 to 35 are hard-decided and erased, and the search starts
 at depth 36 from the state that they give, so the modem's encoder is never
 assumed to be at zero.
 
+Erasure ahead of the span
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, the 32 decided bits below the span of each overflow are
+also flagged erased towards frame sync. The search has usually been lost for a
+while before an overflow is declared, so these are the bits most likely to be
+wrong, and RS(126,112) corrects twice as many erased bytes as unflagged wrong
+ones. The bits keep their decided values. The path memory is not written, the
+span filler still starts at the decoder depth, and the restart is unchanged,
+so the search makes exactly the same moves as in release 1.0. Frame sync,
+however, counts an erased bit as a mismatch, so a lead that covers a unique
+word delays lock or counts a miss where release 1.0 matched.
+
+For an overflow at decoder depth s the flagged range is [f, s), with f = s - 32
+unless one of the limits below raises it. The erased span of the overflow is
+then [f, e) with e the arrival depth, and it takes one entry of the span queue
+as before.
+
+- The lead never goes below the search origin, which is the end of the
+  previous span (the arrival depth of the previous overflow, or 36 after a
+  start). If s lies less than 32 branches above the origin, f is the origin,
+  and the new span adjoins the previous one. An overflow at a decoder depth
+  below 68 after a start therefore flags from depth 36, since branches 0 to 35
+  are erased already.
+- The path window takes the origin as the end of the newest span in its queue.
+  When the queue is empty, every span has left, so the origin lies below the
+  output depth and more than the guard below s, and f = s - 32.
+- No overflow is declared between an overflow and the first search cycle after
+  it, so s never lies below the origin.
+- The lead never reaches a bit that has already left towards frame sync. At an
+  overflow the decoder depth lies at least 255 branches above the output depth
+  (the guard, less one move and one output bit), and the span enters the queue
+  one cycle later, so f lies at least 222 branches above it. This holds for
+  every decode delay that the ring accepts, down to the smallest (1,024),
+  because the guard does not depend on the delay.
+- The flags travel with the bits. A lead that begins in an earlier frame than
+  its span flags bits at the end of that frame, which has not been handed to
+  the RS decoder yet because those bits have not left. The deinterleaver
+  records them in the half that the earlier frame is written to, which adds a
+  span there, or extends its fourth span to the end of the frame when four are
+  open already. The rest of the span goes into the next half, as for a span
+  that crosses a frame boundary in release 1.0.
+- Within one frame and within the span queue, extending a span downwards can
+  join it to the span before it but never splits one, so the lead adds no
+  entry to the queue. The rule of the fifth span (it extends the newest entry)
+  applies to the lengthened span unchanged.
+- A reset or a flush empties the queue to [0, 36). A reset or a flush in the
+  cycle of the overflow or in the cycle after it, when the span would enter the
+  queue, drops the span, as in release 1.0. The first overflow after it comes
+  at least 37 cycles later, after the walk to depth 36, and takes the origin
+  from that entry.
+
+The rule was decided in the reference model on the streams of the study in the
+run record on the erasure span after resynchronization, and that study was
+repeated at all eight noise levels for release 1.0 against 1.1 (the run record
+on erasing ahead of the span). The change is made as an ECO on the released
+layouts, and it adds no register.
+
 Buffers and decode delay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
