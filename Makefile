@@ -148,3 +148,8 @@ eco-sources:
 # The study of the reference model, 1.0 against the ECO on the same streams
 eco-study: eco-sources
 	cd $(ECO_SOURCE) && $(PYTHON) -m model.study_erase_ahead --jobs 6
+
+# The ECO's unit testbench of the path window, which compares every other pin with release 1.0's RTL
+.PHONY: unit-eco
+unit-eco: eco-sources
+	PATH_WINDOW_REFERENCE=$(CURDIR)/rtl bash $(ECO_SOURCE)/tests/unit/run_path_window.sh $(CURDIR)/$(ECO_SOURCE)/rtl

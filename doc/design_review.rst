@@ -312,9 +312,9 @@ changes a partition pin or the architecture's clocks.
      - The interface specification now says that an entry leaves in the cycle
        in which its last bit leaves, so the next bit is tested against the
        next entry.
-     - the path window unit testbench (adjoining entries, depths 35, 36, L - 1
-       and L)
-     - open
+     - ``make unit-eco``, the path window unit testbench of the ECO (adjoining entries at depths 35, 36, L - 1 and L)
+     - passes on the ECO's RTL (160 checks), and its lead checks fail on
+       release 1.0's RTL (44 of 161)
    * - E4
      - A flush in the cycle of the overflow could be read to drop only the
        overflow, so that the registered span would enter the fresh queue
@@ -322,27 +322,27 @@ changes a partition pin or the architecture's clocks.
      - medium
      - The specification now says that a reset or a flush in the cycle of the
        overflow or in the cycle after it drops the span.
-     - the path window unit testbench (flush one cycle before, in and after
-       the span's cycle)
-     - open
+     - ``make unit-eco``, the path window unit testbench of the ECO (flush one cycle before, in and after the span's cycle)
+     - passes on the ECO's RTL (160 checks), and its lead checks fail on
+       release 1.0's RTL (44 of 161)
    * - E5
      - "An overflow within the first 36 branches after a start" mixed the
        start span with the lead, where the rule flags from depth 36 for every
        overflow below depth 68.
      - low
      - Reworded.
-     - the path window unit testbench (overflows at 36, 67, 68 and 100 after a
-       reset)
-     - open
+     - ``make unit-eco``, the path window unit testbench of the ECO (overflows at 36, 67, 68 and 100 after a reset)
+     - passes on the ECO's RTL (160 checks), and its lead checks fail on
+       release 1.0's RTL (44 of 161)
    * - E6
      - The span filler's range "[span start, jump target)" could be read as
        starting at the lengthened span's first depth, which would overwrite the
        lead's decided bits with hard decisions.
      - low
      - The interface specification names ``span_start``, the decoder depth.
-     - the path window unit testbench (a jump span keeps the lead's decided
-       bits)
-     - open
+     - ``make unit-eco``, the path window unit testbench of the ECO (a jump span keeps the lead's decided bits, and the filler starts at ``span_start``)
+     - passes on the ECO's RTL (160 checks), and its lead checks fail on
+       release 1.0's RTL (44 of 161)
    * - E7
      - The 12-bit test of the lead against the origin assumes that the
        decoder depth never lies below the origin, which an overflow during the
@@ -350,15 +350,7 @@ changes a partition pin or the architecture's clocks.
      - low
      - The specification now says that no overflow is declared between an
        overflow and the first search cycle after it.
-     - the Fano unit testbench and the bench's ``erase_ahead`` run (assertion
-       on every span)
-     - open
-
-Runs that the rows above need from the testbench are ``workload``, ``idle``,
-``rate_half``, ``noise``, ``uncorrectable``, ``resets``, ``ring``, ``slip``,
-``carrier``, ``delay`` and ``decoder_reset``. The runs ``noise``,
-``uncorrectable`` and ``resets`` cover no separate finding. They test the
-overflow and erasure path, uncorrectable codewords, and each reset alone with
-an access in the first cycle after it. The assertion ``single_move`` in
-``fec_fano`` checks that each active cycle moves the depth by exactly one
-branch. It covers the one-cycle target of the search rather than a finding.
+     - reading of ``fec_fano``: an overflow is declared only while the decoder
+       searches, the overflow clears the search, and only the walk's last
+       step sets it again
+     - closed by reading, no test

@@ -1207,7 +1207,9 @@ lies up to 32 branches below ``span_start`` (the specification, section
 Erasure ahead of the span). Let L be the end of the newest entry in the queue
 in the cycle of ``span_valid``. If the queue is not empty and ``span_start`` -
 L (in 12 bits) is less than 32, f = L, and otherwise f = ``span_start`` - 32.
-A pop of the oldest entry in the same cycle does not change L. The bits in [f,
+A pop of the oldest entry in the same cycle does not change L, and whether a
+span merges into the newest entry as the fifth is decided on the count before
+that pop. The bits in [f,
 ``span_start``) keep their decided values and leave with ``bit_erased`` set.
 An entry leaves the queue in the cycle in which its last bit leaves, so the
 next bit is tested against the next entry, and adjoining entries flag a run
@@ -1241,8 +1243,8 @@ decoder see the same requests as in release 1.0, so every pin of
      - [2,968, ``span_end``)
    * - Depths wrapping over 4,096
      - 10
-     - [4,000, 4,090)
-     - [4,090, ``span_end``)
+     - [4,000, 4,088)
+     - [4,088, ``span_end``)
 
 Frame sync
 ~~~~~~~~~~
