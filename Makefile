@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 12
 BUILD := build
 
+.PHONY: signoff-1.0 release-layouts
 .PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci ci-sim ci-flow signoff clean
 
 all: bench
@@ -87,7 +88,7 @@ ci-flow:
 	$(MAKE) -j2 early
 	$(MAKE) -j1 check-floorplan CHECK_LEVELS=fec_channel
 
-# Build and sign off every level, then run the project checks
+# Build and sign off release 1.0, then run the project checks on its layouts
 # The sign-off runs ahead of a level's last ECO round check only parasitics, slack and electrical
 # rules, which is what the next round reads, and the run after the last round is the level's verdict.
 # The partition takes a second round against the parasitics of its first ECO layout, and the chip two
@@ -99,7 +100,7 @@ ci-flow:
 RECORD ?=
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 
-signoff:
+signoff-1.0:
 	rm -f $(BUILD)/signoff/*.missed
 	$(MAKE) channel-place channel-gds
 	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,electrical \
@@ -126,6 +127,45 @@ signoff:
 	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
 	done
 
+# Release 1.0's layouts without its verdict runs and checks, as the start of ECO 1
+# The chip's last round streams no layout, because ECO 1 streams the chip again with the new partition.
+release-layouts:
+	$(MAKE) channel-place channel-gds
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,electrical \
+	  --out $(BUILD)/signoff/fec_channel.full; true
+	$(MAKE) channel-eco
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical --out $(BUILD)/signoff/fec_channel.eco; true
+	$(MAKE) channel-eco-again channel-routed-views
+	$(MAKE) chip-place chip-final
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec.full; true
+	$(MAKE) chip-eco CHIP_ECO_GDS=0
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec; true
+	$(MAKE) chip-eco-again CHIP_ECO_GDS=0
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec; true
+	$(MAKE) chip-eco-again CHIP_ECO_GDS=0
+
+# Build and sign off release 1.1: release 1.0's layouts, ECO 1 on the partition, the partition's
+# verdict, the chip streamed again with the new partition and its verdict, then the project checks on
+# the ECO's layouts and the hand-off views from them. Release 1.0's verdicts and checks are those of
+# make signoff-1.0.
+signoff:
+	rm -f $(BUILD)/signoff/*.missed
+	$(MAKE) release-layouts
+	$(MAKE) eco-layouts
+	$(SIGNOFF) run signoff/fec_channel_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/fec_channel_eco \
+	  || touch $(BUILD)/signoff/fec_channel_eco.missed
+	$(MAKE) chip-erase-ahead
+	$(SIGNOFF) run signoff/clarion_fec_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/clarion_fec_eco \
+	  || touch $(BUILD)/signoff/clarion_fec_eco.missed
+	$(MAKE) -k $(ECO_CHECK_VARS) xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels \
+	  idle-power top-layer bonding-gds views
+	@for level in fec_channel_eco clarion_fec_eco; do \
+	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
+	done
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -145,6 +185,25 @@ eco-sources:
 	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
 
+# The project's checks on the ECO's layouts and sign-off runs, in place of release 1.0's
+ECO_CHANNEL := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/erase_ahead
+ECO_CHIP := build/flow/clarion_fec/results/ihp-sg13g2/clarion_fec/erase_ahead
+ECO_CHANNEL_SIGNOFF := build/signoff/fec_channel_eco
+ECO_CHIP_SIGNOFF := build/signoff/clarion_fec_eco
+ECO_CHECK_VARS := XCHECK_DESIGN=designs/clarion_fec_eco.json \
+  CHANNEL_FINAL=$(ECO_CHANNEL) CHIP_FINAL=$(ECO_CHIP) \
+  CHANNEL_SPEF_DIR=$(ECO_CHANNEL_SIGNOFF)/parasitics CHIP_SPEF_DIR=$(ECO_CHIP_SIGNOFF)/parasitics \
+  CHIP_TIMING_DIR=$(ECO_CHIP_SIGNOFF)/timing \
+  IR_CHIP_SIGNOFF=$(ECO_CHIP_SIGNOFF) IR_CHANNEL_SIGNOFF=$(ECO_CHANNEL_SIGNOFF) \
+  IR_CHIP_ODB=$(ECO_CHIP)/6_final.odb IR_CHANNEL_ODB=$(ECO_CHANNEL)/6_final.odb \
+  BUSES_CHIP=$(ECO_CHIP) BUSES_CHIP_SIGNOFF=$(ECO_CHIP_SIGNOFF) \
+  BUSES_CHANNEL=$(ECO_CHANNEL) BUSES_CHANNEL_SIGNOFF=$(ECO_CHANNEL_SIGNOFF) \
+  IDLE_CHIP_NETLIST=$(ECO_CHIP)/6_final.v IDLE_CHANNEL_NETLIST=$(ECO_CHANNEL)/6_final.v \
+  IDLE_CHIP_SPEF_DIR=$(ECO_CHIP_SIGNOFF)/parasitics IDLE_CHANNEL_SPEF_DIR=$(ECO_CHANNEL_SIGNOFF)/parasitics \
+  TOPLAYER_CHIP=$(ECO_CHIP) TOPLAYER_CHANNEL_VIEWS=$(ECO_CHANNEL)/routed_views \
+  CHANNEL_ECO_RESULTS=$(CURDIR)/$(ECO_CHANNEL) CHIP_ECO_RESULTS=$(CURDIR)/$(ECO_CHIP) \
+  VIEWS_CHANNEL_SIGNOFF=$(CURDIR)/$(ECO_CHANNEL_SIGNOFF) VIEWS_CHIP_SIGNOFF=$(CURDIR)/$(ECO_CHIP_SIGNOFF)
+
 # The study of the reference model, 1.0 against the ECO on the same streams
 eco-study: eco-sources
 	cd $(ECO_SOURCE) && $(PYTHON) -m model.study_erase_ahead --jobs 6
@@ -153,3 +212,23 @@ eco-study: eco-sources
 .PHONY: unit-eco
 unit-eco: eco-sources
 	PATH_WINDOW_REFERENCE=$(CURDIR)/rtl bash $(ECO_SOURCE)/tests/unit/run_path_window.sh $(CURDIR)/$(ECO_SOURCE)/rtl
+
+# The chip on the ECO'd partition
+# The chip's netlist, placement and wiring stay release 1.0's. Only its layout is streamed again, with
+# the partition's new GDS, and takes its seal ring and fill as before.
+.PHONY: chip-erase-ahead
+chip-erase-ahead:
+	mkdir -p $(ECO_CHIP) $(FLOW_BUILD)/clarion_fec/logs/ihp-sg13g2/clarion_fec/erase_ahead
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do \
+	  cp -p $(CHIP_ECO_RESULTS)/$$file $(ECO_CHIP)/$$file || exit 1; \
+	done
+	$(call orfs,clarion_fec) FLOW_VARIANT=erase_ahead CHANNEL_LAYOUT=$(CURDIR)/$(ECO_CHANNEL) \
+	  CHANNEL_VIEWS=$(CURDIR)/$(ECO_CHANNEL)/routed_views do-gds
+	$(MAKE) -W $(ECO_CHIP)/6_final.gds $(ECO_CHIP)/clarion_fec.gds
+
+$(ECO_CHIP)/clarion_fec.gds: $(ECO_CHIP)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
+	  -rd input=$< -rd output=$(@:.gds=_front.gds)
+	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$@ $(@:.gds=_rows.gds)

@@ -28,12 +28,16 @@ define write_views
 	done
 endef
 
+# The sign-off runs whose parasitics the views take
+VIEWS_CHANNEL_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel
+VIEWS_CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
+
 views-fec_channel:
-	$(call write_views,fec_channel,$(CHANNEL_ECO_RESULTS),6_final.gds,$(CURDIR)/build/signoff/fec_channel)
+	$(call write_views,fec_channel,$(CHANNEL_ECO_RESULTS),6_final.gds,$(VIEWS_CHANNEL_SIGNOFF))
 
 # The chip's timing views link the partition by its own new views.
 views-clarion_fec: views-fec_channel
-	$(call write_views,clarion_fec,$(CHIP_ECO_RESULTS),clarion_fec.gds,$(CURDIR)/build/signoff/clarion_fec)
+	$(call write_views,clarion_fec,$(CHIP_ECO_RESULTS),clarion_fec.gds,$(VIEWS_CHIP_SIGNOFF))
 
 # Read every view back
 # VIEWS_BREAK=1 drops a pin from a copy of the partition's abstract.

@@ -5,8 +5,9 @@
 # Check the chip's reset in four-state simulation
 # XCHECK_BREAK=1 leaves reset high.
 XCHECK_BREAK ?= 0
+XCHECK_DESIGN ?= designs/clarion_fec.json
 xcheck:
-	XCHECK_BREAK=$(XCHECK_BREAK) bash tests/xcheck/run_xcheck.sh
+	XCHECK_BREAK=$(XCHECK_BREAK) XCHECK_DESIGN=$(XCHECK_DESIGN) bash tests/xcheck/run_xcheck.sh
 
 # Shift through the routed partition's chain
 # SCAN_BREAK=1 ties one link low in a copy. The flow writes the netlist with the database, so a

@@ -26,8 +26,9 @@ $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for file in $models $kit/sg13g2_io/verilog/sg13g2_io.v; do
   [ -f "$file" ] || fail "missing model $file"
 done
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/clarion_fec.json"))["files"]))') \
-  || fail "cannot read designs/clarion_fec.json"
+design=${XCHECK_DESIGN:-designs/clarion_fec.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
 
 # Give the pad model's pad pin a direction
 # The kit declares every pad pin inout, which the chip's input ports cannot drive, so a copy in the
