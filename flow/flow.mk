@@ -176,8 +176,8 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
 	$(call orfs,fec_channel) do-gds
 
 # Timing and abstract views of the routed partition, one corner a session
-# They go to a folder of their own, beside the placed views that the chip reads now. The layout
-# variant is eco once the ECO round has run, else base.
+# They go to a folder of their own, beside the placed views that only the chip's synthesis reads.
+# The layout variant is eco once the ECO round has run, else base.
 CHANNEL_LAYOUT ?= eco
 CHANNEL_ROUTED_VIEWS = $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/$(CHANNEL_LAYOUT)/routed_views
 

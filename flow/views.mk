@@ -58,3 +58,16 @@ bonding-gds:
 	$(PYTHON_EXE) $(VIEW_TOOLS)/bonding.py $(VIEWS)/check/bonding.rst $(CHIP_ECO_RESULTS)/6_final.def \
 	  $(CHIP_ECO_RESULTS)/clarion_fec.gds $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+# Gate and diffusion areas of the ECO partition's pins, written into a copy of its abstract
+# OpenROAD's abstract has no antenna figures, so without them the chip's antenna check can't see the
+# gates behind a partition input. ANTENNA_ODB and ANTENNA_LEF name the partition's final database and
+# abstract, ANTENNA_LEF_OUT the copy, which may be the abstract itself.
+.PHONY: channel-eco-antenna-lef
+ECO_CHANNEL_RESULTS ?= $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/erase_ahead
+ANTENNA_ODB ?= $(ECO_CHANNEL_RESULTS)/6_final.odb
+ANTENNA_LEF ?= $(ECO_CHANNEL_RESULTS)/routed_views/fec_channel.lef
+ANTENNA_LEF_OUT ?= $(ANTENNA_LEF:.lef=_antenna.lef)
+channel-eco-antenna-lef:
+	set -o pipefail; $(OPENROAD) -python -no_splash -exit $(VIEW_TOOLS)/antenna_areas.py \
+	  $(ANTENNA_ODB) $(ANTENNA_LEF) $(ANTENNA_LEF_OUT) 2>&1 | tee $(ANTENNA_LEF_OUT:.lef=.log)

@@ -12,9 +12,15 @@ derates, 0.3 ns setup uncertainty and a 9.708 ns period. Placement rows use
 ideal clocks and placement parasitics, so their hold figures are not final.
 
 Figures marked (est.) are estimates. Every chip figure rests on the
-partition's abstract, which holds timing views written from a placed partition,
-not from a routed one. The SRAMs have their own Liberty views at every corner,
-so no figure here rests on a typical-only SRAM model.
+partition's abstract and timing views. The chip's clock tree, routing, ECO and
+sign-off rows, from chip full run 1 on, read the views written from the routed
+partition after its ECO (``routed_views`` beside the partition's final
+layout), which the chip's flow configuration and sign-off configuration name.
+The chip's placement in the rebuild and the release runs reads them too. The
+chip's synthesis, CI, the earlier placement rows (flow 2 to chip C) and the
+chip trials marked (placed partition) read views written from the placed
+partition. The SRAMs have their own Liberty views at every corner, so no
+figure here rests on a typical-only SRAM model.
 
 A dash means that the run did not measure the figure. WNS and TNS are in ns,
 and overflow is that of the global router.

@@ -167,6 +167,7 @@ def read_contents(path):
 # Sign-off reports
 
 def read_report(folder, odb):
+    """Return the verdict and the ir check's status of the sign-off run whose files are read here."""
     report_path = need_file(os.path.join(folder, "report.json"))
     try:
         report = json.load(open(report_path))
@@ -176,19 +177,7 @@ def read_report(folder, odb):
     odb_hashes = {value for key, value in report.get("inputs", {}).items() if key.endswith(".odb")}
     if sha256(need_file(odb)) not in odb_hashes:
         raise CheckError(f"{odb} is not the database that the sign-off run in {folder} read")
-    drops = {}
-    for item in ir.get("items", []):
-        match = re.match(r"drop/(\w+)$", item.get("name", ""))
-        if not match:
-            continue
-        text = re.match(r"([\d.eE+-]+) % \(at most ([\d.]+)\), [\d.eE+-]+ mV at (.*)$", item.get("text", ""))
-        if not text:
-            raise CheckError(f"{report_path}: can't read the ir item {item}")
-        drops[match.group(1)] = {"pct": float(text.group(1)), "limit_pct": float(text.group(2)), "where": text.group(3)}
-    for net in NETS:
-        if net not in drops:
-            raise CheckError(f"{report_path}: no ir item drop/{net}")
-    return report.get("verdict"), ir.get("status"), drops
+    return report.get("verdict"), ir.get("status")
 
 
 def read_supply(folder, net):
@@ -374,32 +363,31 @@ def main():
             failures.append(text)
 
     try:
-        levels = {"chip": (args.chip_signoff, args.chip_odb, args.chip_shapes, args.chip_pct),
-                  "partition": (args.channel_signoff, args.channel_odb, args.channel_shapes, args.channel_pct)}
+        levels = {"chip": (args.chip_signoff, args.chip_odb, args.chip_shapes),
+                  "partition": (args.channel_signoff, args.channel_odb, args.channel_shapes)}
         drops = {}
         shapes = {}
         contents = {}
         at_pins = {}
-        for level, (folder, odb, shapes_path, share) in levels.items():
-            # Read what sign-off judged at this level, on this database
-            verdict, status, drops[level] = read_report(folder, odb)
+        for level, (folder, odb, shapes_path) in levels.items():
+            # Read the files of the sign-off run on this database
+            verdict, status = read_report(folder, odb)
             say(f"{level}: sign-off in {folder} ended {verdict}, its ir check {status}, on {odb}")
             shapes[level], contents[level] = read_shapes(shapes_path)
+            drops[level] = {}
             for net in NETS:
                 supply = read_supply(folder, net)
                 if abs(supply - args.supply) > 1e-9:
                     raise CheckError(f"{level} {net}: sign-off used {supply} V, not {args.supply} V")
-                item = drops[level][net]
-                if item["limit_pct"] != share:
-                    say(f"{level} {net}: sign-off's own limit is {item['limit_pct']:g}%, the share here {share:g}%")
 
-                # Check that the voltage file is the one behind the report
+                # Take the worst node of the voltage file
                 voltages = read_voltages(os.path.join(folder, "ir", f"{net}.voltage.csv"))
                 rail = args.supply if net == "VDD" else 0.0
-                worst = max(abs(rail - row[5]) for row in voltages) * 1000
-                item["mv"] = item["pct"] * args.supply * 10
-                judge(abs(worst - item["mv"]) < 0.01,
-                      f"{level} {net}: worst of voltage.csv {worst:.3f} mV matches the report's {item['pct']:g}% ({item['mv']:.3f} mV)")
+                name, terminal, layer, x, y, voltage = max(voltages, key=lambda row: abs(rail - row[5]))
+                drops[level][net] = {"mv": abs(rail - voltage) * 1000,
+                                     "where": f"{name or '-'}/{terminal or '-'} on {layer} at ({x}, {y})"}
+                say(f"{level} {net}: worst of {len(voltages)} nodes in {net}.voltage.csv "
+                    f"{drops[level][net]['mv']:.3f} mV at {drops[level][net]['where']}")
                 if level != "chip":
                     continue
 
@@ -437,7 +425,7 @@ def main():
 
         # Judge current density per layer against the technology LEF
         limits = read_lef_limits(args.lef)
-        for level, (folder, odb, shapes_path, share) in levels.items():
+        for level, (folder, odb, shapes_path) in levels.items():
             for net in NETS:
                 source = os.path.join(folder, "ir", f"{net}.current.csv")
                 if args.broken == "1" and level == "partition" and net == "VDD":

@@ -104,7 +104,7 @@ can be run alone. Each was seen to fail once with its break variable set.
 | `make scan-check-chip` | patterns shifted through the chip's three chains, partitions included | `SCAN_BREAK=1` |
 | `make flat-timing` | OpenSTA on every level's final netlist and SPEF, both modes, three corners, with the hold margin the levels leave each other and the insertion delay of port registers across levels, measured with OpenSTA's own arrivals | `FLAT_BREAK=1` |
 | `make buses` | latency in register edges and slack of every RS read step per channel, and the routed length of each bus over partitions and SRAMs | `BUSES_BREAK=1` |
-| `make ir-levels` | static IR drop per rail summed over the levels, current density against the LEF's limits, utilization over all levels | `IR_BREAK=1` |
+| `make ir-levels` | static IR drop per rail summed over the levels, read from the voltage files of each level's sign-off run, current density against the LEF's limits, utilization over all levels | `IR_BREAK=1` |
 | `make idle-power` | idle against workload standard-cell power, per block and per clock tree, with pad and SRAM power beside | `IDLE_BREAK=1` |
 | `make check-bonding` | placed pads against the bonding table | `BONDING_BREAK=1` |
 | `make bonding-gds` | pad names and positions in the final DEF and the streamed GDS against the bonding table | `BONDING_BREAK=1` |
@@ -155,11 +155,12 @@ sign-off jobs), started on 2026-12-23 at 17:46 UTC.
 - `clarion_fec`: "SIGNOFF OPEN clarion_fec (not signed off): 29 passed; open:
   routing; not applicable: frozen, rebuilt, faults, record" at 20:57. Setup
   +0.055 ns and hold +0.095 ns at the worst corner, 43.262 mW on the workload
-  run, 0 DRC violations, LVS, antenna, IR, gatesim (24 of 24), equivalence,
-  clocks and mutants pass. The chip is not signed off, because only SIGNOFF
-  PASS is. The one open item is the `tool:` row `routing:top_layer`: the
-  command counts the chip's 44 bond pads on TopMetal2 as signals above the
-  top routing layer, and `make top-layer` stands in for it (see Open items).
+  run, 0 DRC violations, LVS, antenna (with the note under Antennas at the
+  chip), IR, gatesim (24 of 24), equivalence, clocks and mutants pass. The
+  chip is not signed off, because only SIGNOFF PASS is. The one open item is
+  the `tool:` row `routing:top_layer`: the command counts the chip's 44 bond
+  pads on TopMetal2 as signals above the top routing layer, and
+  `make top-layer` stands in for it (see Open items).
 - Own checks of run 9, all passing (make exit 0 at 21:23): xcheck, scan-check
   and scan-check-chip (chains of 2,166, 2,168 and 2,166 flip-flops),
   flat-timing (+0.055 ns setup, +0.061 ns hold), buses, ir-levels (VDD
@@ -177,6 +178,50 @@ that the first ECO round had buffered by estimate (509 fF against 300 fF,
 run `repair_design` on the sign-off parasitics. Run 8's own checks all passed,
 and the figures in the targets table that name it come from those checks.
 `runs/release_1_0.rst` records both runs.
+
+### Antennas at the chip
+
+The sign-off command's antenna check judges each wire against the gate area
+that the LEF gives the pins it reaches. At the chip it passed with a note: it
+could not check the inputs of `fec_channel`, `sg13g2_IOPadOut16mA` and
+`bondpad_70x70`, because their LEFs give no `ANTENNAGATEAREA`. The
+partition's LEF is OpenROAD's abstract, which holds no antenna figures, and
+the other two are the kit's. In release 1.0 the chip's wires into the
+partitions' inputs are therefore not judged against the gates behind them.
+Diodes stand in for that check. Inside the partition an `sg13g2_antennanp`
+sits beside each input pin (`flow/lib/port_diodes.tcl`), and the chip places
+another beside each partition input and beside each gate that a partition
+drives (`flow/clarion_fec/channel_diodes.tcl`). The partition's ECO later puts
+a buffer at `scan_in`, which leaves that pin's own diode behind the buffer, so
+at `scan_in` only the chip's diode remains.
+
+The chip's wires to the output pads' core-side input (`c2p`) stay unchecked,
+and nothing stands in for them. These 23 nets carry no diode, and only each
+net's driver connects diffusion to them (up to 982 um of wire in the rebuild
+below). A bond pad holds no gate. Its net reaches only
+the `pad` terminal of its pad cell, which the kit's netlist ties to the cell's
+own ESD diodes.
+
+`make channel-eco-antenna-lef` writes the areas behind each pin of the ECO's
+partition into a copy of its abstract, as `ANTENNAGATEAREA` and
+`ANTENNADIFFAREA` on the pin's layer (`flow/views/antenna_areas.py`). The gate
+area is the sum over the cell and SRAM inputs on the pin's net inside the
+partition, and the diffusion area that of the drivers and diodes on it, both
+from the kit's LEFs in `$PDK_ROOT`. A chip built with that copy gets its nets
+into the partitions checked, so that only the pads' inputs stay unchecked.
+Release 1.0's views stay as they are.
+
+The step was tried on a rebuild of release 1.0 from commit deccc94, started
+on 2026-12-24 at 00:05 UTC. Its partition's inputs got 0.1807 to 1.6640 um2
+of gate area and 2.0154 um2 of diffusion, the port diode (6.0462 at
+`cfg_timeout[5]`, which carries two more diodes, and none at `scan_in`). Its
+outputs got 0.7086 um2 of diffusion and no gate area. With these figures in a
+copy of the routed chip's database (before the chip's ECO rounds), the
+command's antenna check passed and named only the two pad cells in its note,
+and `check_antennas -verbose` showed all 153 partition inputs judged. The worst was channel 1's `scan_in` on Metal4, a
+cumulative ratio of 2,044 against the 96,852 that the chip's diode on the
+net allows. Without that diode the limit is 200, so the chip's diode at each
+`scan_in` must stay.
 
 ### Open items
 
