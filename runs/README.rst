@@ -147,6 +147,8 @@ that decided something:
    "clarion_fec (release run 9)", "20:57, 7bcbc96", "chip", "sign-off of ECO round 3 with record", "+0.055", "0.000", "+0.095", "-", "0", "12,245 synthesized, 310,498 um2, 43.262 mW", "SIGNOFF OPEN, 29 passed, only the tool: row routing:top_layer open. Release 1.0."
    "own checks (release run 9)", "21:23, 7bcbc96", "both", "project checks", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.94%, IR 0.419% / 0.392%", "All pass, make exit 0."
    "mutants on the new bench", "18:20, fe590e4", "both", "mutants and gatesim", "-", "-", "-", "-", "-", "-", "Partition 29/30 and 18/20, chip 28/30 and 17/20; gatesim passes on release run 8's netlists (mutant_survivors.rst)."
+   "antenna areas trial", "01:55 (2026-12-24), 772025f on the layouts of a rebuild of deccc94", "both", "chip antenna check with the partition's pin areas", "-", "-", "-", "-", "-", "153 partition inputs judged", "PASS, note names only the two pad cells. Worst channel 1 scan_in, ratio 2,044 against 96,852 with the chip's diode (200 without)."
+   "ir-levels on the voltage files", "02:00 (2026-12-24), 772025f on the same rebuild", "both", "project check", "-", "-", "-", "-", "-", "VDD 0.4187%, VSS 0.3921% over both levels", "PASS without the report's figures. IR_BREAK=1 fails 6 density items."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

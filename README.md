@@ -215,8 +215,8 @@ The step was tried on a rebuild of release 1.0 from commit deccc94, started
 on 2026-12-24 at 00:05 UTC. Its partition's inputs got 0.1807 to 1.6640 um2
 of gate area and 2.0154 um2 of diffusion, the port diode (6.0462 at
 `cfg_timeout[5]`, which carries two more diodes, and none at `scan_in`). Its
-outputs got 0.7086 um2 of diffusion and no gate area. With these figures in a
-copy of the routed chip's database (before the chip's ECO rounds), the
+outputs got 0.7086 um2 of diffusion and no gate area. With these figures in
+copies of the routed chip's database, before and after its ECO rounds, the
 command's antenna check passed and named only the two pad cells in its note,
 and `check_antennas -verbose` showed all 153 partition inputs judged. The worst was channel 1's `scan_in` on Metal4, a
 cumulative ratio of 2,044 against the 96,852 that the chip's diode on the
