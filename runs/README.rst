@@ -12,9 +12,15 @@ derates, 0.3 ns setup uncertainty and a 9.708 ns period. Placement rows use
 ideal clocks and placement parasitics, so their hold figures are not final.
 
 Figures marked (est.) are estimates. Every chip figure rests on the
-partition's abstract, which holds timing views written from a placed partition,
-not from a routed one. The SRAMs have their own Liberty views at every corner,
-so no figure here rests on a typical-only SRAM model.
+partition's abstract and timing views. The chip's clock tree, routing, ECO and
+sign-off rows, from chip full run 1 on, read the views written from the routed
+partition after its ECO (``routed_views`` beside the partition's final
+layout), which the chip's flow configuration and sign-off configuration name.
+The chip's placement in the rebuild and the release runs reads them too. The
+chip's synthesis, CI, the earlier placement rows (flow 2 to chip C) and the
+chip trials marked (placed partition) read views written from the placed
+partition. The SRAMs have their own Liberty views at every corner, so no
+figure here rests on a typical-only SRAM model.
 
 A dash means that the run did not measure the figure. WNS and TNS are in ns,
 and overflow is that of the global router.
@@ -141,6 +147,8 @@ that decided something:
    "clarion_fec (release run 9)", "20:57, 7bcbc96", "chip", "sign-off of ECO round 3 with record", "+0.055", "0.000", "+0.095", "-", "0", "12,245 synthesized, 310,498 um2, 43.262 mW", "SIGNOFF OPEN, 29 passed, only the tool: row routing:top_layer open. Release 1.0."
    "own checks (release run 9)", "21:23, 7bcbc96", "both", "project checks", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.94%, IR 0.419% / 0.392%", "All pass, make exit 0."
    "mutants on the new bench", "18:20, fe590e4", "both", "mutants and gatesim", "-", "-", "-", "-", "-", "-", "Partition 29/30 and 18/20, chip 28/30 and 17/20; gatesim passes on release run 8's netlists (mutant_survivors.rst)."
+   "antenna areas trial", "01:55 (2026-12-24), 772025f on the layouts of a rebuild of deccc94", "both", "chip antenna check with the partition's pin areas", "-", "-", "-", "-", "-", "153 partition inputs judged", "PASS, note names only the two pad cells. Worst channel 1 scan_in, ratio 2,044 against 96,852 with the chip's diode (200 without)."
+   "ir-levels on the voltage files", "02:00 (2026-12-24), 772025f on the same rebuild", "both", "project check", "-", "-", "-", "-", "-", "VDD 0.4187%, VSS 0.3921% over both levels", "PASS without the report's figures. IR_BREAK=1 fails 6 density items."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
