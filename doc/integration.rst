@@ -528,6 +528,65 @@ views of both levels with 22 checks passed, and the bond pads of the final DEF
 and GDS matched the bonding table. A rebuild from another commit can give a
 different layout.
 
+Timing views against flat timing
+--------------------------------
+
+The partition's timing views are timing models, so the chip's sign-off and
+your own timing of the partitions rest on them. Write them as flat timing of
+the chip reads them. First, ``make partition-slews`` measures the slew that the
+chip drives at each partition pin. Then ``make views
+CHANNEL_VIEW_LIBERTY=flow/views/liberty_flat.tcl VIEW_SLEWS=FILE`` writes them
+with the partition's sign-off parasitics, and with the 5% derates counted into
+every setup and hold value. Setup is counted at the slowest slew over the three
+partitions, and hold at the fastest. The table gives flat slack less the
+views' slack over all partition pins, in function mode, on the final layouts of
+the rebuild of commit deccc94 on 2026-12-24. A negative figure is margin that
+the views claim and the flat design does not have.
+
+.. list-table:: Flat less views slack at the partition pins, ns
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+   * - Slow
+     - -0.013 to +0.226
+     - -0.008 to +0.289
+     - +0.088 to +0.105
+     - -0.094 to -0.075
+   * - Typical
+     - -0.007 to +0.120
+     - -0.005 to +0.184
+     - +0.053 to +0.069
+     - -0.062 to -0.047
+   * - Fast
+     - -0.006 to +0.083
+     - -0.004 to +0.116
+     - +0.038 to +0.045
+     - -0.040 to -0.033
+
+At the inputs, the views are within 13 ps of flat timing on the optimistic
+side. Where your chip drives a pin faster than the slowest of the three
+partitions, they are pessimistic, because the three share one model. At the
+outputs, clock-to-output reads up to 0.105 ns long, because the model holds
+each output buffer against a lumped load. The routed wire behind the pin
+shields part of that load. Keep at least 0.1 ns of hold margin on paths that
+start at a partition output.
+
+The setup and hold of ``rst_n`` are the recovery and removal checks of the
+partition's reset tree, and they count the partition's clock latency. A
+maximum delay through ``rst_n`` that ignores clock latency, such as the chip's
+reset bound in shift mode, therefore reads up to 1.71 ns optimistic through the
+views (slow corner). ``make flat-timing`` checks that bound.
+
+Views written by plain ``make views`` leave the derates and the input slews out.
+At the slow corner, they read up to 0.480 ns optimistic for setup at ``rst_n``
+and 0.174 ns for hold at ``in_i[2]``. The flow's own views, which also use
+their own extraction, read 0.758 and 0.152 ns optimistic there.
+
 Open items
 ----------
 

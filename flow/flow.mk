@@ -148,6 +148,23 @@ ifneq ($(CHIP_ECO_GDS),0)
 	$(MAKE) -W $(CHIP_ECO_RESULTS)/6_final.gds $(CHIP_ECO_RESULTS)/clarion_fec.gds
 endif
 
+# Worst slack of a level's layout per mode and corner, as a round with FEC_ECO_SIGNOFF_MODE reads it
+# tests/timing/eco_table.py sets the figures against the sign-off run of the same layout.
+.PHONY: eco-report
+ECO_REPORT_LEVEL ?= clarion_fec
+ECO_REPORT_VARIANT ?= eco
+ECO_REPORT_SIGNOFF ?= $(CURDIR)/build/signoff/$(ECO_REPORT_LEVEL)
+ECO_REPORT_RESULTS = $(FLOW_BUILD)/$(ECO_REPORT_LEVEL)/results/ihp-sg13g2/$(ECO_REPORT_LEVEL)/$(ECO_REPORT_VARIANT)
+eco-report:
+	for mode in func shift; do \
+	  cp $(FLOW_DIR)/sdc/$(ECO_REPORT_LEVEL)_$$mode.sdc $(ECO_REPORT_RESULTS)/6_1_$$mode.sdc || exit 1; \
+	  for corner in slow fast; do \
+	    $(call orfs,$(ECO_REPORT_LEVEL)) FLOW_VARIANT=$(ECO_REPORT_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/lib/eco_report.tcl \
+	      RUN_LOG_NAME_STEM=eco_report_$${mode}_$$corner FEC_SIGNOFF_DIR=$(ECO_REPORT_SIGNOFF) FEC_ECO_SDC=6_1_$$mode.sdc \
+	      FEC_ECO_SIGNOFF_MODE=$$mode CORNERS=$$corner || exit 1; \
+	  done; \
+	done
+
 # Clock tree, routing and layout of the placed partition
 # Each stage starts from the last one's saved database, so placement is never run again here.
 .PHONY: channel-cts channel-grt channel-route channel-final channel-gds channel-routed-views
@@ -181,11 +198,34 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
 CHANNEL_LAYOUT ?= eco
 CHANNEL_ROUTED_VIEWS = $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/$(CHANNEL_LAYOUT)/routed_views
 
+# CHANNEL_VIEWS_SCRIPT=$(FLOW_DIR)/lib/routed_views.tcl writes them as flat timing of the chip reads them:
+# with the parasitics of the partition's sign-off run CHANNEL_VIEWS_SIGNOFF (or extracted as sign-off does),
+# with the constraints' derates in the setup and hold values, and for the slews at the partition pins in
+# the chip that make partition-slews writes to CHANNEL_VIEWS_SLEWS.
+CHANNEL_VIEWS_SCRIPT ?= $(FLOW_DIR)/lib/views.tcl
+CHANNEL_VIEWS_SIGNOFF ?=
+CHANNEL_VIEWS_SLEWS ?=
+
 channel-routed-views:
 	for corner in slow fast ""; do \
-	  $(call orfs,fec_channel) FLOW_VARIANT=$(CHANNEL_LAYOUT) run RUN_SCRIPT=$(FLOW_DIR)/lib/views.tcl \
+	  $(call orfs,fec_channel) FLOW_VARIANT=$(CHANNEL_LAYOUT) run RUN_SCRIPT=$(CHANNEL_VIEWS_SCRIPT) \
 	    RUN_LOG_NAME_STEM=6_views_$$corner FEC_VIEW_SOURCE=6_final FEC_VIEW_DIR=$(CHANNEL_ROUTED_VIEWS) \
-	    CORNERS="$$corner" || exit 1; \
+	    FEC_VIEW_SPEF_DIR=$(if $(CHANNEL_VIEWS_SIGNOFF),$(CHANNEL_VIEWS_SIGNOFF)/parasitics) \
+	    FEC_VIEW_SLEWS=$(CHANNEL_VIEWS_SLEWS) CORNERS="$$corner" || exit 1; \
+	done
+
+# Slews at the partition pins in a chip sign-off run, slowest and fastest over the three partitions
+# The run's chip reads the partition views in SLEWS_VIEWS.
+.PHONY: partition-slews
+SLEWS_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
+SLEWS_VIEWS ?= $(FLOW_BUILD)/fec_channel/results/ihp-sg13g2/fec_channel/eco/routed_views
+SLEWS_OUT ?= $(FLOW_BUILD)/fec_channel/pin_slews.txt
+partition-slews:
+	rm -f $(SLEWS_OUT)
+	for corner in slow typ fast; do \
+	  SLEW_CORNER=$$corner SLEW_SIGNOFF=$(SLEWS_SIGNOFF) SLEW_VIEWS=$(SLEWS_VIEWS) SLEW_OUT=$(SLEWS_OUT) \
+	    FEC_ROOT=$(CURDIR) FEC_FLOW=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit $(FLOW_DIR)/lib/partition_slews.tcl || exit 1; \
 	done
 
 # Clock tree, routing and layout of the placed chip

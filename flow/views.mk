@@ -7,7 +7,7 @@ VIEW_TOOLS := $(FLOW_DIR)/views
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_DIR=$(VIEWS)
 VIEWS_BREAK ?= 0
 
-# Write one level's views: $(1) level, $(2) final folder, $(3) streamed GDS, $(4) sign-off run
+# Write one level's views: $(1) level, $(2) final folder, $(3) streamed GDS, $(4) sign-off run, $(5) Liberty script
 # The parasitics are those that the level's sign-off run extracted and timed with.
 define write_views
 	@echo "views $(1): writing from $(2)"
@@ -23,8 +23,8 @@ define write_views
 	for corner in slow typ fast; do \
 	  echo "views $(1): $$corner timing view"; \
 	  VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$$corner.spef \
-	    VIEW_SDC=$(FLOW_DIR)/sdc/$(1)_func.sdc $(VIEW_ENV) \
-	    $(OPENROAD) -no_splash -no_init -exit $(VIEW_TOOLS)/liberty.tcl > $(VIEWS)/$(1)/liberty_$$corner.log || exit 1; \
+	    VIEW_SDC=$(FLOW_DIR)/sdc/$(1)_func.sdc VIEW_SLEWS=$(VIEW_SLEWS) $(VIEW_ENV) \
+	    $(OPENROAD) -no_splash -no_init -exit $(5) > $(VIEWS)/$(1)/liberty_$$corner.log || exit 1; \
 	done
 endef
 
@@ -32,12 +32,17 @@ endef
 VIEWS_CHANNEL_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel
 VIEWS_CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
 
+# CHANNEL_VIEW_LIBERTY=$(VIEW_TOOLS)/liberty_flat.tcl writes the partition's timing views as flat timing of the
+# chip reads them, with the derates in the setup and hold values and the slews at the partition pins in
+# the file VIEW_SLEWS (make partition-slews), which may be empty.
+CHANNEL_VIEW_LIBERTY ?= $(VIEW_TOOLS)/liberty.tcl
+VIEW_SLEWS ?=
 views-fec_channel:
-	$(call write_views,fec_channel,$(CHANNEL_ECO_RESULTS),6_final.gds,$(VIEWS_CHANNEL_SIGNOFF))
+	$(call write_views,fec_channel,$(CHANNEL_ECO_RESULTS),6_final.gds,$(VIEWS_CHANNEL_SIGNOFF),$(CHANNEL_VIEW_LIBERTY))
 
 # The chip's timing views link the partition by its own new views.
 views-clarion_fec: views-fec_channel
-	$(call write_views,clarion_fec,$(CHIP_ECO_RESULTS),clarion_fec.gds,$(VIEWS_CHIP_SIGNOFF))
+	$(call write_views,clarion_fec,$(CHIP_ECO_RESULTS),clarion_fec.gds,$(VIEWS_CHIP_SIGNOFF),$(VIEW_TOOLS)/liberty.tcl)
 
 # Read every view back
 # VIEWS_BREAK=1 drops a pin from a copy of the partition's abstract.

@@ -53,6 +53,8 @@ that decided something:
 - ``idle_power.rst``: idle power per clock tree and the clock tree changes
 - ``release_1_0.rst``: the release runs, the chain input trials and the
   partition signed off by release run 6
+- ``correlation.rst``: the chip's ECO rounds against sign-off, and the
+  partition's timing views against flat timing
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"

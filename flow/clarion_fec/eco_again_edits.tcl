@@ -76,8 +76,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -slack_max 
     }
 }
 
-# Leave hold into the divided output clock's gate to the cells above
-set_false_path -hold -to [get_clocks out_div]
+# Leave hold into the divided output clock's gate to the cells above, unless the round times as sign-off does
+if {$::signoff_mode eq ""} {
+    set_false_path -hold -to [get_clocks out_div]
+}
 
 # Give registers on clock trunk nets whose clock pins are slow a leaf buffer
 source $::env(FEC_FLOW)/lib/trunk_leaves.tcl

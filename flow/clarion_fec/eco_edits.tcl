@@ -3,8 +3,11 @@
 # Leave hold into the divided output clock's gate to sign-off
 # With both corners in one session, out_div takes the slow corner's latency up to the divider at the
 # fast corner too. Its gate's enable, which sign-off passes by over 6 ns, then read 2.6 ns short, and
-# delay cells went into the output FIFO's read logic, which they pushed over its setup limit.
-set_false_path -hold -to [get_clocks out_div]
+# delay cells went into the output FIFO's read logic, which they pushed over its setup limit. A round
+# that times one corner as sign-off does (FEC_ECO_SIGNOFF_MODE) reads that hold right and repairs it.
+if {$::signoff_mode eq ""} {
+    set_false_path -hold -to [get_clocks out_div]
+}
 
 # Turn hold delay cells on the setup paths they broke into plain buffers
 # A path keeps enough of its delay to stay 0.15 ns clear of hold at the fast corner, counting each

@@ -5,9 +5,20 @@
 set eco_input [expr {[info exists ::env(FEC_ECO_INPUT)] ? $::env(FEC_ECO_INPUT) : "6_final"}]
 set eco_output [expr {[info exists ::env(FEC_ECO_OUTPUT)] ? $::env(FEC_ECO_OUTPUT) : "6_1_eco"}]
 set eco_sdc [expr {[info exists ::env(FEC_ECO_SDC)] ? $::env(FEC_ECO_SDC) : "$eco_input.sdc"}]
+
+# Time as sign-off does when FEC_ECO_SIGNOFF_MODE names the mode
+# The round then takes one corner, because with two in one session each generated clock gets the other
+# corner's latency up to its divider. Without it the round reads the constraints as the flow does, with
+# scan_en free, on every corner of the flow.
+set signoff_mode [expr {[info exists ::env(FEC_ECO_SIGNOFF_MODE)] ? $::env(FEC_ECO_SIGNOFF_MODE) : ""}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input.odb $eco_sdc
-set_propagated_clock [all_clocks]
+if {$signoff_mode ne ""} {
+    source $::env(FEC_FLOW)/lib/eco_load.tcl
+    ::eco_load $eco_input $eco_sdc
+} else {
+    load_design $eco_input.odb $eco_sdc
+    set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
 # Time with the sign-off parasitics of each corner
@@ -17,6 +28,16 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -max
 report_worst_slack -min
+proc ::eco_figures {stage} {
+    if {$::signoff_mode eq ""} {
+        return
+    }
+    foreach {side word} {max setup min hold} {
+        set slack [sta::worst_slack_scene [sta::find_scene $::env(CORNERS)] $side]
+        puts [format "ECO timing: %s %s %s %s %+.4f" $stage $::signoff_mode $::env(CORNERS) $word [sta::time_sta_ui $slack]]
+    }
+}
+::eco_figures $eco_input
 
 # Note every cell's master and place, then lock them so that only new and resized cells move
 set before {}
@@ -35,6 +56,7 @@ if {[info exists ::env(FEC_ECO_REPAIR)]} {
 }
 report_worst_slack -max
 report_worst_slack -min
+::eco_figures repaired
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
