@@ -7,7 +7,8 @@ SIGNOFF_CORES ?= 12
 BUILD := build
 
 .PHONY: signoff-1.0 release-layouts
-.PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip early early-channel early-chip unit ci ci-sim ci-flow signoff clean
+.PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip
+.PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-sim ci-flow signoff clean
 
 all: bench
 
@@ -36,8 +37,18 @@ mutants-channel:
 mutants-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
 
+# The same on the ECO's patched sources, after make eco-sources
+mutants-eco: mutants-channel-eco mutants-chip-eco
+
+mutants-channel-eco:
+	$(SIGNOFF) run signoff/fec_channel_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel_eco.mutants
+
+mutants-chip-eco:
+	$(SIGNOFF) run signoff/clarion_fec_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec_eco.mutants
+
 # Include the flow first, because the views and checks read its result folders
 include flow/flow.mk
+include flow/eco.mk
 include flow/density.mk
 include flow/views.mk
 include tests/checks.mk
@@ -78,8 +89,9 @@ ci:
 # The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
 ci-sim:
 	$(MAKE) -j1 model
-	$(MAKE) -j2 mutants
-	$(MAKE) -j1 unit
+	$(MAKE) -j1 eco-sources
+	$(MAKE) -j4 mutants mutants-eco
+	$(MAKE) -j1 unit unit-eco
 	$(MAKE) -j1 xcheck
 
 ci-flow:
@@ -171,7 +183,8 @@ clean:
 
 # ECO 1, erasure ahead of the span
 # The frozen release's sources stay as they are. The ECO's patches apply in name order to a copy of
-# them under the build folder, and the ECO's checks and flow read that copy.
+# them under the build folder, and the ECO's checks and flow read that copy. The bench's burst streams
+# of the ECO are generated there by the patched model.
 ECO_PATCHES := $(sort $(wildcard eco/erase_ahead/*.patch))
 ECO_SOURCE := $(BUILD)/eco/src
 
@@ -184,6 +197,7 @@ eco-sources:
 	  echo "eco-sources: applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.make_cases --erase-ahead --out tests/cases
 
 # The project's checks on the ECO's layouts and sign-off runs, in place of release 1.0's
 ECO_CHANNEL := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/erase_ahead
@@ -202,7 +216,9 @@ ECO_CHECK_VARS := XCHECK_DESIGN=designs/clarion_fec_eco.json \
   IDLE_CHIP_SPEF_DIR=$(ECO_CHIP_SIGNOFF)/parasitics IDLE_CHANNEL_SPEF_DIR=$(ECO_CHANNEL_SIGNOFF)/parasitics \
   TOPLAYER_CHIP=$(ECO_CHIP) TOPLAYER_CHANNEL_VIEWS=$(ECO_CHANNEL)/routed_views \
   CHANNEL_ECO_RESULTS=$(CURDIR)/$(ECO_CHANNEL) CHIP_ECO_RESULTS=$(CURDIR)/$(ECO_CHIP) \
-  VIEWS_CHANNEL_SIGNOFF=$(CURDIR)/$(ECO_CHANNEL_SIGNOFF) VIEWS_CHIP_SIGNOFF=$(CURDIR)/$(ECO_CHIP_SIGNOFF)
+  VIEWS_CHANNEL_SIGNOFF=$(CURDIR)/$(ECO_CHANNEL_SIGNOFF) VIEWS_CHIP_SIGNOFF=$(CURDIR)/$(ECO_CHIP_SIGNOFF) \
+  CHANNEL_VIEW_LIBERTY=$(CURDIR)/flow/views/liberty_flat.tcl VIEW_SLEWS=$(CURDIR)/build/flow/fec_channel/pin_slews.txt \
+  VIEWS_CHANNEL_ANTENNA=1
 
 # The study of the reference model, 1.0 against the ECO on the same streams
 eco-study: eco-sources

@@ -37,8 +37,15 @@ VIEWS_CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec
 # the file VIEW_SLEWS (make partition-slews), which may be empty.
 CHANNEL_VIEW_LIBERTY ?= $(VIEW_TOOLS)/liberty.tcl
 VIEW_SLEWS ?=
+# VIEWS_CHANNEL_ANTENNA=1 writes the partition's gate and diffusion areas per pin into its abstract.
+VIEWS_CHANNEL_ANTENNA ?= 0
 views-fec_channel:
 	$(call write_views,fec_channel,$(CHANNEL_ECO_RESULTS),6_final.gds,$(VIEWS_CHANNEL_SIGNOFF),$(CHANNEL_VIEW_LIBERTY))
+	if [ "$(VIEWS_CHANNEL_ANTENNA)" = 1 ]; then \
+	  $(MAKE) channel-eco-antenna-lef ANTENNA_ODB=$(CHANNEL_ECO_RESULTS)/6_final.odb \
+	    ANTENNA_LEF=$(VIEWS)/fec_channel/fec_channel.lef ANTENNA_LEF_OUT=$(VIEWS)/fec_channel/fec_channel_antenna.lef \
+	    && mv $(VIEWS)/fec_channel/fec_channel_antenna.lef $(VIEWS)/fec_channel/fec_channel.lef; \
+	fi
 
 # The chip's timing views link the partition by its own new views.
 views-clarion_fec: views-fec_channel

@@ -1,0 +1,419 @@
+"""Fan-in cones of a functional ECO"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+# Yosys names a flip-flop after its output wire and appends the cell type it inferred
+# ($_DFFE_PN0P_), which can change with the logic in front of it.
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+
+# Liberty's fanout limit of the kit's cells
+MAX_FANOUT = 8
+
+
+def register_name(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+def flat_name(name):
+    return "_".join(part.strip("_") for part in re.split(r"[/.]", name.replace("\\", "")))
+
+
+def load_block(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+def signal_iterms(inst, io_type):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getMTerm().getSigType() not in ("POWER", "GROUND") and iterm.getIoType() == io_type]
+
+
+def is_logic(inst):
+    master = inst.getMaster()
+    return not master.isSequential() and not master.isBlock() and master.getType() == "CORE"
+
+
+def driver_of(net):
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.getIoType() == "OUTPUT":
+            return iterm
+    return None
+
+
+class Table:
+    """Numbers of signature keys, shared by both netlists so that their signatures compare"""
+
+    def __init__(self):
+        self.numbers = {}
+        self.keys = []
+
+    def number(self, key):
+        if key not in self.numbers:
+            self.numbers[key] = len(self.keys)
+            self.keys.append(key)
+        return self.numbers[key]
+
+
+class Netlist:
+    """Structural signatures of a netlist's nets
+
+    Two nets with the same signature compute the same function of the same registers, macro outputs
+    and input ports."""
+
+    def __init__(self, block, table):
+        self.block = block
+        self.table = table
+        self.signatures = {}
+        self.registers = {}
+        for inst in block.getInsts():
+            if not is_logic(inst):
+                self.registers[register_name(inst.getName())] = inst
+
+    def signature(self, net):
+        # Walk the cone without recursion, since logic can be hundreds of gates deep
+        if net is None:
+            return self.table.number(("open",))
+        stack = [net]
+        expanded = set()
+        while stack:
+            top = stack[-1]
+            name = top.getName()
+            if name in self.signatures:
+                stack.pop()
+                continue
+            driver = driver_of(top)
+            if driver is None:
+                key = ("undriven",)
+            elif isinstance(driver, odb.dbBTerm):
+                key = ("port", driver.getName())
+            elif not is_logic(driver.getInst()):
+                key = ("register", register_name(driver.getInst().getName()), driver.getMTerm().getName())
+            else:
+                pending = [iterm.getNet() for iterm in signal_iterms(driver.getInst(), "INPUT")
+                           if iterm.getNet() is not None and iterm.getNet().getName() not in self.signatures]
+                if pending:
+                    if name in expanded or any(pin.getName() in expanded for pin in pending):
+                        raise SystemExit(f"eco_cones: combinational loop through {name}")
+                    expanded.add(name)
+                    stack.extend(pending)
+                    continue
+                inputs = tuple(sorted((iterm.getMTerm().getName(), self.signature(iterm.getNet()))
+                                      for iterm in signal_iterms(driver.getInst(), "INPUT")))
+                key = ("logic", driver.getInst().getMaster().getName(), driver.getMTerm().getName(), inputs)
+            self.signatures[name] = self.table.number(key)
+            expanded.discard(name)
+            stack.pop()
+        return self.signatures[net.getName()]
+
+    def write_cones(self, sinks, module, path):
+        """Write the logic in front of the given inputs as a module with the cut nets as ports
+
+        Register, macro and port nets become inputs named by their signature key, and the given
+        inputs become outputs, so that two netlists' modules can be compared by name."""
+        names = {}
+        inputs = set()
+        cells = {}
+
+        def net_name(net):
+            key = self.table.keys[self.signature(net)]
+            if key[0] != "logic":
+                name = "\\" + ":".join(str(part) for part in key).replace("\\", "") + " "
+                inputs.add(name)
+                return name
+            return names.setdefault(net.getName(), f"{module}_net{len(names)}")
+
+        outputs = []
+        for sink in sinks:
+            net = self.sink_net(sink)
+            output = "\\sink:" + ":".join(sink).replace("\\", "") + " "
+            outputs.append(output)
+            stack = [net] if net is not None else []
+            if net is None:
+                cells[output] = f"  assign {output} = 1'b0;"
+            else:
+                cells[output] = f"  assign {output} = {net_name(net)};"
+            while stack:
+                net = stack.pop()
+                driver = driver_of(net)
+                if driver is None or isinstance(driver, odb.dbBTerm) or not is_logic(driver.getInst()):
+                    continue
+                inst = driver.getInst()
+                if inst.getName() in cells:
+                    continue
+                pins = []
+                for iterm in signal_iterms(inst, "INPUT") + signal_iterms(inst, "OUTPUT"):
+                    if iterm.getNet() is not None:
+                        pins.append(f".{iterm.getMTerm().getName()}({net_name(iterm.getNet())})")
+                        if iterm.getIoType() == "INPUT":
+                            stack.append(iterm.getNet())
+                cells[inst.getName()] = f"  {inst.getMaster().getName()} {module}_cell{len(cells)} ({', '.join(pins)});"
+        with open(path, "w") as handle:
+            ports = sorted(inputs) + outputs
+            handle.write(f"module {module} (" + ", ".join(ports) + ");\n")
+            for name in sorted(inputs):
+                handle.write(f"  input {name};\n")
+            for name in outputs:
+                handle.write(f"  output {name};\n")
+            for name in names.values():
+                handle.write(f"  wire {name};\n")
+            for line in cells.values():
+                handle.write(line + "\n")
+            handle.write("endmodule\n")
+
+    def sink_net(self, sink):
+        if sink[0] == "port":
+            return self.block.findBTerm(sink[1]).getNet()
+        return self.registers[sink[0]].findITerm(sink[1]).getNet()
+
+    def sinks(self):
+        """Signature of every register, macro and output port input"""
+        result = {}
+        for name, inst in self.registers.items():
+            for iterm in signal_iterms(inst, "INPUT"):
+                result[(name, iterm.getMTerm().getName())] = self.signature(iterm.getNet())
+        for bterm in self.block.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                result[("port", bterm.getName())] = self.signature(bterm.getNet())
+        return result
+
+
+def compare_registers(old, new):
+    """Check that both netlists have the same registers, macros and ports"""
+    failures = []
+    for name in sorted(set(old.registers) ^ set(new.registers)):
+        side = "frozen" if name in old.registers else "patched"
+        failures.append(f"register or macro {name} only in the {side} netlist")
+    renamed = [name for name in old.registers if name in new.registers
+               and old.registers[name].getName() != new.registers[name].getName()]
+    old_ports = {bterm.getName() for bterm in old.block.getBTerms()}
+    new_ports = {bterm.getName() for bterm in new.block.getBTerms()}
+    for name in sorted(old_ports ^ new_ports):
+        failures.append(f"port {name} only in the {'frozen' if name in old_ports else 'patched'} netlist")
+    print(f"eco_cones: {len(old.registers)} registers and macros in the frozen netlist, "
+          f"{len(new.registers)} in the patched one, {len(renamed)} with another inferred type")
+    for name in renamed:
+        print(f"eco_cones:   {old.registers[name].getName()} is {new.registers[name].getName()}")
+    return failures
+
+
+class Plan:
+    """New cells and nets that rebuild the changed cones in the routed database"""
+
+    def __init__(self, old, new, routed):
+        self.old = old
+        self.new = new
+        self.routed = routed
+        self.by_signature = {}
+        for net in old.block.getNets():
+            if not net.getSigType() in ("POWER", "GROUND"):
+                self.by_signature.setdefault(old.signature(net), []).append(net.getName())
+        self.resolved = {}
+        self.cells = {}
+        self.nets = []
+        self.reused = set()
+        self.registers_read = set()
+
+    def routed_net(self, key):
+        """Net of the routed database that carries the function of a signature key"""
+        if key[0] == "port":
+            bterm = self.routed.findBTerm(key[1])
+            return bterm.getNet().getName() if bterm and bterm.getNet() else None
+        if key[0] == "register":
+            inst = self.old.registers.get(key[1])
+            routed_inst = self.routed.findInst(inst.getName()) if inst else None
+            iterm = routed_inst.findITerm(key[2]) if routed_inst else None
+            if iterm is None or iterm.getNet() is None:
+                return None
+            self.registers_read.add(key[1])
+            return iterm.getNet().getName()
+        return None
+
+    def resolve(self, net):
+        """Name of the routed net that gives a net of the patched netlist, adding cells as needed"""
+        name = net.getName()
+        if name in self.resolved:
+            return self.resolved[name]
+        signature = self.new.signature(net)
+        key = self.new.table.keys[signature]
+        result = self.routed_net(key)
+        if result is None and key[0] == "logic" and key[3]:
+            # Reuse a frozen net of the same function, unless it is a clock
+            for candidate in self.by_signature.get(signature, []):
+                routed = self.routed.findNet(candidate)
+                if routed is not None and routed.getSigType() != "CLOCK" and driver_of(routed) is not None:
+                    result = candidate
+                    self.reused.add(candidate)
+                    break
+        if result is None and key[0] in ("port", "register"):
+            raise SystemExit(f"eco_cones: {key[0]} {key[1]} of the patched cone is not in the routed database")
+        if result is None and key[0] == "undriven":
+            raise SystemExit(f"eco_cones: undriven net {name} in the patched cone")
+        if result is None:
+            result = self.add_cell(driver_of(net), name)
+        self.resolved[name] = result
+        return result
+
+    def add_cell(self, driver, net_name):
+        inst = driver.getInst()
+        cell = "eco_" + flat_name(inst.getName())
+        output = "eco_net_" + flat_name(net_name)
+        if self.routed.findInst(cell) or self.routed.findNet(output):
+            raise SystemExit(f"eco_cones: {cell} or {output} already in the routed database")
+        self.nets.append(output)
+        pins = self.cells.setdefault(cell, [inst.getMaster().getName(), {}])[1]
+        pins[driver.getMTerm().getName()] = output
+        self.resolved[net_name] = output
+        for iterm in signal_iterms(inst, "INPUT"):
+            pins[iterm.getMTerm().getName()] = self.resolve(iterm.getNet())
+        return output
+
+    def tap_crowded_nets(self, limit):
+        """Give the new loads of a frozen net a buffer of their own where they would exceed the fanout limit
+
+        Frozen nets stay out of the timing repair, so their fanout is settled here. Loads of the old cones
+        still count, which errs on the side of a buffer."""
+        loads = {}
+        for cell, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if not net.startswith("eco_") and self.is_input(master, pin):
+                    loads.setdefault(net, []).append((cell, pin))
+        for net, new_loads in sorted(loads.items()):
+            routed = self.routed.findNet(net)
+            frozen_loads = sum(1 for iterm in routed.getITerms() if iterm.getIoType() == "INPUT"
+                               and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL")
+            if frozen_loads + len(new_loads) <= limit:
+                continue
+            tap = "eco_tap_" + flat_name(net)
+            tapped = "eco_net_tap_" + flat_name(net)
+            self.cells[tap] = ["sg13g2_buf_2", {"A": net, "X": tapped}]
+            self.nets.append(tapped)
+            for cell, pin in new_loads:
+                self.cells[cell][1][pin] = tapped
+            print(f"eco_cones: {net} drives {frozen_loads} frozen loads, {len(new_loads)} new ones behind {tap}")
+
+    def is_input(self, master, pin):
+        return self.routed.getDb().findMaster(master).findMTerm(pin).getIoType() == "INPUT"
+
+    def build(self, changed):
+        sinks = []
+        for name, pin in changed:
+            if name == "port":
+                raise SystemExit(f"eco_cones: output port {pin} changed, which this script does not rebuild")
+            inst = self.routed.findInst(self.old.registers[name].getName())
+            if inst is None or inst.findITerm(pin) is None:
+                raise SystemExit(f"eco_cones: register {name} is not in the routed database")
+            old_net = inst.findITerm(pin).getNet()
+            new_net = self.new.registers[name].findITerm(pin).getNet()
+            sinks.append((inst.getName(), pin, old_net.getName() if old_net else "-", self.resolve(new_net)))
+        return sinks
+
+
+def prove_equal(old, new, sinks, liberty, folder):
+    """Inputs of both netlists that Yosys proves to compute the same function of the same cut nets"""
+    os.makedirs(folder, exist_ok=True)
+    old.write_cones(sinks, "frozen", os.path.join(folder, "frozen_cones.v"))
+    new.write_cones(sinks, "patched", os.path.join(folder, "patched_cones.v"))
+    with open(os.path.join(folder, "prove.ys"), "w") as handle:
+        handle.write(f"read_liberty -ignore_miss_func {liberty}\n"
+                     "read_verilog frozen_cones.v patched_cones.v\n"
+                     "hierarchy -check\n"
+                     "flatten -wb\n"
+                     "equiv_make frozen patched equiv\n"
+                     "hierarchy -top equiv\n"
+                     "equiv_simple\n"
+                     "tee -o status.txt equiv_status\n"
+                     "write_json equiv.json\n")
+    result = os.path.join(folder, "equiv.json")
+    if os.path.exists(result):
+        os.remove(result)
+    with open(os.path.join(folder, "prove.log"), "w") as log:
+        subprocess.run(["yosys", "-s", "prove.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT, check=True)
+
+    # Read the outcome from the checking module
+    # A proven $equiv cell has its gate side joined to its frozen side, an unproven one keeps two drivers.
+    with open(result) as handle:
+        module = json.load(handle)["modules"]["equiv"]
+    bits = {}
+    for name, netname in module["netnames"].items():
+        if name.startswith("sink:"):
+            bits[tuple(netname["bits"])] = name[len("sink:"):]
+    outcome = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "$equiv":
+            output = bits.get(tuple(cell["connections"]["Y"]))
+            if output is not None:
+                outcome[output] = cell["connections"]["A"] == cell["connections"]["B"]
+    if len(outcome) != len(sinks):
+        raise SystemExit(f"eco_cones: Yosys compared {len(outcome)} of {len(sinks)} inputs, see {folder}/prove.log")
+    return {sink for sink in sinks if outcome.get(":".join(sink).replace("\\", ""), False)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fan-in cones of a functional ECO")
+    parser.add_argument("frozen", help="synthesized frozen netlist (1_synth.odb)")
+    parser.add_argument("patched", help="synthesized patched netlist (1_synth.odb)")
+    parser.add_argument("--routed", help="routed frozen database (6_final.odb)")
+    parser.add_argument("--plan", help="plan file to write")
+    parser.add_argument("--list", action="store_true", help="list the changed registers, and write no plan")
+    parser.add_argument("--liberty", required=True, help="standard cell Liberty with functions")
+    parser.add_argument("--work", required=True, help="folder for the equivalence run")
+    args = parser.parse_args(sys.argv[1:])
+
+    table = Table()
+    old = Netlist(load_block(args.frozen), table)
+    new = Netlist(load_block(args.patched), table)
+
+    # Compare the registers, macros and ports
+    failures = compare_registers(old, new)
+    for failure in failures:
+        print(f"eco_cones: FAIL {failure}")
+    if failures:
+        sys.exit(1)
+
+    # Find the inputs whose cone changed
+    old_sinks = old.sinks()
+    new_sinks = new.sinks()
+    candidates = sorted(sink for sink in new_sinks if new_sinks[sink] != old_sinks.get(sink))
+    print(f"eco_cones: {len(candidates)} of {len(new_sinks)} register, macro and port inputs have a cone of "
+          "another structure")
+
+    # Keep those whose function changed
+    # Synthesis maps a changed module afresh, so most cones of another structure still compute the same.
+    equal = prove_equal(old, new, candidates, args.liberty, args.work) if candidates else set()
+    changed = [sink for sink in candidates if sink not in equal]
+    groups = {}
+    for name, pin in changed:
+        group = re.sub(r"\\\[\d+\\\]", "[*]", name)
+        groups[(group, pin)] = groups.get((group, pin), 0) + 1
+    print(f"eco_cones: {len(equal)} proven equal, {len(changed)} with a new function")
+    for (group, pin), count in sorted(groups.items()):
+        print(f"eco_cones:   {group}/{pin} x{count}")
+    if args.list:
+        return
+
+    # Rebuild the changed cones in the routed database
+    plan = Plan(old, new, load_block(args.routed))
+    sinks = plan.build(changed)
+    plan.tap_crowded_nets(MAX_FANOUT)
+    with open(args.plan, "w") as handle:
+        handle.write("# Functional ECO plan from eco_cones.py\n")
+        for cell, (master, pins) in sorted(plan.cells.items()):
+            handle.write(f"cell {cell} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) + "\n")
+        for inst, pin, old_net, new_net in sinks:
+            handle.write(f"sink {inst} {pin} {old_net} {new_net}\n")
+    print(f"eco_cones: {len(plan.cells)} new cells, {len(plan.nets)} new nets, {len(plan.reused)} frozen nets "
+          f"reused, {len(plan.registers_read)} registers read, {len(sinks)} inputs rewired; plan in {args.plan}")
+
+
+main()
