@@ -13,6 +13,34 @@ The behaviour at the pins and registers is specified in the Clarion-FEC
 interface specification, and the design and its budgets in the Clarion-FEC
 specification.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the function of the channel partition by one ECO, made on
+release 1.0's routed layouts. On each decoder overflow, the channel now flags
+up to 32 decided bits ahead of the erased span as erased, as well as the span
+itself (the specification, section Erasure ahead of the span). Pins, pads,
+package, clocks, registers, resets and pin budgets are those of release 1.0,
+and the chip's netlist and placement did not change.
+
+What the board sees:
+
+- After noise bursts, fewer codewords leave with wrong bytes and
+  ``out_uncorr`` low. In the reference model, 17 codewords of 6,240 did so at
+  7 dB with 40-branch bursts against 140 in release 1.0, and 37 against 180
+  at 8 dB with 100-branch bursts.
+- A codeword near an overflow can come out corrected where release 1.0
+  passed it wrong, or flagged uncorrectable where release 1.0 corrected it.
+  At rate 3/4 and 4 dB, 1.75% of the codewords went from right to wrong,
+  uncorrectable or lost, and 0.7% the other way.
+- Frame sync counts an erased bit as a mismatch, so a flagged range over a
+  unique word can delay lock by a frame or count a miss. In the model three
+  more frames of 1,560 were lost at rate 3/4 and 4 dB, and none at the other
+  levels.
+- The ring's counters of corrected bytes and uncorrectable codewords change
+  with the outcomes above. The order, timing and count of bytes within a
+  delivered codeword are unchanged.
+
 Package and bonding
 -------------------
 

@@ -51,6 +51,11 @@ channel-erase-ahead-final:
 	$(MAKE) channel-routed-views CHANNEL_LAYOUT=$(ECO_NAME) CHANNEL_VIEWS_SCRIPT=$(FLOW_DIR)/lib/routed_views.tcl \
 	  CHANNEL_VIEWS_SLEWS=$(ECO_PIN_SLEWS)
 
+# Setup target of the timing rounds
+# Release 1.0's worst setup slack (0.202 ns) less the allowed 20 ps, with 8 ps kept for the difference
+# between flow and sign-off.
+ECO_SETUP_SLACK ?= 0.19
+
 # Timing round on the logic that the ECO added, against a sign-off run's parasitics of the variant
 # Each round reads the variant's final layout and writes it again.
 ECO_ROUND ?= 1
@@ -61,7 +66,8 @@ channel-erase-ahead-timing:
 	echo "# Empty: the timing round reads FEC_SDC once the sign-off parasitics are in" > $(ECO_RESULTS)/6_2_round$(ECO_ROUND)_input.sdc
 	$(eco_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_2_round$(ECO_ROUND) \
 	  FEC_ECO_NAME=6_2_round$(ECO_ROUND) FEC_ECO_INPUT=6_2_round$(ECO_ROUND)_input FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO_SIGNOFF)
+	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO_SIGNOFF) \
+	  FEC_ECO_SETUP_SLACK=$(ECO_SETUP_SLACK)
 	set -o pipefail; $(PYTHON) $(FLOW_DIR)/lib/eco_slack_table.py --title "Round $(ECO_ROUND): flow against sign-off" \
 	  $(ECO_REPORTS)/6_2_round$(ECO_ROUND)_timing.rpt $(ECO_SIGNOFF)/report.json \
 	  | tee $(ECO_REPORTS)/6_2_round$(ECO_ROUND)_slack_table.txt

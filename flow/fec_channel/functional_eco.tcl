@@ -276,8 +276,11 @@ global_connect
 
 # Compare with the layout before the round
 # No macro, register, clock tree cell, port or supply strap may change. Every other cell stays as and
-# where it was, unless the round removed or resized it.
+# where it was, unless the round removed or resized it, and a resized frozen cell stays in place.
 set after [::layout_state $block]
+if {![info exists frozen_masters]} {
+    set frozen_masters [dict map {name state} [dict get $before cells] {lindex $state 0}]
+}
 set failures {}
 set cells_after [dict get $after cells]
 set antenna_added {}
@@ -296,7 +299,8 @@ dict for {name state} [dict get $before cells] {
     set now [dict get $cells_after $name]
     if {[dict exists $held $name] && $now ne $state} {
         lappend failures "[dict get $held $name] cell $name changed from $state to $now"
-    } elseif {$name ni $resized_cells && [lrange $now 1 end] ne [lrange $state 1 end]} {
+    } elseif {($name ni $resized_cells || [dict exists $frozen_masters $name])
+              && [lrange $now 1 end] ne [lrange $state 1 end]} {
         lappend failures "cell $name moved from [lrange $state 1 end] to [lrange $now 1 end]"
     } elseif {$name ni $resized_cells && [lindex $now 0] ne [lindex $state 0]} {
         lappend failures "cell $name resized from [lindex $state 0] to [lindex $now 0]"
@@ -355,17 +359,35 @@ foreach failure $failures {
 }
 close $handle
 
-# Write the removed frozen cells as sign-off's [frozen] exceptions, which name the hierarchy with dots
-if {[info exists ::env(FEC_ECO_PLAN)]} {
-    set handle [open $::env(REPORTS_DIR)/$::env(FEC_ECO_NAME)_except.toml w]
-    puts $handle "# Cells that $::env(FEC_ECO_NAME) removed from the frozen layout, written by functional_eco.tcl"
-    puts $handle "except = \["
-    foreach name [lsort $removed] {
-        puts $handle "  \"[string map {/ . \\ {}} $name]\","
+# Write the frozen cells that the ECO removed so far as sign-off's [frozen] exceptions
+# Sign-off names the hierarchy with dots. Its placement check counts no resize in place, and fails
+# on an exception that matches no change, so resized cells are listed as comments only.
+set frozen_removed {}
+set frozen_resized {}
+dict for {name master} $frozen_masters {
+    if {$master in $fillers} {
+        continue
+    } elseif {![dict exists $cells_after $name]} {
+        lappend frozen_removed $name
+    } elseif {[lindex [dict get $cells_after $name] 0] ne $master} {
+        lappend frozen_resized $name
     }
-    puts $handle "\]"
-    close $handle
 }
+set handle [open $::env(REPORTS_DIR)/$::env(FEC_ECO_NAME)_except.toml w]
+puts $handle "# Frozen cells that the ECO changed up to $::env(FEC_ECO_NAME), written by functional_eco.tcl"
+puts $handle "except = \["
+puts $handle "  # Removed with the old fan-in cones"
+foreach name [lsort $frozen_removed] {
+    puts $handle "  \"[string map {/ . \\ {}} $name]\","
+}
+if {[llength $frozen_resized] > 0} {
+    puts $handle "  # Resized in place: recovery/setup path slowed by the ECO's wire coupling"
+}
+foreach name [lsort $frozen_resized] {
+    puts $handle "  #   [string map {/ . \\ {}} $name] [lindex [dict get $cells_after $name] 0]"
+}
+puts $handle "\]"
+close $handle
 if {[llength $failures] > 0} {
     foreach failure [lrange $failures 0 19] {
         puts "ECO: FAIL $failure"

@@ -34,10 +34,14 @@ foreach corner $::env(CORNERS) {
 set frozen_db [odb::dbDatabase_create]
 odb::read_db $frozen_db $::env(RESULTS_DIR)/$::env(FEC_ECO_FROZEN).odb
 set frozen_block [[$frozen_db getChip] getBlock]
+set frozen_masters {}
+foreach inst [$frozen_block getInsts] {
+    dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
+}
 set free_nets {}
 set held_cells {}
 foreach inst [$block getInsts] {
-    if {[$frozen_block findInst [$inst getName]] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    if {[dict exists $frozen_masters [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held_cells [$inst getName]
@@ -77,6 +81,88 @@ if {[info exists ::env(FEC_ECO_REPAIR)]} {
     repair_timing_helper {*}$::env(FEC_ECO_REPAIR)
 } else {
     repair_timing_helper
+}
+
+# Resize frozen drivers on the setup paths that the ECO's wires slowed
+# The new wires couple into frozen nets that the repair above may not touch, such as the weak buffers
+# of the reset tree. While a path is below the target, the frozen buffer or gate on it whose next
+# sizes gain most is resized. Only sizes that fit the cell's own site and the free sites to its right
+# are tried, so that no cell moves, and none that lowers the worst hold slack.
+proc ::worst_slack {delay} {
+    return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -$delay -scene $corner}]]
+}
+proc ::endpoint_slack {pin} {
+    return [sta::time_sta_ui [[lindex [find_timing_paths -to $pin -path_delay max -sort_by_slack] 0] slack]]
+}
+proc ::room_right {block inst} {
+    set box [$inst getBBox]
+    set room [expr {[[$block getCoreArea] xMax] - [$box xMax]}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax]
+            && [$other_box yMax] > [$box yMin]} {
+            set room [expr {min($room, [$other_box xMin] - [$box xMax])}]
+        }
+    }
+    return $room
+}
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(.*)_[0-9]+$} [$master getName] -> family]} {
+            dict lappend families $family [$master getName]
+        }
+    }
+}
+set setup_target $::env(FEC_ECO_SETUP_SLACK)
+set hold_floor [::worst_slack min]
+while {[::worst_slack max] < $setup_target} {
+    # Take the names first, since the next search frees the path
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set endpoint [get_full_name [$path_end pin]]
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+            lappend drivers [get_full_name [$pin instance]]
+        }
+    }
+    set best {}
+    set best_slack [::endpoint_slack $endpoint]
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $frozen_masters $name] || [dict exists $held $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+            continue
+        }
+        set room [::room_right $block $inst]
+        foreach size [dict get $families $family] {
+            if {[regsub {.*_} $size {}] <= $drive
+                || [[[ord::get_db] findMaster $size] getWidth] - [[$inst getMaster] getWidth] > $room} {
+                continue
+            }
+            $inst setDoNotTouch 0
+            replace_cell $name $size
+            set slack [::endpoint_slack $endpoint]
+            if {$slack > $best_slack + 0.001 && [::worst_slack min] >= $hold_floor} {
+                set best [list $name $size]
+                set best_slack $slack
+            }
+            replace_cell $name $master
+            $inst setDoNotTouch 1
+        }
+    }
+    if {$best eq {}} {
+        ::eco_step "no frozen driver on the path to $endpoint gains by resizing"
+        break
+    }
+    lassign $best name size
+    [$block findInst $name] setDoNotTouch 0
+    replace_cell $name $size
+    [$block findInst $name] setDoNotTouch 1
+    ::eco_step "$name resized to $size, path to $endpoint now [format %.4f $best_slack] ns"
 }
 set slacks_after [::eco_slacks]
 
