@@ -292,7 +292,8 @@ changes a partition pin or the architecture's clocks.
        delay lock or count a miss, and the study counts every codeword of a
        frame that 1.1 loses and 1.0 kept as made worse.
      - the run record on erasing ahead of the span (lost and worse columns)
-     - open
+     - closed with the figure: at r34-4dB 1.1 loses 108 codewords to frame
+       sync against 96, counted in worse (1.75% of 6,240), under the 2% bound
    * - E2
      - A lead that begins in the frame before its span adds a span to that
        frame's buffer half, and when four spans are open there it extends the
@@ -303,7 +304,8 @@ changes a partition pin or the architecture's clocks.
        which had said that the lead never adds a span to a half.
      - the run record on erasing ahead of the span (uncorrectable and worse
        columns)
-     - open
+     - closed with the figure: uncorrectable codewords rose by at most 85
+       (r34-4dB) and made worse stays at or below 1.75% at every level
    * - E3
      - When a new span adjoins the newest queue entry ([300, 700) and then
        [700, e)), a queue that popped its oldest entry one cycle late would
