@@ -2013,8 +2013,36 @@ module clarion_fec_tb;
   // Sequencing tasks
   //--------------------------------------------------------------------------
 
+  // Wait out long spans with one delay and wake on the last edges alone, because resuming the
+  // run's process at every core edge costs a tenth of the simulation time.
   task automatic core_cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    if (count > 2 && !core_pause) begin
+      @(posedge core_clk);
+      #((count - 1.5) * core_period_ns);
+    end else begin
+      repeat (count - 1) @(posedge core_clk);
+    end
+    @(posedge core_clk);
+  endtask
+
+  // Stop at the first core edge at or after a time.
+  task automatic core_edge_at(input realtime when);
+    if (when - $realtime > 2.0 * core_period_ns && !core_pause) begin
+      #(when - $realtime - core_period_ns);
+    end
+    while ($realtime < when) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Stop at the first sym_clk edge at or after a time.
+  task automatic sym_edge_at(input realtime when);
+    if (when - $realtime > 2.0 * SYM_PERIOD) begin
+      #(when - $realtime - SYM_PERIOD);
+    end
+    while ($realtime < when) begin
+      @(posedge sym_clk);
+    end
   endtask
 
   task automatic chip_reset();
@@ -2302,9 +2330,7 @@ module clarion_fec_tb;
     wait_burst_start();
     k = int'($ceil(38000.0 / burst_period));
     target = burst_t0 + k * burst_period + 1000.0;
-    while ($realtime < target - 36000.0) begin
-      @(posedge core_clk);
-    end
+    core_edge_at(target - 36000.0);
     cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'b0000, 1'b0, 1'b1);
     ring_update_decoder_reset(where, phase);
     cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'b0000, 1'b0, 1'b0);
@@ -2582,9 +2608,7 @@ module clarion_fec_tb;
     acquire(3'b011);
     alarm_quiet = 1'b1;
     lock_time = board_lock_rise[0] + 45000.0;
-    while ($realtime < lock_time - 36500.0) begin
-      @(posedge core_clk);
-    end
+    core_edge_at(lock_time - 36500.0);
     cfg[W_CTRL] = ctrl_word(4'b0111, 4'b0100, 1'b0, 1'b0);
     ring_update_lock_race("channel 2 reset at its lock", 2);
     cfg[W_CTRL] = ctrl_word(4'b0111, 4'b0000, 1'b0, 1'b0);
@@ -2706,9 +2730,7 @@ module clarion_fec_tb;
     end
     note($sformatf("channel %0d soft reset aimed at byte 24 of codeword %0d at %0.2f us", channel, seq,
                    target / 1000.0));
-    while ($realtime < target - RESET_LEAD_NS) begin
-      @(posedge core_clk);
-    end
+    core_edge_at(target - RESET_LEAD_NS);
     lock_hold[channel] = 1'b0;
     continuity[channel] = 1'b0;
     rearm[channel] = 1'b0;
@@ -2718,9 +2740,7 @@ module clarion_fec_tb;
     fork
       ring_update($sformatf("channel %0d soft reset in its output", channel));
       begin
-        while ($realtime < target - 1500.0) begin
-          @(posedge sym_clk);
-        end
+        sym_edge_at(target - 1500.0);
         hold_channel(channel);
         forbid_high[channel] = 4 * (frame_no[channel] + 1);
         channel_reset_release(commits_before, channel);
@@ -2869,6 +2889,9 @@ module clarion_fec_tb;
     wait_output_idle(50.0);
     ring_update("locked");
     clear_accum();
+    while (branch_pos[0] < FRAME_BRANCHES - 200) begin
+      core_cycles(16);
+    end
     while (branch_pos[0] < FRAME_BRANCHES - 60) begin
       @(posedge sym_clk);
     end
@@ -2956,6 +2979,9 @@ module clarion_fec_tb;
     // Stop channel 1 in mid-frame past the carrier timeout, once a frame
     // has been handed over, so that the frame before the gap is complete.
     wait_frames(1, 1);
+    while (branch_pos[1] < 1900 || branch_pos[1] > 2100) begin
+      core_cycles(16);
+    end
     while (branch_pos[1] < 2000 || branch_pos[1] > 2100 || phase_b[1]) begin
       @(posedge sym_clk);
     end
@@ -2968,6 +2994,9 @@ module clarion_fec_tb;
     forbid_low[1] = 4 * stop_frame;
     forbid_high[1] = 4 * stop_frame + 4;
     note($sformatf("channel 1 transfers stop at position %0d of frame %0d", branch_pos[1], stop_frame));
+    while (board_lock[1] && $realtime - stop_time < (CARRIER_TIMEOUT - 200) * core_period_ns) begin
+      core_cycles(64);
+    end
     while (board_lock[1] && $realtime - stop_time < (CARRIER_TIMEOUT + 4000) * core_period_ns) begin
       @(posedge core_clk);
     end
