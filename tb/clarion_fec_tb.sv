@@ -1368,6 +1368,7 @@ module clarion_fec_tb;
   localparam int OP_BACK_TO_BACK = 3;
   localparam int OP_LOCK_RACE = 4;
   localparam int OP_LOAD_AT_RELEASE = 5;
+  localparam int OP_FLUSH = 6;
   bit ring_req = 1'b0;
   int ring_op;
   int ring_phase;
@@ -1459,6 +1460,22 @@ module clarion_fec_tb;
         note($sformatf("%s: commit two ring clocks after the board saw lock[%0d] rise", ring_where, ring_phase));
       end else if (ring_op == OP_LOAD_AT_RELEASE) begin
         ring_pulse(1);
+      end else if (ring_op == OP_FLUSH) begin
+        // Shift the same configuration in again while the first readback comes out
+        ring_shift(1'b1);
+        ring_pulse(1);
+        ring_shift(1'b1);
+        if (!rb_valid) begin
+          fail("bench: ring readback not directly after a commit");
+        end
+        take_status(ring_where);
+        if (!last_refused) begin
+          for (int w = 0; w < 9; w++) begin
+            holding_model[w] = cfg[w];
+          end
+        end
+        check_holding_readback(ring_where);
+        ring_pulse(1);
       end else begin
         ring_shift(1'b1);
         if (ring_op == OP_DECODER_RESET && ring_phase >= 0) begin
@@ -1498,8 +1515,7 @@ module clarion_fec_tb;
 
   // Two more updates, so that the snapshot of the first one is read.
   task automatic ring_flush(input string where);
-    ring_update(where);
-    ring_update(where);
+    ring_request(OP_FLUSH, where, -1);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2133,6 +2149,32 @@ module clarion_fec_tb;
     end
   endtask
 
+  // Wait for count more frames on every channel of the mask, counted from now on each.
+  task automatic wait_frames_all(input logic [2:0] mask, input int count);
+    int target [NUM_CHANNELS];
+    bit done;
+    realtime limit;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      target[c] = frames_seen[c] + count;
+    end
+    limit = $realtime + (count + 2) * FRAME_BRANCHES * 1.0e9 / BRANCH_RATE;
+    done = 1'b0;
+    while ($realtime < limit && !done) begin
+      core_cycles(64);
+      done = 1'b1;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        done &= !mask[c] || frames_seen[c] >= target[c];
+      end
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (mask[c] && frames_seen[c] < target[c]) begin
+        fail($sformatf("channel %0d delivered %0d of %0d frames in time", c, count - (target[c] - frames_seen[c]),
+                       count));
+        abort_run();
+      end
+    end
+  endtask
+
   task automatic wait_seq(input int channel, input int seq);
     realtime limit;
     limit = $realtime + 6.0 * FRAME_BRANCHES * 1.0e9 / BRANCH_RATE;
@@ -2319,17 +2361,35 @@ module clarion_fec_tb;
   // Decoder soft reset while a codeword leaves.  Codewords of a burst start
   // at a steady period, measured on an earlier burst, so the update is
   // shifted in early enough that its commit falls into the output of a
-  // codeword about 38 us into the next burst.
-  task automatic decoder_reset_in_output(input string where, input int phase);
+  // codeword about 38 us into the next burst.  In the same burst, the
+  // count starts from the next codeword instead, which after an earlier
+  // reset puts the commit into the frame of the next channel.
+  task automatic decoder_reset_in_output(input string where, input int phase, input bit same_burst = 1'b0);
     int k;
     realtime target;
+    realtime reference;
+    realtime limit;
     if (burst_period < 1000.0) begin
       fail("bench: no codeword period measured before the decoder reset");
       abort_run();
     end
-    wait_burst_start();
+    if (same_burst) begin
+      reference = cw_start;
+      limit = $realtime + 2.0 * burst_period;
+      while (cw_start == reference && $realtime < limit) begin
+        @(posedge core_clk);
+      end
+      if (cw_start == reference) begin
+        fail($sformatf("bench: no codeword started within two codeword periods before %s", where));
+        abort_run();
+      end
+      reference = cw_start;
+    end else begin
+      wait_burst_start();
+      reference = burst_t0;
+    end
     k = int'($ceil(38000.0 / burst_period));
-    target = burst_t0 + k * burst_period + 1000.0;
+    target = reference + k * burst_period + 1000.0;
     core_edge_at(target - 36000.0);
     cfg[W_CTRL] = ctrl_word(enabled_mask(), 4'b0000, 1'b0, 1'b1);
     ring_update_decoder_reset(where, phase);
@@ -2554,9 +2614,7 @@ module clarion_fec_tb;
     for (int c = 0; c < 2; c++) begin
       flagged_before[c] = codewords_flagged[c];
     end
-    for (int c = 0; c < 2; c++) begin
-      wait_frames(c, 3);
-    end
+    wait_frames_all(3'b011, 3);
     wait_output_idle(50.0);
     ring_flush("after counting");
     for (int c = 0; c < 2; c++) begin
@@ -2782,18 +2840,21 @@ module clarion_fec_tb;
     cfg[W_CTRL] = ctrl_word(4'b0111, 4'b0000, 1'b0, 1'b0);
     ring_update("after the input soft reset");
 
-    // Decoder soft reset while a codeword leaves, and a ring access right after.
+    // Decoder soft reset while a codeword of the burst after channel 0's frame leaves, and a ring
+    // access right after.
     wait_frames(0, 1);
-    decoder_reset_in_output("decoder soft reset", -1);
+    decoder_reset_in_output("decoder soft reset", -1, 1'b1);
     ring_update("after the decoder soft reset");
+
+    // Ring reset alone in an output burst, access from its first edge.
+    if (!cw_active) begin
+      wait_burst_start();
+    end
+    ring_reset_then_update("ring reset");
+    ring_update("after the ring reset");
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       wait_frames(c, 1);
     end
-
-    // Ring reset alone in mid-traffic, access from its first edge.
-    wait_burst_start();
-    ring_reset_then_update("ring reset");
-    ring_update("after the ring reset");
 
     // Channel 0 reset while its codeword leaves, then each channel soft reset alone; channels re-acquire.
     channel_reset_in_output(0);
@@ -3049,8 +3110,7 @@ module clarion_fec_tb;
     // Channel 1 re-acquires with nothing from before the gap.
     wait_lock(3'b011, 6);
     lock_hold[1] = 1'b1;
-    wait_frames(1, 1);
-    wait_frames(0, 1);
+    wait_frames_all(3'b011, 1);
     if (last_seq[1] < 4 * (stop_frame + 1)) begin
       fail("channel 1 delivered a frame begun before the gap");
     end
@@ -3124,7 +3184,6 @@ module clarion_fec_tb;
       fail($sformatf("latency %0.2f us after the channel reset, expected %0.2f for decode delay 600 clamped to 1024",
                      now_latency, base - step_us));
     end
-    wait_frames(0, 1);
     wait_output_idle(50.0);
     ring_flush("end of the delay run");
     note($sformatf("channel 0: %0d overflows, %0d bytes corrected, %0d uncorrectable", sum_overflow[0],
@@ -3140,8 +3199,9 @@ module clarion_fec_tb;
     acquire(3'b111);
     alarm_quiet = 1'b1;
     wait_frames(0, 1);
+    // Two resets in each output burst: one into the first channel's frame, one into the next
     for (int phase = 0; phase < 4; phase++) begin
-      decoder_reset_in_output($sformatf("decoder reset %0d", phase), phase);
+      decoder_reset_in_output($sformatf("decoder reset %0d", phase), phase, phase % 2 == 1);
     end
     ring_update("after the decoder resets");
     clear_accum();
