@@ -2003,6 +2003,19 @@ module clarion_fec_tb;
     end
   end
 
+  // Check the reset levels of the output pins at every core edge from the first one in a chip
+  // reset until the pin checks start after the release, whatever the registers held before.
+  always @(posedge core_clk) begin
+    string phase;
+    if (reset_seen && !check_pins && (out_strobe !== 1'b0 || out_data !== 8'd0 || out_tag !== 2'd0
+        || out_frame !== 1'b0 || out_uncorr !== 1'b0 || lock !== 4'd0 || alarm !== 1'b0 || scan_out !== 3'd0)) begin
+      phase = rst_n ? "just after" : "during";
+      fail($sformatf("output pins not at their reset levels %s the chip reset: strobe %b data %02h tag %0d frame %b uncorr %b lock %b alarm %b scan %b",
+                     phase, out_strobe, out_data, out_tag, out_frame, out_uncorr, lock, alarm,
+                     scan_out));
+    end
+  end
+
   function automatic int launch_phase();
     real periods;
     periods = ($realtime - out_rise_time) / core_period_ns;
