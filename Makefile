@@ -52,6 +52,7 @@ include flow/eco.mk
 include flow/density.mk
 include flow/views.mk
 include tests/checks.mk
+include tests/formal/formal.mk
 include tests/timing/timing.mk
 include tests/scan/scan.mk
 include tests/power/ir.mk

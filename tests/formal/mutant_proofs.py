@@ -1,0 +1,319 @@
+# Mutant equivalence proofs
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+import time
+from dataclasses import dataclass, field
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+CELLS = ROOT / "tests/unit/kit_cells.sv"
+
+
+@dataclass
+class Proof:
+    name: str
+    mutant: str
+    module: str
+    source: str
+    edits: list
+    miter: str
+    top: str
+    files: list
+    breaks: list = field(default_factory=list)
+    gold_edits: list = field(default_factory=list)
+    assumed: bool = False
+
+
+def rtl(*names):
+    return [f"rtl/{name}" for name in names]
+
+
+# Lost resets take their D function at every edge, as in the sign-off command's mutants.
+FLUSH_TAIL = Proof(
+    name="flush_tail",
+    mutant="rtl/fec_channel_clock.sv:90: u_clock.flush_tail is never reset",
+    module="fec_channel_clock",
+    source="rtl/fec_channel_clock.sv",
+    edits=[("""  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_tail <= '0;
+    end else begin
+      flush_tail <= {flush_tail[0], flush};
+    end
+  end
+""", """  always_ff @(posedge clk) begin
+    flush_tail <= {flush_tail[0], flush};
+  end
+""", 1)],
+    breaks=[("      flush_tail <= {flush_tail[0], flush};\n", "      flush_tail <= 2'b00;\n", 1)],
+    miter="channel_clock_miter.sv",
+    top="channel_clock_miter",
+    files=rtl("fec_pkg.sv", "fec_clock_gate.sv", "fec_channel_clock.sv"),
+)
+
+SLIP = Proof(
+    name="slip",
+    mutant="rtl/fec_depuncture.sv:86: u_depuncture.slip is never reset",
+    module="fec_depuncture",
+    source="rtl/fec_depuncture.sv",
+    edits=[("      slip <= 1'b0;\n", "", 2),
+           ("      slip <= slip_now;\n", "", 1),
+           ("  // Write whole words into the backtrack buffer\n", """  always_ff @(posedge clk) begin
+    if (flush) begin
+      slip <= 1'b0;
+    end else begin
+      slip <= slip_now;
+    end
+  end
+
+  // Write whole words into the backtrack buffer
+""", 1)],
+    breaks=[("      slip <= slip_now;\n", "      slip <= 1'b0;\n", 1)],
+    miter="depuncture_miter.sv",
+    top="depuncture_miter",
+    files=rtl("fec_pkg.sv", "fec_reset_sync.sv", "fec_clock_gate.sv", "fec_channel_clock.sv",
+              "fec_depuncture.sv"),
+)
+
+OB_READY = Proof(
+    name="ob_ready",
+    mutant="rtl/fec_output.sv:125: u_output.ob_ready is never reset",
+    module="fec_output",
+    source="rtl/fec_output.sv",
+    edits=[("      ob_ready <= 1'b0;\n", "", 1),
+           ("      ob_ready <= count_next != 5'(DEPTH);\n", "", 1),
+           ("  // Clock each FIFO entry only when it is written\n", """  always_ff @(posedge clk) begin
+    ob_ready <= count_next != 5'(DEPTH);
+  end
+
+  // Clock each FIFO entry only when it is written
+""", 1)],
+    breaks=[("      ob_ready <= count_next != 5'(DEPTH);\n", "      ob_ready <= 1'b1;\n", 1)],
+    miter="output_miter.sv",
+    top="output_miter",
+    files=rtl("fec_pkg.sv", "fec_clock_gate.sv", "fec_clock_mux.sv", "fec_reset_sync.sv", "fec_clock_reset.sv",
+              "fec_output.sv"),
+)
+
+# The output stage's proof takes ob_valid as low in reset and up to the first edge after it; this
+# proves that of the decoder, whose copy is left unchanged.
+OB_VALID = Proof(
+    name="ob_valid",
+    mutant="rtl/fec_rs_decoder.sv: ob_valid low in reset and up to the first edge after the release "
+           "(the output stage's proof rests on it)",
+    module="fec_rs_decoder",
+    source="rtl/fec_rs_decoder.sv",
+    edits=[],
+    breaks=[("      queue_count <= '0;\n", "", 1)],
+    miter="decoder_valid_check.sv",
+    top="decoder_valid_check",
+    files=rtl("fec_pkg.sv", "fec_gf_pkg.sv", "fec_clock_gate.sv", "fec_rs_decoder.sv"),
+)
+
+# The node update assigns cand_metric beside every other register, so the mutant gives cand_metric
+# a block of its own with the same chain of conditions, jumping replaced by 0. The first proof keeps
+# jumping and shows that the split alone changes nothing.
+CAND_METRIC_BLOCK = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_metric <= '0;
+    end else if (flush) begin
+    end else if (overflow) begin
+    end else if (JUMPING) begin
+    end else if (realign) begin
+    end else if (walk_step || step_forward) begin
+      cand_metric <= forward_node[8:0];
+    end else if (STEP_BACK) begin
+      cand_metric <= back_other;
+    end
+  end
+
+  // Retire the origin once the guard has passed it
+"""
+
+
+def cand_metric_edits(jumping, step_back="step_back"):
+    block = CAND_METRIC_BLOCK.replace("JUMPING", jumping).replace("STEP_BACK", step_back)
+    return [("      cand_metric <= '0;\n", "", 1),
+            ("      cand_metric <= forward_node[8:0];\n", "", 1),
+            ("      cand_metric <= back_other;\n", "", 1),
+            ("  // Retire the origin once the guard has passed it\n", block, 1)]
+
+
+CAND_METRIC_SPLIT = Proof(
+    name="cand_metric_split",
+    mutant="rtl/fec_fano.sv: cand_metric in a block of its own, no mutant (check of the split)",
+    module="fec_fano",
+    source="rtl/fec_fano.sv",
+    edits=cand_metric_edits("jumping"),
+    breaks=cand_metric_edits("jumping", "1'b0"),
+    miter="fano_miter.sv",
+    top="fano_miter",
+    files=rtl("fec_pkg.sv", "fec_fano.sv"),
+)
+
+# Bring jumping && searching out of a copy of the decoder, with no other change
+PROBE = [("  input  logic        clk,\n", "  output logic        jumping_searching,\n  input  logic        clk,\n", 1),
+         ("\nendmodule", "\n  assign jumping_searching = jumping && searching;\n\nendmodule", 1)]
+
+JUMPING = Proof(
+    name="jumping",
+    mutant="rtl/fec_fano.sv:254: u_fano.jumping stuck at 0 as the condition of 'if (jump_done) begin', "
+           "in the logic of u_fano.cand_metric",
+    module="fec_fano",
+    source="rtl/fec_fano.sv",
+    edits=cand_metric_edits("1'b0") + PROBE,
+    breaks=[(old, new.replace("cand_metric <= forward_node[8:0];", "cand_metric <= 9'sd0;"), count)
+            for old, new, count in cand_metric_edits("1'b0")] + PROBE,
+    gold_edits=PROBE,
+    assumed=True,
+    miter="fano_jump_miter.sv",
+    top="fano_jump_miter",
+    files=rtl("fec_pkg.sv"),
+)
+
+# The mutant changes cand_metric only while jumping and searching are both high; this proves that
+# the decoder never gets there, with the two brought out of an otherwise unchanged copy.
+JUMPING_IDLE = Proof(
+    name="jumping_idle",
+    mutant="rtl/fec_fano.sv: jumping and searching never high together (the jumping mutant's only effect)",
+    module="fec_fano",
+    source="rtl/fec_fano.sv",
+    edits=[("  input  logic        clk,\n", "  output logic        jumping_searching,\n  input  logic        clk,\n", 1),
+           ("\nendmodule", "\n  assign jumping_searching = jumping && searching;\n\nendmodule", 1)],
+    breaks=[("  input  logic        clk,\n", "  output logic        jumping_searching,\n  input  logic        clk,\n", 1),
+            ("\nendmodule", "\n  assign jumping_searching = jumping && !searching;\n\nendmodule", 1)],
+    miter="fano_jump_check.sv",
+    top="fano_jump_check",
+    files=rtl("fec_pkg.sv", "fec_fano.sv"),
+)
+
+PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING]
+
+
+def make_copy(proof, edits, out, suffix):
+    text = (ROOT / proof.source).read_text()
+    for old, new, count in edits:
+        found = text.count(old)
+        if found != count:
+            raise SystemExit(f"{proof.name}: edit text found {found} times in {proof.source}, expected {count}")
+        text = text.replace(old, new)
+    text, renamed = re.subn(rf"^module {proof.module}\b", f"module {proof.module}{suffix}", text, flags=re.M)
+    if renamed != 1:
+        raise SystemExit(f"{proof.name}: module {proof.module} not found in {proof.source}")
+    out.write_text(text)
+
+
+def run(command, log, cwd, limit):
+    with open(log, "w") as handle:
+        handle.write("$ " + " ".join(command) + "\n")
+        handle.flush()
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=limit)
+        except subprocess.TimeoutExpired:
+            handle.write(f"\ntime limit of {limit} s reached\n")
+            return None
+    return result.returncode
+
+
+def prove(proof, work, broken, limit):
+    work.mkdir(parents=True, exist_ok=True)
+    mutant = work / "mutant.sv"
+    make_copy(proof, proof.breaks if broken else proof.edits, mutant, "_mutant")
+    sources = [str(ROOT / name) for name in proof.files] + [str(CELLS), str(mutant)]
+    if proof.gold_edits:
+        gold = work / "gold.sv"
+        make_copy(proof, proof.gold_edits, gold, "")
+        sources.append(str(gold))
+
+    # Flatten both copies and model every clock and latch in one global step
+    # The RTL's own assertions are left out, so that only the miter's comparison is proved. Every
+    # register starts at zero and every undefined value is 0 in both copies, as in the sign-off
+    # command's own proofs, and the miter applies a reset before the first edge.
+    script = work / "miter.ys"
+    script.write_text("\n".join([
+        "read_slang --ignore-assertions " + " ".join(sources),
+        f"read_verilog -sv -formal {HERE / proof.miter}",
+        f"hierarchy -top {proof.top}",
+        "proc",
+        "chformal -remove -cover" if proof.assumed else "chformal -remove -assume -cover",
+        "flatten",
+        "opt_clean -purge",
+        "setundef -zero",
+        "setundef -undriven -zero w:* i:* %d",
+        "opt_clean",
+        "clk2fflogic",
+        "dffunmap",
+        "opt_clean",
+        "techmap",
+        "opt -fast",
+        "aigmap",
+        "opt_clean -purge",
+        "setundef -zero",
+        "setundef -undriven -zero w:* i:* %d",
+        "setundef -zero -init",
+        "write_aiger -zinit miter.aig",
+        "",
+    ]))
+    if run(["yosys", "-q", "-l", "yosys.log", "-s", "miter.ys"], work / "yosys.run", work, limit) != 0:
+        return "ERROR", "yosys failed, see yosys.log"
+
+    # Merge the registers that both copies share, then prove what is left
+    start = time.monotonic()
+    # An assumption of the miter is its last output, which scorr takes as a constraint and fold
+    # then moves into the property.
+    if proof.assumed:
+        abc = "read_aiger miter.aig; print_stats; strash; scorr -c -C 5000; fold; print_stats; write_aiger reduced.aig"
+    else:
+        abc = ("read_aiger miter.aig; print_stats; strash; scleanup; &get; &scorr -C 5000; &put; print_stats; "
+               "write_aiger reduced.aig")
+    if run(["yosys-abc", "-c", abc], work / "scorr.log", work, limit) != 0:
+        return "ERROR", "abc failed, see scorr.log"
+    stats = re.findall(r"lat =\s*(\d+)", (work / "scorr.log").read_text())
+    latches = int(stats[-1]) if stats else -1
+    remaining = max(10, int(limit - (time.monotonic() - start)))
+    if latches == 0:
+        command = "read_aiger reduced.aig; dprove"
+    else:
+        command = f"read_aiger reduced.aig; pdr -T {remaining}"
+    if run(["yosys-abc", "-c", command], work / "prove.log", work, remaining + 30) is None:
+        return "UNDECIDED", f"no verdict within {limit} s"
+    text = (work / "prove.log").read_text()
+    seconds = time.monotonic() - start
+    if re.search(r"Networks are equivalent|Property proved|^UNSATISFIABLE", text, re.M):
+        return "PROVED", f"{latches} registers left after merging, {seconds:.1f} s"
+    if re.search(r"not equivalent|was asserted|Property DISPROVED", text):
+        return "DIFFERS", f"the miter's assertion fails, see {work.name}/prove.log"
+    return "UNDECIDED", f"no verdict, see {work.name}/prove.log"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "build/formal/mutants"))
+    parser.add_argument("--break", dest="broken", action="store_true",
+                        help="prove a mutant that the bench catches instead, which must fail")
+    parser.add_argument("--limit", type=int, default=1200, help="seconds per proof")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    proofs = [p for p in PROOFS if not args.names or p.name in args.names]
+    passed = 0
+    failed = 0
+    for proof in proofs:
+        label = "a mutant that changes an output, in place of: " if args.broken else ""
+        print(f"proof {proof.name}: {label}{proof.mutant}", flush=True)
+        verdict, detail = prove(proof, pathlib.Path(args.out) / proof.name, args.broken, args.limit)
+        print(f"proof {proof.name}: {verdict} ({detail})", flush=True)
+        if verdict == "PROVED":
+            passed += 1
+        else:
+            failed += 1
+    print(f"mutant proofs: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
