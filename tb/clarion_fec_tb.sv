@@ -627,6 +627,7 @@ module clarion_fec_tb;
 
   bit ch_send [NUM_CHANNELS];
   bit start_req [NUM_CHANNELS];
+  event start_taken;
   bit start_rate34 [NUM_CHANNELS];
   bit ch_hold [NUM_CHANNELS];
   bit ch_drop_b [NUM_CHANNELS];
@@ -683,6 +684,7 @@ module clarion_fec_tb;
         set_rate(c, start_rate34[c]);
         ch_send[c] = 1'b1;
         start_req[c] = 1'b0;
+        -> start_taken;
       end
       if (ch_send[c]) begin
         rate_acc[c] += rate_inc[c];
@@ -2110,7 +2112,9 @@ module clarion_fec_tb;
   task automatic start_channel(input int channel, input bit rate34);
     start_rate34[channel] = rate34;
     start_req[channel] = 1'b1;
-    wait (!start_req[channel]);
+    while (start_req[channel]) begin
+      @(start_taken);
+    end
   endtask
 
   // Reset, configure every enabled channel with one ring update that also
