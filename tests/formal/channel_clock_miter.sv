@@ -7,7 +7,8 @@ module channel_clock_miter (
   input logic cfg_enable,
   input logic in_valid,
   input logic busy,
-  input logic pending
+  input logic pending,
+  input logic [1:0] power_up
 );
 
   logic started = 1'b0;
@@ -39,6 +40,7 @@ module channel_clock_miter (
   );
 
   fec_channel_clock_mutant u_gate (
+    .flush_tail_power_up (power_up),
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),

@@ -17,6 +17,7 @@ module depuncture_slice #(
   input  logic        cfg_rate,
   input  logic        other_busy,
   input  logic        pending,
+  input  logic        power_up,
   output logic [61:0] observed
 );
 
@@ -82,6 +83,7 @@ module depuncture_slice #(
 
   if (MUTANT) begin : g_mutant
     fec_depuncture_mutant u_depuncture (
+      .slip_power_up    (power_up),
       .clk              (gated_clk),
       .rst_n            (rst_n),
       .flush            (flush),
@@ -144,7 +146,8 @@ module depuncture_miter (
   input logic       cfg_enable,
   input logic       cfg_rate,
   input logic       other_busy,
-  input logic       pending
+  input logic       pending,
+  input logic       power_up
 );
 
   logic started = 1'b0;
@@ -162,12 +165,12 @@ module depuncture_miter (
 
   depuncture_slice #(.MUTANT(1'b0)) u_gold (
     .clk, .reset_pin (reset_applied), .soft_reset, .in_valid, .in_i, .in_q, .in_punct, .cfg_enable, .cfg_rate,
-    .other_busy, .pending, .observed (gold)
+    .other_busy, .pending, .power_up, .observed (gold)
   );
 
   depuncture_slice #(.MUTANT(1'b1)) u_gate (
     .clk, .reset_pin (reset_applied), .soft_reset, .in_valid, .in_i, .in_q, .in_punct, .cfg_enable, .cfg_rate,
-    .other_busy, .pending, .observed (gate)
+    .other_busy, .pending, .power_up, .observed (gate)
   );
 
   always_comb begin

@@ -33,66 +33,90 @@ def rtl(*names):
 
 
 # Lost resets take their D function at every edge, as in the sign-off command's mutants.
-FLUSH_TAIL = Proof(
-    name="flush_tail",
-    mutant="rtl/fec_channel_clock.sv:90: u_clock.flush_tail is never reset",
-    module="fec_channel_clock",
-    source="rtl/fec_channel_clock.sv",
-    edits=[("""  always_ff @(posedge clk or negedge rst_n) begin
+# The register that the mutant no longer resets starts from any value: until its first clock edge it
+# shows a port of its own, which the miter drives from a free input, so that the proof covers a
+# power-up state that the reset never clears as well as a reset in mid-operation, which the miter's
+# free reset pin gives.
+def lost_reset_block(register, width, next_value):
+    bits = f"[{width - 1}:0] " if width > 1 else ""
+    return f"""  logic {bits}{register}_state;
+  logic {register}_clocked;
+
+  always_ff @(posedge clk) begin
+    {register}_clocked <= 1'b1;
+{next_value}  end
+
+  assign {register} = {register}_clocked ? {register}_state : {register}_power_up;
+"""
+
+
+def power_up_port(clock_line, register, width):
+    bits = f"[{width - 1}:0] " if width > 1 else ""
+    declaration = f"  input  logic {bits}{register}_power_up,\n"
+    return (clock_line, declaration + clock_line, 1)
+
+
+FLUSH_TAIL_RESET = """  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_tail <= '0;
     end else begin
       flush_tail <= {flush_tail[0], flush};
     end
   end
-""", """  always_ff @(posedge clk) begin
-    flush_tail <= {flush_tail[0], flush};
-  end
-""", 1)],
-    breaks=[("      flush_tail <= {flush_tail[0], flush};\n", "      flush_tail <= 2'b00;\n", 1)],
+"""
+FLUSH_TAIL_PORT = power_up_port("  input  logic clk,\n", "flush_tail", 2)
+
+FLUSH_TAIL = Proof(
+    name="flush_tail",
+    mutant="rtl/fec_channel_clock.sv:90: u_clock.flush_tail is never reset",
+    module="fec_channel_clock",
+    source="rtl/fec_channel_clock.sv",
+    edits=[FLUSH_TAIL_PORT,
+           (FLUSH_TAIL_RESET, lost_reset_block("flush_tail", 2, "    flush_tail_state <= {flush_tail[0], flush};\n"), 1)],
+    breaks=[FLUSH_TAIL_PORT,
+            (FLUSH_TAIL_RESET, lost_reset_block("flush_tail", 2, "    flush_tail_state <= 2'b00;\n"), 1)],
     miter="channel_clock_miter.sv",
     top="channel_clock_miter",
     files=rtl("fec_pkg.sv", "fec_clock_gate.sv", "fec_channel_clock.sv"),
 )
+
+SLIP_REMOVED = [power_up_port("  input  logic        clk,\n", "slip", 1),
+                ("      slip <= 1'b0;\n", "", 2),
+                ("      slip <= slip_now;\n", "", 1)]
+SLIP_PLACE = "  // Write whole words into the backtrack buffer\n"
 
 SLIP = Proof(
     name="slip",
     mutant="rtl/fec_depuncture.sv:86: u_depuncture.slip is never reset",
     module="fec_depuncture",
     source="rtl/fec_depuncture.sv",
-    edits=[("      slip <= 1'b0;\n", "", 2),
-           ("      slip <= slip_now;\n", "", 1),
-           ("  // Write whole words into the backtrack buffer\n", """  always_ff @(posedge clk) begin
-    if (flush) begin
-      slip <= 1'b0;
+    edits=SLIP_REMOVED + [(SLIP_PLACE, lost_reset_block("slip", 1, """    if (flush) begin
+      slip_state <= 1'b0;
     end else begin
-      slip <= slip_now;
+      slip_state <= slip_now;
     end
-  end
-
-  // Write whole words into the backtrack buffer
-""", 1)],
-    breaks=[("      slip <= slip_now;\n", "      slip <= 1'b0;\n", 1)],
+""") + "\n" + SLIP_PLACE, 1)],
+    breaks=SLIP_REMOVED + [(SLIP_PLACE, lost_reset_block("slip", 1, "    slip_state <= 1'b0;\n") + "\n" + SLIP_PLACE, 1)],
     miter="depuncture_miter.sv",
     top="depuncture_miter",
     files=rtl("fec_pkg.sv", "fec_reset_sync.sv", "fec_clock_gate.sv", "fec_channel_clock.sv",
               "fec_depuncture.sv"),
 )
 
+OB_READY_REMOVED = [power_up_port("  input  logic                    clk,\n", "ob_ready", 1),
+                    ("      ob_ready <= 1'b0;\n", "", 1),
+                    ("      ob_ready <= count_next != 5'(DEPTH);\n", "", 1)]
+OB_READY_PLACE = "  // Clock each FIFO entry only when it is written\n"
+
 OB_READY = Proof(
     name="ob_ready",
     mutant="rtl/fec_output.sv:125: u_output.ob_ready is never reset",
     module="fec_output",
     source="rtl/fec_output.sv",
-    edits=[("      ob_ready <= 1'b0;\n", "", 1),
-           ("      ob_ready <= count_next != 5'(DEPTH);\n", "", 1),
-           ("  // Clock each FIFO entry only when it is written\n", """  always_ff @(posedge clk) begin
-    ob_ready <= count_next != 5'(DEPTH);
-  end
-
-  // Clock each FIFO entry only when it is written
-""", 1)],
-    breaks=[("      ob_ready <= count_next != 5'(DEPTH);\n", "      ob_ready <= 1'b1;\n", 1)],
+    edits=OB_READY_REMOVED + [(OB_READY_PLACE, lost_reset_block("ob_ready", 1, """    ob_ready_state <= count_next != 5'(DEPTH);
+""") + "\n" + OB_READY_PLACE, 1)],
+    breaks=OB_READY_REMOVED + [(OB_READY_PLACE, lost_reset_block("ob_ready", 1, "    ob_ready_state <= 1'b1;\n")
+                                + "\n" + OB_READY_PLACE, 1)],
     miter="output_miter.sv",
     top="output_miter",
     files=rtl("fec_pkg.sv", "fec_clock_gate.sv", "fec_clock_mux.sv", "fec_reset_sync.sv", "fec_clock_reset.sv",
@@ -232,7 +256,8 @@ def prove(proof, work, broken, limit):
     # Flatten both copies and model every clock and latch in one global step
     # The RTL's own assertions are left out, so that only the miter's comparison is proved. Every
     # register starts at zero and every undefined value is 0 in both copies, as in the sign-off
-    # command's own proofs, and the miter applies a reset before the first edge.
+    # command's own proofs, and the miter applies a reset before the first edge and a free reset pin
+    # after it. A lost-reset mutant's own register is the exception, with its power-up value free.
     script = work / "miter.ys"
     script.write_text("\n".join([
         "read_slang --ignore-assertions " + " ".join(sources),
@@ -305,7 +330,7 @@ def main():
     for proof in proofs:
         label = "a mutant that changes an output, in place of: " if args.broken else ""
         print(f"proof {proof.name}: {label}{proof.mutant}", flush=True)
-        verdict, detail = prove(proof, pathlib.Path(args.out) / proof.name, args.broken, args.limit)
+        verdict, detail = prove(proof, pathlib.Path(args.out).resolve() / proof.name, args.broken, args.limit)
         print(f"proof {proof.name}: {verdict} ({detail})", flush=True)
         if verdict == "PROVED":
             passed += 1

@@ -19,6 +19,7 @@ module output_slice #(
   input  logic       ob_uncorr,
   input  logic [2:0] stat_lock,
   input  logic [2:0] stat_alarm,
+  input  logic       power_up,
   output logic [21:0] observed
 );
 
@@ -83,7 +84,7 @@ module output_slice #(
 
   if (MUTANT) begin : g_mutant
     fec_output_mutant u_output (
-      .clk (clk_core), .core_rst_n, .decoder_rst_n, .output_rst_n, .test_mode (1'b0), .test_enable,
+      .ob_ready_power_up (power_up), .clk (clk_core), .core_rst_n, .decoder_rst_n, .output_rst_n, .test_mode (1'b0), .test_enable,
       .ob_valid, .ob_data, .ob_tag, .ob_first, .ob_uncorr, .ob_ready, .stat_lock, .stat_alarm, .clk_out_phase,
       .out_clk, .out_data, .out_tag, .out_strobe, .out_frame, .out_uncorr, .lock, .alarm
     );
@@ -112,7 +113,8 @@ module output_miter (
   input logic       ob_first,
   input logic       ob_uncorr,
   input logic [2:0] stat_lock,
-  input logic [2:0] stat_alarm
+  input logic [2:0] stat_alarm,
+  input logic       power_up
 );
 
   logic started = 1'b0;
@@ -130,12 +132,12 @@ module output_miter (
 
   output_slice #(.MUTANT(1'b0)) u_gold (
     .core_clk, .reset_pin (reset_applied), .channel_soft_reset, .input_soft_reset, .decoder_soft_reset,
-    .byte_offered, .ob_data, .ob_tag, .ob_first, .ob_uncorr, .stat_lock, .stat_alarm, .observed (gold)
+    .byte_offered, .ob_data, .ob_tag, .ob_first, .ob_uncorr, .stat_lock, .stat_alarm, .power_up, .observed (gold)
   );
 
   output_slice #(.MUTANT(1'b1)) u_gate (
     .core_clk, .reset_pin (reset_applied), .channel_soft_reset, .input_soft_reset, .decoder_soft_reset,
-    .byte_offered, .ob_data, .ob_tag, .ob_first, .ob_uncorr, .stat_lock, .stat_alarm, .observed (gate)
+    .byte_offered, .ob_data, .ob_tag, .ob_first, .ob_uncorr, .stat_lock, .stat_alarm, .power_up, .observed (gate)
   );
 
   always_comb begin
