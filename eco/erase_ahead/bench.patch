@@ -353,7 +353,7 @@ index 9e8eaa4..bc5d48b 100644
      rs_cases(arguments.out)
      print("making Fano cases")
 diff --git a/tb/clarion_fec_tb.sv b/tb/clarion_fec_tb.sv
-index 70987ca..018291b 100644
+index a6907d7..45e46b4 100644
 --- a/tb/clarion_fec_tb.sv
 +++ b/tb/clarion_fec_tb.sv
 @@ -549,7 +549,7 @@ module clarion_fec_tb;
@@ -376,7 +376,7 @@ index 70987ca..018291b 100644
    function automatic logic [15:0] case_line(input int channel, input int line);
      return (channel == 0) ? case_channel0[line] : ((channel == 1) ? case_channel1[line] : case_channel2[line]);
    endfunction
-@@ -661,6 +665,9 @@ module clarion_fec_tb;
+@@ -662,6 +666,9 @@ module clarion_fec_tb;
      if (case_stream[channel] && case_index[channel] >= int'(case_line(channel, 0))) begin
        return 1'b0;
      end
@@ -386,7 +386,7 @@ index 70987ca..018291b 100644
      if (ch_hold[channel] && !phase_b[channel]) begin
        return 1'b0;
      end
-@@ -1715,6 +1722,10 @@ module clarion_fec_tb;
+@@ -1733,6 +1740,10 @@ module clarion_fec_tb;
      bit plausible;
      channel = cw_tag;
      seq = seq_unwrap({cw_bytes[15:8], cw_bytes[23:16]});
@@ -397,7 +397,7 @@ index 70987ca..018291b 100644
  
      // The codeword cut by a channel reset was checked byte by byte as it left.
      if (cw_channel_reset) begin
-@@ -3187,6 +3198,362 @@ module clarion_fec_tb;
+@@ -3293,6 +3304,362 @@ module clarion_fec_tb;
      end
    endtask
  
@@ -760,7 +760,7 @@ index 70987ca..018291b 100644
    initial begin
      int dummy;
      logic [8*CODE_BYTES-1:0] codeword;
-@@ -3232,6 +3599,7 @@ module clarion_fec_tb;
+@@ -3338,6 +3705,7 @@ module clarion_fec_tb;
        "delay": run_delay();
        "decoder_reset": run_decoder_reset();
        "search": run_search();
