@@ -88,12 +88,14 @@ ci:
 	$(MAKE) -j2 ci-sim ci-flow
 
 # The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
+# The mutant proofs take about 25 minutes of one core, most of it the ob_ready proof.
 ci-sim:
 	$(MAKE) -j1 model
 	$(MAKE) -j1 eco-sources
 	$(MAKE) -j4 mutants mutants-eco
 	$(MAKE) -j1 unit unit-eco
 	$(MAKE) -j1 xcheck
+	$(MAKE) -j1 mutant-proofs
 
 ci-flow:
 	$(MAKE) -j1 channel-place
