@@ -97,3 +97,160 @@ so gate-level simulation and mutants are slow. The heavy-noise checks of the
 of three seeds tried, the design itself overflowed under heavy noise.
 Gate-level runs reseed ``$urandom``, which moves channel 0's noise and bursts.
 All gate-level runs passed on release run 8's netlists.
+
+Survivors on the release 1.1 bench
+----------------------------------
+
+The bench was shortened for release 1.1 and the mutants check was run again on
+both levels, with the command ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit 70d006f, whose bench and
+patches are those of release 1.1. Both levels pass, with these survivors:
+
+::
+
+   fec_channel:  29 of 30 caught, 18 of 20 (3 proved equivalent, 1 set aside)
+     survivor 2 (all): fec_path_window.sv:516 'fill_granted || spill_granted' stuck at 1, in u_window.pm_enable
+     survivor 106 (control): fec_fano.sv:254 u_fano.jumping stuck at 0 as the condition of 'if (jump_done)', in u_fano.cand_metric
+     survivor 110 (control): fec_fano.sv:301 u_fano.step_back stuck at 0 as the condition of 'else if (step_back)', in u_fano.threshold_low
+   clarion_fec:  28 of 30 caught (2 proved equivalent), 17 of 20
+     survivor 16 (all): fec_channel_clock.sv:90 flush_tail is never reset
+     survivor 27 (all): fec_path_window.sv:150 'bottom_gap != 10'd0' stuck at 1, in u_window.bottom_wanted
+     survivor 103 (control): fec_path_window.sv:329 fill_pending set in the flush branch
+     survivor 106 (control): fec_depuncture.sv:86 slip is never reset
+     survivor 109 (control): fec_output.sv:125 ob_ready is never reset
+
+The ECO's configurations, run the same way on the patched copy after ``make
+eco-sources``, give the same survivors, except that the command's own proof
+settles the partition's 106 there:
+
+::
+
+   fec_channel_eco:  29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
+   clarion_fec_eco:  28 of 30 caught (2 proved equivalent), 17 of 20; survivors 16, 27, 103, 106 and 109
+
+.. list-table:: Mutants caught on release 1.1's bench
+   :header-rows: 1
+
+   * - Configuration
+     - All
+     - Control
+     - Survivors
+   * - ``fec_channel``
+     - 29 of 30
+     - 18 of 20
+     - 2, 106, 110
+   * - ``clarion_fec``
+     - 28 of 30
+     - 17 of 20
+     - 16, 27, 103, 106, 109
+   * - ``fec_channel_eco``
+     - 29 of 30
+     - 19 of 20
+     - 2, 110
+   * - ``clarion_fec_eco``
+     - 28 of 30
+     - 17 of 20
+     - 16, 27, 103, 106, 109
+
+The chip's survivors are the five that a clean run of main printed before
+this work, so the shortened runs lost no catch there. The ECO's patch changes
+only the path window, so the lost-reset proofs below, which are made on
+release 1.0's units, hold for the ECO's RTL as well.
+
+Lost resets
+~~~~~~~~~~~
+
+The sign-off command simulates a mutant from a start of all ones and proves
+equivalence from a start of zeros, and a mutant whose register is never reset
+shows only where that register holds something other than its reset value: at
+power-up, and when a reset arrives in mid-operation. ``make mutant-proofs``
+builds a miter of the unit against its mutant with the clocks and latches in
+one global step. Both copies see one reset before the first clock edge and a
+free reset pin after it, so a reset can arrive in any cycle. The mutant's
+register shows a free input of the miter until its first clock edge, so it
+starts from any value, while every other register starts at zero in both
+copies. Each proof must end in a verdict. ``PROOF_BREAK=1`` replaces each
+mutant with one that does change an output (the register stuck at its reset
+value, or ``ob_ready`` stuck at 1) and every proof then fails.
+
+.. list-table:: Lost-reset proofs (``make mutant-proofs``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Verdict
+     - With ``PROOF_BREAK=1``
+   * - 16, ``flush_tail`` never reset
+     - proved, 53 registers left after merging, 0.2 s
+     - fails (miter assertion)
+   * - 106 (chip), ``slip`` never reset
+     - proved, 447 registers left after merging, 6.7 s
+     - fails
+   * - 109, ``ob_ready`` never reset
+     - proved, 706 registers left, 870 s and 1,300 s of pdr in two runs; the
+       proof rests on the ``ob_valid`` proof of the decoder (proved, 0.3 s)
+     - fails
+
+The ``ob_ready`` proof is the slow one. Its pdr run took 870 s on a machine
+that also ran a release build, and 1,300 s with three mutant simulations
+beside it, after a first try under that load had stopped undecided at the
+earlier limit of 1,200 s. ``PROOF_LIMIT`` is therefore 2,400 s, and ``make
+mutant-proofs`` takes about 25 minutes of one core. Interpolation
+(400 s) and ``dprove`` (160 s) gave no verdict, and signal correspondence
+merges none of the FIFO's registers between the copies at any induction depth
+up to 16. No bench run can catch these three, because the proofs cover every
+input sequence, mid-operation resets included.
+
+The partition's survivor 106 (``jumping`` in the logic of ``cand_metric``) is
+covered by the proofs of the same commit: ``cand_metric_split`` shows that the
+mutant's own block changes nothing by itself, ``jumping_idle`` that the
+decoder never searches with a jump pending, and ``jumping`` that the mutant
+changes no output under that condition.
+
+Survivors still open
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What was tried
+   * - 27, ``bottom_gap != 0`` stuck at 1 (chip)
+     - The window then keeps three backtrack words below the decoder instead
+       of two. The extra bottom read uses a port B cycle that no refill wants,
+       so it can only delay the span filler by a cycle, and through it a jump
+       that waits for the filler. The interface specification gives the
+       filler's time only as about 1,100 cycles for a 3,328-branch span and
+       fixes no output cycle under a heavy search load, so no bench check of
+       it can be written from the specification. A unit proof would need the
+       path window with its memories, or a memory model that gives both
+       copies the same word for the same address, and was not attempted in
+       this round.
+   * - 103, ``fill_pending`` set in a flush (chip)
+     - After a flush the mutant issues one path memory read of the word left
+       in ``fill_address``, which lands in a slot of the bit window. The
+       decoder restarts with the walk from depth 0, which writes the bits of
+       the slots that it later reads before it reads them, so the landed word
+       is overwritten unread. This is argued from the RTL and from the pin
+       traces of the first study, not proved. A unit proof has the same
+       memory problem as 27, with the decoder's moves as a further
+       constraint, and was not attempted.
+   * - 110, ``step_back`` as the condition of ``threshold_low`` (partition)
+     - The mutant keeps the old low threshold bits on a lowered backward
+       move. That shows only if a threshold spacing change is applied between
+       such a move and the next forward move, a window of about one cycle.
+       The specification lets the spacing change at any node move, so the
+       mutant is not equivalent, but a test must place a ring commit on a
+       core cycle chosen from the decoder's own moves, which the model does
+       not predict to the cycle. Still a survivor.
+   * - 2, ``pm_enable`` stuck at 1 for fill and spill (partition)
+     - Extra path memory reads with the write pin low. Each lands in the read
+       register at the macro pins, and no granted read takes its data from
+       there later than the next cycle. An earlier draw set the same mutant
+       aside by the command's own RAM rule; this run counts it as a survivor.
+       Argued, not proved.
+
+Each of these four stands in ``tb/pending`` under a key of the project's own,
+since both levels meet their bars. The jumping and lost-reset survivors are
+proved and need no row.
