@@ -55,7 +55,7 @@ that decided something:
   partition signed off by release run 6
 - ``correlation.rst``: the chip's ECO rounds against sign-off, and the
   partition's timing views against flat timing
-- ``bench_time.rst``: the bench's runs shortened for release 1.1, per run
+- ``bench_time.rst``: the bench's runs shortened after release 1.1, per run
   before and after
 - ``mutant_survivors.rst``: the survivors of the mutants check, the tests and
   proofs that answer them

@@ -6,7 +6,8 @@ configuration, then again for every mutant and for every gate-level start, and
 its bench check adds up the wall time of the runs ("the runs took N s in
 all"). Its help asks for 40 s at most, together. The bench of release 1.0,
 as it stood on main at 4d1ad2b, took 55 s there on the partition's
-configuration, so release 1.1 shortens the runs without dropping a check.
+configuration, so the runs were shortened after release 1.1's run without
+dropping a check.
 
 Changes
 -------
@@ -39,7 +40,7 @@ Simulated time is exact. CPU time is the best of three sequential passes of
 each run alone, on a machine that was also running a release build (load
 average 6 to 13), so single figures move by up to 20% between passes.
 
-.. list-table:: Per run, the bench at 4d1ad2b against release 1.1's
+.. list-table:: Per run, the bench at 4d1ad2b against the shortened one
    :header-rows: 1
 
    * - Run

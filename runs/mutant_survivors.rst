@@ -98,13 +98,14 @@ of three seeds tried, the design itself overflowed under heavy noise.
 Gate-level runs reseed ``$urandom``, which moves channel 0's noise and bursts.
 All gate-level runs passed on release run 8's netlists.
 
-Survivors on the release 1.1 bench
-----------------------------------
+Survivors on the shortened bench
+--------------------------------
 
-The bench was shortened for release 1.1 and the mutants check was run again on
-both levels, with the command ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit 70d006f, whose bench and
-patches are those of release 1.1. Both levels pass, with these survivors:
+The bench was shortened after release 1.1's run, and the mutants check was
+run again on both levels with ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit 70d006f, which holds the
+shortened bench and the ECO's patches, its bench patch regenerated for the
+shortened runs. Both levels pass, with these survivors:
 
 ::
 
@@ -128,7 +129,7 @@ settles the partition's 106 there:
    fec_channel_eco:  29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
    clarion_fec_eco:  28 of 30 caught (2 proved equivalent), 17 of 20; survivors 16, 27, 103, 106 and 109
 
-.. list-table:: Mutants caught on release 1.1's bench
+.. list-table:: Mutants caught on the shortened bench
    :header-rows: 1
 
    * - Configuration
