@@ -8,7 +8,7 @@ BUILD := build
 
 .PHONY: signoff-1.0 release-layouts
 .PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip
-.PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-sim ci-flow signoff clean
+.PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-mutants ci-units ci-proofs ci-flow signoff clean
 
 all: bench
 
@@ -83,20 +83,23 @@ unit:
 	bash tests/unit/run_chip.sh
 
 # Continuous integration
-# The simulations and the flow share no files, so they run side by side.
+# The patched sources are written once, ahead of the jobs that read them. The simulations, the proofs
+# and the flow share no other files, so they run side by side. The mutant proofs take about 25 minutes
+# of one core, most of it the ob_ready proof, so they start with the rest.
 ci:
-	$(MAKE) -j2 ci-sim ci-flow
+	$(MAKE) -j1 model eco-sources
+	$(MAKE) -j4 ci-mutants ci-units ci-proofs ci-flow
 
-# The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
-# The mutant proofs take about 25 minutes of one core, most of it the ob_ready proof.
-ci-sim:
-	$(MAKE) -j1 model
-	$(MAKE) -j1 eco-sources
+ci-mutants:
 	$(MAKE) -j4 mutants mutants-eco
-	$(MAKE) -j1 unit unit-eco
-	$(MAKE) -j1 xcheck
+
+ci-units:
+	$(MAKE) -j1 unit unit-eco-run xcheck
+
+ci-proofs:
 	$(MAKE) -j1 mutant-proofs
 
+# The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
 ci-flow:
 	$(MAKE) -j1 channel-place
 	$(MAKE) -j1 chip-synth
@@ -230,6 +233,10 @@ eco-study: eco-sources
 # The ECO's unit testbench of the path window, which compares every other pin with release 1.0's RTL
 .PHONY: unit-eco
 unit-eco: eco-sources
+	$(MAKE) unit-eco-run
+
+.PHONY: unit-eco-run
+unit-eco-run:
 	PATH_WINDOW_REFERENCE=$(CURDIR)/rtl bash $(ECO_SOURCE)/tests/unit/run_path_window.sh $(CURDIR)/$(ECO_SOURCE)/rtl
 
 # The chip on the ECO'd partition
