@@ -242,18 +242,19 @@ unit-eco-run:
 # The chip on the ECO'd partition
 # The chip's netlist, placement and wiring stay release 1.0's. Its database takes the partition's
 # antenna figures on the partition's master, so that the antenna check reaches the nets into the
-# partitions, and the netlist is marked current with it, since no connection changed. Only its layout
-# is streamed again, with the partition's new GDS, and takes its seal ring and fill as before.
+# partitions, and its DEF is written from that database. The netlist is marked current with it, since
+# no connection changed. Only its layout is streamed again, with the partition's new GDS, and takes its
+# seal ring and fill as before.
 .PHONY: chip-erase-ahead
 chip-erase-ahead:
 	mkdir -p $(ECO_CHIP) $(FLOW_BUILD)/clarion_fec/logs/ihp-sg13g2/clarion_fec/erase_ahead
-	for file in 6_final.def 6_final.v 6_final.sdc; do \
+	for file in 6_final.v 6_final.sdc; do \
 	  cp -p $(CHIP_ECO_RESULTS)/$$file $(ECO_CHIP)/$$file || exit 1; \
 	done
 	$(MAKE) channel-eco-antenna-lef
 	$(OPENROAD) -python -no_splash -exit $(CHIP_BLOCK)/partition_antenna.py $(CHIP_ECO_RESULTS)/6_final.odb \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_CHANNEL)/routed_views/fec_channel_antenna.lef \
-	  $(ECO_CHIP)/6_final.odb
+	  $(ECO_CHIP)/6_final.odb $(ECO_CHIP)/6_final.def
 	touch $(ECO_CHIP)/6_final.v
 	$(call orfs,clarion_fec) FLOW_VARIANT=erase_ahead CHANNEL_LAYOUT=$(CURDIR)/$(ECO_CHANNEL) \
 	  CHANNEL_VIEWS=$(CURDIR)/$(ECO_CHANNEL)/routed_views do-gds

@@ -4,7 +4,7 @@ import sys
 
 import odb
 
-chip_in, tech_lef, partition_lef, chip_out = sys.argv[1:5]
+chip_in, tech_lef, partition_lef, chip_out, def_out = sys.argv[1:6]
 
 # Read the chip and, in a scratch database, the partition's abstract with its antenna figures
 chip = odb.dbDatabase.create()
@@ -45,3 +45,9 @@ if gate_pins == 0:
 odb.write_db(chip, chip_out)
 print("partition_antenna: %d of %d pins with a gate area, written to %s" % (
     gate_pins, len(source.getMTerms()), chip_out))
+
+# Write the DEF from the same database, so that checks which read it see it as current
+if not odb.write_def(chip.getChip().getBlock(), def_out):
+    print("partition_antenna: FAIL, could not write %s" % def_out)
+    sys.exit(2)
+print("partition_antenna: DEF written to %s" % def_out)
