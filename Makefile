@@ -29,22 +29,24 @@ bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
 # Testbench with coverage and mutants, as CI runs it
+# CI runs the four configurations side by side with MUTANT_CORES=3 each.
+MUTANT_CORES ?= $(SIGNOFF_CORES)
 mutants: mutants-channel mutants-chip
 
 mutants-channel:
-	$(SIGNOFF) run signoff/fec_channel.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel.mutants
+	$(SIGNOFF) run signoff/fec_channel.toml -j $(MUTANT_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel.mutants
 
 mutants-chip:
-	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
+	$(SIGNOFF) run signoff/clarion_fec.toml -j $(MUTANT_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec.mutants
 
 # The same on the ECO's patched sources, after make eco-sources
 mutants-eco: mutants-channel-eco mutants-chip-eco
 
 mutants-channel-eco:
-	$(SIGNOFF) run signoff/fec_channel_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel_eco.mutants
+	$(SIGNOFF) run signoff/fec_channel_eco.toml -j $(MUTANT_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fec_channel_eco.mutants
 
 mutants-chip-eco:
-	$(SIGNOFF) run signoff/clarion_fec_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec_eco.mutants
+	$(SIGNOFF) run signoff/clarion_fec_eco.toml -j $(MUTANT_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/clarion_fec_eco.mutants
 
 # Include the flow first, because the views and checks read its result folders
 include flow/flow.mk
@@ -91,7 +93,7 @@ ci:
 	$(MAKE) -j4 ci-mutants ci-units ci-proofs ci-flow
 
 ci-mutants:
-	$(MAKE) -j4 mutants mutants-eco
+	$(MAKE) -j4 mutants mutants-eco MUTANT_CORES=3
 
 ci-units:
 	$(MAKE) -j1 unit unit-eco-run xcheck
@@ -260,9 +262,12 @@ chip-erase-ahead:
 	  CHANNEL_VIEWS=$(CURDIR)/$(ECO_CHANNEL)/routed_views do-gds
 	$(MAKE) -W $(ECO_CHIP)/6_final.gds $(ECO_CHIP)/clarion_fec.gds
 
-$(ECO_CHIP)/clarion_fec.gds: $(ECO_CHIP)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc
+# Metal4 takes the chip's own fill as well, since the partition's new wires left the kit's fill short
+$(ECO_CHIP)/clarion_fec.gds: $(ECO_CHIP)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc \
+  $(CHIP_BLOCK)/metal4_fill.drc
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
 	  -rd input=$< -rd output=$(@:.gds=_front.gds)
 	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)
+	klayout -b -r $(CHIP_BLOCK)/metal4_fill.drc -rd input=$(@:.gds=_rows.gds) -rd output=$(@:.gds=_metal4.gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
-	  -rd no_activ -rd output_file=$@ $(@:.gds=_rows.gds)
+	  -rd no_activ -rd output_file=$@ $(@:.gds=_metal4.gds)
