@@ -180,8 +180,7 @@ signoff:
 	$(MAKE) chip-erase-ahead
 	$(SIGNOFF) run signoff/clarion_fec_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/clarion_fec_eco \
 	  || touch $(BUILD)/signoff/clarion_fec_eco.missed
-	$(MAKE) -k $(ECO_CHECK_VARS) xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels \
-	  idle-power top-layer bonding-gds views
+	$(MAKE) eco-checks
 	@for level in fec_channel_eco clarion_fec_eco; do \
 	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
 	done
@@ -227,6 +226,12 @@ ECO_CHECK_VARS := XCHECK_DESIGN=designs/clarion_fec_eco.json \
   VIEWS_CHANNEL_SIGNOFF=$(CURDIR)/$(ECO_CHANNEL_SIGNOFF) VIEWS_CHIP_SIGNOFF=$(CURDIR)/$(ECO_CHIP_SIGNOFF) \
   CHANNEL_VIEW_LIBERTY=$(CURDIR)/flow/views/liberty_flat.tcl VIEW_SLEWS=$(CURDIR)/build/flow/fec_channel/pin_slews.txt \
   VIEWS_CHANNEL_ANTENNA=1
+
+# The project's checks on the ECO's layouts, each run even where another fails
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k $(ECO_CHECK_VARS) xcheck scan-check scan-check-chip check-bonding flat-timing buses ir-levels \
+	  idle-power top-layer bonding-gds views
 
 # The study of the reference model, 1.0 against the ECO on the same streams
 eco-study: eco-sources
