@@ -48,7 +48,7 @@ The chip is bonded into a 64-pin QFN with 16 leads on each side. Each lead is
 bonded to one pad of the I/O ring, 44 for signals and 20 for supplies. The die
 is 2,698.92 um square. The core is 1,970.40 x 1,973.16 um and starts 362.88 um
 from the west and south edges, which puts its east edge at x = 2,333.28 um.
-Sign-off run ``clarion_fec`` of release run 8 (commit 71df06c) reported
+Sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1) reported
 7.284 mm2 of die. Leads are numbered counter-clockwise, seen from the top,
 starting at the north end of the west edge. The bonding table in the Bonding
 document gives the lead, pad instance and cell of each pad, and
@@ -377,11 +377,9 @@ budgets apply at the pins, any difference in board trace delay between
 ``out_clk`` and these two pins comes out of the board margin. The ring pins are
 sampled directly from their pads.
 
-Sign-off run ``clarion_fec`` of release run 8 (commit 71df06c) found no
+Sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1) found no
 timing miss in either mode at the three corners, these budgets included, with
-a worst setup slack of +0.053 ns and a worst hold slack of +0.095 ns. Its slack
-check failed only because a pending row that no longer applied was still
-listed.
+a worst setup slack of @CHIP_SETUP@ and a worst hold slack of @CHIP_HOLD@.
 
 Idle behaviour
 --------------
@@ -408,11 +406,11 @@ keep running with ``sym_valid`` low, as it does in the idle run. The next
 carrier starts from an empty channel, and no byte from before the gap leaves.
 ``lock[c]`` rises again when frame sync has seen three unique words.
 
-``make idle-power`` in release run 8 (commit 71df06c) compared the idle run
+``make idle-power`` in release run 10 (release 1.1) compared the idle run
 of the testbench with its workload run at the typical corner, on the final
 netlists and sign-off parasitics of both levels. Idle standard-cell power is
-12.94% of full-load standard-cell power, within the limit of 15% in the
-specification, and 12.59% with the pads and SRAMs included.
+12.95% of full-load standard-cell power, within the limit of 15% in the
+specification, and 12.60% with the pads and SRAMs included.
 
 .. list-table:: Idle and full-load power, typical corner, mW
    :header-rows: 1
@@ -422,8 +420,8 @@ specification, and 12.59% with the pads and SRAMs included.
      - Idle
      - Full load
    * - Standard cells
-     - 6.181
-     - 47.760
+     - 6.184
+     - 47.762
    * - SRAMs
      - 0.003
      - 0.234
@@ -431,11 +429,11 @@ specification, and 12.59% with the pads and SRAMs included.
      - 0.022
      - 1.285
    * - All
-     - 6.206
-     - 49.277
+     - 6.209
+     - 49.278
 
 Most of the idle standard-cell power is taken by the chip's clock tree and top
-(3.792 mW) and by the partitions' clock trees and tops (0.883 mW).
+(3.792 mW) and by the partitions' clock trees and tops (0.887 mW).
 
 Test mode and scan
 ------------------
@@ -488,8 +486,8 @@ synchronizer.
      - 2,166
 
 The lengths were measured by ``make scan-check-chip`` on the final layout of
-release run 8 (commit 71df06c), and ``make check-floorplan`` counted the same
-registers on each chain. The partition's 1,395 flops were measured by
+release run 10 (release 1.1), and ``make check-floorplan`` counted the same
+registers on each chain in release run 8 (commit 71df06c). The partition's 1,395 flops were measured by
 ``make scan-check`` on the partition in the same run, and the chip-level count
 is the rest of each chain. The check shifted alternating and random patterns
 through all three chains at 25 MHz and got all bits back intact and not
@@ -551,7 +549,7 @@ the streamed GDS against the bonding table.
 
 The views cover the three corners given under Supplies, with the typical
 corner at 1.20 V and 25 C. The timing views of the chip read the new views of
-the partition. In release run 8 (commit 71df06c), ``make views`` read back the
+the partition. In release run 10 (release 1.1), ``make views`` read back the
 views of both levels with 22 checks passed, and the bond pads of the final DEF
 and GDS matched the bonding table. A rebuild from another commit can give a
 different layout.
@@ -568,8 +566,8 @@ with the partition's sign-off parasitics, and with the 5% derates counted into
 every setup and hold value. Setup is counted at the slowest slew over the three
 partitions, and hold at the fastest. The table gives flat slack less the
 views' slack over all partition pins, in function mode, on the final layouts of
-the rebuild of commit deccc94 on 2026-12-24. A negative figure is margin that
-the views claim and the flat design does not have.
+release run 10 (release 1.1), as ``make flat-timing`` printed it. A negative
+figure is margin that the views claim and the flat design does not have.
 
 .. list-table:: Flat less views slack at the partition pins, ns
    :header-rows: 1
@@ -581,25 +579,25 @@ the views claim and the flat design does not have.
      - Outputs, setup
      - Outputs, hold
    * - Slow
-     - -0.013 to +0.226
-     - -0.008 to +0.289
-     - +0.088 to +0.105
-     - -0.094 to -0.075
+     - -0.012 to +0.285
+     - -0.009 to +0.288
+     - +0.083 to +0.104
+     - -0.093 to -0.073
    * - Typical
-     - -0.007 to +0.120
-     - -0.005 to +0.184
-     - +0.053 to +0.069
+     - -0.006 to +0.121
+     - -0.006 to +0.183
+     - +0.052 to +0.068
      - -0.062 to -0.047
    * - Fast
-     - -0.006 to +0.083
-     - -0.004 to +0.116
-     - +0.038 to +0.045
+     - -0.005 to +0.083
+     - -0.005 to +0.116
+     - +0.037 to +0.045
      - -0.040 to -0.033
 
-At the inputs, the views are within 13 ps of flat timing on the optimistic
+At the inputs, the views are within 12 ps of flat timing on the optimistic
 side. Where your chip drives a pin faster than the slowest of the three
 partitions, they are pessimistic, because the three share one model. At the
-outputs, clock-to-output reads up to 0.105 ns long, because the model holds
+outputs, clock-to-output reads up to 0.104 ns long, because the model holds
 each output buffer against a lumped load. The routed wire behind the pin
 shields part of that load. Keep at least 0.1 ns of hold margin on paths that
 start at a partition output.
@@ -607,22 +605,18 @@ start at a partition output.
 The setup and hold of ``rst_n`` are the recovery and removal checks of the
 partition's reset tree, and they count the partition's clock latency. A
 maximum delay through ``rst_n`` that ignores clock latency, such as the chip's
-reset bound in shift mode, therefore reads up to 1.71 ns optimistic through the
-views (slow corner). ``make flat-timing`` checks that bound.
+reset bound in shift mode, therefore reads up to 1.69 ns optimistic through the
+views (slow corner, release run 10). ``make flat-timing`` checks that bound.
 
 Views written by plain ``make views`` leave the derates and the input slews out.
-At the slow corner, they read up to 0.480 ns optimistic for setup at ``rst_n``
+On release 1.0's partition at the slow corner, they read up to 0.480 ns optimistic for setup at ``rst_n``
 and 0.174 ns for hold at ``in_i[2]``. The flow's own views, which also use
 their own extraction, read 0.758 and 0.152 ns optimistic there.
 
 Open items
 ----------
 
-The chip is not signed off. Sign-off run ``clarion_fec`` of release run 8
-(commit 71df06c) ended "SIGNOFF FAIL clarion_fec (not signed off): 25 passed;
-failed: gatesim, slack, electrical, goals; open: routing". Slack, gatesim and
-the outline goal met their limits and failed only because their pending rows
-were still listed, and those rows have since been removed. Two items remain:
+The chip is not signed off: @CHIP_OPEN_TEXT@
 
 .. list-table:: Open items
    :header-rows: 1
@@ -635,19 +629,9 @@ were still listed, and those rows have since been removed. Two items remain:
    * - ``routing:top_layer``
      - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
        um and 43 more)
-     - sign-off run ``clarion_fec`` of release run 8 (commit 71df06c)
+     - sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1)
      - The I/O pads and bond pads of the PDK join on TopMetal2, which the
        specification reserves for power, and the sign-off command cannot
        tell a bond pad from a routed signal. It is listed in ``tb/pending``
        as a ``tool:`` row. ``make top-layer`` stands in for it and found no
-       signal wire or via above TopMetal1 in the same run.
-   * - ``electrical``
-     - ``u_clock_reset/u_symbol_sync/wire3019``, a ``sg13g2_buf_1``, drives
-       509.3 fF against 300 fF, and 13 pins see 3.277 ns of slew against
-       2.507 ns (slow corner, both modes)
-     - sign-off run ``clarion_fec`` of release run 8 (commit 71df06c)
-     - The first ECO round buffered the reset request of the symbol domain's
-       reset synchronizer with this small buffer, and no later round saw its
-       routed load. The later ECO rounds repair slew and capacitance on the
-       sign-off parasitics from commit 15aefea. No release run has confirmed
-       the fix yet.
+       signal wire or via above TopMetal1 on the same layout.

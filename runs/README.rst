@@ -59,6 +59,10 @@ that decided something:
   before and after
 - ``mutant_survivors.rst``: the survivors of the mutants check, the tests and
   proofs that answer them
+- ``erase_ahead_study.rst``, ``erase_ahead_bench.rst``: the model study and
+  the bench run of release 1.1's ECO
+- ``release_1_1.rst``: release run 10, the ECO's rounds and the chip on the
+  ECO'd partition
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
@@ -155,6 +159,14 @@ that decided something:
    "mutants on the new bench", "18:20, fe590e4", "both", "mutants and gatesim", "-", "-", "-", "-", "-", "-", "Partition 29/30 and 18/20, chip 28/30 and 17/20; gatesim passes on release run 8's netlists (mutant_survivors.rst)."
    "antenna areas trial", "01:55 (2026-12-24), 772025f on the layouts of a rebuild of deccc94", "both", "chip antenna check with the partition's pin areas", "-", "-", "-", "-", "-", "153 partition inputs judged", "PASS, note names only the two pad cells. Worst channel 1 scan_in, ratio 2,044 against 96,852 with the chip's diode (200 without)."
    "ir-levels on the voltage files", "02:00 (2026-12-24), 772025f on the same rebuild", "both", "project check", "-", "-", "-", "-", "-", "VDD 0.4187%, VSS 0.3921% over both levels", "PASS without the report's figures. IR_BREAK=1 fails 6 density items."
+   "ECO trial on copies of release run 10's databases", "05:51 (2026-12-24), a77fd06 with stand-in pin slews, 4 threads", "partition", "functional ECO, two timing rounds, sign-off", "+0.2055", "0.000", "+0.0609", "-", "0", "387 added, 127 removed, 1 resized, 844 nets rerouted", "FAIL on record alone (no row yet for fec_channel_eco), 30 passed. Rounds within 1 ps of sign-off."
+   "chip ECO trial on the same copies", "07:02 (2026-12-24), a77fd06, 4 jobs", "chip", "stream and sign-off without drc, gatesim and mutants, own checks", "+0.055", "0.000", "+0.095", "-", "-", "0 cells changed", "PARTIAL, 10 passed, routing open. Own checks pass but top-layer (DEF older than its database, fixed at d2894ab)."
+   "fec_channel_eco.round1 (release run 10)", "05:58 (2026-12-24), a77fd06", "partition", "sign-off of the functional ECO", "+0.084", "0.000", "+0.0609", "-", "-", "15 fanout misses (10 against 8) on new cells", "Read by timing round 1: 15 cells added, input867 resized. Flow within 1.0 ps."
+   "fec_channel_eco.round2 (release run 10)", "06:11 (2026-12-24), a77fd06", "partition", "sign-off of timing round 1", "+0.2055", "0.000", "+0.0609", "-", "-", "-", "Round 2 repaired nothing. Flow within 0.9 ps."
+   "fec_channel_eco (release run 10)", "06:34 (2026-12-24), a77fd06", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "12,445 synthesized, 207,567 um2, 12.018 mW", "SIGNOFF PASS, 30 passed. Figures recorded."
+   "clarion_fec_eco (release run 10)", "07:35 (2026-12-24), a77fd06", "chip", "sign-off with record on the ECO'd partition", "+0.055", "0.000", "+0.095", "-", "1 (M4Fil.h 24.957%)", "0 cells changed, 43.265 mW", "SIGNOFF FAIL, 29 passed; drc failed, routing open (release_1_1.rst)."
+   "own checks (release run 10)", "08:04 (2026-12-24), a77fd06", "both", "project checks on the ECO's layouts", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.95%, IR 0.429% / 0.392%", "All pass but top-layer (DEF date). make exit 2."
+@CONT_ROWS@
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -2007,17 +2007,19 @@ module clarion_fec_tb;
 
   // Check the reset levels of the output pins at every core edge from the eighth one in a chip
   // reset until the pin checks start after the release, whatever the registers held before.
-  // A flop is cleared on a clock edge of its domain while it is in reset, and the output registers
-  // run on every fourth core edge, so from a random power-up state the pins can show it for two of
-  // their periods.
+  // A flop is cleared on a clock edge of its domain while it is in reset. The pins are undefined
+  // until the first reset has been released (integration guide, Power-up and reset), so the
+  // first reset is checked from its release on.
   int reset_edges = 0;
+  bit released_once = 1'b0;
   always @(negedge rst_n) reset_edges = 0;
+  always @(posedge rst_n) if (reset_seen) released_once = 1'b1;
   always @(posedge core_clk) begin
     string phase;
     if (!rst_n) begin
       reset_edges = reset_edges + 1;
     end
-    if (reset_seen && !check_pins && (rst_n || reset_edges >= 8) && (out_strobe !== 1'b0 || out_data !== 8'd0 || out_tag !== 2'd0
+    if (reset_seen && !check_pins && (rst_n || (released_once && reset_edges >= 8)) && (out_strobe !== 1'b0 || out_data !== 8'd0 || out_tag !== 2'd0
         || out_frame !== 1'b0 || out_uncorr !== 1'b0 || lock !== 4'd0 || alarm !== 1'b0 || scan_out !== 3'd0)) begin
       phase = rst_n ? "just after" : "during";
       fail($sformatf("output pins not at their reset levels %s the chip reset: strobe %b data %02h tag %0d frame %b uncorr %b lock %b alarm %b scan %b",
