@@ -379,7 +379,7 @@ sampled directly from their pads.
 
 Sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1) found no
 timing miss in either mode at the three corners, these budgets included, with
-a worst setup slack of @CHIP_SETUP@ and a worst hold slack of @CHIP_HOLD@.
+a worst setup slack of +0.055 ns and a worst hold slack of +0.095 ns.
 
 Idle behaviour
 --------------
@@ -616,7 +616,11 @@ their own extraction, read 0.758 and 0.152 ns optimistic there.
 Open items
 ----------
 
-The chip is not signed off: @CHIP_OPEN_TEXT@
+The chip is not signed off: its last sign-off run, ``clarion_fec_eco`` at commit da55780,
+ended "SIGNOFF FAIL clarion_fec_eco (not signed off): 29 passed; failed:
+levels; open: routing". ``levels`` fails because the partition's run at the
+same commit fails gate-level simulation on the bench's check of the output
+pins' reset levels, whose cause was not traced.
 
 .. list-table:: Open items
    :header-rows: 1

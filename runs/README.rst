@@ -166,7 +166,10 @@ that decided something:
    "fec_channel_eco (release run 10)", "06:34 (2026-12-24), a77fd06", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "12,445 synthesized, 207,567 um2, 12.018 mW", "SIGNOFF PASS, 30 passed. Figures recorded."
    "clarion_fec_eco (release run 10)", "07:35 (2026-12-24), a77fd06", "chip", "sign-off with record on the ECO'd partition", "+0.055", "0.000", "+0.095", "-", "1 (M4Fil.h 24.957%)", "0 cells changed, 43.265 mW", "SIGNOFF FAIL, 29 passed; drc failed, routing open (release_1_1.rst)."
    "own checks (release run 10)", "08:04 (2026-12-24), a77fd06", "both", "project checks on the ECO's layouts", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.95%, IR 0.429% / 0.392%", "All pass but top-layer (DEF date). make exit 2."
-@CONT_ROWS@
+   "chip re-streamed (release run 10's databases)", "08:41 (2026-12-24), c73b865", "chip", "stream with the Metal4 fill, own checks", "-", "-", "-", "-", "-", "Metal4 29.6% in the window before the kit's fill, 50.95% global", "Own checks all pass, top-layer included (make exit 0)."
+   "fec_channel_eco (on the shortened bench)", "09:50 (2026-12-24), da55780", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "same layout", "SIGNOFF FAIL, 29 passed; gatesim fails the pin reset-level check at seed 2 (pending)."
+   "clarion_fec_eco (re-streamed)", "10:18 (2026-12-24), da55780", "chip", "sign-off with record", "+0.055", "0.000", "+0.095", "-", "0", "43.284 mW", "SIGNOFF FAIL, 29 passed; levels failed on the partition's report, routing open. DRC passes."
+   "CI", "08:41 (2026-12-24), d4a14e2", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 41 minutes with an empty HOME while sign-off runs shared the machine."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -17,6 +17,24 @@ clarion_fec,setup_slack_ns,0.054904
 clarion_fec,synth_cells,12245
 clarion_fec,timed_endpoints,13763
 clarion_fec,wire_length_um,931003
+clarion_fec_eco,bench_idle_from_ns,161216
+clarion_fec_eco,bench_idle_to_ns,549536
+clarion_fec_eco,bench_throughput_mbps,25.645
+clarion_fec_eco,bench_workload_from_ns,1.45083e+06
+clarion_fec_eco,bench_workload_to_ns,2.28936e+06
+clarion_fec_eco,cell_area_um2,310498
+clarion_fec_eco,core_area_um2,3.88791e+06
+clarion_fec_eco,die_area_um2,7.28417e+06
+clarion_fec_eco,excepted_endpoints,4756
+clarion_fec_eco,exceptions,16
+clarion_fec_eco,hold_slack_ns,0.095373
+clarion_fec_eco,max_delays_ns,29.708
+clarion_fec_eco,period_ns,9.708
+clarion_fec_eco,power_mw,43.2649
+clarion_fec_eco,setup_slack_ns,0.054904
+clarion_fec_eco,synth_cells,12245
+clarion_fec_eco,timed_endpoints,13763
+clarion_fec_eco,wire_length_um,931003
 fec_channel,bench_idle_from_ns,161216
 fec_channel,bench_idle_to_ns,549536
 fec_channel,bench_throughput_mbps,25.645
@@ -34,3 +52,21 @@ fec_channel,setup_slack_ns,0.201908
 fec_channel,synth_cells,12224
 fec_channel,timed_endpoints,8088
 fec_channel,wire_length_um,622184
+fec_channel_eco,bench_idle_from_ns,161216
+fec_channel_eco,bench_idle_to_ns,549536
+fec_channel_eco,bench_throughput_mbps,25.645
+fec_channel_eco,bench_workload_from_ns,1.45083e+06
+fec_channel_eco,bench_workload_to_ns,2.28936e+06
+fec_channel_eco,bench_wrong_codewords,0
+fec_channel_eco,cell_area_um2,207567
+fec_channel_eco,core_area_um2,894463
+fec_channel_eco,die_area_um2,907011
+fec_channel_eco,excepted_endpoints,0
+fec_channel_eco,exceptions,4
+fec_channel_eco,hold_slack_ns,0.060915
+fec_channel_eco,period_ns,9.708
+fec_channel_eco,power_mw,12.0184
+fec_channel_eco,setup_slack_ns,0.205522
+fec_channel_eco,synth_cells,12445
+fec_channel_eco,timed_endpoints,8088
+fec_channel_eco,wire_length_um,637135

@@ -26,15 +26,15 @@ The chip is not signed off (see Status).
 
 | Target | Specification | Release 1.1 (run 10) | Release 1.0 (run 9, marked 1.0) | Source |
 |---|---|---|---|---|
-| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.2055 ns, chip @CHIP_SETUP@; flat over both levels +0.055 ns | 1.0: partition +0.202 ns, chip +0.055 ns, flat +0.055 ns | sign-off runs `fec_channel_eco` and `clarion_fec_eco`, `make flat-timing` |
-| Hold at every corner, both modes | slack >= 0 | partition +0.0609 ns, chip @CHIP_HOLD@; flat +0.061 ns (fast, function) | 1.0: partition +0.061 ns, chip +0.095 ns, flat +0.061 ns | as above |
+| Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.2055 ns, chip +0.055 ns; flat over both levels +0.055 ns | 1.0: partition +0.202 ns, chip +0.055 ns, flat +0.055 ns | sign-off runs `fec_channel_eco` and `clarion_fec_eco`, `make flat-timing` |
+| Hold at every corner, both modes | slack >= 0 | partition +0.0609 ns, chip +0.095 ns; flat +0.061 ns (fast, function) | 1.0: partition +0.061 ns, chip +0.095 ns, flat +0.061 ns | as above |
 | Clock arrival of port registers | within 0.5 ns of the mean (function) | the clocks check passes at both levels | 1.0: partition 0.142 ns (run 6) | sign-off `clocks` |
 | Fano metric update, threshold test and move | one cycle | one move every active cycle (assertion `single_move`, 23 unit cases) | 1.0: the same | `tests/unit/run_fano.sh` |
 | RS read, address register to decoder input | 5 cycles, every channel | 5 register edges on all three channels; worst step slack +2.593 ns setup (slow), +0.147 ns hold (fast); assertions `read_latency` and `read_consume` in every bench run | 1.0: 5 register edges, +2.590 ns setup, +0.146 ns hold (run 8) | `make buses`, see `doc/bus_plan.rst` |
 | Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | 1.0: 25.645 Mbit/s | bench check of both levels |
 | RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | 1.0: the same | RS unit testbench (`tests/unit/run_rs.sh`) |
 | Wrong codewords passed unflagged on the ECO's burst run | at most the model's count (0) | 0 | 1.0 RTL: 2 | goal `bench_wrong_codewords`, `runs/erase_ahead_bench.rst` |
-| Power on the workload run | reported | partition 12.018 mW, chip @CHIP_POWER@ | 1.0: partition 12.018 mW, chip 43.262 mW | sign-off `power` |
+| Power on the workload run | reported | partition 12.018 mW, chip 43.265 mW | 1.0: partition 12.018 mW, chip 43.262 mW | sign-off `power` |
 | Idle power against full-load standard-cell power | <= 15% | 12.95% (6.184 against 47.762 mW) | 1.0: 12.94% | `make idle-power` |
 | Static IR drop per rail | <= 2% + 1% | VDD 0.429% and VSS 0.392% summed over both levels | 1.0: VDD 0.419%, VSS 0.392% | `make ir-levels` |
 | Core utilization over all levels | 52% | 50.8% placed, 54.0% routed | 1.0: 50.8% placed, 53.8% routed (run 8) | `make ir-levels` |
@@ -84,7 +84,7 @@ runs side by side the benches with coverage and mutants on release 1.0's and
 the ECO's configurations, the unit testbenches with the ECO's path window
 testbench and the four-state check, the mutant proofs, and the partition's
 placement, the chip's synthesis, the early checks and the floorplan check.
-@CI_TIME@
+CI passed in 41 minutes (2,466 s) on a clean clone of commit d4a14e2 with an empty HOME, while sign-off runs of the release shared the machine (load average 10 to 30). It has not been timed on an idle machine.
 
 `make signoff` builds release 1.1. It first rebuilds release 1.0's layouts of
 both levels from the frozen RTL and scripts, to GDS, with their ECO rounds
@@ -173,26 +173,42 @@ release 1.1's change is the patch in `eco/erase_ahead/`.
 
 ### Release 1.1
 
-Release 1.1 is commit c73b865. Release run 10 built it: `make signoff
-RECORD=1` from a fresh clone of commit a77fd06 into an empty build folder (8
-flow threads, 12 sign-off jobs), started on 2026-12-24 at 03:41 UTC. It built
-release 1.0's layouts, applied the ECO to the partition and signed it off,
-and then stopped on two faults of the chip's ECO stage: the chip's sign-off
-failed one Metal4 density window (24.957% against 25%), and `make top-layer`
-refused a DEF that kept release 1.0's date. Commits d2894ab and d4a14e2 fixed
-the stage (`runs/release_1_1.rst`). With the scripts of c73b865, whose stages
-up to the partition's final layout equal a77fd06's, the chip was then
-streamed again from release run 10's databases, and both levels were signed
-off again with `--record` and checked again:
+Release 1.1's layouts are those of release run 10: `make signoff RECORD=1`
+from a fresh clone of commit a77fd06 into an empty build folder (8 flow
+threads, 12 sign-off jobs), started on 2026-12-24 at 03:41 UTC and ended at
+08:04. It built release 1.0's layouts, applied the ECO to the partition and
+signed it off, and then stopped on two faults of the chip's ECO stage: the
+chip's sign-off failed one Metal4 density window (24.957% against 25%), and
+`make top-layer` refused a DEF that kept release 1.0's date. Commits d2894ab
+and d4a14e2 fixed the stage, and the chip was streamed again from release
+run 10's databases at commit c73b865, whose stages up to the partition's final
+layout equal a77fd06's (`runs/release_1_1.rst`).
 
-- `fec_channel_eco`: @PART_VERDICT_TEXT@ The ECO'd partition is signed off.
-  The `record` check does not apply to a `--record` run, which writes the
-  figures. Release run 10's own verdict on a77fd06 was "SIGNOFF PASS
-  fec_channel_eco: 30 passed".
-- `clarion_fec_eco`: @CHIP_VERDICT_TEXT@
-- Own checks on the ECO's layouts: @CHECKS_TEXT@
+- `fec_channel_eco`: "SIGNOFF PASS fec_channel_eco: 30 passed; not
+  applicable: rebuilt, levels, faults, record" in release run 10 (a77fd06).
+  The ECO'd partition is signed off on that run's bench. The `record` check
+  does not apply to a `--record` run, which writes the figures. On the later,
+  shortened bench (commit da55780) the same layout fails gate-level
+  simulation on a new check of the pins' reset levels (29 passed; failed:
+  gatesim), now a pending row whose cause is not traced (see Open items).
+- `clarion_fec_eco`: at commit da55780 on the re-streamed layout, "SIGNOFF FAIL
+  clarion_fec_eco (not signed off): 29 passed; failed: levels; open:
+  routing". DRC passed with the new Metal4 fill, gatesim passed 24 of 24,
+  setup +0.055 ns, hold +0.095 ns, 43.284 mW. The `levels` check fails
+  because the partition's report at that commit says FAIL (the pending
+  gatesim row above), and `routing` is the `tool:` row. The chip is not
+  signed off.
+- Own checks on the ECO's layouts: `make eco-checks` at commit c73b865 on the
+  final layouts, with the sign-off runs of release run 10, whose parasitics
+  and voltage files the re-stream does not change, all passing with make's
+  exit 0: xcheck, scan-check and scan-check-chip (chains of 1,395, 2,166,
+  2,168 and 2,166 flip-flops), check-bonding (27 floorplan checks),
+  flat-timing (+0.055 ns setup, +0.061 ns hold), buses, ir-levels (VDD
+  0.429%, VSS 0.392% over both levels), idle-power (12.95%), top-layer,
+  bonding-gds and views (22 read-backs).
 
-No `make signoff` from a fresh clone of c73b865 has run from start to end.
+No `make signoff` from a fresh clone of the final commit has run from start
+to end.
 
 What changed in function: on each decoder overflow the channel now flags up
 to 32 decided bits ahead of the erased span as erased, as well as the span
@@ -220,9 +236,9 @@ placement, base layers, pins and outline unchanged.
 | Partition setup, slow corner | +0.202 ns | +0.2055 ns |
 | Partition hold, fast corner | +0.061 ns | +0.0609 ns |
 | Partition power, workload run | 12.018 mW | 12.018 mW |
-| Chip setup, slow corner | +0.055 ns | @CHIP_SETUP@ |
-| Chip hold, fast corner | +0.095 ns | @CHIP_HOLD@ |
-| Chip power, workload run | 43.262 mW | @CHIP_POWER@ |
+| Chip setup, slow corner | +0.055 ns | +0.055 ns |
+| Chip hold, fast corner | +0.095 ns | +0.095 ns |
+| Chip power, workload run | 43.262 mW | 43.265 mW |
 
 Both levels' margins are within the 20 ps that the release allows of release
 1.0's.
@@ -280,7 +296,7 @@ from the kit's LEFs in `$PDK_ROOT`. `make chip-erase-ahead` copies these
 figures onto the partition's master in the chip's database
 (`flow/clarion_fec/partition_antenna.py`), so that `clarion_fec_eco`'s antenna
 check judges the chip's nets into the partitions. In release run 10 it passed
-@ANTENNA_NOTE@. On a rebuild of release 1.0 (commit deccc94),
+, with a note that names only the inputs of `sg13g2_IOPadOut16mA` and `bondpad_70x70` as unchecked. On a rebuild of release 1.0 (commit deccc94),
 `check_antennas -verbose` showed all 153 partition inputs judged, the worst
 being channel 1's `scan_in` on Metal4 at a cumulative ratio of 2,044 against
 the 96,852 that the chip's diode on the net allows (200 without it).
@@ -310,7 +326,14 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   `routing.top_layer` and cannot tell a bond pad from a routed signal. The
   chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip.
-  Release run 10 tried the row again: @TOPLAYER_RETRY@.
+  Release run 10 tried the row again: 44 nets above TopMetal1, all bond pads.
+- `fec_channel_eco:gatesim`: the bench's check of the output pins' reset
+  levels, added after release run 10 started, fails on all 24 gate-level
+  runs of the partition's configuration at seed 2's random start, where the
+  pins keep their power-up values through the power-up reset and after its
+  release. The chip's configuration passes 24 of 24 and the RTL runs pass.
+  The cause was not traced, and through the `levels` check it keeps the chip
+  from signing off.
 - Four mutant survivors, under keys of the project's own: chip draw 27
   (`bottom_gap != 0` stuck at 1 in the path window) and 103 (`fill_pending`
   set in a flush), and partition draw 110 (`step_back` as the condition of
@@ -324,7 +347,7 @@ Known weaknesses:
   trial that held the other nets fixed left about 2,100 routing violations,
   because the held wires blocked the new pins.
 - The bench's runs were shortened after release 1.1's run without dropping a
-  check (`runs/bench_time.rst`), to @BENCH_TIME@ against the 40 s that the
+  check (`runs/bench_time.rst`), to 43 s at best as the sign-off command counts them for the partition's configuration on a loaded machine (57 s for the chip's) against the 40 s that the
   sign-off command's bench budget names. Release run 10 ran the bench of
   commit a77fd06, which took 74 s. The heavy-noise checks depend on their
   noise seed.
