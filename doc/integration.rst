@@ -211,11 +211,22 @@ accepts a transfer while the logic behind it is in reset.
 
 Every clock gate in front of flops with a reset is held open while its domain
 is in reset. The flops are therefore also cleared on a clock edge when
-``rst_n`` is already low at power-up.
+``rst_n`` is already low at power-up. The output port registers are the
+exception: their clock comes from the output divider, which is held in reset
+with the core domain, so they see no clock edge during a reset and are held
+by their asynchronous clear alone.
 
 Before the first reset, ``out_clk`` can make a rising edge from the power-up
-state of its divider and gate. Ignore the output pins until ``rst_n`` has been
-asserted and released.
+state of its divider and gate. Ignore the output pins until the fifth rising
+edge of ``core_clk`` after ``rst_n`` is first released. An event simulation
+that starts from a random register state models an asynchronous clear by its
+falling edge: where the output domain's reset synchronizer comes up low, its
+output never falls, and the pins keep their power-up values until the port
+registers' first clock edge, the fourth ``core_clk`` edge after the release.
+The bench's gate-level runs of the partition configuration at seed 2 showed
+this (runs record on resets in gate-level simulation). Your own simulations
+of the chip will show the same. After every later chip reset the pins are at
+their reset levels from the eighth ``core_clk`` edge of the reset on.
 
 .. list-table:: First transfer after ``rst_n`` rises
    :header-rows: 1

@@ -860,7 +860,12 @@ That request drives the symbol synchronizer's asynchronous pin together with
 
 Every clock gate in front of flops with a reset is held open while its domain
 is in reset. Every such flop is therefore cleared on a clock edge, also when
-``rst_n`` was already low at power-up and made no edge. No port accepts a
+``rst_n`` was already low at power-up and made no edge. The output port
+registers are the exception: their clock comes from the output divider, which
+is held in reset with the core domain, so they see no clock edge during a
+reset and are held by their asynchronous clear alone. Their first clock edge
+comes at the fourth rising edge of ``core_clk`` after ``rst_n`` rises, and the
+pins are defined from the fifth (Power-up in the integration guide). No port accepts a
 transfer while the logic behind it is in reset. In test mode every reset
 follows ``rst_n`` from its pad, and the soft resets are ignored.
 

@@ -767,7 +767,10 @@ progress never hides the edge of a chip reset. The input's symbol side keeps
 its soft request on the asynchronous pin, because the request comes from the
 core domain. Every clock gate in front of flops with a reset is held open
 while its domain is in reset, so every flop is cleared on a clock edge, also
-when ``rst_n`` was low from power-up. Gate-level simulation from random start
+when ``rst_n`` was low from power-up. The output port registers are the
+exception: their clock comes from the output divider, which is held with the
+core domain, so during a reset only their asynchronous clear holds them.
+Gate-level simulation from random start
 values found both faults of the first scheme, in which the soft request gated
 the asynchronous pin and the gates stayed shut during reset.
 

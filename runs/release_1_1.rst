@@ -368,9 +368,11 @@ Not done
   start to end. Release run 10 ran from a77fd06. The chip's stream, both
   verdicts and the own checks were repeated on its databases with the later
   commits, whose stages up to the partition's final layout equal a77fd06's.
-- Why the gate-level runs keep the output pins at their power-up values
-  through the first reset, where the RTL clears them, was not traced. The
-  board is told to ignore the pins until the first reset has been released.
+- Why the gate-level runs kept the output pins at their power-up values
+  through the first reset was traced after this record (record on resets in
+  gate-level simulation): the event simulation's model of the port
+  registers' asynchronous clear, with their clock held during a reset. The
+  bench checks the power-up reset from the fifth core edge after its release.
 - The router moved 171 nets whose pins did not change, 15 of them clock
   nets, while it routed the ECO's 522. No clock tree cell moved. An earlier
   trial that held those nets left about 2,100 routing violations.

@@ -61,3 +61,61 @@ Results
 The chip's gate-level run (``clarion_fec.gatesim``, 04:41) passes 21 of 22 on
 its netlists of the older RTL. Seed 1 of the routed netlist keeps ``out_clk``
 running in run ``idle``, and that miss is listed as open.
+
+Output port registers after the power-up reset (release 1.1)
+-------------------------------------------------------------
+
+The bench's check of the output pins' reset levels, added after release run
+10 started, failed all 24 gate-level items of ``fec_channel_eco`` (sign-off at
+da55780, on release run 10's ECO layout): at seed 2 the pins held ``data c3``,
+``lock 0011`` and ``alarm 1`` just after the release of the power-up reset.
+
+Trace, on the same layout, with the sign-off's own compile line for the routed
+netlist and a probe module added to a copy of the bench (not committed):
+
+- At 0.5 ns the output domain's reset synchronizer held ``stage_second`` 0
+  from its random start, so ``output_rst_n`` was 0 from time 0. The chip reset
+  made no falling edge on it, and the port registers' clear, modelled by its
+  falling edge, never ran.
+- The port registers' clock ``clk_out_phase`` comes from the output divider,
+  which ``core_rst_n`` holds during the reset; it made one edge at 5.4 ns and
+  none until after the release. So the registers, unlike the flops behind the
+  clock gates above, see no clock edge during a reset.
+- After ``rst_n`` rose at 198.3 ns, the pins held their power-up values at the
+  first three ``core_clk`` edges and were at their reset levels from the
+  fourth (228.6 ns), the registers' first clock edge, with ``output_rst_n``
+  still low.
+
+In the chip the asynchronous clear holds the registers at their reset levels
+for as long as ``output_rst_n`` is low, which it is throughout a reset; the
+miss is one of the event simulation's model, seen where the random start
+leaves the synchronizer low. The RTL runs and the chip configuration's
+gate-level runs started from other random values and passed.
+
+The bench now checks the power-up reset from the fifth ``core_clk`` edge after
+its release (and every later reset, as before, from its eighth core edge
+until the pin checks start). The integration guide (Power-up and reset) and
+the interface specification say that the pins are defined from that edge, and
+name the port registers as the flops that no clock edge clears during a reset.
+
+.. list-table:: The check on release run 10's ECO layout, 14:20 to 14:35
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Run
+     - Passed
+     - Result
+   * - routed netlist, 12 tests from seed 1, 2, 3 and all ones, new bench
+     - 48 of 48
+     - the sign-off's compiled runs repeated with the changed bench
+   * - ``resets`` at seed 2, new bench, out_data forced to 5a at 250 ns
+     - 0 of 1
+     - "output pins not at their reset levels just after the chip reset",
+       at 0.26 us: the check fails on a bad pin level after the window
+   * - RTL bench of ``clarion_fec`` and of ``fec_channel_eco``
+     - 17 of 17 each
+     - ``signoff run --only lock,design,bench``
+
+These are own runs of the compiled bench, not sign-off verdicts. The
+verdict on the partition with the new bench is that of the release run that
+follows this change.

@@ -327,13 +327,17 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip.
   Release run 10 tried the row again: 44 nets above TopMetal1, all bond pads.
-- `fec_channel_eco:gatesim`: the bench's check of the output pins' reset
-  levels, added after release run 10 started, fails on all 24 gate-level
-  runs of the partition's configuration at seed 2's random start, where the
-  pins keep their power-up values through the power-up reset and after its
-  release. The chip's configuration passes 24 of 24 and the RTL runs pass.
-  The cause was not traced, and through the `levels` check it keeps the chip
-  from signing off.
+- The bench's check of the output pins' reset levels, added after release
+  run 10 started, failed all 24 gate-level items of the partition's
+  configuration at seed 2 (sign-off at da55780). Traced: the output domain's
+  reset synchronizer came up low from its random start, so the simulation's
+  edge-modelled clear of the port registers never ran, and their clock, from
+  the divider held in reset, made no edge until the fourth `core_clk` edge
+  after the release. The bench now checks the power-up reset from the fifth
+  edge, and the integration guide and interface specification say that the
+  pins are defined from there (runs/reset_gatesim.rst). The changed bench
+  passed 48 of 48 runs on release run 10's routed netlist and failed on a
+  forced bad level; the sign-off verdict is that of release run 11.
 - Four mutant survivors, under keys of the project's own: chip draw 27
   (`bottom_gap != 0` stuck at 1 in the path window) and 103 (`fill_pending`
   set in a flush), and partition draw 110 (`step_back` as the condition of
