@@ -105,9 +105,16 @@ name the port registers as the flops that no clock edge clears during a reset.
    * - Run
      - Passed
      - Result
-   * - routed netlist, 12 tests from seed 1, 2, 3 and all ones, new bench
+   * - partition configuration, routed netlist, 12 tests from seed 1, 2, 3
+       and all ones, new bench
      - 48 of 48
      - the sign-off's compiled runs repeated with the changed bench
+   * - partition configuration, synthesized netlist, as above
+     - 48 of 48
+     - as above
+   * - chip configuration, routed netlist, as above
+     - 48 of 48
+     - as above
    * - ``resets`` at seed 2, new bench, out_data forced to 5a at 250 ns
      - 0 of 1
      - "output pins not at their reset levels just after the chip reset",
