@@ -26,6 +26,7 @@ class Proof:
     breaks: list = field(default_factory=list)
     gold_edits: list = field(default_factory=list)
     assumed: bool = False
+    induction: int = 0
 
 
 def rtl(*names):
@@ -215,7 +216,25 @@ JUMPING_IDLE = Proof(
     files=rtl("fec_pkg.sv", "fec_fano.sv"),
 )
 
-PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING]
+# The path memory stays enabled in every cycle without a fill or a spill, so it reads the word at the
+# held address. The miter adds a model of the memory port, whose read word both copies share.
+PM_ENABLE_LINE = "      pm_enable <= fill_granted || spill_granted || span_granted || output_granted;\n"
+
+PM_ENABLE = Proof(
+    name="pm_enable",
+    mutant="rtl/fec_path_window.sv:516: 'fill_granted || spill_granted' stuck at 1 in "
+           "'fill_granted || spill_granted || span_granted', in the logic of u_window.pm_enable",
+    module="fec_path_window",
+    source="rtl/fec_path_window.sv",
+    edits=[(PM_ENABLE_LINE, PM_ENABLE_LINE.replace("fill_granted || spill_granted", "1'b1"), 1)],
+    breaks=[(PM_ENABLE_LINE, PM_ENABLE_LINE.replace("fill_granted || spill_granted", "1'b0"), 1)],
+    miter="path_window_miter.sv",
+    top="path_window_miter",
+    files=rtl("fec_pkg.sv", "fec_path_window.sv"),
+    induction=12,
+)
+
+PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING, PM_ENABLE]
 
 
 def make_copy(proof, edits, out, suffix):
@@ -302,6 +321,8 @@ def prove(proof, work, broken, limit):
     remaining = max(10, int(limit - (time.monotonic() - start)))
     if latches == 0:
         command = "read_aiger reduced.aig; dprove"
+    elif proof.induction:
+        command = f"read_aiger reduced.aig; dprove -F {proof.induction} -T {remaining}"
     else:
         command = f"read_aiger reduced.aig; pdr -T {remaining}"
     if run(["yosys-abc", "-c", command], work / "prove.log", work, remaining + 30) is None:
