@@ -27,6 +27,7 @@ class Proof:
     gold_edits: list = field(default_factory=list)
     assumed: bool = False
     induction: int = 0
+    patch: str = ""
 
 
 def rtl(*names):
@@ -234,11 +235,34 @@ PM_ENABLE = Proof(
     induction=12,
 )
 
-PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING, PM_ENABLE]
+# The same on the ECO's window, whose patch changes only the span queue
+PM_ENABLE_ECO = Proof(
+    name="pm_enable_eco",
+    mutant=PM_ENABLE.mutant + ", with eco/erase_ahead/rtl.patch applied",
+    module="fec_path_window",
+    source="rtl/fec_path_window.sv",
+    edits=PM_ENABLE.edits,
+    breaks=PM_ENABLE.breaks,
+    miter="path_window_miter.sv",
+    top="path_window_miter",
+    files=rtl("fec_pkg.sv"),
+    induction=12,
+    patch="eco/erase_ahead/rtl.patch",
+)
+
+PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING, PM_ENABLE, PM_ENABLE_ECO]
 
 
 def make_copy(proof, edits, out, suffix):
-    text = (ROOT / proof.source).read_text()
+    if proof.patch:
+        # Apply the ECO's patch to a copy of the frozen source
+        result = subprocess.run(["patch", "-p1", "--silent", "--output=-", proof.source, proof.patch],
+                                cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit(f"{proof.name}: {proof.patch} does not apply to {proof.source}")
+        text = result.stdout
+    else:
+        text = (ROOT / proof.source).read_text()
     for old, new, count in edits:
         found = text.count(old)
         if found != count:
@@ -267,7 +291,7 @@ def prove(proof, work, broken, limit):
     mutant = work / "mutant.sv"
     make_copy(proof, proof.breaks if broken else proof.edits, mutant, "_mutant")
     sources = [str(ROOT / name) for name in proof.files] + [str(CELLS), str(mutant)]
-    if proof.gold_edits:
+    if proof.gold_edits or proof.patch:
         gold = work / "gold.sv"
         make_copy(proof, proof.gold_edits, gold, "")
         sources.append(str(gold))
