@@ -218,7 +218,8 @@ JUMPING_IDLE = Proof(
 )
 
 # The path memory stays enabled in every cycle without a fill or a spill, so it reads the word at the
-# held address. The miter adds a model of the memory port, whose read word both copies share.
+# held address. The miter adds a model of the memory port, whose read word both copies share, and
+# holds test_mode low.
 PM_ENABLE_LINE = "      pm_enable <= fill_granted || spill_granted || span_granted || output_granted;\n"
 
 PM_ENABLE = Proof(
@@ -250,7 +251,30 @@ PM_ENABLE_ECO = Proof(
     patch="eco/erase_ahead/rtl.patch",
 )
 
+# A flush leaves fill_pending set, and the window reads the word at the stale fill address into a
+# slot of its decided bits. The miter adds the decoder, which reads those bits, and a path memory
+# array for each copy.
+FLUSH_FILL_LINE = "      fill_pending <= 1'b0;\n      floor_active <= 1'b0;\n"
+FLUSH_JUMP_LINE = "      floor_active <= 1'b0;\n      jump_pending <= 1'b0;\n    end else begin\n"
+
+FILL_PENDING = Proof(
+    name="fill_pending",
+    mutant="rtl/fec_path_window.sv:329: bit 0 of a constant inverted in 'end else if (flush) begin', "
+           "in the logic of u_window.fill_pending",
+    module="fec_path_window",
+    source="rtl/fec_path_window.sv",
+    edits=[(FLUSH_FILL_LINE, FLUSH_FILL_LINE.replace("fill_pending <= 1'b0", "fill_pending <= 1'b1"), 1)],
+    breaks=[(FLUSH_JUMP_LINE, FLUSH_JUMP_LINE.replace("jump_pending <= 1'b0", "jump_pending <= 1'b1"), 1)],
+    miter="decoder_window_miter.sv",
+    top="decoder_window_miter",
+    files=rtl("fec_pkg.sv", "fec_fano.sv", "fec_path_window.sv"),
+    induction=12,
+)
+
 PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING, PM_ENABLE, PM_ENABLE_ECO]
+
+# Proofs that give no verdict yet, run only when named
+OPEN = [FILL_PENDING]
 
 
 def make_copy(proof, edits, out, suffix):
@@ -346,6 +370,7 @@ def prove(proof, work, broken, limit):
     if latches == 0:
         command = "read_aiger reduced.aig; dprove"
     elif proof.induction:
+        # A miter that toggles its own clock takes two steps a cycle, so induct over several cycles
         command = f"read_aiger reduced.aig; dprove -F {proof.induction} -T {remaining}"
     else:
         command = f"read_aiger reduced.aig; pdr -T {remaining}"
@@ -370,6 +395,7 @@ def main():
     args = parser.parse_args()
 
     proofs = [p for p in PROOFS if not args.names or p.name in args.names]
+    proofs += [p for p in OPEN if p.name in args.names]
     passed = 0
     failed = 0
     for proof in proofs:
