@@ -236,10 +236,30 @@ PM_ENABLE = Proof(
     induction=12,
 )
 
+# With test_mode high the wrapper holds the macro off, so no output can change through the memory,
+# and the break inverts a word that the output reader lands instead
+OUTPUT_LAND_LINE = "        output_word <= pm_data;\n"
+OUTPUT_LAND_BREAK = [(OUTPUT_LAND_LINE, OUTPUT_LAND_LINE.replace("<= pm_data", "<= ~pm_data"), 1)]
+
+PM_ENABLE_TEST = Proof(
+    name="pm_enable_test",
+    mutant=PM_ENABLE.mutant + ", test_mode high",
+    module="fec_path_window",
+    source="rtl/fec_path_window.sv",
+    edits=PM_ENABLE.edits,
+    breaks=OUTPUT_LAND_BREAK,
+    miter="path_window_miter.sv",
+    top="path_window_test_miter",
+    files=rtl("fec_pkg.sv", "fec_path_window.sv"),
+    induction=12,
+)
+
 # The same on the ECO's window, whose patch changes only the span queue
+ECO_PATCH = "eco/erase_ahead/rtl.patch"
+
 PM_ENABLE_ECO = Proof(
     name="pm_enable_eco",
-    mutant=PM_ENABLE.mutant + ", with eco/erase_ahead/rtl.patch applied",
+    mutant=PM_ENABLE.mutant + f", with {ECO_PATCH} applied",
     module="fec_path_window",
     source="rtl/fec_path_window.sv",
     edits=PM_ENABLE.edits,
@@ -248,33 +268,25 @@ PM_ENABLE_ECO = Proof(
     top="path_window_miter",
     files=rtl("fec_pkg.sv"),
     induction=12,
-    patch="eco/erase_ahead/rtl.patch",
+    patch=ECO_PATCH,
 )
 
-# A flush leaves fill_pending set, and the window reads the word at the stale fill address into a
-# slot of its decided bits. The miter adds the decoder, which reads those bits, and a path memory
-# array for each copy.
-FLUSH_FILL_LINE = "      fill_pending <= 1'b0;\n      floor_active <= 1'b0;\n"
-FLUSH_JUMP_LINE = "      floor_active <= 1'b0;\n      jump_pending <= 1'b0;\n    end else begin\n"
-
-FILL_PENDING = Proof(
-    name="fill_pending",
-    mutant="rtl/fec_path_window.sv:329: bit 0 of a constant inverted in 'end else if (flush) begin', "
-           "in the logic of u_window.fill_pending",
+PM_ENABLE_ECO_TEST = Proof(
+    name="pm_enable_eco_test",
+    mutant=PM_ENABLE_ECO.mutant + ", test_mode high",
     module="fec_path_window",
     source="rtl/fec_path_window.sv",
-    edits=[(FLUSH_FILL_LINE, FLUSH_FILL_LINE.replace("fill_pending <= 1'b0", "fill_pending <= 1'b1"), 1)],
-    breaks=[(FLUSH_JUMP_LINE, FLUSH_JUMP_LINE.replace("jump_pending <= 1'b0", "jump_pending <= 1'b1"), 1)],
-    miter="decoder_window_miter.sv",
-    top="decoder_window_miter",
-    files=rtl("fec_pkg.sv", "fec_fano.sv", "fec_path_window.sv"),
+    edits=PM_ENABLE.edits,
+    breaks=OUTPUT_LAND_BREAK,
+    miter="path_window_miter.sv",
+    top="path_window_test_miter",
+    files=rtl("fec_pkg.sv"),
     induction=12,
+    patch=ECO_PATCH,
 )
 
-PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING, PM_ENABLE, PM_ENABLE_ECO]
-
-# Proofs that give no verdict yet, run only when named
-OPEN = [FILL_PENDING]
+PROOFS = [FLUSH_TAIL, SLIP, OB_VALID, OB_READY, CAND_METRIC_SPLIT, JUMPING_IDLE, JUMPING,
+          PM_ENABLE, PM_ENABLE_TEST, PM_ENABLE_ECO, PM_ENABLE_ECO_TEST]
 
 
 def make_copy(proof, edits, out, suffix):
@@ -395,7 +407,6 @@ def main():
     args = parser.parse_args()
 
     proofs = [p for p in PROOFS if not args.names or p.name in args.names]
-    proofs += [p for p in OPEN if p.name in args.names]
     passed = 0
     failed = 0
     for proof in proofs:

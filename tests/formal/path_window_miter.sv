@@ -96,7 +96,9 @@ module path_window_slice #(
 
 endmodule
 
-module path_window_miter (
+module path_window_compare #(
+  parameter bit TEST_MODE = 1'b0
+) (
   input logic        reset_pin,
   input logic        flush,
   input logic [11:0] cfg_delay,
@@ -131,11 +133,11 @@ module path_window_miter (
     clk <= !clk;
   end
 
-  // Hold test mode low
-  // With test_mode high the wrapper holds the macro off, and a granted read lands whatever the read
-  // register last held. In the mutant that can be the word of an idle read, so the proof covers
-  // functional mode only.
-  assign test_mode = 1'b0;
+  // Hold test_mode at one level for the whole run
+  // The interface specification makes test_mode a static pin, and each level has a proof of its own.
+  // Raised in mid-operation it holds the macro off, and a granted read then lands whatever the read
+  // register last held, which in the mutant can be the word of an idle read.
+  assign test_mode = TEST_MODE;
 
   // Start both copies from a reset, as the chip does, and compare from the first clock edge on
   always_ff @(posedge clk) begin
@@ -161,5 +163,57 @@ module path_window_miter (
   always_comb begin
     outputs_match : assert (!started || ((gold == gate) && (gold_memory == gate_memory)));
   end
+
+endmodule
+
+module path_window_miter (
+  input logic        reset_pin,
+  input logic        flush,
+  input logic [11:0] cfg_delay,
+  input logic [11:0] arrival,
+  input logic [31:0] bt_read_data,
+  input logic [11:0] depth,
+  input logic        write_enable,
+  input logic        write_bit,
+  input logic        move_back,
+  input logic        tap_ready,
+  input logic        span_valid,
+  input logic [11:0] span_start,
+  input logic [11:0] span_end,
+  input logic        jump,
+  input logic [11:0] jump_depth,
+  input logic [15:0] stored_word
+);
+
+  path_window_compare #(.TEST_MODE(1'b0)) u_functional (
+    .reset_pin, .flush, .cfg_delay, .arrival, .bt_read_data, .depth, .write_enable, .write_bit, .move_back,
+    .tap_ready, .span_valid, .span_start, .span_end, .jump, .jump_depth, .stored_word
+  );
+
+endmodule
+
+module path_window_test_miter (
+  input logic        reset_pin,
+  input logic        flush,
+  input logic [11:0] cfg_delay,
+  input logic [11:0] arrival,
+  input logic [31:0] bt_read_data,
+  input logic [11:0] depth,
+  input logic        write_enable,
+  input logic        write_bit,
+  input logic        move_back,
+  input logic        tap_ready,
+  input logic        span_valid,
+  input logic [11:0] span_start,
+  input logic [11:0] span_end,
+  input logic        jump,
+  input logic [11:0] jump_depth,
+  input logic [15:0] stored_word
+);
+
+  path_window_compare #(.TEST_MODE(1'b1)) u_test (
+    .reset_pin, .flush, .cfg_delay, .arrival, .bt_read_data, .depth, .write_enable, .write_bit, .move_back,
+    .tap_ready, .span_valid, .span_start, .span_end, .jump, .jump_depth, .stored_word
+  );
 
 endmodule
