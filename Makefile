@@ -86,7 +86,7 @@ unit:
 
 # Continuous integration
 # The patched sources are written once, ahead of the jobs that read them. The simulations, the proofs
-# and the flow share no other files, so they run side by side. The mutant proofs take about 25 minutes
+# and the flow share no other files, so they run side by side. The mutant proofs take about 27 minutes
 # of one core, most of it the ob_ready proof, so they start with the rest.
 ci:
 	$(MAKE) -j1 model eco-sources

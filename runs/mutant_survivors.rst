@@ -196,7 +196,8 @@ The ``ob_ready`` proof is the slow one. Its pdr run took 870 s on a machine
 that also ran a release build, and 1,300 s with three mutant simulations
 beside it, after a first try under that load had stopped undecided at the
 earlier limit of 1,200 s. ``PROOF_LIMIT`` is therefore 2,400 s, and ``make
-mutant-proofs`` takes about 25 minutes of one core. Interpolation
+mutant-proofs`` takes about 27 minutes of one core (1,627 s with the path
+memory proofs, of which ``ob_ready`` took 1,346 s). Interpolation
 (400 s) and ``dprove`` (160 s) gave no verdict, and signal correspondence
 merges none of the FIFO's registers between the copies at any induction depth
 up to 16. No bench run can catch these three, because the proofs cover every
@@ -207,6 +208,81 @@ covered by the proofs of the same commit: ``cand_metric_split`` shows that the
 mutant's own block changes nothing by itself, ``jumping_idle`` that the
 decoder never searches with a jump pending, and ``jumping`` that the mutant
 changes no output under that condition.
+
+Path memory enable
+~~~~~~~~~~~~~~~~~~
+
+Survivor 2 of ``fec_channel`` and of ``fec_channel_eco`` turns the path memory
+enable into ``1'b1 || span_granted || output_granted`` (line 516 of the path
+window), so the macro reads the word at the held address in every cycle
+without a granted access. ``make mutant-proofs`` now proves that the mutant
+changes no pin of the path window other than the path memory's own, with the
+macro modelled inside the miter. The miter has one proof for each level of
+``test_mode``, since the interface specification makes it a static pin, and
+the same proofs run on the ECO's window, patched from its RTL patch, which
+changes only the span queue.
+
+The miter compares, at every step, ``bt_read``, ``bt_read_address``,
+``sym_ahead``, ``sym_behind3``, ``ahead_ready``, ``hard_here``, ``bit_back``,
+``target_next``, ``jump_done``, ``bit_valid``, ``bit_value`` and
+``bit_erased``, and also the path memory address and the writes of both
+copies. In the partition the path memory's pins and read data join only the
+window and the macro, so equal window pins give the rest of the partition
+equal inputs. The proof rests on these assumptions, which the miter file and
+the proof script state where they make them:
+
+- The macro port is modelled as the wrapper drives it. A read is an enabled
+  edge with the write pin low and outside test mode, and the read register
+  holds its word until the next read. A write leaves the read register alone,
+  because the wrapper ties the read pin to the inverted write pin.
+- The model keeps no array. Each read returns a free word that both copies
+  share, so it stands for any contents, power-up state included. This holds
+  only while both memories hold the same words, which is why the miter also
+  asserts that both copies drive the same address and the same writes.
+- ``test_mode`` keeps one level for the whole run (low in ``pm_enable``, high
+  in ``pm_enable_test``).
+- The window's other inputs are free and shared by both copies, among them
+  the backtrack buffer's read word, which is valid because the miter compares
+  the read pins of that buffer.
+- Every register starts at zero, and a reset is applied before the first
+  edge, as in the lost-reset proofs. The miter toggles its own clock, so that
+  each cycle takes two steps, and the reset pin is free at every step, so a
+  reset can also act between edges. After signal correspondence, ``dprove``
+  proves the rest by induction over up to 12 steps.
+
+.. list-table:: Path memory enable proofs (``make mutant-proofs``)
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Proof
+     - Verdict
+     - With ``PROOF_BREAK=1``
+   * - ``pm_enable``
+     - proved, 1,069 registers left after merging, 44.3 s
+     - fails in frame 7 (the same expression stuck at 0)
+   * - ``pm_enable_test``
+     - proved, 653 registers left, 14.1 s
+     - fails in frame 15 (landed output word inverted)
+   * - ``pm_enable_eco``
+     - proved, 1,047 registers left, 44.5 s
+     - fails in frame 7
+   * - ``pm_enable_eco_test``
+     - proved, 643 registers left, 10.1 s
+     - fails in frame 15
+
+The times cover the merging and ``dprove`` steps in one run of ``make
+mutant-proofs``, which passed all eleven proofs in 1,627 s. ``make
+mutant-proofs PROOF_BREAK=1`` failed all eleven in 594 s. With ``test_mode``
+high the macro is never accessed, so no break of the enable can show there,
+and those two breaks invert the word that the output reader lands instead.
+
+A run of the miter with ``test_mode`` as a free input at every step fails.
+The mutant reads a word while nothing is granted, ``test_mode`` rises, the
+wrapper holds the next granted read off, and the window lands the mutant's
+idle word where the design lands its last granted one. The mutant is
+therefore equivalent only while ``test_mode`` is static, as the interface
+specification requires, and the first study's note that no granted read uses
+the extra data holds only under that rule.
 
 Survivors still open
 ~~~~~~~~~~~~~~~~~~~~
@@ -229,14 +305,30 @@ Survivors still open
        copies the same word for the same address, and was not attempted in
        this round.
    * - 103, ``fill_pending`` set in a flush (chip)
-     - After a flush the mutant issues one path memory read of the word left
-       in ``fill_address``, which lands in a slot of the bit window. The
-       decoder restarts with the walk from depth 0, which writes the bits of
-       the slots that it later reads before it reads them, so the landed word
-       is overwritten unread. This is argued from the RTL and from the pin
-       traces of the first study, not proved. A unit proof has the same
-       memory problem as 27, with the decoder's moves as a further
-       constraint, and was not attempted.
+     - After a flush the mutant reads the path memory word at the stale
+       ``fill_address``. Four cycles later it lands in the decided-bit slot
+       ``fill_address[1:0]``, which the design has just cleared. Slot 0 holds
+       depths 0 to 15, which the walk writes before any read. Slots 1 to 3
+       hold words FD to FF, below depth 0, and these are not all overwritten
+       unread. A backward move from depth 37 takes bit 63 (word FF) into the
+       lowest history bit at the origin, where no decision uses it, and the
+       next forward move shifts it out. The window also spills words FD to FF
+       to the path memory as the decoder enters words 1 to 3, so with the
+       mutant one of them holds the landed word instead of zeros, and a fill
+       of word FF reads it back. The output reader comes to those words 4,048
+       branches after the flush, and the design relies on the decoder having
+       spilled its own bits there by then. A proof must therefore carry an invariant between the
+       output depth, the decoder depth and what the path memory holds, over
+       the whole circular depth range. A miter of the decoder and the window
+       with a 256-word array for each copy (commit e13e11d, run as
+       ``python3 tests/formal/mutant_proofs.py --limit 300 fill_pending``)
+       gave no verdict within 300 s, with 20,103 registers left after
+       merging, and its break (``jump_pending`` set in a flush) failed in
+       frame 13. It cannot close as built: with ``arrival`` free, the output
+       target can pass the decoder without an overflow, and the output reader
+       then reads words that the decoder never wrote. The depuncturer, which
+       moves ``arrival`` on by one symbol at a time, would have to be part of
+       the miter, and the miter was taken out again. Still a survivor.
    * - 110, ``step_back`` as the condition of ``threshold_low`` (partition)
      - The mutant keeps the old low threshold bits on a lowered backward
        move. That shows only if a threshold spacing change is applied between
@@ -245,13 +337,7 @@ Survivors still open
        mutant is not equivalent, but a test must place a ring commit on a
        core cycle chosen from the decoder's own moves, which the model does
        not predict to the cycle. Still a survivor.
-   * - 2, ``pm_enable`` stuck at 1 for fill and spill (partition)
-     - Extra path memory reads with the write pin low. Each lands in the read
-       register at the macro pins, and no granted read takes its data from
-       there later than the next cycle. An earlier draw set the same mutant
-       aside by the command's own RAM rule; this run counts it as a survivor.
-       Argued, not proved.
 
-Each of these four stands in ``tb/pending`` under a key of the project's own,
-since both levels meet their bars. The jumping and lost-reset survivors are
-proved and need no row.
+Each of these three stands in ``tb/pending`` under a key of the project's own,
+since both levels meet their bars. The jumping, lost-reset and path memory
+enable survivors are proved and need no row.
