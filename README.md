@@ -338,11 +338,15 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   pins are defined from there (runs/reset_gatesim.rst). The changed bench
   passed 48 of 48 runs on release run 10's routed netlist and failed on a
   forced bad level; the sign-off verdict is that of release run 11.
-- Four mutant survivors, under keys of the project's own: chip draw 27
+- Three mutant survivors, under keys of the project's own: chip draw 27
   (`bottom_gap != 0` stuck at 1 in the path window) and 103 (`fill_pending`
   set in a flush), and partition draw 110 (`step_back` as the condition of
-  `threshold_low`) and 2 (`pm_enable` stuck at 1 for fill and spill). No
-  bench run from the specification tells them apart, and no proof was made.
+  `threshold_low`). No bench run from the specification tells them apart, and
+  no proof was made. A miter for draw 103 gave no verdict in 300 s. Partition
+  draw 2 (`pm_enable` stuck at 1 for fill and spill) is proved to change no
+  pin of the path window while `test_mode` holds one level, which the
+  interface specification requires of that pin; a rise of `test_mode` in
+  mid-run shows it (`make mutant-proofs`, `runs/mutant_survivors.rst`).
 
 Known weaknesses:
 
