@@ -61,8 +61,8 @@ that decided something:
   proofs that answer them
 - ``erase_ahead_study.rst``, ``erase_ahead_bench.rst``: the model study and
   the bench run of release 1.1's ECO
-- ``release_1_1.rst``: release run 10, the ECO's rounds and the chip on the
-  ECO'd partition
+- ``release_1_1.rst``: release runs 10 and 11, the ECO's rounds and the chip
+  on the ECO'd partition
 
 .. csv-table:: Runs
    :header: "Run", "Time and commit", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area or cells", "Verdict or decision"
@@ -170,6 +170,9 @@ that decided something:
    "fec_channel_eco (on the shortened bench)", "09:50 (2026-12-24), da55780", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "same layout", "SIGNOFF FAIL, 29 passed; gatesim fails the pin reset-level check at seed 2 (pending)."
    "clarion_fec_eco (re-streamed)", "10:18 (2026-12-24), da55780", "chip", "sign-off with record", "+0.055", "0.000", "+0.095", "-", "0", "43.284 mW", "SIGNOFF FAIL, 29 passed; levels failed on the partition's report, routing open. DRC passes."
    "CI", "08:41 (2026-12-24), d4a14e2", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 41 minutes with an empty HOME while sign-off runs shared the machine."
+   "CI", "2026-12-24, 71c5ef8", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 1,744 s (29 minutes) with an empty HOME on a clean checkout, no other run on the machine."
+   "fec_channel_eco (release run 11)", "16:54 (2026-12-24), b91c7a6", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "12,445 synthesized, 387 added, 127 removed, 844 nets rerouted, 12.015 mW", "SIGNOFF PASS, 30 passed. Figures recorded."
+   "clarion_fec_eco (release run 11)", "18:06 (2026-12-24), b91c7a6", "chip", "sign-off with record on the ECO'd partition", "+0.055", "0.000", "+0.095", "-", "0", "0 cells changed, 43.284 mW", "SIGNOFF OPEN, 30 passed; routing open on the tool: row alone. Not signed off."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

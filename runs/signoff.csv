@@ -30,7 +30,7 @@ clarion_fec_eco,exceptions,16
 clarion_fec_eco,hold_slack_ns,0.095373
 clarion_fec_eco,max_delays_ns,29.708
 clarion_fec_eco,period_ns,9.708
-clarion_fec_eco,power_mw,43.2649
+clarion_fec_eco,power_mw,43.284
 clarion_fec_eco,setup_slack_ns,0.054904
 clarion_fec_eco,synth_cells,12245
 clarion_fec_eco,timed_endpoints,13763
@@ -65,7 +65,7 @@ fec_channel_eco,excepted_endpoints,0
 fec_channel_eco,exceptions,4
 fec_channel_eco,hold_slack_ns,0.060915
 fec_channel_eco,period_ns,9.708
-fec_channel_eco,power_mw,12.0184
+fec_channel_eco,power_mw,12.0154
 fec_channel_eco,setup_slack_ns,0.205522
 fec_channel_eco,synth_cells,12445
 fec_channel_eco,timed_endpoints,8088

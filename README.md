@@ -9,22 +9,21 @@ channel's codewords and drives the output bus.
 
 ![Layout of the chip](runs/layout_clarion_fec.png)
 
-The picture shows the chip's layout from release run 10 (release 1.1), with the three partitions stacked on the west side of the core
+The picture shows the chip's layout from release run 11 (release 1.1), with the three partitions stacked on the west side of the core
 inside the pad ring and the chip's own units in the east strip, named in the
 legend. The partition's picture from the same run, with its SRAMs named, is
 `runs/layout_fec_channel.png`.
 
 ## Targets
 
-The figures come from release run 10, one `make signoff RECORD=1` from a
-fresh clone of commit a77fd06 into an empty build folder, started on
-2026-12-24 at 03:41 UTC, and from the chip's stream, both sign-off verdicts
-and the own checks that were run again on its databases at commit c73b865,
-release 1.1 (see Status). Release 1.0's figures, from release run 9 (commit
-7bcbc96) and release run 8 (commit 71df06c) where marked, stand beside them.
-The chip is not signed off (see Status).
+The figures come from release run 11, one `make signoff RECORD=1` into an
+empty build folder from a fresh clone at commit b91c7a6, started on
+2026-12-24 at 13:59 UTC (release 1.1, see Status). Release 1.0's figures,
+from release run 9 (commit 7bcbc96) and release run 8 (commit 71df06c) where
+marked, stand beside them. The partition is signed off. The chip is not, since
+its verdict is OPEN on one `tool:` row (see Status).
 
-| Target | Specification | Release 1.1 (run 10) | Release 1.0 (run 9, marked 1.0) | Source |
+| Target | Specification | Release 1.1 (run 11) | Release 1.0 (run 9, marked 1.0) | Source |
 |---|---|---|---|---|
 | Core clock, setup with OCV at the slow corner | 9.708 ns, slack >= 0 | partition +0.2055 ns, chip +0.055 ns; flat over both levels +0.055 ns | 1.0: partition +0.202 ns, chip +0.055 ns, flat +0.055 ns | sign-off runs `fec_channel_eco` and `clarion_fec_eco`, `make flat-timing` |
 | Hold at every corner, both modes | slack >= 0 | partition +0.0609 ns, chip +0.095 ns; flat +0.061 ns (fast, function) | 1.0: partition +0.061 ns, chip +0.095 ns, flat +0.061 ns | as above |
@@ -34,7 +33,7 @@ The chip is not signed off (see Status).
 | Aggregate throughput, three channels | >= 25.344 Mbit/s | 25.645 Mbit/s on the bench's workload run | 1.0: 25.645 Mbit/s | bench check of both levels |
 | RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords | 1.0: the same | RS unit testbench (`tests/unit/run_rs.sh`) |
 | Wrong codewords passed unflagged on the ECO's burst run | at most the model's count (0) | 0 | 1.0 RTL: 2 | goal `bench_wrong_codewords`, `runs/erase_ahead_bench.rst` |
-| Power on the workload run | reported | partition 12.018 mW, chip 43.265 mW | 1.0: partition 12.018 mW, chip 43.262 mW | sign-off `power` |
+| Power on the workload run | reported | partition 12.015 mW, chip 43.284 mW | 1.0: partition 12.018 mW, chip 43.262 mW | sign-off `power` |
 | Idle power against full-load standard-cell power | <= 15% | 12.95% (6.184 against 47.762 mW) | 1.0: 12.94% | `make idle-power` |
 | Static IR drop per rail | <= 2% + 1% | VDD 0.429% and VSS 0.392% summed over both levels | 1.0: VDD 0.419%, VSS 0.392% | `make ir-levels` |
 | Core utilization over all levels | 52% | 50.8% placed, 54.0% routed | 1.0: 50.8% placed, 53.8% routed (run 8) | `make ir-levels` |
@@ -84,7 +83,11 @@ runs side by side the benches with coverage and mutants on release 1.0's and
 the ECO's configurations, the unit testbenches with the ECO's path window
 testbench and the four-state check, the mutant proofs, and the partition's
 placement, the chip's synthesis, the early checks and the floorplan check.
-CI passed in 41 minutes (2,466 s) on a clean clone of commit d4a14e2 with an empty HOME, while sign-off runs of the release shared the machine (load average 10 to 30). It has not been timed on an idle machine.
+The continuous integration run of commit 71c5ef8, on a clean checkout with an
+empty HOME after every other run on the machine had stopped, passed in 1,744
+s (29 minutes), against the 20 minutes aimed at. The mutant proofs are the
+longest job (the `ob_ready` proof alone takes 870 to 1,350 s), and the four
+`pm_enable` proofs added later take about 2 minutes more.
 
 `make signoff` builds release 1.1. It first rebuilds release 1.0's layouts of
 both levels from the frozen RTL and scripts, to GDS, with their ECO rounds
@@ -93,8 +96,10 @@ to the partition's final routed database (`make eco-layouts`), signs off the
 ECO'd partition with `signoff/fec_channel_eco.toml`, streams the chip again
 with the new partition (`make chip-erase-ahead`), signs off the chip with
 `signoff/clarion_fec_eco.toml`, and ends with the project's own checks below on
-the ECO's layouts and the hand-off views. It runs outside CI. Release run 10
-took 4 hours 23 minutes (release 1.0's layouts 1 hour 49 minutes, the ECO to the partition's verdict 1 hour 4 minutes, the chip's stream, verdict and own checks 1 hour 30 minutes). With `RECORD=1` each verdict run writes its figures to
+the ECO's layouts and the hand-off views. It runs outside CI. Release run 11
+took RUN_TOOK (release 1.0's layouts 1 hour 57 minutes, the ECO to the
+partition's verdict 58 minutes, the chip's stream, verdict and own checks
+OWN_TOOK). With `RECORD=1` each verdict run writes its figures to
 `runs/signoff.csv`, which the sign-off command's `record` check holds later
 runs to. `make signoff-1.0` is release 1.0's recipe as it was released, with
 its verdict runs and checks on release 1.0's layouts.
@@ -173,42 +178,25 @@ release 1.1's change is the patch in `eco/erase_ahead/`.
 
 ### Release 1.1
 
-Release 1.1's layouts are those of release run 10: `make signoff RECORD=1`
-from a fresh clone of commit a77fd06 into an empty build folder (8 flow
-threads, 12 sign-off jobs), started on 2026-12-24 at 03:41 UTC and ended at
-08:04. It built release 1.0's layouts, applied the ECO to the partition and
-signed it off, and then stopped on two faults of the chip's ECO stage: the
-chip's sign-off failed one Metal4 density window (24.957% against 25%), and
-`make top-layer` refused a DEF that kept release 1.0's date. Commits d2894ab
-and d4a14e2 fixed the stage, and the chip was streamed again from release
-run 10's databases at commit c73b865, whose stages up to the partition's final
-layout equal a77fd06's (`runs/release_1_1.rst`).
+Release 1.1 was built and judged by release run 11: `make signoff RECORD=1`
+into an empty build folder (8 flow threads, 12 sign-off jobs), started on
+2026-12-24 at 13:59 UTC from a fresh clone of commit 71c5ef8 and
+fast-forwarded at 14:39 to commit b91c7a6, before any stage had read a file
+that differs between them (`runs/release_1_1.rst`). It ended at RUN_END with
+make's exit MAKE_EXIT.
 
 - `fec_channel_eco`: "SIGNOFF PASS fec_channel_eco: 30 passed; not
-  applicable: rebuilt, levels, faults, record" in release run 10 (a77fd06).
-  The ECO'd partition is signed off on that run's bench. The `record` check
-  does not apply to a `--record` run, which writes the figures. On the later,
-  shortened bench (commit da55780) the same layout fails gate-level
-  simulation on a new check of the pins' reset levels (29 passed; failed:
-  gatesim), now a pending row whose cause is not traced (see Open items).
-- `clarion_fec_eco`: at commit da55780 on the re-streamed layout, "SIGNOFF FAIL
-  clarion_fec_eco (not signed off): 29 passed; failed: levels; open:
-  routing". DRC passed with the new Metal4 fill, gatesim passed 24 of 24,
-  setup +0.055 ns, hold +0.095 ns, 43.284 mW. The `levels` check fails
-  because the partition's report at that commit says FAIL (the pending
-  gatesim row above), and `routing` is the `tool:` row. The chip is not
-  signed off.
-- Own checks on the ECO's layouts: `make eco-checks` at commit c73b865 on the
-  final layouts, with the sign-off runs of release run 10, whose parasitics
-  and voltage files the re-stream does not change, all passing with make's
-  exit 0: xcheck, scan-check and scan-check-chip (chains of 1,395, 2,166,
-  2,168 and 2,166 flip-flops), check-bonding (27 floorplan checks),
-  flat-timing (+0.055 ns setup, +0.061 ns hold), buses, ir-levels (VDD
-  0.429%, VSS 0.392% over both levels), idle-power (12.95%), top-layer,
-  bonding-gds and views (22 read-backs).
-
-No `make signoff` from a fresh clone of the final commit has run from start
-to end.
+  applicable: rebuilt, levels, faults, record" at 16:54. The ECO'd partition
+  is signed off. The `record` check does not apply to a `--record` run, which
+  writes the figures.
+- `clarion_fec_eco`: "SIGNOFF OPEN clarion_fec_eco (not signed off): 30
+  passed; open: routing; not applicable: rebuilt, faults, record" at 18:06.
+  Setup +0.055 ns, hold +0.095 ns, 43.284 mW, DRC, LVS, antenna, IR, gatesim
+  (24 of 24), levels, equivalence and mutants pass. The one open item is the
+  `tool:` row `routing:top_layer` (see Open items). The chip is not signed
+  off, because only SIGNOFF PASS is.
+- Own checks on the ECO's layouts (`make eco-checks`, the last step of the
+  run): OWN_CHECKS
 
 What changed in function: on each decoder overflow the channel now flags up
 to 32 decided bits ahead of the erased span as erased, as well as the span
@@ -223,7 +211,7 @@ ECO's (`runs/erase_ahead_bench.rst`). Pins, registers, clocks and pin budgets
 are unchanged. The interface specification and the integration guide say
 what the board sees differently.
 
-The frozen check of `fec_channel_eco` counted 387 cells added (372 of the
+In release run 11 the frozen check of `fec_channel_eco` counted 387 cells added (372 of the
 ECO's logic and 15 from its first timing round), 127 removed, 1 resized and
 0 moved, and 844 nets rerouted, against goals of at most 558, 190 and 973
 written before the run. Ports, pins, pin order, outline, clock tree and
@@ -231,14 +219,18 @@ placement show no other change. The chip's frozen check counted 0 cells
 added, removed, resized or moved and 0 nets rerouted, with netlist,
 placement, base layers, pins and outline unchanged.
 
-| Level and figure | Release 1.0 (run 9) | Release 1.1 (run 10) |
+| Level and figure | Release 1.0 (run 9) | Release 1.1 (run 11) |
 |---|---|---|
 | Partition setup, slow corner | +0.202 ns | +0.2055 ns |
 | Partition hold, fast corner | +0.061 ns | +0.0609 ns |
-| Partition power, workload run | 12.018 mW | 12.018 mW |
+| Partition power, workload run | 12.018 mW | 12.015 mW |
 | Chip setup, slow corner | +0.055 ns | +0.055 ns |
 | Chip hold, fast corner | +0.095 ns | +0.095 ns |
-| Chip power, workload run | 43.262 mW | 43.265 mW |
+| Chip power, workload run | 43.262 mW | 43.284 mW |
+
+Release run 10 (commit a77fd06) gave the same timing and frozen figures to
+the last digit. Its power differs in the third decimal, because the bench's
+runs, which give the power check its activity, were shortened after it.
 
 Both levels' margins are within the 20 ps that the release allows of release
 1.0's.
@@ -295,8 +287,9 @@ partition, and the diffusion area that of the drivers and diodes on it, both
 from the kit's LEFs in `$PDK_ROOT`. `make chip-erase-ahead` copies these
 figures onto the partition's master in the chip's database
 (`flow/clarion_fec/partition_antenna.py`), so that `clarion_fec_eco`'s antenna
-check judges the chip's nets into the partitions. In release run 10 it passed
-, with a note that names only the inputs of `sg13g2_IOPadOut16mA` and `bondpad_70x70` as unchecked. On a rebuild of release 1.0 (commit deccc94),
+check judges the chip's nets into the partitions. In release runs 10 and 11
+it passed, with a note that names only the inputs of `sg13g2_IOPadOut16mA`
+and `bondpad_70x70` as unchecked. On a rebuild of release 1.0 (commit deccc94),
 `check_antennas -verbose` showed all 153 partition inputs judged, the worst
 being channel 1's `scan_in` on Metal4 at a cumulative ratio of 2,044 against
 the 96,852 that the chip's diode on the net allows (200 without it).
@@ -326,18 +319,19 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   `routing.top_layer` and cannot tell a bond pad from a routed signal. The
   chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip.
-  Release run 10 tried the row again: 44 nets above TopMetal1, all bond pads.
-- The bench's check of the output pins' reset levels, added after release
-  run 10 started, failed all 24 gate-level items of the partition's
-  configuration at seed 2 (sign-off at da55780). Traced: the output domain's
-  reset synchronizer came up low from its random start, so the simulation's
-  edge-modelled clear of the port registers never ran, and their clock, from
-  the divider held in reset, made no edge until the fourth `core_clk` edge
-  after the release. The bench now checks the power-up reset from the fifth
-  edge, and the integration guide and interface specification say that the
-  pins are defined from there (runs/reset_gatesim.rst). The changed bench
-  passed 48 of 48 runs on release run 10's routed netlist and failed on a
-  forced bad level; the sign-off verdict is that of release run 11.
+  Release run 11 tried the row again: 44 nets above TopMetal1, all bond pads.
+
+Closed in release 1.1: the bench's check of the output pins' reset levels,
+added after release run 10 started, had failed all 24 gate-level items of the
+partition's configuration at seed 2. The output domain's reset synchronizer
+came up low from its random start, so the simulation's edge-modelled clear of
+the port registers never ran, and their clock, from the divider held in
+reset, made no edge until the fourth `core_clk` edge after the release. The
+bench now checks the power-up reset from the fifth edge, the integration
+guide and the interface specification say that the pins are defined from
+there, and release run 11's gate-level simulation passed 24 of 24 at both
+levels (`runs/reset_gatesim.rst`). Still open:
+
 - Three mutant survivors, under keys of the project's own: chip draw 27
   (`bottom_gap != 0` stuck at 1 in the path window) and 103 (`fill_pending`
   set in a flush), and partition draw 110 (`step_back` as the condition of
@@ -354,10 +348,11 @@ Known weaknesses:
   nets, while it routed the 522 that changed. No clock tree cell moved. A
   trial that held the other nets fixed left about 2,100 routing violations,
   because the held wires blocked the new pins.
-- The bench's runs were shortened after release 1.1's run without dropping a
-  check (`runs/bench_time.rst`), to 43 s at best as the sign-off command counts them for the partition's configuration on a loaded machine (57 s for the chip's) against the 40 s that the
-  sign-off command's bench budget names. Release run 10 ran the bench of
-  commit a77fd06, which took 74 s. The heavy-noise checks depend on their
+- The bench's runs were shortened without dropping a check
+  (`runs/bench_time.rst`), to 43 s at best as the sign-off command counts
+  them for the partition's configuration on a loaded machine (57 s for the
+  chip's), against the 40 s that the sign-off command's bench budget names.
+  In release run 11, beside the flow, they took 70 s and 75 s. The heavy-noise checks depend on their
   noise seed.
 - Release 1.0's chip ECO rounds, which `make signoff` still runs to rebuild
   release 1.0's chip, read setup at -0.41 ns in the last round where sign-off
