@@ -32,7 +32,7 @@ that name mutant survivors, none of them read by ``make signoff``.
    * - Sign-off ``clarion_fec_eco``: "SIGNOFF OPEN clarion_fec_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, faults, record"
      - 18:06
    * - Own checks on the ECO's layouts and the hand-off views
-     - OWNCHECKS_END
+     - not yet recorded
 
 The partition is signed off. The chip's one open row is the ``tool:`` row
 ``routing:top_layer``: "44 nets above TopMetal1: alarm on TopMetal2 at

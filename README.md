@@ -97,9 +97,9 @@ ECO'd partition with `signoff/fec_channel_eco.toml`, streams the chip again
 with the new partition (`make chip-erase-ahead`), signs off the chip with
 `signoff/clarion_fec_eco.toml`, and ends with the project's own checks below on
 the ECO's layouts and the hand-off views. It runs outside CI. Release run 11
-took RUN_TOOK (release 1.0's layouts 1 hour 57 minutes, the ECO to the
-partition's verdict 58 minutes, the chip's stream, verdict and own checks
-OWN_TOOK). With `RECORD=1` each verdict run writes its figures to
+reached the chip's verdict after 4 hours 7 minutes (release 1.0's layouts 1
+hour 57 minutes, the ECO to the partition's verdict 58 minutes, the chip's
+stream and verdict 1 hour 12 minutes), and then ran the own checks. With `RECORD=1` each verdict run writes its figures to
 `runs/signoff.csv`, which the sign-off command's `record` check holds later
 runs to. `make signoff-1.0` is release 1.0's recipe as it was released, with
 its verdict runs and checks on release 1.0's layouts.
@@ -182,8 +182,7 @@ Release 1.1 was built and judged by release run 11: `make signoff RECORD=1`
 into an empty build folder (8 flow threads, 12 sign-off jobs), started on
 2026-12-24 at 13:59 UTC from a fresh clone of commit 71c5ef8 and
 fast-forwarded at 14:39 to commit b91c7a6, before any stage had read a file
-that differs between them (`runs/release_1_1.rst`). It ended at RUN_END with
-make's exit MAKE_EXIT.
+that differs between them (`runs/release_1_1.rst`).
 
 - `fec_channel_eco`: "SIGNOFF PASS fec_channel_eco: 30 passed; not
   applicable: rebuilt, levels, faults, record" at 16:54. The ECO'd partition
@@ -196,7 +195,7 @@ make's exit MAKE_EXIT.
   `tool:` row `routing:top_layer` (see Open items). The chip is not signed
   off, because only SIGNOFF PASS is.
 - Own checks on the ECO's layouts (`make eco-checks`, the last step of the
-  run): OWN_CHECKS
+  run): not yet recorded here.
 
 What changed in function: on each decoder overflow the channel now flags up
 to 32 decided bits ahead of the erased span as erased, as well as the span
