@@ -48,7 +48,7 @@ The chip is bonded into a 64-pin QFN with 16 leads on each side. Each lead is
 bonded to one pad of the I/O ring, 44 for signals and 20 for supplies. The die
 is 2,698.92 um square. The core is 1,970.40 x 1,973.16 um and starts 362.88 um
 from the west and south edges, which puts its east edge at x = 2,333.28 um.
-Sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1) reported
+Sign-off run ``clarion_fec_eco`` of release runs 10 and 11 (release 1.1) reported
 7.284 mm2 of die. Leads are numbered counter-clockwise, seen from the top,
 starting at the north end of the west edge. The bonding table in the Bonding
 document gives the lead, pad instance and cell of each pad, and
@@ -388,7 +388,7 @@ budgets apply at the pins, any difference in board trace delay between
 ``out_clk`` and these two pins comes out of the board margin. The ring pins are
 sampled directly from their pads.
 
-Sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1) found no
+Sign-off run ``clarion_fec_eco`` of release runs 10 and 11 (release 1.1) found no
 timing miss in either mode at the three corners, these budgets included, with
 a worst setup slack of +0.055 ns and a worst hold slack of +0.095 ns.
 
@@ -417,7 +417,7 @@ keep running with ``sym_valid`` low, as it does in the idle run. The next
 carrier starts from an empty channel, and no byte from before the gap leaves.
 ``lock[c]`` rises again when frame sync has seen three unique words.
 
-``make idle-power`` in release run 10 (release 1.1) compared the idle run
+``make idle-power`` in release runs 10 and 11 (release 1.1) compared the idle run
 of the testbench with its workload run at the typical corner, on the final
 netlists and sign-off parasitics of both levels. Idle standard-cell power is
 12.95% of full-load standard-cell power, within the limit of 15% in the
@@ -497,7 +497,7 @@ synchronizer.
      - 2,166
 
 The lengths were measured by ``make scan-check-chip`` on the final layout of
-release run 10 (release 1.1), and ``make check-floorplan`` counted the same
+release runs 10 and 11 (release 1.1), and ``make check-floorplan`` counted the same
 registers on each chain in release run 8 (commit 71df06c). The partition's 1,395 flops were measured by
 ``make scan-check`` on the partition in the same run, and the chip-level count
 is the rest of each chain. The check shifted alternating and random patterns
@@ -560,7 +560,7 @@ the streamed GDS against the bonding table.
 
 The views cover the three corners given under Supplies, with the typical
 corner at 1.20 V and 25 C. The timing views of the chip read the new views of
-the partition. In release run 10 (release 1.1), ``make views`` read back the
+the partition. In release runs 10 and 11 (release 1.1), ``make views`` read back the
 views of both levels with 22 checks passed, and the bond pads of the final DEF
 and GDS matched the bonding table. A rebuild from another commit can give a
 different layout.
@@ -577,7 +577,7 @@ with the partition's sign-off parasitics, and with the 5% derates counted into
 every setup and hold value. Setup is counted at the slowest slew over the three
 partitions, and hold at the fastest. The table gives flat slack less the
 views' slack over all partition pins, in function mode, on the final layouts of
-release run 10 (release 1.1), as ``make flat-timing`` printed it. A negative
+release runs 10 and 11 (release 1.1), as ``make flat-timing`` printed it. A negative
 figure is margin that the views claim and the flat design does not have.
 
 .. list-table:: Flat less views slack at the partition pins, ns
@@ -617,7 +617,7 @@ The setup and hold of ``rst_n`` are the recovery and removal checks of the
 partition's reset tree, and they count the partition's clock latency. A
 maximum delay through ``rst_n`` that ignores clock latency, such as the chip's
 reset bound in shift mode, therefore reads up to 1.69 ns optimistic through the
-views (slow corner, release run 10). ``make flat-timing`` checks that bound.
+views (slow corner, release runs 10 and 11). ``make flat-timing`` checks that bound.
 
 Views written by plain ``make views`` leave the derates and the input slews out.
 On release 1.0's partition at the slow corner, they read up to 0.480 ns optimistic for setup at ``rst_n``
@@ -644,7 +644,7 @@ pins' reset levels, whose cause was not traced.
    * - ``routing:top_layer``
      - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
        um and 43 more)
-     - sign-off run ``clarion_fec_eco`` of release run 10 (release 1.1)
+     - sign-off run ``clarion_fec_eco`` of release runs 10 and 11 (release 1.1)
      - The I/O pads and bond pads of the PDK join on TopMetal2, which the
        specification reserves for power, and the sign-off command cannot
        tell a bond pad from a routed signal. It is listed in ``tb/pending``

@@ -32,7 +32,14 @@ that name mutant survivors, none of them read by ``make signoff``.
    * - Sign-off ``clarion_fec_eco``: "SIGNOFF OPEN clarion_fec_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, faults, record"
      - 18:06
    * - Own checks on the ECO's layouts and the hand-off views
-     - not yet recorded
+     - 18:43
+
+The run ended with make's exit 0 after 4 hours 44 minutes. Every own check
+on the ECO's layouts passed: xcheck, scan-check and scan-check-chip,
+check-bonding, flat-timing (12 passed, +0.055 ns setup and +0.061 ns hold
+flat), buses, ir-levels (VDD 0.429% and VSS 0.392% over both levels),
+idle-power (12.95%), top-layer, bonding-gds and views (22 read-backs), with
+the same figures as on release run 10's layouts.
 
 The partition is signed off. The chip's one open row is the ``tool:`` row
 ``routing:top_layer``: "44 nets above TopMetal1: alarm on TopMetal2 at

@@ -41,8 +41,8 @@ its verdict is OPEN on one `tool:` row (see Status).
 | Die | 2,698.92 um square, fixed at RTL freeze | 2,698.92 um square, 7.284 mm2 | 1.0: the same | sign-off |
 | Pads per edge | 16 | 16 on every edge, held to the bonding table | 1.0: the same | `make check-floorplan`, `make bonding-gds` |
 
-Power, split by kind at the typical corner (`make idle-power` in release run
-10). The activity comes from Verilator runs of the bench's `idle` and
+Power, split by kind at the typical corner (`make idle-power` in release runs
+10 and 11, which agree). The activity comes from Verilator runs of the bench's `idle` and
 `workload` runs on the final netlists of both levels, and OpenSTA reads it
 per pin with the sign-off parasitics:
 
@@ -97,9 +97,9 @@ ECO'd partition with `signoff/fec_channel_eco.toml`, streams the chip again
 with the new partition (`make chip-erase-ahead`), signs off the chip with
 `signoff/clarion_fec_eco.toml`, and ends with the project's own checks below on
 the ECO's layouts and the hand-off views. It runs outside CI. Release run 11
-reached the chip's verdict after 4 hours 7 minutes (release 1.0's layouts 1
-hour 57 minutes, the ECO to the partition's verdict 58 minutes, the chip's
-stream and verdict 1 hour 12 minutes), and then ran the own checks. With `RECORD=1` each verdict run writes its figures to
+took 4 hours 44 minutes (release 1.0's layouts 1 hour 57 minutes, the ECO
+to the partition's verdict 58 minutes, the chip's stream, verdict and own
+checks 1 hour 49 minutes). With `RECORD=1` each verdict run writes its figures to
 `runs/signoff.csv`, which the sign-off command's `record` check holds later
 runs to. `make signoff-1.0` is release 1.0's recipe as it was released, with
 its verdict runs and checks on release 1.0's layouts.
@@ -182,7 +182,8 @@ Release 1.1 was built and judged by release run 11: `make signoff RECORD=1`
 into an empty build folder (8 flow threads, 12 sign-off jobs), started on
 2026-12-24 at 13:59 UTC from a fresh clone of commit 71c5ef8 and
 fast-forwarded at 14:39 to commit b91c7a6, before any stage had read a file
-that differs between them (`runs/release_1_1.rst`).
+that differs between them (`runs/release_1_1.rst`). It ended at 18:43 with
+make's exit 0.
 
 - `fec_channel_eco`: "SIGNOFF PASS fec_channel_eco: 30 passed; not
   applicable: rebuilt, levels, faults, record" at 16:54. The ECO'd partition
@@ -195,7 +196,12 @@ that differs between them (`runs/release_1_1.rst`).
   `tool:` row `routing:top_layer` (see Open items). The chip is not signed
   off, because only SIGNOFF PASS is.
 - Own checks on the ECO's layouts (`make eco-checks`, the last step of the
-  run): not yet recorded here.
+  run), all passing: xcheck, scan-check and scan-check-chip (chains of
+  1,395, 2,166, 2,168 and 2,166 flip-flops, every pattern intact),
+  check-bonding, flat-timing (12 passed; +0.055 ns setup, +0.061 ns hold),
+  buses, ir-levels (VDD 0.429%, VSS 0.392% over both levels), idle-power
+  (12.95%), top-layer ("0 shapes above the top signal layer outside pads and
+  supplies"), bonding-gds and views (22 read-backs).
 
 What changed in function: on each decoder overflow the channel now flags up
 to 32 decided bits ahead of the erased span as erased, as well as the span
