@@ -61,6 +61,7 @@ include tests/power/ir.mk
 include tests/buses/buses.mk
 include tests/power/idle.mk
 include tests/layout/top_layer.mk
+include flow/quad.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
