@@ -350,3 +350,25 @@ pin's label.
      - ``u_pad_n00_iovss``
      - ``IOVSS``
      - ``sg13g2_IOPadIOVss``
+
+Quad-channel die
+----------------
+
+The quad-channel die is bonded into the same package with the table above
+unchanged. Its I/O ring holds the same 64 pad instances, 16 on each edge, in
+release 1.x's order, with the same pins, cells and leads. Only the die is
+larger (about 2.96 mm square at the specification's estimate, 8.55 to 9.00
+mm2 by its goal), so the pads stand at a pitch of about 162 um instead of
+about 146 um.
+
+The positions of the pads and bond pads on the quad die are those that the
+flow places on it, and they are not listed here until that die has been
+placed. The table gives no coordinates for release 1.x either, because the
+checks hold every pad to its lead by edge and order. On release 1.x,
+``make check-bonding`` reads the placed pads of the chip's database and fails
+when a pad stands on another edge, in another order or on another pin than
+its lead. ``make bonding-gds`` reads every pad's position from the final DEF
+and checks that the streamed GDS places each pad cell there and carries each
+pin's label on its bond pad. The same two checks, run on the quad chip's
+layouts, hold the quad die to this table, and its final DEF is where the
+positions are read.

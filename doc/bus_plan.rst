@@ -964,3 +964,62 @@ hold. That run left ``BUSES_BREAK`` at 0. With ``BUSES_BREAK=1`` the check
 failed on the layouts of sign-off run ``clarion_fec`` at commit 31d60e2,
 because channel 1's read took four register edges at each of the three
 corners.
+
+Quad-channel derivative
+-----------------------
+
+The quad-channel chip keeps the buses, stations and latencies of the Buses
+section for each of its four channels. The partitions form a 2 x 2 array with
+every partition pin on the edge that faces the strip between the rows, and
+every chip-level unit lies in that strip (the Clarion-FEC specification,
+section Quad chip floorplan). Each bus therefore runs along the strip from
+the chip-level unit to the pins of its channel, and none crosses a partition.
+
+.. list-table:: Bus ends per channel in the quad chip
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Channel
+     - Orientation
+     - ``in_*`` pins and input station
+     - ``rs_*`` pins and return station
+   * - 0
+     - R0
+     - west end of the north row
+     - north row, next to the north channel
+   * - 1
+     - MY
+     - east end of the north row
+     - north row, next to the north channel
+   * - 2
+     - MX
+     - west end of the south row
+     - south row, next to the south channel
+   * - 3
+     - R180
+     - east end of the south row
+     - south row, next to the south channel
+
+The RS read keeps its five register edges on every channel, with the steps of
+RS read path: the decoder's address register, the partition's address input
+register, the codeword buffer's latch, the read-data register at the
+buffer's pins, the return station under the ``rs_*`` pins of its channel, and
+the decoder's input register. The decoder sits at the centre of the strip,
+and every copy's ``rs_*`` pins lie within about 0.42 mm of the north or south
+channel. The farthest read port is therefore about 0.6 mm from the decoder,
+against a longest address route of 951 um (channel 0) in release 1.0, and
+steps 1 and 5 are shorter on every channel.
+
+The input distribution takes the long wire instead. The capture, FIFO and tag
+demultiplexer sit at the west end of the strip, and each input station under
+the ``in_*`` pins of its channel. The farthest input stations are those of
+channels 1 and 3, up to about 2.1 mm from the FIFO's word register, against
+at most 0.63 mm in release 1.0. That step takes one core cycle with repeaters
+and no added register, because the RTL is unchanged. The stations of channels
+0 and 2 stay close to the FIFO, so their hold margin must be checked as in
+release 1.0.
+
+Slack, route lengths, layers and repeaters of the derivative are not given
+here. They come from ``make buses`` run on the quad chip's routed layout and
+its sign-off parasitics, which must count five register edges on all four
+channels and meet setup and hold on every read step at every corner.

@@ -356,3 +356,82 @@ changes a partition pin or the architecture's clocks.
        searches, the overflow clears the search, and only the walk's last
        step sets it again
      - closed by reading, no test
+
+The quad-channel derivative (the specification, section Quad-channel
+derivative) was reviewed in the same way, from the requirements and the plan
+with its derivative section alone (Q1 to Q5). Each finding was checked
+against the plan and the released specification before its fix was decided.
+Three of them (Q2 to Q4) showed no fault in the design.
+
+.. list-table:: Findings on the quad-channel derivative
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - A carrier that drops on a standby unit empties the output about
+       0.1 ms later, and ``out_clk`` stops after 16 periods. If it stayed
+       stopped, the fall of ``lock[c]`` at the carrier timeout would reach
+       the board with no edge to capture it, and the board would show lock
+       for months.
+     - high
+     - None needed in the design. ``out_clk`` already runs for 32 periods
+       after every change of lock or alarm, and the alarm is stretched to
+       match (S1). At four channels ``lock[3]`` and channel 3's alarm events
+       must behave in the same way.
+     - a quad bench case in which channel 3's carrier drops while every
+       other channel is idle and the output is empty. ``lock[3]`` must fall
+       and ``alarm`` pulse on ``out_clk`` edges that the board model
+       captures. The same for lock gained from idle.
+     - open
+   * - Q2
+     - Channel 3 was claimed to be on no scan chain, since the package has
+       three. The RTL places it behind channel 0 on chain 0, so chain 0
+       carries two partitions (about 2,790 flip-flops). The plan's text
+       named other channels.
+     - none
+     - The plan's text follows the RTL. The chip-level registers go to chains 1 and
+       2, and the balance is reported per chain.
+     - the scan shift simulation through all three chains of the quad chip,
+       with the flip-flops on chains compared against the netlist's total of
+       scan flip-flops, so that a flip-flop left off every chain fails
+     - open
+   * - Q3
+     - A partition outline in the partition's limits was claimed to fail a
+       partition about 1 mm wide.
+     - none
+     - None needed. The partition's limits hold no outline or die goal, so
+       ``fec_channel_quad`` includes them unchanged, and the floorplan check
+       holds its outline.
+     - ``signoff run --only lock`` on ``signoff/fec_channel_quad.toml``
+     - passes (lock 1 of 1 at commit e24d202)
+   * - Q4
+     - The first estimate's 2.6 mm die round a 1.93 mm core gives a margin of
+       335 um, and a 52% core with that margin was claimed to give a die
+       below the goal.
+     - none
+     - The plan takes release 1.0's measured margin, 362.88 um on each side
+       of a 2,698.92 um die. At 52% that gives about 2.96 mm (8.8 mm2),
+       inside the goal of 8.55 to 9.00 mm2.
+     - the floorplan check of the quad chip, which prints the margin, the
+       core and the utilization over all levels
+     - open
+   * - Q5
+     - The plan allowed macros only at R0 and MX, so a check that follows it
+       flags channels 1 (MY) and 3 (R180), whose SRAMs stand MY and R180 in
+       the chip. A partition 1,000 um wide is 2,083.33 pitches of 0.48 um,
+       so an MY copy puts its pins 0.16 um off the vertical tracks.
+     - low
+     - Orientations are stated per level: SRAMs R0 or MX inside the
+       partition, and partitions in all four orientations in the quad chip,
+       which the SRAM LEFs allow. The partition is a whole number of track
+       pitches wide and of row pairs high (1,043.04 x 876.96 um).
+     - the floorplan check of the quad chip, which reports each partition's
+       orientation and the offset of its pins from the tracks, and fails on a
+       pin off its track
+     - open

@@ -41,6 +41,60 @@ What the board sees:
   with the outcomes above. The order, timing and count of bytes within a
   delivered codeword are unchanged.
 
+Quad-channel derivative
+-----------------------
+
+The quad-channel derivative decodes four carriers with the function of
+release 1.1. It comes in the same 64-pin QFN with the same leads, pins, pad
+cells, clocks, register ring and pin budgets, so a board built for release
+1.x takes it. What the board sees differently:
+
+.. list-table:: Differences at four channels
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Release 1.x
+     - Quad-channel derivative
+   * - ``lock[3]`` (lead 60)
+     - held low
+     - frame lock of channel 3
+   * - ``sym_tag`` = 3
+     - transfer discarded
+     - transfer for channel 3
+   * - ``out_tag`` = 3
+     - never sent
+     - bytes of channel 3
+   * - Channel 3's ring fields
+     - read 0, ignored
+     - enable, soft reset, configuration, flags and counters of channel 3
+   * - Aggregate traffic
+     - 25.344 Mbit/s
+     - 33.792 Mbit/s (4 x 8.448)
+   * - Input bus at rate 1/2
+     - 28.84 M transfers/s, 58% of 50 MHz
+     - 38.45 M transfers/s, 77% of 50 MHz
+   * - Die
+     - 2,698.92 um square
+     - about 2.96 mm square at the estimate, 8.55 to 9.00 mm2 by the
+       specification's goal
+   * - Pad pitch
+     - about 146 um
+     - about 162 um
+
+The Four channels section of the Clarion-FEC interface specification gives
+the ring words and bits of channel 3. The bonding order is release 1.x's, and
+the Bonding document gives it for both dies. The bond pads stand at a larger
+pitch on the larger die, so the bond wires differ in length from release
+1.x's, and their positions come from the placed quad chip.
+
+The scan pins are those of release 1.x, but chain 0 runs through two
+partitions, channel 0 and then channel 3, and chains 1 and 2 take the
+chip-level registers. Shift the length of the longest chain into all three.
+The chain lengths, the power at full load and in idle, the IR drop and the
+timing are measured on the derivative's own release run and are not given
+here until that run has been made.
+
 Package and bonding
 -------------------
 

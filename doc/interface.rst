@@ -966,6 +966,56 @@ the synchronizer releases it at E7.
        ``rst_n`` rises. The input write side waits for the ready level as
        above
 
+Four channels
+-------------
+
+The quad-channel derivative (``clarion_fec_quad``, the Clarion-FEC
+specification, section Quad-channel derivative) is built with
+``NUM_CHANNELS`` = 4. Every slot that the pins and the ring keep for a fourth
+channel then carries channel 3, and the rules above apply to it as to the
+other three.
+
+.. list-table:: What changes at four channels
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pin, field or word
+     - Three channels
+     - Four channels
+   * - ``sym_tag`` = 3
+     - transfer discarded
+     - transfer for channel 3
+   * - ``out_tag`` = 3
+     - never sent
+     - byte of channel 3
+   * - ``lock[3]``
+     - low
+     - frame lock of channel 3
+   * - ``alarm``
+     - events of channels 0 to 2
+     - events of channels 0 to 3
+   * - ``CTRL`` bits 3 and 7
+     - read 0, ignored
+     - enable and soft reset of channel 3
+   * - ``CH_CFG_A[3]`` (word 4), ``CH_CFG_B[3]`` (word 8)
+     - read 0, ignored
+     - configuration of channel 3
+   * - ``GLOBAL`` bit 7
+     - 0
+     - lock of channel 3 at the snapshot
+   * - ``CH_FLAGS[3]``, ``CH_CORR[3]``, ``CH_UNCORR[3]`` (words 13, 17, 21)
+     - read 0
+     - flags and counters of channel 3
+   * - RS decoder round robin
+     - channels 0 to 2
+     - channels 0 to 3
+
+Nothing else changes. The pins, their timing, the ring's length and protocol,
+the reset values, the resets and their release counts, the partition's pins
+and the meeting points are those given above. The partition ``fec_channel`` is
+the same, except that in the derivative every one of its pins lies on its
+south edge.
+
 Channel interfaces
 ------------------
 

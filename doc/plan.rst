@@ -1397,3 +1397,392 @@ requirement at stake:
   synthesized cell area by the rule above.
 - The 10% balance of the scan chains holds for two and three channels, not
   for four.
+
+Quad-channel derivative
+-----------------------
+
+The quad-channel derivative is the chip built with ``NUM_CHANNELS`` = 4, the
+largest count that the product accepts. It has the function of release 1.1 on
+four carriers, twelve SRAMs and an aggregate of 4 x 8.448 = 33.792 Mbit/s of
+traffic. The package, the pad order, the clocks, the modes, the pin budgets,
+the registers and the targets are those of release 1.x. The sections above
+describe release 1.x, whose levels, configurations and make targets stay as
+released and keep building.
+
+.. list-table:: Levels of the derivative
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Level
+     - Configuration
+     - Limits
+     - Contents
+   * - ``fec_channel_quad``
+     - ``signoff/fec_channel_quad.toml``
+     - ``fec_channel.limits.toml``, unchanged
+     - the channel of release 1.1 on a new outline, hardened once and placed
+       four times
+   * - ``clarion_fec_quad``
+     - ``signoff/clarion_fec_quad.toml``
+     - ``clarion_fec_quad.limits.toml``
+     - the chip at four channels, with four copies of ``fec_channel_quad``
+
+The partition's limits hold no outline or die goal, so the quad partition
+takes them unchanged, and the floorplan check holds its outline. The chip's
+limits differ from release 1.x's in three figures: at most 26,000 cells at
+chip level, ``bench_throughput_mbps`` of at least 33.792, and a
+``die_area_um2`` from 8,550,000 to 9,000,000.
+
+Sources
+~~~~~~~
+
+The derivative is built from release 1.1's sources, which ``make
+eco-sources`` writes by applying the ECO's patches to a copy of release 1.0's
+RTL. ``make quad-sources`` copies them again and sets ``NUM_CHANNELS`` = 4 as
+the default in the copy's chip top, because the sign-off command reads the RTL
+without parameter overrides. The target fails unless exactly that one line of
+``clarion_fec.sv`` differs and no other file does. No RTL file changes, and
+``rtl/`` stays release 1.0's.
+
+Why the partition is reshaped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four released partitions of 1,509 x 605 um, stacked as in release 1.x, need
+2.51 mm of core height. A core that tall would hold about 2.60 mm2 of content
+(Die and core at four channels below) and be only 41% full against the 52%
+that the requirements set. Two partitions must therefore sit side by side
+across the core, and the partition is re-floorplanned to about half the
+released width. Its height follows from its measured contents by the same
+local density rule as release 1.0.
+
+Size at four channels
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Size at four channels
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Source
+     - Cells
+   * - ``fec_channel_quad``
+     - synthesized (``make quad-channel-synth``)
+     - 12,448, with 553,526 um2 including the three SRAMs
+   * - Chip level
+     - estimate, release 1.x's chip level with one more input station,
+       return station, set of control registers and counters
+     - about 13,100
+   * - All levels
+     - four partitions and the chip level
+     - about 63,000
+
+The first synthesis of the chip at four channels corrects the chip-level
+estimate, as it did for release 1.0.
+
+Quad partition outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived by the partition's outline script from the
+synthesized netlist, with the height rule of Partitions and strips above. Each
+flip-flop is counted as the scan flip-flop that replaces it.
+
+.. list-table:: First floorplan of the quad partition (``make quad-channel-floorplan``, commit e24d202)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Cells, each flip-flop as its scan twin
+     - 185,744 um2
+   * - Cells with 15% growth for the tree and repair
+     - 213,605 um2
+   * - Free area needed at 65%
+     - 328,624 um2
+   * - Macros and their 40 um halos
+     - 581,163 um2
+   * - Outline
+     - 1,043.04 x 876.96 um, 2,173 sites of 0.48 um by 116 row pairs of
+       7.56 um
+   * - Logic density
+     - 0.640
+
+The width is set by the north row: a 40 um halo, the backtrack buffer
+(685.49 um), a 40 um halo shared with the path memory, the path memory
+(236.80 um) and a 40 um halo. The width is a whole number of vertical-track
+pitches (0.48 um tracks at offset 0 on Metal1 to Metal5) and the height a
+whole number of row pairs, so that every mirrored copy lands on the tracks
+and rows when its origin does.
+
+.. list-table:: Macros of the quad partition
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Macro
+     - Orientation
+     - Place (um)
+     - Pins face
+   * - Backtrack buffer
+     - R0
+     - north-west corner, (40.40, 449.82) to (725.89, 835.19)
+     - south, to the depuncturer and the decoder
+   * - Path memory
+     - R0
+     - north-east corner, (766.50, 714.42) to (1003.30, 833.20)
+     - south, to the decoder and frame sync
+   * - Codeword buffer
+     - R0
+     - east end, (300.08, 109.62) to (1002.91, 246.59)
+     - south, into the band that holds the deinterleaver and read port,
+       beside the ``rs_*`` pins
+
+The codeword buffer stands over a band 68.04 um high along the south edge,
+which holds the deinterleaver and the read port. The band is sized from the
+deinterleaver's 24,413 um2 of cells at the same density. Between the two
+buffers 123.23 um of logic band remains for the depuncturer, the decoder and
+frame sync. Every halo lies 40 um inside the outline, and the macros are R0
+inside the partition.
+
+Every partition pin is on the south edge, on Metal2, so that in every
+orientation of the chip the pin edge faces the strip.
+
+.. list-table:: Partition pins on the south edge, west to east in R0
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Count
+     - From the west corner (um)
+   * - ``in_*``
+     - 8
+     - 20 to 156
+   * - ``scan_*``, ``test_mode``
+     - 4
+     - 166 to 250
+   * - ``cfg_*``
+     - 29
+     - 260 to 501.5
+   * - ``clk``, ``rst_n``
+     - 2
+     - 517.5 to 525.5, the middle
+   * - ``stat_*``
+     - 6
+     - 541.5 to 601.5
+   * - ``rs_*``
+     - 47
+     - 621.5 to 1,023
+
+The power grid, scan, clock tree and ECO scripts of the partition are those of
+release 1.x (``flow/fec_channel``), used unchanged on the new outline.
+
+Quad chip floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four partitions form a 2 x 2 array. A strip between the two rows runs
+from the west edge of the core to the east edge and holds every chip-level
+unit. A north channel between channels 0 and 1 runs from the north edge of the
+core down to the strip, and a south channel between channels 2 and 3 runs from
+the south edge up to it.
+
+.. list-table:: Partition orientations
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_channel[0]``
+     - north-west
+     - R0
+   * - ``u_channel[1]``
+     - north-east
+     - MY
+   * - ``u_channel[2]``
+     - south-west
+     - MX
+   * - ``u_channel[3]``
+     - south-east
+     - R180
+
+With these orientations the pin edges of all four partitions face the
+strip. The codeword buffer and the ``rs_*`` pins lie at the partition's east
+end, so the mirrored copies bring every read port to the die's vertical centre
+line. The ``in_*`` pins lie at the west end, so channels 0 and 2 take their
+input near the west edge of the core, and channels 1 and 3 near the east edge.
+Inside the partition the SRAMs are R0. In the chip they therefore stand R0, MY,
+MX and R180, which their LEFs allow (SYMMETRY X Y R90). The floorplan check
+follows that rule per level.
+
+.. list-table:: Regions of the quad chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - Strip, west end
+     - symbol capture behind the west pads, FIFO, tag demultiplexer
+   * - Strip, under each partition's ``in_*`` pins
+     - that channel's input station
+   * - Strip, centre
+     - RS decoder, the four return stations under the ``rs_*`` pins, the
+       ``core`` root
+   * - Strip, east end
+     - output stage behind the east pads
+   * - Strip, below the north channel
+     - ring and control
+   * - North channel
+     - ``core_clk``, ``rst_n``, the ring pins, ``lock[3:0]`` and ``alarm``
+       from the north pads to the strip
+   * - South channel
+     - ``test_mode``, ``scan_en``, ``scan_in[2:0]`` and ``scan_out[2:0]``
+       from the south pads to the strip
+
+The north and south pads keep release 1.x's order, so most of them do not
+stand over a channel. Their wires reach the channels along the core's north
+and south edges, outside the partitions, whose abstracts block every routing
+layer over their outlines.
+
+Die and core at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as in release 1.0, as the standard cells of every level
+plus the twelve SRAMs over the chip's core. The core is square, and the die
+adds release 1.0's measured pad margin of 362.88 um on each side (a die of
+2,698.92 um round a core of 1,970.40 x 1,973.16 um):
+
+.. code-block:: text
+
+   core area = content over all levels / 0.52
+   die side  = core side + 2 x 362.88 um
+
+The outline is derived from the first placement of the quad chip and is fixed
+from it. Until that placement the figures below are estimates.
+
+.. list-table:: Die estimate at four channels
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Estimate
+   * - Each partition
+     - about 0.59 mm2: about 0.20 mm2 of placed cells and 0.389 mm2 of SRAM
+   * - Chip-level cells, placed
+     - about 0.26 mm2: release 1.0's 0.243 mm2 and one more channel's
+       stations, control and counters
+   * - All levels
+     - about 2.60 mm2
+   * - Core at 52%
+     - about 2.24 mm square
+   * - Die
+     - about 2.96 mm square (8.8 mm2)
+
+The die goal of 8.55 to 9.00 mm2 is a die of 2.924 to 3.000 mm, which holds
+50.3% to 53.8% at the estimated content. The core, the die and the
+utilization of the first placement are still to be measured. The floorplan
+check prints the margin, the core and the utilization over all levels.
+
+The architecture planned a strip about 0.25 mm high. At 52% the core is about
+2.24 mm high, and two partitions take 1.754 mm of it, so the strip is about
+0.4 mm high once a small gap is left between the partitions and the core's
+north and south edges. The spare height is
+kept in the strip rather than given to the partitions, because the partition
+is sized by its own density rule and the core by the 52% over all levels.
+The strip of about 0.9 mm2 is then about as large as release 1.0's two strips
+together. Two partitions take 2,086.08 um of the core's width in the same way,
+and the rest goes to the north and south channels and the gaps at the core's
+edges.
+
+Pads at four channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The pads stay 16 to an edge in release 1.x's order (section Pads), with the same
+pad cells and the same leads. On a die of about 2.96 mm the pitch is about
+162 um against 146 um in release 1.x. The positions of the pads are taken from
+the placed quad chip.
+
+Clock trunk and gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``core`` root sits at the centre of the strip. The trunk comes from the
+``core_clk`` pad down the north channel to the root, and runs from there along
+the strip to each partition's clock pin, to the RS decoder's gate and to the
+output divider. Each partition's clock pin is near the middle of its edge that
+faces the strip, so the four pins are at nearly equal distance from the root.
+Each channel keeps its gate at its partition's clock root, as in release 1.x,
+and the gates of the chip level are those of Clock tree and idle power above.
+The idle power target is measured on the quad chip in the same way, with one
+more gated tree.
+
+Power grid in every orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's grid is release 1.x's, with TopMetal1 stripes that run
+north to south and are its supply pins. The chip's TopMetal2 straps run east
+to west across the whole core. A mirrored copy still has north-to-south
+stripes, only at mirrored positions, so every strap crosses every stripe of
+every copy and the vias join them in all four orientations. The static IR-drop
+limit stays shared as 2% for the chip and 1% for the partition, and the six
+core supply pairs feed one more channel.
+
+Scan chains at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are three chains, as the RTL wires them at four channels. Channel 3
+follows channel 0 on chain 0, which then carries two partitions (about 2,790
+flip-flops at release 1.1's 1,395 per partition). The chip-level registers go
+to chains 1 and 2, each ahead of one partition, so that all three chains come
+as near their mean (about 2,680) as the partitions allow. The scan check of
+the quad chip compares the number of flip-flops on the chains with the
+netlist's total, so a flip-flop left off every chain fails.
+
+RS read at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read keeps exactly five cycles per channel with the stations of RS read
+path above: the decoder's address register, the partition's address input
+register at its ``rs_*`` pins, the codeword buffer's latch, the read-data
+register at the buffer's pins, the return station in the strip under the
+``rs_*`` pins, and the decoder's input register. The ``rs_*`` pins of every
+copy lie within about 0.42 mm of the partition's edge at the north or south
+channel, so the farthest read port is about 0.6 mm from the decoder, against
+about 1 mm in release 1.0.
+
+Input distribution at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input capture, FIFO and tag demultiplexer sit at the west end of the
+strip, and each input station under its partition's ``in_*`` pins. The
+``in_*`` pins of channels 1 and 3 are at the east end of the core, up to about
+2.1 mm from the FIFO, against at most 0.63 mm in release 1.0. The step from
+the FIFO's word register to the input stations of those two channels must
+close in one core cycle, because no RTL changes and no register stage is
+added. The bus check of the quad chip's layout times it.
+
+RS decoder margin at four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four channels the decoder must finish 16 codewords per frame period of
+43,206 cycles in the worst case, when every channel completes a frame in the
+same cycle (RS decoder margin above). The RS unit testbench measures at most
+1,407 cycles from a codeword's first read to its event and 1,408 cycles
+between events.
+
+.. list-table:: RS decoder occupancy at four channels
+   :header-rows: 1
+
+   * - Basis
+     - Cycles per codeword
+     - Cycles per frame period
+     - Occupancy
+     - Spare cycles
+   * - Limit
+     - 2,600
+     - 41,600
+     - 96.3%
+     - 1,606
+   * - Measured
+     - 1,408
+     - 22,528
+     - 52.1%
+     - 20,678
+
+The output takes 4 x 8.544 Mbit/s, 4.272 Mbyte/s against 25.75 Mbyte/s
+(16.6%), and its 448 cycles per codeword are inside the measured figure.
