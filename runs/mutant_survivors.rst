@@ -284,8 +284,10 @@ therefore equivalent only while ``test_mode`` is static, as the interface
 specification requires, and the first study's note that no granted read uses
 the extra data holds only under that rule.
 
-Survivors still open
-~~~~~~~~~~~~~~~~~~~~
+Pin-level study of the last three survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This study looked for a difference at the pins or a proof, and found neither.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +340,92 @@ Survivors still open
        core cycle chosen from the decoder's own moves, which the model does
        not predict to the cycle. Still a survivor.
 
-Each of these three stands in ``tb/pending`` under a key of the project's own,
-since both levels meet their bars. The jumping, lost-reset and path memory
-enable survivors are proved and need no row.
+Unit checks for the last three survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivors 27, 103 and 110 change nothing that the sign-off benches see at the
+partition's or the chip's pins in the runs studied. Each of them breaks a rule
+that the specification states for a unit inside the partition, and the Fano
+unit testbench (``tests/unit/run_fano.sh``, run by ``make unit``) now checks
+those rules in every run:
+
+- Threshold realignment. T moves down to floor(T / DELTA) x DELTA when the
+  spacing changes (the plan, section Fano search). The decoder keeps D = M - T
+  and the low five bits of M and T (the interface specification, section
+  Fano decoder), so the testbench takes the low bits of T from M and D and
+  compares D and T after every realignment.
+- Symbol window reads. Every backtrack word that the window requests outside
+  the span filler lies from two below to two above the decoder's word (the
+  interface specification, section Path window).
+- Fill reads. Every path memory read other than the output reader's fills the
+  word below the bit window, which ends at the decoder's word and is filled
+  only while fewer than three words lie below it. Such a read therefore lies
+  one to three words below the decoder's word, or at it when the decoder has
+  just moved back.
+
+Two cases were added. ``encode_half_spacing_after_lowering`` starts at a
+spacing exponent of 1 and widens it by one step right after each of four
+lowered backward moves, at least 1,000 cycles apart, so that the decoder
+realigns in the cycle after the move. ``encode_half_noisy_flush`` disables the
+channel after 2,500 transfers of a stream with 3% noise, so that fills have
+happened before the flush, and then sends the stream again.
+
+Each mutant was applied by hand to a copy of the RTL, and the whole script was
+run on each copy. The copy for 110 drops the assignment of ``threshold_low``
+in the lowered backward move, which then holds as the mutant's branch does.
+The copy for 27 writes ``1'b1`` for ``bottom_gap != 10'd0`` in
+``bottom_wanted``, and the copy for 103 sets ``fill_pending`` in the flush
+branch.
+
+.. list-table:: ``run_fano.sh`` on the RTL and on each mutant
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - RTL
+     - Result
+     - Lines that tell it apart
+   * - as released
+     - 25 passed, 0 failed
+     - every check reports 0 misses, and the new case makes 4 realignments
+       after lowered backward moves, all 4 with a T before the move that
+       gives another result
+   * - 110
+     - 24 passed, 1 failed (``encode_half_spacing_after_lowering``)
+     - "realignment at cycle 840 gives D = 1 and T = 8 mod 32, the
+       specification 3 and 4", 4 of 4 realignments wrong, and the output
+       stream then has 9 wrong unerased bits and 1 overflow (37,255 moves
+       against the design's 7,505 and no overflow)
+   * - 27
+     - 0 passed, 25 failed
+     - "backtrack word 1021 read at cycle 83 with the decoder in word 0" in
+       ``fano_clean``, and up to 1,223 such reads in one run
+   * - 103
+     - 24 passed, 1 failed (``encode_half_noisy_flush``)
+     - "path memory word 142 read at cycle 26857 with the decoder in word 0
+       and the output in word 0". The output stream is the same as the
+       design's.
+
+``run_fano.sh`` took 26.8 s from an empty build folder, against 23.8 s before
+the change, both on a machine loaded with other builds. The two new cases take
+about 0.2 s each.
+
+These checks reach inside the partition (``u_fano`` and ``u_window``), since
+nothing at its pins shows the decoder's moves or the window's memory requests,
+and the spacing change of the new case is timed from the decoder's own
+decision half a cycle before the move. The sign-off bench may not reach inside
+its design, so the sign-off command's draw still reports 27, 103 and 110 as
+survivors, and both levels meet their bars with them. For 27 and 103 no change
+at the partition's or the chip's pins has been shown or ruled out, and no
+proof beyond the study above was tried.
+
+A first form of the spacing case narrowed the spacing again four cycles after
+each widening (from 8 to 16 and back). On a stream with 2% noise the design
+then took 23,677 moves instead of 7,321, and other seeds came out with wrong
+unerased bits. D was seen above 1,000 with a spacing of 8. A finer spacing can
+leave D at or above the new spacing, and the decoder then stops tightening
+until it next lowers the threshold. The specification lets the spacing change
+at any node move and does not state this cost, so the case only widens.
+
+The three rows of ``tb/pending`` for these survivors were removed, because the
+unit testbench now fails with each of them. The jumping, lost-reset and path
+memory enable survivors are proved and need no row.

@@ -12,6 +12,7 @@ module fano_tb;
   localparam int BRANCH_KHZ = 9612;
   localparam int ENCODE_BRANCHES = 6144;
   localparam int WATCHDOG_CYCLES = 200000;
+  localparam int SPACING_REST = 1000;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -93,6 +94,7 @@ module fano_tb;
   int stress;
   logic [12:0] status_word;
   int spacing_late;
+  int spacing_lowered;
   int setting;
 
   // Results
@@ -144,6 +146,119 @@ module fano_tb;
     if (stat_slip) begin
       slips <= slips + 1;
     end
+  end
+
+  // Check threshold realignments and time spacing changes
+  logic realign_due = 1'b0;
+  logic [4:0] realign_mask;
+  logic [4:0] threshold_bits;
+  logic [15:0] realign_distance;
+  logic [4:0] realign_threshold;
+  int realign_checks = 0;
+  int realign_misses = 0;
+  logic lowered_due = 1'b0;
+  logic [4:0] threshold_before;
+  int spacing_hold = 0;
+  int lowered_changes = 0;
+  int lowered_realigns = 0;
+  int lowered_telling = 0;
+
+  always @(negedge u_dut.gated_clk) begin
+    // Compare the realignment of the last edge with the specification
+    // The decoder keeps D = M - T and the low five bits of M, so the low bits of T follow from
+    // them without the decoder's own copy of T. T moves down to a multiple of the new spacing, so D
+    // grows by the bits that this clears.
+    if (realign_due) begin
+      realign_checks++;
+      if ((u_dut.u_fano.distance != realign_distance) || (u_dut.u_fano.threshold_low != realign_threshold)) begin
+        realign_misses++;
+        if (realign_misses <= 5) begin
+          $display("fano_tb: realignment at cycle %0d gives D = %0d and T = %0d mod 32, the specification %0d and %0d",
+                   cycle, u_dut.u_fano.distance, u_dut.u_fano.threshold_low, realign_distance, realign_threshold);
+        end
+      end
+    end
+    realign_due = u_dut.u_fano.rst_n && !u_dut.u_fano.flush && u_dut.u_fano.realign;
+    if (realign_due) begin
+      realign_mask = 5'((6'd1 << ((u_dut.u_fano.cfg_thr_log2 > 3'd5) ? 3'd5 : u_dut.u_fano.cfg_thr_log2)) - 6'd1);
+      threshold_bits = u_dut.u_fano.metric_low - u_dut.u_fano.distance[4:0];
+      realign_distance = u_dut.u_fano.distance + {11'd0, threshold_bits & realign_mask};
+      realign_threshold = threshold_bits & ~realign_mask;
+    end
+
+    // Count the realignments in which T from before the lowered move gives another result
+    if (lowered_due && realign_due) begin
+      lowered_realigns++;
+      if (((threshold_before ^ threshold_bits) & realign_mask) != 5'd0) begin
+        lowered_telling++;
+      end
+    end
+    lowered_due = 1'b0;
+
+    // Widen the spacing right after a lowered backward move
+    // Nothing at the partition pins shows the decoder's moves, so the change is timed from the
+    // decoder's decision half a cycle before the move. The partition registers the pin on the edge
+    // that makes the move, and the decoder realigns in the next cycle. The spacing only widens, one
+    // step at a time, so D stays below the new spacing and the search goes on tightening. A finer
+    // spacing can leave D above it, and the search then stops tightening until its next lowering.
+    if (spacing_hold > 0) begin
+      spacing_hold--;
+    end else if ((int'(cfg_thr_log2) < spacing_lowered) && u_dut.u_fano.rst_n && u_dut.u_fano.step_back
+                 && u_dut.u_fano.lower && !u_dut.u_fano.flush) begin
+      cfg_thr_log2 = cfg_thr_log2 + 3'd1;
+      threshold_before = u_dut.u_fano.threshold_low;
+      lowered_due = 1'b1;
+      lowered_changes++;
+      spacing_hold = SPACING_REST;
+    end
+  end
+
+  // Check the path window's memory requests against the window rules
+  // A symbol window read (port B of the backtrack buffer, outside the span filler) requests a word
+  // from two below to two above the decoder's word. A path memory read other than the output
+  // reader's fills the word below the bit window, which holds four words ending at the decoder's
+  // word and is filled only while fewer than three lie below, so it lies one to three words below
+  // the decoder's word, or at that word after a backward move in the same cycle. Both requests are
+  // registered, so they are compared with the decoder's word and the output word of the cycle before.
+  logic [9:0] request_symbol_word;
+  logic [7:0] request_path_word;
+  logic [7:0] request_output_word;
+  logic request_known = 1'b0;
+  logic [9:0] symbol_offset;
+  logic [7:0] path_offset;
+  int symbol_reads = 0;
+  int symbol_misses = 0;
+  int fill_reads = 0;
+  int fill_misses = 0;
+
+  always @(negedge u_dut.gated_clk) begin
+    if (request_known && u_dut.u_window.bt_read && !u_dut.u_window.read_for_span) begin
+      symbol_reads++;
+      symbol_offset = u_dut.u_window.bt_read_address - request_symbol_word;
+      if ((symbol_offset > 10'd2) && (symbol_offset < 10'd1022)) begin
+        symbol_misses++;
+        if (symbol_misses <= 5) begin
+          $display("fano_tb: backtrack word %0d read at cycle %0d with the decoder in word %0d",
+                   u_dut.u_window.bt_read_address, cycle, request_symbol_word);
+        end
+      end
+    end
+    if (request_known && u_dut.u_window.pm_enable && !u_dut.u_window.pm_write
+        && (u_dut.u_window.pm_address != request_output_word)) begin
+      fill_reads++;
+      path_offset = request_path_word - u_dut.u_window.pm_address;
+      if (path_offset > 8'd3) begin
+        fill_misses++;
+        if (fill_misses <= 5) begin
+          $display("fano_tb: path memory word %0d read at cycle %0d with the decoder in word %0d and the output in word %0d",
+                   u_dut.u_window.pm_address, cycle, request_path_word, request_output_word);
+        end
+      end
+    end
+    request_known = u_dut.u_window.rst_n && !u_dut.u_window.flush;
+    request_symbol_word = u_dut.u_fano.depth[11:2];
+    request_path_word = u_dut.u_fano.depth[11:4];
+    request_output_word = u_dut.u_window.output_address;
   end
 
   // Encode a seeded stream with the channel code
@@ -442,6 +557,9 @@ module fano_tb;
     if ($value$plusargs("thr=%d", setting)) begin
       cfg_thr_log2 = 3'(setting);
     end
+    if (!$value$plusargs("thr_lowered=%d", spacing_lowered)) begin
+      spacing_lowered = -1;
+    end
     void'($urandom(seed));
 
     if (encode_mode != 0) begin
@@ -504,6 +622,26 @@ module fano_tb;
       check_case();
     end
     derive_hard_bits();
+
+    // Report the window's requests, the realignments and the timed spacing changes
+    $display("fano_tb: %0d symbol window reads checked, %0d outside the decoder's word +-2; %0d fill reads checked, %0d outside the bit window's reach",
+             symbol_reads, symbol_misses, fill_reads, fill_misses);
+    if ((symbol_misses != 0) || (fill_misses != 0)) begin
+      failures++;
+    end
+    $display("fano_tb: %0d threshold realignments checked, %0d differ from the specification",
+             realign_checks, realign_misses);
+    if (realign_misses != 0) begin
+      failures++;
+    end
+    if (spacing_lowered >= 0) begin
+      $display("fano_tb: %0d spacing changes right after a lowered backward move, %0d realigned in the next cycle, %0d where T before the move gives another realignment",
+               lowered_changes, lowered_realigns, lowered_telling);
+      if (lowered_telling == 0) begin
+        $display("fano_tb: no realignment depended on the lowered threshold");
+        failures++;
+      end
+    end
     if (failures == 0) begin
       $display("fano_tb: PASS");
     end else begin

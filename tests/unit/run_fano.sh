@@ -62,7 +62,9 @@ run encode_half_burst +rate34=0 +burst_start=2500 +burst_length=300 +seed=9
 run encode_half_guard +rate34=0 +burst_start=2000 +burst_length=400 +timeout=0 +seed=13
 run encode_half_long_guard +rate34=0 +burst_start=2000 +burst_length=400 +timeout=0 +delay=3584 +seed=13
 run encode_half_spacing_change +rate34=0 +noise=2 +thr_late=5 +seed=21
+run encode_half_spacing_after_lowering +rate34=0 +noise=4 +thr=1 +thr_lowered=5 +timeout=0 +seed=21
 run encode_three_quarter_flush +rate34=1 +flush_at=1500 +seed=17
+run encode_half_noisy_flush +rate34=0 +noise=3 +flush_at=2500 +seed=3
 run encode_three_quarter_slip_b +rate34=1 +drop=1201 +seed=37
 run encode_three_quarter_slip_a +rate34=1 +drop=1600 +seed=41
 run encode_half_timeout_stress +rate34=0 +noise=3 +timeout=1 +seed=43 +stress=1
