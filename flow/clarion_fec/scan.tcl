@@ -128,11 +128,20 @@ foreach entry $flops {
         set core_source [lindex $entry 0]
     }
 }
-set chains 3
+# Each chain takes a share of the chip registers. A level whose chains carry unequal numbers of
+# partitions sets FEC_CHAIN_SHARES, so that the chains come out near their mean.
+set shares {1 1 1}
+if {[info exists ::env(FEC_CHAIN_SHARES)]} {
+    set shares $::env(FEC_CHAIN_SHARES)
+}
+set chains [llength $shares]
+set share_sum [tcl::mathop::+ {*}$shares]
 set total [llength $ordered]
 set start 0
+set taken 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $chains}]
+    incr taken [lindex $shares $chain]
+    set end [expr {$total * $taken / $share_sum}]
     while {$end < $total && [string match *stage_first* [[lindex $ordered [expr {$end - 1}] 3] getName]]} {
         incr end
     }
