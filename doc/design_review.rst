@@ -359,7 +359,9 @@ changes a partition pin or the architecture's clocks.
 
 The quad-channel derivative (the specification, section Quad-channel
 derivative) was reviewed in the same way, from the requirements and the plan
-with its derivative section alone (Q1 to Q5). Each finding was checked
+with its derivative section alone (Q1 to Q5). The changed sections were then
+given, with the requirements alone, to one more reviewer, who worked the cases
+through and reported the faults that it could show (Q6 to Q9). Each finding was checked
 against the plan and the released specification before its fix was decided.
 Three of them (Q2 to Q4) showed no fault in the design.
 
@@ -434,4 +436,51 @@ Three of them (Q2 to Q4) showed no fault in the design.
      - the floorplan check of the quad chip, which reports each partition's
        orientation and the offset of its pins from the tracks, and fails on a
        pin off its track
+     - open
+   * - Q6
+     - The outlines are not fixed at RTL freeze. The partition's limits hold
+       no outline, and the chip's hold only the die bound of 8.55 to
+       9.00 mm2, while the plan derives the die from a first placement that
+       itself needs a die.
+     - medium
+     - The limits are the specification's and are not changed. The chip's
+       outline script derives the die from the placed partition's contents
+       and the chip's synthesized cells with 15% growth, before the first
+       placement (2,971.08 um, 8.827 mm2, at commit 9d015fe), and the die is
+       then fixed in the chip's setup as release 1.0's was. The floorplan
+       check holds both outlines.
+     - the floorplan check of both quad levels, and the sign-off goal
+       ``die_area_um2``
+     - open
+   * - Q7
+     - The path memory's halo ended 0.26 um outside the partition outline:
+       its east edge stood at 1,003.30 um in a 1,043.04 um outline, because
+       the macro placer rounds the origin up to align the macro's pins.
+     - low
+     - The floorplan script moves a macro west by whole sites until its halo
+       is inside the outline. The path memory now ends at 1,002.82 um and its
+       halo at 1,042.82 um.
+     - the floorplan check of ``fec_channel_quad`` (every halo inside the
+       outline)
+     - fixed in the floorplan script, check open
+   * - Q8
+     - As worded, the partition's abstract blocks every routing layer, so
+       the chip's TopMetal2 straps would stop at each partition edge and the
+       partitions' supply pins would be left unconnected.
+     - low
+     - The wording was wrong: the abstract blocks Metal1 to TopMetal1 and
+       leaves TopMetal2 open, as release 1.x's partition abstract does. The
+       plan now says so.
+     - the chip's grid check and LVS in the quad chip's sign-off
+     - open
+   * - Q9
+     - The plan lists the partition's pin ranges in um (the clock at 517.5
+       um), which are not on the 0.48 um tracks, so mirrored copies were
+       claimed to land off track.
+     - low
+     - The ranges bound the pin placer's regions, and the pin placer puts
+       each pin on a track. The outline is exactly 2,173 tracks wide, so a
+       pin on a track stays on one in every orientation.
+     - the floorplan check of the quad chip, which prints each pin's offset
+       from the tracks and fails on a pin off its track
      - open

@@ -1527,7 +1527,7 @@ and rows when its origin does.
      - south, to the depuncturer and the decoder
    * - Path memory
      - R0
-     - north-east corner, (766.50, 714.42) to (1003.30, 833.20)
+     - north-east corner, (766.02, 714.42) to (1002.82, 833.20)
      - south, to the decoder and frame sync
    * - Codeword buffer
      - R0
@@ -1637,8 +1637,10 @@ follows that rule per level.
 
 The north and south pads keep release 1.x's order, so most of them do not
 stand over a channel. Their wires reach the channels along the core's north
-and south edges, outside the partitions, whose abstracts block every routing
-layer over their outlines.
+and south edges, outside the partitions, whose abstracts block the signal
+layers, Metal1 to TopMetal1, over their outlines. TopMetal2 stays open over
+the partitions for the chip's supply straps, which join the partitions'
+TopMetal1 supply pins there.
 
 Die and core at four channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -142,7 +142,7 @@ set taken 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     incr taken [lindex $shares $chain]
     set end [expr {$total * $taken / $share_sum}]
-    while {$end < $total && [string match *stage_first* [[lindex $ordered [expr {$end - 1}] 3] getName]]} {
+    while {$end > $start && $end < $total && [string match *stage_first* [[lindex $ordered [expr {$end - 1}] 3] getName]]} {
         incr end
     }
     set segment [lrange $ordered $start [expr {$end - 1}]]

@@ -36,6 +36,17 @@ set codeword_x [::fec_floor [expr {$outline_width - $halo - $width(codeword)}] $
 set codeword_y [::fec_ceil [expr {$band + $halo}] $row]
 place_macro -macro_name [$macro(codeword) getName] -location [list $codeword_x $codeword_y] -orientation R0
 
+# Move a macro west by whole sites until its halo lies inside the outline
+# place_macro rounds the origin up to align the macro's pins with the tracks, which can take the east
+# halo past the edge.
+foreach name {path codeword} {
+    while {[[$macro($name) getBBox] xMax] / double($micron) + $halo > $outline_width + 1e-6} {
+        lassign [$macro($name) getLocation] x y
+        $macro($name) setPlacementStatus PLACED
+        $macro($name) setLocation [expr {$x - round($site * $micron)}] $y
+    }
+}
+
 foreach name {backtrack path codeword} {
     set box [$macro($name) getBBox]
     puts [format "Macro: %-9s %-40s %-3s at %8.2f %8.2f to %8.2f %8.2f" $name [$macro($name) getName] \
