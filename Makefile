@@ -8,7 +8,8 @@ BUILD := build
 
 .PHONY: signoff-1.0 release-layouts
 .PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip
-.PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-mutants ci-units ci-proofs ci-flow signoff clean
+.PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-mutants ci-units ci-proofs ci-flow
+.PHONY: ci-flow-quad signoff clean
 
 all: bench
 
@@ -90,8 +91,8 @@ unit:
 # and the flow share no other files, so they run side by side. The mutant proofs take about 27 minutes
 # of one core, most of it the ob_ready proof, so they start with the rest.
 ci:
-	$(MAKE) -j1 model eco-sources
-	$(MAKE) -j4 ci-mutants ci-units ci-proofs ci-flow
+	$(MAKE) -j1 model eco-sources quad-sources
+	$(MAKE) -j5 ci-mutants ci-units ci-proofs ci-flow ci-flow-quad
 
 ci-mutants:
 	$(MAKE) -j4 mutants mutants-eco MUTANT_CORES=3
@@ -103,6 +104,12 @@ ci-proofs:
 	$(MAKE) -j1 mutant-proofs
 
 # The flow runs one make job at a time, since the flow's own makefile is not written for parallel jobs.
+# The derivative's flow runs beside release 1.x's, each on four threads.
+ci-flow-quad:
+	$(MAKE) -j1 quad-channel-place FLOW_CORES=4
+	$(MAKE) -j1 quad-chip-synth FLOW_CORES=4
+	$(MAKE) -j1 early-quad
+
 ci-flow:
 	$(MAKE) -j1 channel-place
 	$(MAKE) -j1 chip-synth

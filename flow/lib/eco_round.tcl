@@ -39,6 +39,36 @@ proc ::eco_figures {stage} {
 }
 ::eco_figures $eco_input
 
+# Hold the clock tree when FEC_ECO_KEEP_CLOCKS is 1
+# No cell on a clock net may be resized or moved, and no clock net buffered, so that the round leaves
+# every clock wire as it was. Each clock net's wiring is noted here and compared after routing.
+set keep_clocks [expr {[info exists ::env(FEC_ECO_KEEP_CLOCKS)] && $::env(FEC_ECO_KEEP_CLOCKS) eq "1"}]
+proc ::wire_print {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set print {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend print [$wire getOpcode $index]:[$wire getData $index]
+    }
+    return $print
+}
+set clock_prints {}
+if {$keep_clocks} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        dict set clock_prints [$net getName] [::wire_print $net]
+        set_dont_touch [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+    puts "ECO: [dict size $clock_prints] clock nets and their cells held"
+}
+
 # Note every cell's master and place, then lock them so that only new and resized cells move
 set before {}
 foreach inst [$block getInsts] {
@@ -83,6 +113,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {$keep_clocks} {
+    foreach name [dict keys $touched] {
+        if {[dict exists $clock_prints $name]} {
+            error "ECO: clock net $name is on a changed cell"
+        }
+    }
+}
 dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
 }
@@ -95,6 +132,21 @@ if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
 check_antennas
+
+# Check that no clock net was routed again
+if {$keep_clocks} {
+    set rerouted {}
+    dict for {name print} $clock_prints {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [::wire_print $net] ne $print} {
+            lappend rerouted $name
+        }
+    }
+    puts "ECO: [llength $rerouted] of [dict size $clock_prints] clock nets rerouted [lrange $rerouted 0 9]"
+    if {[llength $rerouted]} {
+        error "ECO: the round rerouted clock nets"
+    }
+}
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)

@@ -337,15 +337,20 @@ guide and the interface specification say that the pins are defined from
 there, and release run 11's gate-level simulation passed 24 of 24 at both
 levels (`runs/reset_gatesim.rst`). Still open:
 
-- Three mutant survivors, under keys of the project's own: chip draw 27
+- Mutant survivors of the sign-off command's draw: chip draws 27
   (`bottom_gap != 0` stuck at 1 in the path window) and 103 (`fill_pending`
   set in a flush), and partition draw 110 (`step_back` as the condition of
-  `threshold_low`). No bench run from the specification tells them apart, and
-  no proof was made. A miter for draw 103 gave no verdict in 300 s. Partition
-  draw 2 (`pm_enable` stuck at 1 for fill and spill) is proved to change no
-  pin of the path window while `test_mode` holds one level, which the
-  interface specification requires of that pin; a rise of `test_mode` in
-  mid-run shows it (`make mutant-proofs`, `runs/mutant_survivors.rst`).
+  `threshold_low`). No run of the top-level bench tells them apart. The Fano
+  unit testbench now has checks that fail with each of them and pass on the
+  RTL (`make unit`, `runs/mutant_survivors.rst`): draw 110 by a spacing change
+  in the cycle after a lowered backward move, which gives wrong realignments
+  and wrong output bits, and draws 27 and 103 by window reads that the
+  interface specification does not allow. Those two checks look inside the
+  decoder: no difference at the partition's pins has been shown or ruled out
+  for draws 27 and 103. Partition draw 2 (`pm_enable` stuck at 1 for fill
+  and spill) is proved to change no pin of the path window while `test_mode`
+  holds one level, which the interface specification requires of that pin; a
+  rise of `test_mode` in mid-run shows it (`make mutant-proofs`).
 
 Known weaknesses:
 
