@@ -36,11 +36,12 @@ proc ::box {rect micron} {
 }
 
 # Return the level's placed database, or the one named in FEC_CHECK_ODB_level
-proc ::database {root level} {
+# A derivative's level keeps the released design name in its results folder.
+proc ::database {root level design} {
     if {[info exists ::env(FEC_CHECK_ODB_$level)]} {
         return $::env(FEC_CHECK_ODB_$level)
     }
-    return $root/build/flow/$level/results/ihp-sg13g2/$level/base/3_place.odb
+    return $root/build/flow/$level/results/ihp-sg13g2/$design/base/3_place.odb
 }
 
 # Return the edge of the die that a point lies on
@@ -79,10 +80,11 @@ proc ::next_scan_input {net depth} {
     return ""
 }
 
-# Trace a scan chain across the channels to its end net
+# Trace a scan chain across the channels to its end net, and list the channels on it in ::chain_blocks
 proc ::trace_chain {block net} {
     set length 0
     set last ""
+    set ::chain_blocks {}
     for {set step 0} {$step < 100000} {incr step} {
         set iterm [::next_scan_input $net 8]
         if {$iterm eq ""} {
@@ -96,6 +98,7 @@ proc ::trace_chain {block net} {
         } else {
             set net [[$inst findITerm scan_out] getNet]
             incr length [dict get $::channel_contents scan_flops]
+            lappend ::chain_blocks [string map {\\ {}} [$inst getName]]
         }
     }
     error "scan chain loops"
@@ -164,17 +167,81 @@ proc ::contents {block micron} {
     return [list $cell $macro $rows $flops]
 }
 
-set channel_contents [dict create scan_flops 0]
-set contents_path $root/build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/fec_channel.contents
-if {[file exists $contents_path]} {
-    set handle [open $contents_path]
-    set channel_contents [dict create {*}[read $handle]]
-    close $handle
+# Read the placed partition's contents that a chip level counts with
+proc ::read_contents {path} {
+    set found [dict create scan_flops 0]
+    if {[file exists $path]} {
+        set handle [open $path]
+        set found [dict create {*}[read $handle]]
+        close $handle
+    }
+    return $found
+}
+
+# Return the text of the bonding table that a level is held to
+# The quad die's own table stands in a section whose title or caption names the quad-channel die.
+# Without one, the released table holds, since the derivative keeps the package and its bonding order.
+proc ::bonding_table {text quad} {
+    set sections {}
+    set title ""
+    set body ""
+    set previous ""
+    foreach line [split $text \n] {
+        if {[regexp {^([=\-~^"'`#*+])\1+\s*$} $line] && [string length [string trim $previous]] && ![regexp {^\s} $previous]} {
+            lappend sections $title [string range $body 0 end-[string length $previous]]
+            set title $previous
+            set body ""
+        }
+        append body $line \n
+        set previous $line
+    }
+    lappend sections $title $body
+    set released ""
+    set derived ""
+    foreach {title body} $sections {
+        if {![regexp {list-table} $body]} {
+            continue
+        }
+        if {[regexp -nocase {quad|four.channel|derivative} "$title [regexp -all -inline {list-table::[^\n]*} $body]"]} {
+            append derived $body
+        } else {
+            append released $body
+        }
+    }
+    if {$quad && $derived ne ""} {
+        puts "bonding: the quad-channel die's own table"
+        return $derived
+    }
+    if {$quad} {
+        puts "bonding: no table of the quad-channel die, so the released table holds"
+    }
+    return $released
+}
+
+# Return a point's offset from the nearest track of a grid pattern, in um
+proc ::track_offset {position origin step} {
+    set offset [expr {($position - $origin) % $step}]
+    return [expr {min($offset, $step - $offset)}]
+}
+
+# Return the vertical track pattern of a layer as origin and step in database units
+proc ::vertical_tracks {block layer} {
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] < 1} {
+        return {}
+    }
+    lassign [$grid getGridPatternX 0] origin count step
+    return [list $origin $step]
 }
 
 foreach level $levels {
     set config [::settings $root/flow/$level/config.mk]
-    set path [::database $root $level]
+    set design [expr {[dict exists $config DESIGN_NAME] ? [dict get $config DESIGN_NAME] : $level}]
+    set quad [string match *_quad $level]
+    set partition [string match fec_channel* $level]
+    set channel_level [string map {clarion_fec fec_channel} $level]
+    set channel_contents [::read_contents $root/build/flow/$channel_level/results/ihp-sg13g2/fec_channel/base/fec_channel.contents]
+    set path [::database $root $level $design]
     puts "Checking $level in $path"
     if {![file exists $path]} {
         ::check 0 "$level: placed database exists"
@@ -189,8 +256,34 @@ foreach level $levels {
     lassign $die die_left die_bottom die_right die_top
     set halo [dict get $config FEC_HALO]
 
+    # Move one partition pin, or one partition in the chip, 0.16 um off the tracks when asked
+    # The move is made in memory only, as the check's planted fault.
+    if {$quad && [info exists ::env(FEC_CHECK_BREAK)] && $::env(FEC_CHECK_BREAK) eq "1"} {
+        if {$partition} {
+            set bterm [$block findBTerm in_valid]
+            set old [lindex [$bterm getBPins] 0]
+            set shape [lindex [$old getBoxes] 0]
+            set layer [$shape getTechLayer]
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] left bottom right top
+            odb::dbBPin_destroy $old
+            set moved [odb::dbBPin_create $bterm]
+            odb::dbBox_create $moved $layer [expr {$left + 160}] $bottom [expr {$right + 160}] $top
+            $moved setPlacementStatus PLACED
+            puts "break: pin in_valid moved 0.16 um east"
+        } else {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] && [regexp {g_channel\\?\[1\\?\]} [$inst getName]]} {
+                    lassign [$inst getLocation] x y
+                    $inst setPlacementStatus PLACED
+                    $inst setLocation [expr {$x + 160}] $y
+                    puts "break: [$inst getName] moved 0.16 um east"
+                }
+            }
+        }
+    }
+
     # Check the routing layers of the setup and of the pins
-    set top_layer [expr {$level eq "fec_channel" ? "Metal5" : "TopMetal1"}]
+    set top_layer [expr {$partition ? "Metal5" : "TopMetal1"}]
     ::check [expr {[dict get $config MAX_ROUTING_LAYER] eq $top_layer}] "$level: signals route up to $top_layer"
     set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
     set high_pins {}
@@ -203,7 +296,7 @@ foreach level $levels {
             }
         }
     }
-    if {$level eq "fec_channel"} {
+    if {$partition} {
         ::check [expr {![llength $high_pins]}] "$level: no signal pin above $top_layer [lrange $high_pins 0 4]"
     } else {
         # The chip's ports are its bond pads, which sit on the top metal by design
@@ -226,7 +319,7 @@ foreach level $levels {
     }
 
     # Check macro orientation and that each halo lies inside the outline
-    set outline [expr {$level eq "fec_channel" ? $die : $core}]
+    set outline [expr {$partition ? $die : $core}]
     lassign $outline outline_left outline_bottom outline_right outline_top
     set macros {}
     foreach inst [$block getInsts] {
@@ -234,14 +327,34 @@ foreach level $levels {
             lappend macros $inst
         }
     }
+    # The quad chip places its partitions in a 2 x 2 array, each in the orientation of its place.
+    set array_places {0 {R0 north-west} 1 {MY north-east} 2 {MX south-west} 3 {R180 south-east}}
     foreach inst $macros {
         set name [$inst getName]
         set orient [$inst getOrient]
-        ::check [expr {$orient in {R0 MX}}] "$level: $name is $orient, R0 or MX"
+        if {$quad && !$partition} {
+            set index -1
+            regexp {g_channel\\?\[(\d+)\\?\]} $name -> index
+            if {![dict exists $array_places $index]} {
+                ::check 0 "$level: $name has no place in the 2 x 2 array"
+                continue
+            }
+            lassign [dict get $array_places $index] want place
+            lassign [::box [$inst getBBox] $micron] left bottom right top
+            set middle_x [expr {([lindex $core 0] + [lindex $core 2]) / 2}]
+            set middle_y [expr {([lindex $core 1] + [lindex $core 3]) / 2}]
+            set found [expr {$bottom >= $middle_y ? "north" : ($top <= $middle_y ? "south" : "middle")}]-[expr {$right <= $middle_x ? "west" : ($left >= $middle_x ? "east" : "middle")}]
+            ::check [expr {$orient eq $want && $found eq $place}] "$level: channel $index $name is $orient in the $found place, wanted $want in the $place place"
+        } else {
+            ::check [expr {$orient in {R0 MX}}] "$level: $name is $orient, R0 or MX"
+        }
         lassign [::box [$inst getBBox] $micron] left bottom right top
         set inside [expr {$left - $halo >= $outline_left - 0.01 && $bottom - $halo >= $outline_bottom - 0.01
             && $right + $halo <= $outline_right + 0.01 && $top + $halo <= $outline_top + 0.01}]
         ::check $inside [format "%s: %s with its %g um halo inside the outline" $level $name $halo]
+    }
+    if {$quad && !$partition} {
+        ::check [expr {[llength $macros] == 4}] "$level: four partitions placed ([llength $macros])"
     }
 
     # Check that no row reaches into a halo
@@ -259,7 +372,86 @@ foreach level $levels {
     ::check [expr {$intruding == 0}] "$level: no cell row inside a macro halo ($intruding)"
 
     lassign [::contents $block $micron] cell_area macro_area row_area flops
-    if {$level eq "fec_channel"} {
+    if {$partition && $quad} {
+        # Check the quad partition's macro places: both top-row macros in the north corners, the
+        # codeword buffer at the east end above the read port's band
+        foreach {pattern corner} {*_2P_1024x32_* north-west *_1P_256x16_* north-east *_2P_256x32_* east} {
+            set found 0
+            foreach inst $macros {
+                if {[string match $pattern [[$inst getMaster] getName]]} {
+                    lassign [::box [$inst getBBox] $micron] left bottom right top
+                    set north [expr {$corner eq "east" || $die_top - $top - $halo < 3.78}]
+                    set side [expr {$corner eq "north-west" ? $left - $die_left - $halo < 0.48 : $die_right - $right - $halo < 0.48}]
+                    set found [expr {$north && $side && [$inst getOrient] eq "R0"}]
+                }
+            }
+            ::check $found "$level: [string map {* {}} $pattern] macro at R0 at the $corner [expr {$corner eq "east" ? "end" : "corner"}]"
+        }
+
+        # Check the pin sides: every pin on the south edge, the input stream at the west end, the read port at the east end
+        set misplaced {}
+        set groups {}
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            lassign [::box [[lindex [$bterm getBPins] 0] getBBox] $micron] left bottom right top
+            set side [::edge [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] $die]
+            if {$side ne "bottom"} {
+                lappend misplaced "$name:$side"
+            }
+            set group [expr {[string match in_* $name] ? "in" : ([string match rs_* $name] ? "rs" : "other")}]
+            dict lappend groups $group [expr {($left + $right) / 2}]
+        }
+        ::check [expr {![llength $misplaced]}] "$level: every pin on the south edge [lrange $misplaced 0 5]"
+        foreach group {in rs other} {
+            if {![dict exists $groups $group]} {
+                dict set groups $group {}
+            }
+        }
+        set others [concat [dict get $groups other] [dict get $groups rs]]
+        set in_east [expr {[llength [dict get $groups in]] ? [tcl::mathfunc::max {*}[dict get $groups in]] : "none"}]
+        set rest_west [expr {[llength $others] ? [tcl::mathfunc::min {*}$others] : "none"}]
+        ::check [expr {$in_east ne "none" && $rest_west ne "none" && $in_east < $rest_west}] \
+            "$level: in_* pins west of every other pin (up to x $in_east, others from x $rest_west)"
+        set others [concat [dict get $groups other] [dict get $groups in]]
+        set rs_west [expr {[llength [dict get $groups rs]] ? [tcl::mathfunc::min {*}[dict get $groups rs]] : "none"}]
+        set rest_east [expr {[llength $others] ? [tcl::mathfunc::max {*}$others] : "none"}]
+        ::check [expr {$rs_west ne "none" && $rest_east ne "none" && $rs_west > $rest_east}] \
+            "$level: rs_* pins east of every other pin (from x $rs_west, others up to x $rest_east)"
+
+        # Check that every pin sits on a vertical track, and that the outline is whole sites and row pairs
+        set offsets {}
+        set off_track {}
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [lindex [$bterm getBPins] 0]
+            set shape [lindex [$pin getBoxes] 0]
+            set tracks [::vertical_tracks $block [$shape getTechLayer]]
+            if {![llength $tracks]} {
+                lappend off_track "[$bterm getName]:no-tracks"
+                continue
+            }
+            lassign $tracks origin step
+            set offset [::track_offset [expr {([$shape xMin] + [$shape xMax]) / 2}] $origin $step]
+            lappend offsets $offset
+            if {$offset != 0} {
+                lappend off_track "[$bterm getName]:[expr {$offset / double($micron)}]"
+            }
+        }
+        set largest [expr {[llength $offsets] ? [tcl::mathfunc::max {*}$offsets] / double($micron) : "none"}]
+        ::check [expr {[llength $offsets] && ![llength $off_track]}] \
+            "$level: [llength $offsets] pins on the vertical tracks, largest offset $largest um [join [lrange $off_track 0 4] {, }]"
+        set width [expr {$die_right - $die_left}]
+        set height [expr {$die_top - $die_bottom}]
+        set sites [expr {$width / 0.48}]
+        set pairs [expr {$height / 7.56}]
+        ::check [expr {abs($sites - round($sites)) < 1e-6 && abs($pairs - round($pairs)) < 1e-6}] \
+            [format "%s: outline %.2f x %.2f um, %.3f sites of 0.48 um and %.3f row pairs of 7.56 um" $level $width $height $sites $pairs]
+    } elseif {$partition} {
         # Check the partition's macro corners
         foreach {pattern corner} {*_2P_1024x32_* north-west *_2P_256x32_* north-east} {
             set found 0
@@ -298,7 +490,8 @@ foreach level $levels {
             }
         }
         ::check [expr {![llength $misplaced]}] "$level: in_* on the west edge, all other pins on the east edge [lrange $misplaced 0 5]"
-
+    }
+    if {$partition} {
         # Check the density of the logic rows and of the whole outline
         set logic [expr {$cell_area / $row_area}]
         set limit [expr {[dict get $config FEC_LOGIC_DENSITY] + 0.02}]
@@ -337,10 +530,11 @@ foreach level $levels {
         set table {}
         if {[file exists $bonding]} {
             set handle [open $bonding]
-            foreach {- lead edge pad pin} [regexp -all -inline {\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``} [read $handle]] {
+            set text [::bonding_table [read $handle] $quad]
+            close $handle
+            foreach {- lead edge pad pin} [regexp -all -inline {\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``} $text] {
                 lappend table [list $lead [string tolower $edge] $pad $pin]
             }
-            close $handle
         }
         set leads [lsort -integer [lmap row $table {lindex $row 0}]]
         set all_leads {}
@@ -382,22 +576,86 @@ foreach level $levels {
             ::check $same "$level: $edge pads match leads $first to [expr {$first + 15}] of the bonding table $detail"
         }
 
-        # Check the channel stack: north to south on the west side, spaced as set
+        # Check the channels' places
         set channels [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-        set spacing [dict get $config FEC_CHANNEL_SPACING]
-        set stacked [expr {[llength $channels] == 3}]
-        for {set index 1} {$index < [llength $channels]} {incr index} {
-            lassign [::box [[lindex $channels [expr {$index - 1}]] getBBox] $micron] x0 north_bottom
-            lassign [::box [[lindex $channels $index] getBBox] $micron] x1 south_bottom south_right south_top
-            set gap [expr {$north_bottom - $south_top}]
-            if {abs($x0 - $x1) > 0.01 || $gap < $spacing - 0.01 || $gap > $spacing + 3.79} {
-                set stacked 0
+        if {$quad} {
+            # Check the 2 x 2 array: columns and rows aligned, the strip between the rows and the
+            # channels between the columns
+            set boxes [lmap inst $channels {::box [$inst getBBox] $micron}]
+            set aligned [expr {[llength $boxes] == 4}]
+            if {$aligned} {
+                lassign $boxes north_west north_east south_west south_east
+                foreach {first second index} {north_west south_west 0 north_east south_east 0 north_west north_east 1 south_west south_east 1} {
+                    if {abs([lindex [set $first] $index] - [lindex [set $second] $index]) > 0.01} {
+                        set aligned 0
+                    }
+                }
+                set strip [expr {[lindex $north_west 1] - [lindex $south_west 3]}]
+                set north_gap [expr {[lindex $north_east 0] - [lindex $north_west 2]}]
+                set south_gap [expr {[lindex $south_east 0] - [lindex $south_west 2]}]
+                set aligned [expr {$aligned && $strip > 2 * $halo && $north_gap > 2 * $halo && $south_gap > 2 * $halo}]
+                ::check $aligned [format "%s: four channels in a 2 x 2 array, strip %.2f um high between the rows, %.2f um and %.2f um between the columns" \
+                    $level $strip $north_gap $south_gap]
+            } else {
+                ::check 0 "$level: four channels in a 2 x 2 array ([llength $boxes] found)"
             }
+
+            # Report the pad margin, the core and the die
+            set margins [list [expr {[lindex $core 0] - $die_left}] [expr {[lindex $core 1] - $die_bottom}] \
+                [expr {$die_right - [lindex $core 2]}] [expr {$die_top - [lindex $core 3]}]]
+            puts [format "%s: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, pad margin west %.2f south %.2f east %.2f north %.2f um" \
+                $level [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+                [expr {($die_right - $die_left) * ($die_top - $die_bottom) / 1e6}] \
+                [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] {*}$margins]
+            set spread [expr {[tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins]}]
+            ::check [expr {$spread < 0.48}] [format "%s: pad margins within one site of each other (%.2f um apart)" $level $spread]
+
+            # Check each partition's pins against the chip's vertical tracks, in its orientation
+            foreach inst $channels {
+                set offsets {}
+                set off_track {}
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+                        continue
+                    }
+                    set tracks [::vertical_tracks $block $layer]
+                    if {![llength $tracks]} {
+                        lappend off_track "[[$iterm getMTerm] getName]:no-tracks"
+                        continue
+                    }
+                    lassign $tracks origin step
+                    set pin_box [$iterm getBBox]
+                    set offset [::track_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $origin $step]
+                    lappend offsets $offset
+                    if {$offset != 0} {
+                        lappend off_track "[[$iterm getMTerm] getName]:[expr {$offset / double($micron)}]"
+                    }
+                }
+                set largest [expr {[llength $offsets] ? [tcl::mathfunc::max {*}$offsets] / double($micron) : "none"}]
+                ::check [expr {[llength $offsets] && ![llength $off_track]}] \
+                    "$level: [$inst getName] [$inst getOrient], [llength $offsets] pins on the vertical tracks, largest offset $largest um [join [lrange $off_track 0 4] {, }]"
+            }
+        } else {
+            set spacing [dict get $config FEC_CHANNEL_SPACING]
+            set stacked [expr {[llength $channels] == 3}]
+            for {set index 1} {$index < [llength $channels]} {incr index} {
+                lassign [::box [[lindex $channels [expr {$index - 1}]] getBBox] $micron] x0 north_bottom
+                lassign [::box [[lindex $channels $index] getBBox] $micron] x1 south_bottom south_right south_top
+                set gap [expr {$north_bottom - $south_top}]
+                if {abs($x0 - $x1) > 0.01 || $gap < $spacing - 0.01 || $gap > $spacing + 3.79} {
+                    set stacked 0
+                }
+            }
+            lassign [::box [[lindex $channels 0] getBBox] $micron] west
+            set strip [expr {$west - [lindex $core 0]}]
+            ::check $stacked "$level: three channels stacked north to south, $spacing um apart"
+            ::check [expr {abs($strip - [dict get $config FEC_STRIP_WEST]) < 0.5}] [format "%s: west strip %.2f um" $level $strip]
         }
-        lassign [::box [[lindex $channels 0] getBBox] $micron] west
-        set strip [expr {$west - [lindex $core 0]}]
-        ::check $stacked "$level: three channels stacked north to south, $spacing um apart"
-        ::check [expr {abs($strip - [dict get $config FEC_STRIP_WEST]) < 0.5}] [format "%s: west strip %.2f um" $level $strip]
 
         # Check the utilization over all levels
         set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
@@ -407,9 +665,16 @@ foreach level $levels {
         ::check [expr {abs($all - $target) <= 0.025}] [format "%s: %.1f%% of the core over all levels, target %.0f%% within 2.5 points" \
             $level [expr {100 * $all}] [expr {100 * $target}]]
 
-        # Check the three chains through the channels, balanced within 10%
+        # Check the chains through the channels, balanced within 10%
         set lengths {}
-        for {set chain 0} {$chain < 3} {incr chain} {
+        set chain_channels {}
+        set chain_count 0
+        foreach inst [$block getInsts] {
+            if {[regexp {u_pad_s\d\d_scan_in\d+$} [$inst getName]] && [$inst findITerm p2c] ne "NULL"} {
+                incr chain_count
+            }
+        }
+        for {set chain 0} {$chain < $chain_count} {incr chain} {
             set start ""
             foreach inst [$block getInsts] {
                 if {[regexp "u_pad_s\\d\\d_scan_in$chain\$" [$inst getName]] && [$inst findITerm p2c] ne "NULL"} {
@@ -419,6 +684,10 @@ foreach level $levels {
             lassign [::trace_chain $block $start] length last end_net
             set ends_out [::reaches_pad $end_net "u_pad_s\\d\\d_scan_out$chain\$" 8]
             ::check $ends_out "$level: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $length registers"
+            if {$quad} {
+                puts "$level: chain $chain passes [expr {[llength $::chain_blocks] ? [join $::chain_blocks {, }] : {no channel}}]"
+                lappend chain_channels {*}$::chain_blocks
+            }
             lappend lengths $length
         }
         set shortest [tcl::mathfunc::min {*}$lengths]
@@ -426,6 +695,10 @@ foreach level $levels {
         ::check [expr {$longest <= 1.1 * $shortest}] "$level: chains balanced within 10% ($lengths)"
         ::check [expr {[tcl::mathop::+ {*}$lengths] == $flops + [llength $channels] * [dict get $channel_contents scan_flops]}] \
             "$level: every scan flip-flop is on a chain"
+        if {$quad} {
+            set names [lsort [lmap inst $channels {string map {\\ {}} [$inst getName]}]]
+            ::check [expr {[lsort $chain_channels] eq $names}] "$level: every channel on exactly one chain"
+        }
     }
     odb::dbDatabase_destroy $db
 }

@@ -39,6 +39,9 @@ quad-channel-timing:
 # Abstract and timing views of the placed quad partition, one corner a session
 quad-channel-views: $(QUAD_CHANNEL_RESULTS)/fec_channel.contents
 
+$(QUAD_CHANNEL_RESULTS)/3_place.odb:
+	$(call orfs,fec_channel_quad) place
+
 $(QUAD_CHANNEL_RESULTS)/fec_channel.contents: $(QUAD_CHANNEL_RESULTS)/3_place.odb
 	for corner in slow fast ""; do \
 	  $(call orfs,fec_channel_quad) run RUN_SCRIPT=$(FLOW_DIR)/lib/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
@@ -156,3 +159,82 @@ quad-channel-routed-views:
 	    RUN_LOG_NAME_STEM=6_views_$$corner FEC_VIEW_SOURCE=6_final FEC_VIEW_DIR=$(QUAD_CHANNEL_ROUTED_VIEWS) \
 	    FEC_VIEW_SPEF_DIR=$(QUAD_CHANNEL_VIEWS_SIGNOFF)/parasitics CORNERS="$$corner" || exit 1; \
 	done
+
+# Clock tree, routing and layout of the placed quad chip, each stage from the last one's database
+.PHONY: quad-chip-cts quad-chip-grt quad-chip-route quad-chip-final quad-chip-gds
+QUAD_CHIP_ORFS = $(call orfs,clarion_fec_quad) FEC_CHANNEL_STAGE=$(QUAD_CHIP_STAGE)
+quad-chip-cts: $(QUAD_CHIP_RESULTS)/4_cts.odb
+quad-chip-grt: $(QUAD_CHIP_RESULTS)/5_1_grt.odb
+quad-chip-route: $(QUAD_CHIP_RESULTS)/5_route.odb
+quad-chip-final: $(QUAD_CHIP_RESULTS)/6_final.odb
+quad-chip-gds: $(QUAD_CHIP_RESULTS)/clarion_fec.gds
+
+$(QUAD_CHIP_RESULTS)/4_cts.odb: $(QUAD_CHIP_RESULTS)/3_place.odb $(FLOW_DIR)/clarion_fec_quad/config.mk \
+  $(CHIP_BLOCK)/clock.tcl $(FLOW_DIR)/clarion_fec_quad/channel_feed.tcl $(FLOW_DIR)/sdc/clarion_fec_func.sdc
+	$(QUAD_CHIP_ORFS) do-cts
+
+$(QUAD_CHIP_RESULTS)/5_1_grt.odb: $(QUAD_CHIP_RESULTS)/4_cts.odb $(CHIP_BLOCK)/channel_diodes.tcl $(CHIP_BLOCK)/fastroute.tcl \
+  $(CHIP_BLOCK)/grt_setup.tcl
+	$(QUAD_CHIP_ORFS) do-grt
+
+$(QUAD_CHIP_RESULTS)/5_route.odb: $(QUAD_CHIP_RESULTS)/5_1_grt.odb
+	$(QUAD_CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(QUAD_CHIP_RESULTS)/6_final.odb: $(QUAD_CHIP_RESULTS)/5_route.odb
+	$(QUAD_CHIP_ORFS) do-finish
+
+$(QUAD_CHIP_RESULTS)/6_final.gds: $(QUAD_CHIP_RESULTS)/6_final.odb
+	$(QUAD_CHIP_ORFS) do-gds
+
+# Add the seal ring and the fill to the streamed layout, as release 1.x's chip takes them
+QUAD_CHIP_ECO_RESULTS := $(FLOW_BUILD)/clarion_fec_quad/results/ihp-sg13g2/clarion_fec/eco
+$(QUAD_CHIP_RESULTS)/clarion_fec.gds $(QUAD_CHIP_ECO_RESULTS)/clarion_fec.gds: %/clarion_fec.gds: %/6_final.gds \
+  $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc $(CHIP_BLOCK)/metal4_fill.drc
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(CHIP_BLOCK)/seal_fill.py \
+	  -rd input=$< -rd output=$(@:.gds=_front.gds)
+	klayout -b -r $(CHIP_BLOCK)/metal_fill.drc -rd input=$(@:.gds=_front.gds) -rd output=$(@:.gds=_rows.gds)
+	klayout -b -r $(CHIP_BLOCK)/metal4_fill.drc -rd input=$(@:.gds=_rows.gds) -rd output=$(@:.gds=_metal4.gds)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$@ $(@:.gds=_metal4.gds)
+
+# Timing ECO rounds on the routed quad chip, as release 1.x's chip takes them
+# The first round repairs against the functional constraints with scan_en free, and a second pass
+# repairs hold against the shift mode's. Later rounds read the sign-off run of the round before.
+.PHONY: quad-chip-eco quad-chip-eco-again
+QUAD_CHIP_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec_quad.full
+QUAD_CHIP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/clarion_fec_quad
+QUAD_CHIP_ECO_GDS ?= 1
+quad-chip-eco:
+	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(QUAD_CHIP_RESULTS)/6_1_func.sdc
+	$(QUAD_CHIP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec_quad/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_func \
+	  FEC_SIGNOFF_DIR=$(QUAD_CHIP_SIGNOFF) FEC_ECO_SDC=6_1_func.sdc FEC_ECO_OUTPUT=6_1_eco_func \
+	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
+	cp $(FLOW_DIR)/sdc/clarion_fec_shift.sdc $(QUAD_CHIP_RESULTS)/6_1_shift.sdc
+	$(QUAD_CHIP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec_quad/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_shift \
+	  FEC_SIGNOFF_DIR=$(QUAD_CHIP_SIGNOFF) FEC_ECO_INPUT=6_1_eco_func FEC_ECO_SDC=6_1_shift.sdc \
+	  FEC_ECO_OUTPUT=6_1_eco FEC_ECO_REPAIR=-hold FEC_ECO_EDITS= HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN)
+	mkdir -p $(QUAD_CHIP_ECO_RESULTS)
+	cp $(QUAD_CHIP_RESULTS)/6_1_eco.odb $(QUAD_CHIP_ECO_RESULTS)/6_1_fill.odb
+	cp $(QUAD_CHIP_RESULTS)/6_1_eco_func.sdc $(QUAD_CHIP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(QUAD_CHIP_RESULTS)/6_1_eco_func.sdc $(QUAD_CHIP_ECO_RESULTS)/6_final.sdc
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco do-6_report
+ifneq ($(QUAD_CHIP_ECO_GDS),0)
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco do-gds
+	$(MAKE) $(QUAD_CHIP_ECO_RESULTS)/clarion_fec.gds
+endif
+
+quad-chip-eco-again:
+	cp $(FLOW_DIR)/sdc/clarion_fec_func.sdc $(QUAD_CHIP_ECO_RESULTS)/6_1_func.sdc
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/clarion_fec_quad/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_again FEC_SIGNOFF_DIR=$(QUAD_CHIP_ECO_SIGNOFF) FEC_ECO_SDC=6_1_func.sdc \
+	  FEC_ECO_EDITS=$(CHIP_BLOCK)/eco_again_edits.tcl FEC_ECO_OUTPUT=6_1_eco_again \
+	  HOLD_SLACK_MARGIN=$(CHIP_ECO_HOLD_MARGIN) SKIP_BUFFER_REMOVAL=1
+	cp $(QUAD_CHIP_ECO_RESULTS)/6_1_eco_again.odb $(QUAD_CHIP_ECO_RESULTS)/6_1_fill.odb
+	cp $(QUAD_CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(QUAD_CHIP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(QUAD_CHIP_ECO_RESULTS)/6_1_eco_again.sdc $(QUAD_CHIP_ECO_RESULTS)/6_final.sdc
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CHIP_BLOCK)/connect_supplies.tcl RUN_LOG_NAME_STEM=6_supplies
+ifneq ($(QUAD_CHIP_ECO_GDS),0)
+	$(QUAD_CHIP_ORFS) FLOW_VARIANT=eco do-gds
+	$(MAKE) -W $(QUAD_CHIP_ECO_RESULTS)/6_final.gds $(QUAD_CHIP_ECO_RESULTS)/clarion_fec.gds
+endif

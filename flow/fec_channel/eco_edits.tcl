@@ -19,6 +19,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -slack_max 
         if {$name in $strengthened || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master - function drive]} {
             continue
         }
+
+        # Leave the registers to the repair below when the round holds the clock tree
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch] || ([info exists ::env(FEC_ECO_KEEP_CLOCKS)] && $::env(FEC_ECO_KEEP_CLOCKS) eq "1"
+                && [$inst findITerm CLK] ne "NULL")} {
+            continue
+        }
         lappend strengthened $name
         set bigger {}
         foreach size {4 2} {

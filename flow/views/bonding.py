@@ -1,5 +1,6 @@
 # Bond pads against the bonding table
 
+import os
 import re
 import sys
 
@@ -9,9 +10,36 @@ table_path, def_path, gds_path = sys.argv[1:4]
 lef_paths = sys.argv[4:]
 problems = []
 
+
+# Return the text of the tables that the die is held to
+# BONDING_DIE=quad takes the tables of a section whose title or caption names the quad-channel die, and
+# the released ones where there is none, since the derivative keeps the package and its bonding order.
+def die_tables(text, die):
+    lines = text.split("\n")
+    sections, title, start = [], "", 0
+    for number in range(1, len(lines)):
+        if re.fullmatch(r"([=\-~^\"'`#*+])\1+\s*", lines[number]) and lines[number - 1].strip() \
+                and not lines[number - 1].startswith((" ", "\t")):
+            sections.append((title, "\n".join(lines[start:number - 1])))
+            title, start = lines[number - 1], number - 1
+    sections.append((title, "\n".join(lines[start:])))
+    quad = re.compile(r"quad|four.channel|derivative", re.I)
+    tables = [(quad.search(title + " ".join(re.findall(r"list-table::.*", body))) is not None, body)
+              for title, body in sections if "list-table" in body]
+    released = "\n".join(body for derived, body in tables if not derived)
+    derived = "\n".join(body for derived, body in tables if derived)
+    if die == "quad" and derived:
+        print("Table: the quad-channel die's own table")
+        return derived
+    if die == "quad":
+        print("Table: no table of the quad-channel die, so the released table holds")
+    return released
+
+
 # Read the table: lead, edge, pad instance, pin and cell
 with open(table_path) as handle:
-    rows = re.findall(r"\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``\s+- ``(\w+)``", handle.read())
+    text = die_tables(handle.read(), os.environ.get("BONDING_DIE", ""))
+    rows = re.findall(r"\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``\s+- ``(\w+)``", text)
 table = {pad: (int(lead), edge.lower(), pin, cell) for lead, edge, pad, pin, cell in rows}
 leads = sorted(row[0] for row in table.values())
 if leads != list(range(1, 65)):
