@@ -6,7 +6,10 @@ import os
 import sys
 
 SIDES = {"max": "setup", "min": "hold"}
-PARTITIONS = ["g_channel[0].u_channel", "g_channel[1].u_channel", "g_channel[2].u_channel"]
+# Partition instances, as run_flat.sh finds them in the chip's netlist
+PARTITIONS = os.environ.get("FLAT_PARTITIONS", "g_channel[0].u_channel g_channel[1].u_channel g_channel[2].u_channel").split()
+# Mode in which FLAT_VIEWS_BOUND (ns) holds the views to flat timing at every partition pin
+BOUND_MODE = "func"
 PLACES = {"chip": "chip", "same": "inside a partition", "into": "chip to partition",
           "out": "partition to chip", "across": "partition to partition"}
 problems = []
@@ -102,6 +105,83 @@ def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     for row in [header] + rows:
         print("  " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+
+def views_bound(sessions, modes, corners):
+    """Flat less views slack at every partition pin against FLAT_VIEWS_BOUND, one check per pin class."""
+    # Read the bound, if any
+    bound = os.environ.get("FLAT_VIEWS_BOUND", "")
+    if not bound:
+        return []
+    try:
+        limit = float(bound)
+    except ValueError:
+        problem(f"FLAT_VIEWS_BOUND={bound} is not a number of ns")
+        return []
+    if BOUND_MODE not in modes:
+        problem(f"FLAT_VIEWS_BOUND is set, but the {BOUND_MODE} mode is not timed")
+    print(f"Views against flat timing at each partition pin (ns): in {BOUND_MODE} mode no pin may be more than "
+          f"{limit:.3f} ns optimistic")
+    print("  A pin timed on one side only counts as beyond the bound, since it went unchecked.")
+    checks = []
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            flat = sessions[(mode, corner, "flat")]
+            views = sessions[(mode, corner, "views")]
+            if flat is None or views is None:
+                if mode == BOUND_MODE:
+                    checks.append((False, f"views against flat in {mode} at {corner}: a session is missing"))
+                continue
+            # Compare every pin of each class
+            worst = {}
+            for direction, label in (("input", "into"), ("output", "out of")):
+                for side, word in SIDES.items():
+                    index = 1 if side == "max" else 2
+                    compared = []
+                    single = []
+                    for key in sorted(set(flat["pin"]) | set(views["pin"])):
+                        entries = [level["pin"].get(key) for level in (flat, views)]
+                        if any(entry is not None and entry[0] != direction for entry in entries):
+                            continue
+                        slacks = [entry[index] if entry else None for entry in entries]
+                        if slacks[0] is None and slacks[1] is None:
+                            continue
+                        if None in slacks:
+                            single.append("/".join(key))
+                            continue
+                        compared.append((slacks[0] - slacks[1], "/".join(key)))
+                        port = key[1]
+                        if port not in worst or compared[-1][0] < worst[port][0]:
+                            worst[port] = (compared[-1][0], compared[-1][1], word)
+                    beyond = [entry for entry in compared if entry[0] < -limit]
+                    least = min(compared) if compared else None
+                    judged = "checked" if mode == BOUND_MODE else "stated"
+                    rows.append([mode, corner, label, word, len(compared), figure(least[0]) if least else "-",
+                                 least[1] if least else "-", len(beyond), len(single), judged])
+                    if mode != BOUND_MODE:
+                        continue
+                    text = f"views against flat in {mode} at {corner}, {label} partitions, {word}"
+                    passed = bool(compared) and not beyond and not single
+                    if not compared:
+                        text += ": no pin compared"
+                    elif beyond:
+                        text += f": {len(beyond)} pins more than {limit:.3f} ns optimistic, worst {least[0]:+.3f} at {least[1]}"
+                    if single:
+                        text += f"; {len(single)} pins timed on one side only ({', '.join(single[:3])})"
+                    checks.append((passed, text))
+            # State the most optimistic port of a mode outside the bound, and the next one
+            if mode != BOUND_MODE and worst:
+                ranked = sorted(worst.items(), key=lambda item: item[1][0])
+                port, (difference, pin, word) = ranked[0]
+                others = ranked[1][1] if len(ranked) > 1 else None
+                rest = f", every other port at least {others[0]:+.3f} ({others[1]}, {others[2]})" if others else ""
+                print(f"flat_timing: {mode} at {corner}: views at most {-min(difference, 0):.3f} ns optimistic, at "
+                      f"{pin} ({word}){rest}")
+    table(["mode", "corner", "paths", "side", "pins", "least difference", "at pin", "beyond bound", "one side only",
+           "bound"], rows)
+    print()
+    return checks
 
 
 def main(argv):
@@ -215,6 +295,7 @@ def main(argv):
     table(["mode", "corner", "paths", "side", "flat", "views", "sign-off", "worst pin", "least difference",
            "at pin", "most"], rows)
     print()
+    view_checks = views_bound(sessions, modes, corners)
 
     # Report port register clock insertion
     print("Clock insertion delay of the port registers, flat (ns): early and late arrival, spread of the means")
@@ -262,13 +343,15 @@ def main(argv):
     print()
 
     # Judge the flat runs
-    failed = [f"{word} {slack:+.3f} ns in {mode} at {corner}" for mode, corner, word, slack in verdict if slack < 0]
+    failed = [f"flat {word} {slack:+.3f} ns in {mode} at {corner}" for mode, corner, word, slack in verdict if slack < 0]
     expected = len(modes) * len(corners) * len(SIDES)
     if len(verdict) != expected:
         problem(f"{len(verdict)} of {expected} flat figures found")
+    failed += [text for passed, text in view_checks if not passed]
     for text in failed:
-        print(f"flat_timing: flat {text}")
-    print(f"flat_timing: {len(verdict) - len(failed)} passed, {len(failed) + len(problems)} failed")
+        print(f"flat_timing: {text}")
+    checks = len(verdict) + len(view_checks)
+    print(f"flat_timing: {checks - len(failed)} passed, {len(failed) + len(problems)} failed")
     if failed or problems:
         print("flat_timing: FAIL")
         return 1

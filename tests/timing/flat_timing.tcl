@@ -5,14 +5,14 @@ proc fail {message} {
     puts "flat session: $message"
     exit 1
 }
-foreach name {FLAT_LEVEL FLAT_MODE FLAT_CORNER FLAT_ROLE FLAT_LIBS FLAT_CHIP_NETLIST FLAT_SPEF FLAT_SDC FLAT_ROOT FLAT_OUT} {
+foreach name {FLAT_LEVEL FLAT_MODE FLAT_CORNER FLAT_ROLE FLAT_LIBS FLAT_CHIP_NETLIST FLAT_SPEF FLAT_SDC FLAT_ROOT FLAT_OUT FLAT_PARTITIONS} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set level $::env(FLAT_LEVEL)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set partitions {g_channel[0].u_channel g_channel[1].u_channel g_channel[2].u_channel}
+set partitions $::env(FLAT_PARTITIONS)
 file mkdir $out
 set facts [open $out/facts.tsv w]
 puts "flat session: $level $mode $corner"

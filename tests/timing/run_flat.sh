@@ -14,6 +14,8 @@ build=${FLAT_BUILD:-build/timing}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 jobs=${FLAT_JOBS:-3}
+views=${FLAT_VIEWS:-$channel_final/routed_views}
+bound=${FLAT_VIEWS_BOUND:-}
 
 # Stop with a failure on anything that the check cannot run without
 fail() {
@@ -33,6 +35,12 @@ for final in "$chip_final" "$channel_final"; do
   [ "$final/6_final.odb" -nt "$final/6_final.v" ] && fail "$final/6_final.v is older than its database"
 done
 
+# Find the partition instances in the chip's netlist
+mapfile -t partitions < <(sed -n 's/^ *fec_channel \\\([^ ]*\) .*/\1/p' "$chip_final/6_final.v")
+[ ${#partitions[@]} -gt 0 ] || fail "no fec_channel instance in $chip_final/6_final.v"
+export FLAT_PARTITIONS="${partitions[*]}"
+export FLAT_VIEWS_BOUND="$bound"
+
 # List each corner's libraries
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 declare -A role io sram view
@@ -50,7 +58,7 @@ libraries() {
 }
 for corner in $corners; do
   [ -n "${role[$corner]:-}" ] || fail "unknown corner $corner"
-  for file in $(libraries $corner) "$channel_final/routed_views/fec_channel_${view[$corner]}.lib" \
+  for file in $(libraries $corner) "$views/fec_channel_${view[$corner]}.lib" \
     "$chip_spef/$corner.spef" "$channel_spef/$corner.spef"; do
     [ -f "$file" ] || fail "missing $file"
   done
@@ -82,7 +90,9 @@ fi
   echo "chip parasitics $chip_spef"
   echo "partition netlist $channel_final/6_final.v"
   echo "partition parasitics $channel_spef"
-  echo "partition views $channel_final/routed_views"
+  echo "partition views $views"
+  echo "partition instances ${partitions[*]}"
+  echo "views bound ${bound:-none} ns in function mode"
   echo "constraints ${revision:-work tree} flow/sdc/clarion_fec_{$(echo $modes | tr ' ' ,)}.sdc"
   echo "break $broken"
 } > "$build/inputs.txt"
@@ -96,8 +106,8 @@ corner_job() {
   mkdir -p "$folder"
   liberty=$(libraries $corner | head -1)
   local instances=""
-  for index in 0 1 2; do
-    instances="$instances g_channel[$index].u_channel=$channel_spef/$corner.spef"
+  for instance in "${partitions[@]}"; do
+    instances="$instances $instance=$channel_spef/$corner.spef"
   done
   python3 tests/timing/stitch_spef.py "$folder/flat.spef" "$chip_spef/$corner.spef" "$liberty" $instances \
     > "$folder/stitch_flat.log" 2>&1 || { echo "stitch of the flat parasitics failed, see $folder/stitch_flat.log"; return 1; }
@@ -109,7 +119,7 @@ corner_job() {
       libs=$(libraries $corner | tr '\n' ' ')
       spef=$folder/flat.spef
       if [ $level = views ]; then
-        libs="$libs $channel_final/routed_views/fec_channel_${view[$corner]}.lib"
+        libs="$libs $views/fec_channel_${view[$corner]}.lib"
         spef=$folder/chip.spef
       fi
       FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_ROLE=${role[$corner]} FLAT_LIBS="$libs" \
