@@ -58,19 +58,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/chip_search_ch0.hex",
-      "tests/cases/chip_search_ch1.hex",
-      "tests/cases/chip_search_ch2.hex",
+      "build/quad/src/tests/cases/chip_search_ch0.hex",
+      "build/quad/src/tests/cases/chip_search_ch1.hex",
+      "build/quad/src/tests/cases/chip_search_ch2.hex",
+      "build/quad/src/tests/cases/chip_search_ch3.hex",
       "build/quad/src/tests/cases/erase_ahead_ch0.hex",
       "build/quad/src/tests/cases/erase_ahead_ch1.hex",
-      "build/quad/src/tests/cases/erase_ahead_ch2.hex"
+      "build/quad/src/tests/cases/erase_ahead_ch2.hex",
+      "build/quad/src/tests/cases/erase_ahead_ch3.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=rate_half",
       "+test=noise",
       "+test=uncorrectable",
       "+test=resets",

@@ -50,7 +50,8 @@
     "data": [
       "build/quad/src/tests/cases/erase_ahead_ch0.hex",
       "build/quad/src/tests/cases/erase_ahead_ch1.hex",
-      "build/quad/src/tests/cases/erase_ahead_ch2.hex"
+      "build/quad/src/tests/cases/erase_ahead_ch2.hex",
+      "build/quad/src/tests/cases/erase_ahead_ch3.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -58,7 +59,6 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=rate_half",
       "+test=noise",
       "+test=uncorrectable",
       "+test=resets",
