@@ -30,7 +30,7 @@ bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
 # Testbench with coverage and mutants, as CI runs it
-# CI runs the four configurations side by side with MUTANT_CORES=3 each.
+# CI runs the six configurations side by side with MUTANT_CORES=2 each.
 MUTANT_CORES ?= $(SIGNOFF_CORES)
 mutants: mutants-channel mutants-chip
 
@@ -87,15 +87,16 @@ unit:
 	bash tests/unit/run_chip.sh
 
 # Continuous integration
-# The patched sources are written once, ahead of the jobs that read them. The simulations, the proofs
-# and the flow share no other files, so they run side by side. The mutant proofs take about 27 minutes
-# of one core, most of it the ob_ready proof, so they start with the rest.
+# The patched sources and the derivative's sources are written once, ahead of the jobs that read them.
+# The simulations, the proofs and the flows share no other files, so they run side by side. The mutant
+# proofs take about 27 minutes of one core, most of it the ob_ready proof, so they start with the rest.
+# The six configurations' mutant runs take two cores each.
 ci:
 	$(MAKE) -j1 model eco-sources quad-sources
 	$(MAKE) -j5 ci-mutants ci-units ci-proofs ci-flow ci-flow-quad
 
 ci-mutants:
-	$(MAKE) -j4 mutants mutants-eco MUTANT_CORES=3
+	$(MAKE) -j6 mutants mutants-eco mutants-quad MUTANT_CORES=2
 
 ci-units:
 	$(MAKE) -j1 unit unit-eco-run xcheck
