@@ -678,6 +678,35 @@ On release 1.0's partition at the slow corner, they read up to 0.480 ns optimist
 and 0.174 ns for hold at ``in_i[2]``. The flow's own views, which also use
 their own extraction, read 0.758 and 0.152 ns optimistic there.
 
+Timing views of the quad partition
+----------------------------------
+
+The quad partition's views are written by ``flow/lib/routed_views_exact.tcl``
+(``make quad-channel-routed-views``), and its hand-off views by
+``flow/views/liberty_flat_exact.tcl``. They read the partition's sign-off
+parasitics, count the 5% derates into every setup and hold value and take the
+slews that the quad chip drives at the partition pins (``make
+quad-partition-slews``). Each clock-to-output arc is then set to the arrival
+and slew that the partition's own timing gives at each load of its table, and
+the output pins carry no capacitance of their own, since the wire inside the
+partition is already part of the arc (``runs/partition_views.rst``).
+
+``make quad-flat-timing`` times the quad chip flat and through the views, in
+both modes at the three corners, and fails when any partition pin reads more
+than 20 ps optimistic in function mode. Written this way on release run 11's
+layouts, the views were within 12 ps at every pin in function mode, where
+release 1.1's own views read output hold up to 0.093 ns optimistic. The quad
+levels' figures come from the derivative's release run.
+
+In shift mode every pin but ``rst_n`` is within the same bound. The setup of
+``rst_n`` is the recovery check of the partition's reset tree, which counts the
+partition's clock latency, while the chip's reset bound in shift mode leaves
+that latency out. Through the views that bound therefore reads optimistic by
+up to 0.95 times the view's ``max_clock_tree_path``: 1.91, 1.20 and 0.83 ns at
+the slow, typical and fast corners on release 1.1's partition, where it read
+1.689, 1.105 and 0.764 ns optimistic. Time the shift-mode reset bound flat, as
+``make flat-timing`` does, or add the partition's clock insertion delay to it.
+
 Open items
 ----------
 
