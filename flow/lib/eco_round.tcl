@@ -148,9 +148,10 @@ if {[repair_antennas]} {
 check_antennas
 
 # Count the clock nets that the router routed again
-# The detailed router tears up and routes again clock trunks beside the changed nets, even though no
-# pin of theirs changed. Marking them special to hold them stops it (DRT-0218, a guide not connected to
-# the design), so the count goes to a report that the project's checks hold to zero.
+# The detailed router routes again clock nets that carry the tree's non-default rule, though no pin of
+# theirs changed. Marking them special to hold them stops it (DRT-0218, a guide not connected to the
+# design), and taking the rule off makes it route all of them, so the count goes to a report that the
+# project's checks hold to zero.
 if {$keep_clocks} {
     set rerouted {}
     dict for {name print} $clock_prints {
