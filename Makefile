@@ -63,6 +63,7 @@ include tests/buses/buses.mk
 include tests/power/idle.mk
 include tests/layout/top_layer.mk
 include flow/quad.mk
+include tests/quad_checks.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -110,6 +111,7 @@ ci-flow-quad:
 	$(MAKE) -j1 quad-channel-place FLOW_CORES=4
 	$(MAKE) -j1 quad-chip-synth FLOW_CORES=4
 	$(MAKE) -j1 early-quad
+	$(MAKE) -j1 check-floorplan CHECK_LEVELS=fec_channel_quad
 
 ci-flow:
 	$(MAKE) -j1 channel-place

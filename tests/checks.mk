@@ -10,8 +10,8 @@ xcheck:
 	XCHECK_BREAK=$(XCHECK_BREAK) XCHECK_DESIGN=$(XCHECK_DESIGN) bash tests/xcheck/run_xcheck.sh
 
 # Shift through the routed partition's chain
-# SCAN_BREAK=1 ties one link low in a copy. The flow writes the netlist with the database, so a
-# netlist older than the database fails.
+# SCAN_BREAK=1 ties one link low in a copy, and SCAN_BREAK=2 takes one flip-flop off the chain in a copy.
+# The flow writes the netlist with the database, so a netlist older than the database fails.
 SCAN_BREAK ?= 0
 CHANNEL_FINAL := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/eco
 scan-check:
@@ -20,8 +20,10 @@ scan-check:
 	bash tests/scan/run_scan.sh $(CHANNEL_FINAL)/6_final.v fec_channel tests/scan/fec_channel.chains $(SCAN_BREAK)
 
 # Check the chip pads against the bonding table
-# BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table.
+# BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table. BONDING_LEVEL=clarion_fec_quad checks the
+# quad-channel chip instead.
 BONDING_BREAK ?= 0
+BONDING_LEVEL ?= clarion_fec
 check-bonding:
 	mkdir -p build/checks
 	if [ "$(BONDING_BREAK)" = 1 ]; then \
@@ -30,4 +32,4 @@ check-bonding:
 	else \
 	  cp doc/bonding.rst build/checks/bonding.rst; \
 	fi
-	FEC_BONDING=$(CURDIR)/build/checks/bonding.rst $(MAKE) check-floorplan CHECK_LEVELS=clarion_fec
+	FEC_BONDING=$(CURDIR)/build/checks/bonding.rst $(MAKE) check-floorplan CHECK_LEVELS=$(BONDING_LEVEL)

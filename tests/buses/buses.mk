@@ -12,9 +12,14 @@ BUSES_OUT ?= build/buses
 
 # BUSES_BREAK=1 bypasses channel 1's return station for the valid bit in the session's copy of the chip netlist
 BUSES_BREAK ?= 0
+# BUSES_CHANNELS is the chip's channel count, counted in its netlist if empty, and BUSES_FARTHEST=1 names
+# the farthest read port and input station.
+BUSES_CHANNELS ?=
+BUSES_FARTHEST ?=
 
 buses:
 	BUSES_CHIP=$(BUSES_CHIP) BUSES_CHIP_SIGNOFF=$(BUSES_CHIP_SIGNOFF) \
 	BUSES_CHANNEL=$(BUSES_CHANNEL) BUSES_CHANNEL_SIGNOFF=$(BUSES_CHANNEL_SIGNOFF) \
 	BUSES_CORNERS="$(BUSES_CORNERS)" BUSES_OUT=$(BUSES_OUT) BUSES_BREAK=$(BUSES_BREAK) \
+	BUSES_CHANNELS=$(BUSES_CHANNELS) BUSES_FARTHEST=$(BUSES_FARTHEST) \
 	bash tests/buses/run_buses.sh

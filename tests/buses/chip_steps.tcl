@@ -24,7 +24,7 @@ if {[info exists ::env(BUSES_BREAK)] && $::env(BUSES_BREAK) eq "1"} {
 constrain
 
 # Time every step of every channel
-foreach k [lsort -integer [lrange {0 1 2 3} 0 [expr {$channels - 1}]]] {
+for {set k 0} {$k < $channels} {incr k} {
     set part "g_channel\\\[$k\\\]\\.u_channel"
     set station "g_channel\\\[$k\\\]\\.u_return"
     puts "buses: $corner channel $k"
@@ -42,6 +42,18 @@ foreach k [lsort -integer [lrange {0 1 2 3} 0 [expr {$channels - 1}]]] {
         worst status.$k $side -through [get_pins -regexp "$part/stat_.*"] -to [get_cells -regexp "u_control/.*"]
         worst lock_alarm.$k $side -through [get_pins -regexp "$part/stat_(lock|alarm)"] -to [get_cells -regexp "u_output/.*"]
     }
+
+    # Time the feed into the channel's input station, the registers that drive its in_* pins, when asked
+    if {[info exists ::env(BUSES_FARTHEST)] && $::env(BUSES_FARTHEST) eq "1"} {
+        set stations [lsort -unique [lmap pin [get_fanin -to [get_pins -regexp "$part/in_.*"] -startpoints_only -flat] {
+            expr {[$pin is_top_level_port] ? [continue] : [get_full_name [$pin instance]]}
+        }]]
+        set inputs [get_pins -quiet [lmap name $stations { string cat $name /D }]]
+        if {![llength $inputs]} { stop "no input station register drives the in_* pins of channel $k" }
+        foreach side {max min} {
+            worst input_feed.$k $side -to $inputs
+        }
+    }
 }
 
 # Time the shared byte bus and the output stage
@@ -52,7 +64,7 @@ foreach side {max min} {
 
 # Count the register stages of each bus in the chip's netlist
 set structure [open $out/structure.tsv w]
-foreach k [lsort -integer [lrange {0 1 2 3} 0 [expr {$channels - 1}]]] {
+for {set k 0} {$k < $channels} {incr k} {
     set part "g_channel\\\[$k\\\]\\.u_channel"
     set station "g_channel\\\[$k\\\]\\.u_return"
 

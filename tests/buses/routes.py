@@ -184,7 +184,8 @@ for inst in block.getInsts():
 stack_west = min(part[0] for part in partitions)
 stack_east = max(part[2] for part in partitions)
 rows_by_height = sorted(partitions, key=lambda part: part[1])
-gaps = [(stack_west, lower[3], stack_east, upper[1]) for lower, upper in zip(rows_by_height, rows_by_height[1:])]
+gaps = [(stack_west, lower[3], stack_east, upper[1]) for lower, upper in zip(rows_by_height, rows_by_height[1:])
+        if upper[1] > lower[3]]
 core = block.getCoreArea()
 print(f"routes: core from x {core.xMin() / micron:.2f} to {core.xMax() / micron:.2f}, partition stack from x "
       f"{stack_west / micron:.2f} to {stack_east / micron:.2f}, gaps " + ", ".join(f"{(gap[3] - gap[1]) / micron:.2f}" for gap in gaps))
@@ -369,6 +370,40 @@ for bus, channel, direction, pattern, far in specs:
           f"wire {sum(total.values()):.1f} um ({layer_text}), {len(inserted)} inserted repeaters ({len(hold)} hold)")
     print(f"routes: {bus} channel {channel}: " + ", ".join(
         f"{region} {sum(regions[region].values()):.1f}" for region in REGIONS) + " um")
+
+# Measure each channel's read port from the decoder's input registers and each input station from the
+# rest of the input unit, centre to centre and Manhattan, for the summary to name the farthest
+def centre(iterms):
+    points = [((term.getBBox().xMin() + term.getBBox().xMax()) / 2, (term.getBBox().yMin() + term.getBBox().yMax()) / 2)
+              for term in iterms]
+    if not points:
+        return None
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def distance(a, b):
+    return "-" if a is None or b is None else f"{(abs(a[0] - b[0]) + abs(a[1] - b[1])) / micron:.1f}"
+
+
+decoder = centre(pins(r"u_rs/in_(data\[\d+\]|erase|valid\[\d+\])\$.*/D"))
+stations = {}
+for k in range(channel_count):
+    for iterm in pins(rf"g_channel\[{k}\]\.u_channel/in_.*"):
+        source = trace_back(iterm)[0]
+        if source is not None:
+            stations.setdefault(k, set()).add(plain(source.getInst().getName()))
+all_stations = set().union(*stations.values()) if stations else set()
+capture = centre([term for name, inst in instances.items() if name.startswith("u_input/") and name not in all_stations
+                  and re.match(r"sg13g2_s?df", inst.getMaster().getName()) for term in inst.getITerms()
+                  if term.getMTerm().getName() == "CLK"])
+with open(out_path.replace("routes.tsv", "distances.tsv"), "w") as out:
+    out.write("channel\tread_port_um\tinput_station_um\tstations\n")
+    for k in range(channel_count):
+        station_pins = [term for name in sorted(stations.get(k, ())) for term in instances[name].getITerms()
+                        if term.getMTerm().getName() == "CLK"]
+        read_port = centre(pins(rf"g_channel\[{k}\]\.u_channel/rs_.*"))
+        out.write(f"{k}\t{distance(read_port, decoder)}\t{distance(centre(station_pins), capture)}\t"
+                  f"{len(stations.get(k, ()))}\n")
 
 with open(out_path, "w") as out:
     out.write("bus\tchannel\tpins\ttraced\tlongest_um\tlongest_layers\twire_um\twire_layers\tnets\trepeaters\tinserted\thold\tends\t"

@@ -26,7 +26,11 @@ for file in "$chip/6_final.odb" "$chip/6_final.v" "$channel/6_final.odb" "$chann
   flow/sdc/clarion_fec_func.sdc flow/sdc/fec_channel_func.sdc; do
   [ -f "$file" ] || fail "missing $file"
 done
-rm -rf "$out"/chip_* "$out"/channel_* "$out"/routes.tsv "$out"/summary.* "$out"/crossings.rst
+rm -rf "$out"/chip_* "$out"/channel_* "$out"/routes.tsv "$out"/distances.tsv "$out"/summary.* "$out"/crossings.rst
+
+# Count the partition instances in the chip netlist, unless the count is given
+channels=${BUSES_CHANNELS:-$(grep -cE '^ *fec_channel +' "$chip/6_final.v")}
+[ "$channels" -gt 0 ] 2> /dev/null || fail "no fec_channel instance in $chip/6_final.v"
 
 # Check that each database holds the netlist written beside it
 for level in "$chip" "$channel"; do
@@ -53,7 +57,7 @@ for corner in $corners; do
   done
 
   echo "buses: chip at $corner"
-  BUSES_CORNER=$corner BUSES_CHANNELS=${BUSES_CHANNELS:-3} BUSES_BREAK=${BUSES_BREAK:-0} \
+  BUSES_CORNER=$corner BUSES_CHANNELS=$channels BUSES_BREAK=${BUSES_BREAK:-0} BUSES_FARTHEST=${BUSES_FARTHEST:-} \
     BUSES_LIBS="$cells $channel/routed_views/fec_channel_$view.lib" \
     BUSES_ODB=$chip/6_final.odb BUSES_SPEF=$chip_signoff/parasitics/$corner.spef \
     BUSES_SDC=flow/sdc/clarion_fec_func.sdc BUSES_OUT=$out/chip_$corner \
@@ -74,12 +78,12 @@ done
 
 # Measure the routes in the chip's database, with the SRAMs placed from the partition's
 echo "buses: routes in $chip/6_final.odb, SRAMs from $channel/6_final.odb"
-openroad -python -no_splash -exit $here/routes.py "$chip/6_final.odb" "${BUSES_CHANNELS:-3}" "$out/routes.tsv" \
+openroad -python -no_splash -exit $here/routes.py "$chip/6_final.odb" "$channels" "$out/routes.tsv" \
   "$channel/6_final.odb" > "$out/routes.log" 2>&1
 status=$?
 grep "^routes:" "$out/routes.log"
 [ $status = 0 ] || fail "route measure failed, see $out/routes.log"
 
 # Put the figures together and judge the read
-python3 $here/summary.py --out "$out" --corners "$corners" --channels "${BUSES_CHANNELS:-3}" \
+python3 $here/summary.py --out "$out" --corners "$corners" --channels "$channels" ${BUSES_FARTHEST:+--farthest} \
   --chip "$chip" --chip-signoff "$chip_signoff" --channel "$channel" --channel-signoff "$channel_signoff"

@@ -14,6 +14,7 @@ parser.add_argument("--chip", required=True)
 parser.add_argument("--chip-signoff", required=True)
 parser.add_argument("--channel", required=True)
 parser.add_argument("--channel-signoff", required=True)
+parser.add_argument("--farthest", action="store_true", help="name the farthest read port and input station")
 args = parser.parse_args()
 corners = args.corners.split()
 channels = list(range(args.channels))
@@ -202,6 +203,46 @@ for name, meaning in SHARED_STEPS:
                          hold["start"], hold["end"], f"{hold['launch']:.4f}", f"{hold['capture']:.4f}"])
             say(f"  {name:<12}{corner:<17}{text(setup['slack']):>11}{text(hold['slack']):>8}  (shared)")
 say()
+
+# Name the farthest read port and input station, with the timing of their steps
+if args.farthest:
+    say("Farthest read port and input station: Manhattan distance centre to centre (um)")
+    distances_path = os.path.join(args.out, "distances.tsv")
+    distances = {}
+    if os.path.isfile(distances_path):
+        for line in list(open(distances_path))[1:]:
+            channel, read_port, station, count = line.rstrip("\n").split("\t")
+            distances[int(channel)] = (read_port, station, count)
+    for k in channels:
+        if k not in distances or "-" in distances[k][:2]:
+            problems.append(f"no distance of channel {k}'s read port or input station in {distances_path}")
+            continue
+        read_port, station, count = distances[k]
+        feeds = []
+        for corner in corners:
+            setup = worst("chip", corner, "input_feed", str(k), "max")
+            hold = worst("chip", corner, "input_feed", str(k), "min")
+            feeds.append(f"{text(setup and setup['slack'])}/{text(hold and hold['slack'])}")
+            for check, kind in ((setup, "setup"), (hold, "hold")):
+                if check and check["slack"] < 0:
+                    other_misses.append(f"input_feed channel {k} {kind} {check['slack']:+.3f} ns at {corner}")
+        say(f"  channel {k}: read port {float(read_port):7.1f} from the decoder's input registers, input station "
+            f"({count} registers) {float(station):7.1f} from the rest of the input unit, feed setup/hold "
+            + ", ".join(feeds))
+    if len(distances) == len(channels) and all("-" not in value[:2] for value in distances.values()):
+        port = max(channels, key=lambda k: float(distances[k][0]))
+        station = max(channels, key=lambda k: float(distances[k][1]))
+        steps = []
+        for number, name, level, meaning in READ_STEPS:
+            key = "-" if level == "channel" else str(port)
+            slack = [worst(level, corner, name, key, side) for corner in corners for side in ("max", "min")]
+            steps.append(f"{number} {min(item['slack'] for item in slack[0::2] if item):+.3f}/"
+                         f"{min(item['slack'] for item in slack[1::2] if item):+.3f}" if all(slack) else f"{number} -")
+        say(f"  farthest read port: channel {port}, {float(distances[port][0]):.1f} um, worst setup/hold per step "
+            f"over the corners: " + ", ".join(steps))
+        say(f"  farthest input station: channel {station}, {float(distances[station][1]):.1f} um from the rest of the "
+            f"input unit")
+    say()
 
 # Name the registers at each end of the other buses
 say("Registers at the partition pins (chip side at the first corner, partition side)")

@@ -9,8 +9,14 @@ IDLE_CHANNEL_NETLIST ?= build/flow/fec_channel/results/ihp-sg13g2/fec_channel/ec
 IDLE_CHIP_SPEF_DIR ?= build/signoff/clarion_fec/parasitics
 IDLE_CHANNEL_SPEF_DIR ?= build/signoff/fec_channel/parasitics
 IDLE_BREAK ?= 0
+# The design file whose RTL and bench give the activity, and with IDLE_CHANNELS the partition instances
+# that the workload must load
+IDLE_DESIGN ?= designs/clarion_fec.json
+IDLE_CHANNELS ?=
+IDLE_BUILD ?= build/idle
 
 idle-power:
 	IDLE_CHIP_NETLIST=$(IDLE_CHIP_NETLIST) IDLE_CHANNEL_NETLIST=$(IDLE_CHANNEL_NETLIST) \
 	  IDLE_CHIP_SPEF_DIR=$(IDLE_CHIP_SPEF_DIR) IDLE_CHANNEL_SPEF_DIR=$(IDLE_CHANNEL_SPEF_DIR) \
-	  IDLE_BREAK=$(IDLE_BREAK) bash tests/power/idle_power.sh
+	  IDLE_BREAK=$(IDLE_BREAK) IDLE_DESIGN=$(IDLE_DESIGN) IDLE_CHANNELS=$(IDLE_CHANNELS) IDLE_BUILD=$(IDLE_BUILD) \
+	  bash tests/power/idle_power.sh

@@ -84,10 +84,29 @@ def read_trees(path):
     return trees
 
 
+def read_partitions(path):
+    """Return the standard-cell power of each partition instance in milliwatts."""
+    partitions = collections.Counter()
+    with open(path) as cells:
+        for line in cells:
+            fields = line.split()
+            if line.startswith("#") or fields[1].startswith(("RM_IHPSG13", "sg13g2_IOPad")):
+                continue
+            found = re.match(r"^(g_channel\[\d+\]\.u_channel)/", fields[0].replace("\\", ""))
+            if found:
+                partitions[found.group(1)] += float(fields[5]) * 1e3
+    return partitions
+
+
+COUNTS = {1: "one", 2: "two", 3: "three", 4: "four"}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("idle")
     parser.add_argument("workload")
+    parser.add_argument("--channels", type=int, default=0,
+                        help="check that the workload loads this many partition instances, each to a share of the busiest")
     arguments = parser.parse_args()
 
     idle = read_groups(arguments.idle)
@@ -103,7 +122,11 @@ def main():
     # List the blocks that draw the idle power
     idle_blocks = read_blocks(arguments.idle + ".cells")
     workload_blocks = read_blocks(arguments.workload + ".cells")
-    print("idle_power: standard-cell power by block in mW (partition figures sum the three instances)")
+    idle_partitions = read_partitions(arguments.idle + ".cells")
+    workload_partitions = read_partitions(arguments.workload + ".cells")
+    count = len(workload_partitions)
+    instances = COUNTS.get(count, str(count))
+    print(f"idle_power: standard-cell power by block in mW (partition figures sum the {instances} instances)")
     for block, power in idle_blocks.most_common(12):
         print(f"idle_power:   {block:<36} {power:8.3f} {workload_blocks[block]:9.3f}")
 
@@ -111,7 +134,7 @@ def main():
     # The trees are named by the tree builder and the clock scripts.
     idle_trees = read_trees(arguments.idle + ".cells")
     workload_trees = read_trees(arguments.workload + ".cells")
-    print("idle_power: clock tree buffers by tree in mW (partition figures sum the three instances)")
+    print(f"idle_power: clock tree buffers by tree in mW (partition figures sum the {instances} instances)")
     for tree, power in idle_trees.most_common():
         print(f"idle_power:   {tree:<44} {power:8.3f} {workload_trees[tree]:9.3f}")
 
@@ -123,7 +146,23 @@ def main():
     print(f"idle_power: with pads and SRAM macros, idle / workload {100 * all_ratio:.2f}% "
           f"(limit {100 * LIMIT:.0f}%)")
     print(f"idle_power: with pads and SRAM macros, idle / workload standard cells {100 * against_standard:.2f}%")
-    if standard_ratio <= LIMIT and all_ratio < LIMIT:
+    # Check that the workload loads every partition, so that the full load counts every gated channel
+    # A partition that the workload leaves idle draws about its idle power, far below a loaded one's.
+    loaded = True
+    if arguments.channels:
+        busiest = max(workload_partitions.values(), default=0.0)
+        print("idle_power: standard-cell power by partition instance in mW, idle and workload")
+        for name in sorted(workload_partitions, key=lambda item: int(re.search(r"\d+", item).group())):
+            share = workload_partitions[name] / busiest if busiest else 0.0
+            print(f"idle_power:   {name:<28} {idle_partitions[name]:8.3f} {workload_partitions[name]:9.3f}  "
+                  f"{100 * share:5.1f}% of the busiest")
+            if share < 0.5:
+                print(f"idle_power: the workload leaves {name} below half the busiest partition's power")
+                loaded = False
+        if count != arguments.channels:
+            print(f"idle_power: {count} partition instances, not {arguments.channels}")
+            loaded = False
+    if standard_ratio <= LIMIT and all_ratio < LIMIT and loaded:
         print("idle_power: PASS")
         return 0
     print("idle_power: FAIL")

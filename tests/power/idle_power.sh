@@ -29,12 +29,15 @@ $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for file in $chip_netlist $channel_netlist $chip_spef $channel_spef $sdc $models tb/clarion_fec_tb.sv; do
+for file in $chip_netlist $channel_netlist $chip_spef $channel_spef $sdc $models; do
   [ -f "$file" ] || fail "missing input $file"
 done
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/clarion_fec.json"))["files"]))') \
-  || fail "cannot read designs/clarion_fec.json"
-for file in $rtl; do
+design=${IDLE_DESIGN:-designs/clarion_fec.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "cannot read the bench of $design"
+for file in $rtl $bench; do
   [ -f "$file" ] || fail "missing RTL file $file"
 done
 echo "idle_power: chip netlist $chip_netlist"
@@ -55,7 +58,7 @@ for model in activity ranges; do
       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
       $flags --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \
       --prefix Vbench --top-module clarion_fec_tb -Mdir "$build/$model" -o bench \
-      tests/power/activity_main.cpp $rtl tb/clarion_fec_tb.sv $models > "$build/$model.build.log" 2>&1; then
+      tests/power/activity_main.cpp $rtl $bench $models > "$build/$model.build.log" 2>&1; then
     tail -20 "$build/$model.build.log"
     fail "the $model model does not build, see $build/$model.build.log"
   fi
@@ -121,7 +124,8 @@ for run in workload idle; do
 done
 
 # Compare the windows
-python3 tests/power/idle_power.py "$build/idle/power.json" "$build/workload/power.json" > "$build/summary.log" 2>&1
+python3 tests/power/idle_power.py "$build/idle/power.json" "$build/workload/power.json" ${IDLE_CHANNELS:+--channels $IDLE_CHANNELS} \
+  > "$build/summary.log" 2>&1
 status=$?
 cat "$build/summary.log"
 grep -qE "^idle_power: (PASS|FAIL)$" "$build/summary.log" || fail "no verdict from the comparison"

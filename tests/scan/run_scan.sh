@@ -8,7 +8,7 @@ chains=${3:-}
 broken=${4:-0}
 shift $(( $# < 4 ? $# : 4 ))
 blocks="$*"
-build=build/scan/$top
+build=${SCAN_BUILD:-build/scan}/$top
 mkdir -p "$build"
 
 # Stop with a failure on anything that the check cannot run without
@@ -48,7 +48,21 @@ delayed=$(grep -c "buf #0.1 (Q, int_fwire_IQ)" "$build/sg13g2_stdcell_delayed.v"
 [ "$delayed" -gt 0 ] || fail "no flip-flop output found in the cell models"
 echo "scan: $delayed flip-flop and latch outputs delayed in $build/sg13g2_stdcell_delayed.v"
 
-# Write the bench from the netlist's ports and the chain list, before any break
+# Take a flip-flop off its chain in a copy of the first block netlist, or of the netlist, when asked
+# Unlike the tied link below, this break comes before the bench is written, so the count of flip-flops
+# on the chains has to find it.
+if [ "$broken" = 2 ]; then
+  first=${blocks%% *}
+  target=${first:-$netlist}
+  python3 tests/scan/bypass_flop.py "$target" "$build/bypassed.v" || fail "could not take a flip-flop off its chain"
+  if [ -n "$first" ]; then
+    blocks="$build/bypassed.v${blocks#"$first"}"
+  else
+    netlist=$build/bypassed.v
+  fi
+fi
+
+# Write the bench from the netlist's ports and the chain list, before a tied link
 tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" $blocks || fail "bench not written"
 
 # Tie the middle flip-flop's scan input low in a copy, when asked

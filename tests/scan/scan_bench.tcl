@@ -36,6 +36,7 @@ puts "scan_bench: $top has [llength $ports] ports and $flops scan flip-flops"
 set clocks {}
 set settings {}
 set chain_list {}
+set count_blocks 0
 set handle [open $chains]
 foreach line [split [read $handle] \n] {
     set line [string trim $line]
@@ -45,6 +46,13 @@ foreach line [split [read $handle] \n] {
     switch -- [lindex $line 0] {
         clock { lappend clocks [lindex $line 1] }
         set { lappend settings [lindex $line 1] [lindex $line 2] }
+        count {
+            if {[lindex $line 1] ne "blocks"} {
+                puts "scan_bench: line not understood: $line"
+                exit 1
+            }
+            set count_blocks 1
+        }
         chain {
             lassign $line - scan_in scan_out length
             if {$length eq "all"} {
@@ -80,6 +88,7 @@ foreach name [concat $clocks [dict keys $settings] [lmap chain $chain_list {regs
 proc read_module {name body} {
     set cells {}
     set loads {}
+    set flops 0
     foreach statement [split $body ";"] {
         set statement [string trim $statement]
         if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
@@ -98,8 +107,11 @@ proc read_module {name body} {
             }
         }
         dict set cells $inst [list $cell $pins]
+        if {[regexp {^sg13g2_sdf} $cell]} {
+            incr flops
+        }
     }
-    dict set ::modules $name [dict create cells $cells loads $loads]
+    dict set ::modules $name [dict create cells $cells loads $loads flops $flops]
 }
 
 # Cells that a chain may pass between two registers: cell, input pins, output pin, inversion
@@ -227,6 +239,7 @@ if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
     set traced {}
     set every_chain_traced [expr {[lsearch -not -exact [lmap chain $chain_list {lindex $chain 2}] trace] < 0}]
     set on_chains 0
+    set chained_blocks {}
     foreach chain $chain_list {
         lassign $chain scan_in scan_out length
         if {$length eq "trace"} {
@@ -235,6 +248,7 @@ if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
                 exit 1
             }
             lassign $result length latches inversions own blocks
+            lappend chained_blocks {*}$blocks
             puts "scan_bench: traced $scan_in to $scan_out: $own $top flip-flops, $latches lockup latches,\
                 [expr {[llength $blocks] ? [join $blocks {, }] : {no block}}], $length in all, $inversions inversions"
             if {$length < 1} {
@@ -254,6 +268,41 @@ if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
     if {$every_chain_traced && $on_chains != $flops} {
         puts "scan_bench: the chains hold $on_chains of the $flops scan flip-flops of $top"
         exit 1
+    }
+
+    # Check, when the chain list asks, that the chains hold every scan flip-flop of the blocks too,
+    # each block instance on one chain and each block's chain through all its own scan flip-flops
+    if {$count_blocks} {
+        set total $flops
+        set instances {}
+        set per_block {}
+        dict for {inst entry} [dict get $::modules $top cells] {
+            set cell [lindex $entry 0]
+            if {[dict exists $::modules $cell] && $cell ne $top} {
+                incr total [dict get $::modules $cell flops]
+                lappend instances [string trimleft $inst \\]
+                dict set per_block $cell [dict get $::modules $cell flops]
+            }
+        }
+        set passed [lsort [lmap item $chained_blocks {regsub { \(\d+\)$} $item {}}]]
+        set length_sum [tcl::mathop::+ {*}[lmap chain $chain_list {lindex $chain 2}]]
+        puts "scan_bench: the chains hold $length_sum of the $total scan flip-flops of $top ($flops own) and its\
+            [llength $instances] block instances ([join [lmap {cell count} $per_block {format "%s %d each" $cell $count}] {, }])"
+        foreach cell [dict keys $::block_chains] {
+            set inner [lindex [dict get $::block_chains $cell] 0]
+            if {$inner != [dict get $::modules $cell flops]} {
+                puts "scan_bench: the chain of $cell holds $inner of its [dict get $::modules $cell flops] scan flip-flops"
+                exit 1
+            }
+        }
+        if {$passed ne [lsort $instances]} {
+            puts "scan_bench: the chains pass the blocks [join $passed {, }], the netlist holds [join [lsort $instances] {, }]"
+            exit 1
+        }
+        if {!$every_chain_traced || $length_sum != $total} {
+            puts "scan_bench: the chains hold $length_sum of the $total scan flip-flops"
+            exit 1
+        }
     }
 }
 

@@ -2,7 +2,7 @@
 # Four-state reset check of the chip in Icarus
 set -u
 cd "$(dirname "$0")/../.."
-build=build/xcheck
+build=${XCHECK_BUILD:-build/xcheck}
 mkdir -p "$build"
 
 # Stop with a failure on anything that the check cannot run without
