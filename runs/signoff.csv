@@ -70,3 +70,22 @@ fec_channel_eco,setup_slack_ns,0.205522
 fec_channel_eco,synth_cells,12445
 fec_channel_eco,timed_endpoints,8088
 fec_channel_eco,wire_length_um,637135
+fec_channel_quad,bench_idle_from_ns,161216
+fec_channel_quad,bench_idle_to_ns,549536
+fec_channel_quad,bench_rs_codeword_cycles,1408
+fec_channel_quad,bench_throughput_mbps,34.193
+fec_channel_quad,bench_workload_from_ns,1.45063e+06
+fec_channel_quad,bench_workload_to_ns,2.28917e+06
+fec_channel_quad,bench_wrong_codewords,0
+fec_channel_quad,cell_area_um2,210460
+fec_channel_quad,core_area_um2,905150
+fec_channel_quad,die_area_um2,914704
+fec_channel_quad,excepted_endpoints,0
+fec_channel_quad,exceptions,4
+fec_channel_quad,hold_slack_ns,0.084272
+fec_channel_quad,period_ns,9.708
+fec_channel_quad,power_mw,11.7524
+fec_channel_quad,setup_slack_ns,0.09717
+fec_channel_quad,synth_cells,12445
+fec_channel_quad,timed_endpoints,8088
+fec_channel_quad,wire_length_um,623293
