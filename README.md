@@ -89,6 +89,13 @@ s (29 minutes), against the 20 minutes aimed at. The mutant proofs are the
 longest job (the `ob_ready` proof alone takes 870 to 1,350 s), and the four
 `pm_enable` proofs added later take about 2 minutes more.
 
+`make signoff-quad` builds the quad-channel derivative (release 2.0) from a
+clean checkout: its sources (`make quad-sources`: release 1.1's sources with
+`NUM_CHANNELS` = 4 and the derivative's bench and model patches in `quad/`),
+the partition to GDS with two ECO rounds and its verdict run, the chip on the
+partition's routed views with two ECO rounds and its verdict run, then `make
+quad-checks`. It has not yet run from start to end, so its time is not known.
+
 `make signoff` builds release 1.1. It first rebuilds release 1.0's layouts of
 both levels from the frozen RTL and scripts, to GDS, with their ECO rounds
 (`make release-layouts`). It then applies ECO 1 (erasure ahead of the span)
@@ -175,6 +182,40 @@ The RTL was frozen at 6b739e4 and revised once at 4a9814f for four findings,
 each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
 findings K1 to K4 of the design review). `rtl/` holds release 1.0's RTL, and
 release 1.1's change is the patch in `eco/erase_ahead/`.
+
+### Quad-channel derivative (release 2.0, not yet released)
+
+The derivative is the chip at `NUM_CHANNELS` = 4: twelve SRAMs, 4 x 8.448 =
+33.792 Mbit/s, the same package, pad order, clocks, modes and targets, and
+release 1.1's function (specification, section Quad-channel derivative). Its
+levels are `fec_channel_quad` (the channel on a new outline, 1,043.04 x
+876.96 um, every pin on the south edge) and `clarion_fec_quad` (four copies in
+a 2 x 2 array at R0, MY, MX and R180 round a central strip, die 2,971.08 um,
+8.827 mm2). `make signoff-quad` builds and signs off both from a clean
+checkout, and `make quad-checks` runs the project's own checks on them.
+
+Release 2.0 is not made: no `make signoff-quad` release run has been made
+yet. The figures below come from the derivative's first build, stage by
+stage in the session's build folder, at the commits that
+`runs/quad_derivative.rst` names.
+
+| Target | Specification | Derivative, first build |
+|---|---|---|
+| Setup, partition | slack >= 0 | +0.097 ns (sign-off run `fec_channel_quad`) |
+| Hold, partition | slack >= 0 | +0.084 ns |
+| Partition verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (first verdict run, recorded) |
+| Aggregate throughput, four channels | >= 33.792 Mbit/s | 34.193 Mbit/s on the bench's workload run |
+| RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords, four channels at full rate |
+| Partition power on the workload run | reported | 11.752 mW |
+| Cells | estimates, about 12,450 and 13,100 | 12,445 per partition and 13,337 at the chip level synthesized |
+| Die | 8.55 to 9.00 mm2 | 8.827 mm2, core 2,244.96 x 2,245.32 um at 51.3% over all levels (first placement) |
+| Scan chains | three, within 10% | 2,791, 2,689 and 2,690 flip-flops, all 8,170 on chains (chip before its ECO) |
+
+The partition's picture from the first build is
+`runs/layout_fec_channel_quad.png`. What the board sees differently at four
+channels is given in the integration guide, section Quad-channel derivative:
+`lock[3]` and tag 3 carry channel 3, and the pads keep their order on the
+larger die.
 
 ### Release 1.1
 
