@@ -173,6 +173,15 @@ that decided something:
    "CI", "2026-12-24, 71c5ef8", "both", "CI", "-", "-", "-", "-", "-", "-", "Passed in 1,744 s (29 minutes) with an empty HOME on a clean checkout, no other run on the machine."
    "fec_channel_eco (release run 11)", "16:54 (2026-12-24), b91c7a6", "partition", "sign-off with record", "+0.2055", "0.000", "+0.0609", "-", "0", "12,445 synthesized, 387 added, 127 removed, 844 nets rerouted, 12.015 mW", "SIGNOFF PASS, 30 passed. Figures recorded."
    "clarion_fec_eco (release run 11)", "18:06 (2026-12-24), b91c7a6", "chip", "sign-off with record on the ECO'd partition", "+0.055", "0.000", "+0.095", "-", "0", "0 cells changed, 43.284 mW", "SIGNOFF OPEN, 30 passed; routing open on the tool: row alone. Not signed off."
+   "quad partition, first floorplan", "20:52 (2026-12-24), e24d202, 8 threads", "fec_channel_quad", "synthesis to placement", "+0.166", "0.000", "-0.547 (ideal)", "-", "-", "12,448 cells synthesized, outline 1,043.04 x 876.96 um", "Path memory halo 0.26 um outside the outline (review Q7): floorplan redone at 1c27329."
+   "quad partition", "21:59 (2026-12-24), 1c27329, 8 threads", "fec_channel_quad", "floorplan to GDS", "+0.008 (global route)", "-", "-", "0", "0 (router)", "13,611 cells placed, one chain of 1,395", "Routed clean in 30 minutes (quad_derivative.rst)."
+   "fec_channel_quad.full", "22:00 (2026-12-24), 1c27329", "fec_channel_quad", "sign-off, routed", "-0.828", "-0.828", "-0.010", "-", "-", "slew 3.14 ns, SRAM outputs 71.9 fF", "FAIL: channel gate enable on weak drivers. Read by ECO round 1."
+   "fec_channel_quad.eco", "22:53 (2026-12-24), bc4a034", "fec_channel_quad", "sign-off of ECO round 1", "+0.097", "0.000", "+0.084", "-", "-", "47 nets rerouted, 19 of 306 clock nets routed again", "FAIL on one SRAM output at 64.12 fF. Read by round 2."
+   "fec_channel_quad.eco2", "23:00 (2026-12-24), bc4a034", "fec_channel_quad", "sign-off of ECO round 2", "+0.097", "0.000", "+0.084", "-", "-", "1 net rerouted, 9 clock nets routed again", "parasitics, slack and electrical pass."
+   "fec_channel_quad", "00:24 (2026-12-25), 02d6ab9", "fec_channel_quad", "sign-off with record", "+0.097", "0.000", "+0.084", "-", "0", "12,445 synthesized, 11.752 mW, 34.193 Mbit/s", "SIGNOFF PASS, 28 passed. Figures recorded. Not release 2.0's run."
+   "quad chip", "22:40 (2026-12-24), bc4a034, 8 threads", "clarion_fec_quad", "synthesis to global route", "+0.370 (global route)", "-", "+0.050", "0", "-", "13,337 chip cells, die 2,971.08 um, 51.3% over all levels", "Die derived from the first placement and fixed."
+   "clarion_fec_quad.full1", "23:30 (2026-12-24), bc4a034", "clarion_fec_quad", "sign-off, routed, on the base partition", "+0.892", "0.000", "-1.768", "-", "-", "16 slew misses in the RS decoder, one clock pin at 167.5 ps", "FAIL: hold into out_frame and from the symbol pins in shift. Read by ECO round 1."
+   "clarion_fec_quad.eco1", "00:01 (2026-12-25), 02d6ab9", "clarion_fec_quad", "sign-off of ECO round 1", "+0.882", "0.000", "-0.497", "-", "-", "594 nets rerouted", "FAIL: hold into the out_clk gate, 2 slews, one clock pin. Read by round 2."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
