@@ -120,9 +120,9 @@ reason = "status snapshot held in the core from an update and taken by the ring 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_clock_reset.soft_active[3]"]
+from = ["rst_n", "u_clock_reset.soft_active[4]"]
 gated_by = ["u_clock_reset.soft_active", "u_control.channel_soft_reset", "u_control.input_soft_reset", "u_control.decoder_soft_reset"]
-reason = "the chip reset asserts at once and is released by a two-stage synchroniser in each domain, and the input soft reset reaches the symbol side's synchroniser in the same way (the core's soft resets clear the core-side synchronisers at a clock edge)"
+reason = "the chip reset asserts at once and is released by a two-stage synchroniser in each domain, and the input soft reset (soft_active[4] at four channels, after the four channels' own) reaches the symbol side's synchroniser in the same way (the core's soft resets clear the core-side synchronisers at a clock edge)"
 
 [[crossing]]
 scheme = "other"
