@@ -120,3 +120,45 @@ ECO rounds mend: hold into ``out_frame`` from ``next_frame`` on the divided
 clock (-1.414 ns), hold from the symbol pins in shift mode (-1.768 ns), 16 slew
 misses in the RS decoder (2.996 ns against 2.507) and one clock pin at 167.5
 ps against 150 (``u_input/in_valid[1]``, the station of channel 1).
+
+Two ECO rounds followed, as release 1.x's chip takes them. Round 1 read
+``clarion_fec_quad.full1`` and rerouted 594 nets; its sign-off
+(``clarion_fec_quad.eco1``) read setup +0.882 ns and hold -0.497 ns, into the
+``out_clk`` gate's enable, with two slew misses in the RS decoder. The
+partition's views were then written again with the slews that this run
+measured at the partition pins (up to 1.26 ns apart between the four copies at
+the slow corner), and round 2 read it: three delay cells ahead of the
+``out_clk`` gate's enable, two ahead of each of the ten symbol capture
+registers, 27 nets rerouted, and detailed routing with 0 violations. Streaming
+with the seal ring and the chip's fill took 54 minutes, most of it the
+Metal2 and Metal3 row fill on the larger die (35 minutes).
+
+The sign-off run of the streamed chip was split, so that its rule decks could
+start as soon as the stream was written. ``clarion_fec_quad.nogds`` ran every
+check but those that read the GDS:
+
+::
+
+  SIGNOFF FAIL clarion_fec_quad (not signed off): 24 passed; failed: crossings, routing, clocks;
+  not run: frozen, drc, lvs, rebuilt, levels, faults, record
+  figures: bench_throughput_mbps=34.193 synth_cells=13313 die_area_um2=8.8273e+06 power_mw=55.156
+  setup_slack_ns=0.88183 hold_slack_ns=0.13745
+
+- ``crossings``: the configuration named ``soft_active[3]`` as the input soft
+  reset, which is index ``NUM_CHANNELS``, so ``soft_active[4]`` at four
+  channels. The configuration now names it, and the check passes alone.
+- ``routing``: the ``top_layer`` row, 44 bond pads on TopMetal2, release 1.x's
+  ``tool:`` row (``tb/pending``).
+- ``clocks``: ``u_input/in_valid[1]``, channel 1's input station at the
+  strip's east end, slews at 169.28 ps at the typical corner against 150. Its
+  clock comes from the stations' gate at the strip's west end, and neither the
+  tree's far-leaf buffers nor round 2's leaf buffers reached it. A leaf buffer
+  beside each far station is the fix, which needs one more round
+  (``tb/pending``).
+
+Slack, electrical rules, gate-level simulation (22 of 22), mutants, coverage,
+IR drop and the goals (die 8.827 mm2, 13,313 chip-level cells against 26,000,
+34.193 Mbit/s) pass. The GDS checks run as ``clarion_fec_quad.gds``.
+
+The chip's picture after round 2 is ``runs/layout_clarion_fec_quad.png``.
+
