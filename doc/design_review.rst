@@ -390,7 +390,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        other channel is idle and the output is empty. ``lock[3]`` must fall
        and ``alarm`` pulse on ``out_clk`` edges that the board model
        captures. The same for lock gained from idle.
-     - open
+     - passes (bench run ``carrier`` of both quad configurations, sign-off run ``fec_channel_quad`` at 02d6ab9)
    * - Q2
      - Channel 3 was claimed to be on no scan chain, since the package has
        three. The RTL places it behind channel 0 on chain 0, so chain 0
@@ -402,7 +402,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
      - the scan shift simulation through all three chains of the quad chip,
        with the flip-flops on chains compared against the netlist's total of
        scan flip-flops, so that a flip-flop left off every chain fails
-     - open
+     - passes (8,170 of 8,170 scan flip-flops on the three chains of the quad chip before its ECO rounds; ``SCAN_BREAK=2`` fails)
    * - Q3
      - A partition outline in the partition's limits was claimed to fail a
        partition about 1 mm wide.
@@ -422,7 +422,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        inside the goal of 8.55 to 9.00 mm2.
      - the floorplan check of the quad chip, which prints the margin, the
        core and the utilization over all levels
-     - open
+     - passes (margin 362.88 um, core 2,244.96 x 2,245.32 um, 51.3% over all levels, placed quad chip)
    * - Q5
      - The plan allowed macros only at R0 and MX, so a check that follows it
        flags channels 1 (MY) and 3 (R180), whose SRAMs stand MY and R180 in
@@ -436,7 +436,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
      - the floorplan check of the quad chip, which reports each partition's
        orientation and the offset of its pins from the tracks, and fails on a
        pin off its track
-     - open
+     - passes (every pin on a track in each orientation; ``QUAD_FLOORPLAN_BREAK=1`` fails)
    * - Q6
      - The outlines are not fixed at RTL freeze. The partition's limits hold
        no outline, and the chip's hold only the die bound of 8.55 to
@@ -451,7 +451,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        check holds both outlines.
      - the floorplan check of both quad levels, and the sign-off goal
        ``die_area_um2``
-     - open
+     - passes (goal ``die_area_um2`` 8.827 mm2 in sign-off run ``clarion_fec_quad.nogds``)
    * - Q7
      - The path memory's halo ended 0.26 um outside the partition outline:
        its east edge stood at 1,003.30 um in a 1,043.04 um outline, because
@@ -462,7 +462,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        halo at 1,042.82 um.
      - the floorplan check of ``fec_channel_quad`` (every halo inside the
        outline)
-     - fixed in the floorplan script, check open
+     - passes (floorplan check of the placed quad partition, 20 checks)
    * - Q8
      - As worded, the partition's abstract blocks every routing layer, so
        the chip's TopMetal2 straps would stop at each partition edge and the
@@ -483,4 +483,4 @@ Three of them (Q2 to Q4) showed no fault in the design.
        pin on a track stays on one in every orientation.
      - the floorplan check of the quad chip, which prints each pin's offset
        from the tracks and fails on a pin off its track
-     - open
+     - passes (as Q5)

@@ -130,8 +130,8 @@ measured at the partition pins (up to 1.26 ns apart between the four copies at
 the slow corner), and round 2 read it: three delay cells ahead of the
 ``out_clk`` gate's enable, two ahead of each of the ten symbol capture
 registers, 27 nets rerouted, and detailed routing with 0 violations. Streaming
-with the seal ring and the chip's fill took 54 minutes, most of it the
-Metal2 and Metal3 row fill on the larger die (35 minutes).
+with the seal ring and the chip's fill took about 55 minutes, 37 of them the
+Metal2 and Metal3 row fill on the larger die.
 
 The sign-off run of the streamed chip was split, so that its rule decks could
 start as soon as the stream was written. ``clarion_fec_quad.nogds`` ran every
