@@ -182,6 +182,7 @@ that decided something:
    "quad chip", "22:40 (2026-12-24), bc4a034, 8 threads", "clarion_fec_quad", "synthesis to global route", "+0.370 (global route)", "-", "+0.050", "0", "-", "13,337 chip cells, die 2,971.08 um, 51.3% over all levels", "Die derived from the first placement and fixed."
    "clarion_fec_quad.full1", "23:30 (2026-12-24), bc4a034", "clarion_fec_quad", "sign-off, routed, on the base partition", "+0.892", "0.000", "-1.768", "-", "-", "16 slew misses in the RS decoder, one clock pin at 167.5 ps", "FAIL: hold into out_frame and from the symbol pins in shift. Read by ECO round 1."
    "clarion_fec_quad.eco1", "00:01 (2026-12-25), 02d6ab9", "clarion_fec_quad", "sign-off of ECO round 1", "+0.882", "0.000", "-0.497", "-", "-", "594 nets rerouted", "FAIL: hold into the out_clk gate, 2 slews, one clock pin. Read by round 2."
+   "CI", "01:18 (2026-12-25), fa1921f", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 3,649 s (61 minutes) with an empty HOME, beside the quad chip's stream and sign-off runs (load about 20 on 15 cores)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

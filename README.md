@@ -78,16 +78,22 @@ make check-floorplan  # placed design against the floorplan and scan targets
 make ci               # the test command, called by .ci/run
 ```
 
-`make ci` runs the model self-test, writes the ECO's patched sources, and then
-runs side by side the benches with coverage and mutants on release 1.0's and
-the ECO's configurations, the unit testbenches with the ECO's path window
-testbench and the four-state check, the mutant proofs, and the partition's
-placement, the chip's synthesis, the early checks and the floorplan check.
-The continuous integration run of commit 71c5ef8, on a clean checkout with an
-empty HOME after every other run on the machine had stopped, passed in 1,744
-s (29 minutes), against the 20 minutes aimed at. The mutant proofs are the
-longest job (the `ob_ready` proof alone takes 870 to 1,350 s), and the four
-`pm_enable` proofs added later take about 2 minutes more.
+`make ci` runs the model self-test, writes the ECO's patched sources and the
+derivative's sources, and then runs side by side the benches with coverage and
+mutants on release 1.0's, the ECO's and the derivative's configurations, the
+unit testbenches with the ECO's path window testbench and the four-state
+check, the mutant proofs, release 1.x's partition placement, chip synthesis,
+early checks and floorplan check, and the same for the derivative (quad
+partition to placement on four threads, quad chip synthesis, both early checks
+and the partition's floorplan check). The continuous integration run of
+commit fa1921f, on a clean checkout with an empty HOME, passed in 3,649 s (61
+minutes) while the derivative's chip was streamed and signed off on the same
+machine (load average about 20 on 15 cores). It was not timed on an idle
+machine, and it stays over the 20 minutes aimed at: the six configurations'
+mutant runs take about 25 to 45 minutes each on two cores, and writing the
+derivative's sources takes about 5 minutes, most of it channel 3's search
+case. The run of commit 71c5ef8, before the derivative, took 1,744 s on an
+idle machine.
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
