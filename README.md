@@ -89,8 +89,9 @@ and the partition's floorplan check). The continuous integration run of
 commit fa1921f, on a clean checkout with an empty HOME, passed in 3,649 s (61
 minutes) while the derivative's chip was streamed and signed off on the same
 machine (load average about 20 on 15 cores). It was not timed on an idle
-machine, and it stays over the 20 minutes aimed at: the six configurations'
-mutant runs take about 25 to 45 minutes each on two cores, and writing the
+machine, and it stays over the 20 minutes aimed at: the derivative's two
+mutant runs took 34 and 45 minutes on two cores each when they were first
+run, beside other work, and writing the
 derivative's sources takes about 5 minutes, most of it channel 3's search
 case. The run of commit 71c5ef8, before the derivative, took 1,744 s on an
 idle machine.
