@@ -429,3 +429,44 @@ at any node move and does not state this cost, so the case only widens.
 The three rows of ``tb/pending`` for these survivors were removed, because the
 unit testbench now fails with each of them. The jumping, lost-reset and path
 memory enable survivors are proved and need no row.
+
+Survivors on the derivative's configurations
+--------------------------------------------
+
+The sign-off command's mutant check on the two quad configurations, with the
+derivative's bench, caught 27 of 30 drawn mutants and 17 of 20 in control logic
+for ``clarion_fec_quad``, and 29 of 30 and 19 of 20 for ``fec_channel_quad``,
+so both pass their bars. The survivors are listed here with what the bench
+run showed. No test or proof was added for them yet.
+
+.. list-table:: Survivors of the quad configurations
+   :header-rows: 1
+
+   * - Configuration, draw
+     - Mutant
+     - Why no bench run shows it
+   * - ``clarion_fec_quad`` 18
+     - ``flush_tail`` loses its reset
+     - the gate stays open during reset recovery, so the register is written
+       before it is read
+   * - ``clarion_fec_quad`` 21
+     - a change to the backtrack buffer's write that acts only in test mode
+     - the bench never raises ``test_mode``
+   * - ``clarion_fec_quad`` 30
+     - an extra bottom read in the path window, as release draw 27
+     - no pin changes; the Fano unit testbench's window-read check catches
+       release draw 27
+   * - ``clarion_fec_quad`` 91
+     - the span filler also writes the lanes just below the span start
+     - it shows only in the raw bytes of an uncorrectable codeword, which the
+       bench does not compare
+   * - ``clarion_fec_quad`` 105
+     - a path memory read set during a flush, as release draw 103
+     - the stale bits leave before lock returns
+   * - ``clarion_fec_quad`` 109
+     - the output FIFO's ``ob_ready`` loses its reset
+     - no byte can arrive before it is computed again
+   * - ``fec_channel_quad`` 2 and 110
+     - release 1.x's partition draws 2 and 110
+     - draw 2 is proved for a static ``test_mode``; draw 110 is caught by the
+       Fano unit testbench only
