@@ -472,7 +472,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        leaves TopMetal2 open, as release 1.x's partition abstract does. The
        plan now says so.
      - the chip's grid check and LVS in the quad chip's sign-off
-     - open
+     - passes (grid 11 of 11 in ``clarion_fec_quad.nogds`` and LVS 23 of 23 in ``clarion_fec_quad.gds``)
    * - Q9
      - The plan lists the partition's pin ranges in um (the clock at 517.5
        um), which are not on the 0.48 um tracks, so mirrored copies were
