@@ -216,9 +216,17 @@ stage in the session's build folder, at the commits that
 | Partition power on the workload run | reported | 11.752 mW |
 | Cells | estimates, about 12,450 and 13,100 | 12,445 per partition and 13,337 at the chip level synthesized |
 | Die | 8.55 to 9.00 mm2 | 8.827 mm2, core 2,244.96 x 2,245.32 um at 51.3% over all levels (first placement) |
-| Scan chains | three, within 10% | 2,791, 2,689 and 2,690 flip-flops, all 8,170 on chains (chip before its ECO) |
+| Scan chains | three, within 10% | 2,791, 2,689 and 2,690 flip-flops, all on chains; shift simulation passes on the chip after its ECO rounds |
+| Setup and hold, chip | slack >= 0 | +0.882 ns and +0.137 ns (sign-off run `clarion_fec_quad.nogds`, after two ECO rounds) |
+| Setup and hold, flat over both levels | slack >= 0 | +0.097 ns and +0.084 ns (`make quad-checks`) |
+| Partition views against flat timing | within 20 ps, function mode | within 17 ps at every partition pin; `rst_n` in shift mode up to 1.640 ns optimistic, as the integration guide bounds it |
+| RS read, every channel | 5 cycles | 5 register edges on all four channels at all three corners; farthest read port channel 2 at 1,042 um |
+| Static IR drop per rail, summed | <= 3% (2% + 1%) | VDD 0.502%, VSS 0.419% |
+| Utilization over all levels | 52% | 51.3% placed, 54.3% routed |
+| Chip power on the workload run | reported | 55.156 mW |
+| Chip verdict | SIGNOFF PASS | not yet: 24 passed without the rule decks, then LVS 23 of 23 and antenna pass; DRC had not ended when this was written; open are the `tool:` row `routing:top_layer` and one station clock pin at 169.28 ps against 150 (`tb/pending`) |
 
-The partition's picture from the first build is
+The pictures from the first build are `runs/layout_clarion_fec_quad.png` and
 `runs/layout_fec_channel_quad.png`. What the board sees differently at four
 channels is given in the integration guide, section Quad-channel derivative:
 `lock[3]` and tag 3 carry channel 3, and the pads keep their order on the
