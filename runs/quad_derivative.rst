@@ -162,3 +162,33 @@ IR drop and the goals (die 8.827 mm2, 13,313 chip-level cells against 26,000,
 
 The chip's picture after round 2 is ``runs/layout_clarion_fec_quad.png``.
 
+
+Own checks on the first build
+-----------------------------
+
+``make quad-checks QUAD_CHECK_CHIP_SIGNOFF=build/signoff/clarion_fec_quad.nogds``
+ran on the ECO layouts of both levels, beside the chip's rule decks. It
+printed, among others:
+
+::
+
+  xcheck: PASS, no control output X or Z in 8240 samples after reset
+  scan: PASS                      (partition, 1,395 flip-flops)
+  scan: PASS                      (chip, three chains, partitions included)
+  floorplan: 55 passed, 0 failed
+  flat_timing: PASS               (func slow setup +0.097, fast hold +0.084 ns flat)
+  buses: the read takes 5 register edges on every channel and meets setup and hold at
+         slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+    farthest read port: channel 2, 1042.4 um; farthest input station: channel 3, 2110.5 um
+  PASS VDD both levels: 5.473 + 0.549 = 6.022 mV (0.5018%), at most 3% (36.0 mV)
+  PASS routed utilization over all levels 54.25%
+  ir_levels: PASS
+
+The views were within 17 ps of flat timing at every partition pin in function
+mode (``rs_ready``, hold, slow corner), under the 20 ps bound; in shift mode
+``rst_n`` read up to 1.640 ns optimistic, as the integration guide bounds it.
+The farthest read port is 1,042 um from the decoder, not the plan's estimate
+of about 0.6 mm, and its worst step still has +2.903 ns of setup. Idle power,
+top-layer, bonding against the GDS and the views' read-back were still running
+when this record was written, and the chip's DRC had not ended, so they have
+no result here.
