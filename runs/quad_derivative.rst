@@ -188,7 +188,10 @@ The views were within 17 ps of flat timing at every partition pin in function
 mode (``rs_ready``, hold, slow corner), under the 20 ps bound; in shift mode
 ``rst_n`` read up to 1.640 ns optimistic, as the integration guide bounds it.
 The farthest read port is 1,042 um from the decoder, not the plan's estimate
-of about 0.6 mm, and its worst step still has +2.903 ns of setup. Idle power,
-top-layer, bonding against the GDS and the views' read-back were still running
-when this record was written, and the chip's DRC had not ended, so they have
-no result here.
+of about 0.6 mm, and its worst step still has +2.903 ns of setup. Idle power passed
+at 8.51% of full-load standard-cell power (8.32% with pads and SRAMs), with all
+four partitions loaded by the workload (99 to 100% of the busiest), and the
+top-layer stand-in passed on the streamed chip (0 shapes above the top signal
+layer outside pads and supplies). Bonding against the GDS and the views'
+read-back were still running when this record was written, and the chip's DRC
+had not ended, so they have no result here.

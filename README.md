@@ -223,6 +223,7 @@ stage in the session's build folder, at the commits that
 | RS read, every channel | 5 cycles | 5 register edges on all four channels at all three corners; farthest read port channel 2 at 1,042 um |
 | Static IR drop per rail, summed | <= 3% (2% + 1%) | VDD 0.502%, VSS 0.419% |
 | Utilization over all levels | 52% | 51.3% placed, 54.3% routed |
+| Idle power against full-load standard-cell power | <= 15% | 8.51% with four gated channels (8.32% with pads and SRAMs) |
 | Chip power on the workload run | reported | 55.156 mW |
 | Chip verdict | SIGNOFF PASS | not yet: 24 passed without the rule decks, then LVS 23 of 23 and antenna pass; DRC had not ended when this was written; open are the `tool:` row `routing:top_layer` and one station clock pin at 169.28 ps against 150 (`tb/pending`) |
 
