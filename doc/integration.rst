@@ -76,17 +76,16 @@ cells, clocks, register ring and pin budgets, so a board built for release
      - 38.45 M transfers/s, 77% of 50 MHz
    * - Die
      - 2,698.92 um square
-     - about 2.96 mm square at the estimate, 8.55 to 9.00 mm2 by the
-       specification's goal
+     - 2,971.08 um square, 8.827 mm2
    * - Pad pitch
      - about 146 um
-     - about 162 um
+     - 141 um, bond pads from 421 um to 2,536 um along each edge
 
 The Four channels section of the Clarion-FEC interface specification gives
 the ring words and bits of channel 3. The bonding order is release 1.x's, and
-the Bonding document gives it for both dies. The bond pads stand at a larger
-pitch on the larger die, so the bond wires differ in length from release
-1.x's, and their positions come from the placed quad chip.
+the Bonding document gives it for both dies, with each bond pad's position on
+the quad die. The bond pads stand farther from the die's corners on the larger
+die, so the bond wires differ in length from release 1.x's.
 
 The scan pins are those of release 1.x, but chain 0 runs through two
 partitions, channel 0 and then channel 3, and chains 1 and 2 take the

@@ -1696,9 +1696,9 @@ Pads at four channels
 ~~~~~~~~~~~~~~~~~~~~~
 
 The pads stay 16 to an edge in release 1.x's order (section Pads), with the same
-pad cells and the same leads. On a die of about 2.96 mm the pitch is about
-162 um against 146 um in release 1.x. The positions of the pads are taken from
-the placed quad chip.
+pad cells and the same leads. On the die of 2,971.08 um the flow places the
+bond pads at a pitch of 141 um, from 421 um to 2,536 um along each edge, and
+the Bonding document lists their positions from the placed quad chip.
 
 Clock trunk and gates
 ~~~~~~~~~~~~~~~~~~~~~

@@ -61,13 +61,16 @@ views: views-fec_channel views-clarion_fec
 	$(MAKE) -k views-check bonding-gds
 
 # Bond pads of the final DEF and the streamed chip against the bonding table
-# BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table, as check-bonding does.
+# BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the table, as check-bonding does, and BONDING_BREAK=2
+# sets the first bond pad coordinate of a table that gives them to 0.00.
 BONDING_BREAK ?= 0
 bonding-gds:
 	mkdir -p $(VIEWS)/check
 	if [ "$(BONDING_BREAK)" = 1 ]; then \
 	  sed -e 's/u_pad_w14_sym_tag1/SWAP/; s/u_pad_w13_sym_tag0/u_pad_w14_sym_tag1/; s/SWAP/u_pad_w13_sym_tag0/' \
 	    doc/bonding.rst > $(VIEWS)/check/bonding.rst; \
+	elif [ "$(BONDING_BREAK)" = 2 ]; then \
+	  sed -E '0,/^     - [0-9]+\.[0-9]{2}$$/s//     - 0.00/' doc/bonding.rst > $(VIEWS)/check/bonding.rst; \
 	else \
 	  cp doc/bonding.rst $(VIEWS)/check/bonding.rst; \
 	fi

@@ -62,3 +62,11 @@ quad-floorplan:
 quad-checks:
 	$(MAKE) -k $(QUAD_CHECK_VARS) xcheck scan-check scan-check-chip quad-floorplan flat-timing buses ir-levels \
 	  idle-power top-layer bonding-gds views
+
+# Bonding table of the quad-channel die, written into doc/bonding.rst from the quad chip's DEF
+# The pads are fixed at the floorplan, so the final DEF and one written from the floorplan give the same table.
+QUAD_BONDING_DEF ?= $(QUAD_FINAL_CHIP)/6_final.def
+.PHONY: bonding-table-quad
+bonding-table-quad:
+	$(PYTHON_EXE) flow/views/bonding_quad.py doc/bonding.rst $(QUAD_BONDING_DEF) \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef

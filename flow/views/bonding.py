@@ -41,6 +41,8 @@ with open(table_path) as handle:
     text = die_tables(handle.read(), os.environ.get("BONDING_DIE", ""))
     rows = re.findall(r"\* - (\d+)\s+- (\w+)\s+- ``(\w+)``\s+- ``([^`]+)``\s+- ``(\w+)``", text)
 table = {pad: (int(lead), edge.lower(), pin, cell) for lead, edge, pad, pin, cell in rows}
+positions = {pad: (float(x), float(y)) for pad, x, y in re.findall(
+    r"\* - \d+\s+- \w+\s+- ``(\w+)``\s+- ``[^`]+``\s+- ``\w+``\s+- ([\d.]+)\s+- ([\d.]+)", text)}
 leads = sorted(row[0] for row in table.values())
 if leads != list(range(1, 65)):
     problems.append(f"the table lists leads {leads[:5]}... ({len(rows)} rows), not 1 to 64 once each")
@@ -95,6 +97,22 @@ for pad, (lead, edge, pin, cell) in sorted(table.items(), key=lambda item: item[
 for pad in sorted(set(found) - set(table)):
     problems.append(f"{pad} is in the final DEF but not in the table")
 print(f"Compared {len(found)} pads of the final DEF with the table: edge, order along the edge, pin and cell")
+
+# Check the bond pads' centres where the table gives them
+if positions:
+    moved = 0
+    for pad, (x, y) in sorted(positions.items()):
+        bond = placed.get(f"IO_BOND_u_io/{pad}")
+        if bond is None:
+            continue
+        left, bottom, right, top_edge = bond[1]
+        centre = ((left + right) / 2, (bottom + top_edge) / 2)
+        if abs(centre[0] - x) > 0.005 or abs(centre[1] - y) > 0.005:
+            moved += 1
+            problems.append(f"{pad}: bond pad centre {centre[0]:.2f} {centre[1]:.2f} in the final DEF, the table says {x:.2f} {y:.2f}")
+    if len(positions) != len(table):
+        problems.append(f"the table gives bond pad positions for {len(positions)} of {len(table)} leads")
+    print(f"Compared {len(positions)} bond pad centres of the final DEF with the table: {moved} differ")
 
 # Match the pads, bond pads and pin labels in the GDS
 layout = db.Layout()
