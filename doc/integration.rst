@@ -78,7 +78,7 @@ cells, clocks, register ring and pin budgets, so a board built for release
      - 2,698.92 um square
      - 2,971.08 um square, 8.827 mm2
    * - Pad pitch
-     - about 146 um
+     - 125 um, bond pads from 405 um to 2,280 um along each edge
      - 141 um, bond pads from 421 um to 2,536 um along each edge
 
 The Four channels section of the Clarion-FEC interface specification gives

@@ -888,8 +888,9 @@ area of all levels divided by 0.52.
 
 The I/O cells are 180 um deep, and the bond pads, the seal ring and the core
 ring take the rest of the 362.88 um between the core and the die edge. Each
-edge has about 2,335 um between the corner cells for its 16 pads of 80 um, a
-pitch of about 146 um. The outline was fixed at RTL freeze from the measured
+edge has about 2,335 um between the corner cells for its 16 pads of 80 um,
+and the flow places them at a pitch of 125 um, with the bond pads from 405 um
+to 2,280 um along the edge. The outline was fixed at RTL freeze from the measured
 area (see RTL freeze below).
 
 Pads
