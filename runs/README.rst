@@ -183,6 +183,9 @@ that decided something:
    "clarion_fec_quad.full1", "23:30 (2026-12-24), bc4a034", "clarion_fec_quad", "sign-off, routed, on the base partition", "+0.892", "0.000", "-1.768", "-", "-", "16 slew misses in the RS decoder, one clock pin at 167.5 ps", "FAIL: hold into out_frame and from the symbol pins in shift. Read by ECO round 1."
    "clarion_fec_quad.eco1", "00:01 (2026-12-25), 02d6ab9", "clarion_fec_quad", "sign-off of ECO round 1", "+0.882", "0.000", "-0.497", "-", "-", "594 nets rerouted", "FAIL: hold into the out_clk gate, 2 slews, one clock pin. Read by round 2."
    "CI", "01:18 (2026-12-25), fa1921f", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 3,649 s (61 minutes) with an empty HOME, beside the quad chip's stream and sign-off runs (load about 20 on 15 cores)."
+   "fec_channel_eco (release 1.1 rebuild)", "04:42 (2026-12-25), c9088b5", "partition", "sign-off", "+0.2055", "0.000", "+0.0609", "-", "0", "12.015 mW", "SIGNOFF PASS, 31 passed, record included: run 11's figures (release_1_1.rst)."
+   "clarion_fec_eco (release 1.1 rebuild)", "05:15 (2026-12-25), c9088b5", "chip", "sign-off", "+0.055", "0.000", "+0.095", "-", "0", "43.284 mW", "SIGNOFF OPEN, 31 passed, routing open on the tool: row alone; record passes."
+   "own checks (release 1.1 rebuild)", "05:29 (2026-12-25), c9088b5", "both", "project checks", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.95%, IR 0.4286% / 0.3922%", "All pass, make exit 0 after 2 h 17 min beside release run 12."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -478,3 +478,36 @@ Not done
 - The bench takes 43 s (partition) and 57 s (chip) as the sign-off command
   counts it on a loaded machine, and 70 s and 75 s in release run 11, over
   the 40 s that its help names.
+
+Rebuild after the derivative's changes
+--------------------------------------
+
+The derivative changed files that release 1.1's ``make signoff`` reads: the
+chip's clock script (the partition clock feed moved to
+``flow/clarion_fec/channel_feed.tcl``), its scan script (chain shares), the
+partition's ECO edits, the ECO round (clock holding, off unless
+``FEC_ECO_KEEP_CLOCKS`` is 1) and the project's checks. Release 1.1 was
+therefore built again with ``make signoff`` (no ``RECORD``) into an empty
+build folder from a fresh clone of commit c9088b5, with 8 flow threads and
+12 sign-off jobs, at the lowest scheduling priority beside release run 12. It
+started on 2026-12-25 at 03:11 UTC and ended at 05:29 with make's exit 0.
+
+- ``fec_channel_eco``: "SIGNOFF PASS fec_channel_eco: 31 passed; not
+  applicable: rebuilt, levels, faults". The ``record`` check, which a
+  ``--record`` run leaves out, passed against run 11's recorded figures.
+- ``clarion_fec_eco``: "SIGNOFF OPEN clarion_fec_eco (not signed off): 31
+  passed; open: routing; not applicable: rebuilt, faults", with ``record``
+  passing and the ``tool:`` row ``routing:top_layer`` the one open item.
+- Own checks (``make eco-checks``): all pass, with floorplan 27 passed,
+  flat timing 12 passed, the partition chain of 1,395 and the chip chains of
+  2,166, 2,168 and 2,166 flip-flops intact, buses, IR (VDD 0.4286% and VSS
+  0.3922% summed), idle power 12.95%, top-layer, bonding-gds and views (22
+  read-backs).
+
+Every figure that run 11 recorded in ``runs/signoff.csv`` (18 a level)
+equals the rebuild's at the recorded precision: partition setup +0.205522 ns,
+hold +0.060915 ns and 12.0154 mW, chip setup +0.054904 ns, hold
++0.095373 ns and 43.2840 mW. The chip's global placement and clock tree
+databases have the same sha1 as run 11's (7bd48ee52e02 and 9752a7c4d2fd).
+Run 11 kept no other database hashes, so the rest of the layouts is compared
+through these figures and the own checks' output, which match run 11's.
