@@ -511,3 +511,11 @@ hold +0.060915 ns and 12.0154 mW, chip setup +0.054904 ns, hold
 databases have the same sha1 as run 11's (7bd48ee52e02 and 9752a7c4d2fd).
 Run 11 kept no other database hashes, so the rest of the layouts is compared
 through these figures and the own checks' output, which match run 11's.
+
+The quad die's bonding table and its position check came after c9088b5 and
+change ``flow/views/bonding.py``, ``flow/views.mk`` and ``doc/bonding.rst``,
+which release 1.1's checks read. ``make check-bonding`` and ``make
+bonding-gds`` ran again at commit 11c2469 on the rebuild's layouts and
+printed what the rebuild had printed ("128 of 128 pads and bond pads placed
+as in the DEF, 64 of 64 leads labelled with their pin", PASS), since the
+released table gives no positions.
