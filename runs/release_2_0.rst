@@ -76,7 +76,8 @@ Fixes
      - Chip's own Metal5 fill of 1 um squares over the rows, ahead of the
        kit's fill, as on Metal4 (commit d4beb18)
      - Run 12's chip GDS filled again: the two windows read 28.19% and
-       30.30% before the kit's fill
+       30.30% before the kit's fill and 36.91% and 38.06% after it, and the
+       kit's density deck on the result reported no violation
    * - Views at ``in_valid``
      - The partition views are written once more from a sign-off run of the
        last round's layout, and the chip's verdict run reads them (commit
