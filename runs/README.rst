@@ -186,6 +186,7 @@ that decided something:
    "fec_channel_eco (release 1.1 rebuild)", "04:42 (2026-12-25), c9088b5", "partition", "sign-off", "+0.2055", "0.000", "+0.0609", "-", "0", "12.015 mW", "SIGNOFF PASS, 31 passed, record included: run 11's figures (release_1_1.rst)."
    "clarion_fec_eco (release 1.1 rebuild)", "05:15 (2026-12-25), c9088b5", "chip", "sign-off", "+0.055", "0.000", "+0.095", "-", "0", "43.284 mW", "SIGNOFF OPEN, 31 passed, routing open on the tool: row alone; record passes."
    "own checks (release 1.1 rebuild)", "05:29 (2026-12-25), c9088b5", "both", "project checks", "+0.055 (flat)", "0.000", "+0.061 (flat)", "-", "-", "idle 12.95%, IR 0.4286% / 0.3922%", "All pass, make exit 0 after 2 h 17 min beside release run 12."
+   "CI", "06:47 (2026-12-25), 6f040be", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 2,179 s (36 minutes) with an empty HOME, beside release run 14 (load average up to about 27 on 15 cores)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

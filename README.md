@@ -86,15 +86,15 @@ check, the mutant proofs, release 1.x's partition placement, chip synthesis,
 early checks and floorplan check, and the same for the derivative (quad
 partition to placement on four threads, quad chip synthesis, both early checks
 and the partition's floorplan check). The continuous integration run of
-commit fa1921f, on a clean checkout with an empty HOME, passed in 3,649 s (61
-minutes) while the derivative's chip was streamed and signed off on the same
-machine (load average about 20 on 15 cores). It was not timed on an idle
-machine, and it stays over the 20 minutes aimed at: the derivative's two
-mutant runs took 34 and 45 minutes on two cores each when they were first
-run, beside other work, and writing the
-derivative's sources takes about 5 minutes, most of it channel 3's search
-case. The run of commit 71c5ef8, before the derivative, took 1,744 s on an
-idle machine.
+commit 6f040be, on a clean checkout with an empty HOME, passed in 2,179 s
+(36 minutes) beside release run 14's chip flow (load average up to about 27
+on 15 cores). The run of commit fa1921f had taken 3,649 s beside the
+derivative's first chip sign-off. Neither was timed on an idle machine, and
+CI stays over the 20 minutes aimed at. The derivative's two mutant runs took
+34 and 45 minutes on two cores each when they were first run beside other
+work, and writing the derivative's sources takes about 5 minutes, most of it
+channel 3's search case. The run of commit
+71c5ef8, before the derivative, took 1,744 s on an idle machine.
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
