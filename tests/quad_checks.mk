@@ -70,3 +70,17 @@ QUAD_BONDING_DEF ?= $(QUAD_FINAL_CHIP)/6_final.def
 bonding-table-quad:
 	$(PYTHON_EXE) flow/views/bonding_quad.py doc/bonding.rst $(QUAD_BONDING_DEF) \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+# Layout pictures of both quad levels for runs/, from the final layouts
+QUAD_PICTURES ?= runs
+.PHONY: quad-pictures
+quad-pictures:
+	mkdir -p $(QUAD_CHECKS)/pictures
+	PICTURE_DB=$(QUAD_FINAL_CHANNEL)/6_final.odb PICTURE_OUT=$(QUAD_CHECKS)/pictures/fec_channel.txt \
+	  $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(QUAD_CHECKS)/pictures/fec_channel.txt \
+	  -rd out=$(QUAD_PICTURES)/layout_fec_channel_quad.png -rd size=900
+	PICTURE_DB=$(QUAD_FINAL_CHIP)/6_final.odb PICTURE_CHANNEL_DB=$(QUAD_FINAL_CHANNEL)/6_final.odb \
+	  PICTURE_OUT=$(QUAD_CHECKS)/pictures/clarion_fec.txt $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
+	klayout -zz -r $(FLOW_DIR)/lib/picture.py -rd boxes=$(QUAD_CHECKS)/pictures/clarion_fec.txt \
+	  -rd out=$(QUAD_PICTURES)/layout_clarion_fec_quad.png -rd size=900 -rd legend=1
