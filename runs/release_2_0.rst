@@ -87,3 +87,16 @@ Fixes
 Run 13 started at 05:15 from commit 70eddcb with the clock fix alone and was
 stopped at 05:56, in the chip's placement, once the Metal5 and view faults
 were known, since its fill and views would have failed in the same way.
+
+Clock nets in the partition's ECO rounds
+----------------------------------------
+
+The partition's rounds hold every cell on a clock net, and their clock report
+counts the clock nets whose wiring differs after routing: 19 of 306 in round
+1 and 9 in round 2, in runs 12 and 14 alike. Each is among the 21 nets that
+carry the tree's non-default rule. Comparing the wires of run 12's databases
+before and after each round in DEF, shape by shape, 7 of the 19 (``clk``,
+``gated_clk``, ``ungated_delay_clk_7`` and four leaf nets of the gated tree)
+and 6 of the 9 have new shapes, all short pieces near pins. The other 12 and 3
+have the same shapes, written again with their vias marked ``TAPER``. The
+item stays open in ``tb/pending`` (``quad-eco-clock-nets``).
