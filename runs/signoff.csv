@@ -35,6 +35,25 @@ clarion_fec_eco,setup_slack_ns,0.054904
 clarion_fec_eco,synth_cells,12245
 clarion_fec_eco,timed_endpoints,13763
 clarion_fec_eco,wire_length_um,931003
+clarion_fec_quad,bench_idle_from_ns,161216
+clarion_fec_quad,bench_idle_to_ns,549536
+clarion_fec_quad,bench_rs_codeword_cycles,1408
+clarion_fec_quad,bench_throughput_mbps,34.193
+clarion_fec_quad,bench_workload_from_ns,1.45063e+06
+clarion_fec_quad,bench_workload_to_ns,2.28917e+06
+clarion_fec_quad,cell_area_um2,334929
+clarion_fec_quad,core_area_um2,5.04065e+06
+clarion_fec_quad,die_area_um2,8.82732e+06
+clarion_fec_quad,excepted_endpoints,5440
+clarion_fec_quad,exceptions,16
+clarion_fec_quad,hold_slack_ns,0.14901
+clarion_fec_quad,max_delays_ns,29.708
+clarion_fec_quad,period_ns,9.708
+clarion_fec_quad,power_mw,54.9567
+clarion_fec_quad,setup_slack_ns,1.04026
+clarion_fec_quad,synth_cells,13313
+clarion_fec_quad,timed_endpoints,15499
+clarion_fec_quad,wire_length_um,993789
 fec_channel,bench_idle_from_ns,161216
 fec_channel,bench_idle_to_ns,549536
 fec_channel,bench_throughput_mbps,25.645
