@@ -12,7 +12,9 @@ channel's codewords and drives the output bus.
 The picture shows the chip's layout from release run 11 (release 1.1), with the three partitions stacked on the west side of the core
 inside the pad ring and the chip's own units in the east strip, named in the
 legend. The partition's picture from the same run, with its SRAMs named, is
-`runs/layout_fec_channel.png`.
+`runs/layout_fec_channel.png`. The quad-channel derivative, release 2.0,
+carries a fourth channel on a larger die, and its status, figures and
+picture are under Status.
 
 ## Targets
 
@@ -100,8 +102,15 @@ channel 3's search case. The run of commit
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
 `NUM_CHANNELS` = 4 and the derivative's bench and model patches in `quad/`),
 the partition to GDS with two ECO rounds and its verdict run, the chip on the
-partition's routed views with two ECO rounds and its verdict run, then `make
-quad-checks`. It has not yet run from start to end, so its time is not known.
+partition's routed views with two ECO rounds, the views written again for
+the last round's pin slews, the chip's verdict run, then `make quad-checks`
+and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
+
+| Target | Builds | Last run from a fresh clone | Time |
+|---|---|---|---|
+| `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
+| `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
+| `make signoff-1.0` | release 1.0, as released | release run 9, commit 7bcbc96, 2026-12-23 (as `make signoff`) | not recorded as one figure |
 
 `make signoff` builds release 1.1. It first rebuilds release 1.0's layouts of
 both levels from the frozen RTL and scripts, to GDS, with their ECO rounds
@@ -146,7 +155,7 @@ Makefile. Each was seen to fail once with its break variable set.
 | `make ir-levels` | static IR drop per rail summed over the levels, read from the voltage files of each level's sign-off run, current density against the LEF's limits, utilization over all levels | `IR_BREAK=1` |
 | `make idle-power` | idle against workload standard-cell power, per block and per clock tree, with pad and SRAM power beside | `IDLE_BREAK=1` |
 | `make check-bonding` | placed pads against the bonding table | `BONDING_BREAK=1` |
-| `make bonding-gds` | pad names and positions in the final DEF and the streamed GDS against the bonding table | `BONDING_BREAK=1` |
+| `make bonding-gds` | pad names and positions in the final DEF and the streamed GDS against the bonding table | `BONDING_BREAK=1`, `BONDING_BREAK=2` (a bond pad position, on a table that gives them) |
 | `make top-layer` | no signal wire or via above TopMetal1 on the routed chip, and every other TopMetal2 shape a bond pad's own; stands in for the sign-off row `routing:top_layer` | `TOPLAYER_BREAK=1` |
 | `make views` | the hand-off views below, each read back | `VIEWS_BREAK=1` |
 | `make pictures` | the layout pictures of both levels in `runs/` | |
@@ -155,6 +164,9 @@ Makefile. Each was seen to fail once with its break variable set.
 | `make early` | early sign-off checks of both levels | |
 | `make mutants` | the benches with coverage and mutants, both levels | |
 | `make mutant-proofs` | formal proofs that the mutants no bench run can tell apart change no output (`runs/mutant_survivors.rst`) | `PROOF_BREAK=1` |
+| `make quad-checks` | the checks above on both quad levels' final layouts, with the flip-flops on the three chains against the netlist's total, the floorplan of both quad levels (orientations, pin edge, tracks, keep-outs, chains, layers) and the views within 20 ps of flat timing | `SCAN_BREAK=2`, `QUAD_FLOORPLAN_BREAK=1` and the variables above |
+| `make bonding-table-quad` | writes the quad die's bonding table with each bond pad's position into `doc/bonding.rst` from the quad chip's DEF | |
+| `make quad-pictures` | the layout pictures of both quad levels in `runs/` | |
 
 ## Hand-off views
 
@@ -190,48 +202,71 @@ each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
 findings K1 to K4 of the design review). `rtl/` holds release 1.0's RTL, and
 release 1.1's change is the patch in `eco/erase_ahead/`.
 
-### Quad-channel derivative (release 2.0, not yet released)
+### Release 2.0 (quad-channel derivative)
 
 The derivative is the chip at `NUM_CHANNELS` = 4: twelve SRAMs, 4 x 8.448 =
 33.792 Mbit/s, the same package, pad order, clocks, modes and targets, and
 release 1.1's function (specification, section Quad-channel derivative). Its
 levels are `fec_channel_quad` (the channel on a new outline, 1,043.04 x
 876.96 um, every pin on the south edge) and `clarion_fec_quad` (four copies in
-a 2 x 2 array at R0, MY, MX and R180 round a central strip, die 2,971.08 um,
-8.827 mm2). `make signoff-quad` builds and signs off both from a clean
-checkout, and `make quad-checks` runs the project's own checks on them.
+a 2 x 2 array at R0, MY, MX and R180 round a central strip, die 2,971.08 um
+square).
 
-Release 2.0 is not made: no `make signoff-quad` release run has been made
-yet. The figures below come from the derivative's first build, stage by
-stage in the session's build folder, at the commits that
-`runs/quad_derivative.rst` names.
+![Layout of the quad-channel chip](runs/layout_clarion_fec_quad.png)
 
-| Target | Specification | Derivative, first build |
-|---|---|---|
-| Setup, partition | slack >= 0 | +0.097 ns (sign-off run `fec_channel_quad`) |
-| Hold, partition | slack >= 0 | +0.084 ns |
-| Partition verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (first verdict run, recorded) |
-| Aggregate throughput, four channels | >= 33.792 Mbit/s | 34.193 Mbit/s on the bench's workload run |
-| RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords, four channels at full rate |
-| Partition power on the workload run | reported | 11.752 mW |
-| Cells | estimates, about 12,450 and 13,100 | 12,445 per partition and 13,337 at the chip level synthesized |
-| Die | 8.55 to 9.00 mm2 | 8.827 mm2, core 2,244.96 x 2,245.32 um at 51.3% over all levels (first placement) |
-| Scan chains | three, within 10% | 2,791, 2,689 and 2,690 flip-flops, all on chains; shift simulation passes on the chip after its ECO rounds |
-| Setup and hold, chip | slack >= 0 | +0.882 ns and +0.137 ns (sign-off run `clarion_fec_quad.nogds`, after two ECO rounds) |
-| Setup and hold, flat over both levels | slack >= 0 | +0.097 ns and +0.084 ns (`make quad-checks`) |
-| Partition views against flat timing | within 20 ps, function mode | within 17 ps at every partition pin; `rst_n` in shift mode up to 1.640 ns optimistic, as the integration guide bounds it |
-| RS read, every channel | 5 cycles | 5 register edges on all four channels at all three corners; farthest read port channel 2 at 1,042 um |
-| Static IR drop per rail, summed | <= 3% (2% + 1%) | VDD 0.502%, VSS 0.419% |
-| Utilization over all levels | 52% | 51.3% placed, 54.3% routed |
-| Idle power against full-load standard-cell power | <= 15% | 8.51% with four gated channels (8.32% with pads and SRAMs) |
-| Chip power on the workload run | reported | 55.156 mW |
-| Chip verdict | SIGNOFF PASS | not yet: 24 passed without the rule decks, then LVS 23 of 23 and antenna pass; DRC had not ended when this was written; open are the `tool:` row `routing:top_layer` and one station clock pin at 169.28 ps against 150 (`tb/pending`) |
+The picture shows the quad chip from release run 14, and the partition's
+picture from the same run is `runs/layout_fec_channel_quad.png`.
 
-The pictures from the first build are `runs/layout_clarion_fec_quad.png` and
-`runs/layout_fec_channel_quad.png`. What the board sees differently at four
-channels is given in the integration guide, section Quad-channel derivative:
-`lock[3]` and tag 3 carry channel 3, and the pads keep their order on the
-larger die.
+Release 2.0 was built and judged by release run 14: `make signoff-quad
+RECORD=1` into an empty build folder from a fresh clone of commit d4beb18 (8
+flow threads, 12 sign-off jobs), started on 2026-12-25 at 05:58 UTC. It ended
+at 08:39 with make's exit 0, after 2 hours 41 minutes, the first 49 of them
+beside a continuous integration run (`runs/release_2_0.rst`).
+
+- `fec_channel_quad`: "SIGNOFF PASS fec_channel_quad: 28 passed; not
+  applicable: frozen, rebuilt, levels, goals, faults, record" at 06:39. The
+  quad partition is signed off.
+- `clarion_fec_quad`: "SIGNOFF OPEN clarion_fec_quad (not signed off): 29
+  passed; open: routing; not applicable: frozen, rebuilt, faults, record" at
+  08:20. DRC (with the chip's Metal5 fill), LVS, antenna, IR, clocks,
+  gatesim (22 of 22), equivalence, mutants and the goals pass. The one open
+  item is the `tool:` row `routing:top_layer`, of release 1.x's cause. The
+  chip is not signed off, because only SIGNOFF PASS is.
+- Own checks (`make quad-checks`, the last step of the run), all passing:
+  xcheck, scan through the partition's chain and the chip's three chains,
+  the floorplan check of both quad levels (55 passed), flat timing (24
+  passed), buses, IR drop and current density, utilization, idle power,
+  top-layer, the views (22 read-backs) and bonding-gds (64 bond pad centres
+  as the table gives them).
+
+Release runs 12 and 13 came before it. Run 12 signed off the partition and
+failed the chip on one input station's clock pin (155.89 ps against 150) and
+on Metal5 density in two windows over the strip (23.4% and 24.9% against
+25%), and its views read one partition pin 20 ps optimistic. Run 13 was
+stopped once those faults were known. The record gives their causes and
+fixes.
+
+| Target | Specification | Release 2.0 (run 14) | Release 1.1 (run 11) |
+|---|---|---|---|
+| Setup, slow corner | slack >= 0 | partition +0.097 ns, chip +1.040 ns, flat over both levels +0.097 ns | partition +0.2055 ns, chip +0.055 ns, flat +0.055 ns |
+| Hold, every corner and mode | slack >= 0 | partition +0.084 ns, chip +0.149 ns, flat +0.084 ns | partition +0.0609 ns, chip +0.095 ns, flat +0.061 ns |
+| Partition views against flat timing | within 20 ps, function mode | within 16 ps at every partition pin; `rst_n` in shift mode up to 1.639 ns optimistic, as the integration guide bounds it | up to 0.093 ns optimistic (hold at outputs) |
+| RS read, every channel | 5 cycles | 5 register edges on all four channels at all three corners; farthest read port channel 2 at 1,043.4 um, worst step +2.903 ns setup, +0.173 ns hold | 5 register edges on three channels, +2.593 ns setup, +0.147 ns hold |
+| Aggregate throughput | >= 33.792 Mbit/s (four channels), >= 25.344 (three) | 34.193 Mbit/s | 25.645 Mbit/s |
+| RS decoder time per codeword | <= 2,600 cycles | 1,408 cycles between codewords, four channels at full rate | 1,408 |
+| Idle power against full-load standard-cell power | <= 15% | 8.59% with four gated channels (8.40% with pads and SRAMs) | 12.95% |
+| Static IR drop per rail, summed over the levels | <= 3% (2% + 1%) | VDD 0.501%, VSS 0.418% | VDD 0.429%, VSS 0.392% |
+| Core utilization over all levels | 52% | 51.3% placed, 54.2% routed | 50.8% placed, 54.0% routed |
+| Die | 8.55 to 9.00 mm2 (quad); 2,698.92 um square (1.1) | 2,971.08 um square, 8.827 mm2 | 2,698.92 um square, 7.284 mm2 |
+| Cells synthesized | estimates | 12,445 per partition, 13,313 at the chip level | 12,445 per partition, 12,245 at the chip level |
+| Scan chains | three, within 10% | partition 1,395; chip 2,791, 2,689 and 2,690, every scan flip-flop on a chain | partition 1,395; chip 2,166, 2,168 and 2,166 |
+| Power on the workload run | reported | partition 11.752 mW, chip 54.957 mW | partition 12.015 mW, chip 43.284 mW |
+
+What the board sees differently at four channels is given in the
+integration guide, section Quad-channel derivative: `lock[3]` and tag 3
+carry channel 3, the input bus runs at 77% of its 50 MHz at rate 1/2, and
+the pads keep their order on the larger die at a pitch of 141 um. The
+bonding document lists each bond pad's position on the quad die.
 
 ### Release 1.1
 
@@ -382,6 +417,18 @@ Open items are listed in `tb/pending`, each with its figure and cause:
   chip's signal ports are the kit's bond pads, whose terminals lie on
   TopMetal2. `make top-layer` stands in for the row on the routed chip.
   Release run 11 tried the row again: 44 nets above TopMetal1, all bond pads.
+- `clarion_fec_quad:routing:top_layer` (a `tool:` row): the same cause on
+  the quad chip, tried again by release runs 12 and 14 with signoff 1.6d
+  (44 nets above TopMetal1, all bond pads). `make quad-checks` runs `make
+  top-layer` on the quad chip in its place.
+- `quad-eco-clock-nets`: the quad partition's ECO rounds change no cell on a
+  clock net, but the detailed router routes 19 of its 306 clock nets again in
+  round 1 and 9 in round 2, all of them nets with the tree's non-default
+  rule. Of those, 7 and 6 get new shapes near their pins, and the rest are
+  written again with the same shapes. Marking them special stops the router
+  (DRT-0218).
+- CI takes 36 minutes beside a release run and was not timed on an idle
+  machine, against the 20 minutes aimed at.
 
 Closed in release 1.1: the bench's check of the output pins' reset levels,
 added after release run 10 started, had failed all 24 gate-level items of the
