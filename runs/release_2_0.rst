@@ -100,3 +100,83 @@ before and after each round in DEF, shape by shape, 7 of the 19 (``clk``,
 and 6 of the 9 have new shapes, all short pieces near pins. The other 12 and 3
 have the same shapes, written again with their vias marked ``TAPER``. The
 item stays open in ``tb/pending`` (``quad-eco-clock-nets``).
+
+Release run 14
+--------------
+
+Run 14 started at 05:58 UTC from commit d4beb18, into an empty build folder,
+and shared the machine with the continuous integration run of 6f040be until
+06:47.
+
+.. list-table:: Stages of release run 14 (UTC)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Sign-off ``fec_channel_quad`` with record: "SIGNOFF PASS fec_channel_quad: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record"
+     - 06:39
+   * - Chip to GDS and its first sign-off run (clocks 154.13 ps at the station, as in run 12)
+     - 07:15
+   * - Chip ECO rounds 1 and 2, stream, seal ring and fill with Metal5
+     - 07:52
+   * - Sign-off run of round 2 (parasitics, slack, clocks, electrical pass) and the views written again for its slews
+     - 08:00
+   * - Sign-off ``clarion_fec_quad`` with record: "SIGNOFF OPEN clarion_fec_quad (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record"
+     - 08:20
+   * - Own checks (``make quad-checks``)
+     - 08:39
+
+Make ended with exit 0 after 2 hours 41 minutes. The partition's figures and
+databases follow run 12's, and its ECO rounds routed 19 and 9 clock nets
+again, as in run 12. Round 2 on the chip put the four slow station clock
+pins behind four buffers and gave run 12's round-2 result again (setup
++1.040 ns, hold +0.149 ns). In the verdict run DRC passed with no marker
+outside the pads' own (1,614 s), LVS passed 23 of 23, and ``routing`` is
+open on the ``tool:`` row alone: "44 nets above TopMetal1: alarm on TopMetal2
+at 1126.000 2866.000 um, core_clk on TopMetal2 at 2395.000 2866.000 um ...",
+all bond pads.
+
+.. list-table:: Own checks of release run 14
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - xcheck
+     - PASS, no control output X or Z in 8,240 samples after reset
+   * - scan-check, scan-check-chip
+     - PASS, partition chain 1,395 and chip chains 2,791, 2,689 and 2,690 flip-flops
+   * - quad-floorplan
+     - 55 passed
+   * - flat-timing
+     - 24 passed: setup +0.097 ns, hold +0.084 ns flat; views within 16 ps of
+       flat timing at every partition pin in function mode (worst
+       ``stat_lock`` hold, slow corner), ``rst_n`` 1.639 ns optimistic in
+       shift mode
+   * - buses
+     - PASS, 5 register edges on all four channels; farthest read port
+       channel 2 at 1,043.4 um, farthest input station channel 3 at
+       2,111.1 um
+   * - ir-levels
+     - PASS, VDD 0.5006% and VSS 0.4178% summed, 51.29% placed and 54.18%
+       routed over all levels
+   * - idle-power
+     - PASS, 8.59% of full-load standard-cell power
+   * - top-layer
+     - PASS
+   * - views
+     - 22 passed
+   * - bonding-gds
+     - PASS, 64 bond pad centres as the table gives them
+
+After the run, ``bonding-gds`` on run 14's layouts with ``BONDING_BREAK=2``
+failed as it must: "u_pad_w15_iovdd: bond pad centre 105.00 2536.00 in the
+final DEF, the table says 0.00 2536.00".
+
+Not done
+--------
+
+- The chip is not signed off: its verdict is OPEN on the ``tool:`` row
+  ``routing:top_layer`` alone.
+- The partition's ECO rounds route clock nets again (``tb/pending``,
+  ``quad-eco-clock-nets``).
+- CI was timed only beside run 14 (2,179 s), not on an idle machine.
