@@ -390,7 +390,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        other channel is idle and the output is empty. ``lock[3]`` must fall
        and ``alarm`` pulse on ``out_clk`` edges that the board model
        captures. The same for lock gained from idle.
-     - passes (bench run ``carrier`` of both quad configurations, sign-off run ``fec_channel_quad`` at 02d6ab9)
+     - passes (bench run ``carrier`` of both quad configurations, sign-off runs ``fec_channel_quad`` and ``clarion_fec_quad`` of release run 14)
    * - Q2
      - Channel 3 was claimed to be on no scan chain, since the package has
        three. The RTL places it behind channel 0 on chain 0, so chain 0
@@ -402,7 +402,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
      - the scan shift simulation through all three chains of the quad chip,
        with the flip-flops on chains compared against the netlist's total of
        scan flip-flops, so that a flip-flop left off every chain fails
-     - passes (8,170 of 8,170 scan flip-flops on the three chains of the quad chip before its ECO rounds; ``SCAN_BREAK=2`` fails)
+     - passes (8,170 of 8,170 scan flip-flops on the three chains of 2,791, 2,689 and 2,690, release run 14's final chip; ``SCAN_BREAK=2`` fails)
    * - Q3
      - A partition outline in the partition's limits was claimed to fail a
        partition about 1 mm wide.
@@ -422,7 +422,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        inside the goal of 8.55 to 9.00 mm2.
      - the floorplan check of the quad chip, which prints the margin, the
        core and the utilization over all levels
-     - passes (margin 362.88 um, core 2,244.96 x 2,245.32 um, 51.3% over all levels, placed quad chip)
+     - passes (margin 362.88 um, core 2,244.96 x 2,245.32 um, 51.3% over all levels, release run 14's placed quad chip)
    * - Q5
      - The plan allowed macros only at R0 and MX, so a check that follows it
        flags channels 1 (MY) and 3 (R180), whose SRAMs stand MY and R180 in
@@ -451,7 +451,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        check holds both outlines.
      - the floorplan check of both quad levels, and the sign-off goal
        ``die_area_um2``
-     - passes (goal ``die_area_um2`` 8.827 mm2 in sign-off run ``clarion_fec_quad.nogds``)
+     - passes (goal ``die_area_um2`` 8.827 mm2 in release run 14's sign-off run ``clarion_fec_quad``)
    * - Q7
      - The path memory's halo ended 0.26 um outside the partition outline:
        its east edge stood at 1,003.30 um in a 1,043.04 um outline, because
@@ -472,7 +472,7 @@ Three of them (Q2 to Q4) showed no fault in the design.
        leaves TopMetal2 open, as release 1.x's partition abstract does. The
        plan now says so.
      - the chip's grid check and LVS in the quad chip's sign-off
-     - passes (grid 11 of 11 in ``clarion_fec_quad.nogds`` and LVS 23 of 23 in ``clarion_fec_quad.gds``)
+     - passes (grid 11 of 11 and LVS 23 of 23 in release run 14's sign-off run ``clarion_fec_quad``)
    * - Q9
      - The plan lists the partition's pin ranges in um (the clock at 517.5
        um), which are not on the 0.48 um tracks, so mirrored copies were

@@ -189,7 +189,7 @@ that decided something:
    "CI", "06:47 (2026-12-25), 6f040be", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 2,179 s (36 minutes) with an empty HOME, beside release run 14 (load average up to about 27 on 15 cores)."
    "fec_channel_quad (release run 12)", "03:48 (2026-12-25), c9088b5", "fec_channel_quad", "sign-off with record", "+0.097", "0.000", "+0.084", "-", "0", "12,445 synthesized, 11.752 mW", "SIGNOFF PASS, 28 passed (release_2_0.rst)."
    "clarion_fec_quad (release run 12)", "05:40 (2026-12-25), c9088b5", "clarion_fec_quad", "sign-off of ECO round 2 with record", "+1.089", "0.000", "+0.149", "-", "2 (M5Fil.h)", "13,313 synthesized, 54.950 mW", "SIGNOFF FAIL, 27 passed: drc (Metal5 density 23.4% and 24.9%) and clocks (155.89 ps at a station)."
-   "own checks (release run 12)", "06:10 (2026-12-25), c9088b5", "both quad levels", "project checks", "+0.097 (flat)", "0.000", "+0.084 (flat)", "-", "-", "idle and IR pass", "flat-timing FAIL: in_valid views 20 ps optimistic; every other check passes. make exit 2."
+   "own checks (release run 12)", "06:00 (2026-12-25), c9088b5", "both quad levels", "project checks", "+0.097 (flat)", "0.000", "+0.084 (flat)", "-", "-", "idle and IR pass", "flat-timing FAIL: in_valid views 20 ps optimistic; every other check passes. make exit 2."
    "chip round 2 trial on run 12", "05:22 (2026-12-25), 70eddcb", "clarion_fec_quad", "round 2 again and its sign-off of slack, clocks, electrical", "+1.040", "0.000", "+0.149", "-", "-", "4 slow clock leaf buffers", "All four pass, worst clock slew 68.09 ps. Metal5 refill of run 12's GDS: the kit's density deck passes."
    "release run 13", "05:56 (2026-12-25), 70eddcb", "both quad levels", "stopped in the chip's placement", "-", "-", "-", "-", "-", "-", "Stopped: its fill and views would fail as run 12's."
    "fec_channel_quad (release run 14)", "06:39 (2026-12-25), d4beb18", "fec_channel_quad", "sign-off with record", "+0.097", "0.000", "+0.084", "-", "0", "12,445 synthesized, 11.752 mW", "SIGNOFF PASS, 28 passed. Release 2.0."
