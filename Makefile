@@ -64,6 +64,8 @@ include tests/power/idle.mk
 include tests/layout/top_layer.mk
 include flow/quad.mk
 include tests/quad_checks.mk
+include flow/ahead_off.mk
+include flow/spare.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb

@@ -94,6 +94,43 @@ The chain lengths, the power at full load and in idle, the IR drop and the
 timing are measured on the derivative's own release run and are not given
 here until that run has been made.
 
+Release 2.1, spare cells and ECO 2
+----------------------------------
+
+Release 2.1 is the quad-channel derivative with spare cells and one change on
+metal layers. Its package, leads, pins, pin timing, clocks and ring protocol
+are release 2.0's. What you see differently:
+
+.. list-table:: Differences in release 2.1
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ``CH_CFG_B[c]`` bit 3
+     - reads 0, ignored
+     - ``AHEAD_OFF``, reads back as written, turns channel c's erasure ahead
+       of the span off
+   * - Partition pins
+     - 96 on the south edge
+     - one more, ``cfg_ahead_off``, among the ``cfg_*`` pins
+   * - Standard cells
+     - as placed
+     - clusters of spare cells named ``spare_*``, tied, with open outputs
+   * - Scan
+     - every flip-flop on a chain
+     - unused spare flip-flops and ECO 2's flip-flops off every chain
+
+The register ring section of the interface specification gives the bit. A
+host that never writes bit 3 sees release 2.0's behaviour. To find out whether
+a chip has the ECO, write the bit as 1 and read it back.
+
+The spare flip-flops have their clock pins tied low and their resets held
+inactive, so they add leakage only and no load on the clock tree. A later
+change on metal layers can use the spares that ECO 2 left, which the spare-cell
+report of the release run lists by cluster.
+
 Package and bonding
 -------------------
 

@@ -363,8 +363,8 @@ reset values are those that ``rst_n`` sets, and a ring reset keeps words 0 to
    * - 5 to 8
      - ``CH_CFG_B[c]``
      - 0x0803
-     - [2:0] threshold spacing exponent (3). [3] reserved. [15:4] timeout in
-       16-cycle units (128).
+     - [2:0] threshold spacing exponent (3). [3] ``AHEAD_OFF`` from release
+       2.1 (0), reserved before. [15:4] timeout in 16-cycle units (128).
 
 Every set reset bit in an accepted update resets its domain once, for four
 cycles, and is then released through the domain's synchronizer. The bits read
@@ -484,6 +484,11 @@ configuration is sampled continuously.
      - 12
      - east
      - timeout in 16-cycle units, taken at once
+   * - ``cfg_ahead_off``
+     - in
+     - 1
+     - south
+     - from release 2.1, ``AHEAD_OFF``, taken at once for spans queued after it
    * - ``stat_lock``
      - out
      - 1
@@ -1015,6 +1020,45 @@ the reset values, the resets and their release counts, the partition's pins
 and the meeting points are those given above. The partition ``fec_channel`` is
 the same, except that in the derivative every one of its pins lies on its
 south edge.
+
+Erasure ahead of the span, release 2.1
+--------------------------------------
+
+Release 2.1 (``clarion_fec_quad_eco``) adds ``AHEAD_OFF``, bit 3 of
+``CH_CFG_B[c]``. While it is 1, channel c erases only the span of an overflow
+itself, as release 1.0 did. While it is 0, the channel erases up to 32 decided
+bits ahead of the span as well, as release 1.1 and release 2.0 do. Which
+setting passes fewer wrong codewords depends on the link. At rate 3/4 and
+4 dB the erasure ahead passed fewer wrong codewords in the model study but
+made more codewords uncorrectable, while at the burst levels it passed far
+fewer, so you choose per channel.
+
+.. list-table:: ``AHEAD_OFF``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Value
+   * - Reset value
+     - 0, so ``CH_CFG_B`` still resets to 0x0803 and a host that never writes
+       the bit sees no change
+   * - Readback
+     - as written, like every other configuration bit
+   * - ``rst_n``
+     - clears it
+   * - Ring reset, channel soft reset
+     - keep it
+   * - Effect
+     - at once, like the threshold spacing and the timeout. A span keeps the
+       start that it got when it was queued, so a new value applies to spans
+       queued after the update reaches the channel.
+
+A chip without the ECO (release 2.0 and earlier) reads bit 3 as 0 whatever
+is written. To tell the two apart, write ``CH_CFG_B[c]`` with bit 3 set in a
+load and read it back at the next one: release 2.1 returns the bit set, an
+earlier chip returns it clear and keeps erasing ahead of the span. The
+partition of release 2.1 has one more pin, ``cfg_ahead_off``, on its south
+edge among the ``cfg_*`` pins. The chip's pins and their timing do not change.
 
 Channel interfaces
 ------------------

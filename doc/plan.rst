@@ -1789,3 +1789,257 @@ between events.
 
 The output takes 4 x 8.544 Mbit/s, 4.272 Mbyte/s against 25.75 Mbyte/s
 (16.6%), and its 448 cycles per codeword are inside the measured figure.
+
+Spare cells and metal-only ECO 2
+--------------------------------
+
+Release 2.1 gives the host a control for each channel that turns the erasure
+ahead of the span off, and it shows that the quad base can take such a change
+on metal masks alone. It is built in two steps. Spare cells are first placed
+into release 2.0's final routed layouts of both quad levels, which makes a new
+base with new base masks. ECO 2 then changes only the metal and via layers of
+that spare base, so later changes to the spare base can also go in on metal
+masks.
+
+.. list-table:: Levels of release 2.1
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Limits
+     - Contents
+   * - ``fec_channel_quad_spare``
+     - the partition's
+     - release 2.0's routed partition with spare cells in free sites
+   * - ``clarion_fec_quad_spare``
+     - the quad chip's
+     - release 2.0's routed chip with spare cells, on the spare partition
+   * - ``fec_channel_quad_eco``
+     - the partition's
+     - ECO 2 on the spare partition, metal and via layers only
+   * - ``clarion_fec_quad_eco``
+     - the quad chip's
+     - ECO 2 on the spare chip, metal and via layers only
+
+Release 2.0 and release 1.x keep building as released.
+
+Function of ECO 2
+~~~~~~~~~~~~~~~~~
+
+Bit 3 of ``CH_CFG_B[c]``, reserved until release 2.0, becomes ``AHEAD_OFF``.
+While it is 1, channel c erases only the span itself, as release 1.0 did, and
+while it is 0 the channel keeps release 1.1's erasure ahead of the span. Its
+reset value is 0, so ``CH_CFG_B`` still resets to 0x0803. The interface
+specification gives the host's view.
+
+The bit follows the path of the other configuration bits.
+
+.. list-table:: Registers of ECO 2, one per channel
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Register
+     - Level
+     - Clock
+     - Reset
+   * - ``u_ring.hold_ahead_off[c]``
+     - chip, ring domain
+     - the holding registers' gate (``u_ring.u_hold_gate``)
+     - ``rst_n`` only, as the other holding registers, so that a ring reset
+       keeps it
+   * - ``u_control.cfg_ahead_off[c]``
+     - chip, core domain
+     - the shadow configuration's gate (``u_control.u_update_gate``)
+     - the shadow configuration's reset
+   * - ``config_ahead_off``
+     - partition
+     - the channel's gate, as ``config_thr_log2``
+     - the partition's ``rst_n``, as ``config_thr_log2``
+
+The holding bit is loaded from chain bit (5 + c) x 16 + 3 at an accepted
+commit, and the readback takes the commit's value or the held one, like every
+other configuration bit. The update handshake copies it into the shadow
+configuration, whose bit drives the new partition pin ``cfg_ahead_off``. The
+partition registers the pin with its other configuration. In the path window
+a new span's first depth is then its start depth while the bit is 1, and
+release 1.1's lead start while it is 0. A span that was queued before the new
+value reached the channel keeps its start. The RTL, model and testbench
+changes are patches in ``eco/ahead_off``, applied after the erase-ahead patch
+and the quad derivative's setting to a copy (``make ahead-off-sources``), and
+``rtl/`` stays as released.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares stand in clusters of the same mix at both levels.
+
+.. list-table:: Contents of one spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - scan flip-flop with reset, the design's own flip-flop
+   * - ``sg13g2_mux2_1``
+     - 2
+     - select
+   * - ``sg13g2_nand2_1``
+     - 2
+     - logic
+   * - ``sg13g2_nor2_1``
+     - 2
+     - logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - logic
+   * - ``sg13g2_xor2_1``
+     - 1
+     - logic
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - logic
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive and hold repair
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_tielo``
+     - 4
+     - ties of the inputs, at most eight pins each, the library's fanout limit
+   * - ``sg13g2_tiehi``
+     - 1
+     - ties of the two flip-flops' reset pins
+
+A cluster holds 14 spare cells and 5 tie cells, about 76 um of row width.
+Every input is tied, low except the flip-flops' reset pins, which are held
+high (inactive). The flip-flops' clock pins are tied low, so the clock tree's
+load and skew stay as released, and their scan enable and scan input are tied
+low. Every output is left open. Each cell is named
+``spare_<cluster>_<kind><n>`` (for example ``spare_07_dff1`` or
+``spare_07_lo2``), so that the structure, equivalence and frozen checks can
+list the spares by name.
+
+Clusters stand on a grid of 170 um over the whole standard-cell area of each
+level. In the partition the grid covers the core outside the SRAMs and their
+halos. In the chip it covers the strip over its full height and the north and
+south channels, and never the partitions or the SRAMs. A grid point that falls
+on a macro or a halo moves to the nearest standard-cell area within 85 um, or
+is dropped. A cluster's cells go into free sites, in gaps of filler nearest to
+its point, and a gap is taken only where no routed shape on Metal1 crosses it,
+so the spare's own Metal1 meets no existing wire. With this grid no standard
+cell should be more than about 120 um from its nearest cluster.
+
+.. list-table:: Planned spares (estimates, which the spare-cell report replaces)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Partition
+     - Chip level
+   * - Clusters
+     - about 16
+     - about 35 to 45
+   * - Spare and tie cells
+     - about 300
+     - about 700
+   * - Share of the level's cells
+     - about 2%
+     - about 4%
+   * - Clusters within 200 um of ring and control
+     - none
+     - about 10
+
+Placing a spare removes the filler that stood in its sites. The gaps left
+beside it are filled again with filler cells. No other cell moves, and the
+clock tree, pins and outline stay as released. The spares' tie nets are
+routed by an incremental detailed route. The removed filler and the added
+filler are listed under the frozen check's exceptions with that reason, and
+the spare-cell report gives every count.
+
+A change that uses a spare flip-flop moves its clock pin from the tie to a
+leaf net of the same clock gate as the registers that it joins, and its reset
+pin to the same reset net as those registers. The nearest leaf of the core
+clock can belong to another gate (the RS decoder's gate, for instance, which
+is closed while no frame is pending), and the ring's holding registers are
+cleared by ``rst_n`` alone, not by a ring reset. The ECO script checks both
+connections by query and stops if either is wrong.
+
+ECO 2
+~~~~~
+
+ECO 2 uses only spares. A new gate or flip-flop is a spare, and a tie
+connection is moved where a spare's input needs a signal. Only the nets that
+the ECO touches lose their wires and are routed again.
+
+.. list-table:: Cells of ECO 2 (planned)
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Function
+     - Spares
+   * - chip
+     - holding bit, readback select and chain load of bit 3, per channel
+     - 1 flip-flop, 1 multiplexer and the gates of the chain bit's load
+   * - chip
+     - shadow bit, per channel
+     - 1 flip-flop
+   * - partition
+     - configuration register of ``cfg_ahead_off``
+     - 1 flip-flop
+   * - partition
+     - new span's first depth, 12 bits
+     - the gates that select the start depth (from the netlist's cone)
+
+The partition's new pin ``cfg_ahead_off`` is a Metal2 shape on a vertical
+routing track of the south edge, between the ``cfg_*`` pins. The partition's
+width is a whole number of track pitches, so the pin is on a track in all
+four orientations. Its abstract and timing views change with it, and the chip
+routes the shadow bit of channel c to the pin of ``u_channel[c]`` for all four
+copies. The chip's ports, pins and pin order stay as released.
+
+ECO 2 leaves its flip-flops off the scan chains. The scan check counts the
+unused spare flip-flops apart and prints their number, and accepts a
+flip-flop off every chain only when it is an unused spare or an ECO
+flip-flop that the ECO's record lists, with the faults that this leaves
+untested. Hold on the new paths is repaired only with spare buffers and delay
+cells.
+
+ECO 2 must use at most half of the spares of any kind within 200 um of the
+logic that it changes, so that the base can take one more change of its size.
+
+Masks
+~~~~~
+
+.. list-table:: Layers that each step changes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Layers
+   * - Spare base
+     - every layer of the cells that replace filler (Activ, GatPoly, the
+       implants, Cont and Metal1), and the metal and via layers of the ties'
+       wires and of the nets that the router moved. Release 2.1 therefore
+       needs new base masks, and a release 2.0 wafer held before metal cannot
+       be finished as release 2.1.
+   * - ECO 2
+     - Metal1 to Metal5, TopMetal1 and their vias only. The frozen check keeps
+       the base layers of the spare base, the same cells in the same places,
+       fill included, and the outline at both levels, and the ports, pins and
+       pin order at the chip.
+
+Checks of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Goals are written into each level's configuration before its run. For the
+spare levels, the cells added equal the spares and their ties with the filler
+put back, the cells removed are no more than the filler replaced, and the
+nets rerouted stay within a stated bound. For the ECO levels, no cell is
+added, removed, resized or moved, the nets rerouted stay within a stated
+bound, and the bench's wrong-codeword goal holds. Setup and hold at each level
+stay within 20 ps of release 2.0's.

@@ -1,0 +1,1 @@
+# Spare cells in release 2.0's routed layouts
