@@ -484,3 +484,133 @@ Three of them (Q2 to Q4) showed no fault in the design.
      - the floorplan check of the quad chip, which prints each pin's offset
        from the tracks and fails on a pin off its track
      - passes (as Q5)
+
+Spare cells and metal-only ECO 2
+--------------------------------
+
+Release 2.1 (the specification, section Spare cells and metal-only ECO 2) was
+reviewed from the requirements and the changed sections alone. The first
+review gave M1 to M5. A second reviewer, who was given only the requirements
+and the changed sections of the specification, the interface specification
+and the integration guide, worked cases step by step and reported the faults
+that it could show (M6 to M9). Each finding was checked against the plan, the
+released specification and release 2.0's netlist before its fix was decided.
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The core shadow bit's nearest core leaf can belong to the RS
+       decoder's gate, which is closed while no frame is pending, so the
+       one-cycle copy from the ring's update is missed with every channel
+       idle. A holding bit on the ring domain's reset is cleared by a ring
+       reset, while the released holding registers are cleared by ``rst_n``
+       alone, so bit 3 reads 0 while the channel still uses 1.
+     - high
+     - Each ECO flip-flop joins the same clock gate and the same reset net
+       as the registers beside it (holding registers, shadow configuration,
+       the partition's configuration registers), and the ECO scripts check
+       both by query.
+     - bench cases that write ``AHEAD_OFF`` with every channel idle and then
+       start traffic, and that reset the ring alone after a write; the ECO
+       scripts' clock-gate and reset queries
+     - open
+   * - M2
+     - One row of clusters 170 um apart along a strip about 250 um high
+       leaves a cell 151 um from the nearest cluster, and 20 clusters leave
+       about seven within 200 um of ring and control, or 14 spare flip-flops,
+       of which ECO 2 would use eight, more than half.
+     - medium
+     - The grid covers the strip's full height and the north and south
+       channels, with about ten clusters within 200 um of ring and control.
+     - the spare-cell report of each level (largest distance from a
+       standard cell to its nearest cluster, share of each kind that ECO 2
+       uses within 200 um of the logic it changes)
+     - open
+   * - M3
+     - Placing clusters into filler sites changes Activ, GatPoly, the
+       implants, contacts and Metal1, so release 2.1 needs new base masks.
+     - medium
+     - The plan states that the spare base is a new base and that ECO 2's
+       metal-only rule is measured against it.
+     - the frozen check of the spare levels against release 2.0's databases,
+       and of the ECO levels against the spare base with the base layers kept
+     - open
+   * - M4
+     - Claimed: the partition's locked limits would hold release 1.0's
+       outline. They hold no outline or die goal (as Q3 found).
+     - no fault
+     - None needed.
+     - ``signoff run --only lock`` on the spare and ECO partition
+       configurations
+     - open
+   * - M5
+     - About 32 spare flip-flops in each partition and about 70 in the chip
+       sit on no chain, so the scan check that compares the flip-flops on
+       chains with the netlist's total fails on the spare base.
+     - low
+     - The scan check counts the unused spares apart and prints their
+       number. Every other flip-flop must be on a chain unless the ECO's
+       record lists it as left off.
+     - the scan check on the spare and ECO layouts, seen to fail on an
+       unlisted flip-flop off every chain
+     - open
+   * - M6
+     - On the 170 um grid four to six clusters lie within 200 um of a point,
+       so 8 to 12 multiplexers. A 12-bit select of the first depth built as
+       the RTL writes it takes 12 multiplexers, or NAND2 triples, and breaks
+       the half-use rule in the partition.
+     - medium
+     - The partition's change follows release 2.0's netlist cone (floor
+       condition forced to 0, bit 5 read as 1 by the decrement, bit 5's own
+       term through an XOR2), which takes two inverters, two NOR2 and one
+       XOR2 besides the flip-flop. The ECO scripts count each kind's use
+       within 200 um of the changed cells and stop above half.
+     - the spare-cell report on the ECO layouts (share per kind within 200
+       um), and the ECO scripts' half-use count, seen to stop on a limit one
+       lower
+     - open
+   * - M7
+     - If each chip level took the partition under a new master, the chip's
+       frozen check would count four cells removed and four added, and the
+       ECO's goal of none would fail.
+     - medium
+     - The partition instances keep the master name ``fec_channel``, place
+       and orientation in both steps. The partition's contents are judged at
+       its own level, and the chip's ``levels`` check ties each chip level to
+       a passing run of its partition level on the same GDS.
+     - the frozen check of both chip levels (no cell added or removed) and
+       their ``levels`` check
+     - open
+   * - M8
+     - A host that probes for the ECO by writing bit 3 on a live channel
+       switches that channel to release 1.0's span rule until its next load,
+       and a probe that writes 0x0008 also sets the threshold exponent and
+       the timeout to 0.
+     - low
+     - The integration guide probes at start-up with the channel disabled,
+       with the other fields as intended, and writes bit 3 as wanted in the
+       load that enables the channel.
+     - the bench's readback case of every channel's bit, on the ECO's RTL
+       (reads 1) and on release 2.0's (reads 0)
+     - open
+   * - M9
+     - The wrong-codeword goal did not say which setting of ``AHEAD_OFF`` it
+       covers. With the bit at 1 a correct chip passes more wrong codewords
+       in the burst run than release 2.0.
+     - low
+     - The goal is stated per setting. Channels with the bit at 0 pass none,
+       as release 1.1's model, and the channel with the bit at 1 passes as
+       many as the model with release 1.0's span rule, which the bench checks
+       per channel. A case switches the bit during traffic.
+     - the bench's burst run with the bit set on one channel, and its
+       mid-traffic switch case, on the RTL and the ECO netlist (gate-level
+       runs of sign-off)
+     - open

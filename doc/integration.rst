@@ -124,7 +124,12 @@ are release 2.0's. What you see differently:
 
 The register ring section of the interface specification gives the bit. A
 host that never writes bit 3 sees release 2.0's behaviour. To find out whether
-a chip has the ECO, write the bit as 1 and read it back.
+a chip has the ECO, probe it at start-up, while the channel's enable bit in
+``CTRL`` is still 0. Write ``CH_CFG_B[c]`` with the threshold spacing and the
+timeout that you intend and bit 3 set, and read it back at the next load. A
+release 2.1 chip returns bit 3 set, an earlier chip returns it clear. Then
+write bit 3 as you want it in the load that enables the channel. A probe on a
+live channel would change its span rule until the next load.
 
 The spare flip-flops have their clock pins tied low and their resets held
 inactive, so they add leakage only and no load on the clock tree. A later

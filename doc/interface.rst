@@ -1055,8 +1055,10 @@ fewer, so you choose per channel.
 
 A chip without the ECO (release 2.0 and earlier) reads bit 3 as 0 whatever
 is written. To tell the two apart, write ``CH_CFG_B[c]`` with bit 3 set in a
-load and read it back at the next one: release 2.1 returns the bit set, an
-earlier chip returns it clear and keeps erasing ahead of the span. The
+load while channel c is disabled, keeping the other fields as intended, and
+read it back at the next one. Release 2.1 returns the bit set, and an earlier
+chip returns it clear and keeps erasing ahead of the span. The integration
+guide gives the start-up sequence. The
 partition of release 2.1 has one more pin, ``cfg_ahead_off``, on its south
 edge among the ``cfg_*`` pins. The chip's pins and their timing do not change.
 

@@ -1993,7 +1993,21 @@ the ECO touches lose their wires and are routed again.
      - 1 flip-flop
    * - partition
      - new span's first depth, 12 bits
-     - the gates that select the start depth (from the netlist's cone)
+     - 2 inverters, 2 NOR2 and 1 XOR2 (below)
+
+The partition's change follows the netlist's cone of the first depth rather
+than the RTL's 12-bit select, which would take more multiplexers than the
+half-use rule below allows near the path window. In release 2.0's netlist the
+lead start reaches the four queue entries as two NAND terms per bit, one for
+the start side, which takes the start depth less 32, and one for the floor
+side. ECO 2 makes the floor condition 0 while the bit is 1, with an inverter
+and a NOR2 on one of its two factors, so that every bit takes the start side.
+The start side's bits 6 to 11 come from a decrement of bits 5 to 11, which
+then reads bit 5 as 1 (a NOR2 and an inverter form bit 5 OR ``AHEAD_OFF``), so
+those bits equal the start depth's. Bit 5's own term reads bit 5 XOR
+``AHEAD_OFF`` (an XOR2), and bits 0 to 4 are the start depth's on the start
+side already. The equivalence check against the patched RTL's synthesis
+proves the result.
 
 The partition's new pin ``cfg_ahead_off`` is a Metal2 shape on a vertical
 routing track of the south edge, between the ``cfg_*`` pins. The partition's
@@ -2011,6 +2025,17 @@ cells.
 
 ECO 2 must use at most half of the spares of any kind within 200 um of the
 logic that it changes, so that the base can take one more change of its size.
+On the 170 um grid four to six clusters lie within 200 um of a point away from
+the SRAMs, so the partition's change may use at most two to three cells of a
+kind that a cluster holds twice, and one of a kind that it holds once, which
+the patch above keeps to. The ECO script counts each kind's use against the
+spares within 200 um of the changed cells and stops when a kind exceeds half.
+
+At the chip level each partition instance keeps its master's name
+(``fec_channel``), place and orientation in both steps, so the frozen check
+compares it as the same cell. Its contents are judged at the partition's own
+level, and the chip's ``levels`` check ties each chip level to a passing run of
+its own partition level on the same GDS.
 
 Masks
 ~~~~~
@@ -2040,6 +2065,10 @@ Goals are written into each level's configuration before its run. For the
 spare levels, the cells added equal the spares and their ties with the filler
 put back, the cells removed are no more than the filler replaced, and the
 nets rerouted stay within a stated bound. For the ECO levels, no cell is
-added, removed, resized or moved, the nets rerouted stay within a stated
-bound, and the bench's wrong-codeword goal holds. Setup and hold at each level
+added, removed, resized or moved, and the nets rerouted stay within a stated
+bound. The bench's wrong-codeword goal is stated per setting. In the burst run
+the channels with ``AHEAD_OFF`` at 0 pass no codeword with wrong bytes, as
+release 1.1's model does, and the channel with the bit at 1 passes exactly as
+many as the model with release 1.0's span rule, which the bench checks per
+channel. Setup and hold at each level
 stay within 20 ps of release 2.0's.
