@@ -9,6 +9,7 @@ BUILD := build
 .PHONY: signoff-1.0 release-layouts
 .PHONY: all model cases bench bench-channel bench-chip mutants mutants-channel mutants-chip
 .PHONY: mutants-eco mutants-channel-eco mutants-chip-eco early early-channel early-chip unit ci ci-mutants ci-units ci-proofs ci-flow
+.PHONY: ci-mutants-chip ci-mutants-channel
 .PHONY: ci-flow-quad signoff clean
 
 all: bench
@@ -30,7 +31,7 @@ bench-chip:
 	$(SIGNOFF) run signoff/clarion_fec.toml --only lock,design,bench --out $(BUILD)/signoff/clarion_fec.bench
 
 # Testbench with coverage and mutants, as CI runs it
-# CI runs the six configurations side by side with MUTANT_CORES=2 each.
+# CI runs the configurations side by side, on three cores for each chip and two for each partition.
 MUTANT_CORES ?= $(SIGNOFF_CORES)
 mutants: mutants-channel mutants-chip
 
@@ -93,13 +94,20 @@ unit:
 # The patched sources and the derivative's sources are written once, ahead of the jobs that read them.
 # The simulations, the proofs and the flows share no other files, so they run side by side. The mutant
 # proofs take about 27 minutes of one core, most of it the ob_ready proof, so they start with the rest.
-# The six configurations' mutant runs take two cores each.
 ci:
 	$(MAKE) -j1 model eco-sources quad-sources
-	$(MAKE) -j5 ci-mutants ci-units ci-proofs ci-flow ci-flow-quad
+	$(MAKE) -j6 ci-mutants ci-units ci-proofs ci-flow ci-flow-quad
 
-ci-mutants:
-	$(MAKE) -j6 mutants mutants-eco mutants-quad MUTANT_CORES=2
+# Mutant runs by level
+# A chip configuration's run has about 1.5 times the work of a partition's and ends last on equal cores,
+# so each chip configuration takes three cores and each partition two.
+ci-mutants: ci-mutants-chip ci-mutants-channel
+
+ci-mutants-chip:
+	$(MAKE) -j3 mutants-chip mutants-chip-eco mutants-chip-quad MUTANT_CORES=3
+
+ci-mutants-channel:
+	$(MAKE) -j3 mutants-channel mutants-channel-eco mutants-channel-quad MUTANT_CORES=2
 
 ci-units:
 	$(MAKE) -j1 unit unit-eco-run xcheck

@@ -37,6 +37,7 @@ that decided something:
 - ``fano_metric.rst``: the rate 3/4 metric and the lowering rule in the model
 - ``path_window_yosys.rst``: the part-select that Yosys and Verilator read
   differently
+- ``ci_profile.rst``: what each step of CI takes and what runs beside it
 - ``chip_first_route.rst``: the chip's tree, routing, GDS and first sign-off
   run (chip full runs 1 to 7)
 - ``reset_gatesim.rst``: the gate-level faults from random starts and the
@@ -195,6 +196,7 @@ that decided something:
    "fec_channel_quad (release run 14)", "06:39 (2026-12-25), d4beb18", "fec_channel_quad", "sign-off with record", "+0.097", "0.000", "+0.084", "-", "0", "12,445 synthesized, 11.752 mW", "SIGNOFF PASS, 28 passed. Release 2.0."
    "clarion_fec_quad (release run 14)", "08:20 (2026-12-25), d4beb18", "clarion_fec_quad", "sign-off of ECO round 2 with record", "+1.040", "0.000", "+0.149", "-", "0", "13,313 synthesized, 54.957 mW, die 8.827 mm2", "SIGNOFF OPEN, 29 passed; routing open on the tool: row alone. Not signed off. Release 2.0."
    "own checks (release run 14)", "08:39 (2026-12-25), d4beb18", "both quad levels", "project checks", "+0.097 (flat)", "0.000", "+0.084 (flat)", "-", "-", "idle 8.59%, IR 0.501% / 0.418%", "All pass, make exit 0 after 2 h 41 min."
+   "CI", "09:59 (2026-12-25), 75a497c", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 1,875 s (31 minutes) with an empty HOME, first in the session; other work held stopped from about its fourth minute. Profile in ci_profile.rst."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
