@@ -1,6 +1,40 @@
+diff --git a/model/README.rst b/model/README.rst
+index 43ef2e3..7221ce1 100644
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -102,6 +102,9 @@ File                       Contents
+ ``chip_search_ch1.hex``    the same for channel 1, from another seed and
+                            with ``cfg_thr_log2`` 4
+ ``chip_search_ch2.hex``    the same for channel 2, from another seed
++``ahead_off.hex``          release 2.1's chip testbench stream for the
++                           ``AHEAD_OFF`` bit, with each channel's setting
++                           and figures (``make_cases --quad``)
+ =========================  ==================================================
+ 
+ A transfer file has one line per transfer with 7 bits
+@@ -133,6 +136,17 @@ moved by a word, and the generator stops when any restart, moved by a
+ word, changes these figures. With that they do not depend on the arrival
+ schedule.
+ 
++``fano.decode`` takes a channel's ``AHEAD_OFF`` bit as ``ahead_off``, either
++0 or 1 or a list of (arrival depth, bit) changes. An overflow while the bit
++is 1 flags only its span, as release 1.0 did, and a span keeps the start that
++it got at its overflow. ``ahead_off.hex`` replays channel 0's burst stream
++on all four channels, started one after another, and gives for each channel
++its setting at the start, the value that one update in mid-traffic writes,
++the window of transfer counts in which that update must commit, and the
++figures that follow. The window keeps the overflows before it and the spans
++queued in it, and the generator checks the figures with the update at both
++ends of its window and with every restart moved by a word either way.
++
+ ``rs_cases.hex`` holds records of 256 lines of 9 bits. Case ``n`` starts at
+ data line ``256 n`` and is preceded by a comment that describes it.
+ 
+diff --git a/model/fano.py b/model/fano.py
+index 34ca4e5..0edd225 100644
 --- a/model/fano.py
 +++ b/model/fano.py
-@@ -91,7 +91,8 @@
+@@ -91,7 +91,8 @@ def branch_metrics(branches, table=METRIC):
  
  def decode(branches, delay=2048, thr_log2=3, timeout=128,
             core_khz=CORE_KHZ, branch_khz=BRANCH_KHZ, lowering="best",
@@ -10,7 +44,7 @@
      """Run the decoder over a channel's branch stream.
  
      Branches arrive in words of four at branch_khz against the core clock.
-@@ -106,7 +107,11 @@
+@@ -106,7 +107,11 @@ def decode(branches, delay=2048, thr_log2=3, timeout=128,
      multiple of four, by which its restart moves up, as another arrival
      phase would move it. erase_ahead is the number of decided bits ahead of
      each overflow's span that are flagged erased, never reaching behind the
@@ -23,7 +57,7 @@
      """
      if lowering not in ("best", "candidate"):
          raise ValueError("lowering must be 'best' or 'candidate'")
-@@ -135,6 +140,15 @@
+@@ -135,6 +140,15 @@ def decode(branches, delay=2048, thr_log2=3, timeout=128,
      def cycle_of(arrival):
          return -(-arrival * core_khz // branch_khz)
  
@@ -39,7 +73,7 @@
      def resync(first, arrival):
          for d in range(first, arrival):
              path[d] = hard[d]
-@@ -186,7 +200,7 @@
+@@ -186,7 +200,7 @@ def decode(branches, delay=2048, thr_log2=3, timeout=128,
  
              # Flag the decided bits ahead of the span, keeping their values
              # Bits already released keep their flags, and the lead stops at the search origin.
@@ -48,9 +82,11 @@
                  path_erased[d] = 1
              past = resync(depth, restart)
              depth = restart
+diff --git a/model/make_cases.py b/model/make_cases.py
+index 3e1557b..3875472 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -430,10 +430,11 @@
+@@ -430,10 +430,11 @@ def ahead_stream(channel, preroll, frames=AHEAD_FRAMES, filler=AHEAD_FILLER):
      return convolutional.encode(bits)[payload.FRAME_BITS - preroll:]
  
  
@@ -64,7 +100,7 @@
      codewords = {}
      for codeword in reception.codewords:
          offset = codeword.frame_start - segment.preroll
-@@ -449,13 +450,13 @@
+@@ -449,13 +450,13 @@ def ahead_outcome(segment, channel, lead, shift=None):
      return reception.fano.overflows, codewords
  
  
@@ -80,7 +116,7 @@
          overflows.append(found)
      if not codewords:
          raise RuntimeError("channel %d: no codeword delivered" % channel)
-@@ -740,6 +741,130 @@
+@@ -740,6 +741,130 @@ def ahead_ch3_case(directory, name):
  def quad_cases(directory):
      ahead_ch3_case(directory, "erase_ahead_ch3")
      chip_search_case(directory, "chip_search_ch3", 3, QUAD_SEARCH_SEED)
@@ -211,53 +247,31 @@
  
  
  def main(argv=None):
-@@ -748,11 +873,11 @@
+@@ -748,11 +873,17 @@ def main(argv=None):
      parser.add_argument("--erase-ahead", action="store_true",
                          help="write only the erase-ahead streams of the chip testbench")
      parser.add_argument("--quad", action="store_true",
 -                        help="write only channel 3's streams of the quad-channel chip testbench")
 +                        help="write only channel 3's streams and the AHEAD_OFF stream of the quad-channel chip testbench")
++    parser.add_argument("--ahead-off", action="store_true",
++                        help="write only the AHEAD_OFF stream, beside the quad-channel cases already written")
      arguments = parser.parse_args(argv)
      os.makedirs(arguments.out, exist_ok=True)
++    if arguments.ahead_off:
++        print("making the AHEAD_OFF case")
++        ahead_off_case(arguments.out, "ahead_off")
++        return 0
      if arguments.quad:
 -        print("making channel 3's cases")
 +        print("making channel 3's cases and the AHEAD_OFF case")
          quad_cases(arguments.out)
          return 0
      if arguments.erase_ahead:
---- a/model/README.rst
-+++ b/model/README.rst
-@@ -102,6 +102,9 @@
- ``chip_search_ch1.hex``    the same for channel 1, from another seed and
-                            with ``cfg_thr_log2`` 4
- ``chip_search_ch2.hex``    the same for channel 2, from another seed
-+``ahead_off.hex``          release 2.1's chip testbench stream for the
-+                           ``AHEAD_OFF`` bit, with each channel's setting
-+                           and figures (``make_cases --quad``)
- =========================  ==================================================
- 
- A transfer file has one line per transfer with 7 bits
-@@ -133,6 +136,17 @@
- word, changes these figures. With that they do not depend on the arrival
- schedule.
- 
-+``fano.decode`` takes a channel's ``AHEAD_OFF`` bit as ``ahead_off``, either
-+0 or 1 or a list of (arrival depth, bit) changes. An overflow while the bit
-+is 1 flags only its span, as release 1.0 did, and a span keeps the start that
-+it got at its overflow. ``ahead_off.hex`` replays channel 0's burst stream
-+on all four channels, started one after another, and gives for each channel
-+its setting at the start, the value that one update in mid-traffic writes,
-+the window of transfer counts in which that update must commit, and the
-+figures that follow. The window keeps the overflows before it and the spans
-+queued in it, and the generator checks the figures with the update at both
-+ends of its window and with every restart moved by a word either way.
-+
- ``rs_cases.hex`` holds records of 256 lines of 9 bits. Case ``n`` starts at
- data line ``256 n`` and is preceded by a comment that describes it.
- 
+diff --git a/model/selftest.py b/model/selftest.py
+index 137af10..197a6a6 100644
 --- a/model/selftest.py
 +++ b/model/selftest.py
-@@ -216,6 +216,24 @@
+@@ -216,6 +216,24 @@ def test_burst():
            "good %d, flagged %d, wrong %d" % (good, flagged, wrong))
  
  
@@ -282,7 +296,7 @@
  # Frame sync and deinterleaver
  def test_frame_sync():
      print("frame sync and deinterleaver")
-@@ -274,7 +292,7 @@
+@@ -274,7 +292,7 @@ def test_slip():
  def main():
      started = time.time()
      for test in (test_rs, test_encoder, test_fano_textbook, test_fano_clean, test_fano_noisy, test_burst,
