@@ -1,0 +1,73 @@
+# Release 2.1, spare cells and ECO 2
+
+# Release 2.0's layouts, as make signoff-quad builds them, without its verdict runs and checks
+# The partition's run before its views takes parasitics, slack and electrical rules, which is all that the
+# views read, and the chip stops after its views are written for the slews of its last round.
+.PHONY: quad-release-layouts signoff-2.1 release21-spare release21-eco2
+quad-release-layouts:
+	$(MAKE) quad-layouts
+	$(SIGNOFF) run signoff/fec_channel_quad.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical \
+	  --out $(BUILD)/signoff/fec_channel_quad; true
+	$(MAKE) quad-channel-routed-views
+	$(MAKE) quad-chip-synth
+	$(MAKE) quad-chip-place
+	$(MAKE) quad-chip-gds
+	$(SIGNOFF) run signoff/clarion_fec_quad.toml -j $(SIGNOFF_CORES) -D layout=base --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec_quad.full; true
+	$(MAKE) quad-partition-slews QUAD_SLEWS_SIGNOFF=$(CURDIR)/build/signoff/clarion_fec_quad.full
+	$(MAKE) quad-channel-routed-views
+	$(MAKE) quad-chip-eco QUAD_CHIP_ECO_GDS=0
+	$(SIGNOFF) run signoff/clarion_fec_quad.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec_quad; true
+	$(MAKE) quad-chip-eco-again
+	$(SIGNOFF) run signoff/clarion_fec_quad.toml -j $(SIGNOFF_CORES) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec_quad.slews; true
+	$(MAKE) quad-partition-slews QUAD_SLEWS_SIGNOFF=$(CURDIR)/build/signoff/clarion_fec_quad.slews
+	$(MAKE) quad-channel-routed-views
+
+# The spare base: the partition and its verdict run and views, then the chip on them and its verdict run
+# The chip's insertion reads release 2.0's partition views, whose abstract the spare partition keeps, so
+# it runs beside the partition's sign-off.
+release21-spare:
+	$(MAKE) spare-plans
+	$(MAKE) spare-channel
+	$(MAKE) -j2 spare-signoff-channel $(SPARE_CHIP)/6_1_fill.odb
+	$(MAKE) spare-channel-views
+	$(MAKE) spare-chip
+	$(MAKE) spare-signoff-chip
+
+# ECO 2: the partition, its views and verdict run, then the chip on its views
+# The partition's views are written twice, first with release 2.0's pin slews, which the chip's ECO reads,
+# and again with the slews that the ECO 2 chip drives, on which the chip's verdict run times it.
+ECO2_PIN_SLEWS := $(FLOW_BUILD)/fec_channel_quad/pin_slews_eco2.txt
+release21-eco2:
+	$(MAKE) ahead-off-sources
+	$(MAKE) ahead-off-channel-synth
+	$(MAKE) eco2-channel
+	$(MAKE) eco2-channel-views
+	$(SIGNOFF) run signoff/fec_channel_quad_eco.toml -j $(ECO2_CHANNEL_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(ECO2_CHANNEL_SIGNOFF) || touch $(BUILD)/signoff/fec_channel_quad_eco.missed
+	$(MAKE) ahead-off-chip-synth
+	$(MAKE) eco2-chip
+	$(SIGNOFF) run signoff/clarion_fec_quad_eco.toml -j $(ECO2_JOBS) --only parasitics,slack,clocks,electrical \
+	  --out $(BUILD)/signoff/clarion_fec_quad_eco.slews; true
+	$(MAKE) quad-partition-slews QUAD_SLEWS_SIGNOFF=$(CURDIR)/build/signoff/clarion_fec_quad_eco.slews \
+	  QUAD_CHANNEL_LAYOUT=eco2 QUAD_PIN_SLEWS=$(ECO2_PIN_SLEWS)
+	$(MAKE) quad-channel-routed-views QUAD_CHANNEL_LAYOUT=eco2 QUAD_PIN_SLEWS=$(ECO2_PIN_SLEWS) \
+	  QUAD_CHANNEL_VIEWS_SIGNOFF=$(CURDIR)/$(ECO2_CHANNEL_SIGNOFF)
+	$(SIGNOFF) run signoff/clarion_fec_quad_eco.toml -j $(ECO2_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(BUILD)/signoff/clarion_fec_quad_eco || touch $(BUILD)/signoff/clarion_fec_quad_eco.missed
+
+# Build release 2.1 from an empty build folder: release 2.0's layouts, the spare base with its verdict
+# runs, ECO 2 with its verdict runs, the project checks of both steps, the spare-cell reports and the
+# hand-off views. A level whose verdict misses leaves a mark, so that the checks still run before make fails.
+signoff-2.1:
+	rm -f $(BUILD)/signoff/*.missed
+	$(MAKE) quad-release-layouts
+	$(MAKE) release21-spare
+	$(MAKE) release21-eco2
+	$(MAKE) -k spare-checks eco2-checks
+	$(MAKE) eco2-reports
+	@for level in fec_channel_quad_spare clarion_fec_quad_spare fec_channel_quad_eco clarion_fec_quad_eco; do \
+	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
+	done
