@@ -570,9 +570,9 @@ released specification and release 2.0's netlist before its fix was decided.
      - medium
      - The partition's change follows release 2.0's netlist cone (floor
        condition forced to 0, bit 5 read as 1 by the decrement, bit 5's own
-       term through an XOR2), which takes two inverters, two NOR2 and one
-       XOR2 besides the flip-flop. The ECO scripts count each kind's use
-       within 200 um of the changed cells and stop above half.
+       term through an XOR2), which takes two multiplexers and one XOR2
+       besides the pin's buffer and the flip-flop. The ECO scripts count each
+       kind's use within 200 um of the changed cells and stop above half.
      - the spare-cell report on the ECO layouts (share per kind within 200
        um), and the ECO scripts' half-use count, seen to stop on a limit one
        lower

@@ -1989,24 +1989,25 @@ the ECO touches lose their wires and are routed again.
      - shadow bit, per channel
      - 1 flip-flop
    * - partition
-     - configuration register of ``cfg_ahead_off``
-     - 1 flip-flop
+     - input buffer and configuration register of ``cfg_ahead_off``
+     - 1 buffer and 1 flip-flop
    * - partition
      - new span's first depth, 12 bits
-     - 2 inverters, 2 NOR2 and 1 XOR2 (below)
+     - 2 multiplexers and 1 XOR2 (below)
 
 The partition's change follows the netlist's cone of the first depth rather
 than the RTL's 12-bit select, which would take more multiplexers than the
 half-use rule below allows near the path window. In release 2.0's netlist the
 lead start reaches the four queue entries as two NAND terms per bit, one for
 the start side, which takes the start depth less 32, and one for the floor
-side. ECO 2 makes the floor condition 0 while the bit is 1, with an inverter
-and a NOR2 on one of its two factors, so that every bit takes the start side.
+side. ECO 2 makes the floor condition 0 while the bit is 1, with a
+multiplexer on one of its two factors, so that every bit takes the start side.
 The start side's bits 6 to 11 come from a decrement of bits 5 to 11, which
-then reads bit 5 as 1 (a NOR2 and an inverter form bit 5 OR ``AHEAD_OFF``), so
-those bits equal the start depth's. Bit 5's own term reads bit 5 XOR
-``AHEAD_OFF`` (an XOR2), and bits 0 to 4 are the start depth's on the start
-side already. The equivalence check against the patched RTL's synthesis
+then reads bit 5 as 1 through a second multiplexer, so those bits equal the
+start depth's. Bit 5's own term reads bit 5 XOR ``AHEAD_OFF`` (an XOR2), and
+bits 0 to 4 are the start depth's on the start side already. The new pin
+reaches its flip-flop through a spare buffer, since every partition input
+must be buffered. The equivalence check against the patched RTL's synthesis
 proves the result.
 
 The partition's new pin ``cfg_ahead_off`` is a Metal2 shape on a vertical
@@ -2028,7 +2029,8 @@ logic that it changes, so that the base can take one more change of its size.
 On the 170 um grid four to six clusters lie within 200 um of a point away from
 the SRAMs, so the partition's change may use at most two to three cells of a
 kind that a cluster holds twice, and one of a kind that it holds once, which
-the patch above keeps to. The ECO script counts each kind's use against the
+the patch above keeps to. The path window's logic is spread wider than one
+point, so more clusters lie within 200 um of the changed cells. The ECO script counts each kind's use against the
 spares within 200 um of the changed cells and stops when a kind exceeds half.
 
 At the chip level each partition instance keeps its master's name

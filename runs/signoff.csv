@@ -54,6 +54,25 @@ clarion_fec_quad,setup_slack_ns,1.04026
 clarion_fec_quad,synth_cells,13313
 clarion_fec_quad,timed_endpoints,15499
 clarion_fec_quad,wire_length_um,993789
+clarion_fec_quad_spare,bench_idle_from_ns,161216
+clarion_fec_quad_spare,bench_idle_to_ns,549536
+clarion_fec_quad_spare,bench_rs_codeword_cycles,1408
+clarion_fec_quad_spare,bench_throughput_mbps,34.193
+clarion_fec_quad_spare,bench_workload_from_ns,1.45063e+06
+clarion_fec_quad_spare,bench_workload_to_ns,2.28917e+06
+clarion_fec_quad_spare,cell_area_um2,349065
+clarion_fec_quad_spare,core_area_um2,5.04065e+06
+clarion_fec_quad_spare,die_area_um2,8.82732e+06
+clarion_fec_quad_spare,excepted_endpoints,5440
+clarion_fec_quad_spare,exceptions,16
+clarion_fec_quad_spare,hold_slack_ns,0.14749
+clarion_fec_quad_spare,max_delays_ns,29.708
+clarion_fec_quad_spare,period_ns,9.708
+clarion_fec_quad_spare,power_mw,54.963
+clarion_fec_quad_spare,setup_slack_ns,1.03853
+clarion_fec_quad_spare,synth_cells,13313
+clarion_fec_quad_spare,timed_endpoints,15499
+clarion_fec_quad_spare,wire_length_um,999743
 fec_channel,bench_idle_from_ns,161216
 fec_channel,bench_idle_to_ns,549536
 fec_channel,bench_throughput_mbps,25.645
@@ -108,3 +127,42 @@ fec_channel_quad,setup_slack_ns,0.09717
 fec_channel_quad,synth_cells,12445
 fec_channel_quad,timed_endpoints,8088
 fec_channel_quad,wire_length_um,623293
+fec_channel_quad_eco,bench_ahead_off_wrong_codewords,6
+fec_channel_quad_eco,bench_idle_from_ns,161216
+fec_channel_quad_eco,bench_idle_to_ns,549536
+fec_channel_quad_eco,bench_rs_codeword_cycles,1408
+fec_channel_quad_eco,bench_throughput_mbps,34.193
+fec_channel_quad_eco,bench_workload_from_ns,1.45063e+06
+fec_channel_quad_eco,bench_workload_to_ns,2.28917e+06
+fec_channel_quad_eco,bench_wrong_codewords,0
+fec_channel_quad_eco,cell_area_um2,216229
+fec_channel_quad_eco,core_area_um2,905150
+fec_channel_quad_eco,die_area_um2,914704
+fec_channel_quad_eco,excepted_endpoints,0
+fec_channel_quad_eco,exceptions,4
+fec_channel_quad_eco,hold_slack_ns,0.086937
+fec_channel_quad_eco,period_ns,9.708
+fec_channel_quad_eco,power_mw,11.7636
+fec_channel_quad_eco,setup_slack_ns,0.078014
+fec_channel_quad_eco,synth_cells,12464
+fec_channel_quad_eco,timed_endpoints,8092
+fec_channel_quad_eco,wire_length_um,629621
+fec_channel_quad_spare,bench_idle_from_ns,161216
+fec_channel_quad_spare,bench_idle_to_ns,549536
+fec_channel_quad_spare,bench_rs_codeword_cycles,1408
+fec_channel_quad_spare,bench_throughput_mbps,34.193
+fec_channel_quad_spare,bench_workload_from_ns,1.45063e+06
+fec_channel_quad_spare,bench_workload_to_ns,2.28917e+06
+fec_channel_quad_spare,bench_wrong_codewords,0
+fec_channel_quad_spare,cell_area_um2,216229
+fec_channel_quad_spare,core_area_um2,905150
+fec_channel_quad_spare,die_area_um2,914704
+fec_channel_quad_spare,excepted_endpoints,0
+fec_channel_quad_spare,exceptions,4
+fec_channel_quad_spare,hold_slack_ns,0.086937
+fec_channel_quad_spare,period_ns,9.708
+fec_channel_quad_spare,power_mw,11.7537
+fec_channel_quad_spare,setup_slack_ns,0.07855
+fec_channel_quad_spare,synth_cells,12445
+fec_channel_quad_spare,timed_endpoints,8088
+fec_channel_quad_spare,wire_length_um,627653
