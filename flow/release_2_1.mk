@@ -71,3 +71,21 @@ signoff-2.1:
 	@for level in fec_channel_quad_spare clarion_fec_quad_spare fec_channel_quad_eco clarion_fec_quad_eco; do \
 	  if [ -e $(BUILD)/signoff/$$level.missed ]; then echo "signoff: $$level did not pass"; exit 1; fi; \
 	done
+
+# Spare-cell reports and pictures of ECO 2's layouts, with the spares that it used and the share of each
+# kind used within 200 um of the cells that it reconnected, which fails above half
+ECO2_REPORTS := $(BUILD)/eco2_reports
+ECO2_CHANNEL_FINAL := $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/eco2
+ECO2_CHIP_FINAL := $(FLOW_BUILD)/clarion_fec_quad/results/ihp-sg13g2/clarion_fec/eco2
+.PHONY: eco2-reports
+eco2-reports:
+	mkdir -p $(ECO2_REPORTS)
+	CHANGES_START=$(SPARE_CHANNEL)/6_final.odb CHANGES_FINAL=$(ECO2_CHANNEL_FINAL)/6_final.odb \
+	  CHANGES_USED=$(ECO2_REPORTS)/channel_used.txt CHANGES_CHANGED=$(ECO2_REPORTS)/channel_changed.txt \
+	  $(OPENROAD) -python -exit $(SPARE_SCRIPTS)/changes.py
+	CHANGES_START=$(SPARE_CHIP)/6_final.odb CHANGES_FINAL=$(ECO2_CHIP_FINAL)/6_final.odb \
+	  CHANGES_USED=$(ECO2_REPORTS)/chip_used.txt CHANGES_CHANGED=$(ECO2_REPORTS)/chip_changed.txt \
+	  $(OPENROAD) -python -exit $(SPARE_SCRIPTS)/changes.py
+	$(MAKE) spare-reports SPARE_CHANNEL=$(ECO2_CHANNEL_FINAL) SPARE_CHIP=$(ECO2_CHIP_FINAL) SPARE_REPORTS=$(ECO2_REPORTS) SPARE_TAG=eco \
+	  SPARE_CHANNEL_USED=$(ECO2_REPORTS)/channel_used.txt SPARE_CHANNEL_CHANGED=$(ECO2_REPORTS)/channel_changed.txt \
+	  SPARE_CHIP_USED=$(ECO2_REPORTS)/chip_used.txt SPARE_CHIP_CHANGED=$(ECO2_REPORTS)/chip_changed.txt

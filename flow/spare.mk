@@ -132,26 +132,27 @@ spare-signoff:
 # changes (names or patterns) in SPARE_CHANNEL_CHANGED or SPARE_CHIP_CHANGED, one a line, and the report
 # then gives the share of each kind used within 200 um of those cells.
 SPARE_REPORTS := $(BUILD)/spare_reports
+SPARE_TAG ?= spare
 SPARE_CHANNEL_USED ?=
 SPARE_CHANNEL_CHANGED ?=
 SPARE_CHIP_USED ?=
 SPARE_CHIP_CHANGED ?=
 spare-reports:
 	mkdir -p $(SPARE_REPORTS)
-	SPARE_DB=$(SPARE_CHANNEL)/6_final.odb SPARE_REPORT=$(SPARE_REPORTS)/fec_channel_quad_spare.txt \
+	SPARE_DB=$(SPARE_CHANNEL)/6_final.odb SPARE_REPORT=$(SPARE_REPORTS)/fec_channel_quad_$(SPARE_TAG).txt \
 	  SPARE_MARKS=$(SPARE_REPORTS)/fec_channel_marks.txt SPARE_USED=$(SPARE_CHANNEL_USED) \
 	  SPARE_CHANGED=$(SPARE_CHANNEL_CHANGED) $(OPENROAD) -python -exit $(SPARE_SCRIPTS)/report.py
-	SPARE_DB=$(SPARE_CHIP)/6_final.odb SPARE_REPORT=$(SPARE_REPORTS)/clarion_fec_quad_spare.txt \
+	SPARE_DB=$(SPARE_CHIP)/6_final.odb SPARE_REPORT=$(SPARE_REPORTS)/clarion_fec_quad_$(SPARE_TAG).txt \
 	  SPARE_MARKS=$(SPARE_REPORTS)/clarion_fec_marks.txt SPARE_USED=$(SPARE_CHIP_USED) \
 	  SPARE_CHANGED=$(SPARE_CHIP_CHANGED) $(OPENROAD) -python -exit $(SPARE_SCRIPTS)/report.py
 	PICTURE_DB=$(SPARE_CHANNEL)/6_final.odb PICTURE_OUT=$(SPARE_REPORTS)/fec_channel_boxes.txt \
 	  $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
 	klayout -zz -r $(SPARE_SCRIPTS)/picture.py -rd boxes=$(SPARE_REPORTS)/fec_channel_boxes.txt \
-	  -rd marks=$(SPARE_REPORTS)/fec_channel_marks.txt -rd out=$(SPARE_REPORTS)/layout_fec_channel_quad_spare.png -rd size=900
+	  -rd marks=$(SPARE_REPORTS)/fec_channel_marks.txt -rd out=$(SPARE_REPORTS)/layout_fec_channel_quad_$(SPARE_TAG).png -rd size=900
 	PICTURE_DB=$(SPARE_CHIP)/6_final.odb PICTURE_CHANNEL_DB=$(SPARE_CHANNEL)/6_final.odb \
 	  PICTURE_OUT=$(SPARE_REPORTS)/clarion_fec_boxes.txt $(OPENROAD) -python -exit $(FLOW_DIR)/lib/picture_boxes.py
 	klayout -zz -r $(SPARE_SCRIPTS)/picture.py -rd boxes=$(SPARE_REPORTS)/clarion_fec_boxes.txt \
-	  -rd marks=$(SPARE_REPORTS)/clarion_fec_marks.txt -rd out=$(SPARE_REPORTS)/layout_clarion_fec_quad_spare.png -rd size=900
+	  -rd marks=$(SPARE_REPORTS)/clarion_fec_marks.txt -rd out=$(SPARE_REPORTS)/layout_clarion_fec_quad_$(SPARE_TAG).png -rd size=900
 
 # TopMetal2 check of the spare chip, which stands in for the sign-off row routing:top_layer
 .PHONY: spare-top-layer

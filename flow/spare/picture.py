@@ -16,19 +16,20 @@ for path in (boxes_path, marks_path):
             entries.append((kind, name, [float(value) for value in values]))
 die = next(values for kind, _, values in entries if kind == "die")
 
-# Draw the cells grey and the clusters red, each cluster named by its number
+# Draw the cells grey and the clusters red, each cluster named by its number, and the spares that a change
+# uses green
 layout = pya.Layout()
 layout.dbu = 0.01
 top = layout.create_cell("picture")
 styles = {"die": (0x404040, 0xffffff, 1, 2), "pad": (0x808080, 0xc8c8c8, 0, 1), "partition": (0x1f4e9a, 0xdce6f5, 0, 2),
-          "cell": (0xb0b0b0, 0xb0b0b0, 0, 0), "sram": (0xb35900, 0xf5d6b0, 0, 2), "spare": (0xd00000, 0xd00000, 0, 2),
+          "cell": (0xb0b0b0, 0xb0b0b0, 0, 0), "sram": (0xb35900, 0xf5d6b0, 0, 2), "spare": (0xd00000, 0xd00000, 0, 2), "used": (0x00a000, 0x00a000, 0, 2),
           "labels": (0x000000, 0x000000, 1, 1)}
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(styles, start=1)}
 height = max(1.0, (die[3] - die[1]) / 60)
 for kind, name, (left, bottom, right, top_edge) in entries:
     box = pya.DBox(left, bottom, right, top_edge)
-    if kind == "cell" and name == "spare":
-        top.shapes(layers["spare"]).insert(box)
+    if kind == "cell" and name in ("spare", "used"):
+        top.shapes(layers[name]).insert(box)
     elif kind in ("die", "pad", "partition", "sram", "cell"):
         top.shapes(layers[kind]).insert(box)
         if kind in ("partition", "sram"):

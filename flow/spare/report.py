@@ -169,11 +169,17 @@ if used_path or changed_path:
     if unknown:
         sys.exit(f"spare report: used spares not in the layout: {' '.join(sorted(unknown))}")
     changed = [inst for inst in block.getInsts() if any(fnmatch.fnmatchcase(name_of(inst), pattern) for pattern in patterns)]
-    if not changed:
+    pins = [block.findBTerm(pattern[4:]) for pattern in patterns if pattern.startswith("pin:")]
+    if None in pins:
+        sys.exit("spare report: a pin of SPARE_CHANGED is not in the layout")
+    if not changed and not pins:
         sys.exit("spare report: no cell matches SPARE_CHANGED")
     changed_points = [centre(inst) for inst in changed]
+    for bterm in pins:
+        box = bterm.getBBox()
+        changed_points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
     say()
-    say(f"Spares used by the change: {len(used)}; changed cells: {len(changed)}")
+    say(f"Spares used by the change: {len(used)}; changed cells: {len(changed)}; new pins: {len(pins)}")
     say(f"{'kind':6} {'near':>5} {'used':>5} {'share':>7}")
     over = []
     for kind in ("dff", "mux", "nand", "nor", "inv", "xor", "aoi", "buf", "dly"):
@@ -190,6 +196,9 @@ if used_path or changed_path:
     if far:
         say(f"Used spares beyond {radius_um:g} um of every changed cell: {' '.join(far)}")
     say("Kinds with more than half used: " + (" ".join(over) if over else "none"))
+else:
+    used = set()
+    over = []
 
 with open(report_path, "w") as stream:
     stream.write("\n".join(lines) + "\n")
@@ -203,4 +212,12 @@ if marks_path:
             box = f"{(x - side / 2) / units:.2f} {(y - side / 2) / units:.2f} {(x + side / 2) / units:.2f} {(y + side / 2) / units:.2f}"
             stream.write(f"cell spare {box}\n")
             stream.write(f"label spare_{number} {box}\n")
+        for name in sorted(used):
+            x, y = centre(block.findInst(name))
+            box = f"{(x - side / 3) / units:.2f} {(y - side / 3) / units:.2f} {(x + side / 3) / units:.2f} {(y + side / 3) / units:.2f}"
+            stream.write(f"cell used {box}\n")
 print(f"spare report: wrote {report_path}")
+
+# The half-use rule fails the report
+if over:
+    sys.exit("spare report: FAIL, more than half of the " + " ".join(over) + " spares within reach used")
