@@ -71,6 +71,49 @@ mutants-chip-ahead-off:
 	$(SIGNOFF) run signoff/clarion_fec_quad_eco.toml -j $(MUTANT_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/clarion_fec_quad_eco.mutants
 
+# Partition of ECO 2, on the spare partition's metal and via layers
+# The edit reads the spare partition's final layout as the input of the variant eco2, and writes its
+# fill stage, whose final report and stream ORFS then makes as for any variant. The router's checker
+# runs on the input and on the result, and the result may have no violation that the input lacks.
+# ECO2_CHANNEL_BREAK=1 shorts the new pin's net to its neighbour in the result's check, which must then fail.
+ECO2_CHANNEL_CORES ?= 6
+ECO2_CHANNEL_JOBS ?= 6
+ECO2_CHANNEL_BASE ?= $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/spare
+ECO2_CHANNEL_RESULTS := $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/eco2
+ECO2_CHANNEL_FAULTS ?= $(CURDIR)/$(BUILD)/eco2/channel_scan_faults.txt
+ECO2_CHANNEL_SIGNOFF := $(BUILD)/signoff/fec_channel_quad_eco
+ECO2_CHANNEL_BREAK ?= 0
+eco2_channel_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel_quad/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/fec_channel_quad NUM_CORES=$(ECO2_CHANNEL_CORES) FLOW_VARIANT=eco2
+
+.PHONY: eco2-channel eco2-channel-check eco2-channel-views eco2-channel-signoff
+eco2-channel:
+	test -f $(ECO2_CHANNEL_BASE)/6_final.odb || { echo "eco2-channel: no spare partition, run make spare-channel"; exit 1; }
+	mkdir -p $(ECO2_CHANNEL_RESULTS)
+	cp $(ECO2_CHANNEL_BASE)/6_final.odb $(ECO2_CHANNEL_RESULTS)/6_0_spare.odb
+	cp $(ECO2_CHANNEL_BASE)/6_final.sdc $(ECO2_CHANNEL_RESULTS)/6_0_spare.sdc
+	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_check.tcl RUN_LOG_NAME_STEM=6_0_check \
+	  FEC_CHECK_INPUT=6_0_spare
+	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_eco.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
+	  FEC_ECO_INPUT=6_0_spare FEC_ECO_OUTPUT=6_1_fill FEC_ECO_FAULTS=$(ECO2_CHANNEL_FAULTS)
+	$(MAKE) eco2-channel-check
+	cp $(ECO2_CHANNEL_RESULTS)/6_1_fill.sdc $(ECO2_CHANNEL_RESULTS)/6_final.sdc
+	$(eco2_channel_orfs) do-6_report do-gds
+
+eco2-channel-check:
+	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_check.tcl RUN_LOG_NAME_STEM=6_1_check \
+	  FEC_CHECK_INPUT=6_1_fill FEC_CHECK_BEFORE=6_0_spare FEC_CHECK_BREAK=$(ECO2_CHANNEL_BREAK)
+
+# Abstract and timing views of the ECO 2 partition, one corner a session, on sign-off's parasitics
+eco2-channel-views:
+	$(SIGNOFF) run signoff/fec_channel_quad_eco.toml -j $(ECO2_CHANNEL_JOBS) --only parasitics \
+	  --out $(ECO2_CHANNEL_SIGNOFF).parasitics
+	$(MAKE) quad-channel-routed-views QUAD_CHANNEL_LAYOUT=eco2 FLOW_CORES=$(ECO2_CHANNEL_CORES) \
+	  QUAD_CHANNEL_VIEWS_SIGNOFF=$(CURDIR)/$(ECO2_CHANNEL_SIGNOFF).parasitics
+
+eco2-channel-signoff:
+	$(SIGNOFF) run signoff/fec_channel_quad_eco.toml -j $(ECO2_CHANNEL_JOBS) $(SIGNOFF_RECORD) --out $(ECO2_CHANNEL_SIGNOFF)
+
 # Chip of ECO 2, on the spare chip's metal and via layers
 # The spare chip goes through DEF onto the ECO 2 partition's abstract. The patch connects spares in each
 # channel and routes the touched nets again, each layout is timed at the fast corner in both modes, and
@@ -89,9 +132,10 @@ ECO2_GDS ?= 1
 # registers' gate and =reset a holding bit on the core's reset, and each stops the scripts.
 ECO2_BREAK ?=
 # A new sink's hold must reach the chip's worst hold in its mode before the change plus this margin, in
-# the scripts' own extraction at the fast corner, which sets hold. That extraction read hold 0.15 to
-# 0.17 ns lower than sign-off on release 2.0's chip, evenly over its worst paths, so the margin covers
-# the spread. A spare delay cell is counted at 0.15 ns there.
+# the scripts' own extraction at the fast corner, which sets hold. That extraction reads hold lower than
+# sign-off, by 0.15 to 0.17 ns on the chip's worst paths but by only 0.03 ns on the holding bits' inputs,
+# so the target is a floor for the repair, and the sign-off run's hold goal judges the result. A spare
+# delay cell is counted at 0.15 ns there.
 ECO2_HOLD_MARGIN ?= 0.02
 ECO2_DELAY_NS ?= 0.15
 ECO2_CHIP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/clarion_fec_quad/config.mk \
@@ -143,47 +187,4 @@ $(ECO2_CHIP)/clarion_fec.gds: $(ECO2_CHIP)/6_final.gds $(CHIP_BLOCK)/seal_fill.p
 
 # Sign-off of the chip, which needs the partition's own run to have passed on the same GDS
 eco2-chip-signoff:
-	$(SIGNOFF) run signoff/clarion_fec_quad_eco.toml -j $(ECO2_JOBS) --out $(BUILD)/signoff/clarion_fec_quad_eco
-
-# Partition of ECO 2, on the spare partition's metal and via layers
-# The edit reads the spare partition's final layout as the input of the variant eco2, and writes its
-# fill stage, whose final report and stream ORFS then makes as for any variant. The router's checker
-# runs on the input and on the result, and the result may have no violation that the input lacks.
-# ECO2_CHANNEL_BREAK=1 shorts the new pin's net to its neighbour in the result's check, which must then fail.
-ECO2_CHANNEL_CORES ?= 6
-ECO2_CHANNEL_JOBS ?= 6
-ECO2_CHANNEL_BASE ?= $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/spare
-ECO2_CHANNEL_RESULTS := $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/eco2
-ECO2_CHANNEL_FAULTS ?= $(CURDIR)/$(BUILD)/eco2/channel_scan_faults.txt
-ECO2_CHANNEL_SIGNOFF := $(BUILD)/signoff/fec_channel_quad_eco
-ECO2_CHANNEL_BREAK ?= 0
-eco2_channel_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel_quad/config.mk \
-  WORK_HOME=$(FLOW_BUILD)/fec_channel_quad NUM_CORES=$(ECO2_CHANNEL_CORES) FLOW_VARIANT=eco2
-
-.PHONY: eco2-channel eco2-channel-check eco2-channel-views eco2-channel-signoff
-eco2-channel:
-	test -f $(ECO2_CHANNEL_BASE)/6_final.odb || { echo "eco2-channel: no spare partition, run make spare-channel"; exit 1; }
-	mkdir -p $(ECO2_CHANNEL_RESULTS)
-	cp $(ECO2_CHANNEL_BASE)/6_final.odb $(ECO2_CHANNEL_RESULTS)/6_0_spare.odb
-	cp $(ECO2_CHANNEL_BASE)/6_final.sdc $(ECO2_CHANNEL_RESULTS)/6_0_spare.sdc
-	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_check.tcl RUN_LOG_NAME_STEM=6_0_check \
-	  FEC_CHECK_INPUT=6_0_spare
-	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_eco.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
-	  FEC_ECO_INPUT=6_0_spare FEC_ECO_OUTPUT=6_1_fill FEC_ECO_FAULTS=$(ECO2_CHANNEL_FAULTS)
-	$(MAKE) eco2-channel-check
-	cp $(ECO2_CHANNEL_RESULTS)/6_1_fill.sdc $(ECO2_CHANNEL_RESULTS)/6_final.sdc
-	$(eco2_channel_orfs) do-6_report do-gds
-
-eco2-channel-check:
-	$(eco2_channel_orfs) run RUN_SCRIPT=$(FLOW_DIR)/eco2/channel_check.tcl RUN_LOG_NAME_STEM=6_1_check \
-	  FEC_CHECK_INPUT=6_1_fill FEC_CHECK_BEFORE=6_0_spare FEC_CHECK_BREAK=$(ECO2_CHANNEL_BREAK)
-
-# Abstract and timing views of the ECO 2 partition, one corner a session, on sign-off's parasitics
-eco2-channel-views:
-	$(SIGNOFF) run signoff/fec_channel_quad_eco.toml -j $(ECO2_CHANNEL_JOBS) --only parasitics \
-	  --out $(ECO2_CHANNEL_SIGNOFF).parasitics
-	$(MAKE) quad-channel-routed-views QUAD_CHANNEL_LAYOUT=eco2 FLOW_CORES=$(ECO2_CHANNEL_CORES) \
-	  QUAD_CHANNEL_VIEWS_SIGNOFF=$(CURDIR)/$(ECO2_CHANNEL_SIGNOFF).parasitics
-
-eco2-channel-signoff:
-	$(SIGNOFF) run signoff/fec_channel_quad_eco.toml -j $(ECO2_CHANNEL_JOBS) $(SIGNOFF_RECORD) --out $(ECO2_CHANNEL_SIGNOFF)
+	$(SIGNOFF) run signoff/clarion_fec_quad_eco.toml -j $(ECO2_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/clarion_fec_quad_eco
