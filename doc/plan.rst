@@ -1956,9 +1956,45 @@ cell should be more than about 120 um from its nearest cluster.
 Placing a spare removes the filler that stood in its sites. The gaps left
 beside it are filled again with filler cells. No other cell moves, and the
 clock tree, pins and outline stay as released. The spares' tie nets are
-routed by an incremental detailed route. The removed filler and the added
-filler are listed under the frozen check's exceptions with that reason, and
-the spare-cell report gives every count.
+routed by an incremental detailed route. The frozen check leaves filler out of
+its counts and fails an exception that matches no change, so the removed
+filler is not listed under its exceptions. ``make spare-plans`` writes the
+list beside each spare layout instead, and the spare-cell report gives every
+count. The spare flip-flops are listed under the frozen check's exceptions,
+because its clock-tree item counts every added flip-flop, with their clock
+pins tied low.
+
+.. list-table:: Spares placed (spare-cell report of the trial builds on release run 14's layouts)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Chip level
+   * - Grid points kept (moved) of the grid
+     - 20 (14) of 30
+     - 49 of 169
+   * - Spare cells, and with their ties
+     - 280, 380
+     - 686, 931
+   * - Share of the level's cells, without and with ties
+     - 1.90%, 2.58%
+     - 3.71%, 5.04%
+   * - Filler removed, filler put back
+     - 682, 232
+     - 1,338, 669
+   * - Farthest standard cell from its nearest cluster
+     - 120.0 um
+     - 908.9 um (45 cells in the core's edge rows)
+   * - Clusters within 200 um of ring and control
+     - none
+     - 37, with 74 flip-flops
+
+The chip's grid covers the strip and the two channels. The core's edge rows
+between the partitions and the pad ring hold 45 chip-level cells (pad
+buffers, antenna diodes and a few wire buffers), which are up to 908.9 um
+from a cluster. The ring spreads along the strip from x = 846 to 2,075 um, so
+far more clusters lie near it than the ten estimated above.
 
 A change that uses a spare flip-flop moves its clock pin from the tie to a
 leaf net of the same clock gate as the registers that it joins, and its reset
@@ -1984,10 +2020,13 @@ the ECO touches lose their wires and are routed again.
      - Spares
    * - chip
      - holding bit, readback select and chain load of bit 3, per channel
-     - 1 flip-flop, 1 multiplexer and the gates of the chain bit's load
+     - 1 flip-flop and 2 multiplexers
    * - chip
      - shadow bit, per channel
      - 1 flip-flop
+   * - chip
+     - hold into each partition's ``cfg_ahead_off`` pin, per channel
+     - 1 delay cell
    * - partition
      - input buffer and configuration register of ``cfg_ahead_off``
      - 1 buffer and 1 flip-flop

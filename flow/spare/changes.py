@@ -49,7 +49,7 @@ if not used:
 with open(used_path, "w") as stream:
     stream.write("".join(name + "\n" for name in used))
 with open(changed_path, "w") as stream:
-    stream.write("".join(name + "\n" for name in changed))
+    stream.write("".join(name.replace("\\", "") + "\n" for name in changed))
 print("changes: %d spares used, %d other cells or new pins reconnected" % (len(used), len(changed)))
 for name in used + changed:
     print("changes:   %s" % name)

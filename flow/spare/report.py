@@ -168,7 +168,10 @@ if used_path or changed_path:
     unknown = used - {inst.getName() for _, inst in spares}
     if unknown:
         sys.exit(f"spare report: used spares not in the layout: {' '.join(sorted(unknown))}")
-    changed = [inst for inst in block.getInsts() if any(fnmatch.fnmatchcase(name_of(inst), pattern) for pattern in patterns)]
+    # A name with a wildcard is a pattern, and any other is matched whole, since bus indices hold brackets
+    changed = [inst for inst in block.getInsts()
+               if any(name_of(inst) == pattern or ("*" in pattern and fnmatch.fnmatchcase(name_of(inst), pattern))
+                      for pattern in patterns)]
     pins = [block.findBTerm(pattern[4:]) for pattern in patterns if pattern.startswith("pin:")]
     if None in pins:
         sys.exit("spare report: a pin of SPARE_CHANGED is not in the layout")
