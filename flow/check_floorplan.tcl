@@ -93,6 +93,7 @@ proc ::trace_chain {block net} {
         set inst [$iterm getInst]
         set last [$inst getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
+            dict set ::on_chain [string map {\\ {}} [$inst getName]] 1
             set net [[$inst findITerm Q] getNet]
             incr length
         } else {
@@ -143,11 +144,12 @@ proc ::reaches_pad {net pattern depth} {
     return 0
 }
 
-# Sum a block's cell, macro and row areas and its scan flip-flops
+# Sum a block's cell, macro and row areas, its scan flip-flops and the area of its spare cells
 proc ::contents {block micron} {
     set cell 0.0
     set macro 0.0
     set flops 0
+    set spare 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
@@ -158,13 +160,123 @@ proc ::contents {block micron} {
             if {[$inst findITerm SCD] ne "NULL"} {
                 incr flops
             }
+            if {[string match spare_* [$inst getName]]} {
+                set spare [expr {$spare + $area}]
+            }
         }
     }
     set rows 0.0
     foreach row [$block getRows] {
         set rows [expr {$rows + double([[$row getBBox] dx]) * [[$row getBBox] dy] / $micron / $micron}]
     }
-    return [list $cell $macro $rows $flops]
+    return [list $cell $macro $rows $flops $spare]
+}
+
+# Return the cell area that a level's density and utilization count
+# A layout without a placement of its own, built on a placed one by filling free sites with spare cells,
+# counts the cells of that placed database (FEC_CHECK_PLACED_level) and its own spare cells, since the
+# cells added after placement (clock tree, repair, diodes) were never part of the placed figures.
+proc ::placed_cells {level cell_area spare_area} {
+    if {![info exists ::env(FEC_CHECK_PLACED_$level)] || $::env(FEC_CHECK_PLACED_$level) eq ""} {
+        return $cell_area
+    }
+    set path $::env(FEC_CHECK_PLACED_$level)
+    if {![file exists $path]} {
+        ::check 0 "$level: placed database $path exists"
+        return $cell_area
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set block [[$db getChip] getBlock]
+    lassign [::contents $block [$block getDbUnitsPerMicron]] placed - - - placed_spares
+    odb::dbDatabase_destroy $db
+    puts [format "%s: cells counted as placed, %.0f um2 in %s and %.0f um2 of spare cells (the layout checked holds %.0f um2)" \
+        $level [expr {$placed - $placed_spares}] $path $spare_area $cell_area]
+    return [expr {$placed - $placed_spares + $spare_area}]
+}
+
+# Tell whether a net is tied: a supply net or the output of a tie cell
+proc ::tied {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return a level's scan flip-flops that must be on a chain, and print those that may stay off
+# Unused spares (named spare_*, clock tied) are counted apart. FEC_CHECK_OFF_CHAIN_level names a list of
+# flip-flops that an ECO leaves off the chains, one instance name and its reason a line. A listed name
+# that is no scan flip-flop, or an unused spare, goes into ::off_chain_faults.
+proc ::scan_share {block level} {
+    set names {}
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || ![string match CORE* [[$inst getMaster] getType]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        lappend names $name
+        set clock [$inst findITerm CLK]
+        if {[string match spare_* $name] && $clock ne "NULL" && [::tied [$clock getNet]]} {
+            dict set spares $name 1
+        }
+    }
+    set path [expr {[info exists ::env(FEC_CHECK_OFF_CHAIN_$level)] ? $::env(FEC_CHECK_OFF_CHAIN_$level) : ""}]
+    set listed {}
+    set ::off_chain_faults {}
+    if {$path ne ""} {
+        if {![file exists $path]} {
+            lappend ::off_chain_faults "missing list $path"
+        } else {
+            set handle [open $path]
+            foreach line [split [read $handle] \n] {
+                set line [string trim $line]
+                if {$line eq "" || [string index $line 0] eq "#"} {
+                    continue
+                }
+                if {![regexp {^(\S+)\s+\S} $line -> name]} {
+                    lappend ::off_chain_faults "no reason in '$line'"
+                    continue
+                }
+                dict set listed [string trimleft $name \\] 1
+            }
+            close $handle
+        }
+    }
+    foreach name [dict keys $listed] {
+        if {$name ni $names} {
+            lappend ::off_chain_faults "$name listed but no scan flip-flop"
+        } elseif {[dict exists $spares $name]} {
+            lappend ::off_chain_faults "$name listed but an unused spare"
+        }
+    }
+    set ::off_chain_listed [dict keys $listed]
+    set required [lmap name $names {expr {[dict exists $spares $name] || [dict exists $listed $name] ? [continue] : $name}}]
+    puts "$level: [llength $names] scan flip-flops, [dict size $spares] unused spares with their clock tied counted apart,\
+        [dict size $listed] left off the chains as listed[expr {$path eq "" ? "" : " in $path"}]"
+    return $required
+}
+
+# Return what the chains leave out of a share, and the listed flip-flops that they hold
+proc ::off_chain {required} {
+    set faults $::off_chain_faults
+    set off [lmap name $required {expr {[dict exists $::on_chain $name] ? [continue] : $name}}]
+    if {[llength $off]} {
+        lappend faults "[llength $off] off every chain, neither unused spares nor listed: [join [lrange $off 0 4] {, }]"
+    }
+    set wrong [lmap name $::off_chain_listed {expr {[dict exists $::on_chain $name] ? $name : [continue]}}]
+    if {[llength $wrong]} {
+        lappend faults "listed as left off but on a chain: [join [lrange $wrong 0 4] {, }]"
+    }
+    return $faults
 }
 
 # Read the placed partition's contents that a chip level counts with
@@ -241,6 +353,30 @@ foreach level $levels {
     set partition [string match fec_channel* $level]
     set channel_level [string map {clarion_fec fec_channel} $level]
     set channel_contents [::read_contents $root/build/flow/$channel_level/results/ihp-sg13g2/fec_channel/base/fec_channel.contents]
+    set new_pins [expr {[info exists ::env(FEC_CHECK_PINS)] ? $::env(FEC_CHECK_PINS) : ""}]
+    set on_chain {}
+
+    # Take the partition's figures from its own database, when one is named, in place of the placed contents
+    # A layout without a placement stage of its own (spare cells or a metal ECO on a routed one) has no
+    # contents file, and its spares and ECO flip-flops change the figures.
+    if {!$partition && [info exists ::env(FEC_CHECK_CHANNEL_ODB)]} {
+        set channel_path $::env(FEC_CHECK_CHANNEL_ODB)
+        if {![file exists $channel_path]} {
+            ::check 0 "$level: partition database $channel_path exists"
+            continue
+        }
+        set channel_db [odb::dbDatabase_create]
+        odb::read_db $channel_db $channel_path
+        set channel_block [[$channel_db getChip] getBlock]
+        lassign [::contents $channel_block [$channel_block getDbUnitsPerMicron]] channel_layout_cells channel_macros - - channel_spares
+        set channel_cells [::placed_cells $channel_level $channel_layout_cells $channel_spares]
+        set channel_share [llength [::scan_share $channel_block $channel_level]]
+        set channel_contents [dict create cell_area_um2 $channel_cells macro_area_um2 $channel_macros scan_flops $channel_share \
+            spare_area_um2 $channel_spares layout_cell_area_um2 $channel_layout_cells]
+        puts [format "%s: partition figures from %s, %.0f um2 of cells, %.0f um2 of macros, %d scan flip-flops for its chain" \
+            $level $channel_path $channel_cells $channel_macros $channel_share]
+        odb::dbDatabase_destroy $channel_db
+    }
     set path [::database $root $level $design]
     puts "Checking $level in $path"
     if {![file exists $path]} {
@@ -255,6 +391,37 @@ foreach level $levels {
     set core [::box [$block getCoreArea] $micron]
     lassign $die die_left die_bottom die_right die_top
     set halo [dict get $config FEC_HALO]
+
+    # Move the first new pin 0.16 um off the tracks when asked, in the partition's database and in the
+    # partition's master at the chip
+    # The master cannot be moved, so a second shape 0.32 um east of the pin's own is added to it, which
+    # moves the pin's centre 0.16 um east in every copy. The change is made in memory only.
+    if {$quad && [info exists ::env(FEC_CHECK_BREAK)] && $::env(FEC_CHECK_BREAK) eq "2"} {
+        set moved_pin [lindex $new_pins 0]
+        if {$moved_pin eq ""} {
+            ::check 0 "$level: FEC_CHECK_BREAK=2 names a new pin to move (FEC_CHECK_PINS is empty)"
+        } elseif {$partition} {
+            set bterm [$block findBTerm $moved_pin]
+            if {$bterm ne "NULL"} {
+                set old [lindex [$bterm getBPins] 0]
+                set shape [lindex [$old getBoxes] 0]
+                set layer [$shape getTechLayer]
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] left bottom right top
+                odb::dbBPin_destroy $old
+                set moved [odb::dbBPin_create $bterm]
+                odb::dbBox_create $moved $layer [expr {$left + 160}] $bottom [expr {$right + 160}] $top
+                $moved setPlacementStatus PLACED
+                puts "break: pin $moved_pin moved 0.16 um east"
+            }
+        } else {
+            foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm $moved_pin] ne "NULL" ? [$inst getMaster] : [continue]}}]] {
+                set mpin [lindex [[$master findMTerm $moved_pin] getMPins] 0]
+                set shape [lindex [$mpin getGeometry] 0]
+                odb::dbBox_create $mpin [$shape getTechLayer] [expr {[$shape xMin] + 320}] [$shape yMin] [expr {[$shape xMax] + 320}] [$shape yMax]
+                puts "break: pin $moved_pin of [$master getName] given a second shape 0.32 um east, its centre 0.16 um east"
+            }
+        }
+    }
 
     # Move one partition pin, or one partition in the chip, 0.16 um off the tracks when asked
     # The move is made in memory only, as the check's planted fault.
@@ -371,7 +538,9 @@ foreach level $levels {
     }
     ::check [expr {$intruding == 0}] "$level: no cell row inside a macro halo ($intruding)"
 
-    lassign [::contents $block $micron] cell_area macro_area row_area flops
+    lassign [::contents $block $micron] cell_area macro_area row_area flops spare_area
+    set layout_cells $cell_area
+    set cell_area [::placed_cells $level $cell_area $spare_area]
     if {$partition && $quad} {
         # Check the quad partition's macro places: both top-row macros in the north corners, the
         # codeword buffer at the east end above the read port's band
@@ -445,6 +614,45 @@ foreach level $levels {
         set largest [expr {[llength $offsets] ? [tcl::mathfunc::max {*}$offsets] / double($micron) : "none"}]
         ::check [expr {[llength $offsets] && ![llength $off_track]}] \
             "$level: [llength $offsets] pins on the vertical tracks, largest offset $largest um [join [lrange $off_track 0 4] {, }]"
+
+        # Check each new pin: on the south edge, in one run with the other cfg_* pins along the edge, and on a
+        # vertical track both where it stands (R0 and MX copies) and mirrored about the outline's middle (MY and R180)
+        set order [lsort -real -index 1 [lmap bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            list [$bterm getName] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }]]
+        foreach name $new_pins {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                ::check 0 "$level: new pin $name exists"
+                continue
+            }
+            set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            lassign [::box $shape $micron] left bottom right top
+            set side [::edge [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] $die]
+            set places [lsearch -all -glob [lmap item $order {lindex $item 0}] {cfg_*}]
+            set run [expr {[llength $places] && [lindex $places end] - [lindex $places 0] + 1 == [llength $places]}]
+            set neighbours [lmap index $places {lindex $order $index 0}]
+            ::check [expr {$side eq "bottom" && $run && $name in $neighbours}] \
+                "$level: new pin $name on the $side edge, the cfg_* pins in one run along it ([llength $places] pins, [lindex $neighbours 0] to [lindex $neighbours end])"
+            set tracks [::vertical_tracks $block [$shape getTechLayer]]
+            if {![llength $tracks]} {
+                ::check 0 "$level: new pin $name on a layer with vertical tracks"
+                continue
+            }
+            lassign $tracks origin step
+            set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set outline [$block getDieArea]
+            set mirrored [expr {[$outline xMin] + [$outline xMax] - $centre}]
+            set offset [::track_offset $centre $origin $step]
+            set mirrored_offset [::track_offset $mirrored $origin $step]
+            ::check [expr {$offset == 0 && $mirrored_offset == 0}] [format \
+                "%s: new pin %s on a vertical track at x %.2f um (offset %s um) and mirrored at x %.2f um (offset %s um)" \
+                $level $name [expr {$centre / double($micron)}] [expr {$offset / double($micron)}] \
+                [expr {$mirrored / double($micron)}] [expr {$mirrored_offset / double($micron)}]]
+        }
+
         set width [expr {$die_right - $die_left}]
         set height [expr {$die_top - $die_bottom}]
         set sites [expr {$width / 0.48}]
@@ -495,16 +703,20 @@ foreach level $levels {
         # Check the density of the logic rows and of the whole outline
         set logic [expr {$cell_area / $row_area}]
         set limit [expr {[dict get $config FEC_LOGIC_DENSITY] + 0.02}]
-        ::check [expr {$logic <= $limit}] [format "%s: logic rows at %.1f%% density, at most %.0f%%" $level [expr {100 * $logic}] [expr {100 * $limit}]]
+        set detail [expr {$layout_cells != $cell_area ? [format " (%.1f%% in the layout checked)" [expr {100 * $layout_cells / $row_area}]] : ""}]
+        ::check [expr {$logic <= $limit}] [format "%s: logic rows at %.1f%% density%s, at most %.0f%%" $level [expr {100 * $logic}] $detail [expr {100 * $limit}]]
         set outline_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
         puts [format "%s: utilization %.1f%% of the outline (%.0f um2 of cells, %.0f um2 of macros)" \
             $level [expr {100 * ($cell_area + $macro_area) / $outline_area}] $cell_area $macro_area]
 
         # Check the one scan chain
+        set share [::scan_share $block $level]
         set scan_in [[$block findBTerm scan_in] getNet]
         lassign [::trace_chain $block $scan_in] length last end_net
         set ends_out [::reaches_port $end_net scan_out 8]
-        ::check [expr {$length == $flops && $ends_out}] "$level: one chain from scan_in to scan_out through all $flops scan flip-flops ($length)"
+        set faults [::off_chain $share]
+        ::check [expr {$length == [llength $share] && $ends_out && ![llength $faults]}] \
+            "$level: one chain from scan_in to scan_out through all [llength $share] scan flip-flops ($length)[join [lmap fault $faults {string cat ", " $fault}] {}]"
         ::check [expr {![string match *stage_first* $last]}] "$level: the chain does not end on a synchronizer's first stage"
     } else {
         # Check the pads: 16 on each edge, named for that edge, in the order of their names
@@ -639,6 +851,23 @@ foreach level $levels {
                 set largest [expr {[llength $offsets] ? [tcl::mathfunc::max {*}$offsets] / double($micron) : "none"}]
                 ::check [expr {[llength $offsets] && ![llength $off_track]}] \
                     "$level: [$inst getName] [$inst getOrient], [llength $offsets] pins on the vertical tracks, largest offset $largest um [join [lrange $off_track 0 4] {, }]"
+
+                # Check each new pin of this copy on its own
+                foreach name $new_pins {
+                    set iterm [$inst findITerm $name]
+                    if {$iterm eq "NULL"} {
+                        ::check 0 "$level: [$inst getName] has the new pin $name"
+                        continue
+                    }
+                    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+                    set tracks [::vertical_tracks $block $layer]
+                    set pin_box [$iterm getBBox]
+                    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                    set offset [expr {[llength $tracks] ? [::track_offset $centre {*}$tracks] : "none"}]
+                    ::check [expr {$offset eq "0"}] [format "%s: %s %s, new pin %s on a vertical track at x %.2f um (offset %s um)" \
+                        $level [$inst getName] [$inst getOrient] $name [expr {$centre / double($micron)}] \
+                        [expr {$offset eq "none" ? "none, no tracks" : $offset / double($micron)}]]
+                }
             }
         } else {
             set spacing [dict get $config FEC_CHANNEL_SPACING]
@@ -662,10 +891,22 @@ foreach level $levels {
         set channel_area [expr {[dict get $channel_contents cell_area_um2] + [dict get $channel_contents macro_area_um2]}]
         set all [expr {($cell_area + [llength $channels] * $channel_area) / $core_area}]
         set target [dict get $config FEC_UTILIZATION]
-        ::check [expr {abs($all - $target) <= 0.025}] [format "%s: %.1f%% of the core over all levels, target %.0f%% within 2.5 points" \
-            $level [expr {100 * $all}] [expr {100 * $target}]]
+        set spares [expr {$spare_area + [llength $channels] * ([dict exists $channel_contents spare_area_um2] ? [dict get $channel_contents spare_area_um2] : 0)}]
+        set notes {}
+        if {$spares > 0} {
+            lappend notes [format "spare cells %.0f um2 or %.2f points" $spares [expr {100 * $spares / $core_area}]]
+        }
+        if {[dict exists $channel_contents layout_cell_area_um2] && $layout_cells != $cell_area} {
+            set layout_all [expr {($layout_cells + [llength $channels] * ([dict get $channel_contents layout_cell_area_um2]
+                + [dict get $channel_contents macro_area_um2])) / $core_area}]
+            lappend notes [format "%.1f%% in the layouts checked" [expr {100 * $layout_all}]]
+        }
+        set detail [expr {[llength $notes] ? " ([join $notes {, }])" : ""}]
+        ::check [expr {abs($all - $target) <= 0.025}] [format "%s: %.1f%% of the core over all levels%s, target %.0f%% within 2.5 points" \
+            $level [expr {100 * $all}] $detail [expr {100 * $target}]]
 
         # Check the chains through the channels, balanced within 10%
+        set share [::scan_share $block $level]
         set lengths {}
         set chain_channels {}
         set chain_count 0
@@ -693,8 +934,9 @@ foreach level $levels {
         set shortest [tcl::mathfunc::min {*}$lengths]
         set longest [tcl::mathfunc::max {*}$lengths]
         ::check [expr {$longest <= 1.1 * $shortest}] "$level: chains balanced within 10% ($lengths)"
-        ::check [expr {[tcl::mathop::+ {*}$lengths] == $flops + [llength $channels] * [dict get $channel_contents scan_flops]}] \
-            "$level: every scan flip-flop is on a chain"
+        set faults [::off_chain $share]
+        ::check [expr {[tcl::mathop::+ {*}$lengths] == [llength $share] + [llength $channels] * [dict get $channel_contents scan_flops]
+            && ![llength $faults]}] "$level: every scan flip-flop is on a chain[join [lmap fault $faults {string cat ", " $fault}] {}]"
         if {$quad} {
             set names [lsort [lmap inst $channels {string map {\\ {}} [$inst getName]}]]
             ::check [expr {[lsort $chain_channels] eq $names}] "$level: every channel on exactly one chain"

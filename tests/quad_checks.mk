@@ -41,18 +41,38 @@ QUAD_CHECK_VARS = XCHECK_DESIGN=designs/clarion_fec_quad.json XCHECK_BUILD=$(QUA
 # Floorplan, pins, tracks, keep-outs, chains, routing layers and bonding of both placed quad levels
 # QUAD_FLOORPLAN_BREAK=1 moves one partition pin, and in the chip channel 1, 0.16 um off the tracks in
 # memory. BONDING_BREAK=1 swaps leads 2 and 3 in a copy of the bonding table, as check-bonding does.
+# A layout without a placement of its own is checked in its final databases (QUAD_FLOORPLAN_CHANNEL and
+# QUAD_FLOORPLAN_CHIP), and QUAD_FLOORPLAN_FIGURES then names the partition database whose cells, macros
+# and chain the chip's figures count in place of the placed contents. QUAD_FLOORPLAN_PINS names pins that
+# an ECO adds to the partition, each checked on the south edge among the cfg_* pins and on a vertical
+# track in every copy, and QUAD_FLOORPLAN_BREAK=2 moves the first of them 0.16 um off its track in memory.
+# QUAD_FLOORPLAN_PLACED_CHANNEL and QUAD_FLOORPLAN_PLACED_CHIP name the placed databases whose cells, with
+# the spare cells of the layouts checked, count for density and utilization. The chains take the off-chain
+# lists of the scan checks (SCAN_CHANNEL_OFF_CHAIN, SCAN_CHIP_OFF_CHAIN).
 QUAD_FLOORPLAN_BREAK ?= 0
+QUAD_FLOORPLAN_CHANNEL ?= $(QUAD_PLACED_CHANNEL)
+QUAD_FLOORPLAN_CHIP ?= $(QUAD_PLACED_CHIP)
+QUAD_FLOORPLAN_FIGURES ?=
+QUAD_FLOORPLAN_PINS ?=
+QUAD_FLOORPLAN_PLACED_CHANNEL ?=
+QUAD_FLOORPLAN_PLACED_CHIP ?=
+QUAD_FLOORPLAN_BUILD ?= $(QUAD_CHECKS)
 .PHONY: quad-floorplan
 quad-floorplan:
-	mkdir -p $(QUAD_CHECKS)
+	mkdir -p $(QUAD_FLOORPLAN_BUILD)
 	if [ "$(BONDING_BREAK)" = 1 ]; then \
 	  sed -e 's/u_pad_w14_sym_tag1/SWAP/; s/u_pad_w13_sym_tag0/u_pad_w14_sym_tag1/; s/SWAP/u_pad_w13_sym_tag0/' \
-	    doc/bonding.rst > $(QUAD_CHECKS)/bonding.rst; \
+	    doc/bonding.rst > $(QUAD_FLOORPLAN_BUILD)/bonding.rst; \
 	else \
-	  cp doc/bonding.rst $(QUAD_CHECKS)/bonding.rst; \
+	  cp doc/bonding.rst $(QUAD_FLOORPLAN_BUILD)/bonding.rst; \
 	fi
-	FEC_BONDING=$(CURDIR)/$(QUAD_CHECKS)/bonding.rst FEC_CHECK_BREAK=$(QUAD_FLOORPLAN_BREAK) \
-	  FEC_CHECK_ODB_fec_channel_quad=$(CURDIR)/$(QUAD_PLACED_CHANNEL) FEC_CHECK_ODB_clarion_fec_quad=$(CURDIR)/$(QUAD_PLACED_CHIP) \
+	FEC_BONDING=$(abspath $(QUAD_FLOORPLAN_BUILD))/bonding.rst FEC_CHECK_BREAK=$(QUAD_FLOORPLAN_BREAK) \
+	  FEC_CHECK_ODB_fec_channel_quad=$(abspath $(QUAD_FLOORPLAN_CHANNEL)) FEC_CHECK_ODB_clarion_fec_quad=$(abspath $(QUAD_FLOORPLAN_CHIP)) \
+	  $(if $(QUAD_FLOORPLAN_FIGURES),FEC_CHECK_CHANNEL_ODB=$(abspath $(QUAD_FLOORPLAN_FIGURES))) FEC_CHECK_PINS="$(QUAD_FLOORPLAN_PINS)" \
+	  FEC_CHECK_OFF_CHAIN_fec_channel_quad=$(abspath $(SCAN_CHANNEL_OFF_CHAIN)) \
+	  FEC_CHECK_OFF_CHAIN_clarion_fec_quad=$(abspath $(SCAN_CHIP_OFF_CHAIN)) \
+	  FEC_CHECK_PLACED_fec_channel_quad=$(abspath $(QUAD_FLOORPLAN_PLACED_CHANNEL)) \
+	  FEC_CHECK_PLACED_clarion_fec_quad=$(abspath $(QUAD_FLOORPLAN_PLACED_CHIP)) \
 	  FEC_CHECK_LEVELS="fec_channel_quad clarion_fec_quad" $(OPENROAD) -no_init -exit $(FLOW_DIR)/check_floorplan.tcl
 
 # The project's checks on the quad levels' final layouts, each run even where another fails

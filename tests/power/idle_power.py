@@ -98,6 +98,31 @@ def read_partitions(path):
     return partitions
 
 
+def read_spares(path):
+    """Return the spare cells (spare_*) of the analysis by owner, the chip or a partition instance, and their
+    leakage and total power in milliwatts."""
+    owners = collections.Counter()
+    leakage = 0.0
+    total = 0.0
+    with open(path) as cells:
+        for line in cells:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            owner, _, leaf = fields[0].replace("\\", "").rpartition("/")
+            if leaf.startswith("spare_"):
+                owners[owner or "chip"] += 1
+                leakage += float(fields[4]) * 1e3
+                total += float(fields[5]) * 1e3
+    return owners, leakage, total
+
+
+def count_spares(path):
+    """Return the number of spare cells in a netlist."""
+    with open(path) as netlist:
+        return len(re.findall(r"^\s*sg13g2_\w+\s+\\?spare_\S*\s*\(", netlist.read(), re.M))
+
+
 COUNTS = {1: "one", 2: "two", 3: "three", 4: "four"}
 
 
@@ -107,6 +132,8 @@ def main():
     parser.add_argument("workload")
     parser.add_argument("--channels", type=int, default=0,
                         help="check that the workload loads this many partition instances, each to a share of the busiest")
+    parser.add_argument("--netlists", nargs=2, metavar=("CHIP", "PARTITION"),
+                        help="check that every spare cell of the chip and partition netlists is in both analyses")
     arguments = parser.parse_args()
 
     idle = read_groups(arguments.idle)
@@ -138,6 +165,25 @@ def main():
     for tree, power in idle_trees.most_common():
         print(f"idle_power:   {tree:<44} {power:8.3f} {workload_trees[tree]:9.3f}")
 
+    # Check that the analyses hold every spare cell, whose leakage counts in both windows
+    spares_found = True
+    if arguments.netlists:
+        chip_spares, channel_spares = (count_spares(path) for path in arguments.netlists)
+        for window, path in (("idle", arguments.idle), ("workload", arguments.workload)):
+            owners, leakage, total = read_spares(path + ".cells")
+            partitions = sorted(set(workload_partitions) | {owner for owner in owners if owner != "chip"})
+            wrong = [owner for owner in ["chip"] + partitions
+                     if owners[owner] != (chip_spares if owner == "chip" else channel_spares)]
+            if not chip_spares and not channel_spares and not owners:
+                print(f"idle_power: {window}, no spare cells in the netlists or the analysis")
+                continue
+            print(f"idle_power: {window}, spare cells analysed: {owners['chip']} of the chip netlist's {chip_spares}, "
+                  f"{', '.join(str(owners[name]) for name in partitions)} of the partition netlist's {channel_spares} in "
+                  f"its instances; their leakage {leakage:.4f} mW, all their power {total:.4f} mW")
+            if wrong:
+                print(f"idle_power: {window}, spare cells missing from the analysis in {', '.join(wrong)}")
+                spares_found = False
+
     # Judge the ratios against the limit
     standard_ratio = idle["Standard cells"] / workload["Standard cells"]
     all_ratio = idle["Total"] / workload["Total"]
@@ -162,7 +208,7 @@ def main():
         if count != arguments.channels:
             print(f"idle_power: {count} partition instances, not {arguments.channels}")
             loaded = False
-    if standard_ratio <= LIMIT and all_ratio < LIMIT and loaded:
+    if standard_ratio <= LIMIT and all_ratio < LIMIT and loaded and spares_found:
         print("idle_power: PASS")
         return 0
     print("idle_power: FAIL")

@@ -125,7 +125,7 @@ done
 
 # Compare the windows
 python3 tests/power/idle_power.py "$build/idle/power.json" "$build/workload/power.json" ${IDLE_CHANNELS:+--channels $IDLE_CHANNELS} \
-  > "$build/summary.log" 2>&1
+  --netlists "$chip_netlist" "$channel_netlist" > "$build/summary.log" 2>&1
 status=$?
 cat "$build/summary.log"
 grep -qE "^idle_power: (PASS|FAIL)$" "$build/summary.log" || fail "no verdict from the comparison"

@@ -149,7 +149,8 @@ def read_shapes(path):
 
 def parse_contents(fields):
     return {"cells": int(fields[2]), "cell_area": float(fields[3]), "macros": int(fields[4]),
-            "macro_area": float(fields[5]), "core_area": float(fields[6])}
+            "macro_area": float(fields[5]), "core_area": float(fields[6]),
+            "spares": int(fields[7]), "spare_area": float(fields[8])}
 
 
 def read_contents(path):
@@ -445,15 +446,29 @@ def main():
                     judge(ratio <= 1.0, f"{level} {net} {layer}: worst {ratio:.3f} of the limit, {text}")
 
         # Judge utilization over all levels, placed and routed
-        for stage, chip, channel in (("placed", read_contents(args.chip_placed), read_contents(args.channel_placed)),
+        # Spare cells only fill free sites of a routed layout, so a placed database without them counts the
+        # routed layout's spares.
+        placed = {"chip": read_contents(args.chip_placed), "partition": read_contents(args.channel_placed)}
+        for level, figures in placed.items():
+            spares = contents[level]
+            if not figures["spares"] and spares["spares"]:
+                placed[level] = dict(figures, cells=figures["cells"] + spares["spares"],
+                                     cell_area=figures["cell_area"] + spares["spare_area"],
+                                     spares=spares["spares"], spare_area=spares["spare_area"])
+                say(f"{level}: the placed database holds no spare cells, so the routed layout's {spares['spares']} "
+                    f"({spares['spare_area']:.0f} um2) count in the placed figure")
+        for stage, chip, channel in (("placed", placed["chip"], placed["partition"]),
                                      ("routed", contents["chip"], contents["partition"])):
             count = chip["macros"]
             content = chip["cell_area"] + count * (channel["cell_area"] + channel["macro_area"])
             percent = 100.0 * content / chip["core_area"]
+            spare_area = chip["spare_area"] + count * channel["spare_area"]
+            spares = (f", of which spare cells {spare_area:.0f} um2 ({chip['spares']} and {count} x {channel['spares']}, "
+                      f"{100.0 * spare_area / chip['core_area']:.2f} points)" if spare_area else "")
             judge(abs(percent - args.utilization_pct) <= args.utilization_points,
                   f"{stage} utilization over all levels {percent:.2f}%: chip cells {chip['cell_area']:.0f} um2 "
                   f"({chip['cells']}) and {count} x (partition cells {channel['cell_area']:.0f} um2 ({channel['cells']}) "
-                  f"and SRAMs {channel['macro_area']:.0f} um2) in a core of {chip['core_area']:.0f} um2, "
+                  f"and SRAMs {channel['macro_area']:.0f} um2) in a core of {chip['core_area']:.0f} um2{spares}, "
                   f"{args.utilization_pct:g}% within {args.utilization_points:g} points")
     except (CheckError, OSError) as error:
         print(f"FAIL {error}", flush=True)

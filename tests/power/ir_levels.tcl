@@ -138,10 +138,13 @@ foreach name [split $::env(IR_NETS) ,] {
 }
 
 # Sum the standard cells and macros as the floorplan check does, without fill and decap (CORE SPACER)
+# The spare cells (spare_*) count as cells and are summed apart as well.
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
 set macros 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
@@ -151,10 +154,15 @@ foreach inst [$block getInsts] {
     } elseif {[string match CORE* [$master getType]] && ![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     }
 }
 set core [$block getCoreArea]
-puts $out [format "contents\tcells\t%d\t%.4f\t%d\t%.4f\t%.4f" $cells $cell_area $macros $macro_area \
-    [expr {[$core dx] * double([$core dy]) / $micron / $micron}]]
+puts $out [format "contents\tcells\t%d\t%.4f\t%d\t%.4f\t%.4f\t%d\t%.4f" $cells $cell_area $macros $macro_area \
+    [expr {[$core dx] * double([$core dy]) / $micron / $micron}] $spares $spare_area]
 close $out
-puts [format "ir_levels: %d cells of %.1f um2, %d macros of %.1f um2, written to %s" $cells $cell_area $macros $macro_area $out_path]
+puts [format "ir_levels: %d cells of %.1f um2 (%d spare cells of %.1f um2), %d macros of %.1f um2, written to %s" \
+    $cells $cell_area $spares $spare_area $macros $macro_area $out_path]

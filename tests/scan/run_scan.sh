@@ -62,14 +62,51 @@ if [ "$broken" = 2 ]; then
   fi
 fi
 
+# Leave one more flip-flop off the chains and off the lists in a copy, when asked
+# SCAN_BREAK=3 works on the partition, the first block netlist or else the netlist, and SCAN_BREAK=4 on the
+# netlist itself. A list with an entry loses its first entry in the copy; without one, the first unused
+# spare's clock is moved from its tie to a register's clock net in a copy of the netlist.
+off_chain=${SCAN_OFF_CHAIN:-}
+block_off_chain=${SCAN_BLOCK_OFF_CHAIN:-}
+if [ "$broken" = 3 ] || [ "$broken" = 4 ]; then
+  first=${blocks%% *}
+  if [ "$broken" = 3 ] && [ -n "$first" ]; then
+    target=$first
+    list=$block_off_chain
+  else
+    target=$netlist
+    list=$off_chain
+  fi
+  if [ -n "$list" ] && grep -qv -e '^\s*#' -e '^\s*$' "$list" 2> /dev/null; then
+    dropped=$(grep -v -e '^\s*#' -e '^\s*$' "$list" | head -1 | awk '{ print $1 }')
+    awk -v name="$dropped" '$1 == name && !done { done = 1; next } { print }' "$list" > "$build/off_chain.txt"
+    echo "scan: planted fault, $dropped dropped from a copy of $list in $build/off_chain.txt"
+    if [ "$target" = "$netlist" ]; then
+      off_chain=$build/off_chain.txt
+    else
+      block_off_chain=$build/off_chain.txt
+    fi
+  else
+    python3 tests/scan/untie_spare.py "$target" "$build/untied.v" || fail "could not take a spare's clock off its tie"
+    if [ "$target" = "$netlist" ]; then
+      netlist=$build/untied.v
+    else
+      blocks="$build/untied.v${blocks#"$first"}"
+    fi
+  fi
+fi
+
 # Write the bench from the netlist's ports and the chain list, before a tied link
-tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" $blocks || fail "bench not written"
+SCAN_OFF_CHAIN=$off_chain SCAN_BLOCK_OFF_CHAIN=$block_off_chain \
+  tclsh tests/scan/scan_bench.tcl "$netlist" "$top" "$chains" "$build/scan_tb.sv" $blocks || fail "bench not written"
 
 # Tie the middle flip-flop's scan input low in a copy, when asked
+# The spares' scan inputs are tied already, so they are not counted.
 if [ "$broken" = 1 ]; then
-  total=$(grep -c "\.SCD(" "$netlist")
+  total=$(awk '/^ *sg13g2_/ { spare = ($2 ~ /^\\?spare_/) } /\.SCD\(/ && !spare { count++ } END { print count + 0 }' "$netlist")
   middle=$(( total / 2 ))
-  awk -v middle="$middle" '/\.SCD\(/ { count++; if (count == middle) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } } { print }' \
+  awk -v middle="$middle" '/^ *sg13g2_/ { spare = ($2 ~ /^\\?spare_/) }
+    /\.SCD\(/ && !spare { count++; if (count == middle) { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } } { print }' \
     "$netlist" > "$build/broken.v"
   echo "scan: planted fault, SCD of scan flip-flop $middle of $total tied low in $build/broken.v"
   grep -q "\.SCD(1'b0)" "$build/broken.v" || fail "could not break a link"

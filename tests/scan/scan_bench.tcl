@@ -16,6 +16,126 @@ proc module_body {text name} {
     return [string range $body 0 [string first "\nendmodule" $body]]
 }
 
+# Read the cells of a module and the pins on each of its nets
+# A spare flip-flop (named spare_*) whose clock sits on a tie cell or a constant is an unused spare.
+proc read_module {name body} {
+    set cells {}
+    set loads {}
+    set flops {}
+    set ties {}
+    foreach statement [split $body ";"] {
+        set statement [string trim $statement]
+        if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+            dict set cells "assign $target" [list assign [dict create A $source X $target]]
+            dict lappend loads $source [list "assign $target" A]
+            continue
+        }
+        if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> cell inst connections] || $cell eq "module"} {
+            continue
+        }
+        set pins {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
+            dict set pins $pin $net
+            if {$net ne ""} {
+                dict lappend loads $net [list $inst $pin]
+            }
+        }
+        dict set cells $inst [list $cell $pins]
+        if {[regexp {^sg13g2_sdf} $cell]} {
+            lappend flops $inst
+        } elseif {[regexp {^sg13g2_tie(lo|hi)$} $cell]} {
+            foreach pin {L_LO L_HI} {
+                if {[dict exists $pins $pin]} {
+                    dict set ties [dict get $pins $pin] 1
+                }
+            }
+        }
+    }
+    set spares {}
+    foreach inst $flops {
+        set pins [lindex [dict get $cells $inst] 1]
+        set clock [expr {[dict exists $pins CLK] ? [dict get $pins CLK] : ""}]
+        if {[string match spare_* [string trimleft $inst \\]] && ([dict exists $ties $clock] || [regexp {^1'b[01]$} $clock])} {
+            lappend spares [string trimleft $inst \\]
+        }
+    }
+    dict set ::modules $name [dict create cells $cells loads $loads flops [llength $flops] \
+        names [lmap inst $flops {string trimleft $inst \\}] spares $spares listed {} required {}]
+}
+
+# Read a list of flip-flops left off the chains, one instance name and its reason a line
+proc read_off_list {path} {
+    set listed {}
+    if {$path eq ""} {
+        return $listed
+    }
+    if {![file exists $path]} {
+        puts "scan_bench: missing list $path"
+        exit 1
+    }
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
+            puts "scan_bench: $path gives no reason in '$line'"
+            exit 1
+        }
+        set name [string trimleft $name \\]
+        if {[dict exists $listed $name]} {
+            puts "scan_bench: $path lists $name twice"
+            exit 1
+        }
+        dict set listed $name $reason
+    }
+    close $handle
+    return $listed
+}
+
+# Set aside a module's unused spares and listed flip-flops, and keep the rest as the chains' share
+proc sort_flops {module path} {
+    set names [dict get $::modules $module names]
+    set spares [dict get $::modules $module spares]
+    set listed [read_off_list $path]
+    foreach name [dict keys $listed] {
+        if {$name ni $names} {
+            puts "scan_bench: $path lists $name, which is no scan flip-flop of $module"
+            exit 1
+        }
+        if {$name in $spares} {
+            puts "scan_bench: $path lists $name, an unused spare of $module with its clock tied"
+            exit 1
+        }
+    }
+    set apart {}
+    foreach name $spares {
+        dict set apart $name 1
+    }
+    set required [lmap name $names {expr {[dict exists $apart $name] || [dict exists $listed $name] ? [continue] : $name}}]
+    dict set ::modules $module listed [dict keys $listed]
+    dict set ::modules $module required $required
+    puts "scan_bench: $module has [llength $names] scan flip-flops: [llength $spares] unused spares with their clock tied,\
+        [dict size $listed] left off the chains as listed[expr {$path eq "" ? "" : " in $path"}], [llength $required] for the chains"
+}
+
+# Check that the chains hold a module's share and none of its listed flip-flops
+proc check_share {module} {
+    set on [expr {[dict exists $::on_chain $module] ? [dict get $::on_chain $module] : {}}]
+    set off [lmap name [dict get $::modules $module required] {expr {[dict exists $on $name] ? [continue] : $name}}]
+    if {[llength $off]} {
+        puts "scan_bench: [llength $off] scan flip-flops of $module are on no chain and neither unused spares nor listed:\
+            [join [lrange $off 0 4] {, }]"
+        exit 1
+    }
+    set wrong [lmap name [dict get $::modules $module listed] {expr {[dict exists $on $name] ? $name : [continue]}}]
+    if {[llength $wrong]} {
+        puts "scan_bench: listed as left off but on a chain in $module: [join [lrange $wrong 0 4] {, }]"
+        exit 1
+    }
+}
+
 # Read the top's ports and count its scan flip-flops
 set handle [open $netlist]
 set text "\n[read $handle]"
@@ -31,6 +151,12 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
 }
 set flops [regexp -all -line {^\s*sg13g2_sdf\w+\s+\S+\s*\(} $body]
 puts "scan_bench: $top has [llength $ports] ports and $flops scan flip-flops"
+set modules {}
+set on_chain {}
+read_module $top $body
+sort_flops $top [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : ""}]
+set share [llength [dict get $modules $top required]]
+set apart [expr {$flops - $share}]
 
 # Read the chain list
 set clocks {}
@@ -55,8 +181,9 @@ foreach line [split [read $handle] \n] {
         }
         chain {
             lassign $line - scan_in scan_out length
+            # Trace the chain where some flip-flops stay off it, so that the right ones are found on it
             if {$length eq "all"} {
-                set length $flops
+                set length [expr {$apart ? "trace" : $share}]
             }
             if {$length ne "trace" && (![string is integer -strict $length] || $length < 1)} {
                 puts "scan_bench: bad chain length in '$line'"
@@ -82,36 +209,6 @@ foreach name [concat $clocks [dict keys $settings] [lmap chain $chain_list {regs
         puts "scan_bench: $top has no port $name"
         exit 1
     }
-}
-
-# Read the cells of a module and the pins on each of its nets
-proc read_module {name body} {
-    set cells {}
-    set loads {}
-    set flops 0
-    foreach statement [split $body ";"] {
-        set statement [string trim $statement]
-        if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
-            dict set cells "assign $target" [list assign [dict create A $source X $target]]
-            dict lappend loads $source [list "assign $target" A]
-            continue
-        }
-        if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> cell inst connections] || $cell eq "module"} {
-            continue
-        }
-        set pins {}
-        foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
-            dict set pins $pin $net
-            if {$net ne ""} {
-                dict lappend loads $net [list $inst $pin]
-            }
-        }
-        dict set cells $inst [list $cell $pins]
-        if {[regexp {^sg13g2_sdf} $cell]} {
-            incr flops
-        }
-    }
-    dict set ::modules $name [dict create cells $cells loads $loads flops $flops]
 }
 
 # Cells that a chain may pass between two registers: cell, input pins, output pin, inversion
@@ -202,6 +299,7 @@ proc trace_chain {module start end} {
         }
         dict set visited $inst 1
         if {$kind eq "flop"} {
+            dict set ::on_chain $module [string trimleft $inst \\] 1
             incr count
             incr own
             continue
@@ -219,7 +317,6 @@ proc trace_chain {module start end} {
 }
 
 # Count the traced chains from the netlists, the blocks' own chains included
-set modules {}
 set block_chains {}
 if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
     foreach path $block_netlists {
@@ -233,9 +330,9 @@ if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
         foreach {- name} [regexp -all -inline -line {^module\s+(\w+)\s*\(} $block_text] {
             read_module $name [module_body $block_text $name]
             puts "scan_bench: read block $name from $path"
+            sort_flops $name [expr {[info exists ::env(SCAN_BLOCK_OFF_CHAIN)] ? $::env(SCAN_BLOCK_OFF_CHAIN) : ""}]
         }
     }
-    read_module $top $body
     set traced {}
     set every_chain_traced [expr {[lsearch -not -exact [lmap chain $chain_list {lindex $chain 2}] trace] < 0}]
     set on_chains 0
@@ -265,33 +362,38 @@ if {"trace" in [lmap chain $chain_list {lindex $chain 2}]} {
     set chain_list $traced
 
     # Check that the traced chains hold every scan flip-flop of the top
-    if {$every_chain_traced && $on_chains != $flops} {
-        puts "scan_bench: the chains hold $on_chains of the $flops scan flip-flops of $top"
+    if {$every_chain_traced} {
+        check_share $top
+    }
+    if {$every_chain_traced && $on_chains != $share} {
+        puts "scan_bench: the chains hold $on_chains of the $share scan flip-flops of $top"
         exit 1
     }
 
     # Check, when the chain list asks, that the chains hold every scan flip-flop of the blocks too,
     # each block instance on one chain and each block's chain through all its own scan flip-flops
     if {$count_blocks} {
-        set total $flops
+        set total $share
         set instances {}
         set per_block {}
         dict for {inst entry} [dict get $::modules $top cells] {
             set cell [lindex $entry 0]
             if {[dict exists $::modules $cell] && $cell ne $top} {
-                incr total [dict get $::modules $cell flops]
+                incr total [llength [dict get $::modules $cell required]]
                 lappend instances [string trimleft $inst \\]
-                dict set per_block $cell [dict get $::modules $cell flops]
+                dict set per_block $cell [llength [dict get $::modules $cell required]]
             }
         }
         set passed [lsort [lmap item $chained_blocks {regsub { \(\d+\)$} $item {}}]]
         set length_sum [tcl::mathop::+ {*}[lmap chain $chain_list {lindex $chain 2}]]
-        puts "scan_bench: the chains hold $length_sum of the $total scan flip-flops of $top ($flops own) and its\
+        puts "scan_bench: the chains hold $length_sum of the $total scan flip-flops of $top ($share own) and its\
             [llength $instances] block instances ([join [lmap {cell count} $per_block {format "%s %d each" $cell $count}] {, }])"
         foreach cell [dict keys $::block_chains] {
             set inner [lindex [dict get $::block_chains $cell] 0]
-            if {$inner != [dict get $::modules $cell flops]} {
-                puts "scan_bench: the chain of $cell holds $inner of its [dict get $::modules $cell flops] scan flip-flops"
+            check_share $cell
+            set wanted [llength [dict get $::modules $cell required]]
+            if {$inner != $wanted} {
+                puts "scan_bench: the chain of $cell holds $inner of its $wanted scan flip-flops"
                 exit 1
             }
         }
