@@ -521,7 +521,7 @@ released specification and release 2.0's netlist before its fix was decided.
      - bench cases that write ``AHEAD_OFF`` with every channel idle and then
        start traffic, and that reset the ring alone after a write; the ECO
        scripts' clock-gate and reset queries
-     - open
+     - passes in the trial builds (bench run ``ahead_off`` on both ECO configurations and in their gate-level runs; ``ECO2_BREAK=clock`` and ``reset`` stop the chip's ECO)
    * - M2
      - One row of clusters 170 um apart along a strip about 250 um high
        leaves a cell 151 um from the nearest cluster, and 20 clusters leave
@@ -533,7 +533,7 @@ released specification and release 2.0's netlist before its fix was decided.
      - the spare-cell report of each level (largest distance from a
        standard cell to its nearest cluster, share of each kind that ECO 2
        uses within 200 um of the logic it changes)
-     - open
+     - partly met: partition 120.0 um, 37 chip clusters within 200 um of ring and control; 45 chip cells in the core's edge rows up to 908.9 um from a cluster (``tb/pending``, ``spare-chip-edge-rows``)
    * - M3
      - Placing clusters into filler sites changes Activ, GatPoly, the
        implants, contacts and Metal1, so release 2.1 needs new base masks.
@@ -542,7 +542,7 @@ released specification and release 2.0's netlist before its fix was decided.
        metal-only rule is measured against it.
      - the frozen check of the spare levels against release 2.0's databases,
        and of the ECO levels against the spare base with the base layers kept
-     - open
+     - passes in the trial builds (frozen check of all four levels)
    * - M4
      - Claimed: the partition's locked limits would hold release 1.0's
        outline. They hold no outline or die goal (as Q3 found).
@@ -550,7 +550,7 @@ released specification and release 2.0's netlist before its fix was decided.
      - None needed.
      - ``signoff run --only lock`` on the spare and ECO partition
        configurations
-     - open
+     - passes (``lock`` in the sign-off runs of ``fec_channel_quad_spare`` and ``fec_channel_quad_eco``)
    * - M5
      - About 32 spare flip-flops in each partition and about 70 in the chip
        sit on no chain, so the scan check that compares the flip-flops on
@@ -561,7 +561,7 @@ released specification and release 2.0's netlist before its fix was decided.
        record lists it as left off.
      - the scan check on the spare and ECO layouts, seen to fail on an
        unlisted flip-flop off every chain
-     - open
+     - passes on both steps' layouts; ``SCAN_BREAK=3`` and ``4`` fail
    * - M6
      - On the 170 um grid four to six clusters lie within 200 um of a point,
        so 8 to 12 multiplexers. A 12-bit select of the first depth built as
@@ -576,7 +576,7 @@ released specification and release 2.0's netlist before its fix was decided.
      - the spare-cell report on the ECO layouts (share per kind within 200
        um), and the ECO scripts' half-use count, seen to stop on a limit one
        lower
-     - open
+     - passes (2 of 12 multiplexers in the partition, 8 of 26 flip-flops at the chip); a list taking 7 of 12 multiplexers fails the report
    * - M7
      - If each chip level took the partition under a new master, the chip's
        frozen check would count four cells removed and four added, and the
@@ -588,7 +588,7 @@ released specification and release 2.0's netlist before its fix was decided.
        a passing run of its partition level on the same GDS.
      - the frozen check of both chip levels (no cell added or removed) and
        their ``levels`` check
-     - open
+     - passes in the trial builds (frozen and ``levels`` of both chip levels)
    * - M8
      - A host that probes for the ECO by writing bit 3 on a live channel
        switches that channel to release 1.0's span rule until its next load,
@@ -600,7 +600,7 @@ released specification and release 2.0's netlist before its fix was decided.
        load that enables the channel.
      - the bench's readback case of every channel's bit, on the ECO's RTL
        (reads 1) and on release 2.0's (reads 0)
-     - open
+     - passes on the ECO's RTL; the readback fails on release 2.0's RTL, as it should
    * - M9
      - The wrong-codeword goal did not say which setting of ``AHEAD_OFF`` it
        covers. With the bit at 1 a correct chip passes more wrong codewords
@@ -613,4 +613,4 @@ released specification and release 2.0's netlist before its fix was decided.
      - the bench's burst run with the bit set on one channel, and its
        mid-traffic switch case, on the RTL and the ECO netlist (gate-level
        runs of sign-off)
-     - open
+     - passes (0 and 6 wrong codewords, the model's figures, on the RTL and in the gate-level runs of the ECO levels' sign-off)

@@ -80,23 +80,24 @@ make check-floorplan  # placed design against the floorplan and scan targets
 make ci               # the test command, called by .ci/run
 ```
 
-`make ci` runs the model self-test, writes the ECO's patched sources and the
-derivative's sources, and then runs side by side the benches with coverage and
-mutants on release 1.0's, the ECO's and the derivative's configurations, the
-unit testbenches with the ECO's path window testbench and the four-state
-check, the mutant proofs, release 1.x's partition placement, chip synthesis,
-early checks and floorplan check, and the same for the derivative (quad
-partition to placement on four threads, quad chip synthesis, both early checks
-and the partition's floorplan check). The continuous integration run of
-commit 6f040be, on a clean checkout with an empty HOME, passed in 2,179 s
-(36 minutes) beside release run 14's chip flow (load average up to about 27
-on 15 cores). The run of commit fa1921f had taken 3,649 s beside the
-derivative's first chip sign-off. Neither was timed on an idle machine, and
-CI stays over the 20 minutes aimed at. The derivative's two mutant runs took
-34 and 45 minutes on two cores each when they were first run beside other
-work, and writing the derivative's sources takes about 5 minutes, most of it
-channel 3's search case. The run of commit
-71c5ef8, before the derivative, took 1,744 s on an idle machine.
+`make ci` runs the model self-test, writes the ECO's patched sources, the
+derivative's sources and ECO 2's sources, and then runs side by side the
+benches with coverage and mutants on release 1.0's, the ECO's, the
+derivative's and ECO 2's configurations (three cores for each chip
+configuration and two for each partition), the unit testbenches with the
+ECO's and ECO 2's path window and ring testbenches and the four-state check,
+the mutant proofs, release 1.x's partition placement, chip synthesis, early
+checks and floorplan check, and the same for the derivative (quad partition
+to placement on four threads, quad chip synthesis, both early checks and the
+partition's floorplan check). The continuous integration run of commit
+75a497c, started first in the session of 2026-12-25 at 09:28 UTC on a clean
+checkout with an empty HOME, passed in 1,875 s (31 minutes), with other work
+held stopped from about its fourth minute (`runs/ci_profile.rst`). Its
+critical path was the serial case generation (138 s) and the quad chip's
+mutant run (1,727 s), and the mutant runs took about 14,000 of its 18,000
+CPU-seconds. The cores per level and the shorter case generation of ECO 2's
+sources followed from that profile and have not been timed yet. CI stays over
+the 20 minutes aimed at (`tb/pending`, `ci-time`).
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
@@ -108,6 +109,7 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
+| `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, their own checks, spare reports and views | not run yet | planned at about 4 h 30 min on 8 flow threads |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
 | `make signoff-1.0` | release 1.0, as released | release run 9, commit 7bcbc96, 2026-12-23 (as `make signoff`) | not recorded as one figure |
@@ -167,6 +169,12 @@ Makefile. Each was seen to fail once with its break variable set.
 | `make quad-checks` | the checks above on both quad levels' final layouts, with the flip-flops on the three chains against the netlist's total, the floorplan of both quad levels (orientations, pin edge, tracks, keep-outs, chains, layers) and the views within 20 ps of flat timing | `SCAN_BREAK=2`, `QUAD_FLOORPLAN_BREAK=1` and the variables above |
 | `make bonding-table-quad` | writes the quad die's bonding table with each bond pad's position into `doc/bonding.rst` from the quad chip's DEF | |
 | `make quad-pictures` | the layout pictures of both quad levels in `runs/` | |
+| `make ahead-off-sources` | ECO 2's sources: the derivative's with the patches in `eco/ahead_off/` and the `AHEAD_OFF` case | |
+| `make bench-ahead-off`, `make mutants-ahead-off`, `make unit-ahead-off-run` | ECO 2's bench, coverage and mutants on both ECO configurations, and its unit testbenches | |
+| `make spare-channel`, `make spare-chip`, `make spare-signoff` | the spare base of both quad levels and its verdict runs | |
+| `make eco2-channel`, `make eco2-channel-views`, `make eco2-chip` | ECO 2 on the spare base, with the checks of each ECO flip-flop's clock gate and reset | `ECO2_BREAK=clock`, `reset`, `rebuild`; `ECO2_CHANNEL_BREAK=1` |
+| `make spare-reports`, `make eco2-reports` | the spare-cell reports and pictures of both steps, with the share of each kind that ECO 2 uses within 200 um, which fails above half | a used list over half |
+| `make spare-checks`, `make eco2-checks` | the checks above on each step's layouts, with unused spare flip-flops counted apart, ECO flip-flops off the chains only as listed, and the new pin on its track in every orientation | `SCAN_BREAK=3`, `SCAN_BREAK=4`, `QUAD_FLOORPLAN_BREAK=2` and the variables above |
 
 ## Hand-off views
 
@@ -201,6 +209,74 @@ The RTL was frozen at 6b739e4 and revised once at 4a9814f for four findings,
 each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
 findings K1 to K4 of the design review). `rtl/` holds release 1.0's RTL, and
 release 1.1's change is the patch in `eco/erase_ahead/`.
+
+### Release 2.1 (spare cells and ECO 2, not yet released)
+
+Release 2.1 gives the host `AHEAD_OFF`, bit 3 of `CH_CFG_B[c]`, which turns
+channel c's erasure ahead of the span off, and shows that the quad base can
+take such a change on metal masks alone (specification, section Spare cells
+and metal-only ECO 2). Spare clusters are first placed into release 2.0's
+routed layouts of both quad levels, which makes a new base
+(`fec_channel_quad_spare`, `clarion_fec_quad_spare`), and ECO 2 then changes
+only metal and via layers of that base (`fec_channel_quad_eco`,
+`clarion_fec_quad_eco`).
+
+![Quad partition with its spare clusters (red) and the spares that ECO 2 uses (green)](runs/layout_fec_channel_quad_eco.png)
+
+Every level was built and judged on 2026-12-25 by trial builds on a copy of
+release run 14's build folder, whose final layouts are release 2.0's
+(`runs/release_2_1.rst`). `make signoff-2.1`, which builds all of it from a
+fresh clone, has not been run yet, so release 2.1 has no release run and is
+not released. The verdicts of the trial builds:
+
+- `fec_channel_quad_spare`: "SIGNOFF PASS fec_channel_quad_spare: 30
+  passed". 380 cells added (280 spares in 20 clusters and their 100 ties),
+  none removed, resized or moved; 240 nets rerouted against a goal of 321.
+- `clarion_fec_quad_spare`: "SIGNOFF OPEN clarion_fec_quad_spare (not signed
+  off): 30 passed; open: routing", open only on the `tool:` row
+  `routing:top_layer`. 931 cells added (686 spares in 49 clusters and 245
+  ties), none removed, resized or moved; 394 nets rerouted against 828.
+- `fec_channel_quad_eco`: "SIGNOFF PASS fec_channel_quad_eco: 31 passed". 0
+  cells added, removed, resized or moved; 17 nets rerouted against 24; five
+  spares used; equivalence with the patched RTL's synthesis passes.
+- `clarion_fec_quad_eco`: SIGNOFF OPEN, open only on the `tool:` row
+  `routing:top_layer`, with every other check passing. 0 cells added,
+  removed, resized or moved; 103 nets rerouted against 170; 20 spares used.
+- Own checks on ECO 2's layouts (`make eco2-checks`): xcheck, scan (39 and 90
+  unused spare flip-flops counted apart, the ECO's 1 and 8 flip-flops off the
+  chains as its records list them), the floorplan of both levels with the new
+  pin on its track in every orientation, flat timing, buses, IR drop, idle
+  power and top-layer pass. Routed utilization over all levels fails at
+  54.92% against 52% within 2.5 points (placed 52.03%).
+
+| Target | Specification | Release 2.1 trial builds | Release 2.0 (run 14) |
+|---|---|---|---|
+| Setup, slow corner | slack >= 0 | spare partition +0.0786 ns, spare chip +1.0385 ns; ECO partition +0.0780 ns, ECO chip +1.0385 ns; flat over both ECO levels +0.100 ns | partition +0.097 ns, chip +1.040 ns, flat +0.097 ns |
+| Hold, every corner and mode | slack >= 0 | spare +0.0869 / +0.1475 ns; ECO +0.0869 / +0.1379 ns; flat +0.087 ns | +0.084 / +0.149 ns, flat +0.084 ns |
+| Within 20 ps of the step before | at each level | worst change 18.6 ps (spare partition setup) | - |
+| Wrong codewords, burst run | 0 with `AHEAD_OFF` 0; the model's with 1 | 0 and 6 (the model's 6) | 0 |
+| Aggregate throughput | >= 33.792 Mbit/s | 34.193 Mbit/s | 34.193 Mbit/s |
+| Idle power against full-load standard-cell power | <= 15% | 8.59% (ECO 2) | 8.59% |
+| Static IR drop per rail, summed | <= 3% | VDD 0.499%, VSS 0.418% (ECO 2) | VDD 0.501%, VSS 0.418% |
+| Core utilization over all levels | 52% | 52.03% placed, 54.92% routed (fails the check's 2.5 points) | 51.3% placed, 54.2% routed |
+| Spare cells | about 2% of the partition's cells, about 4% of the chip's | 1.90% and 3.71% (2.58% and 5.04% with ties) | none |
+| Farthest standard cell from a cluster | about 120 um | partition 120.0 um; chip 908.9 um for 45 cells in the core's edge rows | - |
+| Share of a kind used within 200 um | at most half | partition 2 of 12 multiplexers; chip 8 of 26 flip-flops, 8 of 25 multiplexers, 4 of 12 delay cells | - |
+| Power on the workload run | reported | spare 11.754 / 54.963 mW; ECO 11.764 / 55.004 mW | 11.752 / 54.957 mW |
+
+What the host sees differently: `CH_CFG_B[c]` bit 3 reads back as written and
+turns channel c's erasure ahead of the span off; a chip without the ECO reads
+it as 0. Probe for the ECO at start-up with the channel disabled, as the
+integration guide describes. Nothing else at the pins changes. The spare
+flip-flops and ECO 2's flip-flops are off the scan chains, and the faults
+that this leaves untested are listed in each ECO record.
+
+Open items of release 2.1, each a row of `tb/pending`: the release run
+(`release-2.1-run`), the chip's edge rows beyond the spare grid
+(`spare-chip-edge-rows`), routed utilization (`spare-routed-utilization`),
+clock nets that the router moved (`eco2-clock-nets`), the new pin's antenna
+(`eco2-pin-antenna`), and the `tool:` rows `routing:top_layer` of both chip
+levels.
 
 ### Release 2.0 (quad-channel derivative)
 
