@@ -54,6 +54,27 @@ clarion_fec_quad,setup_slack_ns,1.04026
 clarion_fec_quad,synth_cells,13313
 clarion_fec_quad,timed_endpoints,15499
 clarion_fec_quad,wire_length_um,993789
+clarion_fec_quad_eco,bench_ahead_off_wrong_codewords,6
+clarion_fec_quad_eco,bench_idle_from_ns,161216
+clarion_fec_quad_eco,bench_idle_to_ns,549536
+clarion_fec_quad_eco,bench_rs_codeword_cycles,1408
+clarion_fec_quad_eco,bench_throughput_mbps,34.193
+clarion_fec_quad_eco,bench_workload_from_ns,1.45063e+06
+clarion_fec_quad_eco,bench_workload_to_ns,2.28917e+06
+clarion_fec_quad_eco,bench_wrong_codewords,0
+clarion_fec_quad_eco,cell_area_um2,349065
+clarion_fec_quad_eco,core_area_um2,5.04065e+06
+clarion_fec_quad_eco,die_area_um2,8.82732e+06
+clarion_fec_quad_eco,excepted_endpoints,5464
+clarion_fec_quad_eco,exceptions,16
+clarion_fec_quad_eco,hold_slack_ns,0.137851
+clarion_fec_quad_eco,max_delays_ns,29.708
+clarion_fec_quad_eco,period_ns,9.708
+clarion_fec_quad_eco,power_mw,55.0037
+clarion_fec_quad_eco,setup_slack_ns,1.03852
+clarion_fec_quad_eco,synth_cells,13368
+clarion_fec_quad_eco,timed_endpoints,15539
+clarion_fec_quad_eco,wire_length_um,1.00348e+06
 clarion_fec_quad_spare,bench_idle_from_ns,161216
 clarion_fec_quad_spare,bench_idle_to_ns,549536
 clarion_fec_quad_spare,bench_rs_codeword_cycles,1408

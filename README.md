@@ -239,9 +239,12 @@ not released. The verdicts of the trial builds:
 - `fec_channel_quad_eco`: "SIGNOFF PASS fec_channel_quad_eco: 31 passed". 0
   cells added, removed, resized or moved; 17 nets rerouted against 24; five
   spares used; equivalence with the patched RTL's synthesis passes.
-- `clarion_fec_quad_eco`: SIGNOFF OPEN, open only on the `tool:` row
-  `routing:top_layer`, with every other check passing. 0 cells added,
-  removed, resized or moved; 103 nets rerouted against 170; 20 spares used.
+- `clarion_fec_quad_eco`: "SIGNOFF OPEN clarion_fec_quad_eco (not signed
+  off): 30 passed; open: routing", open only on the `tool:` row
+  `routing:top_layer`, on the partition views written for the ECO 2 chip's
+  own pin slews. 0 cells added, removed, resized or moved; 103 nets rerouted
+  against 170; 20 spares used; equivalence with the patched RTL's synthesis
+  passes.
 - Own checks on ECO 2's layouts (`make eco2-checks`): xcheck, scan (39 and 90
   unused spare flip-flops counted apart, the ECO's 1 and 8 flip-flops off the
   chains as its records list them), the floorplan of both levels with the new
