@@ -1023,3 +1023,14 @@ Slack, route lengths, layers and repeaters of the derivative are not given
 here. They come from ``make buses`` run on the quad chip's routed layout and
 its sign-off parasitics, which must count five register edges on all four
 channels and meet setup and hold on every read step at every corner.
+
+Release 2.1
+-----------
+
+Release 2.1 changes no bus and no station. ECO 2 adds one wire per channel,
+from that channel's shadow bit ``cfg_ahead_off`` in the strip to the new
+``cfg_ahead_off`` pin of its partition, which stands among the other
+``cfg_*`` pins. It is a configuration wire like those, registered at both
+ends, and each takes a spare delay cell for hold at the pin. ``make buses`` on
+the trial build of ECO 2's layouts counts five register edges on all four
+channels and passes, as on release 2.0's.

@@ -2050,7 +2050,9 @@ must be buffered. The equivalence check against the patched RTL's synthesis
 proves the result.
 
 The partition's new pin ``cfg_ahead_off`` is a Metal2 shape on a vertical
-routing track of the south edge, between the ``cfg_*`` pins. The partition's
+routing track of the south edge, between the ``cfg_*`` pins, at x = 485.76 um
+in R0, on the track after ``cfg_timeout[0]`` (557.28 um from the same corner
+in a mirrored copy). The partition's
 width is a whole number of track pitches, so the pin is on a track in all
 four orientations. Its abstract and timing views change with it, and the chip
 routes the shadow bit of channel c to the pin of ``u_channel[c]`` for all four
