@@ -198,6 +198,7 @@ that decided something:
    "clarion_fec_quad (release run 14)", "08:20 (2026-12-25), d4beb18", "clarion_fec_quad", "sign-off of ECO round 2 with record", "+1.040", "0.000", "+0.149", "-", "0", "13,313 synthesized, 54.957 mW, die 8.827 mm2", "SIGNOFF OPEN, 29 passed; routing open on the tool: row alone. Not signed off. Release 2.0."
    "own checks (release run 14)", "08:39 (2026-12-25), d4beb18", "both quad levels", "project checks", "+0.097 (flat)", "0.000", "+0.084 (flat)", "-", "-", "idle 8.59%, IR 0.501% / 0.418%", "All pass, make exit 0 after 2 h 41 min."
    "CI", "09:59 (2026-12-25), 75a497c", "all six", "CI", "-", "-", "-", "-", "-", "-", "Passed in 1,875 s (31 minutes) with an empty HOME, first in the session; other work held stopped from about its fourth minute. Profile in ci_profile.rst."
+   "CI", "14:23 (2026-12-25), 1b90a9c", "all eight", "CI", "-", "-", "-", "-", "-", "-", "Passed in 1,770 s (29.5 minutes) with an empty HOME and ECO 2's two configurations added, at priority 10 beside the project checks of ECO 2's layouts; not timed idle."
    "mutants of ECO 2", "11:16 (2026-12-25), bf7aa8c", "fec_channel_quad_eco, clarion_fec_quad_eco", "bench, coverage, mutants", "-", "-", "-", "-", "-", "-", "Both pass (bench 15 and 17 runs, coverage, mutants) on two cores each at the lowest priority."
    "fec_channel_quad_spare (trial)", "11:02 (2026-12-25), 2d0a175", "fec_channel_quad_spare", "sign-off", "+0.0786", "0.000", "+0.0869", "-", "0", "380 cells added", "First run failed only record (no rows yet); run again with record: SIGNOFF PASS, 30 passed (release_2_1.rst)."
    "clarion_fec_quad_spare (trial)", "11:50 (2026-12-25), 2d0a175", "clarion_fec_quad_spare", "sign-off with record", "+1.0385", "0.000", "+0.1475", "-", "0", "931 cells added, 54.963 mW", "SIGNOFF OPEN, 30 passed; routing open on the tool: row alone."
@@ -206,7 +207,7 @@ that decided something:
    "clarion_fec_quad_eco (trial 1)", "before 13:22 (2026-12-25), 07ceb16", "clarion_fec_quad_eco", "sign-off", "+1.0385", "0.000", "+0.1379", "-", "0", "20 spares, 103 nets rerouted, 55.004 mW", "FAIL only on record (no rows yet); every other check passes but the tool: row."
    "clarion_fec_quad_eco (trial 2)", "13:22 (2026-12-25), 07ceb16", "clarion_fec_quad_eco", "sign-off with record", "+1.0385", "0.000", "+0.1379", "-", "0", "55.004 mW", "SIGNOFF OPEN, routing open on the tool: row alone; its views had release 2.0's pin slews. Its slews then wrote the partition's views again for trial 3."
    "clarion_fec_quad_eco (trial 3)", "14:02 (2026-12-25), 07ceb16", "clarion_fec_quad_eco", "sign-off with record", "+1.0385", "0.000", "+0.1379", "-", "0", "55.004 mW, 58,061 cells over all levels", "SIGNOFF OPEN, 30 passed; routing open on the tool: row alone, on views with the ECO 2 chip's pin slews."
-   "spare-checks, eco2-checks (trial)", "13:50 (2026-12-25), 1bddf71", "both steps", "project checks", "+0.100 (flat)", "0.000", "+0.087 (flat)", "-", "-", "idle 8.59%, IR 0.499% / 0.418%", "All pass but ir-levels: routed utilization 54.92% against 52% within 2.5 points (placed 52.03%)."
+   "spare-checks, eco2-checks (trial)", "14:33 (2026-12-25), 1bddf71", "both steps", "project checks", "+0.100 (flat)", "0.000", "+0.087 (flat)", "-", "-", "idle 8.59%, IR 0.499% / 0.418%", "All pass but ir-levels: routed utilization 54.92% against 52% within 2.5 points (placed 52.03%)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

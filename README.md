@@ -96,8 +96,10 @@ held stopped from about its fourth minute (`runs/ci_profile.rst`). Its
 critical path was the serial case generation (138 s) and the quad chip's
 mutant run (1,727 s), and the mutant runs took about 14,000 of its 18,000
 CPU-seconds. The cores per level and the shorter case generation of ECO 2's
-sources followed from that profile and have not been timed yet. CI stays over
-the 20 minutes aimed at (`tb/pending`, `ci-time`).
+sources followed from that profile. With them and ECO 2's two configurations
+added, the run of commit 1b90a9c passed in 1,770 s (29.5 minutes) beside the
+project checks of ECO 2's layouts, not on an idle machine. CI stays over the
+20 minutes aimed at (`tb/pending`, `ci-time`).
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
