@@ -111,7 +111,7 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, their own checks, spare reports and views | not run yet | planned at about 4 h 30 min on 8 flow threads |
+| `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | not run yet | about 5 h 30 min (est., from the trial builds' stage times and release run 14) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
 | `make signoff-1.0` | release 1.0, as released | release run 9, commit 7bcbc96, 2026-12-23 (as `make signoff`) | not recorded as one figure |
