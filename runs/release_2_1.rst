@@ -184,6 +184,9 @@ Not checked
 
 - ``make signoff-2.1`` from a fresh clone has not run, so these are trial
   builds and release 2.1 has no release run.
-- The kit's stricter antenna deck was not run on the ECO 2 chip's GDS, and
-  the new pin has no antenna diode.
+- The new pin has no antenna diode. The kit's stricter antenna deck on the
+  ECO 2 chip's GDS reports 20 items, all at two places in the south pad ring
+  (x = 636.2 and 666.8 um, y = 123 to 126 um, ratio 0) where the database has
+  no cell, the same 20 as on release 2.0's GDS and none on ECO 2's nets.
+  Their cause was not traced.
 - The 45 chip-level cells in the core's edge rows are beyond the spare grid.
