@@ -184,9 +184,20 @@ Not checked
 
 - ``make signoff-2.1`` from a fresh clone has not run, so these are trial
   builds and release 2.1 has no release run.
-- The new pin has no antenna diode. The kit's stricter antenna deck on the
-  ECO 2 chip's GDS reports 20 items, all at two places in the south pad ring
-  (x = 636.2 and 666.8 um, y = 123 to 126 um, ratio 0) where the database has
-  no cell, the same 20 as on release 2.0's GDS and none on ECO 2's nets.
-  Their cause was not traced.
+- The new pin has no antenna diode. The kit's stricter antenna deck (the
+  sign-off help's copy of the kit's antenna deck) on the ECO 2 chip's GDS
+  reports 20 items, the same 20 as on release 2.0's GDS and none on ECO 2's
+  nets. They were first read here as two places in the south pad ring; the
+  report gives them in the partition's frame (its cell ``fec_channel``), so
+  they stand in each of the four copies. Traced on 2026-12-25 from 15:50 UTC:
+  they are the gates behind the codeword buffer SRAM's ``A_MEN`` and ``B_MEN``
+  inputs (``u_codeword/u_macro``, x = 636.2 and 666.8 um, 13.7 um inside the
+  macro above those pins), on the nets ``u_codeword/net2566`` (Metal2 48.4 um,
+  Metal3 1.4 um in the partition) and ``u_codeword/write_access`` (Metal2
+  46.3 um, Metal3 13.9 um), flagged under Ant.b (no diode) from Metal3 up.
+  The deck on the ECO 2 partition's GDS alone gives the same 20 items
+  (2 min 53 s); on the kit's SRAM GDS alone it gives none. The cumulative
+  ratio that the deck computed was not read out of its report, so how far
+  above the limit of 200 they stand is not known. Sign-off's antenna check
+  passes on both levels, with the SRAM's own antenna figures from its LEF.
 - The 45 chip-level cells in the core's edge rows are beyond the spare grid.
