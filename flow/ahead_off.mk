@@ -83,7 +83,7 @@ ECO2_CHANNEL_RESULTS := $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_ch
 ECO2_CHANNEL_FAULTS ?= $(CURDIR)/$(BUILD)/eco2/channel_scan_faults.txt
 ECO2_CHANNEL_SIGNOFF := $(BUILD)/signoff/fec_channel_quad_eco
 ECO2_CHANNEL_BREAK ?= 0
-eco2_channel_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel_quad/config.mk \
+eco2_channel_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel_quad/config.mk \
   WORK_HOME=$(FLOW_BUILD)/fec_channel_quad NUM_CORES=$(ECO2_CHANNEL_CORES) FLOW_VARIANT=eco2
 
 .PHONY: eco2-channel eco2-channel-check eco2-channel-views eco2-channel-signoff
@@ -138,7 +138,7 @@ ECO2_BREAK ?=
 # delay cell is counted at 0.15 ns there.
 ECO2_HOLD_MARGIN ?= 0.02
 ECO2_DELAY_NS ?= 0.15
-ECO2_CHIP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/clarion_fec_quad/config.mk \
+ECO2_CHIP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/clarion_fec_quad/config.mk \
   WORK_HOME=$(ECO2_CHIP_WORK) NUM_CORES=$(ECO2_CORES) FLOW_VARIANT=eco2 \
   CHANNEL_LAYOUT=$(ECO2_CHANNEL) CHANNEL_VIEWS=$(ECO2_CHANNEL)/routed_views \
   FEC_ECO2_BREAK=$(ECO2_BREAK) FEC_ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)

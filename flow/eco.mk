@@ -15,7 +15,7 @@ ECO_VERILOG = $(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(shell $(FLOW_DIR)/design_fi
 
 channel-eco-synth: eco-sources
 	rm -rf $(ECO_SYNTH_BUILD)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel/config.mk WORK_HOME=$(ECO_SYNTH_BUILD) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel/config.mk WORK_HOME=$(ECO_SYNTH_BUILD) \
 	  NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(ECO_VERILOG)" synth
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) \
 	  --work $(ECO_SYNTH_BUILD)/cones $(CHANNEL_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_synth.odb

@@ -7,7 +7,10 @@ FLOW_DIR := $(CURDIR)/flow
 OPENROAD ?= openroad
 
 # ORFS run of one level, in its own work folder
-orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+# ORFS's makefile is written for one job at a time and for its goals in the order given, so every ORFS run
+# takes -j1: a parent make with job slots (make -j2 in make signoff-2.1) otherwise lends them to it, and
+# do-6_report and do-gds then ran side by side and the stream read a DEF not yet written.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES)
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 

@@ -15,7 +15,7 @@ SPARE_SCRIPTS := $(FLOW_DIR)/spare
 
 # ORFS run of a level's variant spare
 # The chip's final report and stream take the spare partition's layout and routed views.
-spare_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+spare_orfs = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(SPARE_CORES) FLOW_VARIANT=spare
 SPARE_CHIP_ORFS = $(call spare_orfs,clarion_fec_quad) CHANNEL_LAYOUT=$(SPARE_CHANNEL) \
   CHANNEL_VIEWS=$(SPARE_CHANNEL)/routed_views
