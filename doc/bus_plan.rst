@@ -1032,5 +1032,5 @@ from that channel's shadow bit ``cfg_ahead_off`` in the strip to the new
 ``cfg_ahead_off`` pin of its partition, which stands among the other
 ``cfg_*`` pins. It is a configuration wire like those, registered at both
 ends, and each takes a spare delay cell for hold at the pin. ``make buses`` on
-the trial build of ECO 2's layouts counts five register edges on all four
+ECO 2's layouts of release run 15 (as on the trial build) counts five register edges on all four
 channels and passes, as on release 2.0's.

@@ -521,7 +521,7 @@ released specification and release 2.0's netlist before its fix was decided.
      - bench cases that write ``AHEAD_OFF`` with every channel idle and then
        start traffic, and that reset the ring alone after a write; the ECO
        scripts' clock-gate and reset queries
-     - passes in the trial builds (bench run ``ahead_off`` on both ECO configurations and in their gate-level runs; ``ECO2_BREAK=clock`` and ``reset`` stop the chip's ECO)
+     - passes in release run 15 (bench run ``ahead_off`` on both ECO configurations and in their gate-level runs, and the ECO scripts' queries); ``ECO2_BREAK=clock`` and ``reset`` were seen to stop the chip's ECO in the trial builds
    * - M2
      - One row of clusters 170 um apart along a strip about 250 um high
        leaves a cell 151 um from the nearest cluster, and 20 clusters leave
@@ -542,7 +542,7 @@ released specification and release 2.0's netlist before its fix was decided.
        metal-only rule is measured against it.
      - the frozen check of the spare levels against release 2.0's databases,
        and of the ECO levels against the spare base with the base layers kept
-     - passes in the trial builds (frozen check of all four levels)
+     - passes in release run 15 and the trial builds (frozen check of all four levels)
    * - M4
      - Claimed: the partition's locked limits would hold release 1.0's
        outline. They hold no outline or die goal (as Q3 found).
@@ -588,7 +588,7 @@ released specification and release 2.0's netlist before its fix was decided.
        a passing run of its partition level on the same GDS.
      - the frozen check of both chip levels (no cell added or removed) and
        their ``levels`` check
-     - passes in the trial builds (frozen and ``levels`` of both chip levels)
+     - passes in release run 15 and the trial builds (frozen and ``levels`` of both chip levels)
    * - M8
      - A host that probes for the ECO by writing bit 3 on a live channel
        switches that channel to release 1.0's span rule until its next load,

@@ -1964,7 +1964,7 @@ count. The spare flip-flops are listed under the frozen check's exceptions,
 because its clock-tree item counts every added flip-flop, with their clock
 pins tied low.
 
-.. list-table:: Spares placed (spare-cell report of the trial builds on release run 14's layouts)
+.. list-table:: Spares placed (spare-cell report of release run 15, equal to the trial builds' on release run 14's layouts)
    :header-rows: 1
    :widths: 40 30 30
 

@@ -38,7 +38,7 @@ that decided something:
 - ``path_window_yosys.rst``: the part-select that Yosys and Verilator read
   differently
 - ``ci_profile.rst``: what each step of CI takes and what runs beside it
-- ``release_2_1.rst``: the trial builds of release 2.1's spare base and ECO 2
+- ``release_2_1.rst``: release run 15 of release 2.1 and the trial builds of its spare base and ECO 2 before it
 - ``chip_first_route.rst``: the chip's tree, routing, GDS and first sign-off
   run (chip full runs 1 to 7)
 - ``reset_gatesim.rst``: the gate-level faults from random starts and the
@@ -208,6 +208,8 @@ that decided something:
    "clarion_fec_quad_eco (trial 2)", "13:22 (2026-12-25), 07ceb16", "clarion_fec_quad_eco", "sign-off with record", "+1.0385", "0.000", "+0.1379", "-", "0", "55.004 mW", "SIGNOFF OPEN, routing open on the tool: row alone; its views had release 2.0's pin slews. Its slews then wrote the partition's views again for trial 3."
    "clarion_fec_quad_eco (trial 3)", "14:02 (2026-12-25), 07ceb16", "clarion_fec_quad_eco", "sign-off with record", "+1.0385", "0.000", "+0.1379", "-", "0", "55.004 mW, 58,061 cells over all levels", "SIGNOFF OPEN, 30 passed; routing open on the tool: row alone, on views with the ECO 2 chip's pin slews."
    "spare-checks, eco2-checks (trial)", "14:33 (2026-12-25), 1bddf71", "both steps", "project checks", "+0.100 (flat)", "0.000", "+0.087 (flat)", "-", "-", "idle 8.59%, IR 0.499% / 0.418%", "All pass but ir-levels: routed utilization 54.92% against 52% within 2.5 points (placed 52.03%)."
+   "release run 15, part 1", "15:48 to 18:01 (2026-12-25), 714c902, fresh clone, empty build, make signoff-2.1 RECORD=1", "all four", "release 2.0's layouts, spare base of both levels, spare partition verdict, ECO 2 partition to its stream", "+0.0786 (spare partition)", "0.000", "+0.0869", "-", "0", "release 2.0's final DEFs equal to run 14's", "Stopped at ECO 2's partition stream: ORFS took the parent make's job slots and ran do-6_report and do-gds side by side, and the stream found no 6_final.def (make exit 2). Spare partition: SIGNOFF PASS, 30 passed. Fixed by 04afe34 (every ORFS run -j1)."
+   "release run 15, part 2", "18:40 to 20:03 (2026-12-25), 04afe34, same clone and build", "all four", "ECO 2 of both levels, spare chip verdict, ECO 2 verdicts with record, eco2-checks, eco2-reports", "+1.0385 (ECO chip), +0.0780 (ECO partition), +0.100 (flat)", "0.000", "+0.1379 / +0.0869, +0.087 (flat)", "-", "0", "0 cells added, removed, resized or moved by ECO 2; 17 and 103 nets rerouted", "fec_channel_quad_eco SIGNOFF PASS (30 passed); clarion_fec_quad_spare and clarion_fec_quad_eco SIGNOFF OPEN on the tool: row routing:top_layer alone. Every figure and final DEF equal to the trial builds'. eco2-checks all pass but routed utilization 54.92% (release_2_1.rst)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -1,18 +1,115 @@
-Release 2.1 trial builds
-========================
+Release 2.1
+===========
 
 Release 2.1 adds spare cells to release 2.0's layouts and then ECO 2, the
 ``AHEAD_OFF`` control, on metal and via layers alone (the specification,
-section Spare cells and metal-only ECO 2). On 2026-12-25 both steps were built
-and signed off at both quad levels on a copy of release run 14's build folder,
-whose final layouts of ``fec_channel_quad`` and ``clarion_fec_quad`` are
-release 2.0's. These are trial builds, not a release run: ``make
-signoff-2.1`` has not yet been run from a fresh clone, so release 2.1 has no
-release run. The commits named below are those at which each step's scripts
-stood when it ran, and the scripts did not change after.
+section Spare cells and metal-only ECO 2). Release run 15 built it with
+``make signoff-2.1 RECORD=1`` from a fresh clone into an empty build folder
+on 2026-12-25. It stopped once, on a fault of the make files, and was resumed
+in the same build after the fix (below). Before it, the same steps had been
+built as trial builds on a copy of release run 14's build folder; their
+record follows the run's, since the run repeats every one of their figures.
 
-Spare base
-----------
+Release run 15
+--------------
+
+Fresh clone of 714c902 in a folder of its own, build folder linked to an
+empty folder under /var/cache, 15 cores and 48 GB, no other run beside it
+apart from two short antenna deck runs (under 4 minutes, four threads) at
+15:50 and 15:55. Flow threads are pinned by the make files (8 for release
+2.0's layouts, 6 for each branch of the spare base and ECO 2; sign-off 12
+and 6 jobs).
+
+.. list-table:: Stages of release run 15 (UTC, from the build folder's file times and the run's log)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - Release 2.0's partition to GDS and its run of parasitics, slack and electrical rules
+     - 16:11
+   * - Release 2.0's chip to GDS, its first run, ECO rounds 1 and 2 and their runs, the views for round 2's slews
+     - 17:23
+   * - Spare plans, spare partition inserted and streamed
+     - 17:26
+   * - Spare chip inserted (beside the spare partition's verdict)
+     - 17:29
+   * - Spare partition verdict: "SIGNOFF PASS fec_channel_quad_spare: 30 passed"
+     - 17:40
+   * - ECO 2's partition stream failed (below); the spare chip's stream, seal ring and fill beside it ended, then make stopped with exit 2
+     - 18:01
+   * - Fix 04afe34; resumed in the same clone and build: ECO 2's partition, its check, stream and views
+     - 18:44
+   * - ECO 2 partition verdict with record: "SIGNOFF PASS fec_channel_quad_eco: 30 passed"
+     - 18:57
+   * - Spare chip verdict: "SIGNOFF OPEN clarion_fec_quad_spare (not signed off): 30 passed; open: routing" (DRC 1,705 s)
+     - 19:09
+   * - ECO 2's chip, its run of parasitics, slack, clocks and electrical rules, the partition's views for its slews
+     - 19:15
+   * - ECO 2 chip verdict with record: "SIGNOFF OPEN clarion_fec_quad_eco (not signed off): 30 passed; open: routing" (DRC 1,768 s)
+     - 19:44
+   * - ``make -k eco2-checks`` (exit 2 on routed utilization alone) and ``make eco2-reports`` (exit 0)
+     - 20:03
+
+The stop: the branches of ``release21-layouts`` run as ``make -j2``, and ORFS's
+make, called with two goals, took the parent's job slots and ran
+``do-6_report`` and ``do-gds`` side by side. The stream then read a DEF that
+the report step had not yet written:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Unable to open file: .../fec_channel/eco2//6_final.def (errno=2) in Layout.read
+   make[3]: *** [flow/ahead_off.mk:99: eco2-channel] Error 2
+   make[2]: *** [flow/release_2_1.mk:56: release21-eco2-channel] Error 2
+
+The trial builds had run each step alone, so they never met it. 04afe34 gives
+every ORFS run ``-j1``; with one job, ORFS's goals run in the order given, so
+release 1.x's and 2.0's builds, which run ORFS one goal list at a time, are
+not changed by it. The run was then resumed at 04afe34 in the same clone and
+build folder with the steps of ``release21-layouts`` from the failed branch
+on, in the target's order: ``make eco2-channel`` and ``eco2-channel-views``;
+the ECO 2 partition's verdict beside ``make ahead-off-chip-synth`` and
+``eco2-chip`` and the chip's slews run; the partition's views for those slews;
+the spare chip's verdict (``make spare-signoff-chip``) beside all of these;
+then the ECO 2 chip's verdict, ``make -k eco2-checks`` and ``make
+eco2-reports``, each with ``RECORD=1`` and the target's thread counts. The
+ECO 2 partition was built again from the spare partition, so no step's input
+came from the stopped part but the finished layouts and sign-off runs that
+the target would have read.
+
+What it gives:
+
+- Release 2.0's final DEFs of both levels, and the spare and ECO 2 DEFs of
+  both levels, are equal line for line (header aside) to release run 14's and
+  the trial builds'. Every figure of the four verdict runs equals the trial
+  builds' (slack per mode and corner, cells added, removed, resized and moved,
+  nets rerouted, power), and so do the spare-cell reports, the pictures and
+  the project checks' summaries. ``runs/signoff.csv`` took the ECO 2 levels'
+  20 and 21 figures again with the same values.
+- ``fec_channel_quad_eco``: "SIGNOFF PASS fec_channel_quad_eco: 30 passed;
+  not applicable: rebuilt, levels, faults, record". ``record`` is not
+  applicable here since ``--record`` writes the figures rather than compares
+  them; the trial's last run, without ``--record``, compared them and counted
+  31.
+- ``clarion_fec_quad_eco``: "SIGNOFF OPEN clarion_fec_quad_eco (not signed
+  off): 30 passed; open: routing", with ``routing:top_layer`` the only open
+  item ("44 nets above TopMetal1: alarm on TopMetal2 at 1126.000 2866.000 um,
+  core_clk ...", all bond pads, the ``tool:`` row of release 2.0's cause),
+  ``levels``, ``goals`` (13 of 13), ``frozen`` (5 of 5) and ``equiv`` passing.
+  ``clarion_fec_quad_spare`` is open on the same row alone.
+- ``make eco2-checks``: xcheck, scan (partition chain 1,395 flip-flops with 39
+  unused spares apart and one ECO flip-flop listed; chip chains 2,791, 2,689
+  and 2,690 with 90 unused spares apart and eight listed), floorplan (61
+  passed), flat timing (+0.100 ns setup, +0.087 ns hold), buses, IR drop (VDD
+  0.4991%, VSS 0.4177% summed over both levels), idle power, top-layer,
+  bonding and views (22 passed) pass; ``ir-levels`` fails on routed
+  utilization, 54.92% against 52% within 2.5 points (placed 52.03%).
+
+An uninterrupted ``make signoff-2.1`` at 04afe34 or later has not run; it
+needs about 3 h 40 min on this machine (this run's 2 h 13 min and 1 h 23
+min, less what its parallel branches share).
+
+Trial builds: spare base
+------------------------
 
 The spare script plans a 170 um grid over each level's standard-cell area,
 moves a point off a macro or halo to the nearest row within 85 um, and places
@@ -59,8 +156,8 @@ Its clock-tree item counts each spare flip-flop, so ``spare_*_dff*`` is
 listed with that reason. The goals were set from a run of the frozen check
 alone, before each full run.
 
-ECO 2
------
+Trial builds: ECO 2
+-------------------
 
 The partition's change follows release 2.0's netlist cone of the first depth,
 and the chip's adds per channel a holding flip-flop, a readback multiplexer,
@@ -182,8 +279,8 @@ figures as before, apart from new lines of information.
 Not checked
 -----------
 
-- ``make signoff-2.1`` from a fresh clone has not run, so these are trial
-  builds and release 2.1 has no release run.
+- ``make signoff-2.1`` has not run uninterrupted: release run 15 stopped at
+  ECO 2's partition stream and was resumed in its own build after the fix.
 - The new pin has no antenna diode. The kit's stricter antenna deck (the
   sign-off help's copy of the kit's antenna deck) on the ECO 2 chip's GDS
   reports 20 items, the same 20 as on release 2.0's GDS and none on ECO 2's

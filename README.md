@@ -111,7 +111,7 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | not run yet | about 5 h 30 min (est., from the trial builds' stage times and release run 14) |
+| `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
 | `make signoff-1.0` | release 1.0, as released | release run 9, commit 7bcbc96, 2026-12-23 (as `make signoff`) | not recorded as one figure |
@@ -212,7 +212,7 @@ each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
 findings K1 to K4 of the design review). `rtl/` holds release 1.0's RTL, and
 release 1.1's change is the patch in `eco/erase_ahead/`.
 
-### Release 2.1 (spare cells and ECO 2, not yet released)
+### Release 2.1 (spare cells and ECO 2)
 
 Release 2.1 gives the host `AHEAD_OFF`, bit 3 of `CH_CFG_B[c]`, which turns
 channel c's erasure ahead of the span off, and shows that the quad base can
@@ -225,11 +225,16 @@ only metal and via layers of that base (`fec_channel_quad_eco`,
 
 ![Quad partition with its spare clusters (red) and the spares that ECO 2 uses (green)](runs/layout_fec_channel_quad_eco.png)
 
-Every level was built and judged on 2026-12-25 by trial builds on a copy of
-release run 14's build folder, whose final layouts are release 2.0's
-(`runs/release_2_1.rst`). `make signoff-2.1`, which builds all of it from a
-fresh clone, has not been run yet, so release 2.1 has no release run and is
-not released. The verdicts of the trial builds:
+Release 2.1 was built by release run 15 on 2026-12-25, `make signoff-2.1
+RECORD=1` from a fresh clone of 714c902 into an empty build folder
+(`runs/release_2_1.rst`). The run stopped at 18:01 at ECO 2's partition
+stream, since ORFS took the parent make's job slots and ran two of its goals
+side by side; 04afe34 gives every ORFS run one job, and the run was resumed
+at 04afe34 in the same build from that step on, in the target's order. It
+ended at 20:03 (3 h 36 min of running). Every final DEF and every verdict
+figure equals the trial builds' that came before it on a copy of release run
+14's build, and release 2.0's layouts equal run 14's. An uninterrupted run of
+the target has not been made (`release-2.1-run`). The verdicts of run 15:
 
 - `fec_channel_quad_spare`: "SIGNOFF PASS fec_channel_quad_spare: 30
   passed". 380 cells added (280 spares in 20 clusters and their 100 ties),
@@ -238,7 +243,8 @@ not released. The verdicts of the trial builds:
   off): 30 passed; open: routing", open only on the `tool:` row
   `routing:top_layer`. 931 cells added (686 spares in 49 clusters and 245
   ties), none removed, resized or moved; 394 nets rerouted against 828.
-- `fec_channel_quad_eco`: "SIGNOFF PASS fec_channel_quad_eco: 31 passed". 0
+- `fec_channel_quad_eco`: "SIGNOFF PASS fec_channel_quad_eco: 30 passed"
+  (`record` not applicable, since the run wrote its figures). 0
   cells added, removed, resized or moved; 17 nets rerouted against 24; five
   spares used; equivalence with the patched RTL's synthesis passes.
 - `clarion_fec_quad_eco`: "SIGNOFF OPEN clarion_fec_quad_eco (not signed
@@ -254,7 +260,7 @@ not released. The verdicts of the trial builds:
   power and top-layer pass. Routed utilization over all levels fails at
   54.92% against 52% within 2.5 points (placed 52.03%).
 
-| Target | Specification | Release 2.1 trial builds | Release 2.0 (run 14) |
+| Target | Specification | Release 2.1 (run 15) | Release 2.0 (run 14) |
 |---|---|---|---|
 | Setup, slow corner | slack >= 0 | spare partition +0.0786 ns, spare chip +1.0385 ns; ECO partition +0.0780 ns, ECO chip +1.0385 ns; flat over both ECO levels +0.100 ns | partition +0.097 ns, chip +1.040 ns, flat +0.097 ns |
 | Hold, every corner and mode | slack >= 0 | spare +0.0869 / +0.1475 ns; ECO +0.0869 / +0.1379 ns; flat +0.087 ns | +0.084 / +0.149 ns, flat +0.084 ns |
@@ -276,8 +282,8 @@ integration guide describes. Nothing else at the pins changes. The spare
 flip-flops and ECO 2's flip-flops are off the scan chains, and the faults
 that this leaves untested are listed in each ECO record.
 
-Open items of release 2.1, each a row of `tb/pending`: the release run
-(`release-2.1-run`), the chip's edge rows beyond the spare grid
+Open items of release 2.1, each a row of `tb/pending`: an uninterrupted
+release run (`release-2.1-run`), the chip's edge rows beyond the spare grid
 (`spare-chip-edge-rows`), routed utilization (`spare-routed-utilization`),
 clock nets that the router moved (`eco2-clock-nets`), the new pin's antenna
 (`eco2-pin-antenna`), and the `tool:` rows `routing:top_layer` of both chip
