@@ -215,3 +215,14 @@ as it was. With the change, the first 12 minutes share 15 cores among about
 limit of CPU seconds (``prlimit --cpu`` in their command files), so the
 heavier load should not turn a proof into a survivor. Memory was not measured
 (the RS testbench's Verilator run alone took 4.3 GB).
+
+Later runs
+----------
+
+- 6084851, 2026-12-25 20:07 UTC: ``.ci/run`` on a fresh clone with an empty
+  HOME folder passed in 1,496 s (24.9 minutes). Nothing else ran on the
+  machine during it: release run 15 had ended at 20:03 and the next work
+  started after CI. Its parts were not timed one by one. Since 04afe34 every
+  ORFS run in CI takes one job, which the flows of CI did before too, since
+  they call ORFS one goal list at a time.
+
