@@ -223,6 +223,6 @@ Later runs
   HOME folder passed in 1,496 s (24.9 minutes). Nothing else ran on the
   machine during it: release run 15 had ended at 20:03 and the next work
   started after CI. Its parts were not timed one by one. Since 04afe34 every
-  ORFS run in CI takes one job, which the flows of CI did before too, since
-  they call ORFS one goal list at a time.
+  ORFS run in CI takes one job; whether that changed the flows' share of the
+  time was not measured.
 
