@@ -320,8 +320,9 @@ output never falls, and the pins keep their power-up values until the port
 registers' first clock edge, the fourth ``core_clk`` edge after the release.
 The bench's gate-level runs of the partition configuration at seed 2 showed
 this (runs record on resets in gate-level simulation). Your own simulations
-of the chip will show the same. After every later chip reset the pins are at
-their reset levels from the eighth ``core_clk`` edge of the reset on.
+of the chip will show the same. Every output pin is 0 in reset. After every
+later chip reset the pins are at these levels from the eighth ``core_clk``
+edge of the reset on.
 
 .. list-table:: First transfer after ``rst_n`` rises
    :header-rows: 1
@@ -351,7 +352,8 @@ The soft reset bits of ``CTRL`` let the ring reset the input path, one
 channel, or the RS decoder together with the output stage, while the rest of
 the chip keeps running. Each soft reset is held for four core cycles and
 released through the synchronizer of its domain. Counted in core edges from E0,
-the edge at which the update reaches the control unit, the domain is released
+the third core edge after the commit edge, at which the update reaches the
+control unit, the domain is released
 at E7. A channel takes its first transfer at E8, and the output FIFO takes its
 first byte at E9. The symbol side of the input is released two ``sym_clk``
 edges after E5 and then waits for the ready level as above. The Resets section
@@ -499,7 +501,8 @@ carrier is lost or the channel is disabled, the channel shuts down as follows:
 #. At a carrier loss, and when a locked channel is disabled, it raises
    ``alarm``. ``alarm`` stays high for 32 ``out_clk`` periods after the last
    alarm event, and ``out_clk`` runs for that whole time. On a locked channel,
-   the carrier loss and the lock loss give one alarm event.
+   the carrier loss and the lock loss give one alarm event. The carrier of a
+   disabled channel falls without an alarm event.
 #. It discards its pipeline and its partial frame. The RS decoder still
    decodes and sends the complete frames of the channel that are pending.
 #. It closes its clock gate once no work is left.
@@ -509,7 +512,8 @@ trunk up to the gates, the activity monitors, the input FIFO's read side, the
 ring domain, the output divider and the lock and alarm registers toggle.
 ``out_clk`` is held low once its 16 or 32 periods have passed. ``sym_clk`` may
 keep running with ``sym_valid`` low, as it does in the idle run. The next
-carrier starts from an empty channel, and no byte from before the gap leaves.
+carrier starts from an empty channel, and no byte of the discarded pipeline or
+partial frame leaves.
 ``lock[c]`` rises again when frame sync has seen three unique words.
 
 ``make idle-power`` in release runs 10 and 11 (release 1.1) compared the idle run
@@ -751,11 +755,15 @@ the slow, typical and fast corners on release 1.1's partition, where it read
 Open items
 ----------
 
-The chip is not signed off: its last sign-off run, ``clarion_fec_eco`` at commit da55780,
-ended "SIGNOFF FAIL clarion_fec_eco (not signed off): 29 passed; failed:
-levels; open: routing". ``levels`` fails because the partition's run at the
-same commit fails gate-level simulation on the bench's check of the output
-pins' reset levels, whose cause was not traced.
+No chip level is signed off. Every partition level passes sign-off, and every
+chip level ends SIGNOFF OPEN on ``routing:top_layer`` alone. Release 1.1's
+chip, ``clarion_fec_eco`` in release run 11, passes its other 30 checks, gate-level
+simulation with 24 of 24 included. The other open items, listed in
+``tb/pending`` and in the README's Open items, concern the flow and the
+release 2.x layouts and change nothing at the pins: an uninterrupted release
+run of release 2.1, the spare grid at the chip's edge rows, routed
+utilization of the spare base, clock nets that the ECO router moved, the
+antenna of the pin ``cfg_ahead_off``, and CI time.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -767,8 +775,11 @@ pins' reset levels, whose cause was not traced.
      - Cause
    * - ``routing:top_layer``
      - 44 port nets on TopMetal2 at the bond pads (``alarm`` at 1030, 2593
-       um and 43 more)
-     - sign-off run ``clarion_fec_eco`` of release runs 10 and 11 (release 1.1)
+       um on the three-channel chip and at 1126, 2866 um on the quad chip,
+       and 43 more)
+     - sign-off runs ``clarion_fec_eco`` (release run 11),
+       ``clarion_fec_quad`` (release run 14), ``clarion_fec_quad_spare`` and
+       ``clarion_fec_quad_eco`` (release run 15)
      - The I/O pads and bond pads of the PDK join on TopMetal2, which the
        specification reserves for power, and the sign-off command cannot
        tell a bond pad from a routed signal. It is listed in ``tb/pending``

@@ -174,6 +174,15 @@ exists, because the core side drains the FIFO faster than ``sym_clk`` can fill
 it. A transfer that finds the FIFO full is dropped, which the rates of the
 input bus never cause.
 
+A transfer sampled at a rising edge of ``sym_clk`` is written into the FIFO at
+the next rising edge of ``sym_clk``, and it waits in the capture register until
+that edge comes. The channel partition's input register takes it at the fifth
+or sixth core edge after the write edge. The sixth applies when the write
+pointer's change reaches the first stage of its two-stage synchronizer too
+close to a core edge to be taken there. With ``sym_clk`` at 50 MHz, a transfer
+therefore reaches the partition's input register 7 to 9 core edges after the
+edge that sampled it.
+
 At rate 1/2 every transfer is one branch, with the systematic symbol on
 ``sym_i``, the parity on ``sym_q`` and ``sym_punct`` at 0. At rate 3/4 a period
 of three branches takes two transfers of the same channel:
@@ -647,7 +656,7 @@ channel runs one shutdown:
    too, but only if lock was set. The carrier-loss pulse comes two edges after
    the carrier falls, in the same cycle as the lock loss, so a carrier loss of
    a locked channel gives one pulse, and so does a disable of a locked
-   channel.
+   channel. The carrier of a disabled channel falls without an alarm event.
 #. It discards the bits in its pipeline and its partial frame, as a channel
    reset does.
 #. It keeps its complete pending frames, which the decoder still decodes and
@@ -660,8 +669,9 @@ carrier or an enable that returns does not end it early. Pending work holds the
 gate open whatever the enable, so the decoder never waits on a channel without
 a clock. The gate closes on the edge after ``rs_ready`` falls for the last
 pending frame, and not earlier than two edges after the flush ends. The next
-carrier starts from an empty channel, and no byte from before the gap leaves. A
-transfer is accepted again only with the channel enabled and no flush running.
+carrier starts from an empty channel, and no byte of the discarded pipeline or
+partial frame leaves. A transfer is accepted again only with the channel
+enabled and no flush running.
 
 RS decoder interface
 --------------------
@@ -736,8 +746,9 @@ byte taken from a channel after its ``ch_ready`` fell within the codeword is
 queued with ``ob_uncorr`` high.
 
 Every codeword must finish within 2,600 core cycles, waiting on the output
-included. The unit testbench of the decoder measures at most 1,407 cycles from a
-codeword's first read to its event, and 1,416 cycles between events.
+included. The unit testbench of the decoder (``tests/unit/run_rs.sh``) measures
+at most 1,407 cycles from a codeword's first read to its event, and 1,408
+cycles between events.
 
 Where requests meet
 -------------------
@@ -806,7 +817,8 @@ Where requests meet
        byte of the codeword is flagged. If it falls in the second pass, the
        bytes taken before it leave as corrected, and from the first flagged
        byte to byte 111 every byte is flagged, whatever the verdict of the
-       first pass. The codeword still sends its 112 bytes with ``out_frame``
+       first pass. The values of the flagged bytes are free. The codeword
+       still sends its 112 bytes with ``out_frame``
        on byte 0, its event counts it in ``CH_UNCORR``, and no codeword of
        that channel is started after it.
    * - Output FIFO
@@ -918,7 +930,11 @@ follows ``rst_n`` from its pad, and the soft resets are ignored.
      - bytes queued in the output FIFO are dropped, and a codeword that is
        leaving is cut short. The frame in progress is decoded again from
        codeword 0 when it is served, so codewords already delivered from it
-       may repeat
+       may repeat. A codeword is counted when the decoder finishes it, which
+       can be before its last bytes leave, so a cut codeword can be counted,
+       and a repeat of it counts again. A frame whose codeword 3 the decoder
+       has finished is not decoded again, and its bytes still queued at the
+       reset are lost
      - ``ob_ready`` rises at the first edge after the release, and the first
        byte is written at the next edge
    * - Ring (``ring_load`` for 16 clocks)
@@ -938,9 +954,10 @@ period before the byte fields change, and no pin changes away from an
 Release counts
 ~~~~~~~~~~~~~~
 
-A soft reset is counted in core edges from the update event. At E0, the edge
-that ends the cycle in which the update event reaches ``fec_control``, the
-shadow configuration is loaded and the reset pulse is registered. The
+A soft reset is counted in core edges from the update event. At E0, the third
+core edge after the commit edge T, at which the update event reaches
+``fec_control``, the shadow configuration is loaded and the reset pulse is
+registered. The
 synchronizer clears its stages at E1, so the domain reset is asserted just
 after E1. It is held for four cycles of the stretcher, which ends at E5, and
 the synchronizer releases it at E7.

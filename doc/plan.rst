@@ -124,8 +124,8 @@ and the last one served waits for all the others.
 The limit of 2,600 cycles per codeword includes the time spent waiting on the
 output. Sending 112 bytes at one byte per ``out_clk`` period takes 448 core
 cycles, so the output alone uses 17% of the limit. The unit testbench of the
-decoder measures at most 1,407 cycles per codeword, so four channels would use
-22,512 of the 43,206 cycles of a frame period.
+decoder measures 1,408 cycles between codeword events, so four channels would
+use 22,528 of the 43,206 cycles of a frame period.
 
 Decoder budgets
 ~~~~~~~~~~~~~~~
@@ -395,7 +395,8 @@ and the output depth is the arrival depth less the decode delay. An overflow is
 declared when the decoder depth less the output depth reaches 256 branches (the
 guard) or less, or when the timeout expires. The timeout counter counts the
 moves that do not advance the frontier, the deepest depth reached since the
-last resynchronization. The overflow comes on the cycle after the count reaches
+last resynchronization, and restarts from 0 at every move that advances the
+frontier. The overflow comes on the cycle after the count reaches
 ``cfg_timeout`` x 16 (default 128, so 2,048 moves, and 0 means 65,536), and
 that cycle is not a move.
 
@@ -1764,9 +1765,9 @@ RS decoder margin at four channels
 
 At four channels the decoder must finish 16 codewords per frame period of
 43,206 cycles in the worst case, when every channel completes a frame in the
-same cycle (RS decoder margin above). The RS unit testbench measures at most
-1,407 cycles from a codeword's first read to its event and 1,408 cycles
-between events.
+same cycle (RS decoder margin above). The RS unit testbench
+(``tests/unit/run_rs.sh``) measures at most 1,407 cycles from a codeword's
+first read to its event and 1,408 cycles between events.
 
 .. list-table:: RS decoder occupancy at four channels
    :header-rows: 1
