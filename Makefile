@@ -69,6 +69,8 @@ include flow/ahead_off.mk
 include flow/spare.mk
 include tests/eco2_checks.mk
 include flow/release_2_1.mk
+include flow/restart_alarm.mk
+include flow/eco3.mk
 
 # Constraints and taps before routing: the placed partition and the synthesized chip
 CHANNEL_PLACED := build/flow/fec_channel/results/ihp-sg13g2/fec_channel/base/3_place.odb
@@ -97,7 +99,7 @@ unit:
 # The simulations, the proofs and the flows share no other files, so they run side by side. The mutant
 # proofs take about 27 minutes of one core, most of it the ob_ready proof, so they start with the rest.
 ci:
-	$(MAKE) -j1 model eco-sources quad-sources ahead-off-sources
+	$(MAKE) -j1 model eco-sources quad-sources ahead-off-sources restart-alarm-sources restart-alarm-quad-sources
 	$(MAKE) -j6 ci-mutants ci-units ci-proofs ci-flow ci-flow-quad
 
 # Mutant runs by level
@@ -106,13 +108,15 @@ ci:
 ci-mutants: ci-mutants-chip ci-mutants-channel
 
 ci-mutants-chip:
-	$(MAKE) -j4 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off MUTANT_CORES=3
+	$(MAKE) -j6 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off mutants-chip-eco3 \
+	  mutants-chip-quad-eco3 MUTANT_CORES=3
 
 ci-mutants-channel:
-	$(MAKE) -j4 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off MUTANT_CORES=2
+	$(MAKE) -j6 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off \
+	  mutants-channel-eco3 mutants-channel-quad-eco3 MUTANT_CORES=2
 
 ci-units:
-	$(MAKE) -j1 unit unit-eco-run unit-ahead-off-run xcheck
+	$(MAKE) -j1 unit unit-eco-run unit-ahead-off-run unit-restart-alarm-run unit-restart-alarm-quad-run xcheck
 
 ci-proofs:
 	$(MAKE) -j1 mutant-proofs

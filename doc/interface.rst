@@ -1254,11 +1254,23 @@ and resynchronization:
   rounded down to a multiple of 16, lies above the decoder depth, the windows
   are emptied and recentred there, and the span
   filler writes the hard decisions from the span start to the target.
-  Otherwise the decoder walks on from its current depth. The decoder then walks
-  to the new origin at one branch per cycle with hard decisions (37 to 52
-  steps), sets M = T = 0 and starts the search once the symbol of the origin
-  has landed, about 50 to 60 cycles after the overflow. The start after a
-  reset or a flush is the same walk from depth 0 to 36.
+  A span of 37 to 52 branches is walked from the decoder depth. A span
+  shorter than 37 branches is rewound first: the decoder moves back one
+  branch per cycle, as a back move of the search does but without reading its
+  metrics, to the arrival depth less 37, and walks from there. While the walk
+  is below the span start, the bit window keeps the decided bits and takes no
+  fill, so those bits leave as they were decided. In every case the decoder
+  walks to the new origin at one branch per cycle with hard decisions (37 to
+  52 steps, after at most 36 back moves), sets M = T = 0 and starts the
+  search once the symbol of the origin has landed, so its state is the hard
+  decisions of the 37 branches before the origin. The search starts about 50
+  to 60 cycles after the overflow, and up to 36 cycles later after a rewind.
+  The start after a reset or a flush is the same walk from depth 0 to 36.
+- A forward move of the search takes the oldest bit of the back look
+  (depth - 36) from the bit window rather than from its own history. Below
+  the span start of a short span the history holds hard decisions while the
+  path memory holds the decided bits, and a back move must see the decided
+  bit there, as the reference model does.
 
 Path window
 ~~~~~~~~~~~

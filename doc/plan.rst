@@ -405,10 +405,13 @@ Start and resynchronization
 
 On an overflow the span from the decoder depth to the arrival depth, both taken
 at the overflow, is erased. The path memory over that span is filled with the
-hard decisions of the systematic symbols.
+hard decisions of the systematic symbols, and below the span start it keeps the
+decided bits.
 The decoder restarts at the arrival depth with its state taken from the 36 hard
 decisions before it, with M = 0 and T = 0, and that depth is the new search
-origin, so no back move goes behind it. The span is kept in flops and its bits
+origin, so no back move goes behind it. This holds for a span of any length,
+and for a span shorter than 36 branches the state reaches below the span start,
+where only the state and not the path memory takes hard decisions. The span is kept in flops and its bits
 are flagged erased towards frame sync. When the decoder is far behind, it jumps
 to the arrival depth less 37, rounded down to a multiple of 16, and a span
 filler writes the hard decisions over the rest of the span in the background.

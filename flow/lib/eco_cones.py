@@ -16,6 +16,10 @@ REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 # Liberty's fanout limit of the kit's cells
 MAX_FANOUT = 8
 
+# Cells that the flow inserts or resizes without changing the logic
+DRIVE_SUFFIX = re.compile(r"_\d+$")
+TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
+
 
 def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
@@ -71,9 +75,10 @@ class Netlist:
     Two nets with the same signature compute the same function of the same registers, macro outputs
     and input ports."""
 
-    def __init__(self, block, table):
+    def __init__(self, block, table, logic_only=False):
         self.block = block
         self.table = table
+        self.logic_only = logic_only
         self.signatures = {}
         self.registers = {}
         for inst in block.getInsts():
@@ -110,7 +115,15 @@ class Netlist:
                     continue
                 inputs = tuple(sorted((iterm.getMTerm().getName(), self.signature(iterm.getNet()))
                                       for iterm in signal_iterms(driver.getInst(), "INPUT")))
-                key = ("logic", driver.getInst().getMaster().getName(), driver.getMTerm().getName(), inputs)
+                master = driver.getInst().getMaster().getName()
+                if self.logic_only and TRANSPARENT.match(master) and len(inputs) == 1:
+                    self.signatures[name] = inputs[0][1]
+                    expanded.discard(name)
+                    stack.pop()
+                    continue
+                if self.logic_only:
+                    master = DRIVE_SUFFIX.sub("", master)
+                key = ("logic", master, driver.getMTerm().getName(), inputs)
             self.signatures[name] = self.table.number(key)
             expanded.discard(name)
             stack.pop()
@@ -210,14 +223,17 @@ def compare_registers(old, new):
 class Plan:
     """New cells and nets that rebuild the changed cones in the routed database"""
 
-    def __init__(self, old, new, routed):
+    def __init__(self, old, new, routed, routed_netlist=None):
         self.old = old
         self.new = new
         self.routed = routed
         self.by_signature = {}
-        for net in old.block.getNets():
+        # Frozen nets are found by name in the frozen netlist, or by their own logic in the routed
+        # database where the routed layout did not come from the frozen netlist's synthesis run
+        source = routed_netlist if routed_netlist is not None else old
+        for net in source.block.getNets():
             if not net.getSigType() in ("POWER", "GROUND"):
-                self.by_signature.setdefault(old.signature(net), []).append(net.getName())
+                self.by_signature.setdefault(source.signature(net), []).append(net.getName())
         self.resolved = {}
         self.cells = {}
         self.nets = []
@@ -368,11 +384,14 @@ def main():
     parser.add_argument("--list", action="store_true", help="list the changed registers, and write no plan")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty with functions")
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
+    parser.add_argument("--match-routed", action="store_true",
+                        help="reuse a routed net only where its own logic, buffers and drive strengths aside, "
+                             "is that of the patched net, for a routed layout from another synthesis run")
     args = parser.parse_args(sys.argv[1:])
 
     table = Table()
-    old = Netlist(load_block(args.frozen), table)
-    new = Netlist(load_block(args.patched), table)
+    old = Netlist(load_block(args.frozen), table, args.match_routed)
+    new = Netlist(load_block(args.patched), table, args.match_routed)
 
     # Compare the registers, macros and ports
     failures = compare_registers(old, new)
@@ -403,7 +422,8 @@ def main():
         return
 
     # Rebuild the changed cones in the routed database
-    plan = Plan(old, new, load_block(args.routed))
+    routed = load_block(args.routed)
+    plan = Plan(old, new, routed, Netlist(routed, table, True) if args.match_routed else None)
     sinks = plan.build(changed)
     plan.tap_crowded_nets(MAX_FANOUT)
     with open(args.plan, "w") as handle:
