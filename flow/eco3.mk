@@ -20,18 +20,22 @@ eco3-channel-synth:
 	rm -rf $(ECO3_SYNTH_BUILD)
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel/config.mk WORK_HOME=$(ECO3_SYNTH_BUILD) \
 	  NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(ECO3_VERILOG)" synth
-	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) \
+	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
 	  --work $(ECO3_SYNTH_BUILD)/cones $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 
 # Rebuild the changed cones in release 1.1's routed partition
-# The routed partition comes from release 1.0's synthesis run, whose internal net names in the path
-# window differ from ECO 1's, so a routed net is reused only where its own logic matches.
+# The routed partition comes from release 1.0's synthesis run, whose net names and structure differ
+# from those of ECO 1's and ECO 3's runs, so a routed net is reused by its function once proved. The
+# patched run keeps another register of two groups of equal registers than the frozen run.
+ECO3_ALIASES := --alias 'u_fano/best_metric\[7\]=u_fano/best_metric\[8\]' \
+  --alias 'u_fano/low_mask\[3\]=u_fano/spacing_log2\[2\]'
+
 eco3-channel:
 	mkdir -p $(ECO3_CHANNEL)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO3_CHANNEL)/6_0_frozen.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO3_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3_CHANNEL)/cones \
-	  --match-routed --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
+	  --match-function $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
 	  $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
@@ -114,7 +118,8 @@ release12-layouts:
 
 # Release 2.2: ECO 3 on release 2.1's partition, and release 2.1's chip streamed again with it
 # The patched sources come from make restart-alarm-quad-sources. The old netlist is ECO 2's synthesis
-# run, while the routed partition carries ECO 2 on spares, so routed nets are again matched by logic.
+# run, while the routed partition comes from release 2.0's and carries ECO 2 on spares, so routed nets
+# are again matched by function, with the same register groups as above.
 ECO3Q_SYNTH_RESULTS := $(FLOW_BUILD)/fec_channel_quad_eco3/results/ihp-sg13g2/fec_channel/base
 ECO3Q_CHANNEL := $(FLOW_BUILD)/fec_channel_quad/results/ihp-sg13g2/fec_channel/eco3
 ECO3Q_CHANNEL_REPORTS := $(FLOW_BUILD)/fec_channel_quad/reports/ihp-sg13g2/fec_channel/eco3
@@ -132,7 +137,7 @@ eco3q-channel-synth:
 	  || { echo "eco3q-channel-synth: run make restart-alarm-quad-sources first"; exit 1; }
 	rm -rf $(FLOW_BUILD)/fec_channel_quad_eco3
 	$(call orfs,fec_channel_quad_eco3) synth
-	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) \
+	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
 	  --work $(FLOW_BUILD)/fec_channel_quad_eco3/cones $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb \
 	  $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 
@@ -141,7 +146,7 @@ eco3q-channel:
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.odb $(ECO3Q_CHANNEL)/6_0_frozen.odb
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.sdc $(ECO3Q_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3Q_CHANNEL)/cones \
-	  --match-routed --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
+	  --match-function $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \

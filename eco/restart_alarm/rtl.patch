@@ -137,16 +137,28 @@
        best_bit <= forward_node[9];
        best_metric <= forward_node[8:0];
        cand_metric <= forward_node[8:0];
-@@ -397,7 +422,7 @@
-     end else if (write_enable) begin
-       taps <= {sym_ahead, taps[3], taps[2], taps[1]};
-       next_ready <= ahead_ready;
--    end else if (step_back) begin
-+    end else if (step_back || rewind_step) begin
-       taps <= {taps[2], taps[1], taps[0], sym_behind3};
+@@ -387,7 +412,8 @@
+   // Shift the taps with the move, refresh the one ahead while it is not ready
+   // A forward move needs a ready tap ahead, so the window reads depth+2 while the tap is ready and
+   // depth+1 while it is not, and one read serves both cases. A ready tap stays ready until a flush
+-  // or a jump, because the window never evicts the words next to the decoder.
++  // or a jump, because the window never evicts the words next to the decoder. A rewind leaves the
++  // taps and keeps the tap ahead not ready, so that the walk after it starts from a fresh read.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       taps <= '0;
+@@ -402,7 +428,9 @@
        next_ready <= 1'b1;
      end else if (!next_ready) begin
-@@ -413,13 +438,18 @@
+       taps[3] <= sym_ahead;
+-      next_ready <= ahead_ready;
++      next_ready <= ahead_ready && !rewind_step;
++    end else if (rewind_step) begin
++      next_ready <= 1'b0;
+     end
+   end
+ 
+@@ -413,13 +441,18 @@
    // 37 branches before the new origin, walks from there, and the path window fills the rest of the
    // span with hard decisions in the background.
    // A span of at least 53 branches always puts the jump target above the decoder depth.
@@ -165,7 +177,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -431,6 +461,7 @@
+@@ -431,6 +464,7 @@
        jumping <= 1'b0;
      end else if (flush) begin
        span_valid <= 1'b0;
@@ -173,7 +185,7 @@
        jump <= 1'b0;
        jumping <= 1'b0;
      end else begin
-@@ -440,8 +471,8 @@
+@@ -440,8 +474,8 @@
          span_start <= depth;
          span_end <= arrival;
          jump_depth <= jump_target;
@@ -184,7 +196,7 @@
          jumping <= 1'b0;
        end
      end
-@@ -450,7 +481,8 @@
+@@ -450,7 +484,8 @@
    // Decided bit into the path window
    assign write_enable = !flush && !overflow && !realign && (walk_step || step_forward);
    assign write_bit = forward_bit;
@@ -194,7 +206,7 @@
  
    // Every active cycle is exactly one node move
    /* verilator lint_off SYNCASYNCNET */
-@@ -460,6 +492,9 @@
+@@ -460,6 +495,9 @@
  
    single_move : assert property (@(posedge clk) disable iff (!rst_n)
      !$past(moved) || (depth == $past(depth) + 12'd1) || (depth == $past(depth) - 12'd1));

@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -16,9 +17,10 @@ REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 # Liberty's fanout limit of the kit's cells
 MAX_FANOUT = 8
 
-# Cells that the flow inserts or resizes without changing the logic
-DRIVE_SUFFIX = re.compile(r"_\d+$")
-TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
+# Random patterns that find the routed net of a patched net's function, ahead of its proof
+PATTERNS = 256
+MASK = (1 << PATTERNS) - 1
+DRAWS = 20
 
 
 def register_name(name):
@@ -75,15 +77,19 @@ class Netlist:
     Two nets with the same signature compute the same function of the same registers, macro outputs
     and input ports."""
 
-    def __init__(self, block, table, logic_only=False):
+    def __init__(self, block, table, aliases=None):
         self.block = block
         self.table = table
-        self.logic_only = logic_only
+        self.aliases = aliases or {}
         self.signatures = {}
         self.registers = {}
         for inst in block.getInsts():
             if not is_logic(inst):
-                self.registers[register_name(inst.getName())] = inst
+                self.registers[self.register_key(inst.getName())] = inst
+
+    def register_key(self, name):
+        name = register_name(name)
+        return self.aliases.get(name, name)
 
     def signature(self, net):
         # Walk the cone without recursion, since logic can be hundreds of gates deep
@@ -103,7 +109,7 @@ class Netlist:
             elif isinstance(driver, odb.dbBTerm):
                 key = ("port", driver.getName())
             elif not is_logic(driver.getInst()):
-                key = ("register", register_name(driver.getInst().getName()), driver.getMTerm().getName())
+                key = ("register", self.register_key(driver.getInst().getName()), driver.getMTerm().getName())
             else:
                 pending = [iterm.getNet() for iterm in signal_iterms(driver.getInst(), "INPUT")
                            if iterm.getNet() is not None and iterm.getNet().getName() not in self.signatures]
@@ -115,15 +121,7 @@ class Netlist:
                     continue
                 inputs = tuple(sorted((iterm.getMTerm().getName(), self.signature(iterm.getNet()))
                                       for iterm in signal_iterms(driver.getInst(), "INPUT")))
-                master = driver.getInst().getMaster().getName()
-                if self.logic_only and TRANSPARENT.match(master) and len(inputs) == 1:
-                    self.signatures[name] = inputs[0][1]
-                    expanded.discard(name)
-                    stack.pop()
-                    continue
-                if self.logic_only:
-                    master = DRIVE_SUFFIX.sub("", master)
-                key = ("logic", master, driver.getMTerm().getName(), inputs)
+                key = ("logic", driver.getInst().getMaster().getName(), driver.getMTerm().getName(), inputs)
             self.signatures[name] = self.table.number(key)
             expanded.discard(name)
             stack.pop()
@@ -134,6 +132,12 @@ class Netlist:
 
         Register, macro and port nets become inputs named by their signature key, and the given
         inputs become outputs, so that two netlists' modules can be compared by name."""
+        self.write_labelled([(":".join(sink), self.sink_net(sink)) for sink in sinks], module, path)
+
+    def write_labelled(self, items, module, path, extra_inputs=()):
+        """Write the logic in front of the given nets, each output named by its label
+
+        The module also takes the extra inputs, so that two modules can share one set of ports."""
         names = {}
         inputs = set()
         cells = {}
@@ -147,9 +151,8 @@ class Netlist:
             return names.setdefault(net.getName(), f"{module}_net{len(names)}")
 
         outputs = []
-        for sink in sinks:
-            net = self.sink_net(sink)
-            output = "\\sink:" + ":".join(sink).replace("\\", "") + " "
+        for label, net in items:
+            output = "\\sink:" + label.replace("\\", "") + " "
             outputs.append(output)
             stack = [net] if net is not None else []
             if net is None:
@@ -171,6 +174,7 @@ class Netlist:
                         if iterm.getIoType() == "INPUT":
                             stack.append(iterm.getNet())
                 cells[inst.getName()] = f"  {inst.getMaster().getName()} {module}_cell{len(cells)} ({', '.join(pins)});"
+        inputs |= set(extra_inputs)
         with open(path, "w") as handle:
             ports = sorted(inputs) + outputs
             handle.write(f"module {module} (" + ", ".join(ports) + ");\n")
@@ -183,6 +187,7 @@ class Netlist:
             for line in cells.values():
                 handle.write(line + "\n")
             handle.write("endmodule\n")
+        return inputs
 
     def sink_net(self, sink):
         if sink[0] == "port":
@@ -220,20 +225,98 @@ def compare_registers(old, new):
     return failures
 
 
+def liberty_functions(path):
+    """Output functions of the library's cells as Python expressions over their input pins"""
+    functions = {}
+    cell = pin = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                text = match.group(1).strip()
+                if text in ("0", "1"):
+                    expression = "0" if text == "0" else "MASK"
+                else:
+                    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                functions.setdefault(cell, {})[pin] = compile(f"({expression}) & MASK", cell, "eval")
+    return functions
+
+
+class Simulator:
+    """Values of a netlist's nets on random patterns of its registers, macros and ports
+
+    Each cut net takes patterns drawn from its signature key, so that both netlists see the same
+    patterns on the same register."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.values = {}
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            name = top.getName()
+            if name in self.values:
+                stack.pop()
+                continue
+            driver = driver_of(top)
+            key = self.netlist.table.keys[self.netlist.signature(top)]
+            if key[0] != "logic":
+                self.values[name] = random.Random(repr(key)).getrandbits(PATTERNS)
+                stack.pop()
+                continue
+            inst = driver.getInst()
+            pending = [iterm.getNet() for iterm in signal_iterms(inst, "INPUT")
+                       if iterm.getNet() is not None and iterm.getNet().getName() not in self.values]
+            if pending:
+                stack.extend(pending)
+                continue
+            pins = {"MASK": MASK}
+            for iterm in signal_iterms(inst, "INPUT"):
+                pins[iterm.getMTerm().getName()] = self.values[iterm.getNet().getName()] if iterm.getNet() else 0
+            function = self.functions.get(inst.getMaster().getName(), {}).get(driver.getMTerm().getName())
+            if function is None:
+                raise SystemExit(f"eco_cones: no Liberty function for {inst.getMaster().getName()}/{driver.getMTerm().getName()}")
+            self.values[name] = eval(function, {}, pins)
+            stack.pop()
+        return self.values[net.getName()]
+
+
 class Plan:
     """New cells and nets that rebuild the changed cones in the routed database"""
 
-    def __init__(self, old, new, routed, routed_netlist=None):
+    def __init__(self, old, new, routed, simulators=None, rejected=()):
         self.old = old
         self.new = new
         self.routed = routed
         self.by_signature = {}
-        # Frozen nets are found by name in the frozen netlist, or by their own logic in the routed
-        # database where the routed layout did not come from the frozen netlist's synthesis run
-        source = routed_netlist if routed_netlist is not None else old
-        for net in source.block.getNets():
-            if not net.getSigType() in ("POWER", "GROUND"):
-                self.by_signature.setdefault(source.signature(net), []).append(net.getName())
+        self.by_value = {}
+        self.simulators = simulators
+        self.rejected = set(rejected)
+        self.matched = {}
+        if simulators is None:
+            for net in old.block.getNets():
+                if not net.getSigType() in ("POWER", "GROUND"):
+                    self.by_signature.setdefault(old.signature(net), []).append(net.getName())
+        else:
+            # Index the routed nets by their values, and reuse one only after its proof
+            routed_simulator = simulators[1]
+            for net in routed.getNets():
+                if net.getSigType() in ("POWER", "GROUND", "CLOCK") or driver_of(net) is None:
+                    continue
+                value = routed_simulator.value(net)
+                if value not in (0, MASK):
+                    self.by_value.setdefault(value, []).append(net.getName())
         self.resolved = {}
         self.cells = {}
         self.nets = []
@@ -263,7 +346,13 @@ class Plan:
         signature = self.new.signature(net)
         key = self.new.table.keys[signature]
         result = self.routed_net(key)
-        if result is None and key[0] == "logic" and key[3]:
+        if result is None and key[0] == "logic" and key[3] and self.simulators is not None:
+            candidates = self.by_value.get(self.simulators[0].value(net), []) if name not in self.rejected else []
+            if candidates:
+                result = candidates[0]
+                self.reused.add(result)
+                self.matched[name] = result
+        if result is None and key[0] == "logic" and key[3] and self.simulators is None:
             # Reuse a frozen net of the same function, unless it is a clock
             for candidate in self.by_signature.get(signature, []):
                 routed = self.routed.findNet(candidate)
@@ -335,11 +424,37 @@ class Plan:
         return sinks
 
 
+def prove_matches(new, routed, pairs, liberty, folder):
+    """Pairs of a patched net and a routed net that Yosys proves to compute the same function"""
+    os.makedirs(folder, exist_ok=True)
+    labels = [f"pair{index}" for index in range(len(pairs))]
+    frozen_items = [(label, routed.block.findNet(pair[1])) for label, pair in zip(labels, pairs)]
+    patched_items = [(label, new.block.findNet(pair[0])) for label, pair in zip(labels, pairs)]
+    frozen_path = os.path.join(folder, "frozen_cones.v")
+    patched_path = os.path.join(folder, "patched_cones.v")
+    inputs = routed.write_labelled(frozen_items, "frozen", frozen_path)
+    inputs |= new.write_labelled(patched_items, "patched", patched_path)
+    routed.write_labelled(frozen_items, "frozen", frozen_path, inputs)
+    new.write_labelled(patched_items, "patched", patched_path, inputs)
+    outcome = run_equiv(liberty, folder)
+    if len(outcome) != len(pairs):
+        raise SystemExit(f"eco_cones: Yosys compared {len(outcome)} of {len(pairs)} matches, see {folder}/prove.log")
+    return {pair for label, pair in zip(labels, pairs) if outcome.get(label, False)}
+
+
 def prove_equal(old, new, sinks, liberty, folder):
     """Inputs of both netlists that Yosys proves to compute the same function of the same cut nets"""
     os.makedirs(folder, exist_ok=True)
     old.write_cones(sinks, "frozen", os.path.join(folder, "frozen_cones.v"))
     new.write_cones(sinks, "patched", os.path.join(folder, "patched_cones.v"))
+    outcome = run_equiv(liberty, folder)
+    if len(outcome) != len(sinks):
+        raise SystemExit(f"eco_cones: Yosys compared {len(outcome)} of {len(sinks)} inputs, see {folder}/prove.log")
+    return {sink for sink in sinks if outcome.get(":".join(sink).replace("\\", ""), False)}
+
+
+def run_equiv(liberty, folder):
+    """Outcome of each output of the frozen and patched cone modules in the folder, by its label"""
     with open(os.path.join(folder, "prove.ys"), "w") as handle:
         handle.write(f"read_liberty -ignore_miss_func {liberty}\n"
                      "read_verilog frozen_cones.v patched_cones.v\n"
@@ -370,9 +485,7 @@ def prove_equal(old, new, sinks, liberty, folder):
             output = bits.get(tuple(cell["connections"]["Y"]))
             if output is not None:
                 outcome[output] = cell["connections"]["A"] == cell["connections"]["B"]
-    if len(outcome) != len(sinks):
-        raise SystemExit(f"eco_cones: Yosys compared {len(outcome)} of {len(sinks)} inputs, see {folder}/prove.log")
-    return {sink for sink in sinks if outcome.get(":".join(sink).replace("\\", ""), False)}
+    return outcome
 
 
 def main():
@@ -384,14 +497,18 @@ def main():
     parser.add_argument("--list", action="store_true", help="list the changed registers, and write no plan")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty with functions")
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
-    parser.add_argument("--match-routed", action="store_true",
-                        help="reuse a routed net only where its own logic, buffers and drive strengths aside, "
-                             "is that of the patched net, for a routed layout from another synthesis run")
+    parser.add_argument("--alias", action="append", default=[], metavar="PATCHED=FROZEN",
+                        help="the register that synthesis kept for a group of equal registers in the patched "
+                             "netlist, and the one that it kept for the same group in the frozen netlist")
+    parser.add_argument("--match-function", action="store_true",
+                        help="reuse a routed net by its function, found on random patterns and then proved, for a "
+                             "routed layout that another synthesis run than the frozen netlist's gave names to")
     args = parser.parse_args(sys.argv[1:])
 
     table = Table()
-    old = Netlist(load_block(args.frozen), table, args.match_routed)
-    new = Netlist(load_block(args.patched), table, args.match_routed)
+    old = Netlist(load_block(args.frozen), table)
+    aliases = dict(alias.split("=", 1) for alias in args.alias)
+    new = Netlist(load_block(args.patched), table, aliases)
 
     # Compare the registers, macros and ports
     failures = compare_registers(old, new)
@@ -422,9 +539,30 @@ def main():
         return
 
     # Rebuild the changed cones in the routed database
+    # A match by function is kept only once Yosys proves it, and the plan is drawn again, with a net
+    # whose match failed built anew, until every match holds. The routed nets of one value are copies
+    # of one function, so a failed match is not tried with another of them.
     routed = load_block(args.routed)
-    plan = Plan(old, new, routed, Netlist(routed, table, True) if args.match_routed else None)
-    sinks = plan.build(changed)
+    simulators = None
+    if args.match_function:
+        functions = liberty_functions(args.liberty)
+        routed_netlist = Netlist(routed, table)
+        simulators = (Simulator(new, functions), Simulator(routed_netlist, functions))
+    rejected = set()
+    for attempt in range(1, DRAWS + 1):
+        plan = Plan(old, new, routed, simulators, rejected)
+        sinks = plan.build(changed)
+        if simulators is None or not plan.matched:
+            break
+        pairs = sorted(plan.matched.items())
+        proven = prove_matches(new, routed_netlist, pairs, args.liberty, os.path.join(args.work, f"matches{attempt}"))
+        failed = set(pairs) - proven
+        print(f"eco_cones: draw {attempt}: {len(pairs)} routed nets matched by function, {len(proven)} proven")
+        if not failed:
+            break
+        rejected |= {name for name, _ in failed}
+    else:
+        raise SystemExit(f"eco_cones: matches still unproven after {DRAWS} draws")
     plan.tap_crowded_nets(MAX_FANOUT)
     with open(args.plan, "w") as handle:
         handle.write("# Functional ECO plan from eco_cones.py\n")

@@ -81,11 +81,13 @@ make ci               # the test command, called by .ci/run
 ```
 
 `make ci` runs the model self-test, writes the ECO's patched sources, the
-derivative's sources and ECO 2's sources, and then runs side by side the
-benches with coverage and mutants on release 1.0's, the ECO's, the
-derivative's and ECO 2's configurations (three cores for each chip
-configuration and two for each partition), the unit testbenches with the
-ECO's and ECO 2's path window and ring testbenches and the four-state check,
+derivative's sources, ECO 2's sources and ECO 3's sources on release 1.1 and
+on release 2.1, and then runs side by side the benches with coverage and
+mutants on release 1.0's, the ECO's, the derivative's, ECO 2's and both ECO 3
+configurations (three cores for each chip configuration and two for each
+partition), the unit testbenches with the ECO's and ECO 2's path window and
+ring testbenches, ECO 3's decoder, path window and clock unit testbenches on
+both of its source trees, and the four-state check,
 the mutant proofs, release 1.x's partition placement, chip synthesis, early
 checks and floorplan check, and the same for the derivative (quad partition
 to placement on four threads, quad chip synthesis, both early checks and the
