@@ -35,7 +35,7 @@ eco3-channel:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO3_CHANNEL)/6_0_frozen.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO3_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3_CHANNEL)/cones \
-	  --match-function $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
+	  --match-function --prefix eco_restart_ $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
 	  $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
@@ -146,7 +146,7 @@ eco3q-channel:
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.odb $(ECO3Q_CHANNEL)/6_0_frozen.odb
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.sdc $(ECO3Q_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3Q_CHANNEL)/cones \
-	  --match-function $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
+	  --match-function --prefix eco_restart_ $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \

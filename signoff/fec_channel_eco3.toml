@@ -92,7 +92,7 @@ start = "build/flow/fec_channel/results/ihp-sg13g2/fec_channel/erase_ahead/6_fin
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
 ]
-reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_*, are added. The last timing round lists them in 6_2_round2_except.toml"
+reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_restart_*, are added. The last timing round lists them in 6_2_round2_except.toml"
 
 # Targets of ECO 3, set before its release run
 [[goal]]

@@ -295,7 +295,8 @@ class Simulator:
 class Plan:
     """New cells and nets that rebuild the changed cones in the routed database"""
 
-    def __init__(self, old, new, routed, simulators=None, rejected=()):
+    def __init__(self, old, new, routed, simulators=None, rejected=(), prefix="eco_"):
+        self.prefix = prefix
         self.old = old
         self.new = new
         self.routed = routed
@@ -371,8 +372,8 @@ class Plan:
 
     def add_cell(self, driver, net_name):
         inst = driver.getInst()
-        cell = "eco_" + flat_name(inst.getName())
-        output = "eco_net_" + flat_name(net_name)
+        cell = self.prefix + flat_name(inst.getName())
+        output = self.prefix + "net_" + flat_name(net_name)
         if self.routed.findInst(cell) or self.routed.findNet(output):
             raise SystemExit(f"eco_cones: {cell} or {output} already in the routed database")
         self.nets.append(output)
@@ -391,7 +392,7 @@ class Plan:
         loads = {}
         for cell, (master, pins) in self.cells.items():
             for pin, net in pins.items():
-                if not net.startswith("eco_") and self.is_input(master, pin):
+                if net not in self.nets and self.is_input(master, pin):
                     loads.setdefault(net, []).append((cell, pin))
         for net, new_loads in sorted(loads.items()):
             routed = self.routed.findNet(net)
@@ -399,8 +400,8 @@ class Plan:
                                and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL")
             if frozen_loads + len(new_loads) <= limit:
                 continue
-            tap = "eco_tap_" + flat_name(net)
-            tapped = "eco_net_tap_" + flat_name(net)
+            tap = self.prefix + "tap_" + flat_name(net)
+            tapped = self.prefix + "net_tap_" + flat_name(net)
             self.cells[tap] = ["sg13g2_buf_2", {"A": net, "X": tapped}]
             self.nets.append(tapped)
             for cell, pin in new_loads:
@@ -500,6 +501,9 @@ def main():
     parser.add_argument("--alias", action="append", default=[], metavar="PATCHED=FROZEN",
                         help="the register that synthesis kept for a group of equal registers in the patched "
                              "netlist, and the one that it kept for the same group in the frozen netlist")
+    parser.add_argument("--prefix", default="eco_",
+                        help="name prefix of the new cells and nets, which must start with eco_ and differ from an "
+                             "earlier ECO's")
     parser.add_argument("--match-function", action="store_true",
                         help="reuse a routed net by its function, found on random patterns and then proved, for a "
                              "routed layout that another synthesis run than the frozen netlist's gave names to")
@@ -550,7 +554,7 @@ def main():
         simulators = (Simulator(new, functions), Simulator(routed_netlist, functions))
     rejected = set()
     for attempt in range(1, DRAWS + 1):
-        plan = Plan(old, new, routed, simulators, rejected)
+        plan = Plan(old, new, routed, simulators, rejected, args.prefix)
         sinks = plan.build(changed)
         if simulators is None or not plan.matched:
             break
