@@ -88,7 +88,7 @@
    assign walk_last = walk_step && (depth == walk_last_depth);
  
    // Forward move values
-@@ -206,6 +214,18 @@
+@@ -206,6 +214,24 @@
    assign forward_parity = (G[34] & forward_bit) ^ forward_parity_past;
    assign forward_node = forward_parity ? forward_node1 : forward_node0;
  
@@ -96,18 +96,24 @@
 +  // A back move subtracts the metric of its branch as the back look computes it, with the oldest bit
 +  // taken from the path memory. That differs from the forward metric only after a short span, where
 +  // the history holds hard decisions below the span start.
-+  logic reload_parity;
++  // Both metric pairs are ready from registers, and the reloaded bit and the taken bit only select
++  // one, because the bit comes late from the path window.
++  logic base_parity;
++  logic [17:0] reload_pair0;
++  logic [17:0] reload_pair1;
 +  logic [17:0] reload_pair;
 +  logic signed [8:0] reload_metric;
 +
-+  assign reload_parity = ^(G[34:0] & {history[36:3], bit_reload});
-+  assign reload_pair = branch_pair(taps[2], reload_parity, rate);
++  assign base_parity = ^(G[34:1] & history[36:3]);
++  assign reload_pair0 = branch_pair(taps[2], base_parity, rate);
++  assign reload_pair1 = branch_pair(taps[2], !base_parity, rate);
++  assign reload_pair = (G[0] && bit_reload) ? reload_pair1 : reload_pair0;
 +  assign reload_metric = forward_bit ? reload_pair[17:9] : reload_pair[8:0];
 +
    // Metric and threshold arithmetic
    logic [4:0] metric_forward;
    logic [4:0] metric_backward;
-@@ -220,6 +240,9 @@
+@@ -220,6 +246,9 @@
    assign distance_back = distance - 16'(back_metric);
  
    // Update the node
@@ -117,7 +123,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        searching <= 1'b0;
-@@ -253,6 +276,8 @@
+@@ -253,6 +282,8 @@
      end else if (jumping) begin
        if (jump_done) begin
          depth <= jump_depth;
@@ -126,7 +132,7 @@
        end
      end else if (realign) begin
        spacing_log2 <= spacing_new;
-@@ -262,8 +287,8 @@
+@@ -262,8 +293,8 @@
        distance <= distance + {11'd0, threshold_low & low_mask_new};
      end else if (walk_step || step_forward) begin
        depth <= depth + 12'd1;
@@ -137,7 +143,7 @@
        best_bit <= forward_node[9];
        best_metric <= forward_node[8:0];
        cand_metric <= forward_node[8:0];
-@@ -387,7 +412,8 @@
+@@ -387,7 +418,8 @@
    // Shift the taps with the move, refresh the one ahead while it is not ready
    // A forward move needs a ready tap ahead, so the window reads depth+2 while the tap is ready and
    // depth+1 while it is not, and one read serves both cases. A ready tap stays ready until a flush
@@ -147,7 +153,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        taps <= '0;
-@@ -402,7 +428,9 @@
+@@ -402,7 +434,9 @@
        next_ready <= 1'b1;
      end else if (!next_ready) begin
        taps[3] <= sym_ahead;
@@ -158,7 +164,7 @@
      end
    end
  
-@@ -413,13 +441,18 @@
+@@ -413,13 +447,18 @@
    // 37 branches before the new origin, walks from there, and the path window fills the rest of the
    // span with hard decisions in the background.
    // A span of at least 53 branches always puts the jump target above the decoder depth.
@@ -177,7 +183,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -431,6 +464,7 @@
+@@ -431,6 +470,7 @@
        jumping <= 1'b0;
      end else if (flush) begin
        span_valid <= 1'b0;
@@ -185,7 +191,7 @@
        jump <= 1'b0;
        jumping <= 1'b0;
      end else begin
-@@ -440,8 +474,8 @@
+@@ -440,8 +480,8 @@
          span_start <= depth;
          span_end <= arrival;
          jump_depth <= jump_target;
@@ -196,7 +202,7 @@
          jumping <= 1'b0;
        end
      end
-@@ -450,7 +484,8 @@
+@@ -450,7 +490,8 @@
    // Decided bit into the path window
    assign write_enable = !flush && !overflow && !realign && (walk_step || step_forward);
    assign write_bit = forward_bit;
@@ -206,7 +212,7 @@
  
    // Every active cycle is exactly one node move
    /* verilator lint_off SYNCASYNCNET */
-@@ -460,6 +495,9 @@
+@@ -460,6 +501,9 @@
  
    single_move : assert property (@(posedge clk) disable iff (!rst_n)
      !$past(moved) || (depth == $past(depth) + 12'd1) || (depth == $past(depth) - 12'd1));
@@ -234,23 +240,27 @@
    output logic [11:0] target_next,
    input  logic        span_valid,
    input  logic [11:0] span_start,
-@@ -81,6 +83,7 @@
+@@ -81,6 +83,9 @@
    logic [1:0] read_step;
    logic [4:0] behind3_lane;
    logic [5:0] back_bit;
 +  logic [5:0] reload_bit;
++  logic [5:0] reload_up;
++  logic [5:0] reload_down;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -106,6 +109,7 @@
+@@ -106,6 +111,9 @@
    assign read_step = {1'b0, !last_down} + {1'b0, last_up} + {1'b0, tap_ready};
    assign behind3_lane = 5'(here_depth - 12'd3);
    assign back_bit = 6'(here_depth - 12'd38);
-+  assign reload_bit = 6'(here_depth - 12'd35);
++  assign reload_bit = 6'(last_depth - 12'd35);
++  assign reload_up = 6'(last_depth - 12'd34);
++  assign reload_down = 6'(last_depth - 12'd36);
  
    // Hold eight backtrack words around the decoder depth
  
-@@ -287,7 +291,9 @@
+@@ -287,7 +295,9 @@
    // The fill starts at least six moves before the bit at depth-38 enters that word, and the slot is
    // not evicted again for at least five forward moves, so the fill always lands first. Below the
    // word a jump went to, the path memory belongs to the span filler, so no fill goes there.
@@ -261,7 +271,7 @@
                      && ((decoder_path_word - path_low) < 8'd3)
                      && (here_depth[3:0] <= 4'd11)
                      && !(floor_active && (path_low == floor_word));
-@@ -378,7 +384,8 @@
+@@ -378,7 +388,8 @@
    // Write decided bits a cycle late and land fills
    // The decided bit comes at the end of the decoder's cycle, so it is registered first and written
    // in the next cycle. Nothing reads a bit in the cycle after it was decided, because the decoder
@@ -271,7 +281,7 @@
    logic bit_write;
    logic [5:0] bit_write_index;
    logic bit_write_value;
-@@ -391,7 +398,7 @@
+@@ -391,7 +402,7 @@
      end else if (flush) begin
        bit_write <= 1'b0;
      end else begin
@@ -280,11 +290,11 @@
        bit_write_index <= here_depth[5:0];
        bit_write_value <= write_bit;
      end
-@@ -418,6 +425,7 @@
+@@ -418,6 +429,7 @@
    end
  
    assign bit_back = path_bits[back_bit];
-+  assign bit_reload = path_bits[reload_bit];
++  assign bit_reload = last_up ? path_bits[reload_up] : last_down ? path_bits[reload_down] : path_bits[reload_bit];
  
    // Fill the part of an erased span that the decoder jumped over with hard decisions
  

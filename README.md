@@ -214,6 +214,43 @@ each with a test that failed on the frozen RTL (`runs/rtl_revision.rst`,
 findings K1 to K4 of the design review). `rtl/` holds release 1.0's RTL, and
 release 1.1's change is the patch in `eco/erase_ahead/`.
 
+### Releases 1.2 and 2.2 (ECO 3)
+
+ECO 3 mends two faults of the channel partition in both release lines:
+release 1.2 is release 1.1 with ECO 3, and release 2.2 is release 2.1 with
+ECO 3. Its patches in `eco/restart_alarm/` apply after the earlier ECOs'
+to a copy of each line's sources (`make restart-alarm-sources` and `make
+restart-alarm-quad-sources`), and `rtl/` stays release 1.0's.
+
+- Restart after a short span. After an overflow whose span is shorter than
+  37 branches, the decoder used to walk on from its own depth, so the
+  history below the span start kept decided bits instead of the hard
+  decisions that the specification gives the restart state. It now rewinds
+  to 37 branches below the arrival depth and walks from there, while the
+  path memory keeps the decided bits below the span start (specification,
+  Start and resynchronization; interface specification, decoder timing).
+  The bench run `restart_span` (a burst inside a slow carrier, rate 1/2,
+  decode delay 3,000, timeout field 2) fails on release 1.1's RTL with 21,
+  11 and 52 overflows against the model's 3, 3 and 4, and with all four
+  codewords of one frame flagged uncorrectable that the model corrects, and
+  on release 2.1's with 19, 11, 46 and 16 against 3, 3, 4 and 3. On both ECO 3
+  configurations it gives the model's figures.
+- Alarm at a disabled channel's carrier loss. The carrier of a disabled
+  channel now falls without an alarm event, whether or not pending frames
+  hold the channel's gate open. The bench run `disabled_loss` failed on
+  release 1.1's and 2.1's RTL with `CH_FLAGS[2]` bit 1 set (and bit 1 of
+  `CH_FLAGS[3]` at four channels) and passes on ECO 3.
+
+Nothing else at the pins changes. ECO 3 rebuilds the fan-in cones of the
+64 register inputs whose function changes, on the routed partition of each
+line (`make eco3-channel-rounds`, `make eco3q-channel-rounds`), and each
+chip is streamed again with its new partition, netlist, placement and wires
+unchanged (`make eco3-chip`, `make eco3q-chip`).
+
+RELEASE12_STATUS
+
+RELEASE22_STATUS
+
 ### Release 2.1 (spare cells and ECO 2)
 
 Release 2.1 gives the host `AHEAD_OFF`, bit 3 of `CH_CFG_B[c]`, which turns
