@@ -755,8 +755,12 @@ the slow, typical and fast corners on release 1.1's partition, where it read
 Open items
 ----------
 
-No chip level is signed off. Every partition level passes sign-off, and every
-chip level ends SIGNOFF OPEN on ``routing:top_layer`` alone. Release 1.1's
+No chip level is signed off. Every partition level that has had its verdict
+run passes sign-off, and every such chip level ends SIGNOFF OPEN on
+``routing:top_layer`` alone. Releases 1.2 and 2.2, which carry ECO 3 (the
+restart state after a short span and no alarm event at a disabled channel's
+carrier loss), have no verdict run yet, and the README gives how far their
+layouts have come. Release 1.1's
 chip, ``clarion_fec_eco`` in release run 11, passes its other 30 checks, gate-level
 simulation with 24 of 24 included. The other open items, listed in
 ``tb/pending`` and in the README's Open items, concern the flow and the

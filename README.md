@@ -113,6 +113,8 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
+| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17 reached ECO 3's partition routing (2026-12-26) | not recorded |
+| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16 reached ECO 3's first timing round (2026-12-26) | not recorded |
 | `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
@@ -132,6 +134,21 @@ checks 1 hour 49 minutes). With `RECORD=1` each verdict run writes its figures t
 `runs/signoff.csv`, which the sign-off command's `record` check holds later
 runs to. `make signoff-1.0` is release 1.0's recipe as it was released, with
 its verdict runs and checks on release 1.0's layouts.
+
+ECO 3's patches are in `eco/restart_alarm/` and its flow in
+`flow/eco3.mk`. Its own targets:
+
+| Command | Does |
+|---|---|
+| `make restart-alarm-sources`, `make restart-alarm-quad-sources` | ECO 3's sources on release 1.1's and release 2.1's, with the bench's `restart_span` cases |
+| `make bench-restart-alarm`, `make mutants-restart-alarm`, `make unit-restart-alarm-run`, `make unit-restart-alarm-quad-run` | the bench, coverage and mutants on the four ECO 3 configurations, and the unit testbenches of the decoder, the path window and the clock unit |
+| `make eco3-channel-rounds`, `make eco3-chip`, `make eco3-checks` | release 1.2: the functional ECO on release 1.1's routed partition and two timing rounds, the chip's stream, the project checks |
+| `make eco3q-channel-rounds`, `make eco3q-chip`, `make eco3q-checks` | release 2.2: the same on ECO 2's partition and chip |
+
+The cone rebuild (`flow/lib/eco_cones.py --match-function`) reuses a routed
+net only where Yosys proves that it computes the patched net's function,
+since the routed partitions come from an older synthesis run whose net
+names and structure differ from the patched run's.
 
 The ECO's RTL, model, unit testbench and bench changes are patches in
 `eco/erase_ahead/`, which `make eco-sources` applies to a copy under
@@ -228,7 +245,8 @@ restart-alarm-quad-sources`), and `rtl/` stays release 1.0's.
   decisions that the specification gives the restart state. It now rewinds
   to 37 branches below the arrival depth and walks from there, while the
   path memory keeps the decided bits below the span start (specification,
-  Start and resynchronization; interface specification, decoder timing).
+  Start and resynchronization; interface specification, section Fano
+  decoder).
   The bench run `restart_span` (a burst inside a slow carrier, rate 1/2,
   decode delay 3,000, timeout field 2) fails on release 1.1's RTL with 21,
   11 and 52 overflows against the model's 3, 3 and 4, and with all four
@@ -247,9 +265,25 @@ line (`make eco3-channel-rounds`, `make eco3q-channel-rounds`), and each
 chip is streamed again with its new partition, netlist, placement and wires
 unchanged (`make eco3-chip`, `make eco3q-chip`).
 
-RELEASE12_STATUS
+Neither release is laid out to a verdict yet, so neither is signed off, and
+release 1.1 and release 2.1 below remain the releases with verdicts. The
+layout runs so far (release runs 16 and 17, `runs/eco3.rst`):
 
-RELEASE22_STATUS
+- Release 1.2: ECO 3 on release 1.1's routed partition adds 1,232 cells
+  and removes 287, and 1,854 nets are routed again (550 more nets were moved
+  by the router, 31 of them clock nets). Sign-off's run of parasitics, slack
+  and electrical rules on that layout reads setup -1.594 ns at the slow
+  corner and hold +0.0575 ns. The worst paths run from the path window's
+  depth through the read of the reloaded bit into `back_metric`. The first
+  timing round, which only resizes the added cells, was still routing when
+  the session's work stopped.
+- Release 2.2: ECO 3 on ECO 2's routed partition adds 1,201 cells and
+  removes 269, and its routing was still running when the session's work
+  stopped.
+
+Open items of ECO 3, each a row of `tb/pending`: the layouts and verdict
+runs of both releases (`release-1.2-run`, `release-2.2-run`), and the `tool:`
+rows `routing:top_layer` of both ECO 3 chips, of release 1.x's cause.
 
 ### Release 2.1 (spare cells and ECO 2)
 
