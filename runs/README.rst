@@ -212,8 +212,8 @@ that decided something:
    "release run 15, part 1", "15:48 to 18:01 (2026-12-25), 714c902, fresh clone, empty build, make signoff-2.1 RECORD=1", "all four", "release 2.0's layouts, spare base of both levels, spare partition verdict, ECO 2 partition to its stream", "+0.0786 (spare partition)", "0.000", "+0.0869", "-", "0", "release 2.0's final DEFs equal to run 14's", "Stopped at ECO 2's partition stream: ORFS took the parent make's job slots and ran do-6_report and do-gds side by side, and the stream found no 6_final.def (make exit 2). Spare partition: SIGNOFF PASS, 30 passed. Fixed by 04afe34 (every ORFS run -j1)."
    "release run 15, part 2", "18:40 to 20:03 (2026-12-25), 04afe34, same clone and build", "all four", "ECO 2 of both levels, spare chip verdict, ECO 2 verdicts with record, eco2-checks, eco2-reports", "+1.0385 (ECO chip), +0.0780 (ECO partition), +0.100 (flat)", "0.000", "+0.1379 / +0.0869, +0.087 (flat)", "-", "0", "0 cells added, removed, resized or moved by ECO 2; 17 and 103 nets rerouted", "fec_channel_quad_eco SIGNOFF PASS (30 passed); clarion_fec_quad_spare and clarion_fec_quad_eco SIGNOFF OPEN on the tool: row routing:top_layer alone. Every figure and final DEF equal to the trial builds'. eco2-checks all pass but routed utilization 54.92% (release_2_1.rst)."
    "fec_channel_eco3 round 1 (release run 16)", "11:55 (2026-12-26), a036b75", "fec_channel_eco3", "functional ECO 3 on release 1.1's partition, sign-off of parasitics, slack, electrical", "-6.040", "-", "+0.057", "-", "-", "1,035 cells added, 291 removed", "Setup fails on the read of the reloaded bit at here_depth - 35 into back_metric; the timing round stopped on ODB-0373 (a move connected to a frozen net). Fixed in f208ce9 (eco3.rst)."
-   "fec_channel_eco3 round 1 (release run 16)", "13:03 (2026-12-26), f208ce9", "fec_channel_eco3", "functional ECO 3 again, sign-off of parasitics, slack, electrical", "-1.594", "-", "+0.0575", "-", "-", "1,232 cells added, 287 removed", "Setup fails on the reloaded bit's path into back_metric; timing round 1 resizes the added cells (flow +0.044 ns against these parasitics) and was still routing when the record was written."
-   "fec_channel_quad_eco3 (release run 17)", "13:14 (2026-12-26), f208ce9", "fec_channel_quad_eco3", "functional ECO 3 on ECO 2's partition, routing", "-", "-", "-", "-", "-", "1,201 cells added, 269 removed", "Routing not finished when the record was written."
+   "fec_channel_eco3 round 1 (release run 16)", "13:03 (2026-12-26), f208ce9", "fec_channel_eco3", "functional ECO 3 again, sign-off of parasitics, slack, electrical", "-1.594", "-", "+0.0575", "-", "-", "1,232 cells added, 287 removed", "Setup fails on the reloaded bit's path into back_metric; timing round 1 resizes the added cells (flow +0.044 ns against these parasitics); stopped at 14:28 in its detailed routing to give a CI run the machine."
+   "fec_channel_quad_eco3 (release run 17)", "13:14 (2026-12-26), f208ce9", "fec_channel_quad_eco3", "functional ECO 3 on ECO 2's partition, routing", "-", "-", "-", "-", "-", "1,201 cells added, 269 removed", "Stopped at 14:09 in this routing, to give a CI run the machine."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -125,7 +125,7 @@ cells. The bench and unit runs pass again on both lines.
    * - Sign-off run of parasitics, slack and electrical rules (round 1)
      - setup -1.594 ns (slow), +0.282 ns (typical), +2.347 ns (fast); hold +0.0575 ns
    * - Timing round 1 (resizing only)
-     - 41 cells added by the design repair, 18 resized; flow setup -1.594 to +0.044 ns against round 1's parasitics; routing not finished when this record was written
+     - 41 cells added by the design repair, 18 resized; flow setup -1.594 to +0.044 ns against round 1's parasitics; the run was stopped at 14:28 in this round's detailed routing (7 violations left in its later iterations), to give a CI run the machine
 
 .. list-table:: ECO 3 on ECO 2's partition (run 17)
    :header-rows: 1
@@ -133,7 +133,7 @@ cells. The bench and unit runs pass again on both lines.
    * - Step
      - Figures
    * - Functional ECO
-     - 1,201 cells added, 269 removed, 1,801 nets to route; routing not finished when this record was written
+     - 1,201 cells added, 269 removed, 1,801 nets to route; the run was stopped at 14:09 in this routing, to give a CI run the machine
 
 Not checked
 -----------

@@ -113,8 +113,8 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17 reached ECO 3's partition routing (2026-12-26) | not recorded |
-| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16 reached ECO 3's first timing round (2026-12-26) | not recorded |
+| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17 was stopped in ECO 3's partition routing (2026-12-26) | not recorded |
+| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16 was stopped in ECO 3's first timing round (2026-12-26) | not recorded |
 | `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
@@ -275,11 +275,13 @@ layout runs so far (release runs 16 and 17, `runs/eco3.rst`):
   and electrical rules on that layout reads setup -1.594 ns at the slow
   corner and hold +0.0575 ns. The worst paths run from the path window's
   depth through the read of the reloaded bit into `back_metric`. The first
-  timing round, which only resizes the added cells, was still routing when
-  the session's work stopped.
+  timing round, which only resizes the added cells, reached +0.044 ns in the
+  flow's own timing against those parasitics. The run was stopped at 14:28
+  UTC in that round's detailed routing (7 violations left in its later
+  iterations), to give a CI run the machine.
 - Release 2.2: ECO 3 on ECO 2's routed partition adds 1,201 cells and
-  removes 269, and its routing was still running when the session's work
-  stopped.
+  removes 269. The run was stopped at 14:09 UTC in that ECO's routing, to
+  give a CI run the machine.
 
 Open items of ECO 3, each a row of `tb/pending`: the layouts and verdict
 runs of both releases (`release-1.2-run`, `release-2.2-run`), and the `tool:`
