@@ -104,16 +104,18 @@ ci:
 
 # Mutant runs by level
 # A chip configuration's run has about 1.5 times the work of a partition's and ends last on equal cores,
-# so each chip configuration takes three cores and each partition two.
+# so each chip configuration takes three cores and each partition two. ECO 3's two configurations of
+# each level follow the other four, because all six side by side slowed the ob_ready proof beside them
+# past its time limit.
 ci-mutants: ci-mutants-chip ci-mutants-channel
 
 ci-mutants-chip:
-	$(MAKE) -j6 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off mutants-chip-eco3 \
-	  mutants-chip-quad-eco3 MUTANT_CORES=3
+	$(MAKE) -j4 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off MUTANT_CORES=3
+	$(MAKE) -j2 mutants-chip-eco3 mutants-chip-quad-eco3 MUTANT_CORES=3
 
 ci-mutants-channel:
-	$(MAKE) -j6 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off \
-	  mutants-channel-eco3 mutants-channel-quad-eco3 MUTANT_CORES=2
+	$(MAKE) -j4 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off MUTANT_CORES=2
+	$(MAKE) -j2 mutants-channel-eco3 mutants-channel-quad-eco3 MUTANT_CORES=2
 
 ci-units:
 	$(MAKE) -j1 unit unit-eco-run unit-ahead-off-run unit-restart-alarm-run unit-restart-alarm-quad-run xcheck
