@@ -105,17 +105,21 @@ ci:
 # Mutant runs by level
 # A chip configuration's run has about 1.5 times the work of a partition's and ends last on equal cores,
 # so each chip configuration takes three cores and each partition two. ECO 3's two configurations of
-# each level follow the other four, because all six side by side slowed the ob_ready proof beside them
-# past its time limit.
+# each level follow the other four, and the mutant runs yield to the mutant proofs, because with all
+# six side by side the ob_ready proof beside them reached its time limit, and with four it took
+# 2,295 of its 2,400 s.
 ci-mutants: ci-mutants-chip ci-mutants-channel
+CI_MUTANT_SIGNOFF := nice -n 10 $(SIGNOFF)
 
 ci-mutants-chip:
-	$(MAKE) -j4 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off MUTANT_CORES=3
-	$(MAKE) -j2 mutants-chip-eco3 mutants-chip-quad-eco3 MUTANT_CORES=3
+	$(MAKE) -j4 mutants-chip mutants-chip-eco mutants-chip-quad mutants-chip-ahead-off MUTANT_CORES=3 \
+	  SIGNOFF="$(CI_MUTANT_SIGNOFF)"
+	$(MAKE) -j2 mutants-chip-eco3 mutants-chip-quad-eco3 MUTANT_CORES=3 SIGNOFF="$(CI_MUTANT_SIGNOFF)"
 
 ci-mutants-channel:
-	$(MAKE) -j4 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off MUTANT_CORES=2
-	$(MAKE) -j2 mutants-channel-eco3 mutants-channel-quad-eco3 MUTANT_CORES=2
+	$(MAKE) -j4 mutants-channel mutants-channel-eco mutants-channel-quad mutants-channel-ahead-off MUTANT_CORES=2 \
+	  SIGNOFF="$(CI_MUTANT_SIGNOFF)"
+	$(MAKE) -j2 mutants-channel-eco3 mutants-channel-quad-eco3 MUTANT_CORES=2 SIGNOFF="$(CI_MUTANT_SIGNOFF)"
 
 ci-units:
 	$(MAKE) -j1 unit unit-eco-run unit-ahead-off-run unit-restart-alarm-run unit-restart-alarm-quad-run xcheck
