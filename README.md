@@ -100,8 +100,13 @@ mutant run (1,727 s), and the mutant runs took about 14,000 of its 18,000
 CPU-seconds. The cores per level and the shorter case generation of ECO 2's
 sources followed from that profile. With them and ECO 2's two configurations
 added, the run of commit 1b90a9c passed in 1,770 s (29.5 minutes) beside the
-project checks of ECO 2's layouts, not on an idle machine. CI stays over the
-20 minutes aimed at (`tb/pending`, `ci-time`).
+project checks of ECO 2's layouts, not on an idle machine. With ECO 3's four
+configurations side by side with the others, `.ci/run` of f208ce9 ended with
+exit 2 after 6,529 s beside two release runs: every bench, coverage and
+mutant check passed, but the `ob_ready` mutant proof reached its 2,400 s
+limit undecided. ECO 3's configurations now run after the other four of each
+level, and in `.ci/run` of 6f3e6e0 on an otherwise idle machine the proof took 2,295 of its 2,400 s, so the mutant runs now yield to the proofs (nice 10). That run's first twelve mutant and bench checks had passed when this was written, its last four ECO 3 mutant runs were still going, and the arrangement with nice has not run as a whole. CI stays over the 20 minutes aimed at (`tb/pending`,
+`ci-time`).
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
 clean checkout: its sources (`make quad-sources`: release 1.1's sources with
