@@ -105,7 +105,7 @@ configurations side by side with the others, `.ci/run` of f208ce9 ended with
 exit 2 after 6,529 s beside two release runs: every bench, coverage and
 mutant check passed, but the `ob_ready` mutant proof reached its 2,400 s
 limit undecided. ECO 3's configurations now run after the other four of each
-level, and in `.ci/run` of 6f3e6e0 on an otherwise idle machine the proof took 2,295 of its 2,400 s, so the mutant runs now yield to the proofs (nice 10). That run's first twelve mutant and bench checks had passed when this was written, its last four ECO 3 mutant runs were still going, and the arrangement with nice has not run as a whole. CI stays over the 20 minutes aimed at (`tb/pending`,
+level, and in `.ci/run` of 6f3e6e0 on an otherwise idle machine the proof took 2,295 of its 2,400 s, so the mutant runs now yield to the proofs (nice 10). That run passed in 4,723 s (79 minutes). The arrangement with nice has not run as a whole. CI stays over the 20 minutes aimed at (`tb/pending`,
 `ci-time`).
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
