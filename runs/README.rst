@@ -215,7 +215,7 @@ that decided something:
    "fec_channel_eco3 round 1 (release run 16)", "13:03 (2026-12-26), f208ce9", "fec_channel_eco3", "functional ECO 3 again, sign-off of parasitics, slack, electrical", "-1.594", "-", "+0.0575", "-", "-", "1,232 cells added, 287 removed", "Setup fails on the reloaded bit's path into back_metric; timing round 1 resizes the added cells (flow +0.044 ns against these parasitics); stopped at 14:28 in its detailed routing to give a CI run the machine."
    "fec_channel_quad_eco3 (release run 17)", "13:14 (2026-12-26), f208ce9", "fec_channel_quad_eco3", "functional ECO 3 on ECO 2's partition, routing", "-", "-", "-", "-", "-", "1,201 cells added, 269 removed", "Stopped at 14:09 in this routing, to give a CI run the machine."
    "CI", "15:05 (2026-12-26), f208ce9", "all twelve", "CI", "-", "-", "-", "-", "-", "-", "Exit 2 in 6,529 s beside release runs 16 and 17 for its first hour: all benches, coverage and twelve mutant checks pass; the ob_ready mutant proof undecided at its 2,400 s limit with six mutant configurations per level side by side. ECO 3's configurations moved after the others (6f3e6e0)."
-   "CI", "16:15 (2026-12-26), 6f3e6e0", "all twelve", "CI, still running", "-", "-", "-", "-", "-", "-", "On an otherwise idle machine: ob_ready proved in 2,295 of its 2,400 s; units, flows, early checks and the first eight mutant checks pass after about 60 minutes; ECO 3's four mutant runs still going when the record was written. Mutant runs now yield to the proofs (994ab01)."
+   "CI", "16:28 (2026-12-26), 6f3e6e0", "all twelve", "CI", "-", "-", "-", "-", "-", "-", "Passed in 4,723 s (79 minutes) on an otherwise idle machine; ob_ready proved in 2,295 of its 2,400 s. Mutant runs now yield to the proofs (994ab01)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the
