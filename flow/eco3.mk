@@ -55,8 +55,11 @@ eco3-channel-final:
 ECO3_SETUP_SLACK ?= 0.19
 
 # The rounds only resize the added cells, since the frozen nets that they read may not change and other
-# moves connect to them
+# moves connect to them. The sizes need not keep the cell's footprint (the platform's default), since
+# the round legalizes the added and resized cells with every other cell locked: with the footprint
+# kept, release 1.2's first round resized 15 cells and stopped at +0.098 ns in the flow's timing.
 ECO3_REPAIR ?= -sequence sizeup
+ECO3_MATCH_FOOTPRINT ?= 0
 ECO3_ROUND ?= 1
 ECO3_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel_eco3.round$(ECO3_ROUND)
 
@@ -71,7 +74,7 @@ eco3-channel-timing:
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_2_round$(ECO3_ROUND) \
 	  FEC_ECO_NAME=6_2_round$(ECO3_ROUND) FEC_ECO_INPUT=6_2_round$(ECO3_ROUND)_input FEC_ECO_OUTPUT=6_1_fill \
 	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO3_SIGNOFF) FEC_ECO_SETUP_SLACK=$(ECO3_SETUP_SLACK) \
-	  FEC_ECO_REPAIR="$(ECO3_REPAIR)"
+	  FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT)
 	set -o pipefail; $(PYTHON) $(FLOW_DIR)/lib/eco_slack_table.py --title "Round $(ECO3_ROUND): flow against sign-off" \
 	  $(ECO3_CHANNEL_REPORTS)/6_2_round$(ECO3_ROUND)_timing.rpt $(ECO3_SIGNOFF)/report.json \
 	  | tee $(ECO3_CHANNEL_REPORTS)/6_2_round$(ECO3_ROUND)_slack_table.txt
@@ -178,7 +181,7 @@ eco3q-channel-timing:
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_2_round$(ECO3Q_ROUND) \
 	  FEC_ECO_NAME=6_2_round$(ECO3Q_ROUND) FEC_ECO_INPUT=6_2_round$(ECO3Q_ROUND)_input FEC_ECO_OUTPUT=6_1_fill \
 	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO3Q_SIGNOFF) FEC_ECO_SETUP_SLACK=$(ECO3Q_SETUP_SLACK) \
-	  FEC_ECO_REPAIR="$(ECO3_REPAIR)"
+	  FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT)
 	set -o pipefail; $(PYTHON) $(FLOW_DIR)/lib/eco_slack_table.py --title "Round $(ECO3Q_ROUND): flow against sign-off" \
 	  $(ECO3Q_CHANNEL_REPORTS)/6_2_round$(ECO3Q_ROUND)_timing.rpt $(ECO3Q_SIGNOFF)/report.json \
 	  | tee $(ECO3Q_CHANNEL_REPORTS)/6_2_round$(ECO3Q_ROUND)_slack_table.txt
