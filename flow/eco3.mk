@@ -60,6 +60,13 @@ ECO3_SETUP_SLACK ?= 0.19
 # kept, release 1.2's first round resized 15 cells and stopped at +0.098 ns in the flow's timing.
 ECO3_REPAIR ?= -sequence sizeup
 ECO3_MATCH_FOOTPRINT ?= 0
+
+# The repair aims past the round's target, since the flow's setup margin of 0.05 ns stopped release 1.2's
+# first round at +0.098 ns. Each round first moves the functional round's tap buffers next to the frozen
+# drivers that they tap (flow/lib/eco_repair.tcl).
+ECO3_REPAIR_MARGIN ?= 0.25
+ECO3_ROUND_VARS = FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT) \
+  SETUP_SLACK_MARGIN=$(ECO3_REPAIR_MARGIN) FEC_ECO_TAP_PREFIX=eco_restart_tap_
 ECO3_ROUND ?= 1
 ECO3_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel_eco3.round$(ECO3_ROUND)
 
@@ -74,7 +81,7 @@ eco3-channel-timing:
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_2_round$(ECO3_ROUND) \
 	  FEC_ECO_NAME=6_2_round$(ECO3_ROUND) FEC_ECO_INPUT=6_2_round$(ECO3_ROUND)_input FEC_ECO_OUTPUT=6_1_fill \
 	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO3_SIGNOFF) FEC_ECO_SETUP_SLACK=$(ECO3_SETUP_SLACK) \
-	  FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT)
+	  $(ECO3_ROUND_VARS)
 	set -o pipefail; $(PYTHON) $(FLOW_DIR)/lib/eco_slack_table.py --title "Round $(ECO3_ROUND): flow against sign-off" \
 	  $(ECO3_CHANNEL_REPORTS)/6_2_round$(ECO3_ROUND)_timing.rpt $(ECO3_SIGNOFF)/report.json \
 	  | tee $(ECO3_CHANNEL_REPORTS)/6_2_round$(ECO3_ROUND)_slack_table.txt
@@ -181,7 +188,7 @@ eco3q-channel-timing:
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_2_round$(ECO3Q_ROUND) \
 	  FEC_ECO_NAME=6_2_round$(ECO3Q_ROUND) FEC_ECO_INPUT=6_2_round$(ECO3Q_ROUND)_input FEC_ECO_OUTPUT=6_1_fill \
 	  FEC_ECO_FROZEN=6_0_frozen FEC_SIGNOFF_DIR=$(ECO3Q_SIGNOFF) FEC_ECO_SETUP_SLACK=$(ECO3Q_SETUP_SLACK) \
-	  FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT)
+	  $(ECO3_ROUND_VARS)
 	set -o pipefail; $(PYTHON) $(FLOW_DIR)/lib/eco_slack_table.py --title "Round $(ECO3Q_ROUND): flow against sign-off" \
 	  $(ECO3Q_CHANNEL_REPORTS)/6_2_round$(ECO3Q_ROUND)_timing.rpt $(ECO3Q_SIGNOFF)/report.json \
 	  | tee $(ECO3Q_CHANNEL_REPORTS)/6_2_round$(ECO3Q_ROUND)_slack_table.txt

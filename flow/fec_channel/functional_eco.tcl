@@ -78,6 +78,7 @@ global_route -start_incremental
 set added {}
 set removed {}
 set resized_cells {}
+set moved_cells {}
 set pins_changed {}
 if {[info exists ::env(FEC_ECO_PLAN)]} {
     source $::env(FEC_FLOW)/lib/eco_plan.tcl
@@ -163,7 +164,7 @@ if {[info exists ::env(FEC_ECO_PLAN)]} {
 set statuses {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $is_added $name] && $name ni $resized_cells} {
+    if {![dict exists $is_added $name] && $name ni $resized_cells && $name ni $moved_cells} {
         dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -183,7 +184,7 @@ if {[info exists targets]} {
 }
 
 # Drop the wires of every net whose pins changed or moved, then route those nets again
-foreach name [concat $added $resized_cells] {
+foreach name [concat $added $resized_cells $moved_cells] {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
             dict set pins_changed [[$iterm getNet] getName] 1
@@ -299,7 +300,7 @@ dict for {name state} [dict get $before cells] {
     set now [dict get $cells_after $name]
     if {[dict exists $held $name] && $now ne $state} {
         lappend failures "[dict get $held $name] cell $name changed from $state to $now"
-    } elseif {($name ni $resized_cells || [dict exists $frozen_masters $name])
+    } elseif {(($name ni $resized_cells && $name ni $moved_cells) || [dict exists $frozen_masters $name])
               && [lrange $now 1 end] ne [lrange $state 1 end]} {
         lappend failures "cell $name moved from [lrange $state 1 end] to [lrange $now 1 end]"
     } elseif {$name ni $resized_cells && [lindex $now 0] ne [lindex $state 0]} {
@@ -330,12 +331,13 @@ foreach line [list \
     "cells added: [llength $added], and [llength $antenna_added] antenna diodes" \
     "cells removed: [llength $removed]" \
     "cells resized: [llength $resized_cells]" \
+    "cells moved: [llength $moved_cells]" \
     "nets rerouted: [llength $rerouted] whose pins changed or moved, and [llength $moved_wires] others that the router moved ($moved_clocks clock nets)" \
     "run time: [expr {[clock seconds] - $::eco_start}] s"] {
     puts "ECO: $line"
     puts $handle $line
 }
-foreach {title names} [list "Added cells" [concat $added $antenna_added] "Resized cells" $resized_cells] {
+foreach {title names} [list "Added cells" [concat $added $antenna_added] "Resized cells" $resized_cells "Moved cells" $moved_cells] {
     puts $handle "\n$title:"
     foreach name $names {
         puts $handle "  $name [[[$block findInst $name] getMaster] getName]"

@@ -76,6 +76,43 @@ proc ::net_pins {block} {
     return $pins
 }
 set pins_before [::net_pins $block]
+
+# Move each tap buffer of an earlier functional round next to the frozen driver that it taps
+# The functional round places a tap at the mean of its driver and its new loads, so a tap of many loads
+# lands far from the driver, and the frozen net gets a long wire: on release 1.2's partition the tap of
+# u_window/last_depth[0] put 61 fF more on the register's output and slowed a frozen path to
+# u_fano/sym_back2[1] by 0.69 ns. The tap moves to the driver's place, and legalization puts it on the
+# nearest free site. Its nets are routed again.
+if {[info exists ::env(FEC_ECO_TAP_PREFIX)]} {
+    foreach inst [$block getInsts] {
+        if {![string match $::env(FEC_ECO_TAP_PREFIX)* [$inst getName]]} {
+            continue
+        }
+        set driver {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set box [$other getBBox]
+                        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    }
+                }
+            }
+        }
+        if {$driver eq {}} {
+            continue
+        }
+        set core [$block getCoreArea]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        lassign $driver x y
+        $inst setLocation [expr {min(max(int($x - $width / 2), [$core xMin]), [$core xMax] - $width)}] \
+            [expr {min(max(int($y - $height / 2), [$core yMin]), [$core yMax] - $height)}]
+        $inst setPlacementStatus PLACED
+        lappend moved_cells [$inst getName]
+    }
+    ::eco_step "[llength $moved_cells] tap buffers moved next to their drivers"
+}
 repair_design_helper
 # A repair that only resizes connects no new pin, but when it takes back a size that did not gain, it
 # connects the cell's pins again, and a held net refuses that (ODB-0373 on ECO 3's partition of release
