@@ -88,7 +88,7 @@
    assign walk_last = walk_step && (depth == walk_last_depth);
  
    // Forward move values
-@@ -206,6 +214,30 @@
+@@ -206,6 +214,34 @@
    assign forward_parity = (G[34] & forward_bit) ^ forward_parity_past;
    assign forward_node = forward_parity ? forward_node1 : forward_node0;
  
@@ -100,7 +100,10 @@
 +  // one, because the bit comes late from the path window. The taken bit selects first, and the
 +  // reloaded bit last, written as AND-OR: as a multiplexer of the two pairs, synthesis shares the
 +  // pairs' adders and puts the reloaded bit at their input, eleven gates ahead of the back metric.
++  // The taken bit is the search's, since the metric serves search moves only: forward_bit also
++  // carries the walk's hard decision, which comes late from the path window.
 +  logic base_parity;
++  logic search_bit;
 +  logic [17:0] reload_pair0;
 +  logic [17:0] reload_pair1;
 +  logic signed [8:0] reload_metric0;
@@ -109,17 +112,18 @@
 +  logic signed [8:0] reload_metric;
 +
 +  assign base_parity = ^(G[34:1] & history[36:3]);
++  assign search_bit = forward_ok ? cand_bit : best_bit;
 +  assign reload_pair0 = branch_pair(taps[2], base_parity, rate);
 +  assign reload_pair1 = branch_pair(taps[2], !base_parity, rate);
-+  assign reload_metric0 = forward_bit ? reload_pair0[17:9] : reload_pair0[8:0];
-+  assign reload_metric1 = forward_bit ? reload_pair1[17:9] : reload_pair1[8:0];
++  assign reload_metric0 = search_bit ? reload_pair0[17:9] : reload_pair0[8:0];
++  assign reload_metric1 = search_bit ? reload_pair1[17:9] : reload_pair1[8:0];
 +  assign reload_flip = G[0] && bit_reload;
 +  assign reload_metric = ({9{reload_flip}} & reload_metric1) | ({9{!reload_flip}} & reload_metric0);
 +
    // Metric and threshold arithmetic
    logic [4:0] metric_forward;
    logic [4:0] metric_backward;
-@@ -220,6 +252,9 @@
+@@ -220,6 +256,9 @@
    assign distance_back = distance - 16'(back_metric);
  
    // Update the node
@@ -129,7 +133,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        searching <= 1'b0;
-@@ -253,6 +288,8 @@
+@@ -253,6 +292,8 @@
      end else if (jumping) begin
        if (jump_done) begin
          depth <= jump_depth;
@@ -138,7 +142,7 @@
        end
      end else if (realign) begin
        spacing_log2 <= spacing_new;
-@@ -262,8 +299,8 @@
+@@ -262,8 +303,8 @@
        distance <= distance + {11'd0, threshold_low & low_mask_new};
      end else if (walk_step || step_forward) begin
        depth <= depth + 12'd1;
@@ -149,7 +153,7 @@
        best_bit <= forward_node[9];
        best_metric <= forward_node[8:0];
        cand_metric <= forward_node[8:0];
-@@ -387,7 +424,8 @@
+@@ -387,7 +428,8 @@
    // Shift the taps with the move, refresh the one ahead while it is not ready
    // A forward move needs a ready tap ahead, so the window reads depth+2 while the tap is ready and
    // depth+1 while it is not, and one read serves both cases. A ready tap stays ready until a flush
@@ -159,7 +163,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        taps <= '0;
-@@ -402,7 +440,9 @@
+@@ -402,7 +444,9 @@
        next_ready <= 1'b1;
      end else if (!next_ready) begin
        taps[3] <= sym_ahead;
@@ -170,7 +174,7 @@
      end
    end
  
-@@ -413,13 +453,18 @@
+@@ -413,13 +457,18 @@
    // 37 branches before the new origin, walks from there, and the path window fills the rest of the
    // span with hard decisions in the background.
    // A span of at least 53 branches always puts the jump target above the decoder depth.
@@ -189,7 +193,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -431,6 +476,7 @@
+@@ -431,6 +480,7 @@
        jumping <= 1'b0;
      end else if (flush) begin
        span_valid <= 1'b0;
@@ -197,7 +201,7 @@
        jump <= 1'b0;
        jumping <= 1'b0;
      end else begin
-@@ -440,8 +486,8 @@
+@@ -440,8 +490,8 @@
          span_start <= depth;
          span_end <= arrival;
          jump_depth <= jump_target;
@@ -208,7 +212,7 @@
          jumping <= 1'b0;
        end
      end
-@@ -450,7 +496,8 @@
+@@ -450,7 +500,8 @@
    // Decided bit into the path window
    assign write_enable = !flush && !overflow && !realign && (walk_step || step_forward);
    assign write_bit = forward_bit;
@@ -218,7 +222,7 @@
  
    // Every active cycle is exactly one node move
    /* verilator lint_off SYNCASYNCNET */
-@@ -460,6 +507,9 @@
+@@ -460,6 +511,9 @@
  
    single_move : assert property (@(posedge clk) disable iff (!rst_n)
      !$past(moved) || (depth == $past(depth) + 12'd1) || (depth == $past(depth) - 12'd1));
