@@ -58,7 +58,9 @@ ECO3_SETUP_SLACK ?= 0.19
 # moves connect to them. The sizes need not keep the cell's footprint (the platform's default), since
 # the round legalizes the added and resized cells with every other cell locked: with the footprint
 # kept, release 1.2's first round resized 15 cells and stopped at +0.098 ns in the flow's timing.
-ECO3_REPAIR ?= -sequence sizeup
+# They repair setup only: hold stays above its goal, and a hold buffer on a held register's output stops
+# the round (RSZ-3009 on release 1.2's partition at hold +0.049 ns against the flow's margin of 0.05).
+ECO3_REPAIR ?= -setup -sequence sizeup
 ECO3_MATCH_FOOTPRINT ?= 0
 
 # The repair aims past the round's target, since the flow's setup margin of 0.05 ns stopped release 1.2's

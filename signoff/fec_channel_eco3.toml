@@ -95,8 +95,8 @@ except = [
 reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_restart_*, are added. The last timing round lists them in 6_2_round2_except.toml"
 
 # Targets of ECO 3, set from its plan before the partition's verdict run
-# The plan adds 1,232 cells and their nets, removes 287 cells and their nets, and changes the pins of
-# 622 more nets. Each bound is that plus 50%, as for ECO 1. The bench's burst run passes no codeword
+# The plan of the ECO's RTL of f208ce9 added 1,232 cells and their nets, removed 287 cells and their nets,
+# and changed the pins of 622 more nets. Each bound is that plus 50%, as for ECO 1. The bench's burst run passes no codeword
 # with wrong bytes, and setup and hold stay within 20 ps of release 1.1's +0.2055 and +0.0609 ns.
 [[goal]]
 figure = "cells_added"

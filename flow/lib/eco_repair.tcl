@@ -117,7 +117,7 @@ repair_design_helper
 # A repair that only resizes connects no new pin, but when it takes back a size that did not gain, it
 # connects the cell's pins again, and a held net refuses that (ODB-0373 on ECO 3's partition of release
 # 2.2). Such a repair runs with the nets free, since the cells stay held and no buffer can be added.
-if {[info exists ::env(FEC_ECO_REPAIR)] && $::env(FEC_ECO_REPAIR) eq "-sequence sizeup"} {
+if {[info exists ::env(FEC_ECO_REPAIR)] && [lrange $::env(FEC_ECO_REPAIR) end-1 end] eq "-sequence sizeup"} {
     foreach name $held_nets {
         [$block findNet $name] setDoNotTouch 0
     }
