@@ -27,6 +27,11 @@ eco3-channel-synth:
 # The routed partition comes from release 1.0's synthesis run, whose net names and structure differ
 # from those of ECO 1's and ECO 3's runs, so a routed net is reused by its function once proved. The
 # patched run keeps another register of two groups of equal registers than the frozen run.
+# New cells and nets take names without brackets (--plain-names): with the tap buffers named after bus
+# bits, such as eco_restart_tap_depth[11], sign-off's parasitics check read 36 tapped nets as having no
+# or partial parasitics, and the same layout with the names changed passed it. A tap on a frozen net that
+# already has eight loads takes over one scan input (--scan-handoff), since the tap alone put eight
+# register outputs at nine loads, over the fanout limit.
 ECO3_ALIASES := --alias 'u_fano/best_metric\[7\]=u_fano/best_metric\[8\]' \
   --alias 'u_fano/low_mask\[3\]=u_fano/spacing_log2\[2\]'
 
@@ -35,7 +40,7 @@ eco3-channel:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO3_CHANNEL)/6_0_frozen.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO3_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3_CHANNEL)/cones \
-	  --match-function --prefix eco_restart_ $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
+	  --match-function --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
 	  $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
@@ -163,7 +168,7 @@ eco3q-channel:
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.odb $(ECO3Q_CHANNEL)/6_0_frozen.odb
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.sdc $(ECO3Q_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3Q_CHANNEL)/cones \
-	  --match-function --prefix eco_restart_ $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
+	  --match-function --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \

@@ -27,8 +27,9 @@ def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
-def flat_name(name):
-    return "_".join(part.strip("_") for part in re.split(r"[/.]", name.replace("\\", "")))
+def flat_name(name, plain=False):
+    name = "_".join(part.strip("_") for part in re.split(r"[/.]", name.replace("\\", "")))
+    return re.sub(r"[][]", "_", name) if plain else name
 
 
 def load_block(path):
@@ -295,8 +296,12 @@ class Simulator:
 class Plan:
     """New cells and nets that rebuild the changed cones in the routed database"""
 
-    def __init__(self, old, new, routed, simulators=None, rejected=(), prefix="eco_"):
+    def __init__(self, old, new, routed, simulators=None, rejected=(), prefix="eco_", plain=False,
+                 scan_handoff=False):
         self.prefix = prefix
+        self.plain = plain
+        self.scan_handoff = scan_handoff
+        self.handoffs = []
         self.old = old
         self.new = new
         self.routed = routed
@@ -372,8 +377,8 @@ class Plan:
 
     def add_cell(self, driver, net_name):
         inst = driver.getInst()
-        cell = self.prefix + flat_name(inst.getName())
-        output = self.prefix + "net_" + flat_name(net_name)
+        cell = self.prefix + flat_name(inst.getName(), self.plain)
+        output = self.prefix + "net_" + flat_name(net_name, self.plain)
         if self.routed.findInst(cell) or self.routed.findNet(output):
             raise SystemExit(f"eco_cones: {cell} or {output} already in the routed database")
         self.nets.append(output)
@@ -400,13 +405,22 @@ class Plan:
                                and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL")
             if frozen_loads + len(new_loads) <= limit:
                 continue
-            tap = self.prefix + "tap_" + flat_name(net)
-            tapped = self.prefix + "net_tap_" + flat_name(net)
+            tap = self.prefix + "tap_" + flat_name(net, self.plain)
+            tapped = self.prefix + "net_tap_" + flat_name(net, self.plain)
             self.cells[tap] = ["sg13g2_buf_2", {"A": net, "X": tapped}]
             self.nets.append(tapped)
             for cell, pin in new_loads:
                 self.cells[cell][1][pin] = tapped
             print(f"eco_cones: {net} drives {frozen_loads} frozen loads, {len(new_loads)} new ones behind {tap}")
+            # A net that already has as many loads as the limit would exceed it by the tap itself, so a
+            # scan flip-flop's scan input, whose shift path has time to spare, moves behind the tap
+            if self.scan_handoff and frozen_loads >= limit:
+                scan = [iterm for iterm in routed.getITerms() if iterm.getMTerm().getName() == "SCD"]
+                if not scan:
+                    raise SystemExit(f"eco_cones: {net} has {frozen_loads} frozen loads and no scan input to move "
+                                     f"behind {tap}")
+                self.handoffs.append((scan[0].getInst().getName(), "SCD", routed.getName(), tapped))
+                print(f"eco_cones: {net}: the scan input of {scan[0].getInst().getName()} moves behind {tap}")
 
     def is_input(self, master, pin):
         return self.routed.getDb().findMaster(master).findMTerm(pin).getIoType() == "INPUT"
@@ -507,6 +521,12 @@ def main():
     parser.add_argument("--match-function", action="store_true",
                         help="reuse a routed net by its function, found on random patterns and then proved, for a "
                              "routed layout that another synthesis run than the frozen netlist's gave names to")
+    parser.add_argument("--plain-names", action="store_true",
+                        help="write the new cells' and nets' names without brackets, which sign-off's parasitics "
+                             "check reads as unannotated")
+    parser.add_argument("--scan-handoff", action="store_true",
+                        help="where a tap would put a frozen net over the fanout limit, move a scan input of the "
+                             "net behind the tap")
     args = parser.parse_args(sys.argv[1:])
 
     table = Table()
@@ -554,7 +574,7 @@ def main():
         simulators = (Simulator(new, functions), Simulator(routed_netlist, functions))
     rejected = set()
     for attempt in range(1, DRAWS + 1):
-        plan = Plan(old, new, routed, simulators, rejected, args.prefix)
+        plan = Plan(old, new, routed, simulators, rejected, args.prefix, args.plain_names, args.scan_handoff)
         sinks = plan.build(changed)
         if simulators is None or not plan.matched:
             break
@@ -572,7 +592,7 @@ def main():
         handle.write("# Functional ECO plan from eco_cones.py\n")
         for cell, (master, pins) in sorted(plan.cells.items()):
             handle.write(f"cell {cell} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) + "\n")
-        for inst, pin, old_net, new_net in sinks:
+        for inst, pin, old_net, new_net in sinks + plan.handoffs:
             handle.write(f"sink {inst} {pin} {old_net} {new_net}\n")
     print(f"eco_cones: {len(plan.cells)} new cells, {len(plan.nets)} new nets, {len(plan.reused)} frozen nets "
           f"reused, {len(plan.registers_read)} registers read, {len(sinks)} inputs rewired; plan in {args.plan}")
