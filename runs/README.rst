@@ -213,9 +213,14 @@ that decided something:
    "release run 15, part 2", "18:40 to 20:03 (2026-12-25), 04afe34, same clone and build", "all four", "ECO 2 of both levels, spare chip verdict, ECO 2 verdicts with record, eco2-checks, eco2-reports", "+1.0385 (ECO chip), +0.0780 (ECO partition), +0.100 (flat)", "0.000", "+0.1379 / +0.0869, +0.087 (flat)", "-", "0", "0 cells added, removed, resized or moved by ECO 2; 17 and 103 nets rerouted", "fec_channel_quad_eco SIGNOFF PASS (30 passed); clarion_fec_quad_spare and clarion_fec_quad_eco SIGNOFF OPEN on the tool: row routing:top_layer alone. Every figure and final DEF equal to the trial builds'. eco2-checks all pass but routed utilization 54.92% (release_2_1.rst)."
    "fec_channel_eco3 round 1 (release run 16)", "11:55 (2026-12-26), a036b75", "fec_channel_eco3", "functional ECO 3 on release 1.1's partition, sign-off of parasitics, slack, electrical", "-6.040", "-", "+0.057", "-", "-", "1,035 cells added, 291 removed", "Setup fails on the read of the reloaded bit at here_depth - 35 into back_metric; the timing round stopped on ODB-0373 (a move connected to a frozen net). Fixed in f208ce9 (eco3.rst)."
    "fec_channel_eco3 round 1 (release run 16)", "13:03 (2026-12-26), f208ce9", "fec_channel_eco3", "functional ECO 3 again, sign-off of parasitics, slack, electrical", "-1.594", "-", "+0.0575", "-", "-", "1,232 cells added, 287 removed", "Setup fails on the reloaded bit's path into back_metric; timing round 1 resizes the added cells (flow +0.044 ns against these parasitics); stopped at 14:28 in its detailed routing to give a CI run the machine."
-   "fec_channel_quad_eco3 (release run 17)", "13:14 (2026-12-26), f208ce9", "fec_channel_quad_eco3", "functional ECO 3 on ECO 2's partition, routing", "-", "-", "-", "-", "-", "1,201 cells added, 269 removed", "Stopped at 14:09 in this routing, to give a CI run the machine."
+   "fec_channel_quad_eco3 round 1 (release run 17)", "14:07 (2026-12-26), f208ce9", "fec_channel_quad_eco3", "functional ECO 3 on ECO 2's partition, sign-off of parasitics, slack, electrical", "-5.150", "-", "-", "-", "-", "1,201 cells added, 269 removed", "The functional ECO ended at 14:06; its timing round stopped on ODB-0373 after 200 sizing iterations at -1.19 ns (flow). Records of the day before this row said the run was stopped in the ECO's routing, which was wrong."
    "CI", "15:05 (2026-12-26), f208ce9", "all twelve", "CI", "-", "-", "-", "-", "-", "-", "Exit 2 in 6,529 s beside release runs 16 and 17 for its first hour: all benches, coverage and twelve mutant checks pass; the ob_ready mutant proof undecided at its 2,400 s limit with six mutant configurations per level side by side. ECO 3's configurations moved after the others (6f3e6e0)."
    "CI", "16:28 (2026-12-26), 6f3e6e0", "all twelve", "CI", "-", "-", "-", "-", "-", "-", "Passed in 4,723 s (79 minutes) on an otherwise idle machine; ob_ready proved in 2,295 of its 2,400 s. Mutant runs now yield to the proofs (994ab01)."
+   "fec_channel_eco3 round 1 (release run 16)", "18:43 (2026-12-26), ebc4c1c", "fec_channel_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-0.819", "-", "+0.0556", "-", "-", "1,368 cells added, 296 removed", "Reloaded bit selected last as AND-OR. Worst path from u_fano/history through the parity and metric adders. Timing rounds on this layout were stopped for the changes below (eco3.rst)."
+   "fec_channel_quad_eco3 round 1 (release run 17)", "18:46 (2026-12-26), ebc4c1c", "fec_channel_quad_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-2.361", "-", "+0.0831", "-", "-", "1,359 cells added, 298 removed", "Sizing reached -0.50 ns (flow) on a path through the window's hard decision into the reloaded metric's select; fixed in ad6c9d9."
+   "fec_channel_eco3 round 1 (release run 16)", "20:37 (2026-12-26), ad6c9d9", "fec_channel_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-1.999", "-", "+0.0488", "-", "-", "1,392 cells added, 314 removed", "Timing round 1 follows (f36ae43's make)."
+   "fec_channel_quad_eco3 round 1 (release run 17)", "20:42 (2026-12-26), ad6c9d9", "fec_channel_quad_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-2.838", "-", "+0.0970", "-", "-", "1,308 cells added, 275 removed", "Timing round 1 repaired to +0.067 ns (flow); its third detailed route stayed at 32 violations for four iterations and was stopped at 22:16."
+   "fec_channel_eco3 round 2 (release run 16)", "22:08 (2026-12-26), f36ae43", "fec_channel_eco3", "after timing round 1, sign-off of parasitics, slack, electrical", "+0.0635", "-", "+0.0517", "-", "-", "+45 cells, 21 resized, 63 taps moved", "Below the goal of +0.1855 ns. Parasitics fail on 36 nets at bracketed tap buffers (pass with the names changed), fanout 9 on 8 register outputs; fixed in 19de4a8 (eco3.rst)."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -86,11 +86,12 @@ Both runs started on 2026-12-26 at 08:57 UTC from fresh clones of 2a1fe2e,
 each with its build folder linked to an empty folder under /var/cache, to
 rebuild release 1.1's layouts (run 16: ``make release-layouts``, ``make
 eco-layouts``, ``make chip-erase-ahead``) and release 2.1's (run 17: ``make
-quad-release-layouts``, ``make release21-layouts``). The clones were
-fast-forwarded to the ECO 3 commits while those steps ran, which change none
-of their files, and ECO 3's steps of ``make signoff-1.2`` and ``make
-signoff-2.2`` then ran in the same builds. Release 1.1's layouts were done at
-11:44. Neither run reached a verdict of an ECO 3 level.
+quad-release-layouts``, ``make release21-layouts``). Release 1.1's layouts
+were done at 11:44 and release 2.1's at 15:00. The clones were then
+fast-forwarded to each ECO 3 commit below, which changes none of those
+layouts' inputs, and ECO 3's steps ran again in the same builds, from the
+patched sources on. The flow steps of ECO 3 ran with 6 threads in each run
+(``FLOW_CORES=6``), and its sign-off runs with 6 jobs.
 
 The first ECO on release 1.1's partition (commit a036b75) placed 1,035
 cells and its sign-off run read setup -6.040 ns at the slow corner. The path
@@ -112,39 +113,155 @@ to dont_touch net u_fano/taps\[18\]``, since repair_timing's other moves
 connect to the frozen nets that the round holds. Commit f208ce9 reads the
 reloaded bit at three offsets of the registered ``last_depth`` and selects by
 the last move, computes both metric pairs of the taken branch from registers
-and selects by the two late bits, and the rounds now only resize the added
-cells. The bench and unit runs pass again on both lines.
+and selects by the two late bits, and the rounds only resize the added
+cells.
 
-.. list-table:: ECO 3 on release 1.1's partition (run 16)
+Timing of the rebuilt cones
+---------------------------
+
+Each step below was found by reading the worst paths of a sign-off run of
+parasitics, slack and electrical rules (``make eco3-channel-round-signoff``,
+``make eco3q-channel-round-signoff``) or of the round's own timing, and each
+RTL change was proved equal to the one before by Yosys (``equiv_make``,
+``equiv_simple``, ``equiv_induct``) on the decoder alone.
+
+.. list-table:: ECO 3's sign-off slack at the slow corner before any round, by RTL
+   :header-rows: 1
+
+   * - RTL of ECO 3
+     - Release 1.2 (run 16)
+     - Release 2.2 (run 17)
+     - Worst path
+   * - f208ce9
+     - 1,232 cells added, setup -1.594 ns
+     - 1,201 cells added, setup -5.150 ns
+     - ``u_window/last_depth[0]`` through the reloaded bit and an XNOR into
+       the metric adders, to ``u_fano/back_metric``
+   * - ebc4c1c
+     - 1,368 cells added, setup -0.819 ns
+     - 1,359 cells added, setup -2.361 ns
+     - 1.2: ``u_fano/history[35]`` through the parity tree and the metric
+       adders to ``back_metric``; 2.2: ``last_depth[0]`` through the
+       reloaded bit to ``u_fano/history[1]``
+   * - ad6c9d9
+     - 1,392 cells added, 314 removed, setup -1.999 ns, hold +0.0488 ns
+     - 1,308 cells added, 275 removed, setup -2.838 ns, hold +0.0970 ns
+     - the new cones' cells at their first sizes (all size 1)
+
+- f208ce9 selected the two metric pairs by a multiplexer. Yosys shares the
+  two pairs' adders behind it and puts the select, the reloaded bit, at the
+  adders' parity input. A synthesis of the decoder alone (Yosys ``synth``,
+  ABC with the slow corner's Liberty, no wires) gave 12 gates and 1.96 ns
+  from ``bit_reload`` to ``back_metric``; written as AND-OR (ebc4c1c), 6
+  gates and 0.85 ns. The same synthesis of two other forms of the window's
+  read (one multiplexer after a per-bit select of the three offsets, or
+  three rotated reads selected last) gave no shorter path (3.19 and 3.17 ns
+  against 2.91 ns from the window's registers, no buffering), so the read
+  stayed as it was.
+- Timing round 1 on ebc4c1c's release 1.2 partition, sizing with the
+  platform's footprint rule and the flow's setup margin of 0.05 ns, resized
+  15 cells and reached +0.098 ns in the flow's timing on sign-off's
+  parasitics. Trial repairs on the same round input, without routing, gave
+  -0.011 ns with the sizes free of the footprint and a margin of 0.25 ns,
+  on a frozen path from ``u_window/last_depth[0]`` to
+  ``u_fano/sym_back2[1]``, with slack +0.675 ns on release 1.1's layout. The
+  functional round had placed the tap buffer of ``last_depth[0]``'s 64 new
+  loads at the mean of its driver and loads, so the register's output
+  carried 76 fF against 15 fF before, and 0.31 ns more delay, and the
+  inverter behind it 35 fF against 17 fF. The rounds now move each tap
+  buffer next to the frozen driver that it taps (``flow/lib/eco_repair.tcl``,
+  commit 8039a4d), size without the footprint rule, aim at 0.25 ns, and
+  repair setup only.
+- On ebc4c1c's release 2.2 partition the same sizing stopped at -0.50 ns
+  (flow), on a path from ``u_window/last_down`` through the window's hard
+  decision (``hard_here``, a frozen path of 9.5 ns) into the select of the
+  reloaded metric. That select used ``forward_bit``, which carries
+  ``hard_here`` on a walk step, though the metric serves search moves only.
+  Commit ad6c9d9 selects by the search's taken bit (``forward_ok ? cand_bit
+  : best_bit``), which is equal where the metric is used.
+- A timing round that only resizes frees the held nets for the repair
+  (ebc4c1c): undoing a size connects a cell's pins again, which a held net
+  refused (ODB-0373 in run 17's first round on f208ce9, after 200 sizing
+  iterations at -1.19 ns). A hold buffer on a held register's output stopped
+  a round with hold repair (RSZ-3009 on run 16's round at hold +0.049 ns,
+  above the hold goal), so the rounds repair setup only (f36ae43).
+
+ECO 3 of ad6c9d9
+~~~~~~~~~~~~~~~~
+
+.. list-table:: ECO 3 of ad6c9d9 (flow steps with 6 threads, sign-off runs with 6 jobs)
    :header-rows: 1
 
    * - Step
-     - Figures
+     - Release 1.2 (run 16)
+     - Release 2.2 (run 17)
    * - Functional ECO (``6_0_functional.rpt``)
-     - 1,232 cells added and 6 antenna diodes, 287 removed, none resized; 1,854 nets routed again, and 550 others moved by the router (31 clock nets); 2,295 s
-   * - Sign-off run of parasitics, slack and electrical rules (round 1)
-     - setup -1.594 ns (slow), +0.282 ns (typical), +2.347 ns (fast); hold +0.0575 ns
-   * - Timing round 1 (resizing only)
-     - 41 cells added by the design repair, 18 resized; flow setup -1.594 to +0.044 ns against round 1's parasitics; the run was stopped at 14:28 in this round's detailed routing (7 violations left in its later iterations), to give a CI run the machine
+     - 1,392 cells added and 5 antenna diodes, 314 removed; 2,014 nets routed
+       again and 578 others moved by the router (36 clock nets); 2,178 s
+     - 1,308 cells added and 5 antenna diodes, 275 removed; 1,897 nets
+       routed again and 622 others moved by the router (46 clock nets); 2,478 s
+   * - Sign-off run before the round
+     - setup -1.999 ns, hold +0.0488 ns
+     - setup -2.838 ns, hold +0.0970 ns
+   * - Timing round 1 (``6_2_round1.rpt``)
+     - 63 tap buffers moved, 45 cells added by the design repair, 21 resized
+       (four of them frozen drivers, resized in place); flow setup +0.199 ns
+       after the repair on the earlier parasitics; 239 nets routed again and
+       286 others moved (10 clock nets); 4,684 s
+     - 58 tap buffers moved, 45 cells added, 89 resized; flow setup +0.067 ns
+       after the repair (this round ran with the repair of ad6c9d9's make,
+       which allowed hold repair and found none); its third detailed route,
+       after an antenna repair, stayed at 32 violations from its 7th to its
+       11th iteration (about 21:50 to 22:16 UTC) and was stopped
+   * - Sign-off run after round 1
+     - setup +0.0635 ns, hold +0.0517 ns; parasitics failed (36 of 15,422
+       loaded nets with no or partial parasitics: ``arrival\[3\]``,
+       ``depth\[11\]`` and the other nets at a tap buffer named after a bus
+       bit), electrical failed (8 register outputs at 9 loads against
+       8, both modes)
+     - not run
 
-.. list-table:: ECO 3 on ECO 2's partition (run 17)
-   :header-rows: 1
+Eighteen tap buffers have a bracketed name (``eco_restart_tap_depth[11]``),
+and so have their output nets, which the netlist writer turns into bus bits
+(``wire [11:0] eco_restart_net_tap_depth``); with their 18 input nets those
+are the 36 nets that the check named. OpenSTA's
+``report_parasitic_annotation`` on sign-off's own netlist and SPEF found every
+pin annotated. The same layout with those 18 cells and 18 nets renamed
+without brackets (a scripted rename on the round's database, kept outside
+the flow) passed
+parasitics and all 42 slack items, with the same setup +0.0635 ns. Commit
+19de4a8 therefore names the new cells and nets without brackets, and hands
+one scan input of a frozen net that is already at eight loads to the tap
+buffer (``--plain-names --scan-handoff``). Whether sign-off's reading of
+bracketed instance names is a fault of the command was not settled; the
+names are avoided instead.
 
-   * - Step
-     - Figures
-   * - Functional ECO
-     - 1,201 cells added, 269 removed, 1,801 nets to route; the run was stopped at 14:09 in this routing, to give a CI run the machine
+The worst path of release 1.2's partition after round 1 runs from
+``u_fano/history[20]`` through six XNOR gates of the back look's parity and
+the metric adders into ``back_metric[4]`` (8.85 ns of logic), all from
+registers. Release 1.1's worst was +0.2055 ns and the goal is +0.1855 ns.
+
+Both runs were started again at 22:17 UTC from 19de4a8's flow (the functional
+ECO, the sign-off run before the round, timing round 1 and the sign-off run
+after it); see the table below for the steps that ended before the session's
+records were written.
 
 Not checked
 -----------
 
 - No verdict run of any ECO 3 level, so no DRC, LVS, antenna, equivalence
   or gate-level simulation of an ECO 3 layout, no frozen table or goals
-  judged, and none of the project's own checks on ECO 3's layouts.
-- The four ECO 3 configurations' benches pass through the sign-off command
-  (``--only lock,design,bench``). Their coverage and mutant runs belong to
-  CI. Of those, the two partition configurations were run on commit fb6c310's
-  RTL and passed, and the chip configurations' benches passed on f208ce9's.
+  judged, and none of the project's own checks on ECO 3's layouts. The
+  ``except`` lists of both partitions' ``[frozen]`` tables are still empty.
+- Release 1.2's partition reads setup +0.0635 ns at sign-off after one timing
+  round, below its goal of +0.1855 ns; release 2.2's partition has no sign-off
+  reading after a timing round.
+- The four ECO 3 configurations' benches, coverage and mutant runs passed
+  through the sign-off command on ad6c9d9's RTL (``make mutants-channel-eco3``,
+  ``mutants-channel-quad-eco3``, ``mutants-chip-eco3``,
+  ``mutants-chip-quad-eco3``, 3 cores each, one after another), each with
+  only the survivors listed in ``mutant_survivors.rst``; the unit runs and
+  ``make bench-restart-alarm`` passed on ebc4c1c and ad6c9d9.
 - The rewind costs up to 36 cycles before the walk. No bench run measures
   the throughput at a rate where that could matter.
 - No layout picture of an ECO 3 layout is committed.

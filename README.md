@@ -118,8 +118,8 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17 was stopped in ECO 3's partition routing (2026-12-26) | not recorded |
-| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16 was stopped in ECO 3's first timing round (2026-12-26) | not recorded |
+| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; in release run 17, ECO 3's partition reached a timing round, whose routing did not converge (2026-12-26) | not recorded |
+| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; in release run 16, ECO 3's partition read setup +0.0635 ns after one timing round, below its goal (2026-12-26) | not recorded |
 | `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
@@ -272,21 +272,35 @@ unchanged (`make eco3-chip`, `make eco3q-chip`).
 
 Neither release is laid out to a verdict yet, so neither is signed off, and
 release 1.1 and release 2.1 below remain the releases with verdicts. The
-layout runs so far (release runs 16 and 17, `runs/eco3.rst`):
+layout runs so far (release runs 16 and 17 on 2026-12-26, `runs/eco3.rst`):
 
-- Release 1.2: ECO 3 on release 1.1's routed partition adds 1,232 cells
-  and removes 287, and 1,854 nets are routed again (550 more nets were moved
-  by the router, 31 of them clock nets). Sign-off's run of parasitics, slack
-  and electrical rules on that layout reads setup -1.594 ns at the slow
-  corner and hold +0.0575 ns. The worst paths run from the path window's
-  depth through the read of the reloaded bit into `back_metric`. The first
-  timing round, which only resizes the added cells, reached +0.044 ns in the
-  flow's own timing against those parasitics. The run was stopped at 14:28
-  UTC in that round's detailed routing (7 violations left in its later
-  iterations), to give a CI run the machine.
-- Release 2.2: ECO 3 on ECO 2's routed partition adds 1,201 cells and
-  removes 269. The run was stopped at 14:09 UTC in that ECO's routing, to
-  give a CI run the machine.
+- The first sign-off readings of the rebuilt cones were far off: setup
+  -1.594 ns (release 1.2) and -5.150 ns (release 2.2) with the RTL of
+  f208ce9. Three RTL rewrites of the same function followed, each proved
+  equal by Yosys: the reloaded bit selects the back metric last, as AND-OR,
+  since Yosys otherwise shares the metric adders behind the select and puts
+  the bit at their input; and the metric's select takes the search's taken
+  bit instead of `forward_bit`, which also carries the walk's late hard
+  decision.
+- The timing rounds now move each tap buffer of the functional round next to
+  the frozen driver that it taps (one tap had put 61 fF more on
+  `u_window/last_depth[0]` and slowed a frozen path by 0.69 ns), resize
+  without the footprint rule towards 0.25 ns, and repair setup only.
+- Release 1.2 (RTL of ad6c9d9): ECO 3 added 1,392 cells and removed 314;
+  after one timing round sign-off reads setup +0.0635 ns at the slow corner
+  and hold +0.0517 ns, against the goals +0.1855 and +0.0409 ns. The worst
+  path runs from `u_fano/history` through the back look's parity and the
+  metric adders into `back_metric`. Sign-off's parasitics check read the 36
+  nets at 18 tap buffers named after bus bits as having no or partial
+  parasitics, and passed the layout with those names changed; eight
+  register outputs were at nine loads. The flow now names new cells without
+  brackets and hands a scan input to a tap on a net at the fanout limit
+  (19de4a8).
+- Release 2.2 (RTL of ad6c9d9): ECO 3 added 1,308 cells and removed 275;
+  the timing round's repair reached +0.067 ns in the flow's timing, and its
+  detailed routing was stopped after four iterations at 32 violations.
+- Both runs started again from 19de4a8's flow at 22:17 UTC; `runs/eco3.rst`
+  gives the steps that ended before these records were written.
 
 Open items of ECO 3, each a row of `tb/pending`: the layouts and verdict
 runs of both releases (`release-1.2-run`, `release-2.2-run`), and the `tool:`
