@@ -413,14 +413,15 @@ class Plan:
                 self.cells[cell][1][pin] = tapped
             print(f"eco_cones: {net} drives {frozen_loads} frozen loads, {len(new_loads)} new ones behind {tap}")
             # A net that already has as many loads as the limit would exceed it by the tap itself, so a
-            # scan flip-flop's scan input, whose shift path has time to spare, moves behind the tap
+            # scan flip-flop's scan input, whose shift path has time to spare, moves behind the tap. A net
+            # without one keeps its loads: its count holds the old cones' loads, which the ECO removes.
             if self.scan_handoff and frozen_loads >= limit:
                 scan = [iterm for iterm in routed.getITerms() if iterm.getMTerm().getName() == "SCD"]
-                if not scan:
-                    raise SystemExit(f"eco_cones: {net} has {frozen_loads} frozen loads and no scan input to move "
-                                     f"behind {tap}")
-                self.handoffs.append((scan[0].getInst().getName(), "SCD", routed.getName(), tapped))
-                print(f"eco_cones: {net}: the scan input of {scan[0].getInst().getName()} moves behind {tap}")
+                if scan:
+                    self.handoffs.append((scan[0].getInst().getName(), "SCD", routed.getName(), tapped))
+                    print(f"eco_cones: {net}: the scan input of {scan[0].getInst().getName()} moves behind {tap}")
+                else:
+                    print(f"eco_cones: {net}: {frozen_loads} frozen loads and no scan input, none moves behind {tap}")
 
     def is_input(self, master, pin):
         return self.routed.getDb().findMaster(master).findMTerm(pin).getIoType() == "INPUT"
