@@ -221,6 +221,7 @@ that decided something:
    "fec_channel_eco3 round 1 (release run 16)", "20:37 (2026-12-26), ad6c9d9", "fec_channel_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-1.999", "-", "+0.0488", "-", "-", "1,392 cells added, 314 removed", "Timing round 1 follows (f36ae43's make)."
    "fec_channel_quad_eco3 round 1 (release run 17)", "20:42 (2026-12-26), ad6c9d9", "fec_channel_quad_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-2.838", "-", "+0.0970", "-", "-", "1,308 cells added, 275 removed", "Timing round 1 repaired to +0.067 ns (flow); its third detailed route stayed at 32 violations for four iterations and was stopped at 22:16."
    "fec_channel_eco3 round 2 (release run 16)", "22:08 (2026-12-26), f36ae43", "fec_channel_eco3", "after timing round 1, sign-off of parasitics, slack, electrical", "+0.0635", "-", "+0.0517", "-", "-", "+45 cells, 21 resized, 63 taps moved", "Below the goal of +0.1855 ns. Parasitics fail on 36 nets at bracketed tap buffers (pass with the names changed), fanout 9 on 8 register outputs; fixed in 19de4a8 (eco3.rst)."
+   "fec_channel_eco3 round 1 (release run 16)", "23:30 (2026-12-26), 7776080", "fec_channel_eco3", "functional ECO 3 (RTL of ad6c9d9) with plain names and scan hand-off, sign-off of parasitics, slack, electrical", "-1.780", "-", "+0.0529", "-", "-", "1,392 cells added, 314 removed", "Parasitics pass. Timing round 1 started and was ended unfinished by the session's stop."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -241,10 +241,33 @@ The worst path of release 1.2's partition after round 1 runs from
 the metric adders into ``back_metric[4]`` (8.85 ns of logic), all from
 registers. Release 1.1's worst was +0.2055 ns and the goal is +0.1855 ns.
 
-Both runs were started again at 22:17 UTC from 19de4a8's flow (the functional
-ECO, the sign-off run before the round, timing round 1 and the sign-off run
-after it); see the table below for the steps that ended before the session's
-records were written.
+Both runs were started again at 22:17 UTC from 19de4a8's flow. ``eco_cones.py``
+stopped on a gate's output net with eight frozen loads, counting the old
+cones' loads, and no scan input to hand over; 7776080 leaves such a net as
+it is, and both runs started again at 22:43 (functional ECO, sign-off run,
+timing round 1, sign-off run).
+
+.. list-table:: ECO 3 of ad6c9d9 with 7776080's flow, release 1.2 (run 16)
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - Functional ECO
+     - 1,392 cells added and 11 antenna diodes, 314 removed, 74 register
+       inputs rewired (64 changed cones and 10 scan inputs handed to taps);
+       2,014 nets routed again and 613 others moved by the router (32 clock
+       nets); routing 2,187 s; no new name with a bracket
+   * - Sign-off run before the round (23:30 UTC)
+     - parasitics pass (3 of 3); setup -1.780 ns (``u_window/last_depth[0]``
+       to ``u_fano/back_metric[0]``, 27 of 2,955 endpoints), hold +0.0529 ns;
+       electrical fails on the new cones' fanout (35 pins, worst the tap of
+       ``last_depth[0]`` at 61 loads, which the round's design repair
+       buffers) and on ``u_depuncture/rate`` at 305.7 fF against 300 fF
+   * - Timing round 1
+     - started at 23:30 and ended by the session's stop, unfinished
+
+Release 2.2's functional ECO with the same flow routed in 2,413 s and was
+ended by the stop before its sign-off run.
 
 Not checked
 -----------

@@ -299,8 +299,9 @@ layout runs so far (release runs 16 and 17 on 2026-12-26, `runs/eco3.rst`):
 - Release 2.2 (RTL of ad6c9d9): ECO 3 added 1,308 cells and removed 275;
   the timing round's repair reached +0.067 ns in the flow's timing, and its
   detailed routing was stopped after four iterations at 32 violations.
-- Both runs started again from 19de4a8's flow at 22:17 UTC; `runs/eco3.rst`
-  gives the steps that ended before these records were written.
+- With those fixes (7776080), release 1.2's functional ECO passes sign-off's
+  parasitics check and reads setup -1.780 ns before its timing round, which
+  the session's stop ended unfinished (`runs/eco3.rst`).
 
 Open items of ECO 3, each a row of `tb/pending`: the layouts and verdict
 runs of both releases (`release-1.2-run`, `release-2.2-run`), and the `tool:`
