@@ -5,12 +5,14 @@
 +import bisect
 +
  from model.convolutional import CONSTRAINT, PAST_MASK, PAST_TAPS, CURRENT_TAP
-@@ -91,3 +93,3 @@
+@@ -91,4 +93,4 @@
  
 -def decode(branches, delay=2048, thr_log2=3, timeout=128,
+-           core_khz=CORE_KHZ, branch_khz=BRANCH_KHZ, lowering="best",
 +def decode(branches, delay=2048, thr_log2=3, timeout=128, arrivals=None, restart_history="hard",
-            core_khz=CORE_KHZ, branch_khz=BRANCH_KHZ, lowering="best",
-@@ -96,3 +98,9 @@
++           back_bits="search", core_khz=CORE_KHZ, branch_khz=BRANCH_KHZ, lowering="best",
+            metric_table=None, trace=None, rate="1/2", restart_shift=None, erase_ahead=ERASE_AHEAD):
+@@ -96,3 +98,14 @@
  
 -    Branches arrive in words of four at branch_khz against the core clock.
 +    Branches arrive in words of four at branch_khz against the core clock,
@@ -19,16 +21,26 @@
 +    with its fourth branch. restart_history "hard" takes the restart state
 +    from the hard decisions before the arrival depth; "path" keeps the
 +    decided bits below a span shorter than the constraint length in that
-+    state, and is kept only for comparison.
++    state, and is kept only for comparison. back_bits "search" gives the
++    back look the bits of the search's own state: below the search origin
++    the restart's hard decisions, and from the origin up the bits that the
++    search took. "path" gives it the path memory's bits, which below the
++    span start of a short span are the decided ones, and is kept only for
++    comparison.
      The result holds the bits that left at the decode delay (with erasure
-@@ -113,2 +121,4 @@
+@@ -113,2 +126,6 @@
      restart_best = lowering == "best"
 +    if restart_history not in ("hard", "path"):
 +        raise ValueError("restart_history must be 'hard' or 'path'")
++    if back_bits not in ("search", "path"):
++        raise ValueError("back_bits must be 'search' or 'path'")
      shifts = dict(restart_shift or {})
-@@ -127,6 +137,14 @@
+@@ -127,6 +144,17 @@
      path_erased = [0] * len(branches)
 +    history = path if restart_history == "path" else hard
++    # The bits of the search's state: the restart state below the origin, the search's moves above it
++    state_bits = [0] * len(branches)
++    back_source = path if back_bits == "path" else state_bits
      result = FanoResult()
 +    if arrivals is not None:
 +        arrivals = list(arrivals)
@@ -42,18 +54,28 @@
 +        else:
 +            arrived = bisect.bisect_right(arrivals, cycle)
          arrived -= arrived % WORD_BRANCHES
-@@ -135,3 +153,5 @@
+@@ -135,3 +163,5 @@
      def cycle_of(arrival):
 -        return -(-arrival * core_khz // branch_khz)
 +        if arrivals is None:
 +            return -(-arrival * core_khz // branch_khz)
 +        return arrivals[arrival - 1] if arrival else 0
  
-@@ -143,3 +163,3 @@
+@@ -143,3 +173,4 @@
          for d in range(arrival - (CONSTRAINT - 1), arrival):
 -            past = (past >> 1) | (hard[d] << (CONSTRAINT - 2))
++            state_bits[d] = history[d]
 +            past = (past >> 1) | (history[d] << (CONSTRAINT - 2))
          return past
+@@ -227,3 +258,3 @@
+             back_bit = path[depth - 1]
+-            back_past = ((past << 1) & PAST_MASK) | path[depth - CONSTRAINT]
++            back_past = ((past << 1) & PAST_MASK) | back_source[depth - CONSTRAINT]
+             back_parity0 = (back_past & PAST_TAPS).bit_count() & 1
+@@ -266,2 +297,3 @@
+             path_erased[depth] = 0
++            state_bits[depth] = candidate
+             past = (past >> 1) | (candidate << (CONSTRAINT - 2))
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -721,2 +721,4 @@

@@ -1,26 +1,22 @@
 --- a/rtl/fec_channel.sv
 +++ b/rtl/fec_channel.sv
-@@ -151,6 +151,8 @@
+@@ -151,6 +151,7 @@
    logic ahead_ready;
    logic hard_here;
    logic bit_back;
-+  logic bit_reload;
 +  logic decided_keep;
    logic [11:0] target_next;
    logic span_valid;
    logic [11:0] span_start;
-@@ -173,8 +175,10 @@
-     .ahead_ready   (ahead_ready),
-     .hard_here     (hard_here),
+@@ -175,6 +176,7 @@
      .bit_back      (bit_back),
-+    .bit_reload    (bit_reload),
      .depth         (depth),
      .write_enable  (decided_write),
 +    .write_keep    (decided_keep),
      .write_bit     (decided_bit),
      .move_back     (decided_back),
      .tap_ready     (tap_ready),
-@@ -207,6 +211,7 @@
+@@ -207,6 +209,7 @@
      .bt_read_data    (bt_read_data),
      .depth           (depth),
      .write_enable    (decided_write),
@@ -28,14 +24,6 @@
      .write_bit       (decided_bit),
      .move_back       (decided_back),
      .tap_ready       (tap_ready),
-@@ -215,6 +220,7 @@
-     .ahead_ready     (ahead_ready),
-     .hard_here       (hard_here),
-     .bit_back        (bit_back),
-+    .bit_reload      (bit_reload),
-     .target_next     (target_next),
-     .span_valid      (span_valid),
-     .span_start      (span_start),
 --- a/rtl/fec_channel_clock.sv
 +++ b/rtl/fec_channel_clock.sv
 @@ -59,13 +59,14 @@
@@ -57,18 +45,15 @@
    end
 --- a/rtl/fec_fano.sv
 +++ b/rtl/fec_fano.sv
-@@ -16,8 +16,10 @@
-   input  logic        ahead_ready,
-   input  logic        hard_here,
+@@ -18,6 +18,7 @@
    input  logic        bit_back,
-+  input  logic        bit_reload,
    output logic [11:0] depth,
    output logic        write_enable,
 +  output logic        write_keep,
    output logic        write_bit,
    output logic        move_back,
    output logic        tap_ready,
-@@ -178,6 +180,9 @@
+@@ -178,6 +179,9 @@
    logic step_back;
    logic walk_step;
    logic walk_last;
@@ -78,7 +63,7 @@
    logic guard_flag;
  
    assign lower = !forward_ok && !back_ok;
-@@ -191,6 +196,9 @@
+@@ -191,6 +195,9 @@
    assign step_forward = active && decide_forward;
    assign step_back = active && !decide_forward;
    assign walk_step = !searching && !jumping && next_ready;
@@ -88,52 +73,42 @@
    assign walk_last = walk_step && (depth == walk_last_depth);
  
    // Forward move values
-@@ -206,6 +214,34 @@
-   assign forward_parity = (G[34] & forward_bit) ^ forward_parity_past;
-   assign forward_node = forward_parity ? forward_node1 : forward_node0;
- 
-+  // Branch metric of a search move, for a later back move over it
-+  // A back move subtracts the metric of its branch as the back look computes it, with the oldest bit
-+  // taken from the path memory. That differs from the forward metric only after a short span, where
-+  // the history holds hard decisions below the span start.
-+  // Both metric pairs are ready from registers, and the reloaded bit and the taken bit only select
-+  // one, because the bit comes late from the path window. The taken bit selects first, and the
-+  // reloaded bit last, written as AND-OR: as a multiplexer of the two pairs, synthesis shares the
-+  // pairs' adders and puts the reloaded bit at their input, eleven gates ahead of the back metric.
-+  // The taken bit is the search's, since the metric serves search moves only: forward_bit also
-+  // carries the walk's hard decision, which comes late from the path window.
-+  logic base_parity;
-+  logic search_bit;
-+  logic [17:0] reload_pair0;
-+  logic [17:0] reload_pair1;
-+  logic signed [8:0] reload_metric0;
-+  logic signed [8:0] reload_metric1;
-+  logic reload_flip;
-+  logic signed [8:0] reload_metric;
-+
-+  assign base_parity = ^(G[34:1] & history[36:3]);
-+  assign search_bit = forward_ok ? cand_bit : best_bit;
-+  assign reload_pair0 = branch_pair(taps[2], base_parity, rate);
-+  assign reload_pair1 = branch_pair(taps[2], !base_parity, rate);
-+  assign reload_metric0 = search_bit ? reload_pair0[17:9] : reload_pair0[8:0];
-+  assign reload_metric1 = search_bit ? reload_pair1[17:9] : reload_pair1[8:0];
-+  assign reload_flip = G[0] && bit_reload;
-+  assign reload_metric = ({9{reload_flip}} & reload_metric1) | ({9{!reload_flip}} & reload_metric0);
-+
-   // Metric and threshold arithmetic
-   logic [4:0] metric_forward;
-   logic [4:0] metric_backward;
-@@ -220,6 +256,9 @@
+@@ -219,6 +226,26 @@
+   assign distance_keep = distance + 16'(best_metric) + {10'd0, spacing};
    assign distance_back = distance - 16'(back_metric);
  
++  // Bits below the search origin
++  // A move back shifts the bit 38 branches below the depth into the history. Below the origin that bit
++  // belongs to the restart state, the hard decisions before the origin, which the path memory holds only
++  // where the span covers them: below the start of a short span it keeps the decided bits. The restart
++  // state is therefore kept as the walk leaves it, and a move back within 37 branches of the origin
++  // takes its bit from there. It serves until the output target has come within the guard of 37
++  // branches above the origin, from when no move reaches that depth without an overflow; that also
++  // keeps the circular depth from naming the origin again 4,096 branches on.
++  logic [35:0] restart_bits;
++  logic [63:0] restart_window;
++  logic restart_live;
++  logic [11:0] restart_offset;
++  logic restart_near;
++  logic bit_behind;
++
++  assign restart_window = {28'd0, restart_bits};
++  assign restart_offset = depth - origin_above;
++  assign restart_near = restart_live && (restart_offset < 12'd36);
++  assign bit_behind = restart_near ? restart_window[restart_offset[5:0]] : bit_back;
++
    // Update the node
-+  // A search move forward takes the oldest bit of the back look from the path memory. After a short
-+  // span the history holds hard decisions below the span start, where the path memory keeps the
-+  // decided bits, and a later back look must see the decided bit there.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+@@ -241,6 +268,7 @@
+       at_origin <= 1'b1;
+       origin_above <= '0;
+       frontier_gap <= '0;
++      restart_bits <= '0;
+     end else if (flush) begin
        searching <= 1'b0;
-@@ -253,6 +292,8 @@
+       walk_last_depth <= 12'(START_DEPTH - 1);
+@@ -253,6 +281,8 @@
      end else if (jumping) begin
        if (jump_done) begin
          depth <= jump_depth;
@@ -142,18 +117,44 @@
        end
      end else if (realign) begin
        spacing_log2 <= spacing_new;
-@@ -262,8 +303,8 @@
-       distance <= distance + {11'd0, threshold_low & low_mask_new};
-     end else if (walk_step || step_forward) begin
-       depth <= depth + 12'd1;
--      history <= {forward_bit, history[36:1]};
--      back_metric <= forward_metric;
-+      history <= {forward_bit, history[36:3], searching ? bit_reload : history[2], history[1]};
-+      back_metric <= searching ? reload_metric : forward_metric;
-       best_bit <= forward_node[9];
-       best_metric <= forward_node[8:0];
-       cand_metric <= forward_node[8:0];
-@@ -387,7 +428,8 @@
+@@ -280,6 +310,7 @@
+         low_mask <= low_mask_new;
+         origin_above <= walk_last_depth + 12'd2;
+         frontier_gap <= '0;
++        restart_bits <= history[36:1];
+       end else if (step_forward) begin
+         metric_low <= metric_forward;
+         frontier_gap <= (frontier_gap == 12'd0) ? 12'd0 : frontier_gap - 12'd1;
+@@ -300,7 +331,7 @@
+       end
+     end else if (step_back) begin
+       depth <= depth - 12'd1;
+-      history <= {history[35:0], bit_back};
++      history <= {history[35:0], bit_behind};
+       back_metric <= into_metric;
+       best_bit <= back_node[9];
+       best_metric <= back_node[8:0];
+@@ -339,6 +370,19 @@
+     end
+   end
+ 
++  // Keep the restart state while a move can still reach the 37 branches above the origin
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      restart_live <= 1'b0;
++    end else if (flush) begin
++      restart_live <= 1'b0;
++    end else if (walk_last) begin
++      restart_live <= 1'b1;
++    end else if ((origin_above + 12'd35 - target_next) <= GUARD) begin
++      restart_live <= 1'b0;
++    end
++  end
++
+   // Test the guard one cycle ahead for each depth the move can reach
+   // The output target of the next cycle is arrival - delay, so the flag for the chosen depth holds
+   // exactly (depth - output target) <= 256 in the cycle where it is used.
+@@ -387,7 +431,8 @@
    // Shift the taps with the move, refresh the one ahead while it is not ready
    // A forward move needs a ready tap ahead, so the window reads depth+2 while the tap is ready and
    // depth+1 while it is not, and one read serves both cases. A ready tap stays ready until a flush
@@ -163,7 +164,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        taps <= '0;
-@@ -402,7 +444,9 @@
+@@ -402,7 +447,9 @@
        next_ready <= 1'b1;
      end else if (!next_ready) begin
        taps[3] <= sym_ahead;
@@ -174,7 +175,7 @@
      end
    end
  
-@@ -413,13 +457,18 @@
+@@ -413,13 +460,18 @@
    // 37 branches before the new origin, walks from there, and the path window fills the rest of the
    // span with hard decisions in the background.
    // A span of at least 53 branches always puts the jump target above the decoder depth.
@@ -193,7 +194,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -431,6 +480,7 @@
+@@ -431,6 +483,7 @@
        jumping <= 1'b0;
      end else if (flush) begin
        span_valid <= 1'b0;
@@ -201,7 +202,7 @@
        jump <= 1'b0;
        jumping <= 1'b0;
      end else begin
-@@ -440,8 +490,8 @@
+@@ -440,8 +493,8 @@
          span_start <= depth;
          span_end <= arrival;
          jump_depth <= jump_target;
@@ -212,7 +213,7 @@
          jumping <= 1'b0;
        end
      end
-@@ -450,7 +500,8 @@
+@@ -450,7 +503,8 @@
    // Decided bit into the path window
    assign write_enable = !flush && !overflow && !realign && (walk_step || step_forward);
    assign write_bit = forward_bit;
@@ -222,7 +223,7 @@
  
    // Every active cycle is exactly one node move
    /* verilator lint_off SYNCASYNCNET */
-@@ -460,6 +511,9 @@
+@@ -460,6 +514,9 @@
  
    single_move : assert property (@(posedge clk) disable iff (!rst_n)
      !$past(moved) || (depth == $past(depth) + 12'd1) || (depth == $past(depth) - 12'd1));
@@ -242,35 +243,7 @@
    input  logic        write_bit,
    input  logic        move_back,
    input  logic        tap_ready,
-@@ -21,6 +22,7 @@
-   output logic        ahead_ready,
-   output logic        hard_here,
-   output logic        bit_back,
-+  output logic        bit_reload,
-   output logic [11:0] target_next,
-   input  logic        span_valid,
-   input  logic [11:0] span_start,
-@@ -81,6 +83,9 @@
-   logic [1:0] read_step;
-   logic [4:0] behind3_lane;
-   logic [5:0] back_bit;
-+  logic [5:0] reload_bit;
-+  logic [5:0] reload_up;
-+  logic [5:0] reload_down;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -106,6 +111,9 @@
-   assign read_step = {1'b0, !last_down} + {1'b0, last_up} + {1'b0, tap_ready};
-   assign behind3_lane = 5'(here_depth - 12'd3);
-   assign back_bit = 6'(here_depth - 12'd38);
-+  assign reload_bit = 6'(last_depth - 12'd35);
-+  assign reload_up = 6'(last_depth - 12'd34);
-+  assign reload_down = 6'(last_depth - 12'd36);
- 
-   // Hold eight backtrack words around the decoder depth
- 
-@@ -287,7 +295,9 @@
+@@ -287,7 +288,9 @@
    // The fill starts at least six moves before the bit at depth-38 enters that word, and the slot is
    // not evicted again for at least five forward moves, so the fill always lands first. Below the
    // word a jump went to, the path memory belongs to the span filler, so no fill goes there.
@@ -281,17 +254,17 @@
                      && ((decoder_path_word - path_low) < 8'd3)
                      && (here_depth[3:0] <= 4'd11)
                      && !(floor_active && (path_low == floor_word));
-@@ -378,7 +388,8 @@
+@@ -378,7 +381,8 @@
    // Write decided bits a cycle late and land fills
    // The decided bit comes at the end of the decoder's cycle, so it is registered first and written
    // in the next cycle. Nothing reads a bit in the cycle after it was decided, because the decoder
 -  // reads 38 bits back and a spill takes a word three below the decoder word.
-+  // reads 35 or 38 bits back and a spill takes a word three below the decoder word. A step with
++  // reads 38 bits back and a spill takes a word three below the decoder word. A step with
 +  // write_keep set moves the depth and leaves the bit as it is.
    logic bit_write;
    logic [5:0] bit_write_index;
    logic bit_write_value;
-@@ -391,7 +402,7 @@
+@@ -391,7 +395,7 @@
      end else if (flush) begin
        bit_write <= 1'b0;
      end else begin
@@ -300,11 +273,3 @@
        bit_write_index <= here_depth[5:0];
        bit_write_value <= write_bit;
      end
-@@ -418,6 +429,7 @@
-   end
- 
-   assign bit_back = path_bits[back_bit];
-+  assign bit_reload = last_up ? path_bits[reload_up] : last_down ? path_bits[reload_down] : path_bits[reload_bit];
- 
-   // Fill the part of an erased span that the decoder jumped over with hard decisions
- 

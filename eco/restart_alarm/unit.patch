@@ -248,15 +248,7 @@
    logic write_bit;
    logic move_back;
    logic tap_ready;
-@@ -91,6 +92,7 @@
-   logic ahead_ready;
-   logic hard_here;
-   logic bit_back;
-+  logic bit_reload;
-   logic [11:0] target_next;
-   logic span_valid;
-   logic [11:0] span_start;
-@@ -129,6 +131,9 @@
+@@ -129,6 +130,9 @@
      .bt_read_data    (bt_read_data),
      .depth           (depth),
      .write_enable    (write_enable),
@@ -266,17 +258,7 @@
      .write_bit       (write_bit),
      .move_back       (move_back),
      .tap_ready       (tap_ready),
-@@ -137,6 +142,9 @@
-     .ahead_ready     (ahead_ready),
-     .hard_here       (hard_here),
-     .bit_back        (bit_back),
-+`ifdef WRITE_KEEP_PIN
-+    .bit_reload      (bit_reload),
-+`endif
-     .target_next     (target_next),
-     .span_valid      (span_valid),
-     .span_start      (span_start),
-@@ -177,9 +185,13 @@
+@@ -177,9 +181,13 @@
  
    // Decoder model: start walk, search that follows arrival, holds, overflows, jumps and walks
    // The search decides decided_of(depth) at every forward move. A hold moves between the hold
@@ -291,7 +273,7 @@
    logic next_ready;
    logic guard_flag;
    int depth_abs;
-@@ -198,7 +210,9 @@
+@@ -198,7 +206,9 @@
    logic walk_last;
    logic step_forward;
    logic step_back;
@@ -301,7 +283,7 @@
    int jump_target_abs;
    int depth_next_abs;
  
-@@ -206,22 +220,28 @@
+@@ -206,22 +216,28 @@
    assign want_back = hold_enable && (depth_abs == hold_abs + 1);
    assign overflow = searching && (guard_flag
                   || (force_enable && (depth_abs == force_depth_abs) && (arrival_abs >= force_arrival_abs)));
@@ -333,7 +315,7 @@
        next_ready <= 1'b0;
        depth_abs <= 0;
        walk_last_abs <= START_DEPTH - 1;
-@@ -235,6 +255,8 @@
+@@ -235,6 +251,8 @@
      end else if (flush) begin
        searching <= 1'b0;
        jumping <= 1'b0;
@@ -342,7 +324,7 @@
        next_ready <= 1'b0;
        depth_abs <= 0;
        walk_last_abs <= START_DEPTH - 1;
-@@ -250,6 +272,8 @@
+@@ -250,6 +268,8 @@
          span_start_abs <= depth_abs;
          jump_abs <= jump_target_abs;
          jumping <= jump_needed;
@@ -351,7 +333,7 @@
          searching <= 1'b0;
          walk_last_abs <= arrival_abs - 1;
        end else if (jumping) begin
-@@ -262,8 +286,14 @@
+@@ -262,8 +282,14 @@
          if (walk_last) begin
            searching <= 1'b1;
          end
@@ -367,7 +349,7 @@
        end
  
        // Track the tap ahead
-@@ -271,7 +301,7 @@
+@@ -271,7 +297,7 @@
          next_ready <= 1'b0;
        end else if (write_enable) begin
          next_ready <= ahead_ready;
@@ -376,15 +358,7 @@
          next_ready <= 1'b1;
        end else if (!next_ready) begin
          next_ready <= ahead_ready;
-@@ -316,6 +346,7 @@
-   int early_errors = 0;
-   int hard_errors = 0;
-   int ambiguous_spans = 0;
-+  int reload_errors = 0;
-   int bits_total = 0;
-   longint unsigned signature = 64'hCBF2_9CE4_8422_2325;
- 
-@@ -346,10 +377,13 @@
+@@ -346,7 +372,7 @@
        if (walk_step && (hard_here != hard_of(depth_abs))) begin
          hard_errors++;
        end
@@ -393,41 +367,27 @@
          written_value[depth_abs] = write_bit;
          written_known[depth_abs] = 1'b1;
        end
-+      if (searching && (depth_abs >= 35) && written_known[depth_abs - 35] && (bit_reload !== written_value[depth_abs - 35])) begin
-+        reload_errors++;
-+      end
-       if (span_valid && jump) begin
-         for (int d = span_start_abs; d < jump_abs; d++) begin
-           written_value[d] = hard_of(d);
-@@ -438,7 +472,9 @@
-   int run_early_errors;
+@@ -439,6 +465,7 @@
    int run_hard_errors;
    int run_ambiguous_spans;
-+  int run_reload_errors;
    int run_bits;
 +  bit compared;
  
    task automatic report(bit ok, string what);
      if (ok) begin
-@@ -516,6 +552,8 @@
+@@ -516,6 +543,7 @@
      run_early_errors = early_errors;
      run_hard_errors = hard_errors;
      run_ambiguous_spans = ambiguous_spans;
-+    run_reload_errors = reload_errors;
 +    compared = 1'b1;
      run_bits = bits_total;
      signature = 64'hCBF2_9CE4_8422_2325;
      rst_n = 1'b1;
-@@ -587,7 +625,16 @@
+@@ -587,7 +615,11 @@
      if (ambiguous_spans != run_ambiguous_spans) begin
        report(1'b0, "a fifth span met a pop in the same cycle, which the specification leaves open");
      end
 -    $display("path_window_tb: signature %s %016h", case_name, signature);
-+`ifdef WRITE_KEEP_PIN
-+    report(reload_errors == run_reload_errors,
-+           $sformatf("bit_reload gives the bit written 35 below the depth in every search cycle (%0d mismatches)",
-+                     reload_errors - run_reload_errors));
-+`endif
 +    if (compared) begin
 +      $display("path_window_tb: signature %s %016h", case_name, signature);
 +    end else begin
@@ -436,7 +396,7 @@
    endtask
  
    function automatic bit selected(string name);
-@@ -799,6 +846,25 @@
+@@ -799,6 +831,25 @@
      finish_run();
    endtask
  
@@ -462,7 +422,7 @@
    initial begin
      void'($value$plusargs("erase_ahead=%d", erase_ahead));
      void'($value$plusargs("case=%s", only_case));
-@@ -816,6 +882,7 @@
+@@ -816,6 +867,7 @@
      if (selected("f5_start_67")) case_start("f5_start_67", 67, 200, 36);
      if (selected("f5_start_68")) case_start("f5_start_68", 68, 200, 36);
      if (selected("f5_start_100")) case_start("f5_start_100", 100, 300, 68);
@@ -494,7 +454,7 @@
      tests/unit/path_window_tb.sv > "$OUT/$1_build.log" 2>&1
  }
  
-+# WRITE_KEEP_PIN connects write_keep and bit_reload on a tree that has them, and short_span_keep fails without them
++# WRITE_KEEP_PIN connects write_keep on a tree that has it, and short_span_keep fails without them
  # Build the bench on both RTL trees side by side
  compare=1
  [ "$RTL" = "$REFERENCE" ] && compare=0
