@@ -20,7 +20,7 @@ eco3-channel-synth:
 	rm -rf $(ECO3_SYNTH_BUILD)
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/fec_channel/config.mk WORK_HOME=$(ECO3_SYNTH_BUILD) \
 	  NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(ECO3_VERILOG)" synth
-	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
+	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --new-registers --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
 	  --work $(ECO3_SYNTH_BUILD)/cones $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 
 # Rebuild the changed cones in release 1.1's routed partition
@@ -40,11 +40,11 @@ eco3-channel:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO3_CHANNEL)/6_0_frozen.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO3_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3_CHANNEL)/cones \
-	  --match-function --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
+	  --match-function --new-registers --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3_CHANNEL)/6_0_frozen.odb --plan $(ECO3_CHANNEL)/6_0_functional.plan \
 	  $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_PLAN=$(ECO3_CHANNEL)/6_0_functional.plan
+	  FEC_ECO_PLAN=$(ECO3_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_
 	$(MAKE) eco3-channel-final
 
 eco3-channel-final:
@@ -159,7 +159,7 @@ eco3q-channel-synth:
 	  || { echo "eco3q-channel-synth: run make restart-alarm-quad-sources first"; exit 1; }
 	rm -rf $(FLOW_BUILD)/fec_channel_quad_eco3
 	$(call orfs,fec_channel_quad_eco3) synth
-	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
+	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --list --new-registers --liberty $(ECO_LIBERTY) $(ECO3_ALIASES) \
 	  --work $(FLOW_BUILD)/fec_channel_quad_eco3/cones $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb \
 	  $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 
@@ -168,11 +168,11 @@ eco3q-channel:
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.odb $(ECO3Q_CHANNEL)/6_0_frozen.odb
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.sdc $(ECO3Q_CHANNEL)/6_0_frozen.sdc
 	$(OPENROAD) -python -exit $(FLOW_DIR)/lib/eco_cones.py --liberty $(ECO_LIBERTY) --work $(ECO3Q_CHANNEL)/cones \
-	  --match-function --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
+	  --match-function --new-registers --prefix eco_restart_ --plain-names --scan-handoff $(ECO3_ALIASES) --routed $(ECO3Q_CHANNEL)/6_0_frozen.odb --plan $(ECO3Q_CHANNEL)/6_0_functional.plan \
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan
+	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_
 	$(MAKE) eco3q-channel-final
 
 eco3q-channel-final:

@@ -158,6 +158,9 @@ if {[info exists ::env(FEC_ECO_PLAN)]} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
+    if {[llength $plan_clocks] > 0} {
+        source $::env(FEC_FLOW)/lib/eco_clock.tcl
+    }
 }
 
 # Legalize the new and resized cells with every other cell locked
@@ -387,6 +390,26 @@ if {[llength $frozen_resized] > 0} {
 }
 foreach name [lsort $frozen_resized] {
     puts $handle "  #   [string map {/ . \\ {}} $name] [lindex [dict get $cells_after $name] 0]"
+}
+set clock_added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_masters [$inst getName]] && [string match eco_* [$inst getName]]} {
+        set clocked [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {$clocked} {
+            lappend clock_added [$inst getName]
+        }
+    }
+}
+if {[llength $clock_added] > 0} {
+    puts $handle "  # Added to the clock tree: new registers and their leaf buffers"
+}
+foreach name [lsort $clock_added] {
+    puts $handle "  \"[string map {/ . \\ {}} $name]\","
 }
 puts $handle "\]"
 close $handle

@@ -128,12 +128,13 @@ class Netlist:
             stack.pop()
         return self.signatures[net.getName()]
 
-    def write_cones(self, sinks, module, path):
+    def write_cones(self, sinks, module, path, extra_inputs=()):
         """Write the logic in front of the given inputs as a module with the cut nets as ports
 
         Register, macro and port nets become inputs named by their signature key, and the given
         inputs become outputs, so that two netlists' modules can be compared by name."""
-        self.write_labelled([(":".join(sink), self.sink_net(sink)) for sink in sinks], module, path)
+        return self.write_labelled([(":".join(sink), self.sink_net(sink)) for sink in sinks], module, path,
+                                   extra_inputs)
 
     def write_labelled(self, items, module, path, extra_inputs=()):
         """Write the logic in front of the given nets, each output named by its label
@@ -207,11 +208,13 @@ class Netlist:
         return result
 
 
-def compare_registers(old, new):
-    """Check that both netlists have the same registers, macros and ports"""
+def compare_registers(old, new, allow_new=False):
+    """Check that both netlists have the same registers, macros and ports, or new registers only"""
     failures = []
     for name in sorted(set(old.registers) ^ set(new.registers)):
         side = "frozen" if name in old.registers else "patched"
+        if side == "patched" and allow_new and new.registers[name].getMaster().isSequential():
+            continue
         failures.append(f"register or macro {name} only in the {side} netlist")
     renamed = [name for name in old.registers if name in new.registers
                and old.registers[name].getName() != new.registers[name].getName()]
@@ -297,8 +300,11 @@ class Plan:
     """New cells and nets that rebuild the changed cones in the routed database"""
 
     def __init__(self, old, new, routed, simulators=None, rejected=(), prefix="eco_", plain=False,
-                 scan_handoff=False):
+                 scan_handoff=False, new_registers=()):
         self.prefix = prefix
+        self.new_registers = set(new_registers)
+        self.register_cells = {}
+        self.clocks = []
         self.plain = plain
         self.scan_handoff = scan_handoff
         self.handoffs = []
@@ -334,6 +340,8 @@ class Plan:
         if key[0] == "port":
             bterm = self.routed.findBTerm(key[1])
             return bterm.getNet().getName() if bterm and bterm.getNet() else None
+        if key[0] == "register" and key[1] in self.new_registers:
+            return self.add_register(key[1], key[2])
         if key[0] == "register":
             inst = self.old.registers.get(key[1])
             routed_inst = self.routed.findInst(inst.getName()) if inst else None
@@ -389,6 +397,75 @@ class Plan:
             pins[iterm.getMTerm().getName()] = self.resolve(iterm.getNet())
         return output
 
+    def add_register(self, name, pin=None):
+        """Output net of a register that only the patched netlist has, adding the register
+
+        Its clock pin stays open in the plan: the ECO gives new registers leaf buffers of their own,
+        fed from the tree of a frozen register on the same clock, which the plan names."""
+        if name not in self.register_cells:
+            inst = self.new.registers[name]
+            cell = self.prefix + flat_name(register_name(inst.getName()), self.plain)
+            if self.routed.findInst(cell):
+                raise SystemExit(f"eco_cones: {cell} already in the routed database")
+            pins = self.cells.setdefault(cell, [inst.getMaster().getName(), {}])[1]
+            outputs = {}
+            for iterm in signal_iterms(inst, "OUTPUT"):
+                if iterm.getNet() is not None:
+                    output = self.prefix + "net_" + flat_name(f"{register_name(inst.getName())}/{iterm.getMTerm().getName()}", self.plain)
+                    pins[iterm.getMTerm().getName()] = output
+                    outputs[iterm.getMTerm().getName()] = output
+                    self.nets.append(output)
+                    self.resolved[iterm.getNet().getName()] = output
+            self.register_cells[name] = (cell, outputs)
+            for iterm in signal_iterms(inst, "INPUT"):
+                if iterm.getNet() is None:
+                    continue
+                if iterm.getMTerm().getSigType() == "CLOCK":
+                    self.clocks.append((cell, self.clock_reference(name, iterm.getNet())))
+                else:
+                    pins[iterm.getMTerm().getName()] = self.resolve(iterm.getNet())
+        cell, outputs = self.register_cells[name]
+        if pin is None:
+            return None
+        if pin not in outputs:
+            raise SystemExit(f"eco_cones: new register {name} has no output {pin}")
+        return outputs[pin]
+
+    def clock_reference(self, name, clock):
+        """Routed name of a frozen register on the same clock as a new register, one that its cone reads if any"""
+        signature = self.new.signature(clock)
+        same = []
+        for other, inst in sorted(self.new.registers.items()):
+            if other in self.new_registers or other not in self.old.registers or not inst.getMaster().isSequential():
+                continue
+            other_clock = [iterm.getNet() for iterm in signal_iterms(inst, "INPUT")
+                           if iterm.getMTerm().getSigType() == "CLOCK" and iterm.getNet() is not None]
+            if other_clock and self.new.signature(other_clock[0]) == signature:
+                same.append(other)
+        if not same:
+            raise SystemExit(f"eco_cones: no frozen register shares the clock of new register {name}")
+        read = set()
+        stack = [iterm.getNet() for iterm in signal_iterms(self.new.registers[name], "INPUT")
+                 if iterm.getNet() is not None and iterm.getMTerm().getSigType() != "CLOCK"]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            driver = driver_of(net)
+            if driver is None or isinstance(driver, odb.dbBTerm):
+                continue
+            if not is_logic(driver.getInst()):
+                read.add(self.new.register_key(driver.getInst().getName()))
+                continue
+            stack.extend(iterm.getNet() for iterm in signal_iterms(driver.getInst(), "INPUT") if iterm.getNet() is not None)
+        chosen = next((other for other in same if other in read), same[0])
+        routed = self.routed.findInst(self.old.registers[chosen].getName())
+        if routed is None:
+            raise SystemExit(f"eco_cones: clock reference {chosen} is not in the routed database")
+        return routed.getName()
+
     def tap_crowded_nets(self, limit):
         """Give the new loads of a frozen net a buffer of their own where they would exceed the fanout limit
 
@@ -411,6 +488,18 @@ class Plan:
             self.nets.append(tapped)
             for cell, pin in new_loads:
                 self.cells[cell][1][pin] = tapped
+
+            # Split more new loads than the limit over taps behind the first, such as the new registers' reset
+            if len(new_loads) > limit:
+                groups = [new_loads[start:start + limit] for start in range(0, len(new_loads), limit)]
+                for index, group in enumerate(groups):
+                    branch = f"{tap}_{index}"
+                    branched = f"{tapped}_{index}"
+                    self.cells[branch] = ["sg13g2_buf_2", {"A": tapped, "X": branched}]
+                    self.nets.append(branched)
+                    for cell, pin in group:
+                        self.cells[cell][1][pin] = branched
+                print(f"eco_cones: {net}: {len(new_loads)} new loads split over {len(groups)} taps behind {tap}")
             print(f"eco_cones: {net} drives {frozen_loads} frozen loads, {len(new_loads)} new ones behind {tap}")
             # A net that already has as many loads as the limit would exceed it by the tap itself, so a
             # scan flip-flop's scan input, whose shift path has time to spare, moves behind the tap. A net
@@ -461,8 +550,14 @@ def prove_matches(new, routed, pairs, liberty, folder):
 def prove_equal(old, new, sinks, liberty, folder):
     """Inputs of both netlists that Yosys proves to compute the same function of the same cut nets"""
     os.makedirs(folder, exist_ok=True)
-    old.write_cones(sinks, "frozen", os.path.join(folder, "frozen_cones.v"))
-    new.write_cones(sinks, "patched", os.path.join(folder, "patched_cones.v"))
+    frozen_path = os.path.join(folder, "frozen_cones.v")
+    patched_path = os.path.join(folder, "patched_cones.v")
+    inputs = old.write_cones(sinks, "frozen", frozen_path)
+    inputs |= new.write_cones(sinks, "patched", patched_path)
+
+    # Give both modules the same ports, since a new register's output is an input of the patched one only
+    old.write_cones(sinks, "frozen", frozen_path, inputs)
+    new.write_cones(sinks, "patched", patched_path, inputs)
     outcome = run_equiv(liberty, folder)
     if len(outcome) != len(sinks):
         raise SystemExit(f"eco_cones: Yosys compared {len(outcome)} of {len(sinks)} inputs, see {folder}/prove.log")
@@ -525,6 +620,8 @@ def main():
     parser.add_argument("--plain-names", action="store_true",
                         help="write the new cells' and nets' names without brackets, which sign-off's parasitics "
                              "check reads as unannotated")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="allow registers that only the patched netlist has, and add them with their cones")
     parser.add_argument("--scan-handoff", action="store_true",
                         help="where a tap would put a frozen net over the fanout limit, move a scan input of the "
                              "net behind the tap")
@@ -536,16 +633,21 @@ def main():
     new = Netlist(load_block(args.patched), table, aliases)
 
     # Compare the registers, macros and ports
-    failures = compare_registers(old, new)
+    failures = compare_registers(old, new, args.new_registers)
     for failure in failures:
         print(f"eco_cones: FAIL {failure}")
     if failures:
         sys.exit(1)
+    new_registers = sorted(name for name in new.registers if name not in old.registers)
+    print(f"eco_cones: {len(new_registers)} registers only in the patched netlist")
+    for name in new_registers:
+        print(f"eco_cones:   new register {name}")
 
     # Find the inputs whose cone changed
     old_sinks = old.sinks()
     new_sinks = new.sinks()
-    candidates = sorted(sink for sink in new_sinks if new_sinks[sink] != old_sinks.get(sink))
+    candidates = sorted(sink for sink in new_sinks if new_sinks[sink] != old_sinks.get(sink)
+                        and sink[0] not in new_registers)
     print(f"eco_cones: {len(candidates)} of {len(new_sinks)} register, macro and port inputs have a cone of "
           "another structure")
 
@@ -575,8 +677,11 @@ def main():
         simulators = (Simulator(new, functions), Simulator(routed_netlist, functions))
     rejected = set()
     for attempt in range(1, DRAWS + 1):
-        plan = Plan(old, new, routed, simulators, rejected, args.prefix, args.plain_names, args.scan_handoff)
+        plan = Plan(old, new, routed, simulators, rejected, args.prefix, args.plain_names, args.scan_handoff,
+                    new_registers)
         sinks = plan.build(changed)
+        for name in new_registers:
+            plan.add_register(name)
         if simulators is None or not plan.matched:
             break
         pairs = sorted(plan.matched.items())
@@ -595,6 +700,9 @@ def main():
             handle.write(f"cell {cell} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) + "\n")
         for inst, pin, old_net, new_net in sinks + plan.handoffs:
             handle.write(f"sink {inst} {pin} {old_net} {new_net}\n")
+        for cell, reference in plan.clocks:
+            handle.write(f"clock {cell} {reference}\n")
+    print(f"eco_cones: {len(plan.register_cells)} new registers, clocked like {sorted(set(r for _, r in plan.clocks))}")
     print(f"eco_cones: {len(plan.cells)} new cells, {len(plan.nets)} new nets, {len(plan.reused)} frozen nets "
           f"reused, {len(plan.registers_read)} registers read, {len(sinks)} inputs rewired; plan in {args.plan}")
 

@@ -3,12 +3,14 @@
 # Read the plan
 set plan_cells {}
 set plan_sinks {}
+set plan_clocks {}
 set handle [open $::env(FEC_ECO_PLAN)]
 foreach line [split [read $handle] \n] {
     set fields [regexp -all -inline {\S+} $line]
     switch -- [lindex $fields 0] {
         cell {lappend plan_cells [lrange $fields 1 end]}
         sink {lappend plan_sinks [lrange $fields 1 end]}
+        clock {lappend plan_clocks [lrange $fields 1 end]}
     }
 }
 close $handle
