@@ -1263,14 +1263,21 @@ and resynchronization:
   walks to the new origin at one branch per cycle with hard decisions (37 to
   52 steps, after at most 36 back moves), sets M = T = 0 and starts the
   search once the symbol of the origin has landed, so its state is the hard
-  decisions of the 37 branches before the origin. The search starts about 50
-  to 60 cycles after the overflow, and up to 36 cycles later after a rewind.
-  The start after a reset or a flush is the same walk from depth 0 to 36.
-- A forward move of the search takes the oldest bit of the back look
-  (depth - 36) from the bit window rather than from its own history. Below
-  the span start of a short span the history holds hard decisions while the
-  path memory holds the decided bits, and a back move must see the decided
-  bit there, as the reference model does.
+  decisions of the 37 branches before the origin. Once the origin's symbol
+  has landed, the first search cycle comes 51 to 74 cycles after the
+  overflow, rewinds included (release 1.2's unit testbench runs, 287
+  restarts). The start after a reset or a flush is the same walk from depth 0
+  to 36.
+- The walk's last step also keeps the 36 bits below the new origin, the
+  restart state. A back move shifts the bit 38 branches below its depth into
+  the history, and within 37 branches of the origin it takes that bit from
+  the kept restart state, not from the bit window, which below the start of
+  a short span holds the decided bits. Every node of the search after a
+  restart therefore has the restart's hard decisions below the origin, and a
+  back move subtracts exactly the metric that the forward move over its
+  branch added. The kept state serves until the guard covers the depth 36
+  branches above the origin, after which no move reaches those depths
+  without an overflow.
 
 Path window
 ~~~~~~~~~~~
