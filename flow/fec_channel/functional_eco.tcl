@@ -242,11 +242,15 @@ set drc_report $::env(REPORTS_DIR)/$::env(FEC_ECO_NAME)_drc.rpt
 set drt_arguments [list -output_drc $drc_report -verbose 1]
 close [open $drc_report w]
 set round 0
+set antenna_arguments [expr {[info exists ::env(FEC_ECO_ANTENNA_ARGS)] ? $::env(FEC_ECO_ANTENNA_ARGS) : ""}]
 if {[llength $rerouted] > 0} {
     detailed_route {*}$drt_arguments
     ::eco_step "routed"
-    for {} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
+
+    # Keep the routed database, so that a failed antenna round can be studied without routing again
+    write_db $::env(RESULTS_DIR)/$::env(FEC_ECO_NAME)_routed.odb
+    for {} {$round < 3 && [check_antennas -verbose]} {incr round} {
+        repair_antennas {*}$antenna_arguments
         detailed_route {*}$drt_arguments
     }
 }
