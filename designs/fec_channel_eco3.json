@@ -53,7 +53,10 @@
       "build/restart_alarm/src/tests/cases/erase_ahead_ch2.hex",
       "build/restart_alarm/src/tests/cases/restart_span_ch0.hex",
       "build/restart_alarm/src/tests/cases/restart_span_ch1.hex",
-      "build/restart_alarm/src/tests/cases/restart_span_ch2.hex"
+      "build/restart_alarm/src/tests/cases/restart_span_ch2.hex",
+      "build/restart_alarm/src/tests/cases/restart_back_ch0.hex",
+      "build/restart_alarm/src/tests/cases/restart_back_ch1.hex",
+      "build/restart_alarm/src/tests/cases/restart_back_ch2.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -61,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=rate_half",
+      "+test=rate_half +then=restart_back",
       "+test=noise +then=restart_span",
       "+test=uncorrectable",
       "+test=resets",

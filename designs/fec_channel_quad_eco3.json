@@ -56,7 +56,11 @@
       "build/restart_alarm_quad/src/tests/cases/restart_span_ch0.hex",
       "build/restart_alarm_quad/src/tests/cases/restart_span_ch1.hex",
       "build/restart_alarm_quad/src/tests/cases/restart_span_ch2.hex",
-      "build/restart_alarm_quad/src/tests/cases/restart_span_ch3.hex"
+      "build/restart_alarm_quad/src/tests/cases/restart_span_ch3.hex",
+      "build/restart_alarm_quad/src/tests/cases/restart_back_ch0.hex",
+      "build/restart_alarm_quad/src/tests/cases/restart_back_ch1.hex",
+      "build/restart_alarm_quad/src/tests/cases/restart_back_ch2.hex",
+      "build/restart_alarm_quad/src/tests/cases/restart_back_ch3.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -70,7 +74,7 @@
       "+test=ring",
       "+test=slip",
       "+test=carrier +then=disabled_loss",
-      "+test=delay",
+      "+test=delay +then=restart_back",
       "+test=decoder_reset",
       "+test=erase_ahead",
       "+test=ahead_off"

@@ -73,7 +73,21 @@
 +      return 1'b0;
 +    end
      if (ch_hold[channel] && !phase_b[channel]) begin
-@@ -3331,2 +3392,266 @@
+@@ -2031,3 +2092,2 @@
+   int releases = 0;
+-  always @(negedge rst_n) reset_edges = 0;
+   always @(posedge rst_n) begin
+@@ -2038,2 +2098,5 @@
+   end
++
++  // Clear the count of reset edges on the core edges before the reset, not at the fall of rst_n, because a
++  // second run's reset can fall on a core edge and be counted on the old value.
+   always @(posedge core_clk) begin
+@@ -2044,2 +2107,3 @@
+       release_edges = release_edges + 1;
++      reset_edges = 0;
+     end
+@@ -3331,2 +3395,267 @@
    //--------------------------------------------------------------------------
 +  // Restart after a short span, on a slow carrier
 +  //--------------------------------------------------------------------------
@@ -101,9 +115,10 @@
 +  // Every channel replays its model stream at rate 1/2 with decode delay 3,000, threshold spacing exponent 3 and
 +  // timeout field 2. Around a burst of random symbols in frame 3 one transfer comes every 400 core cycles, so
 +  // the arrival depth at each overflow, and with it each span, is fixed by the stream. The spans are shorter
-+  // than 36 branches, and the restart state must be the hard decisions before the arrival depth, so the
-+  // overflow counts, the corrected bytes and the codewords must be the model's.
-+  task automatic run_restart_span();
++  // than 36 branches, and the overflow counts, the corrected bytes and the codewords must be the model's. The
++  // restart_span files fail a restart state that keeps decided bits below a short span, and the restart_back
++  // files a back look that takes those bits from the path memory instead of the restart's hard decisions.
++  task automatic run_slow_cases(input string prefix);
 +    logic [3:0] all_channels;
 +    int good_before [NUM_CHANNELS];
 +    int first;
@@ -118,13 +133,13 @@
 +      for (int l = 0; l < CASE_LINES; l++) begin
 +        slow_load[l] = 16'h0000;
 +      end
-+      $readmemh($sformatf("%s/restart_span_ch%0d.hex", ahead_cases, c), slow_load);
++      $readmemh($sformatf("%s/%s_ch%0d.hex", ahead_cases, prefix, c), slow_load);
 +      for (int l = 0; l < CASE_LINES; l++) begin
 +        slow_case[c][l] = slow_load[l];
 +      end
 +      if (slow_case[c][0] == 16'd0 || int'(slow_case[c][0]) > CASE_LINES - CASE_HEADER - SLOW_TRAILER_LINES
 +          || slow_trailer(c, SLOW_CYCLES) == 0) begin
-+        fail($sformatf("bench: case file %s/restart_span_ch%0d.hex missing or unreadable", ahead_cases, c));
++        fail($sformatf("bench: case file %s/%s_ch%0d.hex missing or unreadable", ahead_cases, prefix, c));
 +        abort_run();
 +      end
 +      slow_stream[c] = 1'b1;
@@ -137,8 +152,8 @@
 +      setup_delay[c] = int'(slow_case[c][7]);
 +      setup_thr_log2[c] = int'(slow_case[c][8]);
 +      good_before[c] = codewords_good[c];
-+      note($sformatf("channel %0d: transfers %0d to %0d come %0d core cycles apart", c, slow_trailer(c, SLOW_FIRST),
-+                     slow_trailer(c, SLOW_LAST) - 1, slow_trailer(c, SLOW_CYCLES)));
++      note($sformatf("%s, channel %0d: transfers %0d to %0d come %0d core cycles apart", prefix, c,
++                     slow_trailer(c, SLOW_FIRST), slow_trailer(c, SLOW_LAST) - 1, slow_trailer(c, SLOW_CYCLES)));
 +    end
 +    setup(all_channels, 4'b0000, 3000);
 +    clear_accum();
@@ -340,17 +355,18 @@
 +
 +  //--------------------------------------------------------------------------
    // Erasure ahead of the span
-@@ -3691,2 +4016,4 @@
+@@ -3691,2 +4020,4 @@
      void'($value$plusargs("test=%s", test_name));
 +    // Read the model's case files from the release's own patched sources, which the model writes there
 +    ahead_cases = (NUM_CHANNELS == 4) ? "build/restart_alarm_quad/src/tests/cases" : "build/restart_alarm/src/tests/cases";
      seed = 1;
-@@ -3731,2 +4058,4 @@
+@@ -3731,2 +4062,5 @@
        "search": run_search();
-+      "restart_span": run_restart_span();
++      "restart_span": run_slow_cases("restart_span");
++      "restart_back": run_slow_cases("restart_back");
 +      "disabled_loss": run_disabled_loss();
        "erase_ahead": run_erase_ahead();
-@@ -3734,2 +4063,13 @@
+@@ -3734,2 +4068,14 @@
      endcase
 +
 +    // A second run in the same simulation, from its own chip reset, because the bench takes at most twelve runs
@@ -358,7 +374,8 @@
 +      test_name = {test_name, " then ", then_name};
 +      note($sformatf("run %s", test_name));
 +      case (then_name)
-+        "restart_span": run_restart_span();
++        "restart_span": run_slow_cases("restart_span");
++        "restart_back": run_slow_cases("restart_back");
 +        "disabled_loss": run_disabled_loss();
 +        default: fail($sformatf("unknown second run %s", then_name));
 +      endcase

@@ -93,7 +93,7 @@
      os.makedirs(arguments.out, exist_ok=True)
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -135,2 +135,22 @@
+@@ -135,2 +135,35 @@
  
 +The restart files ``restart_span_ch0.hex`` to ``restart_span_ch3.hex``
 +(``make_cases --restart-alarm``) hold a chip testbench stream for each
@@ -111,14 +111,27 @@
 +the figures hold with the slow part moved by up to 600 cycles and the full
 +rate off by 500 ppm, and when the restart state with the decided bits below
 +each span in it (``restart_history="path"``, kept only for this comparison)
-+changes the overflow count. After the nine data lines and the transfers,
-+three lines give the first transfer of the slow part, the first transfer
-+after it and the 400 cycles between its transfers.
++changes the overflow count at each of these schedules. After the nine data
++lines and the transfers, three lines give the first transfer of the slow
++part, the first transfer after it and the 400 cycles between its transfers.
++
++The files ``restart_back_ch0.hex`` to ``restart_back_ch3.hex``, from the
++same command, hold the same stream and layout with another burst for each
++channel. After a restart every node, also one reached by a move back, has
++the restart's hard decisions as its bits below the search origin, so a move
++forward and a move back return to the same metric. In these streams the
++overflow count changes when the back look takes those bits from the path
++memory instead, which below the start of a short span holds the decided bits
++(``back_bits="path"``, kept only for this comparison). The generator keeps
++such a burst only when it passes the checks above and the old back look
++changes the overflow count at every schedule, and it stops when a listed
++burst no longer does. The comment lines of each file give both overflow
++counts.
 +
  ``rs_cases.hex`` holds records of 256 lines of 9 bits. Case ``n`` starts at
 --- /dev/null
 +++ b/model/restart_cases.py
-@@ -0,0 +1,164 @@
+@@ -0,0 +1,187 @@
 +# Slow-carrier restart cases
 +
 +import math
@@ -141,6 +154,13 @@
 +RESTART_THR_LOG2 = 3
 +RESTART_TIMEOUT = 2
 +RESTART_BURSTS = ((13824, 13, 492), (15607, 20, 60), (15320, 7, 655), (13537, 17, 454))
++
++# Bursts of the back-look cases, in the same stream. After a restart every node, also one reached by a move
++# back, holds the restart's hard decisions below the search origin. The path memory holds the decided bits
++# there below the start of a short span, and a back look that reads them gives another overflow count. The
++# table was found by a search over seeds, depths in frame 3 and lengths of 6 to 20, which kept for each
++# channel the first burst that passed every check of restart_case.
++BACK_BURSTS = ((14283, 15, 916), (15222, 13, 719), (13571, 8, 477), (15966, 7, 302))
 +SLOW_CYCLES = 400
 +SLOW_MARGIN = 80
 +
@@ -169,9 +189,18 @@
 +    return cycles
 +
 +
-+def restart_figures(channel, transfers, arrivals, history="hard"):
++# Each set of cases: its file name, its bursts, and the old behaviour, as options of fano.decode, whose overflow
++# count must differ from the model's
++CASE_SETS = (
++    ("restart_span", RESTART_BURSTS, dict(restart_history="path"),
++     "with the decided bits below each span in the restart state"),
++    ("restart_back", BACK_BURSTS, dict(back_bits="path"), "with the path memory's bits in the back look"),
++)
++
++
++def restart_figures(channel, transfers, arrivals, **options):
 +    reception = fec_model.receive(transfers, "1/2", delay=RESTART_DELAY, thr_log2=RESTART_THR_LOG2,
-+                                  timeout=RESTART_TIMEOUT, arrivals=arrivals, restart_history=history)
++                                  timeout=RESTART_TIMEOUT, arrivals=arrivals, **options)
 +    sequences = []
 +    corrected = 0
 +    uncorrectable = 0
@@ -206,9 +235,10 @@
 +        raise RuntimeError("the arrival schedule of the full rate differs from the steady rate")
 +
 +
-+def restart_case(directory, channel):
-+    name = "restart_span_ch%d" % channel
-+    depth, length, seed = RESTART_BURSTS[channel]
++def restart_case(directory, channel, case_set):
++    prefix, bursts, old_options, old_text = case_set
++    name = "%s_ch%d" % (prefix, channel)
++    depth, length, seed = bursts[channel]
 +    coded = ahead_stream(channel, RESTART_PREROLL, RESTART_FRAMES, RESTART_FILLER)
 +    transfers = ahead_noisy(coded, [(depth, length, seed)])
 +    first = depth - SLOW_MARGIN
@@ -244,10 +274,16 @@
 +            raise RuntimeError("%s: the figures change with the slow part moved by %d cycles at %d ppm"
 +                               % (name, shift, ppm))
 +
-+    # Check that the case tells a restart state with decided bits in it apart
-+    walked = restart_figures(channel, transfers, arrivals, history="path")
++    # Check that the case tells the old behaviour apart, also with the slow part moved
++    walked = restart_figures(channel, transfers, arrivals, **old_options)
 +    if len(walked["overflows"]) == len(overflows):
-+        raise RuntimeError("%s: decided bits in the restart state leave the overflow count as it is" % name)
++        raise RuntimeError("%s: %s the overflow count stays %d" % (name, old_text, len(overflows)))
++    for shift, ppm in SCHEDULE_MOVES:
++        moved_arrivals = slow_arrivals(len(transfers), first, last, shift, ppm)
++        moved = restart_figures(channel, transfers, moved_arrivals, **old_options)
++        if len(moved["overflows"]) == len(overflows):
++            raise RuntimeError("%s: %s the overflow count stays %d with the slow part moved by %d cycles at %d ppm"
++                               % (name, old_text, len(overflows), shift, ppm))
 +
 +    meta = [
 +        "channel %d, rate 1/2, clean levels 0 and 7, a burst of %d branches of random symbols from depth %d (seed %d)"
@@ -260,8 +296,8 @@
 +        "overflows %d: %s" % (len(overflows), ", ".join("%d..%d" % (o.depth, o.arrival - 1) for o in overflows)),
 +        "codewords %d to %d, %d information bytes corrected, %d uncorrectable"
 +        % (sequences[0], sequences[-1], figures["corrected"], figures["uncorrectable"]),
-+        "with the decided bits below each span in the restart state: %d overflows, %d uncorrectable codewords, "
-+        "%d with wrong bytes" % (len(walked["overflows"]), walked["uncorrectable"], walked["wrong"]),
++        "%s: %d overflows, %d uncorrectable codewords, %d with wrong bytes"
++        % (old_text, len(walked["overflows"]), walked["uncorrectable"], walked["wrong"]),
 +        "data lines 0..8: transfers, overflows, corrected bytes, uncorrectable codewords, first and last sequence "
 +        "number, cfg_timeout, cfg_delay, cfg_thr_log2; then one transfer per line, {punct, i[2:0], q[2:0]} as 7 "
 +        "bits; then " + "; ".join(RESTART_TRAILER),
@@ -274,12 +310,12 @@
 +    lines += ["%02x" % ((punct << 6) | (i << 3) | q) for punct, i, q in transfers]
 +    lines += ["%04x" % value for value in (first, last, SLOW_CYCLES)]
 +    write(directory, name + ".hex", lines)
-+    print("%s: model %d overflows, %d with the decided bits in the restart state"
-+          % (name, len(overflows), len(walked["overflows"])))
++    print("%s: model %d overflows, %d %s" % (name, len(overflows), len(walked["overflows"]), old_text))
 +
 +
 +def restart_cases(directory):
 +    os.makedirs(directory, exist_ok=True)
 +    check_steady_schedule()
-+    for channel in range(len(RESTART_BURSTS)):
-+        restart_case(directory, channel)
++    for case_set in CASE_SETS:
++        for channel in range(len(case_set[1])):
++            restart_case(directory, channel, case_set)
