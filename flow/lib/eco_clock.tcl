@@ -32,22 +32,28 @@ proc ::signal_loads {net} {
     return $loads
 }
 
-# Trace a clock net up through buffers to the gate or port that roots it
-proc ::clock_root {net} {
+# Trace a clock net up through buffers to the gate or port that roots it, counting the buffers
+proc ::clock_trace {net} {
+    set stages 0
     while {1} {
         set driver [::clock_driver $net]
         if {$driver eq "" || [[$driver getMaster] isSequential] || [llength [::signal_loads $net]] == 0} {
-            return [$net getName]
+            return [list [$net getName] $stages]
         }
         set inputs [::input_iterms $driver]
         if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
-            return [$net getName]
+            return [list [$net getName] $stages]
         }
         set net [[lindex $inputs 0] getNet]
+        incr stages
     }
 }
 
-# Group the new registers by the tree of their reference
+# Group the new registers by the root of their reference's tree and the depth of its leaf's parent
+# One gate can root branches of different depths, such as the registers' tree and the macros' tree
+# behind a chain of delay buffers, so a parent of another depth would clock the new registers early or
+# late. A leaf buffer also loads its parent, which slowed a macro's clock by 37 ps where five hung on
+# one parent of the macros' tree.
 set clock_prefix [expr {[info exists ::env(FEC_ECO_CLOCK_PREFIX)] ? $::env(FEC_ECO_CLOCK_PREFIX) : "eco_"}]
 set clock_groups {}
 foreach entry $plan_clocks {
@@ -61,13 +67,14 @@ foreach entry $plan_clocks {
     if {$leaf_buffer eq "" || [$leaf getSigType] ne "CLOCK"} {
         error "ECO: the clock of $reference has no leaf buffer"
     }
-    set root [::clock_root $leaf]
-    dict lappend clock_groups $root $cell
-    dict set clock_masters $root [[$leaf_buffer getMaster] getName]
+    set parent [[lindex [::input_iterms $leaf_buffer] 0] getNet]
+    set key [::clock_trace $parent]
+    dict lappend clock_groups $key $cell
+    dict set clock_masters $key [[$leaf_buffer getMaster] getName]
 }
 
-# List each tree's parent nets, those that feed leaf buffers, with their loads
-proc ::tree_parents {block root} {
+# List the parent nets of a root and depth, those that feed leaf buffers, with their loads
+proc ::tree_parents {block key} {
     set parents {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -91,14 +98,14 @@ proc ::tree_parents {block root} {
             continue
         }
         set parent [[lindex $inputs 0] getNet]
-        if {$parent ne "NULL" && [::clock_root $parent] eq $root} {
+        if {$parent ne "NULL" && [::clock_trace $parent] eq $key} {
             dict set parents [$parent getName] [llength [::signal_loads $parent]]
         }
     }
     return $parents
 }
 
-# Split a group of registers in halves along its longer side until each fits one leaf
+# Split a group of registers along its longer side, in parts of as few leaves as it needs
 proc ::split_leaves {block cells limit} {
     if {[llength $cells] <= $limit} {
         return [list $cells]
@@ -109,19 +116,20 @@ proc ::split_leaves {block cells limit} {
     set sorted [lsort -command [list apply {{block axis a b} {
         expr {[lindex [::box_center [$block findInst $a]] $axis] - [lindex [::box_center [$block findInst $b]] $axis]}
     }} $block $axis] $cells]
-    set half [expr {[llength $sorted] / 2}]
+    set leaves [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set half [expr {int(round([llength $sorted] * double($leaves / 2) / $leaves))}]
     return [concat [::split_leaves $block [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                    [::split_leaves $block [lrange $sorted $half end] $limit]]
 }
 
 # Add a leaf buffer for each group at its registers' mean place, on the nearest parent with room
 set leaf_index 0
-dict for {root cells} $clock_groups {
-    set parents [::tree_parents $block $root]
+dict for {key cells} $clock_groups {
+    set parents [::tree_parents $block $key]
     if {[dict size $parents] == 0} {
-        error "ECO: no parent net found in the clock tree of $root"
+        error "ECO: no parent net found in the clock tree of [lindex $key 0] at depth [lindex $key 1]"
     }
-    set master [[ord::get_db] findMaster [dict get $clock_masters $root]]
+    set master [[ord::get_db] findMaster [dict get $clock_masters $key]]
     foreach leaf_cells [::split_leaves $block $cells 8] {
         lassign [::mean [lmap cell $leaf_cells {::box_center [$block findInst $cell]}]] x y
         set best ""
@@ -140,7 +148,7 @@ dict for {root cells} $clock_groups {
             }
         }
         if {$best eq ""} {
-            error "ECO: every parent net of $root already has eight loads"
+            error "ECO: every parent net of [lindex $key 0] at depth [lindex $key 1] already has eight loads"
         }
         set name "${clock_prefix}clkbuf_$leaf_index"
         set leaf_net [odb::dbNet_create $block "${clock_prefix}clknet_$leaf_index"]
