@@ -44,7 +44,7 @@ eco3-channel:
 	  $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO3_SYNTH_RESULTS)/1_synth.odb
 	$(eco3_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_PLAN=$(ECO3_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_
+	  FEC_ECO_PLAN=$(ECO3_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_ FEC_ECO_TAP_PREFIX=eco_restart_tap_
 	$(MAKE) eco3-channel-final
 
 eco3-channel-final:
@@ -172,7 +172,7 @@ eco3q-channel:
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_
+	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_ FEC_ECO_TAP_PREFIX=eco_restart_tap_
 	$(MAKE) eco3q-channel-final
 
 eco3q-channel-final:

@@ -16,11 +16,20 @@ short timeouts. The decoder now rewinds such a span: it moves back one branch
 a cycle to e - 37, without reading metrics, and walks from there. The bit
 window keeps the decided bits below s and takes no fill during the rewind and
 the walk, since a fill drops the window's top word and the walk does not write
-the kept bits again. A search move forward takes the oldest bit of the back
-look from the path memory and stores the back metric computed with it,
-because the reference model's back look reads that bit from the path memory.
-The rewind reuses the jumping flag and the walk's target, so the ECO adds no
-register.
+the kept bits again. The rewind reuses the jumping flag and the walk's
+target.
+
+A move back shifts the bit 38 branches below its depth into the history, and
+it read that bit from the bit window, which below the start of a short span
+holds the decided bits. The decoder now keeps the restart state as the walk
+leaves it (36 registers, loaded at the walk's last step) and a move back
+within 37 branches of the origin takes its bit from there, while a further
+register says that the state is live (until the guard covers the depth 36
+branches above the origin). The reference model's back look reads the
+search's own state bits in the same way (``back_bits="search"``), where it
+read the path memory. ECO 3's first form instead reloaded the back look's
+oldest bit from the bit window on every forward move, which matched the old
+model and left the decided bits in the search; that form is in 57e9b66.
 
 A carrier loss pulsed ``carrier_lost`` whatever the enable, and the status
 register took the pulse only while pending frames held the channel's gate
@@ -53,6 +62,36 @@ patch, configurations ``clarion_fec_eco3`` and ``clarion_fec_quad_eco3``):
      - 19, 11, 46, 16
      - 3, 3, 4, 3
      - 3, 3, 4, 3
+
+The figures above are those of the first model, whose back look read the
+path memory. With the back look of the restart state, the model makes 4
+overflows on every channel of the ``restart_span`` streams, and ECO 3's first
+RTL (57e9b66) counts 3 on channels 0, 1 and 3. The bench run ``restart_back``
+replays a second set of slow-carrier streams whose bursts the generator keeps
+only where a back look with the path memory's bits changes the overflow
+count, at the stream's schedule and at every moved one. Through sign-off
+(``--only lock,design,bench``) on 2026-12-27:
+
+.. code-block:: text
+
+   fail run/test=rate_half,then=restart_back: BENCH FAIL rate_half then restart_back: channel 0: 3 overflows counted, the model makes 4
+   SIGNOFF FAIL fec_channel_eco3 (not signed off): 2 passed; failed: bench
+
+.. list-table:: restart_back, overflows counted against the model
+   :header-rows: 1
+
+   * - Configuration
+     - ECO 3 of 57e9b66
+     - ECO 3 of 53c6e46
+     - Model
+   * - three channels
+     - 3, 5, 5
+     - 4, 4, 4
+     - 4, 4, 4
+   * - four channels
+     - 3, 5, 5, 5
+     - 4, 4, 4, 4
+     - 4, 4, 4, 4
 
 ``disabled_loss`` set ``CH_FLAGS[2]`` bit 1 (and ``CH_FLAGS[3]`` bit 1 at four
 channels) and pulsed ``alarm`` on the unpatched RTL, and passes on ECO 3. Both

@@ -130,6 +130,26 @@ if {[info exists ::env(FEC_ECO_PLAN)]} {
         }
         dict set anchors $name $points
         dict set neighbours $name $near
+
+        # Put a tap on a frozen net next to that net's driver, so that the frozen net stays short
+        # A tap placed among its loads left the port net rst_n long enough to break the antenna rule,
+        # and the router's diode repair then crashed on it (release 2.2).
+        if {[info exists ::env(FEC_ECO_TAP_PREFIX)] && [string match "$::env(FEC_ECO_TAP_PREFIX)*" $name]} {
+            set input [[[$block findInst $name] findITerm A] getNet]
+            set driver_points {}
+            foreach other [$input getITerms] {
+                if {[$other isOutputSignal] && ![dict exists $is_added [[$other getInst] getName]]} {
+                    lappend driver_points [::box_center $other]
+                }
+            }
+            foreach bterm [$input getBTerms] {
+                lappend driver_points [::box_center $bterm]
+            }
+            if {[llength $driver_points] > 0} {
+                dict set anchors $name $driver_points
+                dict set neighbours $name {}
+            }
+        }
     }
     set targets {}
     set start [::mean [concat {*}[dict values $anchors]]]

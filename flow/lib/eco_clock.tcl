@@ -49,11 +49,11 @@ proc ::clock_trace {net} {
     }
 }
 
-# Group the new registers by the root of their reference's tree and the depth of its leaf's parent
+# Group the new registers by the root of their reference's tree
 # One gate can root branches of different depths, such as the registers' tree and the macros' tree
-# behind a chain of delay buffers, so a parent of another depth would clock the new registers early or
-# late. A leaf buffer also loads its parent, which slowed a macro's clock by 37 ps where five hung on
-# one parent of the macros' tree.
+# behind a chain of delay buffers, so the new leaves take parents of the depth that most leaves of the
+# root have. A parent of another depth would clock the new registers early or late, and a leaf buffer
+# also loads its parent: five on one parent of the macros' tree clocked a macro 37 ps later.
 set clock_prefix [expr {[info exists ::env(FEC_ECO_CLOCK_PREFIX)] ? $::env(FEC_ECO_CLOCK_PREFIX) : "eco_"}]
 set clock_groups {}
 foreach entry $plan_clocks {
@@ -67,15 +67,14 @@ foreach entry $plan_clocks {
     if {$leaf_buffer eq "" || [$leaf getSigType] ne "CLOCK"} {
         error "ECO: the clock of $reference has no leaf buffer"
     }
-    set parent [[lindex [::input_iterms $leaf_buffer] 0] getNet]
-    set key [::clock_trace $parent]
+    set key [lindex [::clock_trace $leaf] 0]
     dict lappend clock_groups $key $cell
     dict set clock_masters $key [[$leaf_buffer getMaster] getName]
 }
 
-# List the parent nets of a root and depth, those that feed leaf buffers, with their loads
+# List the parent nets of a root at the depth of most leaves, those that feed leaf buffers, with their loads
 proc ::tree_parents {block key} {
-    set parents {}
+    set found {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
@@ -98,10 +97,22 @@ proc ::tree_parents {block key} {
             continue
         }
         set parent [[lindex $inputs 0] getNet]
-        if {$parent ne "NULL" && [::clock_trace $parent] eq $key} {
-            dict set parents [$parent getName] [llength [::signal_loads $parent]]
+        if {$parent ne "NULL" && [lindex [::clock_trace $parent] 0] eq $key} {
+            dict set found [$parent getName] [list [llength [::signal_loads $parent]] [lindex [::clock_trace $parent] 1]]
         }
     }
+    set depths {}
+    dict for {name entry} $found {
+        dict incr depths [lindex $entry 1]
+    }
+    set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+    set parents {}
+    dict for {name entry} $found {
+        if {[lindex $entry 1] == $depth} {
+            dict set parents $name [lindex $entry 0]
+        }
+    }
+    puts "ECO: clock root $key: [dict size $parents] of [dict size $found] leaf parents at depth $depth, the most common"
     return $parents
 }
 
@@ -127,7 +138,7 @@ set leaf_index 0
 dict for {key cells} $clock_groups {
     set parents [::tree_parents $block $key]
     if {[dict size $parents] == 0} {
-        error "ECO: no parent net found in the clock tree of [lindex $key 0] at depth [lindex $key 1]"
+        error "ECO: no parent net found in the clock tree of $key"
     }
     set master [[ord::get_db] findMaster [dict get $clock_masters $key]]
     foreach leaf_cells [::split_leaves $block $cells 8] {
@@ -148,7 +159,7 @@ dict for {key cells} $clock_groups {
             }
         }
         if {$best eq ""} {
-            error "ECO: every parent net of [lindex $key 0] at depth [lindex $key 1] already has eight loads"
+            error "ECO: every parent net of $key at its leaves' depth already has eight loads"
         }
         set name "${clock_prefix}clkbuf_$leaf_index"
         set leaf_net [odb::dbNet_create $block "${clock_prefix}clknet_$leaf_index"]
