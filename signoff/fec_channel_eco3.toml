@@ -94,21 +94,22 @@ except = [
 ]
 reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_restart_*, are added. The last timing round lists them in 6_2_round2_except.toml"
 
-# Targets of ECO 3, set from its plan before the partition's verdict run
-# The plan of the ECO's RTL of f208ce9 added 1,232 cells and their nets, removed 287 cells and their nets,
-# and changed the pins of 622 more nets. Each bound is that plus 50%, as for ECO 1. The bench's burst run passes no codeword
-# with wrong bytes, and setup and hold stay within 20 ps of release 1.1's +0.2055 and +0.0609 ns.
+# Targets of ECO 3, set from its functional round before the partition's verdict run
+# The functional round of the ECO's RTL of 53c6e46 added 993 cells and their nets (37 of them new registers
+# and 5 their clock leaves), removed 265 cells and their nets, and changed the pins of 465 more nets. Each
+# bound is that plus 50%, as for ECO 1. The bench's burst run passes no codeword with wrong bytes, and setup
+# and hold stay within 20 ps of release 1.1's +0.2055 and +0.0609 ns.
 [[goal]]
 figure = "cells_added"
-max = 1848
+max = 1490
 
 [[goal]]
 figure = "cells_removed"
-max = 431
+max = 398
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3212
+max = 2585
 
 [[goal]]
 figure = "bench_wrong_codewords"

@@ -257,6 +257,34 @@ foreach net [$block getNets] {
     }
 }
 
+# Fill the gaps in the numbers of the diodes named ANTENNA_n with placeholders
+# The diode repair numbers its new diodes from the count of those names, so a gap makes it reuse a
+# name, and it then crashed on the instance that it could not create (release 2.1's partition lacks
+# ANTENNA_6 and has ANTENNA_21). The placeholders are removed again before routing.
+proc ::fill_diode_names {block} {
+    set numbers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] - number]} {
+            lappend numbers $number
+        }
+    }
+    if {[llength $numbers] == 0} {
+        return {}
+    }
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set placeholders {}
+    for {set number 1} {$number < [tcl::mathfunc::max {*}$numbers]} {incr number} {
+        if {$number ni $numbers} {
+            odb::dbInst_create $block $master ANTENNA_$number
+            lappend placeholders ANTENNA_$number
+        }
+    }
+    if {[llength $placeholders] > 0} {
+        puts "ECO: diode names $placeholders held by placeholders during the repair"
+    }
+    return $placeholders
+}
+
 # Route, then repair antennas in at most three rounds
 set drc_report $::env(REPORTS_DIR)/$::env(FEC_ECO_NAME)_drc.rpt
 set drt_arguments [list -output_drc $drc_report -verbose 1]
@@ -270,7 +298,11 @@ if {[llength $rerouted] > 0} {
     # Keep the routed database, so that a failed antenna round can be studied without routing again
     write_db $::env(RESULTS_DIR)/$::env(FEC_ECO_NAME)_routed.odb
     for {} {$round < 3 && [check_antennas -verbose]} {incr round} {
+        set placeholders [::fill_diode_names $block]
         repair_antennas {*}$antenna_arguments
+        foreach name $placeholders {
+            odb::dbInst_destroy [$block findInst $name]
+        }
         detailed_route {*}$drt_arguments
     }
 }
