@@ -113,6 +113,70 @@ if {[info exists ::env(FEC_ECO_TAP_PREFIX)]} {
     }
     ::eco_step "[llength $moved_cells] tap buffers moved next to their drivers"
 }
+# Give a frozen driver over the fanout limit a tap for its loads with the most setup slack
+# The plan taps a frozen net only where its new loads would pass the limit, counting the old cones'
+# loads that the ECO removes, and the router's diodes count as loads too: release 1.2's first round
+# left seven frozen drivers at nine or ten loads. Sign-off counts every input pin, diodes included, so
+# the diodes stay and enough of the other loads move behind a buffer next to the driver.
+set fanout_taps 0
+set tap_prefix [expr {[info exists ::env(FEC_ECO_TAP_PREFIX)] ? $::env(FEC_ECO_TAP_PREFIX) : "eco_tap_"}]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set excess [expr {[llength $loads] - 8}]
+    if {$excess <= 0 || ($driver ne "" && ![dict exists $frozen_masters [[$driver getInst] getName]])} {
+        continue
+    }
+    set movable {}
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            continue
+        }
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[catch {get_property [get_pins $pin_name] slack_max} slack]} {
+            set slack -1e9
+        } elseif {![string is double -strict $slack]} {
+            set slack 1e9
+        }
+        lappend movable [list $iterm $slack]
+    }
+    set movable [lsort -real -decreasing -index 1 $movable]
+    set name "${tap_prefix}fanout_$fanout_taps"
+    set tapped [odb::dbNet_create $block "${tap_prefix}net_fanout_$fanout_taps"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tapped
+    foreach entry [lrange $movable 0 $excess] {
+        set iterm [lindex $entry 0]
+        set inst [$iterm getInst]
+        set was [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $tapped
+        $inst setDoNotTouch $was
+    }
+    $net setDoNotTouch 1
+    set anchor [expr {$driver ne "" ? [$driver getBBox] : [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]}]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$anchor xMin] + [$anchor xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$anchor yMin] + [$anchor yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: $name takes [expr {$excess + 1}] of the [llength $loads] loads of [$net getName]"
+    incr fanout_taps
+}
+::eco_step "$fanout_taps frozen drivers over the fanout limit tapped"
 repair_design_helper
 # A repair that only resizes connects no new pin, but when it takes back a size that did not gain, it
 # connects the cell's pins again, and a held net refuses that (ODB-0373 on ECO 3's partition of release
