@@ -94,21 +94,22 @@ ports = ["scan_out"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chain after placement, and scan_out is tied low in the RTL"
 
-# Targets of ECO 3, set before its release run
-# The plan of the ECO's RTL of f208ce9 added 1,201 cells and their nets, removed 269 cells and their nets,
-# and changed the pins of 600 more nets. Each bound is that plus 50%, as for ECO 1 and release 1.2's
-# partition. Setup and hold stay within 20 ps of release 2.1's +0.0780 and +0.0869 ns.
+# Targets of ECO 3, set from its functional round before the partition's verdict run
+# The functional round of the ECO's RTL of 53c6e46 added 935 cells and their nets (37 of them new registers
+# and 5 their clock leaves), removed 237 cells and their nets, and changed the pins of 443 more nets. Each
+# bound is that plus 50%, as for ECO 1 and release 1.2's partition. Setup and hold stay within 20 ps of
+# release 2.1's +0.0780 and +0.0869 ns.
 [[goal]]
 figure = "cells_added"
-max = 1802
+max = 1403
 
 [[goal]]
 figure = "cells_removed"
-max = 404
+max = 356
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3105
+max = 2423
 
 [[goal]]
 figure = "bench_wrong_codewords"
