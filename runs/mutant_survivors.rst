@@ -470,3 +470,37 @@ run showed. No test or proof was added for them yet.
      - release 1.x's partition draws 2 and 110
      - draw 2 is proved for a static ``test_mode``; draw 110 is caught by the
        Fano unit testbench only
+
+ECO 3 with the kept restart state
+---------------------------------
+
+The four configurations of ECO 3 were run on 2026-12-27 on the RTL of
+53c6e46 with the bench of 4ee2228 (``make mutants-restart-alarm
+MUTANT_CORES=3``, one after another, beside layout runs). Every one passes,
+and every survivor but one is a draw already listed above for the release
+it comes from.
+
+::
+
+   fec_channel_eco3:       29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
+   clarion_fec_eco3:       27 of 30 caught (2 proved equivalent), 18 of 20; survivors 16, 27, 31, 104, 107
+   fec_channel_quad_eco3:  29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
+
+The new survivor is ``clarion_fec_eco3`` draw 31:
+
+::
+
+   survivor 31 (all): fec_fano.sv:381: bit 1 of 'origin_above + 12'd35' inverted, in the logic of
+   g_channel[0].u_channel.u_fano.restart_live (Yosys's $add, pin Y, bit 1 of 12)
+
+The mutant moves the depth at which ``restart_live`` falls by two branches,
+up or down with the origin. Up changes nothing, since no move reaches those
+depths once the guard covers them. Down clears the kept restart state while
+a move back from 35 or 36 branches above the origin can still take a bit
+from it, and that bit differs from the path memory's only below the span
+start, so only after a span of one or two branches. The decoder must then be
+within the guard of the output depth at that moment, which needs an arrival
+some 800 branches ahead of it with the search still at the origin, so a
+timeout field of several hundred. No bench or unit run reaches that, and a
+test would have to place the move back on the cycle at which the guard
+reaches the origin. Still a survivor.

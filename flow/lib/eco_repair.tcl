@@ -41,7 +41,9 @@ foreach inst [$frozen_block getInsts] {
 set free_nets {}
 set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $frozen_masters [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    # An earlier round's diodes stay free, since the design repair cannot buffer a net with a held load
+    if {[dict exists $frozen_masters [$inst getName]]
+        || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} {
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held_cells [$inst getName]
