@@ -187,3 +187,21 @@ fec_channel_quad_spare,setup_slack_ns,0.07855
 fec_channel_quad_spare,synth_cells,12445
 fec_channel_quad_spare,timed_endpoints,8088
 fec_channel_quad_spare,wire_length_um,627653
+fec_channel_eco3,bench_idle_from_ns,161216
+fec_channel_eco3,bench_idle_to_ns,549536
+fec_channel_eco3,bench_throughput_mbps,25.645
+fec_channel_eco3,bench_workload_from_ns,1.45083e+06
+fec_channel_eco3,bench_workload_to_ns,2.28936e+06
+fec_channel_eco3,bench_wrong_codewords,0
+fec_channel_eco3,cell_area_um2,216369
+fec_channel_eco3,core_area_um2,894463
+fec_channel_eco3,die_area_um2,907011
+fec_channel_eco3,excepted_endpoints,0
+fec_channel_eco3,exceptions,4
+fec_channel_eco3,hold_slack_ns,0.057834
+fec_channel_eco3,period_ns,9.708
+fec_channel_eco3,power_mw,12.4047
+fec_channel_eco3,setup_slack_ns,0.208911
+fec_channel_eco3,synth_cells,12766
+fec_channel_eco3,timed_endpoints,8236
+fec_channel_eco3,wire_length_um,710880

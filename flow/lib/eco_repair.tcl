@@ -183,11 +183,14 @@ repair_design_helper
 # A repair that only resizes connects no new pin, but when it takes back a size that did not gain, it
 # connects the cell's pins again, and a held net refuses that (ODB-0373 on ECO 3's partition of release
 # 2.2). Such a repair runs with the nets free, since the cells stay held and no buffer can be added.
-if {[info exists ::env(FEC_ECO_REPAIR)] && [lrange $::env(FEC_ECO_REPAIR) end-1 end] eq "-sequence sizeup"} {
+# FEC_ECO_FREE_NETS=1 frees them for a repair that buffers too: frozen cells stay held, so it adds
+# buffers on frozen nets at most, which the frozen table allows.
+if {([info exists ::env(FEC_ECO_REPAIR)] && [lrange $::env(FEC_ECO_REPAIR) end-1 end] eq "-sequence sizeup")
+    || ([info exists ::env(FEC_ECO_FREE_NETS)] && $::env(FEC_ECO_FREE_NETS) eq "1")} {
     foreach name $held_nets {
         [$block findNet $name] setDoNotTouch 0
     }
-    ::eco_step "[llength $held_nets] held nets freed for a repair that only resizes"
+    ::eco_step "[llength $held_nets] held nets freed for the repair"
 }
 if {[info exists ::env(FEC_ECO_REPAIR)]} {
     repair_timing_helper {*}$::env(FEC_ECO_REPAIR)
