@@ -222,6 +222,12 @@ that decided something:
    "fec_channel_quad_eco3 round 1 (release run 17)", "20:42 (2026-12-26), ad6c9d9", "fec_channel_quad_eco3", "functional ECO 3, sign-off of parasitics, slack, electrical", "-2.838", "-", "+0.0970", "-", "-", "1,308 cells added, 275 removed", "Timing round 1 repaired to +0.067 ns (flow); its third detailed route stayed at 32 violations for four iterations and was stopped at 22:16."
    "fec_channel_eco3 round 2 (release run 16)", "22:08 (2026-12-26), f36ae43", "fec_channel_eco3", "after timing round 1, sign-off of parasitics, slack, electrical", "+0.0635", "-", "+0.0517", "-", "-", "+45 cells, 21 resized, 63 taps moved", "Below the goal of +0.1855 ns. Parasitics fail on 36 nets at bracketed tap buffers (pass with the names changed), fanout 9 on 8 register outputs; fixed in 19de4a8 (eco3.rst)."
    "fec_channel_eco3 round 1 (release run 16)", "23:30 (2026-12-26), 7776080", "fec_channel_eco3", "functional ECO 3 (RTL of ad6c9d9) with plain names and scan hand-off, sign-off of parasitics, slack, electrical", "-1.780", "-", "+0.0529", "-", "-", "1,392 cells added, 314 removed", "Parasitics pass. Timing round 1 started and was ended unfinished by the session's stop."
+   "fec_channel_eco3 round 1 (release run 16)", "03:41 (2026-12-27), 3dbc233", "fec_channel_eco3", "functional ECO 3 (RTL of 53c6e46, 37 new registers on five new clock leaves), sign-off of parasitics, slack, electrical", "-1.091", "-", "+0.0582", "-", "-", "993 cells added, 265 removed", "Worst path u_depuncture/arrival[2] into restart_live; 27 pins over the fanout limit. A first try at 02:52 hung the leaves on the macros' branch and read hold +0.0321 ns (codeword buffer clocked 37 ps later)."
+   "fec_channel_eco3 round 2 (release run 16)", "04:13 (2026-12-27), 3dbc233", "fec_channel_eco3", "after timing round 1, sign-off of parasitics, slack, electrical", "+0.1817", "-", "+0.0586", "-", "-", "+22 cells, 27 resized, 67 taps moved", "Seven frozen drivers at 9 or 10 loads (taps and round diodes)."
+   "fec_channel_eco3 round 3 (release run 16)", "04:38 (2026-12-27), dcf6812", "fec_channel_eco3", "after timing round 2, sign-off of parasitics, slack, electrical", "+0.2089", "-", "+0.0578", "-", "-", "+7 fanout taps, 3 resized", "All three checks pass."
+   "fec_channel_eco3 (release run 16)", "05:20 (2026-12-27), e079bcc", "fec_channel_eco3", "verdict, --record", "+0.2089", "-", "+0.0578", "0", "0", "1,022 added, 265 removed, 2 resized, 2,235 nets", "SIGNOFF PASS fec_channel_eco3: 30 passed. Release 1.2's partition."
+   "fec_channel_quad_eco3 round 1 (release run 17)", "04:46 (2026-12-27), 7edc4e2", "fec_channel_quad_eco3", "functional ECO 3 (RTL of 53c6e46), sign-off of parasitics, slack, electrical", "-5.357", "-", "+0.0893", "-", "-", "935 cells added, 237 removed", "Worst path u_fano/depth[0] through the new write_keep logic into u_window/path_high; recovery -0.061 ns on the reset tree. Three earlier tries crashed in repair_antennas (a gap in the diode names)."
+   "fec_channel_quad_eco3 round 2 (release run 17)", "05:26 (2026-12-27), e2494e3", "fec_channel_quad_eco3", "after timing round 1 (buffering repair with free nets), sign-off of parasitics, slack, electrical", "-1.678", "-", "+0.0885", "-", "-", "+30 cells, 50 resized", "Sizing alone stopped at -1.01 ns (flow), buffering at -0.96 ns (flow); 73 endpoints miss."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

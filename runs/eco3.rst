@@ -308,22 +308,99 @@ timing round 1, sign-off run).
 Release 2.2's functional ECO with the same flow routed in 2,413 s and was
 ended by the stop before its sign-off run.
 
+Layouts with the kept restart state
+-----------------------------------
+
+The back look's mend (53c6e46) needs 37 registers that neither release has:
+the 36 bits of the restart state and the flag that says they are live. The
+cone rebuild now adds registers that only the patched netlist has
+(``eco_cones.py --new-registers``), and the functional round gives them five
+leaf buffers of their own (``flow/lib/eco_clock.tcl``), each on a parent net
+at the depth of most leaf parents of the same gate's tree, with room for one
+more load. Both runs were taken up again on 2026-12-27 in release runs 16's
+and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run.
+
+.. list-table:: ECO 3 of 53c6e46, sign-off readings at the slow (setup) and fast (hold) corners
+   :header-rows: 1
+
+   * - Step
+     - Release 1.2 (run 16)
+     - Release 2.2 (run 17)
+   * - Functional ECO
+     - 993 cells added (37 registers, 5 clock leaves) and 11 diodes, 265
+       removed; 1,458 nets routed again, 427 others moved (28 clock nets)
+     - 935 cells added and 12 diodes, 237 removed; 1,378 nets routed again,
+       376 others moved (25 clock nets)
+   * - Sign-off before the rounds
+     - setup -1.091 ns (``u_depuncture/arrival[2]`` into ``restart_live``),
+       hold +0.0582 ns, 27 pins over the fanout limit
+     - setup -5.357 ns (``u_fano/depth[0]`` through the new ``write_keep``
+       logic into ``u_window/path_high``), recovery -0.061 ns, hold +0.0893 ns
+   * - After timing round 1
+     - +0.1817 / +0.0586 ns; seven frozen drivers at 9 or 10 loads
+     - -1.678 ns, recovery -0.030 ns, hold +0.0885 ns (round with buffering)
+   * - After timing round 2
+     - +0.2089 / +0.0578 ns, parasitics, slack and electrical pass
+     - ROUND3_ROW
+   * - Verdict
+     - ``SIGNOFF PASS fec_channel_eco3: 30 passed`` (05:20 UTC, e079bcc)
+     - not run
+
+Release 1.2's partition meets every goal: 1,022 cells added (at most
+1,490), 265 removed (398), 2,235 nets rerouted (2,585), setup +0.2089 ns
+(+0.1855) and hold +0.0578 ns (+0.0409); DRC 0, LVS, antenna, equivalence
+with the patched RTL's synthesis, the RTL check and 24 gate-level runs pass.
+The goals were set from the functional round before the verdict run, by
+ECO 1's rule (the round's figures plus half). Its picture is
+``layout_fec_channel_eco3.png``.
+
+Each step below was found on a sign-off reading or a crash:
+
+- The first functional round (02:52 UTC) hung five of its eight leaves on a
+  parent of the macros' branch of the gate, behind nine delay buffers. That
+  clocked the codeword buffer 37 ps later, and hold from
+  ``u_frame_sync/byte_index[7]`` to its ``A_ADDR[5]`` fell from +0.0637 to
+  +0.0321 ns, under the goal. On release 2.1's partition the reference
+  register's own parent has depth 7 and two loads, and all five leaves went
+  there, up to 269 um away. The leaves now take the most common depth.
+- Release 2.2's functional round crashed three times in ``repair_antennas``
+  (signal 11 in ``RepairAntennas::setDiodeLoc``). ECO 2's partition has the
+  diodes ``ANTENNA_1`` to ``ANTENNA_21`` without ``ANTENNA_6``, and the repair
+  numbers new diodes from the count of those names, so it reused
+  ``ANTENNA_21``. On the routed database the repair crashed as it was and
+  inserted 12 diodes with ``ANTENNA_6`` held by a placeholder, which the
+  round now adds and removes around each repair. The first crash also had
+  the port net ``rst_n`` among its violations, since its tap sat among the
+  new registers; a tap on a frozen net now sits at the net's driver.
+- After release 1.2's first round, sign-off's fanout check found seven frozen
+  drivers at nine or ten loads: taps on nets whose old-cone loads the ECO
+  kept, and three diodes of the round's antenna repair on a net of seven
+  loads, which sign-off counts as loads. A round now taps such a driver and
+  moves its loads with the most setup slack behind the tap (dcf6812).
+- Release 2.2's round stopped in ``repair_design`` on a new net whose loads
+  included the functional round's diode, which the round held (RSZ-3006);
+  those diodes are now free (e2494e3).
+- Release 2.2's path through ``write_keep`` (the 12-bit compare of the span
+  start with the depth, then the window's fill request) runs through 24 new
+  gates of size 1 with slews up to 1.3 ns. Sizing alone reached -1.01 ns in
+  the flow, and buffering with the held nets freed (``ECO3_REPAIR=-setup
+  FEC_ECO_FREE_NETS=1``) -0.96 ns.
+
 Not checked
 -----------
 
-- No verdict run of any ECO 3 level, so no DRC, LVS, antenna, equivalence
-  or gate-level simulation of an ECO 3 layout, no frozen table or goals
-  judged, and none of the project's own checks on ECO 3's layouts. The
-  ``except`` lists of both partitions' ``[frozen]`` tables are still empty.
-- Release 1.2's partition reads setup +0.0635 ns at sign-off after one timing
-  round, below its goal of +0.1855 ns; release 2.2's partition has no sign-off
-  reading after a timing round.
+- Release 2.2 has no verdict run, no partition views, no chip stream and
+  none of the project's checks; its partition misses setup after its rounds
+  (``tb/pending``, ``release-2.2-run``).
+- CHECKS_NOTE
+- The 37 new registers are plain flip-flops off the scan chain, which the
+  project's scan check does not count (``tb/pending``, ``eco3-scan-registers``).
+- ``make signoff-1.2`` has not run as one command; release 1.2's layout comes
+  from steps run with three successive flow commits (``release-1.2-run``).
 - The four ECO 3 configurations' benches, coverage and mutant runs passed
-  through the sign-off command on ad6c9d9's RTL (``make mutants-channel-eco3``,
-  ``mutants-channel-quad-eco3``, ``mutants-chip-eco3``,
-  ``mutants-chip-quad-eco3``, 3 cores each, one after another), each with
-  only the survivors listed in ``mutant_survivors.rst``; the unit runs and
-  ``make bench-restart-alarm`` passed on ebc4c1c and ad6c9d9.
+  through the sign-off command on 53c6e46's RTL with 4ee2228's bench, with
+  the survivors listed in ``mutant_survivors.rst`` (one new, draw 31 of
+  ``clarion_fec_eco3``); the unit runs of both lines pass (28, 169 and 202
+  items).
 - The rewind costs up to 36 cycles before the walk. No bench run measures
   the throughput at a rate where that could matter.
-- No layout picture of an ECO 3 layout is committed.

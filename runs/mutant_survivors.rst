@@ -478,13 +478,15 @@ The four configurations of ECO 3 were run on 2026-12-27 on the RTL of
 53c6e46 with the bench of 4ee2228 (``make mutants-restart-alarm
 MUTANT_CORES=3``, one after another, beside layout runs). Every one passes,
 and every survivor but one is a draw already listed above for the release
-it comes from.
+it comes from (``clarion_fec_quad_eco3`` draw 107 is the fill request set
+during a flush, as release draw 103).
 
 ::
 
    fec_channel_eco3:       29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
    clarion_fec_eco3:       27 of 30 caught (2 proved equivalent), 18 of 20; survivors 16, 27, 31, 104, 107
    fec_channel_quad_eco3:  29 of 30 caught, 19 of 20 (4 proved equivalent, 1 set aside); survivors 2 and 110
+   clarion_fec_quad_eco3:  27 of 30 caught (2 proved equivalent), 18 of 20; survivors 18, 21, 30, 91, 107
 
 The new survivor is ``clarion_fec_eco3`` draw 31:
 

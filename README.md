@@ -245,67 +245,42 @@ to a copy of each line's sources (`make restart-alarm-sources` and `make
 restart-alarm-quad-sources`), and `rtl/` stays release 1.0's.
 
 - Restart after a short span. After an overflow whose span is shorter than
-  37 branches, the decoder used to walk on from its own depth, so the
-  history below the span start kept decided bits instead of the hard
-  decisions that the specification gives the restart state. It now rewinds
-  to 37 branches below the arrival depth and walks from there, while the
-  path memory keeps the decided bits below the span start (specification,
-  Start and resynchronization; interface specification, section Fano
-  decoder).
-  The bench run `restart_span` (a burst inside a slow carrier, rate 1/2,
-  decode delay 3,000, timeout field 2) fails on release 1.1's RTL with 21,
-  11 and 52 overflows against the model's 3, 3 and 4, and with all four
-  codewords of one frame flagged uncorrectable that the model corrects, and
-  on release 2.1's with 19, 11, 46 and 16 against 3, 3, 4 and 3. On both ECO 3
-  configurations it gives the model's figures.
+  37 branches, the decoder rewinds to 37 branches below the arrival depth and
+  walks from there with hard decisions, while the path memory keeps the
+  decided bits below the span start. The walk's last step keeps the 36 bits
+  below the new origin, and a move back within 37 branches of the origin
+  takes its bit from them, so every node of the search after a restart has
+  the restart's hard decisions below the origin (specification, Start and
+  resynchronization; interface specification, section Fano decoder). Two
+  bench runs replay slow-carrier streams of the reference model at rate 1/2,
+  decode delay 3,000 and timeout field 2. `restart_span` failed on release
+  1.1's RTL with 21, 11 and 52 overflows against the model's 4, 4 and 4 (and
+  with all four codewords of one frame flagged uncorrectable), and
+  `restart_back` fails on ECO 3's first RTL (57e9b66, whose back look read
+  the path memory) with 3, 5 and 5 against 4, 4 and 4. Both give the model's
+  figures on ECO 3 at three and four channels (`runs/eco3.rst`).
 - Alarm at a disabled channel's carrier loss. The carrier of a disabled
   channel now falls without an alarm event, whether or not pending frames
   hold the channel's gate open. The bench run `disabled_loss` failed on
   release 1.1's and 2.1's RTL with `CH_FLAGS[2]` bit 1 set (and bit 1 of
   `CH_FLAGS[3]` at four channels) and passes on ECO 3.
 
-Nothing else at the pins changes. ECO 3 rebuilds the fan-in cones of the
-64 register inputs whose function changes, on the routed partition of each
-line (`make eco3-channel-rounds`, `make eco3q-channel-rounds`), and each
-chip is streamed again with its new partition, netlist, placement and wires
+Nothing else at the pins changes. Once the origin's symbol has landed, the
+first search cycle comes 51 to 74 cycles after an overflow, rewinds included.
+ECO 3 rebuilds the fan-in cones of the register inputs whose function changes
+on the routed partition of each line, adds the 37 registers of the kept
+restart state with five clock leaf buffers of their own, and repairs timing in
+two rounds (`make eco3-channel-rounds`, `make eco3q-channel-rounds`); each chip
+is streamed again with its new partition, its netlist, placement and wires
 unchanged (`make eco3-chip`, `make eco3q-chip`).
 
-Neither release is laid out to a verdict yet, so neither is signed off, and
-release 1.1 and release 2.1 below remain the releases with verdicts. The
-layout runs so far (release runs 16 and 17 on 2026-12-26, `runs/eco3.rst`):
+RELEASE_RESULTS
 
-- The first sign-off readings of the rebuilt cones were far off: setup
-  -1.594 ns (release 1.2) and -5.150 ns (release 2.2) with the RTL of
-  f208ce9. Three RTL rewrites of the same function followed, each proved
-  equal by Yosys: the reloaded bit selects the back metric last, as AND-OR,
-  since Yosys otherwise shares the metric adders behind the select and puts
-  the bit at their input; and the metric's select takes the search's taken
-  bit instead of `forward_bit`, which also carries the walk's late hard
-  decision.
-- The timing rounds now move each tap buffer of the functional round next to
-  the frozen driver that it taps (one tap had put 61 fF more on
-  `u_window/last_depth[0]` and slowed a frozen path by 0.69 ns), resize
-  without the footprint rule towards 0.25 ns, and repair setup only.
-- Release 1.2 (RTL of ad6c9d9): ECO 3 added 1,392 cells and removed 314;
-  after one timing round sign-off reads setup +0.0635 ns at the slow corner
-  and hold +0.0517 ns, against the goals +0.1855 and +0.0409 ns. The worst
-  path runs from `u_fano/history` through the back look's parity and the
-  metric adders into `back_metric`. Sign-off's parasitics check read the 36
-  nets at 18 tap buffers named after bus bits as having no or partial
-  parasitics, and passed the layout with those names changed; eight
-  register outputs were at nine loads. The flow now names new cells without
-  brackets and hands a scan input to a tap on a net at the fanout limit
-  (19de4a8).
-- Release 2.2 (RTL of ad6c9d9): ECO 3 added 1,308 cells and removed 275;
-  the timing round's repair reached +0.067 ns in the flow's timing, and its
-  detailed routing was stopped after four iterations at 32 violations.
-- With those fixes (7776080), release 1.2's functional ECO passes sign-off's
-  parasitics check and reads setup -1.780 ns before its timing round, which
-  the session's stop ended unfinished (`runs/eco3.rst`).
-
-Open items of ECO 3, each a row of `tb/pending`: the layouts and verdict
-runs of both releases (`release-1.2-run`, `release-2.2-run`), and the `tool:`
-rows `routing:top_layer` of both ECO 3 chips, of release 1.x's cause.
+ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
+chain, and the project's scan check counts scan flip-flops only, so it does
+not see them; mutant draw 31 of `clarion_fec_eco3` (the depth at which the
+kept restart state retires, moved by two branches) survives
+(`runs/mutant_survivors.rst`).
 
 ### Release 2.1 (spare cells and ECO 2)
 
