@@ -341,7 +341,9 @@ and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run.
      - -1.678 ns, recovery -0.030 ns, hold +0.0885 ns (round with buffering)
    * - After timing round 2
      - +0.2089 / +0.0578 ns, parasitics, slack and electrical pass
-     - ROUND3_ROW
+     - not reached: the second round with buffering stopped in repair_timing
+       (``RSZ-0074``, no tree from the global routes of a new net), and the
+       run was ended there
    * - Verdict
      - ``SIGNOFF PASS fec_channel_eco3: 30 passed`` (05:20 UTC, e079bcc)
      - not run

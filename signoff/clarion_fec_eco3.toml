@@ -136,7 +136,9 @@ reason = "test mode bypasses the reset synchronisers, so the reset pin drives th
 
 # Targets of ECO 3, set before its release run
 # The chip's cells and wires stay as release 1.1 left them, and its timing stays within 20 ps of release
-# 1.1's +0.0549 and +0.0954 ns.
+# 1.1's +0.0549 and +0.0954 ns. The burst run's count of wrong codewords is a goal of the partition's
+# configuration, whose bench has the erase_ahead run; the chip's bench has the search run in its place, as
+# release 1.1's chip has.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -155,10 +157,6 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
-
-[[goal]]
-figure = "bench_wrong_codewords"
 max = 0
 
 [[goal]]
