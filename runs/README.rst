@@ -228,6 +228,8 @@ that decided something:
    "fec_channel_eco3 (release run 16)", "05:20 (2026-12-27), e079bcc", "fec_channel_eco3", "verdict, --record", "+0.2089", "-", "+0.0578", "0", "0", "1,022 added, 265 removed, 2 resized, 2,235 nets", "SIGNOFF PASS fec_channel_eco3: 30 passed. Release 1.2's partition."
    "fec_channel_quad_eco3 round 1 (release run 17)", "04:46 (2026-12-27), 7edc4e2", "fec_channel_quad_eco3", "functional ECO 3 (RTL of 53c6e46), sign-off of parasitics, slack, electrical", "-5.357", "-", "+0.0893", "-", "-", "935 cells added, 237 removed", "Worst path u_fano/depth[0] through the new write_keep logic into u_window/path_high; recovery -0.061 ns on the reset tree. Three earlier tries crashed in repair_antennas (a gap in the diode names)."
    "fec_channel_quad_eco3 round 2 (release run 17)", "05:26 (2026-12-27), e2494e3", "fec_channel_quad_eco3", "after timing round 1 (buffering repair with free nets), sign-off of parasitics, slack, electrical", "-1.678", "-", "+0.0885", "-", "-", "+30 cells, 50 resized", "Sizing alone stopped at -1.01 ns (flow), buffering at -0.96 ns (flow); 73 endpoints miss."
+   "clarion_fec_eco3 (release run 16)", "06:04 (2026-12-27), e079bcc", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF FAIL on goals alone: bench_wrong_codewords not measured, since the chip's bench has no burst run; the goal moved to the partition's configuration (98a9c02)."
+   "clarion_fec_eco3 (release run 16)", "06:55 (2026-12-27), 98a9c02", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF OPEN clarion_fec_eco3: 30 passed; open: routing (the top_layer tool: row, 44 bond-pad nets). Release 1.2's chip."
 
 The routed partition (full runs 1 to 8) was built from the placement of timing
 run G, so its netlist comes from the RTL of 34af2fa. It does not contain the

@@ -347,6 +347,10 @@ and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run.
    * - Verdict
      - ``SIGNOFF PASS fec_channel_eco3: 30 passed`` (05:20 UTC, e079bcc)
      - not run
+   * - Chip verdict (stream of release 1.1's chip with the new partition)
+     - ``SIGNOFF OPEN clarion_fec_eco3 (not signed off): 30 passed; open:
+       routing`` (06:55 UTC, 98a9c02), setup +0.0549 ns, hold +0.0954 ns
+     - not run
 
 Release 1.2's partition meets every goal: 1,022 cells added (at most
 1,490), 265 removed (398), 2,235 nets rerouted (2,585), setup +0.2089 ns
@@ -354,7 +358,10 @@ Release 1.2's partition meets every goal: 1,022 cells added (at most
 with the patched RTL's synthesis, the RTL check and 24 gate-level runs pass.
 The goals were set from the functional round before the verdict run, by
 ECO 1's rule (the round's figures plus half). Its picture is
-``layout_fec_channel_eco3.png``.
+``layout_fec_channel_eco3.png``. The chip's first verdict run (06:04 UTC)
+failed on the goal ``bench_wrong_codewords`` alone, which its bench cannot
+measure, since only the partition's bench has the burst run; the goal is the
+partition's now, as for release 1.1's chip.
 
 Each step below was found on a sign-off reading or a crash:
 
@@ -394,7 +401,12 @@ Not checked
 - Release 2.2 has no verdict run, no partition views, no chip stream and
   none of the project's checks; its partition misses setup after its rounds
   (``tb/pending``, ``release-2.2-run``).
-- CHECKS_NOTE
+- Release 1.2's project checks ran in three parts (``make eco3-checks``'s
+  targets, the last ones on the chip's first verdict folder): xcheck, both
+  scan checks, bonding, top layer, bonding GDS, flat timing, buses, views
+  and idle power (12.63%) pass, and ``ir-levels`` fails on the routed
+  utilization over all levels (54.66% against 52% within 2.5 points), a miss
+  like release 2.1's, listed as ``eco3-routed-utilization``.
 - The 37 new registers are plain flip-flops off the scan chain, which the
   project's scan check does not count (``tb/pending``, ``eco3-scan-registers``).
 - ``make signoff-1.2`` has not run as one command; release 1.2's layout comes

@@ -187,6 +187,24 @@ fec_channel_quad_spare,setup_slack_ns,0.07855
 fec_channel_quad_spare,synth_cells,12445
 fec_channel_quad_spare,timed_endpoints,8088
 fec_channel_quad_spare,wire_length_um,627653
+clarion_fec_eco3,bench_idle_from_ns,161216
+clarion_fec_eco3,bench_idle_to_ns,549536
+clarion_fec_eco3,bench_throughput_mbps,25.645
+clarion_fec_eco3,bench_workload_from_ns,1.45083e+06
+clarion_fec_eco3,bench_workload_to_ns,2.28936e+06
+clarion_fec_eco3,cell_area_um2,310498
+clarion_fec_eco3,core_area_um2,3.88791e+06
+clarion_fec_eco3,die_area_um2,7.28417e+06
+clarion_fec_eco3,excepted_endpoints,4756
+clarion_fec_eco3,exceptions,16
+clarion_fec_eco3,hold_slack_ns,0.095373
+clarion_fec_eco3,max_delays_ns,29.708
+clarion_fec_eco3,period_ns,9.708
+clarion_fec_eco3,power_mw,44.4536
+clarion_fec_eco3,setup_slack_ns,0.054904
+clarion_fec_eco3,synth_cells,12245
+clarion_fec_eco3,timed_endpoints,13763
+clarion_fec_eco3,wire_length_um,931003
 fec_channel_eco3,bench_idle_from_ns,161216
 fec_channel_eco3,bench_idle_to_ns,549536
 fec_channel_eco3,bench_throughput_mbps,25.645

@@ -24,6 +24,13 @@ empty build folder from a fresh clone at commit b91c7a6, started on
 from release run 9 (commit 7bcbc96) and release run 8 (commit 71df06c) where
 marked, stand beside them. The partition is signed off. The chip is not, since
 its verdict is OPEN on one `tool:` row (see Status).
+Release 1.2 (ECO 3 on release 1.1, verdict runs of 2026-12-27 in release
+run 16's build, see Status) moves these rows: setup +0.2089 ns in the
+partition and +0.0549 ns at the chip, hold +0.0578 and +0.0954 ns, flat
+setup +0.055 ns and hold +0.058 ns; 12,766 cells synthesized per partition
+and 1,022 added by the ECO (37 of them registers); partition power 12.405 mW
+on the workload run; placed utilization 50.84% and routed 54.66% over all
+levels, which misses 52% within 2.5 points. Release 2.2 has no verdict.
 
 | Target | Specification | Release 1.1 (run 11) | Release 1.0 (run 9, marked 1.0) | Source |
 |---|---|---|---|---|
@@ -118,8 +125,8 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; in release run 17, ECO 3's partition reached a timing round, whose routing did not converge (2026-12-26) | not recorded |
-| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; in release run 16, ECO 3's partition read setup +0.0635 ns after one timing round, below its goal (2026-12-26) | not recorded |
+| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; in release run 17's build, ECO 3's partition read setup -1.678 ns after a timing round (2026-12-27), no verdict | not recorded |
+| `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16's build took ECO 3's steps one at a time from e079bcc and earlier commits on 2026-12-27, to both verdicts and the project checks | not recorded |
 | `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
 | `make signoff RECORD=1` | release 1.1 | release run 11, commit b91c7a6, 2026-12-24; rebuilt without `RECORD` from c9088b5 on 2026-12-25 | 4 h 44 min; the rebuild 2 h 17 min at the lowest priority beside release run 12 |
@@ -254,8 +261,9 @@ restart-alarm-quad-sources`), and `rtl/` stays release 1.0's.
   resynchronization; interface specification, section Fano decoder). Two
   bench runs replay slow-carrier streams of the reference model at rate 1/2,
   decode delay 3,000 and timeout field 2. `restart_span` failed on release
-  1.1's RTL with 21, 11 and 52 overflows against the model's 4, 4 and 4 (and
-  with all four codewords of one frame flagged uncorrectable), and
+  1.1's RTL with 21, 11 and 52 overflows (runs of 2026-12-26) on streams
+  where the model makes 4 on every channel, and with all four codewords of
+  one frame flagged uncorrectable, and
   `restart_back` fails on ECO 3's first RTL (57e9b66, whose back look read
   the path memory) with 3, 5 and 5 against 4, 4 and 4. Both give the model's
   figures on ECO 3 at three and four channels (`runs/eco3.rst`).
@@ -274,7 +282,37 @@ two rounds (`make eco3-channel-rounds`, `make eco3q-channel-rounds`); each chip
 is streamed again with its new partition, its netlist, placement and wires
 unchanged (`make eco3-chip`, `make eco3q-chip`).
 
-RELEASE_RESULTS
+Release 1.2's layouts were built in release run 16's build on 2026-12-27
+(`runs/eco3.rst`). Its partition is signed off: "SIGNOFF PASS
+fec_channel_eco3: 30 passed" (05:20 UTC, e079bcc), with setup +0.2089 ns and
+hold +0.0578 ns (goals +0.1855 and +0.0409 ns, within 20 ps of release 1.1's),
+1,022 cells added, 265 removed, 2 resized and 2,235 nets rerouted (goals
+1,490, 398 and 2,585), DRC 0, and LVS, antenna, equivalence, RTL and 24
+gate-level runs passing. The chip, streamed again with the new partition, reads "SIGNOFF
+OPEN clarion_fec_eco3 (not signed off): 30 passed; open: routing" (06:55 UTC,
+98a9c02), open only on the `tool:` row `routing:top_layer` (the same 44
+bond-pad nets as release 1.1), with setup +0.0549 ns, hold +0.0954 ns, no cell
+or net of the chip changed, DRC 0 and 44.454 mW on the workload run. Its first
+verdict run (06:04 UTC) had failed on a goal that the chip's bench cannot
+measure (wrong codewords of the burst run, which only the partition's bench
+runs), and the goal is now the partition's alone. The project's checks on release 1.2's
+layouts (`make eco3-checks`, run in three parts, idle power against a copy of the
+chip's first verdict folder): xcheck, both scan checks,
+bonding, top layer, bonding GDS, flat timing (setup +0.055 ns on the chip,
++0.209 ns inside a partition; hold +0.058 ns), buses and views (22) pass;
+`ir-levels` fails on the routed utilization over all levels, 54.66% against
+52% within 2.5 points (placed 50.84%; IR drop VDD 0.4377% and VSS 0.3896% over
+both levels pass); idle power passes at 12.63% of the workload's standard-cell power (limit
+15%). The picture of the partition is
+`runs/layout_fec_channel_eco3.png`.
+
+Release 2.2 is not laid out to a verdict, so it is not released, and release
+2.1 below remains the quad line's release. ECO 3's functional round on ECO 2's
+partition added 935 cells and removed 237, and its path from `u_fano/depth`
+through the new `write_keep` logic into the path window's fill request read
+setup -5.357 ns at sign-off; after one timing round with buffering it reads
+-1.678 ns, and a second round stopped in repair_timing (`tb/pending`,
+`release-2.2-run`).
 
 ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
 chain, and the project's scan check counts scan flip-flops only, so it does
