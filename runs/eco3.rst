@@ -393,7 +393,13 @@ Each step below was found on a sign-off reading or a crash:
   start with the depth, then the window's fill request) runs through 24 new
   gates of size 1 with slews up to 1.3 ns. Sizing alone reached -1.01 ns in
   the flow, and buffering with the held nets freed (``ECO3_REPAIR=-setup
-  FEC_ECO_FREE_NETS=1``) -0.96 ns.
+  FEC_ECO_FREE_NETS=1``) -0.96 ns. The cells of that path lie scattered: the
+  functional round legalized new cells up to 139.5 um from their targets in
+  the crowded rows around the decoder, and consecutive gates of the chain
+  stand up to 140 um apart (``eco_restart_u_fano_4067`` at (592.8, 328.9) um,
+  ``eco_restart_u_fano_4068`` at (734.9, 294.8) um, after round 1). Placing
+  the cone where free sites are, rather than at the mean of its pins, is the
+  next step; sizing and buffering do not reach the goal on these wires.
 
 Not checked
 -----------
