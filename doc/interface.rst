@@ -1263,11 +1263,8 @@ and resynchronization:
   walks to the new origin at one branch per cycle with hard decisions (37 to
   52 steps, after at most 36 back moves), sets M = T = 0 and starts the
   search once the symbol of the origin has landed, so its state is the hard
-  decisions of the 37 branches before the origin. Once the origin's symbol
-  has landed, the first search cycle comes 51 to 74 cycles after the
-  overflow, rewinds included (release 1.2's unit testbench runs, 287
-  restarts). The start after a reset or a flush is the same walk from depth 0
-  to 36.
+  decisions of the 37 branches before the origin. The start after a reset
+  or a flush is the same walk from depth 0 to 36.
 - The walk's last step also keeps the 36 bits below the new origin, the
   restart state. A back move shifts the bit 38 branches below its depth into
   the history, and within 37 branches of the origin it takes that bit from

@@ -415,10 +415,8 @@ where only the state and not the path memory takes hard decisions. The span is k
 are flagged erased towards frame sync. When the decoder is far behind, it jumps
 to the arrival depth less 37, rounded down to a multiple of 16, and a span
 filler writes the hard decisions over the rest of the span in the background.
-Once the origin's symbol has landed, the first search cycle comes 51 to 74
-cycles after the overflow, the walk over the 36 branches before the origin and
-the rewind after a short span included (release 1.2's unit testbench runs,
-287 restarts).
+Once the origin's symbol has landed, the first search cycle comes 38 to 75
+cycles after the overflow.
 
 The restart state rests on 36 hard decisions. If one of them is wrong, the
 restart state is wrong and some decoded bits after the restart can be wrong

@@ -273,8 +273,7 @@ restart-alarm-quad-sources`), and `rtl/` stays release 1.0's.
   release 1.1's and 2.1's RTL with `CH_FLAGS[2]` bit 1 set (and bit 1 of
   `CH_FLAGS[3]` at four channels) and passes on ECO 3.
 
-Nothing else at the pins changes. Once the origin's symbol has landed, the
-first search cycle comes 51 to 74 cycles after an overflow, rewinds included.
+Nothing else at the pins changes.
 ECO 3 rebuilds the fan-in cones of the register inputs whose function changes
 on the routed partition of each line, adds the 37 registers of the kept
 restart state with five clock leaf buffers of their own, and repairs timing in
