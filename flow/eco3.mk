@@ -163,6 +163,12 @@ eco3q-channel-synth:
 	  --work $(FLOW_BUILD)/fec_channel_quad_eco3/cones $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb \
 	  $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 
+# The new cells are spread by global placement (flow/fec_channel/functional_eco.tcl). Judged at placement
+# on ECO 2's partition with placement parasitics: the chain from u_fano/depth went from -0.43 ns with the
+# mean of the pins to +1.88 ns, the changed nets' length from 106,250 to 75,721 um; densities 0.7, 0.8 and
+# 0.85 came within 0.04 ns of each other, and 0.9 and 0.95 stopped the placer (GPL-0305).
+ECO3Q_GLOBAL_DENSITY ?= 0.7
+
 eco3q-channel:
 	mkdir -p $(ECO3Q_CHANNEL)
 	cp $(ECO2_CHANNEL_RESULTS)/6_final.odb $(ECO3Q_CHANNEL)/6_0_frozen.odb
@@ -172,7 +178,8 @@ eco3q-channel:
 	  $(AHEAD_OFF_CHANNEL_RESULTS)/1_synth.odb $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 	$(eco3q_orfs) run RUN_SCRIPT=$(FLOW_DIR)/fec_channel/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional \
 	  FEC_ECO_NAME=6_0_functional FEC_ECO_INPUT=6_0_frozen FEC_ECO_OUTPUT=6_1_fill \
-	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_ FEC_ECO_TAP_PREFIX=eco_restart_tap_
+	  FEC_ECO_PLAN=$(ECO3Q_CHANNEL)/6_0_functional.plan FEC_ECO_CLOCK_PREFIX=eco_restart_ FEC_ECO_TAP_PREFIX=eco_restart_tap_ \
+	  FEC_ECO_GLOBAL_DENSITY=$(ECO3Q_GLOBAL_DENSITY)
 	$(MAKE) eco3q-channel-final
 
 eco3q-channel-final:

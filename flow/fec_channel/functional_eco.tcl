@@ -178,6 +178,31 @@ if {[info exists ::env(FEC_ECO_PLAN)]} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
+
+    # Spread the new cells by global placement, with every other cell and the taps fixed
+    # The mean of the pins puts many cells on the same crowded spot, and legalizing them one by one then
+    # scattered a chain of gates over 100 um and more (release 2.2's first functional round: setup
+    # -5.357 ns at sign-off on a chain from u_fano/depth). The placer instead weighs every new net and
+    # the free room around the fixed cells. Taps stay at the driver of the frozen net that they tap.
+    if {[info exists ::env(FEC_ECO_GLOBAL_DENSITY)] && $::env(FEC_ECO_GLOBAL_DENSITY) ne ""} {
+        set statuses {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $is_added $name]
+                || ([info exists ::env(FEC_ECO_TAP_PREFIX)] && [string match "$::env(FEC_ECO_TAP_PREFIX)*" $name])} {
+                dict set statuses $name [$inst getPlacementStatus]
+                $inst setPlacementStatus FIRM
+            }
+        }
+        global_placement -skip_initial_place -density $::env(FEC_ECO_GLOBAL_DENSITY)
+        dict for {name status} $statuses {
+            [$block findInst $name] setPlacementStatus $status
+        }
+        foreach name $added {
+            dict set targets $name [::box_center [$block findInst $name]]
+        }
+        ::eco_step "new cells placed globally at a density of $::env(FEC_ECO_GLOBAL_DENSITY)"
+    }
     if {[llength $plan_clocks] > 0} {
         source $::env(FEC_FLOW)/lib/eco_clock.tcl
     }
