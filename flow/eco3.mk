@@ -72,8 +72,10 @@ ECO3_MATCH_FOOTPRINT ?= 0
 # first round at +0.098 ns. Each round first moves the functional round's tap buffers next to the frozen
 # drivers that they tap (flow/lib/eco_repair.tcl).
 ECO3_REPAIR_MARGIN ?= 0.25
+ECO3_MAX_WIRE_LENGTH ?=
 ECO3_ROUND_VARS = FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT) \
-  SETUP_SLACK_MARGIN=$(ECO3_REPAIR_MARGIN) FEC_ECO_TAP_PREFIX=eco_restart_tap_
+  SETUP_SLACK_MARGIN=$(ECO3_REPAIR_MARGIN) FEC_ECO_TAP_PREFIX=eco_restart_tap_ \
+  FEC_ECO_MAX_WIRE_LENGTH=$(ECO3_MAX_WIRE_LENGTH)
 ECO3_ROUND ?= 1
 ECO3_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel_eco3.round$(ECO3_ROUND)
 
@@ -215,13 +217,22 @@ eco3q-channel-views:
 	$(MAKE) quad-channel-routed-views QUAD_CHANNEL_LAYOUT=eco3 QUAD_PIN_SLEWS=$(ECO2_PIN_SLEWS) \
 	  QUAD_CHANNEL_VIEWS_SIGNOFF=$(CURDIR)/$(ECO3Q_CHANNEL_SIGNOFF).parasitics
 
+# Release 2.2's first round buffers as well as sizes, with the frozen nets free for buffers: sizing alone
+# left the path from u_window's last_down to u_fano/history[0] at -1.0 ns. Its second round buffers the
+# new nets over 300 um in the design repair and then sizes, aiming at 0.12 ns, since sign-off read
+# +0.0117 ns where the flow had +0.073 after round 1, and a second buffering repair stops on RSZ-0074.
+# Its third round sizes against round 2's sign-off parasitics, aiming at 0.2 ns: after round 2 sign-off
+# read +0.0236 ns where the flow had estimated +0.135 ns for the buffered nets, on a path from
+# u_clock/flush whose frozen buffer fanout1932 (buf_1, 200 fF) the third round sizes up.
 eco3q-channel-rounds:
 	$(MAKE) eco3q-channel-synth
 	$(MAKE) eco3q-channel
 	$(MAKE) eco3q-channel-round-signoff ECO3Q_ROUND=1
-	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=1
+	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=1 ECO3_REPAIR=-setup FEC_ECO_FREE_NETS=1
 	$(MAKE) eco3q-channel-round-signoff ECO3Q_ROUND=2
-	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=2
+	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=2 ECO3_MAX_WIRE_LENGTH=300 ECO3Q_SETUP_SLACK=0.12
+	$(MAKE) eco3q-channel-round-signoff ECO3Q_ROUND=3
+	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=3 ECO3_MAX_WIRE_LENGTH=300 ECO3Q_SETUP_SLACK=0.2
 	$(MAKE) eco3q-channel-views
 
 # Stream ECO 2's chip again with the ECO 3 partition

@@ -179,7 +179,28 @@ foreach net [$block getNets] {
     incr fanout_taps
 }
 ::eco_step "$fanout_taps frozen drivers over the fanout limit tapped"
-repair_design_helper
+
+# The design repair buffers the free nets that are longer than FEC_ECO_MAX_WIRE_LENGTH, if given
+# A new cone can span the partition: on release 2.2's partition the path from u_window's bit_back to
+# u_fano/history[0] crosses about 1,000 um, and one new a21oi_2 drove 530 um of it (126 fF, 1 ns of
+# slew at sign-off). The timing repair would buffer it, but a buffering repair on that partition stops
+# on the global route of a frozen net (RSZ-0074: "found route to 1 pins, expected 4", u_window/net1916,
+# also with the net held), so the round buffers long wires here, where frozen nets are still held, and
+# its timing repair only resizes.
+if {[info exists ::env(FEC_ECO_MAX_WIRE_LENGTH)] && $::env(FEC_ECO_MAX_WIRE_LENGTH) ne ""} {
+    set design_arguments [list -verbose -max_wire_length $::env(FEC_ECO_MAX_WIRE_LENGTH)]
+    foreach {variable flag} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend design_arguments $flag $::env($variable)
+        }
+    }
+    if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT) eq "1"} {
+        lappend design_arguments -match_cell_footprint
+    }
+    repair_design {*}$design_arguments
+} else {
+    repair_design_helper
+}
 # A repair that only resizes connects no new pin, but when it takes back a size that did not gain, it
 # connects the cell's pins again, and a held net refuses that (ODB-0373 on ECO 3's partition of release
 # 2.2). Such a repair runs with the nets free, since the cells stay held and no buffer can be added.
