@@ -19,7 +19,6 @@ start = "build/flow/fec_channel_quad/results/ihp-sg13g2/fec_channel/eco2/6_final
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   # Removed with the old fan-in cones
-  "ANTENNA_6",
   "u_fano._3632_",
   "u_fano._3633_",
   "u_fano._3636_",

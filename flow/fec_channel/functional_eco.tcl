@@ -450,10 +450,18 @@ close $handle
 # on an exception that matches no change, so resized cells are listed as comments only.
 set frozen_removed {}
 set frozen_resized {}
+set diode_masters [lmap master [concat {*}[lmap lib [[ord::get_db] getLibs] {$lib getMasters}]] {
+    expr {[$master getType] eq "CORE_ANTENNACELL" ? [$master getName] : [continue]}
+}]
 dict for {name master} $frozen_masters {
     if {$master in $fillers} {
         continue
     } elseif {![dict exists $cells_after $name]} {
+        # Sign-off's frozen placement counts no removed diode: release 2.2's verdict run failed on the
+        # exception ANTENNA_6 (the diode of a net that the ECO removed) as matching no change
+        if {$master in $diode_masters} {
+            continue
+        }
         lappend frozen_removed $name
     } elseif {[lindex [dict get $cells_after $name] 0] ne $master} {
         lappend frozen_resized $name
