@@ -35,6 +35,24 @@ clarion_fec_eco,setup_slack_ns,0.054904
 clarion_fec_eco,synth_cells,12245
 clarion_fec_eco,timed_endpoints,13763
 clarion_fec_eco,wire_length_um,931003
+clarion_fec_eco3,bench_idle_from_ns,161216
+clarion_fec_eco3,bench_idle_to_ns,549536
+clarion_fec_eco3,bench_throughput_mbps,25.645
+clarion_fec_eco3,bench_workload_from_ns,1.45083e+06
+clarion_fec_eco3,bench_workload_to_ns,2.28936e+06
+clarion_fec_eco3,cell_area_um2,310498
+clarion_fec_eco3,core_area_um2,3.88791e+06
+clarion_fec_eco3,die_area_um2,7.28417e+06
+clarion_fec_eco3,excepted_endpoints,4756
+clarion_fec_eco3,exceptions,16
+clarion_fec_eco3,hold_slack_ns,0.095373
+clarion_fec_eco3,max_delays_ns,29.708
+clarion_fec_eco3,period_ns,9.708
+clarion_fec_eco3,power_mw,44.4536
+clarion_fec_eco3,setup_slack_ns,0.054904
+clarion_fec_eco3,synth_cells,12245
+clarion_fec_eco3,timed_endpoints,13763
+clarion_fec_eco3,wire_length_um,931003
 clarion_fec_quad,bench_idle_from_ns,161216
 clarion_fec_quad,bench_idle_to_ns,549536
 clarion_fec_quad,bench_rs_codeword_cycles,1408
@@ -129,6 +147,24 @@ fec_channel_eco,setup_slack_ns,0.205522
 fec_channel_eco,synth_cells,12445
 fec_channel_eco,timed_endpoints,8088
 fec_channel_eco,wire_length_um,637135
+fec_channel_eco3,bench_idle_from_ns,161216
+fec_channel_eco3,bench_idle_to_ns,549536
+fec_channel_eco3,bench_throughput_mbps,25.645
+fec_channel_eco3,bench_workload_from_ns,1.45083e+06
+fec_channel_eco3,bench_workload_to_ns,2.28936e+06
+fec_channel_eco3,bench_wrong_codewords,0
+fec_channel_eco3,cell_area_um2,216369
+fec_channel_eco3,core_area_um2,894463
+fec_channel_eco3,die_area_um2,907011
+fec_channel_eco3,excepted_endpoints,0
+fec_channel_eco3,exceptions,4
+fec_channel_eco3,hold_slack_ns,0.057834
+fec_channel_eco3,period_ns,9.708
+fec_channel_eco3,power_mw,12.4047
+fec_channel_eco3,setup_slack_ns,0.208911
+fec_channel_eco3,synth_cells,12766
+fec_channel_eco3,timed_endpoints,8236
+fec_channel_eco3,wire_length_um,710880
 fec_channel_quad,bench_idle_from_ns,161216
 fec_channel_quad,bench_idle_to_ns,549536
 fec_channel_quad,bench_rs_codeword_cycles,1408
@@ -168,6 +204,26 @@ fec_channel_quad_eco,setup_slack_ns,0.078014
 fec_channel_quad_eco,synth_cells,12464
 fec_channel_quad_eco,timed_endpoints,8092
 fec_channel_quad_eco,wire_length_um,629621
+fec_channel_quad_eco3,bench_ahead_off_wrong_codewords,6
+fec_channel_quad_eco3,bench_idle_from_ns,161216
+fec_channel_quad_eco3,bench_idle_to_ns,549536
+fec_channel_quad_eco3,bench_rs_codeword_cycles,1408
+fec_channel_quad_eco3,bench_throughput_mbps,34.193
+fec_channel_quad_eco3,bench_workload_from_ns,1.45063e+06
+fec_channel_quad_eco3,bench_workload_to_ns,2.28917e+06
+fec_channel_quad_eco3,bench_wrong_codewords,0
+fec_channel_quad_eco3,cell_area_um2,225024
+fec_channel_quad_eco3,core_area_um2,905150
+fec_channel_quad_eco3,die_area_um2,914704
+fec_channel_quad_eco3,excepted_endpoints,0
+fec_channel_quad_eco3,exceptions,4
+fec_channel_quad_eco3,hold_slack_ns,0.087904
+fec_channel_quad_eco3,period_ns,9.708
+fec_channel_quad_eco3,power_mw,12.1061
+fec_channel_quad_eco3,setup_slack_ns,0.096085
+fec_channel_quad_eco3,synth_cells,12902
+fec_channel_quad_eco3,timed_endpoints,8240
+fec_channel_quad_eco3,wire_length_um,675988
 fec_channel_quad_spare,bench_idle_from_ns,161216
 fec_channel_quad_spare,bench_idle_to_ns,549536
 fec_channel_quad_spare,bench_rs_codeword_cycles,1408
@@ -187,39 +243,3 @@ fec_channel_quad_spare,setup_slack_ns,0.07855
 fec_channel_quad_spare,synth_cells,12445
 fec_channel_quad_spare,timed_endpoints,8088
 fec_channel_quad_spare,wire_length_um,627653
-clarion_fec_eco3,bench_idle_from_ns,161216
-clarion_fec_eco3,bench_idle_to_ns,549536
-clarion_fec_eco3,bench_throughput_mbps,25.645
-clarion_fec_eco3,bench_workload_from_ns,1.45083e+06
-clarion_fec_eco3,bench_workload_to_ns,2.28936e+06
-clarion_fec_eco3,cell_area_um2,310498
-clarion_fec_eco3,core_area_um2,3.88791e+06
-clarion_fec_eco3,die_area_um2,7.28417e+06
-clarion_fec_eco3,excepted_endpoints,4756
-clarion_fec_eco3,exceptions,16
-clarion_fec_eco3,hold_slack_ns,0.095373
-clarion_fec_eco3,max_delays_ns,29.708
-clarion_fec_eco3,period_ns,9.708
-clarion_fec_eco3,power_mw,44.4536
-clarion_fec_eco3,setup_slack_ns,0.054904
-clarion_fec_eco3,synth_cells,12245
-clarion_fec_eco3,timed_endpoints,13763
-clarion_fec_eco3,wire_length_um,931003
-fec_channel_eco3,bench_idle_from_ns,161216
-fec_channel_eco3,bench_idle_to_ns,549536
-fec_channel_eco3,bench_throughput_mbps,25.645
-fec_channel_eco3,bench_workload_from_ns,1.45083e+06
-fec_channel_eco3,bench_workload_to_ns,2.28936e+06
-fec_channel_eco3,bench_wrong_codewords,0
-fec_channel_eco3,cell_area_um2,216369
-fec_channel_eco3,core_area_um2,894463
-fec_channel_eco3,die_area_um2,907011
-fec_channel_eco3,excepted_endpoints,0
-fec_channel_eco3,exceptions,4
-fec_channel_eco3,hold_slack_ns,0.057834
-fec_channel_eco3,period_ns,9.708
-fec_channel_eco3,power_mw,12.4047
-fec_channel_eco3,setup_slack_ns,0.208911
-fec_channel_eco3,synth_cells,12766
-fec_channel_eco3,timed_endpoints,8236
-fec_channel_eco3,wire_length_um,710880
