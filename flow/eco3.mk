@@ -166,9 +166,9 @@ eco3q-channel-synth:
 	  $(ECO3Q_SYNTH_RESULTS)/1_synth.odb
 
 # The new cells are spread by global placement (flow/fec_channel/functional_eco.tcl). Judged at placement
-# on ECO 2's partition with placement parasitics: the chain from u_fano/depth went from -0.43 ns with the
-# mean of the pins to +1.88 ns, the changed nets' length from 106,250 to 75,721 um; densities 0.7, 0.8 and
-# 0.85 came within 0.04 ns of each other, and 0.9 and 0.95 stopped the placer (GPL-0305).
+# on ECO 2's partition with placement parasitics (runs/eco3_place): the chain from u_fano/depth went from
+# -0.43 ns with the mean of the pins to +1.82 ns, the changed nets' length from 106,250 to 79,044 um;
+# densities 0.7, 0.8 and 0.85 came within 0.04 ns of each other, and 0.9 and 0.95 stopped the placer.
 ECO3Q_GLOBAL_DENSITY ?= 0.7
 
 eco3q-channel:

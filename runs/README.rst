@@ -228,6 +228,12 @@ that decided something:
    "fec_channel_eco3 (release run 16)", "05:20 (2026-12-27), e079bcc", "fec_channel_eco3", "verdict, --record", "+0.2089", "-", "+0.0578", "0", "0", "1,022 added, 265 removed, 2 resized, 2,235 nets", "SIGNOFF PASS fec_channel_eco3: 30 passed. Release 1.2's partition."
    "fec_channel_quad_eco3 round 1 (release run 17)", "04:46 (2026-12-27), 7edc4e2", "fec_channel_quad_eco3", "functional ECO 3 (RTL of 53c6e46), sign-off of parasitics, slack, electrical", "-5.357", "-", "+0.0893", "-", "-", "935 cells added, 237 removed", "Worst path u_fano/depth[0] through the new write_keep logic into u_window/path_high; recovery -0.061 ns on the reset tree. Three earlier tries crashed in repair_antennas (a gap in the diode names)."
    "fec_channel_quad_eco3 round 2 (release run 17)", "05:26 (2026-12-27), e2494e3", "fec_channel_quad_eco3", "after timing round 1 (buffering repair with free nets), sign-off of parasitics, slack, electrical", "-1.678", "-", "+0.0885", "-", "-", "+30 cells, 50 resized", "Sizing alone stopped at -1.01 ns (flow), buffering at -0.96 ns (flow); 73 endpoints miss."
+   "fec_channel_quad_eco3 round 1 (release run 17)", "09:59 (2026-12-27), 1e700f9", "fec_channel_quad_eco3", "functional ECO 3 with the new cells placed globally (density 0.7), sign-off of parasitics, slack, electrical", "-1.096", "-", "+0.0874", "-", "-", "935 cells added, 237 removed, 1,378 nets routed", "Worst path u_window/last_down through the new a21oi_1 that drives 126 fF into u_fano/history[0]; recovery -0.074 ns on the reset tree (frozen fanout2133, 189 fF); 28 pins over the fanout limit. The placement change took the chain from u_fano/depth from -5.357 to better than -1.1 ns."
+   "fec_channel_quad_eco3 round 2 (release run 17)", "10:16 (2026-12-27), 1e700f9", "fec_channel_quad_eco3", "after timing round 1 (buffering repair with free nets), sign-off of parasitics, slack, electrical", "+0.0117", "-", "+0.0876", "-", "-", "+28 cells, 15 resized (fanout2133 among them), 53 taps moved", "All three checks pass; the flow had estimated +0.073 ns."
+   "fec_channel_quad_eco3 round 3 (release run 17)", "11:00 (2026-12-27), uncommitted, landed in 1e6b0f6", "fec_channel_quad_eco3", "after timing round 2 (long new nets buffered in the design repair, then sizing), sign-off of parasitics, slack, electrical", "+0.0236", "-", "+0.0883", "-", "-", "+27 buffers in 19 nets, 9 resized", "Two earlier tries of round 2 with a buffering repair stopped on RSZ-0074 (u_window/net1916); the flow had estimated +0.135 ns. Worst path from u_clock/flush."
+   "fec_channel_quad_eco3 round 4 (release run 17)", "11:13 (2026-12-27), uncommitted, landed in 1e6b0f6", "fec_channel_quad_eco3", "after timing round 3 (sizing, target 0.2 ns), sign-off of parasitics, slack, electrical", "+0.0961", "-", "+0.0879", "-", "-", "+3 cells, 4 resized (fanout1932 among them)", "All three checks pass, above the goals."
+   "fec_channel_quad_eco3 (release run 17)", "11:28 (2026-12-27), 1e6b0f6", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "-", "-", "-", "Stopped by hand after it had failed on the missing restart_back cases (the build's ECO 3 sources predated 4ee2228's bench) and on the frozen exception ANTENNA_6; not recorded."
+   "fec_channel_quad_eco3 (release run 17)", "11:58 (2026-12-27), 289435e", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "0", "0", "993 added, 236 removed, 9 resized, 2,205 nets", "SIGNOFF PASS fec_channel_quad_eco3: 30 passed. Mutants 96.7% and 95% (survivors 2 and 110, as listed); power 12.106 mW."
    "clarion_fec_eco3 (release run 16)", "06:04 (2026-12-27), e079bcc", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF FAIL on goals alone: bench_wrong_codewords not measured, since the chip's bench has no burst run; the goal moved to the partition's configuration (98a9c02)."
    "clarion_fec_eco3 (release run 16)", "06:55 (2026-12-27), 98a9c02", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF OPEN clarion_fec_eco3: 30 passed; open: routing (the top_layer tool: row, 44 bond-pad nets). Release 1.2's chip."
 

@@ -318,7 +318,9 @@ cone rebuild now adds registers that only the patched netlist has
 leaf buffers of their own (``flow/lib/eco_clock.tcl``), each on a parent net
 at the depth of most leaf parents of the same gate's tree, with room for one
 more load. Both runs were taken up again on 2026-12-27 in release runs 16's
-and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run.
+and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run;
+release 2.2's functional round and rounds were run again later that day with
+8 threads and 8 jobs, from 1e700f9 on (the column below).
 
 .. list-table:: ECO 3 of 53c6e46, sign-off readings at the slow (setup) and fast (hold) corners
    :header-rows: 1
@@ -329,24 +331,30 @@ and 17's builds, with 6 threads a flow step and 6 jobs a sign-off run.
    * - Functional ECO
      - 993 cells added (37 registers, 5 clock leaves) and 11 diodes, 265
        removed; 1,458 nets routed again, 427 others moved (28 clock nets)
-     - 935 cells added and 12 diodes, 237 removed; 1,378 nets routed again,
-       376 others moved (25 clock nets)
+     - 935 cells added (new cells placed globally, see below) and 6 diodes,
+       237 removed; 1,378 nets routed again, 382 others moved (23 clock nets)
    * - Sign-off before the rounds
      - setup -1.091 ns (``u_depuncture/arrival[2]`` into ``restart_live``),
        hold +0.0582 ns, 27 pins over the fanout limit
-     - setup -5.357 ns (``u_fano/depth[0]`` through the new ``write_keep``
-       logic into ``u_window/path_high``), recovery -0.061 ns, hold +0.0893 ns
+     - setup -1.096 ns (``u_window/last_down`` through a new a21oi_1 that
+       drives 126 fF into ``u_fano/history[0]``), recovery -0.074 ns, hold
+       +0.0874 ns, 28 pins over the fanout limit
    * - After timing round 1
      - +0.1817 / +0.0586 ns; seven frozen drivers at 9 or 10 loads
-     - -1.678 ns, recovery -0.030 ns, hold +0.0885 ns (round with buffering)
+     - +0.0117 / +0.0876 ns, parasitics, slack and electrical pass (round that
+       buffers with the frozen nets free; 28 cells added, 15 resized, the
+       frozen ``fanout2133`` of the reset tree among them)
    * - After timing round 2
      - +0.2089 / +0.0578 ns, parasitics, slack and electrical pass
-     - not reached: the second round with buffering stopped in repair_timing
-       (``RSZ-0074``, no tree from the global routes of a new net), and the
-       run was ended there
+     - +0.0236 / +0.0883 ns (new nets over 300 um buffered in the design
+       repair, 27 buffers in 19 nets, then sizing)
+   * - After timing round 3
+     - (no third round)
+     - +0.0961 / +0.0879 ns (sizing against round 2's sign-off parasitics,
+       aiming at 0.2 ns; the frozen ``fanout1932`` sized up)
    * - Verdict
      - ``SIGNOFF PASS fec_channel_eco3: 30 passed`` (05:20 UTC, e079bcc)
-     - not run
+     - ``SIGNOFF PASS fec_channel_quad_eco3: 30 passed`` (11:58 UTC, 289435e)
    * - Chip verdict (stream of release 1.1's chip with the new partition)
      - ``SIGNOFF OPEN clarion_fec_eco3 (not signed off): 30 passed; open:
        routing`` (06:55 UTC, 98a9c02), setup +0.0549 ns, hold +0.0954 ns
@@ -362,6 +370,19 @@ ECO 1's rule (the round's figures plus half). Its picture is
 failed on the goal ``bench_wrong_codewords`` alone, which its bench cannot
 measure, since only the partition's bench has the burst run; the goal is the
 partition's now, as for release 1.1's chip.
+
+Release 2.2's partition meets every goal: 993 cells added (at most 1,403),
+236 removed (356), 2,205 nets rerouted (2,423), setup +0.0961 ns (+0.0580)
+and hold +0.0879 ns (+0.0669), both above release 2.1's +0.0780 and
++0.0869 ns; DRC 0, LVS, antenna, equivalence with the patched RTL's
+synthesis, the RTL check, 24 gate-level runs and the bench (0 wrong
+codewords, and the model's 6 with the erasure ahead off) pass, with mutants
+at 96.7% and 95% (survivors 2 and 110, as listed in
+``mutant_survivors.rst``) and 12.106 mW on the workload run. Its picture is
+``layout_fec_channel_quad_eco3.png``. The build's ECO 2 chip, which release
+run 17 had stopped in, was made again first (``make eco2-chip``, its slews
+run and ``make quad-partition-slews``, 10:09 to 11:26 UTC), since the
+ECO 3 chip is ECO 2's chip streamed again.
 
 Each step below was found on a sign-off reading or a crash:
 
@@ -400,6 +421,43 @@ Each step below was found on a sign-off reading or a crash:
   ``eco_restart_u_fano_4068`` at (734.9, 294.8) um, after round 1). Placing
   the cone where free sites are, rather than at the mean of its pins, is the
   next step; sizing and buffering do not reach the goal on these wires.
+  That first functional round read -5.357 ns before its rounds, its first
+  round (buffering) -1.678 ns and recovery -0.030 ns, and its second
+  buffering round stopped in repair_timing (``RSZ-0074`` on a new net).
+- The functional round now spreads the new cells by global placement, with
+  every frozen cell and the taps fixed, at a density of 0.7
+  (``ECO3Q_GLOBAL_DENSITY``; release 1.2's recipe keeps the mean of the
+  pins). Judged first at placement on ECO 2's partition, with placement
+  parasitics, by the scripts in ``eco3_place/``, which placed the same plan
+  both ways: the chain from ``u_fano/depth`` went from -0.43 to +1.82 ns,
+  the changed nets' length from 106,250 to 79,044 um, the worst setup from
+  -0.644 to -0.368 ns, and legalization moved no cell more than 55.3 um;
+  densities 0.8 and 0.85 gave the same within 0.04 ns, and 0.9 and 0.95
+  stopped the placer (``GPL-0305``). The routed round read -1.096 ns at
+  sign-off.
+- The remaining path crosses the partition: from the frozen
+  ``u_window/_08124_`` at (837, 571) um through the new gates to
+  ``u_fano/history[0]`` near (107, 223) um, with one a21oi_1 driving 530 um.
+  Round 1 buffered and sized and reached +0.0117 ns. A second buffering round
+  stopped twice on ``RSZ-0074`` ("found route to 1 pins, expected 4") on the
+  frozen net ``u_window/net1916``, whose wires the functional round's router
+  had moved; holding that net (``setDoNotTouch``) and running the repair again
+  stopped on the same net, and the parasitics source set to placement did
+  not avoid it either. Round 2 therefore buffers the new nets over 300 um in
+  the design repair, where frozen nets are still held
+  (``FEC_ECO_MAX_WIRE_LENGTH``), and then only sizes.
+- The flow estimates the nets that a round changes from their placement, and
+  reads sign-off's parasitics for the rest: round 2 estimated +0.135 ns and
+  sign-off read +0.0236 ns. Round 3 sizes against round 2's sign-off
+  parasitics with a target of 0.2 ns; its resizing of frozen drivers in
+  place took ``fanout1932`` (buf_1 driving 200 fF from ``u_clock/flush``) to
+  buf_2, and sign-off read +0.0961 ns.
+- The first verdict run (11:14 UTC, 1e6b0f6) failed on two inputs: the
+  build's ECO 3 sources had been made before 4ee2228, so the bench run
+  ``restart_back`` had no cases (the sources were made again, with the same
+  RTL), and the frozen exception ``ANTENNA_6``, a diode of a net that the
+  ECO removed, matched no change, since sign-off's placement check counts
+  no removed diode; the exception lists leave removed diodes out now.
 
 Not checked
 -----------
