@@ -251,6 +251,16 @@ eco3q-chip:
 	  WORK_HOME=$(FLOW_BUILD)/clarion_fec_quad NUM_CORES=$(ECO3Q_CORES) FLOW_VARIANT=eco3 \
 	  CHANNEL_LAYOUT=$(ECO3Q_CHANNEL) CHANNEL_VIEWS=$(ECO3Q_CHANNEL)/routed_views do-gds
 	$(MAKE) -W $(ECO3Q_CHIP)/6_final.gds $(ECO3Q_CHIP)/clarion_fec.gds
+	$(MAKE) eco3q-chip-same
+
+# The chip's database, netlist and DEF are ECO 2's byte for byte, which sign-off's [frozen] check cannot
+# judge ("frozen.start is the final layout itself"); this comparison stands in for it (tb/pending)
+.PHONY: eco3q-chip-same
+eco3q-chip-same:
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do \
+	  cmp $(ECO2_CHIP_FINAL)/$$file $(ECO3Q_CHIP)/$$file || exit 1; \
+	done
+	@echo "eco3q-chip-same: the ECO 3 chip's database, DEF, netlist and constraints are ECO 2's"
 
 $(ECO3Q_CHIP)/clarion_fec.gds: $(ECO3Q_CHIP)/6_final.gds $(CHIP_BLOCK)/seal_fill.py $(CHIP_BLOCK)/metal_fill.drc \
   $(CHIP_BLOCK)/metal4_fill.drc $(FLOW_DIR)/clarion_fec_quad/metal5_fill.drc
