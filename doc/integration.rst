@@ -757,10 +757,14 @@ Open items
 
 No chip level is signed off. Every partition level that has had its verdict
 run passes sign-off, and every such chip level ends SIGNOFF OPEN on
-``routing:top_layer`` alone. Releases 1.2 and 2.2, which carry ECO 3 (the
-restart state after a short span and no alarm event at a disabled channel's
-carrier loss), have no verdict run yet, and the README gives how far their
-layouts have come. Release 1.1's
+``routing:top_layer`` alone, except release 2.2's. Releases 1.2 and 2.2
+carry ECO 3 (the restart state after a short span and no alarm event at a
+disabled channel's carrier loss): release 1.2's partition is signed off and
+its chip is OPEN on ``routing:top_layer`` alone; release 2.2's partition is
+signed off, and its chip misses the hold goal at the partition pin ``rst_n``
+(+0.0748 ns against +0.1179 ns; sign-off's hold check itself passes), besides
+the frozen check that sign-off cannot run on a chip database that is ECO 2's
+byte for byte. The README gives the figures. Release 1.1's
 chip, ``clarion_fec_eco`` in release run 11, passes its other 30 checks, gate-level
 simulation with 24 of 24 included. The other open items, listed in
 ``tb/pending`` and in the README's Open items, concern the flow and the
@@ -789,3 +793,13 @@ antenna of the pin ``cfg_ahead_off``, and CI time.
        tell a bond pad from a routed signal. It is listed in ``tb/pending``
        as a ``tool:`` row. ``make top-layer`` stands in for it and found no
        signal wire or via above TopMetal1 on the same layout.
+   * - Hold at the quad partition's ``rst_n`` (release 2.2)
+     - +0.0748 ns at the chip against the goal +0.1179 ns; the partition's
+       fast view asks 0.400 ns of hold at ``rst_n`` (ECO 2's view 0.100 ns)
+     - verdict run of ``clarion_fec_quad_eco3`` in release run 17's build,
+       2026-12-27
+     - ECO 3's 37 new registers take their reset from a tap on the port net
+       ``rst_n``, one buffer from the pin. A top that drives ``rst_n`` from
+       a synchronizer next to the partition, as this chip does, needs that
+       hold. Listed in ``tb/pending``; release 2.1's partition does not have
+       it.

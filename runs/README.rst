@@ -234,6 +234,7 @@ that decided something:
    "fec_channel_quad_eco3 round 4 (release run 17)", "11:13 (2026-12-27), uncommitted, landed in 1e6b0f6", "fec_channel_quad_eco3", "after timing round 3 (sizing, target 0.2 ns), sign-off of parasitics, slack, electrical", "+0.0961", "-", "+0.0879", "-", "-", "+3 cells, 4 resized (fanout1932 among them)", "All three checks pass, above the goals."
    "fec_channel_quad_eco3 (release run 17)", "11:28 (2026-12-27), 1e6b0f6", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "-", "-", "-", "Stopped by hand after it had failed on the missing restart_back cases (the build's ECO 3 sources predated 4ee2228's bench) and on the frozen exception ANTENNA_6; not recorded."
    "fec_channel_quad_eco3 (release run 17)", "11:58 (2026-12-27), 289435e", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "0", "0", "993 added, 236 removed, 9 resized, 2,205 nets", "SIGNOFF PASS fec_channel_quad_eco3: 30 passed. Mutants 96.7% and 95% (survivors 2 and 110, as listed); power 12.106 mW."
+   "clarion_fec_quad_eco3 (release run 17)", "14:01 (2026-12-27), 289435e", "clarion_fec_quad_eco3", "verdict, --record", "+1.0385", "-", "+0.0748", "0", "0", "ECO 2's database byte for byte", "SIGNOFF FAIL clarion_fec_quad_eco3: 28 passed; failed: frozen (start is the final layout itself), goals (hold 0.0748 against 0.1179 ns at the partition pin rst_n; five change counts without a figure); open: routing. A second verdict run of 3e195b6 with the frozen row pending, started at 12:59, was stopped at 14:03 in its DRC, since the goals would fail it too."
    "clarion_fec_eco3 (release run 16)", "06:04 (2026-12-27), e079bcc", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF FAIL on goals alone: bench_wrong_codewords not measured, since the chip's bench has no burst run; the goal moved to the partition's configuration (98a9c02)."
    "clarion_fec_eco3 (release run 16)", "06:55 (2026-12-27), 98a9c02", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF OPEN clarion_fec_eco3: 30 passed; open: routing (the top_layer tool: row, 44 bond-pad nets). Release 1.2's chip."
 

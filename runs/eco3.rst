@@ -358,7 +358,9 @@ release 2.2's functional round and rounds were run again later that day with
    * - Chip verdict (stream of release 1.1's chip with the new partition)
      - ``SIGNOFF OPEN clarion_fec_eco3 (not signed off): 30 passed; open:
        routing`` (06:55 UTC, 98a9c02), setup +0.0549 ns, hold +0.0954 ns
-     - not run
+     - ``SIGNOFF FAIL clarion_fec_quad_eco3 (not signed off): 28 passed;
+       failed: frozen, goals; open: routing`` (14:01 UTC, 289435e), setup
+       +1.0385 ns, hold +0.0748 ns against the goal +0.1179 ns
 
 Release 1.2's partition meets every goal: 1,022 cells added (at most
 1,490), 265 removed (398), 2,235 nets rerouted (2,585), setup +0.2089 ns
@@ -383,6 +385,31 @@ at 96.7% and 95% (survivors 2 and 110, as listed in
 run 17 had stopped in, was made again first (``make eco2-chip``, its slews
 run and ``make quad-partition-slews``, 10:09 to 11:26 UTC), since the
 ECO 3 chip is ECO 2's chip streamed again.
+
+Release 2.2's chip is ECO 2's chip streamed again with the new partition
+(``make eco3q-chip``, 11:36 to 12:29 UTC, most of it the fill). Its verdict
+run (12:29 to 14:01 UTC; DRC took 5,358 s beside a second verdict run that
+was stopped) passes 28 checks, DRC 0, LVS, 24 gate-level runs and mutants
+among them, and fails two:
+
+- ``frozen`` stops on "frozen.start is the final layout itself": the chip's
+  database, DEF, netlist and constraints are ECO 2's byte for byte, since
+  ECO 3 changes only the partition, whose abstract is ECO 2's. The goals
+  that count changed cells and nets (each at most 0) then have no figure.
+  Both are ``tool:`` rows in ``tb/pending``; ``make eco3q-chip-same``
+  compares the four files with ECO 2's and stands in (it fails on ECO 1's
+  chip database).
+- The goal ``hold_slack_ns``: +0.0748 ns against +0.1179 ns (ECO 2's chip
+  +0.1379 ns less 20 ps), fast corner, func mode, from
+  ``u_clock_reset/g_channel[0].u_channel_sync/stage_second`` into the
+  partition pin ``rst_n``. The new partition's fast view asks 0.400 ns of
+  hold at ``rst_n``, where ECO 2's asked 0.100 ns: the 37 new registers take
+  their reset from a tap on the port net ``rst_n`` at its driver, one buffer
+  from the pin, where every other register sits behind the reset tree's
+  buffers. The partition's own hold check passes, since its port budget
+  asks less. The mend, a tap fed from the reset tree or a delay on it, needs
+  another partition round, views, chip stream and verdict, and is open
+  (``clarion_fec_quad_eco3:goals:hold_slack_ns``).
 
 Each step below was found on a sign-off reading or a crash:
 
@@ -462,9 +489,13 @@ Each step below was found on a sign-off reading or a crash:
 Not checked
 -----------
 
-- Release 2.2 has no verdict run, no partition views, no chip stream and
-  none of the project's checks; its partition misses setup after its rounds
-  (``tb/pending``, ``release-2.2-run``).
+- Release 2.2's chip is not signed off: its verdict fails on the hold goal
+  at ``rst_n`` and on the frozen check and goals that sign-off cannot judge
+  on a database that is ECO 2's byte for byte. The verdict ran before the
+  pending rows for those items existed, and no run has read them yet.
+- ``make signoff-2.2`` has not run as one command; release 2.2's layouts
+  come from steps run with the flow of 1e700f9, 1e6b0f6 and 289435e
+  (``release-2.2-run``).
 - Release 1.2's project checks ran in three parts (``make eco3-checks``'s
   targets, the last ones on the chip's first verdict folder): xcheck, both
   scan checks, bonding, top layer, bonding GDS, flat timing, buses, views

@@ -93,6 +93,27 @@ clarion_fec_quad_eco,setup_slack_ns,1.03852
 clarion_fec_quad_eco,synth_cells,13368
 clarion_fec_quad_eco,timed_endpoints,15539
 clarion_fec_quad_eco,wire_length_um,1.00348e+06
+clarion_fec_quad_eco3,bench_ahead_off_wrong_codewords,6
+clarion_fec_quad_eco3,bench_idle_from_ns,161216
+clarion_fec_quad_eco3,bench_idle_to_ns,549536
+clarion_fec_quad_eco3,bench_rs_codeword_cycles,1408
+clarion_fec_quad_eco3,bench_throughput_mbps,34.193
+clarion_fec_quad_eco3,bench_workload_from_ns,1.45063e+06
+clarion_fec_quad_eco3,bench_workload_to_ns,2.28917e+06
+clarion_fec_quad_eco3,bench_wrong_codewords,0
+clarion_fec_quad_eco3,cell_area_um2,349065
+clarion_fec_quad_eco3,core_area_um2,5.04065e+06
+clarion_fec_quad_eco3,die_area_um2,8.82732e+06
+clarion_fec_quad_eco3,excepted_endpoints,5464
+clarion_fec_quad_eco3,exceptions,16
+clarion_fec_quad_eco3,hold_slack_ns,0.074848
+clarion_fec_quad_eco3,max_delays_ns,29.708
+clarion_fec_quad_eco3,period_ns,9.708
+clarion_fec_quad_eco3,power_mw,56.3742
+clarion_fec_quad_eco3,setup_slack_ns,1.03852
+clarion_fec_quad_eco3,synth_cells,13368
+clarion_fec_quad_eco3,timed_endpoints,15539
+clarion_fec_quad_eco3,wire_length_um,1.00348e+06
 clarion_fec_quad_spare,bench_idle_from_ns,161216
 clarion_fec_quad_spare,bench_idle_to_ns,549536
 clarion_fec_quad_spare,bench_rs_codeword_cycles,1408
