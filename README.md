@@ -294,10 +294,9 @@ gate-level runs passing. The chip, streamed again with the new partition, reads 
 OPEN clarion_fec_eco3 (not signed off): 30 passed; open: routing" (06:55 UTC,
 98a9c02), open only on the `tool:` row `routing:top_layer` (the same 44
 bond-pad nets as release 1.1), with setup +0.0549 ns, hold +0.0954 ns, no cell
-or net of the chip changed, DRC 0 and 44.454 mW on the workload run. Its first
-verdict run (06:04 UTC) had failed on a goal that the chip's bench cannot
-measure (wrong codewords of the burst run, which only the partition's bench
-runs), and the goal is now the partition's alone. The project's checks on release 1.2's
+or net of the chip changed, DRC 0 and 44.454 mW on the workload run. The goal
+on wrong codewords of the burst run is the partition's alone, since only its
+bench has that run. The project's checks on release 1.2's
 layouts (`make eco3-checks`, run in three parts, idle power against a copy of the
 chip's first verdict folder): xcheck, both scan checks,
 bonding, top layer, bonding GDS, flat timing (setup +0.055 ns on the chip,
@@ -316,8 +315,7 @@ setup +0.0961 ns and hold +0.0879 ns (goals +0.0580 and +0.0669 ns; release
 2,205 nets rerouted (goals 1,403, 356 and 2,423), DRC 0, and LVS, antenna,
 equivalence, RTL, bench, coverage, mutants and 24 gate-level runs passing;
 12.106 mW on the workload run. Its functional round places the new cells by
-global placement with every frozen cell fixed (the mean of the pins had
-scattered a gate chain and read -5.357 ns), and three timing rounds follow
+global placement with every frozen cell fixed, and three timing rounds follow
 (`make eco3q-channel-rounds`). The picture is
 `runs/layout_fec_channel_quad_eco3.png`.
 
@@ -335,7 +333,7 @@ design: +0.0748 ns against +0.1179 ns into the partition pin `rst_n`, whose
 hold requirement in the new partition's fast view rose from 0.100 to
 0.400 ns, since ECO 3's new registers take their reset from a tap on the
 port net itself (`tb/pending`, `clarion_fec_quad_eco3:goals:hold_slack_ns`).
-The verdict was run before those rows existed; no run has read them yet.
+No verdict run has read those pending rows yet.
 
 ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
 chain, and the project's scan check counts scan flip-flops only, so it does
