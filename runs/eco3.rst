@@ -496,6 +496,19 @@ Not checked
 - ``make signoff-2.2`` has not run as one command; release 2.2's layouts
   come from steps run with the flow of 1e700f9, 1e6b0f6 and 289435e
   (``release-2.2-run``).
+- Release 2.2's project checks (``make eco3q-checks``'s targets on the
+  chip's verdict folder of 14:01 UTC, 289435e, in three parts from 13:54
+  UTC): xcheck (8,240 samples), the partition's scan check, the quad
+  floorplan (61 passed), flat timing (setup +0.096 ns, hold +0.080 ns, the
+  latter a removal check into one of ECO 3's new registers behind
+  ``rst_n``, as above), buses, top layer, bonding GDS and views (22) pass;
+  ``ir-levels`` fails on the routed utilization over all levels, 55.62%
+  against 52% within 2.5 points (placed 52.03%), like release 2.1's.
+  Idle power passes at 8.40% of the workload's standard-cell power (limit
+  15%), run again alone after a first try failed to build its model under a
+  make command line of this session's own.
+  The chip's scan check (three chains, 8,501 bits) had not ended when
+  these records were written, so it is not counted as run.
 - Release 1.2's project checks ran in three parts (``make eco3-checks``'s
   targets, the last ones on the chip's first verdict folder): xcheck, both
   scan checks, bonding, top layer, bonding GDS, flat timing, buses, views

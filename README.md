@@ -333,7 +333,14 @@ design: +0.0748 ns against +0.1179 ns into the partition pin `rst_n`, whose
 hold requirement in the new partition's fast view rose from 0.100 to
 0.400 ns, since ECO 3's new registers take their reset from a tap on the
 port net itself (`tb/pending`, `clarion_fec_quad_eco3:goals:hold_slack_ns`).
-No verdict run has read those pending rows yet.
+No verdict run has read those pending rows yet. The project's checks on
+release 2.2's layouts (`make eco3q-checks`'s targets, run in parts on the
+chip's verdict folder): xcheck, the partition's scan check, the quad
+floorplan, flat timing (setup +0.096 ns, hold +0.080 ns), buses, top layer,
+bonding GDS and views (22) pass; `ir-levels` fails on the routed
+utilization over all levels, 55.62% against 52% within 2.5 points
+(`eco3q-routed-utilization`); idle power passes at 8.40% (limit 15%). The
+chip's scan check had not ended when this was written and is not counted.
 
 ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
 chain, and the project's scan check counts scan flip-flops only, so it does
