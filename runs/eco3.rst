@@ -507,8 +507,8 @@ Not checked
   Idle power passes at 8.40% of the workload's standard-cell power (limit
   15%), run again alone after a first try failed to build its model under a
   make command line of this session's own.
-  The chip's scan check (three chains, 8,501 bits) had not ended when
-  these records were written, so it is not counted as run.
+  The chip's scan check passes too (three chains of 2,791, 2,689 and 2,690
+  flip-flops, both patterns intact; ended 15:04 UTC).
 - Release 1.2's project checks ran in three parts (``make eco3-checks``'s
   targets, the last ones on the chip's first verdict folder): xcheck, both
   scan checks, bonding, top layer, bonding GDS, flat timing, buses, views

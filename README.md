@@ -339,8 +339,8 @@ chip's verdict folder): xcheck, the partition's scan check, the quad
 floorplan, flat timing (setup +0.096 ns, hold +0.080 ns), buses, top layer,
 bonding GDS and views (22) pass; `ir-levels` fails on the routed
 utilization over all levels, 55.62% against 52% within 2.5 points
-(`eco3q-routed-utilization`); idle power passes at 8.40% (limit 15%). The
-chip's scan check had not ended when this was written and is not counted.
+(`eco3q-routed-utilization`); idle power passes at 8.40% (limit 15%), and
+the chip's scan check passes.
 
 ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
 chain, and the project's scan check counts scan flip-flops only, so it does
