@@ -73,9 +73,10 @@ ECO3_MATCH_FOOTPRINT ?= 0
 # drivers that they tap (flow/lib/eco_repair.tcl).
 ECO3_REPAIR_MARGIN ?= 0.25
 ECO3_MAX_WIRE_LENGTH ?=
+ECO3_TAP_SOURCE ?=
 ECO3_ROUND_VARS = FEC_ECO_REPAIR="$(ECO3_REPAIR)" MATCH_CELL_FOOTPRINT=$(ECO3_MATCH_FOOTPRINT) \
   SETUP_SLACK_MARGIN=$(ECO3_REPAIR_MARGIN) FEC_ECO_TAP_PREFIX=eco_restart_tap_ \
-  FEC_ECO_MAX_WIRE_LENGTH=$(ECO3_MAX_WIRE_LENGTH)
+  FEC_ECO_MAX_WIRE_LENGTH=$(ECO3_MAX_WIRE_LENGTH) FEC_ECO_TAP_SOURCE="$(ECO3_TAP_SOURCE)"
 ECO3_ROUND ?= 1
 ECO3_SIGNOFF ?= $(CURDIR)/build/signoff/fec_channel_eco3.round$(ECO3_ROUND)
 
@@ -224,6 +225,9 @@ eco3q-channel-views:
 # Its third round sizes against round 2's sign-off parasitics, aiming at 0.2 ns: after round 2 sign-off
 # read +0.0236 ns where the flow had estimated +0.135 ns for the buffered nets, on a path from
 # u_clock/flush whose frozen buffer fanout1932 (buf_1, 200 fF) the third round sizes up.
+# Its fourth round feeds the new registers' reset tap from the reset tree's buffer fanout2133 instead of
+# the port net rst_n (flow/lib/eco_repair.tcl), since the chip missed its hold goal at the partition pin
+# rst_n after round 3, and sizes as round 3 does.
 eco3q-channel-rounds:
 	$(MAKE) eco3q-channel-synth
 	$(MAKE) eco3q-channel
@@ -233,6 +237,9 @@ eco3q-channel-rounds:
 	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=2 ECO3_MAX_WIRE_LENGTH=300 ECO3Q_SETUP_SLACK=0.12
 	$(MAKE) eco3q-channel-round-signoff ECO3Q_ROUND=3
 	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=3 ECO3_MAX_WIRE_LENGTH=300 ECO3Q_SETUP_SLACK=0.2
+	$(MAKE) eco3q-channel-round-signoff ECO3Q_ROUND=4
+	$(MAKE) eco3q-channel-timing ECO3Q_ROUND=4 ECO3_MAX_WIRE_LENGTH=300 ECO3Q_SETUP_SLACK=0.2 \
+	  ECO3_TAP_SOURCE="eco_restart_tap_rst_n net2132"
 	$(MAKE) eco3q-channel-views
 
 # Stream ECO 2's chip again with the ECO 3 partition

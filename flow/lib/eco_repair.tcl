@@ -79,6 +79,36 @@ proc ::net_pins {block} {
 }
 set pins_before [::net_pins $block]
 
+# Feed a tap buffer from another net: FEC_ECO_TAP_SOURCE lists tap buffers, each with the net it reads
+# ECO 3's functional round on release 2.2's partition taps the port net rst_n itself for the reset of
+# its 37 new registers, which hang 0.81 ns deep on the gated clock tree at the fast corner, while the
+# old registers' reset passes input867, fanout2133 and further buffers of the reset tree. The removal
+# check into the new registers came 0.44 ns short at the fast corner (with rst_n at 0 ns), so the
+# partition's fast view asked 0.400 ns of hold at rst_n, where ECO 2's asked 0.100 ns, and the chip
+# missed its hold goal there. Timed with sign-off's parasitics, the tap read from fanout2133's output
+# leaves the new registers 0.025 ns above the old registers' worst removal slack at the fast corner
+# and 0.10 ns above it at the slow one, so rst_n's hold is set by the old registers again. The tap then
+# moves next to its new driver below, and both nets are routed again.
+if {[info exists ::env(FEC_ECO_TAP_SOURCE)] && $::env(FEC_ECO_TAP_SOURCE) ne ""} {
+    foreach {tap_name net_name} $::env(FEC_ECO_TAP_SOURCE) {
+        set tap [$block findInst $tap_name]
+        set source [$block findNet $net_name]
+        if {$tap eq "NULL" || $source eq "NULL"} {
+            error "ECO: FEC_ECO_TAP_SOURCE names $tap_name and $net_name, and the layout lacks one of them"
+        }
+        set iterm [$tap findITerm A]
+        set old [$iterm getNet]
+        set held_before [list [$old isDoNotTouch] [$source isDoNotTouch]]
+        $old setDoNotTouch 0
+        $source setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $source
+        $old setDoNotTouch [lindex $held_before 0]
+        $source setDoNotTouch [lindex $held_before 1]
+        ::eco_step "$tap_name reads $net_name instead of [$old getName]"
+    }
+}
+
 # Move each tap buffer of an earlier functional round next to the frozen driver that it taps
 # The functional round places a tap at the mean of its driver and its new loads, so a tap of many loads
 # lands far from the driver, and the frozen net gets a long wire: on release 1.2's partition the tap of
