@@ -309,7 +309,7 @@ except = [
   "eco_restart_u_fano_restart_bits_9_",
   "eco_restart_u_fano_restart_live",
 ]
-reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_restart_*, are added. The last timing round lists them in 6_2_round3_except.toml"
+reason = "ECO 3 rebuilds the fan-in cones of the registers whose function changed in the decoder, the path window and the clock unit: the old cones' gates are removed, and the new cones' cells, named eco_restart_*, are added. The last timing round lists them in 6_2_round4_except.toml"
 
 [[mode]]
 name = "func"
