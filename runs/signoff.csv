@@ -233,18 +233,18 @@ fec_channel_quad_eco3,bench_throughput_mbps,34.193
 fec_channel_quad_eco3,bench_workload_from_ns,1.45063e+06
 fec_channel_quad_eco3,bench_workload_to_ns,2.28917e+06
 fec_channel_quad_eco3,bench_wrong_codewords,0
-fec_channel_quad_eco3,cell_area_um2,225024
+fec_channel_quad_eco3,cell_area_um2,225031
 fec_channel_quad_eco3,core_area_um2,905150
 fec_channel_quad_eco3,die_area_um2,914704
 fec_channel_quad_eco3,excepted_endpoints,0
 fec_channel_quad_eco3,exceptions,4
-fec_channel_quad_eco3,hold_slack_ns,0.087904
+fec_channel_quad_eco3,hold_slack_ns,0.087699
 fec_channel_quad_eco3,period_ns,9.708
-fec_channel_quad_eco3,power_mw,12.1061
-fec_channel_quad_eco3,setup_slack_ns,0.096085
+fec_channel_quad_eco3,power_mw,12.107
+fec_channel_quad_eco3,setup_slack_ns,0.099408
 fec_channel_quad_eco3,synth_cells,12902
 fec_channel_quad_eco3,timed_endpoints,8240
-fec_channel_quad_eco3,wire_length_um,675988
+fec_channel_quad_eco3,wire_length_um,676040
 fec_channel_quad_spare,bench_idle_from_ns,161216
 fec_channel_quad_spare,bench_idle_to_ns,549536
 fec_channel_quad_spare,bench_rs_codeword_cycles,1408
