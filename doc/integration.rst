@@ -761,17 +761,17 @@ run passes sign-off, and every such chip level ends SIGNOFF OPEN on
 carry ECO 3 (the restart state after a short span and no alarm event at a
 disabled channel's carrier loss): release 1.2's partition is signed off and
 its chip is OPEN on ``routing:top_layer`` alone; release 2.2's partition is
-signed off, and its chip misses the hold goal at the partition pin ``rst_n``
-(+0.0748 ns against +0.1179 ns; sign-off's hold check itself passes), besides
-the frozen check that sign-off cannot run on a chip database that is ECO 2's
-byte for byte. The README gives the figures. Release 1.1's
+signed off, and its chip is OPEN on ``routing:top_layer`` and on the frozen
+check with its change counts, which sign-off cannot run on a chip database
+that is ECO 2's byte for byte. The README gives the figures. Release 1.1's
 chip, ``clarion_fec_eco`` in release run 11, passes its other 30 checks, gate-level
 simulation with 24 of 24 included. The other open items, listed in
 ``tb/pending`` and in the README's Open items, concern the flow and the
-release 2.x layouts and change nothing at the pins: an uninterrupted release
-run of release 2.1, the spare grid at the chip's edge rows, routed
-utilization of the spare base, clock nets that the ECO router moved, the
-antenna of the pin ``cfg_ahead_off``, and CI time.
+release 2.x layouts and change nothing at the pins: uninterrupted release
+runs of releases 2.1, 1.2 and 2.2, the spare grid at the chip's edge rows,
+routed utilization of the spare base and of both lines after ECO 3, ECO 3's
+37 registers a partition off the scan chain, clock nets that the ECO router
+moved, the antenna of the pin ``cfg_ahead_off``, and CI time.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -793,13 +793,3 @@ antenna of the pin ``cfg_ahead_off``, and CI time.
        tell a bond pad from a routed signal. It is listed in ``tb/pending``
        as a ``tool:`` row. ``make top-layer`` stands in for it and found no
        signal wire or via above TopMetal1 on the same layout.
-   * - Hold at the quad partition's ``rst_n`` (release 2.2)
-     - +0.0748 ns at the chip against the goal +0.1179 ns; the partition's
-       fast view asks 0.400 ns of hold at ``rst_n`` (ECO 2's view 0.100 ns)
-     - verdict run of ``clarion_fec_quad_eco3`` in release run 17's build,
-       2026-12-27
-     - ECO 3's 37 new registers take their reset from a tap on the port net
-       ``rst_n``, one buffer from the pin. A top that drives ``rst_n`` from
-       a synchronizer next to the partition, as this chip does, needs that
-       hold. Listed in ``tb/pending``; release 2.1's partition does not have
-       it.

@@ -39,7 +39,7 @@ that decided something:
   differently
 - ``ci_profile.rst``: what each step of CI takes and what runs beside it
 - ``release_2_1.rst``: release run 15 of release 2.1 and the trial builds of its spare base and ECO 2 before it
-- ``eco3.rst``: ECO 3, its tests on the unpatched and patched sources, the cone rebuild by proved function, and release runs 16 and 17 so far
+- ``eco3.rst``: ECO 3, its tests on the unpatched and patched sources, the cone rebuild by proved function, and release runs 16 and 17
 - ``chip_first_route.rst``: the chip's tree, routing, GDS and first sign-off
   run (chip full runs 1 to 7)
 - ``reset_gatesim.rst``: the gate-level faults from random starts and the
@@ -235,6 +235,9 @@ that decided something:
    "fec_channel_quad_eco3 (release run 17)", "11:28 (2026-12-27), 1e6b0f6", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "-", "-", "-", "Stopped by hand after it had failed on the missing restart_back cases (the build's ECO 3 sources predated 4ee2228's bench) and on the frozen exception ANTENNA_6; not recorded."
    "fec_channel_quad_eco3 (release run 17)", "11:58 (2026-12-27), 289435e", "fec_channel_quad_eco3", "verdict, --record", "+0.0961", "-", "+0.0879", "0", "0", "993 added, 236 removed, 9 resized, 2,205 nets", "SIGNOFF PASS fec_channel_quad_eco3: 30 passed. Mutants 96.7% and 95% (survivors 2 and 110, as listed); power 12.106 mW."
    "clarion_fec_quad_eco3 (release run 17)", "14:01 (2026-12-27), 289435e", "clarion_fec_quad_eco3", "verdict, --record", "+1.0385", "-", "+0.0748", "0", "0", "ECO 2's database byte for byte", "SIGNOFF FAIL clarion_fec_quad_eco3: 28 passed; failed: frozen (start is the final layout itself), goals (hold 0.0748 against 0.1179 ns at the partition pin rst_n; five change counts without a figure); open: routing. A second verdict run of 3e195b6 with the frozen row pending, started at 12:59, was stopped at 14:03 in its DRC, since the goals would fail it too."
+   "fec_channel_quad_eco3 round 4 (release run 17)", "16:33 (2026-12-27), 494e222", "fec_channel_quad_eco3", "timing round 4: the new registers' reset tap fed from fanout2133 instead of the port net rst_n, then sizing as round 3", "+0.0960 (flow)", "-", "+0.0879 (flow)", "-", "-", "0 cells added, 1 resized, 60 taps moved, 104 nets routed", "Flow within 0.2 ps of round 4's sign-off reading. Views after the round: hold at rst_n 0.192 ns fast, 0.050 ns slow (round 3: 0.400 and 0.683 ns; ECO 2: 0.100 and -0.271 ns)."
+   "fec_channel_quad_eco3 (release run 17)", "16:59 (2026-12-27), 5b93838", "fec_channel_quad_eco3", "verdict, --record", "+0.0994", "-", "+0.0877", "0", "0", "993 added, 236 removed, 9 resized, 2,215 nets", "SIGNOFF PASS fec_channel_quad_eco3: 30 passed. Mutants 96.7% and 95% (survivors 2 and 110, as listed); power 12.107 mW. Release 2.2's partition."
+   "clarion_fec_quad_eco3 (release run 17)", "18:02 (2026-12-27), 2b4bbac", "clarion_fec_quad_eco3", "verdict, --record, after the chip was streamed with round 4's partition", "+1.0385", "-", "+0.1379", "0", "0", "ECO 2's database byte for byte", "SIGNOFF OPEN clarion_fec_quad_eco3: 28 passed; open: frozen, routing, goals, all on tool: rows (frozen start is the final layout; five change counts without a figure; 44 bond-pad nets). Hold goal met. Release 2.2's chip."
    "clarion_fec_eco3 (release run 16)", "06:04 (2026-12-27), e079bcc", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF FAIL on goals alone: bench_wrong_codewords not measured, since the chip's bench has no burst run; the goal moved to the partition's configuration (98a9c02)."
    "clarion_fec_eco3 (release run 16)", "06:55 (2026-12-27), 98a9c02", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF OPEN clarion_fec_eco3: 30 passed; open: routing (the top_layer tool: row, 44 bond-pad nets). Release 1.2's chip."
 

@@ -387,29 +387,49 @@ run and ``make quad-partition-slews``, 10:09 to 11:26 UTC), since the
 ECO 3 chip is ECO 2's chip streamed again.
 
 Release 2.2's chip is ECO 2's chip streamed again with the new partition
-(``make eco3q-chip``, 11:36 to 12:29 UTC, most of it the fill). Its verdict
-run (12:29 to 14:01 UTC; DRC took 5,358 s beside a second verdict run that
-was stopped) passes 28 checks, DRC 0, LVS, 24 gate-level runs and mutants
-among them, and fails two:
+(``make eco3q-chip``). Its first verdict run (289435e, 12:29 to 14:01 UTC;
+DRC took 5,358 s beside a second verdict run that was stopped) passed 28
+checks and failed two: the frozen check, which stops on "frozen.start is the
+final layout itself" since the chip's database, DEF, netlist and constraints
+are ECO 2's byte for byte (ECO 3 changes only the partition, whose abstract
+is ECO 2's), with the five goals that count changed cells and nets left
+without a figure; and the goal ``hold_slack_ns``, +0.0748 ns against
++0.1179 ns (ECO 2's chip +0.1379 ns less 20 ps), fast corner, func mode, from
+``u_clock_reset/g_channel[0].u_channel_sync/stage_second`` into the
+partition pin ``rst_n``. The partition's fast view after round 3 asked
+0.400 ns of hold at ``rst_n`` (slow view 0.683 ns), where ECO 2's asked
+0.100 ns (slow -0.271 ns): the functional round taps the port net ``rst_n``
+at the pin for the reset of the 37 new registers, which hang 0.81 ns deep on
+the gated clock tree at the fast corner, while every other register's reset
+passes ``input867``, ``fanout2133`` and further buffers of the reset tree.
+Timed with OpenSTA on round 3's layout and sign-off's parasitics, with
+``rst_n`` at 0 ns and no derates, the removal check into
+``eco_restart_u_fano_restart_bits_17_`` read -0.435 ns at the fast corner,
+the old registers' worst (``u_window/sym_low[9]``) -0.229 ns. Reconnected
+in the same session, the tap read from ``fanout2133``'s output put the new
+registers at -0.203 ns, and a delay cell in front of the tap would have added
+a cell that the reset tree already provides.
 
-- ``frozen`` stops on "frozen.start is the final layout itself": the chip's
-  database, DEF, netlist and constraints are ECO 2's byte for byte, since
-  ECO 3 changes only the partition, whose abstract is ECO 2's. The goals
-  that count changed cells and nets (each at most 0) then have no figure.
-  Both are ``tool:`` rows in ``tb/pending``; ``make eco3q-chip-same``
-  compares the four files with ECO 2's and stands in (it fails on ECO 1's
-  chip database).
-- The goal ``hold_slack_ns``: +0.0748 ns against +0.1179 ns (ECO 2's chip
-  +0.1379 ns less 20 ps), fast corner, func mode, from
-  ``u_clock_reset/g_channel[0].u_channel_sync/stage_second`` into the
-  partition pin ``rst_n``. The new partition's fast view asks 0.400 ns of
-  hold at ``rst_n``, where ECO 2's asked 0.100 ns: the 37 new registers take
-  their reset from a tap on the port net ``rst_n`` at its driver, one buffer
-  from the pin, where every other register sits behind the reset tree's
-  buffers. The partition's own hold check passes, since its port budget
-  asks less. The mend, a tap fed from the reset tree or a delay on it, needs
-  another partition round, views, chip stream and verdict, and is open
-  (``clarion_fec_quad_eco3:goals:hold_slack_ns``).
+Round 4 (``make eco3q-channel-rounds``, 16:26 to 16:33 UTC, 494e222) makes
+that change (``FEC_ECO_TAP_SOURCE`` in ``flow/lib/eco_repair.tcl``), moves
+the tap next to ``fanout2133``, routes the 104 changed nets and sizes as
+round 3 does (one added buffer resized). Its routed layout read -0.200 ns
+into the new registers and -0.228 ns at the old ones (the same session).
+With the derates and slews of the views, the new registers still set
+``rst_n``'s hold: the views ask 0.192 ns at the fast corner and 0.050 ns at
+the slow one. The partition's verdict (16:37 to 16:59 UTC, 5b93838):
+"SIGNOFF PASS fec_channel_quad_eco3: 30 passed", setup +0.0994 ns, hold
++0.0877 ns, 993 cells added, 236 removed, 9 resized, 2,215 nets rerouted,
+12.107 mW. The chip was streamed again with it (16:40 to 17:18 UTC), and
+its verdict (17:18 to 18:02 UTC, 2b4bbac) reads "SIGNOFF OPEN
+clarion_fec_quad_eco3 (not signed off): 28 passed; open: frozen, routing,
+goals": setup +1.0385 ns, hold +0.1379 ns (shift mode, fast corner, at
+``spare_09_dff1``, ECO 2's chip's figure), both goals met, DRC 0, LVS, 24
+gate-level runs and mutants pass, 56.378 mW. The open checks are ``tool:``
+rows alone: ``routing:top_layer``, the frozen check and the five change
+counts, for which ``make top-layer`` and ``make eco3q-chip-same`` (a
+comparison of the four files with ECO 2's; it fails on ECO 1's chip
+database) stand in.
 
 Each step below was found on a sign-off reading or a crash:
 
@@ -489,12 +509,12 @@ Each step below was found on a sign-off reading or a crash:
 Not checked
 -----------
 
-- Release 2.2's chip is not signed off: its verdict fails on the hold goal
-  at ``rst_n`` and on the frozen check and goals that sign-off cannot judge
-  on a database that is ECO 2's byte for byte. The verdict ran before the
-  pending rows for those items existed, and no run has read them yet.
+- Release 2.2's chip is not signed off: its verdict is OPEN on three
+  ``tool:`` rows (``routing:top_layer``, and the frozen check with the five
+  change counts, which sign-off cannot judge on a database that is ECO 2's
+  byte for byte).
 - ``make signoff-2.2`` has not run as one command; release 2.2's layouts
-  come from steps run with the flow of 1e700f9, 1e6b0f6 and 289435e
+  come from steps run with the flow of 1e700f9, 1e6b0f6, 289435e and 494e222
   (``release-2.2-run``).
 - Release 2.2's project checks (``make eco3q-checks``'s targets on the
   chip's verdict folder of 14:01 UTC, 289435e, in three parts from 13:54

@@ -106,10 +106,10 @@ clarion_fec_quad_eco3,core_area_um2,5.04065e+06
 clarion_fec_quad_eco3,die_area_um2,8.82732e+06
 clarion_fec_quad_eco3,excepted_endpoints,5464
 clarion_fec_quad_eco3,exceptions,16
-clarion_fec_quad_eco3,hold_slack_ns,0.074848
+clarion_fec_quad_eco3,hold_slack_ns,0.137851
 clarion_fec_quad_eco3,max_delays_ns,29.708
 clarion_fec_quad_eco3,period_ns,9.708
-clarion_fec_quad_eco3,power_mw,56.3742
+clarion_fec_quad_eco3,power_mw,56.3779
 clarion_fec_quad_eco3,setup_slack_ns,1.03852
 clarion_fec_quad_eco3,synth_cells,13368
 clarion_fec_quad_eco3,timed_endpoints,15539
