@@ -238,6 +238,7 @@ that decided something:
    "fec_channel_quad_eco3 round 4 (release run 17)", "16:33 (2026-12-27), 494e222", "fec_channel_quad_eco3", "timing round 4: the new registers' reset tap fed from fanout2133 instead of the port net rst_n, then sizing as round 3", "+0.0960 (flow)", "-", "+0.0879 (flow)", "-", "-", "0 cells added, 1 resized, 60 taps moved, 104 nets routed", "Flow within 0.2 ps of round 4's sign-off reading. Views after the round: hold at rst_n 0.192 ns fast, 0.050 ns slow (round 3: 0.400 and 0.683 ns; ECO 2: 0.100 and -0.271 ns)."
    "fec_channel_quad_eco3 (release run 17)", "16:59 (2026-12-27), 5b93838", "fec_channel_quad_eco3", "verdict, --record", "+0.0994", "-", "+0.0877", "0", "0", "993 added, 236 removed, 9 resized, 2,215 nets", "SIGNOFF PASS fec_channel_quad_eco3: 30 passed. Mutants 96.7% and 95% (survivors 2 and 110, as listed); power 12.107 mW. Release 2.2's partition."
    "clarion_fec_quad_eco3 (release run 17)", "18:02 (2026-12-27), 2b4bbac", "clarion_fec_quad_eco3", "verdict, --record, after the chip was streamed with round 4's partition", "+1.0385", "-", "+0.1379", "0", "0", "ECO 2's database byte for byte", "SIGNOFF OPEN clarion_fec_quad_eco3: 28 passed; open: frozen, routing, goals, all on tool: rows (frozen start is the final layout; five change counts without a figure; 44 bond-pad nets). Hold goal met. Release 2.2's chip."
+   "own checks (release run 17)", "18:39 (2026-12-27), 2b4bbac", "both quad levels", "make eco3q-checks on release 2.2's layouts after round 4", "+0.099 (flat)", "0.000", "+0.088 (flat)", "-", "-", "idle 8.40%, IR 0.511% / 0.427%, routed utilization 55.62%", "All pass but ir-levels on routed utilization (eco3q-routed-utilization); make exit 2."
    "clarion_fec_eco3 (release run 16)", "06:04 (2026-12-27), e079bcc", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF FAIL on goals alone: bench_wrong_codewords not measured, since the chip's bench has no burst run; the goal moved to the partition's configuration (98a9c02)."
    "clarion_fec_eco3 (release run 16)", "06:55 (2026-12-27), 98a9c02", "clarion_fec_eco3", "verdict, --record", "+0.0549", "-", "+0.0954", "0", "-", "0 cells or nets changed", "SIGNOFF OPEN clarion_fec_eco3: 30 passed; open: routing (the top_layer tool: row, 44 bond-pad nets). Release 1.2's chip."
 

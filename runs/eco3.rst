@@ -352,15 +352,24 @@ release 2.2's functional round and rounds were run again later that day with
      - (no third round)
      - +0.0961 / +0.0879 ns (sizing against round 2's sign-off parasitics,
        aiming at 0.2 ns; the frozen ``fanout1932`` sized up)
+   * - After timing round 4
+     - (no fourth round)
+     - +0.0994 / +0.0877 ns (the new registers' reset tap fed from the reset
+       tree's ``fanout2133``, then sizing as round 3; see below)
    * - Verdict
      - ``SIGNOFF PASS fec_channel_eco3: 30 passed`` (05:20 UTC, e079bcc)
-     - ``SIGNOFF PASS fec_channel_quad_eco3: 30 passed`` (11:58 UTC, 289435e)
+     - ``SIGNOFF PASS fec_channel_quad_eco3: 30 passed`` (11:58 UTC, 289435e,
+       after round 3; 16:59 UTC, 5b93838, after round 4)
    * - Chip verdict (stream of release 1.1's chip with the new partition)
      - ``SIGNOFF OPEN clarion_fec_eco3 (not signed off): 30 passed; open:
        routing`` (06:55 UTC, 98a9c02), setup +0.0549 ns, hold +0.0954 ns
-     - ``SIGNOFF FAIL clarion_fec_quad_eco3 (not signed off): 28 passed;
-       failed: frozen, goals; open: routing`` (14:01 UTC, 289435e), setup
-       +1.0385 ns, hold +0.0748 ns against the goal +0.1179 ns
+     - after round 3: ``SIGNOFF FAIL clarion_fec_quad_eco3 (not signed off):
+       28 passed; failed: frozen, goals; open: routing`` (14:01 UTC,
+       289435e), setup +1.0385 ns, hold +0.0748 ns against the goal
+       +0.1179 ns; after round 4: ``SIGNOFF OPEN clarion_fec_quad_eco3 (not
+       signed off): 28 passed; open: frozen, routing, goals`` (18:02 UTC,
+       2b4bbac), setup +1.0385 ns, hold +0.1379 ns, open on ``tool:`` rows
+       alone
 
 Release 1.2's partition meets every goal: 1,022 cells added (at most
 1,490), 265 removed (398), 2,235 nets rerouted (2,585), setup +0.2089 ns
@@ -373,14 +382,14 @@ failed on the goal ``bench_wrong_codewords`` alone, which its bench cannot
 measure, since only the partition's bench has the burst run; the goal is the
 partition's now, as for release 1.1's chip.
 
-Release 2.2's partition meets every goal: 993 cells added (at most 1,403),
-236 removed (356), 2,205 nets rerouted (2,423), setup +0.0961 ns (+0.0580)
-and hold +0.0879 ns (+0.0669), both above release 2.1's +0.0780 and
-+0.0869 ns; DRC 0, LVS, antenna, equivalence with the patched RTL's
+Release 2.2's partition meets every goal (verdict after round 4): 993 cells
+added (at most 1,403), 236 removed (356), 2,215 nets rerouted (2,423), setup
++0.0994 ns (+0.0580) and hold +0.0877 ns (+0.0669), both above release
+2.1's +0.0780 and +0.0869 ns; DRC 0, LVS, antenna, equivalence with the patched RTL's
 synthesis, the RTL check, 24 gate-level runs and the bench (0 wrong
 codewords, and the model's 6 with the erasure ahead off) pass, with mutants
 at 96.7% and 95% (survivors 2 and 110, as listed in
-``mutant_survivors.rst``) and 12.106 mW on the workload run. Its picture is
+``mutant_survivors.rst``) and 12.107 mW on the workload run. Its picture is
 ``layout_fec_channel_quad_eco3.png``. The build's ECO 2 chip, which release
 run 17 had stopped in, was made again first (``make eco2-chip``, its slews
 run and ``make quad-partition-slews``, 10:09 to 11:26 UTC), since the
@@ -516,19 +525,19 @@ Not checked
 - ``make signoff-2.2`` has not run as one command; release 2.2's layouts
   come from steps run with the flow of 1e700f9, 1e6b0f6, 289435e and 494e222
   (``release-2.2-run``).
-- Release 2.2's project checks (``make eco3q-checks``'s targets on the
-  chip's verdict folder of 14:01 UTC, 289435e, in three parts from 13:54
-  UTC): xcheck (8,240 samples), the partition's scan check, the quad
-  floorplan (61 passed), flat timing (setup +0.096 ns, hold +0.080 ns, the
-  latter a removal check into one of ECO 3's new registers behind
-  ``rst_n``, as above), buses, top layer, bonding GDS and views (22) pass;
-  ``ir-levels`` fails on the routed utilization over all levels, 55.62%
-  against 52% within 2.5 points (placed 52.03%), like release 2.1's.
-  Idle power passes at 8.40% of the workload's standard-cell power (limit
-  15%), run again alone after a first try failed to build its model under a
-  make command line of this session's own.
-  The chip's scan check passes too (three chains of 2,791, 2,689 and 2,690
-  flip-flops, both patterns intact; ended 15:04 UTC).
+- Release 2.2's project checks (``make eco3q-checks`` as one command on the
+  chip's verdict folder of 18:02 UTC, 2b4bbac, 18:02 to 18:39 UTC): xcheck
+  (8,240 samples), both scan checks (the chip's three chains of 2,791, 2,689
+  and 2,690 flip-flops, both patterns intact), the quad floorplan (61
+  passed), flat timing (24 passed; setup +0.099 ns and hold +0.088 ns, both
+  inside a partition), buses, top layer, bonding GDS, views (22) and idle
+  power (8.40% of the workload's standard-cell power, limit 15%) pass;
+  ``ir-levels`` passes on IR drop (VDD 0.511%, VSS 0.427% over both levels)
+  and fails on the routed utilization over all levels, 55.62% against 52%
+  within 2.5 points (placed 52.03%), like release 2.1's 54.92%. The checks
+  of round 3's layouts (289435e, in three parts) had the same results, with
+  flat hold at +0.080 ns on a removal check into one of ECO 3's new
+  registers behind ``rst_n``.
 - Release 1.2's project checks ran in three parts (``make eco3-checks``'s
   targets, the last ones on the chip's first verdict folder): xcheck, both
   scan checks, bonding, top layer, bonding GDS, flat timing, buses, views

@@ -31,8 +31,8 @@ setup +0.055 ns and hold +0.058 ns; 12,766 cells synthesized per partition
 and 1,022 added by the ECO (37 of them registers); partition power 12.405 mW
 on the workload run; placed utilization 50.84% and routed 54.66% over all
 levels, which misses 52% within 2.5 points. Release 2.2's partition is
-signed off (setup +0.0961 ns, hold +0.0879 ns); its chip misses the hold
-goal (+0.0748 ns against +0.1179 ns, see Status).
+signed off (setup +0.0994 ns, hold +0.0877 ns), and its chip is OPEN on
+`tool:` rows alone (setup +1.0385 ns, hold +0.1379 ns, see Status).
 
 | Target | Specification | Release 1.1 (run 11) | Release 1.0 (run 9, marked 1.0) | Source |
 |---|---|---|---|---|
@@ -127,7 +127,7 @@ and, apart from the run, `make quad-pictures` for the pictures in `runs/`.
 
 | Target | Builds | Last run from a fresh clone | Time |
 |---|---|---|---|
-| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17's build took ECO 3's steps one at a time from 1e700f9 to 289435e on 2026-12-27, to both verdicts (partition PASS, chip FAIL on the hold goal and on `tool:` rows) and the project checks | not recorded |
+| `make signoff-2.2 RECORD=1` | release 2.2: release 2.1's layouts as `make signoff-2.1` builds them, ECO 3 on its partition with the verdict run, ECO 2's chip streamed again with the verdict run, the project checks on ECO 3's layouts | not run as one command; release run 17's build took ECO 3's steps one at a time from 1e700f9 to 2b4bbac on 2026-12-27, to both verdicts (partition PASS, chip OPEN on `tool:` rows alone) and the project checks | not recorded |
 | `make signoff-1.2 RECORD=1` | release 1.2: release 1.1's layouts, ECO 3 on the partition with its timing rounds and verdict run, the chip streamed again with its verdict run, the project checks and views on ECO 3's layouts | not run as one command; release run 16's build took ECO 3's steps one at a time from e079bcc and earlier commits on 2026-12-27, to both verdicts and the project checks | not recorded |
 | `make signoff-2.1 RECORD=1` | release 2.1: release 2.0's layouts, the spare base and ECO 2 with their verdict runs, the project checks on ECO 2's layouts, spare reports and views | release run 15, commits 714c902 and 04afe34, 2026-12-25, in two parts | 2 h 13 min and 1 h 23 min (run 15); about 3 h 40 min uninterrupted (est.) |
 | `make signoff-quad RECORD=1` | release 2.0 | release run 14, commit d4beb18, 2026-12-25 | 2 h 41 min |
@@ -279,7 +279,7 @@ Nothing else at the pins changes.
 ECO 3 rebuilds the fan-in cones of the register inputs whose function changes
 on the routed partition of each line, adds the 37 registers of the kept
 restart state with five clock leaf buffers of their own, and repairs timing in
-two rounds on release 1.2's partition and three on release 2.2's (`make
+two rounds on release 1.2's partition and four on release 2.2's (`make
 eco3-channel-rounds`, `make eco3q-channel-rounds`); each chip
 is streamed again with its new partition, its netlist, placement and wires
 unchanged (`make eco3-chip`, `make eco3q-chip`).
@@ -309,38 +309,40 @@ both levels pass); idle power passes at 12.63% of the workload's standard-cell p
 
 Release 2.2's layouts were built in release run 17's build on 2026-12-27
 (`runs/eco3.rst`), with 8 threads a flow step. Its partition is signed off:
-"SIGNOFF PASS fec_channel_quad_eco3: 30 passed" (11:58 UTC, 289435e), with
-setup +0.0961 ns and hold +0.0879 ns (goals +0.0580 and +0.0669 ns; release
+"SIGNOFF PASS fec_channel_quad_eco3: 30 passed" (16:59 UTC, 5b93838), with
+setup +0.0994 ns and hold +0.0877 ns (goals +0.0580 and +0.0669 ns; release
 2.1 +0.0780 and +0.0869 ns), 993 cells added, 236 removed, 9 resized and
-2,205 nets rerouted (goals 1,403, 356 and 2,423), DRC 0, and LVS, antenna,
+2,215 nets rerouted (goals 1,403, 356 and 2,423), DRC 0, and LVS, antenna,
 equivalence, RTL, bench, coverage, mutants and 24 gate-level runs passing;
-12.106 mW on the workload run. Its functional round places the new cells by
-global placement with every frozen cell fixed, and three timing rounds follow
-(`make eco3q-channel-rounds`). The picture is
+12.107 mW on the workload run. Its functional round places the new cells by
+global placement with every frozen cell fixed, and four timing rounds follow
+(`make eco3q-channel-rounds`); the fourth feeds the new registers' reset tap
+from the reset tree's buffer `fanout2133` rather than from the port net
+`rst_n`, so that the partition's fast view asks 0.192 ns of hold at `rst_n`
+(ECO 2's view 0.100 ns). The picture is
 `runs/layout_fec_channel_quad_eco3.png`.
 
-Release 2.2's chip is not signed off, so release 2.2 is not released, and
-release 2.1 below remains the quad line's release. ECO 2's chip streamed
-again with the new partition reads "SIGNOFF FAIL clarion_fec_quad_eco3 (not
-signed off): 28 passed; failed: frozen, goals; open: routing" (verdict run
-of 289435e, 12:29 to 14:01 UTC): setup +1.0385 ns, hold +0.0748 ns, DRC 0,
-LVS, gate-level runs and mutants pass, 56.374 mW on the workload run. Its
-frozen check stops on "frozen.start is the final layout itself", since the
-chip's database is ECO 2's byte for byte by design, and the five goals that
-count changed cells and nets have no figure without it; these are `tool:`
-rows, and `make eco3q-chip-same` stands in. The hold goal is a miss of the
-design: +0.0748 ns against +0.1179 ns into the partition pin `rst_n`, whose
-hold requirement in the new partition's fast view rose from 0.100 to
-0.400 ns, since ECO 3's new registers take their reset from a tap on the
-port net itself (`tb/pending`, `clarion_fec_quad_eco3:goals:hold_slack_ns`).
-No verdict run has read those pending rows yet. The project's checks on
-release 2.2's layouts (`make eco3q-checks`'s targets, run in parts on the
-chip's verdict folder): xcheck, the partition's scan check, the quad
-floorplan, flat timing (setup +0.096 ns, hold +0.080 ns), buses, top layer,
-bonding GDS and views (22) pass; `ir-levels` fails on the routed
-utilization over all levels, 55.62% against 52% within 2.5 points
-(`eco3q-routed-utilization`); idle power passes at 8.40% (limit 15%), and
-the chip's scan check passes.
+Release 2.2's chip is ECO 2's chip streamed again with the new partition. It
+reads "SIGNOFF OPEN clarion_fec_quad_eco3 (not signed off): 28 passed; open:
+frozen, routing, goals" (verdict run of 2b4bbac, 17:18 to 18:02 UTC): setup
++1.0385 ns and hold +0.1379 ns (goals +1.0185 and +0.1179 ns), DRC 0, LVS, 24
+gate-level runs and mutants pass, 56.378 mW on the workload run. All three
+open checks are `tool:` rows of `tb/pending`: `routing:top_layer` (the same
+44 bond-pad nets as release 2.1); the frozen check, which stops on
+"frozen.start is the final layout itself", since the chip's database is
+ECO 2's byte for byte by design; and the five goals that count changed cells
+and nets, which have no figure without it. `make top-layer` and `make
+eco3q-chip-same` stand in. Like release 2.1's chip (OPEN on
+`routing:top_layer` alone), release 2.2's is not signed off only on rows that
+the sign-off command cannot judge. The project's checks on
+release 2.2's layouts (`make eco3q-checks`, 18:02 to 18:39 UTC on the
+chip's verdict folder): xcheck, both scan checks, the quad floorplan (61
+passed), flat timing (setup +0.099 ns, hold +0.088 ns, both inside a
+partition), buses, top layer, bonding GDS, views (22) and idle power (8.40%,
+limit 15%) pass; `ir-levels` passes on IR drop (VDD 0.511%, VSS 0.427% over
+both levels) and fails on the routed utilization over all levels, 55.62%
+against 52% within 2.5 points (placed 52.03%; release 2.1 54.92%,
+`eco3q-routed-utilization`), so `make eco3q-checks` ends with exit 2.
 
 ECO 3's weaknesses: the 37 new registers are plain flip-flops off the scan
 chain, and the project's scan check counts scan flip-flops only, so it does
