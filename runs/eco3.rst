@@ -426,7 +426,8 @@ round 3 does (one added buffer resized). Its routed layout read -0.200 ns
 into the new registers and -0.228 ns at the old ones (the same session).
 With the derates and slews of the views, the new registers still set
 ``rst_n``'s hold: the views ask 0.192 ns at the fast corner and 0.050 ns at
-the slow one. The partition's verdict (16:37 to 16:59 UTC, 5b93838):
+the slow one (``eco3_reset/`` holds the script of these readings). The
+partition's verdict (16:37 to 16:59 UTC, 5b93838):
 "SIGNOFF PASS fec_channel_quad_eco3: 30 passed", setup +0.0994 ns, hold
 +0.0877 ns, 993 cells added, 236 removed, 9 resized, 2,215 nets rerouted,
 12.107 mW. The chip was streamed again with it (16:40 to 17:18 UTC), and
