@@ -423,7 +423,8 @@ Round 4 (``make eco3q-channel-rounds``, 16:26 to 16:33 UTC, 494e222) makes
 that change (``FEC_ECO_TAP_SOURCE`` in ``flow/lib/eco_repair.tcl``), moves
 the tap next to ``fanout2133``, routes the 104 changed nets and sizes as
 round 3 does (one added buffer resized). Its routed layout read -0.200 ns
-into the new registers and -0.228 ns at the old ones (the same session).
+into the new registers and -0.228 ns at the old ones (the same OpenSTA
+reading at the fast corner).
 With the derates and slews of the views, the new registers still set
 ``rst_n``'s hold: the views ask 0.192 ns at the fast corner and 0.050 ns at
 the slow one (``eco3_reset/`` holds the script of these readings). The
