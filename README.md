@@ -114,7 +114,7 @@ configurations side by side with the others, `.ci/run` of f208ce9 ended with
 exit 2 after 6,529 s beside two release runs: every bench, coverage and
 mutant check passed, but the `ob_ready` mutant proof reached its 2,400 s
 limit undecided. ECO 3's configurations now run after the other four of each
-level, and in `.ci/run` of 6f3e6e0 on an otherwise idle machine the proof took 2,295 of its 2,400 s, so the mutant runs now yield to the proofs (nice 10). That run passed in 4,723 s (79 minutes). The arrangement with nice has not run as a whole. CI stays over the 20 minutes aimed at (`tb/pending`,
+level, and in `.ci/run` of 6f3e6e0 on an otherwise idle machine the proof took 2,295 of its 2,400 s, so the mutant runs now yield to the proofs (nice 10). That run passed in 4,723 s (79 minutes). With nice, `.ci/run` of bfa3cc3 in a fresh clone with an empty HOME on an otherwise idle machine passed in 3,889 s (65 minutes, 2026-12-27), the `ob_ready` proof in 880 s. CI stays over the 20 minutes aimed at (`tb/pending`,
 `ci-time`).
 
 `make signoff-quad` builds the quad-channel derivative (release 2.0) from a
