@@ -157,7 +157,7 @@ ECO 3's patches are in `eco/restart_alarm/` and its flow in
 | `make restart-alarm-sources`, `make restart-alarm-quad-sources` | ECO 3's sources on release 1.1's and release 2.1's, with the bench's `restart_span` cases |
 | `make bench-restart-alarm`, `make mutants-restart-alarm`, `make unit-restart-alarm-run`, `make unit-restart-alarm-quad-run` | the bench, coverage and mutants on the four ECO 3 configurations, and the unit testbenches of the decoder, the path window and the clock unit |
 | `make eco3-channel-rounds`, `make eco3-chip`, `make eco3-checks` | release 1.2: the functional ECO on release 1.1's routed partition and two timing rounds, the chip's stream, the project checks |
-| `make eco3q-channel-rounds`, `make eco3q-chip`, `make eco3q-checks` | release 2.2: the same on ECO 2's partition and chip |
+| `make eco3q-channel-rounds`, `make eco3q-chip`, `make eco3q-checks` | release 2.2: the same on ECO 2's partition and chip, with four timing rounds |
 
 The cone rebuild (`flow/lib/eco_cones.py --match-function`) reuses a routed
 net only where Yosys proves that it computes the patched net's function,
